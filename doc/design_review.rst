@@ -1,0 +1,176 @@
+=======================
+Buchu-LDM design review
+=======================
+
+The architecture plan was reviewed against the hand-off requirements before design
+work began, by working concrete cases through it. Each fault below was shown with a
+failing case. The fix is the one the design has now, and the last column names the
+test or run that must cover it. Where a later change replaced a fix, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Target equal to the reference for 16 KB or more. The ingress hold that kept
+       the oldest sample's backward window stopped the ingress at p - 255 + 8,192,
+       and the extension then waited for bytes that could not arrive.
+     - Serious
+     - A lane holds the ingress only for the oldest target byte it still has to
+       read (a pending backward window or the compare point of a running forward
+       extension), which is always behind the ingress.
+     - Workload with a match longer than 16 KB. Run with the NoC at 1,024 cycles.
+   * - 2
+     - s0 at 1,000 qualifies 11 bytes past s1 at 1,010 but ends at 43 bytes,
+       under a 64-byte minimum. Dropping s1 loses its 3,000-byte match at another
+       offset, and waiting for s0 instead holds every lane in a long match.
+     - Serious
+     - The winner is the candidate with the furthest forward end. A later sample
+       is dropped only when the oldest undecided sample has a sure end past it.
+       Both rules are function rules, so the model follows them.
+     - Directed case with two overlapping candidates at different offsets, checked
+       beat by beat against the model.
+   * - 3
+     - 1/64 sampling on a copied reference with 128-cycle reads. Each later sample
+       fetched about six lines before the frontier reached it, 1.75 lines per
+       cycle against one, and the ingress fell to about 9 bytes per cycle.
+     - Serious
+     - Later samples are dropped as the sure end of the oldest undecided sample
+       passes them, and the read port is budgeted at one line per cycle. The
+       same-offset wait first adopted was withdrawn (second review, case 2).
+     - Workload at 128-cycle latency, with the match bytes per cycle and the read
+       lines per cycle. Open until measured (second review, case 1).
+   * - 4
+     - Zeros below the reference base and a target starting with zeros before a
+       copy. Backward extension matched 215 bytes below the base, and the fetch
+       address wrapped for a base below 256.
+     - Serious
+     - Backward extension stops at reference position 0, and reads never start
+       before line 0 or go past the line that holds the last reference byte.
+     - Directed case with zeros below the base and a base below 256.
+   * - 5
+     - ``min_match`` 64, accepted match [1,000, 1,400), next sample at 1,400 with
+       the match [1,210, 1,402). Trimming left a 2-byte match.
+     - Serious
+     - A trimmed winner with fewer than ``min_match`` bytes left is discarded.
+     - Directed case. The testbench asserts that every long-distance match is at
+       least ``min_match`` bytes.
+   * - 6
+     - 256 line beats outstanding at reset. They drained after the first new read
+       and reached the lane as its new lines.
+     - Serious
+     - For 1,024 cycles after reset ``m_axi_rready`` is high and every read beat
+       is discarded. The NoC must answer within 1,024 cycles, and no port accepts
+       a transfer before then.
+     - Reset run with 256 beats outstanding and the slowest NoC, then a job in the
+       first cycle allowed.
+   * - 7
+     - The divider was frozen in reset, so the sensor controller left reset in its
+       power-up state, and a merger that started up looking drained kept its gate
+       closed through reset.
+     - Serious
+     - The reset is ORed into every unit clock-gate enable. The sensor gate stays
+       closed during reset and the sensor controller is held in reset for two
+       ``clk_sns`` periods after ``rst_n`` rises (second review, case 3). The
+       minimum reset is 16 ``clk`` cycles.
+     - Four-state simulation in which no control output is unknown after reset.
+       Reset runs from a random start state.
+   * - 8
+     - A beat with 9 to 16 samples in distinct banks, taken four per cycle, gave
+       results at 12 and 13 cycles without a bank conflict.
+     - Serious
+     - Up to eight requests per cycle into per-bank queues, and the checksum
+       compare beside each bank. Such a beat finishes in 10 cycles.
+     - Unit testbench of the hash, sampler and table path with a beat of 16
+       samples in 16 banks.
+   * - 9
+     - ``pm_`` timed against the internal ``clk_sns`` passes inside the block, but
+       the Liberty view can relate the outputs only to ``clk``.
+     - Serious
+     - ``clk_sns`` is forwarded on ``pm_clk``, a generated clock on that port, and
+       the ``pm_`` outputs are constrained against it.
+     - Sign-off timing of ``pm_`` against ``pm_clk`` at both corners, and the
+       Liberty view.
+   * - 10
+     - An output register that may not see the same-cycle ready moves one beat
+       every two cycles on ``seq_`` and ``m_axi_ar``.
+     - Serious
+     - A ready input drives the load enable of its own output registers (two-entry
+       skid buffer).
+     - Run with one record per 16 bytes and ``seq_tready`` high, asserting one
+       sequence per cycle.
+   * - 11
+     - 550 um from the far bank to lane 0, plus a 32:1 select and the compare,
+       is about 730 ps before OCV against 740.7 ps.
+     - Minor
+     - Compare beside each bank. Only hits travel, registered in the pair channel
+       and under the lane band.
+     - Placed timing at SS of the request and hit paths, in the trial-netlist run
+       record.
+   * - 12
+     - Position 2,097,151 (all ones) is the last byte of a 2 MB reference, and
+       inserting it wrote an empty slot.
+     - Minor
+     - Entries store the window start (position - 31, at most 2,097,120).
+     - Directed case with a 2 MB reference whose last byte is sampled.
+
+A second review covered the changes made for the first. Its six cases and their
+outcome in this design are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 1
+     - An edit every 1,024 bytes at one offset. Each edit starts a new match whose
+       first sample costs a read latency.
+     - Serious
+     - The design has no same-offset wait rule. Every candidate of a sample
+       fetches its own lines. Open until measured.
+     - Workload run with an edit every 1,024 bytes.
+   * - 2
+     - Dropping a candidate with the offset of a running extension depends on
+       whether that extension is still running, which depends on read latency.
+     - Serious
+     - The rule is not used. Candidates are dropped only by the frontier of the
+       oldest undecided sample, which does not depend on latency. Fixed.
+     - Bench case run at two NoC latencies, each checked against the model.
+   * - 3
+     - With the reset ORed into the sensor clock gate, ``clk_sns`` and ``pm_clk``
+       run at the ``clk`` rate during reset.
+     - Serious
+     - The gate is closed during reset, and the sensor controller gets two
+       ``clk_sns`` periods of reset after ``rst_n`` rises. Fixed.
+     - Testbench assertion that ``pm_clk`` never has two rising edges closer than
+       16 ``clk`` cycles.
+   * - 4
+     - An offset of target position minus reference position is not a Zstandard
+       distance once the reference is the prefix of the target.
+     - Serious
+     - The offset is ``start + ref_len - ref_start``. Fixed.
+     - The model, and a directed case.
+   * - 5
+     - A later sample ahead of an earlier one in a lane's queue keeps that lane
+       busy while the merger waits for the earlier one, and with the queues full
+       the ingress is held for good.
+     - Serious
+     - Hits are reordered by tag and dispatched in sample order, and each lane
+       serves its queue in order. Fixed.
+     - The argument in the architecture plan, section *Progress and deadlock*,
+       and the run at the slowest NoC.
+   * - 6
+     - A sample with four long candidates needs more than one line-buffer access
+       per cycle.
+     - Minor
+     - Open until measured.
+     - Workload with a reference that holds four copies of the target data.
