@@ -294,7 +294,7 @@ reserved and ignored.
    * - [80]
      - ``clear``
      - 1 clears the bucket table before the next job.
-     - (no state)
+     - not stored
 
 The first beat of a config packet is accepted, and ``in_tready`` then stays low until
 every earlier job has drained. A match job has drained when its last sequence has
