@@ -1,0 +1,1005 @@
+// Buchu-LDM top-level testbench
+`timescale 1ns/1ps
+
+module ldm_tb;
+
+  localparam int RESET_MIN = 16;
+  localparam int INIT_CYCLES = 1024;
+  localparam int INIT_LIMIT = 1536;
+  localparam int SENSOR_DIVIDE = 16;
+  localparam int SENSOR_CLEAR_CHECK = 100;
+  localparam int SENSOR_VALID_LIMIT = 1024;
+  localparam int SENSOR_GRACE = 640;
+  localparam int ALARM_CODE = 3072;
+  localparam int QUIET_CYCLES = 256;
+  localparam int MAX_SHOWN = 20;
+  localparam int MAX_ERRORS = 50;
+
+  // Run settings
+  string test_name = "cases";
+  string case_root = "tests/cases";
+  string case_names [$];
+  real   period_ns = 0.7407;
+  int    high_ps = 370;
+  int    low_ps = 371;
+  int    preset [string];
+  int    case_params [string];
+
+  // Traffic settings of the current case
+  int noc_latency = 128;
+  int in_gap = 0;
+  int sw_gap = 0;
+  int seq_stall = 0;
+  int seq_stall_len = 1;
+  int ar_stall = 0;
+  int r_gap = 0;
+  int seed = 1;
+
+  // Design ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         in_tvalid;
+  logic         in_tready;
+  logic [127:0] in_tdata = '0;
+  logic [15:0]  in_tkeep = '0;
+  logic         in_tlast = 1'b0;
+  logic [1:0]   in_tuser = '0;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic [3:0]   m_axi_arid;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [511:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic [3:0]   m_axi_rid;
+  logic         seq_tvalid;
+  logic         seq_tready;
+  logic [127:0] seq_tdata;
+  logic         seq_tlast;
+  logic         sw_tvalid;
+  logic         sw_tready;
+  logic [63:0]  sw_tdata = '0;
+  logic         sw_tlast = 1'b0;
+  logic         pm_clk;
+  logic [11:0]  pm_temp;
+  logic [11:0]  pm_volt;
+  logic         pm_alarm;
+  logic         pm_valid;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+
+  ldm_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_tvalid     (in_tvalid),
+    .in_tready     (in_tready),
+    .in_tdata      (in_tdata),
+    .in_tkeep      (in_tkeep),
+    .in_tlast      (in_tlast),
+    .in_tuser      (in_tuser),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rid     (m_axi_rid),
+    .seq_tvalid    (seq_tvalid),
+    .seq_tready    (seq_tready),
+    .seq_tdata     (seq_tdata),
+    .seq_tlast     (seq_tlast),
+    .sw_tvalid     (sw_tvalid),
+    .sw_tready     (sw_tready),
+    .sw_tdata      (sw_tdata),
+    .sw_tlast      (sw_tlast),
+    .pm_clk        (pm_clk),
+    .pm_temp       (pm_temp),
+    .pm_volt       (pm_volt),
+    .pm_alarm      (pm_alarm),
+    .pm_valid      (pm_valid),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  // Reset phase, as seen at each clock edge
+  longint cycle = 0;
+  int     reset_edges = 0;
+  int     release_edges = 0;
+  logic   last_rst_n = 1'b1;
+  logic   judged;
+  bit     traffic = 1'b0;
+  realtime reset_fall_time = 0.0;
+
+  // The design is judged only after RESET_MIN edges of its latest reset, because it may start from any state.
+  assign judged = reset_edges >= RESET_MIN && (rst_n || !last_rst_n);
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      reset_edges <= last_rst_n ? 1 : reset_edges + 1;
+      release_edges <= 0;
+    end else begin
+      release_edges <= release_edges + 1;
+    end
+    last_rst_n <= rst_n;
+  end
+
+  ldm_tb_noc noc (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .judged        (judged),
+    .traffic       (traffic),
+    .release_edges (release_edges),
+    .arvalid       (m_axi_arvalid),
+    .arready       (m_axi_arready),
+    .araddr        (m_axi_araddr),
+    .arlen         (m_axi_arlen),
+    .arsize        (m_axi_arsize),
+    .arburst       (m_axi_arburst),
+    .arid          (m_axi_arid),
+    .rvalid        (m_axi_rvalid),
+    .rready        (m_axi_rready),
+    .rdata         (m_axi_rdata),
+    .rresp         (m_axi_rresp),
+    .rlast         (m_axi_rlast),
+    .rid           (m_axi_rid)
+  );
+
+  // Errors
+  int    error_count = 0;
+  string first_error = "";
+
+  task automatic fail(string message);
+    error_count++;
+    if (first_error == "") first_error = message;
+    if (error_count <= MAX_SHOWN) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endtask
+
+  function automatic int errors();
+    return error_count + noc.error_count;
+  endfunction
+
+  function automatic logic [31:0] xorshift(logic [31:0] x);
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    return x;
+  endfunction
+
+  function automatic int setting(string key, int fallback);
+    int value;
+    if ($value$plusargs({key, "=%d"}, value)) return value;
+    if (preset.exists(key)) return preset[key];
+    if (case_params.exists(key)) return case_params[key];
+    return fallback;
+  endfunction
+
+  // Case contents
+  logic [1:0]   in_user [$];
+  logic         in_last [$];
+  logic [15:0]  in_keep [$];
+  logic [127:0] in_data [$];
+  int           beat_job [$];
+  logic         sw_last [$];
+  logic [63:0]  sw_data [$];
+  logic         exp_last [$];
+  logic [127:0] exp_data [$];
+
+  // Jobs of the current case
+  int          job_kind [$];
+  int          job_match [$];
+  longint      job_bytes [$];
+  longint      job_first [$];
+  longint      job_final [$];
+  logic [39:0] match_base [$];
+  longint      match_len [$];
+  int          match_min [$];
+
+  string case_name = "";
+  int    in_count = 0;
+  int    sw_count = 0;
+  int    exp_count = 0;
+  int    in_index = 0;
+  int    sw_index = 0;
+  int    seq_index = 0;
+  int    seq_job = 0;
+  bit    case_armed = 1'b0;
+  longint case_start = 0;
+  longint last_progress = 0;
+  int    mismatches = 0;
+
+  // Throughput, summed over the cases of a run
+  longint insert_bytes = 0;
+  longint insert_cycles = 0;
+  longint match_bytes = 0;
+  longint match_cycles = 0;
+  longint match_lines = 0;
+  bit     load_started = 1'b0;
+  realtime load_start_ns = 0.0;
+  realtime load_end_ns = 0.0;
+
+  // Sequence rate
+  longint seq_first = -1;
+  longint seq_beats = 0;
+  longint seq_ready_cycles = 0;
+  longint seq_ready_at_final = 0;
+
+  // Read one case from its directory
+  task automatic load_case(string name);
+    string       path;
+    string       text;
+    int          file;
+    int          count;
+    bit          found;
+    logic [1:0]  user;
+    logic        last;
+    logic [15:0] keep;
+    logic [127:0] data;
+    logic [63:0] record;
+    logic [39:0] base;
+    longint      length;
+    int          minimum;
+    bit          first;
+    int          kinds [4];
+    int          tlasts;
+    int          error_lines;
+
+    case_name = name;
+    path = {case_root, "/", name};
+    in_user.delete();
+    in_last.delete();
+    in_keep.delete();
+    in_data.delete();
+    beat_job.delete();
+    sw_last.delete();
+    sw_data.delete();
+    exp_last.delete();
+    exp_data.delete();
+    job_kind.delete();
+    job_match.delete();
+    job_bytes.delete();
+    job_first.delete();
+    job_final.delete();
+    match_base.delete();
+    match_len.delete();
+    match_min.delete();
+    case_params.delete();
+
+    // read ingress beats and split them into jobs
+    file = $fopen({path, "/ingress.hex"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s/ingress.hex", path));
+      return;
+    end
+    base = '0;
+    length = 0;
+    minimum = 64;
+    first = 1'b1;
+    while ($fgets(text, file)) begin
+      if ($sscanf(text, "%h %h %h %h", user, last, keep, data) != 4) continue;
+      if (first) begin
+        job_kind.push_back(int'(user));
+        job_match.push_back(-1);
+        job_bytes.push_back(0);
+        job_first.push_back(-1);
+        job_final.push_back(-1);
+        if (user == 2'd0) begin
+          base = {data[39:6], 6'd0};
+          length = longint'(data[63:40]);
+          if (length > 2097152) length = 2097152;
+          minimum = data[79:72] < 8'd32 ? 32 : int'(data[79:72]);
+        end
+        if (user == 2'd2) begin
+          job_match[$] = match_base.size();
+          match_base.push_back(base);
+          match_len.push_back(length);
+          match_min.push_back(minimum);
+        end
+      end
+      job_bytes[$] += $countones(keep);
+      in_user.push_back(user);
+      in_last.push_back(last);
+      in_keep.push_back(keep);
+      in_data.push_back(data);
+      beat_job.push_back(job_kind.size() - 1);
+      first = last;
+    end
+    $fclose(file);
+
+    // read short-window records
+    file = $fopen({path, "/sw.hex"}, "r");
+    if (file != 0) begin
+      while ($fgets(text, file)) begin
+        if ($sscanf(text, "%h %h", last, record) != 2) continue;
+        sw_last.push_back(last);
+        sw_data.push_back(record);
+      end
+      $fclose(file);
+    end
+
+    // read expected sequences
+    file = $fopen({path, "/expect_seq.hex"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s/expect_seq.hex", path));
+      return;
+    end
+    tlasts = 0;
+    while ($fgets(text, file)) begin
+      if ($sscanf(text, "%h %h", last, data) != 2) continue;
+      exp_last.push_back(last);
+      exp_data.push_back(data);
+      tlasts += int'(last);
+    end
+    $fclose(file);
+
+    // read settings
+    file = $fopen({path, "/params.txt"}, "r");
+    if (file != 0) begin
+      string key;
+      string value;
+      while ($fgets(text, file)) begin
+        if ($sscanf(text, "%s %s", key, value) != 2) continue;
+        if (key.substr(0, 0) == "#") continue;
+        case_params[key] = value.atoi();
+      end
+      $fclose(file);
+    end
+
+    // load the reference image
+    noc.clear_image();
+    noc.load_image({path, "/memory.hex"}, count, found);
+    if (!found) $display("case %s: no memory.hex, reads return zeros", name);
+    noc.load_errors({path, "/errors.hex"}, error_lines, found);
+
+    in_count = in_data.size();
+    sw_count = sw_data.size();
+    exp_count = exp_data.size();
+    if (tlasts != match_base.size())
+      fail($sformatf("case %s: %0d match jobs but %0d expected tlast beats", name, match_base.size(), tlasts));
+    kinds = '{0, 0, 0, 0};
+    foreach (job_kind[job]) kinds[job_kind[job]]++;
+    $display("case %s: %0d ingress beats in %0d jobs (%0d config, %0d insert, %0d match), %0d records, %0d sequences, %0d memory lines, %0d error lines",
+             name, in_count, job_kind.size(), kinds[0], kinds[1], kinds[2], sw_count, exp_count, count, error_lines);
+  endtask
+
+  // Settings of the current case
+  task automatic apply_settings(int index);
+    noc_latency = setting("noc_latency", setting("latency", 128));
+    in_gap = setting("in_gap", 0);
+    sw_gap = setting("sw_gap", 0);
+    seq_stall = setting("seq_stall", 0);
+    seq_stall_len = setting("seq_stall_len", 1);
+    if (seq_stall_len < 1) seq_stall_len = 1;
+    ar_stall = setting("ar_stall", 0);
+    r_gap = setting("r_gap", 0);
+    seed = setting("seed", 1) + index;
+    noc.latency = noc_latency;
+    noc.ar_stall = ar_stall;
+    noc.r_gap = r_gap;
+    noc.random_state = xorshift(32'(seed) ^ 32'h5A5A_0F0F) | 32'd1;
+    rng_in = xorshift(32'(seed) ^ 32'h1111_2222) | 32'd1;
+    rng_sw = xorshift(32'(seed) ^ 32'h3333_4444) | 32'd1;
+    rng_seq = xorshift(32'(seed) ^ 32'h5555_6666) | 32'd1;
+    rng_reset = xorshift(32'(seed) ^ 32'h7777_8888) | 32'd1;
+    $display("case %s: NoC latency %0d, ingress gaps %0d%%, record gaps %0d%%, seq_tready stalls %0d%% up to %0d cycles, arready stalls %0d%%, read gaps %0d%%, seed %0d",
+             case_name, noc_latency, in_gap, sw_gap, seq_stall, seq_stall_len, ar_stall, r_gap, seed);
+  endtask
+
+  // Rewind the drivers and the checker to the start of the case
+  task automatic rewind_case();
+    in_index = 0;
+    sw_index = 0;
+    seq_index = 0;
+    seq_job = 0;
+    mismatches = 0;
+    noc.ref_known = 1'b0;
+    foreach (job_first[job]) begin
+      job_first[job] = -1;
+      job_final[job] = -1;
+    end
+  endtask
+
+  // Ingress driver
+  logic [31:0] rng_in = 32'h1;
+  logic        in_valid_q = 1'b0;
+  bit          in_offered = 1'b0;
+  bit          in_first_seen = 1'b0;
+  bit          match_open = 1'b0;
+
+  assign in_tvalid = in_valid_q && rst_n;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+      traffic <= 1'b0;
+      in_offered = 1'b0;
+      in_first_seen = 1'b0;
+      match_open = 1'b0;
+    end else begin
+      bit moved;
+      moved = in_valid_q && in_tready;
+      if (moved) begin
+        int job;
+        job = beat_job[in_index];
+        traffic <= 1'b1;
+        last_progress = cycle;
+        if (!in_first_seen) begin
+          in_first_seen = 1'b1;
+          $display("case %s: first ingress beat accepted %0d cycles after reset", case_name, release_edges);
+        end
+        if (job_first[job] < 0) begin
+          job_first[job] = cycle;
+          if (job_kind[job] == 2) begin
+            int match;
+            match = job_match[job];
+            noc.ref_base = match_base[match];
+            noc.ref_len = match_len[match];
+            noc.ref_known = 1'b1;
+            match_open = 1'b1;
+          end
+          if (!load_started && (job_kind[job] == 1 || job_kind[job] == 2)) begin
+            load_started = 1'b1;
+            load_start_ns = $realtime;
+          end
+        end
+        if (in_last[in_index]) begin
+          job_final[job] = cycle;
+          match_open = 1'b0;
+          if (job_kind[job] == 1 || job_kind[job] == 2) begin
+            load_end_ns = $realtime;
+          end
+        end
+        in_index++;
+      end
+
+      if (in_offered && !in_first_seen && release_edges == INIT_LIMIT)
+        fail($sformatf("first ingress beat not accepted within %0d cycles of reset", INIT_LIMIT));
+
+      if (!in_valid_q || moved) begin
+        rng_in = xorshift(rng_in);
+        if (case_armed && in_index < in_count && (rng_in % 100) >= in_gap) begin
+          in_valid_q <= 1'b1;
+          in_tuser <= in_user[in_index];
+          in_tlast <= in_last[in_index];
+          in_tkeep <= in_keep[in_index];
+          in_tdata <= in_data[in_index];
+          if (!in_first_seen) in_offered = 1'b1;
+        end else begin
+          in_valid_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Short-window record driver
+  logic [31:0] rng_sw = 32'h1;
+  logic        sw_valid_q = 1'b0;
+
+  assign sw_tvalid = sw_valid_q && rst_n;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sw_valid_q <= 1'b0;
+    end else begin
+      bit moved;
+      moved = sw_valid_q && sw_tready;
+      if (moved) begin
+        last_progress = cycle;
+        sw_index++;
+      end
+      if (!sw_valid_q || moved) begin
+        rng_sw = xorshift(rng_sw);
+        if (case_armed && sw_index < sw_count && (rng_sw % 100) >= sw_gap) begin
+          sw_valid_q <= 1'b1;
+          sw_tlast <= sw_last[sw_index];
+          sw_tdata <= sw_data[sw_index];
+        end else begin
+          sw_valid_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Ports that must stay closed through reset and the init window
+  bit ready_reported = 1'b0;
+
+  always @(posedge clk) begin
+    if (judged && (!rst_n || release_edges < INIT_CYCLES)) begin
+      if (in_tready) fail($sformatf("in_tready high %0d cycles after reset, inside the init window", release_edges));
+      if (sw_tready) fail($sformatf("sw_tready high %0d cycles after reset, inside the init window", release_edges));
+    end
+    if (!rst_n) ready_reported <= 1'b0;
+    else if (judged && in_tready && !ready_reported) begin
+      ready_reported <= 1'b1;
+      $display("in_tready rose %0d cycles after reset", release_edges);
+    end
+  end
+
+  // seq_tready pattern
+  logic [31:0] rng_seq = 32'h1;
+  int          stall_left = 0;
+
+  always @(posedge clk) begin
+    rng_seq = xorshift(rng_seq);
+    if (stall_left > 0) begin
+      stall_left--;
+      seq_tready <= 1'b0;
+    end else if ((rng_seq % 100) < seq_stall) begin
+      rng_seq = xorshift(rng_seq);
+      stall_left = int'(rng_seq % seq_stall_len);
+      seq_tready <= 1'b0;
+    end else begin
+      seq_tready <= 1'b1;
+    end
+  end
+
+  // Field view of one sequence beat
+  function automatic string show_sequence(logic [127:0] data, logic last);
+    return $sformatf("literals %0d match %0d offset %0d ldm %0d tlast %0d%s", data[31:0], data[63:32], data[95:64], data[96],
+                     last, data[127:97] != '0 ? " (reserved bits set)" : "");
+  endfunction
+
+  // Sequence monitor
+  logic         seq_waiting = 1'b0;
+  logic [127:0] seq_held_data = '0;
+  logic         seq_held_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && seq_waiting && (!seq_tvalid || seq_tdata !== seq_held_data || seq_tlast !== seq_held_last))
+      fail("seq_ beat changed or dropped before seq_tready");
+
+    if (judged && !traffic && seq_tvalid)
+      fail("seq_tvalid high after reset before any ingress beat");
+
+    if (seq_first >= 0 && seq_tready) seq_ready_cycles++;
+
+    if (rst_n && judged && seq_tvalid && seq_tready) begin
+      last_progress = cycle;
+      if (seq_first < 0) begin
+        seq_first = cycle;
+        seq_ready_cycles = 1;
+      end
+      seq_beats++;
+      seq_ready_at_final = seq_ready_cycles;
+      check_sequence(seq_tdata, seq_tlast);
+    end
+
+    seq_waiting <= rst_n && judged && seq_tvalid && !seq_tready;
+    seq_held_data <= seq_tdata;
+    seq_held_last <= seq_tlast;
+  end
+
+  task automatic check_sequence(logic [127:0] data, logic last);
+    if (seq_index >= exp_count) begin
+      fail($sformatf("case %s: extra sequence beat %0d: %s", case_name, seq_index, show_sequence(data, last)));
+    end else if (data !== exp_data[seq_index] || last !== exp_last[seq_index]) begin
+      mismatches++;
+      fail($sformatf("case %s: sequence %0d of match job %0d differs from the model", case_name, seq_index, seq_job));
+      if (error_count <= MAX_SHOWN) begin
+        $display("  expected %s", show_sequence(exp_data[seq_index], exp_last[seq_index]));
+        $display("  received %s", show_sequence(data, last));
+      end
+    end
+    if (data[96] && seq_job < match_min.size() && data[63:32] < 32'(match_min[seq_job]))
+      fail($sformatf("case %s: LDM sequence %0d has match length %0d, below min_match %0d", case_name, seq_index, data[63:32],
+                     match_min[seq_job]));
+    if (exp_count >= 8 && (seq_index + 1) % (exp_count / 4) == 0 && seq_index + 1 < exp_count)
+      $display("case %s: %0d of %0d sequences checked", case_name, seq_index + 1, exp_count);
+    if (last) seq_job++;
+    seq_index++;
+  endtask
+
+  // Reads during the match jobs, for the read-rate figure
+  always @(posedge clk) begin
+    if (rst_n && match_open && m_axi_rvalid && m_axi_rready) match_lines++;
+  end
+
+  // Sensor clock
+  realtime last_pm_edge = -1.0;
+  bit      sensor_armed = 1'b0;
+
+  always @(posedge clk) if (judged) sensor_armed <= 1'b1;
+
+  always @(posedge pm_clk) begin
+    if (sensor_armed) begin
+      if (!rst_n && $realtime - reset_fall_time > RESET_MIN * period_ns - 0.001)
+        fail("pm_clk rose during reset");
+      if (last_pm_edge >= 0.0 && $realtime - last_pm_edge < (SENSOR_DIVIDE - 0.5) * period_ns)
+        fail($sformatf("pm_clk rose %.3f ns after its last rising edge", $realtime - last_pm_edge));
+    end
+    last_pm_edge = $realtime;
+  end
+
+  // Sample pm_clk in the middle of the high phase, where a gated copy of clk would show
+  always @(posedge clk) begin
+    #(high_ps / 2000.0);
+    if (sensor_armed && !rst_n && $realtime - reset_fall_time > RESET_MIN * period_ns && pm_clk)
+      fail("pm_clk high during reset");
+  end
+
+  // Sensor codes
+  typedef enum int {SENSOR_OFF, SENSOR_RESET, SENSOR_CLEARING, SENSOR_WAITING, SENSOR_VALID} sensor_state_t;
+
+  sensor_state_t sensor_state = SENSOR_OFF;
+  logic [11:0]   temp_expected = 12'd1800;
+  logic [11:0]   volt_expected = 12'd2100;
+  logic [11:0]   temp_before = 12'd1800;
+  logic [11:0]   volt_before = 12'd2100;
+  longint        codes_changed = -100000;
+  logic          sensor_last_rst_n = 1'b0;
+  longint        alarm_cycles = 0;
+
+  task automatic set_sensor(logic [11:0] temp, logic [11:0] volt);
+    temp_before = temp_expected;
+    volt_before = volt_expected;
+    temp_expected = temp;
+    volt_expected = volt;
+    codes_changed = cycle;
+    pvt_sensor_env::temp_code = temp;
+    pvt_sensor_env::volt_code = volt;
+    $display("sensor codes set to temperature %0d, voltage %0d", temp, volt);
+  endtask
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      sensor_state <= SENSOR_RESET;
+    end else begin
+      case (sensor_state)
+        SENSOR_RESET: begin
+          if (judged) sensor_state <= SENSOR_CLEARING;
+          else sensor_state <= SENSOR_OFF;
+        end
+        SENSOR_CLEARING: begin
+          if (release_edges >= SENSOR_CLEAR_CHECK) begin
+            if (pm_valid) fail($sformatf("pm_valid still high %0d cycles after reset", release_edges));
+            sensor_state <= SENSOR_WAITING;
+          end
+        end
+        SENSOR_WAITING: begin
+          if (pm_valid) begin
+            $display("sensor codes valid %0d cycles after reset: temperature %0d, voltage %0d, alarm %0d", release_edges, pm_temp,
+                     pm_volt, pm_alarm);
+            sensor_state <= SENSOR_VALID;
+          end else if (release_edges > SENSOR_VALID_LIMIT) begin
+            fail($sformatf("pm_valid not high %0d cycles after reset", SENSOR_VALID_LIMIT));
+            sensor_state <= SENSOR_OFF;
+          end
+        end
+        default: ;
+      endcase
+
+      if (sensor_state == SENSOR_VALID) begin
+        bit grace;
+        grace = cycle - codes_changed < SENSOR_GRACE;
+        if (!pm_valid) fail("pm_valid fell without a reset");
+        if (pm_temp !== temp_expected && !(grace && pm_temp === temp_before))
+          fail($sformatf("pm_temp is %0d, sensor gives %0d", pm_temp, temp_expected));
+        if (pm_volt !== volt_expected && !(grace && pm_volt === volt_before))
+          fail($sformatf("pm_volt is %0d, sensor gives %0d", pm_volt, volt_expected));
+        if (pm_alarm !== (pm_temp >= 12'(ALARM_CODE)))
+          fail($sformatf("pm_alarm is %0d with pm_temp %0d", pm_alarm, pm_temp));
+        if (pm_alarm) alarm_cycles++;
+      end
+    end
+  end
+
+  // Watchdogs
+  longint max_cycles = 0;
+  longint case_budget = 0;
+  int     progress_limit = 4096;
+
+  always @(posedge clk) begin
+    if (max_cycles > 0 && cycle >= max_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+      finish_run();
+    end
+    if (case_armed && rst_n && case_budget > 0 && cycle - case_start > case_budget) begin
+      fail($sformatf("watchdog: case %s not done after %0d cycles: %0d of %0d ingress beats, %0d of %0d records, %0d of %0d sequences",
+                     case_name, case_budget, in_index, in_count, sw_index, sw_count, seq_index, exp_count));
+      finish_run();
+    end
+    if (case_armed && rst_n && release_edges > INIT_LIMIT && cycle - last_progress > progress_limit && !case_done()) begin
+      fail($sformatf("watchdog: case %s made no progress for %0d cycles: %0d of %0d ingress beats, %0d of %0d records, %0d of %0d sequences, %0d read beats outstanding",
+                     case_name, progress_limit, in_index, in_count, sw_index, sw_count, seq_index, exp_count, noc.outstanding_beats));
+      finish_run();
+    end
+    if (errors() >= MAX_ERRORS) begin
+      $display("stopping after %0d errors", errors());
+      finish_run();
+    end
+  end
+
+  function automatic bit case_done();
+    return in_index == in_count && sw_index == sw_count && seq_index == exp_count;
+  endfunction
+
+  // Reset
+  logic [31:0] rng_reset = 32'h1;
+
+  // Drive rst_n low for exactly the given number of clock edges. Both edges fall inside the clock's high phase, at a
+  // random offset, because the pin is asynchronous.
+  task automatic reset_for(int edges, bit arm);
+    int offset_ps;
+    rng_reset = xorshift(rng_reset);
+    offset_ps = 1 + int'(rng_reset % (high_ps - 2));
+    if (rst_n) begin
+      @(posedge clk);
+      #(offset_ps / 1000.0);
+      rst_n = 1'b0;
+      reset_fall_time = $realtime;
+    end
+    case_armed = 1'b0;
+    repeat (edges) @(posedge clk);
+    #(offset_ps / 1000.0);
+    rewind_case();
+    seq_first = -1;
+    seq_beats = 0;
+    rst_n = 1'b1;
+    if (arm) begin
+      case_armed = 1'b1;
+      case_start = cycle;
+      last_progress = cycle;
+    end
+    $display("reset released after %0d cycles at %0.3f ns", edges, $realtime);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Wait until every expected beat has come, then for a quiet period in which no more may come
+  task automatic finish_case();
+    longint started;
+    started = cycle;
+    case_budget = 30000 + 8 * longint'(in_count + sw_count + exp_count) + 40 * longint'(noc_latency);
+    progress_limit = 4096 + 4 * noc_latency;
+    while (!case_done() && errors() < MAX_ERRORS) @(negedge clk);
+    wait_cycles(QUIET_CYCLES);
+    for (int wait_count = 0; noc.outstanding_beats > 0 && wait_count < 4096; wait_count++) @(negedge clk);
+    if (noc.outstanding_beats > 0) fail($sformatf("case %s: %0d read beats never taken", case_name, noc.outstanding_beats));
+    case_armed = 1'b0;
+    $display("case %s done: %0d sequences checked, %0d mismatches, %0d reads (%0d lines, %0d error lines) in %0d cycles",
+             case_name, seq_index, mismatches, noc.reads_accepted, noc.beats_returned, noc.error_beats, cycle - case_start);
+  endtask
+
+  // Add one case's jobs to the throughput sums
+  task automatic count_throughput();
+    foreach (job_kind[job]) begin
+      if (job_first[job] < 0 || job_final[job] < 0) continue;
+      if (job_kind[job] == 1) begin
+        insert_bytes += job_bytes[job];
+        insert_cycles += job_final[job] - job_first[job] + 1;
+      end
+      if (job_kind[job] == 2) begin
+        match_bytes += job_bytes[job];
+        match_cycles += job_final[job] - job_first[job] + 1;
+      end
+    end
+  endtask
+
+  task automatic run_case(int index, int reset_length);
+    load_case(case_names[index]);
+    apply_settings(index);
+    if (errors() > 0) return;
+    noc.drop_reads();
+    noc.reads_accepted = 0;
+    noc.beats_returned = 0;
+    noc.error_beats = 0;
+    reset_for(reset_length, 1'b1);
+    finish_case();
+    count_throughput();
+  endtask
+
+  // Runs
+  task automatic run_cases();
+    if (case_names.size() == 0) fail("no case named: give +cases=NAME[,NAME...]");
+    foreach (case_names[index]) begin
+      if (errors() > 0) break;
+      run_case(index, 4 * RESET_MIN);
+    end
+  endtask
+
+  task automatic run_workload();
+    run_cases();
+    if (errors() > 0) return;
+    if (insert_cycles == 0 || match_cycles == 0) begin
+      fail("the workload has no insert job or no match job to measure");
+      return;
+    end
+    $display("FIGURE insert_bytes_per_cycle %0.3f", real'(insert_bytes) / real'(insert_cycles));
+    $display("FIGURE match_bytes_per_cycle %0.3f", real'(match_bytes) / real'(match_cycles));
+    $display("FIGURE read_lines_per_cycle %0.3f", real'(match_lines) / real'(match_cycles));
+    $display("FIGURE workload_start_ns %0.3f", load_start_ns);
+    $display("FIGURE workload_end_ns %0.3f", load_end_ns);
+  endtask
+
+  task automatic run_dense();
+    int   minimum;
+    real  rate;
+    minimum = setting("min_seq_rate", 95);
+    run_cases();
+    if (errors() > 0) return;
+    if (seq_beats < 2) begin
+      fail("the dense case gave fewer than two sequences to measure");
+      return;
+    end
+    rate = real'(seq_beats) / real'(seq_ready_at_final);
+    $display("FIGURE seq_beats_per_cycle %0.3f", rate);
+    if (match_cycles > 0) $display("measured %0.3f target bytes per cycle", real'(match_bytes) / real'(match_cycles));
+    if (rate * 100.0 < minimum)
+      fail($sformatf("%0d sequences moved in %0d cycles with seq_tready high, below %0d%% of one per cycle", seq_beats,
+                     seq_ready_at_final, minimum));
+  endtask
+
+  task automatic run_idle();
+    int      idle_cycles;
+    realtime idle_start;
+    idle_cycles = setting("idle_cycles", 3000);
+    reset_for(4 * RESET_MIN, 1'b0);
+    wait_cycles(INIT_LIMIT);
+    idle_start = $realtime;
+    $display("idle for %0d cycles", idle_cycles);
+    wait_cycles(idle_cycles);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+
+    // raise the temperature past the alarm code and back
+    set_sensor(12'd3100, 12'd2300);
+    wait_cycles(2 * SENSOR_GRACE);
+    if (!pm_alarm || pm_temp != 12'd3100) fail($sformatf("pm_alarm %0d, pm_temp %0d after the sensor gave 3100", pm_alarm, pm_temp));
+    set_sensor(12'd1500, 12'd2100);
+    wait_cycles(2 * SENSOR_GRACE);
+    if (pm_alarm || pm_temp != 12'd1500) fail($sformatf("pm_alarm %0d, pm_temp %0d after the sensor gave 1500", pm_alarm, pm_temp));
+    if (sensor_state != SENSOR_VALID) fail("sensor codes never became valid");
+    $display("alarm was high for %0d cycles", alarm_cycles);
+  endtask
+
+  task automatic run_reset_midtraffic();
+    int threshold;
+    int limit;
+    if (case_names.size() == 0) begin
+      fail("no case named: give +cases=NAME");
+      return;
+    end
+    load_case(case_names[0]);
+    apply_settings(0);
+    if (errors() > 0) return;
+    threshold = setting("reset_beats", 64);
+    noc.keep_on_reset = 1'b1;
+    reset_for(4 * RESET_MIN, 1'b1);
+    case_budget = 30000 + 8 * longint'(in_count + sw_count + exp_count) + 40 * longint'(noc_latency);
+    limit = 0;
+    while (noc.outstanding_beats < threshold && !case_done() && limit < 40000 && errors() == 0) begin
+      @(negedge clk);
+      limit++;
+    end
+    if (errors() > 0) return;
+    if (noc.outstanding_beats == 0) begin
+      fail("no read was outstanding to test the reset with");
+      return;
+    end
+    $display("reset with %0d read beats outstanding in %0d reads, %0d of %0d sequences seen", noc.outstanding_beats,
+             noc.outstanding_reads, seq_index, exp_count);
+    noc.reads_accepted = 0;
+    noc.beats_returned = 0;
+    noc.stale_beats = 0;
+    noc.error_beats = 0;
+    reset_for(RESET_MIN, 1'b1);
+    finish_case();
+    $display("%0d read beats from before the reset were returned after it", noc.stale_beats);
+    if (noc.stale_beats == 0) fail("no read beat from before the reset came back after it");
+  endtask
+
+  task automatic run_reset_min_random();
+    bit has_case;
+    has_case = case_names.size() > 0;
+    if (has_case) begin
+      load_case(case_names[0]);
+      apply_settings(0);
+      if (errors() > 0) return;
+    end
+
+    // first reset from the start state, then one in each sensor clock phase and at each point of a round
+    reset_for(RESET_MIN, 1'b0);
+    for (int phase = 0; phase < SENSOR_DIVIDE && errors() == 0; phase++) begin
+      while (sensor_state != SENSOR_VALID && errors() == 0) @(negedge clk);
+      repeat (phase) @(posedge pm_clk);
+      wait_cycles(phase);
+      $display("reset %0d of %0d: %0d sensor clocks and %0d cycles after valid codes", phase + 1, SENSOR_DIVIDE, phase, phase);
+      reset_for(RESET_MIN, has_case && phase == SENSOR_DIVIDE - 1);
+    end
+
+    // run the case from the first cycle after the last reset
+    if (errors() == 0 && has_case) finish_case();
+  endtask
+
+  // End the run with its verdict as the last line
+  task automatic finish_run();
+    if (errors() == 0) begin
+      $display("%0d cycles, no errors", cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d cycles, %0d errors", cycle, errors());
+      $display("BENCH FAIL: %0d errors, first: %s", errors(), first_error != "" ? first_error : noc.first_error);
+    end
+    $finish;
+  endtask
+
+  // Main
+  initial begin
+    string list;
+    int    start;
+    real   period_ps;
+
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = period_ns * 1000.0;
+    high_ps = int'(period_ps / 2.0);
+    low_ps = int'(period_ps) - high_ps;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case_dir=%s", case_root));
+    if ($value$plusargs("cases=%s", list)) begin
+      start = 0;
+      for (int position = 0; position <= list.len(); position++) begin
+        if (position == list.len() || list[position] == ",") begin
+          if (position > start) case_names.push_back(list.substr(start, position - 1));
+          start = position + 1;
+        end
+      end
+    end
+    max_cycles = setting("max_cycles", 400000);
+
+    // presets of the named runs
+    case (test_name)
+      "stalls": begin
+        preset["seq_stall"] = 30;
+        preset["seq_stall_len"] = 12;
+        preset["in_gap"] = 20;
+        preset["sw_gap"] = 30;
+        preset["ar_stall"] = 30;
+        preset["r_gap"] = 15;
+      end
+      "slow_noc", "reset_midtraffic": preset["noc_latency"] = 600;
+      default: ;
+    endcase
+
+    $display("test %s, clock %0d ps (%0d high), %0d cases", test_name, high_ps + low_ps, high_ps, case_names.size());
+    pvt_sensor_env::temp_code = temp_expected;
+    pvt_sensor_env::volt_code = volt_expected;
+    noc.enabled = 1'b1;
+
+    fork
+      forever begin
+        #(low_ps / 1000.0) clk = 1'b1;
+        #(high_ps / 1000.0) clk = 1'b0;
+      end
+    join_none
+
+    case (test_name)
+      "idle": run_idle();
+      "reset_midtraffic": run_reset_midtraffic();
+      "reset_min_random": run_reset_min_random();
+      "workload": run_workload();
+      "dense": run_dense();
+      "cases", "stalls", "slow_noc": run_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(8);
+    finish_run();
+  end
+
+endmodule

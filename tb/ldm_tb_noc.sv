@@ -1,0 +1,294 @@
+// Reference read port model
+`timescale 1ns/1ps
+
+module ldm_tb_noc (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         judged,
+  input  logic         traffic,
+  input  int           release_edges,
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [39:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  input  logic [3:0]   arid,
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [511:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast,
+  output logic [3:0]   rid
+);
+
+  localparam int ANSWER_LIMIT = 1024;
+  localparam int READY_SETTLE = 16;
+  localparam int MAX_SHOWN = 20;
+
+  typedef struct {
+    logic [39:0] address;
+    int          length;
+    longint      issued;
+    longint      due;
+    int          epoch;
+  } read_t;
+
+  // settings, written by the bench
+  int          latency = 128;
+  int          ar_stall = 0;
+  int          r_gap = 0;
+  bit          enabled = 1'b0;
+  bit          keep_on_reset = 1'b0;
+  logic [31:0] random_state = 32'h1234_5678;
+
+  // reference in force, written by the bench when a match job starts
+  bit          ref_known = 1'b0;
+  logic [39:0] ref_base = '0;
+  longint      ref_len = 0;
+
+  // memory image and error lines, by line address
+  logic [511:0] lines [longint];
+  bit           error_lines [longint];
+
+  // reads in flight, in order per ID
+  read_t  pending [16][$];
+  int     outstanding_beats = 0;
+  int     outstanding_reads = 0;
+  int     epoch = 0;
+
+  // burst on the R channel
+  bit     burst_active = 1'b0;
+  int     burst_id = 0;
+  int     burst_beat = 0;
+  logic   rvalid_q = 1'b0;
+  logic   arready_q = 1'b0;
+
+  // statistics
+  longint cycle = 0;
+  longint reads_accepted = 0;
+  longint beats_returned = 0;
+  longint stale_beats = 0;
+  longint missing_lines = 0;
+  longint error_beats = 0;
+  int     error_count = 0;
+  string  first_error = "";
+
+  // AR hold check
+  logic        ar_waiting = 1'b0;
+  logic [39:0] held_addr = '0;
+  logic [7:0]  held_len = '0;
+  logic [2:0]  held_size = '0;
+  logic [1:0]  held_burst = '0;
+  logic [3:0]  held_id = '0;
+
+  assign arready = arready_q && rst_n;
+  assign rvalid = rvalid_q && rst_n;
+
+  function automatic logic [31:0] xorshift(logic [31:0] x);
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    return x;
+  endfunction
+
+  function automatic bit chance(int percent);
+    random_state = xorshift(random_state);
+    return (random_state % 100) < percent;
+  endfunction
+
+  task automatic fail(string message);
+    error_count++;
+    if (first_error == "") first_error = message;
+    if (error_count <= MAX_SHOWN) $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endtask
+
+  // Load the memory image and the error lines of one case
+  task automatic clear_image();
+    lines.delete();
+    error_lines.delete();
+  endtask
+
+  task automatic load_image(string path, output int count, output bit found);
+    int          file;
+    string       text;
+    logic [39:0] address;
+    logic [511:0] data;
+    count = 0;
+    file = $fopen(path, "r");
+    found = file != 0;
+    if (!found) return;
+    while ($fgets(text, file)) begin
+      if ($sscanf(text, "%h %h", address, data) == 2) begin
+        lines[longint'(address >> 6)] = data;
+        count++;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  task automatic load_errors(string path, output int count, output bit found);
+    int          file;
+    string       text;
+    logic [39:0] address;
+    count = 0;
+    file = $fopen(path, "r");
+    found = file != 0;
+    if (!found) return;
+    while ($fgets(text, file)) begin
+      if ($sscanf(text, "%h", address) == 1) begin
+        error_lines[longint'(address >> 6)] = 1'b1;
+        count++;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // Forget every read, for a fresh case
+  task automatic drop_reads();
+    foreach (pending[id]) pending[id].delete();
+    outstanding_beats = 0;
+    outstanding_reads = 0;
+    burst_active = 1'b0;
+  endtask
+
+  // Check one read request against the port rules
+  task automatic check_request();
+    longint first_line;
+    longint line_count;
+    longint index;
+
+    if (araddr[5:0] != 6'd0) fail($sformatf("read address %h is not 64-byte aligned", araddr));
+    if (arsize != 3'd6) fail($sformatf("read at %h has arsize %0d, not 6", araddr, arsize));
+    if (arburst != 2'b01) fail($sformatf("read at %h has arburst %0d, not INCR", araddr, arburst));
+    if (arlen > 8'd3) fail($sformatf("read at %h has arlen %0d, above 3", araddr, arlen));
+    if (arid[3:2] != 2'b00) fail($sformatf("read at %h has arid %h, bits 3:2 not zero", araddr, arid));
+    if (int'(araddr[7:6]) + int'(arlen) > 3) fail($sformatf("read at %h, arlen %0d crosses a 256-byte boundary", araddr, arlen));
+
+    if (!ref_known) begin
+      fail($sformatf("read at %h before any match job started", araddr));
+      return;
+    end
+    first_line = longint'(ref_base) >> 6;
+    line_count = (ref_len + 63) / 64;
+    index = (longint'(araddr) >> 6) - first_line;
+    if (index < 0 || index + longint'(arlen) >= line_count)
+      fail($sformatf("read at %h, arlen %0d leaves the reference (base %h, %0d bytes)", araddr, arlen, ref_base, ref_len));
+  endtask
+
+  // AR channel
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (rst_n && ar_waiting && (!arvalid || araddr != held_addr || arlen != held_len || arsize != held_size ||
+                                arburst != held_burst || arid != held_id))
+      fail($sformatf("read request at %h changed or dropped before arready", held_addr));
+
+    if (judged && !traffic && arvalid)
+      fail("m_axi_arvalid high after reset before any ingress beat");
+
+    if (rst_n && arvalid && arready) begin
+      read_t request;
+      check_request();
+      request.address = araddr;
+      request.length = int'(arlen[1:0]) + 1;
+      request.issued = cycle;
+      request.due = cycle + latency;
+      request.epoch = epoch;
+      pending[arid].push_back(request);
+      outstanding_beats += request.length;
+      outstanding_reads++;
+      reads_accepted++;
+    end
+
+    ar_waiting <= rst_n && judged && arvalid && !arready;
+    held_addr <= araddr;
+    held_len <= arlen;
+    held_size <= arsize;
+    held_burst <= arburst;
+    held_id <= arid;
+
+    arready_q <= enabled && judged && !chance(ar_stall);
+  end
+
+  // Keep reads across a reset only where the run asks for it
+  always @(negedge rst_n) begin
+    epoch++;
+    if (!keep_on_reset) drop_reads();
+  end
+
+  // R channel
+  always @(posedge clk) begin
+    if (rst_n && judged && release_edges >= READY_SETTLE && !rready)
+      fail("m_axi_rready low after reset");
+
+    if (!rst_n) begin
+      rvalid_q <= 1'b0;
+    end else begin
+      bit moved;
+      moved = rvalid_q && rready;
+      if (moved) begin
+        read_t head;
+        head = pending[burst_id][0];
+        beats_returned++;
+        outstanding_beats--;
+        if (head.epoch != epoch) begin
+          stale_beats++;
+          if (release_edges >= ANSWER_LIMIT)
+            fail($sformatf("read at %h from before the reset was answered %0d cycles after it", head.address, release_edges));
+        end
+        if (burst_beat == 0 && cycle - head.issued > ANSWER_LIMIT)
+          fail($sformatf("read at %h answered %0d cycles after its request, above %0d", head.address, cycle - head.issued,
+                         ANSWER_LIMIT));
+        burst_beat++;
+        if (burst_beat == head.length) begin
+          void'(pending[burst_id].pop_front());
+          outstanding_reads--;
+          burst_active = 1'b0;
+        end
+      end
+
+      if (!rvalid_q || moved) begin
+        rvalid_q <= 1'b0;
+        if (!burst_active) begin
+          int start;
+          random_state = xorshift(random_state);
+          start = int'(random_state % 16);
+          for (int step = 0; step < 16 && !burst_active; step++) begin
+            int id;
+            id = (start + step) % 16;
+            if (pending[id].size() > 0 && pending[id][0].due <= cycle + 1) begin
+              burst_active = 1'b1;
+              burst_id = id;
+              burst_beat = 0;
+            end
+          end
+        end
+        if (burst_active && !chance(r_gap)) begin
+          read_t  head;
+          longint line;
+          head = pending[burst_id][0];
+          line = (longint'(head.address) >> 6) + burst_beat;
+          rvalid_q <= 1'b1;
+          rid <= 4'(burst_id);
+          rlast <= burst_beat == head.length - 1;
+          if (error_lines.exists(line)) begin
+            logic [511:0] noise;
+            for (int word = 0; word < 16; word++) begin
+              random_state = xorshift(random_state);
+              noise[32*word +: 32] = random_state;
+            end
+            rdata <= noise;
+            rresp <= 2'b10;
+            error_beats++;
+          end else begin
+            if (!lines.exists(line)) missing_lines++;
+            rdata <= lines.exists(line) ? lines[line] : '0;
+            rresp <= 2'b00;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
