@@ -1,0 +1,623 @@
+// Match merger and sequence former
+module ldm_merger
+  import ldm_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   init_done,
+  input  logic [POS_W-1:0]       cfg_ref_len,
+  input  logic [7:0]             cfg_min_match,
+
+  input  logic                   ord_valid,
+  output logic                   ord_ready,
+  input  logic                   ord_end,
+  input  logic [1:0]             ord_lane,
+  input  logic [POS_W-1:0]       ord_len,
+  input  logic [POS_W-1:0]       ord_t,
+  input  logic [1:0]             ord_job,
+  input  logic                   ord_bound_valid,
+  input  logic [POS_W-1:0]       ord_bound,
+  input  logic [1:0]             ord_bound_job,
+
+  input  logic [LANES-1:0]       res_valid,
+  output logic [LANES-1:0]       res_ready,
+  input  logic [LANES*2-1:0]     res_kind,
+  input  logic [LANES*POS_W-1:0] res_start,
+  input  logic [LANES*POS_W-1:0] res_end,
+  input  logic [LANES*REF_W-1:0] res_ref_start,
+  input  logic [LANES-1:0]       sure_valid,
+  input  logic [LANES*POS_W-1:0] sure_end,
+
+  output logic                   frontier_valid,
+  output logic [POS_W-1:0]       frontier,
+  output logic [1:0]             frontier_job,
+
+  input  logic                   sw_tvalid,
+  output logic                   sw_tready,
+  input  logic [63:0]            sw_tdata,
+  input  logic                   sw_tlast,
+
+  output logic                   seq_tvalid,
+  input  logic                   seq_tready,
+  output logic [127:0]           seq_tdata,
+  output logic                   seq_tlast,
+
+  output logic                   mrg_job_done,
+  output logic                   mrg_idle
+);
+
+  localparam int OFF_W = POS_W + 1;
+  localparam int ORDER_W = 1 + 2 + 2 + POS_W;
+  localparam int RESULT_W = 2 + POS_W + POS_W + REF_W;
+  localparam int MATCH_W = 1 + POS_W + POS_W + POS_W + OFF_W;
+  localparam int RECORD_W = 65;
+  localparam logic [1:0] KIND_MATCH = 2'd1;
+
+  // A sample's window starts 31 bytes before it, and backward extension
+  // reaches at most 255 bytes further, so no match of a sample starts
+  // before its position minus 286.
+  localparam logic [POS_W:0] WINDOW_REACH = (POS_W+1)'(286);
+  localparam logic [POS_W:0] BACK_REACH = (POS_W+1)'(255);
+
+  // Map a position to the earliest start of a match found from it
+  function automatic logic [POS_W-1:0] reach_back(input logic [POS_W-1:0] position,
+                                                  input logic [POS_W:0] reach);
+    logic [POS_W:0] difference;
+    difference = {1'b0, position} - reach;
+    if (difference[POS_W]) begin
+      return '0;
+    end
+    return difference[POS_W-1:0];
+  endfunction
+
+  // order FIFO
+  logic [POS_W-1:0]   order_p;
+  logic [ORDER_W-1:0] order_in;
+  logic [ORDER_W-1:0] order_out;
+  logic               order_valid;
+  logic               order_head_end;
+  logic [1:0]         order_head_job;
+  logic [1:0]         order_head_lane;
+  logic [POS_W-1:0]   order_head_value;
+  logic               fetch;
+
+  assign order_p = ord_t + POS_W'(31);
+  assign order_in = {ord_end, ord_job, ord_lane, ord_end ? ord_len : order_p};
+
+  ldm_merge_fifo #(
+    .WIDTH(ORDER_W),
+    .DEPTH(2)
+  ) u_order_fifo (
+    .clk,
+    .rst,
+    .in_valid(ord_valid),
+    .in_ready(ord_ready),
+    .in_data(order_in),
+    .in_enable(ord_valid),
+    .out_valid(order_valid),
+    .out_ready(fetch),
+    .out_data(order_out)
+  );
+
+  assign {order_head_end, order_head_job, order_head_lane, order_head_value} = order_out;
+
+  // lane result FIFOs
+  logic [LANES-1:0]    result_valid;
+  logic [LANES-1:0]    result_pop;
+  logic [RESULT_W-1:0] result_out [LANES];
+
+  for (genvar k = 0; k < LANES; k++) begin : g_result
+    ldm_merge_fifo #(
+      .WIDTH(RESULT_W),
+      .DEPTH(2)
+    ) u_result_fifo (
+      .clk,
+      .rst,
+      .in_valid(res_valid[k]),
+      .in_ready(res_ready[k]),
+      .in_data({res_kind[2*k +: 2],
+                res_start[POS_W*k +: POS_W],
+                res_end[POS_W*k +: POS_W],
+                res_ref_start[REF_W*k +: REF_W]}),
+      .in_enable(res_valid[k]),
+      .out_valid(result_valid[k]),
+      .out_ready(result_pop[k]),
+      .out_data(result_out[k])
+    );
+  end
+
+  // sure ends and bound, registered at the boundary
+  logic [LANES-1:0] sure_valid_q;
+  logic [POS_W-1:0] sure_end_q [LANES];
+  logic             bound_valid_q;
+  logic [POS_W-1:0] bound_q;
+  logic [1:0]       bound_job_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sure_valid_q <= '0;
+      bound_valid_q <= 1'b0;
+    end else begin
+      sure_valid_q <= sure_valid;
+      bound_valid_q <= ord_bound_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      sure_end_q[k] <= sure_end[POS_W*k +: POS_W];
+    end
+    bound_q <= ord_bound;
+    bound_job_q <= ord_bound_job;
+  end
+
+  // fetch: pair the oldest sample with its lane result
+  logic [RESULT_W-1:0] head_result;
+  logic               head_ready;
+  logic               dec_valid;
+  logic               dec_free;
+
+  assign head_result = result_out[order_head_lane];
+  assign head_ready = order_valid & (order_head_end | result_valid[order_head_lane]);
+  assign fetch = head_ready & dec_free;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      result_pop[k] = fetch & ~order_head_end & (order_head_lane == 2'(k));
+    end
+  end
+
+  // decide stage registers
+  logic               dec_end;
+  logic [1:0]         dec_kind;
+  logic [POS_W-1:0]   dec_p;
+  logic [POS_W-1:0]   dec_start;
+  logic [POS_W-1:0]   dec_stop;
+  logic [POS_W:0]     dec_stop_mm;
+  logic [REF_W-1:0]   dec_ref;
+  logic               exe_free;
+
+  assign dec_free = ~dec_valid | exe_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_valid <= 1'b0;
+    end else if (dec_free) begin
+      dec_valid <= head_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      dec_end <= order_head_end;
+      dec_p <= order_head_value;
+      {dec_kind, dec_start, dec_stop, dec_ref} <= head_result;
+      dec_stop_mm <= {1'b0, head_result[REF_W +: POS_W]} + {{(POS_W-7){1'b0}}, cfg_min_match};
+    end
+  end
+
+  // LDM selection
+  logic             fresh;
+  logic [POS_W-1:0] last_end;
+  logic [POS_W:0]   last_end_mm;
+  logic [1:0]       dec_job;
+  logic             position_clear;
+  logic             stop_clear;
+  logic             keep_start;
+  logic             accept;
+  logic             dec_advance;
+
+  assign position_clear = (dec_p >= last_end);
+  assign stop_clear = ({1'b0, dec_stop} >= last_end_mm);
+  assign keep_start = (dec_start >= last_end);
+  assign accept = dec_valid & ~dec_end & (dec_kind == KIND_MATCH) & (fresh | (position_clear & stop_clear));
+  assign dec_advance = dec_valid & exe_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh <= 1'b1;
+      last_end <= '0;
+      last_end_mm <= '0;
+      dec_job <= '0;
+    end else if (dec_advance & dec_end) begin
+      fresh <= 1'b1;
+      last_end <= '0;
+      last_end_mm <= '0;
+      dec_job <= dec_job + 1'b1;
+    end else if (dec_advance & accept) begin
+      fresh <= 1'b0;
+      last_end <= dec_stop;
+      last_end_mm <= dec_stop_mm;
+    end
+  end
+
+  // execute stage: trim, length and offset
+  logic             exe_valid;
+  logic             exe_end;
+  logic [POS_W-1:0] exe_p;
+  logic [POS_W-1:0] exe_start;
+  logic [POS_W-1:0] exe_stop;
+  logic [REF_W-1:0] exe_ref;
+  logic [POS_W-1:0] exe_limit;
+  logic             exe_trim;
+  logic             queue_ready;
+
+  assign exe_free = ~exe_valid | queue_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      exe_valid <= 1'b0;
+    end else if (exe_free) begin
+      exe_valid <= dec_valid & (accept | dec_end);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dec_advance) begin
+      exe_end <= dec_end;
+      exe_p <= dec_p;
+      exe_start <= dec_start;
+      exe_stop <= dec_stop;
+      exe_ref <= dec_ref;
+      exe_limit <= last_end;
+      exe_trim <= ~fresh & ~keep_start;
+    end
+  end
+
+  logic [POS_W-1:0]   exe_first;
+  logic [POS_W-1:0]   exe_length;
+  logic [OFF_W-1:0]   exe_offset;
+  logic [MATCH_W-1:0] queue_in;
+
+  assign exe_first = exe_trim ? exe_limit : exe_start;
+  assign exe_length = exe_trim ? (exe_stop - exe_limit) : (exe_stop - exe_start);
+  assign exe_offset = {1'b0, exe_start} + {1'b0, cfg_ref_len} - {{(OFF_W-REF_W){1'b0}}, exe_ref};
+  assign queue_in = exe_end ? {1'b1, {POS_W{1'b0}}, exe_p, {POS_W{1'b0}}, {OFF_W{1'b0}}}
+                            : {1'b0, exe_first, exe_stop, exe_length, exe_offset};
+
+  // LDM match queue
+  logic               match_valid;
+  logic               match_pop;
+  logic [MATCH_W-1:0] match_out;
+  logic               match_end;
+  logic [POS_W-1:0]   match_start;
+  logic [POS_W-1:0]   match_stop;
+  logic [POS_W-1:0]   match_length;
+  logic [OFF_W-1:0]   match_offset;
+
+  ldm_merge_fifo #(
+    .WIDTH(MATCH_W),
+    .DEPTH(4)
+  ) u_match_fifo (
+    .clk,
+    .rst,
+    .in_valid(exe_valid),
+    .in_ready(queue_ready),
+    .in_data(queue_in),
+    .in_enable(1'b1),
+    .out_valid(match_valid),
+    .out_ready(match_pop),
+    .out_data(match_out)
+  );
+
+  assign {match_end, match_start, match_stop, match_length, match_offset} = match_out;
+
+  // short-window record FIFO
+  logic                record_valid;
+  logic                record_pop;
+  logic [RECORD_W-1:0] record_out;
+  logic                record_last;
+  logic [POS_W-1:0]    record_offset;
+  logic [15:0]         record_length;
+  logic [POS_W-1:0]    record_start;
+
+  ldm_merge_fifo #(
+    .WIDTH(RECORD_W),
+    .DEPTH(2)
+  ) u_record_fifo (
+    .clk,
+    .rst,
+    .in_valid(sw_tvalid),
+    .in_ready(sw_tready),
+    .in_data({sw_tlast, sw_tdata}),
+    .in_enable(sw_tvalid & init_done),
+    .out_valid(record_valid),
+    .out_ready(record_pop),
+    .out_data(record_out)
+  );
+
+  assign {record_last, record_offset, record_length, record_start} = record_out;
+
+  // merge order: records and LDM matches by start, a record first on a tie
+  logic             records_done;
+  logic [1:0]       merge_job;
+  logic [1:0]       merge_job_next;
+  logic             lower_inf;
+  logic [POS_W-1:0] lower_bound;
+  logic             record_avail;
+  logic             record_drop;
+  logic             record_first;
+  logic             record_clear;
+  logic             take_record;
+  logic             take_match;
+  logic             take_end;
+  logic             next_valid;
+  logic             next_free;
+  logic             next_consume;
+
+  assign record_avail = record_valid & ~records_done & (record_length != 16'd0);
+  assign record_drop = record_valid & ~records_done & (record_length == 16'd0);
+  assign record_first = (record_start <= match_start);
+  assign record_clear = lower_inf | (record_start <= lower_bound);
+  assign take_record = record_avail & (match_valid ? (match_end | record_first) : record_clear);
+  assign take_match = match_valid & ~match_end & (records_done | (record_avail & ~record_first));
+  assign take_end = match_valid & match_end & records_done;
+  assign next_free = ~next_valid | next_consume;
+  assign record_pop = record_drop | (take_record & next_free);
+  assign match_pop = (take_match | take_end) & next_free;
+  assign merge_job_next = merge_job + 2'(take_end & next_free);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      records_done <= 1'b0;
+      merge_job <= '0;
+    end else begin
+      merge_job <= merge_job_next;
+      if (record_pop & record_last) begin
+        records_done <= 1'b1;
+      end else if (take_end & next_free) begin
+        records_done <= 1'b0;
+      end
+    end
+  end
+
+  // Records may pass only up to the earliest start that any LDM match not
+  // yet queued can still take. Take it from the oldest sample in flight,
+  // else from the order bound; a stale value is still a valid bound.
+  logic             oldest_inf;
+  logic [POS_W-1:0] oldest_reach;
+
+  always_comb begin
+    oldest_inf = 1'b0;
+    oldest_reach = '0;
+    if (exe_valid) begin
+      oldest_inf = exe_end;
+      oldest_reach = reach_back(exe_p, WINDOW_REACH);
+    end else if (dec_valid) begin
+      oldest_inf = dec_end;
+      oldest_reach = reach_back(dec_p, WINDOW_REACH);
+    end else if (order_valid) begin
+      oldest_inf = order_head_end;
+      oldest_reach = reach_back(order_head_value, WINDOW_REACH);
+    end else if (ord_valid) begin
+      oldest_inf = ord_end;
+      oldest_reach = reach_back(ord_t, BACK_REACH);
+    end else if (bound_valid_q & (bound_job_q == merge_job_next)) begin
+      oldest_reach = reach_back(bound_q, WINDOW_REACH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lower_inf <= 1'b0;
+      lower_bound <= '0;
+    end else begin
+      lower_inf <= oldest_inf;
+      lower_bound <= oldest_reach;
+    end
+  end
+
+  // next item register
+  logic               next_end;
+  logic               next_record;
+  logic               next_ldm;
+  logic [POS_W-1:0]   next_start;
+  logic [POS_W-1:0]   next_stop;
+  logic [POS_W-1:0]   next_length;
+  logic [OFF_W-1:0]   next_offset;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_valid <= 1'b0;
+    end else if (next_free) begin
+      next_valid <= take_record | take_match | take_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_free) begin
+      next_end <= take_end;
+      next_record <= take_record;
+      next_ldm <= ~take_record & ~take_end;
+      if (take_record) begin
+        next_start <= record_start;
+        next_stop <= record_start + POS_W'(record_length);
+        next_length <= POS_W'(record_length);
+        next_offset <= OFF_W'(record_offset);
+      end else begin
+        next_start <= match_start;
+        next_stop <= match_stop;
+        next_length <= match_length;
+        next_offset <= match_offset;
+      end
+    end
+  end
+
+  // pending item: the longer wins on overlap, a record on equal length
+  logic               pending_valid;
+  logic               pending_ldm;
+  logic [POS_W-1:0]   pending_start;
+  logic [POS_W-1:0]   pending_stop;
+  logic [POS_W-1:0]   pending_length;
+  logic [OFF_W-1:0]   pending_offset;
+  logic               out_room;
+  logic               overlap;
+  logic               longer;
+  logic               step;
+  logic               emit;
+  logic               load_pending;
+
+  assign overlap = (next_start < pending_stop);
+  assign longer = (next_length > pending_length) | ((next_length == pending_length) & next_record);
+  assign step = next_valid & (out_room | (~pending_valid & ~next_end));
+  assign emit = step & (next_end | (pending_valid & ~overlap));
+  assign load_pending = step & ~next_end & (~pending_valid | ~overlap | longer);
+  assign next_consume = step & ~(next_end & pending_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+    end else if (step & next_end) begin
+      pending_valid <= 1'b0;
+    end else if (load_pending) begin
+      pending_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_pending) begin
+      pending_ldm <= next_ldm;
+      pending_start <= next_start;
+      pending_stop <= next_stop;
+      pending_length <= next_length;
+      pending_offset <= next_offset;
+    end
+  end
+
+  // sequence formation
+  logic [POS_W-1:0] previous_end;
+  logic [POS_W-1:0] emit_base;
+  logic [POS_W-1:0] emit_literal;
+  logic [POS_W-1:0] emit_length;
+  logic [OFF_W-1:0] emit_offset;
+  logic             emit_ldm;
+  logic             emit_last;
+
+  assign emit_base = pending_valid ? pending_start : next_stop;
+  assign emit_literal = emit_base - previous_end;
+  assign emit_length = pending_valid ? pending_length : '0;
+  assign emit_offset = pending_valid ? pending_offset : '0;
+  assign emit_ldm = pending_valid & pending_ldm;
+  assign emit_last = ~pending_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      previous_end <= '0;
+    end else if (emit) begin
+      previous_end <= pending_valid ? pending_stop : '0;
+    end
+  end
+
+  // Output skid buffer. seq_tready only steers the load enables, so a
+  // sequence can leave every cycle from registers.
+  logic             skid_valid;
+  logic             skid_ldm;
+  logic             skid_last;
+  logic [POS_W-1:0] skid_literal;
+  logic [POS_W-1:0] skid_length;
+  logic [OFF_W-1:0] skid_offset;
+  logic             out_ldm;
+  logic [POS_W-1:0] out_literal;
+  logic [POS_W-1:0] out_length;
+  logic [OFF_W-1:0] out_offset;
+  logic             out_free;
+
+  assign out_room = ~skid_valid;
+  assign out_free = seq_tready | ~seq_tvalid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      seq_tvalid <= skid_valid | emit;
+      skid_valid <= 1'b0;
+    end else if (emit) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free & skid_valid) begin
+      out_ldm <= skid_ldm;
+      seq_tlast <= skid_last;
+      out_literal <= skid_literal;
+      out_length <= skid_length;
+      out_offset <= skid_offset;
+    end else if (out_free & emit) begin
+      out_ldm <= emit_ldm;
+      seq_tlast <= emit_last;
+      out_literal <= emit_literal;
+      out_length <= emit_length;
+      out_offset <= emit_offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~out_free & emit) begin
+      skid_ldm <= emit_ldm;
+      skid_last <= emit_last;
+      skid_literal <= emit_literal;
+      skid_length <= emit_length;
+      skid_offset <= emit_offset;
+    end
+  end
+
+  assign seq_tdata = {31'd0, out_ldm,
+                      {(32-OFF_W){1'b0}}, out_offset,
+                      {(32-POS_W){1'b0}}, out_length,
+                      {(32-POS_W){1'b0}}, out_literal};
+
+  // frontier for the lanes
+  logic head_sure;
+
+  assign head_sure = ~dec_valid & order_valid & ~order_head_end & ~result_valid[order_head_lane]
+                   & sure_valid_q[order_head_lane] & (fresh | (order_head_value >= last_end));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frontier_valid <= 1'b0;
+      frontier <= '0;
+      frontier_job <= '0;
+    end else begin
+      frontier_valid <= 1'b1;
+      frontier <= head_sure ? sure_end_q[order_head_lane] : last_end;
+      frontier_job <= dec_job;
+    end
+  end
+
+  // job done and idle
+  logic busy;
+  logic waking;
+
+  assign busy = order_valid | (|result_valid) | record_valid | match_valid | dec_valid | exe_valid
+              | next_valid | pending_valid | records_done | seq_tvalid | skid_valid | mrg_job_done;
+  assign waking = ord_valid | (|res_valid) | sw_tvalid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mrg_job_done <= 1'b0;
+      mrg_idle <= 1'b0;
+    end else begin
+      mrg_job_done <= seq_tvalid & seq_tready & seq_tlast;
+      mrg_idle <= ~busy & ~waking;
+    end
+  end
+
+  // protocol checks
+  always_ff @(posedge clk) begin
+    if (~rst & fetch & ~order_head_end) begin
+      assert (order_head_job == dec_job + 2'(dec_valid & dec_end))
+        else $error("order entry of job %0d out of sequence", order_head_job);
+    end
+    if (~rst & record_drop) begin
+      assert (record_last)
+        else $error("short-window terminator without tlast");
+    end
+    if (~rst & emit) begin
+      assert (emit_base >= previous_end)
+        else $error("sequence starts before the previous match end");
+    end
+  end
+
+endmodule
