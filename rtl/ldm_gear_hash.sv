@@ -1,0 +1,279 @@
+// Gear rolling hash
+module ldm_gear_hash
+  import ldm_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic                ing_valid,
+  input  logic [127:0]        ing_data,
+  input  logic [4:0]          ing_count,
+  input  logic [1:0]          ing_kind,
+  input  logic                ing_first,
+  input  logic                ing_last,
+  input  logic [POS_W-1:0]    ing_pos,
+  input  logic [BEAT_W-1:0]   ing_beat,
+  input  logic [3:0]          cfg_rate_log,
+
+  output logic                hsh_valid,
+  output logic [16*32-1:0]    hsh_hash,
+  output logic [15:0]         hsh_sample,
+  output logic [1:0]          hsh_kind,
+  output logic                hsh_first,
+  output logic                hsh_last,
+  output logic [POS_W-1:0]    hsh_pos,
+  output logic [4:0]          hsh_count,
+  output logic [BEAT_W-1:0]   hsh_beat,
+  output logic                hsh_idle
+);
+
+  localparam int BYTES = 16;
+
+  typedef logic [31:0] word_t;
+
+  typedef struct packed {
+    logic [1:0]        kind;
+    logic              first;
+    logic              last;
+    logic [POS_W-1:0]  pos;
+    logic [4:0]        count;
+    logic [BEAT_W-1:0] beat;
+  } info_t;
+
+  function automatic logic [255:0][31:0] gear_table();
+    for (int i = 0; i < 256; i++)
+      gear_table[i] = gear(i);
+  endfunction
+
+  localparam logic [255:0][31:0] GEAR = gear_table();
+
+  // Reduce the first count rows to two with 3:2 compressors.
+  function automatic logic [1:0][31:0] compress(input logic [11:0][31:0] terms, input int count);
+    logic [11:0][31:0] rows;
+    logic [11:0][31:0] next;
+    int remaining;
+    int used;
+    rows = terms;
+    remaining = count;
+    for (int level = 0; level < 5; level++) begin
+      next = '0;
+      used = 0;
+      for (int group = 0; group < 4; group++) begin
+        if (remaining > 2 && 3 * group + 2 < remaining) begin
+          next[used] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
+          next[used+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2])
+                          | (rows[3*group+1] & rows[3*group+2])) << 1;
+          used += 2;
+        end
+      end
+      for (int row = 0; row < 12; row++) begin
+        if (row < remaining && (remaining <= 2 || row >= 3 * (remaining / 3))) begin
+          next[used] = rows[row];
+          used += 1;
+        end
+      end
+      rows = next;
+      remaining = used;
+    end
+    compress[0] = rows[0];
+    compress[1] = rows[1];
+  endfunction
+
+  // Stage 2: gear lookups
+  // Bytes are taken in triples (3t, 3t+1, 3t+2). Each complete triple is compressed here to a
+  // sum and a carry row, which every later position shares, so stage 3 needs one level less.
+  localparam int TRIPLES = 5;
+
+  logic                 valid_2;
+  info_t                info_2;
+  word_t [BYTES-1:0]    gear_d;
+  word_t [TRIPLES-1:0]  triple_sum_2;
+  word_t [TRIPLES-1:0]  triple_carry_2;
+  word_t [TRIPLES-1:0]  triple_first_2;
+  word_t [TRIPLES-1:0]  triple_second_2;
+  word_t                last_gear_2;
+
+  always_comb begin
+    for (int j = 0; j < BYTES; j++)
+      gear_d[j] = GEAR[ing_data[8*j+:8]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      valid_2 <= 1'b0;
+    else
+      valid_2 <= ing_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    info_2 <= '{kind: ing_kind, first: ing_first, last: ing_last, pos: ing_pos,
+                count: ing_count, beat: ing_beat};
+    for (int t = 0; t < TRIPLES; t++) begin
+      triple_sum_2[t] <= (gear_d[3*t] << 2) ^ (gear_d[3*t+1] << 1) ^ gear_d[3*t+2];
+      triple_carry_2[t] <= (((gear_d[3*t] << 2) & (gear_d[3*t+1] << 1))
+                            | ((gear_d[3*t] << 2) & gear_d[3*t+2])
+                            | ((gear_d[3*t+1] << 1) & gear_d[3*t+2])) << 1;
+      triple_first_2[t] <= gear_d[3*t];
+      triple_second_2[t] <= gear_d[3*t+1];
+    end
+    last_gear_2 <= gear_d[BYTES-1];
+  end
+
+  // Stage 3: shifted prefix sums in carry-save form
+  // sum(j) = sum over m <= j of gear(m) << (j - m)
+  logic               valid_3;
+  info_t              info_3;
+  word_t [BYTES-1:0]  prefix_sum_3;
+  word_t [BYTES-1:0]  prefix_carry_3;
+  word_t [BYTES-1:0]  prefix_sum_d;
+  word_t [BYTES-1:0]  prefix_carry_d;
+
+  always_comb begin
+    for (int j = 0; j < BYTES; j++) begin
+      logic [11:0][31:0] terms;
+      logic [1:0][31:0] reduced;
+      int count;
+      terms = '0;
+      count = 0;
+      for (int t = 0; t < TRIPLES; t++) begin
+        if (3 * t + 2 <= j) begin
+          terms[count] = triple_sum_2[t] << (j - 3 * t - 2);
+          terms[count+1] = triple_carry_2[t] << (j - 3 * t - 2);
+          count += 2;
+        end
+        else if (3 * t + 1 == j) begin
+          terms[count] = triple_first_2[t] << 1;
+          terms[count+1] = triple_second_2[t];
+          count += 2;
+        end
+        else if (3 * t == j) begin
+          terms[count] = triple_first_2[t];
+          count += 1;
+        end
+      end
+      if (j == BYTES - 1) begin
+        terms[count] = last_gear_2;
+        count += 1;
+      end
+      reduced = compress(terms, count);
+      prefix_sum_d[j] = reduced[0];
+      prefix_carry_d[j] = reduced[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      valid_3 <= 1'b0;
+    else
+      valid_3 <= valid_2;
+  end
+
+  always_ff @(posedge clk) begin
+    info_3 <= info_2;
+    prefix_sum_3 <= prefix_sum_d;
+    prefix_carry_3 <= prefix_carry_d;
+  end
+
+  // Stage 4: position hashes and the state loop
+  // h(pos + j) = (state << (j + 1)) + sum(j), where state is h of the previous beat's last byte.
+  logic               valid_4;
+  info_t              info_4;
+  word_t [BYTES-1:0]  hash_d;
+  word_t [BYTES-1:0]  hash_4;
+  word_t              state;
+
+  always_comb begin
+    for (int j = 0; j < BYTES; j++) begin
+      word_t shifted;
+      word_t partial;
+      word_t carry;
+      shifted = state << (j + 1);
+      partial = shifted ^ prefix_sum_3[j] ^ prefix_carry_3[j];
+      carry = ((shifted & prefix_sum_3[j]) | (shifted & prefix_carry_3[j])
+               | (prefix_sum_3[j] & prefix_carry_3[j])) << 1;
+      hash_d[j] = partial + carry;
+    end
+  end
+
+  // The state register is the only single-cycle loop of the hash. It is cleared as a job's
+  // first beat enters stage 3, which keeps the restart off the loop and off the wide fan-out.
+  always_ff @(posedge clk) begin
+    if (valid_2 && info_2.first)
+      state <= '0;
+    else if (valid_3)
+      state <= hash_d[BYTES-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      valid_4 <= 1'b0;
+    else
+      valid_4 <= valid_3;
+  end
+
+  always_ff @(posedge clk) begin
+    info_4 <= info_3;
+    hash_4 <= hash_d;
+  end
+
+  // Stage 5: sample flags
+  // Positions in a beat are pos + j with pos a multiple of 16, so p >= 31 and
+  // p <= 2,097,151 reduce to tests on pos alone.
+  logic [31:0] top_mask;
+  logic        past_window;
+  logic        last_window_byte;
+  logic        insert_in_range;
+  logic [15:0] sample_d;
+
+  always_comb begin
+    if (cfg_rate_log <= 4'd6)
+      top_mask = 32'hFC00_0000;
+    else if (cfg_rate_log == 4'd7)
+      top_mask = 32'hFE00_0000;
+    else
+      top_mask = 32'hFF00_0000;
+  end
+
+  assign past_window = info_4.pos[POS_W-1:5] != '0;
+  assign last_window_byte = info_4.pos[4];
+  assign insert_in_range = info_4.pos[POS_W-1:21] == '0;
+
+  always_comb begin
+    for (int j = 0; j < BYTES; j++) begin
+      logic in_window;
+      logic in_range;
+      in_window = past_window || (last_window_byte && j == BYTES - 1);
+      in_range = (info_4.kind != 2'd1) || insert_in_range;
+      sample_d[j] = (5'(j) < info_4.count) && in_window && in_range
+                    && ((hash_4[j] & top_mask) == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      hsh_valid <= 1'b0;
+    else
+      hsh_valid <= valid_4;
+  end
+
+  always_ff @(posedge clk) begin
+    hsh_hash <= hash_4;
+    hsh_sample <= sample_d;
+    hsh_kind <= info_4.kind;
+    hsh_first <= info_4.first;
+    hsh_last <= info_4.last;
+    hsh_pos <= info_4.pos;
+    hsh_count <= info_4.count;
+    hsh_beat <= info_4.beat;
+  end
+
+  assign hsh_idle = !(valid_2 || valid_3 || valid_4 || hsh_valid);
+
+  // Beats start on a 16-byte boundary of the job
+  always_ff @(posedge clk) begin
+    if (!rst && valid_4)
+      assert (info_4.pos[3:0] == 4'd0)
+      else $error("beat position %0d is not a multiple of 16", info_4.pos);
+  end
+
+endmodule
