@@ -28,7 +28,6 @@ class Case:
     memory: Memory
     errors: list = field(default_factory=list)
     params: dict = field(default_factory=dict)
-    before_reset: tuple = None
     result: object = None
 
 
@@ -180,7 +179,7 @@ def workload():
 
 def idle():
     case = Case('idle', 'No job, sensor running (idle activity)', '-', [], [], Memory())
-    case.params = {'run_cycles': 8192}
+    case.params = {'idle_cycles': 3000}
     return case
 
 
@@ -289,6 +288,9 @@ def finding5_trim():
     require(any(6300 <= p < 6363 and outcome == 'short' for p, outcome, _, _ in trace)
             and not any(6300 <= item[0] < 6363 for item in accepted), 'remainder of 63 bytes')
     require(all(item.length >= 64 for item in job.emitted), 'short match emitted')
+
+    # a discarded sample whose own candidate runs far past later, accepted samples
+    require(any(3331 <= p < 3400 and outcome == 'behind' for p, outcome, _, _ in trace), 'no discarded sample in both copies')
     case.params = {'noc_latency': 200}
     return case
 
@@ -506,7 +508,7 @@ def records_ties():
               (4700, 200, 'ldm'), (5290, 10, 'record'), (5300, 200, 'ldm'), (5500, 20, 'record'),
               (5980, 20, 'record')]
     require(emitted_kinds(job) == wanted, f'emitted {emitted_kinds(job)}')
-    case.params = {'noc_latency': 50, 'seq_stall': 30, 'sw_gap': 3}
+    case.params = {'noc_latency': 50, 'in_gap': 10, 'sw_gap': 30, 'seq_stall': 30}
     return case
 
 
@@ -525,51 +527,55 @@ def small_job(source, ref_size, target_plan):
 
 def reset_midtraffic():
     source = Source(0x100D)
-    base_1 = 0x00_0D00_0000
-    base_2 = 0x00_0D80_0000
-    plan_1 = [('literals', 500), ('copy', (100, 3000)), ('literals', 400), ('copy', (3500, 4000)),
-              ('literals', 300), ('copy', (200, 6000)), ('literals', 300), ('copy', (6500, 1500)),
-              ('literals', 1000), ('copy', (0, 7000))]
-    reference_1, target_1, records_1 = small_job(source, 8192, plan_1)
-    plan_2 = [('literals', 300), ('copy', (500, 2000)), ('literals', 600), ('copy', (3000, 800)),
+    base_a = 0x00_0D00_0000
+    base_b = 0x00_0D80_0000
+
+    # scattered copies keep every lane fetching when the reset comes
+    plan_a = [('literals', 300)]
+    for start in source.rng.sample(range(0, 7800, 100), 40):
+        plan_a += [('copy', (start, 300)), ('literals', 120)]
+    plan_a += [('copy', (0, 6000)), ('literals', 200)]
+    reference_a, target_a, records_a = small_job(source, 8192, plan_a)
+
+    # a second job set on other data, so that stale lines cannot pass as right ones
+    plan_b = [('literals', 300), ('copy', (500, 2000)), ('literals', 600), ('copy', (3000, 800)),
               ('literals', 500)]
-    reference_2, target_2, records_2 = small_job(source, 4096, plan_2)
-    memory = memory_of((base_1, reference_1), (base_2, reference_2))
-    before = (job_packets(base_1, reference_1, target_1), [records_1])
-    case = Case('reset_midtraffic', 'Reset with reads outstanding at the slowest NoC, then clean jobs', '6, 7',
-                job_packets(base_2, reference_2, target_2),
-                [records_2], memory, before_reset=before)
+    reference_b, target_b, records_b = small_job(source, 4096, plan_b)
+    packets = job_packets(base_a, reference_a, target_a) + job_packets(base_b, reference_b, target_b)
+    case = Case('reset_midtraffic', 'Many reads outstanding at the reset, then the whole case from a clean state',
+                '6, 7', packets, [records_a, records_b], memory_of((base_a, reference_a), (base_b, reference_b)))
     run_case(case)
-    case.params = {'noc_latency': 1000, 'reset_at': 1200, 'reset_length': 16}
+    case.params = {'noc_latency': 1000, 'reset_beats': 128}
     return case
 
 
-def reset_first_transfer():
-    source = Source(0x100E)
-    base_1 = 0x00_0E00_0000
-    base_2 = 0x00_0E80_0000
-    reference_1, target_1, records_1 = small_job(source, 2048, [('literals', 200), ('copy', (0, 1800))])
-    reference_2, target_2, records_2 = small_job(source, 2048,
-                                                 [('literals', 100), ('copy', (300, 1500)), ('literals', 600)])
-    memory = memory_of((base_1, reference_1), (base_2, reference_2))
-    before = (job_packets(base_1, reference_1, target_1), [records_1])
-    case = Case('reset_first_transfer', 'Beats offered through a reset, taken on the first cycle allowed', '6',
-                job_packets(base_2, reference_2, target_2), [records_2], memory,
-                before_reset=before)
-    run_case(case)
-    case.params = {'noc_latency': 64, 'reset_at': 200, 'reset_length': 16, 'hold_valid_through_reset': 1}
-    return case
-
-
-def reset_random_start():
+def reset_min_random():
     source = Source(0x100F)
     base = 0x00_0F00_0000
     reference, target, records = small_job(source, 3072,
                                            [('literals', 200), ('copy', (100, 2000)), ('literals', 800)])
-    case = Case('reset_random_start', 'Minimum-length reset from random register values',
-                '7', job_packets(base, reference, target), [records], memory_of((base, reference)))
+    case = Case('reset_min_random', 'Short job set run from the first cycle after minimum-length resets',
+                '6, 7', job_packets(base, reference, target), [records], memory_of((base, reference)))
     run_case(case)
-    case.params = {'noc_latency': 128, 'reset_length': 16, 'random_start': 1}
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def dense_records():
+    source = Source(0x1010)
+    base = 0x00_1000_0000
+    reference = source.bytes(1024)
+    target = source.bytes(32 * 1024)
+
+    # one 8-byte repeat at distance 16 in every beat
+    records = []
+    for start in range(20, len(target) - 8, 16):
+        target[start:start + 8] = target[start - 16:start - 8]
+        records.append((start, 8, 16))
+    case = Case('dense_records', 'One short-window record in every target beat, no LDM match', '10',
+                job_packets(base, reference, target), [records], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require(not job.ldm and len(job.sequences) == len(records) + 1, 'dense sequences')
     return case
 
 
@@ -588,9 +594,9 @@ CASES = {
     'errors': errors_case,
     'config_midstream': config_midstream,
     'records_ties': records_ties,
+    'dense_records': dense_records,
     'reset_midtraffic': reset_midtraffic,
-    'reset_first_transfer': reset_first_transfer,
-    'reset_random_start': reset_random_start,
+    'reset_min_random': reset_min_random,
 }
 
 
@@ -639,16 +645,6 @@ def write_case(case, seed):
     directory.mkdir(parents=True, exist_ok=True)
     packets = case.packets
     sw = case.sw
-    jobs = case.result.jobs
-    after_ingress = 0
-    after_sw = 0
-    if case.before_reset:
-        after_ingress = len(ingress_lines(case.before_reset[0]))
-        after_sw = len(sw_lines(case.before_reset[1]))
-        packets = case.before_reset[0] + packets
-        sw = case.before_reset[1] + sw
-        jobs = model.run(*case.before_reset, case.memory, case.errors).jobs + jobs
-
     files = {
         'ingress.hex': ingress_lines(packets),
         'sw.hex': sw_lines(sw),
@@ -663,16 +659,9 @@ def write_case(case, seed):
         'name': case.name,
         'seed': seed,
         'noc_latency': 16,
-        'seq_stall': 0,
+        'in_gap': 0,
         'sw_gap': 0,
-        'reset_at': 0,
-        'reset_length': 0,
-        'random_start': 0,
-        'hold_valid_through_reset': 0,
-        'run_cycles': 0,
-        'after_reset_ingress': after_ingress,
-        'after_reset_sw': after_sw,
-        'after_reset_job': len(jobs) - len(case.result.jobs),
+        'seq_stall': 0,
     }
     params.update(case.params)
     sensor = case.result.sensor
@@ -685,7 +674,7 @@ def write_case(case, seed):
         'pm_volt': sensor['pm_volt'],
         'pm_alarm': sensor['pm_alarm'],
     })
-    text = [f'# {GENERATED}'] + [f'{key} {value}' for key, value in params.items()] + read_ranges(jobs)
+    text = [f'# {GENERATED}'] + [f'{key} {value}' for key, value in params.items()] + read_ranges(case.result.jobs)
     (directory / 'params.txt').write_text(''.join(line + '\n' for line in text))
     return files
 
@@ -697,16 +686,10 @@ def read_lines(path):
 
 
 def read_case(directory):
-    params = {}
-    for fields in read_lines(directory / 'params.txt'):
-        if fields[0].startswith('#') or fields[0] == 'read_range':
-            continue
-        params[fields[0]] = fields[1]
-
     packets = []
     data = bytearray()
     kind = None
-    for fields in read_lines(directory / 'ingress.hex')[int(params['after_reset_ingress']):]:
+    for fields in read_lines(directory / 'ingress.hex'):
         user, last, keep, word = int(fields[0], 16), int(fields[1]), int(fields[2], 16), int(fields[3], 16)
         count = bin(keep).count('1')
         require(keep == (1 << count) - 1 and (last or count == BEAT_BYTES), f'bad tkeep {fields}')
@@ -719,7 +702,7 @@ def read_case(directory):
 
     sw = []
     records = []
-    for fields in read_lines(directory / 'sw.hex')[int(params['after_reset_sw']):]:
+    for fields in read_lines(directory / 'sw.hex'):
         word = int(fields[1], 16)
         start, length, offset = word & 0xFFFFFF, (word >> 24) & 0xFFFF, word >> 40
         if length:
@@ -789,27 +772,25 @@ README_TAIL = '''
 Parameters
 ----------
 
-=========================  ===================================================================================
-Key                        Meaning
-=========================  ===================================================================================
-noc_latency                Cycles from an accepted read address to its first data beat
-seq_stall                  Percentage of cycles with seq_tready low, drawn from ``seed`` (0: never)
-sw_gap                     Idle cycles between two sw_ beats (0: back to back)
-reset_at                   Cycle, counted from the first accepted ingress beat, at which rst_n falls (0: none)
-reset_length               Cycles that rst_n stays low at reset_at, or at the start when reset_at is 0
-random_start               1: registers start from random values before the first reset
-hold_valid_through_reset   1: the first beats after the reset are offered through the reset and init window
-run_cycles                 Cycles to run after reset when the case has no traffic
-after_reset_ingress        Index of the first ingress beat sent after the reset at reset_at
-after_reset_sw             Index of the first sw_ beat sent after that reset
-after_reset_job            Index of the first match job sent after that reset
-match_jobs                 Match jobs checked (those after the reset in a reset case)
-ingress_beats, sw_beats    Lines in ingress.hex and sw.hex
-seq_beats                  Lines in expect_seq.hex (the sequences after the reset in a reset case)
-pm_temp, pm_volt           Expected sensor codes with the sensor model's default codes
-pm_alarm                   Expected alarm with those codes
-read_range J LO HI         Match job J of ingress.hex may read only byte addresses LO to HI-1
-=========================  ===================================================================================
+================  =================================================================================
+Key               Meaning
+================  =================================================================================
+seed              Seed of the stall patterns
+noc_latency       Cycles from an accepted read address to its first data beat
+in_gap            Percentage of cycles with in_tvalid held low
+sw_gap            Percentage of cycles with sw_tvalid held low
+seq_stall         Percentage of cycles with seq_tready low
+idle_cycles       Cycles of the idle run
+reset_beats       Read beats outstanding at which the mid-traffic reset is applied
+match_jobs        Match jobs in the case
+ingress_beats     Lines in ingress.hex
+sw_beats          Lines in sw.hex
+seq_beats         Lines in expect_seq.hex
+pm_temp           Expected temperature code with the sensor model's default codes
+pm_volt           Expected voltage code with those codes
+pm_alarm          Expected alarm with those codes
+read_range J L H  Match job J (counted from 0) may read only byte addresses L to H-1
+================  =================================================================================
 '''
 
 
