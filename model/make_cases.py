@@ -290,7 +290,8 @@ def finding5_trim():
     require(all(item.length >= 64 for item in job.emitted), 'short match emitted')
 
     # a discarded sample whose own candidate runs far past later, accepted samples
-    require(any(3331 <= p < 3400 and outcome == 'behind' for p, outcome, _, _ in trace), 'no discarded sample in both copies')
+    require(any(3331 <= p < 3400 and outcome == 'behind' for p, outcome, _, _ in trace),
+            'no discarded sample in both copies')
     case.params = {'noc_latency': 200}
     return case
 
@@ -307,8 +308,8 @@ def finding12_last_byte():
         memory.write(base, reference)
         target = source.bytes(200) + reference[ref_len - 200:] + source.bytes(200)
         packets += job_packets(base, reference[:ref_len], target)
-    case = Case('finding12_last_byte', 'Last reference window as an entry (2 MB case in the model self-test)', '12', packets,
-                [[], []], memory)
+    case = Case('finding12_last_byte', 'Last reference window as an entry (2 MB case in the model self-test)', '12',
+                packets, [[], []], memory)
     result = run_case(case)
     for job, ref_len in zip(result.jobs, (4000, 4096)):
         require([(item.start, item.length, item.offset) for item in job.ldm] == [(200, 200, 400)],
@@ -623,7 +624,8 @@ def sw_lines(sw_packets):
 
 
 def memory_lines(memory):
-    return [f'{address:010x} {int.from_bytes(data, "little"):0128x}' for address, data in sorted(memory.lines.items())]
+    return [f'{address:010x} {int.from_bytes(data, "little"):0128x}'
+            for address, data in sorted(memory.lines.items())]
 
 
 def seq_lines(beats):
@@ -640,21 +642,14 @@ def read_ranges(jobs):
     return lines
 
 
-def write_case(case, seed):
-    directory = CASES_DIR / case.name
-    directory.mkdir(parents=True, exist_ok=True)
-    packets = case.packets
-    sw = case.sw
-    files = {
-        'ingress.hex': ingress_lines(packets),
-        'sw.hex': sw_lines(sw),
+def case_files(case, seed):
+    lines = {
+        'ingress.hex': ingress_lines(case.packets),
+        'sw.hex': sw_lines(case.sw),
         'memory.hex': memory_lines(case.memory),
         'errors.hex': [f'{address:010x}' for address in sorted(case.errors)],
         'expect_seq.hex': seq_lines(case.result.beats),
     }
-    for name, lines in files.items():
-        (directory / name).write_text(''.join(line + '\n' for line in lines))
-
     params = {
         'name': case.name,
         'seed': seed,
@@ -667,16 +662,27 @@ def write_case(case, seed):
     sensor = case.result.sensor
     params.update({
         'match_jobs': len(case.result.jobs),
-        'ingress_beats': len(files['ingress.hex']),
-        'sw_beats': len(files['sw.hex']),
-        'seq_beats': len(case.result.beats),
+        'ingress_beats': len(lines['ingress.hex']),
+        'sw_beats': len(lines['sw.hex']),
+        'seq_beats': len(lines['expect_seq.hex']),
         'pm_temp': sensor['pm_temp'],
         'pm_volt': sensor['pm_volt'],
         'pm_alarm': sensor['pm_alarm'],
     })
-    text = [f'# {GENERATED}'] + [f'{key} {value}' for key, value in params.items()] + read_ranges(case.result.jobs)
-    (directory / 'params.txt').write_text(''.join(line + '\n' for line in text))
-    return files
+    case.params = params
+    lines['params.txt'] = ([f'# {GENERATED}'] + [f'{key} {value}' for key, value in params.items()]
+                           + read_ranges(case.result.jobs))
+    return {name: ''.join(line + '\n' for line in text) for name, text in lines.items()}
+
+
+def build_cases(names=()):
+    for seed, (name, function) in enumerate(CASES.items(), start=1):
+        if names and name not in names:
+            continue
+        case = function()
+        if case.result is None:
+            run_case(case)
+        yield case, case_files(case, seed)
 
 
 # Reading the files back
@@ -722,15 +728,35 @@ def read_case(directory):
 def check_cases(names):
     passed = 0
     failed = 0
-    for name in names:
-        packets, sw, memory, errors, expected = read_case(CASES_DIR / name)
+    present = {path.name for path in CASES_DIR.iterdir() if path.is_dir()}
+    for name in sorted(present - set(CASES)):
+        failed += 1
+        print(f'FAIL {name}: directory holds no known case', flush=True)
+    cases = []
+    for case, files in build_cases(names):
+        cases.append(case)
+        directory = CASES_DIR / case.name
+        stale = [name for name, text in files.items()
+                 if not (directory / name).exists() or (directory / name).read_text() != text]
+        if stale:
+            failed += 1
+            print(f'FAIL {case.name}: {", ".join(stale)} differ from the generator', flush=True)
+            continue
+        packets, sw, memory, errors, expected = read_case(directory)
         beats = model.run(packets, sw, memory, errors).beats
         if beats == expected:
             passed += 1
-            print(f'pass {name}: {len(beats)} sequences', flush=True)
+            print(f'pass {case.name}: {len(beats)} sequences', flush=True)
         else:
             failed += 1
-            print(f'FAIL {name}: model gives {len(beats)} sequences, file holds {len(expected)}', flush=True)
+            print(f'FAIL {case.name}: model gives {len(beats)} sequences, file holds {len(expected)}', flush=True)
+    if not names:
+        if (CASES_DIR / 'README.rst').read_text() == readme(cases):
+            passed += 1
+            print('pass README.rst', flush=True)
+        else:
+            failed += 1
+            print('FAIL README.rst differs from the generator', flush=True)
     print(f'{passed} passed, {failed} failed')
     return failed == 0
 
@@ -804,21 +830,17 @@ def main():
         parser.error(f'unknown case {unknown[0]}')
 
     if args.check:
-        names = [path.name for path in sorted(CASES_DIR.iterdir()) if path.is_dir()]
-        return 0 if check_cases([name for name in names if not args.names or name in args.names]) else 1
+        return 0 if check_cases(args.names) else 1
 
     cases = []
-    for seed, (name, function) in enumerate(CASES.items(), start=1):
-        if args.names and name not in args.names:
-            continue
-        case = function()
-        if case.result is None:
-            run_case(case)
-        files = write_case(case, seed)
-        case.params.update({'ingress_beats': len(files['ingress.hex']), 'seq_beats': len(files['expect_seq.hex'])})
+    for case, files in build_cases(args.names):
+        directory = CASES_DIR / case.name
+        directory.mkdir(parents=True, exist_ok=True)
+        for name, text in files.items():
+            (directory / name).write_text(text)
         cases.append(case)
-        print(f'wrote {case.name}: {len(files["ingress.hex"])} ingress beats, {len(files["sw.hex"])} sw beats, '
-              f'{len(files["expect_seq.hex"])} sequences', flush=True)
+        print(f'wrote {case.name}: {case.params["ingress_beats"]} ingress beats, {case.params["sw_beats"]} sw beats, '
+              f'{case.params["seq_beats"]} sequences', flush=True)
     if not args.names:
         (CASES_DIR / 'README.rst').write_text(readme(cases))
     return 0
