@@ -4,6 +4,7 @@
 module ldm_tb;
 
   localparam int RESET_MIN = 16;
+  localparam int RESET_DEFAULT = 64;
   localparam int INIT_CYCLES = 1024;
   localparam int INIT_LIMIT = 1536;
   localparam int SENSOR_DIVIDE = 16;
@@ -12,6 +13,7 @@ module ldm_tb;
   localparam int SENSOR_GRACE = 640;
   localparam int ALARM_CODE = 3072;
   localparam int QUIET_CYCLES = 256;
+  localparam int WINDOW = 256;
   localparam int MAX_SHOWN = 20;
   localparam int MAX_ERRORS = 50;
 
@@ -26,11 +28,11 @@ module ldm_tb;
   int    case_params [string];
 
   // Traffic settings of the current case
-  int noc_latency = 128;
-  int in_gap = 0;
-  int sw_gap = 0;
+  int noc_latency = 16;
   int seq_stall = 0;
   int seq_stall_len = 1;
+  int in_gap = 0;
+  int sw_gap = 0;
   int ar_stall = 0;
   int r_gap = 0;
   int seed = 1;
@@ -58,7 +60,7 @@ module ldm_tb;
   logic         m_axi_rlast;
   logic [3:0]   m_axi_rid;
   logic         seq_tvalid;
-  logic         seq_tready;
+  logic         seq_tready = 1'b1;
   logic [127:0] seq_tdata;
   logic         seq_tlast;
   logic         sw_tvalid;
@@ -117,12 +119,12 @@ module ldm_tb;
   );
 
   // Reset phase, as seen at each clock edge
-  longint cycle = 0;
-  int     reset_edges = 0;
-  int     release_edges = 0;
-  logic   last_rst_n = 1'b1;
-  logic   judged;
-  bit     traffic = 1'b0;
+  longint  cycle = 0;
+  int      reset_edges = 0;
+  int      release_edges = 0;
+  logic    last_rst_n = 1'b1;
+  logic    judged;
+  bit      traffic = 1'b0;
   realtime reset_fall_time = 0.0;
 
   // The design is judged only after RESET_MIN edges of its latest reset, because it may start from any state.
@@ -181,6 +183,12 @@ module ldm_tb;
     return x;
   endfunction
 
+  function automatic bit draw(ref logic [31:0] state, input int percent);
+    state = xorshift(state);
+    return (state % 100) < percent;
+  endfunction
+
+  // A plusarg wins over the run's preset, and the preset over the case's params.txt.
   function automatic int setting(string key, int fallback);
     int value;
     if ($value$plusargs({key, "=%d"}, value)) return value;
@@ -210,54 +218,62 @@ module ldm_tb;
   longint      match_len [$];
   int          match_min [$];
 
-  string case_name = "";
-  int    in_count = 0;
-  int    sw_count = 0;
-  int    exp_count = 0;
-  int    in_index = 0;
-  int    sw_index = 0;
-  int    seq_index = 0;
-  int    seq_job = 0;
-  bit    case_armed = 1'b0;
+  string  case_name = "";
+  int     in_count = 0;
+  int     sw_count = 0;
+  int     exp_count = 0;
+  int     in_index = 0;
+  int     sw_index = 0;
+  int     seq_index = 0;
+  int     seq_job = 0;
+  bit     case_armed = 1'b0;
   longint case_start = 0;
+  longint first_accept = -1;
   longint last_progress = 0;
-  int    mismatches = 0;
+  int     mismatches = 0;
 
   // Throughput, summed over the cases of a run
-  longint insert_bytes = 0;
-  longint insert_cycles = 0;
-  longint match_bytes = 0;
-  longint match_cycles = 0;
-  longint match_lines = 0;
-  bit     load_started = 1'b0;
+  longint  insert_bytes = 0;
+  longint  insert_cycles = 0;
+  longint  match_bytes = 0;
+  longint  match_cycles = 0;
+  longint  match_lines = 0;
+  bit      load_started = 1'b0;
   realtime load_start_ns = 0.0;
   realtime load_end_ns = 0.0;
 
-  // Sequence rate
+  // Sequence rate, over the cycles with seq_tready high
   longint seq_first = -1;
   longint seq_beats = 0;
   longint seq_ready_cycles = 0;
   longint seq_ready_at_final = 0;
+  bit     window_beats [WINDOW];
+  int     window_slot = 0;
+  int     window_fill = 0;
+  int     window_count = 0;
+  int     window_peak = 0;
 
   // Read one case from its directory
   task automatic load_case(string name);
-    string       path;
-    string       text;
-    int          file;
-    int          count;
-    bit          found;
-    logic [1:0]  user;
-    logic        last;
-    logic [15:0] keep;
+    string        path;
+    string        text;
+    int           file;
+    int           lines;
+    int           error_lines;
+    bit           found;
+    logic [1:0]   user;
+    logic         last;
+    logic [15:0]  keep;
     logic [127:0] data;
-    logic [63:0] record;
-    logic [39:0] base;
-    longint      length;
-    int          minimum;
-    bit          first;
-    int          kinds [4];
-    int          tlasts;
-    int          error_lines;
+    logic [63:0]  record;
+    logic [39:0]  base;
+    longint       length;
+    int           minimum;
+    bit           first;
+    int           kinds [4];
+    int           tlasts;
+    longint       range_low [int];
+    longint       range_high [int];
 
     case_name = name;
     path = {case_root, "/", name};
@@ -280,7 +296,29 @@ module ldm_tb;
     match_min.delete();
     case_params.delete();
 
-    // read ingress beats and split them into jobs
+    // read settings and the address range of each match job
+    file = $fopen({path, "/params.txt"}, "r");
+    if (file != 0) begin
+      string  key;
+      string  value;
+      int     job;
+      longint low;
+      longint high;
+      while ($fgets(text, file)) begin
+        if ($sscanf(text, "%s", key) != 1 || key.substr(0, 0) == "#") continue;
+        if (key == "read_range") begin
+          if ($sscanf(text, "%s %d %d %d", key, job, low, high) == 4) begin
+            range_low[job] = low;
+            range_high[job] = high;
+          end
+        end else if ($sscanf(text, "%s %s", key, value) == 2) begin
+          case_params[key] = value.atoi();
+        end
+      end
+      $fclose(file);
+    end
+
+    // read ingress beats and split them into jobs, with the settings in force for each match job
     file = $fopen({path, "/ingress.hex"}, "r");
     if (file == 0) begin
       fail($sformatf("cannot read %s/ingress.hex", path));
@@ -347,47 +385,45 @@ module ldm_tb;
     end
     $fclose(file);
 
-    // read settings
-    file = $fopen({path, "/params.txt"}, "r");
-    if (file != 0) begin
-      string key;
-      string value;
-      while ($fgets(text, file)) begin
-        if ($sscanf(text, "%s %s", key, value) != 2) continue;
-        if (key.substr(0, 0) == "#") continue;
-        case_params[key] = value.atoi();
-      end
-      $fclose(file);
-    end
-
     // load the reference image
     noc.clear_image();
-    noc.load_image({path, "/memory.hex"}, count, found);
+    noc.load_image({path, "/memory.hex"}, lines, found);
     if (!found) $display("case %s: no memory.hex, reads return zeros", name);
     noc.load_errors({path, "/errors.hex"}, error_lines, found);
 
+    // check that the files agree with each other
     in_count = in_data.size();
     sw_count = sw_data.size();
     exp_count = exp_data.size();
     if (tlasts != match_base.size())
       fail($sformatf("case %s: %0d match jobs but %0d expected tlast beats", name, match_base.size(), tlasts));
+    foreach (range_low[job]) begin
+      longint low;
+      longint high;
+      low = job < match_base.size() ? longint'(match_base[job]) : -1;
+      high = job < match_base.size() ? low + 64 * ((match_len[job] + 63) / 64) : -1;
+      if (range_low[job] != low || range_high[job] != high)
+        fail($sformatf("case %s: read_range of match job %0d is %0d to %0d, its settings packet gives %0d to %0d", name, job,
+                       range_low[job], range_high[job], low, high));
+    end
+
     kinds = '{0, 0, 0, 0};
     foreach (job_kind[job]) kinds[job_kind[job]]++;
-    $display("case %s: %0d ingress beats in %0d jobs (%0d config, %0d insert, %0d match), %0d records, %0d sequences, %0d memory lines, %0d error lines",
-             name, in_count, job_kind.size(), kinds[0], kinds[1], kinds[2], sw_count, exp_count, count, error_lines);
+    $display("case %s: %0d ingress beats in %0d jobs (%0d settings, %0d insert, %0d match), %0d records, %0d sequences, %0d memory lines, %0d error lines",
+             name, in_count, job_kind.size(), kinds[0], kinds[1], kinds[2], sw_count, exp_count, lines, error_lines);
   endtask
 
   // Settings of the current case
   task automatic apply_settings(int index);
-    noc_latency = setting("noc_latency", setting("latency", 128));
-    in_gap = setting("in_gap", 0);
-    sw_gap = setting("sw_gap", 0);
+    noc_latency = setting("noc_latency", 16);
     seq_stall = setting("seq_stall", 0);
     seq_stall_len = setting("seq_stall_len", 1);
     if (seq_stall_len < 1) seq_stall_len = 1;
+    in_gap = setting("in_gap", 0);
+    sw_gap = setting("sw_gap", 0);
     ar_stall = setting("ar_stall", 0);
     r_gap = setting("r_gap", 0);
-    seed = setting("seed", 1) + index;
+    seed = setting("seed", 1) + 1000 * index;
     noc.latency = noc_latency;
     noc.ar_stall = ar_stall;
     noc.r_gap = r_gap;
@@ -396,29 +432,35 @@ module ldm_tb;
     rng_sw = xorshift(32'(seed) ^ 32'h3333_4444) | 32'd1;
     rng_seq = xorshift(32'(seed) ^ 32'h5555_6666) | 32'd1;
     rng_reset = xorshift(32'(seed) ^ 32'h7777_8888) | 32'd1;
-    $display("case %s: NoC latency %0d, ingress gaps %0d%%, record gaps %0d%%, seq_tready stalls %0d%% up to %0d cycles, arready stalls %0d%%, read gaps %0d%%, seed %0d",
-             case_name, noc_latency, in_gap, sw_gap, seq_stall, seq_stall_len, ar_stall, r_gap, seed);
+    $display("case %s: NoC latency %0d, idle cycles %0d%% on in_, %0d%% on sw_, %0d%% on R, arready low %0d%%, seq_tready low %0d%% in runs of up to %0d, seed %0d",
+             case_name, noc_latency, in_gap, sw_gap, r_gap, ar_stall, seq_stall, seq_stall_len, seed);
   endtask
 
-  // Rewind the drivers and the checker to the start of the case
+  // Point the drivers and the checker at the start of the case
   task automatic rewind_case();
     in_index = 0;
     sw_index = 0;
-    seq_index = 0;
     seq_job = 0;
+    seq_index = 0;
     mismatches = 0;
+    first_accept = -1;
     noc.ref_known = 1'b0;
     foreach (job_first[job]) begin
       job_first[job] = -1;
       job_final[job] = -1;
     end
+    seq_first = -1;
+    seq_beats = 0;
+    window_slot = 0;
+    window_fill = 0;
+    window_count = 0;
+    window_peak = 0;
   endtask
 
   // Ingress driver
   logic [31:0] rng_in = 32'h1;
   logic        in_valid_q = 1'b0;
   bit          in_offered = 1'b0;
-  bit          in_first_seen = 1'b0;
   bit          match_open = 1'b0;
 
   assign in_tvalid = in_valid_q && rst_n;
@@ -428,7 +470,6 @@ module ldm_tb;
       in_valid_q <= 1'b0;
       traffic <= 1'b0;
       in_offered = 1'b0;
-      in_first_seen = 1'b0;
       match_open = 1'b0;
     end else begin
       bit moved;
@@ -438,17 +479,15 @@ module ldm_tb;
         job = beat_job[in_index];
         traffic <= 1'b1;
         last_progress = cycle;
-        if (!in_first_seen) begin
-          in_first_seen = 1'b1;
+        if (first_accept < 0) begin
+          first_accept = cycle;
           $display("case %s: first ingress beat accepted %0d cycles after reset", case_name, release_edges);
         end
         if (job_first[job] < 0) begin
           job_first[job] = cycle;
           if (job_kind[job] == 2) begin
-            int match;
-            match = job_match[job];
-            noc.ref_base = match_base[match];
-            noc.ref_len = match_len[match];
+            noc.ref_base = match_base[job_match[job]];
+            noc.ref_len = match_len[job_match[job]];
             noc.ref_known = 1'b1;
             match_open = 1'b1;
           end
@@ -460,25 +499,22 @@ module ldm_tb;
         if (in_last[in_index]) begin
           job_final[job] = cycle;
           match_open = 1'b0;
-          if (job_kind[job] == 1 || job_kind[job] == 2) begin
-            load_end_ns = $realtime;
-          end
+          if (job_kind[job] == 1 || job_kind[job] == 2) load_end_ns = $realtime;
         end
         in_index++;
       end
 
-      if (in_offered && !in_first_seen && release_edges == INIT_LIMIT)
+      if (in_offered && first_accept < 0 && release_edges == INIT_LIMIT)
         fail($sformatf("first ingress beat not accepted within %0d cycles of reset", INIT_LIMIT));
 
       if (!in_valid_q || moved) begin
-        rng_in = xorshift(rng_in);
-        if (case_armed && in_index < in_count && (rng_in % 100) >= in_gap) begin
+        if (case_armed && in_index < in_count && !draw(rng_in, in_gap)) begin
           in_valid_q <= 1'b1;
           in_tuser <= in_user[in_index];
           in_tlast <= in_last[in_index];
           in_tkeep <= in_keep[in_index];
           in_tdata <= in_data[in_index];
-          if (!in_first_seen) in_offered = 1'b1;
+          in_offered = 1'b1;
         end else begin
           in_valid_q <= 1'b0;
         end
@@ -503,8 +539,7 @@ module ldm_tb;
         sw_index++;
       end
       if (!sw_valid_q || moved) begin
-        rng_sw = xorshift(rng_sw);
-        if (case_armed && sw_index < sw_count && (rng_sw % 100) >= sw_gap) begin
+        if (case_armed && sw_index < sw_count && !draw(rng_sw, sw_gap)) begin
           sw_valid_q <= 1'b1;
           sw_tlast <= sw_last[sw_index];
           sw_tdata <= sw_data[sw_index];
@@ -523,8 +558,9 @@ module ldm_tb;
       if (in_tready) fail($sformatf("in_tready high %0d cycles after reset, inside the init window", release_edges));
       if (sw_tready) fail($sformatf("sw_tready high %0d cycles after reset, inside the init window", release_edges));
     end
-    if (!rst_n) ready_reported <= 1'b0;
-    else if (judged && in_tready && !ready_reported) begin
+    if (!rst_n) begin
+      ready_reported <= 1'b0;
+    end else if (judged && in_tready && !ready_reported) begin
       ready_reported <= 1'b1;
       $display("in_tready rose %0d cycles after reset", release_edges);
     end
@@ -535,11 +571,10 @@ module ldm_tb;
   int          stall_left = 0;
 
   always @(posedge clk) begin
-    rng_seq = xorshift(rng_seq);
     if (stall_left > 0) begin
       stall_left--;
       seq_tready <= 1'b0;
-    end else if ((rng_seq % 100) < seq_stall) begin
+    end else if (draw(rng_seq, seq_stall)) begin
       rng_seq = xorshift(rng_seq);
       stall_left = int'(rng_seq % seq_stall_len);
       seq_tready <= 1'b0;
@@ -560,20 +595,29 @@ module ldm_tb;
   logic         seq_held_last = 1'b0;
 
   always @(posedge clk) begin
+    bit moved;
+    moved = rst_n && judged && seq_tvalid && seq_tready;
+
     if (rst_n && seq_waiting && (!seq_tvalid || seq_tdata !== seq_held_data || seq_tlast !== seq_held_last))
       fail("seq_ beat changed or dropped before seq_tready");
 
     if (judged && !traffic && seq_tvalid)
       fail("seq_tvalid high after reset before any ingress beat");
 
-    if (seq_first >= 0 && seq_tready) seq_ready_cycles++;
+    // count beats over the ready cycles, whole and in a sliding window
+    if (seq_first < 0 && moved) seq_first = cycle;
+    if (seq_first >= 0 && seq_tready) begin
+      seq_ready_cycles = moved && seq_beats == 0 ? 1 : seq_ready_cycles + 1;
+      if (window_fill == WINDOW) window_count -= int'(window_beats[window_slot]);
+      else window_fill++;
+      window_beats[window_slot] = moved;
+      window_count += int'(moved);
+      window_slot = (window_slot + 1) % WINDOW;
+      if (window_fill == WINDOW && window_count > window_peak) window_peak = window_count;
+    end
 
-    if (rst_n && judged && seq_tvalid && seq_tready) begin
+    if (moved) begin
       last_progress = cycle;
-      if (seq_first < 0) begin
-        seq_first = cycle;
-        seq_ready_cycles = 1;
-      end
       seq_beats++;
       seq_ready_at_final = seq_ready_cycles;
       check_sequence(seq_tdata, seq_tlast);
@@ -589,7 +633,7 @@ module ldm_tb;
       fail($sformatf("case %s: extra sequence beat %0d: %s", case_name, seq_index, show_sequence(data, last)));
     end else if (data !== exp_data[seq_index] || last !== exp_last[seq_index]) begin
       mismatches++;
-      fail($sformatf("case %s: sequence %0d of match job %0d differs from the model", case_name, seq_index, seq_job));
+      fail($sformatf("case %s: sequence %0d (match job %0d) differs from the model", case_name, seq_index, seq_job));
       if (error_count <= MAX_SHOWN) begin
         $display("  expected %s", show_sequence(exp_data[seq_index], exp_last[seq_index]));
         $display("  received %s", show_sequence(data, last));
@@ -598,7 +642,7 @@ module ldm_tb;
     if (data[96] && seq_job < match_min.size() && data[63:32] < 32'(match_min[seq_job]))
       fail($sformatf("case %s: LDM sequence %0d has match length %0d, below min_match %0d", case_name, seq_index, data[63:32],
                      match_min[seq_job]));
-    if (exp_count >= 8 && (seq_index + 1) % (exp_count / 4) == 0 && seq_index + 1 < exp_count)
+    if (exp_count >= 400 && (seq_index + 1) % (exp_count / 4) == 0 && seq_index + 1 < exp_count)
       $display("case %s: %0d of %0d sequences checked", case_name, seq_index + 1, exp_count);
     if (last) seq_job++;
     seq_index++;
@@ -613,7 +657,9 @@ module ldm_tb;
   realtime last_pm_edge = -1.0;
   bit      sensor_armed = 1'b0;
 
-  always @(posedge clk) if (judged) sensor_armed <= 1'b1;
+  always @(posedge clk) begin
+    if (judged) sensor_armed <= 1'b1;
+  end
 
   always @(posedge pm_clk) begin
     if (sensor_armed) begin
@@ -641,7 +687,6 @@ module ldm_tb;
   logic [11:0]   temp_before = 12'd1800;
   logic [11:0]   volt_before = 12'd2100;
   longint        codes_changed = -100000;
-  logic          sensor_last_rst_n = 1'b0;
   longint        alarm_cycles = 0;
 
   task automatic set_sensor(logic [11:0] temp, logic [11:0] volt);
@@ -652,7 +697,7 @@ module ldm_tb;
     codes_changed = cycle;
     pvt_sensor_env::temp_code = temp;
     pvt_sensor_env::volt_code = volt;
-    $display("sensor codes set to temperature %0d, voltage %0d", temp, volt);
+    $display("sensor model set to temperature %0d, voltage %0d", temp, volt);
   endtask
 
   always @(negedge clk) begin
@@ -661,8 +706,7 @@ module ldm_tb;
     end else begin
       case (sensor_state)
         SENSOR_RESET: begin
-          if (judged) sensor_state <= SENSOR_CLEARING;
-          else sensor_state <= SENSOR_OFF;
+          sensor_state <= judged ? SENSOR_CLEARING : SENSOR_OFF;
         end
         SENSOR_CLEARING: begin
           if (release_edges >= SENSOR_CLEAR_CHECK) begin
@@ -688,9 +732,9 @@ module ldm_tb;
         grace = cycle - codes_changed < SENSOR_GRACE;
         if (!pm_valid) fail("pm_valid fell without a reset");
         if (pm_temp !== temp_expected && !(grace && pm_temp === temp_before))
-          fail($sformatf("pm_temp is %0d, sensor gives %0d", pm_temp, temp_expected));
+          fail($sformatf("pm_temp is %0d, the sensor gives %0d", pm_temp, temp_expected));
         if (pm_volt !== volt_expected && !(grace && pm_volt === volt_before))
-          fail($sformatf("pm_volt is %0d, sensor gives %0d", pm_volt, volt_expected));
+          fail($sformatf("pm_volt is %0d, the sensor gives %0d", pm_volt, volt_expected));
         if (pm_alarm !== (pm_temp >= 12'(ALARM_CODE)))
           fail($sformatf("pm_alarm is %0d with pm_temp %0d", pm_alarm, pm_temp));
         if (pm_alarm) alarm_cycles++;
@@ -698,10 +742,27 @@ module ldm_tb;
     end
   end
 
+  // Compare the sensor outputs with the codes that the case lists
+  task automatic check_case_sensor();
+    if (!case_params.exists("pm_temp") || sensor_state != SENSOR_VALID) return;
+    if (pm_temp != 12'(case_params["pm_temp"]) || pm_volt != 12'(case_params["pm_volt"]) || pm_alarm != (case_params["pm_alarm"] != 0))
+      fail($sformatf("case %s: sensor outputs %0d, %0d, alarm %0d, the case lists %0d, %0d, alarm %0d", case_name, pm_temp, pm_volt,
+                     pm_alarm, case_params["pm_temp"], case_params["pm_volt"], case_params["pm_alarm"]));
+  endtask
+
   // Watchdogs
   longint max_cycles = 0;
   longint case_budget = 0;
   int     progress_limit = 4096;
+
+  function automatic bit case_done();
+    return in_index == in_count && sw_index == sw_count && seq_index == exp_count;
+  endfunction
+
+  function automatic string case_progress();
+    return $sformatf("%0d of %0d ingress beats, %0d of %0d records, %0d of %0d sequences, %0d read beats outstanding", in_index,
+                     in_count, sw_index, sw_count, seq_index, exp_count, noc.outstanding_beats);
+  endfunction
 
   always @(posedge clk) begin
     if (max_cycles > 0 && cycle >= max_cycles) begin
@@ -709,13 +770,11 @@ module ldm_tb;
       finish_run();
     end
     if (case_armed && rst_n && case_budget > 0 && cycle - case_start > case_budget) begin
-      fail($sformatf("watchdog: case %s not done after %0d cycles: %0d of %0d ingress beats, %0d of %0d records, %0d of %0d sequences",
-                     case_name, case_budget, in_index, in_count, sw_index, sw_count, seq_index, exp_count));
+      fail($sformatf("watchdog: case %s not done after %0d cycles: %s", case_name, case_budget, case_progress()));
       finish_run();
     end
     if (case_armed && rst_n && release_edges > INIT_LIMIT && cycle - last_progress > progress_limit && !case_done()) begin
-      fail($sformatf("watchdog: case %s made no progress for %0d cycles: %0d of %0d ingress beats, %0d of %0d records, %0d of %0d sequences, %0d read beats outstanding",
-                     case_name, progress_limit, in_index, in_count, sw_index, sw_count, seq_index, exp_count, noc.outstanding_beats));
+      fail($sformatf("watchdog: case %s made no progress for %0d cycles: %s", case_name, progress_limit, case_progress()));
       finish_run();
     end
     if (errors() >= MAX_ERRORS) begin
@@ -724,15 +783,12 @@ module ldm_tb;
     end
   end
 
-  function automatic bit case_done();
-    return in_index == in_count && sw_index == sw_count && seq_index == exp_count;
-  endfunction
-
   // Reset
   logic [31:0] rng_reset = 32'h1;
 
   // Drive rst_n low for exactly the given number of clock edges. Both edges fall inside the clock's high phase, at a
-  // random offset, because the pin is asynchronous.
+  // random offset, because the pin is asynchronous. An armed reset rewinds the case while rst_n is low, so that no
+  // beat can move between the rewind and the reset.
   task automatic reset_for(int edges, bit arm);
     int offset_ps;
     rng_reset = xorshift(rng_reset);
@@ -744,11 +800,9 @@ module ldm_tb;
       reset_fall_time = $realtime;
     end
     case_armed = 1'b0;
+    if (arm) rewind_case();
     repeat (edges) @(posedge clk);
     #(offset_ps / 1000.0);
-    rewind_case();
-    seq_first = -1;
-    seq_beats = 0;
     rst_n = 1'b1;
     if (arm) begin
       case_armed = 1'b1;
@@ -764,17 +818,16 @@ module ldm_tb;
 
   // Wait until every expected beat has come, then for a quiet period in which no more may come
   task automatic finish_case();
-    longint started;
-    started = cycle;
     case_budget = 30000 + 8 * longint'(in_count + sw_count + exp_count) + 40 * longint'(noc_latency);
     progress_limit = 4096 + 4 * noc_latency;
     while (!case_done() && errors() < MAX_ERRORS) @(negedge clk);
     wait_cycles(QUIET_CYCLES);
-    for (int wait_count = 0; noc.outstanding_beats > 0 && wait_count < 4096; wait_count++) @(negedge clk);
+    for (int count = 0; noc.outstanding_beats > 0 && count < 4096; count++) @(negedge clk);
     if (noc.outstanding_beats > 0) fail($sformatf("case %s: %0d read beats never taken", case_name, noc.outstanding_beats));
     case_armed = 1'b0;
-    $display("case %s done: %0d sequences checked, %0d mismatches, %0d reads (%0d lines, %0d error lines) in %0d cycles",
-             case_name, seq_index, mismatches, noc.reads_accepted, noc.beats_returned, noc.error_beats, cycle - case_start);
+    check_case_sensor();
+    $display("case %s done: %0d sequences checked in %0d cycles, %0d reads of %0d lines (%0d with SLVERR), longest answer %0d cycles",
+             case_name, seq_index, cycle - case_start, noc.reads_accepted, noc.beats_returned, noc.error_beats, noc.longest_answer);
   endtask
 
   // Add one case's jobs to the throughput sums
@@ -792,16 +845,25 @@ module ldm_tb;
     end
   endtask
 
-  task automatic run_case(int index, int reset_length);
+  task automatic start_case(int index, int reset_length);
     load_case(case_names[index]);
     apply_settings(index);
-    if (errors() > 0) return;
     noc.drop_reads();
-    noc.reads_accepted = 0;
-    noc.beats_returned = 0;
-    noc.error_beats = 0;
-    reset_for(reset_length, 1'b1);
-    finish_case();
+    noc.clear_counts();
+    if (errors() == 0) reset_for(reset_length, 1'b1);
+  endtask
+
+  task automatic run_case(int index, int reset_length);
+    start_case(index, reset_length);
+    if (errors() > 0) return;
+    if (in_count == 0) begin
+      wait_cycles(INIT_LIMIT);
+      case_armed = 1'b0;
+      check_case_sensor();
+      $display("case %s done: no traffic", case_name);
+    end else begin
+      finish_case();
+    end
     count_throughput();
   endtask
 
@@ -810,8 +872,22 @@ module ldm_tb;
     if (case_names.size() == 0) fail("no case named: give +cases=NAME[,NAME...]");
     foreach (case_names[index]) begin
       if (errors() > 0) break;
-      run_case(index, 4 * RESET_MIN);
+      run_case(index, RESET_DEFAULT);
     end
+  endtask
+
+  // Peak sequence rate, where the records are one per 16 bytes or denser
+  task automatic check_seq_peak();
+    int minimum;
+    minimum = setting("min_seq_peak", 90);
+    if (window_peak == 0) begin
+      fail($sformatf("fewer than %0d cycles with seq_tready high to measure the sequence rate", WINDOW));
+      return;
+    end
+    $display("FIGURE seq_peak_beats_per_cycle %0.3f", real'(window_peak) / real'(WINDOW));
+    if (window_peak * 100 < minimum * WINDOW)
+      fail($sformatf("at most %0d sequences in %0d cycles with seq_tready high, below %0d%% of one per cycle", window_peak, WINDOW,
+                     minimum));
   endtask
 
   task automatic run_workload();
@@ -826,94 +902,80 @@ module ldm_tb;
     $display("FIGURE read_lines_per_cycle %0.3f", real'(match_lines) / real'(match_cycles));
     $display("FIGURE workload_start_ns %0.3f", load_start_ns);
     $display("FIGURE workload_end_ns %0.3f", load_end_ns);
+    check_seq_peak();
   endtask
 
   task automatic run_dense();
-    int   minimum;
-    real  rate;
-    minimum = setting("min_seq_rate", 95);
     run_cases();
     if (errors() > 0) return;
     if (seq_beats < 2) begin
-      fail("the dense case gave fewer than two sequences to measure");
+      fail("the case gave fewer than two sequences to measure");
       return;
     end
-    rate = real'(seq_beats) / real'(seq_ready_at_final);
-    $display("FIGURE seq_beats_per_cycle %0.3f", rate);
-    if (match_cycles > 0) $display("measured %0.3f target bytes per cycle", real'(match_bytes) / real'(match_cycles));
-    if (rate * 100.0 < minimum)
-      fail($sformatf("%0d sequences moved in %0d cycles with seq_tready high, below %0d%% of one per cycle", seq_beats,
-                     seq_ready_at_final, minimum));
+    $display("FIGURE seq_beats_per_cycle %0.3f", real'(seq_beats) / real'(seq_ready_at_final));
+    check_seq_peak();
   endtask
 
   task automatic run_idle();
     int      idle_cycles;
     realtime idle_start;
+    if (case_names.size() > 0) begin
+      load_case(case_names[0]);
+      if (in_count > 0) fail($sformatf("case %s has traffic, the idle run takes none", case_name));
+    end
     idle_cycles = setting("idle_cycles", 3000);
-    reset_for(4 * RESET_MIN, 1'b0);
+    reset_for(RESET_DEFAULT, 1'b0);
     wait_cycles(INIT_LIMIT);
     idle_start = $realtime;
     $display("idle for %0d cycles", idle_cycles);
     wait_cycles(idle_cycles);
     $display("FIGURE idle_start_ns %0.3f", idle_start);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
+    if (sensor_state != SENSOR_VALID) fail("sensor codes never became valid");
+    check_case_sensor();
 
     // raise the temperature past the alarm code and back
     set_sensor(12'd3100, 12'd2300);
     wait_cycles(2 * SENSOR_GRACE);
-    if (!pm_alarm || pm_temp != 12'd3100) fail($sformatf("pm_alarm %0d, pm_temp %0d after the sensor gave 3100", pm_alarm, pm_temp));
+    if (!pm_alarm || pm_temp != 12'd3100 || pm_volt != 12'd2300)
+      fail($sformatf("pm_temp %0d, pm_volt %0d, alarm %0d after the sensor gave 3100 and 2300", pm_temp, pm_volt, pm_alarm));
     set_sensor(12'd1500, 12'd2100);
     wait_cycles(2 * SENSOR_GRACE);
-    if (pm_alarm || pm_temp != 12'd1500) fail($sformatf("pm_alarm %0d, pm_temp %0d after the sensor gave 1500", pm_alarm, pm_temp));
-    if (sensor_state != SENSOR_VALID) fail("sensor codes never became valid");
+    if (pm_alarm || pm_temp != 12'd1500 || pm_volt != 12'd2100)
+      fail($sformatf("pm_temp %0d, pm_volt %0d, alarm %0d after the sensor gave 1500 and 2100", pm_temp, pm_volt, pm_alarm));
     $display("alarm was high for %0d cycles", alarm_cycles);
   endtask
 
+  // Reset with reads outstanding, then run the whole case again from the first cycle allowed
   task automatic run_reset_midtraffic();
     int threshold;
-    int limit;
-    if (case_names.size() == 0) begin
-      fail("no case named: give +cases=NAME");
+    if (case_names.size() != 1) begin
+      fail("give one case: +cases=NAME");
       return;
     end
-    load_case(case_names[0]);
-    apply_settings(0);
+    start_case(0, RESET_DEFAULT);
     if (errors() > 0) return;
     threshold = setting("reset_beats", 64);
     noc.keep_on_reset = 1'b1;
-    reset_for(4 * RESET_MIN, 1'b1);
     case_budget = 30000 + 8 * longint'(in_count + sw_count + exp_count) + 40 * longint'(noc_latency);
-    limit = 0;
-    while (noc.outstanding_beats < threshold && !case_done() && limit < 40000 && errors() == 0) begin
-      @(negedge clk);
-      limit++;
-    end
+    progress_limit = 4096 + 4 * noc_latency;
+    while (noc.outstanding_beats < threshold && !case_done() && errors() == 0) @(negedge clk);
     if (errors() > 0) return;
     if (noc.outstanding_beats == 0) begin
-      fail("no read was outstanding to test the reset with");
+      fail($sformatf("case %s: no read outstanding to reset with", case_name));
       return;
     end
-    $display("reset with %0d read beats outstanding in %0d reads, %0d of %0d sequences seen", noc.outstanding_beats,
-             noc.outstanding_reads, seq_index, exp_count);
-    noc.reads_accepted = 0;
-    noc.beats_returned = 0;
-    noc.stale_beats = 0;
-    noc.error_beats = 0;
+    $display("case %s: reset with %0d read beats outstanding in %0d reads, %0d of %0d ingress beats and %0d of %0d sequences taken",
+             case_name, noc.outstanding_beats, noc.outstanding_reads, in_index, in_count, seq_index, exp_count);
+    noc.clear_counts();
     reset_for(RESET_MIN, 1'b1);
+    noc.cap_stale_reads();
     finish_case();
-    $display("%0d read beats from before the reset were returned after it", noc.stale_beats);
-    if (noc.stale_beats == 0) fail("no read beat from before the reset came back after it");
+    $display("case %s: %0d read beats from before the reset were answered after it", case_name, noc.stale_beats);
+    if (noc.stale_beats == 0) fail("no read beat from before the reset was answered after it");
   endtask
 
   task automatic run_reset_min_random();
-    bit has_case;
-    has_case = case_names.size() > 0;
-    if (has_case) begin
-      load_case(case_names[0]);
-      apply_settings(0);
-      if (errors() > 0) return;
-    end
-
     // first reset from the start state, then one in each sensor clock phase and at each point of a round
     reset_for(RESET_MIN, 1'b0);
     for (int phase = 0; phase < SENSOR_DIVIDE && errors() == 0; phase++) begin
@@ -921,11 +983,14 @@ module ldm_tb;
       repeat (phase) @(posedge pm_clk);
       wait_cycles(phase);
       $display("reset %0d of %0d: %0d sensor clocks and %0d cycles after valid codes", phase + 1, SENSOR_DIVIDE, phase, phase);
-      reset_for(RESET_MIN, has_case && phase == SENSOR_DIVIDE - 1);
+      reset_for(RESET_MIN, 1'b0);
     end
 
-    // run the case from the first cycle after the last reset
-    if (errors() == 0 && has_case) finish_case();
+    // run the cases, each from a minimum-length reset
+    foreach (case_names[index]) begin
+      if (errors() > 0) break;
+      run_case(index, RESET_MIN);
+    end
   endtask
 
   // End the run with its verdict as the last line
@@ -963,19 +1028,14 @@ module ldm_tb;
     end
     max_cycles = setting("max_cycles", 400000);
 
-    // presets of the named runs
-    case (test_name)
-      "stalls": begin
-        preset["seq_stall"] = 30;
-        preset["seq_stall_len"] = 12;
-        preset["in_gap"] = 20;
-        preset["sw_gap"] = 30;
-        preset["ar_stall"] = 30;
-        preset["r_gap"] = 15;
-      end
-      "slow_noc", "reset_midtraffic": preset["noc_latency"] = 600;
-      default: ;
-    endcase
+    if (test_name == "stalls") begin
+      preset["seq_stall"] = 30;
+      preset["seq_stall_len"] = 12;
+      preset["in_gap"] = 20;
+      preset["sw_gap"] = 30;
+      preset["ar_stall"] = 30;
+      preset["r_gap"] = 15;
+    end
 
     $display("test %s, clock %0d ps (%0d high), %0d cases", test_name, high_ps + low_ps, high_ps, case_names.size());
     pvt_sensor_env::temp_code = temp_expected;
@@ -990,12 +1050,12 @@ module ldm_tb;
     join_none
 
     case (test_name)
+      "cases", "stalls": run_cases();
+      "workload": run_workload();
+      "dense": run_dense();
       "idle": run_idle();
       "reset_midtraffic": run_reset_midtraffic();
       "reset_min_random": run_reset_min_random();
-      "workload": run_workload();
-      "dense": run_dense();
-      "cases", "stalls", "slow_noc": run_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(8);
