@@ -1,0 +1,58 @@
+# Buchu-LDM layout settings
+
+export DESIGN_NAME = ldm_top
+export DESIGN_NICKNAME = ldm
+export PLATFORM = asap7
+
+# Netlist, constraints and libraries
+export SDC_FILE = $(DESIGN_DIR)/ldm_func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(DESIGN_DIR)/../views/pvt_sensor.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(DESIGN_DIR)/../views/pvt_sensor_ss.lib
+
+# The SRAM views are typical only, so both corners read the same file.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                        $(DESIGN_DIR)/../views/pvt_sensor_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                        $(DESIGN_DIR)/../views/pvt_sensor_ff.lib
+
+# DFFHQx4 has Q only and no scan twin, and the platform file resets this list, hence override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Outline
+# Macros: 40 x 16.72 x 84 + 8 x 33.25 x 46.8 + 18 x 24 = 56179 + 12449 + 432 = 69060 um2.
+# Cells: 12000 um2, the plan's estimate, until synthesis reports the netlist's area.
+# Core at 62%: (69060 + 12000) / 0.62 = 130742 um2, and at 3:2 that is 442.9 x 295.2 um.
+# Snapped to 8204 sites of 0.054 um and 1094 rows of 0.27 um: 443.016 x 295.380 um.
+# Margins of 6.48 um (west, east) and 4.32 um (south, north) keep the core origin on the
+# 2.16 um grid where rows and M4 tracks meet, and keep the die at 3:2 (455.976 x 304.020 um).
+export CORE_AREA = 6.48 4.32 449.496 299.70
+export DIE_AREA = 0 0 455.976 304.02
+
+# Floorplan
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,106 @@
+# Floorplan geometry
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# Core and grids
+set core [$block getCoreArea]
+set ::fp(core_x0) [um [$core xMin]]
+set ::fp(core_y0) [um [$core yMin]]
+set ::fp(core_x1) [um [$core xMax]]
+set ::fp(core_y1) [um [$core yMax]]
+set ::fp(site) 0.054
+set ::fp(row) 0.27
+
+# Macro edges go on the 2.16 um grid where rows (0.27) and M4 tracks (0.048) meet,
+# so every macro is flush with a row and has its pins on track in R0 and MY alike.
+set ::fp(macro_grid_y) 2.16
+
+# Macro sizes, widths rounded up to whole sites
+foreach {key name} {bank fakeram_256x128 line fakeram7_64x256 sensor pvt_sensor} {
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    error "floorplan: master $name is not loaded"
+  }
+  set ::fp(${key}_w) [snap_up [um [$master getWidth]] $::fp(site)]
+  set ::fp(${key}_h) [um [$master getHeight]]
+}
+
+# Lanes present in the netlist
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256" && [regexp {lane\D*(\d+)} [$inst getName] -> lane]} {
+    lappend lanes $lane
+  }
+}
+set ::fp(lanes) [llength [lsort -unique -integer $lanes]]
+if {$::fp(lanes) < 2 || $::fp(lanes) > 4} {
+  error "floorplan: found $::fp(lanes) lanes, expected 2 to 4"
+}
+
+# Channel widths
+# Pair channel, between two banks whose pins face each other: two macro row halos (4 um)
+# plus 6.8 um of rows, or 571 um2 along the 84 um edge. The two banks' logic (2 x 375 cells
+# at 0.15 um2) and up to five hold buffers on each of 2 x 137 inputs (BUFx2, 0.073 um2) need
+# 212 um2, 37% of it. The 534 pins leave on their own M4 tracks, and the 10.8 um give 300 M3
+# and 225 M5 tracks for the about 280 request, write and hit wires that run along the channel.
+set ::fp(pair_channel) 10.8
+# Centre channel: the sensor (18 um), its 4 um halo on both sides and the 2 um macro row halos.
+set ::fp(center_channel) 30.24
+# Row channel, between the bank rows: the eight request buses (8 x 80 wires) run along it on
+# M2, M4 and M6, which give about 1,100 tracks in 17 um, and the request registers sit in it.
+set ::fp(row_channel) 17.28
+# East strip: the merger (5,000 cells, 750 um2) at under 15% of 21.6 x 295 um, with the seq_
+# pins on its edge and the 67 sw_ pins (0.288 um apart, 19.3 um) at its south end.
+set ::fp(east_strip) 21.6
+# West strip: whatever the table leaves, at least 30 um for the ingress, hash and sampler.
+set ::fp(west_strip_min) 30.0
+
+# Bucket table: two rows of 16 banks, each row eight pin-facing pairs split 4 + 4 by the centre channel
+set ::fp(pair_w) [expr {2 * $::fp(bank_w) + $::fp(pair_channel)}]
+set ::fp(half_w) [expr {4 * $::fp(pair_w)}]
+set ::fp(table_w) [expr {2 * $::fp(half_w) + $::fp(center_channel)}]
+set ::fp(table_x) [expr {$::fp(core_x0) + [snap_down [expr {$::fp(core_x1) - $::fp(east_strip) - $::fp(table_w) - $::fp(core_x0)}] $::fp(site)]}]
+if {$::fp(table_x) - $::fp(core_x0) < $::fp(west_strip_min)} {
+  error "floorplan: the core is too narrow, the west strip would be [expr {$::fp(table_x) - $::fp(core_x0)}] um"
+}
+set ::fp(south_y) $::fp(core_y0)
+set ::fp(north_y) [expr {$::fp(core_y0) + [snap_up [expr {$::fp(bank_h) + $::fp(row_channel)}] $::fp(macro_grid_y)]}]
+set ::fp(table_top) [expr {$::fp(north_y) + $::fp(bank_h)}]
+set ::fp(table_cx) [expr {$::fp(table_x) + $::fp(table_w) / 2.0}]
+set ::fp(table_cy) [expr {($::fp(south_y) + $::fp(table_top)) / 2.0}]
+
+# Lane band: one slice per lane across the table's width, macros flush with the north edge
+set ::fp(slice_w) [snap_down [expr {$::fp(table_w) / $::fp(lanes)}] $::fp(site)]
+set ::fp(lane_channel) [snap_down [expr {($::fp(slice_w) - 2 * $::fp(bank_w) - $::fp(line_w)) / 2.0}] $::fp(site)]
+set ::fp(history_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(core_y1) - $::fp(core_y0) - $::fp(bank_h)}] $::fp(macro_grid_y)]}]
+set ::fp(line_hi_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(core_y1) - $::fp(core_y0) - $::fp(line_h)}] $::fp(macro_grid_y)]}]
+set ::fp(line_lo_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(line_hi_y) - $::fp(core_y0) - $::fp(line_h)}] $::fp(macro_grid_y)]}]
+set ::fp(lane_gap) [expr {$::fp(line_lo_y) - $::fp(table_top)}]
+if {$::fp(lane_gap) < 10.0} {
+  error "floorplan: only $::fp(lane_gap) um between the table and the lane band"
+}
+
+# Sensor at the table's centre, with its keep-outs
+set ::fp(sensor_x) [expr {$::fp(core_x0) + round(($::fp(table_cx) - $::fp(sensor_w) / 2.0 - $::fp(core_x0)) / $::fp(site)) * $::fp(site)}]
+set ::fp(sensor_y) [expr {$::fp(core_y0) + round(($::fp(table_cy) - $::fp(sensor_h) / 2.0 - $::fp(core_y0)) / $::fp(macro_grid_y)) * $::fp(macro_grid_y)}]
+set ::fp(sensor_halo) 4.0
+set ::fp(sensor_clock_keepout) 10.0
+
+puts "floorplan: core [format %.3f [expr {$::fp(core_x1) - $::fp(core_x0)}]] x [format %.3f [expr {$::fp(core_y1) - $::fp(core_y0)}]] um, $::fp(lanes) lanes"
+puts "floorplan: west strip [format %.3f [expr {$::fp(table_x) - $::fp(core_x0)}]] um, table [format %.3f $::fp(table_w)] um from x [format %.3f $::fp(table_x)], east strip $::fp(east_strip) um"
+puts "floorplan: bank rows at y $::fp(south_y) and [format %.3f $::fp(north_y)], lane band from y [format %.3f $::fp(line_lo_y)], gap [format %.3f $::fp(lane_gap)] um"
+puts "floorplan: lane slice [format %.3f $::fp(slice_w)] um with channels of [format %.3f $::fp(lane_channel)] um"

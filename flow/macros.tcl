@@ -1,0 +1,92 @@
+# Macro placement
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+proc place_at {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus LOCKED
+}
+
+proc by_name {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+# Find the macros by master and hierarchy
+set banks [dict create]
+set history [dict create]
+set line [dict create]
+set sensor ""
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 {
+      if {[regexp {bank\D*(\d+)} $name -> index]} {
+        dict set banks $index $inst
+      } elseif {[regexp {lane\D*(\d+)} $name -> index]} {
+        dict lappend history $index $inst
+      } else {
+        error "macros: $name is neither a bank nor a lane's history"
+      }
+    }
+    fakeram7_64x256 {
+      if {![regexp {lane\D*(\d+)} $name -> index]} {
+        error "macros: $name belongs to no lane"
+      }
+      dict lappend line $index $inst
+    }
+    pvt_sensor {
+      set sensor $inst
+    }
+  }
+}
+if {[dict size $banks] != 32 || $sensor eq ""} {
+  error "macros: found [dict size $banks] banks and sensor '$sensor', expected 32 and one"
+}
+
+# Banks 0 to 15 in the north row and 16 to 31 in the south row, west to east. In each pair
+# the west bank is mirrored (MY) so that both banks' pins face the pair channel.
+foreach index [lsort -integer [dict keys $banks]] {
+  set column [expr {$index % 16}]
+  set half [expr {$column / 8}]
+  set pair [expr {($column % 8) / 2}]
+  set side [expr {$column % 2}]
+  set x [expr {$::fp(table_x) + $half * ($::fp(half_w) + $::fp(center_channel)) + $pair * $::fp(pair_w) + $side * ($::fp(bank_w) + $::fp(pair_channel))}]
+  set y [expr {$index < 16 ? $::fp(north_y) : $::fp(south_y)}]
+  place_at [dict get $banks $index] $x $y [expr {$side ? "R0" : "MY"}]
+}
+
+# Lane slices, lane 0 in the west: history pair facing its channel, line buffers stacked east of it
+foreach lane [lsort -integer [dict keys $history]] {
+  set slice_x [expr {$::fp(table_x) + $lane * $::fp(slice_w)}]
+  set pair [lsort -command by_name [dict get $history $lane]]
+  set buffers [lsort -command by_name [dict get $line $lane]]
+  if {[llength $pair] != 2 || [llength $buffers] != 2} {
+    error "macros: lane $lane has [llength $pair] history and [llength $buffers] line-buffer macros"
+  }
+  place_at [lindex $pair 0] $slice_x $::fp(history_y) MY
+  place_at [lindex $pair 1] [expr {$slice_x + $::fp(bank_w) + $::fp(lane_channel)}] $::fp(history_y) R0
+  set buffer_x [expr {$slice_x + 2 * ($::fp(bank_w) + $::fp(lane_channel))}]
+  place_at [lindex $buffers 0] $buffer_x $::fp(line_hi_y) R0
+  place_at [lindex $buffers 1] $buffer_x $::fp(line_lo_y) R0
+}
+
+# Sensor in the centre channel
+place_at $sensor $::fp(sensor_x) $::fp(sensor_y) R0
+
+# Sensor keep-outs
+# The tree builder and the detailed placer keep every cell out of a hard placement
+# blockage, and no cell at all may stand in the 4 um halo. Clock buffers must stay 10 um
+# away, and no other blockage keeps them out while admitting data cells, so the whole
+# 10 um ring is blocked.
+set keepout $::fp(sensor_clock_keepout)
+set box [$sensor getBBox]
+set blockage [odb::dbBlockage_create $block \
+  [expr {[$box xMin] - round($keepout * $dbu)}] [expr {[$box yMin] - round($keepout * $dbu)}] \
+  [expr {[$box xMax] + round($keepout * $dbu)}] [expr {[$box yMax] + round($keepout * $dbu)}]]
+set halo [expr {round($::fp(sensor_halo) * $dbu)}]
+odb::dbBox_create $sensor $halo $halo $halo $halo
+
+puts "macros: placed [dict size $banks] banks, [expr {2 * [dict size $history]}] history and [expr {2 * [dict size $line]}] line-buffer macros"
+puts "macros: sensor at ([um [$box xMin]], [um [$box yMin]]), table centre ([format %.3f $::fp(table_cx)], [format %.3f $::fp(table_cy)])"
