@@ -1,0 +1,35 @@
+# Layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set root [file dirname [file dirname [file normalize [info script]]]]
+
+# Technology, cells, macros and the sensor
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $root/views/pvt_sensor.lef
+read_def $::env(LAYOUT_DEF)
+
+# Show cells, macros, pins and blockages, and leave the supply straps out
+# The display controls exist only in the graphical session, which runs these steps and closes.
+set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+set ::picture_resolution [expr {$height / 1200.0}]
+gui::show {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/Placement" visible true
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -resolution $::picture_resolution $::env(LAYOUT_PNG)
+} false
+puts "layout_picture: $::env(LAYOUT_PNG)"
