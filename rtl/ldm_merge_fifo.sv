@@ -14,20 +14,16 @@ module ldm_merge_fifo #(
   output logic [WIDTH-1:0] out_data
 );
 
-  localparam int PTR_W = $clog2(DEPTH);
+  localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
-  logic [WIDTH-1:0] entry [DEPTH];
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
-  logic [PTR_W:0]   count;
-  logic [PTR_W:0]   count_next;
-  logic             push;
-  logic             pop;
+  logic [PTR_W:0] count;
+  logic [PTR_W:0] count_next;
+  logic           push;
+  logic           pop;
 
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
   assign out_valid = (count != '0);
-  assign out_data = entry[read_ptr];
 
   always_comb begin
     count_next = count;
@@ -44,25 +40,41 @@ module ldm_merge_fifo #(
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
-      write_ptr <= '0;
-      read_ptr <= '0;
       in_ready <= 1'b0;
     end else begin
       count <= count_next;
       in_ready <= in_enable & (count_next < (PTR_W+1)'(DEPTH));
-      if (push) begin
-        write_ptr <= write_ptr + 1'b1;
-      end
-      if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
-      end
     end
   end
 
-  // store entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= in_data;
+  if (DEPTH == 1) begin : g_single
+    logic [WIDTH-1:0] entry;
+
+    assign out_data = entry;
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entry <= in_data;
+      end
+    end
+  end else begin : g_shift
+    logic [WIDTH-1:0] entry [DEPTH];
+    logic [PTR_W:0]   write_index;
+
+    // The head always sits in entry 0, so out_data leaves a register
+    // without a read select.
+    assign out_data = entry[0];
+    assign write_index = count - (PTR_W+1)'(pop);
+
+    // shift on pop, write behind the last entry
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push & (write_index == (PTR_W+1)'(i))) begin
+          entry[i] <= in_data;
+        end else if (pop & (i < DEPTH - 1)) begin
+          entry[i] <= entry[(i + 1) % DEPTH];
+        end
+      end
     end
   end
 

@@ -49,21 +49,20 @@ module ldm_merger
   localparam int OFF_W = POS_W + 1;
   localparam int ORDER_W = 1 + 2 + 2 + POS_W;
   localparam int RESULT_W = 2 + POS_W + POS_W + REF_W;
-  localparam int MATCH_W = 1 + POS_W + POS_W + POS_W + OFF_W;
+  localparam int MATCH_W = 1 + POS_W + POS_W + OFF_W;
   localparam int RECORD_W = 65;
   localparam logic [1:0] KIND_MATCH = 2'd1;
 
-  // A sample's window starts 31 bytes before it, and backward extension
-  // reaches at most 255 bytes further, so no match of a sample starts
-  // before its position minus 286.
-  localparam logic [POS_W:0] WINDOW_REACH = (POS_W+1)'(286);
+  // Samples travel by window start t = p - 31. Backward extension reaches
+  // at most 255 bytes before t.
+  localparam logic [POS_W:0] WINDOW = (POS_W+1)'(31);
   localparam logic [POS_W:0] BACK_REACH = (POS_W+1)'(255);
 
-  // Map a position to the earliest start of a match found from it
-  function automatic logic [POS_W-1:0] reach_back(input logic [POS_W-1:0] position,
-                                                  input logic [POS_W:0] reach);
+  // Subtract a constant, stopping at zero
+  function automatic logic [POS_W-1:0] floor_sub(input logic [POS_W-1:0] position,
+                                                 input logic [POS_W:0] amount);
     logic [POS_W:0] difference;
-    difference = {1'b0, position} - reach;
+    difference = {1'b0, position} - amount;
     if (difference[POS_W]) begin
       return '0;
     end
@@ -71,7 +70,6 @@ module ldm_merger
   endfunction
 
   // order FIFO
-  logic [POS_W-1:0]   order_p;
   logic [ORDER_W-1:0] order_in;
   logic [ORDER_W-1:0] order_out;
   logic               order_valid;
@@ -81,8 +79,7 @@ module ldm_merger
   logic [POS_W-1:0]   order_head_value;
   logic               fetch;
 
-  assign order_p = ord_t + POS_W'(31);
-  assign order_in = {ord_end, ord_job, ord_lane, ord_end ? ord_len : order_p};
+  assign order_in = {ord_end, ord_job, ord_lane, ord_end ? ord_len : ord_t};
 
   ldm_merge_fifo #(
     .WIDTH(ORDER_W),
@@ -109,7 +106,7 @@ module ldm_merger
   for (genvar k = 0; k < LANES; k++) begin : g_result
     ldm_merge_fifo #(
       .WIDTH(RESULT_W),
-      .DEPTH(2)
+      .DEPTH(1)
     ) u_result_fifo (
       .clk,
       .rst,
@@ -126,27 +123,20 @@ module ldm_merger
     );
   end
 
-  // sure ends and bound, registered at the boundary
-  logic [LANES-1:0] sure_valid_q;
-  logic [POS_W-1:0] sure_end_q [LANES];
+  // order bound, registered at the boundary
   logic             bound_valid_q;
   logic [POS_W-1:0] bound_q;
   logic [1:0]       bound_job_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sure_valid_q <= '0;
       bound_valid_q <= 1'b0;
     end else begin
-      sure_valid_q <= sure_valid;
       bound_valid_q <= ord_bound_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      sure_end_q[k] <= sure_end[POS_W*k +: POS_W];
-    end
     bound_q <= ord_bound;
     bound_job_q <= ord_bound_job;
   end
@@ -170,10 +160,9 @@ module ldm_merger
   // decide stage registers
   logic               dec_end;
   logic [1:0]         dec_kind;
-  logic [POS_W-1:0]   dec_p;
+  logic [POS_W-1:0]   dec_t;
   logic [POS_W-1:0]   dec_start;
   logic [POS_W-1:0]   dec_stop;
-  logic [POS_W:0]     dec_stop_mm;
   logic [REF_W-1:0]   dec_ref;
   logic               exe_free;
 
@@ -190,15 +179,16 @@ module ldm_merger
   always_ff @(posedge clk) begin
     if (fetch) begin
       dec_end <= order_head_end;
-      dec_p <= order_head_value;
+      dec_t <= order_head_value;
       {dec_kind, dec_start, dec_stop, dec_ref} <= head_result;
-      dec_stop_mm <= {1'b0, head_result[REF_W +: POS_W]} + {{(POS_W-7){1'b0}}, cfg_min_match};
     end
   end
 
-  // LDM selection
+  // LDM selection. last_end_window (last_end - 31) and last_end_mm
+  // (last_end + min_match) let the sample be tested by its t and end alone.
   logic             fresh;
   logic [POS_W-1:0] last_end;
+  logic [POS_W-1:0] last_end_window;
   logic [POS_W:0]   last_end_mm;
   logic [1:0]       dec_job;
   logic             position_clear;
@@ -207,7 +197,7 @@ module ldm_merger
   logic             accept;
   logic             dec_advance;
 
-  assign position_clear = (dec_p >= last_end);
+  assign position_clear = (dec_t >= last_end_window);
   assign stop_clear = ({1'b0, dec_stop} >= last_end_mm);
   assign keep_start = (dec_start >= last_end);
   assign accept = dec_valid & ~dec_end & (dec_kind == KIND_MATCH) & (fresh | (position_clear & stop_clear));
@@ -217,29 +207,37 @@ module ldm_merger
     if (rst) begin
       fresh <= 1'b1;
       last_end <= '0;
+      last_end_window <= '0;
       last_end_mm <= '0;
       dec_job <= '0;
     end else if (dec_advance & dec_end) begin
       fresh <= 1'b1;
       last_end <= '0;
+      last_end_window <= '0;
       last_end_mm <= '0;
       dec_job <= dec_job + 1'b1;
     end else if (dec_advance & accept) begin
       fresh <= 1'b0;
       last_end <= dec_stop;
-      last_end_mm <= dec_stop_mm;
+      last_end_window <= floor_sub(dec_stop, WINDOW);
+      last_end_mm <= {1'b0, dec_stop} + {{(POS_W-7){1'b0}}, cfg_min_match};
     end
   end
 
-  // execute stage: trim, length and offset
+  // trimmed start and offset; the offset is the same before and after a trim
+  logic [POS_W-1:0] dec_first;
+  logic [OFF_W-1:0] dec_offset;
+
+  assign dec_first = (fresh | keep_start) ? dec_start : last_end;
+  assign dec_offset = {1'b0, dec_start} + {1'b0, cfg_ref_len} - {{(OFF_W-REF_W){1'b0}}, dec_ref};
+
+  // execute stage
   logic             exe_valid;
   logic             exe_end;
-  logic [POS_W-1:0] exe_p;
-  logic [POS_W-1:0] exe_start;
+  logic [POS_W-1:0] exe_t;
+  logic [POS_W-1:0] exe_first;
   logic [POS_W-1:0] exe_stop;
-  logic [REF_W-1:0] exe_ref;
-  logic [POS_W-1:0] exe_limit;
-  logic             exe_trim;
+  logic [OFF_W-1:0] exe_offset;
   logic             queue_ready;
 
   assign exe_free = ~exe_valid | queue_ready;
@@ -255,25 +253,19 @@ module ldm_merger
   always_ff @(posedge clk) begin
     if (dec_advance) begin
       exe_end <= dec_end;
-      exe_p <= dec_p;
-      exe_start <= dec_start;
+      exe_t <= dec_t;
+      exe_first <= dec_first;
       exe_stop <= dec_stop;
-      exe_ref <= dec_ref;
-      exe_limit <= last_end;
-      exe_trim <= ~fresh & ~keep_start;
+      exe_offset <= dec_offset;
     end
   end
 
-  logic [POS_W-1:0]   exe_first;
   logic [POS_W-1:0]   exe_length;
-  logic [OFF_W-1:0]   exe_offset;
   logic [MATCH_W-1:0] queue_in;
 
-  assign exe_first = exe_trim ? exe_limit : exe_start;
-  assign exe_length = exe_trim ? (exe_stop - exe_limit) : (exe_stop - exe_start);
-  assign exe_offset = {1'b0, exe_start} + {1'b0, cfg_ref_len} - {{(OFF_W-REF_W){1'b0}}, exe_ref};
-  assign queue_in = exe_end ? {1'b1, {POS_W{1'b0}}, exe_p, {POS_W{1'b0}}, {OFF_W{1'b0}}}
-                            : {1'b0, exe_first, exe_stop, exe_length, exe_offset};
+  assign exe_length = exe_stop - exe_first;
+  assign queue_in = exe_end ? {1'b1, exe_t, {POS_W{1'b0}}, {OFF_W{1'b0}}}
+                            : {1'b0, exe_first, exe_length, exe_offset};
 
   // LDM match queue
   logic               match_valid;
@@ -281,13 +273,12 @@ module ldm_merger
   logic [MATCH_W-1:0] match_out;
   logic               match_end;
   logic [POS_W-1:0]   match_start;
-  logic [POS_W-1:0]   match_stop;
   logic [POS_W-1:0]   match_length;
   logic [OFF_W-1:0]   match_offset;
 
   ldm_merge_fifo #(
     .WIDTH(MATCH_W),
-    .DEPTH(4)
+    .DEPTH(2)
   ) u_match_fifo (
     .clk,
     .rst,
@@ -300,7 +291,7 @@ module ldm_merger
     .out_data(match_out)
   );
 
-  assign {match_end, match_start, match_stop, match_length, match_offset} = match_out;
+  assign {match_end, match_start, match_length, match_offset} = match_out;
 
   // short-window record FIFO
   logic                record_valid;
@@ -371,39 +362,47 @@ module ldm_merger
     end
   end
 
-  // Records may pass only up to the earliest start that any LDM match not
-  // yet queued can still take. Take it from the oldest sample in flight,
-  // else from the order bound; a stale value is still a valid bound.
+  // Records may pass only up to the earliest start that an LDM match not
+  // yet queued can still take: 255 bytes before the t of the oldest sample
+  // in flight, else before the order bound. The bound is built over two
+  // register stages; a stale snapshot stays valid, except across a job end,
+  // where it is forced to zero for one cycle.
   logic             oldest_inf;
-  logic [POS_W-1:0] oldest_reach;
+  logic [POS_W-1:0] oldest_t;
+  logic             lower_t_inf;
+  logic [POS_W-1:0] lower_t;
 
   always_comb begin
     oldest_inf = 1'b0;
-    oldest_reach = '0;
+    oldest_t = '0;
     if (exe_valid) begin
       oldest_inf = exe_end;
-      oldest_reach = reach_back(exe_p, WINDOW_REACH);
+      oldest_t = exe_t;
     end else if (dec_valid) begin
       oldest_inf = dec_end;
-      oldest_reach = reach_back(dec_p, WINDOW_REACH);
+      oldest_t = dec_t;
     end else if (order_valid) begin
       oldest_inf = order_head_end;
-      oldest_reach = reach_back(order_head_value, WINDOW_REACH);
+      oldest_t = order_head_value;
     end else if (ord_valid) begin
       oldest_inf = ord_end;
-      oldest_reach = reach_back(ord_t, BACK_REACH);
+      oldest_t = ord_t;
     end else if (bound_valid_q & (bound_job_q == merge_job_next)) begin
-      oldest_reach = reach_back(bound_q, WINDOW_REACH);
+      oldest_t = floor_sub(bound_q, WINDOW);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      lower_t_inf <= 1'b0;
+      lower_t <= '0;
       lower_inf <= 1'b0;
       lower_bound <= '0;
     end else begin
-      lower_inf <= oldest_inf;
-      lower_bound <= oldest_reach;
+      lower_t_inf <= oldest_inf;
+      lower_t <= oldest_t;
+      lower_inf <= lower_t_inf & ~(take_end & next_free);
+      lower_bound <= (take_end & next_free) ? '0 : floor_sub(lower_t, BACK_REACH);
     end
   end
 
@@ -412,7 +411,6 @@ module ldm_merger
   logic               next_record;
   logic               next_ldm;
   logic [POS_W-1:0]   next_start;
-  logic [POS_W-1:0]   next_stop;
   logic [POS_W-1:0]   next_length;
   logic [OFF_W-1:0]   next_offset;
 
@@ -431,12 +429,10 @@ module ldm_merger
       next_ldm <= ~take_record & ~take_end;
       if (take_record) begin
         next_start <= record_start;
-        next_stop <= record_start + POS_W'(record_length);
         next_length <= POS_W'(record_length);
         next_offset <= OFF_W'(record_offset);
       end else begin
         next_start <= match_start;
-        next_stop <= match_stop;
         next_length <= match_length;
         next_offset <= match_offset;
       end
@@ -478,7 +474,7 @@ module ldm_merger
     if (load_pending) begin
       pending_ldm <= next_ldm;
       pending_start <= next_start;
-      pending_stop <= next_stop;
+      pending_stop <= next_start + next_length;
       pending_length <= next_length;
       pending_offset <= next_offset;
     end
@@ -493,7 +489,7 @@ module ldm_merger
   logic             emit_ldm;
   logic             emit_last;
 
-  assign emit_base = pending_valid ? pending_start : next_stop;
+  assign emit_base = pending_valid ? pending_start : next_start;
   assign emit_literal = emit_base - previous_end;
   assign emit_length = pending_valid ? pending_length : '0;
   assign emit_offset = pending_valid ? pending_offset : '0;
@@ -572,7 +568,7 @@ module ldm_merger
   logic head_sure;
 
   assign head_sure = ~dec_valid & order_valid & ~order_head_end & ~result_valid[order_head_lane]
-                   & sure_valid_q[order_head_lane] & (fresh | (order_head_value >= last_end));
+                   & sure_valid[order_head_lane] & (fresh | (order_head_value >= last_end_window));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -581,7 +577,7 @@ module ldm_merger
       frontier_job <= '0;
     end else begin
       frontier_valid <= 1'b1;
-      frontier <= head_sure ? sure_end_q[order_head_lane] : last_end;
+      frontier <= head_sure ? sure_end[POS_W*order_head_lane +: POS_W] : last_end;
       frontier_job <= dec_job;
     end
   end
