@@ -1,0 +1,387 @@
+// Match lane
+module ldm_lane
+  import ldm_pkg::*;
+#(
+  parameter int LANE = 0,
+  parameter int QDEPTH = 8
+) (
+  input  logic                clk,
+  input  logic                rst,
+
+  input  logic [ADDR_W-1:0]   cfg_ref_base,
+  input  logic [POS_W-1:0]    cfg_ref_len,
+  input  logic [7:0]          cfg_min_match,
+
+  input  logic                ing_valid,
+  input  logic [127:0]        ing_data,
+  input  logic [4:0]          ing_count,
+  input  logic [1:0]          ing_kind,
+  input  logic                ing_first,
+  input  logic                ing_last,
+  input  logic [POS_W-1:0]    ing_pos,
+  input  logic [BEAT_W-1:0]   ing_beat,
+
+  input  logic                dsp_valid,
+  output logic                dsp_ready,
+  input  logic [POS_W-1:0]    dsp_t,
+  input  logic [BEAT_W-1:0]   dsp_beat,
+  input  logic [1:0]          dsp_job,
+  input  logic [4*REF_W-1:0]  dsp_ref,
+  input  logic [3:0]          dsp_mask,
+
+  input  logic                frontier_valid,
+  input  logic [POS_W-1:0]    frontier,
+  input  logic [1:0]          frontier_job,
+
+  output logic                res_valid,
+  input  logic                res_ready,
+  output logic [1:0]          res_kind,
+  output logic [POS_W-1:0]    res_start,
+  output logic [POS_W-1:0]    res_end,
+  output logic [REF_W-1:0]    res_ref_start,
+  output logic                sure_valid,
+  output logic [POS_W-1:0]    sure_end,
+
+  output logic                lane_hold,
+
+  output logic                lar_valid,
+  input  logic                lar_ready,
+  output logic [ADDR_W-1:0]   lar_addr,
+  output logic [1:0]          lar_len,
+  input  logic                lr_next,
+  input  logic                lr_valid,
+  input  logic [511:0]        lr_data,
+  input  logic                lr_last,
+  input  logic                lr_err,
+
+  output logic                lane_idle
+);
+
+  localparam int IDX_W = $clog2(QDEPTH);
+
+  // One beat is in the lane's input register and three more can be issued after the hold
+  // decision (two cycles of ingress response plus this register), so the hold rises with
+  // four beats of margin.
+  localparam int HOLD_MARGIN = 4;
+  localparam int HOLD_LIMIT = 512 - HOLD_MARGIN;
+
+  // frontier from the merger
+  logic             front_valid;
+  logic [POS_W-1:0] front;
+  logic [1:0]       front_job;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      front_valid <= 1'b0;
+    end else begin
+      front_valid <= frontier_valid;
+    end
+    front <= frontier;
+    front_job <= frontier_job;
+  end
+
+  // target history
+  logic              hist_rd;
+  logic [BEAT_W-1:0] hist_beat;
+  logic [1:0]        hist_deny;
+  logic [127:0]      hist_data;
+  logic              hist_seen;
+  logic [BEAT_W-1:0] hist_done_beat;
+  logic [BEAT_W-1:0] hist_last_beat;
+  logic [3:0]        end_valid;
+  logic [4*POS_W-1:0] end_len;
+  logic              hist_busy;
+
+  ldm_lane_history u_history (
+    .clk,
+    .rst,
+    .ing_valid,
+    .ing_data,
+    .ing_count,
+    .ing_kind,
+    .ing_first,
+    .ing_last,
+    .ing_pos,
+    .ing_beat,
+    .rd_valid  (hist_rd),
+    .rd_beat   (hist_beat),
+    .rd_deny   (hist_deny),
+    .rd_data   (hist_data),
+    .seen      (hist_seen),
+    .done_beat (hist_done_beat),
+    .last_beat (hist_last_beat),
+    .end_valid,
+    .end_len,
+    .busy      (hist_busy)
+  );
+
+  // sample queue
+  logic [IDX_W-1:0]   alc_idx;
+  logic               alc_exists;
+  logic               alc_live;
+  logic [POS_W-1:0]   alc_t;
+  logic [4*REF_W-1:0] alc_ref;
+  logic [3:0]         alc_mask;
+  logic               alc_done;
+  logic [2:0]         alc_base;
+  logic               act_valid;
+  logic [IDX_W-1:0]   act_idx;
+  logic               act_start;
+  logic [POS_W-1:0]   act_t;
+  logic [BEAT_W-1:0]  act_beat0;
+  logic [1:0]         act_job;
+  logic [4*REF_W-1:0] act_ref;
+  logic [3:0]         act_mask;
+  logic [2:0]         act_base;
+  logic               act_abort;
+  logic               scan_done;
+  logic [1:0]         scan_kind;
+  logic [POS_W-1:0]   scan_start;
+  logic [POS_W-1:0]   scan_end;
+  logic [REF_W-1:0]   scan_ref_start;
+  logic [QDEPTH-1:0]  resolve_now;
+  logic               wait_valid;
+  logic [POS_W-1:0]   wait_t;
+  logic [BEAT_W-1:0]  wait_beat0;
+  logic               act_is_head;
+  logic               queue_empty;
+
+  ldm_lane_queue #(
+    .DEPTH(QDEPTH)
+  ) u_queue (
+    .clk,
+    .rst,
+    .dsp_valid,
+    .dsp_ready,
+    .dsp_t,
+    .dsp_beat,
+    .dsp_job,
+    .dsp_ref,
+    .dsp_mask,
+    .frontier_valid (front_valid),
+    .frontier       (front),
+    .frontier_job   (front_job),
+    .alc_idx,
+    .alc_exists,
+    .alc_live,
+    .alc_t,
+    .alc_ref,
+    .alc_mask,
+    .alc_done,
+    .alc_base,
+    .act_valid,
+    .act_idx,
+    .act_start,
+    .act_t,
+    .act_beat0,
+    .act_job,
+    .act_ref,
+    .act_mask,
+    .act_base,
+    .act_abort,
+    .scan_running   (scan_busy),
+    .scan_done,
+    .scan_kind,
+    .scan_start,
+    .scan_end,
+    .scan_ref_start,
+    .resolve_now,
+    .wait_valid,
+    .wait_t,
+    .wait_beat0,
+    .act_is_head,
+    .res_valid,
+    .res_ready,
+    .res_kind,
+    .res_start,
+    .res_end,
+    .res_ref_start,
+    .queue_empty
+  );
+
+  // line buffer pages and reads
+  logic         free_valid;
+  logic [2:0]   free_ctx;
+  logic         stop_valid;
+  logic [2:0]   stop_ctx;
+  logic [8*4-1:0]  ctx_head_page;
+  logic [8*4-1:0]  ctx_next_page;
+  logic [8*14-1:0] ctx_head_grp;
+  logic [8*5-1:0]  ctx_pages;
+  logic [63:0]  slot_valid;
+  logic [63:0]  slot_err;
+  logic         fill_we;
+  logic [5:0]   fill_slot;
+  logic         lines_busy;
+
+  ldm_lane_lines #(
+    .QDEPTH(QDEPTH)
+  ) u_lines (
+    .clk,
+    .rst,
+    .cfg_ref_base,
+    .cfg_ref_len,
+    .alc_idx,
+    .alc_exists,
+    .alc_live,
+    .alc_t,
+    .alc_ref,
+    .alc_mask,
+    .alc_done,
+    .alc_base,
+    .resolve_now,
+    .act_valid,
+    .act_idx,
+    .free_valid,
+    .free_ctx,
+    .stop_valid,
+    .stop_ctx,
+    .ctx_head_page,
+    .ctx_next_page,
+    .ctx_head_grp,
+    .ctx_pages,
+    .slot_valid,
+    .slot_err,
+    .fill_we,
+    .fill_slot,
+    .lar_valid,
+    .lar_ready,
+    .lar_addr,
+    .lar_len,
+    .lr_valid,
+    .lr_last,
+    .lr_err,
+    .busy (lines_busy)
+  );
+
+  // extension engine
+  logic         lb_write;
+  logic [1:0]   lb_rd;
+  logic [5:0]   lb_addr [2];
+  logic [255:0] lb_data [2];
+  logic         scan_sure;
+  logic         hold_valid;
+  logic [BEAT_W-1:0] hold_beat;
+  logic         scan_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lb_write <= 1'b0;
+    end else begin
+      lb_write <= lr_next;
+    end
+  end
+
+  ldm_lane_scan u_scan (
+    .clk,
+    .rst,
+    .cfg_ref_base,
+    .cfg_ref_len,
+    .cfg_min_match,
+    .start          (act_start && !act_abort),
+    .abort          (act_abort),
+    .act_t,
+    .act_beat0,
+    .act_job,
+    .act_ref,
+    .act_mask,
+    .act_base,
+    .hist_seen,
+    .hist_done_beat,
+    .end_valid,
+    .end_len,
+    .hist_deny,
+    .hist_rd,
+    .hist_beat,
+    .hist_data,
+    .ctx_head_page,
+    .ctx_next_page,
+    .ctx_head_grp,
+    .ctx_pages,
+    .slot_valid,
+    .slot_err,
+    .lb_write,
+    .lb_rd,
+    .lb_addr,
+    .lb_data,
+    .free_valid,
+    .free_ctx,
+    .stop_valid,
+    .stop_ctx,
+    .done           (scan_done),
+    .done_kind      (scan_kind),
+    .done_start     (scan_start),
+    .done_end       (scan_end),
+    .done_ref_start (scan_ref_start),
+    .sure_valid     (scan_sure),
+    .sure_end,
+    .hold_valid,
+    .hold_beat,
+    .busy           (scan_busy)
+  );
+
+  assign sure_valid = scan_sure && act_is_head;
+
+  // line buffer macros: low and high 32 bytes of each line
+  for (genvar half = 0; half < 2; half++) begin : g_line
+    ldm_sram_64x256 u_ram (
+      .clk   (clk),
+      .ce    (fill_we || lb_rd[half]),
+      .we    (fill_we),
+      .addr  (fill_we ? fill_slot : lb_addr[half]),
+      .wdata (lr_data[256*half +: 256]),
+      .rdata (lb_data[half])
+    );
+  end
+
+  // hold the ingress for the oldest target beat still to be read
+  function automatic logic [BEAT_W-1:0] window_beat(input logic [POS_W-1:0] t,
+                                                    input logic [BEAT_W-1:0] beat0);
+    logic [POS_W-1:0] low;
+    low = t - ((t < POS_W'(255)) ? t : POS_W'(255));
+    return beat0 + BEAT_W'(low >> 4);
+  endfunction
+
+  function automatic logic too_far(input logic [BEAT_W-1:0] newest, input logic [BEAT_W-1:0] oldest);
+    logic [BEAT_W-1:0] distance;
+    distance = newest - oldest;
+    return distance >= BEAT_W'(HOLD_LIMIT) && distance < BEAT_W'(1 << (BEAT_W - 1));
+  endfunction
+
+  logic [POS_W-1:0]  offer_p;
+  logic [BEAT_W-1:0] offer_beat0;
+
+  assign offer_p = dsp_t + POS_W'(31);
+  assign offer_beat0 = dsp_beat - BEAT_W'(offer_p >> 4);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_hold <= 1'b0;
+    end else begin
+      lane_hold <= (hold_valid && too_far(hist_last_beat, hold_beat))
+                || (wait_valid && too_far(hist_last_beat, window_beat(wait_t, wait_beat0)))
+                || (dsp_valid && too_far(hist_last_beat, window_beat(dsp_t, offer_beat0)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_idle <= 1'b0;
+    end else begin
+      lane_idle <= queue_empty && !lines_busy && !hist_busy && !scan_busy && !dsp_valid;
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(lr_valid && !lb_write))
+        else $error("lane %0d: line write without notice", LANE);
+      assert (!(fill_we && lb_rd != '0))
+        else $error("lane %0d: line read collides with a write", LANE);
+      assert (!(hist_rd && hist_deny[hist_beat[0]]))
+        else $error("lane %0d: history read takes a macro that is needed for writes", LANE);
+    end
+  end
+
+endmodule
