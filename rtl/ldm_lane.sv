@@ -180,6 +180,7 @@ module ldm_lane
     .act_base,
     .act_abort,
     .scan_running   (scan_busy),
+    .scan_sure,
     .scan_done,
     .scan_kind,
     .scan_start,

@@ -44,6 +44,7 @@ module ldm_lane_queue
   output logic [2:0]           act_base,
   output logic                 act_abort,
   input  logic                 scan_running,
+  input  logic                 scan_sure,
   input  logic                 scan_done,
   input  logic [1:0]           scan_kind,
   input  logic [POS_W-1:0]     scan_start,
@@ -98,12 +99,15 @@ module ldm_lane_queue
   assign dsp_p = dsp_t + POS_W'(31);
 
   // drop by frontier
+  // The sample under work is kept while it reports a sure end, because the merger may have
+  // raised the frontier from that very sure end.
   logic [DEPTH-1:0] drop;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       drop[e] = valid[e] && !resolved[e] && frontier_valid && job[e] == frontier_job
-             && ({1'b0, t[e]} + (POS_W+1)'(31) < {1'b0, frontier});
+             && ({1'b0, t[e]} + (POS_W+1)'(31) < {1'b0, frontier})
+             && !(act_valid && scan_sure && IDX_W'(e) == act_idx);
     end
   end
 
