@@ -138,7 +138,6 @@ module ldm_sampler
   logic [3:0]       presented;
   logic [TAG_W:0]   available;
   logic             tags_full;
-  logic             tags_end;
   logic             tags_one;
   logic [TAG_W-1:0] cursor;
   logic [TAG_W-1:0] next_tag;
@@ -151,7 +150,6 @@ module ldm_sampler
 
   assign available = (TAG_W + 1)'(TAGS) - outstanding - (TAG_W + 1)'(presented);
   assign tags_full = available >= (TAG_W + 1)'(REQUESTS);
-  assign tags_end = available >= (TAG_W + 1)'(REQUESTS + 1);
   assign tags_one = available != '0;
   assign next_tag = cursor + TAG_W'(presented);
 
@@ -199,7 +197,9 @@ module ldm_sampler
   );
 
   // Finish the current beat
-  // A match job's last beat also takes the job-end tag, after its last lookup tag.
+  // A match job's last beat ends with the job-end entry, which takes the tag after the job's
+  // last lookup. It goes in a cycle of its own once no sample of the beat is pending, so its
+  // tag is simply the next one.
   logic        held_done;
   logic        queue_done;
   logic        direct_done;
@@ -214,13 +214,11 @@ module ldm_sampler
   logic [15:0] issue;
 
   assign held_done = held_clear
-                     && (held_insert || !held_last || tags_end
-                         || (held_pending == '0 && tags_one));
+                     && (held_insert || !held_last || (held_pending == '0 && tags_one));
   assign queue_done = queue_head.sample == '0
                       && (queue_head.insert || !queue_head.last || tags_one);
   assign direct_done = hsh_valid && direct_clear
-                       && (incoming.insert || !incoming.last || tags_end
-                           || (hsh_sample == '0 && tags_one));
+                       && (incoming.insert || !incoming.last || (hsh_sample == '0 && tags_one));
 
   always_comb begin
     if (held_valid) begin
@@ -360,12 +358,25 @@ module ldm_sampler
     end
   end
 
+  // Rank each pending sample within its beat
+  // A sample's order tag is the next free tag plus the number of pending samples ahead of
+  // it. The ranks of both sources are formed from their registers, ahead of the select.
+  logic [BYTES-1:0][3:0] held_rank;
+  logic [BYTES-1:0][3:0] direct_rank;
+
+  always_comb begin
+    for (int j = 0; j < BYTES; j++) begin
+      held_rank[j] = 4'(count_ones(held_pending & ((16'd1 << j) - 16'd1)));
+      direct_rank[j] = 4'(count_ones(hsh_sample & ((16'd1 << j) - 16'd1)));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < REQUESTS; k++) begin
       int j;
       logic [3:0] rank;
       j = source_pending[k] ? k : k + REQUESTS;
-      rank = 4'(count_ones(source_pending & ((16'd1 << j) - 16'd1)));
+      rank = held_valid ? held_rank[j] : direct_rank[j];
       req_bank[5*k+:5] <= source_key[j][15:11];
       req_row[8*k+:8] <= source_key[j][23:16];
       req_check[CHECK_W*k+:CHECK_W] <= source_key[j][CHECK_W-1:0];
@@ -398,7 +409,7 @@ module ldm_sampler
   end
 
   always_ff @(posedge clk) begin
-    smp_end_tag <= next_tag + TAG_W'(count_ones(current_pending));
+    smp_end_tag <= next_tag;
     smp_end_len <= {current_block, 4'd0} + POS_W'(current_count);
     smp_end_job <= job;
   end
@@ -431,7 +442,9 @@ module ldm_sampler
     smp_scan_job <= job;
   end
 
-  assign smp_idle = !held_valid && !queued && req_valid == '0 && !smp_end_valid;
+  // Outstanding tags count as work, so the unit clock stays open for their release.
+  assign smp_idle = !held_valid && !queued && req_valid == '0 && !smp_end_valid
+                    && outstanding == '0;
 
   // The job position and match beat are recounted here; check them against the hash
   always_ff @(posedge clk) begin

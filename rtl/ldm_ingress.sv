@@ -1,0 +1,306 @@
+// Ingress port, config and job sequencing
+module ldm_ingress
+  import ldm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // AXI4-Stream ingress
+  input  logic                  in_tvalid,
+  output logic                  in_tready,
+  input  logic [127:0]          in_tdata,
+  input  logic [15:0]           in_tkeep,
+  input  logic                  in_tlast,
+  input  logic [1:0]            in_tuser,
+
+  // beat stream
+  output logic                  ing_valid,
+  output logic [127:0]          ing_data,
+  output logic [4:0]            ing_count,
+  output logic [1:0]            ing_kind,
+  output logic                  ing_first,
+  output logic                  ing_last,
+  output logic [POS_W-1:0]      ing_pos,
+  output logic [BEAT_W-1:0]     ing_beat,
+
+  // configuration
+  output logic [ADDR_W-1:0]     cfg_ref_base,
+  output logic [POS_W-1:0]      cfg_ref_len,
+  output logic [3:0]            cfg_rate_log,
+  output logic [7:0]            cfg_min_match,
+
+  // flow control and sequencing
+  input  logic                  smp_room,
+  input  logic [LANES-1:0]      lane_hold,
+  output logic                  table_clear,
+  input  logic                  table_clear_busy,
+  input  logic                  axi_init_done,
+  input  logic                  mrg_job_done,
+  input  logic                  hsh_idle,
+  input  logic                  smp_idle,
+  input  logic                  tbl_idle,
+  input  logic [LANES-1:0]      lane_idle,
+  input  logic                  axi_idle,
+  input  logic                  mrg_idle,
+  output logic                  ingress_active,
+  output logic                  ing_idle,
+  output logic                  ing_init_done
+);
+
+  localparam logic [1:0] KIND_CONFIG = 2'd0;
+  localparam logic [1:0] KIND_INSERT = 2'd1;
+  localparam logic [1:0] KIND_MATCH = 2'd2;
+  localparam int MATCH_JOBS = 4;
+  localparam int SETTLE = 3;
+
+  typedef enum logic [2:0] {
+    START_CLEAR,
+    WAIT_CLEAR,
+    WAIT_INIT,
+    RUN,
+    DRAIN
+  } state_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0]  keep;
+    logic         last;
+    logic [1:0]   user;
+  } slot_t;
+
+  // Port register
+  // Two slots loaded straight from the pins. The free slot loads whenever in_tready is high,
+  // valid or not, so in_tvalid only reaches the slot count and never the 147-bit load enable.
+  slot_t [1:0] slot;
+  logic        write_slot;
+  logic        read_slot;
+  logic [15:0] read_lane;
+  logic [1:0]  held;
+  logic        accept;
+  logic        take;
+  logic [1:0]  held_next;
+  slot_t       head;
+  logic        head_valid;
+
+  assign accept = in_tvalid && in_tready;
+  assign held_next = held + 2'(accept) - 2'(take);
+  assign head = slot[read_slot];
+  assign head_valid = held != '0;
+
+  always_ff @(posedge clk) begin
+    if (in_tready)
+      slot[write_slot] <= '{data: in_tdata, keep: in_tkeep, last: in_tlast, user: in_tuser};
+  end
+
+  // Hold the unit status one cycle
+  logic hold;
+  logic units_idle;
+  logic units_idle_before;
+
+  always_ff @(posedge clk) begin
+    hold <= |lane_hold;
+    units_idle <= hsh_idle && smp_idle && tbl_idle && (&lane_idle) && axi_idle && mrg_idle;
+    units_idle_before <= units_idle;
+  end
+
+  // Decode the head beat
+  state_t              state;
+  logic                in_packet;
+  logic [1:0]          packet_kind;
+  logic [POS_W-1:0]    position;
+  logic [BEAT_W-1:0]   match_beat;
+  logic [2:0]          match_jobs;
+  logic                warm;
+  logic                first;
+  logic [1:0]          kind;
+  logic [4:0]          count;
+
+  assign first = !in_packet;
+  assign kind = first ? head.user : packet_kind;
+
+  always_comb begin
+    count = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (head.keep[k])
+        count = 5'(k + 1);
+    end
+  end
+
+  // Issue or drop the head beat
+  // Match beats wait for the lanes and the sampler, insert beats for the sampler only. A new
+  // match job also waits while four match jobs are in flight, so the 2-bit job number never
+  // repeats among them. Nothing is issued until the unit clocks have had a cycle to open.
+  logic data_beat;
+  logic may_issue;
+  logic drop;
+  logic config_head;
+  logic drained;
+  logic apply;
+
+  assign data_beat = kind == KIND_INSERT || kind == KIND_MATCH;
+  assign may_issue = state == RUN && head_valid && data_beat && warm && smp_room
+                     && (kind == KIND_INSERT || !hold)
+                     && !(kind == KIND_MATCH && first && match_jobs == 3'(MATCH_JOBS));
+  assign drop = state == RUN && head_valid && !data_beat && !(kind == KIND_CONFIG && first);
+  assign config_head = state == RUN && head_valid && kind == KIND_CONFIG && first;
+  assign apply = state == DRAIN && drained;
+  assign take = may_issue || drop || apply;
+
+  assign ing_valid = may_issue;
+  // Select each data byte with its own copy of the read pointer. One register would drive
+  // some 150 loads at the start of the path through the gear lookup.
+  always_comb begin
+    for (int k = 0; k < 16; k++)
+      ing_data[8*k+:8] = slot[read_lane[k]].data[8*k+:8];
+  end
+
+  assign ing_count = count;
+  assign ing_kind = kind;
+  assign ing_first = first;
+  assign ing_last = head.last;
+  assign ing_pos = first ? '0 : position;
+  assign ing_beat = match_beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      read_lane <= '0;
+      held <= '0;
+      in_tready <= 1'b0;
+    end
+    else begin
+      if (accept)
+        write_slot <= !write_slot;
+      if (take) begin
+        read_slot <= !read_slot;
+        read_lane <= ~read_lane;
+      end
+      held <= held_next;
+      in_tready <= ing_init_done && held_next != 2'd2;
+    end
+  end
+
+  // Track the packet, positions and match jobs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_packet <= 1'b0;
+      packet_kind <= KIND_CONFIG;
+      position <= '0;
+      match_beat <= '0;
+      match_jobs <= '0;
+    end
+    else begin
+      if (take) begin
+        in_packet <= !head.last;
+        packet_kind <= kind;
+        position <= first ? POS_W'(16) : position + POS_W'(16);
+      end
+      if (may_issue && kind == KIND_MATCH)
+        match_beat <= match_beat + 1'b1;
+      match_jobs <= match_jobs + 3'(may_issue && kind == KIND_MATCH && first) - 3'(mrg_job_done);
+    end
+  end
+
+  // Report activity for the clock gates
+  assign ingress_active = head_valid || in_packet || match_jobs != '0 || state != RUN;
+  assign ing_idle = !ingress_active;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      warm <= 1'b0;
+    else
+      warm <= ingress_active;
+  end
+
+  // Sequence reset init, drain and clear
+  // A config beat waits at the head until every earlier job has retired. The idle inputs
+  // arrive a cycle late, so they are only read after SETTLE cycles in DRAIN and must hold for
+  // two cycles in a row.
+  logic [1:0] wait_count;
+
+  assign drained = wait_count == 2'(SETTLE) && units_idle && units_idle_before && match_jobs == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= START_CLEAR;
+      wait_count <= '0;
+      table_clear <= 1'b0;
+      ing_init_done <= 1'b0;
+    end
+    else begin
+      table_clear <= 1'b0;
+      case (state)
+        START_CLEAR: begin
+          table_clear <= 1'b1;
+          wait_count <= '0;
+          state <= WAIT_CLEAR;
+        end
+        WAIT_CLEAR: begin
+          if (wait_count != 2'(SETTLE))
+            wait_count <= wait_count + 1'b1;
+          else if (!table_clear_busy)
+            state <= ing_init_done ? RUN : WAIT_INIT;
+        end
+        WAIT_INIT: begin
+          if (axi_init_done) begin
+            ing_init_done <= 1'b1;
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          wait_count <= '0;
+          if (config_head)
+            state <= DRAIN;
+        end
+        DRAIN: begin
+          if (wait_count != 2'(SETTLE))
+            wait_count <= wait_count + 1'b1;
+          if (apply)
+            state <= head.data[80] ? START_CLEAR : RUN;
+        end
+        default: state <= RUN;
+      endcase
+    end
+  end
+
+  // Apply a config packet
+  // Values out of range are clamped; the low six bits of the base are ignored.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_ref_base <= '0;
+      cfg_ref_len <= '0;
+      cfg_rate_log <= RATE_LOG_RESET;
+      cfg_min_match <= MIN_MATCH_RESET;
+    end
+    else if (apply) begin
+      cfg_ref_base <= {head.data[39:6], 6'd0};
+      if (head.data[63:40] > POS_W'(MAX_REF_LEN))
+        cfg_ref_len <= POS_W'(MAX_REF_LEN);
+      else
+        cfg_ref_len <= head.data[63:40];
+      if (head.data[67:64] < 4'd6)
+        cfg_rate_log <= 4'd6;
+      else if (head.data[67:64] > 4'd8)
+        cfg_rate_log <= 4'd8;
+      else
+        cfg_rate_log <= head.data[67:64];
+      if (head.data[79:72] < 8'd32)
+        cfg_min_match <= 8'd32;
+      else
+        cfg_min_match <= head.data[79:72];
+    end
+  end
+
+  // Beats of a packet carry full keep except the last, whose keep is contiguous from bit 0
+  always_ff @(posedge clk) begin
+    if (!rst && head_valid && take && data_beat) begin
+      assert (head.last ? (head.keep != '0 && (head.keep & (head.keep + 1'b1)) == '0) : &head.keep)
+      else $error("beat with tkeep %h, tlast %0b", head.keep, head.last);
+    end
+    if (!rst)
+      assert (!(mrg_job_done && match_jobs == '0))
+      else $error("match job retired with none in flight");
+  end
+
+endmodule
