@@ -59,6 +59,7 @@ module ldm_sampler
     logic                    last;
     logic [4:0]              count;
     logic [BYTES-1:0]        sample;
+    logic [BYTES-1:0][3:0]   rank;
     key_t [BYTES-1:0]        key;
   } beat_t;
 
@@ -73,6 +74,7 @@ module ldm_sampler
       count_ones = count_ones + 5'(bits[j]);
   endfunction
 
+  // Rank the samples of the incoming beat
   beat_t       incoming;
   logic [15:0] incoming_pending;
 
@@ -82,8 +84,10 @@ module ldm_sampler
     incoming.last = hsh_last;
     incoming.count = hsh_count;
     incoming.sample = hsh_sample;
-    for (int j = 0; j < BYTES; j++)
+    for (int j = 0; j < BYTES; j++) begin
+      incoming.rank[j] = 4'(count_ones(hsh_sample & ((16'd1 << j) - 16'd1)));
       incoming.key[j] = hsh_hash[32*j+:24];
+    end
   end
 
   assign incoming_pending = hsh_valid ? hsh_sample : '0;
@@ -358,25 +362,28 @@ module ldm_sampler
     end
   end
 
-  // Rank each pending sample within its beat
-  // A sample's order tag is the next free tag plus the number of pending samples ahead of
-  // it. The ranks of both sources are formed from their registers, ahead of the select.
+  // Keep the tags of the held beat
+  // A beat's samples take consecutive order tags, so a sample's tag is the tag of the beat's
+  // first sample plus its rank. A beat served from hsh_* starts at the next free tag. The
+  // held beat keeps its first tag and its ranks, so its tags need no count.
   logic [BYTES-1:0][3:0] held_rank;
-  logic [BYTES-1:0][3:0] direct_rank;
+  logic [TAG_W-1:0]      held_tag;
 
-  always_comb begin
-    for (int j = 0; j < BYTES; j++) begin
-      held_rank[j] = 4'(count_ones(held_pending & ((16'd1 << j) - 16'd1)));
-      direct_rank[j] = 4'(count_ones(hsh_sample & ((16'd1 << j) - 16'd1)));
+  // A beat moves into the held register in a cycle that presents no tag, so the next free
+  // tag then is also its first tag.
+  always_ff @(posedge clk) begin
+    if (!held_valid) begin
+      held_rank <= queued ? queue_head.rank : incoming.rank;
+      held_tag <= next_tag;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < REQUESTS; k++) begin
       int j;
-      logic [3:0] rank;
+      logic [TAG_W-1:0] tag;
       j = source_pending[k] ? k : k + REQUESTS;
-      rank = held_valid ? held_rank[j] : direct_rank[j];
+      tag = held_valid ? held_tag + TAG_W'(held_rank[j]) : next_tag + TAG_W'(incoming.rank[j]);
       req_bank[5*k+:5] <= source_key[j][15:11];
       req_row[8*k+:8] <= source_key[j][23:16];
       req_check[CHECK_W*k+:CHECK_W] <= source_key[j][CHECK_W-1:0];
@@ -384,7 +391,7 @@ module ldm_sampler
         req_pos[POS_W*k+:POS_W] <= {block_less_one, 4'd0};
       else
         req_pos[POS_W*k+:POS_W] <= {block_less_two, 4'(j + 1)};
-      req_tag[TAG_W*k+:TAG_W] <= next_tag + TAG_W'(rank);
+      req_tag[TAG_W*k+:TAG_W] <= tag;
     end
     request_insert <= source_insert;
     request_beat <= beat_next;
