@@ -43,7 +43,8 @@ module ldm_merger
   output logic                   seq_tlast,
 
   output logic                   mrg_job_done,
-  output logic                   mrg_idle
+  output logic                   mrg_idle,
+  output logic                   mrg_active
 );
 
   localparam int OFF_W = POS_W + 1;
@@ -582,21 +583,29 @@ module ldm_merger
     end
   end
 
-  // job done and idle
-  logic busy;
+  // job done, idle and activity
+  // mrg_idle leaves out the records and the pending item, which may
+  // already belong to a match job that a config packet holds back at the
+  // ingress. mrg_active keeps the clock running for any held item or
+  // arriving valid, and it must reach the clock gate enable.
+  logic job_busy;
+  logic held;
   logic waking;
 
-  assign busy = order_valid | (|result_valid) | record_valid | match_valid | dec_valid | exe_valid
-              | next_valid | pending_valid | records_done | seq_tvalid | skid_valid | mrg_job_done;
+  assign job_busy = order_valid | (|result_valid) | match_valid | dec_valid | exe_valid | next_valid
+                  | seq_tvalid | skid_valid | mrg_job_done;
+  assign held = job_busy | record_valid | pending_valid;
   assign waking = ord_valid | (|res_valid) | sw_tvalid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mrg_job_done <= 1'b0;
       mrg_idle <= 1'b0;
+      mrg_active <= 1'b1;
     end else begin
       mrg_job_done <= seq_tvalid & seq_tready & seq_tlast;
-      mrg_idle <= ~busy & ~waking;
+      mrg_idle <= ~job_busy;
+      mrg_active <= held | waking;
     end
   end
 

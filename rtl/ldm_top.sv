@@ -68,6 +68,7 @@ module ldm_top
   logic [LANES-1:0] lane_idle;
   logic             axi_idle;
   logic             mrg_idle;
+  logic             mrg_active;
   logic             merge_busy;
 
   // ingress beat stream and config
@@ -175,7 +176,7 @@ module ldm_top
 
   // The merger must see a clock edge for every valid that arrives while
   // it is idle, because its ready outputs rise only after it sees valid.
-  assign merge_busy = ~mrg_idle | sw_tvalid | ord_valid | (|res_valid);
+  assign merge_busy = mrg_active | sw_tvalid | ord_valid | (|res_valid);
 
   ldm_clock_reset u_clock_reset (
     .clk,
@@ -452,7 +453,8 @@ module ldm_top
     .seq_tdata,
     .seq_tlast,
     .mrg_job_done,
-    .mrg_idle
+    .mrg_idle,
+    .mrg_active
   );
 
   ldm_sensor_ctrl u_sensor_ctrl (
