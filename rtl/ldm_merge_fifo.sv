@@ -66,7 +66,7 @@ module ldm_merge_fifo #(
     assign out_data = entry[0];
     assign write_index = count - (PTR_W+1)'(pop);
 
-    // shift on pop, write behind the last entry
+    // Shift on pop and write behind the last entry
     always_ff @(posedge clk) begin
       for (int i = 0; i < DEPTH; i++) begin
         if (push & (write_index == (PTR_W+1)'(i))) begin

@@ -70,7 +70,7 @@ module ldm_merger
     return difference[POS_W-1:0];
   endfunction
 
-  // order FIFO
+  // Buffer the order entries
   logic [ORDER_W-1:0] order_in;
   logic [ORDER_W-1:0] order_out;
   logic               order_valid;
@@ -99,7 +99,7 @@ module ldm_merger
 
   assign {order_head_end, order_head_job, order_head_lane, order_head_value} = order_out;
 
-  // lane result FIFOs
+  // Buffer one result per lane
   logic [LANES-1:0]    result_valid;
   logic [LANES-1:0]    result_pop;
   logic [RESULT_W-1:0] result_out [LANES];
@@ -124,7 +124,7 @@ module ldm_merger
     );
   end
 
-  // order bound, registered at the boundary
+  // Register the order bound
   logic             bound_valid_q;
   logic [POS_W-1:0] bound_q;
   logic [1:0]       bound_job_q;
@@ -142,7 +142,7 @@ module ldm_merger
     bound_job_q <= ord_bound_job;
   end
 
-  // fetch: pair the oldest sample with its lane result
+  // Pair the oldest sample with its lane result
   logic [RESULT_W-1:0] head_result;
   logic               head_ready;
   logic               dec_valid;
@@ -158,7 +158,7 @@ module ldm_merger
     end
   end
 
-  // decide stage registers
+  // Load the decide stage
   logic               dec_end;
   logic [1:0]         dec_kind;
   logic [POS_W-1:0]   dec_t;
@@ -185,8 +185,8 @@ module ldm_merger
     end
   end
 
-  // LDM selection. last_end_window (last_end - 31) and last_end_mm
-  // (last_end + min_match) let the sample be tested by its t and end alone.
+  // Select LDM matches. last_end_window (last_end - 31) and last_end_mm
+  // (last_end + min_match) let a sample be tested by its t and end alone.
   logic             fresh;
   logic [POS_W-1:0] last_end;
   logic [POS_W-1:0] last_end_window;
@@ -225,14 +225,14 @@ module ldm_merger
     end
   end
 
-  // trimmed start and offset; the offset is the same before and after a trim
+  // Trim the start and form the offset, which a trim leaves unchanged
   logic [POS_W-1:0] dec_first;
   logic [OFF_W-1:0] dec_offset;
 
   assign dec_first = (fresh | keep_start) ? dec_start : last_end;
   assign dec_offset = {1'b0, dec_start} + {1'b0, cfg_ref_len} - {{(OFF_W-REF_W){1'b0}}, dec_ref};
 
-  // execute stage
+  // Load the execute stage
   logic             exe_valid;
   logic             exe_end;
   logic [POS_W-1:0] exe_t;
@@ -268,7 +268,7 @@ module ldm_merger
   assign queue_in = exe_end ? {1'b1, exe_t, {POS_W{1'b0}}, {OFF_W{1'b0}}}
                             : {1'b0, exe_first, exe_length, exe_offset};
 
-  // LDM match queue
+  // Queue accepted LDM matches
   logic               match_valid;
   logic               match_pop;
   logic [MATCH_W-1:0] match_out;
@@ -294,7 +294,7 @@ module ldm_merger
 
   assign {match_end, match_start, match_length, match_offset} = match_out;
 
-  // short-window record FIFO
+  // Buffer the short-window records
   logic                record_valid;
   logic                record_pop;
   logic [RECORD_W-1:0] record_out;
@@ -320,7 +320,7 @@ module ldm_merger
 
   assign {record_last, record_offset, record_length, record_start} = record_out;
 
-  // merge order: records and LDM matches by start, a record first on a tie
+  // Order records and LDM matches by start, a record first on a tie
   logic             records_done;
   logic [1:0]       merge_job;
   logic [1:0]       merge_job_next;
@@ -407,7 +407,7 @@ module ldm_merger
     end
   end
 
-  // next item register
+  // Load the next item
   logic               next_end;
   logic               next_record;
   logic               next_ldm;
@@ -440,7 +440,7 @@ module ldm_merger
     end
   end
 
-  // pending item: the longer wins on overlap, a record on equal length
+  // Resolve overlaps against the pending item
   logic               pending_valid;
   logic               pending_ldm;
   logic [POS_W-1:0]   pending_start;
@@ -481,7 +481,7 @@ module ldm_merger
     end
   end
 
-  // sequence formation
+  // Form the sequence
   logic [POS_W-1:0] previous_end;
   logic [POS_W-1:0] emit_base;
   logic [POS_W-1:0] emit_literal;
@@ -565,7 +565,7 @@ module ldm_merger
                       {(32-POS_W){1'b0}}, out_length,
                       {(32-POS_W){1'b0}}, out_literal};
 
-  // frontier for the lanes
+  // Drive the frontier to the lanes
   logic head_sure;
 
   assign head_sure = ~dec_valid & order_valid & ~order_head_end & ~result_valid[order_head_lane]
@@ -583,11 +583,10 @@ module ldm_merger
     end
   end
 
-  // job done, idle and activity
-  // mrg_idle leaves out the records and the pending item, which may
-  // already belong to a match job that a config packet holds back at the
-  // ingress. mrg_active keeps the clock running for any held item or
-  // arriving valid, and it must reach the clock gate enable.
+  // Report job ends, idle and activity. mrg_idle leaves out the records and
+  // the pending item, which may already belong to a match job that a config
+  // packet holds back at the ingress. mrg_active keeps the clock running for
+  // any held item or arriving valid, and it must reach the clock gate enable.
   logic job_busy;
   logic held;
   logic waking;
@@ -609,7 +608,7 @@ module ldm_merger
     end
   end
 
-  // protocol checks
+  // Check the input protocols
   always_ff @(posedge clk) begin
     if (~rst & fetch & ~order_head_end) begin
       assert (order_head_job == dec_job + 2'(dec_valid & dec_end))

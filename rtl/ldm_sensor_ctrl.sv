@@ -25,7 +25,7 @@ module ldm_sensor_ctrl (
 
   state_t state;
 
-  // conversion sequence
+  // Convert temperature, then voltage
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= START_TEMP;
@@ -58,7 +58,7 @@ module ldm_sensor_ctrl (
     end
   end
 
-  // capture codes
+  // Capture the codes
   always_ff @(posedge clk) begin
     if (rst) begin
       pm_temp <= '0;

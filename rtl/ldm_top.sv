@@ -478,10 +478,10 @@ module ldm_top
     .done(sns_done)
   );
 
-  // forwarded sensor clock
+  // Forward the sensor clock
   assign pm_clk = clk_sns;
 
-  // scan chains are stitched after synthesis
+  // Tie off the scan outputs
   assign scan_out = '0;
 
 endmodule

@@ -18,7 +18,7 @@ module pvt_sensor (
     done = 1'b0;
   end
 
-  // answer in the fourth cycle after start
+  // Answer in the fourth cycle after start
   always @(posedge clk) begin
     done <= 1'b0;
     if (count != 3'd0) begin
