@@ -4,11 +4,12 @@
 module ldm_tb;
 
   localparam int RESET_MIN = 16;
+  localparam int RESET_SETTLE = 8;
   localparam int RESET_DEFAULT = 64;
   localparam int INIT_CYCLES = 1024;
   localparam int INIT_LIMIT = 1536;
   localparam int SENSOR_DIVIDE = 16;
-  localparam int SENSOR_CLEAR_CHECK = 100;
+  localparam int SENSOR_CLEAR_CHECK = 26;
   localparam int SENSOR_VALID_LIMIT = 1024;
   localparam int SENSOR_GRACE = 640;
   localparam int ALARM_CODE = 3072;
@@ -35,6 +36,7 @@ module ldm_tb;
   int sw_gap = 0;
   int ar_stall = 0;
   int r_gap = 0;
+  int r_interleave = 0;
   int seed = 1;
 
   // Design ports
@@ -124,11 +126,14 @@ module ldm_tb;
   int      release_edges = 0;
   logic    last_rst_n = 1'b1;
   logic    judged;
+  logic    settled;
   bit      traffic = 1'b0;
   realtime reset_fall_time = 0.0;
 
-  // The design is judged only after RESET_MIN edges of its latest reset, because it may start from any state.
+  // The design is judged only after RESET_MIN edges of its latest reset, because it may start from any state. Its
+  // ports must be closed from the eighth edge of a reset on.
   assign judged = reset_edges >= RESET_MIN && (rst_n || !last_rst_n);
+  assign settled = reset_edges >= RESET_SETTLE && !rst_n && !last_rst_n;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -145,6 +150,7 @@ module ldm_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .judged        (judged),
+    .settled       (settled),
     .traffic       (traffic),
     .release_edges (release_edges),
     .arvalid       (m_axi_arvalid),
@@ -217,6 +223,9 @@ module ldm_tb;
   logic [39:0] match_base [$];
   longint      match_len [$];
   int          match_min [$];
+  longint      match_finish [$];
+  int          config_matches [$];
+  bit          config_clear [$];
 
   string  case_name = "";
   int     in_count = 0;
@@ -294,6 +303,9 @@ module ldm_tb;
     match_base.delete();
     match_len.delete();
     match_min.delete();
+    match_finish.delete();
+    config_matches.delete();
+    config_clear.delete();
     case_params.delete();
 
     // read settings and the address range of each match job
@@ -337,6 +349,9 @@ module ldm_tb;
         job_first.push_back(-1);
         job_final.push_back(-1);
         if (user == 2'd0) begin
+          config_matches.push_back(match_base.size());
+          config_clear.push_back(data[80]);
+          job_match[$] = config_matches.size() - 1;
           base = {data[39:6], 6'd0};
           length = longint'(data[63:40]);
           if (length > 2097152) length = 2097152;
@@ -347,6 +362,7 @@ module ldm_tb;
           match_base.push_back(base);
           match_len.push_back(length);
           match_min.push_back(minimum);
+          match_finish.push_back(-1);
         end
       end
       job_bytes[$] += $countones(keep);
@@ -423,17 +439,19 @@ module ldm_tb;
     sw_gap = setting("sw_gap", 0);
     ar_stall = setting("ar_stall", 0);
     r_gap = setting("r_gap", 0);
+    r_interleave = setting("r_interleave", 0);
     seed = setting("seed", 1) + 1000 * index;
     noc.latency = noc_latency;
     noc.ar_stall = ar_stall;
     noc.r_gap = r_gap;
+    noc.r_interleave = r_interleave;
     noc.random_state = xorshift(32'(seed) ^ 32'h5A5A_0F0F) | 32'd1;
     rng_in = xorshift(32'(seed) ^ 32'h1111_2222) | 32'd1;
     rng_sw = xorshift(32'(seed) ^ 32'h3333_4444) | 32'd1;
     rng_seq = xorshift(32'(seed) ^ 32'h5555_6666) | 32'd1;
     rng_reset = xorshift(32'(seed) ^ 32'h7777_8888) | 32'd1;
-    $display("case %s: NoC latency %0d, idle cycles %0d%% on in_, %0d%% on sw_, %0d%% on R, arready low %0d%%, seq_tready low %0d%% in runs of up to %0d, seed %0d",
-             case_name, noc_latency, in_gap, sw_gap, r_gap, ar_stall, seq_stall, seq_stall_len, seed);
+    $display("case %s: NoC latency %0d, idle cycles %0d%% on in_, %0d%% on sw_, %0d%% on R, R bursts switched %0d%%, arready low %0d%%, seq_tready low %0d%% in runs of up to %0d, seed %0d",
+             case_name, noc_latency, in_gap, sw_gap, r_gap, r_interleave, ar_stall, seq_stall, seq_stall_len, seed);
   endtask
 
   // Point the drivers and the checker at the start of the case
@@ -449,6 +467,7 @@ module ldm_tb;
       job_first[job] = -1;
       job_final[job] = -1;
     end
+    foreach (match_finish[match]) match_finish[match] = -1;
     seq_first = -1;
     seq_beats = 0;
     window_slot = 0;
@@ -477,6 +496,8 @@ module ldm_tb;
       if (moved) begin
         int job;
         job = beat_job[in_index];
+        if (in_index > 0 && job_kind[beat_job[in_index - 1]] == 0 && job_first[beat_job[in_index - 1]] >= 0)
+          check_settings_drained(beat_job[in_index - 1]);
         traffic <= 1'b1;
         last_progress = cycle;
         if (first_accept < 0) begin
@@ -490,6 +511,8 @@ module ldm_tb;
             noc.ref_len = match_len[job_match[job]];
             noc.ref_known = 1'b1;
             match_open = 1'b1;
+            $display("case %s: match job %0d started, reference %h, %0d bytes", case_name, job_match[job], match_base[job_match[job]],
+                     match_len[job_match[job]]);
           end
           if (!load_started && (job_kind[job] == 1 || job_kind[job] == 2)) begin
             load_started = 1'b1;
@@ -521,6 +544,24 @@ module ldm_tb;
       end
     end
   end
+
+  // A settings packet holds the ingress after its first beat until every earlier match job has sent its last
+  // sequence, and a clear then takes the table for 256 cycles.
+  task automatic check_settings_drained(int job);
+    int     settings;
+    int     earlier;
+    longint taken;
+    if (in_index > 1 && beat_job[in_index - 2] == job) return;
+    settings = job_match[job];
+    earlier = config_matches[settings];
+    taken = job_first[job];
+    if (earlier > 0 && (match_finish[earlier - 1] < 0 || match_finish[earlier - 1] >= cycle))
+      fail($sformatf("case %s: ingress beat %0d taken after a settings packet before match job %0d sent its last sequence", case_name,
+                     in_index, earlier - 1));
+    if (config_clear[settings] && cycle - taken <= 256)
+      fail($sformatf("case %s: ingress beat %0d taken %0d cycles after a settings packet with clear", case_name, in_index,
+                     cycle - taken));
+  endtask
 
   // Short-window record driver
   logic [31:0] rng_sw = 32'h1;
@@ -554,7 +595,12 @@ module ldm_tb;
   bit ready_reported = 1'b0;
 
   always @(posedge clk) begin
-    if (judged && (!rst_n || release_edges < INIT_CYCLES)) begin
+    if (settled) begin
+      if (in_tready) fail($sformatf("in_tready high in cycle %0d of reset", reset_edges + 1));
+      if (sw_tready) fail($sformatf("sw_tready high in cycle %0d of reset", reset_edges + 1));
+      if (seq_tvalid) fail($sformatf("seq_tvalid high in cycle %0d of reset", reset_edges + 1));
+    end
+    if (judged && rst_n && release_edges < INIT_CYCLES) begin
       if (in_tready) fail($sformatf("in_tready high %0d cycles after reset, inside the init window", release_edges));
       if (sw_tready) fail($sformatf("sw_tready high %0d cycles after reset, inside the init window", release_edges));
     end
@@ -601,7 +647,7 @@ module ldm_tb;
     if (rst_n && seq_waiting && (!seq_tvalid || seq_tdata !== seq_held_data || seq_tlast !== seq_held_last))
       fail("seq_ beat changed or dropped before seq_tready");
 
-    if (judged && !traffic && seq_tvalid)
+    if (judged && rst_n && !traffic && seq_tvalid)
       fail("seq_tvalid high after reset before any ingress beat");
 
     // count beats over the ready cycles, whole and in a sliding window
@@ -644,7 +690,11 @@ module ldm_tb;
                      match_min[seq_job]));
     if (exp_count >= 400 && (seq_index + 1) % (exp_count / 4) == 0 && seq_index + 1 < exp_count)
       $display("case %s: %0d of %0d sequences checked", case_name, seq_index + 1, exp_count);
-    if (last) seq_job++;
+    if (last) begin
+      $display("case %s: match job %0d finished after %0d sequences", case_name, seq_job, seq_index + 1);
+      if (seq_job < match_finish.size()) match_finish[seq_job] = cycle;
+      seq_job++;
+    end
     seq_index++;
   endtask
 
@@ -710,7 +760,8 @@ module ldm_tb;
         end
         SENSOR_CLEARING: begin
           if (release_edges >= SENSOR_CLEAR_CHECK) begin
-            if (pm_valid) fail($sformatf("pm_valid still high %0d cycles after reset", release_edges));
+            if (pm_valid || pm_alarm)
+              fail($sformatf("pm_valid %0d, pm_alarm %0d %0d cycles after reset", pm_valid, pm_alarm, release_edges));
             sensor_state <= SENSOR_WAITING;
           end
         end
@@ -760,8 +811,8 @@ module ldm_tb;
   endfunction
 
   function automatic string case_progress();
-    return $sformatf("%0d of %0d ingress beats, %0d of %0d records, %0d of %0d sequences, %0d read beats outstanding", in_index,
-                     in_count, sw_index, sw_count, seq_index, exp_count, noc.outstanding_beats);
+    return $sformatf("%0d of %0d ingress beats, %0d of %0d records, %0d of %0d sequences, %0d reads, %0d read beats outstanding",
+                     in_index, in_count, sw_index, sw_count, seq_index, exp_count, noc.reads_accepted, noc.outstanding_beats);
   endfunction
 
   always @(posedge clk) begin
@@ -949,6 +1000,8 @@ module ldm_tb;
   // Reset with reads outstanding, then run the whole case again from the first cycle allowed
   task automatic run_reset_midtraffic();
     int threshold;
+    int patience;
+    int most = 0;
     if (case_names.size() != 1) begin
       fail("give one case: +cases=NAME");
       return;
@@ -956,13 +1009,20 @@ module ldm_tb;
     start_case(0, RESET_DEFAULT);
     if (errors() > 0) return;
     threshold = setting("reset_beats", 64);
+    patience = setting("reset_wait", 4000);
     noc.keep_on_reset = 1'b1;
     case_budget = 30000 + 8 * longint'(in_count + sw_count + exp_count) + 40 * longint'(noc_latency);
     progress_limit = 4096 + 4 * noc_latency;
-    while (noc.outstanding_beats < threshold && !case_done() && errors() == 0) @(negedge clk);
+
+    // wait for the threshold, or take any outstanding read once the patience has run out
+    while (noc.outstanding_beats < threshold && !case_done() && errors() == 0 &&
+           !(first_accept >= 0 && cycle - first_accept > patience && noc.outstanding_beats > 0)) begin
+      @(negedge clk);
+      if (noc.outstanding_beats > most) most = noc.outstanding_beats;
+    end
     if (errors() > 0) return;
     if (noc.outstanding_beats == 0) begin
-      fail($sformatf("case %s: no read outstanding to reset with", case_name));
+      fail($sformatf("case %s: no read outstanding to reset with, at most %0d seen", case_name, most));
       return;
     end
     $display("case %s: reset with %0d read beats outstanding in %0d reads, %0d of %0d ingress beats and %0d of %0d sequences taken",
@@ -1035,6 +1095,7 @@ module ldm_tb;
       preset["sw_gap"] = 30;
       preset["ar_stall"] = 30;
       preset["r_gap"] = 15;
+      preset["r_interleave"] = 30;
     end
 
     $display("test %s, clock %0d ps (%0d high), %0d cases", test_name, high_ps + low_ps, high_ps, case_names.size());

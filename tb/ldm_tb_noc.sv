@@ -5,6 +5,7 @@ module ldm_tb_noc (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         judged,
+  input  logic         settled,
   input  logic         traffic,
   input  int           release_edges,
   input  logic         arvalid,
@@ -39,6 +40,7 @@ module ldm_tb_noc (
   int          latency = 128;
   int          ar_stall = 0;
   int          r_gap = 0;
+  int          r_interleave = 0;
   bit          enabled = 1'b0;
   bit          keep_on_reset = 1'b0;
   logic [31:0] random_state = 32'h1234_5678;
@@ -58,10 +60,9 @@ module ldm_tb_noc (
   int     outstanding_reads = 0;
   int     epoch = 0;
 
-  // burst on the R channel
-  bit     burst_active = 1'b0;
-  int     burst_id = 0;
-  int     burst_beat = 0;
+  // R channel: the ID on the bus, and the beats taken of each ID's oldest read
+  int     current = -1;
+  int     sent [16] = '{default: 0};
   logic   rvalid_q = 1'b0;
   logic   arready_q = 1'b0;
 
@@ -158,7 +159,8 @@ module ldm_tb_noc (
     foreach (pending[id]) pending[id].delete();
     outstanding_beats = 0;
     outstanding_reads = 0;
-    burst_active = 1'b0;
+    current = -1;
+    foreach (sent[id]) sent[id] = 0;
   endtask
 
   // Bring forward the reads that were outstanding at the reset, latest first, so that every one of their beats comes
@@ -220,8 +222,8 @@ module ldm_tb_noc (
                                 arburst != held_burst || arid != held_id))
       fail($sformatf("read request at %h changed or dropped before arready", held_addr));
 
-    if (judged && !traffic && arvalid)
-      fail("m_axi_arvalid high after reset before any ingress beat");
+    if (settled && arvalid) fail("m_axi_arvalid high in reset");
+    if (judged && rst_n && !traffic && arvalid) fail("m_axi_arvalid high after reset before any ingress beat");
 
     if (rst_n && arvalid && arready) begin
       read_t request;
@@ -253,10 +255,26 @@ module ldm_tb_noc (
     if (!keep_on_reset) drop_reads();
   end
 
+  // Pick the read whose next beat goes out: the earliest due, or any due one when bursts interleave
+  function automatic int pick_read(int previous);
+    int start;
+    int picked;
+    random_state = xorshift(random_state);
+    start = int'(random_state % 16);
+    picked = -1;
+    for (int step = 0; step < 16; step++) begin
+      int id;
+      id = (start + step) % 16;
+      if (pending[id].size() == 0 || pending[id][0].due > cycle + 1) continue;
+      if (picked < 0 || (r_interleave == 0 && pending[id][0].due < pending[picked][0].due)) picked = id;
+    end
+    return picked < 0 ? previous : picked;
+  endfunction
+
   // R channel
   always @(posedge clk) begin
-    if (rst_n && judged && release_edges >= READY_SETTLE && !rready)
-      fail("m_axi_rready low after reset");
+    if (settled && rready) fail("m_axi_rready high in reset");
+    if (rst_n && judged && release_edges >= READY_SETTLE && !rready) fail("m_axi_rready low after reset");
 
     if (!rst_n) begin
       rvalid_q <= 1'b0;
@@ -265,7 +283,7 @@ module ldm_tb_noc (
       moved = rvalid_q && rready;
       if (moved) begin
         read_t head;
-        head = pending[burst_id][0];
+        head = pending[current][0];
         beats_returned++;
         outstanding_beats--;
         if (head.epoch != epoch) begin
@@ -273,40 +291,27 @@ module ldm_tb_noc (
           if (release_edges >= ANSWER_LIMIT)
             fail($sformatf("read at %h from before the reset was answered %0d cycles after it", head.address, release_edges));
         end
-        if (burst_beat == 0 && cycle - head.issued > longest_answer) longest_answer = cycle - head.issued;
-        burst_beat++;
-        if (burst_beat == head.length) begin
-          void'(pending[burst_id].pop_front());
+        if (sent[current] == 0 && cycle - head.issued > longest_answer) longest_answer = cycle - head.issued;
+        sent[current]++;
+        if (sent[current] == head.length) begin
+          void'(pending[current].pop_front());
           outstanding_reads--;
-          burst_active = 1'b0;
+          sent[current] = 0;
+          current = -1;
         end
       end
 
       if (!rvalid_q || moved) begin
         rvalid_q <= 1'b0;
-        if (!burst_active) begin
-          int start;
-          random_state = xorshift(random_state);
-          start = int'(random_state % 16);
-          for (int step = 0; step < 16; step++) begin
-            int id;
-            id = (start + step) % 16;
-            if (pending[id].size() > 0 && pending[id][0].due <= cycle + 1 &&
-                (!burst_active || pending[id][0].due < pending[burst_id][0].due)) begin
-              burst_active = 1'b1;
-              burst_id = id;
-              burst_beat = 0;
-            end
-          end
-        end
-        if (burst_active && (pending[burst_id][0].epoch != epoch || !chance(r_gap))) begin
+        if (current < 0 || chance(r_interleave)) current = pick_read(current);
+        if (current >= 0 && (pending[current][0].epoch != epoch || !chance(r_gap))) begin
           read_t  head;
           longint line;
-          head = pending[burst_id][0];
-          line = (longint'(head.address) >> 6) + burst_beat;
+          head = pending[current][0];
+          line = (longint'(head.address) >> 6) + sent[current];
           rvalid_q <= 1'b1;
-          rid <= 4'(burst_id);
-          rlast <= burst_beat == head.length - 1;
+          rid <= 4'(current);
+          rlast <= sent[current] == head.length - 1;
           if (error_lines.exists(line)) begin
             logic [511:0] noise;
             for (int word = 0; word < 16; word++) begin
