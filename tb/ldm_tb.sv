@@ -235,6 +235,7 @@ module ldm_tb;
   int     sw_index = 0;
   int     seq_index = 0;
   int     seq_job = 0;
+  int     matches_started = 0;
   bit     case_armed = 1'b0;
   longint case_start = 0;
   longint first_accept = -1;
@@ -462,7 +463,9 @@ module ldm_tb;
     seq_index = 0;
     mismatches = 0;
     first_accept = -1;
-    noc.ref_known = 1'b0;
+    noc.ref_base.delete();
+    noc.ref_len.delete();
+    matches_started = 0;
     foreach (job_first[job]) begin
       job_first[job] = -1;
       job_final[job] = -1;
@@ -507,9 +510,7 @@ module ldm_tb;
         if (job_first[job] < 0) begin
           job_first[job] = cycle;
           if (job_kind[job] == 2) begin
-            noc.ref_base = match_base[job_match[job]];
-            noc.ref_len = match_len[job_match[job]];
-            noc.ref_known = 1'b1;
+            open_reference(job_match[job]);
             match_open = 1'b1;
             $display("case %s: match job %0d started, reference %h, %0d bytes", case_name, job_match[job], match_base[job_match[job]],
                      match_len[job_match[job]]);
@@ -544,6 +545,23 @@ module ldm_tb;
       end
     end
   end
+
+  // A match job may read its reference until it has sent its last sequence and a later match job has started
+  task automatic open_reference(int match);
+    noc.ref_base[match] = match_base[match];
+    noc.ref_len[match] = match_len[match];
+    matches_started = match + 1;
+    for (int earlier = 0; earlier < match; earlier++) begin
+      if (match_finish[earlier] >= 0) close_reference(earlier);
+    end
+  endtask
+
+  task automatic close_reference(int match);
+    if (noc.ref_base.exists(match)) begin
+      noc.ref_base.delete(match);
+      noc.ref_len.delete(match);
+    end
+  endtask
 
   // A settings packet holds the ingress after its first beat until every earlier match job has sent its last
   // sequence, and a clear then takes the table for 256 cycles.
@@ -693,6 +711,7 @@ module ldm_tb;
     if (last) begin
       $display("case %s: match job %0d finished after %0d sequences", case_name, seq_job, seq_index + 1);
       if (seq_job < match_finish.size()) match_finish[seq_job] = cycle;
+      if (matches_started > seq_job + 1) close_reference(seq_job);
       seq_job++;
     end
     seq_index++;

@@ -45,10 +45,9 @@ module ldm_tb_noc (
   bit          keep_on_reset = 1'b0;
   logic [31:0] random_state = 32'h1234_5678;
 
-  // reference in force, written by the bench when a match job starts
-  bit          ref_known = 1'b0;
-  logic [39:0] ref_base = '0;
-  longint      ref_len = 0;
+  // references of the match jobs that may read, by match job, kept by the bench
+  logic [39:0] ref_base [int];
+  longint      ref_len [int];
 
   // memory image and error lines, by line address
   logic [511:0] lines [longint];
@@ -192,9 +191,8 @@ module ldm_tb_noc (
 
   // Check one read request against the port rules
   task automatic check_request();
-    longint first_line;
-    longint line_count;
-    longint index;
+    bit     covered;
+    string  known;
 
     if (araddr[5:0] != 6'd0) fail($sformatf("read address %h is not 64-byte aligned", araddr));
     if (arsize != 3'd6) fail($sformatf("read at %h has arsize %0d, not 6", araddr, arsize));
@@ -203,15 +201,18 @@ module ldm_tb_noc (
     if (arid[3:2] != 2'b00) fail($sformatf("read at %h has arid %h, bits 3:2 not zero", araddr, arid));
     if (int'(araddr[7:6]) + int'(arlen) > 3) fail($sformatf("read at %h, arlen %0d crosses a 256-byte boundary", araddr, arlen));
 
-    if (!ref_known) begin
-      fail($sformatf("read at %h before any match job started", araddr));
-      return;
+    // the burst must lie in the lines of the reference of a match job still running
+    covered = 1'b0;
+    known = "";
+    foreach (ref_base[job]) begin
+      longint index;
+      index = (longint'(araddr) >> 6) - (longint'(ref_base[job]) >> 6);
+      if (index >= 0 && index + longint'(arlen) < (ref_len[job] + 63) / 64) covered = 1'b1;
+      known = {known, $sformatf(" job %0d at %h, %0d bytes;", job, ref_base[job], ref_len[job])};
     end
-    first_line = longint'(ref_base) >> 6;
-    line_count = (ref_len + 63) / 64;
-    index = (longint'(araddr) >> 6) - first_line;
-    if (index < 0 || index + longint'(arlen) >= line_count)
-      fail($sformatf("read at %h, arlen %0d leaves the reference (base %h, %0d bytes)", araddr, arlen, ref_base, ref_len));
+    if (!covered)
+      fail($sformatf("read at %h, arlen %0d is outside the reference of every running match job:%s", araddr, arlen,
+                     known == "" ? " none running" : known));
   endtask
 
   // AR channel
