@@ -38,7 +38,7 @@ module ldm_axi_read
 );
 
   localparam int LANE_W = (NLANES > 1) ? $clog2(NLANES) : 1;
-  localparam int REQ_W = 40 + 2 + LANE_W;
+  localparam int REQ_W = 34 + 2 + LANE_W;
 
   // round-robin grant while the skid entry is free
   logic              skid_valid;
@@ -52,11 +52,11 @@ module ldm_axi_read
     grant = '0;
     grant_lane = '0;
     for (int step = 1; step <= NLANES; step++) begin
-      int lane;
-      lane = (int'(last_grant) + step) % NLANES;
+      logic [LANE_W-1:0] lane;
+      lane = LANE_W'((int'(last_grant) + step) % NLANES);
       if (grant == '0 && lar_valid[lane] && !skid_valid) begin
         grant[lane] = 1'b1;
-        grant_lane = LANE_W'(lane);
+        grant_lane = lane;
       end
     end
   end
@@ -65,7 +65,7 @@ module ldm_axi_read
   assign lar_ready = grant;
 
   logic [REQ_W-1:0] grant_req;
-  assign grant_req = {grant_lane, lar_len[2*grant_lane +: 2], lar_addr[40*grant_lane +: 40]};
+  assign grant_req = {grant_lane, lar_len[2*grant_lane +: 2], lar_addr[40*grant_lane + 6 +: 34]};
 
   // output register and skid entry
   logic [REQ_W-1:0] out_req;
@@ -100,8 +100,8 @@ module ldm_axi_read
     end
   end
 
-  assign m_axi_araddr = {out_req[39:6], 6'd0};
-  assign m_axi_arlen = {6'd0, out_req[41:40]};
+  assign m_axi_araddr = {out_req[33:0], 6'd0};
+  assign m_axi_arlen = {6'd0, out_req[35:34]};
   assign m_axi_arsize = 3'd6;
   assign m_axi_arburst = 2'b01;
   assign m_axi_arid = 4'(out_req[REQ_W-1 -: LANE_W]);
@@ -128,7 +128,7 @@ module ldm_axi_read
   // read beats at the edge
   logic         edge_valid;
   logic [3:0]   edge_id;
-  logic [1:0]   edge_resp;
+  logic         edge_err;
   logic         edge_last;
   logic [511:0] edge_data;
 
@@ -139,7 +139,7 @@ module ldm_axi_read
       edge_valid <= m_axi_rvalid && m_axi_rready;
     end
     edge_id <= m_axi_rid;
-    edge_resp <= m_axi_rresp;
+    edge_err <= m_axi_rresp[1];
     edge_last <= m_axi_rlast;
     edge_data <= m_axi_rdata;
   end
@@ -177,11 +177,9 @@ module ldm_axi_read
     end else begin
       lr_valid <= keep;
     end
-    if (|keep) begin
-      lr_data <= edge_data;
-      lr_last <= edge_last;
-      lr_err <= edge_resp[1];
-    end
+    lr_data <= edge_data;
+    lr_last <= edge_last;
+    lr_err <= edge_err;
   end
 
   // idle when nothing is queued or owed
@@ -202,7 +200,7 @@ module ldm_axi_read
     end
   end
 
-`ifndef SYNTHESIS
+  // checks
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int lane = 0; lane < NLANES; lane++) begin
@@ -211,6 +209,5 @@ module ldm_axi_read
       end
     end
   end
-`endif
 
 endmodule

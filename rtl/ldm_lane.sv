@@ -3,7 +3,7 @@ module ldm_lane
   import ldm_pkg::*;
 #(
   parameter int LANE = 0,
-  parameter int QDEPTH = 8
+  parameter int QDEPTH = 4
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -59,6 +59,10 @@ module ldm_lane
 
   localparam int IDX_W = $clog2(QDEPTH);
 
+  // Beat numbers inside the lane keep 12 bits: every distance the lane compares is well
+  // under 2,048 beats.
+  localparam int HB_W = 12;
+
   // One beat is in the lane's input register and three more can be issued after the hold
   // decision (two cycles of ingress response plus this register), so the hold rises with
   // four beats of margin.
@@ -82,17 +86,19 @@ module ldm_lane
 
   // target history
   logic              hist_rd;
-  logic [BEAT_W-1:0] hist_beat;
+  logic [8:0]        hist_beat;
   logic [1:0]        hist_deny;
   logic [127:0]      hist_data;
   logic              hist_seen;
-  logic [BEAT_W-1:0] hist_done_beat;
-  logic [BEAT_W-1:0] hist_last_beat;
+  logic [HB_W-1:0]   hist_done_beat;
+  logic [HB_W-1:0]   hist_last_beat;
   logic [3:0]        end_valid;
   logic [4*POS_W-1:0] end_len;
   logic              hist_busy;
 
-  ldm_lane_history u_history (
+  ldm_lane_history #(
+    .HB_W(HB_W)
+  ) u_history (
     .clk,
     .rst,
     .ing_valid,
@@ -102,7 +108,7 @@ module ldm_lane
     .ing_first,
     .ing_last,
     .ing_pos,
-    .ing_beat,
+    .ing_beat  (ing_beat[HB_W-1:0]),
     .rd_valid  (hist_rd),
     .rd_beat   (hist_beat),
     .rd_deny   (hist_deny),
@@ -116,68 +122,48 @@ module ldm_lane
   );
 
   // sample queue
-  logic [IDX_W-1:0]   alc_idx;
-  logic               alc_exists;
-  logic               alc_live;
-  logic [POS_W-1:0]   alc_t;
-  logic [4*REF_W-1:0] alc_ref;
-  logic [3:0]         alc_mask;
-  logic               alc_done;
-  logic [2:0]         alc_base;
-  logic               act_valid;
-  logic [IDX_W-1:0]   act_idx;
   logic               act_start;
   logic [POS_W-1:0]   act_t;
-  logic [BEAT_W-1:0]  act_beat0;
+  logic [HB_W-1:0]    act_beat0;
   logic [1:0]         act_job;
   logic [4*REF_W-1:0] act_ref;
   logic [3:0]         act_mask;
-  logic [2:0]         act_base;
   logic               act_abort;
   logic               scan_done;
   logic [1:0]         scan_kind;
   logic [POS_W-1:0]   scan_start;
   logic [POS_W-1:0]   scan_end;
   logic [REF_W-1:0]   scan_ref_start;
-  logic [QDEPTH-1:0]  resolve_now;
   logic               wait_valid;
   logic [POS_W-1:0]   wait_t;
-  logic [BEAT_W-1:0]  wait_beat0;
+  logic [HB_W-1:0]    wait_beat0;
   logic               act_is_head;
   logic               queue_empty;
+  logic               scan_busy;
+  logic               scan_sure;
 
   ldm_lane_queue #(
-    .DEPTH(QDEPTH)
+    .DEPTH(QDEPTH),
+    .HB_W(HB_W)
   ) u_queue (
     .clk,
     .rst,
     .dsp_valid,
     .dsp_ready,
     .dsp_t,
-    .dsp_beat,
+    .dsp_beat  (dsp_beat[HB_W-1:0]),
     .dsp_job,
     .dsp_ref,
     .dsp_mask,
     .frontier_valid (front_valid),
     .frontier       (front),
     .frontier_job   (front_job),
-    .alc_idx,
-    .alc_exists,
-    .alc_live,
-    .alc_t,
-    .alc_ref,
-    .alc_mask,
-    .alc_done,
-    .alc_base,
-    .act_valid,
-    .act_idx,
     .act_start,
     .act_t,
     .act_beat0,
     .act_job,
     .act_ref,
     .act_mask,
-    .act_base,
     .act_abort,
     .scan_running   (scan_busy),
     .scan_sure,
@@ -186,7 +172,6 @@ module ldm_lane
     .scan_start,
     .scan_end,
     .scan_ref_start,
-    .resolve_now,
     .wait_valid,
     .wait_t,
     .wait_beat0,
@@ -200,47 +185,34 @@ module ldm_lane
     .queue_empty
   );
 
-  // line buffer pages and reads
-  logic         free_valid;
-  logic [2:0]   free_ctx;
-  logic         stop_valid;
-  logic [2:0]   stop_ctx;
-  logic [8*4-1:0]  ctx_head_page;
-  logic [8*4-1:0]  ctx_next_page;
-  logic [8*14-1:0] ctx_head_grp;
-  logic [8*5-1:0]  ctx_pages;
-  logic [63:0]  slot_valid;
-  logic [63:0]  slot_err;
-  logic         fill_we;
-  logic [5:0]   fill_slot;
-  logic         lines_busy;
+  // reference reads and line buffer fill
+  logic [3:0]         cand_live;
+  logic [4*26-1:0]    cand_diff;
+  logic [4*REF_W-1:0] cand_low;
+  logic [1:0]         part_mode;
+  logic [4*2-1:0]     cand_part;
+  logic [19:0]        front_beat;
+  logic [4*16-1:0]    req_line;
+  logic [63:0]        slot_valid;
+  logic [63:0]        slot_err;
+  logic               fill_we;
+  logic [5:0]         fill_slot;
+  logic               fetch_busy;
 
-  ldm_lane_lines #(
-    .QDEPTH(QDEPTH)
-  ) u_lines (
+  ldm_lane_fetch u_fetch (
     .clk,
     .rst,
-    .cfg_ref_base,
+    .line_base  (cfg_ref_base[39:6]),
     .cfg_ref_len,
-    .alc_idx,
-    .alc_exists,
-    .alc_live,
-    .alc_t,
-    .alc_ref,
-    .alc_mask,
-    .alc_done,
-    .alc_base,
-    .resolve_now,
-    .act_valid,
-    .act_idx,
-    .free_valid,
-    .free_ctx,
-    .stop_valid,
-    .stop_ctx,
-    .ctx_head_page,
-    .ctx_next_page,
-    .ctx_head_grp,
-    .ctx_pages,
+    .start      (act_start),
+    .finish     (scan_done || act_abort),
+    .cand_live,
+    .cand_diff,
+    .cand_low,
+    .part_mode,
+    .cand_part,
+    .front_beat,
+    .req_line,
     .slot_valid,
     .slot_err,
     .fill_we,
@@ -252,7 +224,7 @@ module ldm_lane
     .lr_valid,
     .lr_last,
     .lr_err,
-    .busy (lines_busy)
+    .busy       (fetch_busy)
   );
 
   // extension engine
@@ -260,10 +232,8 @@ module ldm_lane
   logic [1:0]   lb_rd;
   logic [5:0]   lb_addr [2];
   logic [255:0] lb_data [2];
-  logic         scan_sure;
   logic         hold_valid;
-  logic [BEAT_W-1:0] hold_beat;
-  logic         scan_busy;
+  logic [HB_W-1:0]   hold_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -273,10 +243,12 @@ module ldm_lane
     end
   end
 
-  ldm_lane_scan u_scan (
+  ldm_lane_scan #(
+    .HB_W(HB_W)
+  ) u_scan (
     .clk,
     .rst,
-    .cfg_ref_base,
+    .line_base      (cfg_ref_base[11:6]),
     .cfg_ref_len,
     .cfg_min_match,
     .start          (act_start && !act_abort),
@@ -286,7 +258,6 @@ module ldm_lane
     .act_job,
     .act_ref,
     .act_mask,
-    .act_base,
     .hist_seen,
     .hist_done_beat,
     .end_valid,
@@ -295,20 +266,19 @@ module ldm_lane
     .hist_rd,
     .hist_beat,
     .hist_data,
-    .ctx_head_page,
-    .ctx_next_page,
-    .ctx_head_grp,
-    .ctx_pages,
+    .cand_live,
+    .cand_diff,
+    .cand_low,
+    .part_mode,
+    .cand_part,
+    .front_beat,
+    .req_line,
     .slot_valid,
     .slot_err,
     .lb_write,
     .lb_rd,
     .lb_addr,
     .lb_data,
-    .free_valid,
-    .free_ctx,
-    .stop_valid,
-    .stop_ctx,
     .done           (scan_done),
     .done_kind      (scan_kind),
     .done_start     (scan_start),
@@ -336,24 +306,24 @@ module ldm_lane
   end
 
   // hold the ingress for the oldest target beat still to be read
-  function automatic logic [BEAT_W-1:0] window_beat(input logic [POS_W-1:0] t,
-                                                    input logic [BEAT_W-1:0] beat0);
+  function automatic logic [HB_W-1:0] window_beat(input logic [POS_W-1:0] t,
+                                                  input logic [HB_W-1:0] beat0);
     logic [POS_W-1:0] low;
     low = t - ((t < POS_W'(255)) ? t : POS_W'(255));
-    return beat0 + BEAT_W'(low >> 4);
+    return beat0 + HB_W'(low >> 4);
   endfunction
 
-  function automatic logic too_far(input logic [BEAT_W-1:0] newest, input logic [BEAT_W-1:0] oldest);
-    logic [BEAT_W-1:0] distance;
+  function automatic logic too_far(input logic [HB_W-1:0] newest, input logic [HB_W-1:0] oldest);
+    logic [HB_W-1:0] distance;
     distance = newest - oldest;
-    return distance >= BEAT_W'(HOLD_LIMIT) && distance < BEAT_W'(1 << (BEAT_W - 1));
+    return distance >= HB_W'(HOLD_LIMIT) && !distance[HB_W-1];
   endfunction
 
-  logic [POS_W-1:0]  offer_p;
-  logic [BEAT_W-1:0] offer_beat0;
+  logic [POS_W-1:0] offer_p;
+  logic [HB_W-1:0]  offer_beat0;
 
   assign offer_p = dsp_t + POS_W'(31);
-  assign offer_beat0 = dsp_beat - BEAT_W'(offer_p >> 4);
+  assign offer_beat0 = HB_W'(dsp_beat) - HB_W'(offer_p >> 4);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -369,7 +339,7 @@ module ldm_lane
     if (rst) begin
       lane_idle <= 1'b0;
     end else begin
-      lane_idle <= queue_empty && !lines_busy && !hist_busy && !scan_busy && !dsp_valid;
+      lane_idle <= queue_empty && !fetch_busy && !hist_busy && !scan_busy && !dsp_valid;
     end
   end
 

@@ -1,7 +1,9 @@
 // Lane target history, last 512 match beats
 module ldm_lane_history
   import ldm_pkg::*;
-(
+#(
+  parameter int HB_W = 12
+) (
   input  logic              clk,
   input  logic              rst,
 
@@ -12,18 +14,18 @@ module ldm_lane_history
   input  logic              ing_first,
   input  logic              ing_last,
   input  logic [POS_W-1:0]  ing_pos,
-  input  logic [BEAT_W-1:0] ing_beat,
+  input  logic [HB_W-1:0]   ing_beat,
 
   // read port, data in the next cycle
   input  logic              rd_valid,
-  input  logic [BEAT_W-1:0] rd_beat,
+  input  logic [8:0]        rd_beat,
   output logic [1:0]        rd_deny,
   output logic [127:0]      rd_data,
 
   // write progress
   output logic              seen,
-  output logic [BEAT_W-1:0] done_beat,
-  output logic [BEAT_W-1:0] last_beat,
+  output logic [HB_W-1:0]   done_beat,
+  output logic [HB_W-1:0]   last_beat,
 
   // job ends by job number
   output logic [3:0]        end_valid,
@@ -35,7 +37,7 @@ module ldm_lane_history
   // input register, match beats only
   logic              in_valid;
   logic [127:0]      in_data;
-  logic [BEAT_W-1:0] in_beat;
+  logic [HB_W-1:0]   in_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -43,10 +45,8 @@ module ldm_lane_history
     end else begin
       in_valid <= ing_valid && ing_kind == 2'd2;
     end
-    if (ing_valid && ing_kind == 2'd2) begin
-      in_data <= ing_data;
-      in_beat <= ing_beat;
-    end
+    in_data <= ing_data;
+    in_beat <= ing_beat;
   end
 
   // job end records, set as the beat arrives
@@ -75,7 +75,7 @@ module ldm_lane_history
   // one older beat waits while a read takes its macro
   logic              wait_valid;
   logic [127:0]      wait_data;
-  logic [BEAT_W-1:0] wait_beat;
+  logic [HB_W-1:0]   wait_beat;
 
   // A read may not take the macro that both waiting beats need, or one of them is lost.
   always_comb begin
@@ -125,9 +125,9 @@ module ldm_lane_history
   // every beat up to done_beat is in a macro
   always_comb begin
     if (wait_valid) begin
-      done_beat = wait_beat - BEAT_W'(1);
+      done_beat = wait_beat - HB_W'(1);
     end else if (in_valid) begin
-      done_beat = in_beat - BEAT_W'(1);
+      done_beat = in_beat - HB_W'(1);
     end else begin
       done_beat = last_beat;
     end

@@ -2,8 +2,9 @@
 module ldm_lane_queue
   import ldm_pkg::*;
 #(
-  parameter int DEPTH = 8,
-  parameter int IDX_W = $clog2(DEPTH)
+  parameter int DEPTH = 4,
+  parameter int IDX_W = $clog2(DEPTH),
+  parameter int HB_W = 12
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -12,7 +13,7 @@ module ldm_lane_queue
   input  logic                 dsp_valid,
   output logic                 dsp_ready,
   input  logic [POS_W-1:0]     dsp_t,
-  input  logic [BEAT_W-1:0]    dsp_beat,
+  input  logic [HB_W-1:0]      dsp_beat,
   input  logic [1:0]           dsp_job,
   input  logic [4*REF_W-1:0]   dsp_ref,
   input  logic [3:0]           dsp_mask,
@@ -22,26 +23,13 @@ module ldm_lane_queue
   input  logic [POS_W-1:0]     frontier,
   input  logic [1:0]           frontier_job,
 
-  // context allocation port
-  input  logic [IDX_W-1:0]     alc_idx,
-  output logic                 alc_exists,
-  output logic                 alc_live,
-  output logic [POS_W-1:0]     alc_t,
-  output logic [4*REF_W-1:0]   alc_ref,
-  output logic [3:0]           alc_mask,
-  input  logic                 alc_done,
-  input  logic [2:0]           alc_base,
-
   // sample under work
-  output logic                 act_valid,
-  output logic [IDX_W-1:0]     act_idx,
   output logic                 act_start,
   output logic [POS_W-1:0]     act_t,
-  output logic [BEAT_W-1:0]    act_beat0,
+  output logic [HB_W-1:0]      act_beat0,
   output logic [1:0]           act_job,
   output logic [4*REF_W-1:0]   act_ref,
   output logic [3:0]           act_mask,
-  output logic [2:0]           act_base,
   output logic                 act_abort,
   input  logic                 scan_running,
   input  logic                 scan_sure,
@@ -51,13 +39,10 @@ module ldm_lane_queue
   input  logic [POS_W-1:0]     scan_end,
   input  logic [REF_W-1:0]     scan_ref_start,
 
-  // entries resolved this cycle
-  output logic [DEPTH-1:0]     resolve_now,
-
   // oldest sample still waiting for work
   output logic                 wait_valid,
   output logic [POS_W-1:0]     wait_t,
-  output logic [BEAT_W-1:0]    wait_beat0,
+  output logic [HB_W-1:0]      wait_beat0,
   output logic                 act_is_head,
 
   // results in dispatch order
@@ -71,17 +56,19 @@ module ldm_lane_queue
   output logic                 queue_empty
 );
 
+  // sample under work
+  logic             act_valid;
+  logic [IDX_W-1:0] act_idx;
+
   // entry storage
   logic               valid [DEPTH];
   logic               resolved [DEPTH];
-  logic               allocated [DEPTH];
   logic [1:0]         kind [DEPTH];
-  logic [POS_W-1:0]   t [DEPTH];
-  logic [BEAT_W-1:0]  beat0 [DEPTH];
+  logic [POS_W-1:0]   p [DEPTH];
+  logic [HB_W-1:0]    beat0 [DEPTH];
   logic [1:0]         job [DEPTH];
   logic [4*REF_W-1:0] payload [DEPTH];
   logic [3:0]         mask [DEPTH];
-  logic [2:0]         base [DEPTH];
 
   logic [IDX_W-1:0]   head;
   logic [IDX_W-1:0]   tail;
@@ -106,7 +93,7 @@ module ldm_lane_queue
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       drop[e] = valid[e] && !resolved[e] && frontier_valid && job[e] == frontier_job
-             && ({1'b0, t[e]} + (POS_W+1)'(31) < {1'b0, frontier})
+             && p[e] < frontier
              && !(act_valid && scan_sure && IDX_W'(e) == act_idx);
     end
   end
@@ -114,13 +101,6 @@ module ldm_lane_queue
   // finished sample under work
   logic finish;
   assign finish = act_valid && scan_done && !drop[act_idx];
-
-  always_comb begin
-    resolve_now = drop;
-    if (finish) begin
-      resolve_now[act_idx] = 1'b1;
-    end
-  end
 
   assign act_abort = act_valid && drop[act_idx];
 
@@ -154,12 +134,12 @@ module ldm_lane_queue
   end
 
   assign wait_valid = next_found;
-  assign wait_t = t[next];
+  assign wait_t = p[next] - POS_W'(31);
   assign wait_beat0 = beat0[next];
 
-  // start the next sample once its contexts exist
+  // start the oldest sample once the engine is free
   logic svc_start;
-  assign svc_start = !act_valid && svc_found && allocated[svc] && !drop[svc];
+  assign svc_start = !act_valid && !scan_running && svc_found && !drop[svc];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -177,20 +157,12 @@ module ldm_lane_queue
     end
   end
 
-  assign act_t = t[act_idx];
+  assign act_t = p[act_idx] - POS_W'(31);
   assign act_beat0 = beat0[act_idx];
   assign act_job = job[act_idx];
   assign act_ref = payload[act_idx];
   assign act_mask = mask[act_idx];
-  assign act_base = base[act_idx];
   assign act_is_head = act_valid && act_idx == head;
-
-  // allocation port
-  assign alc_exists = valid[alc_idx];
-  assign alc_live = valid[alc_idx] && !resolved[alc_idx];
-  assign alc_t = t[alc_idx];
-  assign alc_ref = payload[alc_idx];
-  assign alc_mask = mask[alc_idx];
 
   // entry updates
   always_ff @(posedge clk) begin
@@ -198,7 +170,6 @@ module ldm_lane_queue
       for (int e = 0; e < DEPTH; e++) begin
         valid[e] <= 1'b0;
         resolved[e] <= 1'b0;
-        allocated[e] <= 1'b0;
       end
       head <= '0;
       tail <= '0;
@@ -214,11 +185,7 @@ module ldm_lane_queue
       if (finish) begin
         resolved[act_idx] <= 1'b1;
         kind[act_idx] <= scan_kind;
-        payload[act_idx] <= {scan_ref_start, scan_end, scan_start};
-      end
-      if (alc_done) begin
-        allocated[alc_idx] <= 1'b1;
-        base[alc_idx] <= alc_base;
+        payload[act_idx] <= 84'({scan_ref_start, scan_end, scan_start});
       end
       if (pop) begin
         valid[head] <= 1'b0;
@@ -227,10 +194,9 @@ module ldm_lane_queue
       if (push) begin
         valid[tail] <= 1'b1;
         resolved[tail] <= 1'b0;
-        allocated[tail] <= 1'b0;
         kind[tail] <= 2'd0;
-        t[tail] <= dsp_t;
-        beat0[tail] <= dsp_beat - BEAT_W'(dsp_p >> 4);
+        p[tail] <= dsp_p;
+        beat0[tail] <= dsp_beat - HB_W'(dsp_p >> 4);
         job[tail] <= dsp_job;
         payload[tail] <= dsp_ref;
         mask[tail] <= dsp_mask;

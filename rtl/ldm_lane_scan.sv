@@ -1,11 +1,13 @@
 // Lane extension engine
 module ldm_lane_scan
   import ldm_pkg::*;
-(
+#(
+  parameter int HB_W = 12
+) (
   input  logic                clk,
   input  logic                rst,
 
-  input  logic [ADDR_W-1:0]   cfg_ref_base,
+  input  logic [5:0]          line_base,
   input  logic [POS_W-1:0]    cfg_ref_len,
   input  logic [7:0]          cfg_min_match,
 
@@ -13,37 +15,35 @@ module ldm_lane_scan
   input  logic                start,
   input  logic                abort,
   input  logic [POS_W-1:0]    act_t,
-  input  logic [BEAT_W-1:0]   act_beat0,
+  input  logic [HB_W-1:0]     act_beat0,
   input  logic [1:0]          act_job,
   input  logic [4*REF_W-1:0]  act_ref,
   input  logic [3:0]          act_mask,
-  input  logic [2:0]          act_base,
 
   // target history
   input  logic                hist_seen,
-  input  logic [BEAT_W-1:0]   hist_done_beat,
+  input  logic [HB_W-1:0]     hist_done_beat,
   input  logic [3:0]          end_valid,
   input  logic [4*POS_W-1:0]  end_len,
   input  logic [1:0]          hist_deny,
   output logic                hist_rd,
-  output logic [BEAT_W-1:0]   hist_beat,
+  output logic [8:0]          hist_beat,
   input  logic [127:0]        hist_data,
 
   // line buffer
-  input  logic [8*4-1:0]      ctx_head_page,
-  input  logic [8*4-1:0]      ctx_next_page,
-  input  logic [8*14-1:0]     ctx_head_grp,
-  input  logic [8*5-1:0]      ctx_pages,
+  output logic [3:0]          cand_live,
+  output logic [4*26-1:0]     cand_diff,
+  output logic [4*REF_W-1:0]  cand_low,
+  output logic [1:0]          part_mode,
+  output logic [4*2-1:0]      cand_part,
+  output logic [19:0]         front_beat,
+  input  logic [4*16-1:0]     req_line,
   input  logic [63:0]         slot_valid,
   input  logic [63:0]         slot_err,
   input  logic                lb_write,
   output logic [1:0]          lb_rd,
   output logic [5:0]          lb_addr [2],
   input  logic [255:0]        lb_data [2],
-  output logic                free_valid,
-  output logic [2:0]          free_ctx,
-  output logic                stop_valid,
-  output logic [2:0]          stop_ctx,
 
   // result
   output logic                done,
@@ -54,18 +54,36 @@ module ldm_lane_scan
   output logic                sure_valid,
   output logic [POS_W-1:0]    sure_end,
   output logic                hold_valid,
-  output logic [BEAT_W-1:0]   hold_beat,
+  output logic [HB_W-1:0]     hold_beat,
   output logic                busy
 );
 
-  logic [1:0] line_phase;
-  assign line_phase = cfg_ref_base[7:6];
+  function automatic logic [5:0] slot_of(input logic [1:0] mode, input logic [1:0] part, input logic [5:0] line);
+    case (mode)
+      2'd0: return line;
+      2'd1: return {part[0], line[4:0]};
+      default: return {part, line[3:0]};
+    endcase
+  endfunction
+
+  function automatic logic [4:0] clip16(input logic signed [26:0] value);
+    if (value < 0) begin
+      return 5'd0;
+    end
+    if (value > 27'sd16) begin
+      return 5'd16;
+    end
+    return 5'(value);
+  endfunction
 
   // sample state
   logic              running;
   logic              finishing;
   logic [POS_W-1:0]  s_t;
-  logic [BEAT_W-1:0] s_beat0;
+  logic [19:0]       s_tbeat;
+  logic [19:0]       s_tprev;
+  logic [3:0]        s_toff;
+  logic [HB_W-1:0]   s_beat0;
   logic [1:0]        s_job;
   logic [19:0]       s_m;
   logic [2:0]        s_next;
@@ -73,10 +91,9 @@ module ldm_lane_scan
   // candidate state
   logic              c_valid [4];
   logic              c_done [4];
-  logic [2:0]        c_ctx [4];
-  logic [REF_W-1:0]  c_ref [4];
+  logic [1:0]        c_part [4];
   logic [25:0]       c_diff [4];
-  logic [POS_W-1:0]  c_low [4];
+  logic [REF_W-1:0]  c_low [4];
   logic [8:0]        c_run [4];
   logic [7:0]        c_back [4];
   logic [POS_W-1:0]  c_fwd [4];
@@ -98,17 +115,16 @@ module ldm_lane_scan
 
   always_comb begin
     part = '0;
-    for (int k = 0; k < 4; k++) begin
-      part[k] = c_valid[k] && !c_done[k] && 3'(k) >= s_next && {s_m, 4'hf} >= c_low[k];
-    end
-    emit = part != '0;
     emit_k = '0;
+    more = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      part[k] = c_valid[k] && !c_done[k] && 3'(k) >= s_next;
+    end
     for (int k = 3; k >= 0; k--) begin
       if (part[k]) begin
         emit_k = 2'(k);
       end
     end
-    more = 1'b0;
     for (int k = 0; k < 4; k++) begin
       if (part[k] && 2'(k) > emit_k) begin
         more = 1'b1;
@@ -116,39 +132,31 @@ module ldm_lane_scan
     end
   end
 
-  // step geometry
-  logic [POS_W-1:0] step_pos;
-  logic [25:0]      step_a;
-  logic [24:0]      to_t;
-  logic [24:0]      to_low;
-  logic [26:0]      to_ref_end;
-  logic [19:0]      line0;
-  logic [19:0]      line1;
-  logic [20:0]      block0;
-  logic [19:0]      group_sum0;
-  logic [19:0]      group_sum1;
+  assign emit = part != '0;
 
-  function automatic logic [4:0] clip16(input logic signed [26:0] value);
-    if (value < 0) begin
-      return 5'd0;
-    end
-    if (value > 27'sd16) begin
-      return 5'd16;
-    end
-    return 5'(value);
-  endfunction
+  // step geometry: reference position of the beat's first byte and its two 32-byte blocks
+  logic [25:0] step_a;
+  logic [26:0] to_low;
+  logic [26:0] to_ref_end;
+  logic [15:0] line0;
+  logic [4:0]  split;
+  logic        setb;
 
   always_comb begin
-    step_pos = {s_m, 4'd0};
-    step_a = 26'(step_pos) + c_diff[emit_k];
-    to_t = 25'(s_t) - 25'(step_pos);
-    to_low = 25'(c_low[emit_k]) - 25'(step_pos);
-    to_ref_end = 27'(cfg_ref_len) - {{1{step_a[25]}}, step_a};
-    block0 = 21'($signed(step_a) >>> 5);
-    line0 = 20'($signed(step_a) >>> 6);
-    line1 = 20'($signed(block0 + 21'd1) >>> 1);
-    group_sum0 = line0 + 20'(line_phase);
-    group_sum1 = line1 + 20'(line_phase);
+    step_a = 26'({s_m, 4'd0}) + c_diff[emit_k];
+    to_low = 27'(c_low[emit_k]) - {step_a[25], step_a};
+    to_ref_end = 27'(cfg_ref_len) - {step_a[25], step_a};
+    line0 = 16'($signed(step_a) >>> 6);
+    if (s_m < s_tbeat) begin
+      split = 5'd16;
+      setb = s_m == s_tprev && s_toff == 4'd0;
+    end else if (s_m == s_tbeat) begin
+      split = {1'b0, s_toff};
+      setb = s_toff != 4'd0;
+    end else begin
+      split = 5'd0;
+      setb = 1'b0;
+    end
   end
 
   logic [19:0] i1_m;
@@ -159,8 +167,7 @@ module ldm_lane_scan
   logic        i1_setb;
   logic [4:0]  i1_low;
   logic [4:0]  i1_ref_hi;
-  logic [13:0] i1_grp [2];
-  logic [1:0]  i1_q [2];
+  logic [15:0] i1_line [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -180,14 +187,12 @@ module ldm_lane_scan
       i1_k <= emit_k;
       i1_off <= step_a[4:0];
       i1_odd <= step_a[5];
-      i1_split <= clip16(27'($signed(to_t)));
-      i1_setb <= $signed(to_t) >= 25'sd1 && $signed(to_t) <= 25'sd16;
-      i1_low <= clip16(27'($signed(to_low)));
+      i1_split <= split;
+      i1_setb <= setb;
+      i1_low <= clip16($signed(to_low));
       i1_ref_hi <= clip16($signed(to_ref_end));
-      i1_grp[0] <= group_sum0[15:2];
-      i1_grp[1] <= group_sum1[15:2];
-      i1_q[0] <= group_sum0[1:0];
-      i1_q[1] <= group_sum1[1:0];
+      i1_line[0] <= line0;
+      i1_line[1] <= line0 + 16'(step_a[5]);
     end
   end
 
@@ -195,6 +200,7 @@ module ldm_lane_scan
   always_ff @(posedge clk) begin
     if (start) begin
       s_next <= '0;
+      s_m <= 20'((act_t - ((act_t < POS_W'(255)) ? act_t : POS_W'(255))) >> 4);
     end else if (take) begin
       if (emit && more) begin
         s_next <= 3'(emit_k) + 3'd1;
@@ -203,62 +209,47 @@ module ldm_lane_scan
         s_m <= s_m + 20'd1;
       end
     end
-    if (start) begin
-      s_m <= 20'((act_t - ((act_t < POS_W'(255)) ? act_t : POS_W'(255))) >> 4);
-    end
   end
 
   // step readiness: job end, target beat, reference lines
-  logic [2:0]        ctx;
-  logic              job_known;
-  logic [POS_W-1:0]  job_len;
-  logic              beyond;
-  logic [4:0]        hi;
-  logic [4:0]        lim0;
-  logic [1:0]        need;
-  logic [1:0]        avail;
-  logic [1:0]        rel_one;
-  logic [5:0]        slot [2];
-  logic [BEAT_W-1:0] step_beat;
-  logic              written;
-  logic              tgt_ok;
-  logic [19:0]       tgt_m;
-  logic              hist_need;
-  logic              lb_ready;
-  logic              hist_ready;
+  logic             job_known;
+  logic [POS_W-1:0] job_len;
+  logic             beyond;
+  logic [4:0]       hi;
+  logic [4:0]       job_hi;
+  logic [4:0]       lim0;
+  logic [1:0]       need;
+  logic [1:0]       avail;
+  logic [5:0]       slot [2];
+  logic [HB_W-1:0]  step_beat;
+  logic [HB_W-1:0]  behind;
+  logic             written;
+  logic             tgt_ok;
+  logic [19:0]      tgt_m;
+  logic             hist_need;
+  logic             lb_ready;
+  logic             hist_ready;
 
   always_comb begin
-    ctx = c_ctx[i1_k];
     job_known = end_valid[s_job];
     job_len = end_len[POS_W*s_job +: POS_W];
     beyond = job_known && {i1_m, 4'd0} >= job_len;
-    hi = i1_ref_hi;
-    if (job_known) begin
-      logic [4:0] job_hi;
-      job_hi = clip16(27'(job_len) - 27'({i1_m, 4'd0}));
-      if (job_hi < hi) begin
-        hi = job_hi;
-      end
-    end
+    job_hi = clip16(27'(job_len) - 27'({i1_m, 4'd0}));
+    hi = (job_known && job_hi < i1_ref_hi) ? job_hi : i1_ref_hi;
     lim0 = (i1_off <= 5'd16) ? 5'd16 : 5'd0 - i1_off;
     need[0] = i1_low < ((hi < lim0) ? hi : lim0);
     need[1] = i1_off > 5'd16 && ((i1_low > lim0) ? i1_low : lim0) < hi;
+    // A line is in the buffer once it was requested and its beat has landed.
     for (int b = 0; b < 2; b++) begin
-      logic [13:0] rel;
-      logic [3:0]  page;
-      logic [4:0]  count;
-      rel = i1_grp[b] - ctx_head_grp[14*ctx +: 14];
-      count = ctx_pages[5*ctx +: 5];
-      rel_one[b] = rel == 14'd1;
-      page = rel_one[b] ? ctx_next_page[4*ctx +: 4] : ctx_head_page[4*ctx +: 4];
-      avail[b] = (rel == 14'd0 && count >= 5'd1) || (rel == 14'd1 && count >= 5'd2);
-      slot[b] = {page, i1_q[b]};
+      avail[b] = i1_line[b] < req_line[16*i1_k +: 16];
+      slot[b] = slot_of(part_mode, c_part[i1_k], 6'(line_base + i1_line[b][5:0]));
     end
     lb_ready = (!need[0] || (avail[0] && slot_valid[slot[0]]))
             && (!need[1] || (avail[1] && slot_valid[slot[1]]))
             && (need == '0 || !lb_write);
-    step_beat = s_beat0 + i1_m;
-    written = hist_seen && !(BEAT_W'(hist_done_beat - step_beat) >= BEAT_W'(1 << (BEAT_W - 1)));
+    step_beat = s_beat0 + HB_W'(i1_m);
+    behind = hist_done_beat - step_beat;
+    written = hist_seen && !behind[HB_W-1];
     hist_need = !beyond && i1_low < hi && !(tgt_ok && tgt_m == i1_m);
     hist_ready = !hist_need || (written && !hist_deny[step_beat[0]]);
   end
@@ -267,17 +258,13 @@ module ldm_lane_scan
   assign i1_go = i1_valid && running && !finishing && !c_done[i1_k] && lb_ready && hist_ready;
 
   assign hist_rd = i1_go && hist_need;
-  assign hist_beat = step_beat;
+  assign hist_beat = step_beat[8:0];
 
   // Block j0 lives in the macro of its parity and block j0+1 in the other one.
   assign lb_rd[0] = i1_go && (i1_odd ? need[1] : need[0]);
   assign lb_rd[1] = i1_go && (i1_odd ? need[0] : need[1]);
   assign lb_addr[0] = i1_odd ? slot[1] : slot[0];
   assign lb_addr[1] = i1_odd ? slot[0] : slot[1];
-
-  // the head page is released once the first needed line is in the next group
-  assign free_valid = i1_go && (need[0] ? rel_one[0] : (need[1] && rel_one[1]));
-  assign free_ctx = ctx;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -306,25 +293,32 @@ module ldm_lane_scan
     end else begin
       r_valid <= i1_go;
     end
-    if (i1_go) begin
-      r_k <= i1_k;
-      r_off <= i1_off;
-      r_odd <= i1_odd;
-      r_split <= i1_split;
-      r_setb <= i1_setb;
-      r_low <= beyond ? 5'd0 : i1_low;
-      r_hi <= beyond ? 5'd0 : hi;
-      r_err <= {slot_err[slot[1]], slot_err[slot[0]]};
-      r_load <= hist_need;
-    end
+    r_k <= i1_k;
+    r_off <= i1_off;
+    r_odd <= i1_odd;
+    r_split <= i1_split;
+    r_setb <= i1_setb;
+    r_low <= beyond ? 5'd0 : i1_low;
+    r_hi <= beyond ? 5'd0 : hi;
+    r_err <= {slot_err[slot[1]], slot_err[slot[0]]};
+    r_load <= hist_rd;
   end
 
-  logic [511:0] window;
+  // Shift by the largest step first, so every stage keeps only the bytes still needed.
+  logic [375:0] window;
+  logic [247:0] shift16;
+  logic [183:0] shift8;
+  logic [151:0] shift4;
+  logic [135:0] shift2;
   logic [127:0] aligned;
 
   always_comb begin
-    window = r_odd ? {lb_data[0], lb_data[1]} : {lb_data[1], lb_data[0]};
-    aligned = 128'(window >> {r_off, 3'd0});
+    window = r_odd ? {lb_data[0][119:0], lb_data[1]} : {lb_data[1][119:0], lb_data[0]};
+    shift16 = r_off[4] ? window[128 +: 248] : window[0 +: 248];
+    shift8 = r_off[3] ? shift16[64 +: 184] : shift16[0 +: 184];
+    shift4 = r_off[2] ? shift8[32 +: 152] : shift8[0 +: 152];
+    shift2 = r_off[1] ? shift4[16 +: 136] : shift4[0 +: 136];
+    aligned = r_off[0] ? shift2[8 +: 128] : shift2[0 +: 128];
   end
 
   logic         a_valid;
@@ -344,17 +338,15 @@ module ldm_lane_scan
     end else begin
       a_valid <= r_valid;
     end
-    if (r_valid) begin
-      a_k <= r_k;
-      a_off <= r_off;
-      a_split <= r_split;
-      a_setb <= r_setb;
-      a_low <= r_low;
-      a_hi <= r_hi;
-      a_err <= r_err;
-      a_ref <= aligned;
-    end
-    if (r_valid && r_load) begin
+    a_k <= r_k;
+    a_off <= r_off;
+    a_split <= r_split;
+    a_setb <= r_setb;
+    a_low <= r_low;
+    a_hi <= r_hi;
+    a_err <= r_err;
+    a_ref <= aligned;
+    if (r_load) begin
       a_tgt <= hist_data;
     end
   end
@@ -364,11 +356,9 @@ module ldm_lane_scan
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      logic in_range;
-      logic from_next;
-      in_range = 5'(i) >= a_low && 5'(i) < a_hi;
-      from_next = 6'(i) + 6'(a_off) >= 6'd32;
-      ok[i] = in_range && !(from_next ? a_err[1] : a_err[0]) && a_ref[8*i +: 8] == a_tgt[8*i +: 8];
+      ok[i] = 5'(i) >= a_low && 5'(i) < a_hi
+           && !((6'(i) + 6'(a_off) >= 6'd32) ? a_err[1] : a_err[0])
+           && a_ref[8*i +: 8] == a_tgt[8*i +: 8];
     end
   end
 
@@ -384,37 +374,33 @@ module ldm_lane_scan
     end else begin
       u_valid <= a_valid;
     end
-    if (a_valid) begin
-      u_k <= a_k;
-      u_split <= a_split;
-      u_setb <= a_setb;
-      u_ok <= ok;
-    end
+    u_k <= a_k;
+    u_split <= a_split;
+    u_setb <= a_setb;
+    u_ok <= ok;
   end
 
   // update stage: backward run ending at t-1, forward run from t
+  logic [15:0]      low_bad;
+  logic [15:0]      high_bad;
+  logic [4:0]       top_bad;
+  logic [4:0]       first_bad;
   logic [8:0]       run_next;
   logic [POS_W-1:0] fwd_next;
   logic             stop_next;
 
   always_comb begin
-    logic [15:0] low_bad;
-    logic [15:0] high_bad;
-    logic [4:0]  top_bad;
-    logic [4:0]  first_bad;
-    low_bad = '0;
-    high_bad = '0;
+    top_bad = '0;
+    first_bad = 5'd16;
     for (int i = 0; i < 16; i++) begin
       low_bad[i] = 5'(i) < u_split && !u_ok[i];
       high_bad[i] = 5'(i) >= u_split && !u_ok[i];
     end
-    top_bad = '0;
     for (int i = 0; i < 16; i++) begin
       if (low_bad[i]) begin
         top_bad = 5'(i);
       end
     end
-    first_bad = 5'd16;
     for (int i = 15; i >= 0; i--) begin
       if (high_bad[i]) begin
         first_bad = 5'(i);
@@ -423,7 +409,7 @@ module ldm_lane_scan
     if (low_bad == '0) begin
       run_next = c_run[u_k] + 9'(u_split);
     end else begin
-      run_next = 9'(u_split - top_bad - 5'd1);
+      run_next = 9'(u_split) - 9'(top_bad) - 9'd1;
     end
     fwd_next = c_fwd[u_k] + POS_W'(first_bad - u_split);
     stop_next = u_split < 5'd16 && high_bad != '0;
@@ -440,8 +426,41 @@ module ldm_lane_scan
     end
   end
 
-  assign stop_valid = update && stop_next;
-  assign stop_ctx = c_ctx[u_k];
+  // winner as candidates finish: furthest forward end, then longest backward part, then lowest slot
+  logic             best_valid;
+  logic [POS_W-1:0] best_fwd;
+  logic [7:0]       best_back;
+  logic [1:0]       best_k;
+  logic [7:0]       end_back;
+  logic             better;
+  logic [POS_W-1:0] sure_fwd;
+
+  // b and min_match are below 256, so only the low byte of f takes part in the sum
+  logic qualifies;
+
+  always_comb begin
+    end_back = (u_split != 5'd0 && u_setb) ? run_next[7:0] : c_back[u_k];
+    qualifies = fwd_next[POS_W-1:8] != '0 || 9'(fwd_next[7:0]) + 9'(end_back) >= 9'(cfg_min_match);
+    better = !best_valid || fwd_next > best_fwd
+          || (fwd_next == best_fwd && (end_back > best_back || (end_back == best_back && u_k < best_k)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      best_valid <= 1'b0;
+      sure_fwd <= '0;
+    end else if (update && u_split != 5'd16) begin
+      if (fwd_next > sure_fwd) begin
+        sure_fwd <= fwd_next;
+      end
+      if (stop_next && qualifies && better) begin
+        best_valid <= 1'b1;
+        best_fwd <= fwd_next;
+        best_back <= end_back;
+        best_k <= u_k;
+      end
+    end
+  end
 
   // candidate registers
   always_ff @(posedge clk) begin
@@ -449,37 +468,41 @@ module ldm_lane_scan
       for (int k = 0; k < 4; k++) begin
         logic [REF_W-1:0] r;
         logic [7:0]       back;
-        logic [2:0]       earlier;
+        logic [1:0]       earlier;
         r = act_ref[REF_W*k +: REF_W];
-        back = 8'd255;
-        if (act_t < POS_W'(255)) begin
-          back = 8'(act_t);
-        end
+        back = (act_t < POS_W'(255)) ? 8'(act_t) : 8'd255;
         if (r < REF_W'(back)) begin
           back = 8'(r);
         end
         earlier = '0;
         for (int j = 0; j < k; j++) begin
-          earlier = earlier + 3'(act_mask[j]);
+          earlier = earlier + 2'(act_mask[j]);
         end
         c_valid[k] <= act_mask[k];
         c_done[k] <= !act_mask[k];
-        c_ctx[k] <= act_base + earlier;
-        c_ref[k] <= r;
+        c_part[k] <= earlier;
         c_diff[k] <= 26'(r) - 26'(act_t);
-        c_low[k] <= act_t - POS_W'(back);
+        c_low[k] <= r - REF_W'(back);
         c_run[k] <= '0;
         c_back[k] <= '0;
         c_fwd[k] <= '0;
       end
       s_t <= act_t;
+      s_tbeat <= act_t[23:4];
+      s_tprev <= act_t[23:4] - 20'd1;
+      s_toff <= act_t[3:0];
       s_beat0 <= act_beat0;
       s_job <= act_job;
+      case (act_mask)
+        4'b0001, 4'b0010, 4'b0100, 4'b1000: part_mode <= 2'd0;
+        4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: part_mode <= 2'd1;
+        default: part_mode <= 2'd2;
+      endcase
     end else if (update) begin
       if (u_split != 5'd0) begin
         c_run[u_k] <= run_next;
         if (u_setb) begin
-          c_back[u_k] <= 8'(run_next);
+          c_back[u_k] <= run_next[7:0];
         end
       end
       if (u_split != 5'd16) begin
@@ -507,55 +530,34 @@ module ldm_lane_scan
     end
   end
 
-  // winner: furthest forward end, then longest backward part, then lowest slot
-  logic             found;
-  logic [1:0]       best;
-
-  always_comb begin
-    found = 1'b0;
-    best = '0;
-    for (int k = 0; k < 4; k++) begin
-      logic qualifies;
-      logic better;
-      qualifies = c_valid[k] && (25'(c_back[k]) + 25'(c_fwd[k]) >= 25'(cfg_min_match));
-      better = !found || c_fwd[k] > c_fwd[best] || (c_fwd[k] == c_fwd[best] && c_back[k] > c_back[best]);
-      if (qualifies && better) begin
-        found = 1'b1;
-        best = 2'(k);
-      end
-    end
-  end
-
   assign done = finishing;
-  assign done_kind = found ? 2'd1 : 2'd0;
-  assign done_start = s_t - POS_W'(c_back[best]);
-  assign done_end = s_t + c_fwd[best];
-  assign done_ref_start = c_ref[best] - REF_W'(c_back[best]);
+  assign done_kind = best_valid ? 2'd1 : 2'd0;
+  assign done_start = s_t - POS_W'(best_back);
+  assign done_end = s_t + best_fwd;
+  assign done_ref_start = REF_W'(26'(s_t) + c_diff[best_k] - 26'(best_back));
 
   // sure end of the sample under work
-  logic [POS_W-1:0] max_fwd;
-
-  always_comb begin
-    max_fwd = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (c_valid[k] && c_fwd[k] > max_fwd) begin
-        max_fwd = c_fwd[k];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       sure_valid <= 1'b0;
     end else begin
-      sure_valid <= running && 25'(max_fwd) >= 25'(cfg_min_match) + 25'd31;
+      sure_valid <= running && 25'(sure_fwd) >= 25'(cfg_min_match) + 25'd31;
     end
-    sure_end <= s_t + max_fwd;
+    sure_end <= s_t + sure_fwd;
   end
 
   // oldest target beat still to be read
+  assign front_beat = i1_valid ? i1_m : s_m;
   assign hold_valid = running;
-  assign hold_beat = s_beat0 + (i1_valid ? i1_m : s_m);
+  assign hold_beat = s_beat0 + HB_W'(front_beat);
   assign busy = running;
+
+  // candidates to the read side
+  for (genvar k = 0; k < 4; k++) begin : g_cand
+    assign cand_live[k] = running && !finishing && c_valid[k] && !c_done[k];
+    assign cand_diff[26*k +: 26] = c_diff[k];
+    assign cand_low[REF_W*k +: REF_W] = c_low[k];
+    assign cand_part[2*k +: 2] = c_part[k];
+  end
 
 endmodule
