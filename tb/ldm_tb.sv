@@ -9,7 +9,7 @@ module ldm_tb;
   localparam int INIT_CYCLES = 1024;
   localparam int INIT_LIMIT = 1536;
   localparam int SENSOR_DIVIDE = 16;
-  localparam int SENSOR_CLEAR_CHECK = 26;
+  localparam int SENSOR_CLEAR_CHECK = 24;
   localparam int SENSOR_VALID_LIMIT = 1024;
   localparam int SENSOR_GRACE = 640;
   localparam int ALARM_CODE = 3072;
