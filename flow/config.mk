@@ -32,25 +32,28 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Outline
 # Macros: 40 x 16.72 x 84 + 8 x 33.25 x 46.8 + 18 x 24 = 56179 + 12449 + 432 = 69060 um2.
-# Cells: 12000 um2, the plan's estimate, until synthesis reports the netlist's area.
-# Core at 62%: (69060 + 12000) / 0.62 = 130742 um2, and at 3:2 that is 442.9 x 295.2 um.
-# Snapped to 8204 sites of 0.054 um and 1094 rows of 0.27 um: 443.016 x 295.380 um.
+# Cells: 26327 um2, the LEF area of the trial netlist (188,787 cells at four lanes).
+# Core at 62%: (69060 + 26327) / 0.62 = 153850 um2, and at 3:2 that is 480.4 x 320.3 um.
+# Snapped to 8896 sites of 0.054 um and 1186 rows of 0.27 um: 480.384 x 320.220 um.
 # Margins of 6.48 um (west, east) and 4.32 um (south, north) keep the core origin on the
-# 2.16 um grid where rows and M4 tracks meet, and keep the die at 3:2 (455.976 x 304.020 um).
-export CORE_AREA = 6.48 4.32 449.496 299.70
-export DIE_AREA = 0 0 455.976 304.02
+# 2.16 um grid where rows and M4 tracks meet, and keep the die at 3:2 (493.344 x 328.860 um).
+export CORE_AREA = 6.48 4.32 486.864 324.54
+export DIE_AREA = 0 0 493.344 328.86
 
 # Floorplan
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+# The macro step blocks this much around every macro for the placer, and the channels
+# between the macros hold logic, so it only matches the rows' own halo.
+export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # Routing

@@ -62,7 +62,8 @@ set ::fp(pair_channel) 10.8
 set ::fp(center_channel) 30.24
 # Row channel, between the bank rows: the eight request buses (8 x 80 wires) run along it on
 # M2, M4 and M6, which give about 1,100 tracks in 17 um, and the request registers sit in it.
-set ::fp(row_channel) 17.28
+# It shares the height left over by the macros with the gap under the lane band.
+set ::fp(row_channel_min) 17.28
 # East strip: the merger (5,000 cells, 750 um2) at under 15% of 21.6 x 295 um, with the seq_
 # pins on its edge and the 67 sw_ pins (0.288 um apart, 19.3 um) at its south end.
 set ::fp(east_strip) 21.6
@@ -77,6 +78,8 @@ set ::fp(table_x) [expr {$::fp(core_x0) + [snap_down [expr {$::fp(core_x1) - $::
 if {$::fp(table_x) - $::fp(core_x0) < $::fp(west_strip_min)} {
   error "floorplan: the core is too narrow, the west strip would be [expr {$::fp(table_x) - $::fp(core_x0)}] um"
 }
+set ::fp(free_h) [expr {$::fp(core_y1) - $::fp(core_y0) - 2 * $::fp(bank_h) - 2 * $::fp(line_h)}]
+set ::fp(row_channel) [expr {max($::fp(row_channel_min), $::fp(free_h) / 2.0)}]
 set ::fp(south_y) $::fp(core_y0)
 set ::fp(north_y) [expr {$::fp(core_y0) + [snap_up [expr {$::fp(bank_h) + $::fp(row_channel)}] $::fp(macro_grid_y)]}]
 set ::fp(table_top) [expr {$::fp(north_y) + $::fp(bank_h)}]
@@ -87,9 +90,9 @@ set ::fp(table_cy) [expr {($::fp(south_y) + $::fp(table_top)) / 2.0}]
 set ::fp(slice_w) [snap_down [expr {$::fp(table_w) / $::fp(lanes)}] $::fp(site)]
 set ::fp(lane_channel) [snap_down [expr {($::fp(slice_w) - 2 * $::fp(bank_w) - $::fp(line_w)) / 2.0}] $::fp(site)]
 set ::fp(history_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(core_y1) - $::fp(core_y0) - $::fp(bank_h)}] $::fp(macro_grid_y)]}]
-set ::fp(line_hi_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(core_y1) - $::fp(core_y0) - $::fp(line_h)}] $::fp(macro_grid_y)]}]
-set ::fp(line_lo_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(line_hi_y) - $::fp(core_y0) - $::fp(line_h)}] $::fp(macro_grid_y)]}]
-set ::fp(lane_gap) [expr {$::fp(line_lo_y) - $::fp(table_top)}]
+set ::fp(line_upper_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(core_y1) - $::fp(core_y0) - $::fp(line_h)}] $::fp(macro_grid_y)]}]
+set ::fp(line_lower_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(line_upper_y) - $::fp(core_y0) - $::fp(line_h)}] $::fp(macro_grid_y)]}]
+set ::fp(lane_gap) [expr {$::fp(line_lower_y) - $::fp(table_top)}]
 if {$::fp(lane_gap) < 10.0} {
   error "floorplan: only $::fp(lane_gap) um between the table and the lane band"
 }
@@ -102,5 +105,6 @@ set ::fp(sensor_clock_keepout) 10.0
 
 puts "floorplan: core [format %.3f [expr {$::fp(core_x1) - $::fp(core_x0)}]] x [format %.3f [expr {$::fp(core_y1) - $::fp(core_y0)}]] um, $::fp(lanes) lanes"
 puts "floorplan: west strip [format %.3f [expr {$::fp(table_x) - $::fp(core_x0)}]] um, table [format %.3f $::fp(table_w)] um from x [format %.3f $::fp(table_x)], east strip $::fp(east_strip) um"
-puts "floorplan: bank rows at y $::fp(south_y) and [format %.3f $::fp(north_y)], lane band from y [format %.3f $::fp(line_lo_y)], gap [format %.3f $::fp(lane_gap)] um"
+puts "floorplan: bank rows at y $::fp(south_y) and [format %.3f $::fp(north_y)], lane band from y [format %.3f $::fp(line_lower_y)]"
+puts "floorplan: row channel [format %.3f [expr {$::fp(north_y) - $::fp(south_y) - $::fp(bank_h)}]] um, gap under the lane band [format %.3f $::fp(lane_gap)] um"
 puts "floorplan: lane slice [format %.3f $::fp(slice_w)] um with channels of [format %.3f $::fp(lane_channel)] um"

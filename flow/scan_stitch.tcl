@@ -41,9 +41,9 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Nets that carry the reset port or a constant
-# A flop whose D comes from rst_n (through buffers) or from a tie cell is a synchronizer's
-# first stage, and its output may feed nothing but the second stage.
+# Nets that carry the reset port
+# A flop whose D comes from rst_n (through buffers) is a synchronizer's first stage, and its
+# output may feed nothing but the second stage.
 set synchronizer_nets [dict create]
 set pending [list [port_net rst_n]]
 while {[llength $pending]} {
@@ -57,15 +57,6 @@ while {[llength $pending]} {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend pending [$out getNet]
         }
-      }
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {[regexp {^TIE} [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        dict set synchronizer_nets [[$iterm getNet] getName] 1
       }
     }
   }
@@ -233,5 +224,5 @@ close $listing
 global_connect
 
 puts "scan_stitch: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches"
-puts "scan_stitch: $excluded synchronizer or constant flops kept out, their SI tied to D"
+puts "scan_stitch: $excluded synchronizer flops kept out, their SI tied to D"
 puts "scan_stitch: chain list in $::env(RESULTS_DIR)/scan_chains.txt"

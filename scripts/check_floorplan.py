@@ -412,7 +412,7 @@ def check_sensor(results, design, macros):
         results.report("sensor", False, "no pvt_sensor in the layout")
         return None
     banks = [box_of(c, macros, units) for n, c in design["components"].items()
-             if c["master"] == "fakeram_256x128" and re.search(r"bank", n)]
+             if c["master"] == "fakeram_256x128" and not re.search(r"lane", n)]
     if len(banks) != 32:
         results.report("sensor at the table's centre", False, f"found {len(banks)} bank macros, expected 32")
     else:
@@ -518,14 +518,22 @@ def check_chains(results, design, chains_path, stage):
             drivers[(instance, pin)] = net
     components = design["components"]
 
-    def reached(net, depth=0):
-        """Pins fed by a net, through buffers that repair may have added."""
+    def reached(net):
+        """Pins fed by a net with its own polarity, through the buffers and inverter pairs of repair."""
         found = set()
-        for instance, pin in sinks.get(net, []):
-            found.add((instance, pin))
-            master = components.get(instance, {}).get("master", "")
-            if depth < 8 and re.match(r"^(BUF|HB)", master) and (instance, "Y") in drivers:
-                found |= reached(drivers[(instance, "Y")], depth + 1)
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            current, inverted = pending.pop()
+            if (current, inverted) in seen:
+                continue
+            seen.add((current, inverted))
+            for instance, pin in sinks.get(current, []):
+                master = components.get(instance, {}).get("master", "")
+                if PASS_THROUGH.match(master) and (instance, "Y") in drivers:
+                    pending.append((drivers[(instance, "Y")], inverted ^ bool(re.match(r"^(INV|CKINV)", master))))
+                elif not inverted:
+                    found.add((instance, pin))
         return found
 
     problems = []
@@ -556,7 +564,7 @@ def check_chains(results, design, chains_path, stage):
             if ("PIN", f"scan_out[{index}]") not in reached(source):
                 problems.append(f"chain {index} does not reach scan_out[{index}]")
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
-    missing = [n for n in flops - in_chain if drivers.get((n, "SI")) != drivers.get((n, "D"))]
+    missing = [n for n in flops - in_chain if drivers.get((n, "SI")) is None or drivers.get((n, "SI")) != drivers.get((n, "D"))]
     if missing:
         problems.append(f"{len(missing)} scan flops in no chain, such as {missing[0]}")
     balanced = max(counts) - min(counts) <= 1

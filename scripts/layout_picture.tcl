@@ -16,7 +16,7 @@ read_def $::env(LAYOUT_DEF)
 # Show cells, macros, pins and blockages, and leave the supply straps out
 # The display controls exist only in the graphical session, which runs these steps and closes.
 set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
-set ::picture_resolution [expr {$height / 1200.0}]
+set ::picture_resolution [expr {$height / 2400.0}]
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
