@@ -63,38 +63,54 @@ module ldm_lane
   // under 2,048 beats.
   localparam int HB_W = 12;
 
-  // One beat is in the lane's input register and three more can be issued after the hold
-  // decision (two cycles of ingress response plus this register), so the hold rises with
-  // four beats of margin.
-  localparam int HOLD_MARGIN = 4;
+  // Margin of the hold in beats: the newest beat the lane counts was issued three cycles before
+  // the hold register is loaded, four more can be issued before the ingress stops, and the hold
+  // sources are one cycle old.
+  localparam int HOLD_MARGIN = 6;
   localparam int HOLD_LIMIT = 512 - HOLD_MARGIN;
 
-  // frontier from the merger
+  // Local copies of the configuration. It changes only while every lane is idle, so one
+  // cycle of delay is harmless and keeps the long wires from the ingress off the lane's paths.
+  logic [33:0]      line_base;
+  logic [POS_W-1:0] ref_len;
+  logic [15:0]      last_line;
+  logic             ref_any;
+  logic [7:0]       min_match;
+
+  always_ff @(posedge clk) begin
+    line_base <= cfg_ref_base[39:6];
+    ref_len <= cfg_ref_len;
+    last_line <= 16'((cfg_ref_len - POS_W'(1)) >> 6);
+    ref_any <= cfg_ref_len != '0;
+    min_match <= cfg_min_match;
+  end
+
+  // frontier from the merger, as a bound on t: drop when t + 31 < frontier
   logic             front_valid;
-  logic [POS_W-1:0] front;
+  logic [POS_W-1:0] front_t;
   logic [1:0]       front_job;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       front_valid <= 1'b0;
     end else begin
-      front_valid <= frontier_valid;
+      front_valid <= frontier_valid && frontier > POS_W'(31);
     end
-    front <= frontier;
+    front_t <= frontier - POS_W'(31);
     front_job <= frontier_job;
   end
 
   // target history
   logic              hist_rd;
   logic [8:0]        hist_beat;
-  logic [1:0]        hist_deny;
+  logic [1:0]        hist_busy;
   logic [127:0]      hist_data;
   logic              hist_seen;
-  logic [HB_W-1:0]   hist_done_beat;
+  logic [HB_W-1:0]   hist_written;
   logic [HB_W-1:0]   hist_last_beat;
   logic [3:0]        end_valid;
   logic [4*POS_W-1:0] end_len;
-  logic              hist_busy;
+  logic              hist_pending;
 
   ldm_lane_history #(
     .HB_W(HB_W)
@@ -111,15 +127,28 @@ module ldm_lane
     .ing_beat  (ing_beat[HB_W-1:0]),
     .rd_valid  (hist_rd),
     .rd_beat   (hist_beat),
-    .rd_deny   (hist_deny),
+    .bank_busy (hist_busy),
     .rd_data   (hist_data),
     .seen      (hist_seen),
-    .done_beat (hist_done_beat),
+    .written_beat (hist_written),
     .last_beat (hist_last_beat),
     .end_valid,
     .end_len,
-    .busy      (hist_busy)
+    .busy      (hist_pending)
   );
+
+  // beats of the offered sample: job position 0 (the beat holding p less p / 16) and the start
+  // of its backward window (the beat holding p less 17 or 18 beats, or job position 0)
+  logic [HB_W-1:0] offer_beat0;
+  logic [HB_W-1:0] offer_window;
+
+  always_comb begin
+    logic [4:0] back;
+    back = 5'd17 + 5'(dsp_t[3:0] != 4'd0) - 5'(dsp_t[3:0] == 4'd15);
+    offer_beat0 = dsp_beat[HB_W-1:0] - HB_W'(dsp_t[23:4]) - HB_W'(1) - HB_W'(dsp_t[3:0] != 4'd0);
+    offer_window = (dsp_t[23:8] == '0) ? offer_beat0 : dsp_beat[HB_W-1:0] - HB_W'(back);
+  end
+
 
   // sample queue
   logic               act_start;
@@ -135,8 +164,7 @@ module ldm_lane
   logic [POS_W-1:0]   scan_end;
   logic [REF_W-1:0]   scan_ref_start;
   logic               wait_valid;
-  logic [POS_W-1:0]   wait_t;
-  logic [HB_W-1:0]    wait_beat0;
+  logic [HB_W-1:0]    wait_window;
   logic               act_is_head;
   logic               queue_empty;
   logic               scan_busy;
@@ -151,13 +179,14 @@ module ldm_lane
     .dsp_valid,
     .dsp_ready,
     .dsp_t,
-    .dsp_beat  (dsp_beat[HB_W-1:0]),
+    .dsp_beat0  (offer_beat0),
+    .dsp_window (offer_window),
     .dsp_job,
     .dsp_ref,
     .dsp_mask,
-    .frontier_valid (front_valid),
-    .frontier       (front),
-    .frontier_job   (front_job),
+    .front_valid,
+    .front_t,
+    .front_job,
     .act_start,
     .act_t,
     .act_beat0,
@@ -173,8 +202,7 @@ module ldm_lane
     .scan_end,
     .scan_ref_start,
     .wait_valid,
-    .wait_t,
-    .wait_beat0,
+    .wait_window,
     .act_is_head,
     .res_valid,
     .res_ready,
@@ -188,7 +216,7 @@ module ldm_lane
   // reference reads and line buffer fill
   logic [3:0]         cand_live;
   logic [4*26-1:0]    cand_diff;
-  logic [4*REF_W-1:0] cand_low;
+  logic [4*POS_W-1:0] cand_low;
   logic [1:0]         part_mode;
   logic [4*2-1:0]     cand_part;
   logic [19:0]        front_beat;
@@ -202,8 +230,9 @@ module ldm_lane
   ldm_lane_fetch u_fetch (
     .clk,
     .rst,
-    .line_base  (cfg_ref_base[39:6]),
-    .cfg_ref_len,
+    .line_base,
+    .last_line,
+    .ref_any,
     .start      (act_start),
     .finish     (scan_done || act_abort),
     .cand_live,
@@ -248,9 +277,9 @@ module ldm_lane
   ) u_scan (
     .clk,
     .rst,
-    .line_base      (cfg_ref_base[11:6]),
-    .cfg_ref_len,
-    .cfg_min_match,
+    .line_base      (line_base[5:0]),
+    .ref_len,
+    .min_match,
     .start          (act_start && !act_abort),
     .abort          (act_abort),
     .act_t,
@@ -259,10 +288,10 @@ module ldm_lane
     .act_ref,
     .act_mask,
     .hist_seen,
-    .hist_done_beat,
+    .hist_written,
     .end_valid,
     .end_len,
-    .hist_deny,
+    .hist_busy,
     .hist_rd,
     .hist_beat,
     .hist_data,
@@ -306,40 +335,45 @@ module ldm_lane
   end
 
   // hold the ingress for the oldest target beat still to be read
-  function automatic logic [HB_W-1:0] window_beat(input logic [POS_W-1:0] t,
-                                                  input logic [HB_W-1:0] beat0);
-    logic [POS_W-1:0] low;
-    low = t - ((t < POS_W'(255)) ? t : POS_W'(255));
-    return beat0 + HB_W'(low >> 4);
-  endfunction
-
+  // The three sources are registered before the compare, so the hold reacts one cycle later
+  // than the state it protects and the limit counts that cycle too.
   function automatic logic too_far(input logic [HB_W-1:0] newest, input logic [HB_W-1:0] oldest);
     logic [HB_W-1:0] distance;
     distance = newest - oldest;
     return distance >= HB_W'(HOLD_LIMIT) && !distance[HB_W-1];
   endfunction
 
-  logic [POS_W-1:0] offer_p;
-  logic [HB_W-1:0]  offer_beat0;
-
-  assign offer_p = dsp_t + POS_W'(31);
-  assign offer_beat0 = HB_W'(dsp_beat) - HB_W'(offer_p >> 4);
+  logic            watch_scan;
+  logic            watch_wait;
+  logic            watch_offer;
+  logic [HB_W-1:0] beat_scan;
+  logic [HB_W-1:0] beat_wait;
+  logic [HB_W-1:0] beat_offer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      watch_scan <= 1'b0;
+      watch_wait <= 1'b0;
+      watch_offer <= 1'b0;
       lane_hold <= 1'b0;
     end else begin
-      lane_hold <= (hold_valid && too_far(hist_last_beat, hold_beat))
-                || (wait_valid && too_far(hist_last_beat, window_beat(wait_t, wait_beat0)))
-                || (dsp_valid && too_far(hist_last_beat, window_beat(dsp_t, offer_beat0)));
+      watch_scan <= hold_valid;
+      watch_wait <= wait_valid;
+      watch_offer <= dsp_valid;
+      lane_hold <= (watch_scan && too_far(hist_last_beat, beat_scan))
+                || (watch_wait && too_far(hist_last_beat, beat_wait))
+                || (watch_offer && too_far(hist_last_beat, beat_offer));
     end
+    beat_scan <= hold_beat;
+    beat_wait <= wait_window;
+    beat_offer <= offer_window;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_idle <= 1'b0;
     end else begin
-      lane_idle <= queue_empty && !fetch_busy && !hist_busy && !scan_busy && !dsp_valid;
+      lane_idle <= queue_empty && !fetch_busy && !hist_pending && !scan_busy && !dsp_valid;
     end
   end
 
@@ -350,8 +384,8 @@ module ldm_lane
         else $error("lane %0d: line write without notice", LANE);
       assert (!(fill_we && lb_rd != '0))
         else $error("lane %0d: line read collides with a write", LANE);
-      assert (!(hist_rd && hist_deny[hist_beat[0]]))
-        else $error("lane %0d: history read takes a macro that is needed for writes", LANE);
+      assert (!(hist_rd && hist_busy[hist_beat[0]]))
+        else $error("lane %0d: history read takes the macro being written", LANE);
     end
   end
 

@@ -6,14 +6,15 @@ module ldm_lane_fetch
   input  logic               rst,
 
   input  logic [33:0]        line_base,
-  input  logic [POS_W-1:0]   cfg_ref_len,
+  input  logic [15:0]        last_line,
+  input  logic               ref_any,
 
   // candidates of the sample under work
   input  logic               start,
   input  logic               finish,
   input  logic [3:0]         cand_live,
   input  logic [4*26-1:0]    cand_diff,
-  input  logic [4*REF_W-1:0] cand_low,
+  input  logic [4*POS_W-1:0] cand_low,
   input  logic [1:0]         part_mode,
   input  logic [4*2-1:0]     cand_part,
   input  logic [19:0]        front_beat,
@@ -39,13 +40,6 @@ module ldm_lane_fetch
 
   localparam int NBURST = 8;
 
-  // reference geometry
-  logic        ref_any;
-  logic [15:0] last_line;
-
-  assign ref_any = cfg_ref_len != '0;
-  assign last_line = 16'((cfg_ref_len - POS_W'(1)) >> 6);
-
   function automatic logic [5:0] slot_of(input logic [1:0] mode, input logic [1:0] part, input logic [5:0] line);
     case (mode)
       2'd0: return line;
@@ -54,56 +48,97 @@ module ldm_lane_fetch
     endcase
   endfunction
 
-  // next line to request per candidate
+  // next line to request per candidate; none is requested before its first burst
   logic [15:0] next_line [4];
   logic [3:0]  begun;
 
   for (genvar k = 0; k < 4; k++) begin : g_req
-    assign req_line[16*k +: 16] = begun[k] ? next_line[k] : 16'(cand_low[REF_W*k +: REF_W] >> 6);
+    assign req_line[16*k +: 16] = begun[k] ? next_line[k] : 16'd0;
   end
 
-  // stage 1: one candidate per cycle in turn, its first line and how far it may read
+  // stage 0: one candidate per cycle in turn
+  logic        turn_valid;
   logic [1:0]  turn;
+  logic [1:0]  turn_k;
+  logic [25:0] turn_pos;
+  logic [15:0] turn_first;
+
+  always_ff @(posedge clk) begin
+    if (rst || start || finish) begin
+      turn_valid <= 1'b0;
+      turn <= '0;
+    end else begin
+      turn <= turn + 2'd1;
+      turn_valid <= cand_live[turn];
+    end
+    turn_k <= turn;
+    turn_pos <= 26'({front_beat, 4'd0}) + cand_diff[26*turn +: 26];
+    turn_first <= 16'((26'(cand_low[POS_W*turn +: POS_W]) + cand_diff[26*turn +: 26]) >> 6);
+  end
+
+  // stage 1: the line under comparison, never below the first line
+  logic [19:0] front_pos_line;
+  logic [15:0] front_line;
+
+  always_comb begin
+    front_pos_line = 20'($signed(turn_pos) >>> 6);
+    front_line = turn_first;
+    if (!front_pos_line[19] && front_pos_line > 20'(turn_first)) begin
+      front_line = 16'(front_pos_line);
+    end
+  end
+
   logic        look_valid;
   logic [1:0]  look_k;
   logic [15:0] look_first;
   logic [15:0] look_front;
 
-  logic [19:0] front_pos_line;
-  logic [15:0] first_line;
-  logic [15:0] front_line;
+  always_ff @(posedge clk) begin
+    if (rst || start || finish) begin
+      look_valid <= 1'b0;
+    end else begin
+      look_valid <= turn_valid;
+    end
+    look_k <= turn_k;
+    look_first <= turn_first;
+    look_front <= front_line;
+  end
+
+  // stage 2: how far the candidate may read
+  // The read-ahead starts at 8 lines and grows by one line per line consumed, so a short
+  // extension fetches little and a long one reaches the whole partition.
+  logic [6:0]  part_lines;
+  logic [16:0] ring_limit;
+  logic [16:0] grow_limit;
+  logic        reach_valid;
+  logic [1:0]  reach_k;
+  logic [15:0] reach_first;
+  logic [16:0] reach_limit;
 
   always_comb begin
-    front_pos_line = 20'($signed(26'({front_beat, 4'd0}) + cand_diff[26*turn +: 26]) >>> 6);
-    first_line = 16'(cand_low[REF_W*turn +: REF_W] >> 6);
-    front_line = first_line;
-    if (!front_pos_line[19] && front_pos_line > 20'(first_line)) begin
-      front_line = 16'(front_pos_line);
-    end
+    part_lines = (part_mode == 2'd0) ? 7'd64 : (part_mode == 2'd1) ? 7'd32 : 7'd16;
+    ring_limit = 17'(look_front) + 17'(part_lines);
+    grow_limit = 17'(look_front) + 17'(look_front) - 17'(look_first) + 17'd8;
   end
 
   always_ff @(posedge clk) begin
     if (rst || start || finish) begin
-      look_valid <= 1'b0;
-      turn <= '0;
+      reach_valid <= 1'b0;
     end else begin
-      turn <= turn + 2'd1;
-      look_valid <= cand_live[turn];
+      reach_valid <= look_valid;
     end
-    look_k <= turn;
-    look_first <= first_line;
-    look_front <= front_line;
+    reach_k <= look_k;
+    reach_first <= look_first;
+    reach_limit <= (grow_limit < ring_limit) ? grow_limit : ring_limit;
   end
 
-  // stage 2: burst up to the group end, the reference end and the read-ahead limit
-  // The read-ahead starts at 8 lines and grows by one line per line consumed, so a short
-  // extension fetches little and a long one reaches the whole partition.
-  logic [6:0]  part_lines;
+  // stage 3: the next burst of the candidate, up to its group end, the reference end and
+  // the read-ahead limit, while no other burst waits
+  logic        prop_valid;
+  logic [1:0]  prop_k;
+  logic [15:0] prop_line;
+  logic [2:0]  prop_count;
   logic [15:0] line;
-  logic [16:0] limit;
-  logic [16:0] ring_limit;
-  logic [16:0] grow_limit;
-  logic [1:0]  line_phase;
   logic [2:0]  count;
   logic        want;
   logic        issue;
@@ -111,31 +146,43 @@ module ldm_lane_fetch
 
   always_comb begin
     logic [16:0] room;
-    part_lines = (part_mode == 2'd0) ? 7'd64 : (part_mode == 2'd1) ? 7'd32 : 7'd16;
-    line = begun[look_k] ? next_line[look_k] : look_first;
-    ring_limit = 17'(look_front) + 17'(part_lines);
-    grow_limit = 17'(look_front) + 17'(look_front) - 17'(look_first) + 17'd8;
-    limit = (grow_limit < ring_limit) ? grow_limit : ring_limit;
-    line_phase = 2'(line_base[1:0] + line[1:0]);
-    count = 3'd4 - 3'(line_phase);
+    logic [1:0]  phase;
+    line = begun[reach_k] ? next_line[reach_k] : reach_first;
+    phase = 2'(line_base[1:0] + line[1:0]);
+    count = 3'd4 - 3'(phase);
     if (17'(last_line) - 17'(line) < 17'(count - 3'd1)) begin
       count = 3'(last_line - line) + 3'd1;
     end
-    room = limit - 17'(line);
+    room = reach_limit - 17'(line);
     if (room < 17'(count)) begin
       count = 3'(room);
     end
-    want = look_valid && cand_live[look_k] && ref_any && line <= last_line && 17'(line) < limit;
+    want = reach_valid && cand_live[reach_k] && ref_any && line <= last_line && 17'(line) < reach_limit;
   end
 
-  assign issue = want && !fifo_full && (!lar_valid || lar_ready) && !finish;
+  always_ff @(posedge clk) begin
+    if (rst || start || finish) begin
+      prop_valid <= 1'b0;
+    end else if (!prop_valid) begin
+      prop_valid <= want;
+    end else if (issue || !cand_live[prop_k]) begin
+      prop_valid <= 1'b0;
+    end
+    if (!prop_valid) begin
+      prop_k <= reach_k;
+      prop_line <= line;
+      prop_count <= count;
+    end
+  end
+
+  assign issue = prop_valid && cand_live[prop_k] && !fifo_full && (!lar_valid || lar_ready) && !finish;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       begun <= '0;
     end else if (issue) begin
-      begun[look_k] <= 1'b1;
-      next_line[look_k] <= line + 16'(count);
+      begun[prop_k] <= 1'b1;
+      next_line[prop_k] <= prop_line + 16'(prop_count);
     end
   end
 
@@ -149,8 +196,8 @@ module ldm_lane_fetch
       lar_valid <= 1'b0;
     end
     if (issue) begin
-      lar_addr <= {line_base + 34'(line), 6'd0};
-      lar_len <= 2'(count - 3'd1);
+      lar_addr <= {line_base + 34'(prop_line), 6'd0};
+      lar_len <= 2'(prop_count - 3'd1);
     end
   end
 
@@ -166,8 +213,8 @@ module ldm_lane_fetch
   logic [5:0] issue_slot;
   logic [5:0] line_low;
 
-  assign line_low = 6'(line_base[5:0] + line[5:0]);
-  assign issue_slot = slot_of(part_mode, cand_part[2*look_k +: 2], line_low);
+  assign line_low = 6'(line_base[5:0] + prop_line[5:0]);
+  assign issue_slot = slot_of(part_mode, cand_part[2*prop_k +: 2], line_low);
   assign fifo_full = fifo_count == 4'(NBURST);
 
   // slots taken by a new burst, and the slot a beat fills
@@ -176,7 +223,7 @@ module ldm_lane_fetch
   logic [3:0]  burst_lines;
 
   always_comb begin
-    burst_lines = 4'((5'b1 << count) - 5'd1) << issue_slot[1:0];
+    burst_lines = 4'((5'b1 << prop_count) - 5'd1) << issue_slot[1:0];
     clear_mask = '0;
     if (issue) begin
       clear_mask[{issue_slot[5:2], 2'd0} +: 4] = burst_lines;
@@ -205,7 +252,7 @@ module ldm_lane_fetch
       end
       if (issue) begin
         burst_slot[fifo_tail] <= issue_slot;
-        burst_last[fifo_tail] <= 2'(count - 3'd1);
+        burst_last[fifo_tail] <= 2'(prop_count - 3'd1);
         burst_drop[fifo_tail] <= 1'b0;
         fifo_tail <= fifo_tail + 3'd1;
       end

@@ -13,15 +13,16 @@ module ldm_lane_queue
   input  logic                 dsp_valid,
   output logic                 dsp_ready,
   input  logic [POS_W-1:0]     dsp_t,
-  input  logic [HB_W-1:0]      dsp_beat,
+  input  logic [HB_W-1:0]      dsp_beat0,
+  input  logic [HB_W-1:0]      dsp_window,
   input  logic [1:0]           dsp_job,
   input  logic [4*REF_W-1:0]   dsp_ref,
   input  logic [3:0]           dsp_mask,
 
-  // frontier, registered by the lane
-  input  logic                 frontier_valid,
-  input  logic [POS_W-1:0]     frontier,
-  input  logic [1:0]           frontier_job,
+  // frontier less 31, registered by the lane
+  input  logic                 front_valid,
+  input  logic [POS_W-1:0]     front_t,
+  input  logic [1:0]           front_job,
 
   // sample under work
   output logic                 act_start,
@@ -41,8 +42,7 @@ module ldm_lane_queue
 
   // oldest sample still waiting for work
   output logic                 wait_valid,
-  output logic [POS_W-1:0]     wait_t,
-  output logic [HB_W-1:0]      wait_beat0,
+  output logic [HB_W-1:0]      wait_window,
   output logic                 act_is_head,
 
   // results in dispatch order
@@ -64,8 +64,9 @@ module ldm_lane_queue
   logic               valid [DEPTH];
   logic               resolved [DEPTH];
   logic [1:0]         kind [DEPTH];
-  logic [POS_W-1:0]   p [DEPTH];
+  logic [POS_W-1:0]   t [DEPTH];
   logic [HB_W-1:0]    beat0 [DEPTH];
+  logic [HB_W-1:0]    window [DEPTH];
   logic [1:0]         job [DEPTH];
   logic [4*REF_W-1:0] payload [DEPTH];
   logic [3:0]         mask [DEPTH];
@@ -81,10 +82,6 @@ module ldm_lane_queue
   assign pop = res_valid && res_ready;
   assign queue_empty = count == '0;
 
-  // beat of job position 0 from the beat holding p
-  logic [POS_W-1:0] dsp_p;
-  assign dsp_p = dsp_t + POS_W'(31);
-
   // drop by frontier
   // The sample under work is kept while it reports a sure end, because the merger may have
   // raised the frontier from that very sure end.
@@ -92,8 +89,8 @@ module ldm_lane_queue
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      drop[e] = valid[e] && !resolved[e] && frontier_valid && job[e] == frontier_job
-             && p[e] < frontier
+      drop[e] = valid[e] && !resolved[e] && front_valid && job[e] == front_job
+             && t[e] < front_t
              && !(act_valid && scan_sure && IDX_W'(e) == act_idx);
     end
   end
@@ -134,8 +131,7 @@ module ldm_lane_queue
   end
 
   assign wait_valid = next_found;
-  assign wait_t = p[next] - POS_W'(31);
-  assign wait_beat0 = beat0[next];
+  assign wait_window = window[next];
 
   // start the oldest sample once the engine is free
   logic svc_start;
@@ -157,7 +153,7 @@ module ldm_lane_queue
     end
   end
 
-  assign act_t = p[act_idx] - POS_W'(31);
+  assign act_t = t[act_idx];
   assign act_beat0 = beat0[act_idx];
   assign act_job = job[act_idx];
   assign act_ref = payload[act_idx];
@@ -195,8 +191,9 @@ module ldm_lane_queue
         valid[tail] <= 1'b1;
         resolved[tail] <= 1'b0;
         kind[tail] <= 2'd0;
-        p[tail] <= dsp_p;
-        beat0[tail] <= dsp_beat - HB_W'(dsp_p >> 4);
+        t[tail] <= dsp_t;
+        beat0[tail] <= dsp_beat0;
+        window[tail] <= dsp_window;
         job[tail] <= dsp_job;
         payload[tail] <= dsp_ref;
         mask[tail] <= dsp_mask;

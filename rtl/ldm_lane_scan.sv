@@ -8,8 +8,8 @@ module ldm_lane_scan
   input  logic                rst,
 
   input  logic [5:0]          line_base,
-  input  logic [POS_W-1:0]    cfg_ref_len,
-  input  logic [7:0]          cfg_min_match,
+  input  logic [POS_W-1:0]    ref_len,
+  input  logic [7:0]          min_match,
 
   // sample under work
   input  logic                start,
@@ -22,10 +22,10 @@ module ldm_lane_scan
 
   // target history
   input  logic                hist_seen,
-  input  logic [HB_W-1:0]     hist_done_beat,
+  input  logic [HB_W-1:0]     hist_written,
   input  logic [3:0]          end_valid,
   input  logic [4*POS_W-1:0]  end_len,
-  input  logic [1:0]          hist_deny,
+  input  logic [1:0]          hist_busy,
   output logic                hist_rd,
   output logic [8:0]          hist_beat,
   input  logic [127:0]        hist_data,
@@ -33,7 +33,7 @@ module ldm_lane_scan
   // line buffer
   output logic [3:0]          cand_live,
   output logic [4*26-1:0]     cand_diff,
-  output logic [4*REF_W-1:0]  cand_low,
+  output logic [4*POS_W-1:0]  cand_low,
   output logic [1:0]          part_mode,
   output logic [4*2-1:0]      cand_part,
   output logic [19:0]         front_beat,
@@ -66,18 +66,21 @@ module ldm_lane_scan
     endcase
   endfunction
 
-  function automatic logic [4:0] clip16(input logic signed [26:0] value);
-    if (value < 0) begin
-      return 5'd0;
-    end
-    if (value > 27'sd16) begin
+  // byte index in beat m of a job position given as beat and offset, clipped to 0..16
+  function automatic logic [4:0] window_bound(input logic [19:0] beat, input logic [3:0] offset,
+                                              input logic [19:0] m);
+    if (beat > m) begin
       return 5'd16;
     end
-    return 5'(value);
+    if (beat == m) begin
+      return {1'b0, offset};
+    end
+    return 5'd0;
   endfunction
 
   // sample state
   logic              running;
+  logic              settled;
   logic              finishing;
   logic [POS_W-1:0]  s_t;
   logic [19:0]       s_tbeat;
@@ -88,12 +91,24 @@ module ldm_lane_scan
   logic [19:0]       s_m;
   logic [2:0]        s_next;
 
+  // job end of the sample, as a beat and the bytes in it
+  logic              s_end_known;
+  logic [19:0]       s_end_beat;
+  logic [3:0]        s_end_off;
+
+  always_ff @(posedge clk) begin
+    s_end_known <= end_valid[s_job];
+    s_end_beat <= end_len[POS_W*s_job + 4 +: 20];
+    s_end_off <= end_len[POS_W*s_job +: 4];
+  end
+
   // candidate state
   logic              c_valid [4];
   logic              c_done [4];
   logic [1:0]        c_part [4];
   logic [25:0]       c_diff [4];
-  logic [REF_W-1:0]  c_low [4];
+  logic [POS_W-1:0]  c_low [4];
+  logic [25:0]       c_end [4];
   logic [8:0]        c_run [4];
   logic [7:0]        c_back [4];
   logic [POS_W-1:0]  c_fwd [4];
@@ -111,7 +126,7 @@ module ldm_lane_scan
   logic [1:0] emit_k;
   logic       more;
 
-  assign take = running && !finishing && (!i1_valid || i1_go || i1_drop);
+  assign take = running && settled && !finishing && (!i1_valid || i1_go || i1_drop);
 
   always_comb begin
     part = '0;
@@ -134,19 +149,27 @@ module ldm_lane_scan
 
   assign emit = part != '0;
 
-  // step geometry: reference position of the beat's first byte and its two 32-byte blocks
+  // step geometry: reference position of the beat's first byte, its two 32-byte blocks and
+  // the bytes that lie inside the reference
   logic [25:0] step_a;
-  logic [26:0] to_low;
-  logic [26:0] to_ref_end;
+  logic [4:0]  low;
+  logic [4:0]  ref_hi;
   logic [15:0] line0;
+  logic [15:0] line1;
+  logic [4:0]  lim0;
+  logic [1:0]  need;
   logic [4:0]  split;
   logic        setb;
 
   always_comb begin
     step_a = 26'({s_m, 4'd0}) + c_diff[emit_k];
-    to_low = 27'(c_low[emit_k]) - {step_a[25], step_a};
-    to_ref_end = 27'(cfg_ref_len) - {step_a[25], step_a};
+    low = window_bound(c_low[emit_k][23:4], c_low[emit_k][3:0], s_m);
+    ref_hi = c_end[emit_k][25] ? 5'd0 : window_bound(c_end[emit_k][23:4], c_end[emit_k][3:0], s_m);
     line0 = 16'($signed(step_a) >>> 6);
+    line1 = line0 + 16'(step_a[5]);
+    lim0 = (step_a[4:0] <= 5'd16) ? 5'd16 : 5'd0 - step_a[4:0];
+    need[0] = low < ((ref_hi < lim0) ? ref_hi : lim0);
+    need[1] = step_a[4:0] > 5'd16 && ((low > lim0) ? low : lim0) < ref_hi;
     if (s_m < s_tbeat) begin
       split = 5'd16;
       setb = s_m == s_tprev && s_toff == 4'd0;
@@ -167,12 +190,12 @@ module ldm_lane_scan
   logic        i1_setb;
   logic [4:0]  i1_low;
   logic [4:0]  i1_ref_hi;
+  logic [1:0]  i1_need;
   logic [15:0] i1_line [2];
+  logic [5:0]  i1_slot [2];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      i1_valid <= 1'b0;
-    end else if (kill) begin
+    if (rst || kill) begin
       i1_valid <= 1'b0;
     end else if (take) begin
       i1_valid <= emit;
@@ -189,10 +212,13 @@ module ldm_lane_scan
       i1_odd <= step_a[5];
       i1_split <= split;
       i1_setb <= setb;
-      i1_low <= clip16($signed(to_low));
-      i1_ref_hi <= clip16($signed(to_ref_end));
+      i1_low <= low;
+      i1_ref_hi <= ref_hi;
+      i1_need <= need;
       i1_line[0] <= line0;
-      i1_line[1] <= line0 + 16'(step_a[5]);
+      i1_line[1] <= line1;
+      i1_slot[0] <= slot_of(part_mode, c_part[emit_k], line_base + line0[5:0]);
+      i1_slot[1] <= slot_of(part_mode, c_part[emit_k], line_base + line1[5:0]);
     end
   end
 
@@ -200,7 +226,8 @@ module ldm_lane_scan
   always_ff @(posedge clk) begin
     if (start) begin
       s_next <= '0;
-      s_m <= 20'((act_t - ((act_t < POS_W'(255)) ? act_t : POS_W'(255))) >> 4);
+    end else if (running && !settled) begin
+      s_m <= (s_t[23:8] == '0) ? 20'd0 : 20'((s_t - POS_W'(255)) >> 4);
     end else if (take) begin
       if (emit && more) begin
         s_next <= 3'(emit_k) + 3'd1;
@@ -211,47 +238,34 @@ module ldm_lane_scan
     end
   end
 
-  // step readiness: job end, target beat, reference lines
-  logic             job_known;
-  logic [POS_W-1:0] job_len;
-  logic             beyond;
-  logic [4:0]       hi;
-  logic [4:0]       job_hi;
-  logic [4:0]       lim0;
-  logic [1:0]       need;
-  logic [1:0]       avail;
-  logic [5:0]       slot [2];
-  logic [HB_W-1:0]  step_beat;
-  logic [HB_W-1:0]  behind;
-  logic             written;
-  logic             tgt_ok;
-  logic [19:0]      tgt_m;
-  logic             hist_need;
-  logic             lb_ready;
-  logic             hist_ready;
+  // step readiness: target beat written or past the job end, reference lines landed
+  logic            beyond;
+  logic [4:0]      job_hi;
+  logic [4:0]      hi;
+  logic [1:0]      avail;
+  logic [HB_W-1:0] step_beat;
+  logic [HB_W-1:0] behind;
+  logic            written;
+  logic            tgt_ok;
+  logic [19:0]     tgt_m;
+  logic            hist_need;
+  logic            lb_ready;
+  logic            hist_ready;
 
   always_comb begin
-    job_known = end_valid[s_job];
-    job_len = end_len[POS_W*s_job +: POS_W];
-    beyond = job_known && {i1_m, 4'd0} >= job_len;
-    job_hi = clip16(27'(job_len) - 27'({i1_m, 4'd0}));
-    hi = (job_known && job_hi < i1_ref_hi) ? job_hi : i1_ref_hi;
-    lim0 = (i1_off <= 5'd16) ? 5'd16 : 5'd0 - i1_off;
-    need[0] = i1_low < ((hi < lim0) ? hi : lim0);
-    need[1] = i1_off > 5'd16 && ((i1_low > lim0) ? i1_low : lim0) < hi;
+    beyond = s_end_known && (i1_m > s_end_beat || (i1_m == s_end_beat && s_end_off == 4'd0));
+    job_hi = (s_end_known && i1_m == s_end_beat) ? {1'b0, s_end_off} : 5'd16;
+    hi = beyond ? 5'd0 : (job_hi < i1_ref_hi) ? job_hi : i1_ref_hi;
     // A line is in the buffer once it was requested and its beat has landed.
     for (int b = 0; b < 2; b++) begin
-      avail[b] = i1_line[b] < req_line[16*i1_k +: 16];
-      slot[b] = slot_of(part_mode, c_part[i1_k], 6'(line_base + i1_line[b][5:0]));
+      avail[b] = i1_line[b] < req_line[16*i1_k +: 16] && slot_valid[i1_slot[b]];
     end
-    lb_ready = (!need[0] || (avail[0] && slot_valid[slot[0]]))
-            && (!need[1] || (avail[1] && slot_valid[slot[1]]))
-            && (need == '0 || !lb_write);
+    lb_ready = (!i1_need[0] || avail[0]) && (!i1_need[1] || avail[1]) && (i1_need == '0 || !lb_write);
     step_beat = s_beat0 + HB_W'(i1_m);
-    behind = hist_done_beat - step_beat;
+    behind = hist_written - step_beat;
     written = hist_seen && !behind[HB_W-1];
-    hist_need = !beyond && i1_low < hi && !(tgt_ok && tgt_m == i1_m);
-    hist_ready = !hist_need || (written && !hist_deny[step_beat[0]]);
+    hist_need = !beyond && i1_low < i1_ref_hi && !(tgt_ok && tgt_m == i1_m);
+    hist_ready = !hist_need || (written && !hist_busy[step_beat[0]]);
   end
 
   assign i1_drop = i1_valid && c_done[i1_k];
@@ -261,10 +275,10 @@ module ldm_lane_scan
   assign hist_beat = step_beat[8:0];
 
   // Block j0 lives in the macro of its parity and block j0+1 in the other one.
-  assign lb_rd[0] = i1_go && (i1_odd ? need[1] : need[0]);
-  assign lb_rd[1] = i1_go && (i1_odd ? need[0] : need[1]);
-  assign lb_addr[0] = i1_odd ? slot[1] : slot[0];
-  assign lb_addr[1] = i1_odd ? slot[0] : slot[1];
+  assign lb_rd[0] = i1_go && (i1_odd ? i1_need[1] : i1_need[0]);
+  assign lb_rd[1] = i1_go && (i1_odd ? i1_need[0] : i1_need[1]);
+  assign lb_addr[0] = i1_odd ? i1_slot[1] : i1_slot[0];
+  assign lb_addr[1] = i1_odd ? i1_slot[0] : i1_slot[1];
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -298,9 +312,9 @@ module ldm_lane_scan
     r_odd <= i1_odd;
     r_split <= i1_split;
     r_setb <= i1_setb;
-    r_low <= beyond ? 5'd0 : i1_low;
-    r_hi <= beyond ? 5'd0 : hi;
-    r_err <= {slot_err[slot[1]], slot_err[slot[0]]};
+    r_low <= i1_low;
+    r_hi <= hi;
+    r_err <= {slot_err[i1_slot[1]], slot_err[i1_slot[0]]};
     r_load <= hist_rd;
   end
 
@@ -351,50 +365,22 @@ module ldm_lane_scan
     end
   end
 
-  // compare stage
+  // compare stage, with the first mismatch of each part of the beat
   logic [15:0] ok;
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      ok[i] = 5'(i) >= a_low && 5'(i) < a_hi
-           && !((6'(i) + 6'(a_off) >= 6'd32) ? a_err[1] : a_err[0])
-           && a_ref[8*i +: 8] == a_tgt[8*i +: 8];
-    end
-  end
-
-  logic        u_valid;
-  logic [1:0]  u_k;
-  logic [4:0]  u_split;
-  logic        u_setb;
-  logic [15:0] u_ok;
-
-  always_ff @(posedge clk) begin
-    if (rst || kill) begin
-      u_valid <= 1'b0;
-    end else begin
-      u_valid <= a_valid;
-    end
-    u_k <= a_k;
-    u_split <= a_split;
-    u_setb <= a_setb;
-    u_ok <= ok;
-  end
-
-  // update stage: backward run ending at t-1, forward run from t
-  logic [15:0]      low_bad;
-  logic [15:0]      high_bad;
-  logic [4:0]       top_bad;
-  logic [4:0]       first_bad;
-  logic [8:0]       run_next;
-  logic [POS_W-1:0] fwd_next;
-  logic             stop_next;
+  logic [15:0] low_bad;
+  logic [15:0] high_bad;
+  logic [4:0]  top_bad;
+  logic [4:0]  first_bad;
 
   always_comb begin
     top_bad = '0;
     first_bad = 5'd16;
     for (int i = 0; i < 16; i++) begin
-      low_bad[i] = 5'(i) < u_split && !u_ok[i];
-      high_bad[i] = 5'(i) >= u_split && !u_ok[i];
+      ok[i] = 5'(i) >= a_low && 5'(i) < a_hi
+           && !((6'(i) + 6'(a_off) >= 6'd32) ? a_err[1] : a_err[0])
+           && a_ref[8*i +: 8] == a_tgt[8*i +: 8];
+      low_bad[i] = 5'(i) < a_split && !ok[i];
+      high_bad[i] = 5'(i) >= a_split && !ok[i];
     end
     for (int i = 0; i < 16; i++) begin
       if (low_bad[i]) begin
@@ -406,74 +392,55 @@ module ldm_lane_scan
         first_bad = 5'(i);
       end
     end
-    if (low_bad == '0) begin
-      run_next = c_run[u_k] + 9'(u_split);
-    end else begin
-      run_next = 9'(u_split) - 9'(top_bad) - 9'd1;
-    end
-    fwd_next = c_fwd[u_k] + POS_W'(first_bad - u_split);
-    stop_next = u_split < 5'd16 && high_bad != '0;
   end
 
-  logic       update;
-  logic [3:0] done_next;
-
-  assign update = u_valid && running && !finishing && !c_done[u_k];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      done_next[k] = !c_valid[k] || c_done[k] || (update && stop_next && u_k == 2'(k));
-    end
-  end
-
-  // winner as candidates finish: furthest forward end, then longest backward part, then lowest slot
-  logic             best_valid;
-  logic [POS_W-1:0] best_fwd;
-  logic [7:0]       best_back;
-  logic [1:0]       best_k;
-  logic [7:0]       end_back;
-  logic             better;
-  logic [POS_W-1:0] sure_fwd;
-
-  // b and min_match are below 256, so only the low byte of f takes part in the sum
-  logic qualifies;
-
-  always_comb begin
-    end_back = (u_split != 5'd0 && u_setb) ? run_next[7:0] : c_back[u_k];
-    qualifies = fwd_next[POS_W-1:8] != '0 || 9'(fwd_next[7:0]) + 9'(end_back) >= 9'(cfg_min_match);
-    better = !best_valid || fwd_next > best_fwd
-          || (fwd_next == best_fwd && (end_back > best_back || (end_back == best_back && u_k < best_k)));
-  end
+  logic        u_valid;
+  logic [1:0]  u_k;
+  logic [4:0]  u_split;
+  logic        u_setb;
+  logic        u_low_clean;
+  logic [4:0]  u_top_bad;
+  logic [4:0]  u_first_bad;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      best_valid <= 1'b0;
-      sure_fwd <= '0;
-    end else if (update && u_split != 5'd16) begin
-      if (fwd_next > sure_fwd) begin
-        sure_fwd <= fwd_next;
-      end
-      if (stop_next && qualifies && better) begin
-        best_valid <= 1'b1;
-        best_fwd <= fwd_next;
-        best_back <= end_back;
-        best_k <= u_k;
-      end
+    if (rst || kill) begin
+      u_valid <= 1'b0;
+    end else begin
+      u_valid <= a_valid;
     end
+    u_k <= a_k;
+    u_split <= a_split;
+    u_setb <= a_setb;
+    u_low_clean <= low_bad == '0;
+    u_top_bad <= top_bad;
+    u_first_bad <= first_bad;
   end
+
+  // update stage: backward run ending at t-1, forward run from t
+  logic [8:0]       run_next;
+  logic [POS_W-1:0] fwd_next;
+  logic             stop_next;
+
+  always_comb begin
+    if (u_low_clean) begin
+      run_next = c_run[u_k] + 9'(u_split);
+    end else begin
+      run_next = 9'(u_split) - 9'(u_top_bad) - 9'd1;
+    end
+    fwd_next = c_fwd[u_k] + POS_W'(u_first_bad - u_split);
+    stop_next = u_split < 5'd16 && u_first_bad != 5'd16;
+  end
+
+  logic update;
+  assign update = u_valid && running && !finishing && !c_done[u_k];
 
   // candidate registers
   always_ff @(posedge clk) begin
     if (start) begin
       for (int k = 0; k < 4; k++) begin
         logic [REF_W-1:0] r;
-        logic [7:0]       back;
         logic [1:0]       earlier;
         r = act_ref[REF_W*k +: REF_W];
-        back = (act_t < POS_W'(255)) ? 8'(act_t) : 8'd255;
-        if (r < REF_W'(back)) begin
-          back = 8'(r);
-        end
         earlier = '0;
         for (int j = 0; j < k; j++) begin
           earlier = earlier + 2'(act_mask[j]);
@@ -482,14 +449,12 @@ module ldm_lane_scan
         c_done[k] <= !act_mask[k];
         c_part[k] <= earlier;
         c_diff[k] <= 26'(r) - 26'(act_t);
-        c_low[k] <= r - REF_W'(back);
         c_run[k] <= '0;
         c_back[k] <= '0;
         c_fwd[k] <= '0;
       end
       s_t <= act_t;
       s_tbeat <= act_t[23:4];
-      s_tprev <= act_t[23:4] - 20'd1;
       s_toff <= act_t[3:0];
       s_beat0 <= act_beat0;
       s_job <= act_job;
@@ -498,6 +463,17 @@ module ldm_lane_scan
         4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: part_mode <= 2'd1;
         default: part_mode <= 2'd2;
       endcase
+    end else if (running && !settled) begin
+      // the backward window starts at t - min(255, t, r), and the reference ends at ref_len - r + t
+      for (int k = 0; k < 4; k++) begin
+        logic [REF_W-1:0] r;
+        logic [7:0]       near;
+        r = act_ref[REF_W*k +: REF_W];
+        near = (s_t[23:8] == '0) ? s_t[7:0] : 8'd255;
+        c_low[k] <= (r >= REF_W'(near)) ? s_t - POS_W'(near) : s_t - POS_W'(r);
+        c_end[k] <= 26'(ref_len) - c_diff[k];
+      end
+      s_tprev <= s_tbeat - 20'd1;
     end else if (update) begin
       if (u_split != 5'd0) begin
         c_run[u_k] <= run_next;
@@ -514,19 +490,79 @@ module ldm_lane_scan
     end
   end
 
-  // sample control
+  // winner stage: a finished candidate against the best so far (furthest forward end, then
+  // longest backward part, then lowest slot)
+  logic       w_valid;
+  logic [1:0] w_k;
+
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      w_valid <= 1'b0;
+    end else begin
+      w_valid <= update && stop_next;
+    end
+    w_k <= u_k;
+  end
+
+  logic             best_valid;
+  logic [POS_W-1:0] best_fwd;
+  logic [7:0]       best_back;
+  logic [1:0]       best_k;
+  logic [POS_W-1:0] w_fwd;
+  logic [7:0]       w_back;
+  logic             qualifies;
+  logic             better;
+
+  // b and min_match are below 256, so only the low byte of f takes part in the sum
+  always_comb begin
+    w_fwd = c_fwd[w_k];
+    w_back = c_back[w_k];
+    qualifies = w_fwd[POS_W-1:8] != '0 || 9'(w_fwd[7:0]) + 9'(w_back) >= 9'(min_match);
+    better = !best_valid || w_fwd > best_fwd
+          || (w_fwd == best_fwd && (w_back > best_back || (w_back == best_back && w_k < best_k)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      best_valid <= 1'b0;
+    end else if (w_valid && qualifies && better) begin
+      best_valid <= 1'b1;
+      best_fwd <= w_fwd;
+      best_back <= w_back;
+      best_k <= w_k;
+    end
+  end
+
+  // sample control: one cycle after start to settle the candidates, done once every candidate
+  // has stopped and the last one has passed the winner stage
+  logic all_done;
+  logic drained;
+
+  always_comb begin
+    all_done = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      all_done = all_done && c_done[k];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || abort) begin
       running <= 1'b0;
+      settled <= 1'b0;
       finishing <= 1'b0;
+      drained <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
+      settled <= 1'b0;
       finishing <= 1'b0;
+      drained <= 1'b0;
     end else if (finishing) begin
       running <= 1'b0;
       finishing <= 1'b0;
-    end else if (running && done_next == '1) begin
-      finishing <= 1'b1;
+    end else if (running) begin
+      settled <= 1'b1;
+      drained <= settled && all_done;
+      finishing <= drained && !w_valid;
     end
   end
 
@@ -536,12 +572,27 @@ module ldm_lane_scan
   assign done_end = s_t + best_fwd;
   assign done_ref_start = REF_W'(26'(s_t) + c_diff[best_k] - 26'(best_back));
 
-  // sure end of the sample under work
+  // sure end of the sample under work, from the longest forward run so far
+  logic [POS_W-1:0] sure_fwd;
+  logic [1:0]       sure_k;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      sure_fwd <= '0;
+      sure_k <= '0;
+    end else begin
+      sure_k <= sure_k + 2'd1;
+      if (c_fwd[sure_k] > sure_fwd) begin
+        sure_fwd <= c_fwd[sure_k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       sure_valid <= 1'b0;
     end else begin
-      sure_valid <= running && 25'(sure_fwd) >= 25'(cfg_min_match) + 25'd31;
+      sure_valid <= running && 25'(sure_fwd) >= 25'(min_match) + 25'd31;
     end
     sure_end <= s_t + sure_fwd;
   end
@@ -554,9 +605,9 @@ module ldm_lane_scan
 
   // candidates to the read side
   for (genvar k = 0; k < 4; k++) begin : g_cand
-    assign cand_live[k] = running && !finishing && c_valid[k] && !c_done[k];
+    assign cand_live[k] = running && settled && !finishing && c_valid[k] && !c_done[k];
     assign cand_diff[26*k +: 26] = c_diff[k];
-    assign cand_low[REF_W*k +: REF_W] = c_low[k];
+    assign cand_low[POS_W*k +: POS_W] = c_low[k];
     assign cand_part[2*k +: 2] = c_part[k];
   end
 
