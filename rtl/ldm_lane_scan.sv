@@ -492,8 +492,10 @@ module ldm_lane_scan
 
   // winner stage: a finished candidate against the best so far (furthest forward end, then
   // longest backward part, then lowest slot)
-  logic       w_valid;
-  logic [1:0] w_k;
+  logic             w_valid;
+  logic [1:0]       w_k;
+  logic [POS_W-1:0] w_fwd;
+  logic [7:0]       w_back;
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
@@ -502,21 +504,19 @@ module ldm_lane_scan
       w_valid <= update && stop_next;
     end
     w_k <= u_k;
+    w_fwd <= fwd_next;
+    w_back <= (u_split != 5'd0 && u_setb) ? run_next[7:0] : c_back[u_k];
   end
 
   logic             best_valid;
   logic [POS_W-1:0] best_fwd;
   logic [7:0]       best_back;
   logic [1:0]       best_k;
-  logic [POS_W-1:0] w_fwd;
-  logic [7:0]       w_back;
   logic             qualifies;
   logic             better;
 
   // b and min_match are below 256, so only the low byte of f takes part in the sum
   always_comb begin
-    w_fwd = c_fwd[w_k];
-    w_back = c_back[w_k];
     qualifies = w_fwd[POS_W-1:8] != '0 || 9'(w_fwd[7:0]) + 9'(w_back) >= 9'(min_match);
     better = !best_valid || w_fwd > best_fwd
           || (w_fwd == best_fwd && (w_back > best_back || (w_back == best_back && w_k < best_k)));
