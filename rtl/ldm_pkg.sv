@@ -2,7 +2,7 @@
 package ldm_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int BANKS = 32;
   localparam int ROWS = 256;
   localparam int SLOTS = 4;
