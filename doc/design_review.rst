@@ -24,7 +24,8 @@ test or run that must cover it. Where a later change replaced a fix, the row say
      - A lane holds the ingress only for the oldest target byte it still has to
        read (a pending backward window or the compare point of a running forward
        extension), which is always behind the ingress.
-     - Workload with a match longer than 16 KB. Run with the NoC at 1,024 cycles.
+     - Bench run ``test=workload`` (case ``workload``, matches longer than 16 KB)
+       and case ``finding1_long_match`` (a 20 KB match, NoC latency 1,000 cycles).
    * - 2
      - s0 at 1,000 qualifies 11 bytes past s1 at 1,010 but ends at 43 bytes,
        under a 64-byte minimum. Dropping s1 loses its 3,000-byte match at another
@@ -33,8 +34,7 @@ test or run that must cover it. Where a later change replaced a fix, the row say
      - The winner is the candidate with the furthest forward end. A later sample
        is dropped only when the oldest undecided sample has a sure end past it.
        Both rules are function rules, so the model follows them.
-     - Directed case with two overlapping candidates at different offsets, checked
-       beat by beat against the model.
+     - Case ``finding2_two_offsets``, checked beat by beat against the model.
    * - 3
      - 1/64 sampling on a copied reference with 128-cycle reads. Each later sample
        fetched about six lines before the frontier reached it, 1.75 lines per
@@ -43,8 +43,9 @@ test or run that must cover it. Where a later change replaced a fix, the row say
      - Later samples are dropped as the sure end of the oldest undecided sample
        passes them, and the read port is budgeted at one line per cycle. The
        same-offset wait first adopted was withdrawn (second review, case 2).
-     - Workload at 128-cycle latency, with the match bytes per cycle and the read
-       lines per cycle. Open until measured (second review, case 1).
+     - Bench run ``test=workload`` at 128-cycle latency, which prints
+       ``match_bytes_per_cycle`` and ``read_lines_per_cycle``. Open until measured
+       (second review, case 1).
    * - 4
      - Zeros below the reference base and a target starting with zeros before a
        copy. Backward extension matched 215 bytes below the base, and the fetch
@@ -52,14 +53,14 @@ test or run that must cover it. Where a later change replaced a fix, the row say
      - Serious
      - Backward extension stops at reference position 0, and reads never start
        before line 0 or go past the line that holds the last reference byte.
-     - Directed case with zeros below the base and a base below 256.
+     - Cases ``finding4_below_base`` (bases 0x40 and 0) and ``finding4_base_256``.
    * - 5
      - ``min_match`` 64, accepted match [1,000, 1,400), next sample at 1,400 with
        the match [1,210, 1,402). Trimming left a 2-byte match.
      - Serious
      - A trimmed winner with fewer than ``min_match`` bytes left is discarded.
-     - Directed case. The testbench asserts that every long-distance match is at
-       least ``min_match`` bytes.
+     - Case ``finding5_trim``. In every run the testbench asserts that each
+       long-distance match is at least ``min_match`` bytes.
    * - 6
      - 256 line beats outstanding at reset. They drained after the first new read
        and reached the lane as its new lines.
@@ -67,27 +68,29 @@ test or run that must cover it. Where a later change replaced a fix, the row say
      - For 1,024 cycles after reset ``m_axi_rready`` is high and every read beat
        is discarded. The NoC must answer within 1,024 cycles, and no port accepts
        a transfer before then.
-     - Reset run with 256 beats outstanding and the slowest NoC, then a job in the
-       first cycle allowed.
+     - Bench run ``test=reset_midtraffic``: a reset once 128 read beats are
+       outstanding at NoC latency 1,000, then the whole case from the first cycle
+       allowed. The 256 beats of the failing case are not reached yet.
    * - 7
      - The divider was frozen in reset, so the sensor controller left reset in its
        power-up state, and a merger that started up looking drained kept its gate
        closed through reset.
      - Serious
      - The reset is ORed into every unit clock-gate enable. The sensor gate stays
-       closed during reset and the sensor controller is held in reset for two
-       ``clk_sns`` periods after ``rst_n`` rises (second review, case 3). The
+       closed during reset and the sensor controller is held in reset for 6
+       ``clk_sns`` edges after the internal reset ends (second review, case 3). The
        minimum reset is 16 ``clk`` cycles.
-     - Four-state simulation in which no control output is unknown after reset.
-       Reset runs from a random start state.
+     - The four-state reset check (``make xcheck``, ``tests/xcheck``). Bench run
+       ``test=reset_min_random``, with a minimum-length reset in each sensor clock
+       phase.
    * - 8
      - A beat with 9 to 16 samples in distinct banks, taken four per cycle, gave
        results at 12 and 13 cycles without a bank conflict.
      - Serious
      - Up to eight requests per cycle into per-bank queues, and the checksum
        compare beside each bank. Such a beat finishes in 10 cycles.
-     - Unit testbench of the hash, sampler and table path with a beat of 16
-       samples in 16 banks.
+     - Lookup testbench in ``tests/lookup`` with a beat of 16 samples in 16
+       banks.
    * - 9
      - ``pm_`` timed against the internal ``clk_sns`` passes inside the block, but
        the Liberty view can relate the outputs only to ``clk``.
@@ -102,8 +105,8 @@ test or run that must cover it. Where a later change replaced a fix, the row say
      - Serious
      - A ready input drives the load enable of its own output registers (two-entry
        skid buffer).
-     - Run with one record per 16 bytes and ``seq_tready`` high, asserting one
-       sequence per cycle.
+     - Bench run ``test=dense`` (case ``dense_records``, one record in every
+       target beat), which fails below 90% of one sequence per cycle.
    * - 11
      - 550 um from the far bank to lane 0, plus a 32:1 select and the compare,
        is about 730 ps before OCV against 740.7 ps.
@@ -117,7 +120,9 @@ test or run that must cover it. Where a later change replaced a fix, the row say
        inserting it wrote an empty slot.
      - Minor
      - Entries store the window start (position - 31, at most 2,097,120).
-     - Directed case with a 2 MB reference whose last byte is sampled.
+     - Case ``finding12_last_byte`` (the last window of a 4,000- and a 4,096-byte
+       reference), and the reference model's self-test with a 2 MB reference whose
+       last byte is sampled.
 
 A second review covered the changes made for the first. Its six cases and their
 outcome in this design are below.
@@ -137,20 +142,22 @@ outcome in this design are below.
      - Serious
      - The design has no same-offset wait rule. Every candidate of a sample
        fetches its own lines. Open until measured.
-     - Workload run with an edit every 1,024 bytes.
+     - Case ``edits_1024`` in the bench run with ``four_copies``.
    * - 2
      - Dropping a candidate with the offset of a running extension depends on
        whether that extension is still running, which depends on read latency.
      - Serious
      - The rule is not used. Candidates are dropped only by the frontier of the
        oldest undecided sample, which does not depend on latency. Fixed.
-     - Bench case run at two NoC latencies, each checked against the model.
+     - Case ``workload`` at NoC latency 128 (run ``test=workload``) and 600, each
+       checked against the model.
    * - 3
      - With the reset ORed into the sensor clock gate, ``clk_sns`` and ``pm_clk``
        run at the ``clk`` rate during reset.
      - Serious
-     - The gate is closed during reset, and the sensor controller gets two
-       ``clk_sns`` periods of reset after ``rst_n`` rises. Fixed.
+     - The gate is closed during reset, and the sensor controller gets 6
+       ``clk_sns`` edges of reset after the internal reset ends, which also lets a
+       conversion that was running at the reset finish unseen. Fixed.
      - Testbench assertion that ``pm_clk`` never has two rising edges closer than
        16 ``clk`` cycles.
    * - 4
@@ -158,7 +165,7 @@ outcome in this design are below.
        distance once the reference is the prefix of the target.
      - Serious
      - The offset is ``start + ref_len - ref_start``. Fixed.
-     - The model, and a directed case.
+     - The model, and case ``offset_prefix``.
    * - 5
      - A later sample ahead of an earlier one in a lane's queue keeps that lane
        busy while the merger waits for the earlier one, and with the queues full
@@ -167,10 +174,11 @@ outcome in this design are below.
      - Hits are reordered by tag and dispatched in sample order, and each lane
        serves its queue in order. Fixed.
      - The argument in the architecture plan, section *Progress and deadlock*,
-       and the run at the slowest NoC.
+       case ``finding1_long_match`` at NoC latency 1,000 and case ``workload`` at
+       600.
    * - 6
      - A sample with four long candidates needs more than one line-buffer access
        per cycle.
      - Minor
      - Open until measured.
-     - Workload with a reference that holds four copies of the target data.
+     - Case ``four_copies`` (four copies of a 4 KB region).

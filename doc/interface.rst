@@ -296,12 +296,17 @@ reserved and ignored.
      - 1 clears the bucket table before the next job.
      - not stored
 
-The first beat of a config packet is accepted, and ``in_tready`` then stays low until
+The first beat of a config packet is accepted and waits in the port register until
 every earlier job has drained. A match job has drained when its last sequence has
 been sent and every lane and queue is idle, and an insert job when its last insert
 has been written. The new values then apply to every later job. With ``clear`` set,
-the table is cleared in 256 cycles before the next beat is accepted. After a clear a
-lookup sees only the inserts of later jobs.
+the table is then cleared in 256 cycles. After a clear a lookup sees only the inserts
+of later jobs.
+
+The port register holds two beats, so exactly one more beat can be accepted after
+the config beat. That beat waits in the register and is not processed until the
+drain and the clear are done. ``in_tready`` is low from then on, and no second beat
+is accepted before the drain and the clear end.
 
 
 Sequences
@@ -371,6 +376,11 @@ packet has ``sw_tlast``. A beat with length 0 is a terminator, carries no record
 must have ``sw_tlast``. A job without records sends one terminator beat.
 ``sw_tready`` can stay low for as long as the block still works on target positions
 before a record's start.
+
+The neighbor must send a match job's records without waiting for ``in_tready`` or
+for any ``seq_`` output. The merger waits for the current job's records before it
+passes later long-distance matches, so a neighbor that waits for the block can
+deadlock with it.
 
 
 Reference reads
@@ -471,8 +481,9 @@ outputs do not depend on the order.
      - The longer is kept. On equal length the record is kept. On equal start the
        record comes first.
    * - A config packet while jobs are in flight
-     - Held (``in_tready`` low after its first beat) until every earlier job has
-       drained, then applied to later jobs only.
+     - Held until every earlier job has drained, then applied to later jobs only.
+       One more beat can enter the port register meanwhile, and ``in_tready`` is
+       low after it.
    * - A read beat with SLVERR or DECERR
      - Its line is an error line and never matches.
    * - A read beat with no read outstanding for its ID
@@ -532,9 +543,13 @@ so the neighbor matcher must be reset with the block. Reads issued before the re
 must return within the discard window, where they are dropped.
 
 The sensor divider starts after ``rst_n`` rises, and the sensor controller stays in
-reset for two more ``clk_sns`` periods. Its first ``clk_sns`` edge resets the
-``pm_`` registers, so ``pm_valid`` and ``pm_alarm`` are 0 within 24 ``clk`` cycles
-after ``rst_n`` rises. ``pm_valid`` rises after the first round of codes.
+reset for 6 rising edges of ``clk_sns`` after the internal reset ends. The sensor
+macro has no reset, and a conversion that was running at the reset takes up to 4
+edges to finish, so its ``done`` pulse arrives while the controller is still in reset
+and is ignored. The first ``clk_sns`` edge resets the ``pm_`` registers, so
+``pm_valid`` and ``pm_alarm`` are 0 within 24 ``clk`` cycles after ``rst_n`` rises.
+Until that edge the ``pm_`` outputs hold their values from before the reset, which
+are unknown after power-up. ``pm_valid`` rises after the first round of codes.
 
 
 Modes

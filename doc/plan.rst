@@ -473,11 +473,12 @@ edges in reset, which clears the hash pipeline, the queues and the port handshak
 
 The sensor clock gate is the exception. Its enable is forced low during reset, so
 ``clk_sns`` and ``pm_clk`` stop low instead of running at the ``clk`` rate. After
-``rst_n`` rises the divider runs, and the sensor controller is held in reset for two
-more ``clk_sns`` periods, so it sees two clock edges in reset and ``start`` stays
-low. After the release the table is cleared in 256 cycles, and for 1,024 cycles every
-read beat is discarded, because reads issued before the reset can still return. No
-port accepts a transfer until both are done.
+``rst_n`` rises the divider runs, and the sensor controller is held in reset for 6
+``clk_sns`` rising edges after the distributed reset falls, so a conversion that was
+running at the reset (up to 4 edges) ends while the controller is still in reset, and
+``start`` stays low. After the release the table is cleared in 256 cycles, and for
+1,024 cycles every read beat is discarded, because reads issued before the reset can
+still return. No port accepts a transfer until both are done.
 
 **Modes.** The modes are ``func`` and ``shift`` (scan shift at 100 MHz, with
 ``scan_en`` and ``test_mode`` high). In shift mode every clock gate is open, the

@@ -119,8 +119,8 @@ module ldm_xcheck_tb;
 
   // Note the first sensor clock after the release
   // The pm_ registers sit on the sensor clock, which is stopped in reset, so they are unknown
-  // until its first edge after the release. The block interface (section Reset and
-  // initialization) allows this: pm_valid and pm_alarm are cleared within 24 cycles.
+  // until its first edge after the release. The Buchu-LDM block interface, section Reset and
+  // initialization, allows this: pm_valid and pm_alarm are cleared within 24 cycles.
   always @(posedge pm_clk) begin
     if (rst_n && release_edges >= 0 && !sensor_started) begin
       sensor_started <= 1'b1;
