@@ -62,8 +62,10 @@ set ::fp(pair_channel) 10.8
 set ::fp(center_channel) 30.24
 # Row channel, between the bank rows: the eight request buses (8 x 80 wires) run along it on
 # M2, M4 and M6, which give about 1,100 tracks in 17 um, and the request registers sit in it.
-# It shares the height left over by the macros with the gap under the lane band.
+# It shares the height that the macros leave with the gap under the lane band. A 60% share
+# overflowed more in global routing of the trial netlist than half (2,327 against 1,604).
 set ::fp(row_channel_min) 17.28
+set ::fp(row_channel_share) 0.5
 # East strip: the merger (5,000 cells, 750 um2) at under 15% of 21.6 x 295 um, with the seq_
 # pins on its edge and the 67 sw_ pins (0.288 um apart, 19.3 um) at its south end.
 set ::fp(east_strip) 21.6
@@ -79,7 +81,7 @@ if {$::fp(table_x) - $::fp(core_x0) < $::fp(west_strip_min)} {
   error "floorplan: the core is too narrow, the west strip would be [expr {$::fp(table_x) - $::fp(core_x0)}] um"
 }
 set ::fp(free_h) [expr {$::fp(core_y1) - $::fp(core_y0) - 2 * $::fp(bank_h) - 2 * $::fp(line_h)}]
-set ::fp(row_channel) [expr {max($::fp(row_channel_min), $::fp(free_h) / 2.0)}]
+set ::fp(row_channel) [expr {max($::fp(row_channel_min), $::fp(free_h) * $::fp(row_channel_share))}]
 set ::fp(south_y) $::fp(core_y0)
 set ::fp(north_y) [expr {$::fp(core_y0) + [snap_up [expr {$::fp(bank_h) + $::fp(row_channel)}] $::fp(macro_grid_y)]}]
 set ::fp(table_top) [expr {$::fp(north_y) + $::fp(bank_h)}]

@@ -536,6 +536,17 @@ def check_chains(results, design, chains_path, stage):
                     found.add((instance, pin))
         return found
 
+    reset_fed = set()
+    pending = [drivers.get(("PIN", "rst_n"))]
+    while pending:
+        net = pending.pop()
+        if net is None or net in reset_fed:
+            continue
+        reset_fed.add(net)
+        for instance, pin in sinks.get(net, []):
+            if PASS_THROUGH.match(components.get(instance, {}).get("master", "")):
+                pending.append(drivers.get((instance, "Y")))
+
     problems = []
     counts = []
     in_chain = set()
@@ -556,6 +567,8 @@ def check_chains(results, design, chains_path, stage):
                 problems.append(f"chain {index} breaks before {instance}")
                 break
             in_chain.add(instance)
+            if drivers.get((instance, "D")) in reset_fed:
+                problems.append(f"chain {index} holds the synchronizer stage {instance}")
             source = drivers.get((instance, "QN" if kind == "flop" else "Q"))
             if source is None:
                 problems.append(f"{instance} drives nothing")
@@ -570,7 +583,7 @@ def check_chains(results, design, chains_path, stage):
     balanced = max(counts) - min(counts) <= 1
     ok = not problems and len(chains) == CHAINS and balanced
     results.report("scan chains", ok,
-                   f"{len(chains)} chains of {min(counts)} to {max(counts)} flops, traced from scan_in to scan_out"
+                   f"{len(chains)} chains of {min(counts)} to {max(counts)} flops, traced from scan_in to scan_out, no synchronizer stage in any"
                    if ok else "; ".join(problems[:3]) or f"{len(chains)} chains of {min(counts)} to {max(counts)} flops")
 
 
