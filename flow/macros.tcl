@@ -22,10 +22,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   switch [[$inst getMaster] getName] {
     fakeram_256x128 {
-      if {[regexp {bank\D*(\d+)} $name -> index]} {
-        dict set banks $index $inst
-      } elseif {[regexp {lane\D*(\d+)} $name -> index]} {
+      if {[regexp {lane\D*(\d+)} $name -> index]} {
         dict lappend history $index $inst
+      } elseif {[regexp {bank\D*(\d+)} $name -> index]} {
+        dict set banks $index $inst
       } else {
         error "macros: $name is neither a bank nor a lane's history"
       }
@@ -68,8 +68,8 @@ foreach lane [lsort -integer [dict keys $history]] {
   place_at [lindex $pair 0] $slice_x $::fp(history_y) MY
   place_at [lindex $pair 1] [expr {$slice_x + $::fp(bank_w) + $::fp(lane_channel)}] $::fp(history_y) R0
   set buffer_x [expr {$slice_x + 2 * ($::fp(bank_w) + $::fp(lane_channel))}]
-  place_at [lindex $buffers 0] $buffer_x $::fp(line_hi_y) R0
-  place_at [lindex $buffers 1] $buffer_x $::fp(line_lo_y) R0
+  place_at [lindex $buffers 0] $buffer_x $::fp(line_upper_y) R0
+  place_at [lindex $buffers 1] $buffer_x $::fp(line_lower_y) R0
 }
 
 # Sensor in the centre channel
