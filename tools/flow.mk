@@ -3,7 +3,7 @@
 LAYOUT_WORK ?= build/flow
 LAYOUT_NETLIST ?= build/synth/ldm_top.v
 LAYOUT_SDC ?= flow/ldm_func.sdc
-LAYOUT_CORES ?= 4
+LAYOUT_CORES ?= $(or $(NUM_CORES),4)
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/ldm/base
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/ldm/base
 
