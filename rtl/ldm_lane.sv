@@ -32,6 +32,8 @@ module ldm_lane
   input  logic                frontier_valid,
   input  logic [POS_W-1:0]    frontier,
   input  logic [1:0]          frontier_job,
+  input  logic                frontier_sure,
+  input  logic [1:0]          frontier_lane,
 
   output logic                res_valid,
   input  logic                res_ready,
@@ -86,15 +88,19 @@ module ldm_lane
   end
 
   // frontier from the merger, as a bound on t: drop when t + 31 < frontier
+  // front_own marks a frontier taken from this lane's own sure end.
   logic             front_valid;
   logic [POS_W-1:0] front_t;
   logic [1:0]       front_job;
+  logic             front_own;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       front_valid <= 1'b0;
+      front_own <= 1'b0;
     end else begin
       front_valid <= frontier_valid && frontier > POS_W'(31);
+      front_own <= frontier_sure && frontier_lane == 2'(LANE);
     end
     front_t <= frontier - POS_W'(31);
     front_job <= frontier_job;
@@ -187,6 +193,7 @@ module ldm_lane
     .front_valid,
     .front_t,
     .front_job,
+    .front_own,
     .act_start,
     .act_t,
     .act_beat0,

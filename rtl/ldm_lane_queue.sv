@@ -23,6 +23,7 @@ module ldm_lane_queue
   input  logic                 front_valid,
   input  logic [POS_W-1:0]     front_t,
   input  logic [1:0]           front_job,
+  input  logic                 front_own,
 
   // sample under work
   output logic                 act_start,
@@ -83,15 +84,17 @@ module ldm_lane_queue
   assign queue_empty = count == '0;
 
   // drop by frontier
-  // The sample under work is kept while it reports a sure end, because the merger may have
-  // raised the frontier from that very sure end.
+  // The sample under work is kept while it reports a sure end and the frontier comes from this
+  // lane's sure end, because the merger may have raised it from that very sample. Any other
+  // frontier lies behind an older sample's certain match, so a long sure sample below it is
+  // dropped too and frees the lane.
   logic [DEPTH-1:0] drop;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       drop[e] = valid[e] && !resolved[e] && front_valid && job[e] == front_job
              && t[e] < front_t
-             && !(act_valid && scan_sure && IDX_W'(e) == act_idx);
+             && !(front_own && act_valid && scan_sure && IDX_W'(e) == act_idx);
     end
   end
 

@@ -31,6 +31,8 @@ module ldm_merger
   output logic                   frontier_valid,
   output logic [POS_W-1:0]       frontier,
   output logic [1:0]             frontier_job,
+  output logic                   frontier_sure,
+  output logic [1:0]             frontier_lane,
 
   input  logic                   sw_tvalid,
   output logic                   sw_tready,
@@ -48,10 +50,12 @@ module ldm_merger
 );
 
   localparam int OFF_W = POS_W + 1;
-  localparam int ORDER_W = 1 + 2 + 2 + POS_W;
+  localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int ORDER_W = 1 + 2 + LANE_W + POS_W;
   localparam int RESULT_W = 2 + POS_W + POS_W + REF_W;
   localparam int MATCH_W = 1 + POS_W + POS_W + OFF_W;
   localparam int RECORD_W = 65;
+  localparam int SKIP_W = 3;
   localparam logic [1:0] KIND_MATCH = 2'd1;
 
   // Samples travel by window start t = p - 31. Backward extension reaches
@@ -76,11 +80,11 @@ module ldm_merger
   logic               order_valid;
   logic               order_head_end;
   logic [1:0]         order_head_job;
-  logic [1:0]         order_head_lane;
+  logic [LANE_W-1:0]  head_lane;
   logic [POS_W-1:0]   order_head_value;
   logic               fetch;
 
-  assign order_in = {ord_end, ord_job, ord_lane, ord_end ? ord_len : ord_t};
+  assign order_in = {ord_end, ord_job, ord_lane[LANE_W-1:0], ord_end ? ord_len : ord_t};
 
   ldm_merge_fifo #(
     .WIDTH(ORDER_W),
@@ -97,7 +101,7 @@ module ldm_merger
     .out_data(order_out)
   );
 
-  assign {order_head_end, order_head_job, order_head_lane, order_head_value} = order_out;
+  assign {order_head_end, order_head_job, head_lane, order_head_value} = order_out;
 
   // Buffer one result per lane
   logic [LANES-1:0]    result_valid;
@@ -142,19 +146,131 @@ module ldm_merger
     bound_job_q <= ord_bound_job;
   end
 
-  // Pair the oldest sample with its lane result
-  logic [RESULT_W-1:0] head_result;
-  logic               head_ready;
-  logic               dec_valid;
-  logic               dec_free;
+  // Register the lanes' sure ends
+  logic [LANES-1:0] sure_valid_q;
+  logic [POS_W-1:0] sure_end_q [LANES];
 
-  assign head_result = result_out[order_head_lane];
-  assign head_ready = order_valid & (order_head_end | result_valid[order_head_lane]);
-  assign fetch = head_ready & dec_free;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sure_valid_q <= '0;
+    end else begin
+      sure_valid_q <= sure_valid;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      sure_end_q[k] <= sure_end[POS_W*k +: POS_W];
+    end
+  end
+
+  // Discard the results of samples retired without them. skip_count[k]
+  // counts lane k results still to be thrown away before its next live one.
+  logic [SKIP_W-1:0]   skip_count [LANES];
+  logic [LANES-1:0]    skip_zero;
+  logic [LANES-1:0]    skip_pop;
+  logic [LANES-1:0]    result_live;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      result_pop[k] = fetch & ~order_head_end & (order_head_lane == 2'(k));
+      skip_zero[k] = (skip_count[k] == '0);
+      skip_pop[k] = result_valid[k] & ~skip_zero[k];
+      result_live[k] = result_valid[k] & skip_zero[k];
+    end
+  end
+
+  // Hold a sure oldest sample out of the order FIFO. Its result is certain
+  // to be accepted with an end at or above its sure end, so every later
+  // sample of the job with p below that end is certain to be discarded and
+  // leaves the FIFO at once. Without this a long match fills the lanes and
+  // the order path behind it and stops the target bytes it waits for.
+  logic               kept_valid;
+  logic [LANE_W-1:0]  kept_lane;
+  logic [POS_W-1:0]   kept_t;
+  logic [POS_W-1:0]   kept_end;
+  logic [POS_W-1:0]   kept_window;
+  logic [SKIP_W-1:0]  behind_count;
+  logic               kept_ready;
+  logic               head_sample;
+  logic               head_ready;
+  logic               fetch_head;
+  logic               fetch_kept;
+  logic               capture;
+  logic               retire_behind;
+  logic               dec_valid;
+  logic               dec_free;
+  logic               fresh;
+  logic [POS_W-1:0]   last_end_window;
+
+  assign head_sample = order_valid & ~order_head_end;
+  assign kept_ready = kept_valid & result_live[kept_lane];
+  assign head_ready = ~kept_valid & order_valid & (order_head_end | result_live[head_lane]);
+  assign capture = ~kept_valid & head_sample & ~dec_valid & ~result_valid[head_lane]
+                 & skip_zero[head_lane] & sure_valid_q[head_lane]
+                 & (fresh | (order_head_value >= last_end_window));
+  assign retire_behind = kept_valid & ~kept_ready & head_sample & (order_head_value < kept_window);
+
+  assign fetch_head = head_ready & dec_free;
+  assign fetch_kept = kept_ready & dec_free;
+  assign fetch = fetch_head | capture | retire_behind;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      result_pop[k] = skip_pop[k]
+                    | (fetch_head & ~order_head_end & (head_lane == LANE_W'(k)))
+                    | (fetch_kept & (kept_lane == LANE_W'(k)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept_valid <= 1'b0;
+    end else if (capture) begin
+      kept_valid <= 1'b1;
+    end else if (fetch_kept) begin
+      kept_valid <= 1'b0;
+    end
+  end
+
+  // Follow the kept sample's sure end until its result arrives
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      kept_lane <= head_lane;
+      kept_t <= order_head_value;
+      kept_end <= sure_end_q[head_lane];
+      kept_window <= sure_end_q[head_lane] - POS_W'(WINDOW);
+    end else if (kept_valid & sure_valid_q[kept_lane] & ~result_valid[kept_lane]) begin
+      kept_end <= sure_end_q[kept_lane];
+      kept_window <= sure_end_q[kept_lane] - POS_W'(WINDOW);
+    end
+  end
+
+  // Count discards per lane. Those on the kept sample's own lane come after
+  // its result, so they wait in behind_count until it is fetched.
+  logic [LANES-1:0] skip_add;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      skip_add[k] = retire_behind & (head_lane == LANE_W'(k)) & (kept_lane != LANE_W'(k));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      behind_count <= '0;
+      for (int k = 0; k < LANES; k++) begin
+        skip_count[k] <= '0;
+      end
+    end else begin
+      if (fetch_kept) begin
+        behind_count <= '0;
+      end else if (retire_behind & (head_lane == kept_lane)) begin
+        behind_count <= behind_count + 1'b1;
+      end
+      for (int k = 0; k < LANES; k++) begin
+        if (fetch_kept & (kept_lane == LANE_W'(k))) begin
+          skip_count[k] <= behind_count;
+        end else begin
+          skip_count[k] <= skip_count[k] - SKIP_W'(skip_pop[k]) + SKIP_W'(skip_add[k]);
+        end
+      end
     end
   end
 
@@ -173,23 +289,25 @@ module ldm_merger
     if (rst) begin
       dec_valid <= 1'b0;
     end else if (dec_free) begin
-      dec_valid <= head_ready;
+      dec_valid <= head_ready | kept_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch) begin
+    if (fetch_kept) begin
+      dec_end <= 1'b0;
+      dec_t <= kept_t;
+      {dec_kind, dec_start, dec_stop, dec_ref} <= result_out[kept_lane];
+    end else if (fetch_head) begin
       dec_end <= order_head_end;
       dec_t <= order_head_value;
-      {dec_kind, dec_start, dec_stop, dec_ref} <= head_result;
+      {dec_kind, dec_start, dec_stop, dec_ref} <= result_out[head_lane];
     end
   end
 
   // Select LDM matches. last_end_window (last_end - 31) and last_end_mm
   // (last_end + min_match) let a sample be tested by its t and end alone.
-  logic             fresh;
   logic [POS_W-1:0] last_end;
-  logic [POS_W-1:0] last_end_window;
   logic [POS_W:0]   last_end_mm;
   logic [1:0]       dec_job;
   logic             position_clear;
@@ -382,6 +500,8 @@ module ldm_merger
     end else if (dec_valid) begin
       oldest_inf = dec_end;
       oldest_t = dec_t;
+    end else if (kept_valid) begin
+      oldest_t = kept_t;
     end else if (order_valid) begin
       oldest_inf = order_head_end;
       oldest_t = order_head_value;
@@ -565,21 +685,21 @@ module ldm_merger
                       {(32-POS_W){1'b0}}, out_length,
                       {(32-POS_W){1'b0}}, out_literal};
 
-  // Drive the frontier to the lanes
-  logic head_sure;
-
-  assign head_sure = ~dec_valid & order_valid & ~order_head_end & ~result_valid[order_head_lane]
-                   & sure_valid[order_head_lane] & (fresh | (order_head_value >= last_end_window));
-
+  // Drive the frontier to the lanes. frontier_sure names the lane whose
+  // sure end it is, so that lane keeps its sample under work.
   always_ff @(posedge clk) begin
     if (rst) begin
       frontier_valid <= 1'b0;
       frontier <= '0;
       frontier_job <= '0;
+      frontier_sure <= 1'b0;
+      frontier_lane <= '0;
     end else begin
       frontier_valid <= 1'b1;
-      frontier <= head_sure ? sure_end[POS_W*order_head_lane +: POS_W] : last_end;
+      frontier <= kept_valid ? kept_end : last_end;
       frontier_job <= dec_job;
+      frontier_sure <= kept_valid;
+      frontier_lane <= 2'(kept_lane);
     end
   end
 
@@ -590,9 +710,17 @@ module ldm_merger
   logic job_busy;
   logic held;
   logic waking;
+  logic discards_due;
 
-  assign job_busy = order_valid | (|result_valid) | match_valid | dec_valid | exe_valid | next_valid
-                  | seq_tvalid | skid_valid | mrg_job_done;
+  always_comb begin
+    discards_due = (behind_count != '0);
+    for (int k = 0; k < LANES; k++) begin
+      discards_due |= ~skip_zero[k];
+    end
+  end
+
+  assign job_busy = order_valid | (|result_valid) | kept_valid | discards_due | match_valid | dec_valid
+                  | exe_valid | next_valid | seq_tvalid | skid_valid | mrg_job_done;
   assign held = job_busy | record_valid | pending_valid;
   assign waking = ord_valid | (|res_valid) | sw_tvalid;
 
@@ -610,9 +738,24 @@ module ldm_merger
 
   // Check the input protocols
   always_ff @(posedge clk) begin
-    if (~rst & fetch & ~order_head_end) begin
+    if (~rst & ord_valid & ~ord_end) begin
+      assert (32'(ord_lane) < LANES)
+        else $error("order entry names lane %0d", ord_lane);
+    end
+    if (~rst & (fetch_head | capture) & ~order_head_end) begin
       assert (order_head_job == dec_job + 2'(dec_valid & dec_end))
         else $error("order entry of job %0d out of sequence", order_head_job);
+    end
+    if (~rst & fetch_kept) begin
+      assert ((result_out[kept_lane][RESULT_W-1 -: 2] == KIND_MATCH)
+              & (result_out[kept_lane][REF_W +: POS_W] >= kept_end))
+        else $error("sure sample at t %0d not matched to its sure end %0d", kept_t, kept_end);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (~rst & retire_behind & (head_lane == LANE_W'(k))) begin
+        assert (((kept_lane == LANE_W'(k)) ? behind_count : skip_count[k]) != '1)
+          else $error("discard count of lane %0d overflows", k);
+      end
     end
     if (~rst & record_drop) begin
       assert (record_last)

@@ -156,6 +156,8 @@ module ldm_top
   logic                     frontier_valid;
   logic [POS_W-1:0]         frontier;
   logic [1:0]               frontier_job;
+  logic                     frontier_sure;
+  logic [1:0]               frontier_lane;
 
   // lanes and read master
   logic [LANES-1:0]         lar_valid;
@@ -366,6 +368,8 @@ module ldm_top
       .frontier_valid,
       .frontier,
       .frontier_job,
+      .frontier_sure,
+      .frontier_lane,
       .res_valid(res_valid[k]),
       .res_ready(res_ready[k]),
       .res_kind(res_kind[2*k +: 2]),
@@ -444,6 +448,8 @@ module ldm_top
     .frontier_valid,
     .frontier,
     .frontier_job,
+    .frontier_sure,
+    .frontier_lane,
     .sw_tvalid,
     .sw_tready,
     .sw_tdata,
