@@ -22,8 +22,21 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
+# Check that the committed cases are what the model writes
+cases-check:
+	python3 model/make_cases.py --check
+
 # Run the sign-off command on sources only
 signoff-function:
 	signoff run signoff/ldm.toml --only lock,design,bench --out build/signoff-function
 
-.PHONY: help model-test cases signoff-function
+# Hold the placed design's constraints and taps to the limits
+signoff-early: place
+	signoff run signoff/ldm.toml --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff-early
+
+# Everything that CI runs, with a count at the end
+CI_CHECKS = model-test cases-check signoff-function synth place layout-check signoff-early eqcheck-layout
+ci:
+	scripts/run_checks.sh $(CI_CHECKS)
+
+.PHONY: help model-test cases cases-check signoff-function signoff-early ci

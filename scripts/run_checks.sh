@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# Run named make targets in order and count the results
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failed_names=()
+mkdir -p build/checks
+
+for target in "$@"; do
+  log="build/checks/${target}.log"
+  start=$(date +%s)
+  echo "=== ${target}"
+  if make --no-print-directory "${target}" > "${log}" 2>&1; then
+    passed=$((passed + 1))
+    verdict="PASS"
+  else
+    failed=$((failed + 1))
+    failed_names+=("${target}")
+    verdict="FAIL"
+  fi
+  tail -n 15 "${log}"
+  echo "=== ${target}: ${verdict} in $(( $(date +%s) - start )) s (log ${log})"
+done
+
+if [ ${failed} -gt 0 ]; then
+  echo "failed: ${failed_names[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ ${failed} -eq 0 ]
