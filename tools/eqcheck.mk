@@ -3,6 +3,7 @@
 EQ_WORK ?= build/eqcheck
 EQ_NETLIST ?= $(SYNTH_OUT)/ldm_top.v
 EQ_STAGES ?= $(SYNTH_OUT)/stages
+EQ_DROP_PORTS ?=
 EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS = $(sort $(filter-out %FAKE.lib,$(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_*.lib*))) \
 	$(EQ_LIB_DIR)/fakeram_256x128.lib $(EQ_LIB_DIR)/fakeram7_64x256.lib views/pvt_sensor_ss.lib
@@ -12,9 +13,9 @@ EQ_LIBS = $(sort $(filter-out %FAKE.lib,$(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*VT
 # folder behind build/ with its inputs one level below.
 eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_WORK) && mkdir -p $(EQ_WORK)/in
-	gatesyn ref --top ldm_top $(addprefix --lib ,$(EQ_LIBS)) \
+	gatesyn ref --top ldm_top $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_DROP_PORTS)) \
 	  --findings $(EQ_WORK)/in/findings.txt -o $(EQ_WORK)/in/ref.v $(RTL_SOURCES)
-	cp $(EQ_NETLIST) $(EQ_WORK)/in/net.v
+	python3 scripts/drop_output.py $(EQ_NETLIST) $(EQ_WORK)/in/net.v $(addprefix --port ,$(EQ_DROP_PORTS))
 	cp -r $(EQ_STAGES) $(EQ_WORK)/in/stages
 	cd $$(realpath $(EQ_WORK)) && { \
 	  echo "input_paths:"; \
@@ -38,3 +39,11 @@ eqcheck: $(EQ_NETLIST)
 
 comma := ,
 .PHONY: eqcheck
+
+# Prove the placed netlist, scan chains held off, equal to the RTL
+eqcheck-layout: place
+	$(LAYOUT_MAKE) 3_place.odb.v
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(LAYOUT_RESULTS)/3_place.odb.v \
+	  EQ_DROP_PORTS=scan_out EQ_WORK=build/eqcheck-layout
+
+.PHONY: eqcheck-layout
