@@ -52,8 +52,9 @@ module ldm_bank
   logic                            head_valid;
   logic                            head_insert;
   logic [7:0]                      head_row;
-  logic [CHECK_W-1:0]              head_check;
-  logic [REF_W-1:0]                head_data;
+  logic                            served_insert;
+  logic [CHECK_W-1:0]              served_check;
+  logic [REF_W-1:0]                served_data;
 
   logic                            issue;
   logic [2:0]                      count_next;
@@ -73,6 +74,8 @@ module ldm_bank
   logic                            held_hit;
 
   // select the oldest request
+  // Only the fields needed to issue bypass an empty queue. In its second cycle a request is
+  // always read from the queue head.
   assign queue_empty = queue_count == 3'd0;
 
   always_comb begin
@@ -80,16 +83,16 @@ module ldm_bank
       head_valid = in_valid;
       head_insert = in_insert;
       head_row = in_row;
-      head_check = in_check;
-      head_data = in_data;
     end else begin
       head_valid = 1'b1;
       head_insert = queue_insert[queue_head];
       head_row = queue_row[queue_head];
-      head_check = queue_check[queue_head];
-      head_data = queue_data[queue_head];
     end
   end
+
+  assign served_insert = queue_insert[queue_head];
+  assign served_check = queue_check[queue_head];
+  assign served_data = queue_data[queue_head];
 
   // issue one request every other cycle
   // A request stays at the head of the queue through its second cycle. A lookup waits while
@@ -151,8 +154,8 @@ module ldm_bank
     end
   end
 
-  assign insert_write = second_q && head_insert;
-  assign lookup_done = second_q && !head_insert;
+  assign insert_write = second_q && served_insert;
+  assign lookup_done = second_q && !served_insert;
 
   // drive the SRAM
   // An insert writes back the word it read in the previous cycle, shifted down by one slot.
@@ -162,7 +165,7 @@ module ldm_bank
   assign ram_addr = clear_write ? clear_row : head_row;
 
   always_comb begin
-    ram_wdata = {ram_rdata[127-SLOT_W:0], head_check, head_data};
+    ram_wdata = {ram_rdata[127-SLOT_W:0], served_check, served_data};
     for (int slot = 0; slot < SLOTS; slot++) begin
       ram_wdata[SLOT_W*slot +: REF_W] |= {REF_W{clear_write}};
     end
@@ -172,7 +175,7 @@ module ldm_bank
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_match[slot] = ram_rdata[SLOT_W*slot +: REF_W] != EMPTY_POS
-                      && ram_rdata[SLOT_W*slot+REF_W +: CHECK_W] == head_check;
+                      && ram_rdata[SLOT_W*slot+REF_W +: CHECK_W] == served_check;
     end
   end
 
@@ -193,7 +196,7 @@ module ldm_bank
 
   always_ff @(posedge clk) begin
     if (lookup_done) begin
-      res_tag_q <= head_data[TAG_W-1:0];
+      res_tag_q <= served_data[TAG_W-1:0];
       res_mask_q <= slot_match;
       for (int slot = 0; slot < SLOTS; slot++) begin
         res_ref_q[slot] <= ram_rdata[SLOT_W*slot +: REF_W];

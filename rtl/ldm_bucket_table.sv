@@ -77,6 +77,7 @@ module ldm_bucket_table
   logic                                 clear_write_q;
   logic [7:0]                           clear_row_q;
   logic                                 clear_hold;
+  logic                                 clear_busy_q;
 
   logic [BANKS-1:0]                     ram_ce;
   logic [BANKS-1:0]                     ram_we;
@@ -154,6 +155,7 @@ module ldm_bucket_table
       clear_start_q <= 1'b0;
       clear_write_q <= 1'b0;
       clear_row_q <= '0;
+      clear_busy_q <= 1'b0;
     end else begin
       clear_start_q <= table_clear;
       if (clear_start_q) begin
@@ -163,11 +165,12 @@ module ldm_bucket_table
         clear_write_q <= clear_row_q != 8'(ROWS - 1);
         clear_row_q <= clear_row_q + 8'd1;
       end
+      clear_busy_q <= table_clear || clear_start_q || (clear_write_q && clear_row_q != 8'(ROWS - 1));
     end
   end
 
   assign clear_hold = clear_start_q || clear_write_q;
-  assign table_clear_busy = clear_hold;
+  assign table_clear_busy = clear_busy_q;
 
   // banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank

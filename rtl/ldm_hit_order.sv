@@ -79,6 +79,7 @@ module ldm_hit_order
   logic [ENTRIES-1:0][1:0]                  entry_job_q;
 
   logic [TAG_W-1:0]                         head_q;
+  logic [ENTRIES-1:0]                       head_onehot_q;
   logic                                     head_busy;
   logic                                     head_end;
   logic                                     head_miss;
@@ -190,7 +191,7 @@ module ldm_hit_order
           entry_end_q[entry] <= 1'b1;
           entry_miss_q[entry] <= 1'b0;
         end else begin
-          if (retire && head_q == TAG_W'(entry)) begin
+          if (retire && head_onehot_q[entry]) begin
             entry_busy_q[entry] <= 1'b0;
           end
           if (miss_set[entry]) begin
@@ -215,12 +216,23 @@ module ldm_hit_order
   end
 
   // read the oldest entry
-  assign head_busy = entry_busy_q[head_q];
-  assign head_end = entry_end_q[head_q];
-  assign head_miss = entry_miss_q[head_q];
-  assign head_value = entry_value_q[head_q];
-  assign head_beat = entry_beat_q[head_q];
-  assign head_job = entry_job_q[head_q];
+  // The head is also kept one-hot, which keeps the step loop to a single AND-OR level.
+  always_comb begin
+    head_busy = 1'b0;
+    head_end = 1'b0;
+    head_miss = 1'b0;
+    head_value = '0;
+    head_beat = '0;
+    head_job = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      head_busy |= head_onehot_q[entry] && entry_busy_q[entry];
+      head_end |= head_onehot_q[entry] && entry_end_q[entry];
+      head_miss |= head_onehot_q[entry] && entry_miss_q[entry];
+      head_value |= {POS_W{head_onehot_q[entry]}} & entry_value_q[entry];
+      head_beat |= {BEAT_W{head_onehot_q[entry]}} & entry_beat_q[entry];
+      head_job |= {2{head_onehot_q[entry]}} & entry_job_q[entry];
+    end
+  end
 
   // find the bank holding the oldest entry's hit
   always_comb begin
@@ -254,11 +266,13 @@ module ldm_hit_order
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
+      head_onehot_q <= ENTRIES'(1);
       move_q <= 1'b0;
       release_q <= 1'b0;
     end else begin
       if (retire) begin
         head_q <= head_q + TAG_W'(1);
+        head_onehot_q <= {head_onehot_q[ENTRIES-2:0], head_onehot_q[ENTRIES-1]};
       end
       if (step_hit) begin
         move_q <= 1'b1;
