@@ -1,8 +1,4 @@
 // fakeram_256x128 simulation model
-//
-// A write replaces the addressed word. Read data appears on rd_out in the cycle after a read
-// (ce_in high, we_in low). The model holds rd_out through write cycles and cycles with ce_in
-// low. The macro's own output is undefined there, and the design never uses it.
 module fakeram_256x128 (
   rd_out,
   addr_in,
@@ -22,7 +18,11 @@ module fakeram_256x128 (
   reg [127:0] mem [0:255];
   integer     row;
 
-  // Unknown control in a four-state run spoils the whole array and the read word.
+  // access the array
+  // A write replaces the addressed word, and read data appears in the cycle after a read. The
+  // model holds rd_out through writes and cycles with ce_in low. The macro's own output is
+  // undefined there, and the design never reads it then. Unknown control in a four-state run
+  // spoils the whole array and the read word.
   always @(posedge clk) begin
     if (ce_in !== 1'b0 && ^{ce_in, we_in, addr_in} === 1'bx) begin
       for (row = 0; row < 256; row = row + 1) begin
