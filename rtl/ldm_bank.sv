@@ -100,7 +100,7 @@ module ldm_bank
   assign held_hit = res_valid_q && res_hit_q;
   assign issue = head_valid && !clear_hold && !second_q && !(!head_insert && held_hit);
 
-  // queue bookkeeping
+  // advance the queue
   // Every request is queued, and one that meets an empty queue and a free bank is issued
   // straight from the crossbar register in the same cycle.
   assign count_next = queue_count + 3'(in_valid) - 3'(second_q);
@@ -130,7 +130,7 @@ module ldm_bank
     end
   end
 
-  // room for a request one cycle ahead
+  // grant room one cycle ahead
   // The sampler may already be presenting a request on the strength of the current room, so
   // that request is counted as well as the one entering the crossbar register.
   assign room_count = count_next + 3'(in_next) + 3'(room_q);
@@ -145,7 +145,7 @@ module ldm_bank
 
   assign room = room_q;
 
-  // second cycle of a request
+  // mark the second cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       second_q <= 1'b0;
@@ -179,7 +179,7 @@ module ldm_bank
     end
   end
 
-  // result register
+  // hold the result
   // A hitless result stays one cycle, a hit stays until the dispatcher takes it.
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -115,7 +115,7 @@ module ldm_bucket_table
     end
   end
 
-  // crossbar register
+  // register the requests
   always_ff @(posedge clk) begin
     if (rst) begin
       cross_valid_q <= '0;
@@ -147,7 +147,7 @@ module ldm_bucket_table
     end
   end
 
-  // clear sequence
+  // sequence the clear
   // Banks stop issuing in the cycle after table_clear, so that an insert issued in that cycle
   // finishes its write before the first clear write.
   always_ff @(posedge clk) begin
@@ -255,7 +255,7 @@ module ldm_bucket_table
     .idle            (order_idle)
   );
 
-  // idle flag
+  // report idle
   always_ff @(posedge clk) begin
     if (rst) begin
       idle_q <= 1'b0;

@@ -174,7 +174,7 @@ module ldm_hit_order
     end
   end
 
-  // reorder buffer
+  // write the reorder buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_busy_q <= '0;
@@ -301,7 +301,7 @@ module ldm_hit_order
 
   assign bank_take = select_q & {BANKS{move_load}};
 
-  // dispatch register
+  // load the dispatch register
   always_ff @(posedge clk) begin
     if (rst) begin
       dsp_valid_q <= '0;
@@ -322,7 +322,7 @@ module ldm_hit_order
     end
   end
 
-  // order register
+  // load the order register
   always_ff @(posedge clk) begin
     if (rst) begin
       ord_valid_q <= 1'b0;
@@ -342,7 +342,7 @@ module ldm_hit_order
     end
   end
 
-  // bound of the samples already ordered
+  // derive the bound
   // The bound lags the state by two cycles, which only makes it smaller than it could be.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -376,7 +376,7 @@ module ldm_hit_order
     bound_job_q <= bound_src_job_q;
   end
 
-  // outputs
+  // drive the outputs
   assign dsp_valid = dsp_valid_q;
   assign dsp_t = dsp_t_q;
   assign dsp_beat = dsp_beat_q;
