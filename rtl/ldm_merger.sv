@@ -657,16 +657,25 @@ module ldm_merger
   always_ff @(posedge clk) begin
     if (out_free & skid_valid) begin
       out_ldm <= skid_ldm;
-      seq_tlast <= skid_last;
       out_literal <= skid_literal;
       out_length <= skid_length;
       out_offset <= skid_offset;
     end else if (out_free & emit) begin
       out_ldm <= emit_ldm;
-      seq_tlast <= emit_last;
       out_literal <= emit_literal;
       out_length <= emit_length;
       out_offset <= emit_offset;
+    end
+  end
+
+  // Reset tlast, which the port shows while tvalid is low
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_tlast <= 1'b0;
+    end else if (out_free & skid_valid) begin
+      seq_tlast <= skid_last;
+    end else if (out_free & emit) begin
+      seq_tlast <= emit_last;
     end
   end
 
