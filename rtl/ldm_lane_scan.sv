@@ -222,12 +222,16 @@ module ldm_lane_scan
     end
   end
 
-  // issue pointer
+  // issue pointer, from the start of the backward window
+  logic [19:0] first_m;
+
+  assign first_m = (s_t[23:8] == '0) ? 20'd0 : 20'((s_t - POS_W'(255)) >> 4);
+
   always_ff @(posedge clk) begin
     if (start) begin
       s_next <= '0;
     end else if (running && !settled) begin
-      s_m <= (s_t[23:8] == '0) ? 20'd0 : 20'((s_t - POS_W'(255)) >> 4);
+      s_m <= first_m;
     end else if (take) begin
       if (emit && more) begin
         s_next <= 3'(emit_k) + 3'd1;
@@ -600,7 +604,9 @@ module ldm_lane_scan
   // oldest target beat still to be read
   assign front_beat = i1_valid ? i1_m : s_m;
   assign hold_valid = running;
-  assign hold_beat = s_beat0 + HB_W'(front_beat);
+  // s_m still holds the previous sample's beat in the first running cycle, so the hold takes
+  // the window start then.
+  assign hold_beat = s_beat0 + HB_W'(settled ? front_beat : first_m);
   assign busy = running;
 
   // candidates to the read side
