@@ -2,7 +2,7 @@
 
 EQ_WORK ?= build/eqcheck
 EQ_NETLIST ?= $(SYNTH_OUT)/ldm_top.v
-EQ_STAGES ?= $(SYNTH_OUT)/stages
+EQ_STAGES ?= $(SYNTH_OUT)/hints
 EQ_DROP_PORTS ?=
 EQ_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS = $(sort $(filter-out %FAKE.lib,$(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_*.lib*))) \
@@ -30,6 +30,7 @@ eqcheck: $(EQ_NETLIST)
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "control_rule: off"; \
+	  echo "clock_gates: as_enables"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: 1500"; \
 	  echo "threads: 8"; \

@@ -22,7 +22,7 @@ read_liberty views/pvt_sensor_ss.lib
 
 # Keep out cells without a scan twin and the platform's congestion cells
 # DFFHQx4 has no scan flop of the same polarity, so every register must map to DFFHQN for the swap.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHLx* DLLx* ICGx*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHLx* DLLx*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Read the RTL
@@ -36,9 +36,14 @@ set_keep_registers
 set_thread_count $threads
 read_sdc -read_dir /opt/signoff flow/ldm_func.sdc
 
+# Gate enabled registers in groups of 16 or more
+# The inferred gates tie SE low; the layout flow joins SE to test_mode so that scan shift clocks every flop.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+
 synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
 write_register_record $out_dir/registers.txt
+write_hints $out_dir/hints
 write_netlist $out_dir/ldm_top.v
