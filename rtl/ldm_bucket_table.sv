@@ -27,6 +27,10 @@ module ldm_bucket_table
   input  logic [1:0]                    smp_scan_job,
   output logic                          ord_release,
 
+  // newest match beat of the ingress, and a hold for samples waiting here
+  input  logic [BEAT_W-1:0]             ing_beat,
+  output logic                          ord_hold,
+
   // clear
   input  logic                          table_clear,
   output logic                          table_clear_busy,
@@ -58,16 +62,9 @@ module ldm_bucket_table
   localparam int REQUESTS = 8;
 
   logic [BANKS-1:0][REQUESTS-1:0]       bank_select;
-  logic [BANKS-1:0]                     bank_next;
   logic [REQUESTS-1:0][REF_W-1:0]       request_data;
 
-  logic [BANKS-1:0][REQUESTS-1:0]       cross_select_q;
-  logic [BANKS-1:0]                     cross_valid_q;
-  logic [REQUESTS-1:0]                  cross_insert_q;
-  logic [REQUESTS-1:0][7:0]             cross_row_q;
-  logic [REQUESTS-1:0][CHECK_W-1:0]     cross_check_q;
-  logic [REQUESTS-1:0][REF_W-1:0]       cross_data_q;
-
+  logic [BANKS-1:0]                     in_valid;
   logic [BANKS-1:0]                     in_insert;
   logic [BANKS-1:0][7:0]                in_row;
   logic [BANKS-1:0][CHECK_W-1:0]        in_check;
@@ -95,16 +92,6 @@ module ldm_bucket_table
   logic                                 order_idle;
   logic                                 idle_q;
 
-  // decode the bank of every request
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int slot = 0; slot < REQUESTS; slot++) begin
-        bank_select[bank][slot] = req_valid[slot] && req_bank[slot] == 5'(bank);
-      end
-      bank_next[bank] = |bank_select[bank];
-    end
-  end
-
   // carry the position of an insert, or the tag of a lookup
   always_comb begin
     for (int slot = 0; slot < REQUESTS; slot++) begin
@@ -115,34 +102,22 @@ module ldm_bucket_table
     end
   end
 
-  // register the requests
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cross_valid_q <= '0;
-    end else begin
-      cross_valid_q <= bank_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    cross_select_q <= bank_select;
-    cross_insert_q <= req_insert;
-    cross_row_q <= req_row;
-    cross_check_q <= req_check;
-    cross_data_q <= request_data;
-  end
-
-  // route each bank's request
+  // route each request to its bank queue
+  // The sampler presents at most one request per bank in a cycle.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      in_insert[bank] = |(cross_select_q[bank] & cross_insert_q);
+      for (int slot = 0; slot < REQUESTS; slot++) begin
+        bank_select[bank][slot] = req_valid[slot] && req_bank[slot] == 5'(bank);
+      end
+      in_valid[bank] = |bank_select[bank];
+      in_insert[bank] = |(bank_select[bank] & req_insert);
       in_row[bank] = '0;
       in_check[bank] = '0;
       in_data[bank] = '0;
       for (int slot = 0; slot < REQUESTS; slot++) begin
-        in_row[bank] |= {8{cross_select_q[bank][slot]}} & cross_row_q[slot];
-        in_check[bank] |= {CHECK_W{cross_select_q[bank][slot]}} & cross_check_q[slot];
-        in_data[bank] |= {REF_W{cross_select_q[bank][slot]}} & cross_data_q[slot];
+        in_row[bank] |= {8{bank_select[bank][slot]}} & req_row[slot];
+        in_check[bank] |= {CHECK_W{bank_select[bank][slot]}} & req_check[slot];
+        in_data[bank] |= {REF_W{bank_select[bank][slot]}} & request_data[slot];
       end
     end
   end
@@ -177,12 +152,11 @@ module ldm_bucket_table
     ldm_bank u_bank (
       .clk         (clk),
       .rst         (rst),
-      .in_valid    (cross_valid_q[bank]),
+      .in_valid    (in_valid[bank]),
       .in_insert   (in_insert[bank]),
       .in_row      (in_row[bank]),
       .in_check    (in_check[bank]),
       .in_data     (in_data[bank]),
-      .in_next     (bank_next[bank]),
       .clear_hold  (clear_hold),
       .clear_write (clear_write_q),
       .clear_row   (clear_row_q),
@@ -195,7 +169,6 @@ module ldm_bucket_table
       .res_hit     (res_hit[bank]),
       .res_tag     (res_tag[bank]),
       .res_mask    (res_mask[bank]),
-      .res_ref     (res_ref[bank]),
       .res_take    (res_take[bank]),
       .room        (tbl_room[bank]),
       .idle        (bank_idle[bank])
@@ -209,6 +182,11 @@ module ldm_bucket_table
       .wdata (ram_wdata[bank]),
       .rdata (ram_rdata[bank])
     );
+
+    // take a held hit's positions from the macro output
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      assign res_ref[bank][slot] = ram_rdata[bank][(CHECK_W+REF_W)*slot +: REF_W];
+    end
   end
 
   // reorder and dispatch
@@ -252,6 +230,8 @@ module ldm_bucket_table
     .ord_bound       (ord_bound),
     .ord_bound_job   (ord_bound_job),
     .ord_release     (ord_release),
+    .ing_beat        (ing_beat),
+    .ord_hold        (ord_hold),
     .idle            (order_idle)
   );
 

@@ -22,7 +22,7 @@ module ldm_hit_order
   input  logic [POS_W-1:0]                        smp_scan_pos,
   input  logic [1:0]                              smp_scan_job,
 
-  // bank results
+  // bank results; the positions come straight from the macro outputs
   input  logic [BANKS-1:0]                        bank_valid,
   input  logic [BANKS-1:0]                        bank_hit,
   input  logic [BANKS-1:0][TAG_W-1:0]             bank_tag,
@@ -52,44 +52,64 @@ module ldm_hit_order
   output logic [1:0]                              ord_bound_job,
   output logic                                    ord_release,
 
+  // target history guard
+  input  logic [BEAT_W-1:0]                       ing_beat,
+  output logic                                    ord_hold,
+
   output logic                                    idle
 );
 
   localparam int REQUESTS = 8;
   localparam int PLACE_W = $clog2(REQUESTS);
   localparam int ENTRIES = 1 << TAG_W;
+  localparam int JOBS = 4;
   localparam logic [POS_W-1:0] WINDOW_LAST = POS_W'(31);
+  localparam logic [POS_W-1:0] WINDOW_BACK = POS_W'(255);
+
+  // Beat numbers here keep 12 bits, as in the lanes: the lanes read only dsp_beat[11:0], and
+  // every distance compared is well under 2,048 beats.
+  localparam int HB_W = 12;
+
+  // The lanes keep the last 512 match beats. The newest beat seen here was issued two cycles
+  // before the hold register loads, and three more can be issued before the ingress stops, so
+  // the hold keeps the lanes' margin of 6 beats.
+  localparam int HOLD_LIMIT = 512 - 6;
 
   logic [REQUESTS-1:0][REQUESTS-1:0]        place;
   logic [REQUESTS-1:0]                      place_valid;
   logic [REQUESTS-1:0][TAG_W-PLACE_W-1:0]   place_high;
   logic [REQUESTS-1:0][POS_W-1:0]           place_pos;
-  logic [REQUESTS-1:0][BEAT_W-1:0]          place_beat;
   logic [REQUESTS-1:0][1:0]                 place_job;
+
+  logic                                     first_valid;
+  logic [POS_W-1:0]                         first_pos;
+  logic [HB_W-1:0]                          first_beat;
+  logic [1:0]                               first_job;
+  logic [POS_W-1:0]                         first_p;
+  logic [JOBS-1:0][HB_W-1:0]                job_beat0_q;
+  logic [JOBS-1:0][POS_W-1:0]               job_len_q;
 
   logic [ENTRIES-1:0]                       lookup_write;
   logic [ENTRIES-1:0]                       end_write;
-  logic [ENTRIES-1:0]                       miss_set;
-
   logic [ENTRIES-1:0]                       entry_busy_q;
   logic [ENTRIES-1:0]                       entry_end_q;
-  logic [ENTRIES-1:0]                       entry_miss_q;
-  logic [ENTRIES-1:0][POS_W-1:0]            entry_value_q;
-  logic [ENTRIES-1:0][BEAT_W-1:0]           entry_beat_q;
+  logic [ENTRIES-1:0][POS_W-1:0]            entry_t_q;
   logic [ENTRIES-1:0][1:0]                  entry_job_q;
 
   logic [TAG_W-1:0]                         head_q;
   logic [ENTRIES-1:0]                       head_onehot_q;
   logic                                     head_busy;
   logic                                     head_end;
-  logic                                     head_miss;
-  logic [POS_W-1:0]                         head_value;
-  logic [BEAT_W-1:0]                        head_beat;
+  logic [POS_W-1:0]                         head_t;
   logic [1:0]                               head_job;
+  logic [HB_W-1:0]                          head_beat0;
+  logic [POS_W-1:0]                         head_len;
+  logic [POS_W-1:0]                         head_p;
 
-  logic [BANKS-1:0]                         hit_match;
-  logic                                     move_q;
+  logic [BANKS-1:0]                         head_match;
+  logic                                     act_q;
   logic [BANKS-1:0]                         select_q;
+  logic                                     act_hit;
   logic [SLOTS-1:0]                         move_mask;
   logic [SLOTS-1:0][REF_W-1:0]              move_ref;
 
@@ -97,15 +117,15 @@ module ldm_hit_order
   logic [1:0]                               lane_index;
   logic                                     dsp_free;
   logic                                     ord_free;
+  logic                                     step;
   logic                                     step_end;
-  logic                                     step_miss;
-  logic                                     step_hit;
+  logic                                     drop_miss;
   logic                                     move_load;
   logic                                     retire;
 
   logic [LANES-1:0]                         dsp_valid_q;
   logic [POS_W-1:0]                         dsp_t_q;
-  logic [BEAT_W-1:0]                        dsp_beat_q;
+  logic [HB_W-1:0]                          dsp_beat_q;
   logic [1:0]                               dsp_job_q;
   logic [SLOTS-1:0][REF_W-1:0]              dsp_ref_q;
   logic [SLOTS-1:0]                         dsp_mask_q;
@@ -128,6 +148,15 @@ module ldm_hit_order
   logic [POS_W-1:0]                         bound_q;
   logic [1:0]                               bound_job_q;
 
+  logic                                     guard_load;
+  logic [HB_W-1:0]                          guard_source;
+  logic                                     guard_seen_q;
+  logic                                     guard_valid_q;
+  logic [HB_W-1:0]                          guard_beat_q;
+  logic [HB_W-1:0]                          newest_q;
+  logic [HB_W-1:0]                          guard_distance;
+  logic                                     hold_q;
+
   // place each lookup by the low bits of its tag
   // Lookups of one cycle carry consecutive tags, so no two share a place.
   always_comb begin
@@ -144,14 +173,42 @@ module ldm_hit_order
       place_valid[index] = |place[index];
       place_high[index] = '0;
       place_pos[index] = '0;
-      place_beat[index] = '0;
       place_job[index] = '0;
       for (int slot = 0; slot < REQUESTS; slot++) begin
         place_high[index] |= {(TAG_W-PLACE_W){place[index][slot]}} & req_tag[slot][TAG_W-1:PLACE_W];
         place_pos[index] |= {POS_W{place[index][slot]}} & req_pos[slot];
-        place_beat[index] |= {BEAT_W{place[index][slot]}} & req_beat[slot];
         place_job[index] |= {2{place[index][slot]}} & req_job[slot];
       end
+    end
+  end
+
+  // note each match job's first beat and length
+  // The requests of a cycle all come from one beat of one job, so any lookup among them gives
+  // the beat of job position 0. A job number is not reused while entries of its earlier job
+  // remain.
+  always_comb begin
+    first_valid = 1'b0;
+    first_pos = '0;
+    first_beat = '0;
+    first_job = '0;
+    for (int slot = REQUESTS - 1; slot >= 0; slot--) begin
+      if (req_valid[slot] && !req_insert[slot]) begin
+        first_valid = 1'b1;
+        first_pos = req_pos[slot];
+        first_beat = req_beat[slot][HB_W-1:0];
+        first_job = req_job[slot];
+      end
+    end
+  end
+
+  assign first_p = first_pos + WINDOW_LAST;
+
+  always_ff @(posedge clk) begin
+    if (first_valid) begin
+      job_beat0_q[first_job] <= first_beat - first_p[4 +: HB_W];
+    end
+    if (smp_end_valid) begin
+      job_len_q[smp_end_job] <= smp_end_len;
     end
   end
 
@@ -164,39 +221,18 @@ module ldm_hit_order
     end
   end
 
-  // collect hitless results from every bank at once
-  always_comb begin
-    miss_set = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        miss_set[entry] |= bank_valid[bank] && !bank_hit[bank] && bank_tag[bank] == TAG_W'(entry);
-      end
-    end
-  end
-
   // write the reorder buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_busy_q <= '0;
       entry_end_q <= '0;
-      entry_miss_q <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (lookup_write[entry]) begin
+        if (lookup_write[entry] || end_write[entry]) begin
           entry_busy_q[entry] <= 1'b1;
-          entry_end_q[entry] <= 1'b0;
-          entry_miss_q[entry] <= 1'b0;
-        end else if (end_write[entry]) begin
-          entry_busy_q[entry] <= 1'b1;
-          entry_end_q[entry] <= 1'b1;
-          entry_miss_q[entry] <= 1'b0;
-        end else begin
-          if (retire && head_onehot_q[entry]) begin
-            entry_busy_q[entry] <= 1'b0;
-          end
-          if (miss_set[entry]) begin
-            entry_miss_q[entry] <= 1'b1;
-          end
+          entry_end_q[entry] <= !lookup_write[entry];
+        end else if (retire && head_onehot_q[entry]) begin
+          entry_busy_q[entry] <= 1'b0;
         end
       end
     end
@@ -205,11 +241,11 @@ module ldm_hit_order
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (lookup_write[entry]) begin
-        entry_value_q[entry] <= place_pos[entry % REQUESTS];
-        entry_beat_q[entry] <= place_beat[entry % REQUESTS];
+        entry_t_q[entry] <= place_pos[entry % REQUESTS];
+      end
+      if (lookup_write[entry]) begin
         entry_job_q[entry] <= place_job[entry % REQUESTS];
       end else if (end_write[entry]) begin
-        entry_value_q[entry] <= smp_end_len;
         entry_job_q[entry] <= smp_end_job;
       end
     end
@@ -220,24 +256,24 @@ module ldm_hit_order
   always_comb begin
     head_busy = 1'b0;
     head_end = 1'b0;
-    head_miss = 1'b0;
-    head_value = '0;
-    head_beat = '0;
+    head_t = '0;
     head_job = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       head_busy |= head_onehot_q[entry] && entry_busy_q[entry];
       head_end |= head_onehot_q[entry] && entry_end_q[entry];
-      head_miss |= head_onehot_q[entry] && entry_miss_q[entry];
-      head_value |= {POS_W{head_onehot_q[entry]}} & entry_value_q[entry];
-      head_beat |= {BEAT_W{head_onehot_q[entry]}} & entry_beat_q[entry];
+      head_t |= {POS_W{head_onehot_q[entry]}} & entry_t_q[entry];
       head_job |= {2{head_onehot_q[entry]}} & entry_job_q[entry];
     end
   end
 
-  // find the bank holding the oldest entry's hit
+  assign head_beat0 = job_beat0_q[head_job];
+  assign head_len = job_len_q[head_job];
+  assign head_p = head_t + WINDOW_LAST;
+
+  // find the bank holding the oldest entry's result
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      hit_match[bank] = bank_valid[bank] && bank_hit[bank] && bank_tag[bank] == head_q;
+      head_match[bank] = bank_valid[bank] && bank_tag[bank] == head_q;
     end
   end
 
@@ -254,38 +290,40 @@ module ldm_hit_order
   end
 
   // step through the entries in tag order
-  // A hit takes two cycles: the matching bank is registered first, then its result is moved.
+  // A lookup takes two cycles: the bank holding its result is registered first, then a miss
+  // is dropped or a hit is moved.
   assign dsp_free = !(|dsp_valid_q) || |(dsp_valid_q & dsp_ready);
   assign ord_free = !ord_valid_q || ord_ready;
-  assign step_end = !move_q && head_busy && head_end && ord_free;
-  assign step_miss = !move_q && head_busy && !head_end && head_miss;
-  assign step_hit = !move_q && |hit_match;
-  assign move_load = move_q && dsp_free && ord_free && |dsp_ready;
-  assign retire = step_end || step_miss || move_load;
+  assign step = !act_q && head_busy && !head_end && |head_match;
+  assign step_end = !act_q && head_busy && head_end && ord_free;
+  assign act_hit = |(select_q & bank_hit);
+  assign drop_miss = act_q && !act_hit;
+  assign move_load = act_q && act_hit && dsp_free && ord_free && |dsp_ready;
+  assign retire = step_end || drop_miss || move_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
       head_onehot_q <= ENTRIES'(1);
-      move_q <= 1'b0;
+      act_q <= 1'b0;
       release_q <= 1'b0;
     end else begin
       if (retire) begin
         head_q <= head_q + TAG_W'(1);
         head_onehot_q <= {head_onehot_q[ENTRIES-2:0], head_onehot_q[ENTRIES-1]};
       end
-      if (step_hit) begin
-        move_q <= 1'b1;
-      end else if (move_load) begin
-        move_q <= 1'b0;
+      if (step) begin
+        act_q <= 1'b1;
+      end else if (drop_miss || move_load) begin
+        act_q <= 1'b0;
       end
       release_q <= retire;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!move_q) begin
-      select_q <= hit_match;
+    if (!act_q) begin
+      select_q <= head_match;
     end
   end
 
@@ -299,7 +337,7 @@ module ldm_hit_order
     end
   end
 
-  assign bank_take = select_q & {BANKS{move_load}};
+  assign bank_take = select_q & {BANKS{drop_miss || move_load}};
 
   // load the dispatch register
   always_ff @(posedge clk) begin
@@ -314,8 +352,8 @@ module ldm_hit_order
 
   always_ff @(posedge clk) begin
     if (move_load) begin
-      dsp_t_q <= head_value;
-      dsp_beat_q <= head_beat;
+      dsp_t_q <= head_t;
+      dsp_beat_q <= head_beat0 + head_p[4 +: HB_W];
       dsp_job_q <= head_job;
       dsp_ref_q <= move_ref;
       dsp_mask_q <= move_mask;
@@ -337,7 +375,7 @@ module ldm_hit_order
     if (step_end || move_load) begin
       ord_end_q <= step_end;
       ord_lane_q <= lane_index;
-      ord_value_q <= head_value;
+      ord_value_q <= step_end ? head_len : head_t;
       ord_job_q <= head_job;
     end
   end
@@ -360,7 +398,7 @@ module ldm_hit_order
     scan_pos_q <= smp_scan_pos;
     scan_job_q <= smp_scan_job;
     if (head_busy) begin
-      bound_src_value_q <= head_value;
+      bound_src_value_q <= head_end ? head_len : head_t;
       bound_src_window_q <= !head_end;
       bound_src_job_q <= head_job;
     end else begin
@@ -376,10 +414,55 @@ module ldm_hit_order
     bound_job_q <= bound_src_job_q;
   end
 
+  // find the window start of the oldest undispatched sample
+  // A sample on dsp_* counts until a lane takes it. A job end at the head keeps the window
+  // of the lookup before it, which is no later than that of any lookup behind it.
+  function automatic logic [HB_W-1:0] window_beat(input logic [POS_W-1:0] t,
+                                                  input logic [HB_W-1:0] beat0);
+    logic [POS_W-1:0] back;
+    back = t - WINDOW_BACK;
+    return (t[POS_W-1:8] == '0) ? beat0 : beat0 + back[4 +: HB_W];
+  endfunction
+
+  always_comb begin
+    guard_load = 1'b1;
+    if (|dsp_valid_q) begin
+      guard_source = window_beat(dsp_t_q, job_beat0_q[dsp_job_q]);
+    end else begin
+      guard_source = window_beat(head_t, head_beat0);
+      guard_load = head_busy && !head_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      guard_seen_q <= 1'b0;
+      guard_valid_q <= 1'b0;
+    end else begin
+      guard_seen_q <= guard_seen_q || guard_load;
+      guard_valid_q <= guard_load || (head_busy && guard_seen_q);
+    end
+    if (guard_load) begin
+      guard_beat_q <= guard_source;
+    end
+    newest_q <= ing_beat[HB_W-1:0];
+  end
+
+  // hold the ingress before it overwrites that window in the lanes
+  assign guard_distance = newest_q - guard_beat_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_q <= 1'b0;
+    end else begin
+      hold_q <= guard_valid_q && guard_distance >= HB_W'(HOLD_LIMIT) && !guard_distance[HB_W-1];
+    end
+  end
+
   // drive the outputs
   assign dsp_valid = dsp_valid_q;
   assign dsp_t = dsp_t_q;
-  assign dsp_beat = dsp_beat_q;
+  assign dsp_beat = BEAT_W'(dsp_beat_q);
   assign dsp_job = dsp_job_q;
   assign dsp_ref = dsp_ref_q;
   assign dsp_mask = dsp_mask_q;
@@ -396,6 +479,8 @@ module ldm_hit_order
   assign ord_bound = bound_q;
   assign ord_bound_job = bound_job_q;
 
-  assign idle = !head_busy && !move_q && !(|dsp_valid_q) && !ord_valid_q;
+  assign ord_hold = hold_q;
+
+  assign idle = !head_busy && !act_q && !(|dsp_valid_q) && !ord_valid_q && !guard_valid_q && !hold_q;
 
 endmodule
