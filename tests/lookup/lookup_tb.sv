@@ -71,6 +71,7 @@ module lookup_tb;
   logic [POS_W-1:0]     smp_end_len;
   logic [1:0]           smp_end_job;
   logic                 ord_release;
+  logic                 ord_hold;
   logic                 smp_scan_valid;
   logic [POS_W-1:0]     smp_scan_pos;
   logic [1:0]           smp_scan_job;
@@ -113,7 +114,7 @@ module lookup_tb;
     .cfg_rate_log     (cfg_rate_log),
     .cfg_min_match    (cfg_min_match),
     .smp_room         (smp_room),
-    .lane_hold        ('0),
+    .lane_hold        ({LANES{ord_hold}}),
     .table_clear      (table_clear),
     .table_clear_busy (table_clear_busy),
     .axi_init_done    (1'b1),
@@ -209,6 +210,8 @@ module lookup_tb;
     .smp_scan_pos     (smp_scan_pos),
     .smp_scan_job     (smp_scan_job),
     .ord_release      (ord_release),
+    .ing_beat         (ing_beat),
+    .ord_hold         (ord_hold),
     .table_clear      (table_clear),
     .table_clear_busy (table_clear_busy),
     .dsp_valid        (dsp_valid),
