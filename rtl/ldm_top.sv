@@ -87,6 +87,7 @@ module ldm_top
   logic [7:0]         cfg_min_match;
   logic               smp_room;
   logic [LANES-1:0]   lane_hold;
+  logic               ord_hold;
   logic               table_clear;
   logic               table_clear_busy;
   logic               axi_init_done;
@@ -220,7 +221,7 @@ module ldm_top
     .cfg_rate_log,
     .cfg_min_match,
     .smp_room,
-    .lane_hold,
+    .lane_hold(lane_hold | {LANES{ord_hold}}),
     .table_clear,
     .table_clear_busy,
     .axi_init_done,
@@ -301,6 +302,8 @@ module ldm_top
   ldm_bucket_table u_table (
     .clk(clk_table),
     .rst,
+    .ing_beat,
+    .ord_hold,
     .req_valid,
     .req_insert,
     .req_bank,
