@@ -10,7 +10,7 @@ set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Sensor clock, one clk pulse in 16 through the divider's clock gate
-set sensor_gate [get_pins -hierarchical *u_sensor_gate*u_icg/GCLK]
+set sensor_gate [get_pins -hierarchical *u_gate_sensor*u_icg/GCLK]
 create_generated_clock -name clk_sns -source [get_ports clk] -edges {1 2 33} $sensor_gate
 set_clock_uncertainty -setup 22 [get_clocks clk_sns]
 set_clock_uncertainty -hold 8 [get_clocks clk_sns]
