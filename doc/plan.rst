@@ -714,34 +714,44 @@ after 128 cycles. The workload's target contains matches longer than 16 KB.
 Size and trial synthesis
 ------------------------
 
-``LANES`` is planned at 4. The first synthesis counts the cells, and ``LANES`` is
-then set to the value in 2 to 4 whose count is nearest 80,000.
+``LANES`` was planned at 4. The first syntheses counted the cells, and ``LANES`` was then
+set to the value in 2 to 4 whose count is nearest 80,000. Every count below is the
+synthesis report's own, at 740.7 ps at the slow corner, with registers kept by name. The runs
+are recorded in the run records (trial synthesis).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 12 16 16 16
 
-   * - Figure
-     - Planned
-     - Measured
-   * - ``LANES``
+   * - Netlist
+     - ``LANES``
+     - Cells
+     - Registers
+     - Estimate
+   * - First complete RTL
      - 4
-     - to be set from the measured cell count
-   * - Cells after synthesis
-     - about 80,000
-     - to be measured
-   * - Cells after scan insertion
-     -
-     - to be measured
-   * - Flops, and scan chain length
-     -
-     - to be measured
-   * - Standard-cell area
-     - about 12,000 um2
-     - to be measured
-   * - SLVT share of cells
-     - at most 25%
-     - to be measured
-   * - Core outline
-     - 443 x 295 um
-     - to be measured at RTL freeze
+     - 186,246
+     - 33,963
+     - missed by 983 ps
+   * - Lane reduced to about 12,400 cells
+     - 4
+     - 147,840
+     - 30,165
+     - missed by 162 ps
+   * - Same RTL
+     - 2
+     - 121,011
+     - 24,650
+     - missed by 135 ps
+   * - Inferred clock gates in groups of 16 or more
+     - 2
+     - 106,300
+     - 24,818
+     - met
+
+At four lanes the block is far above both the plan and the roughly 110,000 cells that one
+sign-off run fits on the build machine, so ``LANES`` is 2. Even at two lanes the block is
+above the planned 80,000 cells. The units that exceed their estimates are the bucket table
+(its queues and result registers) and the lane, and both are being reduced. No function was
+removed and nothing was added to reach a size. The outline is derived from the netlist's
+cell area in the layout settings and is fixed at RTL freeze.
