@@ -27,7 +27,7 @@ module ldm_clock_reset
 
   localparam int RESET_STAGES = 3;
   localparam int SENSOR_DIVIDE = 16;
-  localparam int SENSOR_RESET_EDGES = 2;
+  localparam int SENSOR_RESET_EDGES = 6;
 
   // Synchronize the board reset
   logic reset_sync;
@@ -127,9 +127,10 @@ module ldm_clock_reset
   );
 
   // Hold the sensor controller in reset
-  // Its clock stops during reset, so its reset stays high over the first two clk_sns edges
-  // after release.
-  logic [1:0] sensor_edges;
+  // Its clock stops during reset, so its reset stays high over the first six clk_sns edges
+  // after release. A conversion running at the reset ends within four edges and its done
+  // pulse then falls in the controller's reset.
+  logic [2:0] sensor_edges;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -137,9 +138,9 @@ module ldm_clock_reset
       sns_rst <= 1'b1;
     end
     else begin
-      if (enable_sensor && sensor_edges != 2'(SENSOR_RESET_EDGES))
+      if (enable_sensor && sensor_edges != 3'(SENSOR_RESET_EDGES))
         sensor_edges <= sensor_edges + 1'b1;
-      sns_rst <= 3'(sensor_edges) + 3'(enable_sensor) < 3'(SENSOR_RESET_EDGES);
+      sns_rst <= 4'(sensor_edges) + 4'(enable_sensor) < 4'(SENSOR_RESET_EDGES);
     end
   end
 

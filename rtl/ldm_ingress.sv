@@ -177,7 +177,7 @@ module ldm_ingress
         read_lane <= ~read_lane;
       end
       held <= held_next;
-      in_tready <= ing_init_done && held_next != 2'd2;
+      in_tready <= ing_init_done && held_next != 2'd2 && !clear_next;
     end
   end
 
@@ -212,6 +212,11 @@ module ldm_ingress
     else
       warm <= ingress_active;
   end
+
+  // Keep the port closed from a config beat with clear until the clear is done
+  logic clear_next;
+
+  assign clear_next = state == START_CLEAR || state == WAIT_CLEAR || (apply && head.data[80]);
 
   // Sequence reset init, drain and clear
   // A config beat waits at the head until every earlier job has retired. The idle inputs
