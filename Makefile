@@ -26,17 +26,21 @@ cases:
 cases-check:
 	python3 model/make_cases.py --check
 
+# Measure the lookup latency of the hash, sampler and table path
+lookup-test:
+	bash tests/lookup/run.sh
+
 # Run the sign-off command on sources only
 signoff-function:
-	signoff run signoff/ldm.toml --only lock,design,bench --out build/signoff-function
+	signoff run signoff/ldm.toml --only lock,design,bench,mutants -j 8 --out build/signoff-function
 
 # Hold the placed design's constraints and taps to the limits
 signoff-early: place
 	signoff run signoff/ldm.toml --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff-early
 
 # Everything that CI runs, with a count at the end
-CI_CHECKS = model-test cases-check signoff-function synth place layout-check signoff-early eqcheck-layout
+CI_CHECKS = model-test cases-check lookup-test xcheck signoff-function synth place layout-check signoff-early eqcheck-layout
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 
-.PHONY: help model-test cases cases-check signoff-function signoff-early ci
+.PHONY: help model-test cases cases-check lookup-test signoff-function signoff-early ci
