@@ -31,14 +31,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Outline
-# Macros: 40 x 16.72 x 84 + 8 x 33.25 x 46.8 + 18 x 24 = 56179 + 12449 + 432 = 69060 um2.
-# Cells: 26327 um2, the LEF area of the trial netlist (188,787 cells at four lanes).
-# Core at 62%: (69060 + 26327) / 0.62 = 153850 um2, and at 3:2 that is 480.4 x 320.3 um.
-# Snapped to 8896 sites of 0.054 um and 1186 rows of 0.27 um: 480.384 x 320.220 um.
+# Macros: 36 x 16.72 x 84 + 4 x 33.25 x 46.8 + 18 x 24 = 50561 + 6224 + 432 = 57218 um2.
+# Cells: 13062 um2, the LEF area of the two-lane netlist (92,349 cells).
+# Core at 62%: (57218 + 13062) / 0.62 = 113355 um2, and at 3:2 that is 412.35 x 274.90 um.
+# Snapped to 7636 sites of 0.054 um and 1018 rows of 0.27 um: 412.344 x 274.860 um (62.0%).
 # Margins of 6.48 um (west, east) and 4.32 um (south, north) keep the core origin on the
-# 2.16 um grid where rows and M4 tracks meet, and keep the die at 3:2 (493.344 x 328.860 um).
-export CORE_AREA = 6.48 4.32 486.864 324.54
-export DIE_AREA = 0 0 493.344 328.86
+# 2.16 um grid where rows and M4 tracks meet, and keep the die at 3:2 (425.304 x 283.500 um).
+export CORE_AREA = 6.48 4.32 418.824 279.18
+export DIE_AREA = 0 0 425.304 283.5
 
 # Floorplan
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl

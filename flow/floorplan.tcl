@@ -53,22 +53,23 @@ if {$::fp(lanes) < 2 || $::fp(lanes) > 4} {
 
 # Channel widths
 # Pair channel, between two banks whose pins face each other: two macro row halos (4 um)
-# plus 6.8 um of rows, or 571 um2 along the 84 um edge. The two banks' logic (2 x 375 cells
-# at 0.15 um2) and up to five hold buffers on each of 2 x 137 inputs (BUFx2, 0.073 um2) need
-# 212 um2, 37% of it. The 534 pins leave on their own M4 tracks, and the 10.8 um give 300 M3
-# and 225 M5 tracks for the about 280 request, write and hit wires that run along the channel.
-set ::fp(pair_channel) 10.8
+# plus 4.64 um of rows, or 390 um2 along the 84 um edge. The two banks' logic (2 x 610 cells
+# at 0.14 um2) and up to five hold buffers on each of 2 x 137 inputs need about 270 um2, and
+# the rest spills into the row channel. The 534 pins leave on their own M4 tracks, and the
+# 8.64 um give 240 M3 and 180 M5 tracks for the about 280 wires that run along the channel.
+set ::fp(pair_channel) 8.64
 # Centre channel: the sensor (18 um), its 4 um halo on both sides and the 2 um macro row halos.
 set ::fp(center_channel) 30.24
-# Row channel, between the bank rows: the eight request buses (8 x 80 wires) run along it on
-# M2, M4 and M6, which give about 1,100 tracks in 17 um, and the request registers sit in it.
-# It shares the height that the macros leave with the gap under the lane band. A 60% share
-# overflowed more in global routing of the trial netlist than half (2,327 against 1,604).
-set ::fp(row_channel_min) 17.28
+# Row channel, between the bank rows, holds the request registers. The eight request buses
+# (8 x 80 wires) run along it on M2 and M4, and above the banks on M6. It takes half the
+# height that the bank rows and the lane band leave, and the gap under the history pairs
+# the other half.
+set ::fp(row_channel_min) 10.8
 set ::fp(row_channel_share) 0.5
-# East strip: the merger (5,000 cells, 750 um2) at under 15% of 21.6 x 295 um, with the seq_
-# pins on its edge and the 67 sw_ pins (0.288 um apart, 19.3 um) at its south end.
-set ::fp(east_strip) 21.6
+set ::fp(lane_gap_min) 6.48
+# East strip: the merger (1,360 registers, about 800 um2) at under 30% of 12.96 x 275 um,
+# with the seq_ pins on its edge and the 67 sw_ pins at its south end.
+set ::fp(east_strip) 12.96
 # West strip: whatever the table leaves, at least 30 um for the ingress, hash and sampler.
 set ::fp(west_strip_min) 30.0
 
@@ -80,7 +81,7 @@ set ::fp(table_x) [expr {$::fp(core_x0) + [snap_down [expr {$::fp(core_x1) - $::
 if {$::fp(table_x) - $::fp(core_x0) < $::fp(west_strip_min)} {
   error "floorplan: the core is too narrow, the west strip would be [expr {$::fp(table_x) - $::fp(core_x0)}] um"
 }
-set ::fp(free_h) [expr {$::fp(core_y1) - $::fp(core_y0) - 2 * $::fp(bank_h) - 2 * $::fp(line_h)}]
+set ::fp(free_h) [expr {$::fp(core_y1) - $::fp(core_y0) - 3 * $::fp(bank_h)}]
 set ::fp(row_channel) [expr {max($::fp(row_channel_min), $::fp(free_h) * $::fp(row_channel_share))}]
 set ::fp(south_y) $::fp(core_y0)
 set ::fp(north_y) [expr {$::fp(core_y0) + [snap_up [expr {$::fp(bank_h) + $::fp(row_channel)}] $::fp(macro_grid_y)]}]
@@ -88,15 +89,16 @@ set ::fp(table_top) [expr {$::fp(north_y) + $::fp(bank_h)}]
 set ::fp(table_cx) [expr {$::fp(table_x) + $::fp(table_w) / 2.0}]
 set ::fp(table_cy) [expr {($::fp(south_y) + $::fp(table_top)) / 2.0}]
 
-# Lane band: one slice per lane across the table's width, macros flush with the north edge
+# Lane band: one slice per lane across the table's width, macros flush with the north edge.
+# Each slice holds its history pair and its line-buffer pair, each pair facing a channel of
+# its own, so the band is only as tall as a history macro.
 set ::fp(slice_w) [snap_down [expr {$::fp(table_w) / $::fp(lanes)}] $::fp(site)]
-set ::fp(lane_channel) [snap_down [expr {($::fp(slice_w) - 2 * $::fp(bank_w) - $::fp(line_w)) / 2.0}] $::fp(site)]
+set ::fp(lane_channel) [snap_down [expr {($::fp(slice_w) - 2 * $::fp(bank_w) - 2 * $::fp(line_w)) / 3.0}] $::fp(site)]
 set ::fp(history_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(core_y1) - $::fp(core_y0) - $::fp(bank_h)}] $::fp(macro_grid_y)]}]
-set ::fp(line_upper_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(core_y1) - $::fp(core_y0) - $::fp(line_h)}] $::fp(macro_grid_y)]}]
-set ::fp(line_lower_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(line_upper_y) - $::fp(core_y0) - $::fp(line_h)}] $::fp(macro_grid_y)]}]
-set ::fp(lane_gap) [expr {$::fp(line_lower_y) - $::fp(table_top)}]
-if {$::fp(lane_gap) < 10.0} {
-  error "floorplan: only $::fp(lane_gap) um between the table and the lane band"
+set ::fp(line_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(core_y1) - $::fp(core_y0) - $::fp(line_h)}] $::fp(macro_grid_y)]}]
+set ::fp(lane_gap) [expr {$::fp(history_y) - $::fp(table_top)}]
+if {$::fp(lane_gap) < $::fp(lane_gap_min)} {
+  error "floorplan: only $::fp(lane_gap) um between the table and the history macros"
 }
 
 # Sensor at the table's centre, with its keep-outs
@@ -107,6 +109,6 @@ set ::fp(sensor_clock_keepout) 10.0
 
 puts "floorplan: core [format %.3f [expr {$::fp(core_x1) - $::fp(core_x0)}]] x [format %.3f [expr {$::fp(core_y1) - $::fp(core_y0)}]] um, $::fp(lanes) lanes"
 puts "floorplan: west strip [format %.3f [expr {$::fp(table_x) - $::fp(core_x0)}]] um, table [format %.3f $::fp(table_w)] um from x [format %.3f $::fp(table_x)], east strip $::fp(east_strip) um"
-puts "floorplan: bank rows at y $::fp(south_y) and [format %.3f $::fp(north_y)], lane band from y [format %.3f $::fp(line_lower_y)]"
-puts "floorplan: row channel [format %.3f [expr {$::fp(north_y) - $::fp(south_y) - $::fp(bank_h)}]] um, gap under the lane band [format %.3f $::fp(lane_gap)] um"
+puts "floorplan: bank rows at y $::fp(south_y) and [format %.3f $::fp(north_y)], lane band from y [format %.3f $::fp(history_y)]"
+puts "floorplan: row channel [format %.3f [expr {$::fp(north_y) - $::fp(south_y) - $::fp(bank_h)}]] um, gap under the history macros [format %.3f $::fp(lane_gap)] um"
 puts "floorplan: lane slice [format %.3f $::fp(slice_w)] um with channels of [format %.3f $::fp(lane_channel)] um"

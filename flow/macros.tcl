@@ -57,7 +57,7 @@ foreach index [lsort -integer [dict keys $banks]] {
   place_at [dict get $banks $index] $x $y [expr {$side ? "R0" : "MY"}]
 }
 
-# Lane slices, lane 0 in the west: history pair facing its channel, line buffers stacked east of it
+# Lane slices, lane 0 in the west: history pair, then line-buffer pair, each facing its channel
 foreach lane [lsort -integer [dict keys $history]] {
   set slice_x [expr {$::fp(table_x) + $lane * $::fp(slice_w)}]
   set pair [lsort -command by_name [dict get $history $lane]]
@@ -68,8 +68,8 @@ foreach lane [lsort -integer [dict keys $history]] {
   place_at [lindex $pair 0] $slice_x $::fp(history_y) MY
   place_at [lindex $pair 1] [expr {$slice_x + $::fp(bank_w) + $::fp(lane_channel)}] $::fp(history_y) R0
   set buffer_x [expr {$slice_x + 2 * ($::fp(bank_w) + $::fp(lane_channel))}]
-  place_at [lindex $buffers 0] $buffer_x $::fp(line_upper_y) R0
-  place_at [lindex $buffers 1] $buffer_x $::fp(line_lower_y) R0
+  place_at [lindex $buffers 0] $buffer_x $::fp(line_y) MY
+  place_at [lindex $buffers 1] [expr {$buffer_x + $::fp(line_w) + $::fp(lane_channel)}] $::fp(line_y) R0
 }
 
 # Sensor in the centre channel
