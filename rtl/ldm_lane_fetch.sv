@@ -105,8 +105,9 @@ module ldm_lane_fetch
   end
 
   // stage 2: how far the candidate may read
-  // The read-ahead starts at 8 lines and grows by one line per line consumed, so a short
-  // extension fetches little and a long one reaches the whole partition.
+  // The read-ahead starts at 24 lines, enough for the backward window and most short matches
+  // in one NoC round trip, and grows by one line per line consumed up to the whole partition.
+  // It is rounded up to a 256-byte group end so that a streaming candidate reads whole groups.
   logic [6:0]  part_lines;
   logic [16:0] ring_limit;
   logic [16:0] grow_limit;
@@ -118,7 +119,8 @@ module ldm_lane_fetch
   always_comb begin
     part_lines = (part_mode == 2'd0) ? 7'd64 : (part_mode == 2'd1) ? 7'd32 : 7'd16;
     ring_limit = 17'(look_front) + 17'(part_lines);
-    grow_limit = 17'(look_front) + 17'(look_front) - 17'(look_first) + 17'd8;
+    grow_limit = 17'(look_front) + 17'(look_front) - 17'(look_first) + 17'd24;
+    grow_limit = grow_limit + 17'(2'd0 - 2'(line_base[1:0] + grow_limit[1:0]));
   end
 
   always_ff @(posedge clk) begin
