@@ -11,8 +11,9 @@ into one sequence stream for the entropy coder. The block also runs the analog t
 PVT sensor and reports its codes to the power manager.
 
 The block is signed off flat in ASAP7 at 1.35 GHz, as the level ``ldm`` with the top
-module ``ldm_top``. Its sizing parameter is ``LANES``, the number of match lanes
-(planned 4, allowed 2 to 4). Every figure below is for 4 lanes unless stated. The
+module ``ldm_top``. Its sizing parameter is ``LANES``, the number of match lanes. It was
+planned at 4, the hand-off requirements allow 2 to 4, and trial synthesis set it to 2
+(see *Size and trial synthesis*). Every figure below is for two lanes unless stated. The
 ports, formats and reset behavior are given in the block interface document, and the
 targets are those of the hand-off requirements, section *Targets*.
 
@@ -29,19 +30,24 @@ leave and return on the north edge.
    throughput and flags the sampled ones.
 3. The sampler issues up to eight bucket requests per cycle, in sample order, to
    distinct banks. Lookups get an order tag.
-4. Each of the 32 banks queues its requests, reads its bucket, compares the four
-   checksums beside the macro and, for an insert, writes the shifted bucket back.
-   Only hits leave the bank.
-5. The hit order stage puts the results back in tag order and dispatches the
-   samples with candidates to the lanes in sample order. The choice of lane is free.
-6. A lane takes the samples of its queue one at a time and in order. Every candidate
-   of the sample under work fetches its own reference lines into the lane's line
-   buffer and is extended backward and forward against the lane's target history.
-   The lane reports the sample's winner, or that it had none.
+4. Each of the 32 banks queues up to two requests, reads its bucket and compares the
+   four checksums beside the macro. An insert writes the shifted bucket back. A
+   lookup's result, hit or miss, stays in its bank until the hit order retires the
+   lookup's tag, and the bank serves nothing else meanwhile.
+5. The hit order steps through the tags in sample order. It drops a miss, and it
+   moves a hit from its bank's macro output into the dispatch register, from which
+   the lowest lane with room takes it. It also holds the ingress while the oldest
+   sample not yet taken by a lane is about to lose its backward window from the
+   lanes' target history (``ord_hold``).
+6. A lane queues up to four samples and works on one of them at a time, in order.
+   Every candidate of the sample under work fetches its own reference lines into the
+   lane's line buffer and is extended backward and forward against the lane's target
+   history. The lane reports the sample's winner, or that it had none.
 7. The merger decides the samples in order, merges the accepted matches with the
    short-window records and sends one sequence per beat. It also sends the lanes a
-   frontier, and a lane drops any of its samples whose position lies before it, the
-   one under work included.
+   frontier, and a lane drops any of its samples whose position lies before it. When
+   the oldest sample has a sure end, the merger keeps that sample in a register of
+   its own and retires the samples behind it whose positions lie below its sure end.
 
 
 Function rules
@@ -128,15 +134,20 @@ prefix of the target. A record keeps its own offset. After the last match one mo
 sequence carries ``literal_length = job_len - previous end``, match length 0,
 offset 0 and TLAST. A job with no matches gives that one sequence only.
 
-**Early drop.** The merger's frontier is ``last_end``, or the sure end of the oldest
-undecided sample when a lane has reported one. A sure end means that a candidate of
-that sample has matched forward at least to it, and that it is at least
-``p + min_match``. A lane drops every sample with a position before the frontier and
-fetches nothing more for it. This never changes the output. Such a candidate qualifies
-(``f >= 31 + min_match``), the sample's winner then ends at or after the sure end,
-and since ``s' <= p`` the sample is accepted with ``last_end`` at or after the sure
-end, so every dropped sample would have been discarded. The rule does not depend on
-read latency.
+
+**Early drop.** A sample has a sure end when one of its candidates has matched forward
+at least to that end and the end is at least ``p + min_match``. Such a candidate
+qualifies (``f >= 31 + min_match``), so the sample's winner ends at or after the sure
+end. If the oldest undecided sample of a job has a sure end and ``p >= last_end``, it
+will be accepted with ``last_end`` at or after its sure end, since ``s' <= p``, and
+every later sample of the job with a position below the sure end will be discarded.
+The merger's frontier is that sure end while it keeps such a sample, and ``last_end``
+otherwise. A sample with ``p < last_end`` never sets the frontier, because it is
+discarded and its candidates do not count. A lane drops every sample below the
+frontier and fetches nothing more for it, except the kept sample under work in its
+own lane, and the merger retires the dropped samples without waiting for their lane
+results. Every dropped sample would have been discarded, and the rule does not
+depend on read latency, so the output does not change.
 
 
 Units
@@ -152,8 +163,8 @@ Units
      - Cells (estimate)
    * - Ingress
      - ``ldm_ingress``
-     - Port registers, job kinds, config registers, positions, drain and clear
-       sequencing, ingress hold
+     - Two-beat port register, job kinds, config registers, positions, drain and
+       clear sequencing, ingress hold, at most four match jobs in flight
      - 3,000
    * - Gear hash
      - ``ldm_gear_hash``
@@ -161,26 +172,27 @@ Units
      - 24,000
    * - Sampler
      - ``ldm_sampler``
-     - Beat FIFO, bucket index and checksum, order tags, up to eight requests per
-       cycle
+     - Held beat and four-beat queue, bucket index and checksum, order tags, up to
+       eight requests per cycle, job ends and scan progress
      - 4,000
    * - Bucket table
      - ``ldm_bucket_table``
-     - 32 bank queues, arbitration, insert read-modify-write, clear, checksum
-       compare beside each bank, hit reorder and dispatch
+     - Request crossbar, 32 two-entry bank queues, insert read-modify-write, clear,
+       checksum compare beside each bank, hit order with dispatch and ``ord_hold``
      - 12,000
-   * - Match lane (x4)
+   * - Match lane (x2)
      - ``ldm_lane``
-     - Candidate queue, line fetch, line buffer, target history, backward and
-       forward extension, sure end
-     - 4 x 7,000
+     - Four-entry sample queue, line fetch, line buffer, target history, backward
+       and forward extension, sure end, lane hold
+     - 2 x 7,000
    * - Read master
      - ``ldm_axi_read``
      - AXI4 read address arbitration, read data routing by ID, discard window
      - 2,500
    * - Merger
      - ``ldm_merger``
-     - Order FIFO, LDM selection, merge with records, sequence formation, frontier
+     - Order FIFO, kept sure sample, LDM selection, merge with records, sequence
+       formation, frontier
      - 5,000
    * - Sensor controller
      - ``ldm_sensor_ctrl``
@@ -188,12 +200,14 @@ Units
      - 500
    * - Clocks and resets
      - ``ldm_clock_reset``
-     - Reset synchronizer and distribution, unit clock gates, sensor clock divider
+     - Reset synchronizer and distribution, unit clock gates, sensor clock divider,
+       sensor reset
      - 500
 
-The total is about 80,000 cells before scan. SRAMs, clock gates and synchronizers
-are instantiated only through the wrappers ``ldm_sram_256x128``,
-``ldm_sram_64x256``, ``ldm_clock_gate`` and ``ldm_sync``.
+The estimates add up to about 80,000 cells at four lanes and 65,500 at two, before
+scan. The synthesized counts are given in *Size and trial synthesis*. SRAMs, clock
+gates and synchronizers are instantiated only through the wrappers
+``ldm_sram_256x128``, ``ldm_sram_64x256``, ``ldm_clock_gate`` and ``ldm_sync``.
 
 
 Pipeline
@@ -228,23 +242,29 @@ budgeted at 9 cycles against the limit of 11.
      - Sample flags, bucket index and checksum of all 16 positions
      - West strip
    * - 6
-     - Up to eight requests registered at the table's west edge
-     - Table west edge
+     - Up to eight requests registered, and passed through the crossbar into the
+       bank queues
+     - Row channel
    * - 7
-     - Bank queue loads its request
+     - Queue head issued, SRAM read at the edge
      - Pair channel
    * - 8
-     - Bank arbitration, SRAM read at the edge
+     - Checksum compare of the four slots on the macro output, result registered
+       in the bank
      - Pair channel
    * - 9
-     - Checksum compare of the four slots, hits registered
+     - Checksum result held in the bank
      - Pair channel
    * - 10
-     - Hits registered under the lane band
-     - Lane channel
+     - Hit order registers which bank holds the oldest result
+     - Table
    * - 11
-     - Hit dispatched to a lane's candidate queue
-     - North band
+     - Hit moved from the macro output into the dispatch register
+     - Table to lane band
+
+A lane takes the dispatched sample in the cycle after it is loaded. The hit order
+handles one tag per two cycles (cycles 10 and 11), which is twice the 0.25 samples per
+cycle of the throughput target.
 
 **State loop.** With p the last position of one beat, the next beat's last hash is
 ``h(p+16) = (h(p) << 16) + S``, where
@@ -261,17 +281,22 @@ would give 9 but doubles the request crossbar, which is already the table's larg
 logic.
 
 **Bank read.** The read cycle spends 218 ps in the macro. The checksum compare sits
-on the macro's output, so the 128-bit bucket never crosses the macro field, and only
-the hits (four 21-bit positions and a mask) travel north, registered once in the pair
-channel and once under the lane band.
+on the macro's output, so the 128-bit bucket never crosses the macro field. The
+bank registers the hit mask and the tag. A held hit reads its row again every
+cycle, so its four 21-bit positions stay on the macro output, and the hit order
+moves them through a 32-to-1 select straight into the dispatch register. That path
+starts at the macro's clock and crosses the field, so it is checked in placed timing
+at the slow corner (see the design review, case 11).
 
 **Port registers.** Outputs leave from registers and inputs enter registers, with no
 logic between. A ready input drives the load enable of its own output registers (a
 two-entry skid buffer), so ``seq_`` and ``m_axi_ar`` can move a beat every cycle.
 
-**Insert.** An insert occupies its bank for two cycles (read, then write on the next
-edge). A second request to that bank waits one cycle and reads the written bucket,
-without a bypass.
+**Bank occupancy.** Every request occupies its bank for two cycles. A lookup reads
+and then compares, and an insert reads and then writes the shifted bucket on the
+next edge. A second request to the bank waits and reads the written bucket, without
+a bypass. A lookup then keeps the bank until the hit order retires its tag, which
+keeps every bank's requests in sample order across jobs.
 
 
 Memories
@@ -295,16 +320,16 @@ Memories
      - ``fakeram_256x128``
      - 2 per lane
      - 16.72 x 84
-     - Last 8 KB of target, even and odd beats
+     - Last 8 KB (512 beats) of target, even and odd beats
    * - Line buffer
      - ``fakeram7_64x256``
      - 2 per lane
      - 33.25 x 46.8
      - 64 lines of 64 bytes, low and high 32 bytes
 
-At 4 lanes that is 32 + 8 = 40 ``fakeram_256x128`` and 8 ``fakeram7_64x256``, or 48
-macros. Their area is 40 x 1,404.5 + 8 x 1,556.1 = 68,628 um2, and with the
-18 x 24 um sensor 69,060 um2.
+At two lanes that is 32 + 4 = 36 ``fakeram_256x128`` and 4 ``fakeram7_64x256``, or
+40 macros. Their area is 36 x 1,404.5 + 4 x 1,556.1 = 56,786 um2, and with the
+18 x 24 um sensor 57,218 um2.
 
 All macros are single-port and give read data in the cycle after the read. Each
 lane's history writes every target beat into one of its two macros (even beats to
@@ -321,11 +346,17 @@ backward part, then lines forward as the comparison reaches them. Reads are
 64-byte-aligned INCR bursts of up to four lines that never cross a 256-byte boundary
 or the reference's ends. A lane issues a read only when its line buffer has room for
 the whole burst, so ``m_axi_rready`` is held high. The read port carries at most one
-line per cycle. Inside a long match the oldest sample's winning candidate streams at
-16 bytes per cycle, one line every four cycles, and the later samples in the other
-lanes are dropped as its sure end passes them. Four lanes streaming at that rate
-fill the port. Whether the port holds with an edit every 1,024 bytes, or with four
-long candidates per sample, is measured by workload runs (see the design review).
+line per cycle.
+
+The candidates of the sample under work share the lane's 64 lines. A candidate reads
+ahead by 24 lines at first, which covers the backward window and most short matches
+in one NoC round trip, and its read-ahead grows by one line for every line it
+consumes, up to its share of the buffer. Inside a long match the oldest sample's
+winning candidate streams at 16 bytes per cycle, one line every four cycles, which
+needs 32 lines in flight at a 128-cycle read latency. The later samples are dropped
+as its sure end passes them. Because a lane works on one sample at a time, the reads
+in flight at any moment belong to at most two samples, and the number of reads that
+each lane keeps in flight sets the match rate that the block reaches.
 
 
 Queue and buffer sizes
@@ -333,7 +364,8 @@ Queue and buffer sizes
 
 The sizes follow from the throughput target of 16 bytes per cycle at one sample per
 64 positions, which is 0.25 samples per cycle, and from the 128-cycle read latency of
-the sustained workload. In one read latency 128 x 0.25 = 32 samples arrive.
+the sustained workload. In one read latency 128 x 0.25 = 32 samples arrive. The lane
+sizes are per lane.
 
 .. list-table::
    :header-rows: 1
@@ -345,53 +377,59 @@ the sustained workload. In one read latency 128 x 0.25 = 32 samples arrive.
    * - Sampler requests
      - 8 per cycle
      - Latency limit, see *Pipeline*.
-   * - Sampler beat FIFO
-     - 8 beats room
-     - ``smp_room`` falls when fewer than 8 beats fit. Up to 6 beats (the
-       ``in_tready`` register, the port register and 4 hash stages) are already
-       on their way when the ingress sees it.
+   * - Sampler beat queue
+     - 1 held and 4 queued beats
+     - The ingress reads ``smp_room`` in the cycle it issues a beat, so the room
+       is high only while the held beat, the queued beats, the 4 beats in the hash
+       stages and the one being issued fit in 5 places.
    * - Bank queue
-     - 4 per bank
-     - Covers the two-cycle insert occupancy plus the two cycles between the room
-       signal and a request's arrival, so a bank under a run of requests is busy
-       every cycle. The average load is 0.25 / 32, under 1% of a bank.
+     - 2 per bank
+     - A request takes two cycles in its bank, and the room signal is granted one
+       cycle ahead, counting the request presented in that cycle. Two entries keep
+       a bank under a run of requests busy. The average load is 0.25 / 32, under 1%
+       of a bank.
    * - Lookup tags
      - 32
      - 8 requests per cycle times the 4 cycles from request register to result
        (cycles 6 to 9), so a dense burst never waits for a tag.
    * - Hit reorder
      - 32 entries
-     - One per tag. Results of later tags wait there while an earlier one sits in
-       a busy bank.
-   * - Lane candidate queue
-     - 8 samples
-     - At a match start the 32 samples of one read latency all hit before the
-       oldest sample's lines return. Spread over 4 lanes that is 8 per lane.
+     - One per tag. A result waits in its bank, and the entry holds what the hit
+       order needs to retire it in order.
+   * - Lane sample queue
+     - 4 samples
+     - The sample under work and three behind it. A full queue stops the
+       dispatch, and the tags and then the ingress wait behind it, which costs
+       throughput but does not change the output. Four places met the lane's
+       cell budget.
    * - Merger order FIFO
-     - 64 entries
-     - Holds every dispatched sample until it is decided: 4 lanes x (8 queued +
-       1 under work + 1 result) = 40, and the rest for job ends.
+     - 2 entries
+     - Plus the kept sample's register and one result buffer per lane. Entries
+       behind a kept sample leave at one per cycle, so the FIFO only has to
+       cover the register delay of the order path.
    * - Line buffer
      - 64 lines
      - A candidate streaming at 16 bytes per cycle uses 0.25 lines per cycle, so
        32 lines are in flight over 128 cycles. Another 32 hold the lines under
        comparison and those landing, 4 KB in all, which is two 64 x 256 macros.
    * - Target history
-     - 8 KB
+     - 8 KB (512 beats)
      - A sample is decided about 150 cycles after its last byte entered (the
        pipeline, the dispatch and one read), and its backward window reaches 286
        bytes before p. The extension runs at the ingress rate and cannot catch up,
        so a lane needs 150 x 16 + 286 = about 2.7 KB behind the ingress. 8 KB keeps
        reads of up to about 460 cycles from holding the ingress.
    * - History guard
-     - 8 beats
-     - A lane raises its hold when the write pointer comes within 8 beats (128
-       bytes) of the oldest byte it still needs. The hold register, the
-       ``in_tready`` register and the up to 4 stages from the port to the history
-       write let at most 6 more beats in.
+     - 6 beats
+     - A lane raises ``lane_hold`` when the newest match beat it has counted is 506
+       beats past the oldest beat it still has to read. The hit order raises
+       ``ord_hold`` at the same distance for the backward window of the oldest
+       sample not yet taken by a lane. The hold sources, the hold register and the
+       ingress register let at most 6 more beats in, so no needed beat is
+       overwritten in the 512-beat history.
 
-At the slowest allowed NoC (1,024 cycles) the history and the candidate queues hold
-the ingress, so throughput falls, but the output does not change.
+At the slowest allowed NoC (1,024 cycles) the history and the lane queues hold the
+ingress, so throughput falls, but the output does not change.
 
 
 Progress and deadlock
@@ -402,30 +440,36 @@ progress.
 
 * Requests leave the sampler in sample order and every bank serves its queue in
   sample order, so the oldest sample is never behind a later one in a bank.
-* Hits are reordered by tag and dispatched in sample order, and each lane serves its
-  queue in order. The oldest undecided sample is therefore at the head of its lane,
-  and the sample under work owns the whole line buffer.
+* Results are retired by tag and dispatched in sample order, and each lane serves
+  its queue in order. The oldest undecided sample is therefore at the head of its
+  lane, and its candidates share the lane's whole line buffer.
 * Its reads return within 1,024 cycles (an integration requirement on the NoC).
 * The bytes of its backward window and of its running forward comparison are behind
   the ingress. A lane holds the ingress only for the oldest target byte that it
   still has to read, so that hold always releases.
-* Once it has a sure end, every later sample before that end is dropped early,
-  which frees the lane queues, the tags and the sampler FIFO, and the ingress moves
-  again.
+* ``ord_hold`` waits for a lane to take the oldest undispatched sample. Every sample
+  ahead of it in the lanes is older, so each of them either needs only bytes already
+  issued or lies below the frontier of a kept sample and is dropped, and a lane
+  frees a place.
+* Once the oldest sample has a sure end, the merger keeps it and retires every later
+  sample below that end at once, one per cycle, while the lanes drop those samples
+  and throw no work at them. That frees the order path, the tags and the sampler
+  queue, and the ingress moves again.
 
 The limit is the window before a sure end is known. The oldest sample needs target
-bytes up to ``p + min_match``, and every sample that hits between p and that point,
-plus the pipeline lag of 11 cycles (176 bytes), must fit between the ingress and the
-lanes. That space is 32 queued and 3 more samples under work in the lanes, 32 tags,
-and 8 beats (128 bytes) of sampler FIFO. At ``min_match`` 255 the window is 431
-bytes, so about 67 hit samples within about 300 bytes, one every 4.5 positions or 14
-times the densest sampling rate, would hold the ingress while the oldest sample still
-waits for bytes behind the hold, and the block would stop. Ordinary data stays far
-below that density, but data built to sample and hit densely can reach it. This is a
-listed weakness of the design.
+bytes up to ``p + min_match``, and every sample looked up between p and that point,
+hit or miss, plus the pipeline lag of 11 cycles (176 bytes), must fit between the
+ingress and the lanes. That space is 32 tags, the dispatch register, 4 samples in each
+of the two lanes, and 9 beats (144 bytes) in the sampler and the hash. At
+``min_match`` 255 the window is 431 bytes, so about 41 samples within the remaining
+287 bytes, one every 7 positions or about 9 times the densest sampling rate, would
+hold the ingress while the oldest sample still waits for bytes behind the hold, and
+the block would stop. Ordinary data stays far below that density, but data built to
+sample densely can reach it. This is a listed weakness of the design.
 
 Progress also relies on the neighbors. ``seq_tready`` must rise in time, and the
-short-window matcher must send each match job's record packet.
+short-window matcher must send each match job's record packet without waiting for the
+block.
 
 
 Clocks, resets and modes
@@ -456,19 +500,24 @@ forwarded on ``pm_clk``, a generated clock on that port, and the other ``pm_``
 outputs are constrained against it, so the power manager and the hand-off views see
 the sensor clock at the boundary.
 
-The unit clock gates (hash and sampler, bucket table, each lane, merger) sit near the
-clock root and close when no job is active and the unit has drained. The port
-registers, the configuration, the gate enables, the divider and the sensor
-controller stay clocked. A gate's enable is registered and equals
-``unit_active | rst``, and its test enable is ``test_mode``.
+The unit clock gates (hash and sampler, bucket table, each lane, merger) close when
+no job is in flight and the unit has drained. The port registers, the configuration,
+the read master, the gate enables, the divider and the sensor controller stay
+clocked. A gate's enable is registered and is the OR of the reset, the jobs in flight
+and the unit's own activity, and its test enable is ``test_mode``.
+
+Synthesis also infers clock gates, one for each group of 16 or more flops that share
+a load enable, behind the unit gates or on the root. It ties their test enable low,
+so the layout flow connects the test enable of every inferred gate to ``test_mode``
+in the scan swap step. Otherwise scan shift could not clock the flops behind them.
 
 **Reset.** ``rst_n`` is asynchronous at the pin. It passes the two-flop synchronizer
-and a registered distribution of at most 5 stages, and every register then has a
-synchronous reset, because no ASAP7 scan flop has an asynchronous one. Since the
-distributed reset is ORed into every unit gate enable, every register in the ``clk``
-domain sees clock edges during reset. The reset reaches every register within 8
-cycles (2 synchronizer stages, at most 5 distribution stages and the gate-enable
-register). The minimum length of 16 ``clk`` cycles leaves every register at least 8
+and a registered distribution of 3 stages, and every register then has a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one. Since the distributed
+reset is ORed into every unit gate enable, every register in the ``clk`` domain sees
+clock edges during reset. The reset reaches every register within 8 cycles (2
+synchronizer stages, 3 distribution stages, the gate-enable register and the first
+gated edge). The minimum length of 16 ``clk`` cycles leaves every register at least 8
 edges in reset, which clears the hash pipeline, the queues and the port handshakes.
 
 The sensor clock gate is the exception. Its enable is forced low during reset, so
@@ -482,38 +531,47 @@ still return. No port accepts a transfer until both are done.
 
 **Modes.** The modes are ``func`` and ``shift`` (scan shift at 100 MHz, with
 ``scan_en`` and ``test_mode`` high). In shift mode every clock gate is open, the
-sensor gate included, so the sensor controller shifts on ``clk``.
+inferred gates and the sensor gate included, so the sensor controller shifts on
+``clk``.
 
 
 Scan
 ----
 
 Full scan is inserted after synthesis in 16 chains of balanced length (within one
-flop), with ``scan_in`` and ``scan_out`` at the west end of the south edge. The
-chains are stitched by location after placement, so that each chain takes flops that
-lie near each other and its wires stay short. A lockup latch is inserted wherever a chain passes
-from one clock-gate group to another (the ungated root, hash and sampler, table, each
-lane, merger and the sensor controller), because the groups' clock insertion delays
-differ and shift hold would otherwise depend on them. Chain length is the flop count
-divided by 16, measured after synthesis.
+flop), with ``scan_in`` and ``scan_out`` at the west end of the south edge. Every
+flop is swapped for its scan twin after the floorplan, and the chains are stitched by
+location after a first global placement, so that each chain takes flops that lie
+near each other and its wires stay short. A chain finishes one unit clock before it
+moves to the next, and a lockup latch is inserted wherever it passes from one unit
+clock to another (the ungated root, hash and sampler, table, each lane, merger and
+the sensor controller), because their clock insertion delays differ and shift hold
+would otherwise depend on them. The inferred gates hang off one unit clock each and
+are balanced with it by the clock tree, so they need no latch. The two flops of the
+reset synchronizer keep their asynchronous reset and join no chain. Chain length is
+the flop count divided by 16, measured after synthesis.
 
 
 Floorplan
 ---------
 
 **Core size.** The core is a 3:2 rectangle at 62% starting utilization, counting
-standard cells and macros. The macros and sensor take 69,060 um2. About 80,000 cells
-at about 0.15 um2 each (a 0.27 um row and an average width of 10 placement sites of
-0.054 um) take about 12,000 um2.
+standard cells and macros. The macros and the sensor take 57,218 um2, and the cells
+take the netlist's cell area. The layout settings derive the outline from both:
 
-* Core area = (69,060 + 12,000) / 0.62 = 130,740 um2.
-* Height = sqrt(130,740 / 1.5) = 295 um, width = 1.5 x 295 = 443 um.
+* Core area = (57,218 + cell area) / 0.62.
+* Height = sqrt(core area / 1.5), width = 1.5 x height, snapped to whole sites
+  (0.054 um) and rows (0.27 um).
 
-The outline is replaced by the one from the measured cell area at RTL freeze.
+The core origin sits on the 2.16 um grid where rows and M4 tracks meet, inside a die
+that is also 3:2. With the two-lane netlist the core is about 412 x 275 um. The exact
+outline is derived in the layout settings and is fixed at RTL freeze.
 
-**Regions.** From south to north the heights are 2 um of margin, bucket row A
-(84 um), the row channel (12 um), bucket row B (84 um), the lane channel (12 um), the
-lane band (93.6 um) and the north strip (7.6 um), which sum to 295.2 um.
+**Regions.** The bucket table spans the south of the core between the west and east
+strips, as two rows of 16 banks with the row channel between them. The lane band
+lies along the north edge above the table, with its macros flush with that edge, and
+the lane gap separates it from the table. The row channel takes half the height that
+the three macro rows leave, and the lane gap the other half.
 
 .. list-table::
    :header-rows: 1
@@ -523,62 +581,94 @@ lane band (93.6 um) and the north strip (7.6 um), which sum to 295.2 um.
      - Size (um)
      - Contents
    * - West strip
-     - 38 x 194
-     - Ingress, gear hash and sampler, ``in_`` pins. 31,000 cells, about
-       4,650 um2 or 63% of the strip.
+     - what the table leaves, at least 30 wide
+     - Ingress, gear hash and sampler, ``in_``, ``clk`` and ``rst_n`` pins.
    * - Bucket table
-     - 389.5 x 180
-     - Two rows of 16 banks. Each row is four pin-facing pairs, the 30 um center
-       channel, and four more pairs.
+     - 367.2 wide, two rows of 84
+     - Banks 0 to 15 in the north row and 16 to 31 in the south row, west to
+       east. Each row is four pin-facing pairs, the center channel, and four more
+       pairs.
+   * - Row channel
+     - at least 10.8 high
+     - Request registers and their buses, bank logic that spills from the pair
+       channels.
    * - East strip
-     - 15.4 x 194
-     - Merger and ``seq_`` pins, with the ``sw_`` pins at the south-east corner.
+     - 12.96 wide
+     - Merger and ``seq_`` pins, with the ``sw_`` pins at its south end.
    * - Lane band
-     - 443 x 93.6
-     - Four lane slices of 110.7 um, lane 0 in the west.
-   * - North strip
-     - 443 x 7.6
-     - AXI pins and the registers of the 512-bit read data and the read address.
-   * - Lane channel
-     - 443 x 12
-     - Hit registers, the history write stream, clock gates and root buffers near
-       the vertical center line.
+     - table width, 84 high
+     - Two lane slices of half the table width, lane 0 in the west.
+   * - Lane gap
+     - at least 6.48 high
+     - Hit dispatch, the history write stream and the lanes' logic that spills
+       from the slices.
 
-The table width is 16 x 16.72 (macros) + 8 x 10 (pair channels) + 6 x 2 (gaps
-between the backs of neighboring pairs) + 30 (center channel) = 389.5 um, which
-leaves 53.4 um for the west and east strips. A lane slice is a history pair
-(16.72 + 10 + 16.72), a 2 um gap, the stacked line buffers (33.25 wide,
-2 x 46.8 = 93.6 tall) and a 32 um lane channel facing their pins, 110.7 um in all.
+The table width is 16 banks of 16.74 um (16.72 rounded up to whole sites), 8 pair
+channels of 8.64 um and the 30.24 um center channel, 367.2 um in all. A lane slice
+holds its history pair and its line-buffer pair. Each pair faces a channel of its own,
+a third channel between the pairs holds the lane logic, and the three channels share
+what the four macros leave of the slice equally. Every figure that depends on the core
+size (the strip widths, the row channel, the lane gap and the lane channels) is
+derived in the layout settings.
 
 **Channel widths.** Every macro has its signal pins on M4 along one side, about 266
 for a ``fakeram_256x128``, and blocks M1 to M4 over its area. In a pair channel the
-pins of two banks face each other. A 10 um channel gives 277 M3 and 208 M5 tracks.
-It carries about 330 vertical nets (the requests of its two banks and their hits)
-plus the short links from each pin to the bank's registers, and the queues, compare
-and write data of two banks fill about 15% of it. The hits of row A continue north
-on M7 over the row B macros. The eight request buses (8 x 77 = 616 bits) need more
-than the 437 M4 and M6 tracks of the 12 um row channel, so they run east on M6 over
-the macros as well, and the row channel holds their repeaters. The 30 um center
-channel holds the sensor (18 um) with its 4 um halo and 2 um for straps and taps on
-each side. The 32 um lane channel holds a lane's 7,000 cells (about 1,050 um2) at 35%
-density and takes the read data down to the line buffer pins. The 512-bit read data
-runs along the band on M6 over the lane macros, since the 7.6 um north strip has
-room for its registers but not for its tracks.
+pins of two banks face each other. The 8.64 um channel is two 2 um macro halos and
+4.64 um of rows, 390 um2 along the 84 um edge. The two banks' logic (about 2 x 610
+cells) and the hold buffers on their inputs need about 270 um2, and the rest spills
+into the row channel. The 534 pins leave on their own M4 tracks, and the channel's
+240 M3 and 180 M5 tracks carry the about 280 wires that run along it. The eight
+request buses (8 x 80 wires) run along the row channel on M2 and M4 and above the
+banks on M6. The 30.24 um center channel holds the sensor (18 um) with its 4 um halo
+on each side and the 2 um halos of the macros beside it. The east strip holds the
+merger (about 1,360 registers, 800 um2) at under 30% density.
 
 **Sensor.** ``pvt_sensor`` sits in the center channel with its center on the table's
-center (232.8, 92), which meets the 25 um limit with no distance at all. Its 4 um
-halo is kept free of cells, routing below M4 is blocked over it, and no clock-tree
-cell is placed within 10 um of it. The nearest pair channel is 22.7 um from the
-sensor's edge, and the clock root in the lane channel is 78 um away. The row channel
-crosses the sensor on M4 and M6, with no repeater inside the halo.
+center, rounded to the placement grid, which meets the 25 um limit with almost no
+distance at all. It therefore spans the row channel. Its 4 um halo is kept free of
+cells and routing below M4 is blocked over it. No clock-tree cell may be placed within
+10 um of it, and since no blockage keeps clock buffers out while it admits other
+cells, the whole 10 um ring is a hard placement blockage. The row channel's buses
+cross the ring on M4 and M6 with no repeater inside it. The nearest pair channel is
+about 23 um from the sensor's edge.
 
-**Macros** are placed by a script that finds them by name, in R0 or MY only with the
-pins facing a channel, on the placement grid and flush with the rows for tap access.
+**Macros** are placed by a script that finds them by master and by the bank or lane
+number in their hierarchy, in R0 or MY only, with the west macro of each pair
+mirrored so that both face their channel. Every macro edge lies on the 2.16 um grid,
+flush with the rows for tap access.
 
-**Pins.** ``in_``, ``clk`` and ``rst_n`` are on the west edge, ``m_axi_`` on the
-north edge above the lane slices, ``seq_`` on the east edge, ``sw_`` at the east end
-of the south edge, ``pm_`` at its center below the sensor, and the scan pins at its
-west end.
+**Pins.** The pins are placed by interface, at least one track pitch apart, on M4 on
+the west and east edges and on M5 on the south and north edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Edge
+     - Position
+   * - ``in_``, ``clk``, ``rst_n``
+     - West
+     - Centered on the edge, ``clk`` and ``rst_n`` in the middle of the ``in_``
+       pins
+   * - ``m_axi_``
+     - North
+     - Spread over the table's width, above the two lane slices
+   * - ``seq_``
+     - East
+     - Centered on the edge
+   * - ``sw_``
+     - South
+     - Spread over the east strip
+   * - ``pm_``
+     - South
+     - Centered below the sensor
+   * - ``scan_``, ``test_mode``
+     - South
+     - Centered below the west strip
+
+The AXI pins lie above the lane slices, so the 512-bit read data reaches the
+line-buffer channels without crossing the bucket table.
 
 
 Power grid and IR drop
@@ -594,12 +684,13 @@ Power grid and IR drop
      - Role
    * - M1, M2
      - Horizontal
-     - 0.018, rows
+     - 0.018, 0.54
      - Followpins on every row
    * - M5
      - Vertical
-     - 0.12, 5.4
-     - Straps over core and macros, tied to the macros' M4 pins
+     - 0.12, 2.7
+     - Straps over the core and the macros, tied to the macros' and the sensor's
+       M4 supply pins
    * - M6
      - Horizontal
      - 0.288, 5.4
@@ -609,17 +700,17 @@ Power grid and IR drop
      - 0.544, 10.8
      - Straps, which are the block's supply pins
 
-M8 and M9 are left to the top. The static IR analysis feeds each rail only where the
-top's M8 straps would land on the M7 straps. The analysis takes those M8 straps at a
-pitch of 43.2 um, which gives 41 x 7 = 287 feed points per rail. The top must place
-its M8 straps at that pitch or a finer one, an integration requirement.
+Each pitch is that of one net, and VDD and VSS straps alternate. M6 stays at 5.4 um
+because it is the most crowded horizontal routing layer. M8 and M9 are left to the
+top. The plan takes the top's M8 straps at a pitch of 43.2 um, four M7 pitches, and
+the top must place its M8 straps at that pitch or a finer one, an integration
+requirement.
 
 The pitch follows from the drop budget. The macros draw 1.1 mW per 256x128 and
-0.7 mW per 64x256, 49.6 mW in all, and the sensor 0.4 mW. The standard cells are taken
-at 30 mW until the workload gives a figure. The densest region is the west strip,
-with about 11.6 mW on 7,400 um2, or 2.5 uA/um2 at 0.63 V. A strap fed at both ends
-with a uniform load i per um drops ``i r L^2 / 8`` at its middle. With the layer
-resistances of the kit:
+0.7 mW per 64x256, 42.4 mW in all, and the sensor 0.4 mW. The standard cells are taken
+at 30 mW until the workload gives a figure, and at 2.5 uA/um2 at 0.63 V in the
+densest region, the west strip. A strap fed at both ends with a uniform load i per um
+drops ``i r L^2 / 8`` at its middle. With the layer resistances of the kit:
 
 .. list-table::
    :header-rows: 1
@@ -631,12 +722,12 @@ resistances of the kit:
      - Drop
    * - M1 and M2 followpins
      - 27.9 ohm/um
-     - 5.4 um
-     - 0.14 mV
+     - 2.7 um
+     - 0.03 mV
    * - M5 strap
      - 3.86 ohm/um
      - 5.4 um
-     - 0.19 mV
+     - 0.09 mV
    * - M6 strap
      - 1.32 ohm/um
      - 10.8 um
@@ -652,14 +743,16 @@ resistances of the kit:
    * - Total
      -
      -
-     - about 5.7 mV (0.9%)
+     - about 5.5 mV (0.9%)
 
 The block's share is kept under 1% of 0.63 V because the top's own drop adds to it
 within the 3% limit. M7 takes most of it, and 43.2 um is the largest multiple of the
 M7 pitch that stays within that share. The sensor lies in the table field, where the
 density is about half that of the west strip, so the drop at its pins is about 3 mV
 against the 2% limit (12.6 mV). These figures rest on the macros' abstract power pins
-and on an estimated cell power, and the sign-off IR run replaces them.
+and on an estimated cell power. The sign-off IR run replaces them. Note that it feeds
+each rail along the whole length of its M7 pins, which leaves out the M7 term of the
+table above, so the top's M8 pitch must still be met.
 
 
 Sensor macro
@@ -748,10 +841,23 @@ are recorded in the run records (trial synthesis).
      - 106,300
      - 24,818
      - met
+   * - Two-entry bank queues, results held in the bank
+     - 2
+     - 92,349
+     - 18,390
+     - met
 
 At four lanes the block is far above both the plan and the roughly 110,000 cells that one
-sign-off run fits on the build machine, so ``LANES`` is 2. Even at two lanes the block is
-above the planned 80,000 cells. The units that exceed their estimates are the bucket table
-(its queues and result registers) and the lane, and both are being reduced. No function was
-removed and nothing was added to reach a size. The outline is derived from the netlist's
-cell area in the layout settings and is fixed at RTL freeze.
+sign-off run fits on the build machine, so ``LANES`` is 2. The bucket table went from
+36,504 to 23,565 cells in unit synthesis when its bank queues were cut to two entries and
+its results were left in the banks. The last netlist has 781 clock gates, of which six are
+the instantiated unit gates and the rest are inferred. It is still above the planned 80,000
+cells, mostly in the lane and the table. No function was removed and nothing was added to
+reach a size. The outline is derived from the netlist's cell area in the layout settings and
+is fixed at RTL freeze.
+
+At two lanes the bench workload, with the NoC answering after 128 cycles, gives 13.4 bytes
+per cycle for insert jobs and 6.2 for match jobs, against the target of 16. The match rate is
+set by the number of reads that each lane keeps in flight for its sample under work (see
+*Reference reads*). The cause of the insert shortfall is not yet analyzed. Both are being
+worked on.
