@@ -90,7 +90,8 @@ against ``clk`` except the ``pm_`` outputs, which are timed against ``pm_clk``.
    * - ``m_axi_arid``
      - out
      - 4
-     - Bits [1:0] carry the lane number, bits [3:2] are zero.
+     - Bits [1:0] carry the lane number (0 or 1, since the block has two lanes),
+       bits [3:2] are zero.
    * - ``m_axi_rvalid``
      - in
      - 1
@@ -452,8 +453,10 @@ outputs do not depend on the order.
      - Outcome
    * - Two samples to one bank
      - Served one at a time in sample order. The later sample waits in the bank's
-       queue (4 deep). Issue of all later samples stops while a queue is full.
-       Latency changes, the output does not.
+       queue (2 deep, the request being served included). A lookup keeps its bank
+       until its result has been retired in sample order, so the next request
+       also waits for every earlier lookup's dispatch. Issue of all later samples
+       stops while a queue is full. Latency changes, the output does not.
    * - An insert and a lookup to one bucket
      - Served in sample order, across jobs too. A lookup sees an insert exactly
        when the insert belongs to an earlier job.
@@ -496,6 +499,13 @@ outputs do not depend on the order.
    * - A lane short of target history
      - ``in_tready`` falls until the lane has read the oldest target byte it still
        needs. The output does not change.
+   * - A sample waiting for a lane while its backward window nears the oldest
+       beat of the lanes' 512-beat target history
+     - ``in_tready`` falls until a lane has taken the sample. The output does not
+       change.
+   * - A fifth match job while four are in flight
+     - Its first beat waits in the port register until the oldest match job has
+       sent its last sequence. The output does not change.
    * - A record arriving before the block reaches its start
      - ``sw_tready`` may stay low. Order free.
 
