@@ -60,7 +60,8 @@
       "+test=cases +cases=finding2_two_offsets,finding4_below_base,finding4_base_256",
       "+test=cases +cases=finding5_trim,finding12_last_byte,offset_prefix",
       "+test=cases +cases=four_copies,edits_1024",
-      "+test=cases +cases=workload +noc_latency=600"
+      "+test=cases +cases=workload +noc_latency=600",
+      "+test=cases +cases=crowded_job_ends"
     ],
     "timescale": "1ns/1ps"
   },

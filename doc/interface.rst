@@ -454,9 +454,10 @@ outputs do not depend on the order.
    * - Two samples to one bank
      - Served one at a time in sample order. The later sample waits in the bank's
        queue (2 deep, the request being served included). Results are retired in
-       sample order (a hit when a lane takes it, a miss when its turn comes), and a lookup
-       keeps its bank until its own result is retired. Issue of all later samples
-       stops while a queue is full. Latency changes, the output does not.
+       sample order, a hit when it is dispatched and a miss when its turn comes,
+       and a lookup keeps its bank until its own result is retired. Issue of all
+       later samples stops while a queue is full. Latency changes, the output does
+       not.
    * - An insert and a lookup to one bucket
      - Served in sample order, across jobs too. A lookup sees an insert exactly
        when the insert belongs to an earlier job.

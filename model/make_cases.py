@@ -580,6 +580,52 @@ def dense_records():
     return case
 
 
+def crowded_job_ends():
+    source = Source(0x1011)
+    base = 0x00_1100_0000
+    reference = source.bytes(8192)
+
+    # a 2600-byte block held twice, the second copy a little longer, so two candidates read far in one bucket
+    block = source.bytes(2600)
+    reference[256:256 + 2600] = block
+    reference[4096:4096 + 2700] = block + source.bytes(100)
+    reference[256 + 2600] ^= 0x55
+
+    # crowded beats: ten samples in each of four beats, held in the reference too
+    crowd = source.bytes(400)
+    crowded = [64 + 16 * beat + k for beat in range(4) for k in range(0, 16, 3)][:20]
+    crowded += [160 + 16 * beat + k for beat in range(2) for k in range(1, 16, 2)]
+    model.shape_samples(crowd, 6, force=crowded, rng=source.rng)
+    reference[7000:7400] = crowd
+
+    # match jobs that end inside a copy that the next job carries on, with job lengths of every residue below 8
+    targets = [
+        reference[0:1200] + source.bytes(100) + reference[3000:3405],
+        reference[3405:3800] + source.bytes(60) + block[:2600] + reference[4096 + 2600:4096 + 2700] + source.bytes(40)
+        + reference[7000:7400] + reference[5000:5000 + 328],
+        reference[5328:5700] + source.bytes(30) + crowd + source.bytes(50) + reference[1500:1700] + reference[6000:6200 + 13],
+    ]
+    cut = 6213
+    for residue in (0, 2, 4, 5, 6, 7):
+        head = reference[cut:cut + 300] + source.bytes(60)
+        length = 16 * ((len(head) + 400) // 16 + 1) + residue - len(head)
+        start = 1200 + 500 * residue
+        targets.append(head + reference[start:start + length])
+        cut = start + length
+    targets.append(reference[cut:cut + 500] + source.bytes(40))
+    packets = [(KIND_CONFIG, config_beat(base, len(reference), 6, 48, True)), (KIND_INSERT, bytes(reference))]
+    packets += [(KIND_MATCH, bytes(target)) for target in targets]
+    case = Case('crowded_job_ends', 'Jobs that end inside a copy, two long candidates, beats with many samples', '-',
+                packets, [[] for _ in targets], memory_of((base, reference)))
+    result = run_case(case)
+    require(result.jobs[0].ldm and result.jobs[0].ldm[0].start == 0, 'no match at the first byte of a job')
+    for index in range(len(targets) - 1):
+        job = result.jobs[index]
+        require(any(item.end == len(targets[index]) for item in job.ldm), f'job {index} of {len(targets[index])} bytes: {[(i.start, i.end) for i in job.ldm]}')
+    case.params = {'noc_latency': 64}
+    return case
+
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -598,6 +644,7 @@ CASES = {
     'dense_records': dense_records,
     'reset_midtraffic': reset_midtraffic,
     'reset_min_random': reset_min_random,
+    'crowded_job_ends': crowded_job_ends,
 }
 
 
