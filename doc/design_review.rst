@@ -44,8 +44,10 @@ test or run that must cover it. Where a later change replaced a fix, the row say
        passes them, and the read port is budgeted at one line per cycle. The
        same-offset wait first adopted was withdrawn (second review, case 2).
      - Bench run ``test=workload`` at 128-cycle latency, which prints
-       ``match_bytes_per_cycle`` and ``read_lines_per_cycle``. Open until measured
-       (second review, case 1).
+       ``match_bytes_per_cycle`` and ``read_lines_per_cycle``. Open: at two lanes
+       the match rate is below the target, because a lane works on one sample at
+       a time and keeps too few reads in flight for it (the README has the
+       figures).
    * - 4
      - Zeros below the reference base and a target starting with zeros before a
        copy. Backward extension matched 215 bytes below the base, and the fetch
@@ -70,7 +72,8 @@ test or run that must cover it. Where a later change replaced a fix, the row say
        a transfer before then.
      - Bench run ``test=reset_midtraffic``: a reset once 128 read beats are
        outstanding at NoC latency 1,000, then the whole case from the first cycle
-       allowed. The 256 beats of the failing case are not reached yet.
+       allowed. 128 beats are the most that two lanes can have outstanding, since
+       a lane reserves room in its 64-line buffer for every burst.
    * - 7
      - The divider was frozen in reset, so the sensor controller left reset in its
        power-up state, and a merger that started up looking drained kept its gate
@@ -111,10 +114,13 @@ test or run that must cover it. Where a later change replaced a fix, the row say
      - 550 um from the far bank to lane 0, plus a 32:1 select and the compare,
        is about 730 ps before OCV against 740.7 ps.
      - Minor
-     - Compare beside each bank. Only hits travel, registered in the pair channel
-       and under the lane band.
-     - Placed timing at SS of the request and hit paths, in the trial-netlist run
-       record.
+     - Compare beside each bank, with the hit mask registered there, so the
+       bucket never crosses the field. Since the bank queues were cut to two
+       entries, a held hit reads its row again every cycle and its positions go
+       from the macro output through a 32-to-1 select straight into the dispatch
+       register, which puts the macro's 218 ps back on a path across the field.
+     - Placed timing at SS of the request paths and of the path from the bank
+       macros to the dispatch register. Not yet recorded.
    * - 12
      - Position 2,097,151 (all ones) is the last byte of a 2 MB reference, and
        inserting it wrote an empty slot.
@@ -182,3 +188,41 @@ outcome in this design are below.
      - Minor
      - Open until measured.
      - Case ``four_copies`` (four copies of a 4 KB region).
+
+Two more faults of the design were found after the reviews, and the table below keeps
+them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A match longer than a few hundred bytes at 1/64 sampling. Every later
+       sample still needed its order entry and its lane result in sample order,
+       so the merger's order FIFO filled behind the oldest sample, the tags ran
+       out and the ingress stopped while that sample waited for target bytes.
+     - Serious
+     - The merger keeps a sure oldest sample in a register of its own, retires
+       the samples behind it below its sure end at once and discards their lane
+       results when they arrive. A lane keeps a sure sample under work only while
+       the frontier is its own sure end, so a later sample inside the long match
+       is dropped and frees its lane.
+     - Bench runs ``test=workload`` (also at NoC latency 600),
+       ``finding1_long_match``, ``finding2_two_offsets``, ``four_copies`` and
+       ``reset_midtraffic``, each checked against the model.
+   * - 2
+     - A sample waits in the table for a lane while the ingress runs on. The
+       lanes hold the ingress only for samples they hold or are offered, so the
+       waiting sample's backward window could leave the 512-beat target history
+       before a lane takes it.
+     - Serious
+     - The hit order holds the ingress (``ord_hold``) while the backward window
+       of the oldest sample not yet taken by a lane lies 506 or more beats behind
+       the newest match beat.
+     - An overwrite would change the output, which every bench run checks
+       against the model, but no directed case is known to reach the hold.
