@@ -17,6 +17,11 @@ module ldm_bank
   input  logic                        clear_write,
   input  logic [7:0]                  clear_row,
 
+  // registered broadcasts from the hit order
+  input  logic [TAG_W-1:0]            look_tag,
+  input  logic                        take_valid,
+  input  logic [TAG_W-1:0]            take_tag,
+
   // SRAM port
   output logic                        ram_ce,
   output logic                        ram_we,
@@ -24,12 +29,11 @@ module ldm_bank
   output logic [127:0]                ram_wdata,
   input  logic [127:0]                ram_rdata,
 
-  // lookup result, held until taken
-  output logic                        res_valid,
-  output logic                        res_hit,
-  output logic [TAG_W-1:0]            res_tag,
-  output logic [SLOTS-1:0]            res_mask,
-  input  logic                        res_take,
+  // held result of the oldest lookup, zero in every other bank
+  output logic                        own,
+  output logic                        own_hit,
+  output logic [SLOTS-1:0]            own_mask,
+  output logic [SLOTS-1:0][REF_W-1:0] own_ref,
 
   output logic                        room,
   output logic                        idle
@@ -59,10 +63,32 @@ module ldm_bank
   logic                            pop;
   logic                            room_q;
 
+  logic                            clear_hold_q;
+  logic                            clear_write_q;
+  logic [7:0]                      clear_row_q;
+
   logic [SLOTS-1:0]                slot_match;
+  logic                            res_valid;
+  logic                            res_hit;
+  logic [TAG_W-1:0]                res_tag;
+  logic                            res_take;
+  logic                            own_q;
   logic                            res_valid_q;
   logic                            res_hit_q;
   logic [SLOTS-1:0]                res_mask_q;
+
+  // copy the clear sequence beside the bank
+  // The table drives the clear one cycle early, so that its 32-way fanout leaves a register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_hold_q <= 1'b0;
+      clear_write_q <= 1'b0;
+    end else begin
+      clear_hold_q <= clear_hold;
+      clear_write_q <= clear_write;
+    end
+    clear_row_q <= clear_row;
+  end
 
   // read the queue head
   // A lookup stays at the head until its result is taken, so that a hit can read its row again.
@@ -72,7 +98,7 @@ module ldm_bank
   assign head_data = queue_data[queue_head];
 
   // issue one request every other cycle
-  assign issue = queue_count != 2'd0 && !second_q && !res_valid_q && !clear_hold;
+  assign issue = queue_count != 2'd0 && !second_q && !res_valid_q && !clear_hold_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -130,17 +156,18 @@ module ldm_bank
   // drive the SRAM
   // An insert writes back the word it read in the previous cycle, shifted down by one slot.
   // A held hit reads its row every cycle, which keeps the bucket on the macro output for the
-  // dispatcher; the bank issues nothing else until the hit is taken.
-  assign ram_ce = clear_write || issue || insert_write || (lookup_done && |slot_match)
+  // dispatcher; the bank issues nothing else until the hit is taken. Every lookup reads its
+  // row a second time, hit or miss, to keep the checksum compare out of the enable.
+  assign ram_ce = clear_write_q || issue || insert_write || lookup_done
                || (res_valid_q && res_hit_q);
-  assign ram_we = clear_write || insert_write;
-  assign ram_addr = clear_write ? clear_row : head_row;
+  assign ram_we = clear_write_q || insert_write;
+  assign ram_addr = clear_write_q ? clear_row_q : head_row;
 
   // A clear only needs the position fields set, since an empty slot's checksum is never read.
   always_comb begin
     ram_wdata = {ram_rdata[127-SLOT_W:0], head_check, head_data};
     for (int slot = 0; slot < SLOTS; slot++) begin
-      ram_wdata[SLOT_W*slot +: REF_W] |= {REF_W{clear_write}};
+      ram_wdata[SLOT_W*slot +: REF_W] |= {REF_W{clear_write_q}};
     end
   end
 
@@ -175,8 +202,30 @@ module ldm_bank
   assign res_valid = res_valid_q;
   assign res_hit = res_hit_q;
   assign res_tag = head_data[TAG_W-1:0];
-  assign res_mask = res_mask_q;
 
-  assign idle = queue_count == 2'd0 && !in_valid && !second_q && !res_valid_q;
+  // answer the asked tag, and let the retired one go
+  assign res_take = take_valid && res_valid_q && res_tag == take_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own_q <= 1'b0;
+    end else begin
+      own_q <= ((res_valid_q && !res_take) || lookup_done) && res_tag == look_tag;
+    end
+  end
+
+  // show the claimed result
+  // The positions come from the macro output, which the held hit keeps reading.
+  assign own = own_q;
+  assign own_hit = own_q && res_hit_q;
+  assign own_mask = own_q ? res_mask_q : '0;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      own_ref[slot] = own_hit ? ram_rdata[SLOT_W*slot +: REF_W] : '0;
+    end
+  end
+
+  assign idle = queue_count == 2'd0 && !in_valid && !second_q && !res_valid_q && !clear_write_q;
 
 endmodule

@@ -60,6 +60,8 @@ module ldm_bucket_table
 );
 
   localparam int REQUESTS = 8;
+  localparam int GROUPS = 4;
+  localparam int GROUP_BANKS = BANKS / GROUPS;
 
   logic [BANKS-1:0][REQUESTS-1:0]       bank_select;
   logic [REQUESTS-1:0][REF_W-1:0]       request_data;
@@ -82,12 +84,25 @@ module ldm_bucket_table
   logic [BANKS-1:0][127:0]              ram_wdata;
   logic [BANKS-1:0][127:0]              ram_rdata;
 
-  logic [BANKS-1:0]                     res_valid;
-  logic [BANKS-1:0]                     res_hit;
-  logic [BANKS-1:0][TAG_W-1:0]          res_tag;
-  logic [BANKS-1:0][SLOTS-1:0]          res_mask;
-  logic [BANKS-1:0][SLOTS-1:0][REF_W-1:0] res_ref;
-  logic [BANKS-1:0]                     res_take;
+  logic [TAG_W-1:0]                     look_tag;
+  logic                                 take_valid;
+  logic [TAG_W-1:0]                     take_tag;
+  logic [GROUPS-1:0][TAG_W-1:0]         group_look_q;
+  logic [GROUPS-1:0]                    group_take_q;
+  logic [GROUPS-1:0][TAG_W-1:0]         group_take_tag_q;
+
+  logic [BANKS-1:0]                     own;
+  logic [BANKS-1:0]                     own_hit;
+  logic [BANKS-1:0][SLOTS-1:0]          own_mask;
+  logic [BANKS-1:0][SLOTS-1:0][REF_W-1:0] own_ref;
+  logic [GROUPS-1:0]                    group_own;
+  logic [GROUPS-1:0]                    group_hit;
+  logic [GROUPS-1:0][SLOTS-1:0]         group_mask;
+  logic [GROUPS-1:0][SLOTS-1:0][REF_W-1:0] group_ref;
+  logic [GROUPS-1:0]                    group_own_q;
+  logic [GROUPS-1:0]                    group_hit_q;
+  logic [GROUPS-1:0][SLOTS-1:0]         group_mask_q;
+  logic [GROUPS-1:0][SLOTS-1:0][REF_W-1:0] group_ref_q;
   logic [BANKS-1:0]                     bank_idle;
   logic                                 order_idle;
   logic                                 idle_q;
@@ -123,8 +138,9 @@ module ldm_bucket_table
   end
 
   // sequence the clear
-  // Banks stop issuing in the cycle after table_clear, so that an insert issued in that cycle
-  // finishes its write before the first clear write.
+  // Banks copy these registers and so stop issuing two cycles after table_clear. An insert
+  // issued in the cycle before finishes its write ahead of the first clear write, and the busy
+  // flag covers the copy's last write.
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_start_q <= 1'b0;
@@ -140,12 +156,23 @@ module ldm_bucket_table
         clear_write_q <= clear_row_q != 8'(ROWS - 1);
         clear_row_q <= clear_row_q + 8'd1;
       end
-      clear_busy_q <= table_clear || clear_start_q || (clear_write_q && clear_row_q != 8'(ROWS - 1));
+      clear_busy_q <= table_clear || clear_start_q || clear_write_q;
     end
   end
 
   assign clear_hold = clear_start_q || clear_write_q;
   assign table_clear_busy = clear_busy_q;
+
+  // copy the asked and taken tags for each half row
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_take_q <= '0;
+    end else begin
+      group_take_q <= {GROUPS{take_valid}};
+    end
+    group_look_q <= {GROUPS{look_tag}};
+    group_take_tag_q <= {GROUPS{take_tag}};
+  end
 
   // banks
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -160,16 +187,18 @@ module ldm_bucket_table
       .clear_hold  (clear_hold),
       .clear_write (clear_write_q),
       .clear_row   (clear_row_q),
+      .look_tag    (group_look_q[bank / GROUP_BANKS]),
+      .take_valid  (group_take_q[bank / GROUP_BANKS]),
+      .take_tag    (group_take_tag_q[bank / GROUP_BANKS]),
       .ram_ce      (ram_ce[bank]),
       .ram_we      (ram_we[bank]),
       .ram_addr    (ram_addr[bank]),
       .ram_wdata   (ram_wdata[bank]),
       .ram_rdata   (ram_rdata[bank]),
-      .res_valid   (res_valid[bank]),
-      .res_hit     (res_hit[bank]),
-      .res_tag     (res_tag[bank]),
-      .res_mask    (res_mask[bank]),
-      .res_take    (res_take[bank]),
+      .own         (own[bank]),
+      .own_hit     (own_hit[bank]),
+      .own_mask    (own_mask[bank]),
+      .own_ref     (own_ref[bank]),
       .room        (tbl_room[bank]),
       .idle        (bank_idle[bank])
     );
@@ -182,15 +211,42 @@ module ldm_bucket_table
       .wdata (ram_wdata[bank]),
       .rdata (ram_rdata[bank])
     );
+  end
 
-    // take a held hit's positions from the macro output
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      assign res_ref[bank][slot] = ram_rdata[bank][(CHECK_W+REF_W)*slot +: REF_W];
+  // gather each half row's claimed result
+  // At most one bank claims a tag, so an OR selects it. The register sits in the row channel,
+  // between the half row and the hit order.
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_own[group] = 1'b0;
+      group_hit[group] = 1'b0;
+      group_mask[group] = '0;
+      group_ref[group] = '0;
+      for (int member = 0; member < GROUP_BANKS; member++) begin
+        group_own[group] |= own[GROUP_BANKS*group + member];
+        group_hit[group] |= own_hit[GROUP_BANKS*group + member];
+        group_mask[group] |= own_mask[GROUP_BANKS*group + member];
+        group_ref[group] |= own_ref[GROUP_BANKS*group + member];
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_own_q <= '0;
+      group_hit_q <= '0;
+    end else begin
+      group_own_q <= group_own;
+      group_hit_q <= group_hit;
+    end
+    group_mask_q <= group_mask;
+    group_ref_q <= group_ref;
+  end
+
   // reorder and dispatch
-  ldm_hit_order u_order (
+  ldm_hit_order #(
+    .GROUPS(GROUPS)
+  ) u_order (
     .clk             (clk),
     .rst             (rst),
     .req_valid       (req_valid),
@@ -206,12 +262,13 @@ module ldm_bucket_table
     .smp_scan_valid  (smp_scan_valid),
     .smp_scan_pos    (smp_scan_pos),
     .smp_scan_job    (smp_scan_job),
-    .bank_valid      (res_valid),
-    .bank_hit        (res_hit),
-    .bank_tag        (res_tag),
-    .bank_mask       (res_mask),
-    .bank_ref        (res_ref),
-    .bank_take       (res_take),
+    .look_tag        (look_tag),
+    .take_valid      (take_valid),
+    .take_tag        (take_tag),
+    .group_own       (group_own_q),
+    .group_hit       (group_hit_q),
+    .group_mask      (group_mask_q),
+    .group_ref       (group_ref_q),
     .dsp_valid       (dsp_valid),
     .dsp_ready       (dsp_ready),
     .dsp_t           (dsp_t),

@@ -1,7 +1,9 @@
 // Lookup reorder and dispatch
 module ldm_hit_order
   import ldm_pkg::*;
-(
+#(
+  parameter int GROUPS = 4
+) (
   input  logic                                    clk,
   input  logic                                    rst,
 
@@ -22,13 +24,14 @@ module ldm_hit_order
   input  logic [POS_W-1:0]                        smp_scan_pos,
   input  logic [1:0]                              smp_scan_job,
 
-  // bank results; the positions come straight from the macro outputs
-  input  logic [BANKS-1:0]                        bank_valid,
-  input  logic [BANKS-1:0]                        bank_hit,
-  input  logic [BANKS-1:0][TAG_W-1:0]             bank_tag,
-  input  logic [BANKS-1:0][SLOTS-1:0]             bank_mask,
-  input  logic [BANKS-1:0][SLOTS-1:0][REF_W-1:0]  bank_ref,
-  output logic [BANKS-1:0]                        bank_take,
+  // oldest tag to the banks, and the half rows' answers
+  output logic [TAG_W-1:0]                        look_tag,
+  output logic                                    take_valid,
+  output logic [TAG_W-1:0]                        take_tag,
+  input  logic [GROUPS-1:0]                       group_own,
+  input  logic [GROUPS-1:0]                       group_hit,
+  input  logic [GROUPS-1:0][SLOTS-1:0]            group_mask,
+  input  logic [GROUPS-1:0][SLOTS-1:0][REF_W-1:0] group_ref,
 
   // dispatch to the lanes
   output logic [LANES-1:0]                        dsp_valid,
@@ -106,10 +109,15 @@ module ldm_hit_order
   logic [POS_W-1:0]                         head_len;
   logic [POS_W-1:0]                         head_p;
 
-  logic [BANKS-1:0]                         head_match;
-  logic                                     act_q;
-  logic [BANKS-1:0]                         select_q;
-  logic                                     act_hit;
+  logic [TAG_W-1:0]                         look_q;
+  logic [2:0][TAG_W-1:0]                    asked_q;
+  logic                                     answer;
+  logic                                     restart;
+  logic                                     take_q;
+  logic [TAG_W-1:0]                         take_tag_q;
+  logic                                     found;
+  logic                                     found_hit;
+  logic [LANES-1:0]                         lane_free;
   logic [SLOTS-1:0]                         move_mask;
   logic [SLOTS-1:0][REF_W-1:0]              move_ref;
 
@@ -270,74 +278,81 @@ module ldm_hit_order
   assign head_len = job_len_q[head_job];
   assign head_p = head_t + WINDOW_LAST;
 
-  // find the bank holding the oldest entry's result
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      head_match[bank] = bank_valid[bank] && bank_tag[bank] == head_q;
-    end
-  end
-
   // pick the lowest ready lane
+  // A lane taking the dispatch register in this cycle still shows its old ready, so it is
+  // skipped.
+  assign lane_free = dsp_ready & ~dsp_valid_q;
+
   always_comb begin
     lane_pick = '0;
     lane_index = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (dsp_ready[lane]) begin
+      if (lane_free[lane]) begin
         lane_pick = LANES'(1) << lane;
         lane_index = 2'(lane);
       end
     end
   end
 
+  // ask the banks for one tag per cycle
+  // A tag reaches the banks through two registers and their answer comes back through two
+  // more, so the answer for look_q arrives three cycles later. Tags are asked in order ahead
+  // of the head, and the stream starts again from the head whenever the head's answer is not
+  // used. A result stays in its bank until taken, so a found answer is never stale.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_q <= '0;
+    end else if (restart) begin
+      look_q <= head_q;
+    end else begin
+      look_q <= look_q + TAG_W'(1);
+    end
+    asked_q <= {asked_q[1:0], look_q};
+  end
+
   // step through the entries in tag order
-  // A lookup takes two cycles: the bank holding its result is registered first, then a miss
-  // is dropped or a hit is moved.
+  // A job end needs no bank and retires at once.
+  assign answer = asked_q[2] == head_q && head_busy && !head_end;
+  assign found = answer && |group_own;
+  assign found_hit = |group_hit;
   assign dsp_free = !(|dsp_valid_q) || |(dsp_valid_q & dsp_ready);
   assign ord_free = !ord_valid_q || ord_ready;
-  assign step = !act_q && head_busy && !head_end && |head_match;
-  assign step_end = !act_q && head_busy && head_end && ord_free;
-  assign act_hit = |(select_q & bank_hit);
-  assign drop_miss = act_q && !act_hit;
-  assign move_load = act_q && act_hit && dsp_free && ord_free && |dsp_ready;
+  assign step_end = head_busy && head_end && ord_free;
+  assign drop_miss = found && !found_hit;
+  assign move_load = found && found_hit && dsp_free && ord_free && |lane_free;
   assign retire = step_end || drop_miss || move_load;
+  assign restart = asked_q[2] == head_q && !retire;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
       head_onehot_q <= ENTRIES'(1);
-      act_q <= 1'b0;
+      take_q <= 1'b0;
       release_q <= 1'b0;
     end else begin
       if (retire) begin
         head_q <= head_q + TAG_W'(1);
         head_onehot_q <= {head_onehot_q[ENTRIES-2:0], head_onehot_q[ENTRIES-1]};
       end
-      if (step) begin
-        act_q <= 1'b1;
-      end else if (drop_miss || move_load) begin
-        act_q <= 1'b0;
-      end
+      take_q <= drop_miss || move_load;
       release_q <= retire;
     end
+    take_tag_q <= head_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (!act_q) begin
-      select_q <= head_match;
-    end
-  end
-
-  // move the selected bank's hit
+  // gather the claimed hit
   always_comb begin
     move_mask = '0;
     move_ref = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      move_mask |= {SLOTS{select_q[bank]}} & bank_mask[bank];
-      move_ref |= {(SLOTS*REF_W){select_q[bank]}} & bank_ref[bank];
+    for (int group = 0; group < GROUPS; group++) begin
+      move_mask |= group_mask[group];
+      move_ref |= group_ref[group];
     end
   end
 
-  assign bank_take = select_q & {BANKS{drop_miss || move_load}};
+  assign look_tag = look_q;
+  assign take_valid = take_q;
+  assign take_tag = take_tag_q;
 
   // load the dispatch register
   always_ff @(posedge clk) begin
@@ -481,6 +496,6 @@ module ldm_hit_order
 
   assign ord_hold = hold_q;
 
-  assign idle = !head_busy && !act_q && !(|dsp_valid_q) && !ord_valid_q && !guard_valid_q && !hold_q;
+  assign idle = !head_busy && !take_q && !(|dsp_valid_q) && !ord_valid_q && !guard_valid_q && !hold_q;
 
 endmodule
