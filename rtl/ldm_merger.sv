@@ -86,16 +86,50 @@ module ldm_merger
 
   assign order_in = {ord_end, ord_job, ord_lane[LANE_W-1:0], ord_end ? ord_len : ord_t};
 
+  // Register arriving entries before the FIFO
+  // ord_ready is granted for one more entry than the FIFO could take if every granted cycle
+  // brought one, so the far ord_valid only reaches the arrival register and the grant.
+  logic               order_ready_q;
+  logic               order_transfer;
+  logic               arrive_valid;
+  logic [ORDER_W-1:0] arrive_data;
+  logic               arrive_ready;
+  logic [2:0]         order_count;
+  logic [2:0]         order_claimed;
+
+  assign order_transfer = ord_valid & order_ready_q;
+  assign order_claimed = order_count + 3'(arrive_valid) + 3'(order_ready_q) - 3'(fetch);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_ready_q <= 1'b0;
+      arrive_valid <= 1'b0;
+      order_count <= '0;
+    end else begin
+      order_ready_q <= ord_valid & (order_claimed < 3'd2);
+      arrive_valid <= order_transfer;
+      order_count <= order_count + 3'(arrive_valid) - 3'(fetch);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_transfer) begin
+      arrive_data <= order_in;
+    end
+  end
+
+  assign ord_ready = order_ready_q;
+
   ldm_merge_fifo #(
     .WIDTH(ORDER_W),
     .DEPTH(2)
   ) u_order_fifo (
     .clk,
     .rst,
-    .in_valid(ord_valid),
-    .in_ready(ord_ready),
-    .in_data(order_in),
-    .in_enable(ord_valid),
+    .in_valid(arrive_valid),
+    .in_ready(arrive_ready),
+    .in_data(arrive_data),
+    .in_enable(1'b1),
     .out_valid(order_valid),
     .out_ready(fetch),
     .out_data(order_out)
@@ -126,6 +160,17 @@ module ldm_merger
       .out_ready(result_pop[k]),
       .out_data(result_out[k])
     );
+  end
+
+  // Copy the configuration
+  // The values are stable while a job runs, and every clock edge loads them again, so a
+  // copy taken after the merger wakes is current before its first decision.
+  logic [POS_W-1:0] ref_len_q;
+  logic [7:0]       min_match_q;
+
+  always_ff @(posedge clk) begin
+    ref_len_q <= cfg_ref_len;
+    min_match_q <= cfg_min_match;
   end
 
   // Register the order bound
@@ -339,7 +384,7 @@ module ldm_merger
       fresh <= 1'b0;
       last_end <= dec_stop;
       last_end_window <= floor_sub(dec_stop, WINDOW);
-      last_end_mm <= {1'b0, dec_stop} + {{(POS_W-7){1'b0}}, cfg_min_match};
+      last_end_mm <= {1'b0, dec_stop} + {{(POS_W-7){1'b0}}, min_match_q};
     end
   end
 
@@ -348,7 +393,7 @@ module ldm_merger
   logic [OFF_W-1:0] dec_offset;
 
   assign dec_first = (fresh | keep_start) ? dec_start : last_end;
-  assign dec_offset = {1'b0, dec_start} + {1'b0, cfg_ref_len} - {{(OFF_W-REF_W){1'b0}}, dec_ref};
+  assign dec_offset = {1'b0, dec_start} + {1'b0, ref_len_q} - {{(OFF_W-REF_W){1'b0}}, dec_ref};
 
   // Load the execute stage
   logic             exe_valid;
@@ -488,6 +533,22 @@ module ldm_merger
   // where it is forced to zero for one cycle.
   logic             oldest_inf;
   logic [POS_W-1:0] oldest_t;
+  logic             port_valid_q;
+  logic             port_end_q;
+  logic [POS_W-1:0] port_t_q;
+
+  // An entry waiting at the port is seen one cycle late. The bound lags the hit order by
+  // three cycles, so it still covers an entry that has just appeared there.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid_q <= 1'b0;
+    end else begin
+      port_valid_q <= ord_valid;
+    end
+    port_end_q <= ord_end;
+    port_t_q <= ord_t;
+  end
+
   logic             lower_t_inf;
   logic [POS_W-1:0] lower_t;
 
@@ -505,9 +566,12 @@ module ldm_merger
     end else if (order_valid) begin
       oldest_inf = order_head_end;
       oldest_t = order_head_value;
-    end else if (ord_valid) begin
-      oldest_inf = ord_end;
-      oldest_t = ord_t;
+    end else if (arrive_valid) begin
+      oldest_inf = arrive_data[ORDER_W-1];
+      oldest_t = arrive_data[POS_W-1:0];
+    end else if (port_valid_q) begin
+      oldest_inf = port_end_q;
+      oldest_t = port_t_q;
     end else if (bound_valid_q & (bound_job_q == merge_job_next)) begin
       oldest_t = floor_sub(bound_q, WINDOW);
     end
@@ -728,7 +792,7 @@ module ldm_merger
     end
   end
 
-  assign job_busy = order_valid | (|result_valid) | kept_valid | discards_due | match_valid | dec_valid
+  assign job_busy = arrive_valid | order_valid | (|result_valid) | kept_valid | discards_due | match_valid | dec_valid
                   | exe_valid | next_valid | seq_tvalid | skid_valid | mrg_job_done;
   assign held = job_busy | record_valid | pending_valid;
   assign waking = ord_valid | (|res_valid) | sw_tvalid;
@@ -747,6 +811,10 @@ module ldm_merger
 
   // Check the input protocols
   always_ff @(posedge clk) begin
+    if (~rst & arrive_valid) begin
+      assert (arrive_ready)
+        else $error("order entry arrives at a full FIFO");
+    end
     if (~rst & ord_valid & ~ord_end) begin
       assert (32'(ord_lane) < LANES)
         else $error("order entry names lane %0d", ord_lane);
