@@ -226,6 +226,6 @@ module ldm_bank
     end
   end
 
-  assign idle = queue_count == 2'd0 && !in_valid && !second_q && !res_valid_q && !clear_write_q;
+  assign idle = queue_count == 2'd0 && !second_q && !res_valid_q && !clear_write_q;
 
 endmodule

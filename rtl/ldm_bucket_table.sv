@@ -293,6 +293,8 @@ module ldm_bucket_table
   );
 
   // report idle
+  // A request on the ports counts here rather than in its bank, to keep the crossbar's
+  // decode off this path.
   always_ff @(posedge clk) begin
     if (rst) begin
       idle_q <= 1'b0;
