@@ -228,7 +228,7 @@ module ldm_lane_fetch
     burst_lines = 4'((5'b1 << prop_count) - 5'd1) << issue_slot[1:0];
     clear_mask = '0;
     if (issue) begin
-      clear_mask[{issue_slot[5:2], 2'd0} +: 4] = burst_lines;
+      clear_mask = 64'(burst_lines) << {issue_slot[5:2], 2'd0};
     end
     fill_mask = '0;
     if (fill_we) begin

@@ -72,7 +72,11 @@ module ldm_lane_history
       end
       if (in_last) begin
         end_valid[job] <= 1'b1;
-        end_len[POS_W*job +: POS_W] <= in_pos + POS_W'(in_count);
+        for (int slot = 0; slot < 4; slot++) begin
+          if (job == 2'(slot)) begin
+            end_len[POS_W*slot +: POS_W] <= in_pos + POS_W'(in_count);
+          end
+        end
         job <= job + 2'd1;
       end
     end
