@@ -62,6 +62,23 @@ while {[llength $pending]} {
   }
 }
 
+# Clock of a flop's unit, above the clock gates that synthesis inferred
+# Those gates hang off one unit gate and are balanced with it by the tree builder, so a chain
+# needs a lockup latch only where it passes from one unit clock to another.
+proc unit_clock {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_clock_reset* [$gate getName]]} {
+      return $net
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+}
+
 # Scan flops and their clock groups
 set flops {}
 set excluded 0
@@ -76,7 +93,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set clock [[$inst findITerm CLK] getNet]
+  set clock [unit_clock [[$inst findITerm CLK] getNet]]
   lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst [$clock getName]]
 }
 

@@ -14,9 +14,12 @@ read_lef $root/views/pvt_sensor.lef
 read_def $::env(LAYOUT_DEF)
 
 # Show cells, macros, pins and blockages, and leave the supply straps out
+# Cells of a few pixels are drawn only in the detailed view.
 # The display controls exist only in the graphical session, which runs these steps and closes.
-set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
-set ::picture_resolution [expr {$height / 2400.0}]
+# Size the picture by its width in pixels, 800 unless LAYOUT_WIDTH says otherwise
+set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+set pixels [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 800}]
+set ::picture_resolution [expr {$width / double($pixels)}]
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -28,7 +31,7 @@ gui::show {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Blockages/Placement" visible true
-  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution $::picture_resolution $::env(LAYOUT_PNG)
 } false
