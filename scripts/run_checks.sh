@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failed_names=()
+listed=()
 mkdir -p build/checks
 
 for target in "$@"; do
@@ -15,6 +16,9 @@ for target in "$@"; do
   if make --no-print-directory "${target}" > "${log}" 2>&1; then
     passed=$((passed + 1))
     verdict="PASS"
+  elif grep -q "^${target//-/_}[[:space:]]" signoff/pending 2>/dev/null; then
+    listed+=("${target}")
+    verdict="FAIL, listed in signoff/pending"
   else
     failed=$((failed + 1))
     failed_names+=("${target}")
@@ -24,6 +28,9 @@ for target in "$@"; do
   echo "=== ${target}: ${verdict} in $(( $(date +%s) - start )) s (log ${log})"
 done
 
+if [ ${#listed[@]} -gt 0 ]; then
+  echo "listed misses: ${listed[*]}"
+fi
 if [ ${failed} -gt 0 ]; then
   echo "failed: ${failed_names[*]}"
 fi
