@@ -76,3 +76,7 @@ set_input_delay {*}$outside -max 330 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 330 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan_en is 0 here, so no flop takes SI and scan_out carries nothing that the block's
+# neighbours use. Setup to and from these pins is left to shift mode, and hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
