@@ -12,7 +12,12 @@ s1     f8fcbac  synthesis     -983      n/a        n/a       n/a       n/a  93,5
 s2     9c72311  synthesis     -162      n/a        n/a       n/a       n/a  88,989        r01_trial_synthesis
 s3     85287ee  synthesis     -135      n/a        n/a       n/a       n/a  73,340        r01_trial_synthesis
 s4     492ffdd  synthesis     +1        n/a        n/a       n/a       n/a  71,920        r01_trial_synthesis
+p1     58d63f8  placement     -483      -107.2     not read  1,713     n/a  73,939        r02_first_placement
+p2     e2d6c5f  placement     -336      -32.5      not read  896       n/a  74,154        r02_first_placement
+p3     19b7768  placement     -207      -29.5      not read  860       n/a  74,153        r02_first_placement
 =====  =======  ============  ========  =========  ========  ========  ===  ============  ===================
 
-Synthesis areas count cells and macros together. "n/a" marks a figure that the stage does not
-produce.
+Synthesis areas count cells and macros together, and so do placement areas, after detailed
+placement. "n/a" marks a figure that the stage does not produce, and "not read" one that it
+produces but that was not read. Placement overflow comes from a global route of the placed
+design before the clock tree. The layout picture in doc/layout.png is of run p3.
