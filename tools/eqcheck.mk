@@ -28,7 +28,7 @@ eqcheck: $(EQ_NETLIST)
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "control_rule: off"; \
 	  echo "clock_gates: as_enables"; \
 	  echo "hints: ['in/stages']"; \
