@@ -7,6 +7,7 @@ include tools/synth.mk
 -include tools/flow.mk
 -include tools/sim.mk
 -include tools/eqcheck.mk
+-include scripts/checks.mk
 
 help:
 	@echo "make test       model self-test, unit benches, sign-off function checks (CI)"
