@@ -1,0 +1,133 @@
+// Sequential cell models for the scan shift test
+// Flop outputs update through nonblocking assignments, so that in a zero-delay run a flop
+// whose clock passes more buffers or gates than its neighbour's still takes the old value.
+
+`define SCAN_FLOP(cell) \
+module cell (output reg QN, input D, SE, SI, CLK); \
+  always @(posedge CLK) QN <= ~(SE ? SI : D); \
+endmodule
+
+`define FLOP(cell) \
+module cell (output reg QN, input D, CLK); \
+  always @(posedge CLK) QN <= ~D; \
+endmodule
+
+`define RESET_FLOP(cell) \
+module cell (output reg QN, input D, RESETN, SETN, CLK); \
+  always @(posedge CLK or negedge RESETN or negedge SETN) \
+    if (!RESETN) QN <= 1'b1; \
+    else if (!SETN) QN <= 1'b0; \
+    else QN <= ~D; \
+endmodule
+
+`define LOW_LATCH(cell) \
+module cell (output reg Q, input D, CLK); \
+  always @* if (!CLK) Q = D; \
+endmodule
+
+`define HIGH_LATCH(cell) \
+module cell (output reg Q, input D, CLK); \
+  always @* if (CLK) Q = D; \
+endmodule
+
+`define CLOCK_GATE(cell) \
+module cell (output GCLK, input ENA, SE, CLK); \
+  reg open; \
+  always @* if (!CLK) open = ENA | SE; \
+  assign GCLK = CLK & open; \
+endmodule
+
+`define EMPTY(cell) \
+module cell; \
+endmodule
+
+// Scan flops
+`SCAN_FLOP(SDFHx1_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx2_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx3_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx4_ASAP7_75t_R)
+`SCAN_FLOP(SDFHx1_ASAP7_75t_L)
+`SCAN_FLOP(SDFHx2_ASAP7_75t_L)
+`SCAN_FLOP(SDFHx3_ASAP7_75t_L)
+`SCAN_FLOP(SDFHx4_ASAP7_75t_L)
+`SCAN_FLOP(SDFHx1_ASAP7_75t_SL)
+`SCAN_FLOP(SDFHx2_ASAP7_75t_SL)
+`SCAN_FLOP(SDFHx3_ASAP7_75t_SL)
+`SCAN_FLOP(SDFHx4_ASAP7_75t_SL)
+
+// Plain flops
+`FLOP(DFFHQNx1_ASAP7_75t_R)
+`FLOP(DFFHQNx2_ASAP7_75t_R)
+`FLOP(DFFHQNx3_ASAP7_75t_R)
+`FLOP(DFFHQNx1_ASAP7_75t_L)
+`FLOP(DFFHQNx2_ASAP7_75t_L)
+`FLOP(DFFHQNx3_ASAP7_75t_L)
+`FLOP(DFFHQNx1_ASAP7_75t_SL)
+`FLOP(DFFHQNx2_ASAP7_75t_SL)
+`FLOP(DFFHQNx3_ASAP7_75t_SL)
+`RESET_FLOP(DFFASRHQNx1_ASAP7_75t_R)
+`RESET_FLOP(DFFASRHQNx1_ASAP7_75t_L)
+`RESET_FLOP(DFFASRHQNx1_ASAP7_75t_SL)
+
+// Latches
+`LOW_LATCH(DLLx1_ASAP7_75t_R)
+`LOW_LATCH(DLLx2_ASAP7_75t_R)
+`LOW_LATCH(DLLx3_ASAP7_75t_R)
+`LOW_LATCH(DLLx1_ASAP7_75t_L)
+`LOW_LATCH(DLLx2_ASAP7_75t_L)
+`LOW_LATCH(DLLx3_ASAP7_75t_L)
+`LOW_LATCH(DLLx1_ASAP7_75t_SL)
+`LOW_LATCH(DLLx2_ASAP7_75t_SL)
+`LOW_LATCH(DLLx3_ASAP7_75t_SL)
+`HIGH_LATCH(DHLx1_ASAP7_75t_R)
+`HIGH_LATCH(DHLx2_ASAP7_75t_R)
+`HIGH_LATCH(DHLx3_ASAP7_75t_R)
+`HIGH_LATCH(DHLx1_ASAP7_75t_L)
+`HIGH_LATCH(DHLx2_ASAP7_75t_L)
+`HIGH_LATCH(DHLx3_ASAP7_75t_L)
+`HIGH_LATCH(DHLx1_ASAP7_75t_SL)
+`HIGH_LATCH(DHLx2_ASAP7_75t_SL)
+`HIGH_LATCH(DHLx3_ASAP7_75t_SL)
+
+// Clock gates
+`CLOCK_GATE(ICGx1_ASAP7_75t_R)
+`CLOCK_GATE(ICGx2_ASAP7_75t_R)
+`CLOCK_GATE(ICGx3_ASAP7_75t_R)
+`CLOCK_GATE(ICGx4_ASAP7_75t_R)
+`CLOCK_GATE(ICGx5_ASAP7_75t_R)
+`CLOCK_GATE(ICGx1_ASAP7_75t_L)
+`CLOCK_GATE(ICGx2_ASAP7_75t_L)
+`CLOCK_GATE(ICGx3_ASAP7_75t_L)
+`CLOCK_GATE(ICGx4_ASAP7_75t_L)
+`CLOCK_GATE(ICGx5_ASAP7_75t_L)
+`CLOCK_GATE(ICGx1_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx2_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx3_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx4_ASAP7_75t_SL)
+`CLOCK_GATE(ICGx5_ASAP7_75t_SL)
+
+// Physical cells
+`EMPTY(TAPCELL_ASAP7_75t_R)
+`EMPTY(FILLER_ASAP7_75t_R)
+`EMPTY(FILLERxp5_ASAP7_75t_R)
+`EMPTY(DECAPx1_ASAP7_75t_R)
+`EMPTY(DECAPx2_ASAP7_75t_R)
+`EMPTY(DECAPx4_ASAP7_75t_R)
+`EMPTY(DECAPx6_ASAP7_75t_R)
+`EMPTY(DECAPx10_ASAP7_75t_R)
+`EMPTY(TAPCELL_ASAP7_75t_L)
+`EMPTY(FILLER_ASAP7_75t_L)
+`EMPTY(FILLERxp5_ASAP7_75t_L)
+`EMPTY(DECAPx1_ASAP7_75t_L)
+`EMPTY(DECAPx2_ASAP7_75t_L)
+`EMPTY(DECAPx4_ASAP7_75t_L)
+`EMPTY(DECAPx6_ASAP7_75t_L)
+`EMPTY(DECAPx10_ASAP7_75t_L)
+`EMPTY(TAPCELL_ASAP7_75t_SL)
+`EMPTY(FILLER_ASAP7_75t_SL)
+`EMPTY(FILLERxp5_ASAP7_75t_SL)
+`EMPTY(DECAPx1_ASAP7_75t_SL)
+`EMPTY(DECAPx2_ASAP7_75t_SL)
+`EMPTY(DECAPx4_ASAP7_75t_SL)
+`EMPTY(DECAPx6_ASAP7_75t_SL)
+`EMPTY(DECAPx10_ASAP7_75t_SL)
