@@ -62,3 +62,43 @@ xcheck:
 
 .PHONY: bench bench-build xcheck FORCE
 FORCE:
+
+# Scan shift test of a layout netlist in Poppy
+SCAN_OUT ?= build/checks/scan
+SCAN_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+SCAN_CHAINS ?= $(LAYOUT_RESULTS)/scan_chains.txt
+SCAN_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELLS := $(foreach group,AO INVBUF OA SIMPLE,$(foreach flavor,R L SL,$(SCAN_OUT)/cells/$(group)_$(flavor).v))
+SCAN_MODELS := views/pvt_sensor_env.sv views/pvt_sensor.v views/fakeram_256x128.v views/fakeram7_64x256.v
+
+# The kit models its RVT cells only, so the LVT and SLVT cells get renamed copies. Its
+# sequential models are replaced by tests/scan/ldm_scan_cells.v, so its primitives go too.
+$(SCAN_OUT)/cells/%.v:
+	@mkdir -p $(@D)
+	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$(lastword $(subst _, ,$*))/g' \
+	  $(SCAN_KIT)/asap7sc7p5t_$(firstword $(subst _, ,$*))_RVT_TT_201020.v > $@
+
+scan_run = poppy sim --top ldm_scan_tb --timescale 1ns/1ps -nospecify --threads $(BENCH_JOBS) --seed 1 \
+	$(addprefix -v ,$(SCAN_CELLS) tests/scan/ldm_scan_cells.v) $(SCAN_MODELS) $(1) tests/scan/ldm_scan_tb.sv \
+	+chains=$(SCAN_CHAINS) > $(2) 2>&1
+
+# Flush every chain, with scan_en and test_mode high
+scan-sim: $(SCAN_CELLS)
+	@for input in $(SCAN_NETLIST) $(SCAN_CHAINS); do \
+	  test -f $$input || { echo "FAIL  scan shift: no $$input"; exit 1; }; done
+	@echo "scan shift test of $(SCAN_NETLIST), log in $(SCAN_OUT)/scan.log"
+	@$(call scan_run,$(SCAN_NETLIST),$(SCAN_OUT)/scan.log); status=$$?; \
+	  grep -E "^(scan:|PASS|FAIL|chain|[0-9]+ passed)|error" $(SCAN_OUT)/scan.log; \
+	  test $$status -eq 0 && grep -q "^16 passed, 0 failed" $(SCAN_OUT)/scan.log
+
+# Break chain 5 in a copy of the netlist and see the test fail on that chain alone
+scan-sim-selftest: $(SCAN_CELLS)
+	@python3 tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_OUT)/broken.v --chain 5
+	@$(call scan_run,$(SCAN_OUT)/broken.v,$(SCAN_OUT)/broken.log); status=$$?; \
+	  grep -E "^(FAIL|[0-9]+ passed)" $(SCAN_OUT)/broken.log; \
+	  if test $$status -ne 0 && grep -q "^FAIL  chain 5:" $(SCAN_OUT)/broken.log && \
+	     grep -q "^15 passed, 1 failed" $(SCAN_OUT)/broken.log; then \
+	    echo "PASS  scan shift self-test: the broken chain 5 fails, the others pass"; \
+	  else echo "FAIL  scan shift self-test: the broken chain was not caught alone"; exit 1; fi
+
+.PHONY: scan-sim scan-sim-selftest
