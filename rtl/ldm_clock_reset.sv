@@ -56,19 +56,31 @@ module ldm_clock_reset
   // A gate is open while any job is in flight or waiting at the ingress, while the hash,
   // sampler or table hold work, while its own unit is busy, and during reset so that every
   // synchronous reset sees clock edges.
+  // The hash and table flags come from across the die and pass a register first. They can
+  // only rise a cycle after ingress_active or one of them was high, so ingress_active is
+  // also held for a cycle and no edge is lost. The merger gate sits at the far side and
+  // takes ingress_active a cycle late, which is safe because every input that gives the
+  // merger work is in merge_busy.
   logic              in_flight;
+  logic              active_before;
+  logic              work_before;
   logic              enable_hash;
   logic              enable_table;
   logic [LANES-1:0]  enable_lane;
   logic              enable_merge;
 
-  assign in_flight = ingress_active || hash_busy || table_busy;
+  always_ff @(posedge clk) begin
+    active_before <= ingress_active;
+    work_before <= hash_busy || table_busy;
+  end
+
+  assign in_flight = ingress_active || active_before || work_before;
 
   always_ff @(posedge clk) begin
     enable_hash <= rst || in_flight;
     enable_table <= rst || in_flight;
     enable_lane <= {LANES{rst || in_flight}} | lane_busy;
-    enable_merge <= rst || in_flight || merge_busy;
+    enable_merge <= rst || active_before || work_before || merge_busy;
   end
 
   // Gate the unit clocks

@@ -79,6 +79,52 @@ module ldm_gear_hash
     compress[1] = rows[1];
   endfunction
 
+  // Find the positions that may be sampled
+  // Positions in a beat are pos + j with pos a multiple of 16, so p >= 31 and
+  // p <= 2,097,151 reduce to tests on pos alone. The flags are formed from ing_* and the
+  // rate, and then only travel with the beat, so each sample flag sees nothing but its own
+  // registers. A rate of 7 also tests hash bit 25, a rate of 8 bits 25 and 24.
+  logic        past_window;
+  logic        last_window_byte;
+  logic        insert_in_range;
+  logic [15:0] eligible_d;
+  logic [15:0] eligible_2;
+  logic [15:0] eligible_3;
+  logic [15:0] eligible_4;
+  logic [15:0] test_25_2;
+  logic [15:0] test_25_3;
+  logic [15:0] test_25_4;
+  logic [15:0] test_24_2;
+  logic [15:0] test_24_3;
+  logic [15:0] test_24_4;
+  logic [15:0] sample_d;
+
+  assign past_window = ing_pos[POS_W-1:5] != '0;
+  assign last_window_byte = ing_pos[4];
+  assign insert_in_range = ing_pos[POS_W-1:21] == '0;
+
+  always_comb begin
+    for (int j = 0; j < BYTES; j++) begin
+      logic in_window;
+      logic in_range;
+      in_window = past_window || (last_window_byte && j == BYTES - 1);
+      in_range = (ing_kind != 2'd1) || insert_in_range;
+      eligible_d[j] = (5'(j) < ing_count) && in_window && in_range;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    eligible_2 <= eligible_d;
+    test_25_2 <= eligible_d & {16{cfg_rate_log >= 4'd7}};
+    test_24_2 <= eligible_d & {16{cfg_rate_log >= 4'd8}};
+    eligible_3 <= eligible_2;
+    test_25_3 <= test_25_2;
+    test_24_3 <= test_24_2;
+    eligible_4 <= eligible_3;
+    test_25_4 <= test_25_3;
+    test_24_4 <= test_24_3;
+  end
+
   // Stage 2: gear lookups
   // Bytes are taken in triples (3t, 3t+1, 3t+2). Each complete triple is compressed here to a
   // sum and a carry row, which every later position shares, so stage 3 needs one level less.
@@ -217,35 +263,10 @@ module ldm_gear_hash
   end
 
   // Stage 5: sample flags
-  // Positions in a beat are pos + j with pos a multiple of 16, so p >= 31 and
-  // p <= 2,097,151 reduce to tests on pos alone.
-  logic [31:0] top_mask;
-  logic        past_window;
-  logic        last_window_byte;
-  logic        insert_in_range;
-  logic [15:0] sample_d;
-
-  always_comb begin
-    if (cfg_rate_log <= 4'd6)
-      top_mask = 32'hFC00_0000;
-    else if (cfg_rate_log == 4'd7)
-      top_mask = 32'hFE00_0000;
-    else
-      top_mask = 32'hFF00_0000;
-  end
-
-  assign past_window = info_4.pos[POS_W-1:5] != '0;
-  assign last_window_byte = info_4.pos[4];
-  assign insert_in_range = info_4.pos[POS_W-1:21] == '0;
-
   always_comb begin
     for (int j = 0; j < BYTES; j++) begin
-      logic in_window;
-      logic in_range;
-      in_window = past_window || (last_window_byte && j == BYTES - 1);
-      in_range = (info_4.kind != 2'd1) || insert_in_range;
-      sample_d[j] = (5'(j) < info_4.count) && in_window && in_range
-                    && ((hash_4[j] & top_mask) == '0);
+      sample_d[j] = eligible_4[j] && hash_4[j][31:26] == '0 && !(test_25_4[j] && hash_4[j][25])
+                    && !(test_24_4[j] && hash_4[j][24]);
     end
   end
 

@@ -52,6 +52,7 @@ module ldm_ingress
   localparam logic [1:0] KIND_MATCH = 2'd2;
   localparam int MATCH_JOBS = 4;
   localparam int SETTLE = 3;
+  localparam int CONFIG_STAGES = 2;
 
   typedef enum logic [2:0] {
     START_CLEAR,
@@ -64,32 +65,46 @@ module ldm_ingress
   typedef struct packed {
     logic [127:0] data;
     logic [15:0]  keep;
+    logic [4:0]   count;
     logic         last;
     logic [1:0]   user;
   } slot_t;
 
+  // Count the valid bytes of a beat
+  function automatic logic [4:0] keep_count(input logic [15:0] keep);
+    keep_count = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (keep[k])
+        keep_count = 5'(k + 1);
+    end
+  endfunction
+
   // Port register
-  // Two slots loaded straight from the pins. The free slot loads whenever in_tready is high,
-  // valid or not, so in_tvalid only reaches the slot count and never the 147-bit load enable.
-  slot_t [1:0] slot;
-  logic        write_slot;
-  logic        read_slot;
-  logic [15:0] read_lane;
+  // The head register holds the oldest beat and drives ing_* without a select, so the gear
+  // lookups start from a flop. The spare loads from the pins whenever in_tready is high, valid
+  // or not, and in_tready is only high while the spare is empty.
+  slot_t       head;
+  slot_t       spare;
+  slot_t       arriving;
   logic [1:0]  held;
   logic        accept;
   logic        take;
   logic [1:0]  held_next;
-  slot_t       head;
   logic        head_valid;
+  logic        spare_valid;
 
+  assign arriving = '{data: in_tdata, keep: in_tkeep, count: keep_count(in_tkeep),
+                      last: in_tlast, user: in_tuser};
   assign accept = in_tvalid && in_tready;
   assign held_next = held + 2'(accept) - 2'(take);
-  assign head = slot[read_slot];
   assign head_valid = held != '0;
+  assign spare_valid = held == 2'd2;
 
   always_ff @(posedge clk) begin
     if (in_tready)
-      slot[write_slot] <= '{data: in_tdata, keep: in_tkeep, last: in_tlast, user: in_tuser};
+      spare <= arriving;
+    if (!head_valid || take)
+      head <= spare_valid ? spare : arriving;
   end
 
   // Hold the unit status one cycle
@@ -111,20 +126,12 @@ module ldm_ingress
   logic [BEAT_W-1:0]   match_beat;
   logic [2:0]          match_jobs;
   logic                warm;
+  logic [1:0]          config_wait;
   logic                first;
   logic [1:0]          kind;
-  logic [4:0]          count;
 
   assign first = !in_packet;
   assign kind = first ? head.user : packet_kind;
-
-  always_comb begin
-    count = '0;
-    for (int k = 0; k < 16; k++) begin
-      if (head.keep[k])
-        count = 5'(k + 1);
-    end
-  end
 
   // Issue or drop the head beat
   // Match beats wait for the lanes and the sampler, insert beats for the sampler only. A new
@@ -138,8 +145,8 @@ module ldm_ingress
   logic apply;
 
   assign data_beat = kind == KIND_INSERT || kind == KIND_MATCH;
-  assign may_issue = state == RUN && head_valid && data_beat && warm && smp_room
-                     && (kind == KIND_INSERT || !hold)
+  assign may_issue = state == RUN && head_valid && data_beat && warm && config_wait == '0
+                     && smp_room && (kind == KIND_INSERT || !hold)
                      && !(kind == KIND_MATCH && first && match_jobs == 3'(MATCH_JOBS));
   assign drop = state == RUN && head_valid && !data_beat && !(kind == KIND_CONFIG && first);
   assign config_head = state == RUN && head_valid && kind == KIND_CONFIG && first;
@@ -147,14 +154,8 @@ module ldm_ingress
   assign take = may_issue || drop || apply;
 
   assign ing_valid = may_issue;
-  // Select each data byte with its own copy of the read pointer. One register would drive
-  // some 150 loads at the start of the path through the gear lookup.
-  always_comb begin
-    for (int k = 0; k < 16; k++)
-      ing_data[8*k+:8] = slot[read_lane[k]].data[8*k+:8];
-  end
-
-  assign ing_count = count;
+  assign ing_data = head.data;
+  assign ing_count = head.count;
   assign ing_kind = kind;
   assign ing_first = first;
   assign ing_last = head.last;
@@ -163,19 +164,10 @@ module ldm_ingress
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
-      read_lane <= '0;
       held <= '0;
       in_tready <= 1'b0;
     end
     else begin
-      if (accept)
-        write_slot <= !write_slot;
-      if (take) begin
-        read_slot <= !read_slot;
-        read_lane <= ~read_lane;
-      end
       held <= held_next;
       in_tready <= ing_init_done && held_next != 2'd2 && !clear_next;
     end
@@ -202,8 +194,19 @@ module ldm_ingress
     end
   end
 
+  // Hold issue until the new configuration reaches the outputs
+  always_ff @(posedge clk) begin
+    if (rst)
+      config_wait <= '0;
+    else if (apply)
+      config_wait <= 2'(CONFIG_STAGES);
+    else if (config_wait != '0)
+      config_wait <= config_wait - 1'b1;
+  end
+
   // Report activity for the clock gates
-  assign ingress_active = head_valid || in_packet || match_jobs != '0 || state != RUN;
+  assign ingress_active = head_valid || in_packet || match_jobs != '0 || state != RUN
+                          || config_wait != '0;
   assign ing_idle = !ingress_active;
 
   always_ff @(posedge clk) begin
@@ -213,10 +216,30 @@ module ldm_ingress
       warm <= ingress_active;
   end
 
+  // Copy the config beat during the drain
+  // The head stays put until apply, which comes three or more cycles into DRAIN, so the copy
+  // is current by then. The head data bits also run to the gear lookups and the lanes, and
+  // the copy keeps those far flops off the clamp and in_tready logic.
+  logic              beat_clear;
+  logic [7:0]        beat_min_match;
+  logic [3:0]        beat_rate_log;
+  logic [POS_W-1:0]  beat_ref_len;
+  logic [33:0]       beat_base_line;
+
+  always_ff @(posedge clk) begin
+    if (state == DRAIN) begin
+      beat_clear <= head.data[80];
+      beat_min_match <= head.data[79:72];
+      beat_rate_log <= head.data[67:64];
+      beat_ref_len <= head.data[63:40];
+      beat_base_line <= head.data[39:6];
+    end
+  end
+
   // Keep the port closed from a config beat with clear until the clear is done
   logic clear_next;
 
-  assign clear_next = state == START_CLEAR || state == WAIT_CLEAR || (apply && head.data[80]);
+  assign clear_next = state == START_CLEAR || state == WAIT_CLEAR || (apply && beat_clear);
 
   // Sequence reset init, drain and clear
   // A config beat waits at the head until every earlier job has retired. The idle inputs
@@ -262,7 +285,7 @@ module ldm_ingress
           if (wait_count != 2'(SETTLE))
             wait_count <= wait_count + 1'b1;
           if (apply)
-            state <= head.data[80] ? START_CLEAR : RUN;
+            state <= beat_clear ? START_CLEAR : RUN;
         end
         default: state <= RUN;
       endcase
@@ -271,31 +294,57 @@ module ldm_ingress
 
   // Apply a config packet
   // Values out of range are clamped; the low six bits of the base are ignored.
+  typedef struct packed {
+    logic [ADDR_W-1:0] ref_base;
+    logic [POS_W-1:0]  ref_len;
+    logic [3:0]        rate_log;
+    logic [7:0]        min_match;
+  } config_t;
+
+  config_t config_value;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_ref_base <= '0;
-      cfg_ref_len <= '0;
-      cfg_rate_log <= RATE_LOG_RESET;
-      cfg_min_match <= MIN_MATCH_RESET;
+      config_value.ref_base <= '0;
+      config_value.ref_len <= '0;
+      config_value.rate_log <= RATE_LOG_RESET;
+      config_value.min_match <= MIN_MATCH_RESET;
     end
     else if (apply) begin
-      cfg_ref_base <= {head.data[39:6], 6'd0};
-      if (head.data[63:40] > POS_W'(MAX_REF_LEN))
-        cfg_ref_len <= POS_W'(MAX_REF_LEN);
+      config_value.ref_base <= {beat_base_line, 6'd0};
+      if (beat_ref_len > POS_W'(MAX_REF_LEN))
+        config_value.ref_len <= POS_W'(MAX_REF_LEN);
       else
-        cfg_ref_len <= head.data[63:40];
-      if (head.data[67:64] < 4'd6)
-        cfg_rate_log <= 4'd6;
-      else if (head.data[67:64] > 4'd8)
-        cfg_rate_log <= 4'd8;
+        config_value.ref_len <= beat_ref_len;
+      if (beat_rate_log < 4'd6)
+        config_value.rate_log <= 4'd6;
+      else if (beat_rate_log > 4'd8)
+        config_value.rate_log <= 4'd8;
       else
-        cfg_rate_log <= head.data[67:64];
-      if (head.data[79:72] < 8'd32)
-        cfg_min_match <= 8'd32;
+        config_value.rate_log <= beat_rate_log;
+      if (beat_min_match < 8'd32)
+        config_value.min_match <= 8'd32;
       else
-        cfg_min_match <= head.data[79:72];
+        config_value.min_match <= beat_min_match;
     end
   end
+
+  // Carry the configuration to its far consumers
+  // The lanes and the merger sit across the die, so the values pass CONFIG_STAGES more
+  // registers that the placer can spread along the way. No reset is needed because the
+  // stages fill during reset, and issue waits after a config beat until they have settled.
+  config_t [CONFIG_STAGES-1:0] config_stage;
+
+  always_ff @(posedge clk) begin
+    config_stage[0] <= config_value;
+    for (int s = 1; s < CONFIG_STAGES; s++)
+      config_stage[s] <= config_stage[s-1];
+  end
+
+  assign cfg_ref_base = config_stage[CONFIG_STAGES-1].ref_base;
+  assign cfg_ref_len = config_stage[CONFIG_STAGES-1].ref_len;
+  assign cfg_rate_log = config_stage[CONFIG_STAGES-1].rate_log;
+  assign cfg_min_match = config_stage[CONFIG_STAGES-1].min_match;
 
   // Beats of a packet carry full keep except the last, whose keep is contiguous from bit 0
   always_ff @(posedge clk) begin
