@@ -56,6 +56,8 @@ module ldm_merger
   localparam int MATCH_W = 1 + POS_W + POS_W + OFF_W;
   localparam int RECORD_W = 65;
   localparam int SKIP_W = 3;
+  localparam int ORDER_DEPTH = 6;
+  localparam int ORDER_COUNT_W = $clog2(ORDER_DEPTH + 3);
   localparam logic [1:0] KIND_MATCH = 2'd1;
 
   // Samples travel by window start t = p - 31. Backward extension reaches
@@ -94,11 +96,12 @@ module ldm_merger
   logic               arrive_valid;
   logic [ORDER_W-1:0] arrive_data;
   logic               arrive_ready;
-  logic [2:0]         order_count;
-  logic [2:0]         order_claimed;
+  logic [ORDER_COUNT_W-1:0] order_count;
+  logic [ORDER_COUNT_W-1:0] order_claimed;
 
   assign order_transfer = ord_valid & order_ready_q;
-  assign order_claimed = order_count + 3'(arrive_valid) + 3'(order_ready_q) - 3'(fetch);
+  assign order_claimed = order_count + ORDER_COUNT_W'(arrive_valid) + ORDER_COUNT_W'(order_ready_q)
+                         - ORDER_COUNT_W'(fetch);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,9 +109,9 @@ module ldm_merger
       arrive_valid <= 1'b0;
       order_count <= '0;
     end else begin
-      order_ready_q <= ord_valid & (order_claimed < 3'd2);
+      order_ready_q <= ord_valid & (order_claimed < ORDER_COUNT_W'(ORDER_DEPTH));
       arrive_valid <= order_transfer;
-      order_count <= order_count + 3'(arrive_valid) - 3'(fetch);
+      order_count <= order_count + ORDER_COUNT_W'(arrive_valid) - ORDER_COUNT_W'(fetch);
     end
   end
 
@@ -122,7 +125,7 @@ module ldm_merger
 
   ldm_merge_fifo #(
     .WIDTH(ORDER_W),
-    .DEPTH(2)
+    .DEPTH(ORDER_DEPTH)
   ) u_order_fifo (
     .clk,
     .rst,
@@ -174,21 +177,30 @@ module ldm_merger
   end
 
   // Register the order bound
+  // The bound comes from the far side of the table, so it passes two registers. A later
+  // bound is still a true bound, since every sample it covers was already visible earlier.
+  logic             bound_valid_in;
+  logic [POS_W-1:0] bound_in;
+  logic [1:0]       bound_job_in;
   logic             bound_valid_q;
   logic [POS_W-1:0] bound_q;
   logic [1:0]       bound_job_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      bound_valid_in <= 1'b0;
       bound_valid_q <= 1'b0;
     end else begin
-      bound_valid_q <= ord_bound_valid;
+      bound_valid_in <= ord_bound_valid;
+      bound_valid_q <= bound_valid_in;
     end
   end
 
   always_ff @(posedge clk) begin
-    bound_q <= ord_bound;
-    bound_job_q <= ord_bound_job;
+    bound_in <= ord_bound;
+    bound_job_in <= ord_bound_job;
+    bound_q <= bound_in;
+    bound_job_q <= bound_job_in;
   end
 
   // Register the lanes' sure ends
