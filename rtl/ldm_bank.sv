@@ -5,7 +5,7 @@ module ldm_bank
   input  logic                        clk,
   input  logic                        rst,
 
-  // request from the crossbar
+  // request from the half row's register
   input  logic                        in_valid,
   input  logic                        in_insert,
   input  logic [7:0]                  in_row,
@@ -29,56 +29,58 @@ module ldm_bank
   output logic [127:0]                ram_wdata,
   input  logic [127:0]                ram_rdata,
 
-  // held result of the oldest lookup, zero in every other bank
+  // held result of the asked lookup, zero in every other bank
   output logic                        own,
   output logic                        own_hit,
   output logic [SLOTS-1:0]            own_mask,
-  output logic [SLOTS-1:0][REF_W-1:0] own_ref,
 
-  output logic                        room,
+  output logic                        free,
   output logic                        idle
 );
 
   localparam int DEPTH = 2;
   localparam int SLOT_W = CHECK_W + REF_W;
 
-  logic [DEPTH-1:0]                queue_insert;
-  logic [DEPTH-1:0][7:0]           queue_row;
-  logic [DEPTH-1:0][CHECK_W-1:0]   queue_check;
-  logic [DEPTH-1:0][REF_W-1:0]     queue_data;
-  logic                            queue_head;
-  logic                            queue_tail;
-  logic [1:0]                      queue_count;
-  logic [1:0]                      count_next;
+  typedef struct packed {
+    logic               insert;
+    logic [7:0]         row;
+    logic [CHECK_W-1:0] check;
+    logic [REF_W-1:0]   data;
+  } request_t;
 
-  logic                            head_insert;
-  logic [7:0]                      head_row;
-  logic [CHECK_W-1:0]              head_check;
-  logic [REF_W-1:0]                head_data;
+  request_t                        incoming;
+  request_t                        head_q;
+  request_t                        tail_q;
+  logic [1:0]                      queue_count;
+  logic                            load_head;
+  logic                            load_tail;
+  logic                            shift;
 
   logic                            issue;
   logic                            second_q;
   logic                            insert_write;
   logic                            lookup_done;
   logic                            pop;
-  logic                            room_q;
+  logic                            free_q;
 
   logic                            clear_hold_q;
   logic                            clear_write_q;
   logic [7:0]                      clear_row_q;
 
-  logic [SLOTS-1:0]                slot_match;
+  logic [SLOTS-1:0]                slot_equal;
+  logic [SLOTS-1:0]                slot_filled;
+  logic                            res_valid_q;
+  logic [SLOTS-1:0]                res_equal_q;
+  logic [SLOTS-1:0]                res_filled_q;
+  logic [SLOTS-1:0]                res_mask;
   logic                            res_valid;
   logic                            res_hit;
   logic [TAG_W-1:0]                res_tag;
   logic                            res_take;
+  logic                            take_q;
   logic                            own_q;
-  logic                            res_valid_q;
-  logic                            res_hit_q;
-  logic [SLOTS-1:0]                res_mask_q;
 
   // copy the clear sequence beside the bank
-  // The table drives the clear one cycle early, so that its 32-way fanout leaves a register.
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_hold_q <= 1'b0;
@@ -90,15 +92,11 @@ module ldm_bank
     clear_row_q <= clear_row;
   end
 
-  // read the queue head
-  // A lookup stays at the head until its result is taken, so that a hit can read its row again.
-  assign head_insert = queue_insert[queue_head];
-  assign head_row = queue_row[queue_head];
-  assign head_check = queue_check[queue_head];
-  assign head_data = queue_data[queue_head];
-
   // issue one request every other cycle
-  assign issue = queue_count != 2'd0 && !second_q && !res_valid_q && !clear_hold_q;
+  // A request that finds the queue empty is read in the cycle it arrives, straight from the
+  // half row's register, and is written to the queue head at the same time.
+  assign incoming = '{insert: in_insert, row: in_row, check: in_check, data: in_data};
+  assign issue = (queue_count != 2'd0 || in_valid) && !second_q && !res_valid_q && !clear_hold_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,74 +106,80 @@ module ldm_bank
     end
   end
 
-  assign insert_write = second_q && head_insert;
-  assign lookup_done = second_q && !head_insert;
+  assign insert_write = second_q && head_q.insert;
+  assign lookup_done = second_q && !head_q.insert;
   assign pop = insert_write || res_take;
 
   // advance the queue
-  assign count_next = queue_count + 2'(in_valid) - 2'(pop);
+  // The head register always holds the oldest request, so the SRAM address, the checksum and
+  // the tag come from a register without a select.
+  assign load_head = in_valid && (queue_count == 2'd0 || (queue_count == 2'd1 && pop));
+  assign load_tail = in_valid && !load_head;
+  assign shift = pop && queue_count == 2'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_head <= 1'b0;
-      queue_tail <= 1'b0;
       queue_count <= '0;
     end else begin
-      if (in_valid) begin
-        queue_tail <= !queue_tail;
-      end
-      if (pop) begin
-        queue_head <= !queue_head;
-      end
-      queue_count <= count_next;
+      queue_count <= queue_count + 2'(in_valid) - 2'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      queue_insert[queue_tail] <= in_insert;
-      queue_row[queue_tail] <= in_row;
-      queue_check[queue_tail] <= in_check;
-      queue_data[queue_tail] <= in_data;
+    if (load_head) begin
+      head_q <= incoming;
+    end else if (shift) begin
+      head_q <= tail_q;
+    end
+    if (load_tail) begin
+      tail_q <= incoming;
     end
   end
 
-  // grant room one cycle ahead
-  // The sampler may already be presenting a request on the strength of the current room, so
-  // that request is counted too. Pops are not counted.
+  // return each freed entry to the sampler
   always_ff @(posedge clk) begin
     if (rst) begin
-      room_q <= 1'b0;
+      free_q <= 1'b0;
     end else begin
-      room_q <= 3'(count_next) + 3'(room_q) <= 3'(DEPTH - 1);
+      free_q <= pop;
     end
   end
 
-  assign room = room_q;
+  assign free = free_q;
 
   // drive the SRAM
   // An insert writes back the word it read in the previous cycle, shifted down by one slot.
   // A held hit reads its row every cycle, which keeps the bucket on the macro output for the
-  // dispatcher; the bank issues nothing else until the hit is taken. Every lookup reads its
-  // row a second time, hit or miss, to keep the checksum compare out of the enable.
-  assign ram_ce = clear_write_q || issue || insert_write || lookup_done
-               || (res_valid_q && res_hit_q);
+  // result registers; the bank issues nothing else until the hit is taken. Every lookup reads
+  // its row a second time, hit or miss, to keep the checksum compare out of the enable.
+  assign ram_ce = clear_write_q || issue || insert_write || lookup_done || (res_valid_q && res_hit);
   assign ram_we = clear_write_q || insert_write;
-  assign ram_addr = clear_write_q ? clear_row_q : head_row;
+
+  always_comb begin
+    if (clear_write_q) begin
+      ram_addr = clear_row_q;
+    end else if (queue_count != 2'd0) begin
+      ram_addr = head_q.row;
+    end else begin
+      ram_addr = in_row;
+    end
+  end
 
   // A clear only needs the position fields set, since an empty slot's checksum is never read.
   always_comb begin
-    ram_wdata = {ram_rdata[127-SLOT_W:0], head_check, head_data};
+    ram_wdata = {ram_rdata[127-SLOT_W:0], head_q.check, head_q.data};
     for (int slot = 0; slot < SLOTS; slot++) begin
       ram_wdata[SLOT_W*slot +: REF_W] |= {REF_W{clear_write_q}};
     end
   end
 
   // compare the four slots
+  // The checksum compare and the empty test are registered apart and joined after the
+  // register, which keeps the macro output to one compare ahead of a flop.
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_match[slot] = ram_rdata[SLOT_W*slot +: REF_W] != EMPTY_POS
-                      && ram_rdata[SLOT_W*slot+REF_W +: CHECK_W] == head_check;
+      slot_filled[slot] = ram_rdata[SLOT_W*slot +: REF_W] != EMPTY_POS;
+      slot_equal[slot] = ram_rdata[SLOT_W*slot+REF_W +: CHECK_W] == head_q.check;
     end
   end
 
@@ -183,29 +187,37 @@ module ldm_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid_q <= 1'b0;
-      res_hit_q <= 1'b0;
+      res_equal_q <= '0;
+      res_filled_q <= '0;
     end else if (lookup_done) begin
       res_valid_q <= 1'b1;
-      res_hit_q <= |slot_match;
+      res_equal_q <= slot_equal;
+      res_filled_q <= slot_filled;
     end else if (res_take) begin
       res_valid_q <= 1'b0;
-      res_hit_q <= 1'b0;
+      res_equal_q <= '0;
+      res_filled_q <= '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_done) begin
-      res_mask_q <= slot_match;
-    end
-  end
-
+  assign res_mask = res_equal_q & res_filled_q;
   assign res_valid = res_valid_q;
-  assign res_hit = res_hit_q;
-  assign res_tag = head_data[TAG_W-1:0];
+  assign res_hit = |res_mask;
+  assign res_tag = head_q.data[TAG_W-1:0];
 
-  // answer the asked tag, and let the retired one go
-  assign res_take = take_valid && res_valid_q && res_tag == take_tag;
+  // let the retired result go
+  // The taken tag is compared one cycle ahead, so the queue advances from a register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= take_valid && res_valid_q && !take_q && res_tag == take_tag;
+    end
+  end
 
+  assign res_take = take_q;
+
+  // answer the asked tag
   always_ff @(posedge clk) begin
     if (rst) begin
       own_q <= 1'b0;
@@ -214,18 +226,18 @@ module ldm_bank
     end
   end
 
-  // show the claimed result
-  // The positions come from the macro output, which the held hit keeps reading.
   assign own = own_q;
-  assign own_hit = own_q && res_hit_q;
-  assign own_mask = own_q ? res_mask_q : '0;
-
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      own_ref[slot] = own_hit ? ram_rdata[SLOT_W*slot +: REF_W] : '0;
-    end
-  end
+  assign own_hit = own_q && res_hit;
+  assign own_mask = own_q ? res_mask : '0;
 
   assign idle = queue_count == 2'd0 && !second_q && !res_valid_q && !clear_write_q;
+
+  // The sampler's credits keep the queue from overflowing
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(in_valid && queue_count == 2'(DEPTH) && !pop))
+      else $error("bank queue overrun");
+    end
+  end
 
 endmodule

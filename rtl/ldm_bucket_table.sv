@@ -62,10 +62,19 @@ module ldm_bucket_table
   localparam int REQUESTS = 8;
   localparam int GROUPS = 4;
   localparam int GROUP_BANKS = BANKS / GROUPS;
+  localparam int PAIRS = BANKS / 2;
+  localparam int GROUP_PAIRS = GROUP_BANKS / 2;
+  localparam int SLOT_W = CHECK_W + REF_W;
 
-  logic [BANKS-1:0][REQUESTS-1:0]       bank_select;
   logic [REQUESTS-1:0][REF_W-1:0]       request_data;
 
+  logic [GROUPS-1:0][REQUESTS-1:0][GROUP_BANKS-1:0] group_select_q;
+  logic [GROUPS-1:0][REQUESTS-1:0]                group_insert_q;
+  logic [GROUPS-1:0][REQUESTS-1:0][7:0]           group_row_q;
+  logic [GROUPS-1:0][REQUESTS-1:0][CHECK_W-1:0]   group_check_q;
+  logic [GROUPS-1:0][REQUESTS-1:0][REF_W-1:0]     group_data_q;
+
+  logic [BANKS-1:0][REQUESTS-1:0]       bank_select;
   logic [BANKS-1:0]                     in_valid;
   logic [BANKS-1:0]                     in_insert;
   logic [BANKS-1:0][7:0]                in_row;
@@ -76,7 +85,11 @@ module ldm_bucket_table
   logic                                 clear_write_q;
   logic [7:0]                           clear_row_q;
   logic                                 clear_hold;
+  logic                                 clear_tail_q;
   logic                                 clear_busy_q;
+  logic [GROUPS-1:0]                    group_clear_hold_q;
+  logic [GROUPS-1:0]                    group_clear_write_q;
+  logic [GROUPS-1:0][7:0]               group_clear_row_q;
 
   logic [BANKS-1:0]                     ram_ce;
   logic [BANKS-1:0]                     ram_we;
@@ -94,16 +107,19 @@ module ldm_bucket_table
   logic [BANKS-1:0]                     own;
   logic [BANKS-1:0]                     own_hit;
   logic [BANKS-1:0][SLOTS-1:0]          own_mask;
-  logic [BANKS-1:0][SLOTS-1:0][REF_W-1:0] own_ref;
-  logic [GROUPS-1:0]                    group_own;
-  logic [GROUPS-1:0]                    group_hit;
-  logic [GROUPS-1:0][SLOTS-1:0]         group_mask;
-  logic [GROUPS-1:0][SLOTS-1:0][REF_W-1:0] group_ref;
+  logic [PAIRS-1:0]                     pair_own_q;
+  logic [PAIRS-1:0]                     pair_hit_q;
+  logic [PAIRS-1:0][SLOTS-1:0]          pair_mask_q;
+  logic [PAIRS-1:0][SLOTS-1:0][REF_W-1:0] pair_ref_q;
   logic [GROUPS-1:0]                    group_own_q;
   logic [GROUPS-1:0]                    group_hit_q;
   logic [GROUPS-1:0][SLOTS-1:0]         group_mask_q;
   logic [GROUPS-1:0][SLOTS-1:0][REF_W-1:0] group_ref_q;
+
   logic [BANKS-1:0]                     bank_idle;
+  logic [GROUPS-1:0]                    group_idle_q;
+  logic                                 quiet;
+  logic                                 quiet_q;
   logic                                 order_idle;
   logic                                 idle_q;
 
@@ -117,35 +133,69 @@ module ldm_bucket_table
     end
   end
 
-  // route each request to its bank queue
+  // register the requests for each half row
+  // The wires from the sampler cross the table and end here, in four copies, so that only the
+  // bank select lies between a half row's register and its banks. The bank is decoded ahead
+  // of the register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_select_q <= '0;
+    end else begin
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int slot = 0; slot < REQUESTS; slot++) begin
+          for (int member = 0; member < GROUP_BANKS; member++) begin
+            group_select_q[group][slot][member] <= req_valid[slot]
+                                                && req_bank[slot] == 5'(GROUP_BANKS*group + member);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int slot = 0; slot < REQUESTS; slot++) begin
+        if (req_valid[slot]) begin
+          group_insert_q[group][slot] <= req_insert[slot];
+          group_row_q[group][slot] <= req_row[slot];
+          group_check_q[group][slot] <= req_check[slot];
+          group_data_q[group][slot] <= request_data[slot];
+        end
+      end
+    end
+  end
+
+  // route each request to its bank
   // The sampler presents at most one request per bank in a cycle.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int slot = 0; slot < REQUESTS; slot++) begin
-        bank_select[bank][slot] = req_valid[slot] && req_bank[slot] == 5'(bank);
+        bank_select[bank][slot] = group_select_q[bank / GROUP_BANKS][slot][bank % GROUP_BANKS];
       end
       in_valid[bank] = |bank_select[bank];
-      in_insert[bank] = |(bank_select[bank] & req_insert);
+      in_insert[bank] = |(bank_select[bank] & group_insert_q[bank / GROUP_BANKS]);
       in_row[bank] = '0;
       in_check[bank] = '0;
       in_data[bank] = '0;
       for (int slot = 0; slot < REQUESTS; slot++) begin
-        in_row[bank] |= {8{bank_select[bank][slot]}} & req_row[slot];
-        in_check[bank] |= {CHECK_W{bank_select[bank][slot]}} & req_check[slot];
-        in_data[bank] |= {REF_W{bank_select[bank][slot]}} & request_data[slot];
+        in_row[bank] |= {8{bank_select[bank][slot]}} & group_row_q[bank / GROUP_BANKS][slot];
+        in_check[bank] |= {CHECK_W{bank_select[bank][slot]}} & group_check_q[bank / GROUP_BANKS][slot];
+        in_data[bank] |= {REF_W{bank_select[bank][slot]}} & group_data_q[bank / GROUP_BANKS][slot];
       end
     end
   end
 
   // sequence the clear
-  // Banks copy these registers and so stop issuing two cycles after table_clear. An insert
-  // issued in the cycle before finishes its write ahead of the first clear write, and the busy
-  // flag covers the copy's last write.
+  // The clear reaches the banks through a register per half row and a copy in each bank, so
+  // banks stop issuing three cycles after table_clear. An insert issued in the cycle before
+  // finishes its write ahead of the first clear write, and the busy flag covers the copies'
+  // last write.
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_start_q <= 1'b0;
       clear_write_q <= 1'b0;
       clear_row_q <= '0;
+      clear_tail_q <= 1'b0;
       clear_busy_q <= 1'b0;
     end else begin
       clear_start_q <= table_clear;
@@ -156,12 +206,24 @@ module ldm_bucket_table
         clear_write_q <= clear_row_q != 8'(ROWS - 1);
         clear_row_q <= clear_row_q + 8'd1;
       end
-      clear_busy_q <= table_clear || clear_start_q || clear_write_q;
+      clear_tail_q <= clear_write_q;
+      clear_busy_q <= table_clear || clear_start_q || clear_write_q || clear_tail_q;
     end
   end
 
   assign clear_hold = clear_start_q || clear_write_q;
   assign table_clear_busy = clear_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_clear_hold_q <= '0;
+      group_clear_write_q <= '0;
+    end else begin
+      group_clear_hold_q <= {GROUPS{clear_hold}};
+      group_clear_write_q <= {GROUPS{clear_write_q}};
+    end
+    group_clear_row_q <= {GROUPS{clear_row_q}};
+  end
 
   // copy the asked and taken tags for each half row
   always_ff @(posedge clk) begin
@@ -184,9 +246,9 @@ module ldm_bucket_table
       .in_row      (in_row[bank]),
       .in_check    (in_check[bank]),
       .in_data     (in_data[bank]),
-      .clear_hold  (clear_hold),
-      .clear_write (clear_write_q),
-      .clear_row   (clear_row_q),
+      .clear_hold  (group_clear_hold_q[bank / GROUP_BANKS]),
+      .clear_write (group_clear_write_q[bank / GROUP_BANKS]),
+      .clear_row   (group_clear_row_q[bank / GROUP_BANKS]),
       .look_tag    (group_look_q[bank / GROUP_BANKS]),
       .take_valid  (group_take_q[bank / GROUP_BANKS]),
       .take_tag    (group_take_tag_q[bank / GROUP_BANKS]),
@@ -198,8 +260,7 @@ module ldm_bucket_table
       .own         (own[bank]),
       .own_hit     (own_hit[bank]),
       .own_mask    (own_mask[bank]),
-      .own_ref     (own_ref[bank]),
-      .room        (tbl_room[bank]),
+      .free        (tbl_room[bank]),
       .idle        (bank_idle[bank])
     );
 
@@ -213,34 +274,64 @@ module ldm_bucket_table
     );
   end
 
-  // gather each half row's claimed result
-  // At most one bank claims a tag, so an OR selects it. The register sits in the row channel,
-  // between the half row and the hit order.
-  always_comb begin
-    for (int group = 0; group < GROUPS; group++) begin
-      group_own[group] = 1'b0;
-      group_hit[group] = 1'b0;
-      group_mask[group] = '0;
-      group_ref[group] = '0;
-      for (int member = 0; member < GROUP_BANKS; member++) begin
-        group_own[group] |= own[GROUP_BANKS*group + member];
-        group_hit[group] |= own_hit[GROUP_BANKS*group + member];
-        group_mask[group] |= own_mask[GROUP_BANKS*group + member];
-        group_ref[group] |= own_ref[GROUP_BANKS*group + member];
+  // register each bank pair's claimed result
+  // The two banks of a pair face each other across their channel, so the positions leave the
+  // macro outputs into a register there. At most one bank claims a tag.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_own_q <= '0;
+      pair_hit_q <= '0;
+    end else begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_own_q[pair] <= own[2*pair] || own[2*pair+1];
+        pair_hit_q[pair] <= own_hit[2*pair] || own_hit[2*pair+1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_mask_q[pair] <= own_mask[2*pair] | own_mask[2*pair+1];
+      if (own_hit[2*pair] || own_hit[2*pair+1]) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (own_hit[2*pair]) begin
+            pair_ref_q[pair][slot] <= ram_rdata[2*pair][SLOT_W*slot +: REF_W];
+          end else begin
+            pair_ref_q[pair][slot] <= ram_rdata[2*pair+1][SLOT_W*slot +: REF_W];
+          end
+        end
+      end
+    end
+  end
+
+  // gather each half row's claimed result
+  always_ff @(posedge clk) begin
     if (rst) begin
       group_own_q <= '0;
       group_hit_q <= '0;
     end else begin
-      group_own_q <= group_own;
-      group_hit_q <= group_hit;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_own_q[group] <= |pair_own_q[GROUP_PAIRS*group +: GROUP_PAIRS];
+        group_hit_q[group] <= |pair_hit_q[GROUP_PAIRS*group +: GROUP_PAIRS];
+      end
     end
-    group_mask_q <= group_mask;
-    group_ref_q <= group_ref;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [SLOTS-1:0]            mask;
+      logic [SLOTS-1:0][REF_W-1:0] refs;
+      mask = '0;
+      refs = '0;
+      for (int member = 0; member < GROUP_PAIRS; member++) begin
+        mask |= pair_mask_q[GROUP_PAIRS*group + member];
+        if (pair_hit_q[GROUP_PAIRS*group + member]) begin
+          refs |= pair_ref_q[GROUP_PAIRS*group + member];
+        end
+      end
+      group_mask_q[group] <= mask;
+      group_ref_q[group] <= refs;
+    end
   end
 
   // reorder and dispatch
@@ -293,14 +384,22 @@ module ldm_bucket_table
   );
 
   // report idle
-  // A request on the ports counts here rather than in its bank, to keep the crossbar's
-  // decode off this path.
+  // The banks are gathered per half row first, so the flag reports the state of two cycles
+  // before. The inputs and the clear are checked in both cycles, so no request can be between
+  // the two samples unseen.
+  assign quiet = !clear_hold && !clear_tail_q && !table_clear && !(|req_valid) && !smp_end_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      group_idle_q <= '0;
+      quiet_q <= 1'b0;
       idle_q <= 1'b0;
     end else begin
-      idle_q <= &bank_idle && order_idle && !clear_hold && !table_clear
-             && !(|req_valid) && !smp_end_valid;
+      for (int group = 0; group < GROUPS; group++) begin
+        group_idle_q[group] <= &bank_idle[GROUP_BANKS*group +: GROUP_BANKS] && !(|group_select_q[group]);
+      end
+      quiet_q <= quiet;
+      idle_q <= &group_idle_q && quiet_q && quiet && order_idle;
     end
   end
 

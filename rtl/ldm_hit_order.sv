@@ -67,7 +67,6 @@ module ldm_hit_order
   localparam int ENTRIES = 1 << TAG_W;
   localparam int JOBS = 4;
   localparam logic [POS_W-1:0] WINDOW_LAST = POS_W'(31);
-  localparam logic [POS_W-1:0] WINDOW_BACK = POS_W'(255);
 
   // Beat numbers here keep 12 bits, as in the lanes: the lanes read only dsp_beat[11:0], and
   // every distance compared is well under 2,048 beats.
@@ -75,7 +74,8 @@ module ldm_hit_order
 
   // The lanes keep the last 512 match beats. The newest beat seen here was issued two cycles
   // before the hold register loads, and three more can be issued before the ingress stops, so
-  // the hold keeps the lanes' margin of 6 beats.
+  // the hold keeps the lanes' margin of 6 beats. The window it compares with is one cycle older
+  // than the newest beat, which only holds sooner.
   localparam int HOLD_LIMIT = 512 - 6;
 
   logic [REQUESTS-1:0][REQUESTS-1:0]        place;
@@ -88,8 +88,7 @@ module ldm_hit_order
   logic [POS_W-1:0]                         first_pos;
   logic [HB_W-1:0]                          first_beat;
   logic [1:0]                               first_job;
-  logic [POS_W-1:0]                         first_p;
-  logic [JOBS-1:0][HB_W-1:0]                job_beat0_q;
+  logic [JOBS-1:0][HB_W-1:0]                job_next_q;
   logic [JOBS-1:0][POS_W-1:0]               job_len_q;
 
   logic [ENTRIES-1:0]                       lookup_write;
@@ -105,12 +104,11 @@ module ldm_hit_order
   logic                                     head_end;
   logic [POS_W-1:0]                         head_t;
   logic [1:0]                               head_job;
-  logic [HB_W-1:0]                          head_beat0;
+  logic [HB_W-1:0]                          head_next;
   logic [POS_W-1:0]                         head_len;
-  logic [POS_W-1:0]                         head_p;
 
   logic [TAG_W-1:0]                         look_q;
-  logic [2:0][TAG_W-1:0]                    asked_q;
+  logic [3:0][TAG_W-1:0]                    asked_q;
   logic                                     answer;
   logic                                     restart;
   logic                                     take_q;
@@ -125,7 +123,6 @@ module ldm_hit_order
   logic [1:0]                               lane_index;
   logic                                     dsp_free;
   logic                                     ord_free;
-  logic                                     step;
   logic                                     step_end;
   logic                                     drop_miss;
   logic                                     move_load;
@@ -148,6 +145,14 @@ module ldm_hit_order
   logic                                     scan_valid_q;
   logic [POS_W-1:0]                         scan_pos_q;
   logic [1:0]                               scan_job_q;
+  logic                                     scan_late_valid_q;
+  logic [POS_W-1:0]                         scan_late_pos_q;
+  logic [1:0]                               scan_late_job_q;
+  logic                                     late_busy_q;
+  logic                                     late_end_q;
+  logic [POS_W-1:0]                         late_t_q;
+  logic [1:0]                               late_job_q;
+  logic [POS_W-1:0]                         late_len;
   logic                                     bound_src_valid_q;
   logic [POS_W-1:0]                         bound_src_value_q;
   logic                                     bound_src_window_q;
@@ -156,7 +161,11 @@ module ldm_hit_order
   logic [POS_W-1:0]                         bound_q;
   logic [1:0]                               bound_job_q;
 
-  logic                                     guard_load;
+  logic                                     source_load_q;
+  logic                                     source_busy_q;
+  logic [POS_W-1:0]                         source_t_q;
+  logic [1:0]                               source_job_q;
+  logic [HB_W-1:0]                          source_next;
   logic [HB_W-1:0]                          guard_source;
   logic                                     guard_seen_q;
   logic                                     guard_valid_q;
@@ -193,7 +202,8 @@ module ldm_hit_order
   // note each match job's first beat and length
   // The requests of a cycle all come from one beat of one job, so any lookup among them gives
   // the beat of job position 0. A job number is not reused while entries of its earlier job
-  // remain.
+  // remain. The beat is kept plus one, the beat that holds p = 31 - 16, so that the beat of a
+  // sample's p is job_next_q + t[15:4] + (t[3:0] != 0) with a single adder.
   always_comb begin
     first_valid = 1'b0;
     first_pos = '0;
@@ -209,14 +219,14 @@ module ldm_hit_order
     end
   end
 
-  assign first_p = first_pos + WINDOW_LAST;
-
   always_ff @(posedge clk) begin
-    if (first_valid) begin
-      job_beat0_q[first_job] <= first_beat - first_p[4 +: HB_W];
-    end
-    if (smp_end_valid) begin
-      job_len_q[smp_end_job] <= smp_end_len;
+    for (int job = 0; job < JOBS; job++) begin
+      if (first_valid && first_job == 2'(job)) begin
+        job_next_q[job] <= first_beat - first_pos[4 +: HB_W] - HB_W'(first_pos[3:0] != 4'd0);
+      end
+      if (smp_end_valid && smp_end_job == 2'(job)) begin
+        job_len_q[job] <= smp_end_len;
+      end
     end
   end
 
@@ -274,9 +284,8 @@ module ldm_hit_order
     end
   end
 
-  assign head_beat0 = job_beat0_q[head_job];
+  assign head_next = job_next_q[head_job];
   assign head_len = job_len_q[head_job];
-  assign head_p = head_t + WINDOW_LAST;
 
   // pick the lowest ready lane
   // A lane taking the dispatch register in this cycle still shows its old ready, so it is
@@ -295,8 +304,9 @@ module ldm_hit_order
   end
 
   // ask the banks for one tag per cycle
-  // A tag reaches the banks through two registers and their answer comes back through two
-  // more, so the answer for look_q arrives three cycles later. Tags are asked in order ahead
+  // A tag reaches the banks through two registers and their answer comes back through the
+  // bank pair's and the half row's registers, so the answer for look_q arrives four cycles
+  // later. Tags are asked in order ahead
   // of the head, and the stream starts again from the head whenever the head's answer is not
   // used. A result stays in its bank until taken, so a found answer is never stale.
   always_ff @(posedge clk) begin
@@ -307,12 +317,12 @@ module ldm_hit_order
     end else begin
       look_q <= look_q + TAG_W'(1);
     end
-    asked_q <= {asked_q[1:0], look_q};
+    asked_q <= {asked_q[2:0], look_q};
   end
 
   // step through the entries in tag order
   // A job end needs no bank and retires at once.
-  assign answer = asked_q[2] == head_q && head_busy && !head_end;
+  assign answer = asked_q[3] == head_q && head_busy && !head_end;
   assign found = answer && |group_own;
   assign found_hit = |group_hit;
   assign dsp_free = !(|dsp_valid_q) || |(dsp_valid_q & dsp_ready);
@@ -321,7 +331,7 @@ module ldm_hit_order
   assign drop_miss = found && !found_hit;
   assign move_load = found && found_hit && dsp_free && ord_free && |lane_free;
   assign retire = step_end || drop_miss || move_load;
-  assign restart = asked_q[2] == head_q && !retire;
+  assign restart = asked_q[3] == head_q && !retire;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -368,7 +378,7 @@ module ldm_hit_order
   always_ff @(posedge clk) begin
     if (move_load) begin
       dsp_t_q <= head_t;
-      dsp_beat_q <= head_beat0 + head_p[4 +: HB_W];
+      dsp_beat_q <= head_next + head_t[4 +: HB_W] + HB_W'(head_t[3:0] != 4'd0);
       dsp_job_q <= head_job;
       dsp_ref_q <= move_ref;
       dsp_mask_q <= move_mask;
@@ -396,30 +406,42 @@ module ldm_hit_order
   end
 
   // derive the bound
-  // The bound lags the state by two cycles, which only makes it smaller than it could be.
+  // The bound lags the state by three cycles, which only makes it smaller than it could be.
+  // The head is read into registers first, to keep the reorder buffer's read off the select.
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_valid_q <= 1'b0;
+      scan_late_valid_q <= 1'b0;
+      late_busy_q <= 1'b0;
       bound_src_valid_q <= 1'b0;
       bound_valid_q <= 1'b0;
     end else begin
       scan_valid_q <= smp_scan_valid;
-      bound_src_valid_q <= head_busy || scan_valid_q;
+      scan_late_valid_q <= scan_valid_q;
+      late_busy_q <= head_busy;
+      bound_src_valid_q <= late_busy_q || scan_late_valid_q;
       bound_valid_q <= bound_src_valid_q;
     end
   end
 
+  assign late_len = job_len_q[late_job_q];
+
   always_ff @(posedge clk) begin
     scan_pos_q <= smp_scan_pos;
     scan_job_q <= smp_scan_job;
-    if (head_busy) begin
-      bound_src_value_q <= head_end ? head_len : head_t;
-      bound_src_window_q <= !head_end;
-      bound_src_job_q <= head_job;
+    scan_late_pos_q <= scan_pos_q;
+    scan_late_job_q <= scan_job_q;
+    late_end_q <= head_end;
+    late_t_q <= head_t;
+    late_job_q <= head_job;
+    if (late_busy_q) begin
+      bound_src_value_q <= late_end_q ? late_len : late_t_q;
+      bound_src_window_q <= !late_end_q;
+      bound_src_job_q <= late_job_q;
     end else begin
-      bound_src_value_q <= scan_pos_q;
+      bound_src_value_q <= scan_late_pos_q;
       bound_src_window_q <= 1'b0;
-      bound_src_job_q <= scan_job_q;
+      bound_src_job_q <= scan_late_job_q;
     end
     if (bound_src_window_q) begin
       bound_q <= bound_src_value_q + WINDOW_LAST;
@@ -431,21 +453,34 @@ module ldm_hit_order
 
   // find the window start of the oldest undispatched sample
   // A sample on dsp_* counts until a lane takes it. A job end at the head keeps the window
-  // of the lookup before it, which is no later than that of any lookup behind it.
-  function automatic logic [HB_W-1:0] window_beat(input logic [POS_W-1:0] t,
-                                                  input logic [HB_W-1:0] beat0);
-    logic [POS_W-1:0] back;
-    back = t - WINDOW_BACK;
-    return (t[POS_W-1:8] == '0) ? beat0 : beat0 + back[4 +: HB_W];
-  endfunction
+  // of the lookup before it, which is no later than that of any lookup behind it. The sample is
+  // picked into registers one cycle before its window is worked out; the older sample only
+  // makes the hold come sooner.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_load_q <= 1'b0;
+      source_busy_q <= 1'b0;
+    end else begin
+      source_load_q <= |dsp_valid_q || (head_busy && !head_end);
+      source_busy_q <= head_busy;
+    end
+    if (|dsp_valid_q) begin
+      source_t_q <= dsp_t_q;
+      source_job_q <= dsp_job_q;
+    end else begin
+      source_t_q <= head_t;
+      source_job_q <= head_job;
+    end
+  end
+
+  // The window starts at t - 255, clipped to job position 0, whose beat is job_next_q - 1.
+  assign source_next = job_next_q[source_job_q];
 
   always_comb begin
-    guard_load = 1'b1;
-    if (|dsp_valid_q) begin
-      guard_source = window_beat(dsp_t_q, job_beat0_q[dsp_job_q]);
+    if (source_t_q[POS_W-1:8] == '0) begin
+      guard_source = source_next - HB_W'(1);
     end else begin
-      guard_source = window_beat(head_t, head_beat0);
-      guard_load = head_busy && !head_end;
+      guard_source = source_next + source_t_q[4 +: HB_W] - HB_W'(17) + HB_W'(source_t_q[3:0] == 4'hf);
     end
   end
 
@@ -454,10 +489,10 @@ module ldm_hit_order
       guard_seen_q <= 1'b0;
       guard_valid_q <= 1'b0;
     end else begin
-      guard_seen_q <= guard_seen_q || guard_load;
-      guard_valid_q <= guard_load || (head_busy && guard_seen_q);
+      guard_seen_q <= guard_seen_q || source_load_q;
+      guard_valid_q <= source_load_q || (source_busy_q && guard_seen_q);
     end
-    if (guard_load) begin
+    if (source_load_q) begin
       guard_beat_q <= guard_source;
     end
     newest_q <= ing_beat[HB_W-1:0];
@@ -496,6 +531,7 @@ module ldm_hit_order
 
   assign ord_hold = hold_q;
 
-  assign idle = !head_busy && !take_q && !(|dsp_valid_q) && !ord_valid_q && !guard_valid_q && !hold_q;
+  assign idle = !head_busy && !take_q && !(|dsp_valid_q) && !ord_valid_q
+              && !source_load_q && !guard_valid_q && !hold_q;
 
 endmodule

@@ -47,9 +47,11 @@ module ldm_sampler
   localparam int REQUESTS = 8;
   localparam int QUEUE = 4;
   localparam int PTR_W = $clog2(QUEUE);
+  localparam int BEAT_REGS = 2;
   localparam int TAGS = 1 << TAG_W;
   localparam int HASH_STAGES = 4;
   localparam int BLOCK_W = POS_W - 4;
+  localparam int DEPTH = 2;
 
   typedef logic [23:0] key_t;
 
@@ -68,15 +70,27 @@ module ldm_sampler
       banks_of[5*j+:5] = key[j][15:11];
   endfunction
 
-  function automatic logic [4:0] count_ones(input logic [15:0] bits);
-    count_ones = '0;
-    for (int j = 0; j < BYTES; j++)
-      count_ones = count_ones + 5'(bits[j]);
+  // Count the samples below each position a nibble at a time, which keeps the count to a few
+  // small adders instead of a chain of sixteen.
+  function automatic logic [BYTES-1:0][3:0] ranks_of(input logic [15:0] bits);
+    logic [2:0][2:0] nibble;
+    logic [3:0][3:0] below;
+    for (int n = 0; n < 3; n++)
+      nibble[n] = 3'(bits[4*n]) + 3'(bits[4*n+1]) + 3'(bits[4*n+2]) + 3'(bits[4*n+3]);
+    below[0] = '0;
+    below[1] = 4'(nibble[0]);
+    below[2] = 4'(nibble[0]) + 4'(nibble[1]);
+    below[3] = 4'(nibble[0]) + 4'(nibble[1]) + 4'(nibble[2]);
+    for (int n = 0; n < 4; n++) begin
+      ranks_of[4*n] = below[n];
+      ranks_of[4*n+1] = below[n] + 4'(bits[4*n]);
+      ranks_of[4*n+2] = below[n] + 4'(bits[4*n]) + 4'(bits[4*n+1]);
+      ranks_of[4*n+3] = below[n] + 4'(bits[4*n]) + 4'(bits[4*n+1]) + 4'(bits[4*n+2]);
+    end
   endfunction
 
   // Rank the samples of the incoming beat
-  beat_t       incoming;
-  logic [15:0] incoming_pending;
+  beat_t incoming;
 
   always_comb begin
     incoming.insert = hsh_kind == 2'd1;
@@ -84,19 +98,16 @@ module ldm_sampler
     incoming.last = hsh_last;
     incoming.count = hsh_count;
     incoming.sample = hsh_sample;
-    for (int j = 0; j < BYTES; j++) begin
-      incoming.rank[j] = 4'(count_ones(hsh_sample & ((16'd1 << j) - 16'd1)));
+    incoming.rank = ranks_of(hsh_sample);
+    for (int j = 0; j < BYTES; j++)
       incoming.key[j] = hsh_hash[32*j+:24];
-    end
   end
 
-  assign incoming_pending = hsh_valid ? hsh_sample : '0;
-
   // Beat storage
-  // A beat that cannot finish in its first cycle moves to the held register, and the beats
-  // behind it wait in the queue. Only the held register and hsh_* feed the pick logic, so no
-  // queue read lies on the issue path. A queued beat without samples finishes straight from
-  // the queue; any other queued beat is moved to the held register first.
+  // Every beat passes through one of two beat registers, and the pick logic reads only the
+  // current one. The other register takes the next beat while the current one issues, so a
+  // finished beat hands over by switching registers and the pick never waits on hsh_* or on
+  // the queue. Beats that find both registers full wait in the queue.
   beat_t [QUEUE-1:0]   entry;
   logic  [PTR_W-1:0]   write_ptr;
   logic  [PTR_W-1:0]   read_ptr;
@@ -104,13 +115,11 @@ module ldm_sampler
   logic                queued;
   beat_t               queue_head;
 
-  key_t  [BYTES-1:0]   held_key;
-  logic                held_insert;
-  logic                held_first;
-  logic                held_last;
-  logic  [4:0]         held_count;
-  logic  [15:0]        held_pending;
-  logic                held_valid;
+  beat_t [BEAT_REGS-1:0]            slot;
+  logic  [BEAT_REGS-1:0]            slot_valid;
+  logic  [BEAT_REGS-1:0][15:0]      slot_pending;
+  logic  [BEAT_REGS-1:0][TAG_W-1:0] slot_tag;
+  logic                         cur;
 
   assign queued = fill != '0;
   assign queue_head = entry[read_ptr];
@@ -134,7 +143,8 @@ module ldm_sampler
       in_flight_count = in_flight_count + 3'(in_flight[s]);
   end
 
-  assign smp_room = 4'(held_valid) + 4'(fill) + 4'(in_flight_count) < 4'(QUEUE + 1);
+  assign smp_room = 4'(slot_valid[0]) + 4'(slot_valid[1]) + 4'(fill) + 4'(in_flight_count)
+                    < 4'(QUEUE + BEAT_REGS);
 
   // Count free order tags
   // Tags on req_* and smp_end_* in this cycle are not yet in outstanding.
@@ -168,103 +178,96 @@ module ldm_sampler
     end
   end
 
-  // Pick from the held beat and from the incoming beat
-  logic [15:0] held_issue;
-  logic [15:0] held_remaining;
-  logic        held_clear;
-  logic [15:0] direct_issue;
-  logic [15:0] direct_remaining;
-  logic        direct_clear;
+  // Count the free entries of each bank queue
+  // Each request takes one of its bank's two queue entries, and the bank returns the entry on
+  // tbl_room when it lets the request go. The returns are registered on arrival and counted a
+  // cycle later, and the last cycle's requests come from a register, so the room of a bank is
+  // one gate from flops beside the pick logic.
+  logic [BANKS-1:0]      freed_q;
+  logic [BANKS-1:0]      used_q;
+  logic [BANKS-1:0]      used_next;
+  logic [BANKS-1:0][1:0] credit_q;
+  logic [BANKS-1:0]      room;
 
-  ldm_sample_pick u_pick_held (
-    .bank       (banks_of(held_key)),
-    .pending    (held_pending),
-    .insert     (held_insert),
-    .tbl_room   (tbl_room),
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++)
+      room[bank] = credit_q[bank][1] || (credit_q[bank][0] && !used_q[bank]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_q <= {BANKS{2'(DEPTH)}};
+      freed_q <= '0;
+      used_q <= '0;
+    end
+    else begin
+      for (int bank = 0; bank < BANKS; bank++)
+        credit_q[bank] <= credit_q[bank] + 2'(freed_q[bank]) - 2'(used_q[bank]);
+      freed_q <= tbl_room;
+      used_q <= used_next;
+    end
+  end
+
+  // Pick from the current beat
+  beat_t       current;
+  logic        current_valid;
+  logic [15:0] current_pending;
+  logic [TAG_W-1:0] current_tag;
+  logic [15:0] issue;
+  logic [15:0] remaining;
+  logic        all_issued;
+
+  assign current = slot[cur];
+  assign current_valid = slot_valid[cur];
+  assign current_pending = slot_pending[cur];
+  assign current_tag = slot_tag[cur];
+
+  ldm_sample_pick u_pick (
+    .bank       (banks_of(current.key)),
+    .pending    (current_pending),
+    .insert     (current.insert),
+    .room       (room),
     .tags_full  (tags_full),
     .tags_one   (tags_one),
-    .issue      (held_issue),
-    .remaining  (held_remaining),
-    .all_issued (held_clear)
-  );
-
-  ldm_sample_pick u_pick_direct (
-    .bank       (banks_of(incoming.key)),
-    .pending    (incoming_pending),
-    .insert     (incoming.insert),
-    .tbl_room   (tbl_room),
-    .tags_full  (tags_full),
-    .tags_one   (tags_one),
-    .issue      (direct_issue),
-    .remaining  (direct_remaining),
-    .all_issued (direct_clear)
+    .issue      (issue),
+    .remaining  (remaining),
+    .all_issued (all_issued)
   );
 
   // Finish the current beat
   // A match job's last beat ends with the job-end entry, which takes the tag after the job's
   // last lookup. It goes in a cycle of its own once no sample of the beat is pending, so its
-  // tag is simply the next one.
-  logic        held_done;
-  logic        queue_done;
-  logic        direct_done;
-  logic        current_valid;
-  logic        current_insert;
-  logic        current_first;
-  logic        current_last;
-  logic [4:0]  current_count;
-  logic [15:0] current_pending;
-  logic        complete;
-  logic        end_fire;
-  logic [15:0] issue;
+  // tag is simply the next one. An empty beat register has no pending samples, so it issues
+  // nothing.
+  logic complete;
+  logic end_fire;
 
-  assign held_done = held_clear
-                     && (held_insert || !held_last || (held_pending == '0 && tags_one));
-  assign queue_done = queue_head.sample == '0
-                      && (queue_head.insert || !queue_head.last || tags_one);
-  assign direct_done = hsh_valid && direct_clear
-                       && (incoming.insert || !incoming.last || (hsh_sample == '0 && tags_one));
+  assign complete = current_valid && all_issued
+                    && (current.insert || !current.last || (current_pending == '0 && tags_one));
+  assign end_fire = complete && !current.insert && current.last;
 
-  always_comb begin
-    if (held_valid) begin
-      current_valid = 1'b1;
-      current_insert = held_insert;
-      current_first = held_first;
-      current_last = held_last;
-      current_count = held_count;
-      current_pending = held_pending;
-      complete = held_done;
-      issue = held_issue;
-    end
-    else if (queued) begin
-      current_valid = 1'b1;
-      current_insert = queue_head.insert;
-      current_first = queue_head.first;
-      current_last = queue_head.last;
-      current_count = queue_head.count;
-      current_pending = queue_head.sample;
-      complete = queue_done;
-      issue = '0;
-    end
-    else begin
-      current_valid = hsh_valid;
-      current_insert = incoming.insert;
-      current_first = incoming.first;
-      current_last = incoming.last;
-      current_count = incoming.count;
-      current_pending = incoming_pending;
-      complete = direct_done;
-      issue = direct_issue;
-    end
-  end
+  // Load the next beat
+  // The next beat goes to the free register behind the current one, or to the current one
+  // when both are empty. Its first order tag follows the current beat's lookups and job end.
+  beat_t            source;
+  logic             source_valid;
+  logic             load;
+  logic             target;
+  logic [4:0]       current_tags;
+  logic [TAG_W-1:0] load_tag;
+  logic             push;
+  logic             pop;
 
-  assign end_fire = complete && !current_insert && current_last;
+  assign source = queued ? queue_head : incoming;
+  assign source_valid = queued || hsh_valid;
+  assign target = current_valid ? !cur : cur;
+  assign load = source_valid && !(slot_valid[0] && slot_valid[1]);
+  assign current_tags = current.insert ? 5'd0
+                        : 5'(current.rank[BYTES-1]) + 5'(current.sample[BYTES-1]) + 5'(current.last);
+  assign load_tag = current_valid ? current_tag + TAG_W'(current_tags) : next_tag;
 
-  // Update the held beat and the queue
-  logic push;
-  logic pop;
-
-  assign push = hsh_valid && (held_valid || queued);
-  assign pop = !held_valid && queued;
+  assign push = hsh_valid && (queued || !load);
+  assign pop = load && queued;
 
   always_ff @(posedge clk) begin
     if (hsh_valid)
@@ -272,33 +275,43 @@ module ldm_sampler
   end
 
   always_ff @(posedge clk) begin
-    if (!held_valid) begin
-      held_key <= queued ? queue_head.key : incoming.key;
-      held_insert <= queued ? queue_head.insert : incoming.insert;
-      held_first <= queued ? queue_head.first : incoming.first;
-      held_last <= queued ? queue_head.last : incoming.last;
-      held_count <= queued ? queue_head.count : incoming.count;
+    for (int s = 0; s < BEAT_REGS; s++) begin
+      if (load && target == 1'(s)) begin
+        slot[s] <= source;
+        slot_tag[s] <= load_tag;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (held_valid)
-      held_pending <= held_remaining;
-    else if (queued)
-      held_pending <= queue_head.sample;
-    else
-      held_pending <= direct_remaining;
+    if (rst) begin
+      slot_valid <= '0;
+      slot_pending <= '0;
+      cur <= 1'b0;
+    end
+    else begin
+      for (int s = 0; s < BEAT_REGS; s++) begin
+        if (load && target == 1'(s)) begin
+          slot_valid[s] <= 1'b1;
+          slot_pending[s] <= source.sample;
+        end
+        else if (cur == 1'(s)) begin
+          slot_valid[s] <= current_valid && !complete;
+          slot_pending[s] <= remaining;
+        end
+      end
+      if (complete)
+        cur <= !cur;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held_valid <= 1'b0;
       write_ptr <= '0;
       read_ptr <= '0;
       fill <= '0;
     end
     else begin
-      held_valid <= current_valid && !complete;
       if (push)
         write_ptr <= write_ptr + 1'b1;
       if (pop)
@@ -315,7 +328,7 @@ module ldm_sampler
   logic [BEAT_W-1:0]  beat_next;
   logic [1:0]         job;
 
-  assign current_block = current_first ? '0 : block_next;
+  assign current_block = current.first ? '0 : block_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -326,7 +339,7 @@ module ldm_sampler
     else begin
       if (complete) begin
         block_next <= current_block + 1'b1;
-        if (!current_insert)
+        if (!current.insert)
           beat_next <= beat_next + 1'b1;
       end
       if (end_fire)
@@ -336,18 +349,19 @@ module ldm_sampler
 
   // Register the requests
   // Slot k takes position k when it is pending, else position k + 8. The window start is
-  // t = p - 31 with p = 16 * block + j.
-  key_t [BYTES-1:0]   source_key;
-  logic               source_insert;
-  logic [15:0]        source_pending;
-  logic [BLOCK_W-1:0] block_less_one;
-  logic [BLOCK_W-1:0] block_less_two;
+  // t = p - 31 with p = 16 * block + j, and the tag is the beat's first tag plus the rank.
+  logic [BLOCK_W-1:0]       block_less_one;
+  logic [BLOCK_W-1:0]       block_less_two;
+  logic [REQUESTS-1:0]      slot_issue;
 
-  assign source_key = held_valid ? held_key : incoming.key;
-  assign source_insert = held_valid ? held_insert : incoming.insert;
-  assign source_pending = held_valid ? held_pending : incoming_pending;
   assign block_less_one = current_block - BLOCK_W'(1);
   assign block_less_two = current_block - BLOCK_W'(2);
+
+  always_comb begin
+    for (int k = 0; k < REQUESTS; k++) begin
+      slot_issue[k] = issue[k] || issue[k+REQUESTS];
+    end
+  end
 
   logic              request_insert;
   logic [BEAT_W-1:0] request_beat;
@@ -356,44 +370,24 @@ module ldm_sampler
   always_ff @(posedge clk) begin
     if (rst)
       req_valid <= '0;
-    else begin
-      for (int k = 0; k < REQUESTS; k++)
-        req_valid[k] <= issue[k] || issue[k+REQUESTS];
-    end
-  end
-
-  // Keep the tags of the held beat
-  // A beat's samples take consecutive order tags, so a sample's tag is the tag of the beat's
-  // first sample plus its rank. A beat served from hsh_* starts at the next free tag. The
-  // held beat keeps its first tag and its ranks, so its tags need no count.
-  logic [BYTES-1:0][3:0] held_rank;
-  logic [TAG_W-1:0]      held_tag;
-
-  // A beat moves into the held register in a cycle that presents no tag, so the next free
-  // tag then is also its first tag.
-  always_ff @(posedge clk) begin
-    if (!held_valid) begin
-      held_rank <= queued ? queue_head.rank : incoming.rank;
-      held_tag <= next_tag;
-    end
+    else
+      req_valid <= slot_issue;
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < REQUESTS; k++) begin
       int j;
-      logic [TAG_W-1:0] tag;
-      j = source_pending[k] ? k : k + REQUESTS;
-      tag = held_valid ? held_tag + TAG_W'(held_rank[j]) : next_tag + TAG_W'(incoming.rank[j]);
-      req_bank[5*k+:5] <= source_key[j][15:11];
-      req_row[8*k+:8] <= source_key[j][23:16];
-      req_check[CHECK_W*k+:CHECK_W] <= source_key[j][CHECK_W-1:0];
+      j = current_pending[k] ? k : k + REQUESTS;
+      req_bank[5*k+:5] <= current.key[j][15:11];
+      req_row[8*k+:8] <= current.key[j][23:16];
+      req_check[CHECK_W*k+:CHECK_W] <= current.key[j][CHECK_W-1:0];
       if (j == BYTES - 1)
         req_pos[POS_W*k+:POS_W] <= {block_less_one, 4'd0};
       else
         req_pos[POS_W*k+:POS_W] <= {block_less_two, 4'(j + 1)};
-      req_tag[TAG_W*k+:TAG_W] <= tag;
+      req_tag[TAG_W*k+:TAG_W] <= current_tag + TAG_W'(current.rank[j]);
     end
-    request_insert <= source_insert;
+    request_insert <= current.insert;
     request_beat <= beat_next;
     request_job <= job;
   end
@@ -407,6 +401,15 @@ module ldm_sampler
     end
   end
 
+  // Note the banks requested in this cycle
+  always_comb begin
+    used_next = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int j = 0; j < BYTES; j++)
+        used_next[bank] = used_next[bank] || (issue[j] && current.key[j][15:11] == 5'(bank));
+    end
+  end
+
   // Register the job end
   always_ff @(posedge clk) begin
     if (rst)
@@ -417,7 +420,7 @@ module ldm_sampler
 
   always_ff @(posedge clk) begin
     smp_end_tag <= next_tag;
-    smp_end_len <= {current_block, 4'd0} + POS_W'(current_count);
+    smp_end_len <= {current_block, 4'd0} + POS_W'(current.count);
     smp_end_job <= job;
   end
 
@@ -438,26 +441,26 @@ module ldm_sampler
     if (rst)
       smp_scan_valid <= 1'b0;
     else
-      smp_scan_valid <= current_valid && !current_insert;
+      smp_scan_valid <= current_valid && !current.insert;
   end
 
   always_ff @(posedge clk) begin
     if (current_pending == '0)
-      smp_scan_pos <= {current_block, 4'd0} + POS_W'(current_count);
+      smp_scan_pos <= {current_block, 4'd0} + POS_W'(current.count);
     else
       smp_scan_pos <= {current_block, first_pending};
     smp_scan_job <= job;
   end
 
   // Outstanding tags count as work, so the unit clock stays open for their release.
-  assign smp_idle = !held_valid && !queued && req_valid == '0 && !smp_end_valid
+  assign smp_idle = slot_valid == '0 && !queued && req_valid == '0 && !smp_end_valid
                     && outstanding == '0;
 
   // The job position and match beat are recounted here; check them against the hash
   always_ff @(posedge clk) begin
-    if (!rst && hsh_valid && !held_valid && !queued) begin
-      assert (hsh_pos == {current_block, 4'd0})
-      else $error("beat position %0d, expected %0d", hsh_pos, {current_block, 4'd0});
+    if (!rst && hsh_valid && !current_valid && !queued) begin
+      assert (hsh_first ? hsh_pos == '0 : hsh_pos == {block_next, 4'd0})
+      else $error("beat position %0d, expected %0d", hsh_pos, {block_next, 4'd0});
       assert (incoming.insert || hsh_beat == beat_next)
       else $error("match beat %0d, expected %0d", hsh_beat, beat_next);
     end
