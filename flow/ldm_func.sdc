@@ -16,7 +16,7 @@ set_clock_uncertainty -setup 22 [get_clocks clk_sns]
 set_clock_uncertainty -hold 8 [get_clocks clk_sns]
 
 # Forwarded sensor clock at the power manager's pin
-create_generated_clock -name pm_clk -source $sensor_gate -divide_by 1 [get_ports pm_clk]
+create_generated_clock -name pm_clk -source $sensor_gate -master_clock clk_sns -divide_by 1 [get_ports pm_clk]
 set_clock_uncertainty -setup 22 [get_clocks pm_clk]
 set_clock_uncertainty -hold 8 [get_clocks pm_clk]
 

@@ -14,8 +14,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # Forwarded clock at the power manager's pin
+# Name the master, because no clock is defined on the gate output here and the timer's search
+# for an unnamed master loops forever on the clock gate's own clock pin.
 set sensor_gate [get_pins -hierarchical *u_gate_sensor*u_icg/GCLK]
-create_generated_clock -name pm_clk -source $sensor_gate -divide_by 1 [get_ports pm_clk]
+create_generated_clock -name pm_clk -source $sensor_gate -master_clock clk -divide_by 1 [get_ports pm_clk]
 set_clock_uncertainty -setup 22 [get_clocks pm_clk]
 set_clock_uncertainty -hold 8 [get_clocks pm_clk]
 
