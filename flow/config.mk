@@ -50,12 +50,26 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(DESIGN_DIR)/clock_gates.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
+# Clock tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow drops SDC_FILE before this stage, and the repair hook reads the constraints again.
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+
+# Finishing
+# Neither the SRAM views nor the sensor have a layout, only their LEF abstracts.
+export GDS_ALLOW_EMPTY = fakeram.*|pvt_sensor

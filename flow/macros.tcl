@@ -90,3 +90,13 @@ odb::dbBox_create $sensor $halo $halo $halo $halo
 
 puts "macros: placed [dict size $banks] banks, [expr {2 * [dict size $history]}] history and [expr {2 * [dict size $line]}] line-buffer macros"
 puts "macros: sensor at ([um [$box xMin]], [um [$box yMin]]), table centre ([format %.3f $::fp(table_cx)], [format %.3f $::fp(table_cy)])"
+
+# Keep the foot of the centre channel free
+# The placer packs the logic that gathers the banks' answers there, and the read data of the
+# south row, whose pins lie low on the macro edges, then crowds along the die's south edge.
+set foot_x0 [expr {$::fp(table_x) + $::fp(half_w)}]
+set foot_x1 [expr {$foot_x0 + $::fp(center_channel)}]
+set foot_y1 [expr {$::fp(core_y0) + 21.6}]
+odb::dbBlockage_create $block [expr {round($foot_x0 * $dbu)}] [expr {round($::fp(core_y0) * $dbu)}] \
+  [expr {round($foot_x1 * $dbu)}] [expr {round($foot_y1 * $dbu)}]
+puts "macros: centre channel kept free from y $::fp(core_y0) to $foot_y1"

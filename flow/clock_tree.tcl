@@ -1,0 +1,25 @@
+# Clock tree set-up
+
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's clock wire value is about 2.7 times M5's resistance, and the trunks run on M5 and M7.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off their nets
+# The tree builder would give the macros a tree of their own, clocked well ahead of the
+# registers that they exchange data with. They join the register tree once it is built.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
+  $pin disconnect
+}
+puts "clock_tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
