@@ -5,7 +5,7 @@ module ldm_sample_pick
   input  logic [16*5-1:0]    bank,
   input  logic [15:0]        pending,
   input  logic               insert,
-  input  logic [BANKS-1:0]   room,
+  input  logic [15:0]        room,
   input  logic               tags_full,
   input  logic               tags_one,
   output logic [15:0]        issue,
@@ -33,7 +33,7 @@ module ldm_sample_pick
         earlier = earlier || pending[i];
       end
       first[j] = pending[j] && !earlier;
-      block[j] = pending[j] && (conflict || !room[bank[5*j+:5]]
+      block[j] = pending[j] && (conflict || !room[j]
                                 || (j >= REQUESTS && pending[j % REQUESTS]));
     end
   end

@@ -147,14 +147,17 @@ module ldm_sampler
                     < 4'(QUEUE + BEAT_REGS);
 
   // Count free order tags
-  // Tags on req_* and smp_end_* in this cycle are not yet in outstanding.
-  logic [TAG_W:0]   outstanding;
-  logic [3:0]       presented;
-  logic [TAG_W:0]   available;
-  logic             tags_full;
-  logic             tags_one;
-  logic [TAG_W-1:0] cursor;
-  logic [TAG_W-1:0] next_tag;
+  // Tags on req_* and smp_end_* in this cycle are not yet in outstanding. The limits are
+  // compared for every possible count of presented tags, and the count only selects among
+  // them, so the compare is off the path from req_valid.
+  logic [TAG_W:0]              outstanding;
+  logic [3:0]                  presented;
+  logic [REQUESTS+1:0]         full_for;
+  logic [REQUESTS+1:0]         one_for;
+  logic                        tags_full;
+  logic                        tags_one;
+  logic [TAG_W-1:0]            cursor;
+  logic [TAG_W-1:0]            next_tag;
 
   always_comb begin
     presented = 4'(smp_end_valid);
@@ -162,9 +165,15 @@ module ldm_sampler
       presented = presented + 4'(req_valid[k] && !req_insert[k]);
   end
 
-  assign available = (TAG_W + 1)'(TAGS) - outstanding - (TAG_W + 1)'(presented);
-  assign tags_full = available >= (TAG_W + 1)'(REQUESTS);
-  assign tags_one = available != '0;
+  always_comb begin
+    for (int count = 0; count < REQUESTS + 2; count++) begin
+      full_for[count] = outstanding + (TAG_W + 1)'(count) <= (TAG_W + 1)'(TAGS - REQUESTS);
+      one_for[count] = outstanding + (TAG_W + 1)'(count) < (TAG_W + 1)'(TAGS);
+    end
+  end
+
+  assign tags_full = full_for[presented];
+  assign tags_one = one_for[presented];
   assign next_tag = cursor + TAG_W'(presented);
 
   always_ff @(posedge clk) begin
@@ -181,30 +190,29 @@ module ldm_sampler
   // Count the free entries of each bank queue
   // Each request takes one of its bank's two queue entries, and the bank returns the entry on
   // tbl_room when it lets the request go. The returns are registered on arrival and counted a
-  // cycle later, and the last cycle's requests come from a register, so the room of a bank is
-  // one gate from flops beside the pick logic.
+  // cycle later. The credits leave out the requests on req_* in this cycle, which each sample
+  // compares with its own bank, so the room of a sample comes from flops beside the pick.
   logic [BANKS-1:0]      freed_q;
-  logic [BANKS-1:0]      used_q;
-  logic [BANKS-1:0]      used_next;
+  logic [BANKS-1:0]      used;
   logic [BANKS-1:0][1:0] credit_q;
-  logic [BANKS-1:0]      room;
 
   always_comb begin
-    for (int bank = 0; bank < BANKS; bank++)
-      room[bank] = credit_q[bank][1] || (credit_q[bank][0] && !used_q[bank]);
+    used = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int k = 0; k < REQUESTS; k++)
+        used[bank] = used[bank] || (req_valid[k] && req_bank[5*k+:5] == 5'(bank));
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_q <= {BANKS{2'(DEPTH)}};
       freed_q <= '0;
-      used_q <= '0;
     end
     else begin
       for (int bank = 0; bank < BANKS; bank++)
-        credit_q[bank] <= credit_q[bank] + 2'(freed_q[bank]) - 2'(used_q[bank]);
+        credit_q[bank] <= credit_q[bank] + 2'(freed_q[bank]) - 2'(used[bank]);
       freed_q <= tbl_room;
-      used_q <= used_next;
     end
   end
 
@@ -217,10 +225,24 @@ module ldm_sampler
   logic [15:0] remaining;
   logic        all_issued;
 
+  logic [15:0] room;
+
   assign current = slot[cur];
   assign current_valid = slot_valid[cur];
   assign current_pending = slot_pending[cur];
   assign current_tag = slot_tag[cur];
+
+  always_comb begin
+    for (int j = 0; j < BYTES; j++) begin
+      logic [4:0] bank;
+      logic       requested;
+      bank = current.key[j][15:11];
+      requested = 1'b0;
+      for (int k = 0; k < REQUESTS; k++)
+        requested = requested || (req_valid[k] && req_bank[5*k+:5] == bank);
+      room[j] = credit_q[bank][1] || (credit_q[bank][0] && !requested);
+    end
+  end
 
   ldm_sample_pick u_pick (
     .bank       (banks_of(current.key)),
@@ -398,15 +420,6 @@ module ldm_sampler
       req_insert[k] = request_insert;
       req_beat[BEAT_W*k+:BEAT_W] = request_beat;
       req_job[2*k+:2] = request_job;
-    end
-  end
-
-  // Note the banks requested in this cycle
-  always_comb begin
-    used_next = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int j = 0; j < BYTES; j++)
-        used_next[bank] = used_next[bank] || (issue[j] && current.key[j][15:11] == 5'(bank));
     end
   end
 
