@@ -73,8 +73,13 @@ set ::fp(east_strip) 12.96
 # West strip: whatever the table leaves, at least 30 um for the ingress, hash and sampler.
 set ::fp(west_strip_min) 30.0
 
+# Gap between macros that stand back to back
+# Rounding the widths up to whole sites leaves only 14 to 20 nm between their M4 obstructions,
+# under the 72 nm that wide M4 needs, so two sites are added.
+set ::fp(macro_gap) 0.108
+
 # Bucket table: two rows of 16 banks, each row eight pin-facing pairs split 4 + 4 by the centre channel
-set ::fp(pair_w) [expr {2 * $::fp(bank_w) + $::fp(pair_channel)}]
+set ::fp(pair_w) [expr {2 * $::fp(bank_w) + $::fp(pair_channel) + $::fp(macro_gap)}]
 set ::fp(half_w) [expr {4 * $::fp(pair_w)}]
 set ::fp(table_w) [expr {2 * $::fp(half_w) + $::fp(center_channel)}]
 set ::fp(table_x) [expr {$::fp(core_x0) + [snap_down [expr {$::fp(core_x1) - $::fp(east_strip) - $::fp(table_w) - $::fp(core_x0)}] $::fp(site)]}]
@@ -93,7 +98,7 @@ set ::fp(table_cy) [expr {($::fp(south_y) + $::fp(table_top)) / 2.0}]
 # Each slice holds its history pair and its line-buffer pair, each pair facing a channel of
 # its own, so the band is only as tall as a history macro.
 set ::fp(slice_w) [snap_down [expr {$::fp(table_w) / $::fp(lanes)}] $::fp(site)]
-set ::fp(lane_channel) [snap_down [expr {($::fp(slice_w) - 2 * $::fp(bank_w) - 2 * $::fp(line_w)) / 3.0}] $::fp(site)]
+set ::fp(lane_channel) [snap_down [expr {($::fp(slice_w) - 2 * $::fp(bank_w) - 2 * $::fp(line_w) - $::fp(macro_gap)) / 3.0}] $::fp(site)]
 set ::fp(history_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(core_y1) - $::fp(core_y0) - $::fp(bank_h)}] $::fp(macro_grid_y)]}]
 set ::fp(line_y) [expr {$::fp(core_y0) + [snap_down [expr {$::fp(core_y1) - $::fp(core_y0) - $::fp(line_h)}] $::fp(macro_grid_y)]}]
 set ::fp(lane_gap) [expr {$::fp(history_y) - $::fp(table_top)}]
