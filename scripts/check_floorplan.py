@@ -113,11 +113,11 @@ def read_config(path):
     return settings
 
 
-def read_def(path):
+def read_def(path, macros):
     """Die, rows, components, pins, blockages, nets and the layers that wiring uses."""
     design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {},
               "blockages": [], "nets": {}, "clock_nets": set(), "via_layers": {},
-              "layers": set(), "low_wires": [], "routed": False}
+              "layers": set(), "low_wires": [], "routed": False, "sensor": None}
     section = None
     with open(path) as handle:
         for words in statements(handle):
@@ -125,6 +125,8 @@ def read_def(path):
                 continue
             head = words[0]
             if head == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS"):
+                if section == "COMPONENTS":
+                    design["sensor"] = find_sensor(design, macros)[1]
                 section = None
                 continue
             if section is None:
@@ -206,6 +208,17 @@ def via_layers(design, name):
     return set()
 
 
+def over_sensor(design, start, end):
+    """Whether a wire's centre line, given in DEF units, crosses the sensor's outline."""
+    sensor = design["sensor"]
+    if sensor is None:
+        return True
+    units = design["units"]
+    box = (min(start[0], end[0]) / units, min(start[1], end[1]) / units,
+           max(start[0], end[0]) / units, max(start[1], end[1]) / units)
+    return box[0] < sensor[2] and sensor[0] < box[2] + 1e-9 and box[1] < sensor[3] and sensor[1] < box[3] + 1e-9
+
+
 def parse_net(design, words, special):
     name = unescape(words[1])
     connections = []
@@ -229,7 +242,20 @@ def parse_net(design, words, special):
             index += 2
             continue
         if word == "RECT":
+            if layer in BELOW_M4 and not special and previous is not None:
+                corners = [int(w) for w in words[index + 2:index + 6]]
+                start = (previous[0] + corners[0], previous[1] + corners[1])
+                end = (previous[0] + corners[2], previous[1] + corners[3])
+                if over_sensor(design, start, end):
+                    design["low_wires"].append((layer, start, end, name))
             index += 7
+            continue
+        if word in ("MASK", "SHAPE", "STYLE"):
+            index += 2
+            continue
+        if word == "VIRTUAL":
+            previous = None
+            index += 1
             continue
         if word == "(" and layer is not None:
             x = words[index + 1]
@@ -237,7 +263,7 @@ def parse_net(design, words, special):
             px = previous[0] if (x == "*" and previous) else (int(x) if x != "*" else 0)
             py = previous[1] if (y == "*" and previous) else (int(y) if y != "*" else 0)
             point = (px, py)
-            if previous is not None and layer in BELOW_M4 and not special:
+            if previous is not None and layer in BELOW_M4 and not special and over_sensor(design, previous, point):
                 design["low_wires"].append((layer, previous, point, name))
             previous = point
             index += 4 if words[index + 3] == ")" else 5
@@ -245,7 +271,7 @@ def parse_net(design, words, special):
         if layer is not None and previous is not None and (word in design["via_layers"] or re.match(r"(?i)^via", word)):
             used = via_layers(design, word)
             design["layers"].update(used)
-            if used & BELOW_M4 and not special:
+            if used & BELOW_M4 and not special and over_sensor(design, previous, previous):
                 design["low_wires"].append(("via " + word, previous, previous, name))
         index += 1
 
@@ -303,6 +329,19 @@ def check_utilization(results, args, settings, macros, core):
     results.report("utilization", ok,
                    f"{share:.1%} at the floorplan ({cells:.0f} um2 cells + {blocks:.0f} um2 macros over "
                    f"{core_area:.0f} um2), target {UTILIZATION:.0%} +- {UTILIZATION_TOLERANCE:.0%}")
+
+
+def report_density(design, macros, core):
+    """Utilization of the layout as it stands, without fill and decap cells."""
+    area = 0.0
+    for component in design["components"].values():
+        master = component["master"]
+        if component["place"] is None or master not in macros or re.match(r"^(FILLER|DECAP)", master):
+            continue
+        width, height = macros[master]["size"]
+        area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    print(f"check_floorplan: {area / core_area:.1%} of the core holds cells, taps and macros now")
 
 
 def check_outline(results, design, settings):
@@ -587,6 +626,31 @@ def check_chains(results, design, chains_path, stage):
                    if ok else "; ".join(problems[:3]) or f"{len(chains)} chains of {min(counts)} to {max(counts)} flops")
 
 
+def write_broken(source, target):
+    """Copy a layout with a bank turned to R180, the sensor 60 um west and an M2 wire over it."""
+    turned = moved = added = False
+    sensor = None
+    with open(source) as handle, open(target, "w") as out:
+        for line in handle:
+            words = line.split()
+            if not turned and len(words) > 2 and words[0] == "-" and words[2] == "fakeram_256x128" and "u_table" in words[1]:
+                line = re.sub(r"\) (N|FN) ", ") S ", line, count=1)
+                turned = True
+            elif not moved and len(words) > 2 and words[0] == "-" and words[2] == "pvt_sensor":
+                match = re.search(r"\( (-?\d+) (-?\d+) \)", line)
+                sensor = (int(match.group(1)), int(match.group(2)))
+                line = line.replace(match.group(0), f"( {sensor[0] - 60000} {sensor[1]} )", 1)
+                moved = True
+            elif not added and sensor and words[:1] == ["NETS"]:
+                y = sensor[1] + 12000
+                line = (f"NETS {int(words[1]) + 1} ;\n"
+                        f"    - broken_wire + USE SIGNAL + ROUTED M2 ( {sensor[0] - 62000} {y} ) ( {sensor[0] - 50000} {y} ) ;\n")
+                added = True
+            out.write(line)
+    print(f"check_floorplan: wrote {target}, bank turned {turned}, sensor moved {moved}, wire added {added}")
+    return 0 if turned and moved and added else 1
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -596,7 +660,10 @@ def main():
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--chains", help="chain list that the stitching step wrote")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files")
+    parser.add_argument("--break", dest="broken", help="write a copy of the layout that must fail here, and stop")
     args = parser.parse_args()
+    if args.broken:
+        return write_broken(args.def_path, args.broken)
 
     lefs = [os.path.join(platform, name) for name in (
         "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
@@ -606,7 +673,7 @@ def main():
     macros = read_lef(lefs)
     settings = read_config(args.config)
     print(f"check_floorplan: reading {args.def_path}")
-    design = read_def(args.def_path)
+    design = read_def(args.def_path, macros)
     placed = [c for c in design["components"].values()
               if c["place"] is not None and not macros.get(c["master"], {}).get("class", "").startswith("BLOCK")
               and not c["master"].startswith("TAPCELL")]
@@ -619,6 +686,8 @@ def main():
         print(f"{results.passed} passed, {results.failed + 1} failed")
         return 1
     check_utilization(results, args, settings, macros, core)
+    if stage != "floorplan":
+        report_density(design, macros, core)
     check_macros(results, design, macros, core)
     sensor = check_sensor(results, design, macros)
     if sensor is not None:

@@ -1,0 +1,66 @@
+# Layout checks of Buchu-LDM
+
+CHECK_RESULTS ?= $(LAYOUT_RESULTS)
+CHECK_DEF ?= $(CHECK_RESULTS)/6_final.def
+CHECK_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
+CHECK_OUT ?= build/checks
+
+# The scan test reads the same netlist
+SCAN_NETLIST = $(CHECK_NETLIST)
+SCAN_CHAINS = $(CHECK_CHAINS)
+
+# SLVT share of the standard cells
+slvt-check:
+	python3 scripts/check_slvt.py $(CHECK_NETLIST)
+
+# Turn every cell of a copy into SLVT and see the check fail
+slvt-check-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(CHECK_NETLIST) > $(CHECK_OUT)/selftest/all_slvt.v
+	@if python3 scripts/check_slvt.py $(CHECK_OUT)/selftest/all_slvt.v; then \
+	  echo "FAIL  SLVT self-test: an all-SLVT netlist passed"; exit 1; \
+	else echo "PASS  SLVT self-test: the all-SLVT netlist fails"; fi
+
+# Sensor interface timing at the slow and the fast corner
+SENSOR_SDC ?= flow/ldm_func.sdc
+sensor_timing = SENSOR_CORNER=$(1) SENSOR_DEF=$(CHECK_DEF) SENSOR_SDC=$(SENSOR_SDC) SENSOR_SPEF=$(CHECK_SPEF) \
+	SENSOR_VIEW=$(3) openroad -no_init -no_splash -exit scripts/sensor_timing.tcl > $(2) 2>&1
+
+sensor-timing:
+	@mkdir -p $(CHECK_OUT)
+	@status=0; for corner in slow fast; do \
+	  $(call sensor_timing,$$corner,$(CHECK_OUT)/sensor_$$corner.log) || status=1; \
+	  grep -E "^(PASS|FAIL|sensor_timing)|Error" $(CHECK_OUT)/sensor_$$corner.log; \
+	done; exit $$status
+
+# Raise the sensor's setup time to 12 ns in a copy of its slow view and see the check fail
+sensor-timing-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest
+	sed '/setup_rising/,/}/ s/0\.120/12.0/g' views/pvt_sensor_ss.lib > $(CHECK_OUT)/selftest/pvt_sensor_ss.lib
+	@if $(call sensor_timing,slow,$(CHECK_OUT)/selftest/sensor_slow.log,$(CHECK_OUT)/selftest/pvt_sensor_ss.lib); then \
+	  echo "FAIL  sensor timing self-test: a 12 ns setup passed"; exit 1; \
+	else grep -E "^FAIL" $(CHECK_OUT)/selftest/sensor_slow.log; \
+	  echo "PASS  sensor timing self-test: a 12 ns setup fails"; fi
+
+# Floorplan, keep-outs, pins, layers and chains of the final layout
+FLOORPLAN_CHECK_ARGS = --config flow/config.mk --netlist $(SYNTH_OUT)/ldm_top.v --chains $(CHECK_CHAINS)
+
+floorplan-check:
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(FLOORPLAN_CHECK_ARGS)
+
+# Turn one bank to R180 and move the sensor away from the table in a copy of the layout
+floorplan-check-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --break $(CHECK_OUT)/selftest/broken.def
+	@if python3 scripts/check_floorplan.py --def $(CHECK_OUT)/selftest/broken.def $(FLOORPLAN_CHECK_ARGS); then \
+	  echo "FAIL  floorplan self-test: the broken layout passed"; exit 1; \
+	else echo "PASS  floorplan self-test: the broken layout fails"; fi
+
+# Every check in turn, with a count at the end
+LAYOUT_CHECKS = scan-sim slvt-check sensor-timing floorplan-check
+layout-checks:
+	scripts/run_checks.sh $(LAYOUT_CHECKS)
+
+.PHONY: slvt-check slvt-check-selftest sensor-timing sensor-timing-selftest floorplan-check floorplan-check-selftest layout-checks
