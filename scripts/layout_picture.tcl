@@ -13,7 +13,8 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $root/views/pvt_sensor.lef
 read_def $::env(LAYOUT_DEF)
 
-# Show cells, macros, pins and blockages, and leave the supply straps out
+# Show cells, macros, pins, blockages and the clock wiring
+# Signal and supply wires would cover the whole die at this size, so only clock nets are drawn.
 # Cells of a few pixels are drawn only in the detailed view.
 # The display controls exist only in the graphical session, which runs these steps and closes.
 # Size the picture by its width in pixels, 800 unless LAYOUT_WIDTH says otherwise
@@ -24,9 +25,8 @@ gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
