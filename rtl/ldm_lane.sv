@@ -65,14 +65,18 @@ module ldm_lane
   // under 2,048 beats.
   localparam int HB_W = 12;
 
-  // Margin of the hold in beats: the newest beat the lane counts was issued three cycles before
+  // Margin of the hold in beats: the newest beat the lane counts was issued four cycles before
   // the hold register is loaded, four more can be issued before the ingress stops, and the hold
   // sources are one cycle old.
-  localparam int HOLD_MARGIN = 6;
+  localparam int HOLD_MARGIN = 7;
   localparam int HOLD_LIMIT = 512 - HOLD_MARGIN;
 
-  // Local copies of the configuration. It changes only while every lane is idle, so one
-  // cycle of delay is harmless and keeps the long wires from the ingress off the lane's paths.
+  // Local copies of the configuration. It changes only while every lane is idle, so two
+  // cycles of delay are harmless. The first register takes the long wire from the ingress,
+  // the second feeds the lane's logic.
+  logic [33:0]      cfg_base_q;
+  logic [POS_W-1:0] cfg_len_q;
+  logic [7:0]       cfg_min_q;
   logic [33:0]      line_base;
   logic [POS_W-1:0] ref_len;
   logic [15:0]      last_line;
@@ -80,11 +84,14 @@ module ldm_lane
   logic [7:0]       min_match;
 
   always_ff @(posedge clk) begin
-    line_base <= cfg_ref_base[39:6];
-    ref_len <= cfg_ref_len;
-    last_line <= 16'((cfg_ref_len - POS_W'(1)) >> 6);
-    ref_any <= cfg_ref_len != '0;
-    min_match <= cfg_min_match;
+    cfg_base_q <= cfg_ref_base[39:6];
+    cfg_len_q <= cfg_ref_len;
+    cfg_min_q <= cfg_min_match;
+    line_base <= cfg_base_q;
+    ref_len <= cfg_len_q;
+    last_line <= 16'((cfg_len_q - POS_W'(1)) >> 6);
+    ref_any <= cfg_len_q != '0;
+    min_match <= cfg_min_q;
   end
 
   // frontier from the merger, as a bound on t: drop when t + 31 < frontier
@@ -233,6 +240,18 @@ module ldm_lane
   logic               fill_we;
   logic [5:0]         fill_slot;
   logic               fetch_busy;
+  logic               fetch_finish;
+
+  // The fetch learns of a finished or dropped sample one cycle late, because the drop compares
+  // the frontier with every queue entry. A burst issued in that cycle is dropped on arrival
+  // like every other outstanding burst, and the next sample starts a cycle later still.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_finish <= 1'b0;
+    end else begin
+      fetch_finish <= scan_done || act_abort;
+    end
+  end
 
   ldm_lane_fetch u_fetch (
     .clk,
@@ -241,7 +260,7 @@ module ldm_lane
     .last_line,
     .ref_any,
     .start      (act_start),
-    .finish     (scan_done || act_abort),
+    .finish     (fetch_finish),
     .cand_live,
     .cand_diff,
     .cand_low,
@@ -287,7 +306,7 @@ module ldm_lane
     .line_base      (line_base[5:0]),
     .ref_len,
     .min_match,
-    .start          (act_start && !act_abort),
+    .start          (act_start),
     .abort          (act_abort),
     .act_t,
     .act_beat0,
@@ -342,8 +361,8 @@ module ldm_lane
   end
 
   // hold the ingress for the oldest target beat still to be read
-  // The three sources are registered before the compare, so the hold reacts one cycle later
-  // than the state it protects and the limit counts that cycle too.
+  // The three sources are registered before the compare and each compare before the hold, so
+  // the hold reacts two cycles later than the state it protects and the margin counts both.
   function automatic logic too_far(input logic [HB_W-1:0] newest, input logic [HB_W-1:0] oldest);
     logic [HB_W-1:0] distance;
     distance = newest - oldest;
@@ -356,20 +375,23 @@ module ldm_lane
   logic [HB_W-1:0] beat_scan;
   logic [HB_W-1:0] beat_wait;
   logic [HB_W-1:0] beat_offer;
+  logic [2:0]      far;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       watch_scan <= 1'b0;
       watch_wait <= 1'b0;
       watch_offer <= 1'b0;
+      far <= '0;
       lane_hold <= 1'b0;
     end else begin
       watch_scan <= hold_valid;
       watch_wait <= wait_valid;
       watch_offer <= dsp_valid;
-      lane_hold <= (watch_scan && too_far(hist_last_beat, beat_scan))
-                || (watch_wait && too_far(hist_last_beat, beat_wait))
-                || (watch_offer && too_far(hist_last_beat, beat_offer));
+      far[0] <= watch_scan && too_far(hist_last_beat, beat_scan);
+      far[1] <= watch_wait && too_far(hist_last_beat, beat_wait);
+      far[2] <= watch_offer && too_far(hist_last_beat, beat_offer);
+      lane_hold <= far != '0;
     end
     beat_scan <= hold_beat;
     beat_wait <= wait_window;

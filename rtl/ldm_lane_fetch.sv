@@ -76,22 +76,42 @@ module ldm_lane_fetch
     turn_first <= 16'((26'(cand_low[POS_W*turn +: POS_W]) + cand_diff[26*turn +: 26]) >> 6);
   end
 
-  // stage 1: the line under comparison, never below the first line
+  // stage 1: the line under comparison, never below the first line, and the candidate's next
+  // line
+  // A burst of the same candidate that issues in this cycle gives the next line directly. One
+  // that issues in the next cycle makes the line stale, so that turn is dropped and comes back
+  // four cycles later.
   logic [19:0] front_pos_line;
+  logic        ahead;
   logic [15:0] front_line;
+  logic        issue;
+  logic [1:0]  prop_k;
+  logic [15:0] prop_next;
 
   always_comb begin
     front_pos_line = 20'($signed(turn_pos) >>> 6);
-    front_line = turn_first;
-    if (!front_pos_line[19] && front_pos_line > 20'(turn_first)) begin
-      front_line = 16'(front_pos_line);
-    end
+    ahead = !front_pos_line[19] && front_pos_line > 20'(turn_first);
+    front_line = ahead ? 16'(front_pos_line) : turn_first;
+  end
+
+  // padding that rounds the read-ahead up to a group end, from the low bits of the front and
+  // the first line alone
+  logic [1:0] front_low;
+  logic [1:0] grow_low;
+  logic [1:0] pad;
+
+  always_comb begin
+    front_low = {ahead ? front_pos_line[0] : turn_first[0], 1'b0};
+    grow_low = front_low - turn_first[1:0];
+    pad = 2'd0 - (line_base[1:0] + grow_low);
   end
 
   logic        look_valid;
   logic [1:0]  look_k;
   logic [15:0] look_first;
   logic [15:0] look_front;
+  logic [4:0]  look_extra;
+  logic [15:0] look_line;
 
   always_ff @(posedge clk) begin
     if (rst || start || finish) begin
@@ -102,64 +122,71 @@ module ldm_lane_fetch
     look_k <= turn_k;
     look_first <= turn_first;
     look_front <= front_line;
+    look_extra <= 5'd24 + 5'(pad);
+    if (issue && prop_k == turn_k) begin
+      look_line <= prop_next;
+    end else begin
+      look_line <= begun[turn_k] ? next_line[turn_k] : turn_first;
+    end
   end
 
-  // stage 2: how far the candidate may read
+  // stage 2: how far the candidate may read, as lines from its next one
   // The read-ahead starts at 24 lines, enough for the backward window and most short matches
   // in one NoC round trip, and grows by one line per line consumed up to the whole partition.
   // It is rounded up to a 256-byte group end so that a streaming candidate reads whole groups.
   logic [6:0]  part_lines;
-  logic [16:0] ring_limit;
-  logic [16:0] grow_limit;
   logic        reach_valid;
   logic [1:0]  reach_k;
-  logic [15:0] reach_first;
-  logic [16:0] reach_limit;
+  logic [15:0] reach_line;
+  logic [2:0]  reach_group;
+  logic [16:0] reach_last;
+  logic [17:0] reach_ring;
+  logic [17:0] reach_grow;
+  logic [5:0]  reach_low;
 
-  always_comb begin
-    part_lines = (part_mode == 2'd0) ? 7'd64 : (part_mode == 2'd1) ? 7'd32 : 7'd16;
-    ring_limit = 17'(look_front) + 17'(part_lines);
-    grow_limit = 17'(look_front) + 17'(look_front) - 17'(look_first) + 17'd24;
-    grow_limit = grow_limit + 17'(2'd0 - 2'(line_base[1:0] + grow_limit[1:0]));
-  end
+  assign part_lines = (part_mode == 2'd0) ? 7'd64 : (part_mode == 2'd1) ? 7'd32 : 7'd16;
 
   always_ff @(posedge clk) begin
     if (rst || start || finish) begin
       reach_valid <= 1'b0;
     end else begin
-      reach_valid <= look_valid;
+      reach_valid <= look_valid && !(issue && prop_k == look_k);
     end
     reach_k <= look_k;
-    reach_first <= look_first;
-    reach_limit <= (grow_limit < ring_limit) ? grow_limit : ring_limit;
+    reach_line <= look_line;
+    reach_group <= 3'd4 - 3'(2'(line_base[1:0] + look_line[1:0]));
+    reach_last <= 17'(last_line) - 17'(look_line);
+    reach_ring <= 18'(look_front) + 18'(part_lines) - 18'(look_line);
+    reach_grow <= 18'(17'(look_front) + 17'(look_front) - 17'(look_first) + 17'(look_extra)) - 18'(look_line);
+    reach_low <= 6'(line_base[5:0] + look_line[5:0]);
   end
 
   // stage 3: the next burst of the candidate, up to its group end, the reference end and
   // the read-ahead limit, while no other burst waits
   logic        prop_valid;
-  logic [1:0]  prop_k;
   logic [15:0] prop_line;
   logic [2:0]  prop_count;
-  logic [15:0] line;
+  logic [8:0]  prop_addr_low;
+  logic [7:0]  prop_addr_mid;
+  logic [5:0]  prop_slot;
+  logic [3:0]  prop_lines;
   logic [2:0]  count;
   logic        want;
-  logic        issue;
   logic        fifo_full;
 
   always_comb begin
-    logic [16:0] room;
-    logic [1:0]  phase;
-    line = begun[reach_k] ? next_line[reach_k] : reach_first;
-    phase = 2'(line_base[1:0] + line[1:0]);
-    count = 3'd4 - 3'(phase);
-    if (17'(last_line) - 17'(line) < 17'(count - 3'd1)) begin
-      count = 3'(last_line - line) + 3'd1;
+    count = reach_group;
+    if (reach_last < 17'(count - 3'd1)) begin
+      count = 3'(reach_last) + 3'd1;
     end
-    room = reach_limit - 17'(line);
-    if (room < 17'(count)) begin
-      count = 3'(room);
+    if (reach_grow < 18'(count)) begin
+      count = 3'(reach_grow);
     end
-    want = reach_valid && cand_live[reach_k] && ref_any && line <= last_line && 17'(line) < reach_limit;
+    if (reach_ring < 18'(count)) begin
+      count = 3'(reach_ring);
+    end
+    want = reach_valid && cand_live[reach_k] && ref_any && !reach_last[16]
+        && !reach_grow[17] && reach_grow != '0 && !reach_ring[17] && reach_ring != '0;
   end
 
   always_ff @(posedge clk) begin
@@ -171,35 +198,70 @@ module ldm_lane_fetch
       prop_valid <= 1'b0;
     end
     if (!prop_valid) begin
+      logic [5:0] slot;
+      slot = slot_of(part_mode, cand_part[2*reach_k +: 2], reach_low);
       prop_k <= reach_k;
-      prop_line <= line;
+      prop_line <= reach_line;
       prop_count <= count;
+      prop_addr_low <= 9'(line_base[7:0]) + 9'(reach_line[7:0]);
+      prop_addr_mid <= reach_line[15:8];
+      prop_slot <= slot;
+      prop_lines <= 4'((5'b1 << count) - 5'd1) << slot[1:0];
     end
   end
 
-  assign issue = prop_valid && cand_live[prop_k] && !fifo_full && (!lar_valid || lar_ready) && !finish;
+  // read request register, with a second entry so that the issue never waits on lar_ready
+  // The address is summed in two bytes across two stages, and the upper bits take the base or
+  // the base plus one by the carry. Its registers sit near the read port, far from the rest.
+  logic [17:0]       base_upper;
+  logic [17:0]       base_upper_next;
+  logic [8:0]        issue_mid;
+  logic [ADDR_W-1:0] issue_addr;
+  logic              skid_valid;
+  logic [ADDR_W-1:0] skid_addr;
+  logic [1:0]        skid_len;
+
+  always_ff @(posedge clk) begin
+    base_upper <= line_base[33:16];
+    base_upper_next <= line_base[33:16] + 18'd1;
+  end
+
+  assign issue_mid = 9'(line_base[15:8]) + 9'(prop_addr_mid) + 9'(prop_addr_low[8]);
+  assign issue_addr = {issue_mid[8] ? base_upper_next : base_upper, issue_mid[7:0], prop_addr_low[7:0], 6'd0};
+  assign prop_next = prop_line + 16'(prop_count);
+  assign issue = prop_valid && cand_live[prop_k] && !fifo_full && !skid_valid && !finish;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       begun <= '0;
     end else if (issue) begin
       begun[prop_k] <= 1'b1;
-      next_line[prop_k] <= prop_line + 16'(prop_count);
+      next_line[prop_k] <= prop_next;
     end
   end
 
-  // read request register
   always_ff @(posedge clk) begin
     if (rst) begin
       lar_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!lar_valid || lar_ready) begin
+      lar_valid <= skid_valid || issue;
+      skid_valid <= 1'b0;
     end else if (issue) begin
-      lar_valid <= 1'b1;
-    end else if (lar_ready) begin
-      lar_valid <= 1'b0;
+      skid_valid <= 1'b1;
     end
-    if (issue) begin
-      lar_addr <= {line_base + 34'(prop_line), 6'd0};
-      lar_len <= 2'(prop_count - 3'd1);
+    if (!lar_valid || lar_ready) begin
+      if (skid_valid) begin
+        lar_addr <= skid_addr;
+        lar_len <= skid_len;
+      end else if (issue) begin
+        lar_addr <= issue_addr;
+        lar_len <= 2'(prop_count - 3'd1);
+      end
+    end
+    if (issue && lar_valid && !lar_ready) begin
+      skid_addr <= issue_addr;
+      skid_len <= 2'(prop_count - 3'd1);
     end
   end
 
@@ -212,23 +274,16 @@ module ldm_lane_fetch
   logic [3:0] fifo_count;
   logic [1:0] fill_beat;
   logic       fill_pop;
-  logic [5:0] issue_slot;
-  logic [5:0] line_low;
-
-  assign line_low = 6'(line_base[5:0] + prop_line[5:0]);
-  assign issue_slot = slot_of(part_mode, cand_part[2*prop_k +: 2], line_low);
   assign fifo_full = fifo_count == 4'(NBURST);
 
   // slots taken by a new burst, and the slot a beat fills
   logic [63:0] clear_mask;
   logic [63:0] fill_mask;
-  logic [3:0]  burst_lines;
 
   always_comb begin
-    burst_lines = 4'((5'b1 << prop_count) - 5'd1) << issue_slot[1:0];
     clear_mask = '0;
     if (issue) begin
-      clear_mask = 64'(burst_lines) << {issue_slot[5:2], 2'd0};
+      clear_mask = 64'(prop_lines) << {prop_slot[5:2], 2'd0};
     end
     fill_mask = '0;
     if (fill_we) begin
@@ -253,7 +308,7 @@ module ldm_lane_fetch
         end
       end
       if (issue) begin
-        burst_slot[fifo_tail] <= issue_slot;
+        burst_slot[fifo_tail] <= prop_slot;
         burst_last[fifo_tail] <= 2'(prop_count - 3'd1);
         burst_drop[fifo_tail] <= 1'b0;
         fifo_tail <= fifo_tail + 3'd1;
@@ -277,7 +332,7 @@ module ldm_lane_fetch
     end
   end
 
-  assign busy = fifo_count != '0 || lar_valid;
+  assign busy = fifo_count != '0 || lar_valid || skid_valid;
 
   // checks
   always_ff @(posedge clk) begin

@@ -83,6 +83,7 @@ module ldm_lane_scan
   logic              settled;
   logic              finishing;
   logic [POS_W-1:0]  s_t;
+  logic [7:0]        s_near;
   logic [19:0]       s_tbeat;
   logic [19:0]       s_tprev;
   logic [3:0]        s_toff;
@@ -107,6 +108,7 @@ module ldm_lane_scan
   logic              c_done [4];
   logic [1:0]        c_part [4];
   logic [25:0]       c_diff [4];
+  logic [REF_W-1:0]  c_ref [4];
   logic [POS_W-1:0]  c_low [4];
   logic [25:0]       c_end [4];
   logic [8:0]        c_run [4];
@@ -116,10 +118,104 @@ module ldm_lane_scan
   logic kill;
   assign kill = start || abort || finishing;
 
+  // beat geometry, one beat ahead of the issue
+  // Each candidate's reference position steps by 16 bytes per beat, and the geometry of the
+  // next beat is registered while the current one issues, so the issue only selects. The
+  // window bounds are taken one more beat ahead, so that no compare of beat numbers lies on
+  // the path into the geometry.
+  logic [19:0]     first_m;
+  logic [19:0]     next_m;
+  logic [19:0]     later_m;
+  logic [25:0]     next_step [4];
+  logic            primed;
+  logic            bounded;
+  logic            load_geometry;
+  logic            load_bounds;
+
+  logic [4:0]      n_low [4];
+  logic [4:0]      n_ref_hi [4];
+  logic [4:0]      n_split;
+  logic            n_setb;
+
+  always_ff @(posedge clk) begin
+    if (load_bounds) begin
+      for (int k = 0; k < 4; k++) begin
+        n_low[k] <= window_bound(c_low[k][23:4], c_low[k][3:0], later_m);
+        n_ref_hi[k] <= c_end[k][25] ? 5'd0 : window_bound(c_end[k][23:4], c_end[k][3:0], later_m);
+      end
+      if (later_m < s_tbeat) begin
+        n_split <= 5'd16;
+        n_setb <= later_m == s_tprev && s_toff == 4'd0;
+      end else if (later_m == s_tbeat) begin
+        n_split <= {1'b0, s_toff};
+        n_setb <= s_toff != 4'd0;
+      end else begin
+        n_split <= 5'd0;
+        n_setb <= 1'b0;
+      end
+    end
+  end
+
+  logic [4:0]      g_off [4];
+  logic            g_odd [4];
+  logic [4:0]      g_low [4];
+  logic [4:0]      g_ref_hi [4];
+  logic            g_bytes [4];
+  logic [1:0]      g_need [4];
+  logic [15:0]     g_line [4][2];
+  logic [5:0]      g_slot [4][2];
+  logic [4:0]      g_split;
+  logic            g_setb;
+  logic [HB_W-1:0] g_beat;
+
+  always_ff @(posedge clk) begin
+    if (running && !primed) begin
+      later_m <= first_m;
+      for (int k = 0; k < 4; k++) begin
+        next_step[k] <= 26'({first_m, 4'd0}) + c_diff[k];
+      end
+    end else if (load_bounds) begin
+      next_m <= later_m;
+      later_m <= later_m + 20'd1;
+    end
+    if (load_geometry) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [25:0] step;
+        logic [4:0]  low;
+        logic [4:0]  ref_hi;
+        logic [4:0]  lim0;
+        logic [15:0] line0;
+        logic [15:0] line1;
+        step = next_step[k];
+        low = n_low[k];
+        ref_hi = n_ref_hi[k];
+        line0 = step[21:6];
+        line1 = line0 + 16'(step[5]);
+        lim0 = (step[4:0] <= 5'd16) ? 5'd16 : 5'd0 - step[4:0];
+        next_step[k] <= step + 26'd16;
+        g_off[k] <= step[4:0];
+        g_odd[k] <= step[5];
+        g_low[k] <= low;
+        g_ref_hi[k] <= ref_hi;
+        g_bytes[k] <= low < ref_hi;
+        g_need[k][0] <= low < ((ref_hi < lim0) ? ref_hi : lim0);
+        g_need[k][1] <= step[4:0] > 5'd16 && ((low > lim0) ? low : lim0) < ref_hi;
+        g_line[k][0] <= line0;
+        g_line[k][1] <= line1;
+        g_slot[k][0] <= slot_of(part_mode, c_part[k], line_base + line0[5:0]);
+        g_slot[k][1] <= slot_of(part_mode, c_part[k], line_base + line1[5:0]);
+      end
+      g_split <= n_split;
+      g_setb <= n_setb;
+      g_beat <= s_beat0 + HB_W'(next_m);
+    end
+  end
+
   // issue: the candidates of one target beat in turn, then the next beat
   logic       i1_valid;
   logic       i1_go;
   logic       i1_drop;
+  logic       i1_dead;
   logic       take;
   logic [3:0] part;
   logic       emit;
@@ -148,51 +244,22 @@ module ldm_lane_scan
   end
 
   assign emit = part != '0;
+  assign load_geometry = (running && bounded && !settled) || (take && !(emit && more));
+  assign load_bounds = (running && primed && !bounded) || load_geometry;
 
-  // step geometry: reference position of the beat's first byte, its two 32-byte blocks and
-  // the bytes that lie inside the reference
-  logic [25:0] step_a;
-  logic [4:0]  low;
-  logic [4:0]  ref_hi;
-  logic [15:0] line0;
-  logic [15:0] line1;
-  logic [4:0]  lim0;
-  logic [1:0]  need;
-  logic [4:0]  split;
-  logic        setb;
-
-  always_comb begin
-    step_a = 26'({s_m, 4'd0}) + c_diff[emit_k];
-    low = window_bound(c_low[emit_k][23:4], c_low[emit_k][3:0], s_m);
-    ref_hi = c_end[emit_k][25] ? 5'd0 : window_bound(c_end[emit_k][23:4], c_end[emit_k][3:0], s_m);
-    line0 = 16'($signed(step_a) >>> 6);
-    line1 = line0 + 16'(step_a[5]);
-    lim0 = (step_a[4:0] <= 5'd16) ? 5'd16 : 5'd0 - step_a[4:0];
-    need[0] = low < ((ref_hi < lim0) ? ref_hi : lim0);
-    need[1] = step_a[4:0] > 5'd16 && ((low > lim0) ? low : lim0) < ref_hi;
-    if (s_m < s_tbeat) begin
-      split = 5'd16;
-      setb = s_m == s_tprev && s_toff == 4'd0;
-    end else if (s_m == s_tbeat) begin
-      split = {1'b0, s_toff};
-      setb = s_toff != 4'd0;
-    end else begin
-      split = 5'd0;
-      setb = 1'b0;
-    end
-  end
-
-  logic [19:0] i1_m;
-  logic [1:0]  i1_k;
-  logic [4:0]  i1_off;
-  logic        i1_odd;
-  logic [4:0]  i1_split;
-  logic        i1_setb;
-  logic [4:0]  i1_low;
-  logic [4:0]  i1_ref_hi;
-  logic [1:0]  i1_need;
-  logic [15:0] i1_line [2];
-  logic [5:0]  i1_slot [2];
+  logic [19:0]     i1_m;
+  logic [1:0]      i1_k;
+  logic [4:0]      i1_off;
+  logic            i1_odd;
+  logic [4:0]      i1_split;
+  logic            i1_setb;
+  logic [4:0]      i1_low;
+  logic [4:0]      i1_ref_hi;
+  logic            i1_bytes;
+  logic [1:0]      i1_need;
+  logic [15:0]     i1_line [2];
+  logic [5:0]      i1_slot [2];
+  logic [HB_W-1:0] i1_beat;
 
   always_ff @(posedge clk) begin
     if (rst || kill) begin
@@ -208,90 +275,218 @@ module ldm_lane_scan
     if (take && emit) begin
       i1_m <= s_m;
       i1_k <= emit_k;
-      i1_off <= step_a[4:0];
-      i1_odd <= step_a[5];
-      i1_split <= split;
-      i1_setb <= setb;
-      i1_low <= low;
-      i1_ref_hi <= ref_hi;
-      i1_need <= need;
-      i1_line[0] <= line0;
-      i1_line[1] <= line1;
-      i1_slot[0] <= slot_of(part_mode, c_part[emit_k], line_base + line0[5:0]);
-      i1_slot[1] <= slot_of(part_mode, c_part[emit_k], line_base + line1[5:0]);
+      i1_off <= g_off[emit_k];
+      i1_odd <= g_odd[emit_k];
+      i1_split <= g_split;
+      i1_setb <= g_setb;
+      i1_low <= g_low[emit_k];
+      i1_ref_hi <= g_ref_hi[emit_k];
+      i1_bytes <= g_bytes[emit_k];
+      i1_need <= g_need[emit_k];
+      i1_line[0] <= g_line[emit_k][0];
+      i1_line[1] <= g_line[emit_k][1];
+      i1_slot[0] <= g_slot[emit_k][0];
+      i1_slot[1] <= g_slot[emit_k][1];
+      i1_beat <= g_beat;
     end
   end
 
   // issue pointer, from the start of the backward window
-  logic [19:0] first_m;
-
-  assign first_m = (s_t[23:8] == '0) ? 20'd0 : 20'((s_t - POS_W'(255)) >> 4);
-
   always_ff @(posedge clk) begin
     if (start) begin
       s_next <= '0;
-    end else if (running && !settled) begin
+      first_m <= (act_t[23:8] == '0) ? 20'd0 : 20'((act_t - POS_W'(255)) >> 4);
+    end else if (running && !primed) begin
       s_m <= first_m;
     end else if (take) begin
       if (emit && more) begin
         s_next <= 3'(emit_k) + 3'd1;
       end else begin
         s_next <= '0;
-        s_m <= s_m + 20'd1;
+        s_m <= next_m;
       end
     end
   end
 
   // step readiness: target beat written or past the job end, reference lines landed
-  logic            beyond;
-  logic [4:0]      job_hi;
-  logic [4:0]      hi;
-  logic [1:0]      avail;
-  logic [HB_W-1:0] step_beat;
-  logic [HB_W-1:0] behind;
-  logic            written;
-  logic            tgt_ok;
-  logic [19:0]     tgt_m;
-  logic            hist_need;
-  logic            lb_ready;
-  logic            hist_ready;
+  // The checks are registered. A step entering the issue register gets them from the beat
+  // geometry, a waiting step from its own registers, so a waiting step sees a landed line, a
+  // written beat, the job end or its candidate's stop one cycle late. Each is monotonic, and a
+  // step issued for a stopped candidate is discarded at the update.
+  function automatic logic is_written(input logic seen, input logic [HB_W-1:0] newest,
+                                      input logic [HB_W-1:0] beat);
+    logic [HB_W-1:0] behind;
+    behind = newest - beat;
+    return seen && !behind[HB_W-1];
+  endfunction
 
-  always_comb begin
-    beyond = s_end_known && (i1_m > s_end_beat || (i1_m == s_end_beat && s_end_off == 4'd0));
-    job_hi = (s_end_known && i1_m == s_end_beat) ? {1'b0, s_end_off} : 5'd16;
-    hi = beyond ? 5'd0 : (job_hi < i1_ref_hi) ? job_hi : i1_ref_hi;
-    // A line is in the buffer once it was requested and its beat has landed.
-    for (int b = 0; b < 2; b++) begin
-      avail[b] = i1_line[b] < req_line[16*i1_k +: 16] && slot_valid[i1_slot[b]];
+  // the job end seen from beat m: known, m past it (or at an end on a beat boundary), m on it
+  function automatic logic [2:0] job_view(input logic known, input logic [19:0] end_beat,
+                                          input logic [3:0] end_off, input logic [19:0] m);
+    return {known, m > end_beat || (m == end_beat && end_off == 4'd0), m == end_beat};
+  endfunction
+
+  logic [2:0]  g_view;
+  logic [3:0]  g_end_off;
+  logic [1:0]  g_req [4];
+  logic [1:0]  g_avail [4];
+  logic [1:0]  i1_req;
+  logic [1:0]  i1_avail;
+  logic [2:0]  i1_view;
+  logic [3:0]  i1_end_off;
+  logic        i1_fresh;
+  logic        written_enter;
+  logic        written_wait;
+  logic        i1_written;
+  logic        i1_reuse;
+  logic        i1_hist;
+  logic [4:0]  i1_hi;
+  logic        tgt_ok;
+  logic [19:0] tgt_m;
+  logic        tgt_rd;
+
+  always_ff @(posedge clk) begin
+    if (load_geometry) begin
+      g_view <= job_view(s_end_known, s_end_beat, s_end_off, next_m);
+    end else begin
+      g_view <= job_view(s_end_known, s_end_beat, s_end_off, s_m);
     end
-    lb_ready = (!i1_need[0] || avail[0]) && (!i1_need[1] || avail[1]) && (i1_need == '0 || !lb_write);
-    step_beat = s_beat0 + HB_W'(i1_m);
-    behind = hist_written - step_beat;
-    written = hist_seen && !behind[HB_W-1];
-    hist_need = !beyond && i1_low < i1_ref_hi && !(tgt_ok && tgt_m == i1_m);
-    hist_ready = !hist_need || (written && !hist_busy[step_beat[0]]);
+    g_end_off <= s_end_off;
   end
 
-  assign i1_drop = i1_valid && c_done[i1_k];
-  assign i1_go = i1_valid && running && !finishing && !c_done[i1_k] && lb_ready && hist_ready;
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 2; b++) begin
+        g_req[k][b] = g_line[k][b] < req_line[16*k +: 16];
+        g_avail[k][b] = g_req[k][b] && slot_valid[g_slot[k][b]];
+      end
+    end
+  end
 
-  assign hist_rd = i1_go && hist_need;
-  assign hist_beat = step_beat[8:0];
+  always_ff @(posedge clk) begin
+    if (take && emit) begin
+      i1_req <= g_req[emit_k];
+      i1_avail <= g_avail[emit_k];
+      i1_view <= g_view;
+      i1_end_off <= g_end_off;
+      i1_reuse <= tgt_rd ? i1_m == s_m : tgt_ok && tgt_m == s_m;
+      i1_dead <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        i1_req[b] <= i1_line[b] < req_line[16*i1_k +: 16];
+        i1_avail[b] <= i1_req[b] && slot_valid[i1_slot[b]];
+      end
+      i1_view <= job_view(s_end_known, s_end_beat, s_end_off, i1_m);
+      i1_end_off <= s_end_off;
+      i1_dead <= c_done[i1_k];
+    end
+  end
 
-  // Block j0 lives in the macro of its parity and block j0+1 in the other one.
-  assign lb_rd[0] = i1_go && (i1_odd ? i1_need[1] : i1_need[0]);
-  assign lb_rd[1] = i1_go && (i1_odd ? i1_need[0] : i1_need[1]);
-  assign lb_addr[0] = i1_odd ? i1_slot[1] : i1_slot[0];
-  assign lb_addr[1] = i1_odd ? i1_slot[0] : i1_slot[1];
+  // Both written checks are registered every cycle, so no select lies before either compare.
+  // The first cycle of a step takes the check of its geometry.
+  always_ff @(posedge clk) begin
+    i1_fresh <= take && emit;
+    written_enter <= is_written(hist_seen, hist_written, g_beat);
+    written_wait <= is_written(hist_seen, hist_written, i1_beat);
+  end
+
+  assign i1_written = i1_fresh ? written_enter : written_wait;
+
+  // target beat needed, and the bytes of the beat inside the job and the reference
+  always_comb begin
+    logic       beyond;
+    logic [4:0] job_hi;
+    beyond = i1_view[2] && i1_view[1];
+    job_hi = (i1_view[2] && i1_view[0]) ? {1'b0, i1_end_off} : 5'd16;
+    i1_hist = !beyond && i1_bytes && !i1_reuse;
+    i1_hi = beyond ? 5'd0 : (job_hi < i1_ref_hi) ? job_hi : i1_ref_hi;
+  end
+
+  // read requests, two entries
+  // A request waits at the head while its line buffer or history macro is being written. The
+  // issue only looks at the registered count, so the stall never reaches it in the same cycle.
+  typedef struct packed {
+    logic [19:0] m;
+    logic [1:0]  k;
+    logic [4:0]  off;
+    logic        odd;
+    logic [4:0]  split;
+    logic        setb;
+    logic [4:0]  low;
+    logic [4:0]  hi;
+    logic [1:0]  err;
+    logic [1:0]  lb_rd;
+    logic [5:0]  lb_addr0;
+    logic [5:0]  lb_addr1;
+    logic        hist_rd;
+    logic [8:0]  hist_beat;
+  } request_t;
+
+  request_t   q_entry [2];
+  request_t   q_new;
+  logic [1:0] q_count;
+  logic       q_stall;
+  logic       q_go;
+
+  assign q_stall = (q_entry[0].lb_rd != '0 && lb_write) || (q_entry[0].hist_rd && hist_busy[q_entry[0].hist_beat[0]]);
+  assign q_go = q_count != '0 && !q_stall;
+
+  assign i1_drop = i1_valid && i1_dead;
+  assign i1_go = i1_valid && running && !finishing && !i1_dead
+              && (!i1_need[0] || i1_avail[0]) && (!i1_need[1] || i1_avail[1])
+              && (!i1_hist || i1_written) && q_count != 2'd2;
+  assign tgt_rd = i1_go && i1_hist;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       tgt_ok <= 1'b0;
-    end else if (hist_rd) begin
+    end else if (tgt_rd) begin
       tgt_ok <= 1'b1;
       tgt_m <= i1_m;
     end
   end
+
+  // Block j0 lives in the macro of its parity and block j0+1 in the other one.
+  always_comb begin
+    q_new.m = i1_m;
+    q_new.k = i1_k;
+    q_new.off = i1_off;
+    q_new.odd = i1_odd;
+    q_new.split = i1_split;
+    q_new.setb = i1_setb;
+    q_new.low = i1_low;
+    q_new.hi = i1_hi;
+    q_new.err = {slot_err[i1_slot[1]], slot_err[i1_slot[0]]};
+    q_new.lb_rd[0] = i1_odd ? i1_need[1] : i1_need[0];
+    q_new.lb_rd[1] = i1_odd ? i1_need[0] : i1_need[1];
+    q_new.lb_addr0 = i1_odd ? i1_slot[1] : i1_slot[0];
+    q_new.lb_addr1 = i1_odd ? i1_slot[0] : i1_slot[1];
+    q_new.hist_rd = i1_hist;
+    q_new.hist_beat = i1_beat[8:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      q_count <= '0;
+    end else begin
+      q_count <= q_count + (i1_go ? 2'd1 : 2'd0) - (q_go ? 2'd1 : 2'd0);
+    end
+    if (i1_go && (q_count == 2'd0 || (q_count == 2'd1 && q_go))) begin
+      q_entry[0] <= q_new;
+    end else if (q_go) begin
+      q_entry[0] <= q_entry[1];
+    end
+    if (i1_go && q_count == 2'd1 && !q_go) begin
+      q_entry[1] <= q_new;
+    end
+  end
+
+  assign hist_rd = q_go && q_entry[0].hist_rd;
+  assign hist_beat = q_entry[0].hist_beat;
+  assign lb_rd[0] = q_go && q_entry[0].lb_rd[0];
+  assign lb_rd[1] = q_go && q_entry[0].lb_rd[1];
+  assign lb_addr[0] = q_entry[0].lb_addr0;
+  assign lb_addr[1] = q_entry[0].lb_addr1;
 
   // read stage: align 16 reference bytes to the target beat
   logic        r_valid;
@@ -309,16 +504,16 @@ module ldm_lane_scan
     if (rst || kill) begin
       r_valid <= 1'b0;
     end else begin
-      r_valid <= i1_go;
+      r_valid <= q_go;
     end
-    r_k <= i1_k;
-    r_off <= i1_off;
-    r_odd <= i1_odd;
-    r_split <= i1_split;
-    r_setb <= i1_setb;
-    r_low <= i1_low;
-    r_hi <= hi;
-    r_err <= {slot_err[i1_slot[1]], slot_err[i1_slot[0]]};
+    r_k <= q_entry[0].k;
+    r_off <= q_entry[0].off;
+    r_odd <= q_entry[0].odd;
+    r_split <= q_entry[0].split;
+    r_setb <= q_entry[0].setb;
+    r_low <= q_entry[0].low;
+    r_hi <= q_entry[0].hi;
+    r_err <= q_entry[0].err;
     r_load <= hist_rd;
   end
 
@@ -339,14 +534,25 @@ module ldm_lane_scan
     aligned = r_off[0] ? shift2[8 +: 128] : shift2[0 +: 128];
   end
 
+  // bytes of the beat that may match (inside the window, the job and the reference, and not
+  // in an error line), and those before t
+  logic [15:0] r_usable;
+  logic [15:0] r_before;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      r_usable[i] = 5'(i) >= r_low && 5'(i) < r_hi
+                 && !((6'(i) + 6'(r_off) >= 6'd32) ? r_err[1] : r_err[0]);
+      r_before[i] = 5'(i) < r_split;
+    end
+  end
+
   logic         a_valid;
   logic [1:0]   a_k;
-  logic [4:0]   a_off;
   logic [4:0]   a_split;
   logic         a_setb;
-  logic [4:0]   a_low;
-  logic [4:0]   a_hi;
-  logic [1:0]   a_err;
+  logic [15:0]  a_usable;
+  logic [15:0]  a_before;
   logic [127:0] a_ref;
   logic [127:0] a_tgt;
 
@@ -357,12 +563,10 @@ module ldm_lane_scan
       a_valid <= r_valid;
     end
     a_k <= r_k;
-    a_off <= r_off;
     a_split <= r_split;
     a_setb <= r_setb;
-    a_low <= r_low;
-    a_hi <= r_hi;
-    a_err <= r_err;
+    a_usable <= r_usable;
+    a_before <= r_before;
     a_ref <= aligned;
     if (r_load) begin
       a_tgt <= hist_data;
@@ -380,11 +584,9 @@ module ldm_lane_scan
     top_bad = '0;
     first_bad = 5'd16;
     for (int i = 0; i < 16; i++) begin
-      ok[i] = 5'(i) >= a_low && 5'(i) < a_hi
-           && !((6'(i) + 6'(a_off) >= 6'd32) ? a_err[1] : a_err[0])
-           && a_ref[8*i +: 8] == a_tgt[8*i +: 8];
-      low_bad[i] = 5'(i) < a_split && !ok[i];
-      high_bad[i] = 5'(i) >= a_split && !ok[i];
+      ok[i] = a_usable[i] && a_ref[8*i +: 8] == a_tgt[8*i +: 8];
+      low_bad[i] = a_before[i] && !ok[i];
+      high_bad[i] = !a_before[i] && !ok[i];
     end
     for (int i = 0; i < 16; i++) begin
       if (low_bad[i]) begin
@@ -453,11 +655,13 @@ module ldm_lane_scan
         c_done[k] <= !act_mask[k];
         c_part[k] <= earlier;
         c_diff[k] <= 26'(r) - 26'(act_t);
+        c_ref[k] <= r;
         c_run[k] <= '0;
         c_back[k] <= '0;
         c_fwd[k] <= '0;
       end
       s_t <= act_t;
+      s_near <= (act_t[23:8] == '0) ? act_t[7:0] : 8'd255;
       s_tbeat <= act_t[23:4];
       s_toff <= act_t[3:0];
       s_beat0 <= act_beat0;
@@ -467,14 +671,14 @@ module ldm_lane_scan
         4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100: part_mode <= 2'd1;
         default: part_mode <= 2'd2;
       endcase
-    end else if (running && !settled) begin
+    end else if (running && !primed) begin
       // the backward window starts at t - min(255, t, r), and the reference ends at ref_len - r + t
+      // The step back is at most 255, so r takes part only through its low byte when it is
+      // the smaller one.
       for (int k = 0; k < 4; k++) begin
-        logic [REF_W-1:0] r;
-        logic [7:0]       near;
-        r = act_ref[REF_W*k +: REF_W];
-        near = (s_t[23:8] == '0) ? s_t[7:0] : 8'd255;
-        c_low[k] <= (r >= REF_W'(near)) ? s_t - POS_W'(near) : s_t - POS_W'(r);
+        logic [7:0] back;
+        back = (c_ref[k][REF_W-1:8] != '0 || c_ref[k][7:0] >= s_near) ? s_near : c_ref[k][7:0];
+        c_low[k] <= s_t - POS_W'(back);
         c_end[k] <= 26'(ref_len) - c_diff[k];
       end
       s_tprev <= s_tbeat - 20'd1;
@@ -516,6 +720,9 @@ module ldm_lane_scan
   logic [POS_W-1:0] best_fwd;
   logic [7:0]       best_back;
   logic [1:0]       best_k;
+  logic [POS_W-1:0] best_start;
+  logic [POS_W-1:0] best_end;
+  logic [REF_W-1:0] best_ref;
   logic             qualifies;
   logic             better;
 
@@ -534,13 +741,17 @@ module ldm_lane_scan
       best_fwd <= w_fwd;
       best_back <= w_back;
       best_k <= w_k;
+      best_start <= s_t - POS_W'(w_back);
+      best_end <= s_t + w_fwd;
+      best_ref <= c_ref[w_k] - REF_W'(w_back);
     end
   end
 
-  // sample control: one cycle after start to settle the candidates, done once every candidate
-  // has stopped and the last one has passed the winner stage
+  // sample control: one cycle after start to settle the candidates, one for the window bounds
+  // of the first beat and one for its geometry, done once every candidate has stopped
+  // The last candidate to stop reaches the winner stage in the cycle after it stops, so the
+  // best match is final when done rises.
   logic all_done;
-  logic drained;
 
   always_comb begin
     all_done = 1'b1;
@@ -552,33 +763,41 @@ module ldm_lane_scan
   always_ff @(posedge clk) begin
     if (rst || abort) begin
       running <= 1'b0;
+      primed <= 1'b0;
+      bounded <= 1'b0;
       settled <= 1'b0;
       finishing <= 1'b0;
-      drained <= 1'b0;
     end else if (start) begin
       running <= 1'b1;
+      primed <= 1'b0;
+      bounded <= 1'b0;
       settled <= 1'b0;
       finishing <= 1'b0;
-      drained <= 1'b0;
     end else if (finishing) begin
       running <= 1'b0;
       finishing <= 1'b0;
     end else if (running) begin
-      settled <= 1'b1;
-      drained <= settled && all_done;
-      finishing <= drained && !w_valid;
+      primed <= 1'b1;
+      bounded <= primed;
+      settled <= bounded;
+      finishing <= settled && all_done;
     end
   end
 
   assign done = finishing;
   assign done_kind = best_valid ? 2'd1 : 2'd0;
-  assign done_start = s_t - POS_W'(best_back);
-  assign done_end = s_t + best_fwd;
-  assign done_ref_start = REF_W'(26'(s_t) + c_diff[best_k] - 26'(best_back));
+  assign done_start = best_start;
+  assign done_end = best_end;
+  assign done_ref_start = best_ref;
 
   // sure end of the sample under work, from the longest forward run so far
   logic [POS_W-1:0] sure_fwd;
   logic [1:0]       sure_k;
+  logic [24:0]      sure_min;
+
+  always_ff @(posedge clk) begin
+    sure_min <= 25'(min_match) + 25'd31;
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -596,13 +815,21 @@ module ldm_lane_scan
     if (rst || kill) begin
       sure_valid <= 1'b0;
     end else begin
-      sure_valid <= running && 25'(sure_fwd) >= 25'(min_match) + 25'd31;
+      sure_valid <= running && 25'(sure_fwd) >= sure_min;
     end
     sure_end <= s_t + sure_fwd;
   end
 
   // oldest target beat still to be read
-  assign front_beat = i1_valid ? i1_m : s_m;
+  // The front is registered. It only moves forward, so a cycle-old front is the safer bound.
+  always_ff @(posedge clk) begin
+    if (running && !primed) begin
+      front_beat <= first_m;
+    end else begin
+      front_beat <= (q_count != '0) ? q_entry[0].m : i1_valid ? i1_m : s_m;
+    end
+  end
+
   assign hold_valid = running;
   // s_m still holds the previous sample's beat in the first running cycle, so the hold takes
   // the window start then.
@@ -611,7 +838,7 @@ module ldm_lane_scan
 
   // candidates to the read side
   for (genvar k = 0; k < 4; k++) begin : g_cand
-    assign cand_live[k] = running && settled && !finishing && c_valid[k] && !c_done[k];
+    assign cand_live[k] = running && primed && !finishing && c_valid[k] && !c_done[k];
     assign cand_diff[26*k +: 26] = c_diff[k];
     assign cand_low[POS_W*k +: POS_W] = c_low[k];
     assign cand_part[2*k +: 2] = c_part[k];
