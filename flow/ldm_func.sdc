@@ -34,6 +34,12 @@ set_load 4 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# SRAM macros
+# Their views are typical only, so their delays take 10% each way instead of 5%.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
 # Port budgets from the mean clock arrival at the registers
 set outside [at_mean_arrival clk]
 
@@ -67,16 +73,20 @@ set_output_delay -clock pm_clk -min 0 [get_ports {pm_temp* pm_volt* pm_alarm pm_
 
 # Asynchronous reset
 # rst_n only enters the two-flop reset synchronizer, so it gets a bound instead of a budget.
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan data pins
-# scan_in and scan_out only move data in shift mode, which has its own constraints.
 set_input_delay {*}$outside -max 330 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 330 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# scan_en is 0 here, so no flop takes SI and scan_out carries nothing that the block's
-# neighbours use. Setup to and from these pins is left to shift mode, and hold stays checked.
+
+# Cut setup from scan_in and keep its hold. With scan_en and test_mode at 0, scan_in changes
+# nothing that the block does: the equivalence check of the placed netlist (make eqcheck-layout,
+# both pins held at 0) proves it equal to the RTL, which never reads scan_in.
 set_false_path -setup -from [get_ports scan_in*]
+
+# Cut setup to scan_out and keep its hold. In this mode scan_out has no function (the RTL
+# ties it to 0), and the integration notes (Scan) leave it to the tester in shift mode.
 set_false_path -setup -to [get_ports scan_out*]

@@ -30,6 +30,12 @@ set_load 4 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# SRAM macros
+# Their views are typical only, so their delays take 10% each way instead of 5%.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
 # Tester budgets
 set outside [at_mean_arrival clk]
 set tester_inputs [get_ports {in_tvalid in_tdata* in_tkeep* in_tlast in_tuser* m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rid* seq_tready sw_tvalid sw_tdata* sw_tlast scan_in*}]
