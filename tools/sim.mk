@@ -102,3 +102,22 @@ scan-sim-selftest: $(SCAN_CELLS)
 	  else echo "FAIL  scan shift self-test: the broken chain was not caught alone"; exit 1; fi
 
 .PHONY: scan-sim scan-sim-selftest
+
+# Idle and workload runs of the bench on a layout netlist in Poppy, with activity dumps
+POWER_SIM ?= build/checks/power
+POWER_NETLIST ?= $(SCAN_NETLIST)
+POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+power-sim: $(SCAN_CELLS)
+	@test -f $(POWER_NETLIST) || { echo "FAIL  power runs: no $(POWER_NETLIST)"; exit 1; }
+	@mkdir -p $(POWER_SIM)
+	@for run in idle workload; do \
+	  echo "bench run $$run on $(POWER_NETLIST), log and VCD in $(POWER_SIM)"; \
+	  poppy sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) -nospecify --threads $(BENCH_JOBS) --seed 1 \
+	    $(addprefix -v ,$(SCAN_CELLS) tests/scan/ldm_scan_cells.v) $(SCAN_MODELS) $(POWER_NETLIST) $(BENCH_FILES) \
+	    -vcd $(POWER_SIM)/$$run.vcd +test=$$run +cases=$$run +period_ns=$(POWER_PERIOD) > $(POWER_SIM)/$$run.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|BENCH)" $(POWER_SIM)/$$run.log; \
+	  test $$status -eq 0 && tail -n 3 $(POWER_SIM)/$$run.log | grep -q "^BENCH PASS" || exit 1; \
+	done
+
+.PHONY: power-sim
