@@ -47,18 +47,18 @@ module ldm_gear_hash
 
   localparam logic [255:0][31:0] GEAR = gear_table();
 
-  // Reduce the first count rows to two with 3:2 compressors.
-  function automatic logic [1:0][31:0] compress(input logic [11:0][31:0] terms, input int count);
-    logic [11:0][31:0] rows;
-    logic [11:0][31:0] next;
+  // Reduce the first count rows to two with 3:2 compressors
+  function automatic logic [1:0][31:0] compress(input logic [15:0][31:0] terms, input int count);
+    logic [15:0][31:0] rows;
+    logic [15:0][31:0] next;
     int remaining;
     int used;
     rows = terms;
     remaining = count;
-    for (int level = 0; level < 5; level++) begin
+    for (int level = 0; level < 6; level++) begin
       next = '0;
       used = 0;
-      for (int group = 0; group < 4; group++) begin
+      for (int group = 0; group < 5; group++) begin
         if (remaining > 2 && 3 * group + 2 < remaining) begin
           next[used] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
           next[used+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2])
@@ -66,7 +66,7 @@ module ldm_gear_hash
           used += 2;
         end
       end
-      for (int row = 0; row < 12; row++) begin
+      for (int row = 0; row < 16; row++) begin
         if (row < remaining && (remaining <= 2 || row >= 3 * (remaining / 3))) begin
           next[used] = rows[row];
           used += 1;
@@ -79,65 +79,13 @@ module ldm_gear_hash
     compress[1] = rows[1];
   endfunction
 
-  // Find the positions that may be sampled
-  // Positions in a beat are pos + j with pos a multiple of 16, so p >= 31 and
-  // p <= 2,097,151 reduce to tests on pos alone. The flags are formed from ing_* and the
-  // rate, and then only travel with the beat, so each sample flag sees nothing but its own
-  // registers. A rate of 7 also tests hash bit 25, a rate of 8 bits 25 and 24.
-  logic        past_window;
-  logic        last_window_byte;
-  logic        insert_in_range;
-  logic [15:0] eligible_d;
-  logic [15:0] eligible_2;
-  logic [15:0] eligible_3;
-  logic [15:0] eligible_4;
-  logic [15:0] test_25_2;
-  logic [15:0] test_25_3;
-  logic [15:0] test_25_4;
-  logic [15:0] test_24_2;
-  logic [15:0] test_24_3;
-  logic [15:0] test_24_4;
-  logic [15:0] sample_d;
-
-  assign past_window = ing_pos[POS_W-1:5] != '0;
-  assign last_window_byte = ing_pos[4];
-  assign insert_in_range = ing_pos[POS_W-1:21] == '0;
-
-  always_comb begin
-    for (int j = 0; j < BYTES; j++) begin
-      logic in_window;
-      logic in_range;
-      in_window = past_window || (last_window_byte && j == BYTES - 1);
-      in_range = (ing_kind != 2'd1) || insert_in_range;
-      eligible_d[j] = (5'(j) < ing_count) && in_window && in_range;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    eligible_2 <= eligible_d;
-    test_25_2 <= eligible_d & {16{cfg_rate_log >= 4'd7}};
-    test_24_2 <= eligible_d & {16{cfg_rate_log >= 4'd8}};
-    eligible_3 <= eligible_2;
-    test_25_3 <= test_25_2;
-    test_24_3 <= test_24_2;
-    eligible_4 <= eligible_3;
-    test_25_4 <= test_25_3;
-    test_24_4 <= test_24_3;
-  end
-
   // Stage 2: gear lookups
-  // Bytes are taken in triples (3t, 3t+1, 3t+2). Each complete triple is compressed here to a
-  // sum and a carry row, which every later position shares, so stage 3 needs one level less.
-  localparam int TRIPLES = 5;
-
+  // The lookup is the deepest logic of the hash and its inputs come from the ingress, so it
+  // is registered alone and every compressor level waits for stage 3.
   logic                 valid_2;
   info_t                info_2;
   word_t [BYTES-1:0]    gear_d;
-  word_t [TRIPLES-1:0]  triple_sum_2;
-  word_t [TRIPLES-1:0]  triple_carry_2;
-  word_t [TRIPLES-1:0]  triple_first_2;
-  word_t [TRIPLES-1:0]  triple_second_2;
-  word_t                last_gear_2;
+  word_t [BYTES-1:0]    gear_2;
 
   always_comb begin
     for (int j = 0; j < BYTES; j++)
@@ -154,15 +102,47 @@ module ldm_gear_hash
   always_ff @(posedge clk) begin
     info_2 <= '{kind: ing_kind, first: ing_first, last: ing_last, pos: ing_pos,
                 count: ing_count, beat: ing_beat};
-    for (int t = 0; t < TRIPLES; t++) begin
-      triple_sum_2[t] <= (gear_d[3*t] << 2) ^ (gear_d[3*t+1] << 1) ^ gear_d[3*t+2];
-      triple_carry_2[t] <= (((gear_d[3*t] << 2) & (gear_d[3*t+1] << 1))
-                            | ((gear_d[3*t] << 2) & gear_d[3*t+2])
-                            | ((gear_d[3*t+1] << 1) & gear_d[3*t+2])) << 1;
-      triple_first_2[t] <= gear_d[3*t];
-      triple_second_2[t] <= gear_d[3*t+1];
+    gear_2 <= gear_d;
+  end
+
+  // Find the positions that may be sampled
+  // Positions in a beat are pos + j with pos a multiple of 16, so p >= 31 and
+  // p <= 2,097,151 reduce to tests on pos alone. The flags are formed from info_2 and the
+  // rate, and then only travel with the beat, so each sample flag sees nothing but its own
+  // registers. A rate of 7 also tests hash bit 25, a rate of 8 bits 25 and 24.
+  logic        past_window;
+  logic        last_window_byte;
+  logic        insert_in_range;
+  logic [15:0] eligible_d;
+  logic [15:0] eligible_3;
+  logic [15:0] eligible_4;
+  logic [15:0] test_25_3;
+  logic [15:0] test_25_4;
+  logic [15:0] test_24_3;
+  logic [15:0] test_24_4;
+  logic [15:0] sample_d;
+
+  assign past_window = info_2.pos[POS_W-1:5] != '0;
+  assign last_window_byte = info_2.pos[4];
+  assign insert_in_range = info_2.pos[POS_W-1:21] == '0;
+
+  always_comb begin
+    for (int j = 0; j < BYTES; j++) begin
+      logic in_window;
+      logic in_range;
+      in_window = past_window || (last_window_byte && j == BYTES - 1);
+      in_range = (info_2.kind != 2'd1) || insert_in_range;
+      eligible_d[j] = (5'(j) < info_2.count) && in_window && in_range;
     end
-    last_gear_2 <= gear_d[BYTES-1];
+  end
+
+  always_ff @(posedge clk) begin
+    eligible_3 <= eligible_d;
+    test_25_3 <= eligible_d & {16{cfg_rate_log >= 4'd7}};
+    test_24_3 <= eligible_d & {16{cfg_rate_log >= 4'd8}};
+    eligible_4 <= eligible_3;
+    test_25_4 <= test_25_3;
+    test_24_4 <= test_24_3;
   end
 
   // Stage 3: shifted prefix sums in carry-save form
@@ -176,32 +156,14 @@ module ldm_gear_hash
 
   always_comb begin
     for (int j = 0; j < BYTES; j++) begin
-      logic [11:0][31:0] terms;
+      logic [15:0][31:0] terms;
       logic [1:0][31:0] reduced;
-      int count;
       terms = '0;
-      count = 0;
-      for (int t = 0; t < TRIPLES; t++) begin
-        if (3 * t + 2 <= j) begin
-          terms[count] = triple_sum_2[t] << (j - 3 * t - 2);
-          terms[count+1] = triple_carry_2[t] << (j - 3 * t - 2);
-          count += 2;
-        end
-        else if (3 * t + 1 == j) begin
-          terms[count] = triple_first_2[t] << 1;
-          terms[count+1] = triple_second_2[t];
-          count += 2;
-        end
-        else if (3 * t == j) begin
-          terms[count] = triple_first_2[t];
-          count += 1;
-        end
+      for (int m = 0; m < BYTES; m++) begin
+        if (m <= j)
+          terms[m] = gear_2[m] << (j - m);
       end
-      if (j == BYTES - 1) begin
-        terms[count] = last_gear_2;
-        count += 1;
-      end
-      reduced = compress(terms, count);
+      reduced = compress(terms, j + 1);
       prefix_sum_d[j] = reduced[0];
       prefix_carry_d[j] = reduced[1];
     end
