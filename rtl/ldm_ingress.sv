@@ -90,29 +90,44 @@ module ldm_ingress
   logic        accept;
   logic        take;
   logic [1:0]  held_next;
+  logic        full_next;
   logic        head_valid;
-  logic        spare_valid;
 
   assign arriving = '{data: in_tdata, keep: in_tkeep, count: keep_count(in_tkeep),
                       last: in_tlast, user: in_tuser};
   assign accept = in_tvalid && in_tready;
   assign held_next = held + 2'(accept) - 2'(take);
+  assign full_next = (held == 2'd2 || (held == 2'd1 && accept)) && !take;
   assign head_valid = held != '0;
-  assign spare_valid = held == 2'd2;
+
+  // Select the head's source with copies of the spare-full flag, one per data byte and one
+  // for the rest, so that no single flop steers all 150 head inputs.
+  logic [16:0] spare_select;
+  slot_t       head_next;
+
+  always_comb begin
+    head_next = spare_select[16] ? spare : arriving;
+    for (int k = 0; k < 16; k++)
+      head_next.data[8*k+:8] = spare_select[k] ? spare.data[8*k+:8] : in_tdata[8*k+:8];
+  end
 
   always_ff @(posedge clk) begin
     if (in_tready)
       spare <= arriving;
     if (!head_valid || take)
-      head <= spare_valid ? spare : arriving;
+      head <= head_next;
   end
 
   // Hold the unit status one cycle
+  // The job-done pulse is held as well, so a retired job leaves match_jobs a cycle late,
+  // which only holds back a new match job or a drain for that cycle.
   logic hold;
   logic units_idle;
   logic units_idle_before;
+  logic job_done;
 
   always_ff @(posedge clk) begin
+    job_done <= mrg_job_done && !rst;
     hold <= |lane_hold;
     units_idle <= hsh_idle && smp_idle && tbl_idle && (&lane_idle) && axi_idle && mrg_idle;
     units_idle_before <= units_idle;
@@ -138,6 +153,7 @@ module ldm_ingress
   // match job also waits while four match jobs are in flight, so the 2-bit job number never
   // repeats among them. Nothing is issued until the unit clocks have had a cycle to open.
   logic data_beat;
+  logic issue_ready;
   logic may_issue;
   logic drop;
   logic config_head;
@@ -145,9 +161,10 @@ module ldm_ingress
   logic apply;
 
   assign data_beat = kind == KIND_INSERT || kind == KIND_MATCH;
-  assign may_issue = state == RUN && head_valid && data_beat && warm && config_wait == '0
-                     && smp_room && (kind == KIND_INSERT || !hold)
-                     && !(kind == KIND_MATCH && first && match_jobs == 3'(MATCH_JOBS));
+  assign issue_ready = state == RUN && head_valid && data_beat && warm && config_wait == '0
+                       && (kind == KIND_INSERT || !hold)
+                       && !(kind == KIND_MATCH && first && match_jobs == 3'(MATCH_JOBS));
+  assign may_issue = issue_ready && smp_room;
   assign drop = state == RUN && head_valid && !data_beat && !(kind == KIND_CONFIG && first);
   assign config_head = state == RUN && head_valid && kind == KIND_CONFIG && first;
   assign apply = state == DRAIN && drained;
@@ -165,11 +182,13 @@ module ldm_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
+      spare_select <= '0;
       in_tready <= 1'b0;
     end
     else begin
       held <= held_next;
-      in_tready <= ing_init_done && held_next != 2'd2 && !clear_next;
+      spare_select <= {17{full_next}};
+      in_tready <= ing_init_done && !full_next && !clear_next;
     end
   end
 
@@ -190,7 +209,7 @@ module ldm_ingress
       end
       if (may_issue && kind == KIND_MATCH)
         match_beat <= match_beat + 1'b1;
-      match_jobs <= match_jobs + 3'(may_issue && kind == KIND_MATCH && first) - 3'(mrg_job_done);
+      match_jobs <= match_jobs + 3'(may_issue && kind == KIND_MATCH && first) - 3'(job_done);
     end
   end
 
@@ -353,7 +372,7 @@ module ldm_ingress
       else $error("beat with tkeep %h, tlast %0b", head.keep, head.last);
     end
     if (!rst)
-      assert (!(mrg_job_done && match_jobs == '0))
+      assert (!(job_done && match_jobs == '0))
       else $error("match job retired with none in flight");
   end
 
