@@ -56,7 +56,7 @@ module ldm_merger
   localparam int MATCH_W = 1 + POS_W + POS_W + OFF_W;
   localparam int RECORD_W = 65;
   localparam int SKIP_W = 3;
-  localparam int ORDER_DEPTH = 6;
+  localparam int ORDER_DEPTH = 4;
   localparam int ORDER_COUNT_W = $clog2(ORDER_DEPTH + 3);
   localparam logic [1:0] KIND_MATCH = 2'd1;
 
@@ -64,6 +64,16 @@ module ldm_merger
   // at most 255 bytes before t.
   localparam logic [POS_W:0] WINDOW = (POS_W+1)'(31);
   localparam logic [POS_W:0] BACK_REACH = (POS_W+1)'(255);
+
+  // Take the reset through a register beside the merger
+  // rst arrives from across the die and feeds many reset terms here. The merger clock runs
+  // during reset and for a cycle after it, so the copy lets go one edge later and no reset
+  // is lost.
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= rst;
+  end
 
   // Subtract a constant, stopping at zero
   function automatic logic [POS_W-1:0] floor_sub(input logic [POS_W-1:0] position,
@@ -74,6 +84,30 @@ module ldm_merger
       return '0;
     end
     return difference[POS_W-1:0];
+  endfunction
+
+  // Compare a >= b through a tree of 4-bit groups
+  // Written as one compare, the test is mapped as a single ripple chain too long for a cycle.
+  localparam int GROUPS = (POS_W + 4) / 4;
+
+  function automatic logic at_least(input logic [POS_W:0] a, input logic [POS_W:0] b);
+    logic [4*GROUPS-1:0] wide_a;
+    logic [4*GROUPS-1:0] wide_b;
+    logic [GROUPS-1:0]   greater;
+    logic [GROUPS-1:0]   equal;
+    wide_a = (4*GROUPS)'(a);
+    wide_b = (4*GROUPS)'(b);
+    for (int g = 0; g < GROUPS; g++) begin
+      greater[g] = wide_a[4*g+:4] > wide_b[4*g+:4];
+      equal[g] = wide_a[4*g+:4] == wide_b[4*g+:4];
+    end
+    for (int span = 1; span < GROUPS; span = span * 2) begin
+      for (int g = 0; g + span < GROUPS; g = g + 2 * span) begin
+        greater[g] = greater[g+span] | (equal[g+span] & greater[g]);
+        equal[g] = equal[g+span] & equal[g];
+      end
+    end
+    return greater[0] | equal[0];
   endfunction
 
   // Buffer the order entries
@@ -104,7 +138,7 @@ module ldm_merger
                          - ORDER_COUNT_W'(fetch);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       order_ready_q <= 1'b0;
       arrive_valid <= 1'b0;
       order_count <= '0;
@@ -128,7 +162,7 @@ module ldm_merger
     .DEPTH(ORDER_DEPTH)
   ) u_order_fifo (
     .clk,
-    .rst,
+    .rst(reset),
     .in_valid(arrive_valid),
     .in_ready(arrive_ready),
     .in_data(arrive_data),
@@ -151,7 +185,7 @@ module ldm_merger
       .DEPTH(1)
     ) u_result_fifo (
       .clk,
-      .rst,
+      .rst(reset),
       .in_valid(res_valid[k]),
       .in_ready(res_ready[k]),
       .in_data({res_kind[2*k +: 2],
@@ -187,7 +221,7 @@ module ldm_merger
   logic [1:0]       bound_job_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       bound_valid_in <= 1'b0;
       bound_valid_q <= 1'b0;
     end else begin
@@ -208,7 +242,7 @@ module ldm_merger
   logic [POS_W-1:0] sure_end_q [LANES];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       sure_valid_q <= '0;
     end else begin
       sure_valid_q <= sure_valid;
@@ -277,7 +311,7 @@ module ldm_merger
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       kept_valid <= 1'b0;
     end else if (capture) begin
       kept_valid <= 1'b1;
@@ -310,7 +344,7 @@ module ldm_merger
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       behind_count <= '0;
       for (int k = 0; k < LANES; k++) begin
         skip_count[k] <= '0;
@@ -343,10 +377,34 @@ module ldm_merger
   assign dec_free = ~dec_valid | exe_free;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       dec_valid <= 1'b0;
     end else if (dec_free) begin
       dec_valid <= head_ready | kept_ready;
+    end
+  end
+
+  // Form each lane's last end bounds ahead, so an accept only copies them
+  // The result end is copied into a register of its own beside the decide logic, and the
+  // FIFO entry keeps the wire from the lane.
+  logic [POS_W-1:0] result_stop [LANES];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (res_valid[k] & res_ready[k])
+        result_stop[k] <= res_end[POS_W*k+:POS_W];
+    end
+  end
+
+  logic [POS_W-1:0] dec_window;
+  logic [POS_W:0]   dec_mm;
+  logic [POS_W-1:0] result_window [LANES];
+  logic [POS_W:0]   result_mm [LANES];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      result_window[k] = floor_sub(result_stop[k], WINDOW);
+      result_mm[k] = {1'b0, result_stop[k]} + {{(POS_W-7){1'b0}}, min_match_q};
     end
   end
 
@@ -355,10 +413,14 @@ module ldm_merger
       dec_end <= 1'b0;
       dec_t <= kept_t;
       {dec_kind, dec_start, dec_stop, dec_ref} <= result_out[kept_lane];
+      dec_window <= result_window[kept_lane];
+      dec_mm <= result_mm[kept_lane];
     end else if (fetch_head) begin
       dec_end <= order_head_end;
       dec_t <= order_head_value;
       {dec_kind, dec_start, dec_stop, dec_ref} <= result_out[head_lane];
+      dec_window <= result_window[head_lane];
+      dec_mm <= result_mm[head_lane];
     end
   end
 
@@ -373,14 +435,12 @@ module ldm_merger
   logic             accept;
   logic             dec_advance;
 
-  assign position_clear = (dec_t >= last_end_window);
-  assign stop_clear = ({1'b0, dec_stop} >= last_end_mm);
   assign keep_start = (dec_start >= last_end);
   assign accept = dec_valid & ~dec_end & (dec_kind == KIND_MATCH) & (fresh | (position_clear & stop_clear));
   assign dec_advance = dec_valid & exe_free;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       fresh <= 1'b1;
       last_end <= '0;
       last_end_window <= '0;
@@ -395,8 +455,68 @@ module ldm_merger
     end else if (dec_advance & accept) begin
       fresh <= 1'b0;
       last_end <= dec_stop;
-      last_end_window <= floor_sub(dec_stop, WINDOW);
-      last_end_mm <= {1'b0, dec_stop} + {{(POS_W-7){1'b0}}, min_match_q};
+      last_end_window <= dec_window;
+      last_end_mm <= dec_mm;
+    end
+  end
+
+  // Test the next decide item ahead
+  // position_clear and stop_clear are registers that always hold the two tests for the
+  // current dec_t, dec_stop and last end. Each candidate is compared with both the kept and
+  // the new last end, and the fetch and accept decisions only pick a result, so the long
+  // compares stay off the path into the last end registers.
+  logic [POS_W-1:0] t_candidate [3];
+  logic [POS_W-1:0] stop_candidate [LANES+1];
+  logic [2:0]       position_kept;
+  logic [2:0]       position_new;
+  logic [LANES:0]   stop_kept;
+  logic [LANES:0]   stop_new;
+  logic [1:0]       t_pick;
+  logic [LANE_W:0]  stop_pick;
+
+  always_comb begin
+    t_candidate[0] = kept_t;
+    t_candidate[1] = order_head_value;
+    t_candidate[2] = dec_t;
+    for (int c = 0; c < 3; c++) begin
+      position_kept[c] = at_least({1'b0, t_candidate[c]}, {1'b0, last_end_window});
+      position_new[c] = at_least({1'b0, t_candidate[c]}, {1'b0, dec_window});
+    end
+    for (int k = 0; k < LANES; k++)
+      stop_candidate[k] = result_stop[k];
+    stop_candidate[LANES] = dec_stop;
+    for (int c = 0; c <= LANES; c++) begin
+      stop_kept[c] = at_least({1'b0, stop_candidate[c]}, last_end_mm);
+      stop_new[c] = at_least({1'b0, stop_candidate[c]}, dec_mm);
+    end
+  end
+
+  always_comb begin
+    if (fetch_kept) begin
+      t_pick = 2'd0;
+      stop_pick = (LANE_W+1)'(kept_lane);
+    end else if (fetch_head) begin
+      t_pick = 2'd1;
+      stop_pick = (LANE_W+1)'(head_lane);
+    end else begin
+      t_pick = 2'd2;
+      stop_pick = (LANE_W+1)'(LANES);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      position_clear <= 1'b1;
+      stop_clear <= 1'b1;
+    end else if (dec_advance & dec_end) begin
+      position_clear <= 1'b1;
+      stop_clear <= 1'b1;
+    end else if (dec_advance & accept) begin
+      position_clear <= position_new[t_pick];
+      stop_clear <= stop_new[stop_pick];
+    end else begin
+      position_clear <= position_kept[t_pick];
+      stop_clear <= stop_kept[stop_pick];
     end
   end
 
@@ -419,7 +539,7 @@ module ldm_merger
   assign exe_free = ~exe_valid | queue_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       exe_valid <= 1'b0;
     end else if (exe_free) begin
       exe_valid <= dec_valid & (accept | dec_end);
@@ -457,7 +577,7 @@ module ldm_merger
     .DEPTH(2)
   ) u_match_fifo (
     .clk,
-    .rst,
+    .rst(reset),
     .in_valid(exe_valid),
     .in_ready(queue_ready),
     .in_data(queue_in),
@@ -483,7 +603,7 @@ module ldm_merger
     .DEPTH(2)
   ) u_record_fifo (
     .clk,
-    .rst,
+    .rst(reset),
     .in_valid(sw_tvalid),
     .in_ready(sw_tready),
     .in_data({sw_tlast, sw_tdata}),
@@ -525,7 +645,7 @@ module ldm_merger
   assign merge_job_next = merge_job + 2'(take_end & next_free);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       records_done <= 1'b0;
       merge_job <= '0;
     end else begin
@@ -552,7 +672,7 @@ module ldm_merger
   // An entry waiting at the port is seen one cycle late. The bound lags the hit order by
   // three cycles, so it still covers an entry that has just appeared there.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       port_valid_q <= 1'b0;
     end else begin
       port_valid_q <= ord_valid;
@@ -590,7 +710,7 @@ module ldm_merger
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       lower_t_inf <= 1'b0;
       lower_t <= '0;
       lower_inf <= 1'b0;
@@ -612,7 +732,7 @@ module ldm_merger
   logic [OFF_W-1:0]   next_offset;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       next_valid <= 1'b0;
     end else if (next_free) begin
       next_valid <= take_record | take_match | take_end;
@@ -658,7 +778,7 @@ module ldm_merger
   assign next_consume = step & ~(next_end & pending_valid);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       pending_valid <= 1'b0;
     end else if (step & next_end) begin
       pending_valid <= 1'b0;
@@ -694,7 +814,7 @@ module ldm_merger
   assign emit_last = ~pending_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       previous_end <= '0;
     end else if (emit) begin
       previous_end <= pending_valid ? pending_stop : '0;
@@ -719,7 +839,7 @@ module ldm_merger
   assign out_free = seq_tready | ~seq_tvalid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       seq_tvalid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
@@ -746,7 +866,7 @@ module ldm_merger
 
   // Reset tlast, which the port shows while tvalid is low
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       seq_tlast <= 1'b0;
     end else if (out_free & skid_valid) begin
       seq_tlast <= skid_last;
@@ -773,7 +893,7 @@ module ldm_merger
   // Drive the frontier to the lanes. frontier_sure names the lane whose
   // sure end it is, so that lane keeps its sample under work.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       frontier_valid <= 1'b0;
       frontier <= '0;
       frontier_job <= '0;
@@ -810,7 +930,7 @@ module ldm_merger
   assign waking = ord_valid | (|res_valid) | sw_tvalid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       mrg_job_done <= 1'b0;
       mrg_idle <= 1'b0;
       mrg_active <= 1'b1;
@@ -823,36 +943,45 @@ module ldm_merger
 
   // Check the input protocols
   always_ff @(posedge clk) begin
-    if (~rst & arrive_valid) begin
+    if (~reset & arrive_valid) begin
       assert (arrive_ready)
         else $error("order entry arrives at a full FIFO");
     end
-    if (~rst & ord_valid & ~ord_end) begin
+    if (~reset & ord_valid & ~ord_end) begin
       assert (32'(ord_lane) < LANES)
         else $error("order entry names lane %0d", ord_lane);
     end
-    if (~rst & (fetch_head | capture) & ~order_head_end) begin
+    if (~reset & (fetch_head | capture) & ~order_head_end) begin
       assert (order_head_job == dec_job + 2'(dec_valid & dec_end))
         else $error("order entry of job %0d out of sequence", order_head_job);
     end
-    if (~rst & fetch_kept) begin
+    if (~reset & fetch_kept) begin
       assert ((result_out[kept_lane][RESULT_W-1 -: 2] == KIND_MATCH)
               & (result_out[kept_lane][REF_W +: POS_W] >= kept_end))
         else $error("sure sample at t %0d not matched to its sure end %0d", kept_t, kept_end);
     end
     for (int k = 0; k < LANES; k++) begin
-      if (~rst & retire_behind & (head_lane == LANE_W'(k))) begin
+      if (~reset & retire_behind & (head_lane == LANE_W'(k))) begin
         assert (((kept_lane == LANE_W'(k)) ? behind_count : skip_count[k]) != '1)
           else $error("discard count of lane %0d overflows", k);
       end
     end
-    if (~rst & record_drop) begin
+    if (~reset & record_drop) begin
       assert (record_last)
         else $error("short-window terminator without tlast");
     end
-    if (~rst & emit) begin
+    if (~reset & emit) begin
       assert (emit_base >= previous_end)
         else $error("sequence starts before the previous match end");
+    end
+  end
+
+  // The registered tests equal the compares they stand for
+  always_ff @(posedge clk) begin
+    if (~reset & dec_valid & ~dec_end) begin
+      assert (position_clear == (dec_t >= last_end_window)
+              && stop_clear == ({1'b0, dec_stop} >= last_end_mm))
+        else $error("merger: registered clear tests differ from the last end");
     end
   end
 
