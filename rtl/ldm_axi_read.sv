@@ -126,8 +126,8 @@ module ldm_axi_read
   end
 
   // read beats at the edge
-  logic         edge_valid;
-  logic [3:0]   edge_id;
+  logic              edge_valid;
+  logic [NLANES-1:0] edge_lane;
   logic         edge_err;
   logic         edge_last;
   logic [511:0] edge_data;
@@ -138,19 +138,25 @@ module ldm_axi_read
     end else begin
       edge_valid <= m_axi_rvalid && m_axi_rready;
     end
-    edge_id <= m_axi_rid;
+    for (int lane = 0; lane < NLANES; lane++)
+      edge_lane[lane] <= m_axi_rvalid && m_axi_rready && m_axi_rid == 4'(lane);
     edge_err <= m_axi_rresp[1];
     edge_last <= m_axi_rlast;
     edge_data <= m_axi_rdata;
   end
 
   // lines outstanding per lane, counted from the grant
+  // The sums are formed ahead of grant and keep, which then only select one.
   logic [7:0]        outstanding [NLANES];
+  logic [7:0]        added [NLANES];
+  logic [7:0]        added_less [NLANES];
   logic [NLANES-1:0] keep;
 
   always_comb begin
     for (int lane = 0; lane < NLANES; lane++) begin
-      keep[lane] = edge_valid && axi_init_done && edge_id == 4'(lane) && outstanding[lane] != '0;
+      keep[lane] = edge_lane[lane] && axi_init_done && outstanding[lane] != '0;
+      added[lane] = outstanding[lane] + 8'(lar_len[2*lane +: 2]) + 8'd1;
+      added_less[lane] = outstanding[lane] + 8'(lar_len[2*lane +: 2]);
     end
   end
 
@@ -163,9 +169,10 @@ module ldm_axi_read
       end
     end else begin
       for (int lane = 0; lane < NLANES; lane++) begin
-        outstanding[lane] <= outstanding[lane]
-                           + (grant[lane] ? 8'(lar_len[2*lane +: 2]) + 8'd1 : 8'd0)
-                           - (keep[lane] ? 8'd1 : 8'd0);
+        if (grant[lane])
+          outstanding[lane] <= keep[lane] ? added_less[lane] : added[lane];
+        else if (keep[lane])
+          outstanding[lane] <= outstanding[lane] - 8'd1;
       end
     end
   end
