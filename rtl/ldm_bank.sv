@@ -78,7 +78,6 @@ module ldm_bank
   logic [TAG_W-1:0]                res_tag;
   logic                            res_take;
   logic                            take_q;
-  logic                            own_q;
 
   // copy the clear sequence beside the bank
   always_ff @(posedge clk) begin
@@ -218,17 +217,12 @@ module ldm_bank
   assign res_take = take_q;
 
   // answer the asked tag
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      own_q <= 1'b0;
-    end else begin
-      own_q <= ((res_valid_q && !res_take) || lookup_done) && res_tag == look_tag;
-    end
-  end
-
-  assign own = own_q;
-  assign own_hit = own_q && res_hit;
-  assign own_mask = own_q ? res_mask : '0;
+  // Only a registered result answers, and the pair's register beside the macros takes the
+  // answer, so the compare and the macro output meet there. A result registered in the cycle
+  // its tag is asked is found when the tag is asked again.
+  assign own = res_valid_q && !res_take && res_tag == look_tag;
+  assign own_hit = own && res_hit;
+  assign own_mask = own ? res_mask : '0;
 
   assign idle = queue_count == 2'd0 && !second_q && !res_valid_q && !clear_write_q;
 

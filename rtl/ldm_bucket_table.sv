@@ -68,13 +68,10 @@ module ldm_bucket_table
 
   logic [REQUESTS-1:0][REF_W-1:0]       request_data;
 
-  logic [GROUPS-1:0][REQUESTS-1:0][GROUP_BANKS-1:0] group_select_q;
-  logic [GROUPS-1:0][REQUESTS-1:0]                group_insert_q;
-  logic [GROUPS-1:0][REQUESTS-1:0][7:0]           group_row_q;
-  logic [GROUPS-1:0][REQUESTS-1:0][CHECK_W-1:0]   group_check_q;
-  logic [GROUPS-1:0][REQUESTS-1:0][REF_W-1:0]     group_data_q;
-
   logic [BANKS-1:0][REQUESTS-1:0]       bank_select;
+  logic [BANKS-1:0][7:0]                select_row;
+  logic [BANKS-1:0][CHECK_W-1:0]        select_check;
+  logic [BANKS-1:0][REF_W-1:0]          select_data;
   logic [BANKS-1:0]                     in_valid;
   logic [BANKS-1:0]                     in_insert;
   logic [BANKS-1:0][7:0]                in_row;
@@ -100,9 +97,11 @@ module ldm_bucket_table
   logic [TAG_W-1:0]                     look_tag;
   logic                                 take_valid;
   logic [TAG_W-1:0]                     take_tag;
-  logic [GROUPS-1:0][TAG_W-1:0]         group_look_q;
+  logic [PAIRS-1:0][TAG_W-1:0]          pair_look_q;
   logic [GROUPS-1:0]                    group_take_q;
   logic [GROUPS-1:0][TAG_W-1:0]         group_take_tag_q;
+  logic [PAIRS-1:0]                     pair_take_q;
+  logic [PAIRS-1:0][TAG_W-1:0]          pair_take_tag_q;
 
   logic [BANKS-1:0]                     own;
   logic [BANKS-1:0]                     own_hit;
@@ -117,9 +116,13 @@ module ldm_bucket_table
   logic [GROUPS-1:0][SLOTS-1:0][REF_W-1:0] group_ref_q;
 
   logic [BANKS-1:0]                     bank_idle;
+  logic [BANKS-1:0]                     bank_free;
+  logic [BANKS-1:0]                     room_q;
+  logic [PAIRS-1:0]                     pair_idle_q;
   logic [GROUPS-1:0]                    group_idle_q;
   logic                                 quiet;
   logic                                 quiet_q;
+  logic                                 quiet_late_q;
   logic                                 order_idle;
   logic                                 idle_q;
 
@@ -133,55 +136,43 @@ module ldm_bucket_table
     end
   end
 
-  // register the requests for each half row
-  // The wires from the sampler cross the table and end here, in four copies, so that only the
-  // bank select lies between a half row's register and its banks. The bank is decoded ahead
-  // of the register.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      group_select_q <= '0;
-    end else begin
-      for (int group = 0; group < GROUPS; group++) begin
-        for (int slot = 0; slot < REQUESTS; slot++) begin
-          for (int member = 0; member < GROUP_BANKS; member++) begin
-            group_select_q[group][slot][member] <= req_valid[slot]
-                                                && req_bank[slot] == 5'(GROUP_BANKS*group + member);
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      for (int slot = 0; slot < REQUESTS; slot++) begin
-        if (req_valid[slot]) begin
-          group_insert_q[group][slot] <= req_insert[slot];
-          group_row_q[group][slot] <= req_row[slot];
-          group_check_q[group][slot] <= req_check[slot];
-          group_data_q[group][slot] <= request_data[slot];
-        end
-      end
-    end
-  end
-
   // route each request to its bank
-  // The sampler presents at most one request per bank in a cycle.
+  // The sampler presents at most one request per bank in a cycle. The wires from the sampler
+  // cross the table and end in a register per bank, so each bank's copy can be placed on the
+  // way to its bank and only the queue's load lies behind it.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int slot = 0; slot < REQUESTS; slot++) begin
-        bank_select[bank][slot] = group_select_q[bank / GROUP_BANKS][slot][bank % GROUP_BANKS];
+        bank_select[bank][slot] = req_valid[slot] && req_bank[slot] == 5'(bank);
       end
-      in_valid[bank] = |bank_select[bank];
-      in_insert[bank] = |(bank_select[bank] & group_insert_q[bank / GROUP_BANKS]);
-      in_row[bank] = '0;
-      in_check[bank] = '0;
-      in_data[bank] = '0;
+      select_row[bank] = '0;
+      select_check[bank] = '0;
+      select_data[bank] = '0;
       for (int slot = 0; slot < REQUESTS; slot++) begin
-        in_row[bank] |= {8{bank_select[bank][slot]}} & group_row_q[bank / GROUP_BANKS][slot];
-        in_check[bank] |= {CHECK_W{bank_select[bank][slot]}} & group_check_q[bank / GROUP_BANKS][slot];
-        in_data[bank] |= {REF_W{bank_select[bank][slot]}} & group_data_q[bank / GROUP_BANKS][slot];
+        select_row[bank] |= {8{bank_select[bank][slot]}} & req_row[slot];
+        select_check[bank] |= {CHECK_W{bank_select[bank][slot]}} & req_check[slot];
+        select_data[bank] |= {REF_W{bank_select[bank][slot]}} & request_data[slot];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        in_valid[bank] <= |bank_select[bank];
+      end
+    end
+  end
+
+  // The data registers load in every cycle, so no clock-gate enable waits on the decode.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      in_insert[bank] <= |(bank_select[bank] & req_insert);
+      in_row[bank] <= select_row[bank];
+      in_check[bank] <= select_check[bank];
+      in_data[bank] <= select_data[bank];
     end
   end
 
@@ -225,15 +216,33 @@ module ldm_bucket_table
     group_clear_row_q <= {GROUPS{clear_row_q}};
   end
 
-  // copy the asked and taken tags for each half row
+  // copy the asked tag for each bank pair, and the taken tag for each half row
+  // The asked tag crosses the table without logic and ends in a register beside each pair,
+  // where each bank compares it with its held tag.
   always_ff @(posedge clk) begin
     if (rst) begin
       group_take_q <= '0;
     end else begin
       group_take_q <= {GROUPS{take_valid}};
     end
-    group_look_q <= {GROUPS{look_tag}};
+    pair_look_q <= {PAIRS{look_tag}};
     group_take_tag_q <= {GROUPS{take_tag}};
+  end
+
+  // copy the taken tag again for each bank pair
+  // The take compare and the queue's pop follow it in the bank, so it leaves a register beside
+  // the pair. A result stays in its bank for these cycles, which delays only its bank.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_take_q <= '0;
+    end else begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_take_q[pair] <= group_take_q[pair / GROUP_PAIRS];
+      end
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_take_tag_q[pair] <= group_take_tag_q[pair / GROUP_PAIRS];
+    end
   end
 
   // banks
@@ -249,9 +258,9 @@ module ldm_bucket_table
       .clear_hold  (group_clear_hold_q[bank / GROUP_BANKS]),
       .clear_write (group_clear_write_q[bank / GROUP_BANKS]),
       .clear_row   (group_clear_row_q[bank / GROUP_BANKS]),
-      .look_tag    (group_look_q[bank / GROUP_BANKS]),
-      .take_valid  (group_take_q[bank / GROUP_BANKS]),
-      .take_tag    (group_take_tag_q[bank / GROUP_BANKS]),
+      .look_tag    (pair_look_q[bank / 2]),
+      .take_valid  (pair_take_q[bank / 2]),
+      .take_tag    (pair_take_tag_q[bank / 2]),
       .ram_ce      (ram_ce[bank]),
       .ram_we      (ram_we[bank]),
       .ram_addr    (ram_addr[bank]),
@@ -260,7 +269,7 @@ module ldm_bucket_table
       .own         (own[bank]),
       .own_hit     (own_hit[bank]),
       .own_mask    (own_mask[bank]),
-      .free        (tbl_room[bank]),
+      .free        (bank_free[bank]),
       .idle        (bank_idle[bank])
     );
 
@@ -273,6 +282,19 @@ module ldm_bucket_table
       .rdata (ram_rdata[bank])
     );
   end
+
+  // pass the freed queue entries to the sampler
+  // A second register on the way halves the wire from the far banks; the sampler only counts
+  // the returns later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room_q <= '0;
+    end else begin
+      room_q <= bank_free;
+    end
+  end
+
+  assign tbl_room = room_q;
 
   // register each bank pair's claimed result
   // The two banks of a pair face each other across their channel, so the positions leave the
@@ -384,22 +406,29 @@ module ldm_bucket_table
   );
 
   // report idle
-  // The banks are gathered per half row first, so the flag reports the state of two cycles
-  // before. The inputs and the clear are checked in both cycles, so no request can be between
-  // the two samples unseen.
+  // The banks are gathered per pair and then per half row, so the flag reports the banks'
+  // state of three cycles before. The inputs and the clear are checked in each of the last
+  // three cycles, so no request can be between the samples unseen.
   assign quiet = !clear_hold && !clear_tail_q && !table_clear && !(|req_valid) && !smp_end_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pair_idle_q <= '0;
       group_idle_q <= '0;
       quiet_q <= 1'b0;
+      quiet_late_q <= 1'b0;
       idle_q <= 1'b0;
     end else begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_idle_q[pair] <= bank_idle[2*pair] && bank_idle[2*pair+1]
+                          && !in_valid[2*pair] && !in_valid[2*pair+1];
+      end
       for (int group = 0; group < GROUPS; group++) begin
-        group_idle_q[group] <= &bank_idle[GROUP_BANKS*group +: GROUP_BANKS] && !(|group_select_q[group]);
+        group_idle_q[group] <= &pair_idle_q[GROUP_PAIRS*group +: GROUP_PAIRS];
       end
       quiet_q <= quiet;
-      idle_q <= &group_idle_q && quiet_q && quiet && order_idle;
+      quiet_late_q <= quiet_q;
+      idle_q <= &group_idle_q && quiet_late_q && quiet_q && quiet && order_idle;
     end
   end
 

@@ -115,9 +115,11 @@ module ldm_hit_order
   logic [TAG_W-1:0]                         take_tag_q;
   logic                                     found;
   logic                                     found_hit;
+  logic                                     answer_own_q;
+  logic                                     answer_hit_q;
+  logic [SLOTS-1:0]                         answer_mask_q;
+  logic [SLOTS-1:0][REF_W-1:0]              answer_ref_q;
   logic [LANES-1:0]                         lane_free;
-  logic [SLOTS-1:0]                         move_mask;
-  logic [SLOTS-1:0][REF_W-1:0]              move_ref;
 
   logic [LANES-1:0]                         lane_pick;
   logic [1:0]                               lane_index;
@@ -150,12 +152,11 @@ module ldm_hit_order
   logic [1:0]                               scan_late_job_q;
   logic                                     late_busy_q;
   logic                                     late_end_q;
-  logic [POS_W-1:0]                         late_t_q;
+  logic [POS_W-1:0]                         late_p_q;
   logic [1:0]                               late_job_q;
   logic [POS_W-1:0]                         late_len;
   logic                                     bound_src_valid_q;
   logic [POS_W-1:0]                         bound_src_value_q;
-  logic                                     bound_src_window_q;
   logic [1:0]                               bound_src_job_q;
   logic                                     bound_valid_q;
   logic [POS_W-1:0]                         bound_q;
@@ -304,11 +305,11 @@ module ldm_hit_order
   end
 
   // ask the banks for one tag per cycle
-  // A tag reaches the banks through two registers and their answer comes back through the
-  // bank pair's and the half row's registers, so the answer for look_q arrives four cycles
-  // later. Tags are asked in order ahead
-  // of the head, and the stream starts again from the head whenever the head's answer is not
-  // used. A result stays in its bank until taken, so a found answer is never stale.
+  // A tag reaches the banks through a register beside each bank pair, and their answer comes
+  // back through the pair's and the half row's registers and one here, so the answer for
+  // look_q arrives four cycles later. Tags are asked in order ahead of the head, and the stream starts again
+  // from the head whenever the head's answer is not used. A result stays in its bank until
+  // taken, so a found answer is never stale.
   always_ff @(posedge clk) begin
     if (rst) begin
       look_q <= '0;
@@ -320,11 +321,37 @@ module ldm_hit_order
     asked_q <= {asked_q[2:0], look_q};
   end
 
+  // gather the half rows' answers
+  // At most one bank claims a tag, so an OR selects it. The register sits beside the step and
+  // dispatch logic, which leaves the half rows' registers free to stay near their banks.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_own_q <= 1'b0;
+      answer_hit_q <= 1'b0;
+    end else begin
+      answer_own_q <= |group_own;
+      answer_hit_q <= |group_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [SLOTS-1:0]            mask;
+    logic [SLOTS-1:0][REF_W-1:0] refs;
+    mask = '0;
+    refs = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      mask |= group_mask[group];
+      refs |= group_ref[group];
+    end
+    answer_mask_q <= mask;
+    answer_ref_q <= refs;
+  end
+
   // step through the entries in tag order
   // A job end needs no bank and retires at once.
   assign answer = asked_q[3] == head_q && head_busy && !head_end;
-  assign found = answer && |group_own;
-  assign found_hit = |group_hit;
+  assign found = answer && answer_own_q;
+  assign found_hit = answer_hit_q;
   assign dsp_free = !(|dsp_valid_q) || |(dsp_valid_q & dsp_ready);
   assign ord_free = !ord_valid_q || ord_ready;
   assign step_end = head_busy && head_end && ord_free;
@@ -350,16 +377,6 @@ module ldm_hit_order
     take_tag_q <= head_q;
   end
 
-  // gather the claimed hit
-  always_comb begin
-    move_mask = '0;
-    move_ref = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      move_mask |= group_mask[group];
-      move_ref |= group_ref[group];
-    end
-  end
-
   assign look_tag = look_q;
   assign take_valid = take_q;
   assign take_tag = take_tag_q;
@@ -380,8 +397,8 @@ module ldm_hit_order
       dsp_t_q <= head_t;
       dsp_beat_q <= head_next + head_t[4 +: HB_W] + HB_W'(head_t[3:0] != 4'd0);
       dsp_job_q <= head_job;
-      dsp_ref_q <= move_ref;
-      dsp_mask_q <= move_mask;
+      dsp_ref_q <= answer_ref_q;
+      dsp_mask_q <= answer_mask_q;
     end
   end
 
@@ -432,22 +449,16 @@ module ldm_hit_order
     scan_late_pos_q <= scan_pos_q;
     scan_late_job_q <= scan_job_q;
     late_end_q <= head_end;
-    late_t_q <= head_t;
+    late_p_q <= head_t + WINDOW_LAST;
     late_job_q <= head_job;
     if (late_busy_q) begin
-      bound_src_value_q <= late_end_q ? late_len : late_t_q;
-      bound_src_window_q <= !late_end_q;
+      bound_src_value_q <= late_end_q ? late_len : late_p_q;
       bound_src_job_q <= late_job_q;
     end else begin
       bound_src_value_q <= scan_late_pos_q;
-      bound_src_window_q <= 1'b0;
       bound_src_job_q <= scan_late_job_q;
     end
-    if (bound_src_window_q) begin
-      bound_q <= bound_src_value_q + WINDOW_LAST;
-    end else begin
-      bound_q <= bound_src_value_q;
-    end
+    bound_q <= bound_src_value_q;
     bound_job_q <= bound_src_job_q;
   end
 

@@ -104,10 +104,10 @@ module ldm_sampler
   end
 
   // Beat storage
-  // Every beat passes through one of two beat registers, and the pick logic reads only the
-  // current one. The other register takes the next beat while the current one issues, so a
-  // finished beat hands over by switching registers and the pick never waits on hsh_* or on
-  // the queue. Beats that find both registers full wait in the queue.
+  // Every beat passes through the current beat register, and the pick logic reads only that
+  // register. The following register takes the next beat while the current one issues, and a
+  // finished beat is replaced from it, or from the queue or hsh_* when it is empty, so the pick
+  // never waits on hsh_* or on the queue. Beats that find both registers full wait in the queue.
   beat_t [QUEUE-1:0]   entry;
   logic  [PTR_W-1:0]   write_ptr;
   logic  [PTR_W-1:0]   read_ptr;
@@ -115,11 +115,13 @@ module ldm_sampler
   logic                queued;
   beat_t               queue_head;
 
-  beat_t [BEAT_REGS-1:0]            slot;
-  logic  [BEAT_REGS-1:0]            slot_valid;
-  logic  [BEAT_REGS-1:0][15:0]      slot_pending;
-  logic  [BEAT_REGS-1:0][TAG_W-1:0] slot_tag;
-  logic                         cur;
+  beat_t               current;
+  logic                current_valid;
+  logic  [15:0]        current_pending;
+  logic  [TAG_W-1:0]   current_tag;
+  beat_t               following;
+  logic                following_valid;
+  logic  [TAG_W-1:0]   following_tag;
 
   assign queued = fill != '0;
   assign queue_head = entry[read_ptr];
@@ -143,7 +145,7 @@ module ldm_sampler
       in_flight_count = in_flight_count + 3'(in_flight[s]);
   end
 
-  assign smp_room = 4'(slot_valid[0]) + 4'(slot_valid[1]) + 4'(fill) + 4'(in_flight_count)
+  assign smp_room = 4'(current_valid) + 4'(following_valid) + 4'(fill) + 4'(in_flight_count)
                     < 4'(QUEUE + BEAT_REGS);
 
   // Count free order tags
@@ -190,10 +192,12 @@ module ldm_sampler
   // Count the free entries of each bank queue
   // Each request takes one of its bank's two queue entries, and the bank returns the entry on
   // tbl_room when it lets the request go. The returns are registered on arrival and counted a
-  // cycle later. The credits leave out the requests on req_* in this cycle, which each sample
-  // compares with its own bank, so the room of a sample comes from flops beside the pick.
+  // cycle later. The credits leave out the requests of the last two cycles: those of the cycle
+  // before are decoded into used_q, and those on req_* now are compared by each sample with its
+  // own bank, so the room of a sample comes from flops beside the pick.
   logic [BANKS-1:0]      freed_q;
   logic [BANKS-1:0]      used;
+  logic [BANKS-1:0]      used_q;
   logic [BANKS-1:0][1:0] credit_q;
 
   always_comb begin
@@ -208,29 +212,21 @@ module ldm_sampler
     if (rst) begin
       credit_q <= {BANKS{2'(DEPTH)}};
       freed_q <= '0;
+      used_q <= '0;
     end
     else begin
       for (int bank = 0; bank < BANKS; bank++)
-        credit_q[bank] <= credit_q[bank] + 2'(freed_q[bank]) - 2'(used[bank]);
+        credit_q[bank] <= credit_q[bank] + 2'(freed_q[bank]) - 2'(used_q[bank]);
       freed_q <= tbl_room;
+      used_q <= used;
     end
   end
 
   // Pick from the current beat
-  beat_t       current;
-  logic        current_valid;
-  logic [15:0] current_pending;
-  logic [TAG_W-1:0] current_tag;
   logic [15:0] issue;
   logic [15:0] remaining;
   logic        all_issued;
-
   logic [15:0] room;
-
-  assign current = slot[cur];
-  assign current_valid = slot_valid[cur];
-  assign current_pending = slot_pending[cur];
-  assign current_tag = slot_tag[cur];
 
   always_comb begin
     for (int j = 0; j < BYTES; j++) begin
@@ -240,7 +236,8 @@ module ldm_sampler
       requested = 1'b0;
       for (int k = 0; k < REQUESTS; k++)
         requested = requested || (req_valid[k] && req_bank[5*k+:5] == bank);
-      room[j] = credit_q[bank][1] || (credit_q[bank][0] && !requested);
+      room[j] = credit_q[bank] == 2'd2 ? !(used_q[bank] && requested)
+                                        : credit_q[bank] == 2'd1 && !used_q[bank] && !requested;
     end
   end
 
@@ -269,27 +266,28 @@ module ldm_sampler
   assign end_fire = complete && !current.insert && current.last;
 
   // Load the next beat
-  // The next beat goes to the free register behind the current one, or to the current one
-  // when both are empty. Its first order tag follows the current beat's lookups and job end.
+  // The current register takes the following beat when it finishes or is empty, and the
+  // following register takes the next beat whenever it is empty. A beat's first order tag
+  // follows the current beat's lookups and job end.
   beat_t            source;
   logic             source_valid;
-  logic             load;
-  logic             target;
+  logic             take;
+  logic             advance;
   logic [4:0]       current_tags;
-  logic [TAG_W-1:0] load_tag;
+  logic [TAG_W-1:0] source_tag;
   logic             push;
   logic             pop;
 
   assign source = queued ? queue_head : incoming;
   assign source_valid = queued || hsh_valid;
-  assign target = current_valid ? !cur : cur;
-  assign load = source_valid && !(slot_valid[0] && slot_valid[1]);
+  assign take = source_valid && !(current_valid && following_valid);
+  assign advance = !current_valid || complete;
   assign current_tags = current.insert ? 5'd0
                         : 5'(current.rank[BYTES-1]) + 5'(current.sample[BYTES-1]) + 5'(current.last);
-  assign load_tag = current_valid ? current_tag + TAG_W'(current_tags) : next_tag;
+  assign source_tag = current_valid ? current_tag + TAG_W'(current_tags) : next_tag;
 
-  assign push = hsh_valid && (queued || !load);
-  assign pop = load && queued;
+  assign push = hsh_valid && (queued || !take);
+  assign pop = take && queued;
 
   always_ff @(posedge clk) begin
     if (hsh_valid)
@@ -297,33 +295,42 @@ module ldm_sampler
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < BEAT_REGS; s++) begin
-      if (load && target == 1'(s)) begin
-        slot[s] <= source;
-        slot_tag[s] <= load_tag;
-      end
+    if (!following_valid) begin
+      following <= source;
+      following_tag <= source_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      current <= following_valid ? following : source;
+      current_tag <= following_valid ? following_tag : source_tag;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid <= '0;
-      slot_pending <= '0;
-      cur <= 1'b0;
+      current_valid <= 1'b0;
+      current_pending <= '0;
+      following_valid <= 1'b0;
     end
     else begin
-      for (int s = 0; s < BEAT_REGS; s++) begin
-        if (load && target == 1'(s)) begin
-          slot_valid[s] <= 1'b1;
-          slot_pending[s] <= source.sample;
-        end
-        else if (cur == 1'(s)) begin
-          slot_valid[s] <= current_valid && !complete;
-          slot_pending[s] <= remaining;
-        end
+      if (advance) begin
+        current_valid <= following_valid || source_valid;
+        if (following_valid)
+          current_pending <= following.sample;
+        else if (source_valid)
+          current_pending <= source.sample;
+        else
+          current_pending <= '0;
       end
-      if (complete)
-        cur <= !cur;
+      else begin
+        current_pending <= remaining;
+      end
+      if (following_valid)
+        following_valid <= !complete;
+      else
+        following_valid <= source_valid && current_valid && !complete;
     end
   end
 
@@ -466,8 +473,8 @@ module ldm_sampler
   end
 
   // Outstanding tags count as work, so the unit clock stays open for their release.
-  assign smp_idle = slot_valid == '0 && !queued && req_valid == '0 && !smp_end_valid
-                    && outstanding == '0;
+  assign smp_idle = !current_valid && !following_valid && !queued && req_valid == '0
+                    && !smp_end_valid && outstanding == '0;
 
   // The job position and match beat are recounted here; check them against the hash
   always_ff @(posedge clk) begin
