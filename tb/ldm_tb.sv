@@ -900,8 +900,20 @@ module ldm_tb;
     if (noc.outstanding_beats > 0) fail($sformatf("case %s: %0d read beats never taken", case_name, noc.outstanding_beats));
     case_armed = 1'b0;
     check_case_sensor();
+    check_read_lines();
     $display("case %s done: %0d sequences checked in %0d cycles, %0d reads of %0d lines (%0d with SLVERR), longest answer %0d cycles",
              case_name, seq_index, cycle - case_start, noc.reads_accepted, noc.beats_returned, noc.error_beats, noc.longest_answer);
+    $display("case %s: reads by lane %0d, %0d", case_name, noc.lane_reads[0], noc.lane_reads[1]);
+  endtask
+
+  // Hold the lines read to the limit that the case derives from the read-ahead rule
+  task automatic check_read_lines();
+    if (!case_params.exists("max_read_lines")) return;
+    $display("case %s: %0d reference lines read, at most %0d allowed", case_name, noc.lines_requested,
+             case_params["max_read_lines"]);
+    if (noc.lines_requested > longint'(case_params["max_read_lines"]))
+      fail($sformatf("case %s: %0d reference lines read, above the read-ahead limit of %0d", case_name, noc.lines_requested,
+                     case_params["max_read_lines"]));
   endtask
 
   // Add one case's jobs to the throughput sums
@@ -964,6 +976,30 @@ module ldm_tb;
                      minimum));
   endtask
 
+  // Sequence rate of each match job, from its first ingress beat through its last sequence. With one record per
+  // beat and seq_tready high the records must leave as the ingress passes them, not after the job end.
+  task automatic check_job_rate();
+    int minimum;
+    minimum = setting("min_job_seq_rate", 85);
+    foreach (job_kind[job]) begin
+      longint sequences;
+      longint cycles;
+      int     match;
+      if (job_kind[job] != 2) continue;
+      match = job_match[job];
+      sequences = 0;
+      for (int index = 0, ends = 0; index < exp_count && ends <= match; index++) begin
+        if (ends == match) sequences++;
+        ends += int'(exp_last[index]);
+      end
+      cycles = match_finish[match] - job_first[job] + 1;
+      $display("FIGURE job_seq_beats_per_cycle %0.3f", real'(sequences) / real'(cycles));
+      if (sequences * 100 < minimum * cycles)
+        fail($sformatf("match job %0d sent %0d sequences in the %0d cycles from its first beat, below %0d%% of one per cycle",
+                       match, sequences, cycles, minimum));
+    end
+  endtask
+
   task automatic run_workload();
     run_cases();
     if (errors() > 0) return;
@@ -988,6 +1024,7 @@ module ldm_tb;
     end
     $display("FIGURE seq_beats_per_cycle %0.3f", real'(seq_beats) / real'(seq_ready_at_final));
     check_seq_peak();
+    check_job_rate();
   endtask
 
   task automatic run_idle();

@@ -68,10 +68,12 @@ module ldm_tb_noc (
   // statistics
   longint cycle = 0;
   longint reads_accepted = 0;
+  longint lines_requested = 0;
   longint beats_returned = 0;
   longint stale_beats = 0;
   longint error_beats = 0;
   longint longest_answer = 0;
+  longint lane_reads [4] = '{default: 0};
   int     error_count = 0;
   string  first_error = "";
 
@@ -147,10 +149,12 @@ module ldm_tb_noc (
 
   task automatic clear_counts();
     reads_accepted = 0;
+    lines_requested = 0;
     beats_returned = 0;
     stale_beats = 0;
     error_beats = 0;
     longest_answer = 0;
+    lane_reads = '{default: 0};
   endtask
 
   // Forget every read, for a fresh case
@@ -238,6 +242,9 @@ module ldm_tb_noc (
       outstanding_beats += request.length;
       outstanding_reads++;
       reads_accepted++;
+      lines_requested += longint'(request.length);
+      lane_reads[arid[1:0]]++;
+      if ($test$plusargs("show_reads")) $display("READ cycle %0d lane %0d addr %h len %0d", cycle, arid, araddr, arlen);
     end
 
     ar_waiting <= rst_n && judged && arvalid && !arready;
