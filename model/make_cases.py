@@ -626,6 +626,289 @@ def crowded_job_ends():
     return case
 
 
+def clear_table():
+    source = Source(0x1013)
+    base = 0x00_1300_0000
+    reference = source.bytes(8192)
+    target = source.bytes(100) + reference[300:4300] + source.bytes(100) + reference[4500:8100] + source.bytes(60)
+
+    # the same match job before a clear, after it, and after the reference is inserted again
+    packets = job_packets(base, reference, target, min_match=32)
+    packets += [(KIND_CONFIG, config_beat(base, len(reference), 6, 32, True)), (KIND_MATCH, bytes(target))]
+    packets += [(KIND_INSERT, bytes(reference)), (KIND_MATCH, bytes(target))]
+    case = Case('clear_table', 'A clear between two runs of one target over one reference', '-',
+                packets, [[], [], []], memory_of((base, reference)))
+    result = run_case(case)
+    require(result.jobs[0].ldm and not result.jobs[1].ldm and result.jobs[2].sequences == result.jobs[0].sequences,
+            'clear does not show')
+
+    # every bank must hold an entry that the target finds, so that a bank left uncleared shows
+    inserted = {h for _, h in model.sample_positions(reference, 6)}
+    banks = {model.bucket_fields(h)[0] for _, h in model.sample_positions(target, 6) if h in inserted}
+    require(len(banks) == model.BANKS, f'only {len(banks)} banks hit')
+    case.params = {'noc_latency': 32}
+    return case
+
+
+def one_sample_copies(source, rate_log, count):
+    """Target of short copies with one sample each, and a reference that holds the copies.
+
+    Every other copy starts at its sample's window start on byte 15 of a beat, the others put the sample on
+    every byte of a beat in turn, and the first mismatching byte after a copy falls on byte 0 or 1 of a beat.
+    """
+    target = bytearray()
+    copies = []
+    for index in range(count):
+        target += source.bytes(source.rng.randrange(24, 72))
+        if index % 2 == 0:
+            target += source.bytes((15 - len(target)) % 16)
+        else:
+            target += source.bytes((index // 2 - 31 - len(target)) % 16)
+        start = len(target)
+        length = source.rng.randrange(110, 240)
+        length += (16 - (start + length) % 16) % 16 + index % 2
+        target += source.bytes(length)
+        copies.append((start, length))
+    target += source.bytes(40)
+    force = [start + 31 for start, _ in copies]
+    model.shape_samples(target, rate_log, force=force, forbid=set(range(31, len(target))) - set(force),
+                        rng=source.rng)
+
+    reference = source.bytes(256)
+    for start, length in copies:
+        r = len(reference)
+        reference += source.bytes(length + 8)
+        place(reference, r, target, start, length)
+    reference += source.bytes(256)
+    return reference, target, copies
+
+
+def copy_ends():
+    source = Source(0x1014)
+    packets = []
+    segments = []
+    plans = []
+
+    # one job set at each sampling rate, close enough together that both lanes extend the copies
+    for index, (rate_log, count) in enumerate(((6, 72), (7, 64), (8, 64))):
+        base = 0x00_1400_0000 + index * 0x10_0000
+        reference, target, copies = one_sample_copies(source, rate_log, count)
+        packets += job_packets(base, reference, target, rate_log=rate_log, min_match=32)
+        segments.append((base, reference))
+        plans.append(copies)
+    case = Case('copy_ends', 'Short copies with one sample each at rates 6 to 8, sample and copy ends at beat edges',
+                '-', packets, [[] for _ in plans], memory_of(*segments))
+    result = run_case(case)
+    for job, copies in zip(result.jobs, plans):
+        require([(item.start, item.length) for item in job.ldm] == copies, f'copies {job.ldm}')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def job_end_zeros():
+    source = Source(0x1015)
+    base = 0x00_1500_0000
+    reference = source.bytes(24576)
+    settings = (KIND_CONFIG, config_beat(base, len(reference), 6, 48, False))
+    jobs = []
+    free = 256
+
+    # Each job holds four short copies with one sample each, then a copy that runs to the job end and is
+    # followed by zeros in the reference. The four samples fill one lane's queue, so the copy at the end often
+    # goes to the other lane. The job lengths take every residue below 8, and every other job ends on a whole
+    # beat and is followed by a settings packet, which waits for that job to drain.
+    residues = [0, 1, 0, 2, 0, 3, 0, 4, 0, 5, 0, 6, 0, 7, 0]
+    for index, residue in enumerate(residues):
+        prefix = bytearray(8) if index > 0 and residues[index - 1] == 0 else bytearray()
+        prefix += source.bytes(600 - len(prefix))
+        tail = source.bytes(400)
+        length = 16 * ((len(prefix) + len(tail)) // 16 + 1) + residue - len(prefix)
+        tail = tail + source.bytes(length - len(tail))
+        target = prefix + tail
+        force = [100, 220, 340, 460, len(prefix) + 100]
+        model.shape_samples(target, 6, force=force, forbid=set(range(31, len(prefix) + 100)) - set(force),
+                            rng=source.rng)
+        for p in force[:4]:
+            place(reference, free, target, p - 70, 100)
+            free += 120
+        reference[free:free + len(tail)] = target[len(prefix):]
+        if reference[free - 1] == target[len(prefix) - 1]:
+            reference[free - 1] ^= 0x42
+        free += len(tail)
+        reference[free:free + 24] = bytes(24)
+        free += 40
+        jobs.append((target, residue == 0 and index < len(residues) - 1))
+    require(free < len(reference), f'reference full at {free}')
+    packets = [(KIND_CONFIG, config_beat(base, len(reference), 6, 48, True)), (KIND_INSERT, bytes(reference))]
+    for target, settle in jobs:
+        packets.append((KIND_MATCH, bytes(target)))
+        if settle:
+            packets.append(settings)
+    case = Case('job_end_zeros', 'Jobs ending in a copy that the reference follows with zeros, all residues below 8',
+                '-', packets, [[] for _ in jobs], memory_of((base, reference)))
+    result = run_case(case)
+    for job, (target, _) in zip(result.jobs, jobs):
+        require(len(job.ldm) == 5 and job.ldm[-1].end == len(target), f'job of {len(target)} bytes: {job.ldm}')
+    case.params = {'noc_latency': 200}
+    return case
+
+def read_limit(job, ref_len):
+    """Most lines a lane may read for the samples of a job under the plan's read-ahead rule.
+
+    A candidate reads the lines from its backward window start through its first mismatch, ahead of that by at
+    most 24 lines plus one line per line it has compared, rounded up to a 256-byte group, and never more than
+    its share of the 64-line buffer ahead. Four lines per candidate cover the beats the engine issues before a
+    stop takes effect.
+    """
+    total = 0
+    for trace in job.samples:
+        if trace.outcome == 'behind' or not trace.candidates:
+            continue
+        share = {1: 64, 2: 32}.get(len(trace.candidates), 16)
+        t = trace.p - (model.WINDOW - 1)
+        for _, r, _, f in trace.candidates:
+            first = (r - min(model.MAX_BACKWARD, t, r)) // model.LINE_BYTES
+            last = min(r + f, ref_len - 1) // model.LINE_BYTES
+            span = last - first + 1
+            total += min(2 * span + 27, span + share, model.line_count(ref_len) - first) + 4
+    return total
+
+
+def read_ahead():
+    source = Source(0x1016)
+    base = 0x00_1600_0000
+    region = source.bytes(8000)
+    target = source.bytes(300) + region + source.bytes(200)
+
+    # one sample in the whole target, whose window the reference holds four times: in three short copies, the
+    # oldest entry first, and at the start of an 8,000-byte copy, the newest entry
+    model.shape_samples(target, 6, force=[400], forbid=set(range(31, len(target))) - {400}, rng=source.rng)
+    reference = source.bytes(12288)
+    place(reference, 1000, target, 300, 150)
+    place(reference, 2000, target, 330, 100)
+    place(reference, 2600, target, 350, 120)
+    place(reference, 4096, target, 300, 8000)
+    case = Case('read_ahead', 'One sample with three short candidates and a long one, reads held to the read-ahead rule', '-',
+                job_packets(base, reference, target, min_match=32), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require([len(trace.candidates) for trace in job.samples] == [4], f'samples {outcomes(job)}')
+    require([(item.start, item.length) for item in job.ldm] == [(300, 8000)], f'matches {job.ldm}')
+    case.params = {'noc_latency': 32, 'max_read_lines': read_limit(job, len(reference))}
+    return case
+
+
+def bucket_slots():
+    source = Source(0x1017)
+    base = 0x00_1700_0000
+    tail_bytes = 80
+    reaches = (10, 25, 40)
+
+    def window_in(bank, taken):
+        while True:
+            window = source.bytes(model.WINDOW)
+            h = model.window_hash(window, model.WINDOW - 1)
+            bucket = model.bucket_fields(h)[:2]
+            if model.is_sampled(h, 6) and bucket[0] == bank and bucket not in taken:
+                taken.add(bucket)
+                return window
+
+    # In every bank, two buckets of four entries, one won by the entry in slot 2 and one by the entry in
+    # slot 3. Every entry matches backward not at all, and the winner reaches furthest forward.
+    for attempt in range(20):
+        taken = set()
+        plans = []
+        target = bytearray()
+        for bank in range(model.BANKS):
+            for slot in (2, 3):
+                block = window_in(bank, taken) + source.bytes(tail_bytes)
+                model.shape_samples(block, 6, forbid=range(model.WINDOW, len(block)), rng=source.rng,
+                                    lo=model.WINDOW)
+                target += source.bytes(source.rng.randrange(40, 80))
+                plans.append((len(target), slot))
+                target += block
+        target += source.bytes(40)
+
+        # entries are inserted in reference order, so the first copy of a window ends in slot 3
+        reference = source.bytes(64)
+        for start, slot in plans:
+            lengths = list(reaches)
+            lengths.insert(3 - slot, tail_bytes)
+            for length in lengths:
+                r = len(reference) + 2
+                reference += source.bytes(model.WINDOW + length + 4)
+                place(reference, r, target, start, model.WINDOW + length)
+        reference += source.bytes(64)
+        case = Case('bucket_slots', 'Two full buckets in every bank, won by the entries in slots 2 and 3', '-',
+                    job_packets(base, reference, target, min_match=32), [[]], memory_of((base, reference)))
+        job = run_case(case).jobs[0]
+        winners = [(trace.p - model.WINDOW + 1, len(trace.candidates), trace.winner[0])
+                   for trace in job.samples if trace.accepted]
+        if winners == [(start, 4, slot) for start, slot in plans]:
+            break
+    else:
+        raise AssertionError('no layout without a shared bucket')
+    case.params = {'noc_latency': 32}
+    return case
+
+
+def steer_samples(data, wanted, rate_log, rng):
+    """Make each position in wanted sampled in its bank, and every other position unsampled.
+
+    Positions are settled in increasing order by changing only bytes at or before them and after the last
+    settled position, so a settled position keeps its hash.
+    """
+    def sampled(q):
+        return model.is_sampled(model.window_hash(data, q), rate_log)
+
+    previous = model.WINDOW - 2
+    for p, bank in sorted(wanted.items()) + [(len(data), None)]:
+        for q in range(previous + 1, min(p, len(data)) - 3):
+            while sampled(q):
+                data[q] = rng.randrange(256)
+        if bank is None:
+            break
+        low = max(previous + 1, p - 3)
+        for attempt in range(200000):
+            h = model.window_hash(data, p)
+            if (model.is_sampled(h, rate_log) and model.bucket_fields(h)[0] == bank
+                    and not any(sampled(q) for q in range(low, p))):
+                break
+            for q in range(low, p + 1):
+                data[q] = rng.randrange(256)
+        else:
+            raise ValueError(f'could not steer position {p}')
+        previous = p
+    return data
+
+
+def bank_pressure():
+    source = Source(0x1018)
+    base = 0x00_1800_0000
+
+    # Three samples in one bank in three beats in a row: the first takes a queue entry, the second is on the
+    # request port when the third is picked, and the third must wait. The second sample uses every request
+    # slot and the third every byte of a beat, each triple in a bank of its own.
+    wanted = {}
+    beat = 4
+    for slot in range(8):
+        for position in range(16):
+            bank = (slot * 16 + position) % model.BANKS
+            wanted[16 * beat + 8] = bank
+            wanted[16 * (beat + 1) + slot] = bank
+            wanted[16 * (beat + 2) + position] = bank
+            beat += 4
+    data = steer_samples(source.bytes(16 * beat + 64), wanted, 6, source.rng)
+    packets = [(KIND_CONFIG, config_beat(base, len(data), 6, 32, True)), (KIND_INSERT, bytes(data)),
+               (KIND_MATCH, bytes(data))]
+    case = Case('bank_pressure', 'Samples in one bank in three beats in a row, over every request slot and byte',
+                '-', packets, [[]], memory_of((base, data)))
+    result = run_case(case)
+    require([p for p, _ in model.sample_positions(data, 6)] == sorted(wanted), 'samples not as steered')
+    require(len(result.jobs[0].ldm) == 1, f'matches {result.jobs[0].ldm}')
+    case.params = {'noc_latency': 32}
+    return case
+
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -645,6 +928,12 @@ CASES = {
     'reset_midtraffic': reset_midtraffic,
     'reset_min_random': reset_min_random,
     'crowded_job_ends': crowded_job_ends,
+    'clear_table': clear_table,
+    'copy_ends': copy_ends,
+    'job_end_zeros': job_end_zeros,
+    'read_ahead': read_ahead,
+    'bucket_slots': bucket_slots,
+    'bank_pressure': bank_pressure,
 }
 
 
@@ -862,6 +1151,7 @@ seq_beats         Lines in expect_seq.hex
 pm_temp           Expected temperature code with the sensor model's default codes
 pm_volt           Expected voltage code with those codes
 pm_alarm          Expected alarm with those codes
+max_read_lines    Most reference lines that the case may read, from the read-ahead rule of the plan
 read_range J L H  Match job J (counted from 0) may read only byte addresses L to H-1
 ================  =================================================================================
 '''
