@@ -37,13 +37,23 @@ module ldm_merge_fifo #(
 
   // Ready is a register and rises only while in_enable is high, so an
   // input FIFO shows ready low whenever its clock may be gated.
+  // Both outcomes of the pop are formed first, since the consumer's pop
+  // tends to settle last.
+  logic [PTR_W:0] count_pushed;
+  logic           room_if_pop;
+  logic           room_if_kept;
+
+  assign count_pushed = count + (PTR_W+1)'(push);
+  assign room_if_pop = count_pushed <= (PTR_W+1)'(DEPTH);
+  assign room_if_kept = count_pushed < (PTR_W+1)'(DEPTH);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
       in_ready <= 1'b0;
     end else begin
       count <= count_next;
-      in_ready <= in_enable & (count_next < (PTR_W+1)'(DEPTH));
+      in_ready <= in_enable & (pop ? room_if_pop : room_if_kept);
     end
   end
 

@@ -295,7 +295,7 @@ module ldm_merger
   assign head_ready = ~kept_valid & order_valid & (order_head_end | result_live[head_lane]);
   assign capture = ~kept_valid & head_sample & ~dec_valid & ~result_valid[head_lane]
                  & skip_zero[head_lane] & sure_valid_q[head_lane]
-                 & (fresh | (order_head_value >= last_end_window));
+                 & (fresh | at_least({1'b0, order_head_value}, {1'b0, last_end_window}));
   assign retire_behind = kept_valid & ~kept_ready & head_sample & (order_head_value < kept_window);
 
   assign fetch_head = head_ready & dec_free;
@@ -634,8 +634,8 @@ module ldm_merger
 
   assign record_avail = record_valid & ~records_done & (record_length != 16'd0);
   assign record_drop = record_valid & ~records_done & (record_length == 16'd0);
-  assign record_first = (record_start <= match_start);
-  assign record_clear = lower_inf | (record_start <= lower_bound);
+  assign record_first = at_least({1'b0, match_start}, {1'b0, record_start});
+  assign record_clear = lower_inf | at_least({1'b0, lower_bound}, {1'b0, record_start});
   assign take_record = record_avail & (match_valid ? (match_end | record_first) : record_clear);
   assign take_match = match_valid & ~match_end & (records_done | (record_avail & ~record_first));
   assign take_end = match_valid & match_end & records_done;
