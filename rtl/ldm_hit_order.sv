@@ -154,7 +154,7 @@ module ldm_hit_order
   logic                                     late_end_q;
   logic [POS_W-1:0]                         late_p_q;
   logic [1:0]                               late_job_q;
-  logic [POS_W-1:0]                         late_len;
+  logic [POS_W-1:0]                         late_len_q;
   logic                                     bound_src_valid_q;
   logic [POS_W-1:0]                         bound_src_value_q;
   logic [1:0]                               bound_src_job_q;
@@ -441,7 +441,6 @@ module ldm_hit_order
     end
   end
 
-  assign late_len = job_len_q[late_job_q];
 
   always_ff @(posedge clk) begin
     scan_pos_q <= smp_scan_pos;
@@ -450,9 +449,10 @@ module ldm_hit_order
     scan_late_job_q <= scan_job_q;
     late_end_q <= head_end;
     late_p_q <= head_t + WINDOW_LAST;
+    late_len_q <= head_len;
     late_job_q <= head_job;
     if (late_busy_q) begin
-      bound_src_value_q <= late_end_q ? late_len : late_p_q;
+      bound_src_value_q <= late_end_q ? late_len_q : late_p_q;
       bound_src_job_q <= late_job_q;
     end else begin
       bound_src_value_q <= scan_late_pos_q;
