@@ -7,7 +7,7 @@ CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_CHAINS ?= $(CHECK_RESULTS)/scan_chains.txt
 CHECK_OUT ?= build/checks
 
-# The scan test reads the same netlist
+# The scan and power runs read the same netlist
 SCAN_NETLIST = $(CHECK_NETLIST)
 SCAN_CHAINS = $(CHECK_CHAINS)
 
@@ -22,6 +22,44 @@ slvt-check-selftest:
 	@if python3 scripts/check_slvt.py $(CHECK_OUT)/selftest/all_slvt.v; then \
 	  echo "FAIL  SLVT self-test: an all-SLVT netlist passed"; exit 1; \
 	else echo "PASS  SLVT self-test: the all-SLVT netlist fails"; fi
+
+# Idle over full-load standard-cell power
+# Without extracted parasitics (CHECK_SPEF empty) the placement gives estimates.
+POWER_CHECK_ARGS = --def $(CHECK_DEF) --sim $(POWER_SIM) --out $(CHECK_OUT)/power_report \
+	$(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--estimate)
+
+power-check: power-sim
+	python3 scripts/check_power_ratio.py $(POWER_CHECK_ARGS)
+
+# Let the workload stand for the idle state and see the check fail
+power-check-selftest:
+	@if python3 scripts/check_power_ratio.py $(POWER_CHECK_ARGS) --idle-run workload; then \
+	  echo "FAIL  idle power self-test: the workload passed as idle"; exit 1; \
+	else echo "PASS  idle power self-test: the workload taken as idle fails"; fi
+
+# Static IR drop at the sensor's supply pins, from the sign-off command's voltage files
+IR_CONFIG ?= signoff/ldm.toml
+IR_OUT ?= $(CHECK_OUT)/so-ir
+IR_CHECK_ARGS = --def $(CHECK_DEF) --config $(IR_CONFIG)
+
+# The run's own verdict covers the whole grid, so its exit is not used here.
+sensor-ir:
+	signoff run $(IR_CONFIG) --only power,ir --out $(IR_OUT) -j 4 || true
+	python3 scripts/check_sensor_ir.py $(IR_CHECK_ARGS) --ir $(IR_OUT)/ir
+
+# Print the feed points that the IR run must use
+sensor-ir-sources:
+	@python3 scripts/check_sensor_ir.py --def $(CHECK_DEF) --sources
+
+# Lower the sensor's VDD pin by 5% in a copy of the voltage file and see the check fail
+sensor-ir-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest/ir
+	cp $(IR_OUT)/ir/VSS.voltage.csv $(CHECK_OUT)/selftest/ir/
+	awk -F, 'BEGIN { OFS = "," } $$1 == "u_sensor" && $$2 == "VDD" { $$6 = $$6 * 0.95 } { print }' \
+	  $(IR_OUT)/ir/VDD.voltage.csv > $(CHECK_OUT)/selftest/ir/VDD.voltage.csv
+	@if python3 scripts/check_sensor_ir.py $(IR_CHECK_ARGS) --ir $(CHECK_OUT)/selftest/ir; then \
+	  echo "FAIL  sensor IR self-test: a 5% drop at the sensor passed"; exit 1; \
+	else echo "PASS  sensor IR self-test: a 5% drop at the sensor fails"; fi
 
 # Sensor interface timing at the slow and the fast corner
 SENSOR_SDC ?= flow/ldm_func.sdc
@@ -59,8 +97,9 @@ floorplan-check-selftest:
 	else echo "PASS  floorplan self-test: the broken layout fails"; fi
 
 # Every check in turn, with a count at the end
-LAYOUT_CHECKS = scan-sim slvt-check sensor-timing floorplan-check
+LAYOUT_CHECKS = scan-sim slvt-check power-check sensor-ir sensor-timing floorplan-check
 layout-checks:
 	scripts/run_checks.sh $(LAYOUT_CHECKS)
 
-.PHONY: slvt-check slvt-check-selftest sensor-timing sensor-timing-selftest floorplan-check floorplan-check-selftest layout-checks
+.PHONY: slvt-check slvt-check-selftest power-check power-check-selftest sensor-ir sensor-ir-sources \
+	sensor-ir-selftest sensor-timing sensor-timing-selftest floorplan-check floorplan-check-selftest layout-checks
