@@ -371,7 +371,6 @@ module ldm_merger
   logic [POS_W-1:0]   dec_t;
   logic [POS_W-1:0]   dec_start;
   logic [POS_W-1:0]   dec_stop;
-  logic [REF_W-1:0]   dec_ref;
   logic               exe_free;
 
   assign dec_free = ~dec_valid | exe_free;
@@ -384,7 +383,8 @@ module ldm_merger
     end
   end
 
-  // Form each lane's last end bounds ahead, so an accept only copies them
+  // Form each lane's last end bounds and offset base ahead, so the decide stage only
+  // copies them
   // The result end is copied into a register of its own beside the decide logic, and the
   // FIFO entry keeps the wire from the lane.
   logic [POS_W-1:0] result_stop [LANES];
@@ -400,9 +400,12 @@ module ldm_merger
   logic [POS_W:0]   dec_mm;
   logic [POS_W-1:0] result_window [LANES];
   logic [POS_W:0]   result_mm [LANES];
+  logic [OFF_W-1:0] dec_base;
+  logic [OFF_W-1:0] result_base [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
+      result_base[k] = {1'b0, ref_len_q} - {{(OFF_W-REF_W){1'b0}}, result_out[k][REF_W-1:0]};
       result_window[k] = floor_sub(result_stop[k], WINDOW);
       result_mm[k] = {1'b0, result_stop[k]} + {{(POS_W-7){1'b0}}, min_match_q};
     end
@@ -412,15 +415,17 @@ module ldm_merger
     if (fetch_kept) begin
       dec_end <= 1'b0;
       dec_t <= kept_t;
-      {dec_kind, dec_start, dec_stop, dec_ref} <= result_out[kept_lane];
+      {dec_kind, dec_start, dec_stop} <= result_out[kept_lane][RESULT_W-1:REF_W];
       dec_window <= result_window[kept_lane];
       dec_mm <= result_mm[kept_lane];
+      dec_base <= result_base[kept_lane];
     end else if (fetch_head) begin
       dec_end <= order_head_end;
       dec_t <= order_head_value;
-      {dec_kind, dec_start, dec_stop, dec_ref} <= result_out[head_lane];
+      {dec_kind, dec_start, dec_stop} <= result_out[head_lane][RESULT_W-1:REF_W];
       dec_window <= result_window[head_lane];
       dec_mm <= result_mm[head_lane];
+      dec_base <= result_base[head_lane];
     end
   end
 
@@ -525,7 +530,7 @@ module ldm_merger
   logic [OFF_W-1:0] dec_offset;
 
   assign dec_first = (fresh | keep_start) ? dec_start : last_end;
-  assign dec_offset = {1'b0, dec_start} + {1'b0, ref_len_q} - {{(OFF_W-REF_W){1'b0}}, dec_ref};
+  assign dec_offset = {1'b0, dec_start} + dec_base;
 
   // Load the execute stage
   logic             exe_valid;
