@@ -77,6 +77,11 @@ puts "clock_repair: $added SRAM clock pins given leaf buffers of their own"
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Free the test pins for the repairs
+# The functional constraints hold scan_en and test_mode at 0, which hides their buffer trees
+# from the slew repair and the shift paths from the hold repair. They are held again at the end.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -90,3 +95,6 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Hold the test pins again for the saved constraints
+set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -69,6 +69,7 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_end.tcl
 
 # Finishing
 # Neither the SRAM views nor the sensor have a layout, only their LEF abstracts.

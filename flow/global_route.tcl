@@ -2,8 +2,13 @@
 
 # Set the routing reserve by layer
 # The macros cover half the core and block M1 to M4, so wires that cross them run on M6
-# alone in the horizontal. M6 and M7 have no pin access to keep room for, so they keep a
-# smaller reserve than the platform's 25%.
+# alone in the horizontal. Cell pins are reached from M2 and M3, which keep the platform's
+# 25%, and the layers above need room for pin access only at the macro edges and ports.
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M5 0.2
+set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.1
+
+# Free the test pins for the repairs
+# The functional constraints hold scan_en and test_mode at 0, which hides their buffer trees
+# from the slew repair and the shift paths from the hold repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
