@@ -45,9 +45,8 @@ module ldm_sampler
 
   localparam int BYTES = 16;
   localparam int REQUESTS = 8;
-  localparam int QUEUE = 4;
-  localparam int PTR_W = $clog2(QUEUE);
-  localparam int BEAT_REGS = 2;
+  localparam int RING = 6;
+  localparam int RING_W = $clog2(RING);
   localparam int TAGS = 1 << TAG_W;
   localparam int HASH_STAGES = 4;
   localparam int BLOCK_W = POS_W - 4;
@@ -64,11 +63,6 @@ module ldm_sampler
     logic [BYTES-1:0][3:0]   rank;
     key_t [BYTES-1:0]        key;
   } beat_t;
-
-  function automatic logic [16*5-1:0] banks_of(input key_t [BYTES-1:0] key);
-    for (int j = 0; j < BYTES; j++)
-      banks_of[5*j+:5] = key[j][15:11];
-  endfunction
 
   // Count the samples below each position a nibble at a time, which keeps the count to a few
   // small adders instead of a chain of sixteen.
@@ -104,27 +98,37 @@ module ldm_sampler
   end
 
   // Beat storage
-  // Every beat passes through the current beat register, and the pick logic reads only that
-  // register. The following register takes the next beat while the current one issues, and a
-  // finished beat is replaced from it, or from the queue or hsh_* when it is empty, so the pick
-  // never waits on hsh_* or on the queue. Beats that find both registers full wait in the queue.
-  beat_t [QUEUE-1:0]   entry;
-  logic  [PTR_W-1:0]   write_ptr;
-  logic  [PTR_W-1:0]   read_ptr;
-  logic  [PTR_W:0]     fill;
-  logic                queued;
-  beat_t               queue_head;
+  // Every beat is written once into a ring of six beats and stays there until it is finished.
+  // The pick reads the current beat's banks and flags from registers of their own, loaded when
+  // the beat becomes current, and the request fields from the ring. Only those registers wait
+  // on the pick's result, and the pick never waits on hsh_*.
+  beat_t [RING-1:0]               ring;
+  logic  [RING_W-1:0]             write_ptr;
+  logic  [RING_W-1:0]             read_ptr;
+  logic  [RING_W-1:0]             read_next;
+  logic  [RING_W:0]               fill;
+  logic  [BYTES-1:0][7:0]         stored_row;
+  logic  [BYTES-1:0][CHECK_W-1:0] stored_check;
+  logic  [BYTES-1:0][3:0]         stored_rank;
 
-  beat_t               current;
-  logic                current_valid;
-  logic  [15:0]        current_pending;
-  logic  [TAG_W-1:0]   current_tag;
-  beat_t               following;
-  logic                following_valid;
-  logic  [TAG_W-1:0]   following_tag;
+  logic  [BYTES-1:0][4:0]         current_bank;
+  logic                           current_insert;
+  logic                           current_first;
+  logic                           current_last;
+  logic  [4:0]                    current_count;
+  logic  [4:0]                    current_tags;
+  logic                           current_valid;
+  logic  [15:0]                   current_pending;
+  logic  [TAG_W-1:0]              current_tag;
 
-  assign queued = fill != '0;
-  assign queue_head = entry[read_ptr];
+  always_comb begin
+    for (int j = 0; j < BYTES; j++) begin
+      stored_row[j] = ring[read_ptr].key[j][23:16];
+      stored_check[j] = ring[read_ptr].key[j][CHECK_W-1:0];
+      stored_rank[j] = ring[read_ptr].rank[j];
+    end
+  end
+  assign read_next = read_ptr == RING_W'(RING - 1) ? '0 : read_ptr + 1'b1;
 
   // Count the beats still inside the hash
   // The ingress uses smp_room in the cycle it issues, so the room covers every beat in the
@@ -145,8 +149,7 @@ module ldm_sampler
       in_flight_count = in_flight_count + 3'(in_flight[s]);
   end
 
-  assign smp_room = 4'(current_valid) + 4'(following_valid) + 4'(fill) + 4'(in_flight_count)
-                    < 4'(QUEUE + BEAT_REGS);
+  assign smp_room = 4'(fill) + 4'(in_flight_count) < 4'(RING);
 
   // Count free order tags
   // Tags on req_* and smp_end_* in this cycle are not yet in outstanding. The limits are
@@ -232,7 +235,7 @@ module ldm_sampler
     for (int j = 0; j < BYTES; j++) begin
       logic [4:0] bank;
       logic       requested;
-      bank = current.key[j][15:11];
+      bank = current_bank[j];
       requested = 1'b0;
       for (int k = 0; k < REQUESTS; k++)
         requested = requested || (req_valid[k] && req_bank[5*k+:5] == bank);
@@ -242,9 +245,9 @@ module ldm_sampler
   end
 
   ldm_sample_pick u_pick (
-    .bank       (banks_of(current.key)),
+    .bank       (current_bank),
     .pending    (current_pending),
-    .insert     (current.insert),
+    .insert     (current_insert),
     .room       (room),
     .tags_full  (tags_full),
     .tags_one   (tags_one),
@@ -262,49 +265,41 @@ module ldm_sampler
   logic end_fire;
 
   assign complete = current_valid && all_issued
-                    && (current.insert || !current.last || (current_pending == '0 && tags_one));
-  assign end_fire = complete && !current.insert && current.last;
+                    && (current_insert || !current_last || (current_pending == '0 && tags_one));
+  assign end_fire = complete && !current_insert && current_last;
 
   // Load the next beat
-  // The current register takes the following beat when it finishes or is empty, and the
-  // following register takes the next beat whenever it is empty. A beat's first order tag
-  // follows the current beat's lookups and job end.
-  beat_t            source;
-  logic             source_valid;
-  logic             take;
+  // The beat after the current one is the next in the ring, or the one arriving on hsh_* when
+  // the ring holds no other. A beat's first order tag follows the current beat's lookups and
+  // job end.
+  beat_t            next_beat;
+  logic             next_valid;
   logic             advance;
-  logic [4:0]       current_tags;
-  logic [TAG_W-1:0] source_tag;
-  logic             push;
-  logic             pop;
+  logic [TAG_W-1:0] next_beat_tag;
 
-  assign source = queued ? queue_head : incoming;
-  assign source_valid = queued || hsh_valid;
-  assign take = source_valid && !(current_valid && following_valid);
   assign advance = !current_valid || complete;
-  assign current_tags = current.insert ? 5'd0
-                        : 5'(current.rank[BYTES-1]) + 5'(current.sample[BYTES-1]) + 5'(current.last);
-  assign source_tag = current_valid ? current_tag + TAG_W'(current_tags) : next_tag;
-
-  assign push = hsh_valid && (queued || !take);
-  assign pop = take && queued;
+  assign next_valid = (current_valid && fill > (RING_W + 1)'(1)) || hsh_valid;
+  assign next_beat = current_valid && fill > (RING_W + 1)'(1) ? ring[read_next] : incoming;
+  assign next_beat_tag = current_valid ? current_tag + TAG_W'(current_tags) : next_tag;
 
   always_ff @(posedge clk) begin
-    if (hsh_valid)
-      entry[write_ptr] <= incoming;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!following_valid) begin
-      following <= source;
-      following_tag <= source_tag;
+    for (int e = 0; e < RING; e++) begin
+      if (hsh_valid && write_ptr == RING_W'(e))
+        ring[e] <= incoming;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      current <= following_valid ? following : source;
-      current_tag <= following_valid ? following_tag : source_tag;
+      for (int j = 0; j < BYTES; j++)
+        current_bank[j] <= next_beat.key[j][15:11];
+      current_insert <= next_beat.insert;
+      current_first <= next_beat.first;
+      current_last <= next_beat.last;
+      current_count <= next_beat.count;
+      current_tags <= next_beat.insert ? 5'd0
+                      : 5'(next_beat.rank[BYTES-1]) + 5'(next_beat.sample[BYTES-1]) + 5'(next_beat.last);
+      current_tag <= next_beat_tag;
     end
   end
 
@@ -312,40 +307,23 @@ module ldm_sampler
     if (rst) begin
       current_valid <= 1'b0;
       current_pending <= '0;
-      following_valid <= 1'b0;
-    end
-    else begin
-      if (advance) begin
-        current_valid <= following_valid || source_valid;
-        if (following_valid)
-          current_pending <= following.sample;
-        else if (source_valid)
-          current_pending <= source.sample;
-        else
-          current_pending <= '0;
-      end
-      else begin
-        current_pending <= remaining;
-      end
-      if (following_valid)
-        following_valid <= !complete;
-      else
-        following_valid <= source_valid && current_valid && !complete;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
       write_ptr <= '0;
       read_ptr <= '0;
       fill <= '0;
     end
     else begin
-      if (push)
-        write_ptr <= write_ptr + 1'b1;
-      if (pop)
-        read_ptr <= read_ptr + 1'b1;
-      fill <= fill + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
+      if (advance) begin
+        current_valid <= next_valid;
+        current_pending <= next_valid ? next_beat.sample : '0;
+      end
+      else begin
+        current_pending <= remaining;
+      end
+      if (hsh_valid)
+        write_ptr <= write_ptr == RING_W'(RING - 1) ? '0 : write_ptr + 1'b1;
+      if (complete)
+        read_ptr <= read_next;
+      fill <= fill + (RING_W + 1)'(hsh_valid) - (RING_W + 1)'(complete);
     end
   end
 
@@ -357,7 +335,7 @@ module ldm_sampler
   logic [BEAT_W-1:0]  beat_next;
   logic [1:0]         job;
 
-  assign current_block = current.first ? '0 : block_next;
+  assign current_block = current_first ? '0 : block_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -368,7 +346,7 @@ module ldm_sampler
     else begin
       if (complete) begin
         block_next <= current_block + 1'b1;
-        if (!current.insert)
+        if (!current_insert)
           beat_next <= beat_next + 1'b1;
       end
       if (end_fire)
@@ -407,16 +385,16 @@ module ldm_sampler
     for (int k = 0; k < REQUESTS; k++) begin
       int j;
       j = current_pending[k] ? k : k + REQUESTS;
-      req_bank[5*k+:5] <= current.key[j][15:11];
-      req_row[8*k+:8] <= current.key[j][23:16];
-      req_check[CHECK_W*k+:CHECK_W] <= current.key[j][CHECK_W-1:0];
+      req_bank[5*k+:5] <= current_bank[j];
+      req_row[8*k+:8] <= stored_row[j];
+      req_check[CHECK_W*k+:CHECK_W] <= stored_check[j];
       if (j == BYTES - 1)
         req_pos[POS_W*k+:POS_W] <= {block_less_one, 4'd0};
       else
         req_pos[POS_W*k+:POS_W] <= {block_less_two, 4'(j + 1)};
-      req_tag[TAG_W*k+:TAG_W] <= current_tag + TAG_W'(current.rank[j]);
+      req_tag[TAG_W*k+:TAG_W] <= current_tag + TAG_W'(stored_rank[j]);
     end
-    request_insert <= current.insert;
+    request_insert <= current_insert;
     request_beat <= beat_next;
     request_job <= job;
   end
@@ -440,7 +418,7 @@ module ldm_sampler
 
   always_ff @(posedge clk) begin
     smp_end_tag <= next_tag;
-    smp_end_len <= {current_block, 4'd0} + POS_W'(current.count);
+    smp_end_len <= {current_block, 4'd0} + POS_W'(current_count);
     smp_end_job <= job;
   end
 
@@ -461,24 +439,23 @@ module ldm_sampler
     if (rst)
       smp_scan_valid <= 1'b0;
     else
-      smp_scan_valid <= current_valid && !current.insert;
+      smp_scan_valid <= current_valid && !current_insert;
   end
 
   always_ff @(posedge clk) begin
     if (current_pending == '0)
-      smp_scan_pos <= {current_block, 4'd0} + POS_W'(current.count);
+      smp_scan_pos <= {current_block, 4'd0} + POS_W'(current_count);
     else
       smp_scan_pos <= {current_block, first_pending};
     smp_scan_job <= job;
   end
 
   // Outstanding tags count as work, so the unit clock stays open for their release.
-  assign smp_idle = !current_valid && !following_valid && !queued && req_valid == '0
-                    && !smp_end_valid && outstanding == '0;
+  assign smp_idle = fill == '0 && req_valid == '0 && !smp_end_valid && outstanding == '0;
 
   // The job position and match beat are recounted here; check them against the hash
   always_ff @(posedge clk) begin
-    if (!rst && hsh_valid && !current_valid && !queued) begin
+    if (!rst && hsh_valid && !current_valid) begin
       assert (hsh_first ? hsh_pos == '0 : hsh_pos == {block_next, 4'd0})
       else $error("beat position %0d, expected %0d", hsh_pos, {block_next, 4'd0});
       assert (incoming.insert || hsh_beat == beat_next)
@@ -486,11 +463,11 @@ module ldm_sampler
     end
   end
 
-  // The ingress must never overrun the queue, and at most 32 tags are outstanding
+  // The ingress must never overrun the ring, and at most 32 tags are outstanding
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(push && !pop && fill == (PTR_W + 1)'(QUEUE)))
-      else $error("beat queue overrun");
+      assert (!(hsh_valid && !complete && fill == (RING_W + 1)'(RING)))
+      else $error("beat ring overrun");
       assert (outstanding <= (TAG_W + 1)'(TAGS))
       else $error("more than %0d order tags outstanding", TAGS);
     end
