@@ -199,6 +199,7 @@ module ldm_sampler
   // before are decoded into used_q, and those on req_* now are compared by each sample with its
   // own bank, so the room of a sample comes from flops beside the pick.
   logic [BANKS-1:0]      freed_q;
+  logic [REQUESTS-1:0][4:0] issued_bank;
   logic [BANKS-1:0]      used;
   logic [BANKS-1:0]      used_q;
   logic [BANKS-1:0][1:0] credit_q;
@@ -207,7 +208,7 @@ module ldm_sampler
     used = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int k = 0; k < REQUESTS; k++)
-        used[bank] = used[bank] || (req_valid[k] && req_bank[5*k+:5] == 5'(bank));
+        used[bank] = used[bank] || (req_valid[k] && issued_bank[k] == 5'(bank));
     end
   end
 
@@ -238,7 +239,7 @@ module ldm_sampler
       bank = current_bank[j];
       requested = 1'b0;
       for (int k = 0; k < REQUESTS; k++)
-        requested = requested || (req_valid[k] && req_bank[5*k+:5] == bank);
+        requested = requested || (req_valid[k] && issued_bank[k] == bank);
       room[j] = credit_q[bank] == 2'd2 ? !(used_q[bank] && requested)
                                         : credit_q[bank] == 2'd1 && !used_q[bank] && !requested;
     end
@@ -379,6 +380,16 @@ module ldm_sampler
       req_valid <= '0;
     else
       req_valid <= slot_issue;
+  end
+
+  // Keep the issued banks for the credit count apart from req_bank
+  // req_bank fans out to every bank's select across the table. This copy loads only with a
+  // request, so it is not merged with req_bank, and it stays beside the pick.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < REQUESTS; k++) begin
+      if (slot_issue[k])
+        issued_bank[k] <= current_pending[k] ? current_bank[k] : current_bank[k+REQUESTS];
+    end
   end
 
   always_ff @(posedge clk) begin
