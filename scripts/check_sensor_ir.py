@@ -91,8 +91,9 @@ def same_points(given, wanted):
 
 
 def pin_voltages(path, sensor):
-    """Voltages of the sensor's supply pins, and the highest voltage of the file."""
+    """Voltages of the sensor's supply pins, and the lowest and highest voltage of the file."""
     found = []
+    lowest = None
     highest = None
     with open(path, newline="") as handle:
         for number, row in enumerate(csv.DictReader(handle), 2):
@@ -100,12 +101,13 @@ def pin_voltages(path, sensor):
                 volts = float(row["Voltage"])
             except (KeyError, TypeError, ValueError):
                 raise CheckError(f"{path} line {number}: cannot read the voltage") from None
+            lowest = volts if lowest is None else min(lowest, volts)
             highest = volts if highest is None else max(highest, volts)
             if row.get("Instance", "").replace("\\", "") == sensor:
                 found.append((volts, row.get("Terminal"), float(row["X location"]), float(row["Y location"])))
     if highest is None:
         raise CheckError(f"{path} holds no voltage")
-    return found, highest
+    return found, lowest, highest
 
 
 def main():
@@ -151,22 +153,24 @@ def main():
         for net in SUPPLIES:
             path = os.path.join(args.ir, f"{net}.voltage.csv")
             print(f"check_sensor_ir: reading {path}")
-            found, highest = pin_voltages(path, sensor)
+            found, lowest, highest = pin_voltages(path, sensor)
             if not found:
                 raise CheckError(f"{path} has no voltage at the pins of {sensor}")
             if net == "VDD":
                 volts, terminal, x, y = min(found)
                 drop = args.supply - volts
+                block = args.supply - lowest
             else:
                 volts, terminal, x, y = max(found)
                 drop = volts
+                block = highest
             share = 100.0 * drop / args.supply
             worst = max(worst, share)
             ok = share <= args.limit
             failed += not ok
             print(f"{'PASS' if ok else 'FAIL'}  {net} at the sensor: {1e3 * drop:.2f} mV ({share:.2f}% of {args.supply} V) "
                   f"at {terminal} ({x:.2f}, {y:.2f}) um over {len(found)} pin nodes, limit {args.limit}%; "
-                  f"file's extreme {highest:.4f} V")
+                  f"worst of the block {1e3 * block:.2f} mV")
         print(f"FIGURE sensor_ir_drop_pct {worst:.3f}")
     except (OSError, CheckError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  sensor IR drop: {error}")
