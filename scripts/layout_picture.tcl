@@ -18,7 +18,9 @@ read_def $::env(LAYOUT_DEF)
 # Cells of a few pixels are drawn only in the detailed view.
 # The display controls exist only in the graphical session, which runs these steps and closes.
 # Size the picture by its width in pixels, 800 unless LAYOUT_WIDTH says otherwise
-set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+set die [[ord::get_db_block] getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set ::picture_area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
 set pixels [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 800}]
 set ::picture_resolution [expr {$width / double($pixels)}]
 gui::show {
@@ -33,6 +35,6 @@ gui::show {
   gui::set_display_controls "Blockages/Placement" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution $::picture_resolution $::env(LAYOUT_PNG)
+  save_image -area $::picture_area -resolution $::picture_resolution $::env(LAYOUT_PNG)
 } false
 puts "layout_picture: $::env(LAYOUT_PNG)"
