@@ -94,26 +94,12 @@ module ldm_lane
     min_match <= cfg_min_q;
   end
 
-  // frontier from the merger, as a bound on t: drop when t + 31 < frontier
-  // front_own marks a frontier taken from this lane's own sure end.
-  logic             front_valid;
-  logic [POS_W-1:0] front_t;
-  logic [1:0]       front_job;
-  logic             front_own;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      front_valid <= 1'b0;
-      front_own <= 1'b0;
-    end else begin
-      front_valid <= frontier_valid && frontier > POS_W'(31);
-      front_own <= frontier_sure && frontier_lane == 2'(LANE);
-    end
-    front_t <= frontier - POS_W'(31);
-    front_job <= frontier_job;
-  end
+  // frontier taken from this lane's own sure end
+  logic front_own;
+  assign front_own = frontier_sure && frontier_lane == 2'(LANE);
 
   // target history
+  logic              hist_req;
   logic              hist_rd;
   logic [8:0]        hist_beat;
   logic [1:0]        hist_busy;
@@ -138,7 +124,7 @@ module ldm_lane
     .ing_last,
     .ing_pos,
     .ing_beat  (ing_beat[HB_W-1:0]),
-    .rd_valid  (hist_rd),
+    .rd_valid  (hist_req),
     .rd_beat   (hist_beat),
     .bank_busy (hist_busy),
     .rd_data   (hist_data),
@@ -197,10 +183,10 @@ module ldm_lane
     .dsp_job,
     .dsp_ref,
     .dsp_mask,
-    .front_valid,
-    .front_t,
-    .front_job,
-    .front_own,
+    .frontier_valid,
+    .frontier,
+    .frontier_job,
+    .frontier_own   (front_own),
     .act_start,
     .act_t,
     .act_beat0,
@@ -284,6 +270,7 @@ module ldm_lane
 
   // extension engine
   logic         lb_write;
+  logic [1:0]   lb_req;
   logic [1:0]   lb_rd;
   logic [5:0]   lb_addr [2];
   logic [255:0] lb_data [2];
@@ -318,6 +305,7 @@ module ldm_lane
     .end_valid,
     .end_len,
     .hist_busy,
+    .hist_req,
     .hist_rd,
     .hist_beat,
     .hist_data,
@@ -331,6 +319,7 @@ module ldm_lane
     .slot_valid,
     .slot_err,
     .lb_write,
+    .lb_req,
     .lb_rd,
     .lb_addr,
     .lb_data,
@@ -352,7 +341,7 @@ module ldm_lane
   for (genvar half = 0; half < 2; half++) begin : g_line
     ldm_sram_64x256 u_ram (
       .clk   (clk),
-      .ce    (fill_we || lb_rd[half]),
+      .ce    (fill_we || lb_req[half]),
       .we    (fill_we),
       .addr  (fill_we ? fill_slot : lb_addr[half]),
       .wdata (lr_data[256*half +: 256]),
@@ -361,12 +350,32 @@ module ldm_lane
   end
 
   // hold the ingress for the oldest target beat still to be read
-  // The three sources are registered before the compare and each compare before the hold, so
-  // the hold reacts two cycles later than the state it protects and the margin counts both.
-  function automatic logic too_far(input logic [HB_W-1:0] newest, input logic [HB_W-1:0] oldest);
+  // The three sources are registered, then their distances to the newest beat are taken in
+  // two halves and registered, so the hold reacts two cycles later than the state it protects
+  // and the margin counts both.
+  localparam int HALF = HB_W / 2;
+
+  typedef struct packed {
+    logic            watch;
+    logic [HALF:0]   low;
+    logic [HALF-1:0] high;
+    logic [HALF-1:0] high_borrow;
+  } distance_t;
+
+  function automatic distance_t measure(input logic watch, input logic [HB_W-1:0] newest,
+                                        input logic [HB_W-1:0] oldest);
+    distance_t d;
+    d.watch = watch;
+    d.low = (HALF+1)'(newest[HALF-1:0]) - (HALF+1)'(oldest[HALF-1:0]);
+    d.high = newest[HB_W-1:HALF] - oldest[HB_W-1:HALF];
+    d.high_borrow = newest[HB_W-1:HALF] - oldest[HB_W-1:HALF] - HALF'(1);
+    return d;
+  endfunction
+
+  function automatic logic too_far(input distance_t d);
     logic [HB_W-1:0] distance;
-    distance = newest - oldest;
-    return distance >= HB_W'(HOLD_LIMIT) && !distance[HB_W-1];
+    distance = {d.low[HALF] ? d.high_borrow : d.high, d.low[HALF-1:0]};
+    return d.watch && distance >= HB_W'(HOLD_LIMIT) && !distance[HB_W-1];
   endfunction
 
   logic            watch_scan;
@@ -375,23 +384,27 @@ module ldm_lane
   logic [HB_W-1:0] beat_scan;
   logic [HB_W-1:0] beat_wait;
   logic [HB_W-1:0] beat_offer;
-  logic [2:0]      far;
+  distance_t       far_scan;
+  distance_t       far_wait;
+  distance_t       far_offer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       watch_scan <= 1'b0;
       watch_wait <= 1'b0;
       watch_offer <= 1'b0;
-      far <= '0;
+      far_scan.watch <= 1'b0;
+      far_wait.watch <= 1'b0;
+      far_offer.watch <= 1'b0;
       lane_hold <= 1'b0;
     end else begin
       watch_scan <= hold_valid;
       watch_wait <= wait_valid;
       watch_offer <= dsp_valid;
-      far[0] <= watch_scan && too_far(hist_last_beat, beat_scan);
-      far[1] <= watch_wait && too_far(hist_last_beat, beat_wait);
-      far[2] <= watch_offer && too_far(hist_last_beat, beat_offer);
-      lane_hold <= far != '0;
+      far_scan <= measure(watch_scan, hist_last_beat, beat_scan);
+      far_wait <= measure(watch_wait, hist_last_beat, beat_wait);
+      far_offer <= measure(watch_offer, hist_last_beat, beat_offer);
+      lane_hold <= too_far(far_scan) || too_far(far_wait) || too_far(far_offer);
     end
     beat_scan <= hold_beat;
     beat_wait <= wait_window;

@@ -78,15 +78,16 @@ module ldm_lane_fetch
 
   // stage 1: the line under comparison, never below the first line, and the candidate's next
   // line
-  // A burst of the same candidate that issues in this cycle gives the next line directly. One
-  // that issues in the next cycle makes the line stale, so that turn is dropped and comes back
-  // four cycles later.
+  // The next line counts the bursts taken for the candidate, issued or not, and is booked in
+  // the cycle after a burst is taken, before the candidate's turn comes round again.
   logic [19:0] front_pos_line;
   logic        ahead;
   logic [15:0] front_line;
   logic        issue;
   logic [1:0]  prop_k;
   logic [15:0] prop_next;
+  logic [15:0] booked_line [4];
+  logic [3:0]  booked;
 
   always_comb begin
     front_pos_line = 20'($signed(turn_pos) >>> 6);
@@ -94,16 +95,16 @@ module ldm_lane_fetch
     front_line = ahead ? 16'(front_pos_line) : turn_first;
   end
 
-  // padding that rounds the read-ahead up to a group end, from the low bits of the front and
+  // trim that rounds the read-ahead down to a group end, from the low bits of the front and
   // the first line alone
   logic [1:0] front_low;
   logic [1:0] grow_low;
-  logic [1:0] pad;
+  logic [1:0] trim;
 
   always_comb begin
     front_low = {ahead ? front_pos_line[0] : turn_first[0], 1'b0};
     grow_low = front_low - turn_first[1:0];
-    pad = 2'd0 - (line_base[1:0] + grow_low);
+    trim = line_base[1:0] + grow_low;
   end
 
   logic        look_valid;
@@ -122,18 +123,14 @@ module ldm_lane_fetch
     look_k <= turn_k;
     look_first <= turn_first;
     look_front <= front_line;
-    look_extra <= 5'd24 + 5'(pad);
-    if (issue && prop_k == turn_k) begin
-      look_line <= prop_next;
-    end else begin
-      look_line <= begun[turn_k] ? next_line[turn_k] : turn_first;
-    end
+    look_extra <= 5'd24 - 5'(trim);
+    look_line <= booked[turn_k] ? booked_line[turn_k] : turn_first;
   end
 
   // stage 2: how far the candidate may read, as lines from its next one
   // The read-ahead starts at 24 lines, enough for the backward window and most short matches
   // in one NoC round trip, and grows by one line per line consumed up to the whole partition.
-  // It is rounded up to a 256-byte group end so that a streaming candidate reads whole groups.
+  // It is rounded down to a 256-byte group end so that a streaming candidate reads whole groups.
   logic [6:0]  part_lines;
   logic        reach_valid;
   logic [1:0]  reach_k;
@@ -150,15 +147,44 @@ module ldm_lane_fetch
     if (rst || start || finish) begin
       reach_valid <= 1'b0;
     end else begin
-      reach_valid <= look_valid && !(issue && prop_k == look_k);
+      reach_valid <= look_valid;
     end
     reach_k <= look_k;
     reach_line <= look_line;
     reach_group <= 3'd4 - 3'(2'(line_base[1:0] + look_line[1:0]));
     reach_last <= 17'(last_line) - 17'(look_line);
     reach_ring <= 18'(look_front) + 18'(part_lines) - 18'(look_line);
-    reach_grow <= 18'(17'(look_front) + 17'(look_front) - 17'(look_first) + 17'(look_extra)) - 18'(look_line);
+    reach_grow <= 18'(17'(look_front) + 17'(look_front) - 17'(look_first) + 17'(look_extra))
+                - 18'(look_line);
     reach_low <= 6'(line_base[5:0] + look_line[5:0]);
+  end
+
+  // The burst's address is summed a byte at a time for both carries, from copies of the line
+  // and the base that sit near the read port with the request registers, so that the long
+  // wires from the rest of the fetch end in registers.
+  logic [15:0] reach_far_line;
+  logic [7:0]  base_low;
+  logic [7:0]  base_middle;
+  logic [8:0]  base_middle_next;
+  logic [17:0] base_upper;
+  logic [17:0] base_upper_next;
+  logic [8:0]  far_low;
+  logic [8:0]  far_middle;
+  logic [8:0]  far_middle_next;
+
+  always_ff @(posedge clk) begin
+    reach_far_line <= look_line;
+    base_low <= line_base[7:0];
+    base_middle <= line_base[15:8];
+    base_middle_next <= 9'(line_base[15:8]) + 9'd1;
+    base_upper <= line_base[33:16];
+    base_upper_next <= line_base[33:16] + 18'd1;
+  end
+
+  always_comb begin
+    far_low = 9'(base_low) + 9'(reach_far_line[7:0]);
+    far_middle = 9'(base_middle) + 9'(reach_far_line[15:8]);
+    far_middle_next = base_middle_next + 9'(reach_far_line[15:8]);
   end
 
   // stage 3: the next burst of the candidate, up to its group end, the reference end and
@@ -166,8 +192,10 @@ module ldm_lane_fetch
   logic        prop_valid;
   logic [15:0] prop_line;
   logic [2:0]  prop_count;
-  logic [8:0]  prop_addr_low;
-  logic [7:0]  prop_addr_mid;
+  logic        prop_fresh;
+  logic [8:0]  prop_far_low;
+  logic [8:0]  prop_far_middle;
+  logic [8:0]  prop_far_middle_next;
   logic [5:0]  prop_slot;
   logic [3:0]  prop_lines;
   logic [2:0]  count;
@@ -203,32 +231,42 @@ module ldm_lane_fetch
       prop_k <= reach_k;
       prop_line <= reach_line;
       prop_count <= count;
-      prop_addr_low <= 9'(line_base[7:0]) + 9'(reach_line[7:0]);
-      prop_addr_mid <= reach_line[15:8];
+      prop_far_low <= far_low;
+      prop_far_middle <= far_middle;
+      prop_far_middle_next <= far_middle_next;
       prop_slot <= slot;
       prop_lines <= 4'((5'b1 << count) - 5'd1) << slot[1:0];
     end
   end
 
+  assign prop_next = prop_line + 16'(prop_count);
+
+  always_ff @(posedge clk) begin
+    if (rst || start || finish) begin
+      prop_fresh <= 1'b0;
+    end else begin
+      prop_fresh <= !prop_valid && want;
+    end
+    if (rst || start) begin
+      booked <= '0;
+    end else if (prop_fresh) begin
+      booked[prop_k] <= 1'b1;
+      booked_line[prop_k] <= prop_next;
+    end
+  end
+
   // read request register, with a second entry so that the issue never waits on lar_ready
-  // The address is summed in two bytes across two stages, and the upper bits take the base or
-  // the base plus one by the carry. Its registers sit near the read port, far from the rest.
-  logic [17:0]       base_upper;
-  logic [17:0]       base_upper_next;
-  logic [8:0]        issue_mid;
+  logic [8:0]        middle;
   logic [ADDR_W-1:0] issue_addr;
+
+  always_comb begin
+    middle = prop_far_low[8] ? prop_far_middle_next : prop_far_middle;
+    issue_addr = {middle[8] ? base_upper_next : base_upper, middle[7:0], prop_far_low[7:0], 6'd0};
+  end
   logic              skid_valid;
   logic [ADDR_W-1:0] skid_addr;
   logic [1:0]        skid_len;
 
-  always_ff @(posedge clk) begin
-    base_upper <= line_base[33:16];
-    base_upper_next <= line_base[33:16] + 18'd1;
-  end
-
-  assign issue_mid = 9'(line_base[15:8]) + 9'(prop_addr_mid) + 9'(prop_addr_low[8]);
-  assign issue_addr = {issue_mid[8] ? base_upper_next : base_upper, issue_mid[7:0], prop_addr_low[7:0], 6'd0};
-  assign prop_next = prop_line + 16'(prop_count);
   assign issue = prop_valid && cand_live[prop_k] && !fifo_full && !skid_valid && !finish;
 
   always_ff @(posedge clk) begin

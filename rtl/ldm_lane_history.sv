@@ -16,7 +16,7 @@ module ldm_lane_history
   input  logic [POS_W-1:0]  ing_pos,
   input  logic [HB_W-1:0]   ing_beat,
 
-  // read port, data in the next cycle; a read never takes the macro being written
+  // read port, data in the next cycle; a write takes its macro first and drops the read
   input  logic              rd_valid,
   input  logic [8:0]        rd_beat,
   output logic [1:0]        bank_busy,

@@ -19,11 +19,11 @@ module ldm_lane_queue
   input  logic [4*REF_W-1:0]   dsp_ref,
   input  logic [3:0]           dsp_mask,
 
-  // frontier less 31, registered by the lane
-  input  logic                 front_valid,
-  input  logic [POS_W-1:0]     front_t,
-  input  logic [1:0]           front_job,
-  input  logic                 front_own,
+  // frontier from the merger: drop samples of that job with p < frontier
+  input  logic                 frontier_valid,
+  input  logic [POS_W-1:0]     frontier,
+  input  logic [1:0]           frontier_job,
+  input  logic                 frontier_own,
 
   // sample under work
   output logic                 act_start,
@@ -66,6 +66,7 @@ module ldm_lane_queue
   logic               resolved [DEPTH];
   logic [1:0]         kind [DEPTH];
   logic [POS_W-1:0]   t [DEPTH];
+  logic [POS_W-1:0]   pos [DEPTH];
   logic [HB_W-1:0]    beat0 [DEPTH];
   logic [HB_W-1:0]    window [DEPTH];
   logic [1:0]         job [DEPTH];
@@ -88,13 +89,39 @@ module ldm_lane_queue
   // lane's sure end, because the merger may have raised it from that very sample. Any other
   // frontier lies behind an older sample's certain match, so a long sure sample below it is
   // dropped too and frees the lane.
+  // Each entry's sample position is compared with the frontier as it arrives, in two halves
+  // whose results are registered, so no wide compare lies on the paths from the drop. An entry
+  // written in that cycle is compared in the next.
+  localparam int HALF = POS_W / 2;
+
+  logic [DEPTH-1:0] near;
+  logic [DEPTH-1:0] high_below;
+  logic [DEPTH-1:0] high_equal;
+  logic [DEPTH-1:0] low_below;
+  logic             behind_own;
   logic [DEPTH-1:0] drop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      near <= '0;
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        near[e] <= frontier_valid && job[e] == frontier_job && !(push && tail == IDX_W'(e));
+      end
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      high_below[e] <= pos[e][POS_W-1:HALF] < frontier[POS_W-1:HALF];
+      high_equal[e] <= pos[e][POS_W-1:HALF] == frontier[POS_W-1:HALF];
+      low_below[e] <= pos[e][HALF-1:0] < frontier[HALF-1:0];
+    end
+    behind_own <= frontier_own;
+  end
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      drop[e] = valid[e] && !resolved[e] && front_valid && job[e] == front_job
-             && t[e] < front_t
-             && !(front_own && act_valid && scan_sure && IDX_W'(e) == act_idx);
+      drop[e] = valid[e] && !resolved[e] && near[e]
+             && (high_below[e] || (high_equal[e] && low_below[e]))
+             && !(behind_own && act_valid && scan_sure && IDX_W'(e) == act_idx);
     end
   end
 
@@ -136,9 +163,11 @@ module ldm_lane_queue
   assign wait_valid = next_found;
   assign wait_window = window[next];
 
-  // start the oldest sample once the engine is free
+  // start the oldest sample once the engine is free, or the next one as the engine finishes
   logic svc_start;
+  logic chain_start;
   assign svc_start = !act_valid && !scan_running && svc_found && !drop[svc];
+  assign chain_start = finish && next_found && !drop[next];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -146,10 +175,12 @@ module ldm_lane_queue
       act_idx <= '0;
       act_start <= 1'b0;
     end else begin
-      act_start <= svc_start;
+      act_start <= svc_start || chain_start;
       if (svc_start) begin
         act_valid <= 1'b1;
         act_idx <= svc;
+      end else if (chain_start) begin
+        act_idx <= next;
       end else if (finish || act_abort) begin
         act_valid <= 1'b0;
       end
@@ -195,6 +226,7 @@ module ldm_lane_queue
         resolved[tail] <= 1'b0;
         kind[tail] <= 2'd0;
         t[tail] <= dsp_t;
+        pos[tail] <= dsp_t + POS_W'(31);
         beat0[tail] <= dsp_beat0;
         window[tail] <= dsp_window;
         job[tail] <= dsp_job;

@@ -26,6 +26,7 @@ module ldm_lane_scan
   input  logic [3:0]          end_valid,
   input  logic [4*POS_W-1:0]  end_len,
   input  logic [1:0]          hist_busy,
+  output logic                hist_req,
   output logic                hist_rd,
   output logic [8:0]          hist_beat,
   input  logic [127:0]        hist_data,
@@ -41,6 +42,7 @@ module ldm_lane_scan
   input  logic [63:0]         slot_valid,
   input  logic [63:0]         slot_err,
   input  logic                lb_write,
+  output logic [1:0]          lb_req,
   output logic [1:0]          lb_rd,
   output logic [5:0]          lb_addr [2],
   input  logic [255:0]        lb_data [2],
@@ -311,8 +313,9 @@ module ldm_lane_scan
   // step readiness: target beat written or past the job end, reference lines landed
   // The checks are registered. A step entering the issue register gets them from the beat
   // geometry, a waiting step from its own registers, so a waiting step sees a landed line, a
-  // written beat, the job end or its candidate's stop one cycle late. Each is monotonic, and a
-  // step issued for a stopped candidate is discarded at the update.
+  // written beat, the job end or its candidate's stop a cycle or two late. Each is monotonic,
+  // the job end is never seen later than the written beat, and a step issued for a stopped
+  // candidate is discarded at the update.
   function automatic logic is_written(input logic seen, input logic [HB_W-1:0] newest,
                                       input logic [HB_W-1:0] beat);
     logic [HB_W-1:0] behind;
@@ -326,8 +329,24 @@ module ldm_lane_scan
     return {known, m > end_beat || (m == end_beat && end_off == 4'd0), m == end_beat};
   endfunction
 
+  // the job end seen from beat m in halves: known, end on a beat boundary, high half of m
+  // above or at the end's, low half above or at the end's
+  function automatic logic [5:0] job_halves(input logic known, input logic [19:0] end_beat,
+                                            input logic [3:0] end_off, input logic [19:0] m);
+    return {known, end_off == 4'd0, m[19:10] > end_beat[19:10], m[19:10] == end_beat[19:10],
+            m[9:0] > end_beat[9:0], m[9:0] == end_beat[9:0]};
+  endfunction
+
+  function automatic logic [2:0] join_halves(input logic [5:0] h);
+    return {h[5], h[3] || (h[2] && (h[1] || (h[0] && h[4]))), h[2] && h[0]};
+  endfunction
+
   logic [2:0]  g_view;
   logic [3:0]  g_end_off;
+  logic [5:0]  wait_halves;
+  logic [3:0]  wait_end_off;
+  logic        seen_late;
+  logic [HB_W-1:0] written_late;
   logic [1:0]  g_req [4];
   logic [1:0]  g_avail [4];
   logic [1:0]  i1_req;
@@ -363,6 +382,17 @@ module ldm_lane_scan
     end
   end
 
+  // next line requested for the waiting step's candidate, registered with the step
+  logic [15:0] step_req;
+
+  always_ff @(posedge clk) begin
+    if (take && emit) begin
+      step_req <= req_line[16*emit_k +: 16];
+    end else begin
+      step_req <= req_line[16*i1_k +: 16];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take && emit) begin
       i1_req <= g_req[emit_k];
@@ -373,21 +403,38 @@ module ldm_lane_scan
       i1_dead <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        i1_req[b] <= i1_line[b] < req_line[16*i1_k +: 16];
+        i1_req[b] <= i1_line[b] < step_req;
         i1_avail[b] <= i1_req[b] && slot_valid[i1_slot[b]];
       end
-      i1_view <= job_view(s_end_known, s_end_beat, s_end_off, i1_m);
-      i1_end_off <= s_end_off;
+      i1_view <= join_halves(wait_halves);
+      i1_end_off <= wait_end_off;
       i1_dead <= c_done[i1_k];
     end
+  end
+
+  // A waiting step's view of the job end is compared in halves a cycle ahead. The written
+  // beat is registered once more, so that it never runs ahead of that view.
+  always_ff @(posedge clk) begin
+    if (take && emit) begin
+      wait_halves <= job_halves(s_end_known, s_end_beat, s_end_off, s_m);
+    end else begin
+      wait_halves <= job_halves(s_end_known, s_end_beat, s_end_off, i1_m);
+    end
+    wait_end_off <= s_end_off;
+    if (rst) begin
+      seen_late <= 1'b0;
+    end else begin
+      seen_late <= hist_seen;
+    end
+    written_late <= hist_written;
   end
 
   // Both written checks are registered every cycle, so no select lies before either compare.
   // The first cycle of a step takes the check of its geometry.
   always_ff @(posedge clk) begin
     i1_fresh <= take && emit;
-    written_enter <= is_written(hist_seen, hist_written, g_beat);
-    written_wait <= is_written(hist_seen, hist_written, i1_beat);
+    written_enter <= is_written(seen_late, written_late, g_beat);
+    written_wait <= is_written(seen_late, written_late, i1_beat);
   end
 
   assign i1_written = i1_fresh ? written_enter : written_wait;
@@ -428,7 +475,8 @@ module ldm_lane_scan
   logic       q_stall;
   logic       q_go;
 
-  assign q_stall = (q_entry[0].lb_rd != '0 && lb_write) || (q_entry[0].hist_rd && hist_busy[q_entry[0].hist_beat[0]]);
+  assign q_stall = (q_entry[0].lb_rd != '0 && lb_write)
+                || (q_entry[0].hist_rd && hist_busy[q_entry[0].hist_beat[0]]);
   assign q_go = q_count != '0 && !q_stall;
 
   assign i1_drop = i1_valid && i1_dead;
@@ -481,6 +529,12 @@ module ldm_lane_scan
     end
   end
 
+  // The macros take the head's requests before the stall is known, which keeps the stall's
+  // sources off their enables. A write takes its macro first, and a read made while the head
+  // stalls is not used.
+  assign hist_req = q_count != '0 && q_entry[0].hist_rd;
+  assign lb_req[0] = q_count != '0 && q_entry[0].lb_rd[0];
+  assign lb_req[1] = q_count != '0 && q_entry[0].lb_rd[1];
   assign hist_rd = q_go && q_entry[0].hist_rd;
   assign hist_beat = q_entry[0].hist_beat;
   assign lb_rd[0] = q_go && q_entry[0].lb_rd[0];
@@ -793,10 +847,10 @@ module ldm_lane_scan
   // sure end of the sample under work, from the longest forward run so far
   logic [POS_W-1:0] sure_fwd;
   logic [1:0]       sure_k;
-  logic [24:0]      sure_min;
+  logic [8:0]       sure_min;
 
   always_ff @(posedge clk) begin
-    sure_min <= 25'(min_match) + 25'd31;
+    sure_min <= 9'(min_match) + 9'd31;
   end
 
   always_ff @(posedge clk) begin
@@ -815,7 +869,7 @@ module ldm_lane_scan
     if (rst || kill) begin
       sure_valid <= 1'b0;
     end else begin
-      sure_valid <= running && 25'(sure_fwd) >= sure_min;
+      sure_valid <= running && (sure_fwd[POS_W-1:9] != '0 || sure_fwd[8:0] >= sure_min);
     end
     sure_end <= s_t + sure_fwd;
   end
