@@ -56,6 +56,9 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# Setup is repaired once more after detailed placement, so the clock tree starts from a
+# placement that meets the period with ideal clocks.
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
