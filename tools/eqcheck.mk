@@ -48,3 +48,10 @@ eqcheck-layout: place
 	  EQ_DROP_PORTS=scan_out EQ_WORK=build/eqcheck-layout
 
 .PHONY: eqcheck-layout
+
+# Prove the routed netlist, scan chains held off, equal to the RTL
+eqcheck-final: final
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(LAYOUT_RESULTS)/6_final.v \
+	  EQ_DROP_PORTS=scan_out EQ_WORK=build/eqcheck-final
+
+.PHONY: eqcheck-final
