@@ -23,7 +23,6 @@ ORIENTATIONS = {
 def read_pins(path):
     units = None
     die = None
-    statements = []
     inside = False
     text = []
     with open(path) as handle:
