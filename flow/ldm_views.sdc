@@ -2,8 +2,8 @@
 # Times in ps, loads in fF.
 
 # Read the functional constraints without their input drivers
-# A timing model counts the driving cell of a port into every arc that starts there, and the
-# top drives these ports with its own cells, so every set_driving_cell command is left out.
+# Every set_driving_cell command is left out, because a timing model can count a port's driving
+# cell into every arc that starts there, and the top drives these ports with its own cells.
 set functional_sdc [file join [file dirname [file normalize [info script]]] ldm_func.sdc]
 set functional_file [open $functional_sdc]
 set functional_command ""
