@@ -419,9 +419,19 @@ module ldm_lane
     end
   end
 
-  // checks
+  // checks, from the first reset on
+  // Arm the checks at the first edge in reset. The flag is two-state, so it starts at 0 in
+  // every simulation, while rst comes from a chain without reset and is unknown until then.
+  bit checking;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !rst) begin
       assert (!(lr_valid && !lb_write))
         else $error("lane %0d: line write without notice", LANE);
       assert (!(fill_we && lb_rd != '0))

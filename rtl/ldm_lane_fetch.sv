@@ -372,9 +372,19 @@ module ldm_lane_fetch
 
   assign busy = fifo_count != '0 || lar_valid || skid_valid;
 
-  // checks
+  // checks, from the first reset on
+  // Arm the checks at the first edge in reset. The flag is two-state, so it starts at 0 in
+  // every simulation, while rst comes from a chain without reset and is unknown until then.
+  bit checking;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !rst) begin
       assert (!(lr_valid && fifo_count == '0))
         else $error("read beat with no burst outstanding");
       assert (!(lr_valid && lr_last != fill_pop))
