@@ -330,7 +330,12 @@ module ldm_tb_noc (
             rresp <= 2'b10;
             error_beats++;
           end else begin
-            rdata <= lines.exists(line) ? lines[line] : '0;
+            // Look the line up before reading it, since reading a missing line inserts the start-state default
+            if (lines.exists(line)) begin
+              rdata <= lines[line];
+            end else begin
+              rdata <= '0;
+            end
             rresp <= 2'b00;
           end
         end
