@@ -8,11 +8,15 @@ include tools/synth.mk
 -include tools/sim.mk
 -include tools/eqcheck.mk
 -include scripts/checks.mk
+-include tools/handoff.mk
 
 help:
 	@echo "make test       model self-test, unit benches, sign-off function checks (CI)"
 	@echo "make synth      synthesize build/synth/ldm_top.v"
 	@echo "make place      floorplan and place the design"
+	@echo "make final      take the design through routing to GDS"
+	@echo "make signoff    rebuild to GDS, run the sign-off command and the project's own checks"
+	@echo "make handoff    gather GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order"
 	@echo "make ci         everything that CI runs"
 
 # Check the model on its own cases
@@ -33,15 +37,23 @@ lookup-test:
 
 # Run the sign-off command on sources only
 signoff-function:
-	signoff run signoff/ldm.toml --only lock,design,bench,mutants -j 8 --out build/signoff-function
+	signoff run signoff/ldm.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-function
 
 # Hold the placed design's constraints and taps to the limits
 signoff-early: place
 	signoff run signoff/ldm.toml --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff-early
 
+# Whole sign-off of the routed design, then the project's own checks and the hand-off views
+signoff-run: final
+	signoff run signoff/ldm.toml -j 4 --out build/signoff
+
+signoff: final
+	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test xcheck handoff
+
 # Everything that CI runs, with a count at the end
-CI_CHECKS = model-test cases-check lookup-test xcheck signoff-function synth place layout-check signoff-early eqcheck-layout
+CI_CHECKS = model-test cases-check lookup-test xcheck signoff-function synth place layout-check signoff-early \
+	final eqcheck-final scan-sim slvt-check sensor-timing floorplan-check
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 
-.PHONY: help model-test cases cases-check lookup-test signoff-function signoff-early ci
+.PHONY: help model-test cases cases-check lookup-test signoff-function signoff-early signoff-run signoff ci
