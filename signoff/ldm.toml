@@ -54,7 +54,7 @@ names = ["seq_tdata[24]", "seq_tdata[25]", "seq_tdata[26]", "seq_tdata[27]", "se
   "seq_tdata[29]", "seq_tdata[30]", "seq_tdata[31]", "seq_tdata[56]", "seq_tdata[57]",
   "seq_tdata[58]", "seq_tdata[59]", "seq_tdata[60]", "seq_tdata[61]", "seq_tdata[62]",
   "seq_tdata[63]", "seq_tdata[89]", "seq_tdata[90]", "seq_tdata[91]", "seq_tdata[92]",
-  "seq_tdata[93]", "seq_tdata[94]", "seq_tdata[95]", "seq_tdata[96]", "seq_tdata[97]",
+  "seq_tdata[93]", "seq_tdata[94]", "seq_tdata[95]", "seq_tdata[97]",
   "seq_tdata[98]", "seq_tdata[99]", "seq_tdata[100]", "seq_tdata[101]", "seq_tdata[102]",
   "seq_tdata[103]", "seq_tdata[104]", "seq_tdata[105]", "seq_tdata[106]", "seq_tdata[107]",
   "seq_tdata[108]", "seq_tdata[109]", "seq_tdata[110]", "seq_tdata[111]", "seq_tdata[112]",
