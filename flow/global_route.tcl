@@ -6,7 +6,12 @@
 # 25%, and the layers above need room for pin access only at the macro edges and ports.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M5 0.15
-set_global_routing_layer_adjustment M6-M7 0.1
+set_global_routing_layer_adjustment M7 0.1
+
+# Keep no reserve on M6
+# No pin lies on M6, and over the lane band it is the only horizontal layer, so the
+# wires between the lane channels overflowed there at the macro edges.
+set_global_routing_layer_adjustment M6 0.0
 
 # Free the test pins for the repairs
 # The functional constraints hold scan_en and test_mode at 0, which hides their buffer trees

@@ -60,9 +60,28 @@ set half [expr {[llength $ingress] / 2}]
 set west [concat [lrange $ingress 0 [expr {$half - 1}]] clk rst_n [lrange $ingress $half end]]
 incr placed [place_edge $west west [expr {$::fp(die_h) / 2.0}] 0.576]
 
-# North: AXI read master above the lane band
+# North: AXI read master over the lane channels
+# The lane macros reach the core's north edge, so a pin above a macro had to be wired
+# sideways through the 4.32 um margin, which overflowed at the macro corners. Split the
+# pins in order over the six channels, so that every wire drops straight into one.
 set axi [ports m_axi_*]
-incr placed [place_edge $axi north $::fp(table_cx) [expr {$::fp(table_w) / [llength $axi]}]]
+set channels {}
+for {set lane 0} {$lane < $::fp(lanes)} {incr lane} {
+  set slice_x [expr {$::fp(table_x) + $lane * $::fp(slice_w)}]
+  foreach x0 [list [expr {$slice_x + $::fp(bank_w)}] \
+                   [expr {$slice_x + 2 * $::fp(bank_w) + $::fp(lane_channel)}] \
+                   [expr {$slice_x + 2 * ($::fp(bank_w) + $::fp(lane_channel)) + $::fp(line_w)}]] {
+    lappend channels [expr {$x0 + $::fp(lane_channel) / 2.0}]
+  }
+}
+set first 0
+set index 0
+foreach centre $channels {
+  incr index
+  set last [expr {round($index * [llength $axi] / double([llength $channels])) - 1}]
+  incr placed [place_edge [lrange $axi $first $last] north $centre 0.24]
+  set first [expr {$last + 1}]
+}
 
 # East: sequences to the entropy coder
 incr placed [place_edge [ports seq_*] east [expr {$::fp(die_h) / 2.0}] 0.576]
