@@ -32,13 +32,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Outline
 # Macros: 36 x 16.72 x 84 + 4 x 33.25 x 46.8 + 18 x 24 = 50561 + 6224 + 432 = 57218 um2.
-# Cells: 13062 um2, the LEF area of the two-lane netlist (92,349 cells).
-# Core at 62%: (57218 + 13062) / 0.62 = 113355 um2, and at 3:2 that is 412.35 x 274.90 um.
-# Snapped to 7636 sites of 0.054 um and 1018 rows of 0.27 um: 412.344 x 274.860 um (62.0%).
+# Cells: 16211 um2, the LEF area of the frozen netlist (111,383 cells) after the scan swap.
+# Core at 62%: (57218 + 16211) / 0.62 = 118434 um2, and at 3:2 that is 421.49 x 280.99 um.
+# Snapped to 7805 sites of 0.054 um and 1041 rows of 0.27 um: 421.470 x 281.070 um (62.0%).
 # Margins of 6.48 um (west, east) and 4.32 um (south, north) keep the core origin on the
-# 2.16 um grid where rows and M4 tracks meet, and keep the die at 3:2 (425.304 x 283.500 um).
-export CORE_AREA = 6.48 4.32 418.824 279.18
-export DIE_AREA = 0 0 425.304 283.5
+# 2.16 um grid where rows and M4 tracks meet, and keep the die at 3:2 (434.430 x 289.710 um).
+export CORE_AREA = 6.48 4.32 427.95 285.39
+export DIE_AREA = 0 0 434.43 289.71
 
 # Floorplan
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
@@ -66,7 +66,9 @@ export POST_CTS_TCL = $(DESIGN_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow drops SDC_FILE before this stage, and the repair hook reads the constraints again.
 export LAYOUT_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Sign-off missed hold at some input ports by up to 20 ps with a 10 ps margin, since the
+# repair sees estimated wires. At 30 ps the repair ran out of buffers.
+export HOLD_SLACK_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2
