@@ -11,7 +11,7 @@ include tools/synth.mk
 -include tools/handoff.mk
 
 help:
-	@echo "make test       model self-test, unit benches, sign-off function checks (CI)"
+	@echo "make bench      testbench runs on the RTL"
 	@echo "make synth      synthesize build/synth/ldm_top.v"
 	@echo "make place      floorplan and place the design"
 	@echo "make final      take the design through routing to GDS"

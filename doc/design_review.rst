@@ -91,7 +91,8 @@ test or run that must cover it. Where a later change replaced a fix, the row say
        results at 12 and 13 cycles without a bank conflict.
      - Serious
      - Up to eight requests per cycle into per-bank queues, and the checksum
-       compare beside each bank. Such a beat finishes in 10 cycles.
+       compare beside each bank. Such a beat finishes in 11 cycles, the limit, since
+       the results are registered beside the banks on their way to the hit order.
      - Lookup testbench in ``tests/lookup`` with a beat of 16 samples in 16
        banks.
    * - 9
@@ -115,12 +116,11 @@ test or run that must cover it. Where a later change replaced a fix, the row say
        is about 730 ps before OCV against 740.7 ps.
      - Minor
      - Compare beside each bank, with the hit mask registered there, so the
-       bucket never crosses the field. Since the bank queues were cut to two
-       entries, a held hit reads its row again every cycle and its positions go
-       from the macro output through a 32-to-1 select straight into the dispatch
-       register, which puts the macro's 218 ps back on a path across the field.
-     - Placed timing at SS of the request paths and of the path from the bank
-       macros to the dispatch register. Not yet recorded.
+       bucket never crosses the field. A held hit's positions are registered beside
+       each bank pair, for each half row and in the hit order, and the requests in a
+       register beside each bank, so no path crosses the field in one cycle.
+     - Placed timing at SS (runs/README.rst): after the placement repair no path
+       from a macro or the request crossbar is among the failing ones.
    * - 12
      - Position 2,097,151 (all ones) is the last byte of a 2 MB reference, and
        inserting it wrote an empty slot.

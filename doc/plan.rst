@@ -275,18 +275,26 @@ use the prefix sums ``S_j`` of the same beat.
 
 **Eight requests per cycle.** The worst beat without a bank conflict has 16 sampled
 positions in 16 banks. With k requests per cycle its last request is registered in
-cycle ``5 + ceil(16/k)`` and its result comes in cycle ``8 + ceil(16/k)``. Four per
-cycle gives 12, which misses the limit. Eight gives 10, one cycle inside it. Sixteen
-would give 9 but doubles the request crossbar, which is already the table's largest
-logic.
+cycle ``5 + ceil(16/k)``, and its result reaches the hit order three cycles later
+through the result registers described below, in cycle ``9 + ceil(16/k)``. Eight per
+cycle gives 11, the limit, and four per cycle would give 13. Sixteen would give 10 but
+doubles the request crossbar, which is already the table's largest logic.
+
+**Requests and bank room.** Each bank has its own request register with the
+crossbar's select in front of it, so the wire from the sampler across the field ends
+in a register beside the bank. An empty bank starts its macro read from that register,
+which hides the stage in the latency. The sampler keeps two credits for each bank in
+local registers, and a bank returns a credit (``tbl_room``, one pulse for each freed
+queue entry) through two registers, so no decision of the sampler waits on a wire from
+the field.
 
 **Bank read.** The read cycle spends 218 ps in the macro. The checksum compare sits
 on the macro's output, so the 128-bit bucket never crosses the macro field. The
-bank registers the hit mask and the tag. A held hit reads its row again every
-cycle, so its four 21-bit positions stay on the macro output, and the hit order
-moves them through a 32-to-1 select straight into the dispatch register. That path
-starts at the macro's clock and crosses the field, so it is checked in placed timing
-at the slow corner (see the design review, case 11).
+bank registers the hit mask and the tag. A held hit reads its row again every cycle.
+Its four 21-bit positions are registered beside each pair of banks, then once for each
+half row, and then in the hit order, so no path from a macro crosses the field in one
+cycle (see the design review, case 11). The taken tag, the clear and the idle flag
+travel through a register for each half row and one beside the bank in the same way.
 
 **Port registers.** Outputs leave from registers and inputs enter registers, with no
 logic between. A ready input drives the load enable of its own output registers (a
@@ -460,7 +468,7 @@ The limit is the window before a sure end is known. The oldest sample needs targ
 bytes up to ``p + min_match``, and every sample looked up between p and that point,
 hit or miss, plus the pipeline lag of 11 cycles (176 bytes), must fit between the
 ingress and the lanes. That space is 32 tags, the dispatch register, 4 samples in each
-of the two lanes, and 9 beats (144 bytes) in the sampler and the hash. At
+of the two lanes, and 10 beats (160 bytes) in the sampler and the hash. At
 ``min_match`` 255 the window is 431 bytes, so about 41 samples within the remaining
 287 bytes, one every 7 positions or about 9 times the densest sampling rate, would
 hold the ingress while the oldest sample still waits for bytes behind the hold, and
@@ -552,6 +560,25 @@ reset synchronizer keep their asynchronous reset and join no chain. Chain length
 the flop count divided by 16, measured after synthesis.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3e71547, the last commit that changes rtl/. Its netlist has
+111,383 cells and 26,289 registers, and its cells take 16,211 um2 after the scan swap.
+The outline was derived again from that area by the rule under *Floorplan*, and measured
+at that commit it is:
+
+=============  =====================  ============
+Outline        Width x height (um)    Area (um2)
+=============  =====================  ============
+Die            434.430 x 289.710      125,859
+Core           421.470 x 281.070      118,463
+=============  =====================  ============
+
+After the freeze, an RTL change needs a reason from a report, a review or a failing test,
+and its commit message gives that reason.
+
+
 Floorplan
 ---------
 
@@ -564,7 +591,7 @@ take the netlist's cell area. The layout settings derive the outline from both:
   (0.054 um) and rows (0.27 um).
 
 The core origin sits on the 2.16 um grid where rows and M4 tracks meet, inside a die
-that is also 3:2. With the two-lane netlist the core is about 412 x 275 um. The exact
+that is also 3:2. With the frozen netlist the core is 421.47 x 281.07 um. The exact
 outline is derived in the layout settings and is fixed at RTL freeze.
 
 **Regions.** The bucket table spans the south of the core between the west and east
@@ -750,9 +777,10 @@ within the 3% limit. M7 takes most of it, and 43.2 um is the largest multiple of
 M7 pitch that stays within that share. The sensor lies in the table field, where the
 density is about half that of the west strip, so the drop at its pins is about 3 mV
 against the 2% limit (12.6 mV). These figures rest on the macros' abstract power pins
-and on an estimated cell power. The sign-off IR run replaces them. Note that it feeds
-each rail along the whole length of its M7 pins, which leaves out the M7 term of the
-table above, so the top's M8 pitch must still be met.
+and on an estimated cell power. The sign-off IR run replaces them. It is fed only at the
+points where the top's M8 straps would cross the M7 straps, 43.2 um apart on each rail
+(266 points on VDD and 228 on VSS, listed in the sign-off configuration and written by
+``make sensor-ir-sources``), so the M7 term is part of its figure.
 
 
 Sensor macro
@@ -846,18 +874,25 @@ are recorded in the run records (trial synthesis).
      - 92,349
      - 18,390
      - met
+   * - Pipelined for placed timing (RTL freeze)
+     - 2
+     - 111,383
+     - 26,289
+     - missed by 3 ps
 
 At four lanes the block is far above both the plan and the roughly 110,000 cells that one
 sign-off run fits on the build machine, so ``LANES`` is 2. The bucket table went from
 36,504 to 23,565 cells in unit synthesis when its bank queues were cut to two entries and
-its results were left in the banks. The last netlist has 781 clock gates, of which six are
+its results were left in the banks. Pipelining the table, the sampler, the lane and the
+front end for placed timing then added 17,300 cells and 7,000 registers (run record
+*Placed timing closure*), which puts the frozen netlist at the edge of what one sign-off
+run fits. The netlist before that had 781 clock gates, of which six are
 the instantiated unit gates and the rest are inferred. It is still above the planned 80,000
 cells, mostly in the lane and the table. No function was removed and nothing was added to
 reach a size. The outline is derived from the netlist's cell area in the layout settings and
 is fixed at RTL freeze.
 
-At two lanes the bench workload, with the NoC answering after 128 cycles, gives 13.4 bytes
-per cycle for insert jobs and 6.2 for match jobs, against the target of 16. The match rate is
-set by the number of reads that each lane keeps in flight for its sample under work (see
-*Reference reads*). The cause of the insert shortfall is not yet analyzed. Both are being
-worked on.
+At two lanes the bench workload, with the NoC answering after 128 cycles, gives 13.6 bytes
+per cycle for insert jobs and 7.7 for match jobs, against the target of 16 (bench figures
+at RTL freeze). The match rate is set by the number of reads that each lane keeps in flight
+for its sample under work (see *Reference reads*). Both figures are open items.
