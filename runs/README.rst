@@ -15,9 +15,17 @@ s4     492ffdd  synthesis     +1        n/a        n/a       n/a       n/a  71,9
 p1     58d63f8  placement     -483      -107.2     not read  1,713     n/a  73,939        r02_first_placement
 p2     e2d6c5f  placement     -336      -32.5      not read  896       n/a  74,154        r02_first_placement
 p3     19b7768  placement     -207      -29.5      not read  860       n/a  74,153        r02_first_placement
+s5     3e71547  synthesis     -3        n/a        n/a       n/a       n/a  72,525        r03_timing_closure
+p4     0161aeb  placement     -1.8      -0.003     not read  n/a       n/a  not read      r03_timing_closure
+f1     f2cc5d9  final         +5.4      0          +3.7      2         0    75,709        r04_first_route
+f2     0161aeb  final         -7.6      -0.010     -20.4     11        0    79,048        r04_first_route
+f3     79e4763  final         -7.3      -0.009     -5.4      0         0    not read      r04_first_route
+f4     76af327  final         see rec.  see rec.   see rec.  0         0    79,513        r05_signoff
 =====  =======  ============  ========  =========  ========  ========  ===  ============  ===================
 
-Synthesis areas count cells and macros together, and so do placement areas, after detailed
-placement. "n/a" marks a figure that the stage does not produce, and "not read" one that it
+Synthesis areas count cells and macros together, and so do placement and final areas.
+Placement figures from p4 on are taken after the placement repair. Final figures of f1 and
+f2 are the sign-off command's (slow corner for setup, worst corner for hold), and those of
+f3 the flow's own final report; overflow is that of global route. "n/a" marks a figure that the stage does not produce, and "not read" one that it
 produces but that was not read. Placement overflow comes from a global route of the placed
-design before the clock tree. The layout picture in doc/layout.png is of run p3.
+design before the clock tree. The layout picture in doc/layout.png is of run f4.
