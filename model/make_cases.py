@@ -909,6 +909,47 @@ def bank_pressure():
     return case
 
 
+def short_of_min_match():
+    source = Source(0x1019)
+    packets = []
+    segments = []
+    plans = []
+
+    # copies one and two bytes short of min_match, and at and just above it, each with one sample
+    for index, (min_match, lengths) in enumerate(((66, (64, 65, 66, 67, 65, 64)), (35, (33, 34, 35, 36, 34, 33)))):
+        base = 0x00_1900_0000 + index * 0x10_0000
+        target = bytearray()
+        copies = []
+        for length in lengths:
+            target += source.bytes(source.rng.randrange(150, 250))
+            copies.append((len(target), length))
+            target += source.bytes(length)
+        target += source.bytes(100)
+        force = [start + 31 + (length - 32) // 2 for start, length in copies]
+        model.shape_samples(target, 6, force=force, forbid=set(range(31, len(target))) - set(force),
+                            rng=source.rng)
+
+        reference = source.bytes(256)
+        for start, length in copies:
+            r = len(reference)
+            reference += source.bytes(length + 40)
+            place(reference, r, target, start, length)
+        reference += source.bytes(256)
+        packets += job_packets(base, reference, target, min_match=min_match)
+        segments.append((base, reference))
+        plans.append((min_match, copies))
+    case = Case('short_of_min_match', 'Copies one and two bytes short of min_match 66 and 35, and at and above it',
+                '-', packets, [[] for _ in plans], memory_of(*segments))
+    result = run_case(case)
+    for job, (min_match, copies) in zip(result.jobs, plans):
+        found = sorted(b + f for trace in job.samples for _, _, b, f in trace.candidates)
+        require(found == sorted(length for _, length in copies), f'candidates {found}')
+        wanted = [copy for copy in copies if copy[1] >= min_match]
+        require([(item.start, item.length) for item in job.ldm] == wanted, f'matches {job.ldm}')
+    case.params = {'noc_latency': 32}
+    return case
+
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -934,6 +975,7 @@ CASES = {
     'read_ahead': read_ahead,
     'bucket_slots': bucket_slots,
     'bank_pressure': bank_pressure,
+    'short_of_min_match': short_of_min_match,
 }
 
 
