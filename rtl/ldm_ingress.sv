@@ -65,7 +65,6 @@ module ldm_ingress
   typedef struct packed {
     logic [127:0] data;
     logic [15:0]  keep;
-    logic [4:0]   count;
     logic         last;
     logic [1:0]   user;
   } slot_t;
@@ -79,13 +78,16 @@ module ldm_ingress
     end
   endfunction
 
-  // Port register
-  // The head register holds the oldest beat and drives ing_* without a select, so the gear
-  // lookups start from a flop. The spare loads from the pins whenever in_tready is high, valid
-  // or not, and in_tready is only high while the spare is empty.
+  // Port registers
+  // Two slots load straight from the pins, so no logic sits between a port and its register.
+  // The write slot loads whenever in_tready is high, valid or not, and in_tready is only high
+  // while that slot is empty. The head is the older slot, picked after the registers by copies
+  // of the read pointer, one per data byte and one for the rest.
+  slot_t       slot [2];
   slot_t       head;
-  slot_t       spare;
   slot_t       arriving;
+  logic        write_slot;
+  logic [16:0] read_slot;
   logic [1:0]  held;
   logic        accept;
   logic        take;
@@ -93,29 +95,23 @@ module ldm_ingress
   logic        full_next;
   logic        head_valid;
 
-  assign arriving = '{data: in_tdata, keep: in_tkeep, count: keep_count(in_tkeep),
-                      last: in_tlast, user: in_tuser};
+  assign arriving = '{data: in_tdata, keep: in_tkeep, last: in_tlast, user: in_tuser};
   assign accept = in_tvalid && in_tready;
   assign held_next = held + 2'(accept) - 2'(take);
   assign full_next = (held == 2'd2 || (held == 2'd1 && accept)) && !take;
   assign head_valid = held != '0;
 
-  // Select the head's source with copies of the spare-full flag, one per data byte and one
-  // for the rest, so that no single flop steers all 150 head inputs.
-  logic [16:0] spare_select;
-  slot_t       head_next;
-
   always_comb begin
-    head_next = spare_select[16] ? spare : arriving;
+    head = read_slot[16] ? slot[1] : slot[0];
     for (int k = 0; k < 16; k++)
-      head_next.data[8*k+:8] = spare_select[k] ? spare.data[8*k+:8] : in_tdata[8*k+:8];
+      head.data[8*k+:8] = read_slot[k] ? slot[1].data[8*k+:8] : slot[0].data[8*k+:8];
   end
 
   always_ff @(posedge clk) begin
-    if (in_tready)
-      spare <= arriving;
-    if (!head_valid || take)
-      head <= head_next;
+    if (in_tready && !write_slot)
+      slot[0] <= arriving;
+    if (in_tready && write_slot)
+      slot[1] <= arriving;
   end
 
   // Hold the unit status one cycle
@@ -172,7 +168,7 @@ module ldm_ingress
 
   assign ing_valid = may_issue;
   assign ing_data = head.data;
-  assign ing_count = head.count;
+  assign ing_count = keep_count(head.keep);
   assign ing_kind = kind;
   assign ing_first = first;
   assign ing_last = head.last;
@@ -182,12 +178,14 @@ module ldm_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
-      spare_select <= '0;
+      write_slot <= 1'b0;
+      read_slot <= '0;
       in_tready <= 1'b0;
     end
     else begin
       held <= held_next;
-      spare_select <= {17{full_next}};
+      write_slot <= write_slot ^ accept;
+      read_slot <= read_slot ^ {17{take}};
       in_tready <= ing_init_done && !full_next && !clear_next;
     end
   end
@@ -370,6 +368,14 @@ module ldm_ingress
     if (!rst && head_valid && take && data_beat) begin
       assert (head.last ? (head.keep != '0 && (head.keep & (head.keep + 1'b1)) == '0) : &head.keep)
       else $error("beat with tkeep %h, tlast %0b", head.keep, head.last);
+    end
+    if (!rst) begin
+      assert (!(in_tready && held == 2'd2))
+      else $error("port ready with both slots held");
+      assert (!(take && !head_valid))
+      else $error("head taken with no beat held");
+      assert (read_slot == '0 || read_slot == '1)
+      else $error("read pointer copies differ");
     end
     if (!rst)
       assert (!(job_done && match_jobs == '0))
