@@ -916,10 +916,14 @@ module ldm_tb;
                      case_params["max_read_lines"]));
   endtask
 
-  // Add one case's jobs to the throughput sums
+  // Add one case's jobs to the throughput sums, and report each data job's own rate
   task automatic count_throughput();
     foreach (job_kind[job]) begin
       if (job_first[job] < 0 || job_final[job] < 0) continue;
+      if (job_kind[job] == 1 || job_kind[job] == 2)
+        $display("case %s: %s job %0d: %0d bytes in %0d cycles, %0.2f bytes per cycle", case_name,
+                 job_kind[job] == 1 ? "insert" : "match", job, job_bytes[job], job_final[job] - job_first[job] + 1,
+                 real'(job_bytes[job]) / real'(job_final[job] - job_first[job] + 1));
       if (job_kind[job] == 1) begin
         insert_bytes += job_bytes[job];
         insert_cycles += job_final[job] - job_first[job] + 1;
