@@ -75,6 +75,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_end.tcl
+# Hold is repaired once more on the extracted routed wires, and the changed nets routed again.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_eco.tcl
 
 # Finishing
 # Neither the SRAM views nor the sensor have a layout, only their LEF abstracts.

@@ -1,0 +1,85 @@
+# Hold repair on the routed design
+
+# The repairs before this stage see estimated wires. After detailed routing, a few paths
+# from input ports into registers whose clock comes late at the slow corner miss hold by
+# some picoseconds there. This stage extracts the routed wires, repairs hold with a margin,
+# places the new buffers between cells that stay where they are, and routes again only the
+# nets whose pins changed. Its result is saved as the routed database of the flow.
+
+set eco_margin 10
+set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set block [ord::get_db_block]
+
+# Extract the routed wires; one set of rules serves both corners
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+set_propagated_clock [all_clocks]
+eco_extract $eco_spef
+puts "Before the repair:"
+report_worst_slack -min -digits 2
+report_worst_slack -max -digits 2
+
+# Note each cell's master, so that new and resized cells can be found after the repair
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_margin -verbose
+
+# Legalize the new cells alone
+set changed {}
+set fixed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+  } else {
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+}
+puts "Repair changed [llength $changed] cells"
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route again the nets whose pins were added, moved or resized
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Routing [dict size $nets] nets again"
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+eco_extract $eco_spef
+puts "After the repair:"
+report_worst_slack -min -digits 2
+report_worst_slack -max -digits 2
