@@ -26,7 +26,7 @@ FLOORPLAN_FILES = $(LAYOUT_NETLIST) $(LAYOUT_SDC) views/pvt_sensor.lef $(wildcar
 	$(addprefix $(LAYOUT_SCRIPTS),floorplan.tcl pins.tcl macros.tcl tapcell.tcl clock_gates.tcl pdn.tcl scan_swap.tcl)
 PLACE_FILES = $(addprefix $(LAYOUT_SCRIPTS),scan_stitch.tcl place_repair.tcl)
 CTS_FILES = $(addprefix $(LAYOUT_SCRIPTS),clock_tree.tcl clock_repair.tcl)
-ROUTE_FILES = $(addprefix $(LAYOUT_SCRIPTS),global_route.tcl global_route_end.tcl)
+ROUTE_FILES = $(addprefix $(LAYOUT_SCRIPTS),global_route.tcl global_route_end.tcl route_eco.tcl)
 FINAL_FILES =
 
 # Results of each stage and of every stage after it
