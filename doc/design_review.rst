@@ -147,7 +147,9 @@ outcome in this design are below.
        first sample costs a read latency.
      - Serious
      - The design has no same-offset wait rule. Every candidate of a sample
-       fetches its own lines. Open until measured.
+       fetches its own lines, so each edit costs a read latency. Measured: the
+       match job of the case runs at 3.76 bytes per cycle against 16. Open, and
+       listed among the open items.
      - Case ``edits_1024`` in the bench run with ``four_copies``.
    * - 2
      - Dropping a candidate with the offset of a running extension depends on
@@ -186,7 +188,9 @@ outcome in this design are below.
      - A sample with four long candidates needs more than one line-buffer access
        per cycle.
      - Minor
-     - Open until measured.
+     - Measured: the match job of the case runs at 2.21 bytes per cycle against
+       16, since one lane compares all four candidates through one line buffer.
+       Open, and listed among the open items.
      - Case ``four_copies`` (four copies of a 4 KB region).
 
 Two more faults of the design were found after the reviews, and the table below keeps
