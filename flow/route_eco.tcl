@@ -2,11 +2,18 @@
 
 # The repairs before this stage see estimated wires. After detailed routing, a few paths
 # from input ports into registers whose clock comes late at the slow corner miss hold by
-# some picoseconds there. This stage extracts the routed wires, repairs hold with a margin,
-# places the new buffers between cells that stay where they are, and routes again only the
-# nets whose pins changed. Its result is saved as the routed database of the flow.
+# some picoseconds there. This stage extracts the routed wires, repairs setup and then hold,
+# each with a margin, places the new buffers between cells that stay where they are, and
+# routes again only the nets whose pins changed. Its result is saved as the routed database
+# of the flow.
+#
+# Setup keeps a margin of its own because sign-off counts the port budgets from a mean clock
+# arrival that came out 9 ps later than this session's at the slow corner, and the hold
+# repair alone, which kept setup above zero here, left 83 input-port endpoints 8.4 ps short
+# at sign-off (run f5).
 
 set eco_margin 10
+set eco_setup_margin 15
 set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 set block [ord::get_db_block]
 
@@ -33,7 +40,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_margin -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
+repair_timing -hold -hold_margin $eco_margin -setup_margin $eco_setup_margin -verbose
 
 # Legalize the new cells alone
 set changed {}
