@@ -578,6 +578,16 @@ Core           421.470 x 281.070      118,463
 After the freeze, an RTL change needs a reason from a report, a review or a failing test,
 and its commit message gives that reason.
 
+Changes after the freeze:
+
+- 34bfb2f, ingress port registers. The whole sign-off run of the frozen layout missed setup
+  by 5.0 ps at the slow corner from ``in_tdata`` into the ingress head register, because
+  the head's slot select and the byte count sat between the pins and that register. The
+  two beat slots now load straight from the pins, the head is picked after them by copies
+  of the read pointer, and the byte count is taken from the held keep. Flow control, the
+  bench figures and the lookup latency are unchanged. The netlist has 111,791 cells and
+  26,312 registers, and the outline stays as above.
+
 
 Floorplan
 ---------
