@@ -21,11 +21,14 @@ f1     f2cc5d9  final         +5.4      0          +3.7      2         0    75,7
 f2     0161aeb  final         -7.6      -0.010     -20.4     11        0    79,048        r04_first_route
 f3     79e4763  final         -7.3      -0.009     -5.4      0         0    not read      r04_first_route
 f4     76af327  final         see rec.  see rec.   see rec.  0         0    79,513        r05_signoff
+f5     dadd1ce  final         -8.4      -0.237     +13.9     0         0    79,397        r06_port_registers
+f6     1a8aac1  final         +1.9      0          +13.7     0         0    79,397        r06_port_registers
 =====  =======  ============  ========  =========  ========  ========  ===  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
-Placement figures from p4 on are taken after the placement repair. Final figures of f1 and
-f2 are the sign-off command's (slow corner for setup, worst corner for hold), and those of
+Placement figures from p4 on are taken after the placement repair. Final figures of f1, f2,
+f5 and f6 are the sign-off command's (slow corner for setup, worst corner for hold), and those of
 f3 the flow's own final report; overflow is that of global route. "n/a" marks a figure that the stage does not produce, and "not read" one that it
 produces but that was not read. Placement overflow comes from a global route of the placed
-design before the clock tree. The layout picture in doc/layout.png is of run f4.
+design before the clock tree. The layout picture in doc/layout.png is of run f6. runs/signoff.csv holds the figures
+of the whole sign-off run of f6 and is written by the sign-off command's ``--record``.
