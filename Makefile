@@ -44,8 +44,9 @@ signoff-early: place
 	signoff run signoff/ldm.toml --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff-early
 
 # Whole sign-off of the routed design, then the project's own checks and the hand-off views
+SIGNOFF_JOBS ?= 12
 signoff-run: final
-	signoff run signoff/ldm.toml -j 4 --out build/signoff
+	signoff run signoff/ldm.toml -j $(SIGNOFF_JOBS) --out build/signoff
 
 signoff: final
 	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test xcheck handoff
