@@ -25,6 +25,13 @@ modes = ["func"]
 period_ns = 11.852
 uncertainty_ns = [0.008, 0.022]
 
+# forwarded sensor clock at the power manager's pins, the sensor clock itself
+[[timing.clock]]
+name = "pm_clk"
+modes = ["func"]
+period_ns = 11.852
+uncertainty_ns = [0.008, 0.022]
+
 # core clock, 1.35 GHz
 [[timing.clock]]
 name = "*"
@@ -98,3 +105,8 @@ min = 16.0
 [[goal]]
 figure = "bench_match_bytes_per_cycle"
 min = 16.0
+
+# outline fixed at RTL freeze: die 434.43 x 289.71 um from 62% starting utilization at 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 125860
