@@ -126,23 +126,41 @@ module ldm_axi_read
   end
 
   // read beats at the edge
-  logic              edge_valid;
-  logic [NLANES-1:0] edge_lane;
+  // These registers have no reset, so that no gate stands between a pin and its register.
+  // The beat is qualified after the edge by the ready of the cycle it arrived in.
+  logic         edge_valid;
+  logic         edge_ready;
+  logic [3:0]   edge_id;
   logic         edge_err;
   logic         edge_last;
   logic [511:0] edge_data;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      edge_valid <= 1'b0;
-    end else begin
-      edge_valid <= m_axi_rvalid && m_axi_rready;
-    end
-    for (int lane = 0; lane < NLANES; lane++)
-      edge_lane[lane] <= m_axi_rvalid && m_axi_rready && m_axi_rid == 4'(lane);
+    edge_valid <= m_axi_rvalid;
+    edge_id <= m_axi_rid;
     edge_err <= m_axi_rresp[1];
     edge_last <= m_axi_rlast;
     edge_data <= m_axi_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      edge_ready <= 1'b0;
+    end else begin
+      edge_ready <= m_axi_rready;
+    end
+  end
+
+  // decode the lane after the edge
+  logic              edge_taken;
+  logic [NLANES-1:0] edge_lane;
+
+  assign edge_taken = edge_valid && edge_ready;
+
+  always_comb begin
+    for (int lane = 0; lane < NLANES; lane++) begin
+      edge_lane[lane] = edge_taken && edge_id == 4'(lane);
+    end
   end
 
   // lines outstanding per lane, counted from the grant
@@ -203,7 +221,7 @@ module ldm_axi_read
     if (rst) begin
       axi_idle <= 1'b0;
     end else begin
-      axi_idle <= !owed && !m_axi_arvalid && !skid_valid && !(|lar_valid) && !edge_valid && !(|lr_valid);
+      axi_idle <= !owed && !m_axi_arvalid && !skid_valid && !(|lar_valid) && !edge_taken && !(|lr_valid);
     end
   end
 
