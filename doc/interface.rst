@@ -297,17 +297,43 @@ reserved and ignored.
      - 1 clears the bucket table before the next job.
      - not stored
 
-The first beat of a config packet is accepted and waits in the port register until
-every earlier job has drained. A match job has drained when its last sequence has
-been sent and every lane and queue is idle, and an insert job when its last insert
-has been written. The new values then apply to every later job. With ``clear`` set,
-the table is then cleared in 256 cycles. After a clear a lookup sees only the inserts
-of later jobs.
+The new values apply to every job after the config packet, and every earlier job
+finishes with the values it started with. ``in_tready`` is low from the cycle after
+the config beat is accepted until the block can start the next job, so no further
+beat is accepted in between, the rest of the config packet included.
 
-The port register holds two beats, so exactly one more beat can be accepted after
-the config beat. That beat waits in the register and is not processed until the
-drain and the clear are done. ``in_tready`` is low from then on, and no second beat
-is accepted before the drain and the clear end.
+The block first waits until the last table access of every earlier job has passed:
+every earlier beat has been hashed and sampled, every insert written, and every
+lookup result taken from its bank. It then writes ``rate_log``. With ``clear`` set,
+the table is cleared in 256 cycles, and ``in_tready`` rises 255 cycles after
+``rate_log`` is written, in time for the first beat's requests to reach the table
+after the clear. Without ``clear`` it rises 2 cycles after ``rate_log`` is written.
+After a clear a lookup sees only the inserts of later jobs.
+
+``ref_base``, ``ref_len`` and ``min_match`` are written once every earlier match job
+has sent its last sequence and the lanes, the read master and the merger are idle. A
+match job that follows the config packet waits in the port register until then, and
+its first beat is accepted but not processed. An insert job does not wait for them.
+A second config packet waits in the port register while these values of the first
+are not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Setup latency, from the config beat to the first data beat accepted
+   * - Nothing in flight, ``clear`` set (the workload)
+     - 260 cycles
+   * - Nothing in flight, ``clear`` not set
+     - 7 cycles
+   * - Behind a busy job, ``clear`` set
+     - 260 + R cycles, where R is the cycle, counted from the config beat, in
+       which the previous job's last lookup leaves its bank or its last insert is
+       written, if that is later than cycle 0. Behind a match job whose hits the
+       lanes take at once this is about 272 cycles.
+
+The latencies hold with ``in_tvalid`` high from the cycle ``in_tready`` rises.
 
 
 Sequences
@@ -485,9 +511,34 @@ outputs do not depend on the order.
      - The longer is kept. On equal length the record is kept. On equal start the
        record comes first.
    * - A config packet while jobs are in flight
-     - Held until every earlier job has drained, then applied to later jobs only.
-       One more beat can enter the port register meanwhile, and ``in_tready`` is
-       low after it.
+     - Applied to later jobs only. ``in_tready`` is low from the cycle after the
+       config beat until the table part is written and any clear has ended, so no
+       further beat enters the port register meanwhile.
+   * - A clear and the previous job's inserts
+     - The clear starts after the last insert is written, so every bucket is
+       empty afterwards.
+   * - A clear and the previous job's lookups and held results
+     - The clear starts after every lookup of earlier jobs has been retired and
+       its result has left its bank. Each result is therefore taken from the
+       bucket as it was before the clear.
+   * - A clear and the previous job's lane, read and merger work
+     - Order free. That work no longer reads the table, and it runs on while the
+       table is cleared.
+   * - A config beat and the previous job's beats
+     - ``rate_log`` is written after the previous job's last beat has left the
+       sampler, so every earlier beat is sampled with its own job's rate.
+   * - A config beat and the previous match job's lane work
+     - ``ref_base``, ``ref_len`` and ``min_match`` are written after that job has
+       sent its last sequence and the lanes, the read master and the merger are
+       idle. A later match job waits in the port register until then.
+   * - An insert job right after a config, while the previous match job's lanes
+       are busy
+     - Order free. The insert starts after the clear and changes only the table,
+       which the earlier job no longer reads.
+   * - A request that reaches a bank during a clear
+     - Waits in the bank's queue until the clear has ended and then reads the
+       cleared bucket. The port opens late enough that no job's first request
+       arrives before the last clear write.
    * - A read beat with SLVERR or DECERR
      - Its line is an error line and never matches.
    * - A read beat with no read outstanding for its ID

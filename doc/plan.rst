@@ -25,11 +25,13 @@ Data enters on the west edge and sequences leave on the east edge. Reference rea
 leave and return on the north edge.
 
 1. The ingress registers each 16-byte beat, decodes the job kind from TUSER, keeps
-   the configuration and counts positions within the job.
+   the configuration and counts positions within the job. Behind a config beat it
+   closes the port until the table is ready for the next job (see *Jobs and settings*).
 2. The gear hash computes the hash of all 16 positions of the beat in one cycle of
    throughput and flags the sampled ones.
-3. The sampler issues up to eight bucket requests per cycle, in sample order, to
-   distinct banks. Lookups get an order tag.
+3. The sampler keeps the beats that carry a sample or start or end a job, and only
+   counts the others. It issues up to eight bucket requests per cycle, in sample
+   order, to distinct banks. Lookups get an order tag.
 4. Each of the 32 banks queues up to two requests, reads its bucket and compares the
    four checksums beside the macro. An insert writes the shifted bucket back. A
    lookup's result, hit or miss, stays in its bank until the hit order retires the
@@ -163,8 +165,8 @@ Units
      - Cells (estimate)
    * - Ingress
      - ``ldm_ingress``
-     - Two-beat port register, job kinds, config registers, positions, drain and
-       clear sequencing, ingress hold, at most four match jobs in flight
+     - Two-beat port register, job kinds, config registers, positions, clear and
+       settings sequencing, ingress hold, at most four match jobs in flight
      - 3,000
    * - Gear hash
      - ``ldm_gear_hash``
@@ -172,8 +174,8 @@ Units
      - 24,000
    * - Sampler
      - ``ldm_sampler``
-     - Held beat and four-beat queue, bucket index and checksum, order tags, up to
-       eight requests per cycle, job ends and scan progress
+     - Seven-place beat ring for beats with samples, bucket index and checksum,
+       order tags, up to eight requests per cycle, job ends and scan progress
      - 4,000
    * - Bucket table
      - ``ldm_bucket_table``
@@ -288,6 +290,31 @@ local registers, and a bank returns a credit (``tbl_room``, one pulse for each f
 queue entry) through two registers, so no decision of the sampler waits on a wire from
 the field.
 
+**Sampler flow control.** The hash stages cannot stall, so the ingress issues a beat
+only while the sampler has a place for it and for every beat still in the hash
+(``smp_room``). A beat without a sample that neither starts nor ends a job takes no
+place and no sampler cycle. It is counted into the stored beat ahead of it, up to 15
+beats per stored beat, and is stored itself when that count is full. Every other beat
+takes one of the ring's 7 places and at least one sampler cycle. It takes more cycles
+when two of its samples fall in one bank, when positions j and j + 8 are both sampled
+(they share request slot j), or when a sample's bank has both queue entries in use.
+An insert keeps its entry for 7 cycles from its request to the returned credit, and a
+lookup until the hit order retires its tag. A lookup also waits while fewer than 8
+tags are free, unless it is the only one left in its beat.
+
+The 4 beats in the hash and the one being issued leave 2 places for waiting beats, so
+the ingress is held only while 3 stored beats are in the sampler. That needs two
+beats with samples to arrive while the current one takes extra cycles. At 1/64
+sampling a beat carries a sample with probability 1 - (63/64)^16, about 22%, and
+about one beat in 200 needs an extra cycle, so the chance that two more beats with
+samples arrive in that cycle is about 5% of that. The sampler, its tags and the bank
+queues must therefore never hold the workload's insert and match jobs, and the bench
+checks this through ``insert_bytes_per_cycle``. On
+denser data the bound is the sampler's own rate. Over any run of beats the ingress
+loses one cycle for every sampler cycle that the stored beats need beyond the number
+of beats plus 2. A beat with 16 samples in 16 banks needs 2 cycles, so a run of such
+beats halves the rate, and a bank takes at most 2 inserts in 7 cycles.
+
 **Bank read.** The read cycle spends 218 ps in the macro. The checksum compare sits
 on the macro's output, so the 128-bit bucket never crosses the macro field. The
 bank registers the hit mask and the tag. A held hit reads its row again every cycle.
@@ -305,6 +332,79 @@ and then compares, and an insert reads and then writes the shifted bucket on the
 next edge. A second request to the bank waits and reads the written bucket, without
 a bypass. A lookup then keeps the bank until the hit order retires its tag, which
 keeps every bank's requests in sample order across jobs.
+
+
+Jobs and settings
+-----------------
+
+A config beat stops new data at the port. ``in_tready`` falls in the cycle after the
+config beat is accepted and stays low until the table is ready for the next job, so
+no data beat is accepted that cannot start at once. The settings are written in two
+parts, and each part waits only for the work that reads it:
+
+* The table part (``rate_log`` and the clear) waits until the previous job's last
+  table access has passed. Every earlier beat has then left the hash and the
+  sampler, every insert is written, and every lookup has been retired by the hit
+  order and has left its bank. The hits carry their reference positions onward, so
+  the lanes and the merger no longer need the table. ``rate_log`` is then written,
+  and with ``clear`` set the 256-cycle clear starts. The clear overlaps the
+  previous job's lane and merger work.
+* The lane part (``ref_base``, ``ref_len`` and ``min_match``) is held in the ingress
+  until every earlier match job has sent its last sequence and the lanes, the read
+  master and the merger are idle. Only then is it written. A match job's first beat
+  waits in the port register until the lane part is written and has reached the
+  lanes. An insert job does not wait for it, because only the hash and the table
+  serve an insert.
+
+This is the simplest way to let work in flight keep its own settings. The lanes and
+the merger read their settings directly, so writing them while an earlier match job
+is still in the lanes would change that job's reads and its matches, and a copy of
+the settings for each job in flight would cost more registers than the wait costs
+time. A second config beat waits at the head of the port register while the lane
+part of the first is still held.
+
+**Setup latency.** The setup latency of a job is counted from the cycle in which the
+config beat is accepted (cycle 0) to the cycle in which the job's first data beat is
+accepted. With nothing in flight, as in the workload, it is 260 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Step
+   * - 0
+     - Config beat accepted, ``in_tready`` low from cycle 1
+   * - 1 to 5
+     - Config beat at the head. The idle flags of the hash, the sampler and the
+       banks arrive a cycle late, so they are read after 3 cycles and must hold for
+       2 cycles in a row. The table part is written in cycle 5.
+   * - 6 to 8
+     - Clear started and passed to the half-row registers
+   * - 9 to 264
+     - Clear writes rows 0 to 255 at the half-row registers, and in each bank two
+       cycles later (cycles 11 to 266)
+   * - 260
+     - ``in_tready`` high, first data beat accepted. Its requests reach the bank
+       request registers in cycle 267, after every bank's last clear write.
+
+Without ``clear`` the port opens in cycle 7, two cycles after the table part is
+written. Behind a busy job the table part waits for the previous job's last table
+access. If the last bank lets the previous job's last lookup or insert go in cycle R,
+the idle flags pass 5 registers and the table part is written in cycle R + 5 or in
+cycle 5, whichever is later, so the setup latency is 260 + max(0, R). Behind a match
+job whose hits the lanes take at once, the last lookup of its last beat (accepted in
+cycle -1) leaves its bank about 12 cycles later, and 2 more cycles for every tag still
+ahead of it in the hit order, which gives about 272 cycles. Where the lanes are full,
+a hit waits in its bank until a lane has room, and R grows by that wait. A match job
+that follows the config also waits in the port register for the lane part, which
+takes 5 cycles after the previous match job has sent its last sequence and the lanes,
+the read master and the merger are idle, and 2 cycles more to reach the lanes.
+
+The clear and the setup latency are not part of a job's rate. A rate of 16 bytes per
+cycle is one beat accepted in every cycle from the job's first data beat to its
+last, and the clear costs 0.2% of a 2 MB reference. The testbench reports the setup
+latency and the rate from the config beat beside the job's own rate.
 
 
 Memories
@@ -385,17 +485,19 @@ sizes are per lane.
    * - Sampler requests
      - 8 per cycle
      - Latency limit, see *Pipeline*.
-   * - Sampler beat queue
-     - 1 held and 4 queued beats
+   * - Sampler beat ring
+     - 7 beats with samples
      - The ingress reads ``smp_room`` in the cycle it issues a beat, so the room
-       is high only while the held beat, the queued beats, the 4 beats in the hash
-       stages and the one being issued fit in 5 places.
+       is high only while the stored beats, the 4 beats in the hash stages and the
+       one being issued fit in 7 places. That leaves 2 places for beats waiting
+       behind a beat that takes extra cycles. Beats without samples take no place.
    * - Bank queue
      - 2 per bank
      - A request takes two cycles in its bank, and the room signal is granted one
        cycle ahead, counting the request presented in that cycle. Two entries keep
-       a bank under a run of requests busy. The average load is 0.25 / 32, under 1%
-       of a bank.
+       a bank under a run of requests busy. An insert's entry returns to the
+       sampler 7 cycles after its request, so a bank takes 2 inserts in 7 cycles.
+       The average load is 0.25 / 32 requests per cycle, under 1% of a bank.
    * - Lookup tags
      - 32
      - 8 requests per cycle times the 4 cycles from request register to result
@@ -468,9 +570,9 @@ The limit is the window before a sure end is known. The oldest sample needs targ
 bytes up to ``p + min_match``, and every sample looked up between p and that point,
 hit or miss, plus the pipeline lag of 11 cycles (176 bytes), must fit between the
 ingress and the lanes. That space is 32 tags, the dispatch register, 4 samples in each
-of the two lanes, and 10 beats (160 bytes) in the sampler and the hash. At
+of the two lanes, and 11 beats (176 bytes) in the sampler and the hash. At
 ``min_match`` 255 the window is 431 bytes, so about 41 samples within the remaining
-287 bytes, one every 7 positions or about 9 times the densest sampling rate, would
+255 bytes, one every 6 positions or about 10 times the densest sampling rate, would
 hold the ingress while the oldest sample still waits for bytes behind the hold, and
 the block would stop. Ordinary data stays far below that density, but data built to
 sample densely can reach it. This is a listed weakness of the design.
@@ -533,7 +635,8 @@ The sensor clock gate is the exception. Its enable is forced low during reset, s
 ``rst_n`` rises the divider runs, and the sensor controller is held in reset for 6
 ``clk_sns`` rising edges after the distributed reset falls, so a conversion that was
 running at the reset (up to 4 edges) ends while the controller is still in reset, and
-``start`` stays low. After the release the table is cleared in 256 cycles, and for
+``start`` stays low. After the release the table is cleared in 256 cycles (as after a
+config beat with ``clear``, see *Jobs and settings*), and for
 1,024 cycles every read beat is discarded, because reads issued before the reset can
 still return. No port accepts a transfer until both are done.
 
