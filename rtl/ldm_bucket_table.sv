@@ -56,6 +56,7 @@ module ldm_bucket_table
   output logic [POS_W-1:0]              ord_bound,
   output logic [1:0]                    ord_bound_job,
 
+  output logic                          tbl_quiet,
   output logic                          tbl_idle
 );
 
@@ -65,6 +66,7 @@ module ldm_bucket_table
   localparam int PAIRS = BANKS / 2;
   localparam int GROUP_PAIRS = GROUP_BANKS / 2;
   localparam int SLOT_W = CHECK_W + REF_W;
+  localparam int CLEAR_LEAD = 8;
 
   logic [REQUESTS-1:0][REF_W-1:0]       request_data;
 
@@ -124,6 +126,7 @@ module ldm_bucket_table
   logic                                 quiet_q;
   logic                                 quiet_late_q;
   logic                                 order_idle;
+  logic                                 quiet_banks_q;
   logic                                 idle_q;
 
   // carry the position of an insert, or the tag of a lookup
@@ -179,8 +182,9 @@ module ldm_bucket_table
   // sequence the clear
   // The clear reaches the banks through a register per half row and a copy in each bank, so
   // banks stop issuing three cycles after table_clear. An insert issued in the cycle before
-  // finishes its write ahead of the first clear write, and the busy flag covers the copies'
-  // last write.
+  // finishes its write ahead of the first clear write. The busy flag falls CLEAR_LEAD rows
+  // before the end, so that a beat accepted when the port reopens sends its first request
+  // to a bank one cycle after the bank's last clear write.
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_start_q <= 1'b0;
@@ -198,7 +202,8 @@ module ldm_bucket_table
         clear_row_q <= clear_row_q + 8'd1;
       end
       clear_tail_q <= clear_write_q;
-      clear_busy_q <= table_clear || clear_start_q || clear_write_q || clear_tail_q;
+      clear_busy_q <= table_clear || clear_start_q
+                      || (clear_write_q && clear_row_q < 8'(ROWS - CLEAR_LEAD));
     end
   end
 
@@ -408,7 +413,8 @@ module ldm_bucket_table
   // report idle
   // The banks are gathered per pair and then per half row, so the flag reports the banks'
   // state of three cycles before. The inputs and the clear are checked in each of the last
-  // three cycles, so no request can be between the samples unseen.
+  // three cycles, so no request can be between the samples unseen. The quiet flag leaves out
+  // the hit order, whose dispatch and order registers no longer read the banks.
   assign quiet = !clear_hold && !clear_tail_q && !table_clear && !(|req_valid) && !smp_end_valid;
 
   always_ff @(posedge clk) begin
@@ -417,6 +423,7 @@ module ldm_bucket_table
       group_idle_q <= '0;
       quiet_q <= 1'b0;
       quiet_late_q <= 1'b0;
+      quiet_banks_q <= 1'b0;
       idle_q <= 1'b0;
     end else begin
       for (int pair = 0; pair < PAIRS; pair++) begin
@@ -428,10 +435,12 @@ module ldm_bucket_table
       end
       quiet_q <= quiet;
       quiet_late_q <= quiet_q;
+      quiet_banks_q <= &group_idle_q && quiet_late_q && quiet_q && quiet;
       idle_q <= &group_idle_q && quiet_late_q && quiet_q && quiet && order_idle;
     end
   end
 
+  assign tbl_quiet = quiet_banks_q;
   assign tbl_idle = idle_q;
 
 endmodule

@@ -59,7 +59,7 @@ module ldm_ingress
     WAIT_CLEAR,
     WAIT_INIT,
     RUN,
-    DRAIN
+    PASS
   } state_t;
 
   typedef struct packed {
@@ -116,17 +116,22 @@ module ldm_ingress
 
   // Hold the unit status one cycle
   // The job-done pulse is held as well, so a retired job leaves match_jobs a cycle late,
-  // which only holds back a new match job or a drain for that cycle.
+  // which only holds back a new match job or the lane settings for that cycle. Here tbl_idle
+  // covers the banks and the requests on their way to them, not the hit order.
   logic hold;
-  logic units_idle;
-  logic units_idle_before;
+  logic front_idle;
+  logic front_idle_before;
+  logic back_idle;
+  logic back_idle_before;
   logic job_done;
 
   always_ff @(posedge clk) begin
     job_done <= mrg_job_done && !rst;
     hold <= |lane_hold;
-    units_idle <= hsh_idle && smp_idle && tbl_idle && (&lane_idle) && axi_idle && mrg_idle;
-    units_idle_before <= units_idle;
+    front_idle <= hsh_idle && smp_idle && tbl_idle;
+    front_idle_before <= front_idle;
+    back_idle <= (&lane_idle) && axi_idle && mrg_idle;
+    back_idle_before <= back_idle;
   end
 
   // Decode the head beat
@@ -137,7 +142,10 @@ module ldm_ingress
   logic [BEAT_W-1:0]   match_beat;
   logic [2:0]          match_jobs;
   logic                warm;
-  logic [1:0]          config_wait;
+  logic [1:0]          front_wait;
+  logic                lane_pending;
+  logic [1:0]          lane_count;
+  logic [1:0]          lane_wait;
   logic                first;
   logic [1:0]          kind;
 
@@ -147,24 +155,28 @@ module ldm_ingress
   // Issue or drop the head beat
   // Match beats wait for the lanes and the sampler, insert beats for the sampler only. A new
   // match job also waits while four match jobs are in flight, so the 2-bit job number never
-  // repeats among them. Nothing is issued until the unit clocks have had a cycle to open.
+  // repeats among them, and until the lane settings of the last config have reached the
+  // lanes. Nothing is issued until the unit clocks have had a cycle to open.
   logic data_beat;
+  logic match_start;
   logic issue_ready;
   logic may_issue;
   logic drop;
   logic config_head;
-  logic drained;
-  logic apply;
+  logic passed;
+  logic apply_front;
+  logic apply_lane;
 
   assign data_beat = kind == KIND_INSERT || kind == KIND_MATCH;
-  assign issue_ready = state == RUN && head_valid && data_beat && warm && config_wait == '0
+  assign match_start = kind == KIND_MATCH && first;
+  assign issue_ready = state == RUN && head_valid && data_beat && warm && front_wait == '0
                        && (kind == KIND_INSERT || !hold)
-                       && !(kind == KIND_MATCH && first && match_jobs == 3'(MATCH_JOBS));
+                       && !(match_start && (match_jobs == 3'(MATCH_JOBS) || lane_pending || lane_wait != '0));
   assign may_issue = issue_ready && smp_room;
   assign drop = state == RUN && head_valid && !data_beat && !(kind == KIND_CONFIG && first);
-  assign config_head = state == RUN && head_valid && kind == KIND_CONFIG && first;
-  assign apply = state == DRAIN && drained;
-  assign take = may_issue || drop || apply;
+  assign config_head = state == RUN && head_valid && kind == KIND_CONFIG && first && !lane_pending;
+  assign apply_front = state == PASS && passed;
+  assign take = may_issue || drop || apply_front;
 
   assign ing_valid = may_issue;
   assign ing_data = head.data;
@@ -186,7 +198,35 @@ module ldm_ingress
       held <= held_next;
       write_slot <= write_slot ^ accept;
       read_slot <= read_slot ^ {17{take}};
-      in_tready <= ing_init_done && !full_next && !clear_next;
+      in_tready <= ing_init_done && !full_next && !closed_next;
+    end
+  end
+
+  // Close the port behind a config beat
+  // The beat after a config beat must not be accepted, so the kind of the arriving first beat
+  // and the pins' valid reach in_tready through two gates, like the slot count already does.
+  // The port opens again when the table is ready for the next job.
+  logic write_first;
+  logic config_arrival;
+  logic closed;
+  logic closed_next;
+  logic reopen;
+  logic reopened;
+
+  assign config_arrival = accept && write_first && in_tuser == KIND_CONFIG;
+  assign closed_next = config_arrival || (closed && !reopen);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_first <= 1'b1;
+      closed <= 1'b0;
+      reopened <= 1'b0;
+    end
+    else begin
+      if (accept)
+        write_first <= in_tlast;
+      closed <= closed_next;
+      reopened <= reopen;
     end
   end
 
@@ -211,19 +251,29 @@ module ldm_ingress
     end
   end
 
-  // Hold issue until the new configuration reaches the outputs
+  // Hold issue until the new settings reach the outputs
   always_ff @(posedge clk) begin
-    if (rst)
-      config_wait <= '0;
-    else if (apply)
-      config_wait <= 2'(CONFIG_STAGES);
-    else if (config_wait != '0)
-      config_wait <= config_wait - 1'b1;
+    if (rst) begin
+      front_wait <= '0;
+      lane_wait <= '0;
+    end
+    else begin
+      if (apply_front)
+        front_wait <= 2'(CONFIG_STAGES);
+      else if (front_wait != '0)
+        front_wait <= front_wait - 1'b1;
+      if (apply_lane)
+        lane_wait <= 2'(CONFIG_STAGES);
+      else if (lane_wait != '0)
+        lane_wait <= lane_wait - 1'b1;
+    end
   end
 
   // Report activity for the clock gates
+  // The port opens a cycle before the first beat reaches the head, so the cycle after the
+  // reopen counts as active as well, and the unit clocks are open when that beat issues.
   assign ingress_active = head_valid || in_packet || match_jobs != '0 || state != RUN
-                          || config_wait != '0;
+                          || front_wait != '0 || lane_pending || lane_wait != '0 || closed || reopened;
   assign ing_idle = !ingress_active;
 
   always_ff @(posedge clk) begin
@@ -233,10 +283,11 @@ module ldm_ingress
       warm <= ingress_active;
   end
 
-  // Copy the config beat during the drain
-  // The head stays put until apply, which comes three or more cycles into DRAIN, so the copy
-  // is current by then. The head data bits also run to the gear lookups and the lanes, and
-  // the copy keeps those far flops off the clamp and in_tready logic.
+  // Copy the config beat while the table passes
+  // The head stays put until apply_front, which comes three or more cycles into PASS, so the
+  // copy is current by then. The head data bits also run to the gear lookups and the lanes,
+  // and the copy keeps those far flops off the clamp and in_tready logic. The lane settings
+  // wait in the copy until the lanes have drained, and no config enters PASS meanwhile.
   logic              beat_clear;
   logic [7:0]        beat_min_match;
   logic [3:0]        beat_rate_log;
@@ -244,7 +295,7 @@ module ldm_ingress
   logic [33:0]       beat_base_line;
 
   always_ff @(posedge clk) begin
-    if (state == DRAIN) begin
+    if (state == PASS) begin
       beat_clear <= head.data[80];
       beat_min_match <= head.data[79:72];
       beat_rate_log <= head.data[67:64];
@@ -253,18 +304,32 @@ module ldm_ingress
     end
   end
 
-  // Keep the port closed from a config beat with clear until the clear is done
-  logic clear_next;
+  // Reopen the port
+  // After a clear the port opens as the table's busy flag falls, a few rows before the end,
+  // so that the first beat's requests reach the banks just after their last clear write. The
+  // flag is registered here first, because it comes from the table and reaches in_tready.
+  // Without a clear the port opens a cycle after the table settings, so the first beat meets
+  // the end of front_wait at the head.
+  logic clear_busy;
+  logic clear_done;
 
-  assign clear_next = state == START_CLEAR || state == WAIT_CLEAR || (apply && beat_clear);
+  always_ff @(posedge clk) begin
+    if (rst)
+      clear_busy <= 1'b1;
+    else
+      clear_busy <= table_clear_busy;
+  end
 
-  // Sequence reset init, drain and clear
-  // A config beat waits at the head until every earlier job has retired. The idle inputs
-  // arrive a cycle late, so they are only read after SETTLE cycles in DRAIN and must hold for
-  // two cycles in a row.
+  assign clear_done = state == WAIT_CLEAR && wait_count == 2'(SETTLE) && !clear_busy;
+  assign reopen = clear_done || (state == RUN && front_wait == 2'(CONFIG_STAGES));
+
+  // Sequence reset init, table settings and clear
+  // A config beat waits at the head until every earlier job has left the hash, the sampler
+  // and the banks. The idle inputs arrive a cycle late, so they are only read after SETTLE
+  // cycles in PASS and must hold for two cycles in a row.
   logic [1:0] wait_count;
 
-  assign drained = wait_count == 2'(SETTLE) && units_idle && units_idle_before && match_jobs == '0;
+  assign passed = wait_count == 2'(SETTLE) && front_idle && front_idle_before;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -284,7 +349,7 @@ module ldm_ingress
         WAIT_CLEAR: begin
           if (wait_count != 2'(SETTLE))
             wait_count <= wait_count + 1'b1;
-          else if (!table_clear_busy)
+          else if (!clear_busy)
             state <= ing_init_done ? RUN : WAIT_INIT;
         end
         WAIT_INIT: begin
@@ -296,12 +361,12 @@ module ldm_ingress
         RUN: begin
           wait_count <= '0;
           if (config_head)
-            state <= DRAIN;
+            state <= PASS;
         end
-        DRAIN: begin
+        PASS: begin
           if (wait_count != 2'(SETTLE))
             wait_count <= wait_count + 1'b1;
-          if (apply)
+          if (apply_front)
             state <= beat_clear ? START_CLEAR : RUN;
         end
         default: state <= RUN;
@@ -309,8 +374,32 @@ module ldm_ingress
     end
   end
 
+  // Hold the lane settings until the lanes have drained
+  // Every earlier match job must have sent its last sequence, and the lanes, the read master
+  // and the merger must be idle, read after SETTLE cycles and for two cycles in a row.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_pending <= 1'b0;
+      lane_count <= '0;
+    end
+    else begin
+      if (apply_front)
+        lane_pending <= 1'b1;
+      else if (apply_lane)
+        lane_pending <= 1'b0;
+      if (apply_front)
+        lane_count <= '0;
+      else if (lane_count != 2'(SETTLE))
+        lane_count <= lane_count + 1'b1;
+    end
+  end
+
+  assign apply_lane = lane_pending && lane_count == 2'(SETTLE) && back_idle && back_idle_before
+                      && match_jobs == '0;
+
   // Apply a config packet
-  // Values out of range are clamped; the low six bits of the base are ignored.
+  // Values out of range are clamped; the low six bits of the base are ignored. The rate is
+  // written with the table settings, the other values with the lane settings.
   typedef struct packed {
     logic [ADDR_W-1:0] ref_base;
     logic [POS_W-1:0]  ref_len;
@@ -327,29 +416,33 @@ module ldm_ingress
       config_value.rate_log <= RATE_LOG_RESET;
       config_value.min_match <= MIN_MATCH_RESET;
     end
-    else if (apply) begin
-      config_value.ref_base <= {beat_base_line, 6'd0};
-      if (beat_ref_len > POS_W'(MAX_REF_LEN))
-        config_value.ref_len <= POS_W'(MAX_REF_LEN);
-      else
-        config_value.ref_len <= beat_ref_len;
-      if (beat_rate_log < 4'd6)
-        config_value.rate_log <= 4'd6;
-      else if (beat_rate_log > 4'd8)
-        config_value.rate_log <= 4'd8;
-      else
-        config_value.rate_log <= beat_rate_log;
-      if (beat_min_match < 8'd32)
-        config_value.min_match <= 8'd32;
-      else
-        config_value.min_match <= beat_min_match;
+    else begin
+      if (apply_front) begin
+        if (beat_rate_log < 4'd6)
+          config_value.rate_log <= 4'd6;
+        else if (beat_rate_log > 4'd8)
+          config_value.rate_log <= 4'd8;
+        else
+          config_value.rate_log <= beat_rate_log;
+      end
+      if (apply_lane) begin
+        config_value.ref_base <= {beat_base_line, 6'd0};
+        if (beat_ref_len > POS_W'(MAX_REF_LEN))
+          config_value.ref_len <= POS_W'(MAX_REF_LEN);
+        else
+          config_value.ref_len <= beat_ref_len;
+        if (beat_min_match < 8'd32)
+          config_value.min_match <= 8'd32;
+        else
+          config_value.min_match <= beat_min_match;
+      end
     end
   end
 
   // Carry the configuration to its far consumers
   // The lanes and the merger sit across the die, so the values pass CONFIG_STAGES more
   // registers that the placer can spread along the way. No reset is needed because the
-  // stages fill during reset, and issue waits after a config beat until they have settled.
+  // stages fill during reset, and issue waits after each write until they have settled.
   config_t [CONFIG_STAGES-1:0] config_stage;
 
   always_ff @(posedge clk) begin
@@ -380,6 +473,7 @@ module ldm_ingress
     if (!rst)
       assert (!(job_done && match_jobs == '0))
       else $error("match job retired with none in flight");
+
   end
 
 endmodule

@@ -65,6 +65,7 @@ module ldm_top
   logic             hsh_idle;
   logic             smp_idle;
   logic             tbl_idle;
+  logic             tbl_quiet;
   logic [LANES-1:0] lane_idle;
   logic             axi_idle;
   logic             mrg_idle;
@@ -228,7 +229,8 @@ module ldm_top
     .mrg_job_done,
     .hsh_idle,
     .smp_idle,
-    .tbl_idle,
+    // The ingress waits on the banks alone, not on the hit order.
+    .tbl_idle(tbl_quiet),
     .lane_idle,
     .axi_idle,
     .mrg_idle,
@@ -341,6 +343,7 @@ module ldm_top
     .ord_bound_valid,
     .ord_bound,
     .ord_bound_job,
+    .tbl_quiet,
     .tbl_idle
   );
 
