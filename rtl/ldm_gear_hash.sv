@@ -239,8 +239,13 @@ module ldm_gear_hash
       hsh_valid <= valid_4;
   end
 
+  // Only the bucket index and the checksum leave the hash. The top byte has served the
+  // sample flags, so hsh_hash[32*j+31:32*j+24] stays zero.
+  logic [BYTES-1:0][23:0] key_5;
+
   always_ff @(posedge clk) begin
-    hsh_hash <= hash_4;
+    for (int j = 0; j < BYTES; j++)
+      key_5[j] <= hash_4[j][23:0];
     hsh_sample <= sample_d;
     hsh_kind <= info_4.kind;
     hsh_first <= info_4.first;
@@ -248,6 +253,11 @@ module ldm_gear_hash
     hsh_pos <= info_4.pos;
     hsh_count <= info_4.count;
     hsh_beat <= info_4.beat;
+  end
+
+  always_comb begin
+    for (int j = 0; j < BYTES; j++)
+      hsh_hash[32*j+:32] = {8'd0, key_5[j]};
   end
 
   assign hsh_idle = !(valid_2 || valid_3 || valid_4 || hsh_valid);
