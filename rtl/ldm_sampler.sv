@@ -45,12 +45,13 @@ module ldm_sampler
 
   localparam int BYTES = 16;
   localparam int REQUESTS = 8;
-  localparam int RING = 6;
+  localparam int RING = 7;
   localparam int RING_W = $clog2(RING);
   localparam int TAGS = 1 << TAG_W;
   localparam int HASH_STAGES = 4;
   localparam int BLOCK_W = POS_W - 4;
   localparam int DEPTH = 2;
+  localparam int AFTER_W = 4;
 
   typedef logic [23:0] key_t;
 
@@ -60,7 +61,6 @@ module ldm_sampler
     logic                    last;
     logic [4:0]              count;
     logic [BYTES-1:0]        sample;
-    logic [BYTES-1:0][3:0]   rank;
     key_t [BYTES-1:0]        key;
   } beat_t;
 
@@ -83,7 +83,7 @@ module ldm_sampler
     end
   endfunction
 
-  // Rank the samples of the incoming beat
+  // Take the incoming beat
   beat_t incoming;
 
   always_comb begin
@@ -92,24 +92,28 @@ module ldm_sampler
     incoming.last = hsh_last;
     incoming.count = hsh_count;
     incoming.sample = hsh_sample;
-    incoming.rank = ranks_of(hsh_sample);
     for (int j = 0; j < BYTES; j++)
       incoming.key[j] = hsh_hash[32*j+:24];
   end
 
   // Beat storage
-  // Every beat is written once into a ring of six beats and stays there until it is finished.
-  // The pick reads the current beat's banks and flags from registers of their own, loaded when
-  // the beat becomes current, and the request fields from the ring. Only those registers wait
-  // on the pick's result, and the pick never waits on hsh_*.
+  // A beat with samples, or one that starts or ends a job, is written once into a ring of
+  // seven beats and stays there until it is finished. The pick reads the current beat's banks
+  // and flags from registers of their own, loaded when the beat becomes current, and the
+  // request fields from the ring. Only those registers wait on the pick's result, and the pick
+  // never waits on hsh_*. The ranks are counted again from a copy of the current beat's flags,
+  // which is cheaper than storing them with every beat.
   beat_t [RING-1:0]               ring;
+  logic  [RING-1:0][AFTER_W-1:0]  after;
   logic  [RING_W-1:0]             write_ptr;
   logic  [RING_W-1:0]             read_ptr;
   logic  [RING_W-1:0]             read_next;
+  logic  [RING_W-1:0]             newest;
   logic  [RING_W:0]               fill;
   logic  [BYTES-1:0][7:0]         stored_row;
   logic  [BYTES-1:0][CHECK_W-1:0] stored_check;
   logic  [BYTES-1:0][3:0]         stored_rank;
+  logic  [BYTES-1:0]              current_sample;
 
   logic  [BYTES-1:0][4:0]         current_bank;
   logic                           current_insert;
@@ -125,10 +129,28 @@ module ldm_sampler
     for (int j = 0; j < BYTES; j++) begin
       stored_row[j] = ring[read_ptr].key[j][23:16];
       stored_check[j] = ring[read_ptr].key[j][CHECK_W-1:0];
-      stored_rank[j] = ring[read_ptr].rank[j];
     end
   end
+  assign stored_rank = ranks_of(current_sample);
   assign read_next = read_ptr == RING_W'(RING - 1) ? '0 : read_ptr + 1'b1;
+  assign newest = write_ptr == '0 ? RING_W'(RING - 1) : write_ptr - 1'b1;
+
+  // Count beats without samples instead of storing them
+  // A beat with no sample that neither starts nor ends a job is counted into the newest stored
+  // beat, which passes it on to the position counts when it is finished. With nothing stored
+  // it goes to those counts at once. It is stored after all when the newest beat's count is
+  // full. Such beats need no sampler cycle, so the ring catches up after a slow beat.
+  logic plain;
+  logic direct;
+  logic attach;
+  logic store;
+  logic attach_current;
+
+  assign plain = hsh_valid && hsh_sample == '0 && !hsh_first && !hsh_last;
+  assign direct = plain && fill == '0;
+  assign attach = plain && fill != '0 && after[newest] != '1;
+  assign store = hsh_valid && !direct && !attach;
+  assign attach_current = attach && fill == (RING_W + 1)'(1);
 
   // Count the beats still inside the hash
   // The ingress uses smp_room in the cycle it issues, so the room covers every beat in the
@@ -278,15 +300,29 @@ module ldm_sampler
   logic             advance;
   logic [TAG_W-1:0] next_beat_tag;
 
+  logic [4:0] next_count;
+
   assign advance = !current_valid || complete;
-  assign next_valid = (current_valid && fill > (RING_W + 1)'(1)) || hsh_valid;
+  assign next_valid = (current_valid && fill > (RING_W + 1)'(1)) || store;
   assign next_beat = current_valid && fill > (RING_W + 1)'(1) ? ring[read_next] : incoming;
   assign next_beat_tag = current_valid ? current_tag + TAG_W'(current_tags) : next_tag;
+  assign next_count = $countones(next_beat.sample);
 
+  // The free place at write_ptr takes every arriving beat, so the wide write enable does not
+  // wait on the decision to keep it.
   always_ff @(posedge clk) begin
     for (int e = 0; e < RING; e++) begin
       if (hsh_valid && write_ptr == RING_W'(e))
         ring[e] <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < RING; e++) begin
+      if (store && write_ptr == RING_W'(e))
+        after[e] <= '0;
+      else if (attach && newest == RING_W'(e))
+        after[e] <= after[e] + 1'b1;
     end
   end
 
@@ -298,8 +334,8 @@ module ldm_sampler
       current_first <= next_beat.first;
       current_last <= next_beat.last;
       current_count <= next_beat.count;
-      current_tags <= next_beat.insert ? 5'd0
-                      : 5'(next_beat.rank[BYTES-1]) + 5'(next_beat.sample[BYTES-1]) + 5'(next_beat.last);
+      current_sample <= next_beat.sample;
+      current_tags <= next_beat.insert ? 5'd0 : next_count + 5'(next_beat.last);
       current_tag <= next_beat_tag;
     end
   end
@@ -320,35 +356,47 @@ module ldm_sampler
       else begin
         current_pending <= remaining;
       end
-      if (hsh_valid)
+      if (store)
         write_ptr <= write_ptr == RING_W'(RING - 1) ? '0 : write_ptr + 1'b1;
       if (complete)
         read_ptr <= read_next;
-      fill <= fill + (RING_W + 1)'(hsh_valid) - (RING_W + 1)'(complete);
+      fill <= fill + (RING_W + 1)'(store) - (RING_W + 1)'(complete);
     end
   end
 
   // Track job position, match beat and match job
   // Every beat passes here in order, so the block (position / 16) and the global match-beat
-  // number are counted again here instead of being stored with each beat.
+  // number are counted again here instead of being stored with each beat. A finished beat
+  // also passes on the beats counted into it, one more when one joins it in this cycle.
   logic [BLOCK_W-1:0] block_next;
   logic [BLOCK_W-1:0] current_block;
+  logic [BLOCK_W-1:0] passed;
   logic [BEAT_W-1:0]  beat_next;
   logic [1:0]         job;
+  logic               open_match;
 
   assign current_block = current_first ? '0 : block_next;
+  assign passed = BLOCK_W'(1) + BLOCK_W'(after[read_ptr]) + BLOCK_W'(attach_current);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       block_next <= '0;
       beat_next <= '0;
       job <= '0;
+      open_match <= 1'b0;
     end
     else begin
       if (complete) begin
-        block_next <= current_block + 1'b1;
+        block_next <= current_block + passed;
         if (!current_insert)
+          beat_next <= beat_next + BEAT_W'(passed);
+        open_match <= !current_insert && !current_last;
+      end
+      else if (direct) begin
+        block_next <= block_next + 1'b1;
+        if (hsh_kind == 2'd2)
           beat_next <= beat_next + 1'b1;
+        open_match <= hsh_kind == 2'd2;
       end
       if (end_fire)
         job <= job + 1'b1;
@@ -435,7 +483,8 @@ module ldm_sampler
 
   // Report scan progress
   // Taken from the current beat as it stands at the start of the cycle, so it trails the
-  // issue by a cycle and never runs ahead of it.
+  // issue by a cycle and never runs ahead of it. With no beat stored, every beat of the open
+  // match job below block_next has been issued.
   logic [3:0] first_pending;
 
   always_comb begin
@@ -450,11 +499,13 @@ module ldm_sampler
     if (rst)
       smp_scan_valid <= 1'b0;
     else
-      smp_scan_valid <= current_valid && !current_insert;
+      smp_scan_valid <= current_valid ? !current_insert : open_match;
   end
 
   always_ff @(posedge clk) begin
-    if (current_pending == '0)
+    if (!current_valid)
+      smp_scan_pos <= {block_next, 4'd0};
+    else if (current_pending == '0)
       smp_scan_pos <= {current_block, 4'd0} + POS_W'(current_count);
     else
       smp_scan_pos <= {current_block, first_pending};
@@ -477,7 +528,7 @@ module ldm_sampler
   // The ingress must never overrun the ring, and at most 32 tags are outstanding
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(hsh_valid && !complete && fill == (RING_W + 1)'(RING)))
+      assert (!(store && !complete && fill == (RING_W + 1)'(RING)))
       else $error("beat ring overrun");
       assert (outstanding <= (TAG_W + 1)'(TAGS))
       else $error("more than %0d order tags outstanding", TAGS);
