@@ -45,7 +45,7 @@ module ldm_sampler
 
   localparam int BYTES = 16;
   localparam int REQUESTS = 8;
-  localparam int RING = 7;
+  localparam int RING = 8;
   localparam int RING_W = $clog2(RING);
   localparam int TAGS = 1 << TAG_W;
   localparam int HASH_STAGES = 4;
@@ -98,7 +98,7 @@ module ldm_sampler
 
   // Beat storage
   // A beat with samples, or one that starts or ends a job, is written once into a ring of
-  // seven beats and stays there until it is finished. The pick reads the current beat's banks
+  // eight beats and stays there until it is finished. The pick reads the current beat's banks
   // and flags from registers of their own, loaded when the beat becomes current, and the
   // request fields from the ring. Only those registers wait on the pick's result, and the pick
   // never waits on hsh_*. The ranks are counted again from a copy of the current beat's flags,
@@ -154,7 +154,8 @@ module ldm_sampler
 
   // Count the beats still inside the hash
   // The ingress uses smp_room in the cycle it issues, so the room covers every beat in the
-  // four hash stages and the one issued now.
+  // first three hash stages and the one issued now. The beat at the hash output is already
+  // known, and it counts only when it is stored.
   logic [HASH_STAGES-2:0] in_flight;
   logic [2:0]             in_flight_count;
 
@@ -166,7 +167,7 @@ module ldm_sampler
   end
 
   always_comb begin
-    in_flight_count = 3'(hsh_valid);
+    in_flight_count = 3'(store);
     for (int s = 0; s < HASH_STAGES - 1; s++)
       in_flight_count = in_flight_count + 3'(in_flight[s]);
   end
