@@ -331,7 +331,7 @@ are not yet written.
      - 260 + R cycles, where R is the cycle, counted from the config beat, in
        which the previous job's last lookup leaves its bank or its last insert is
        written, if that is later than cycle 0. Behind a match job whose hits the
-       lanes take at once this is about 272 cycles.
+       lanes take at once this is about 274 cycles.
 
 The latencies hold with ``in_tvalid`` high from the cycle ``in_tready`` rises.
 

@@ -174,7 +174,7 @@ Units
      - 24,000
    * - Sampler
      - ``ldm_sampler``
-     - Seven-place beat ring for beats with samples, bucket index and checksum,
+     - Eight-place beat ring for beats with samples, bucket index and checksum,
        order tags, up to eight requests per cycle, job ends and scan progress
      - 4,000
    * - Bucket table
@@ -295,25 +295,30 @@ only while the sampler has a place for it and for every beat still in the hash
 (``smp_room``). A beat without a sample that neither starts nor ends a job takes no
 place and no sampler cycle. It is counted into the stored beat ahead of it, up to 15
 beats per stored beat, and is stored itself when that count is full. Every other beat
-takes one of the ring's 7 places and at least one sampler cycle. It takes more cycles
-when two of its samples fall in one bank, when positions j and j + 8 are both sampled
-(they share request slot j), or when a sample's bank has both queue entries in use.
-An insert keeps its entry for 7 cycles from its request to the returned credit, and a
-lookup until the hit order retires its tag. A lookup also waits while fewer than 8
-tags are free, unless it is the only one left in its beat.
+takes one of the ring's 8 places and at least one sampler cycle. The beat at the hash
+output is already known when the ingress asks, so it counts against the room only when
+it is stored. A stored beat takes more cycles when two of its samples fall in one bank,
+when positions j and j + 8 are both sampled (they share request slot j), or when a
+sample's bank has both queue entries in use. An insert keeps its entry for 7 cycles
+from its request to the returned credit. A lookup keeps it until the hit order has
+retired its tag and the credit has come back, at least 15 cycles. A lookup also waits
+while fewer than 8 tags are free, unless it is the only one left in its beat.
 
-The 4 beats in the hash and the one being issued leave 2 places for waiting beats, so
-the ingress is held only while 3 stored beats are in the sampler. That needs two
-beats with samples to arrive while the current one takes extra cycles. At 1/64
-sampling a beat carries a sample with probability 1 - (63/64)^16, about 22%, and
-about one beat in 200 needs an extra cycle, so the chance that two more beats with
-samples arrive in that cycle is about 5% of that. The sampler, its tags and the bank
-queues must therefore never hold the workload's insert and match jobs, and the bench
-checks this through ``insert_bytes_per_cycle``. On
-denser data the bound is the sampler's own rate. Over any run of beats the ingress
-loses one cycle for every sampler cycle that the stored beats need beyond the number
-of beats plus 2. A beat with 16 samples in 16 banks needs 2 cycles, so a run of such
-beats halves the rate, and a bank takes at most 2 inserts in 7 cycles.
+The 3 beats in the first hash stages and the one being issued leave 4 places for stored
+beats, or 3 when the beat at the hash output is stored as well. The ingress is therefore
+held only when three or four beats with samples arrive while the current one waits. At
+1/64 sampling a beat carries a sample with probability 1 - (63/64)^16, about 22%, and
+about one beat in 200 needs an extra cycle on random data. Data with repeats is harder,
+because a 32-byte window that repeats a few beats later hashes to the same bucket, and a
+third lookup to one bank within 15 cycles waits for a credit. The workload's match job
+has waits of up to 10 cycles of that kind, which the 8 places absorb. The sampler, its
+tags and the bank queues must therefore never hold the workload's insert and match jobs.
+The insert job shows this in ``insert_bytes_per_cycle``. In the match job every hold
+comes from hits that wait for a lane or the merger. On denser data the bound is the
+sampler's own rate. Over any run of beats the ingress loses one cycle for every sampler cycle that
+the stored beats need beyond the number of beats plus 3. A beat with 16 samples in 16
+banks needs 2 cycles, so a run of such beats halves the rate. A bank takes at most 2
+inserts in 7 cycles and 2 lookups in 15.
 
 **Bank read.** The read cycle spends 218 ps in the macro. The checksum compare sits
 on the macro's output, so the 128-bit bucket never crosses the macro field. The
@@ -394,9 +399,9 @@ access. If the last bank lets the previous job's last lookup or insert go in cyc
 the idle flags pass 5 registers and the table part is written in cycle R + 5 or in
 cycle 5, whichever is later, so the setup latency is 260 + max(0, R). Behind a match
 job whose hits the lanes take at once, the last lookup of its last beat (accepted in
-cycle -1) leaves its bank about 12 cycles later, and 2 more cycles for every tag still
-ahead of it in the hit order, which gives about 272 cycles. Where the lanes are full,
-a hit waits in its bank until a lane has room, and R grows by that wait. A match job
+cycle -1) is taken in cycle 10 and leaves its bank in cycle 14, 2 cycles later for
+every tag still ahead of it in the hit order, which gives about 274 cycles. Where the
+lanes are full, a hit waits in its bank until a lane has room, and R grows by that wait. A match job
 that follows the config also waits in the port register for the lane part, which
 takes 5 cycles after the previous match job has sent its last sequence and the lanes,
 the read master and the merger are idle, and 2 cycles more to reach the lanes.
@@ -486,11 +491,13 @@ sizes are per lane.
      - 8 per cycle
      - Latency limit, see *Pipeline*.
    * - Sampler beat ring
-     - 7 beats with samples
+     - 8 beats with samples
      - The ingress reads ``smp_room`` in the cycle it issues a beat, so the room
-       is high only while the stored beats, the 4 beats in the hash stages and the
-       one being issued fit in 7 places. That leaves 2 places for beats waiting
-       behind a beat that takes extra cycles. Beats without samples take no place.
+       is high only while the stored beats, the 3 beats in the first hash stages,
+       the beat at the hash output if it is stored and the one being issued fit in
+       8 places. That leaves 3 or 4 places for the beat under work and the beats
+       waiting behind it, enough for the workload's longest bank wait of 10 cycles.
+       Beats without samples take no place.
    * - Bank queue
      - 2 per bank
      - A request takes two cycles in its bank, and the room signal is granted one
@@ -570,9 +577,9 @@ The limit is the window before a sure end is known. The oldest sample needs targ
 bytes up to ``p + min_match``, and every sample looked up between p and that point,
 hit or miss, plus the pipeline lag of 11 cycles (176 bytes), must fit between the
 ingress and the lanes. That space is 32 tags, the dispatch register, 4 samples in each
-of the two lanes, and 11 beats (176 bytes) in the sampler and the hash. At
+of the two lanes, and 12 beats (192 bytes) in the sampler and the hash. At
 ``min_match`` 255 the window is 431 bytes, so about 41 samples within the remaining
-255 bytes, one every 6 positions or about 10 times the densest sampling rate, would
+239 bytes, one every 6 positions or about 11 times the densest sampling rate, would
 hold the ingress while the oldest sample still waits for bytes behind the hold, and
 the block would stop. Ordinary data stays far below that density, but data built to
 sample densely can reach it. This is a listed weakness of the design.
@@ -690,6 +697,15 @@ Changes after the freeze:
   of the read pointer, and the byte count is taken from the held keep. Flow control, the
   bench figures and the lookup latency are unchanged. The netlist has 111,791 cells and
   26,312 registers, and the outline stays as above.
+- e67a0f4, baadd79, df40877 and 821bc99, ingress revision. The goals report gave 13.57
+  bytes per cycle for insert jobs, because the clear lay inside the insert job's window
+  (design review, second round, R3 and R4) and 8 more cycles were lost in the sampler on
+  beats that took a second cycle. The clear and the settings now follow *Jobs and settings*, the
+  sampler follows *Sampler flow control*, and the hash's output registers keep only bits
+  23:0 of each position hash. The workload's insert job runs at 16.00 bytes per cycle with
+  a setup latency of 260 cycles, and the lookup latency stays at 11 cycles. Synthesized
+  with the same tools, the netlist goes from 111,832 to 112,774 cells and from 26,312 to
+  26,804 registers.
 
 
 Floorplan
