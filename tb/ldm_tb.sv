@@ -499,8 +499,8 @@ module ldm_tb;
       if (moved) begin
         int job;
         job = beat_job[in_index];
-        if (in_index >= 2 && settings_start(in_index - 2))
-          check_settings_drained(beat_job[in_index - 2]);
+        if (in_index >= 1 && settings_start(in_index - 1))
+          check_settings_held(beat_job[in_index - 1]);
         traffic <= 1'b1;
         last_progress = cycle;
         if (first_accept < 0) begin
@@ -567,21 +567,16 @@ module ldm_tb;
     return job_kind[beat_job[beat]] == 0 && (beat == 0 || beat_job[beat - 1] != beat_job[beat]);
   endfunction
 
-  // A settings packet holds the ingress after its first beat until every earlier match job has sent its last
-  // sequence, and a clear then takes the table for 256 cycles. The next beat may still enter the port register,
-  // which holds two, so the hold is checked on the second beat after the settings beat.
-  task automatic check_settings_drained(int job);
+  // A settings packet closes the ingress after its first beat until the table is ready, and with a clear the
+  // table is taken for 256 cycles, so the beat after the settings beat must wait that long. The lane settings
+  // apply to later jobs only, which the comparison with the model checks.
+  task automatic check_settings_held(int job);
     int     settings;
-    int     earlier;
     longint taken;
     settings = job_match[job];
-    earlier = config_matches[settings];
     taken = job_first[job];
-    if (earlier > 0 && (match_finish[earlier - 1] < 0 || match_finish[earlier - 1] >= cycle))
-      fail($sformatf("case %s: ingress beat %0d, the second after a settings packet, taken before match job %0d sent its last sequence",
-                     case_name, in_index, earlier - 1));
     if (config_clear[settings] && cycle - taken <= 256)
-      fail($sformatf("case %s: ingress beat %0d, the second after a settings packet with clear, taken %0d cycles after it",
+      fail($sformatf("case %s: ingress beat %0d, the first after a settings packet with clear, taken %0d cycles after it",
                      case_name, in_index, cycle - taken));
   endtask
 
