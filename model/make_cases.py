@@ -950,6 +950,383 @@ def short_of_min_match():
     return case
 
 
+def ride_along_edits():
+    source = Source(0x101A)
+    base = 0x00_1A00_0000
+    reference = source.bytes(8192)
+    origin = 1000
+    lead = 200
+
+    # One copy with edits at gaps from one byte to 800, all at one offset. A 45-byte segment holds a sample whose
+    # candidate falls short of min_match, and a 40-byte segment holds none.
+    gaps = [700, 300, 40, 180, 1, 520, 90, 255, 256, 60, 400, 130, 800, 45, 600]
+    edits = []
+    for gap in gaps:
+        edits.append((edits[-1] if edits else lead) + gap)
+    target = source.bytes(lead) + reference[origin:origin + edits[-1] + 300 - lead]
+    short = edits[-3] + 1
+    model.shape_samples(target, 6, force=[short + 38], forbid=range(short + 31, short + 38), rng=source.rng,
+                        lo=short)
+    reference[origin - lead + short:origin - lead + edits[-2]] = target[short:edits[-2]]
+
+    # keep the first sample of the 800-byte segment 320 bytes past its edit, so its backward part stops at 255
+    long = edits[-4] + 1
+    model.shape_samples(target, 6, force=[long + 320], forbid=range(long + 31, long + 320), rng=source.rng,
+                        lo=long)
+    reference[origin - lead + long:origin - lead + edits[-3]] = target[long:edits[-3]]
+    for edit in edits:
+        target[edit] ^= 0x5A
+    case = Case('ride_along_edits', 'One offset across 15 edits from 1 to 800 bytes apart, samples waiting in each',
+                'second review 1', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    offsets = {item.offset for item in job.ldm}
+    require(len(job.ldm) >= 10 and len(offsets) == 1, f'matches {[(i.start, i.length, i.offset) for i in job.ldm]}')
+    require(any(trace.p == short + 38 and trace.outcome == 'none' and trace.candidates for trace in job.samples),
+            'no short candidate between two edits')
+    require(sum(trace.outcome == 'behind' for trace in job.samples) >= 30, 'few samples inside the matches')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def ride_along_pending():
+    source = Source(0x101B)
+    base = 0x00_1B00_0000
+    reference = source.bytes(16384)
+    target = bytearray()
+    pieces = []
+    force = []
+    forbid = set()
+    plans = []
+
+    # Each group is a copy at one offset that stops at an inserted block from elsewhere in the reference and then
+    # goes on at the same offset. S1 opens the copy, S2 sits in the block with its backward window reaching into
+    # the copy, and S3 waits on the copy's offset just after the block. In the second group the block is held
+    # twice.
+    origin = 256
+    block_origin = 12000
+    for first, block, second, copies in ((600, 150, 500, 1), (1500, 90, 400, 2), (300, 200, 800, 1),
+                                          (2500, 120, 300, 1)):
+        target += source.bytes(200)
+        start = len(target)
+        mismatch = start + first
+        pieces.append((start, first, origin))
+        pieces += [(mismatch, block, block_origin + 400 * k) for k in range(copies)]
+        pieces.append((mismatch + block, second, origin + first + block))
+        target += reference[origin:origin + first] + source.bytes(block)
+        target += reference[origin + first + block:origin + first + block + second]
+        force += [start + 41, mismatch + 40, mismatch + block + 51]
+        forbid |= set(range(mismatch, mismatch + block + 51)) - {mismatch + 40}
+        plans.append((mismatch, block))
+        origin += first + block + second + 300
+        block_origin += 400 * copies
+    target += source.bytes(200)
+    model.shape_samples(target, 6, force=force, forbid=forbid, rng=source.rng)
+    for start, length, r in pieces:
+        place(reference, r, target, start, length)
+
+    case = Case('ride_along_pending', 'A copy stopped by a block from elsewhere whose sample is pending, then resumed',
+                'revision R2', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    found = [(item.start, item.end, item.offset) for item in job.ldm]
+    for mismatch, block in plans:
+        before = [item for item in found if item[1] == mismatch]
+        inside = [item for item in found if item[:2] == (mismatch, mismatch + block)]
+        after = [item for item in found if item[0] == mismatch + block]
+        require(before and inside and after and before[0][2] == after[0][2] != inside[0][2],
+                f'group at {mismatch}: {found}')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def shape_between(data, p, rate_log, finer, rng, lo):
+    """Make p sampled at rate_log but not at the finer rate, and keep the other positions from lo to p unsampled."""
+    for attempt in range(200):
+        model.shape_samples(data, rate_log, force=[p], forbid=range(max(lo, model.WINDOW - 1), p), rng=rng, lo=lo)
+        if not model.is_sampled(model.window_hash(data, p), finer):
+            return data
+        data[p - 1 - attempt % 24] = rng.randrange(256)
+    raise ValueError(f'could not shape position {p} between rates {rate_log} and {finer}')
+
+
+def short_copies(source, target, reference, origin, lengths, rate_log, finer, reach):
+    """Append copies of the given lengths from the reference at origin, each with one sample near its start.
+
+    The sample is taken at rate_log but not at the finer rate, and each copy is placed back into the reference
+    with mismatches around it, so it matches for exactly its length.
+    """
+    placed = []
+    for length in lengths:
+        target += source.bytes(source.rng.randrange(20, 40))
+        start = len(target)
+        target += reference[origin:origin + length]
+        shape_between(target, start + reach, rate_log, finer, source.rng, start)
+        placed.append((start, length, origin))
+        origin += length + 60
+    for start, length, r in placed:
+        place(reference, r, target, start, length)
+    return placed
+
+
+def config_behind_match():
+    source = Source(0x101C)
+    base_a = 0x00_1C00_0000
+    base_b = 0x00_1C80_0000
+    reference_a = source.bytes(6000)
+    reference_b = source.bytes(6000)
+    model.shape_samples(reference_b, 8, force=[700, 3100, 3300, 3500], forbid=range(31, 700), rng=source.rng)
+
+    # J1 at rate 6 and min_match 32 from base A. Its tail holds copies of 40 to 60 bytes whose samples are taken at
+    # rate 6 but not 8, and the last copy runs to the job end, with its sample in the last beat.
+    first = source.bytes(200) + reference_a[500:1500] + source.bytes(100)
+    tail_a = short_copies(source, first, reference_a, 3000, (40, 52, 60, 44, 56, 48), 6, 8, 38)
+    tail_a += short_copies(source, first, reference_a, 4000, (60,), 6, 8, 58)
+
+    # J2 right behind a new base, rate 8 and min_match 64, with a clear. The copies of 50 to 60 bytes at its end
+    # would qualify under the settings that follow it.
+    second = source.bytes(100) + reference_b[600:1400] + source.bytes(80) + first[300:1100]
+    tail_b = []
+    for p, length in ((3100, 50), (3300, 56), (3500, 60)):
+        second += source.bytes(30)
+        tail_b.append((len(second), length, p - 31))
+        second += reference_b[p - 31:p - 31 + length]
+    for start, length, r in tail_b:
+        place(reference_b, r, second, start, length)
+
+    # J3 right behind a shorter reference, rate 7 and min_match 48, without a clear
+    third = source.bytes(100) + reference_b[3069:3119] + source.bytes(100) + reference_b[669:1200] + source.bytes(50)
+    packets = [
+        (KIND_CONFIG, config_beat(base_a, len(reference_a), 6, 32, True)),
+        (KIND_INSERT, bytes(reference_a)),
+        (KIND_MATCH, bytes(first)),
+        (KIND_CONFIG, config_beat(base_b, len(reference_b), 8, 64, True)),
+        (KIND_INSERT, bytes(reference_b)),
+        (KIND_MATCH, bytes(second)),
+        (KIND_CONFIG, config_beat(base_b, 4000, 7, 48, False)),
+        (KIND_MATCH, bytes(third)),
+    ]
+    case = Case('config_behind_match', 'Settings right behind busy match jobs: new base, rate, min_match and length',
+                'revision R3, R4', packets, [[], [], []],
+                memory_of((base_a, reference_a), (base_b, reference_b)))
+    jobs = run_case(case).jobs
+    found = [(item.start, item.length) for item in jobs[0].ldm]
+    require(all((start, length) in found for start, length, _ in tail_a), f'first tail {found}')
+    require(jobs[0].ldm[-1].end == len(first), 'first job does not end in a match')
+    require(not any(item.start >= tail_b[0][0] for item in jobs[1].ldm), f'second tail {jobs[1].ldm}')
+    require(sum(bool(trace.candidates) and not trace.winner for trace in jobs[1].samples) == 3, 'short candidates')
+    require([(item.start, item.length, item.offset) for item in jobs[2].ldm][:1] == [(100, 50, 1031)],
+            f'third {jobs[2].ldm}')
+    case.params = {'noc_latency': 600}
+    return case
+
+
+def copy_train(source, target, reference, lengths, gaps, reach, origin, spacing, forced):
+    """Append random copies of the given lengths after the gaps, and list where the reference must hold each.
+
+    Each copy gets a sample reach bytes in, added to forced. The caller shapes the samples and then places the
+    copies into the reference at origin, spacing bytes apart.
+    """
+    placed = []
+    for index, length in enumerate(lengths):
+        target += source.bytes(gaps[index % len(gaps)])
+        start = len(target)
+        target += source.bytes(length)
+        placed.append((start, length, origin + spacing * index))
+        forced.append(start + reach)
+    return placed
+
+
+def opening_slots():
+    source = Source(0x101D)
+    base = 0x00_1D00_0000
+    reference = source.bytes(16384)
+    forced = []
+
+    # a 2,000-byte copy, then 40 copies of 70 to 110 bytes at distinct offsets, every fourth with a second,
+    # newer candidate that reaches 8 bytes further
+    target = source.bytes(300) + source.bytes(2000)
+    pieces = [(300, 2000, 600)]
+    forced += [341, 1000, 1700]
+    lengths = [70 + (37 * index) % 41 for index in range(40)]
+    train = copy_train(source, target, reference, lengths, (0, 5, 16, 2, 9), 35, 3000, 160, forced)
+    target += source.bytes(200)
+    model.shape_samples(target, 6, force=forced, forbid=set(range(31, len(target))) - set(forced), rng=source.rng)
+    for start, length, r in pieces + train:
+        place(reference, r, target, start, length)
+    for index, (start, length, r) in enumerate(train[::4]):
+        place(reference, 10000 + 160 * index, target, start, length + 8)
+
+    case = Case('opening_slots', 'A 2,000-byte copy, then 40 short copies at distinct offsets in about 240 beats',
+                'revision R1', job_packets(base, reference, target, min_match=48), [[]],
+                memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require(len(job.ldm) == 41 and all(trace.candidates or trace.outcome == 'behind' for trace in job.samples),
+            f'matches {job.ldm}')
+    require(sum(len(trace.candidates) == 2 for trace in job.samples) == 10, 'second candidates')
+    require(len({item.offset for item in job.ldm}) == len(job.ldm), 'offsets not distinct')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def lane_queue_depth():
+    source = Source(0x101E)
+    base = 0x00_1E00_0000
+    reference = source.bytes(12288)
+    forced = [341, 900]
+
+    # a 1,500-byte copy, then 52 adjacent copies of 34 to 50 bytes, each with a sample on its first window, in
+    # 2,080 bytes (130 beats). Only the 50-byte copies reach min_match 48, so every sample is a hit but a quarter win.
+    target = source.bytes(300) + source.bytes(1500)
+    pieces = [(300, 1500, 400)]
+    lengths = [(34, 36, 40, 50)[index % 4] for index in range(52)]
+    train = copy_train(source, target, reference, lengths, (0,), 31, 2400, 120, forced)
+    target += source.bytes(200)
+    model.shape_samples(target, 6, force=forced, forbid=set(range(31, len(target))) - set(forced), rng=source.rng)
+    for start, length, r in pieces + train:
+        place(reference, r, target, start, length)
+
+    case = Case('lane_queue_depth', 'A 1,500-byte copy, then 52 hit samples in 130 beats, a quarter of them winning',
+                'revision R5', job_packets(base, reference, target, min_match=48), [[]],
+                memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    hits = [trace for trace in job.samples if trace.candidates]
+    require(len(hits) == 53, f'{len(hits)} hit samples')
+    require([(item.start, item.length) for item in job.ldm] == [(300, 1500)] + [(start, length) for start, length, _
+                                                                              in train if length == 50],
+            f'matches {job.ldm}')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def quiet_edge(source, region, before, fixed=b'', differs=()):
+    """Draw 64 bytes to go before or after region, starting with fixed, that differ from every piece in differs
+    at the drawn byte next to the region, and with no sampled window inside it or across the join."""
+    for attempt in range(1000):
+        piece = bytearray(fixed) + source.bytes(64 - len(fixed))
+        near = -1 if before else len(fixed)
+        joined = piece + region[:model.WINDOW] if before else region[-model.WINDOW:] + piece
+        edge = range(model.WINDOW - 1, 64 + model.WINDOW - 1) if before else range(model.WINDOW, model.WINDOW + 64)
+        if (all(piece[near] != other[near] for other in differs)
+                and not any(model.is_sampled(model.window_hash(joined, p), 6) for p in edge)):
+            return piece
+    raise ValueError('no quiet edge found')
+
+
+def split_candidates():
+    source = Source(0x101F)
+    base = 0x00_1F00_0000
+
+    # Four copies of a 1 KB region, each between a head and a tail of its own. The copy at the lowest address is
+    # inserted first and ends in slot 3, so copy k is in slot 3 - k. Heads and tails differ in their last and
+    # first bytes, but tail 2 starts with the first 16 bytes of tail 0.
+    samples = [60, 300, 560, 800, 960]
+    region = source.bytes(1024)
+    model.shape_samples(region, 6, force=samples, forbid=set(range(31, 1024)) - set(samples), rng=source.rng)
+    heads = []
+    for k in range(4):
+        heads.append(quiet_edge(source, region, True, differs=heads))
+    tails = [quiet_edge(source, region, False)]
+    tails.append(quiet_edge(source, region, False, differs=tails))
+    tails.append(quiet_edge(source, region, False, fixed=tails[0][:16], differs=tails[:1]))
+    tails.append(quiet_edge(source, region, False, differs=tails[:2]))
+    reference = source.bytes(256)
+    for k in range(4):
+        reference += heads[k] + region + tails[k]
+    reference += source.bytes(256)
+
+    # Segments and the slot that must win each: furthest end, longer backward part, or the lowest slot on a tie
+    segments = [
+        (region[740:] + tails[1][:24], 2),              # copy 1 ends furthest: slot 2
+        (heads[0][-40:] + region[:200], 3),              # copy 0 reaches furthest back: slot 3
+        (region[250:450], 0),                            # all four tie: slot 0
+        (region[520:] + tails[0][:16], 1),               # copies 0 and 2 tie on the end: slot 1
+        (region[920:] + tails[3][:30], 0),               # copy 3 ends furthest: slot 0
+        (heads[1][-64:] + region[:240], 2),              # copy 1 reaches furthest back: slot 2
+        (heads[2][-30:] + region + tails[1][:10], 2),    # copy 1 ends furthest over copy 2's longer back: slot 2
+    ]
+    target = bytearray()
+    for data, _ in segments:
+        target += source.bytes(150) + data
+    target += source.bytes(150)
+
+    case = Case('split_candidates', 'Samples with four candidates won in each slot by end, backward part or slot',
+                'revision R1', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    won = [(len(trace.candidates), trace.winner[0]) for trace in job.samples if trace.accepted]
+    require(won == [(4, slot) for _, slot in segments], f'winners {won}')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def reset_prefetch():
+    source = Source(0x1020)
+    base = 0x00_2000_0000
+    reference = source.bytes(16384)
+    forced = [341, 2000, 4000]
+
+    # A 6,000-byte copy streams while 30 short copies at distinct offsets queue behind it. The reset comes once
+    # the copy has 32 lines back, the ingress is 10 short copies past it and reads are outstanding.
+    target = source.bytes(300) + source.bytes(6000)
+    pieces = [(300, 6000, 200)]
+    lengths = [80 + (29 * index) % 61 for index in range(30)]
+    train = copy_train(source, target, reference, lengths, (4, 12, 0, 20), 40, 7000, 200, forced)
+    target += source.bytes(300)
+    model.shape_samples(target, 6, force=forced, forbid=set(range(31, len(target))) - set(forced), rng=source.rng)
+    for start, length, r in pieces + train:
+        place(reference, r, target, start, length)
+
+    case = Case('reset_prefetch', 'A reset while a long copy streams and 30 short copies queue behind it',
+                '6', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require(len(job.ldm) == 31, f'matches {job.ldm}')
+    beats = 1 + (len(reference) + 15) // 16 + (train[10][0] + 15) // 16
+    case.params = {'noc_latency': 1000, 'reset_beats': 8, 'reset_returned': 32, 'reset_ingress': beats}
+    return case
+
+
+def prefetch_slverr():
+    source = Source(0x1021)
+    base = 0x00_2100_0000
+    reference = source.bytes(16384)
+    forced = [341]
+
+    # A 1,500-byte copy streams while twelve copies of 150 to 250 bytes queue behind it, each with its sample 80
+    # bytes in. Copy j is placed at 4136 + 512 j, so that its window starts in the line after its first, and the
+    # lines listed below are answered with SLVERR.
+    target = source.bytes(300) + source.bytes(1500)
+    pieces = [(300, 1500, 600)]
+    lengths = [150 + (53 * index) % 101 for index in range(12)]
+    train = copy_train(source, target, reference, lengths, (30, 50, 20), 80, 4136, 512, forced)
+    target += source.bytes(200)
+    model.shape_samples(target, 6, force=forced, forbid=set(range(31, len(target))) - set(forced), rng=source.rng)
+    for start, length, r in pieces + train:
+        place(reference, r, target, start, length)
+
+    # copy 4 is also held 256 bytes higher, newer and 40 bytes longer, but a line in its middle fails
+    start, length, r = train[4]
+    place(reference, r + 256, target, start, length + 40)
+    errors = [
+        train[0][2] + 10,          # in the backward part
+        train[1][2] + 49,          # the window start itself
+        train[2][2] + 49 + 128,    # two lines past the window start
+        train[3][2] + 49 - 64,     # the line below the window start
+        r + 256 + 120,             # the newer copy of copy 4
+        train[5][2] + lengths[5] - 1,  # the last byte of a copy
+    ]
+    errors = sorted({base + (address // 64) * 64 for address in errors})
+    case = Case('prefetch_slverr', 'SLVERR on the opening lines of copies queued behind a streaming copy', '-',
+                job_packets(base, reference, target), [[]], memory_of((base, reference)), errors)
+    job = run_case(case).jobs[0]
+    traces = {trace.p: trace for trace in job.samples}
+    first = [traces[start + 80] for start, _, _ in train]
+    require(first[1].winner is None and first[4].winner[0] == 1, 'error lines on copies 1 and 4')
+    require(all(first[j].candidates[0][2] < 49 for j in (0, 3)), 'backward parts not cut')
+    require(all(first[j].candidates[0][3] < lengths[j] - 49 for j in (2, 5)), 'forward parts not cut')
+    require([(item.start, item.length) for item in job.ldm[-6:]] == [(start, length) for start, length, _ in train[6:]],
+            'copies without errors')
+    case.params = {'noc_latency': 128}
+    return case
+
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -976,6 +1353,14 @@ CASES = {
     'bucket_slots': bucket_slots,
     'bank_pressure': bank_pressure,
     'short_of_min_match': short_of_min_match,
+    'ride_along_edits': ride_along_edits,
+    'ride_along_pending': ride_along_pending,
+    'config_behind_match': config_behind_match,
+    'opening_slots': opening_slots,
+    'lane_queue_depth': lane_queue_depth,
+    'split_candidates': split_candidates,
+    'reset_prefetch': reset_prefetch,
+    'prefetch_slverr': prefetch_slverr,
 }
 
 
@@ -1167,7 +1552,8 @@ the testbench reads. Every data word is one hexadecimal number, so byte k of a b
 is answered with SLVERR. ``params.txt`` holds one ``key value`` pair per line in decimal, and a line that begins
 with ``#`` is a comment. Every case begins with a settings packet that clears the bucket table and keeps to its
 own memory region, so several cases can run back to back in one simulation. The finding column gives the number
-of the finding in the design review of the plan, or the case of its second review, that the case covers.
+of the finding in the design review of the plan, the case of its second review, or the finding (R1 to R5) of the
+review of the lane and ingress revision that the case covers.
 
 '''
 
@@ -1186,6 +1572,8 @@ sw_gap            Percentage of cycles with sw_tvalid held low
 seq_stall         Percentage of cycles with seq_tready low
 idle_cycles       Cycles of the idle run
 reset_beats       Read beats outstanding at which the mid-traffic reset is applied
+reset_returned    Read beats that must have returned in the case before that reset
+reset_ingress     Ingress beats that must have been accepted in the case before that reset
 match_jobs        Match jobs in the case
 ingress_beats     Lines in ingress.hex
 sw_beats          Lines in sw.hex
@@ -1196,6 +1584,39 @@ pm_alarm          Expected alarm with those codes
 max_read_lines    Most reference lines that the case may read, from the read-ahead rule of the plan
 read_range J L H  Match job J (counted from 0) may read only byte addresses L to H-1
 ================  =================================================================================
+
+Figures
+-------
+
+The testbench prints each figure as a ``FIGURE name value`` line at the end of its run. A beat is accepted in the
+cycle in which it moves on its port, and every span of cycles below includes both of its ends. A rate sums the
+bytes and the cycles over the jobs of the run, with the NoC answering after the case's ``noc_latency``.
+
+===================================  =========  ==================================================================
+Figure                               Run        Definition
+===================================  =========  ==================================================================
+insert_bytes_per_cycle               workload   Insert data bytes over the cycles from each insert job's first
+                                                accepted beat through its last
+match_bytes_per_cycle                workload   The same for the match jobs
+job_setup_cycles                     workload   Cycles from the first beat of the settings packet right before an
+                                                insert job to that job's first data beat, the most over the run
+                                                (1 when the two beats are accepted back to back)
+insert_job_bytes_per_cycle           workload   Insert data bytes over the cycles from that settings beat through
+                                                the insert job's last beat
+read_lines_per_cycle                 workload   Read beats taken while a match job's beats enter, over the match
+                                                cycles
+seq_peak_beats_per_cycle             workload   Most sequences in 256 cycles with ``seq_tready`` high, over 256
+                                     and dense
+seq_beats_per_cycle                  dense      Sequences over the cycles with ``seq_tready`` high from the first
+                                                sequence through the last
+job_seq_beats_per_cycle              dense      Sequences of each match job over the cycles from its first ingress
+                                                beat through its last sequence
+workload_start_ns, workload_end_ns   workload   Times of the run's first and last data beats, the activity window
+idle_start_ns, idle_end_ns           idle       Window of the idle activity
+===================================  =========  ==================================================================
+
+Every case also prints the rate of each of its insert and match jobs in the same form, and for an insert job
+right after a settings packet also the rate from that packet's first beat.
 '''
 
 

@@ -248,6 +248,9 @@ module ldm_tb;
   longint  match_bytes = 0;
   longint  match_cycles = 0;
   longint  match_lines = 0;
+  longint  setup_cycles = -1;
+  longint  insert_job_bytes = 0;
+  longint  insert_job_cycles = 0;
   bit      load_started = 1'b0;
   realtime load_start_ns = 0.0;
   realtime load_end_ns = 0.0;
@@ -928,6 +931,20 @@ module ldm_tb;
         insert_bytes += job_bytes[job];
         insert_cycles += job_final[job] - job_first[job] + 1;
       end
+
+      // count an insert job that follows its settings packet from that packet's first beat
+      if (job_kind[job] == 1 && job > 0 && job_kind[job - 1] == 0 && job_first[job - 1] >= 0) begin
+        longint setup;
+        longint whole;
+        setup = job_first[job] - job_first[job - 1];
+        whole = job_final[job] - job_first[job - 1] + 1;
+        $display("case %s: insert job %0d: first data beat %0d cycles after its settings beat, %0d bytes in %0d cycles from that beat, %0.2f bytes per cycle",
+                 case_name, job, setup, job_bytes[job], whole, real'(job_bytes[job]) / real'(whole));
+        if (setup > setup_cycles) setup_cycles = setup;
+        insert_job_bytes += job_bytes[job];
+        insert_job_cycles += whole;
+      end
+
       if (job_kind[job] == 2) begin
         match_bytes += job_bytes[job];
         match_cycles += job_final[job] - job_first[job] + 1;
@@ -1014,6 +1031,17 @@ module ldm_tb;
     $display("FIGURE insert_bytes_per_cycle %0.3f", real'(insert_bytes) / real'(insert_cycles));
     $display("FIGURE match_bytes_per_cycle %0.3f", real'(match_bytes) / real'(match_cycles));
     $display("FIGURE read_lines_per_cycle %0.3f", real'(match_lines) / real'(match_cycles));
+
+    // An insert job's setup runs from the first beat of the settings packet right before it, which starts the
+    // table clear. job_setup_cycles is the most cycles from that beat to the job's first data beat (1 when they
+    // move back to back), and insert_job_bytes_per_cycle divides the insert bytes by the cycles from that beat
+    // through the job's last beat, both ends included.
+    if (insert_job_cycles == 0) begin
+      fail("the workload has no insert job right after a settings packet");
+      return;
+    end
+    $display("FIGURE job_setup_cycles %0d", setup_cycles);
+    $display("FIGURE insert_job_bytes_per_cycle %0.3f", real'(insert_job_bytes) / real'(insert_job_cycles));
     $display("FIGURE workload_start_ns %0.3f", load_start_ns);
     $display("FIGURE workload_end_ns %0.3f", load_end_ns);
     check_seq_peak();
@@ -1062,24 +1090,25 @@ module ldm_tb;
   endtask
 
   // Reset with reads outstanding, then run the whole case again from the first cycle allowed
-  task automatic run_reset_midtraffic();
+  task automatic reset_case(int index);
     int threshold;
+    int returned;
+    int accepted;
     int patience;
     int most = 0;
-    if (case_names.size() != 1) begin
-      fail("give one case: +cases=NAME");
-      return;
-    end
-    start_case(0, RESET_DEFAULT);
+    start_case(index, RESET_DEFAULT);
     if (errors() > 0) return;
     threshold = setting("reset_beats", 64);
+    returned = setting("reset_returned", 0);
+    accepted = setting("reset_ingress", 0);
     patience = setting("reset_wait", 4000);
     noc.keep_on_reset = 1'b1;
     case_budget = 30000 + 8 * longint'(in_count + sw_count + exp_count) + 40 * longint'(noc_latency);
     progress_limit = 4096 + 4 * noc_latency;
 
-    // wait for the threshold, or take any outstanding read once the patience has run out
-    while (noc.outstanding_beats < threshold && !case_done() && errors() == 0 &&
+    // wait for the thresholds, or take any outstanding read once the patience has run out
+    while (!(noc.outstanding_beats >= threshold && noc.beats_returned >= returned && in_index >= accepted) &&
+           !case_done() && errors() == 0 &&
            !(first_accept >= 0 && cycle - first_accept > patience && noc.outstanding_beats > 0)) begin
       @(negedge clk);
       if (noc.outstanding_beats > most) most = noc.outstanding_beats;
@@ -1089,14 +1118,24 @@ module ldm_tb;
       fail($sformatf("case %s: no read outstanding to reset with, at most %0d seen", case_name, most));
       return;
     end
-    $display("case %s: reset with %0d read beats outstanding in %0d reads, %0d of %0d ingress beats and %0d of %0d sequences taken",
-             case_name, noc.outstanding_beats, noc.outstanding_reads, in_index, in_count, seq_index, exp_count);
+    $display("case %s: reset with %0d read beats outstanding in %0d reads, %0d returned, %0d of %0d ingress beats and %0d of %0d sequences taken",
+             case_name, noc.outstanding_beats, noc.outstanding_reads, noc.beats_returned, in_index, in_count, seq_index,
+             exp_count);
     noc.clear_counts();
     reset_for(RESET_MIN, 1'b1);
     noc.cap_stale_reads();
     finish_case();
     $display("case %s: %0d read beats from before the reset were answered after it", case_name, noc.stale_beats);
     if (noc.stale_beats == 0) fail("no read beat from before the reset was answered after it");
+    count_throughput();
+  endtask
+
+  task automatic run_reset_midtraffic();
+    if (case_names.size() == 0) fail("no case named: give +cases=NAME[,NAME...]");
+    foreach (case_names[index]) begin
+      if (errors() > 0) break;
+      reset_case(index);
+    end
   endtask
 
   task automatic run_reset_min_random();
