@@ -1327,6 +1327,109 @@ def prefetch_slverr():
     return case
 
 
+def record_chain():
+    source = Source(0x1022)
+    base = 0x00_2200_0000
+    reference = source.bytes(8192)
+    forced = []
+    records = []
+    copies = []
+    wanted = []
+
+    # In each group a copy of 40 bytes starts at s, a 3-byte record starts inside it and a 50-byte record starts
+    # where that one ends, both in the copy's own 16-byte block. The long record wins against the copy, and the
+    # short one is dropped because it lies inside the copy.
+    target = source.bytes(1600)
+    for index, offset in enumerate((0, 2, 4, 6, 0)):
+        start = 192 + 272 * index + offset
+        copies.append((start, 40, 1000 + 200 * index))
+        forced.append(start + 31)
+        records += [(start + 5, 3, 7 + index), (start + 8, 50, 90 + index)]
+        wanted.append((start + 8, 50, 'record'))
+    model.shape_samples(target, 6, force=forced, forbid=set(range(31, len(target))) - set(forced), rng=source.rng)
+    for start, length, r in copies:
+        place(reference, r, target, start, length)
+    case = Case('record_chain', 'A copy and two records that start in its 16-byte block, the second winning', '-',
+                job_packets(base, reference, target, min_match=32), [records], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require(emitted_kinds(job) == wanted, f'emitted {emitted_kinds(job)}')
+    case.params = {'noc_latency': 64}
+    return case
+
+
+def steer_pair(data, first, rate_log, rng):
+    """Make first and first + 1 sampled in two different banks, with no other sample within 24 bytes of them."""
+    def sampled(q):
+        return model.is_sampled(model.window_hash(data, q), rate_log)
+
+    def bank(q):
+        return model.bucket_fields(model.window_hash(data, q))[0]
+
+    for attempt in range(2000):
+        for q in range(first - 16, first):
+            data[q] = rng.randrange(256)
+        if any(sampled(q) for q in range(first - 24, first)):
+            continue
+        for low in range(256):
+            data[first] = low
+            if not sampled(first):
+                continue
+            for high in range(256):
+                data[first + 1] = high
+                if sampled(first + 1) and bank(first + 1) != bank(first):
+                    for q in range(first + 2, first + 40):
+                        while sampled(q):
+                            data[q] = rng.randrange(256)
+                    return data
+    raise ValueError(f'could not steer the pair at {first}')
+
+
+def tag_pressure():
+    source = Source(0x1024)
+    base = 0x00_2400_0000
+    reference = source.bytes(16384)
+    wanted = {}
+    copies = []
+    pairs = []
+
+    # In each round eleven hits, one every third beat, fill both lane queues and the dispatch register, and the
+    # last two wait in banks 30 and 31. Then 28 misses on banks 2 to 29, one a beat, keep 30 order tags out. A
+    # beat with samples on bytes 0 and 1, or 6 and 7, follows, the second a hit. With fewer than eight tags free
+    # it can issue only one lookup a cycle. A quiet stretch lets the lanes drain before the next round.
+    beat = 8
+    origin = 256
+    for first in (0, 6):
+        for index in range(11):
+            p = 16 * beat + 5
+            wanted[p] = 21 + index
+            copies.append((p - 31, 40, origin))
+            origin += 120
+            beat += 3
+        for bank in range(2, 30):
+            wanted[16 * beat + (bank * 7) % 16] = bank
+            beat += 1
+        beat += 2
+        copies.append((16 * beat + first - 30, 48, origin))
+        pairs.append(16 * beat + first)
+        origin += 120
+        beat += 70
+    data = steer_samples(source.bytes(16 * beat), wanted, 6, source.rng)
+    for first in pairs:
+        steer_pair(data, first, 6, source.rng)
+    for start, length, r in copies:
+        place(reference, r, data, start, length)
+
+    case = Case('tag_pressure', 'Two samples in one beat issued one a cycle while 30 order tags are out', '-',
+                job_packets(base, reference, data, min_match=32), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    steered = set(wanted) | {p + k for p in pairs for k in (0, 1)}
+    require([p for p, _ in model.sample_positions(data, 6)] == sorted(steered), 'samples not as steered')
+    require([(item.start, item.length) for item in job.ldm] == [(start, length) for start, length, _ in copies],
+            f'matches {job.ldm}')
+    case.params = {'noc_latency': 128}
+    return case
+
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -1361,6 +1464,8 @@ CASES = {
     'split_candidates': split_candidates,
     'reset_prefetch': reset_prefetch,
     'prefetch_slverr': prefetch_slverr,
+    'record_chain': record_chain,
+    'tag_pressure': tag_pressure,
 }
 
 
