@@ -53,7 +53,7 @@ signoff: final
 
 # Everything that CI runs, with a count at the end
 CI_CHECKS = model-test cases-check lookup-test xcheck signoff-function synth place layout-check signoff-early \
-	final eqcheck-final scan-sim slvt-check sensor-timing floorplan-check
+	final eqcheck-final eqcheck-final-mutants scan-sim slvt-check sensor-timing floorplan-check
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 
