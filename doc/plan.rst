@@ -215,8 +215,10 @@ gates and synchronizers are instantiated only through the wrappers
 Pipeline
 --------
 
-The path from a sampled position's last byte at the port to its checksum result is
-budgeted at 9 cycles against the limit of 11.
+The path from a sampled position's last byte at the port to its checksum result takes
+10 cycles for the first eight requests of a beat and 11 for the next eight, against the
+limit of 11. Each row below names the register that holds the beat, or its first
+requests, in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -244,29 +246,32 @@ budgeted at 9 cycles against the limit of 11.
      - Sample flags, bucket index and checksum of all 16 positions
      - West strip
    * - 6
-     - Up to eight requests registered, and passed through the crossbar into the
-       bank queues
-     - Row channel
+     - Sampler's current beat, pick of up to eight requests
+     - West strip
    * - 7
-     - Queue head issued, SRAM read at the edge
-     - Pair channel
+     - Request registers, crossbar select in front of each bank
+     - West strip to row channel
    * - 8
-     - Checksum compare of the four slots on the macro output, result registered
-       in the bank
-     - Pair channel
+     - Bank request register, SRAM read at the edge when the queue is empty
+     - Row channel
    * - 9
-     - Checksum result held in the bank
+     - Checksum compare of the four slots on the macro output
      - Pair channel
    * - 10
-     - Hit order registers which bank holds the oldest result
+     - Checksum result held in the bank
+     - Pair channel
+   * - 11 to 13
+     - Answer to the hit order's asked tag, through the pair, half-row and hit-order
+       registers
      - Table
-   * - 11
+   * - 14
      - Hit moved from the macro output into the dispatch register
      - Table to lane band
 
 A lane takes the dispatched sample in the cycle after it is loaded. The hit order
-handles one tag per two cycles (cycles 10 and 11), which is twice the 0.25 samples per
-cycle of the throughput target.
+retires at most one tag per cycle, four times the 0.25 samples per cycle of the
+throughput target. When the oldest tag's answer cannot be used in the cycle it arrives,
+the tag is asked again and its next answer comes 4 cycles later.
 
 **State loop.** With p the last position of one beat, the next beat's last hash is
 ``h(p+16) = (h(p) << 16) + S``, where
@@ -275,12 +280,23 @@ is ready from the prefix sums of cycle 3. The loop is therefore one 32-bit add, 
 only single-cycle loop in the hash. The position hashes ``h(p+j) = (h(p) << j) + S_j``
 use the prefix sums ``S_j`` of the same beat.
 
-**Eight requests per cycle.** The worst beat without a bank conflict has 16 sampled
-positions in 16 banks. With k requests per cycle its last request is registered in
-cycle ``5 + ceil(16/k)``, and its result reaches the hit order three cycles later
-through the result registers described below, in cycle ``9 + ceil(16/k)``. Eight per
-cycle gives 11, the limit, and four per cycle would give 13. Sixteen would give 10 but
-doubles the request crossbar, which is already the table's largest logic.
+**Eight requests per cycle.** The latency is bounded by a beat with all 16
+positions sampled in 16 different banks. With k requests per cycle its last request is in the
+request registers in cycle ``6 + ceil(16/k)``, and its checksum result is held in its
+bank three cycles later, in cycle ``9 + ceil(16/k)``. Eight per cycle gives 11, the
+limit, and four per cycle would give 13. Sixteen would give 10 but doubles the request
+crossbar, which is already the table's largest logic.
+
+No input data makes that beat. While a hash is below 2^26, the next one is at least
+twice it plus the smallest gear entry (0x7D1A6B), and 15 x 0x7D1A6B is above 2^26, so
+at ``rate_log`` 6 at most 4 consecutive positions are sampled. The lookup testbench
+therefore builds the beat at the hash output. It sends an insert job and then a match
+job of the same 48 bytes, and in both it replaces the hashes and sample flags of the
+third beat as it leaves the hash, with all 16 positions sampled in 16 different banks.
+It checks that every lookup of the match beat is a hit whose result is held in its bank
+within 11 cycles of the beat's acceptance at the port, and that every candidate reaches
+the dispatch. The hash has no data-dependent timing, so the beat keeps the latency of a
+real one.
 
 **Requests and bank room.** Each bank has its own request register with the
 crossbar's select in front of it, so the wire from the sampler across the field ends
@@ -316,9 +332,9 @@ tags and the bank queues must therefore never hold the workload's insert and mat
 The insert job shows this in ``insert_bytes_per_cycle``. In the match job every hold
 comes from hits that wait for a lane or the merger. On denser data the bound is the
 sampler's own rate. Over any run of beats the ingress loses one cycle for every sampler cycle that
-the stored beats need beyond the number of beats plus 3. A beat with 16 samples in 16
-banks needs 2 cycles, so a run of such beats halves the rate. A bank takes at most 2
-inserts in 7 cycles and 2 lookups in 15.
+the stored beats need beyond the number of beats plus 3. A beat with more than 8
+samples needs at least 2 cycles, so a run of such beats halves the rate. A bank takes
+at most 2 inserts in 7 cycles and 2 lookups in 15.
 
 **Bank read.** The read cycle spends 218 ps in the macro. The checksum compare sits
 on the macro's output, so the 128-bit bucket never crosses the macro field. The
@@ -391,7 +407,7 @@ accepted. With nothing in flight, as in the workload, it is 260 cycles:
        cycles later (cycles 11 to 266)
    * - 260
      - ``in_tready`` high, first data beat accepted. Its requests reach the bank
-       request registers in cycle 267, after every bank's last clear write.
+       request registers in cycle 268, after every bank's last clear write.
 
 Without ``clear`` the port opens in cycle 7, two cycles after the table part is
 written. Behind a busy job the table part waits for the previous job's last table
@@ -508,7 +524,7 @@ sizes are per lane.
    * - Lookup tags
      - 32
      - 8 requests per cycle times the 4 cycles from request register to result
-       (cycles 6 to 9), so a dense burst never waits for a tag.
+       (cycles 7 to 10), so a dense burst never waits for a tag.
    * - Hit reorder
      - 32 entries
      - One per tag. A result waits in its bank, and the entry holds what the hit
@@ -947,7 +963,7 @@ Targets and measurement
      - The sign-off run, and own script on its voltage file for the sensor pins
    * - Lookup latency at most 11 cycles
      - Unit testbench of the hash, sampler and table path, with a beat of 16
-       samples in 16 banks
+       samples in 16 banks built at the hash output
    * - Hash state loop of one cycle
      - Timing report of the state register
    * - No two rising edges of ``pm_clk`` closer than 16 ``clk`` cycles
