@@ -328,10 +328,12 @@ are not yet written.
    * - Nothing in flight, ``clear`` not set
      - 7 cycles
    * - Behind a busy job, ``clear`` set
-     - 260 + R cycles, where R is the cycle, counted from the config beat, in
-       which the previous job's last lookup leaves its bank or its last insert is
-       written, if that is later than cycle 0. Behind a match job whose hits the
-       lanes take at once this is about 274 cycles.
+     - 260 + R cycles, where R is the first cycle, counted from the config beat,
+       from which no bank holds a request or a result of the previous job, if that
+       is later than cycle 0. It is 277 cycles behind a match job whose last beat,
+       accepted in the cycle before the config beat, has one lookup and a lane
+       takes its hit at once. Every lookup still ahead of that one adds at least a
+       cycle.
 
 The latencies hold with ``in_tvalid`` high from the cycle ``in_tready`` rises.
 

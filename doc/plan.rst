@@ -384,6 +384,44 @@ the settings for each job in flight would cost more registers than the wait cost
 time. A second config beat waits at the head of the port register while the lane
 part of the first is still held.
 
+**Idle test.** The table part is written when the hash, the sampler and the banks
+have been seen idle in two cycles in a row. Their flags are registered once in the
+ingress. The banks' flag describes an earlier cycle than the others, so it also covers
+the requests on their way to the banks in between, and no request or result in transit
+is missed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Flag
+     - Seen by the ingress
+     - Low while
+   * - Hash
+     - 1 cycle late
+     - A beat is in any hash stage.
+   * - Sampler
+     - 1 cycle late
+     - A beat is in the ring, the current beat included, a request or job end
+       is on ``req_`` or ``smp_end_``, or an order tag is outstanding. A lookup's
+       tag is outstanding from its request until the cycle after the hit order
+       retires it.
+   * - Banks
+     - 4 cycles late
+     - A bank holds a queued request, a read in progress or a result, or a bank
+       request register holds a request. The flag passes a register beside each
+       bank pair, one for each half row and one in the table before the ingress
+       register. It is also low when ``req_`` carried a request in the cycle it
+       describes or in the 2 cycles after, which with the sampler's flag covers
+       every request on its way from the sampler to a bank.
+
+A lookup leaves its bank 4 cycles after the hit order retires it, and a hit that no lane
+can take stays in its bank. The banks' flag is low in both cases. When the test passes,
+every bank is therefore empty, and the first clear write reaches a bank 6 cycles after the
+table part is written. The ingress issues no beat while the config beat waits at the
+head, so nothing enters the hash during the test. Each bank asserts in simulation that
+a clear finds it empty.
+
 **Setup latency.** The setup latency of a job is counted from the cycle in which the
 config beat is accepted (cycle 0) to the cycle in which the job's first data beat is
 accepted. With nothing in flight, as in the workload, it is 260 cycles:
@@ -397,9 +435,8 @@ accepted. With nothing in flight, as in the workload, it is 260 cycles:
    * - 0
      - Config beat accepted, ``in_tready`` low from cycle 1
    * - 1 to 5
-     - Config beat at the head. The idle flags of the hash, the sampler and the
-       banks arrive a cycle late, so they are read after 3 cycles and must hold for
-       2 cycles in a row. The table part is written in cycle 5.
+     - Config beat at the head. The idle test is read in cycles 4 and 5, and the
+       table part is written in cycle 5.
    * - 6 to 8
      - Clear started and passed to the half-row registers
    * - 9 to 264
@@ -411,14 +448,16 @@ accepted. With nothing in flight, as in the workload, it is 260 cycles:
 
 Without ``clear`` the port opens in cycle 7, two cycles after the table part is
 written. Behind a busy job the table part waits for the previous job's last table
-access. If the last bank lets the previous job's last lookup or insert go in cycle R,
-the idle flags pass 5 registers and the table part is written in cycle R + 5 or in
-cycle 5, whichever is later, so the setup latency is 260 + max(0, R). Behind a match
-job whose hits the lanes take at once, the last lookup of its last beat (accepted in
-cycle -1) is taken in cycle 10 and leaves its bank in cycle 14, 2 cycles later for
-every tag still ahead of it in the hit order, which gives about 274 cycles. Where the
-lanes are full, a hit waits in its bank until a lane has room, and R grows by that wait. A match job
-that follows the config also waits in the port register for the lane part, which
+access. If R is the first cycle from which no bank holds a request or a result of the
+previous job, the ingress sees the banks idle from cycle R + 4, and the table part is
+written in cycle R + 5 or in cycle 5, whichever is later, so the setup latency is
+260 + max(0, R). Behind a match job whose hits the lanes take at once, the last lookup
+of its last beat (accepted in cycle -1) has its result in the bank in cycle 9. The hit
+order retires it in cycle 12, and the taken tag passes four registers to the bank,
+which lets the lookup go in cycle 16. R is then 17 and the setup latency 277 cycles. R
+is at least a cycle later for every tag still ahead of it in the hit order. Where the
+lanes are full, a hit waits in its bank until a lane has room, and R grows by that
+wait. A match job that follows the config also waits in the port register for the lane part, which
 takes 5 cycles after the previous match job has sent its last sequence and the lanes,
 the read master and the merger are idle, and 2 cycles more to reach the lanes.
 

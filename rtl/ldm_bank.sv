@@ -234,4 +234,15 @@ module ldm_bank
     end
   end
 
+  // Check that a clear starts on an empty bank
+  // The ingress starts a clear only when its idle test has seen every earlier request leave
+  // the bank. A request or held result left here would read or write a bucket after the clear.
+  always_ff @(posedge clk) begin
+    if (!rst && clear_hold_q && !clear_write_q) begin
+      assert (queue_count == 2'd0 && !in_valid && !second_q && !res_valid_q)
+      else $error("clear starts with %0d requests queued, %0b arriving, %0b held", queue_count,
+                  in_valid, res_valid_q);
+    end
+  end
+
 endmodule
