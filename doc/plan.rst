@@ -761,6 +761,10 @@ Changes after the freeze:
   a setup latency of 260 cycles, and the lookup latency stays at 11 cycles. Synthesized
   with the same tools, the netlist goes from 111,832 to 112,774 cells and from 26,312 to
   26,804 registers.
+- df7652e, clear assertion. Each bank now asserts in simulation that a clear finds it
+  empty, the property behind the idle test in *Jobs and settings*, which a review case
+  had questioned. It is a simulation check of the same form as the bank's queue
+  assertion, and synthesis was not run again for it.
 
 
 Floorplan
