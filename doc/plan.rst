@@ -215,8 +215,10 @@ gates and synchronizers are instantiated only through the wrappers
 Pipeline
 --------
 
-The path from a sampled position's last byte at the port to its checksum result is
-budgeted at 9 cycles against the limit of 11.
+The path from a sampled position's last byte at the port to its checksum result takes
+10 cycles for the first eight requests of a beat and 11 for the next eight, against the
+limit of 11. Each row below names the register that holds the beat, or its first
+requests, in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -244,29 +246,32 @@ budgeted at 9 cycles against the limit of 11.
      - Sample flags, bucket index and checksum of all 16 positions
      - West strip
    * - 6
-     - Up to eight requests registered, and passed through the crossbar into the
-       bank queues
-     - Row channel
+     - Sampler's current beat, pick of up to eight requests
+     - West strip
    * - 7
-     - Queue head issued, SRAM read at the edge
-     - Pair channel
+     - Request registers, crossbar select in front of each bank
+     - West strip to row channel
    * - 8
-     - Checksum compare of the four slots on the macro output, result registered
-       in the bank
-     - Pair channel
+     - Bank request register, SRAM read at the edge when the queue is empty
+     - Row channel
    * - 9
-     - Checksum result held in the bank
+     - Checksum compare of the four slots on the macro output
      - Pair channel
    * - 10
-     - Hit order registers which bank holds the oldest result
+     - Checksum result held in the bank
+     - Pair channel
+   * - 11 to 13
+     - Answer to the hit order's asked tag, through the pair, half-row and hit-order
+       registers
      - Table
-   * - 11
+   * - 14
      - Hit moved from the macro output into the dispatch register
      - Table to lane band
 
 A lane takes the dispatched sample in the cycle after it is loaded. The hit order
-handles one tag per two cycles (cycles 10 and 11), which is twice the 0.25 samples per
-cycle of the throughput target.
+retires at most one tag per cycle, four times the 0.25 samples per cycle of the
+throughput target. When the oldest tag's answer cannot be used in the cycle it arrives,
+the tag is asked again and its next answer comes 4 cycles later.
 
 **State loop.** With p the last position of one beat, the next beat's last hash is
 ``h(p+16) = (h(p) << 16) + S``, where
@@ -275,12 +280,23 @@ is ready from the prefix sums of cycle 3. The loop is therefore one 32-bit add, 
 only single-cycle loop in the hash. The position hashes ``h(p+j) = (h(p) << j) + S_j``
 use the prefix sums ``S_j`` of the same beat.
 
-**Eight requests per cycle.** The worst beat without a bank conflict has 16 sampled
-positions in 16 banks. With k requests per cycle its last request is registered in
-cycle ``5 + ceil(16/k)``, and its result reaches the hit order three cycles later
-through the result registers described below, in cycle ``9 + ceil(16/k)``. Eight per
-cycle gives 11, the limit, and four per cycle would give 13. Sixteen would give 10 but
-doubles the request crossbar, which is already the table's largest logic.
+**Eight requests per cycle.** The latency is bounded by a beat with all 16
+positions sampled in 16 different banks. With k requests per cycle its last request is in the
+request registers in cycle ``6 + ceil(16/k)``, and its checksum result is held in its
+bank three cycles later, in cycle ``9 + ceil(16/k)``. Eight per cycle gives 11, the
+limit, and four per cycle would give 13. Sixteen would give 10 but doubles the request
+crossbar, which is already the table's largest logic.
+
+No input data makes that beat. While a hash is below 2^26, the next one is at least
+twice it plus the smallest gear entry (0x7D1A6B), and 15 x 0x7D1A6B is above 2^26, so
+at ``rate_log`` 6 at most 4 consecutive positions are sampled. The lookup testbench
+therefore builds the beat at the hash output. It sends an insert job and then a match
+job of the same 48 bytes, and in both it replaces the hashes and sample flags of the
+third beat as it leaves the hash, with all 16 positions sampled in 16 different banks.
+It checks that every lookup of the match beat is a hit whose result is held in its bank
+within 11 cycles of the beat's acceptance at the port, and that every candidate reaches
+the dispatch. The hash has no data-dependent timing, so the beat keeps the latency of a
+real one.
 
 **Requests and bank room.** Each bank has its own request register with the
 crossbar's select in front of it, so the wire from the sampler across the field ends
@@ -316,9 +332,9 @@ tags and the bank queues must therefore never hold the workload's insert and mat
 The insert job shows this in ``insert_bytes_per_cycle``. In the match job every hold
 comes from hits that wait for a lane or the merger. On denser data the bound is the
 sampler's own rate. Over any run of beats the ingress loses one cycle for every sampler cycle that
-the stored beats need beyond the number of beats plus 3. A beat with 16 samples in 16
-banks needs 2 cycles, so a run of such beats halves the rate. A bank takes at most 2
-inserts in 7 cycles and 2 lookups in 15.
+the stored beats need beyond the number of beats plus 3. A beat with more than 8
+samples needs at least 2 cycles, so a run of such beats halves the rate. A bank takes
+at most 2 inserts in 7 cycles and 2 lookups in 15.
 
 **Bank read.** The read cycle spends 218 ps in the macro. The checksum compare sits
 on the macro's output, so the 128-bit bucket never crosses the macro field. The
@@ -368,6 +384,44 @@ the settings for each job in flight would cost more registers than the wait cost
 time. A second config beat waits at the head of the port register while the lane
 part of the first is still held.
 
+**Idle test.** The table part is written when the hash, the sampler and the banks
+have been seen idle in two cycles in a row. Their flags are registered once in the
+ingress. The banks' flag describes an earlier cycle than the others, so it also covers
+the requests on their way to the banks in between, and no request or result in transit
+is missed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Flag
+     - Seen by the ingress
+     - Low while
+   * - Hash
+     - 1 cycle late
+     - A beat is in any hash stage.
+   * - Sampler
+     - 1 cycle late
+     - A beat is in the ring, the current beat included, a request or job end
+       is on ``req_`` or ``smp_end_``, or an order tag is outstanding. A lookup's
+       tag is outstanding from its request until the cycle after the hit order
+       retires it.
+   * - Banks
+     - 4 cycles late
+     - A bank holds a queued request, a read in progress or a result, or a bank
+       request register holds a request. The flag passes a register beside each
+       bank pair, one for each half row and one in the table before the ingress
+       register. It is also low when ``req_`` carried a request in the cycle it
+       describes or in the 2 cycles after, which with the sampler's flag covers
+       every request on its way from the sampler to a bank.
+
+A lookup leaves its bank 4 cycles after the hit order retires it, and a hit that no lane
+can take stays in its bank. The banks' flag is low in both cases. When the test passes,
+every bank is therefore empty, and the first clear write reaches a bank 6 cycles after the
+table part is written. The ingress issues no beat while the config beat waits at the
+head, so nothing enters the hash during the test. Each bank asserts in simulation that
+a clear finds it empty.
+
 **Setup latency.** The setup latency of a job is counted from the cycle in which the
 config beat is accepted (cycle 0) to the cycle in which the job's first data beat is
 accepted. With nothing in flight, as in the workload, it is 260 cycles:
@@ -381,9 +435,8 @@ accepted. With nothing in flight, as in the workload, it is 260 cycles:
    * - 0
      - Config beat accepted, ``in_tready`` low from cycle 1
    * - 1 to 5
-     - Config beat at the head. The idle flags of the hash, the sampler and the
-       banks arrive a cycle late, so they are read after 3 cycles and must hold for
-       2 cycles in a row. The table part is written in cycle 5.
+     - Config beat at the head. The idle test is read in cycles 4 and 5, and the
+       table part is written in cycle 5.
    * - 6 to 8
      - Clear started and passed to the half-row registers
    * - 9 to 264
@@ -391,18 +444,20 @@ accepted. With nothing in flight, as in the workload, it is 260 cycles:
        cycles later (cycles 11 to 266)
    * - 260
      - ``in_tready`` high, first data beat accepted. Its requests reach the bank
-       request registers in cycle 267, after every bank's last clear write.
+       request registers in cycle 268, after every bank's last clear write.
 
 Without ``clear`` the port opens in cycle 7, two cycles after the table part is
 written. Behind a busy job the table part waits for the previous job's last table
-access. If the last bank lets the previous job's last lookup or insert go in cycle R,
-the idle flags pass 5 registers and the table part is written in cycle R + 5 or in
-cycle 5, whichever is later, so the setup latency is 260 + max(0, R). Behind a match
-job whose hits the lanes take at once, the last lookup of its last beat (accepted in
-cycle -1) is taken in cycle 10 and leaves its bank in cycle 14, 2 cycles later for
-every tag still ahead of it in the hit order, which gives about 274 cycles. Where the
-lanes are full, a hit waits in its bank until a lane has room, and R grows by that wait. A match job
-that follows the config also waits in the port register for the lane part, which
+access. If R is the first cycle from which no bank holds a request or a result of the
+previous job, the ingress sees the banks idle from cycle R + 4, and the table part is
+written in cycle R + 5 or in cycle 5, whichever is later, so the setup latency is
+260 + max(0, R). Behind a match job whose hits the lanes take at once, the last lookup
+of its last beat (accepted in cycle -1) has its result in the bank in cycle 9. The hit
+order retires it in cycle 12, and the taken tag passes four registers to the bank,
+which lets the lookup go in cycle 16. R is then 17 and the setup latency 277 cycles. R
+is at least a cycle later for every tag still ahead of it in the hit order. Where the
+lanes are full, a hit waits in its bank until a lane has room, and R grows by that
+wait. A match job that follows the config also waits in the port register for the lane part, which
 takes 5 cycles after the previous match job has sent its last sequence and the lanes,
 the read master and the merger are idle, and 2 cycles more to reach the lanes.
 
@@ -508,7 +563,7 @@ sizes are per lane.
    * - Lookup tags
      - 32
      - 8 requests per cycle times the 4 cycles from request register to result
-       (cycles 6 to 9), so a dense burst never waits for a tag.
+       (cycles 7 to 10), so a dense burst never waits for a tag.
    * - Hit reorder
      - 32 entries
      - One per tag. A result waits in its bank, and the entry holds what the hit
@@ -706,6 +761,10 @@ Changes after the freeze:
   a setup latency of 260 cycles, and the lookup latency stays at 11 cycles. Synthesized
   with the same tools, the netlist goes from 111,832 to 112,774 cells and from 26,312 to
   26,804 registers.
+- df7652e, clear assertion. Each bank now asserts in simulation that a clear finds it
+  empty, the property behind the idle test in *Jobs and settings*, which a review case
+  had questioned. It is a simulation check of the same form as the bank's queue
+  assertion, and synthesis was not run again for it.
 
 
 Floorplan
@@ -947,7 +1006,7 @@ Targets and measurement
      - The sign-off run, and own script on its voltage file for the sensor pins
    * - Lookup latency at most 11 cycles
      - Unit testbench of the hash, sampler and table path, with a beat of 16
-       samples in 16 banks
+       samples in 16 banks built at the hash output
    * - Hash state loop of one cycle
      - Timing report of the state register
    * - No two rising edges of ``pm_clk`` closer than 16 ``clk`` cycles
