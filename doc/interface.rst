@@ -575,7 +575,9 @@ resets the whole block.
 Within 8 cycles after ``rst_n`` falls, ``in_tready``, ``sw_tready``,
 ``m_axi_rready``, ``seq_tvalid`` and ``m_axi_arvalid`` are low, and they stay low
 for the rest of the reset. A transfer that completes in those first cycles is lost
-with the reset. During the reset the sensor clock gate is closed, so ``pm_clk``
+with the reset. Because ``seq_tvalid`` and ``m_axi_arvalid`` can fall there without a
+handshake, the entropy coder's input and the NoC port must be reset together with the
+block, as AXI requires of the two ends of a channel. During the reset the sensor clock gate is closed, so ``pm_clk``
 stops low and never runs at the ``clk`` rate, and the ``pm_`` outputs keep their
 values.
 
