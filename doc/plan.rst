@@ -34,20 +34,26 @@ leave and return on the north edge.
    four checksums beside the macro. An insert writes the shifted bucket back. A
    lookup's result, hit or miss, stays in its bank until the hit order retires the
    lookup's tag, and the bank serves nothing else meanwhile.
-5. The hit order steps through the tags in sample order. It drops a miss, and it
-   moves a hit from its bank's macro output into the dispatch register, from which
-   the lowest lane with room takes it. It also holds the ingress while the oldest
-   sample not yet taken by a lane is about to lose its backward window from the
-   lanes' target history (``ord_hold``).
-6. A lane queues up to four samples and works on one of them at a time, in order.
-   Every candidate of the sample under work fetches its own reference lines into the
-   lane's line buffer and is extended backward and forward against the lane's target
-   history. The lane reports the sample's winner, or that it had none.
-7. The merger decides the samples in order, merges the accepted matches with the
-   short-window records and sends one sequence per beat. It also sends the lanes a
-   frontier, and a lane drops any of its samples whose position lies before it. When
-   the oldest sample has a sure end, the merger keeps that sample in a register of
-   its own and retires the samples behind it whose positions lie below its sure end.
+5. The hit order steps through the tags in sample order. It drops a
+   miss, and it moves a hit from its bank's macro output into the dispatch register.
+   A hit with one or two candidates goes whole to one lane, and a hit with three or
+   four is split, its two lowest slots to one lane and the others to the other lane.
+   It also holds the ingress while the oldest sample not yet taken by a lane is about
+   to lose its backward window from the lanes' target history (``ord_hold``).
+6. A lane queues up to 12 samples and works on one of them at a time, in order. As
+   soon as a sample is queued, the lane reads ahead the opening lines of its
+   candidates (the backward window and the first forward lines) into opening slots of
+   its line buffer, while the sample under work streams. A candidate whose offset
+   equals that of the running extension reads nothing and rides along with it. Each
+   candidate is extended backward and forward against the lane's target history, and
+   the lane reports the best of its candidates of the sample, or that it had none.
+7. The merger decides the samples in order. For a split sample it takes both lanes'
+   results and chooses the winner between them. It merges the accepted matches with
+   the short-window records and sends one sequence per beat. It also sends the lanes
+   a frontier, and a lane drops any of its samples whose position lies before it.
+   When the oldest sample has a sure end, the merger keeps that sample in a register
+   of its own and retires the samples behind it whose positions lie below its sure
+   end.
 
 
 Function rules
@@ -182,17 +188,18 @@ Units
      - 12,000
    * - Match lane (x2)
      - ``ldm_lane``
-     - Four-entry sample queue, line fetch, line buffer, target history, backward
-       and forward extension, sure end, lane hold
-     - 2 x 7,000
+     - Twelve-entry compact sample queue, opening reads, line fetch, line buffer,
+       target history, backward and forward extension with ride-along, sure end,
+       lane hold
+     - 2 x 13,500
    * - Read master
      - ``ldm_axi_read``
      - AXI4 read address arbitration, read data routing by ID, discard window
      - 2,500
    * - Merger
      - ``ldm_merger``
-     - Order FIFO, kept sure sample, LDM selection, merge with records, sequence
-       formation, frontier
+     - Order FIFO, winner of split samples, kept sure sample, LDM selection, merge
+       with records, sequence formation, frontier
      - 5,000
    * - Sensor controller
      - ``ldm_sensor_ctrl``
@@ -204,7 +211,7 @@ Units
        sensor reset
      - 500
 
-The estimates add up to about 80,000 cells at four lanes and 65,500 at two, before
+The estimates add up to about 105,500 cells at four lanes and 78,500 at two, before
 scan. The synthesized counts are given in *Size and trial synthesis*. SRAMs, clock
 gates and synchronizers are instantiated only through the wrappers
 ``ldm_sram_256x128``, ``ldm_sram_64x256``, ``ldm_clock_gate`` and ``ldm_sync``.
@@ -333,7 +340,8 @@ Memories
      - ``fakeram7_64x256``
      - 2 per lane
      - 33.25 x 46.8
-     - 64 lines of 64 bytes, low and high 32 bytes
+     - 64 lines of 64 bytes, even line slots in one macro and odd ones in the
+       other, two words per line
 
 At two lanes that is 32 + 4 = 36 ``fakeram_256x128`` and 4 ``fakeram7_64x256``, or
 40 macros. Their area is 36 x 1,404.5 + 4 x 1,556.1 = 56,786 um2, and with the
@@ -356,15 +364,86 @@ or the reference's ends. A lane issues a read only when its line buffer has room
 the whole burst, so ``m_axi_rready`` is held high. The read port carries at most one
 line per cycle.
 
-The candidates of the sample under work share the lane's 64 lines. A candidate reads
-ahead by 24 lines at first, which covers the backward window and most short matches
-in one NoC round trip, and its read-ahead grows by one line for every line it
-consumes, up to its share of the buffer. Inside a long match the oldest sample's
-winning candidate streams at 16 bytes per cycle, one line every four cycles, which
-needs 32 lines in flight at a 128-cycle read latency. The later samples are dropped
-as its sure end passes them. Because a lane works on one sample at a time, the reads
-in flight at any moment belong to at most two samples, and the number of reads that
-each lane keeps in flight sets the match rate that the block reaches.
+**Reservation.** A line is reserved from its read's issue until its last compare. At
+the workload's 128-cycle latency, with 2 cycles from the fetch to the port and 2 from
+the port to the line's valid flag, that is about 132 cycles. A candidate that streams
+at 16 bytes per cycle consumes a line every 4 cycles, so it needs 132 / 4 = 33 lines
+reserved at any time. Everything that the line buffer allows below follows from that
+figure.
+
+**Line buffer.** Each lane has 64 line slots in its two ``fakeram7_64x256`` macros.
+Even slots are in one macro and odd slots in the other, and a line takes two words of
+its macro. A burst's beats fill consecutive slots, so they alternate between the
+macros, and each 2-cycle line write takes only its own macro. A streaming candidate
+reads each 32-byte word of the reference once and keeps the previous word in a
+register, so it needs one word read every two beats. A fill and a compare read meet in
+one macro only when the compare's next word lies in the macro that a beat is being
+written into. The write goes first and the compare waits one cycle, because
+``m_axi_rready`` is never lowered.
+
+The 64 slots are split as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Lane state
+     - Slots
+     - Use
+   * - One streaming candidate
+     - 40
+     - A ring for the candidates of the sample under work. 33 lines in flight, one
+       4-line group under comparison and 3 lines of burst alignment. A candidate
+       alone can reach 40 x 64 / 132 = 19.4 bytes per cycle, so the ring never
+       limits it.
+   * -
+     - 24
+     - Three opening slots of 8 lines for the candidates of waiting samples.
+   * - Two streaming candidates
+     - 2 x 32
+     - Each candidate reaches 32 x 64 / 132 = 15.5 bytes per cycle. No opening slot
+       is free.
+
+**Opening reads.** An opening slot holds the 8 lines from the line of ``r - 255``
+(or of reference position 0). That covers the backward window and at least 193 bytes
+from r, which reaches the sure end ``t + 31 + min_match`` for every ``min_match`` up
+to 162 (64 on the workload). The slots are given to the candidates of the waiting
+samples in sample order, and a candidate that gets none reads its opening when its
+sample starts. When a sample starts, the ring takes over each candidate's lines past
+its opening, and the opening slot is free once the candidate has passed it. A waiting
+sample that is dropped frees its slots at once, and the beats of its outstanding
+bursts are discarded as they arrive. A sample whose opening has landed reaches its
+sure end or its end within its backward window and 6 beats of compare, about 25
+cycles instead of about 160. The continuation of a long match is still read when its
+sample starts, so its stream waits once for the read latency after the opening.
+
+**Ride-along.** A candidate whose offset ``r - t`` equals the offset of a candidate
+of the sample under work in the same lane reads nothing. The stream keeps going along
+that offset past its mismatch while such a candidate waits, and it records the last
+mismatch position. The waiting candidate's backward part ends at that mismatch (or at
+255 bytes, t or r), and its forward part at the next mismatch of the stream. A stream
+passes a mismatch only while no earlier sample has work pending in its lane, because
+such work can hold the ingress behind bytes that the stream needs (see *Progress and
+deadlock*). Otherwise the stream ends at the mismatch, and the waiting candidate reads
+its own opening.
+
+**Spreading.** A sample with three or four candidates is split over both lanes. Its
+two lowest slots go to one lane and the others to the other lane. Each lane reports
+the best of its candidates by the winner rule, with the slot number, and the merger
+chooses between the two halves by the same rule. A lane streams at most two
+candidates at a time.
+
+**Four-copy bound.** When every sample has four candidates, each lane streams two at
+32 lines each, so a lane compares at 32 x 64 / 132 = 15.5 bytes per cycle and no
+opening slot is free. The ring is the limit. The read port is not, since two lanes
+with two streams each read 4 x 16 = 64 bytes per cycle, which is one line per cycle.
+The macros are not either, since two streams need 2 x 0.5 word writes and 2 x 0.5
+word reads per cycle, which is both macros' whole access. A stream that compares
+0.5 bytes per cycle slower than the ingress grows the lanes' lag by 1 cycle every 32,
+and every match of such samples adds one read latency to it, because its opening
+cannot be read ahead. The ingress follows the lanes once that lag no longer fits the
+queues (see *Queue and buffer sizes*), so the bound of the bench case
+``four_copies`` is 15.5 bytes per cycle.
 
 
 Queue and buffer sizes
@@ -405,39 +484,69 @@ sizes are per lane.
      - One per tag. A result waits in its bank, and the entry holds what the hit
        order needs to retire it in order.
    * - Lane sample queue
-     - 4 samples
-     - The sample under work and three behind it. A full queue stops the
-       dispatch, and the tags and then the ingress wait behind it, which costs
-       throughput but does not change the output. Four places met the lane's
-       cell budget.
+     - 12 samples
+     - A hit is held from its dispatch until the frontier passes it or the merger
+       takes its result. The lag to design for runs from a sample's last byte at
+       the port to its sure end at the merger, for a sample that starts on an idle
+       lane: 11 cycles of lookup, 2 of dispatch, 132 of reservation, 5 of compare
+       pipeline, 17 beats of backward window, 6 beats forward to
+       ``p + min_match`` and 4 cycles back to the lanes' drop, 177 cycles, or
+       about 200 with ``min_match`` 255. At 0.25 samples per cycle 50 samples
+       arrive in that time, and inside a long match that backlog stays as long as
+       the match streams. The 32 tags, the dispatch register and 2 x 12 lane
+       places hold 57.
+   * - Lane queue entry
+     - 80 bits
+     - t (24), job (2), two reference positions (2 x 21) with their slot numbers
+       (2 x 2) and valid flags (2), state (4 bits: valid, opening landed, resolved,
+       result kind, 2). A lane never holds more than two candidates of a sample, so
+       two positions suffice. The beats of t and of its backward window are formed
+       from t and the job's first beat, which the lane keeps once per job, and the
+       result (start, end, reference start) overwrites the positions in place.
+   * - Opening slots
+     - 3 x 8 lines
+     - See *Reference reads*. Three slots cover the first three waiting
+       candidates, which is what the ring of one stream leaves free. Samples
+       further back read their opening when they start.
    * - Merger order FIFO
-     - 2 entries
-     - Plus the kept sample's register and one result buffer per lane. Entries
-       behind a kept sample leave at one per cycle, so the FIFO only has to
-       cover the register delay of the order path.
+     - 28 entries
+     - One entry per sample taken by a lane and not yet decided, 2 x 12, and one
+       for the dispatch register, plus the arrival register and the 2 cycles of
+       grant delay. Entries behind a kept sample leave at one per cycle.
+   * - Merger result buffers
+     - 1 per lane
+     - A split sample waits in both until the second half arrives.
    * - Line buffer
      - 64 lines
-     - A candidate streaming at 16 bytes per cycle uses 0.25 lines per cycle, so
-       32 lines are in flight over 128 cycles. Another 32 hold the lines under
-       comparison and those landing, 4 KB in all, which is two 64 x 256 macros.
+     - 40 for the ring of one stream and 24 for the opening slots, or 2 x 32 for
+       two streams, see *Reference reads*. 4 KB in all, which is two 64 x 256
+       macros.
    * - Target history
      - 8 KB (512 beats)
-     - A sample is decided about 150 cycles after its last byte entered (the
-       pipeline, the dispatch and one read), and its backward window reaches 286
-       bytes before p. The extension runs at the ingress rate and cannot catch up,
-       so a lane needs 150 x 16 + 286 = about 2.7 KB behind the ingress. 8 KB keeps
-       reads of up to about 460 cycles from holding the ingress.
+     - A sample's compare reaches the history about 72 cycles plus the read
+       latency after its last byte entered (the lag above without the read), and
+       its backward window reaches 286 bytes before p. At 128-cycle reads a lane
+       needs 200 x 16 + 286 = about 3.5 KB behind the ingress. 8 KB is 512 beats,
+       and (8,192 - 286) / 16 - 72 = 422, so reads of up to about 420 cycles never
+       hold the ingress.
    * - History guard
-     - 6 beats
-     - A lane raises ``lane_hold`` when the newest match beat it has counted is 506
-       beats past the oldest beat it still has to read. The hit order raises
-       ``ord_hold`` at the same distance for the backward window of the oldest
-       sample not yet taken by a lane. The hold sources, the hold register and the
-       ingress register let at most 6 more beats in, so no needed beat is
-       overwritten in the 512-beat history.
+     - 7 beats (lane), 6 (hit order)
+     - A lane raises ``lane_hold`` when the newest match beat it has counted is 505
+       beats past the oldest beat it still has to read. Its sources are the front
+       of the sample under work, which a riding candidate shares, the backward
+       window start of its oldest waiting sample, whether that sample's opening has
+       landed or not, and the sample offered to it in the dispatch register. A
+       split sample counts in both lanes. The sources, the distance halves and the
+       hold are registered, and the ingress register and the beats in flight let
+       at most 7 more beats in. The hit order raises ``ord_hold`` at 506 for the
+       backward window of the oldest sample not yet taken by a lane, with one
+       register fewer. So no needed beat is overwritten in the 512-beat history.
 
 At the slowest allowed NoC (1,024 cycles) the history and the lane queues hold the
-ingress, so throughput falls, but the output does not change.
+ingress, so throughput falls, but the output does not change. The lanes' queues and
+opening slots cost about 2 x 12 x 80 registers and their control. They are paid for
+by lane registers that serve no function, such as the second copy of the
+configuration and the per-entry beat numbers that t and the job's first beat give.
 
 
 Progress and deadlock
@@ -450,11 +559,18 @@ progress.
   sample order, so the oldest sample is never behind a later one in a bank.
 * Results are retired by tag and dispatched in sample order, and each lane serves
   its queue in order. The oldest undecided sample is therefore at the head of its
-  lane, and its candidates share the lane's whole line buffer.
+  lane, or of both lanes when it is split. Its candidates read into the ring, so it
+  never waits for an opening slot, and the opening reads of later samples only use
+  slots that the ring leaves free.
 * Its reads return within 1,024 cycles (an integration requirement on the NoC).
 * The bytes of its backward window and of its running forward comparison are behind
   the ingress. A lane holds the ingress only for the oldest target byte that it
   still has to read, so that hold always releases.
+* A stream passes a mismatch for a riding candidate only while no earlier sample has
+  work pending in its lane. The rider's sample is then the oldest with work in the
+  lane, and the stream's bytes are those it would read itself. Without the rule a
+  stream could run up to the hold that an earlier sample's backward window sets,
+  while that sample waits for the stream to end.
 * ``ord_hold`` waits for a lane to take the oldest undispatched sample. Every sample
   ahead of it in the lanes is older, so each of them either needs only bytes already
   issued or lies below the frontier of a kept sample and is dropped, and a lane
@@ -467,10 +583,10 @@ progress.
 The limit is the window before a sure end is known. The oldest sample needs target
 bytes up to ``p + min_match``, and every sample looked up between p and that point,
 hit or miss, plus the pipeline lag of 11 cycles (176 bytes), must fit between the
-ingress and the lanes. That space is 32 tags, the dispatch register, 4 samples in each
-of the two lanes, and 10 beats (160 bytes) in the sampler and the hash. At
-``min_match`` 255 the window is 431 bytes, so about 41 samples within the remaining
-287 bytes, one every 7 positions or about 9 times the densest sampling rate, would
+ingress and the lanes. That space is 32 tags, the dispatch register, 12 samples in
+each of the two lanes, and 10 beats (160 bytes) in the sampler and the hash. At
+``min_match`` 255 the window is 431 bytes, so about 57 samples within the remaining
+287 bytes, one every 5 positions or about 13 times the densest sampling rate, would
 hold the ingress while the oldest sample still waits for bytes behind the hold, and
 the block would stop. Ordinary data stays far below that density, but data built to
 sample densely can reach it. This is a listed weakness of the design.
