@@ -3,7 +3,7 @@ module ldm_lane
   import ldm_pkg::*;
 #(
   parameter int LANE = 0,
-  parameter int QDEPTH = 4
+  parameter int QDEPTH = LANE_QUEUE
 ) (
   input  logic                clk,
   input  logic                rst,

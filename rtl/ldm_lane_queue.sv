@@ -2,7 +2,7 @@
 module ldm_lane_queue
   import ldm_pkg::*;
 #(
-  parameter int DEPTH = 4,
+  parameter int DEPTH = 12,
   parameter int IDX_W = $clog2(DEPTH),
   parameter int HB_W = 12
 ) (
@@ -66,9 +66,8 @@ module ldm_lane_queue
   logic               resolved [DEPTH];
   logic [1:0]         kind [DEPTH];
   logic [POS_W-1:0]   t [DEPTH];
-  logic [POS_W-1:0]   pos [DEPTH];
-  logic [HB_W-1:0]    beat0 [DEPTH];
   logic [HB_W-1:0]    window [DEPTH];
+  logic [HB_W-1:0]    job_beat0 [4];
   logic [1:0]         job [DEPTH];
   logic [4*REF_W-1:0] payload [DEPTH];
   logic [3:0]         mask [DEPTH];
@@ -76,6 +75,17 @@ module ldm_lane_queue
   logic [IDX_W-1:0]   head;
   logic [IDX_W-1:0]   tail;
   logic [IDX_W:0]     count;
+  logic [IDX_W:0]     count_next;
+
+  // step an index around the queue
+  function automatic logic [IDX_W-1:0] step(input logic [IDX_W-1:0] index, input int unsigned distance);
+    logic [IDX_W:0] sum;
+    sum = (IDX_W+1)'(index) + (IDX_W+1)'(distance);
+    if (sum >= (IDX_W+1)'(DEPTH)) begin
+      sum = sum - (IDX_W+1)'(DEPTH);
+    end
+    return sum[IDX_W-1:0];
+  endfunction
 
   logic push;
   logic pop;
@@ -89,32 +99,41 @@ module ldm_lane_queue
   // lane's sure end, because the merger may have raised it from that very sample. Any other
   // frontier lies behind an older sample's certain match, so a long sure sample below it is
   // dropped too and frees the lane.
-  // Each entry's sample position is compared with the frontier as it arrives, in two halves
-  // whose results are registered, so no wide compare lies on the paths from the drop. An entry
-  // written in that cycle is compared in the next.
+  // The frontier is first taken as a window start (frontier - 31) in a register. Each entry's t
+  // is then compared with it in two halves whose results are registered, so no wide compare
+  // lies on the paths from the drop. An entry written in that cycle is compared in the next.
   localparam int HALF = POS_W / 2;
 
-  logic [DEPTH-1:0] near;
-  logic [DEPTH-1:0] high_below;
-  logic [DEPTH-1:0] high_equal;
-  logic [DEPTH-1:0] low_below;
-  logic             behind_own;
-  logic [DEPTH-1:0] drop;
+  logic               edge_valid;
+  logic [POS_W-1:0]   edge_t;
+  logic [1:0]         edge_job;
+  logic               edge_own;
+  logic [DEPTH-1:0]   near;
+  logic [DEPTH-1:0]   high_below;
+  logic [DEPTH-1:0]   high_equal;
+  logic [DEPTH-1:0]   low_below;
+  logic               behind_own;
+  logic [DEPTH-1:0]   drop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      edge_valid <= 1'b0;
       near <= '0;
     end else begin
+      edge_valid <= frontier_valid && frontier >= POS_W'(31);
       for (int e = 0; e < DEPTH; e++) begin
-        near[e] <= frontier_valid && job[e] == frontier_job && !(push && tail == IDX_W'(e));
+        near[e] <= edge_valid && job[e] == edge_job && !(push && tail == IDX_W'(e));
       end
     end
+    edge_t <= frontier - POS_W'(31);
+    edge_job <= frontier_job;
+    edge_own <= frontier_own;
     for (int e = 0; e < DEPTH; e++) begin
-      high_below[e] <= pos[e][POS_W-1:HALF] < frontier[POS_W-1:HALF];
-      high_equal[e] <= pos[e][POS_W-1:HALF] == frontier[POS_W-1:HALF];
-      low_below[e] <= pos[e][HALF-1:0] < frontier[HALF-1:0];
+      high_below[e] <= t[e][POS_W-1:HALF] < edge_t[POS_W-1:HALF];
+      high_equal[e] <= t[e][POS_W-1:HALF] == edge_t[POS_W-1:HALF];
+      low_below[e] <= t[e][HALF-1:0] < edge_t[HALF-1:0];
     end
-    behind_own <= frontier_own;
+    behind_own <= edge_own;
   end
 
   always_comb begin
@@ -142,17 +161,17 @@ module ldm_lane_queue
     svc = head;
     next_found = 1'b0;
     next = head;
-    for (int step = DEPTH - 1; step >= 0; step--) begin
+    for (int distance = DEPTH - 1; distance >= 0; distance--) begin
       logic [IDX_W-1:0] e;
-      e = head + IDX_W'(step);
+      e = step(head, distance);
       if (valid[e] && !resolved[e]) begin
         svc_found = 1'b1;
         svc = e;
       end
     end
-    for (int step = DEPTH - 1; step >= 0; step--) begin
+    for (int distance = DEPTH - 1; distance >= 0; distance--) begin
       logic [IDX_W-1:0] e;
-      e = head + IDX_W'(step);
+      e = step(head, distance);
       if (valid[e] && !resolved[e] && !(act_valid && scan_running && e == act_idx)) begin
         next_found = 1'b1;
         next = e;
@@ -188,7 +207,7 @@ module ldm_lane_queue
   end
 
   assign act_t = t[act_idx];
-  assign act_beat0 = beat0[act_idx];
+  assign act_beat0 = job_beat0[job[act_idx]];
   assign act_job = job[act_idx];
   assign act_ref = payload[act_idx];
   assign act_mask = mask[act_idx];
@@ -219,25 +238,35 @@ module ldm_lane_queue
       end
       if (pop) begin
         valid[head] <= 1'b0;
-        head <= head + IDX_W'(1);
+        head <= step(head, 1);
       end
       if (push) begin
         valid[tail] <= 1'b1;
         resolved[tail] <= 1'b0;
         kind[tail] <= 2'd0;
         t[tail] <= dsp_t;
-        pos[tail] <= dsp_t + POS_W'(31);
-        beat0[tail] <= dsp_beat0;
         window[tail] <= dsp_window;
         job[tail] <= dsp_job;
         payload[tail] <= dsp_ref;
         mask[tail] <= dsp_mask;
-        tail <= tail + IDX_W'(1);
+        tail <= step(tail, 1);
       end
-      count <= count + (push ? (IDX_W+1)'(1) : '0) - (pop ? (IDX_W+1)'(1) : '0);
-      dsp_ready <= (count + (push ? (IDX_W+1)'(1) : '0) - (pop ? (IDX_W+1)'(1) : '0)) < (IDX_W+1)'(DEPTH);
+      count <= count_next;
+      dsp_ready <= count_next < (IDX_W+1)'(DEPTH - 1);
     end
   end
+
+  // The first beat of a job is the same for all its samples, and a job number is not used
+  // again while the lane holds samples of its earlier job.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      job_beat0[dsp_job] <= dsp_beat0;
+    end
+  end
+
+  // Ready keeps one place spare, so that the dispatch can offer the next sample in the cycle
+  // the lane takes one.
+  assign count_next = count + (push ? (IDX_W+1)'(1) : '0) - (pop ? (IDX_W+1)'(1) : '0);
 
   // result of the oldest entry
   assign res_valid = valid[head] && resolved[head];
