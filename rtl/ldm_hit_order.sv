@@ -289,9 +289,10 @@ module ldm_hit_order
   assign head_len = job_len_q[head_job];
 
   // pick the lowest ready lane
-  // A lane's ready keeps a place spare, so a lane that takes the dispatch register in this
-  // cycle can be offered the next sample at once.
-  assign lane_free = dsp_ready;
+  // A lane taking the dispatch register in this cycle still shows its old ready, so it is
+  // skipped. Offering it the next sample could leave that sample waiting on a full lane
+  // whose oldest sample waits for the ingress.
+  assign lane_free = dsp_ready & ~dsp_valid_q;
 
   always_comb begin
     lane_pick = '0;

@@ -157,6 +157,11 @@ module ldm_lane
   logic [4*REF_W-1:0] act_ref;
   logic [3:0]         act_mask;
   logic               act_abort;
+  logic               act_inherit;
+  logic               act_wide;
+  logic               pf_go;
+  logic               pf_cancel;
+  logic               act_ctx;
   logic               scan_done;
   logic [1:0]         scan_kind;
   logic [POS_W-1:0]   scan_start;
@@ -194,6 +199,10 @@ module ldm_lane
     .act_ref,
     .act_mask,
     .act_abort,
+    .act_inherit,
+    .act_wide,
+    .pf_go,
+    .pf_cancel,
     .scan_running   (scan_busy),
     .scan_sure,
     .scan_done,
@@ -246,7 +255,10 @@ module ldm_lane
     .last_line,
     .ref_any,
     .start      (act_start),
+    .start_inherit (act_inherit),
+    .start_wide (act_wide),
     .finish     (fetch_finish),
+    .act_ctx,
     .cand_live,
     .cand_diff,
     .cand_low,
@@ -254,6 +266,11 @@ module ldm_lane
     .cand_part,
     .front_beat,
     .req_line,
+    .pf_go,
+    .pf_cancel,
+    .pf_t       (act_t),
+    .pf_ref     (act_ref),
+    .pf_mask    (act_mask),
     .slot_valid,
     .slot_err,
     .fill_we,
@@ -313,6 +330,7 @@ module ldm_lane
     .cand_diff,
     .cand_low,
     .part_mode,
+    .act_ctx,
     .cand_part,
     .front_beat,
     .req_line,

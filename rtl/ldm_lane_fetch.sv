@@ -11,7 +11,10 @@ module ldm_lane_fetch
 
   // candidates of the sample under work
   input  logic               start,
+  input  logic               start_inherit,
+  input  logic               start_wide,
   input  logic               finish,
+  output logic               act_ctx,
   input  logic [3:0]         cand_live,
   input  logic [4*26-1:0]    cand_diff,
   input  logic [4*POS_W-1:0] cand_low,
@@ -19,6 +22,13 @@ module ldm_lane_fetch
   input  logic [4*2-1:0]     cand_part,
   input  logic [19:0]        front_beat,
   output logic [4*16-1:0]    req_line,
+
+  // opening reads of the next waiting sample, in the half the sample under work leaves free
+  input  logic               pf_go,
+  input  logic               pf_cancel,
+  input  logic [POS_W-1:0]   pf_t,
+  input  logic [4*REF_W-1:0] pf_ref,
+  input  logic [3:0]         pf_mask,
 
   // line buffer state
   output logic [63:0]        slot_valid,
@@ -38,42 +48,144 @@ module ldm_lane_fetch
   output logic               busy
 );
 
-  localparam int NBURST = 8;
+  localparam int NBURST = 16;
 
-  function automatic logic [5:0] slot_of(input logic [1:0] mode, input logic [1:0] part, input logic [5:0] line);
+  // A sample with one or two candidates takes one half of the buffer, the half of its
+  // context, and a sample with three or four takes the whole buffer.
+  function automatic logic [5:0] slot_of(input logic [1:0] mode, input logic ctx, input logic [1:0] part,
+                                         input logic [5:0] line);
     case (mode)
-      2'd0: return line;
-      2'd1: return {part[0], line[4:0]};
+      2'd0: return {ctx, line[4:0]};
+      2'd1: return {ctx, part[0], line[3:0]};
       default: return {part, line[3:0]};
     endcase
   endfunction
 
-  // next line to request per candidate; none is requested before its first burst
-  logic [15:0] next_line [4];
-  logic [3:0]  begun;
+  // fetch state by context and candidate
+  logic [15:0] next_line [8];
+  logic [7:0]  begun;
+  logic [15:0] booked_line [8];
+  logic [7:0]  booked;
 
-  for (genvar k = 0; k < 4; k++) begin : g_req
-    assign req_line[16*k +: 16] = begun[k] ? next_line[k] : 16'd0;
+  // The requested lines are registered, which keeps the context select off the scan's checks.
+  // A cycle-old value only understates what was requested, and a start clears it.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (rst || start) begin
+        req_line[16*k +: 16] <= 16'd0;
+      end else begin
+        req_line[16*k +: 16] <= begun[{act_ctx, 2'(k)}] ? next_line[{act_ctx, 2'(k)}] : 16'd0;
+      end
+    end
   end
 
-  // stage 0: one candidate per cycle in turn
+  // opening candidates: the sample is registered with pf_go, and its candidates are formed
+  // in the next cycle
+  logic        pf_valid;
+  logic        pf_take;
+  logic        pf_load;
+  logic [POS_W-1:0]   pf_t_q;
+  logic [4*REF_W-1:0] pf_ref_q;
+  logic [3:0]         pf_mask_q;
+  logic [3:0]  pf_live;
+  logic [1:0]  pf_mode;
+  logic [15:0] pf_first [4];
+  logic [1:0]  pf_part [4];
+  logic        pf_ctx;
+
+  assign pf_ctx = !act_ctx;
+
+  logic take_over;
+  logic fresh_all;
+  logic fresh_half;
+
+  assign take_over = start && start_inherit;
+  assign fresh_all = start && !start_inherit && start_wide;
+  assign fresh_half = start && !start_inherit && !start_wide;
+
+  always_ff @(posedge clk) begin
+    if (rst || take_over || fresh_all || pf_cancel) begin
+      pf_take <= 1'b0;
+      pf_load <= 1'b0;
+    end else begin
+      pf_take <= pf_go;
+      pf_load <= pf_take;
+    end
+    if (rst || take_over || fresh_all || pf_cancel) begin
+      pf_valid <= 1'b0;
+    end else if (pf_load) begin
+      pf_valid <= 1'b1;
+    end
+    if (pf_go) begin
+      pf_t_q <= pf_t;
+      pf_ref_q <= pf_ref;
+      pf_mask_q <= pf_mask;
+    end
+    if (pf_take) begin
+      logic [7:0] near;
+      logic [1:0] earlier;
+      near = (pf_t_q[POS_W-1:8] == '0) ? pf_t_q[7:0] : 8'd255;
+      earlier = '0;
+      for (int k = 0; k < 4; k++) begin
+        logic [REF_W-1:0] r;
+        logic [7:0]       back;
+        r = pf_ref_q[REF_W*k +: REF_W];
+        back = (r[REF_W-1:8] != '0 || r[7:0] >= near) ? near : r[7:0];
+        pf_first[k] <= 16'((r - REF_W'(back)) >> 6);
+        pf_part[k] <= earlier;
+        earlier = earlier + 2'(pf_mask_q[k]);
+      end
+      pf_live <= pf_mask_q;
+      pf_mode <= (pf_mask_q == 4'b0001 || pf_mask_q == 4'b0010 || pf_mask_q == 4'b0100 || pf_mask_q == 4'b1000)
+               ? 2'd0 : 2'd1;
+    end
+  end
+
+  // context of the sample under work
+  logic kill;
+  assign kill = start || finish || pf_cancel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      act_ctx <= 1'b0;
+    end else if (take_over) begin
+      act_ctx <= pf_ctx;
+    end
+  end
+
+  // live candidates by context and candidate
+  function automatic logic entry_live(input logic [2:0] e, input logic ctx, input logic [3:0] live,
+                                      input logic pf_on, input logic [3:0] pf_alive);
+    if (e[2] == ctx) begin
+      return live[e[1:0]];
+    end
+    return pf_on && pf_alive[e[1:0]];
+  endfunction
+
+  // stage 0: one candidate per cycle in turn, over both contexts
   logic        turn_valid;
-  logic [1:0]  turn;
-  logic [1:0]  turn_k;
+  logic [2:0]  turn;
+  logic [2:0]  turn_k;
+  logic        turn_open;
   logic [25:0] turn_pos;
   logic [15:0] turn_first;
 
   always_ff @(posedge clk) begin
-    if (rst || start || finish) begin
+    if (rst || kill) begin
       turn_valid <= 1'b0;
       turn <= '0;
     end else begin
-      turn <= turn + 2'd1;
-      turn_valid <= cand_live[turn];
+      turn <= turn + 3'd1;
+      turn_valid <= entry_live(turn, act_ctx, cand_live, pf_valid, pf_live);
     end
     turn_k <= turn;
-    turn_pos <= 26'({front_beat, 4'd0}) + cand_diff[26*turn +: 26];
-    turn_first <= 16'((26'(cand_low[POS_W*turn +: POS_W]) + cand_diff[26*turn +: 26]) >> 6);
+    turn_open <= turn[2] != act_ctx;
+    turn_pos <= 26'({front_beat, 4'd0}) + cand_diff[26*turn[1:0] +: 26];
+    if (turn[2] != act_ctx) begin
+      turn_first <= pf_first[turn[1:0]];
+    end else begin
+      turn_first <= 16'((26'(cand_low[POS_W*turn[1:0] +: POS_W]) + cand_diff[26*turn[1:0] +: 26]) >> 6);
+    end
   end
 
   // stage 1: the line under comparison, never below the first line, and the candidate's next
@@ -84,14 +196,13 @@ module ldm_lane_fetch
   logic        ahead;
   logic [15:0] front_line;
   logic        issue;
-  logic [1:0]  prop_k;
+  logic [2:0]  prop_k;
   logic [15:0] prop_next;
-  logic [15:0] booked_line [4];
-  logic [3:0]  booked;
 
+  // An opening candidate has not compared anything, so its front is its first line.
   always_comb begin
     front_pos_line = 20'($signed(turn_pos) >>> 6);
-    ahead = !front_pos_line[19] && front_pos_line > 20'(turn_first);
+    ahead = !turn_open && !front_pos_line[19] && front_pos_line > 20'(turn_first);
     front_line = ahead ? 16'(front_pos_line) : turn_first;
   end
 
@@ -108,14 +219,14 @@ module ldm_lane_fetch
   end
 
   logic        look_valid;
-  logic [1:0]  look_k;
+  logic [2:0]  look_k;
   logic [15:0] look_first;
   logic [15:0] look_front;
   logic [4:0]  look_extra;
   logic [15:0] look_line;
 
   always_ff @(posedge clk) begin
-    if (rst || start || finish) begin
+    if (rst || kill) begin
       look_valid <= 1'b0;
     end else begin
       look_valid <= turn_valid;
@@ -131,9 +242,12 @@ module ldm_lane_fetch
   // The read-ahead starts at 24 lines, enough for the backward window and most short matches
   // in one NoC round trip, and grows by one line per line consumed up to the whole partition.
   // It is rounded down to a 256-byte group end so that a streaming candidate reads whole groups.
+  logic [1:0]  look_mode;
   logic [6:0]  part_lines;
   logic        reach_valid;
-  logic [1:0]  reach_k;
+  logic [2:0]  reach_k;
+  logic [1:0]  reach_mode;
+  logic [1:0]  reach_part;
   logic [15:0] reach_line;
   logic [2:0]  reach_group;
   logic [16:0] reach_last;
@@ -141,15 +255,18 @@ module ldm_lane_fetch
   logic [17:0] reach_grow;
   logic [5:0]  reach_low;
 
-  assign part_lines = (part_mode == 2'd0) ? 7'd64 : (part_mode == 2'd1) ? 7'd32 : 7'd16;
+  assign look_mode = (look_k[2] == act_ctx) ? part_mode : pf_mode;
+  assign part_lines = (look_mode == 2'd0) ? 7'd32 : 7'd16;
 
   always_ff @(posedge clk) begin
-    if (rst || start || finish) begin
+    if (rst || kill) begin
       reach_valid <= 1'b0;
     end else begin
       reach_valid <= look_valid;
     end
     reach_k <= look_k;
+    reach_mode <= look_mode;
+    reach_part <= (look_k[2] == act_ctx) ? cand_part[2*look_k[1:0] +: 2] : pf_part[look_k[1:0]];
     reach_line <= look_line;
     reach_group <= 3'd4 - 3'(2'(line_base[1:0] + look_line[1:0]));
     reach_last <= 17'(last_line) - 17'(look_line);
@@ -190,6 +307,8 @@ module ldm_lane_fetch
   // stage 3: the next burst of the candidate, up to its group end, the reference end and
   // the read-ahead limit, while no other burst waits
   logic        prop_valid;
+  logic        reach_live;
+  logic        prop_live;
   logic [15:0] prop_line;
   logic [2:0]  prop_count;
   logic        prop_fresh;
@@ -213,21 +332,23 @@ module ldm_lane_fetch
     if (reach_ring < 18'(count)) begin
       count = 3'(reach_ring);
     end
-    want = reach_valid && cand_live[reach_k] && ref_any && !reach_last[16]
+    reach_live = entry_live(reach_k, act_ctx, cand_live, pf_valid, pf_live);
+    prop_live = entry_live(prop_k, act_ctx, cand_live, pf_valid, pf_live);
+    want = reach_valid && reach_live && ref_any && !reach_last[16]
         && !reach_grow[17] && reach_grow != '0 && !reach_ring[17] && reach_ring != '0;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || start || finish) begin
+    if (rst || kill) begin
       prop_valid <= 1'b0;
     end else if (!prop_valid) begin
       prop_valid <= want;
-    end else if (issue || !cand_live[prop_k]) begin
+    end else if (issue || !prop_live) begin
       prop_valid <= 1'b0;
     end
     if (!prop_valid) begin
       logic [5:0] slot;
-      slot = slot_of(part_mode, cand_part[2*reach_k +: 2], reach_low);
+      slot = slot_of(reach_mode, reach_k[2], reach_part, reach_low);
       prop_k <= reach_k;
       prop_line <= reach_line;
       prop_count <= count;
@@ -242,16 +363,10 @@ module ldm_lane_fetch
   assign prop_next = prop_line + 16'(prop_count);
 
   always_ff @(posedge clk) begin
-    if (rst || start || finish) begin
+    if (rst || kill) begin
       prop_fresh <= 1'b0;
     end else begin
       prop_fresh <= !prop_valid && want;
-    end
-    if (rst || start) begin
-      booked <= '0;
-    end else if (prop_fresh) begin
-      booked[prop_k] <= 1'b1;
-      booked_line[prop_k] <= prop_next;
     end
   end
 
@@ -267,14 +382,48 @@ module ldm_lane_fetch
   logic [ADDR_W-1:0] skid_addr;
   logic [1:0]        skid_len;
 
-  assign issue = prop_valid && cand_live[prop_k] && !fifo_full && !skid_valid && !finish;
+  assign issue = prop_valid && prop_live && !fifo_full && !skid_valid && !kill;
+
+  // Candidate state. A proposal that a kill discards was booked but never issued, so every
+  // kill winds the booking back to the issued lines. A start clears the context that the
+  // sample under work leaves (both for a sample that takes the whole buffer), and a new or
+  // cancelled opening clears its own.
+  logic [7:0] clear_entry;
+
+  always_comb begin
+    clear_entry = '0;
+    if (fresh_all) begin
+      clear_entry = '1;
+    end else if (start) begin
+      clear_entry = act_ctx ? 8'hF0 : 8'h0F;
+    end else if (pf_go || pf_cancel) begin
+      clear_entry = pf_ctx ? 8'hF0 : 8'h0F;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (rst) begin
       begun <= '0;
-    end else if (issue) begin
-      begun[prop_k] <= 1'b1;
-      next_line[prop_k] <= prop_next;
+      booked <= '0;
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        if (clear_entry[e]) begin
+          begun[e] <= 1'b0;
+          booked[e] <= 1'b0;
+        end else if (kill) begin
+          booked[e] <= begun[e];
+          booked_line[e] <= next_line[e];
+        end else begin
+          if (issue && prop_k == 3'(e)) begin
+            begun[e] <= 1'b1;
+            next_line[e] <= prop_next;
+          end
+          if (prop_fresh && prop_k == 3'(e)) begin
+            booked[e] <= 1'b1;
+            booked_line[e] <= prop_next;
+          end
+        end
+      end
     end
   end
 
@@ -304,24 +453,35 @@ module ldm_lane_fetch
   end
 
   // bursts in issue order, so beats land in order
+  localparam int FIFO_W = $clog2(NBURST);
+
   logic [5:0] burst_slot [NBURST];
   logic [1:0] burst_last [NBURST];
   logic       burst_drop [NBURST];
-  logic [2:0] fifo_head;
-  logic [2:0] fifo_tail;
-  logic [3:0] fifo_count;
+  logic       burst_ctx [NBURST];
+  logic [FIFO_W-1:0] fifo_head;
+  logic [FIFO_W-1:0] fifo_tail;
+  logic [FIFO_W:0]   fifo_count;
   logic [1:0] fill_beat;
   logic       fill_pop;
-  assign fifo_full = fifo_count == 4'(NBURST);
+  assign fifo_full = fifo_count == (FIFO_W+1)'(NBURST);
 
   // slots taken by a new burst, and the slot a beat fills
   logic [63:0] clear_mask;
   logic [63:0] fill_mask;
 
+  logic [63:0] half_clear;
+
   always_comb begin
     clear_mask = '0;
     if (issue) begin
       clear_mask = 64'(prop_lines) << {prop_slot[5:2], 2'd0};
+    end
+    half_clear = '0;
+    if (start) begin
+      half_clear = act_ctx ? 64'hFFFFFFFF_00000000 : 64'h00000000_FFFFFFFF;
+    end else if (pf_go || pf_cancel) begin
+      half_clear = pf_ctx ? 64'hFFFFFFFF_00000000 : 64'h00000000_FFFFFFFF;
     end
     fill_mask = '0;
     if (fill_we) begin
@@ -340,8 +500,12 @@ module ldm_lane_fetch
       fill_beat <= '0;
       slot_valid <= '0;
     end else begin
-      if (finish) begin
-        for (int b = 0; b < NBURST; b++) begin
+      // A finish or a start drops the bursts of the context that the sample under work
+      // leaves, a start over the whole buffer drops every burst, and a new or cancelled
+      // opening drops its context's.
+      for (int b = 0; b < NBURST; b++) begin
+        if (((finish || start) && burst_ctx[b] == act_ctx) || fresh_all
+            || ((pf_go || pf_cancel) && burst_ctx[b] == pf_ctx)) begin
           burst_drop[b] <= 1'b1;
         end
       end
@@ -349,20 +513,21 @@ module ldm_lane_fetch
         burst_slot[fifo_tail] <= prop_slot;
         burst_last[fifo_tail] <= 2'(prop_count - 3'd1);
         burst_drop[fifo_tail] <= 1'b0;
-        fifo_tail <= fifo_tail + 3'd1;
+        burst_ctx[fifo_tail] <= prop_k[2];
+        fifo_tail <= fifo_tail + FIFO_W'(1);
       end
       if (lr_valid) begin
         fill_beat <= fill_pop ? 2'd0 : fill_beat + 2'd1;
       end
       if (fill_pop) begin
-        fifo_head <= fifo_head + 3'd1;
+        fifo_head <= fifo_head + FIFO_W'(1);
       end
-      fifo_count <= fifo_count + (issue ? 4'd1 : 4'd0) - (fill_pop ? 4'd1 : 4'd0);
+      fifo_count <= fifo_count + (issue ? (FIFO_W+1)'(1) : '0) - (fill_pop ? (FIFO_W+1)'(1) : '0);
 
-      if (start) begin
+      if (fresh_all) begin
         slot_valid <= '0;
       end else begin
-        slot_valid <= (slot_valid & ~clear_mask) | fill_mask;
+        slot_valid <= (slot_valid & ~clear_mask & ~half_clear) | fill_mask;
       end
     end
     if (fill_we) begin

@@ -41,6 +41,12 @@ module ldm_lane_queue
   input  logic [POS_W-1:0]     scan_end,
   input  logic [REF_W-1:0]     scan_ref_start,
 
+  // opening reads of the next waiting sample
+  output logic                 act_inherit,
+  output logic                 act_wide,
+  output logic                 pf_go,
+  output logic                 pf_cancel,
+
   // oldest sample still waiting for work
   output logic                 wait_valid,
   output logic [HB_W-1:0]      wait_window,
@@ -71,6 +77,7 @@ module ldm_lane_queue
   logic [1:0]         job [DEPTH];
   logic [4*REF_W-1:0] payload [DEPTH];
   logic [3:0]         mask [DEPTH];
+  logic               rider [DEPTH];
 
   logic [IDX_W-1:0]   head;
   logic [IDX_W-1:0]   tail;
@@ -179,6 +186,24 @@ module ldm_lane_queue
     end
   end
 
+  // first waiting sample to open: one or two candidates, and not a single candidate on the
+  // offset of the sample pushed before it, which the stream of that offset serves
+  logic             open_found;
+  logic [IDX_W-1:0] open_idx;
+
+  always_comb begin
+    open_found = 1'b0;
+    open_idx = head;
+    for (int distance = DEPTH - 1; distance >= 0; distance--) begin
+      logic [IDX_W-1:0] e;
+      e = step(head, distance);
+      if (valid[e] && !resolved[e] && !(act_valid && e == act_idx) && !rider[e] && narrow(mask[e])) begin
+        open_found = 1'b1;
+        open_idx = e;
+      end
+    end
+  end
+
   assign wait_valid = next_found;
   assign wait_window = window[next];
 
@@ -188,29 +213,79 @@ module ldm_lane_queue
   assign svc_start = !act_valid && !scan_running && svc_found && !drop[svc];
   assign chain_start = finish && next_found && !drop[next];
 
+  // The opening goes to the next waiting sample while a sample with one or two candidates
+  // streams, if that sample too has one or two. A sample with three or four candidates takes
+  // the whole line buffer, so nothing is opened beside it or for it.
+  function automatic logic narrow(input logic [3:0] bits);
+    return !(bits[0] && bits[1] && (bits[2] || bits[3])) && !(bits[2] && bits[3] && (bits[0] || bits[1]));
+  endfunction
+
+  logic             pf_valid;
+  logic [IDX_W-1:0] pf_idx;
+  logic             act_narrow;
+  logic             pf_pick;
+  logic             pf_take;
+
+  logic start_narrow;
+
+  assign pf_pick = !pf_valid && act_valid && scan_running && act_narrow && open_found && !drop[open_idx]
+                && !finish && !act_abort && !svc_start && !chain_start;
+  assign pf_take = pf_valid && ((svc_start && svc == pf_idx) || (chain_start && next == pf_idx));
+  assign start_narrow = svc_start ? narrow(mask[svc]) : narrow(mask[next]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       act_valid <= 1'b0;
       act_idx <= '0;
       act_start <= 1'b0;
+      act_inherit <= 1'b0;
+      pf_valid <= 1'b0;
+      pf_go <= 1'b0;
+      pf_cancel <= 1'b0;
     end else begin
       act_start <= svc_start || chain_start;
+      act_inherit <= pf_take;
+      act_wide <= !start_narrow;
+      pf_go <= pf_pick;
+      pf_cancel <= pf_valid && drop[pf_idx];
+      if (pf_pick) begin
+        pf_valid <= 1'b1;
+        pf_idx <= open_idx;
+      end else if (pf_take || ((svc_start || chain_start) && !start_narrow) || drop[pf_idx]) begin
+        pf_valid <= 1'b0;
+      end
       if (svc_start) begin
         act_valid <= 1'b1;
         act_idx <= svc;
+        act_narrow <= narrow(mask[svc]);
       end else if (chain_start) begin
         act_idx <= next;
+        act_narrow <= narrow(mask[next]);
       end else if (finish || act_abort) begin
         act_valid <= 1'b0;
       end
     end
   end
 
-  assign act_t = t[act_idx];
-  assign act_beat0 = job_beat0[job[act_idx]];
-  assign act_job = job[act_idx];
-  assign act_ref = payload[act_idx];
-  assign act_mask = mask[act_idx];
+  // One read select serves the start and the opening, which never fall in one cycle. The
+  // select is a register loaded with the entry that the next cycle reads.
+  logic [IDX_W-1:0] read_idx;
+
+  always_ff @(posedge clk) begin
+    if (svc_start) begin
+      read_idx <= svc;
+    end else if (chain_start) begin
+      read_idx <= next;
+    end else if (pf_pick) begin
+      read_idx <= open_idx;
+    end
+  end
+
+  assign act_t = t[read_idx];
+  assign act_beat0 = job_beat0[job[read_idx]];
+  assign act_job = job[read_idx];
+  assign act_ref = payload[read_idx];
+  assign act_mask = mask[read_idx];
   assign act_is_head = act_valid && act_idx == head;
 
   // entry updates
@@ -252,7 +327,7 @@ module ldm_lane_queue
         tail <= step(tail, 1);
       end
       count <= count_next;
-      dsp_ready <= count_next < (IDX_W+1)'(DEPTH - 1);
+      dsp_ready <= count_next < (IDX_W+1)'(DEPTH);
     end
   end
 
@@ -264,8 +339,34 @@ module ldm_lane_queue
     end
   end
 
-  // Ready keeps one place spare, so that the dispatch can offer the next sample in the cycle
-  // the lane takes one.
+  // offset of a single candidate, against that of the sample pushed before
+  logic             push_single;
+  logic [REF_W-1:0] push_ref;
+  logic [25:0]      push_offset;
+  logic             last_single;
+  logic [25:0]      last_offset;
+
+  always_comb begin
+    push_single = dsp_mask == 4'b0001 || dsp_mask == 4'b0010 || dsp_mask == 4'b0100 || dsp_mask == 4'b1000;
+    push_ref = '0;
+    for (int k = 0; k < 4; k++) begin
+      push_ref |= {REF_W{dsp_mask[k]}} & dsp_ref[REF_W*k +: REF_W];
+    end
+    push_offset = 26'(push_ref) - 26'(dsp_t);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_single <= 1'b0;
+    end else if (push) begin
+      last_single <= push_single;
+    end
+    if (push) begin
+      last_offset <= push_offset;
+      rider[tail] <= push_single && last_single && push_offset == last_offset;
+    end
+  end
+
   assign count_next = count + (push ? (IDX_W+1)'(1) : '0) - (pop ? (IDX_W+1)'(1) : '0);
 
   // result of the oldest entry

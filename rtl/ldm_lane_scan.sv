@@ -36,6 +36,7 @@ module ldm_lane_scan
   output logic [4*26-1:0]     cand_diff,
   output logic [4*POS_W-1:0]  cand_low,
   output logic [1:0]          part_mode,
+  input  logic                act_ctx,
   output logic [4*2-1:0]      cand_part,
   output logic [19:0]         front_beat,
   input  logic [4*16-1:0]     req_line,
@@ -60,10 +61,11 @@ module ldm_lane_scan
   output logic                busy
 );
 
-  function automatic logic [5:0] slot_of(input logic [1:0] mode, input logic [1:0] part, input logic [5:0] line);
+  function automatic logic [5:0] slot_of(input logic [1:0] mode, input logic ctx, input logic [1:0] part,
+                                         input logic [5:0] line);
     case (mode)
-      2'd0: return line;
-      2'd1: return {part[0], line[4:0]};
+      2'd0: return {ctx, line[4:0]};
+      2'd1: return {ctx, part[0], line[3:0]};
       default: return {part, line[3:0]};
     endcase
   endfunction
@@ -204,8 +206,8 @@ module ldm_lane_scan
         g_need[k][1] <= step[4:0] > 5'd16 && ((low > lim0) ? low : lim0) < ref_hi;
         g_line[k][0] <= line0;
         g_line[k][1] <= line1;
-        g_slot[k][0] <= slot_of(part_mode, c_part[k], line_base + line0[5:0]);
-        g_slot[k][1] <= slot_of(part_mode, c_part[k], line_base + line1[5:0]);
+        g_slot[k][0] <= slot_of(part_mode, act_ctx, c_part[k], line_base + line0[5:0]);
+        g_slot[k][1] <= slot_of(part_mode, act_ctx, c_part[k], line_base + line1[5:0]);
       end
       g_split <= n_split;
       g_setb <= n_setb;
