@@ -159,6 +159,11 @@ module ldm_lane
   logic               act_abort;
   logic               act_inherit;
   logic               act_wide;
+  logic               act_ride;
+  logic               act_inside;
+  logic [1:0]         ride_from;
+  logic [1:0]         ride_to;
+  logic [POS_W-1:0]   stop_pos;
   logic               pf_go;
   logic               pf_cancel;
   logic               act_ctx;
@@ -184,7 +189,6 @@ module ldm_lane
     .dsp_ready,
     .dsp_t,
     .dsp_beat0  (offer_beat0),
-    .dsp_window (offer_window),
     .dsp_job,
     .dsp_ref,
     .dsp_mask,
@@ -201,6 +205,11 @@ module ldm_lane
     .act_abort,
     .act_inherit,
     .act_wide,
+    .act_ride,
+    .act_inside,
+    .ride_from,
+    .ride_to,
+    .stop_pos,
     .pf_go,
     .pf_cancel,
     .scan_running   (scan_busy),
@@ -257,6 +266,9 @@ module ldm_lane
     .start      (act_start),
     .start_inherit (act_inherit),
     .start_wide (act_wide),
+    .start_ride (act_ride),
+    .ride_from,
+    .ride_to,
     .finish     (fetch_finish),
     .act_ctx,
     .cand_live,
@@ -311,6 +323,8 @@ module ldm_lane
     .ref_len,
     .min_match,
     .start          (act_start),
+    .start_ride     (act_ride),
+    .start_inside   (act_inside),
     .abort          (act_abort),
     .act_t,
     .act_beat0,
@@ -348,6 +362,7 @@ module ldm_lane
     .done_ref_start (scan_ref_start),
     .sure_valid     (scan_sure),
     .sure_end,
+    .stop_pos,
     .hold_valid,
     .hold_beat,
     .busy           (scan_busy)

@@ -13,6 +13,9 @@ module ldm_lane_fetch
   input  logic               start,
   input  logic               start_inherit,
   input  logic               start_wide,
+  input  logic               start_ride,
+  input  logic [1:0]         ride_from,
+  input  logic [1:0]         ride_to,
   input  logic               finish,
   output logic               act_ctx,
   input  logic [3:0]         cand_live,
@@ -99,9 +102,12 @@ module ldm_lane_fetch
   logic fresh_all;
   logic fresh_half;
 
+  logic ride_on;
+
   assign take_over = start && start_inherit;
-  assign fresh_all = start && !start_inherit && start_wide;
-  assign fresh_half = start && !start_inherit && !start_wide;
+  assign ride_on = start && start_ride;
+  assign fresh_all = start && !start_inherit && !start_ride && start_wide;
+  assign fresh_half = start && !start_inherit && !start_ride && !start_wide;
 
   always_ff @(posedge clk) begin
     if (rst || take_over || fresh_all || pf_cancel) begin
@@ -401,13 +407,25 @@ module ldm_lane_fetch
     end
   end
 
+  // A rider takes over the stream's candidate, its lines and its bursts.
+  logic [2:0] ride_source;
+  logic [2:0] ride_target;
+
+  assign ride_source = {act_ctx, ride_from};
+  assign ride_target = {act_ctx, ride_to};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       begun <= '0;
       booked <= '0;
     end else begin
       for (int e = 0; e < 8; e++) begin
-        if (clear_entry[e]) begin
+        if (ride_on && 3'(e) == ride_target) begin
+          begun[e] <= begun[ride_source];
+          next_line[e] <= next_line[ride_source];
+          booked[e] <= begun[ride_source];
+          booked_line[e] <= next_line[ride_source];
+        end else if (clear_entry[e]) begin
           begun[e] <= 1'b0;
           booked[e] <= 1'b0;
         end else if (kill) begin
@@ -478,7 +496,7 @@ module ldm_lane_fetch
       clear_mask = 64'(prop_lines) << {prop_slot[5:2], 2'd0};
     end
     half_clear = '0;
-    if (start) begin
+    if (start && !ride_on) begin
       half_clear = act_ctx ? 64'hFFFFFFFF_00000000 : 64'h00000000_FFFFFFFF;
     end else if (pf_go || pf_cancel) begin
       half_clear = pf_ctx ? 64'hFFFFFFFF_00000000 : 64'h00000000_FFFFFFFF;
@@ -504,7 +522,7 @@ module ldm_lane_fetch
       // leaves, a start over the whole buffer drops every burst, and a new or cancelled
       // opening drops its context's.
       for (int b = 0; b < NBURST; b++) begin
-        if (((finish || start) && burst_ctx[b] == act_ctx) || fresh_all
+        if (((finish || start) && !ride_on && burst_ctx[b] == act_ctx) || fresh_all
             || ((pf_go || pf_cancel) && burst_ctx[b] == pf_ctx)) begin
           burst_drop[b] <= 1'b1;
         end

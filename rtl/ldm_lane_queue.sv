@@ -14,7 +14,6 @@ module ldm_lane_queue
   output logic                 dsp_ready,
   input  logic [POS_W-1:0]     dsp_t,
   input  logic [HB_W-1:0]      dsp_beat0,
-  input  logic [HB_W-1:0]      dsp_window,
   input  logic [1:0]           dsp_job,
   input  logic [4*REF_W-1:0]   dsp_ref,
   input  logic [3:0]           dsp_mask,
@@ -44,6 +43,11 @@ module ldm_lane_queue
   // opening reads of the next waiting sample
   output logic                 act_inherit,
   output logic                 act_wide,
+  output logic                 act_ride,
+  output logic                 act_inside,
+  output logic [1:0]           ride_from,
+  output logic [1:0]           ride_to,
+  input  logic [POS_W-1:0]     stop_pos,
   output logic                 pf_go,
   output logic                 pf_cancel,
 
@@ -72,12 +76,12 @@ module ldm_lane_queue
   logic               resolved [DEPTH];
   logic [1:0]         kind [DEPTH];
   logic [POS_W-1:0]   t [DEPTH];
-  logic [HB_W-1:0]    window [DEPTH];
   logic [HB_W-1:0]    job_beat0 [4];
   logic [1:0]         job [DEPTH];
   logic [4*REF_W-1:0] payload [DEPTH];
   logic [3:0]         mask [DEPTH];
   logic               rider [DEPTH];
+  logic [3:0]         group [DEPTH];
 
   logic [IDX_W-1:0]   head;
   logic [IDX_W-1:0]   tail;
@@ -205,7 +209,13 @@ module ldm_lane_queue
   end
 
   assign wait_valid = next_found;
-  assign wait_window = window[next];
+  // The backward window of the waiting sample starts in the beat of t - 255, or in the job's
+  // first beat.
+  always_comb begin
+    logic [POS_W-1:0] from;
+    from = t[next] - POS_W'(255);
+    wait_window = job_beat0[job[next]] + ((t[next][POS_W-1:8] == '0) ? HB_W'(0) : from[4 +: HB_W]);
+  end
 
   // start the oldest sample once the engine is free, or the next one as the engine finishes
   logic svc_start;
@@ -216,6 +226,10 @@ module ldm_lane_queue
   // The opening goes to the next waiting sample while a sample with one or two candidates
   // streams, if that sample too has one or two. A sample with three or four candidates takes
   // the whole line buffer, so nothing is opened beside it or for it.
+  function automatic logic single(input logic [3:0] bits);
+    return bits == 4'b0001 || bits == 4'b0010 || bits == 4'b0100 || bits == 4'b1000;
+  endfunction
+
   function automatic logic narrow(input logic [3:0] bits);
     return !(bits[0] && bits[1] && (bits[2] || bits[3])) && !(bits[2] && bits[3] && (bits[0] || bits[1]));
   endfunction
@@ -227,6 +241,20 @@ module ldm_lane_queue
   logic             pf_take;
 
   logic start_narrow;
+
+  // A sample rides on the sample under work when both have a single candidate on one offset
+  // and every sample pushed between them had it too. No earlier sample has work pending then,
+  // since the rider is the next one. When the stream stopped before the rider's t, the rider
+  // compares on from the stop, and otherwise its result follows from the stream's.
+  logic             act_single;
+  logic [1:0]       act_slot;
+  logic             ride;
+
+  function automatic logic [1:0] slot_index(input logic [3:0] bits);
+    return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+  endfunction
+
+  assign ride = chain_start && act_single && rider[next] && group[next] == group[act_idx];
 
   assign pf_pick = !pf_valid && act_valid && scan_running && act_narrow && open_found && !drop[open_idx]
                 && !finish && !act_abort && !svc_start && !chain_start;
@@ -246,6 +274,10 @@ module ldm_lane_queue
       act_start <= svc_start || chain_start;
       act_inherit <= pf_take;
       act_wide <= !start_narrow;
+      act_ride <= ride;
+      act_inside <= ride && stop_pos >= t[next];
+      ride_from <= act_slot;
+      ride_to <= slot_index(mask[next]);
       pf_go <= pf_pick;
       pf_cancel <= pf_valid && drop[pf_idx];
       if (pf_pick) begin
@@ -258,9 +290,13 @@ module ldm_lane_queue
         act_valid <= 1'b1;
         act_idx <= svc;
         act_narrow <= narrow(mask[svc]);
+        act_single <= single(mask[svc]);
+        act_slot <= slot_index(mask[svc]);
       end else if (chain_start) begin
         act_idx <= next;
         act_narrow <= narrow(mask[next]);
+        act_single <= single(mask[next]);
+        act_slot <= slot_index(mask[next]);
       end else if (finish || act_abort) begin
         act_valid <= 1'b0;
       end
@@ -320,7 +356,6 @@ module ldm_lane_queue
         resolved[tail] <= 1'b0;
         kind[tail] <= 2'd0;
         t[tail] <= dsp_t;
-        window[tail] <= dsp_window;
         job[tail] <= dsp_job;
         payload[tail] <= dsp_ref;
         mask[tail] <= dsp_mask;
@@ -345,6 +380,11 @@ module ldm_lane_queue
   logic [25:0]      push_offset;
   logic             last_single;
   logic [25:0]      last_offset;
+  logic [1:0]       last_job;
+  logic [3:0]       last_group;
+  logic             push_rider;
+
+  assign push_rider = push_single && last_single && push_offset == last_offset && dsp_job == last_job;
 
   always_comb begin
     push_single = dsp_mask == 4'b0001 || dsp_mask == 4'b0010 || dsp_mask == 4'b0100 || dsp_mask == 4'b1000;
@@ -358,12 +398,16 @@ module ldm_lane_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       last_single <= 1'b0;
+      last_group <= '0;
     end else if (push) begin
       last_single <= push_single;
+      last_group <= push_rider ? last_group : last_group + 4'd1;
     end
     if (push) begin
       last_offset <= push_offset;
-      rider[tail] <= push_single && last_single && push_offset == last_offset;
+      last_job <= dsp_job;
+      rider[tail] <= push_rider;
+      group[tail] <= push_rider ? last_group : last_group + 4'd1;
     end
   end
 

@@ -13,6 +13,8 @@ module ldm_lane_scan
 
   // sample under work
   input  logic                start,
+  input  logic                start_ride,
+  input  logic                start_inside,
   input  logic                abort,
   input  logic [POS_W-1:0]    act_t,
   input  logic [HB_W-1:0]     act_beat0,
@@ -56,6 +58,7 @@ module ldm_lane_scan
   output logic [REF_W-1:0]    done_ref_start,
   output logic                sure_valid,
   output logic [POS_W-1:0]    sure_end,
+  output logic [POS_W-1:0]    stop_pos,
   output logic                hold_valid,
   output logic [HB_W-1:0]     hold_beat,
   output logic                busy
@@ -295,11 +298,27 @@ module ldm_lane_scan
     end
   end
 
+  // A sample that rides on the stream of the sample before it compares nothing up to that
+  // stream's stop, whose byte failed for its offset too, so its window starts after the stop.
+  logic [POS_W-1:0] ride_low;
+  logic [19:0]      ride_beat;
+  logic             s_ride;
+
+  always_ff @(posedge clk) begin
+    ride_low <= stop_pos + POS_W'(1);
+    ride_beat <= 20'((stop_pos + POS_W'(1)) >> 4);
+    if (start) begin
+      s_ride <= start_ride;
+    end
+  end
+
   // issue pointer, from the start of the backward window
   always_ff @(posedge clk) begin
     if (start) begin
+      logic [19:0] window_beat;
+      window_beat = (act_t[23:8] == '0) ? 20'd0 : 20'((act_t - POS_W'(255)) >> 4);
       s_next <= '0;
-      first_m <= (act_t[23:8] == '0) ? 20'd0 : 20'((act_t - POS_W'(255)) >> 4);
+      first_m <= (start_ride && ride_beat > window_beat) ? ride_beat : window_beat;
     end else if (running && !primed) begin
       s_m <= first_m;
     end else if (take) begin
@@ -708,7 +727,7 @@ module ldm_lane_scan
           earlier = earlier + 2'(act_mask[j]);
         end
         c_valid[k] <= act_mask[k];
-        c_done[k] <= !act_mask[k];
+        c_done[k] <= !act_mask[k] || start_inside;
         c_part[k] <= earlier;
         c_diff[k] <= 26'(r) - 26'(act_t);
         c_ref[k] <= r;
@@ -732,9 +751,11 @@ module ldm_lane_scan
       // The step back is at most 255, so r takes part only through its low byte when it is
       // the smaller one.
       for (int k = 0; k < 4; k++) begin
-        logic [7:0] back;
+        logic [7:0]       back;
+        logic [POS_W-1:0] low;
         back = (c_ref[k][REF_W-1:8] != '0 || c_ref[k][7:0] >= s_near) ? s_near : c_ref[k][7:0];
-        c_low[k] <= s_t - POS_W'(back);
+        low = s_t - POS_W'(back);
+        c_low[k] <= (s_ride && ride_low > low) ? ride_low : low;
         c_end[k] <= 26'(ref_len) - c_diff[k];
       end
       s_tprev <= s_tbeat - 20'd1;
@@ -751,6 +772,53 @@ module ldm_lane_scan
           c_done[u_k] <= 1'b1;
         end
       end
+    end
+  end
+
+  // stop of the last candidate to stop
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stop_pos <= '0;
+    end else if (update && stop_next) begin
+      stop_pos <= s_t + fwd_next;
+    end
+  end
+
+  // A single candidate on the offset of the stream before it, with t at or before that
+  // stream's stop, needs no compare. Its forward part ends at the stop, and its backward part
+  // reaches the start of the stream's backward part, or 255 bytes.
+  logic             s_inside;
+  logic [POS_W-1:0] prev_t;
+  logic [7:0]       prev_back;
+  logic             inside_go;
+  logic [1:0]       inside_k;
+  logic [POS_W-1:0] inside_fwd;
+  logic [7:0]       inside_back;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      s_inside <= start_inside;
+    end
+    if (rst || kill) begin
+      inside_go <= 1'b0;
+    end else begin
+      inside_go <= running && !primed && s_inside;
+    end
+    if (running && !primed) begin
+      logic [POS_W:0] reach;
+      reach = (POS_W+1)'(s_t - prev_t) + (POS_W+1)'(prev_back);
+      inside_fwd <= stop_pos - s_t;
+      inside_back <= (reach > (POS_W+1)'(255)) ? 8'd255 : reach[7:0];
+      inside_k <= '0;
+      for (int k = 3; k >= 0; k--) begin
+        if (c_valid[k]) begin
+          inside_k <= 2'(k);
+        end
+      end
+    end
+    if (finishing) begin
+      prev_t <= s_t;
+      prev_back <= s_inside ? inside_back : c_back[inside_k];
     end
   end
 
@@ -789,9 +857,20 @@ module ldm_lane_scan
           || (w_fwd == best_fwd && (w_back > best_back || (w_back == best_back && w_k < best_k)));
   end
 
+  logic inside_match;
+  assign inside_match = inside_fwd[POS_W-1:8] != '0 || 9'(inside_fwd[7:0]) + 9'(inside_back) >= 9'(min_match);
+
   always_ff @(posedge clk) begin
     if (start) begin
       best_valid <= 1'b0;
+    end else if (inside_go) begin
+      best_valid <= inside_match;
+      best_fwd <= inside_fwd;
+      best_back <= inside_back;
+      best_k <= inside_k;
+      best_start <= s_t - POS_W'(inside_back);
+      best_end <= s_t + inside_fwd;
+      best_ref <= c_ref[inside_k] - REF_W'(inside_back);
     end else if (w_valid && qualifies && better) begin
       best_valid <= 1'b1;
       best_fwd <= w_fwd;
@@ -836,7 +915,7 @@ module ldm_lane_scan
       primed <= 1'b1;
       bounded <= primed;
       settled <= bounded;
-      finishing <= settled && all_done;
+      finishing <= (settled || (primed && s_inside)) && all_done;
     end
   end
 
