@@ -66,9 +66,9 @@ module ldm_lane
   localparam int HB_W = 12;
 
   // Margin of the hold in beats: the newest beat the lane counts was issued four cycles before
-  // the hold register is loaded, four more can be issued before the ingress stops, and the hold
-  // sources are one cycle old.
-  localparam int HOLD_MARGIN = 7;
+  // the hold register is loaded, four more can be issued before the ingress stops, and the
+  // waiting and offered samples reach the distance two cycles late.
+  localparam int HOLD_MARGIN = 8;
   localparam int HOLD_LIMIT = 512 - HOLD_MARGIN;
 
   // Local copies of the configuration. It changes only while every lane is idle, so two
@@ -414,6 +414,8 @@ module ldm_lane
   logic            watch_scan;
   logic            watch_wait;
   logic            watch_offer;
+  logic            offer_seen;
+  logic [HB_W-1:0] offer_beat;
   logic [HB_W-1:0] beat_scan;
   logic [HB_W-1:0] beat_wait;
   logic [HB_W-1:0] beat_offer;
@@ -426,6 +428,7 @@ module ldm_lane
       watch_scan <= 1'b0;
       watch_wait <= 1'b0;
       watch_offer <= 1'b0;
+      offer_seen <= 1'b0;
       far_scan.watch <= 1'b0;
       far_wait.watch <= 1'b0;
       far_offer.watch <= 1'b0;
@@ -433,7 +436,8 @@ module ldm_lane
     end else begin
       watch_scan <= hold_valid;
       watch_wait <= wait_valid;
-      watch_offer <= dsp_valid;
+      offer_seen <= dsp_valid;
+      watch_offer <= offer_seen;
       far_scan <= measure(watch_scan, hist_last_beat, beat_scan);
       far_wait <= measure(watch_wait, hist_last_beat, beat_wait);
       far_offer <= measure(watch_offer, hist_last_beat, beat_offer);
@@ -441,7 +445,8 @@ module ldm_lane
     end
     beat_scan <= hold_beat;
     beat_wait <= wait_window;
-    beat_offer <= offer_window;
+    offer_beat <= offer_window;
+    beat_offer <= offer_beat;
   end
 
   always_ff @(posedge clk) begin

@@ -69,6 +69,7 @@ module ldm_lane_fetch
   logic [7:0]  begun;
   logic [15:0] booked_line [8];
   logic [7:0]  booked;
+  logic [7:0]  grown;
 
   // The requested lines are registered, which keeps the context select off the scan's checks.
   // A cycle-old value only understates what was requested, and a start clears it.
@@ -82,14 +83,9 @@ module ldm_lane_fetch
     end
   end
 
-  // opening candidates: the sample is registered with pf_go, and its candidates are formed
-  // in the next cycle
+  // opening candidates, formed with pf_go
   logic        pf_valid;
-  logic        pf_take;
   logic        pf_load;
-  logic [POS_W-1:0]   pf_t_q;
-  logic [4*REF_W-1:0] pf_ref_q;
-  logic [3:0]         pf_mask_q;
   logic [3:0]  pf_live;
   logic [1:0]  pf_mode;
   logic [15:0] pf_first [4];
@@ -111,11 +107,9 @@ module ldm_lane_fetch
 
   always_ff @(posedge clk) begin
     if (rst || take_over || fresh_all || pf_cancel) begin
-      pf_take <= 1'b0;
       pf_load <= 1'b0;
     end else begin
-      pf_take <= pf_go;
-      pf_load <= pf_take;
+      pf_load <= pf_go;
     end
     if (rst || take_over || fresh_all || pf_cancel) begin
       pf_valid <= 1'b0;
@@ -123,26 +117,21 @@ module ldm_lane_fetch
       pf_valid <= 1'b1;
     end
     if (pf_go) begin
-      pf_t_q <= pf_t;
-      pf_ref_q <= pf_ref;
-      pf_mask_q <= pf_mask;
-    end
-    if (pf_take) begin
       logic [7:0] near;
       logic [1:0] earlier;
-      near = (pf_t_q[POS_W-1:8] == '0) ? pf_t_q[7:0] : 8'd255;
+      near = (pf_t[POS_W-1:8] == '0) ? pf_t[7:0] : 8'd255;
       earlier = '0;
       for (int k = 0; k < 4; k++) begin
         logic [REF_W-1:0] r;
         logic [7:0]       back;
-        r = pf_ref_q[REF_W*k +: REF_W];
+        r = pf_ref[REF_W*k +: REF_W];
         back = (r[REF_W-1:8] != '0 || r[7:0] >= near) ? near : r[7:0];
         pf_first[k] <= 16'((r - REF_W'(back)) >> 6);
         pf_part[k] <= earlier;
-        earlier = earlier + 2'(pf_mask_q[k]);
+        earlier = earlier + 2'(pf_mask[k]);
       end
-      pf_live <= pf_mask_q;
-      pf_mode <= (pf_mask_q == 4'b0001 || pf_mask_q == 4'b0010 || pf_mask_q == 4'b0100 || pf_mask_q == 4'b1000)
+      pf_live <= pf_mask;
+      pf_mode <= (pf_mask == 4'b0001 || pf_mask == 4'b0010 || pf_mask == 4'b0100 || pf_mask == 4'b1000)
                ? 2'd0 : 2'd1;
     end
   end
@@ -229,6 +218,7 @@ module ldm_lane_fetch
   logic [15:0] look_first;
   logic [15:0] look_front;
   logic [4:0]  look_extra;
+  logic        look_grown;
   logic [15:0] look_line;
 
   always_ff @(posedge clk) begin
@@ -242,6 +232,7 @@ module ldm_lane_fetch
     look_front <= front_line;
     look_extra <= 5'd24 - 5'(trim);
     look_line <= booked[turn_k] ? booked_line[turn_k] : turn_first;
+    look_grown <= grown[turn_k];
   end
 
   // stage 2: how far the candidate may read, as lines from its next one
@@ -277,8 +268,12 @@ module ldm_lane_fetch
     reach_group <= 3'd4 - 3'(2'(line_base[1:0] + look_line[1:0]));
     reach_last <= 17'(last_line) - 17'(look_line);
     reach_ring <= 18'(look_front) + 18'(part_lines) - 18'(look_line);
-    reach_grow <= 18'(17'(look_front) + 17'(look_front) - 17'(look_first) + 17'(look_extra))
-                - 18'(look_line);
+    if (look_grown) begin
+      reach_grow <= 18'(part_lines);
+    end else begin
+      reach_grow <= 18'(17'(look_front) + 17'(look_front) - 17'(look_first) + 17'(look_extra))
+                  - 18'(look_line);
+    end
     reach_low <= 6'(line_base[5:0] + look_line[5:0]);
   end
 
@@ -414,13 +409,17 @@ module ldm_lane_fetch
   assign ride_source = {act_ctx, ride_from};
   assign ride_target = {act_ctx, ride_to};
 
+  // A rider's stream has already grown its read-ahead, so the rider reads ahead over the
+  // whole ring at once.
   always_ff @(posedge clk) begin
     if (rst) begin
       begun <= '0;
       booked <= '0;
+      grown <= '0;
     end else begin
       for (int e = 0; e < 8; e++) begin
         if (ride_on && 3'(e) == ride_target) begin
+          grown[e] <= 1'b1;
           begun[e] <= begun[ride_source];
           next_line[e] <= next_line[ride_source];
           booked[e] <= begun[ride_source];
@@ -428,6 +427,7 @@ module ldm_lane_fetch
         end else if (clear_entry[e]) begin
           begun[e] <= 1'b0;
           booked[e] <= 1'b0;
+          grown[e] <= 1'b0;
         end else if (kill) begin
           booked[e] <= begun[e];
           booked_line[e] <= next_line[e];

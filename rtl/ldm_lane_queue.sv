@@ -208,13 +208,28 @@ module ldm_lane_queue
     end
   end
 
-  assign wait_valid = next_found;
+  // The waiting sample is registered before its window is formed.
+  logic             wait_found;
+  logic [POS_W-1:0] wait_t;
+  logic [1:0]       wait_job;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_found <= 1'b0;
+    end else begin
+      wait_found <= next_found;
+    end
+    wait_t <= t[next];
+    wait_job <= job[next];
+  end
+
+  assign wait_valid = wait_found;
   // The backward window of the waiting sample starts in the beat of t - 255, or in the job's
   // first beat.
   always_comb begin
     logic [POS_W-1:0] from;
-    from = t[next] - POS_W'(255);
-    wait_window = job_beat0[job[next]] + ((t[next][POS_W-1:8] == '0) ? HB_W'(0) : from[4 +: HB_W]);
+    from = wait_t - POS_W'(255);
+    wait_window = job_beat0[wait_job] + ((wait_t[POS_W-1:8] == '0) ? HB_W'(0) : from[4 +: HB_W]);
   end
 
   // start the oldest sample once the engine is free, or the next one as the engine finishes

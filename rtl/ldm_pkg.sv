@@ -6,7 +6,7 @@ package ldm_pkg;
   localparam int BANKS = 32;
   localparam int ROWS = 256;
   localparam int SLOTS = 4;
-  localparam int LANE_QUEUE = 12;
+  localparam int LANE_QUEUE = 8;
 
   // field widths
   localparam int POS_W = 24;
