@@ -473,34 +473,29 @@ outputs do not depend on the order.
        ends in slot 0 and the first in slot 1.
    * - Hits of several samples
      - Dispatched to the lanes in sample order. The choice of lane is free. Each
-       lane serves its own queue in order. A hit with three or four candidates is
-       split, its two lowest slots to one lane and the others to the other.
+       lane serves its own queue in order.
    * - Several lanes requesting reads
      - Order free.
-   * - Opening reads of waiting samples and the reads of the sample under work in
+   * - Opening reads of a waiting sample and the reads of the sample under work in
        one lane
-     - Order free. A waiting sample's opening only uses line slots that the sample
-       under work leaves free.
+     - Order free. The opening only uses the half of the line buffer that the
+       sample under work leaves free.
    * - Two candidates of one sample
      - The winner rule decides (furthest forward end, then longest backward part,
        then lowest slot).
-   * - The two lanes' halves of a split sample
-     - Each lane reports the best of its half with its slot number. The half that
-       arrives first waits in the merger, in either order, and the winner rule
-       decides between the halves.
-   * - A waiting candidate and the stream of the same offset at a mismatch
-     - The stream passes the mismatch and gives the candidate its backward and
-       forward ends when no earlier sample has work pending in that lane.
-       Otherwise the stream ends there and the candidate reads its own lines. The
-       candidate's extension is the same either way.
-   * - A line fill and a compare read in one line-buffer macro
+   * - A waiting single candidate and the stream of the same offset at the
+       stream's stop
+     - The stream goes on for the candidate when its sample is the next waiting one
+       in the stream's lane. Otherwise the stream ends and the candidate reads its
+       own lines. The candidate's extension is the same either way.
+   * - A line fill and a compare read in one lane's line buffer
      - The fill is written first and the compare waits one cycle.
-   * - A waiting sample dropped while its opening reads are outstanding
-     - Its opening slots are freed at once. The beats of those reads are accepted
-       and discarded.
+   * - An opened sample dropped while its reads are outstanding
+     - The opening is cancelled at once. The beats of those reads are accepted and
+       discarded.
    * - An opening line answered with SLVERR or DECERR
-     - It is an error line in the opening slot, as if it had been read when its
-       sample started, and never matches.
+     - It is an error line, as if it had been read when its sample started, and
+       never matches.
    * - Overlapping long-distance matches of different samples
      - Decided in sample order. A sample that starts before the end of the last
        accepted match is discarded. A later winner that reaches back before that
@@ -519,7 +514,7 @@ outputs do not depend on the order.
      - Accepted and discarded.
    * - Read beats after a reset
      - Every beat in the first 1,024 cycles after reset is accepted and discarded.
-   * - Opening lines and outstanding opening reads at a reset
+   * - Opened lines and outstanding opening reads at a reset
      - The reset empties every line slot and queue. The beats of reads issued
        before it fall into the discard window, so no line of an earlier job is
        used.

@@ -34,26 +34,23 @@ leave and return on the north edge.
    four checksums beside the macro. An insert writes the shifted bucket back. A
    lookup's result, hit or miss, stays in its bank until the hit order retires the
    lookup's tag, and the bank serves nothing else meanwhile.
-5. The hit order steps through the tags in sample order. It drops a
-   miss, and it moves a hit from its bank's macro output into the dispatch register.
-   A hit with one or two candidates goes whole to one lane, and a hit with three or
-   four is split, its two lowest slots to one lane and the others to the other lane.
-   It also holds the ingress while the oldest sample not yet taken by a lane is about
-   to lose its backward window from the lanes' target history (``ord_hold``).
-6. A lane queues up to 12 samples and works on one of them at a time, in order. As
-   soon as a sample is queued, the lane reads ahead the opening lines of its
-   candidates (the backward window and the first forward lines) into opening slots of
-   its line buffer, while the sample under work streams. A candidate whose offset
-   equals that of the running extension reads nothing and rides along with it. Each
-   candidate is extended backward and forward against the lane's target history, and
-   the lane reports the best of its candidates of the sample, or that it had none.
-7. The merger decides the samples in order. For a split sample it takes both lanes'
-   results and chooses the winner between them. It merges the accepted matches with
-   the short-window records and sends one sequence per beat. It also sends the lanes
-   a frontier, and a lane drops any of its samples whose position lies before it.
-   When the oldest sample has a sure end, the merger keeps that sample in a register
-   of its own and retires the samples behind it whose positions lie below its sure
-   end.
+5. The hit order steps through the tags in sample order. It drops a miss, and it
+   moves a hit from its bank's macro output into the dispatch register, from which
+   the lowest lane with room takes it. It also holds the ingress while the oldest
+   sample not yet taken by a lane is about to lose its backward window from the
+   lanes' target history (``ord_hold``).
+6. A lane queues up to 8 samples and works on one of them at a time, in order. While
+   it works on one, it reads ahead the opening lines of a later sample into the half
+   of its line buffer that the sample under work leaves free. A sample with a single
+   candidate on the offset of the sample before it reads nothing and rides on that
+   sample's stream. Every candidate is extended backward and forward against the
+   lane's target history, and the lane reports the sample's winner, or that it had
+   none.
+7. The merger decides the samples in order, merges the accepted matches with the
+   short-window records and sends one sequence per beat. It also sends the lanes a
+   frontier, and a lane drops any of its samples whose position lies before it. When
+   the oldest sample has a sure end, the merger keeps that sample in a register of
+   its own and retires the samples behind it whose positions lie below its sure end.
 
 
 Function rules
@@ -188,9 +185,8 @@ Units
      - 12,000
    * - Match lane (x2)
      - ``ldm_lane``
-     - Twelve-entry compact sample queue, opening reads, line fetch, line buffer,
-       target history, backward and forward extension with ride-along, sure end,
-       lane hold
+     - Eight-entry sample queue, opening reads, line fetch, line buffer, target
+       history, backward and forward extension with ride-along, sure end, lane hold
      - 2 x 13,500
    * - Read master
      - ``ldm_axi_read``
@@ -198,8 +194,8 @@ Units
      - 2,500
    * - Merger
      - ``ldm_merger``
-     - Order FIFO, winner of split samples, kept sure sample, LDM selection, merge
-       with records, sequence formation, frontier
+     - Order FIFO, kept sure sample, LDM selection, merge with records, sequence
+       formation, frontier
      - 5,000
    * - Sensor controller
      - ``ldm_sensor_ctrl``
@@ -340,8 +336,7 @@ Memories
      - ``fakeram7_64x256``
      - 2 per lane
      - 33.25 x 46.8
-     - 64 lines of 64 bytes, even line slots in one macro and odd ones in the
-       other, two words per line
+     - 64 lines of 64 bytes, low and high 32 bytes
 
 At two lanes that is 32 + 4 = 36 ``fakeram_256x128`` and 4 ``fakeram7_64x256``, or
 40 macros. Their area is 36 x 1,404.5 + 4 x 1,556.1 = 56,786 um2, and with the
@@ -371,79 +366,81 @@ at 16 bytes per cycle consumes a line every 4 cycles, so it needs 132 / 4 = 33 l
 reserved at any time. Everything that the line buffer allows below follows from that
 figure.
 
-**Line buffer.** Each lane has 64 line slots in its two ``fakeram7_64x256`` macros.
-Even slots are in one macro and odd slots in the other, and a line takes two words of
-its macro. A burst's beats fill consecutive slots, so they alternate between the
-macros, and each 2-cycle line write takes only its own macro. A streaming candidate
-reads each 32-byte word of the reference once and keeps the previous word in a
-register, so it needs one word read every two beats. A fill and a compare read meet in
-one macro only when the compare's next word lies in the macro that a beat is being
-written into. The write goes first and the compare waits one cycle, because
-``m_axi_rready`` is never lowered.
-
-The 64 slots are split as follows:
+**Line buffer.** Each lane has 64 line slots in its two ``fakeram7_64x256`` macros,
+the low 32 bytes of a line in one macro and the high 32 bytes in the other. A sample
+with one or two candidates takes one half of the slots, and a sample with three or
+four takes all 64.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 56
+   :widths: 30 20 50
 
-   * - Lane state
-     - Slots
-     - Use
-   * - One streaming candidate
-     - 40
-     - A ring for the candidates of the sample under work. 33 lines in flight, one
-       4-line group under comparison and 3 lines of burst alignment. A candidate
-       alone can reach 40 x 64 / 132 = 19.4 bytes per cycle, so the ring never
-       limits it.
-   * -
-     - 24
-     - Three opening slots of 8 lines for the candidates of waiting samples.
-   * - Two streaming candidates
-     - 2 x 32
-     - Each candidate reaches 32 x 64 / 132 = 15.5 bytes per cycle. No opening slot
-       is free.
+   * - Candidates of the sample under work
+     - Ring per candidate
+     - Rate that the ring allows
+   * - One
+     - 32 lines
+     - 32 x 64 / 132 = 15.5 bytes per cycle
+   * - Two
+     - 16 lines
+     - 16 x 64 / 132 = 7.8 bytes per cycle each
+   * - Three or four
+     - 16 lines
+     - 7.8 bytes per cycle each
 
-**Opening reads.** An opening slot holds the 8 lines from the line of ``r - 255``
-(or of reference position 0). That covers the backward window and at least 193 bytes
-from r, which reaches the sure end ``t + 31 + min_match`` for every ``min_match`` up
-to 162 (64 on the workload). The slots are given to the candidates of the waiting
-samples in sample order, and a candidate that gets none reads its opening when its
-sample starts. When a sample starts, the ring takes over each candidate's lines past
-its opening, and the opening slot is free once the candidate has passed it. A waiting
-sample that is dropped frees its slots at once, and the beats of its outstanding
-bursts are discarded as they arrive. A sample whose opening has landed reaches its
-sure end or its end within its backward window and 6 beats of compare, about 25
-cycles instead of about 160. The continuation of a long match is still read when its
-sample starts, so its stream waits once for the read latency after the opening.
+A line's slot is its line number modulo the ring, inside the candidate's part of the
+buffer. A candidate reads ahead by 24 lines at first, which covers the backward window
+and most short matches in one NoC round trip, and its read-ahead grows by one line for
+every line it consumes, up to its ring.
 
-**Ride-along.** A candidate whose offset ``r - t`` equals the offset of a candidate
-of the sample under work in the same lane reads nothing. The stream keeps going along
-that offset past its mismatch while such a candidate waits, and it records the last
-mismatch position. The waiting candidate's backward part ends at that mismatch (or at
-255 bytes, t or r), and its forward part at the next mismatch of the stream. A stream
-passes a mismatch only while no earlier sample has work pending in its lane, because
-such work can hold the ingress behind bytes that the stream needs (see *Progress and
-deadlock*). Otherwise the stream ends at the mismatch, and the waiting candidate reads
-its own opening.
+**Opening reads.** While a sample with one or two candidates is under work, the lane
+opens the first waiting sample that has one or two candidates and is not a rider (see
+below). It reads that sample's first read-ahead, 24 lines per candidate or its ring,
+into the other half. When the opened sample starts, it takes the half over with its
+lines and outstanding reads, and the half of the finished sample serves the next
+opening. Samples that start before the opened one use the half of the sample under
+work and leave the opening alone. An opening is cancelled when its sample is dropped,
+and the beats of its outstanding reads are discarded. A sample with three or four
+candidates is never opened, and it cancels any opening when it starts, because it
+takes the whole buffer. An opened sample reaches its first compare a few cycles after
+it starts, instead of one reservation (about 132 cycles) later.
 
-**Spreading.** A sample with three or four candidates is split over both lanes. Its
-two lowest slots go to one lane and the others to the other lane. Each lane reports
-the best of its candidates by the winner rule, with the slot number, and the merger
-chooses between the two halves by the same rule. A lane streams at most two
-candidates at a time.
+**Ride-along.** A sample with a single candidate whose offset ``r - t`` and job equal
+those of the sample pushed into the lane before it is a rider, so an unbroken run of
+riders shares the offset of its first sample. When the sample under work has a single
+candidate and finishes, and the next waiting sample is a rider of its run, the rider
+takes over the stream's lines, read-ahead and outstanding reads instead of reading its
+own. Let m be the position where the stream stopped.
 
-**Four-copy bound.** When every sample has four candidates, each lane streams two at
-32 lines each, so a lane compares at 32 x 64 / 132 = 15.5 bytes per cycle and no
-opening slot is free. The ring is the limit. The read port is not, since two lanes
-with two streams each read 4 x 16 = 64 bytes per cycle, which is one line per cycle.
-The macros are not either, since two streams need 2 x 0.5 word writes and 2 x 0.5
-word reads per cycle, which is both macros' whole access. A stream that compares
-0.5 bytes per cycle slower than the ingress grows the lanes' lag by 1 cycle every 32,
-and every match of such samples adds one read latency to it, because its opening
-cannot be read ahead. The ingress follows the lanes once that lag no longer fits the
-queues (see *Queue and buffer sizes*), so the bound of the bench case
-``four_copies`` is 15.5 bytes per cycle.
+* If ``m < t``, the rider's backward window starts at ``m + 1``, because byte m fails
+  for its offset too, and it compares on from there.
+* If ``m >= t``, the rider needs no compare. Its forward part ends at m, and its
+  backward part is ``min(255, t - (t_s - b_s))``, where ``t_s`` and ``b_s`` are the t
+  and backward part of the stream's sample, since every byte in between lies inside
+  that sample's match.
+
+Only the next waiting sample can ride, so no earlier sample has work pending in the
+lane when a stream goes on past its stop (see *Progress and deadlock*).
+
+**Fills and compares.** A fill writes a whole line, so it takes both macros in its
+cycle, and a compare read that falls in that cycle waits one cycle. A streaming
+candidate needs one fill every 4 beats, so between fills it compares at most 4 beats
+in 5 cycles, 12.8 bytes per cycle, and its lag behind the ingress grows while it
+streams.
+
+**Several candidates.** The compare engine takes the candidates of one target beat in
+turn, one per cycle, so a lane with k live candidates advances one beat every k
+cycles. While the four candidates of a sample run, the lane compares at 4 bytes per
+cycle, and that bounds the bench case ``four_copies`` for as long as its copies
+agree.
+
+**Limits.** With these rules the lanes lose rate in three places: the fills that
+stall a stream (up to a fifth of its cycles), the read latency of every sample that
+was neither opened nor a rider, and samples with several candidates. Splitting the
+candidates of a sample over both lanes would double the last rate. Lines alternating
+between the macros, with each 32-byte word read once into a register, would leave a
+stream's compares and fills in different macros except on a stated pattern. A rider
+in the other lane than its stream still reads its own lines.
 
 
 Queue and buffer sizes
@@ -484,7 +481,7 @@ sizes are per lane.
      - One per tag. A result waits in its bank, and the entry holds what the hit
        order needs to retire it in order.
    * - Lane sample queue
-     - 12 samples
+     - 8 samples
      - A hit is held from its dispatch until the frontier passes it or the merger
        takes its result. The lag to design for runs from a sample's last byte at
        the port to its sure end at the merger, for a sample that starts on an idle
@@ -493,34 +490,34 @@ sizes are per lane.
        ``p + min_match`` and 4 cycles back to the lanes' drop, 177 cycles, or
        about 200 with ``min_match`` 255. At 0.25 samples per cycle 50 samples
        arrive in that time, and inside a long match that backlog stays as long as
-       the match streams. The 32 tags, the dispatch register and 2 x 12 lane
-       places hold 57.
+       the match streams. The 32 tags, the dispatch register and 2 x 8 lane places
+       hold 49. Twelve places per lane gained 0.8 bytes per cycle on the workload
+       and cost about 5,500 cells after synthesis.
    * - Lane queue entry
-     - 80 bits
-     - t (24), job (2), two reference positions (2 x 21) with their slot numbers
-       (2 x 2) and valid flags (2), state (4 bits: valid, opening landed, resolved,
-       result kind, 2). A lane never holds more than two candidates of a sample, so
-       two positions suffice. The beats of t and of its backward window are formed
-       from t and the job's first beat, which the lane keeps once per job, and the
-       result (start, end, reference start) overwrites the positions in place.
-   * - Opening slots
-     - 3 x 8 lines
-     - See *Reference reads*. Three slots cover the first three waiting
-       candidates, which is what the ring of one stream leaves free. Samples
-       further back read their opening when they start.
+     - 123 bits
+     - t (24), job (2), four reference positions (84), candidate mask (4), state
+       (valid, resolved, result kind, 4) and the rider flag with its run number
+       (5).
+       The beats of t and of its backward window are formed from t and the job's
+       first beat, which the lane keeps once per job, and the result (start, end,
+       reference start) overwrites the positions in place.
+   * - Opening
+     - One sample
+     - The half of the line buffer that the sample under work leaves free holds
+       one opened sample, see *Reference reads*.
    * - Merger order FIFO
-     - 28 entries
-     - One entry per sample taken by a lane and not yet decided, 2 x 12, and one
+     - 20 entries
+     - One entry per sample taken by a lane and not yet decided, 2 x 8, and one
        for the dispatch register, plus the arrival register and the 2 cycles of
        grant delay. Entries behind a kept sample leave at one per cycle.
-   * - Merger result buffers
-     - 1 per lane
-     - A split sample waits in both until the second half arrives.
+   * - Lane read bursts
+     - 16 outstanding
+     - A stream keeps 33 lines, 9 bursts, in flight, and the opening adds up to 6
+       more. With 8, ``four_copies`` fell from 3.0 to 2.4 bytes per cycle.
    * - Line buffer
      - 64 lines
-     - 40 for the ring of one stream and 24 for the opening slots, or 2 x 32 for
-       two streams, see *Reference reads*. 4 KB in all, which is two 64 x 256
-       macros.
+     - Two halves of 32, see *Reference reads*. 4 KB in all, which is two
+       64 x 256 macros.
    * - Target history
      - 8 KB (512 beats)
      - A sample's compare reaches the history about 72 cycles plus the read
@@ -528,25 +525,23 @@ sizes are per lane.
        its backward window reaches 286 bytes before p. At 128-cycle reads a lane
        needs 200 x 16 + 286 = about 3.5 KB behind the ingress. 8 KB is 512 beats,
        and (8,192 - 286) / 16 - 72 = 422, so reads of up to about 420 cycles never
-       hold the ingress.
+       hold the ingress by themselves.
    * - History guard
-     - 7 beats (lane), 6 (hit order)
-     - A lane raises ``lane_hold`` when the newest match beat it has counted is 505
+     - 8 beats (lane), 6 (hit order)
+     - A lane raises ``lane_hold`` when the newest match beat it has counted is 504
        beats past the oldest beat it still has to read. Its sources are the front
-       of the sample under work, which a riding candidate shares, the backward
-       window start of its oldest waiting sample, whether that sample's opening has
-       landed or not, and the sample offered to it in the dispatch register. A
-       split sample counts in both lanes. The sources, the distance halves and the
-       hold are registered, and the ingress register and the beats in flight let
-       at most 7 more beats in. The hit order raises ``ord_hold`` at 506 for the
-       backward window of the oldest sample not yet taken by a lane, with one
-       register fewer. So no needed beat is overwritten in the 512-beat history.
+       of the sample under work, which a rider takes over, the backward window
+       start of its oldest waiting sample, whether that sample is opened or not,
+       and the sample offered to it in the dispatch register. The newest beat is
+       counted four cycles before the hold register loads, four more beats can
+       enter before the ingress stops, and the waiting and offered samples reach
+       the distance two cycles late, so at most 8 more beats enter. The hit order
+       raises ``ord_hold`` at 506 for the backward window of the oldest sample not
+       yet taken by a lane, with a margin of 6. So no needed beat is overwritten in
+       the 512-beat history.
 
 At the slowest allowed NoC (1,024 cycles) the history and the lane queues hold the
-ingress, so throughput falls, but the output does not change. The lanes' queues and
-opening slots cost about 2 x 12 x 80 registers and their control. They are paid for
-by lane registers that serve no function, such as the second copy of the
-configuration and the per-entry beat numbers that t and the job's first beat give.
+ingress, so throughput falls, but the output does not change.
 
 
 Progress and deadlock
@@ -559,18 +554,22 @@ progress.
   sample order, so the oldest sample is never behind a later one in a bank.
 * Results are retired by tag and dispatched in sample order, and each lane serves
   its queue in order. The oldest undecided sample is therefore at the head of its
-  lane, or of both lanes when it is split. Its candidates read into the ring, so it
-  never waits for an opening slot, and the opening reads of later samples only use
-  slots that the ring leaves free.
+  lane. It never waits for an opening, because a sample that starts before the
+  opened one uses the half of the sample under work, and a sample with three or four
+  candidates cancels the opening.
+* The hit order offers a sample only to a lane that has room and no offer pending.
+  A sample offered to a lane as it takes another could wait on that lane once it is
+  full, while the lane's oldest sample waits for target bytes that the ingress can
+  no longer bring.
 * Its reads return within 1,024 cycles (an integration requirement on the NoC).
 * The bytes of its backward window and of its running forward comparison are behind
   the ingress. A lane holds the ingress only for the oldest target byte that it
   still has to read, so that hold always releases.
-* A stream passes a mismatch for a riding candidate only while no earlier sample has
-  work pending in its lane. The rider's sample is then the oldest with work in the
-  lane, and the stream's bytes are those it would read itself. Without the rule a
-  stream could run up to the hold that an earlier sample's backward window sets,
-  while that sample waits for the stream to end.
+* A stream goes on past its stop only for the next waiting sample of its lane, so no
+  earlier sample has work pending there, and the stream's bytes are those the rider
+  would read itself. A stream that ran ahead of older pending work could reach the
+  hold that the older work's backward window sets, while that work waits for the
+  stream to end.
 * ``ord_hold`` waits for a lane to take the oldest undispatched sample. Every sample
   ahead of it in the lanes is older, so each of them either needs only bytes already
   issued or lies below the frontier of a kept sample and is dropped, and a lane
@@ -583,10 +582,10 @@ progress.
 The limit is the window before a sure end is known. The oldest sample needs target
 bytes up to ``p + min_match``, and every sample looked up between p and that point,
 hit or miss, plus the pipeline lag of 11 cycles (176 bytes), must fit between the
-ingress and the lanes. That space is 32 tags, the dispatch register, 12 samples in
+ingress and the lanes. That space is 32 tags, the dispatch register, 8 samples in
 each of the two lanes, and 10 beats (160 bytes) in the sampler and the hash. At
-``min_match`` 255 the window is 431 bytes, so about 57 samples within the remaining
-287 bytes, one every 5 positions or about 13 times the densest sampling rate, would
+``min_match`` 255 the window is 431 bytes, so about 49 samples within the remaining
+287 bytes, one every 6 positions or about 11 times the densest sampling rate, would
 hold the ingress while the oldest sample still waits for bytes behind the hold, and
 the block would stop. Ordinary data stays far below that density, but data built to
 sample densely can reach it. This is a listed weakness of the design.
