@@ -305,21 +305,31 @@ module ldm_hit_order
     end
   end
 
-  // ask the banks for one tag per cycle
+  // ask the banks for each tag in two cycles running
   // A tag reaches the banks through a register beside each bank pair, and their answer comes
   // back through the pair's and the half row's registers and one here, so the answer for
-  // look_q arrives four cycles later. Tags are asked in order ahead of the head, and the stream starts again
-  // from the head whenever the head's answer is not used. A result stays in its bank until
-  // taken, so a found answer is never stale.
+  // look_q arrives four cycles later. Tags are asked in order ahead of the head, and the stream
+  // starts again from the head only when neither answer for the head is used. The second
+  // answer serves a hit whose lane was taking the dispatch register at the first. A result
+  // stays in its bank until taken, so a found answer is never stale.
+  logic       look_again;
+  logic [3:0] again_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       look_q <= '0;
+      look_again <= 1'b0;
     end else if (restart) begin
       look_q <= head_q;
+      look_again <= 1'b0;
     end else begin
-      look_q <= look_q + TAG_W'(1);
+      look_again <= !look_again;
+      if (look_again) begin
+        look_q <= look_q + TAG_W'(1);
+      end
     end
     asked_q <= {asked_q[2:0], look_q};
+    again_q <= {again_q[2:0], look_again};
   end
 
   // gather the half rows' answers
@@ -359,7 +369,7 @@ module ldm_hit_order
   assign drop_miss = found && !found_hit;
   assign move_load = found && found_hit && dsp_free && ord_free && |lane_free;
   assign retire = step_end || drop_miss || move_load;
-  assign restart = asked_q[3] == head_q && !retire;
+  assign restart = asked_q[3] == head_q && again_q[3] && !retire;
 
   always_ff @(posedge clk) begin
     if (rst) begin
