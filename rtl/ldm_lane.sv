@@ -71,12 +71,9 @@ module ldm_lane
   localparam int HOLD_MARGIN = 8;
   localparam int HOLD_LIMIT = 512 - HOLD_MARGIN;
 
-  // Local copies of the configuration. It changes only while every lane is idle, so two
-  // cycles of delay are harmless. The first register takes the long wire from the ingress,
-  // the second feeds the lane's logic.
-  logic [33:0]      cfg_base_q;
-  logic [POS_W-1:0] cfg_len_q;
-  logic [7:0]       cfg_min_q;
+  // Local copies of the configuration. It changes only while every lane is idle, so the
+  // cycle of delay is harmless. The registers take the long wire from the ingress, and the
+  // fetch keeps its own copies of the base beside the read port.
   logic [33:0]      line_base;
   logic [POS_W-1:0] ref_len;
   logic [15:0]      last_line;
@@ -84,14 +81,11 @@ module ldm_lane
   logic [7:0]       min_match;
 
   always_ff @(posedge clk) begin
-    cfg_base_q <= cfg_ref_base[39:6];
-    cfg_len_q <= cfg_ref_len;
-    cfg_min_q <= cfg_min_match;
-    line_base <= cfg_base_q;
-    ref_len <= cfg_len_q;
-    last_line <= 16'((cfg_len_q - POS_W'(1)) >> 6);
-    ref_any <= cfg_len_q != '0;
-    min_match <= cfg_min_q;
+    line_base <= cfg_ref_base[39:6];
+    ref_len <= cfg_ref_len;
+    min_match <= cfg_min_match;
+    last_line <= 16'((ref_len - POS_W'(1)) >> 6);
+    ref_any <= ref_len != '0;
   end
 
   // frontier taken from this lane's own sure end

@@ -91,9 +91,7 @@ module ldm_lane_scan
   logic              finishing;
   logic [POS_W-1:0]  s_t;
   logic [7:0]        s_near;
-  logic [19:0]       s_tbeat;
   logic [19:0]       s_tprev;
-  logic [3:0]        s_toff;
   logic [HB_W-1:0]   s_beat0;
   logic [1:0]        s_job;
   logic [19:0]       s_m;
@@ -150,12 +148,12 @@ module ldm_lane_scan
         n_low[k] <= window_bound(c_low[k][23:4], c_low[k][3:0], later_m);
         n_ref_hi[k] <= c_end[k][25] ? 5'd0 : window_bound(c_end[k][23:4], c_end[k][3:0], later_m);
       end
-      if (later_m < s_tbeat) begin
+      if (later_m < s_t[23:4]) begin
         n_split <= 5'd16;
-        n_setb <= later_m == s_tprev && s_toff == 4'd0;
-      end else if (later_m == s_tbeat) begin
-        n_split <= {1'b0, s_toff};
-        n_setb <= s_toff != 4'd0;
+        n_setb <= later_m == s_tprev && s_t[3:0] == 4'd0;
+      end else if (later_m == s_t[23:4]) begin
+        n_split <= {1'b0, s_t[3:0]};
+        n_setb <= s_t[3:0] != 4'd0;
       end else begin
         n_split <= 5'd0;
         n_setb <= 1'b0;
@@ -737,8 +735,6 @@ module ldm_lane_scan
       end
       s_t <= act_t;
       s_near <= (act_t[23:8] == '0) ? act_t[7:0] : 8'd255;
-      s_tbeat <= act_t[23:4];
-      s_toff <= act_t[3:0];
       s_beat0 <= act_beat0;
       s_job <= act_job;
       case (act_mask)
@@ -758,7 +754,7 @@ module ldm_lane_scan
         c_low[k] <= (s_ride && ride_low > low) ? ride_low : low;
         c_end[k] <= 26'(ref_len) - c_diff[k];
       end
-      s_tprev <= s_tbeat - 20'd1;
+      s_tprev <= s_t[23:4] - 20'd1;
     end else if (update) begin
       if (u_split != 5'd0) begin
         c_run[u_k] <= run_next;
