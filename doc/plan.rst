@@ -35,8 +35,10 @@ leave and return on the north edge.
    lookup's result, hit or miss, stays in its bank until the hit order retires the
    lookup's tag, and the bank serves nothing else meanwhile.
 5. The hit order steps through the tags in sample order. It drops a miss, and it
-   moves a hit from its bank's macro output into the dispatch register, from which
-   the lowest lane with room takes it. It also holds the ingress while the oldest
+   moves a hit from its bank's macro output into the dispatch register, which it
+   offers to the lane of the last dispatch if that lane has room, or else to the
+   lowest lane with room, so that runs on one offset stay in one lane. It also holds
+   the ingress while the oldest
    sample not yet taken by a lane is about to lose its backward window from the
    lanes' target history (``ord_hold``).
 6. A lane queues up to 8 samples and works on one of them at a time, in order. While

@@ -63,6 +63,7 @@ module ldm_hit_order
 );
 
   localparam int REQUESTS = 8;
+  localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int PLACE_W = $clog2(REQUESTS);
   localparam int ENTRIES = 1 << TAG_W;
   localparam int JOBS = 4;
@@ -288,7 +289,19 @@ module ldm_hit_order
   assign head_next = job_next_q[head_job];
   assign head_len = job_len_q[head_job];
 
-  // pick the lowest ready lane
+  // The lane of the last dispatch is preferred, so that a run of samples on one offset
+  // stays in one lane and rides on one stream.
+  logic [LANE_W-1:0] last_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_lane <= '0;
+    end else if (move_load) begin
+      last_lane <= LANE_W'(lane_index);
+    end
+  end
+
+  // pick the lane of the last dispatch if it is ready, else the lowest ready lane
   // A lane taking the dispatch register in this cycle still shows its old ready, so it is
   // skipped. Offering it the next sample could leave that sample waiting on a full lane
   // whose oldest sample waits for the ingress.
@@ -302,6 +315,10 @@ module ldm_hit_order
         lane_pick = LANES'(1) << lane;
         lane_index = 2'(lane);
       end
+    end
+    if (lane_free[last_lane]) begin
+      lane_pick = LANES'(1) << last_lane;
+      lane_index = 2'(last_lane);
     end
   end
 
