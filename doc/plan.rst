@@ -38,9 +38,8 @@ leave and return on the north edge.
    moves a hit from its bank's macro output into the dispatch register, which it
    offers to the lane of the last dispatch if that lane has room, or else to the
    lowest lane with room, so that runs on one offset stay in one lane. It also holds
-   the ingress while the oldest
-   sample not yet taken by a lane is about to lose its backward window from the
-   lanes' target history (``ord_hold``).
+   the ingress while the oldest sample not yet taken by a lane is about to lose its
+   backward window from the lanes' target history (``ord_hold``).
 6. A lane queues up to 8 samples and works on one of them at a time, in order. While
    it works on one, it reads ahead the opening lines of a later sample into the half
    of its line buffer that the sample under work leaves free. A sample with a single
