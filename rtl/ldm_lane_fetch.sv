@@ -83,9 +83,14 @@ module ldm_lane_fetch
     end
   end
 
-  // opening candidates, formed with pf_go
+  // opening candidates: the sample is registered with pf_go, and its candidates are formed
+  // in the next cycle, which keeps the queue's read select off the sums
   logic        pf_valid;
+  logic        pf_take;
   logic        pf_load;
+  logic [POS_W-1:0]   pf_t_q;
+  logic [4*REF_W-1:0] pf_ref_q;
+  logic [3:0]         pf_mask_q;
   logic [3:0]  pf_live;
   logic [1:0]  pf_mode;
   logic [15:0] pf_first [4];
@@ -107,9 +112,11 @@ module ldm_lane_fetch
 
   always_ff @(posedge clk) begin
     if (rst || take_over || fresh_all || pf_cancel) begin
+      pf_take <= 1'b0;
       pf_load <= 1'b0;
     end else begin
-      pf_load <= pf_go;
+      pf_take <= pf_go;
+      pf_load <= pf_take;
     end
     if (rst || take_over || fresh_all || pf_cancel) begin
       pf_valid <= 1'b0;
@@ -117,21 +124,26 @@ module ldm_lane_fetch
       pf_valid <= 1'b1;
     end
     if (pf_go) begin
+      pf_t_q <= pf_t;
+      pf_ref_q <= pf_ref;
+      pf_mask_q <= pf_mask;
+    end
+    if (pf_take) begin
       logic [7:0] near;
       logic [1:0] earlier;
-      near = (pf_t[POS_W-1:8] == '0) ? pf_t[7:0] : 8'd255;
+      near = (pf_t_q[POS_W-1:8] == '0) ? pf_t_q[7:0] : 8'd255;
       earlier = '0;
       for (int k = 0; k < 4; k++) begin
         logic [REF_W-1:0] r;
         logic [7:0]       back;
-        r = pf_ref[REF_W*k +: REF_W];
+        r = pf_ref_q[REF_W*k +: REF_W];
         back = (r[REF_W-1:8] != '0 || r[7:0] >= near) ? near : r[7:0];
         pf_first[k] <= 16'((r - REF_W'(back)) >> 6);
         pf_part[k] <= earlier;
-        earlier = earlier + 2'(pf_mask[k]);
+        earlier = earlier + 2'(pf_mask_q[k]);
       end
-      pf_live <= pf_mask;
-      pf_mode <= (pf_mask == 4'b0001 || pf_mask == 4'b0010 || pf_mask == 4'b0100 || pf_mask == 4'b1000)
+      pf_live <= pf_mask_q;
+      pf_mode <= (pf_mask_q == 4'b0001 || pf_mask_q == 4'b0010 || pf_mask_q == 4'b0100 || pf_mask_q == 4'b1000)
                ? 2'd0 : 2'd1;
     end
   end
