@@ -424,6 +424,9 @@ read is one INCR burst of 1 to 4 lines that follows these rules:
   reference byte ``ref_len - 1``. With ``ref_len`` 0 no read is issued.
 * ``arid[1:0]`` is the lane that issued the read. A lane can have several reads
   outstanding.
+* A lane reads the opening lines of a waiting sample before it knows whether the
+  sample will be dropped, so the set of lines read depends on timing. The output
+  does not.
 
 The NoC can return bursts of different IDs in any order and can interleave their
 beats. Bursts of one ID must return in issue order, as AXI requires. The NoC must
@@ -501,9 +504,26 @@ outputs do not depend on the order.
        lane serves its own queue in order.
    * - Several lanes requesting reads
      - Order free.
+   * - Opening reads of a waiting sample and the reads of the sample under work in
+       one lane
+     - Order free. The opening only uses the half of the line buffer that the
+       sample under work leaves free.
    * - Two candidates of one sample
      - The winner rule decides (furthest forward end, then longest backward part,
        then lowest slot).
+   * - A waiting single candidate and the stream of the same offset at the
+       stream's stop
+     - The stream goes on for the candidate when its sample is the next waiting one
+       in the stream's lane. Otherwise the stream ends and the candidate reads its
+       own lines. The candidate's extension is the same either way.
+   * - A line fill and a compare read in one lane's line buffer
+     - The fill is written first and the compare waits one cycle.
+   * - An opened sample dropped while its reads are outstanding
+     - The opening is cancelled at once. The beats of those reads are accepted and
+       discarded.
+   * - An opening line answered with SLVERR or DECERR
+     - It is an error line, as if it had been read when its sample started, and
+       never matches.
    * - Overlapping long-distance matches of different samples
      - Decided in sample order. A sample that starts before the end of the last
        accepted match is discarded. A later winner that reaches back before that
@@ -547,6 +567,10 @@ outputs do not depend on the order.
      - Accepted and discarded.
    * - Read beats after a reset
      - Every beat in the first 1,024 cycles after reset is accepted and discarded.
+   * - Opened lines and outstanding opening reads at a reset
+     - The reset empties every line slot and queue. The beats of reads issued
+       before it fall into the discard window, so no line of an earlier job is
+       used.
    * - ``seq_tready`` low
      - The sequence is held unchanged. Once the block's queues are full,
        ``in_tready`` falls.

@@ -37,14 +37,18 @@ leave and return on the north edge.
    lookup's result, hit or miss, stays in its bank until the hit order retires the
    lookup's tag, and the bank serves nothing else meanwhile.
 5. The hit order steps through the tags in sample order. It drops a miss, and it
-   moves a hit from its bank's macro output into the dispatch register, from which
-   the lowest lane with room takes it. It also holds the ingress while the oldest
-   sample not yet taken by a lane is about to lose its backward window from the
-   lanes' target history (``ord_hold``).
-6. A lane queues up to four samples and works on one of them at a time, in order.
-   Every candidate of the sample under work fetches its own reference lines into the
-   lane's line buffer and is extended backward and forward against the lane's target
-   history. The lane reports the sample's winner, or that it had none.
+   moves a hit from its bank's macro output into the dispatch register, which it
+   offers to the lane of the last dispatch if that lane has room, or else to the
+   lowest lane with room, so that runs on one offset stay in one lane. It also holds
+   the ingress while the oldest sample not yet taken by a lane is about to lose its
+   backward window from the lanes' target history (``ord_hold``).
+6. A lane queues up to 8 samples and works on one of them at a time, in order. While
+   it works on one, it reads ahead the opening lines of a later sample into the half
+   of its line buffer that the sample under work leaves free. A sample with a single
+   candidate on the offset of the sample before it reads nothing and rides on that
+   sample's stream. Every candidate is extended backward and forward against the
+   lane's target history, and the lane reports the sample's winner, or that it had
+   none.
 7. The merger decides the samples in order, merges the accepted matches with the
    short-window records and sends one sequence per beat. It also sends the lanes a
    frontier, and a lane drops any of its samples whose position lies before it. When
@@ -184,9 +188,9 @@ Units
      - 12,000
    * - Match lane (x2)
      - ``ldm_lane``
-     - Four-entry sample queue, line fetch, line buffer, target history, backward
-       and forward extension, sure end, lane hold
-     - 2 x 7,000
+     - Eight-entry sample queue, opening reads, line fetch, line buffer, target
+       history, backward and forward extension with ride-along, sure end, lane hold
+     - 2 x 13,500
    * - Read master
      - ``ldm_axi_read``
      - AXI4 read address arbitration, read data routing by ID, discard window
@@ -206,7 +210,7 @@ Units
        sensor reset
      - 500
 
-The estimates add up to about 80,000 cells at four lanes and 65,500 at two, before
+The estimates add up to about 105,500 cells at four lanes and 78,500 at two, before
 scan. The synthesized counts are given in *Size and trial synthesis*. SRAMs, clock
 gates and synchronizers are instantiated only through the wrappers
 ``ldm_sram_256x128``, ``ldm_sram_64x256``, ``ldm_clock_gate`` and ``ldm_sync``.
@@ -516,15 +520,88 @@ or the reference's ends. A lane issues a read only when its line buffer has room
 the whole burst, so ``m_axi_rready`` is held high. The read port carries at most one
 line per cycle.
 
-The candidates of the sample under work share the lane's 64 lines. A candidate reads
-ahead by 24 lines at first, which covers the backward window and most short matches
-in one NoC round trip, and its read-ahead grows by one line for every line it
-consumes, up to its share of the buffer. Inside a long match the oldest sample's
-winning candidate streams at 16 bytes per cycle, one line every four cycles, which
-needs 32 lines in flight at a 128-cycle read latency. The later samples are dropped
-as its sure end passes them. Because a lane works on one sample at a time, the reads
-in flight at any moment belong to at most two samples, and the number of reads that
-each lane keeps in flight sets the match rate that the block reaches.
+**Reservation.** A line is reserved from its read's issue until its last compare. At
+the workload's 128-cycle latency, with 2 cycles from the fetch to the port and 2 from
+the port to the line's valid flag, that is about 132 cycles. A candidate that streams
+at 16 bytes per cycle consumes a line every 4 cycles, so it needs 132 / 4 = 33 lines
+reserved at any time. Everything that the line buffer allows below follows from that
+figure.
+
+**Line buffer.** Each lane has 64 line slots in its two ``fakeram7_64x256`` macros,
+the low 32 bytes of a line in one macro and the high 32 bytes in the other. A sample
+with one or two candidates takes one half of the slots, and a sample with three or
+four takes all 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Candidates of the sample under work
+     - Ring per candidate
+     - Rate that the ring allows
+   * - One
+     - 32 lines
+     - 32 x 64 / 132 = 15.5 bytes per cycle
+   * - Two
+     - 16 lines
+     - 16 x 64 / 132 = 7.8 bytes per cycle each
+   * - Three or four
+     - 16 lines
+     - 7.8 bytes per cycle each
+
+A line's slot is its line number modulo the ring, inside the candidate's part of the
+buffer. A candidate reads ahead by 24 lines at first, which covers the backward window
+and most short matches in one NoC round trip, and its read-ahead grows by one line for
+every line it consumes, up to its ring.
+
+**Opening reads.** While a sample with one or two candidates is under work, the lane
+opens the first waiting sample that has one or two candidates and is not a rider (see
+below). It reads that sample's first read-ahead, 24 lines per candidate or its ring,
+into the other half. When the opened sample starts, it takes the half over with its
+lines and outstanding reads, and the half of the finished sample serves the next
+opening. Samples that start before the opened one use the half of the sample under
+work and leave the opening alone. An opening is cancelled when its sample is dropped,
+and the beats of its outstanding reads are discarded. A sample with three or four
+candidates is never opened, and it cancels any opening when it starts, because it
+takes the whole buffer. An opened sample reaches its first compare a few cycles after
+it starts, instead of one reservation (about 132 cycles) later.
+
+**Ride-along.** A sample with a single candidate whose offset ``r - t`` and job equal
+those of the sample pushed into the lane before it is a rider, so an unbroken run of
+riders shares the offset of its first sample. When the sample under work has a single
+candidate and finishes, and the next waiting sample is a rider of its run, the rider
+takes over the stream's lines, read-ahead and outstanding reads instead of reading its
+own. Let m be the position where the stream stopped.
+
+* If ``m < t``, the rider's backward window starts at ``m + 1``, because byte m fails
+  for its offset too, and it compares on from there.
+* If ``m >= t``, the rider needs no compare. Its forward part ends at m, and its
+  backward part is ``min(255, t - (t_s - b_s))``, where ``t_s`` and ``b_s`` are the t
+  and backward part of the stream's sample, since every byte in between lies inside
+  that sample's match.
+
+Only the next waiting sample can ride, so no earlier sample has work pending in the
+lane when a stream goes on past its stop (see *Progress and deadlock*).
+
+**Fills and compares.** A fill writes a whole line, so it takes both macros in its
+cycle, and a compare read that falls in that cycle waits one cycle. A streaming
+candidate needs one fill every 4 beats, so between fills it compares at most 4 beats
+in 5 cycles, 12.8 bytes per cycle, and its lag behind the ingress grows while it
+streams.
+
+**Several candidates.** The compare engine takes the candidates of one target beat in
+turn, one per cycle, so a lane with k live candidates advances one beat every k
+cycles. While the four candidates of a sample run, the lane compares at 4 bytes per
+cycle, and that bounds the bench case ``four_copies`` for as long as its copies
+agree.
+
+**Limits.** With these rules the lanes lose rate in three places: the fills that
+stall a stream (up to a fifth of its cycles), the read latency of every sample that
+was neither opened nor a rider, and samples with several candidates. Splitting the
+candidates of a sample over both lanes would double the last rate. Lines alternating
+between the macros, with each 32-byte word read once into a register, would leave a
+stream's compares and fills in different macros except on a stated pattern. A rider
+in the other lane than its stream still reads its own lines.
 
 
 Queue and buffer sizes
@@ -569,36 +646,64 @@ sizes are per lane.
      - One per tag. A result waits in its bank, and the entry holds what the hit
        order needs to retire it in order.
    * - Lane sample queue
-     - 4 samples
-     - The sample under work and three behind it. A full queue stops the
-       dispatch, and the tags and then the ingress wait behind it, which costs
-       throughput but does not change the output. Four places met the lane's
-       cell budget.
+     - 8 samples
+     - A hit is held from its dispatch until the frontier passes it or the merger
+       takes its result. The lag to design for runs from a sample's last byte at
+       the port to its sure end at the merger, for a sample that starts on an idle
+       lane: 11 cycles of lookup, 2 of dispatch, 132 of reservation, 5 of compare
+       pipeline, 17 beats of backward window, 6 beats forward to
+       ``p + min_match`` and 4 cycles back to the lanes' drop, 177 cycles, or
+       about 200 with ``min_match`` 255. At 0.25 samples per cycle 50 samples
+       arrive in that time, and inside a long match that backlog stays as long as
+       the match streams. The 32 tags, the dispatch register and 2 x 8 lane places
+       hold 49. Twelve places per lane gained 0.8 bytes per cycle on the workload
+       and cost about 5,500 cells after synthesis.
+   * - Lane queue entry
+     - 123 bits
+     - t (24), job (2), four reference positions (84), candidate mask (4), state
+       (valid, resolved, result kind, 4) and the rider flag with its run number
+       (5).
+       The beats of t and of its backward window are formed from t and the job's
+       first beat, which the lane keeps once per job, and the result (start, end,
+       reference start) overwrites the positions in place.
+   * - Opening
+     - One sample
+     - The half of the line buffer that the sample under work leaves free holds
+       one opened sample, see *Reference reads*.
    * - Merger order FIFO
-     - 2 entries
-     - Plus the kept sample's register and one result buffer per lane. Entries
-       behind a kept sample leave at one per cycle, so the FIFO only has to
-       cover the register delay of the order path.
+     - 20 entries
+     - One entry per sample taken by a lane and not yet decided, 2 x 8, and one
+       for the dispatch register, plus the arrival register and the 2 cycles of
+       grant delay. Entries behind a kept sample leave at one per cycle.
+   * - Lane read bursts
+     - 16 outstanding
+     - A stream keeps 33 lines, 9 bursts, in flight, and the opening adds up to 6
+       more. With 8, ``four_copies`` fell from 3.0 to 2.4 bytes per cycle.
    * - Line buffer
      - 64 lines
-     - A candidate streaming at 16 bytes per cycle uses 0.25 lines per cycle, so
-       32 lines are in flight over 128 cycles. Another 32 hold the lines under
-       comparison and those landing, 4 KB in all, which is two 64 x 256 macros.
+     - Two halves of 32, see *Reference reads*. 4 KB in all, which is two
+       64 x 256 macros.
    * - Target history
      - 8 KB (512 beats)
-     - A sample is decided about 150 cycles after its last byte entered (the
-       pipeline, the dispatch and one read), and its backward window reaches 286
-       bytes before p. The extension runs at the ingress rate and cannot catch up,
-       so a lane needs 150 x 16 + 286 = about 2.7 KB behind the ingress. 8 KB keeps
-       reads of up to about 460 cycles from holding the ingress.
+     - A sample's compare reaches the history about 72 cycles plus the read
+       latency after its last byte entered (the lag above without the read), and
+       its backward window reaches 286 bytes before p. At 128-cycle reads a lane
+       needs 200 x 16 + 286 = about 3.5 KB behind the ingress. 8 KB is 512 beats,
+       and (8,192 - 286) / 16 - 72 = 422, so reads of up to about 420 cycles never
+       hold the ingress by themselves.
    * - History guard
-     - 6 beats
-     - A lane raises ``lane_hold`` when the newest match beat it has counted is 506
-       beats past the oldest beat it still has to read. The hit order raises
-       ``ord_hold`` at the same distance for the backward window of the oldest
-       sample not yet taken by a lane. The hold sources, the hold register and the
-       ingress register let at most 6 more beats in, so no needed beat is
-       overwritten in the 512-beat history.
+     - 8 beats (lane), 6 (hit order)
+     - A lane raises ``lane_hold`` when the newest match beat it has counted is 504
+       beats past the oldest beat it still has to read. Its sources are the front
+       of the sample under work, which a rider takes over, the backward window
+       start of its oldest waiting sample, whether that sample is opened or not,
+       and the sample offered to it in the dispatch register. The newest beat is
+       counted four cycles before the hold register loads, four more beats can
+       enter before the ingress stops, and the waiting and offered samples reach
+       the distance two cycles late, so at most 8 more beats enter. The hit order
+       raises ``ord_hold`` at 506 for the backward window of the oldest sample not
+       yet taken by a lane, with a margin of 6. So no needed beat is overwritten in
+       the 512-beat history.
 
 At the slowest allowed NoC (1,024 cycles) the history and the lane queues hold the
 ingress, so throughput falls, but the output does not change.
@@ -614,11 +719,22 @@ progress.
   sample order, so the oldest sample is never behind a later one in a bank.
 * Results are retired by tag and dispatched in sample order, and each lane serves
   its queue in order. The oldest undecided sample is therefore at the head of its
-  lane, and its candidates share the lane's whole line buffer.
+  lane. It never waits for an opening, because a sample that starts before the
+  opened one uses the half of the sample under work, and a sample with three or four
+  candidates cancels the opening.
+* The hit order offers a sample only to a lane that has room and no offer pending.
+  A sample offered to a lane as it takes another could wait on that lane once it is
+  full, while the lane's oldest sample waits for target bytes that the ingress can
+  no longer bring.
 * Its reads return within 1,024 cycles (an integration requirement on the NoC).
 * The bytes of its backward window and of its running forward comparison are behind
   the ingress. A lane holds the ingress only for the oldest target byte that it
   still has to read, so that hold always releases.
+* A stream goes on past its stop only for the next waiting sample of its lane, so no
+  earlier sample has work pending there, and the stream's bytes are those the rider
+  would read itself. A stream that ran ahead of older pending work could reach the
+  hold that the older work's backward window sets, while that work waits for the
+  stream to end.
 * ``ord_hold`` waits for a lane to take the oldest undispatched sample. Every sample
   ahead of it in the lanes is older, so each of them either needs only bytes already
   issued or lies below the frontier of a kept sample and is dropped, and a lane
@@ -631,10 +747,10 @@ progress.
 The limit is the window before a sure end is known. The oldest sample needs target
 bytes up to ``p + min_match``, and every sample looked up between p and that point,
 hit or miss, plus the pipeline lag of 11 cycles (176 bytes), must fit between the
-ingress and the lanes. That space is 32 tags, the dispatch register, 4 samples in each
-of the two lanes, and 12 beats (192 bytes) in the sampler and the hash. At
-``min_match`` 255 the window is 431 bytes, so about 41 samples within the remaining
-239 bytes, one every 6 positions or about 11 times the densest sampling rate, would
+ingress and the lanes. That space is 32 tags, the dispatch register, 8 samples in
+each of the two lanes, and 12 beats (192 bytes) in the sampler and the hash. At
+``min_match`` 255 the window is 431 bytes, so about 49 samples within the remaining
+239 bytes, one every 5 positions or about 13 times the densest sampling rate, would
 hold the ingress while the oldest sample still waits for bytes behind the hold, and
 the block would stop. Ordinary data stays far below that density, but data built to
 sample densely can reach it. This is a listed weakness of the design.

@@ -63,6 +63,7 @@ module ldm_hit_order
 );
 
   localparam int REQUESTS = 8;
+  localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int PLACE_W = $clog2(REQUESTS);
   localparam int ENTRIES = 1 << TAG_W;
   localparam int JOBS = 4;
@@ -288,9 +289,22 @@ module ldm_hit_order
   assign head_next = job_next_q[head_job];
   assign head_len = job_len_q[head_job];
 
-  // pick the lowest ready lane
+  // The lane of the last dispatch is preferred, so that a run of samples on one offset
+  // stays in one lane and rides on one stream.
+  logic [LANE_W-1:0] last_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_lane <= '0;
+    end else if (move_load) begin
+      last_lane <= LANE_W'(lane_index);
+    end
+  end
+
+  // pick the lane of the last dispatch if it is ready, else the lowest ready lane
   // A lane taking the dispatch register in this cycle still shows its old ready, so it is
-  // skipped.
+  // skipped. Offering it the next sample could leave that sample waiting on a full lane
+  // whose oldest sample waits for the ingress.
   assign lane_free = dsp_ready & ~dsp_valid_q;
 
   always_comb begin
@@ -302,23 +316,37 @@ module ldm_hit_order
         lane_index = 2'(lane);
       end
     end
+    if (lane_free[last_lane]) begin
+      lane_pick = LANES'(1) << last_lane;
+      lane_index = 2'(last_lane);
+    end
   end
 
-  // ask the banks for one tag per cycle
+  // ask the banks for each tag in two cycles running
   // A tag reaches the banks through a register beside each bank pair, and their answer comes
   // back through the pair's and the half row's registers and one here, so the answer for
-  // look_q arrives four cycles later. Tags are asked in order ahead of the head, and the stream starts again
-  // from the head whenever the head's answer is not used. A result stays in its bank until
-  // taken, so a found answer is never stale.
+  // look_q arrives four cycles later. Tags are asked in order ahead of the head, and the stream
+  // starts again from the head only when neither answer for the head is used. The second
+  // answer serves a hit whose lane was taking the dispatch register at the first. A result
+  // stays in its bank until taken, so a found answer is never stale.
+  logic       look_again;
+  logic [3:0] again_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       look_q <= '0;
+      look_again <= 1'b0;
     end else if (restart) begin
       look_q <= head_q;
+      look_again <= 1'b0;
     end else begin
-      look_q <= look_q + TAG_W'(1);
+      look_again <= !look_again;
+      if (look_again) begin
+        look_q <= look_q + TAG_W'(1);
+      end
     end
     asked_q <= {asked_q[2:0], look_q};
+    again_q <= {again_q[2:0], look_again};
   end
 
   // gather the half rows' answers
@@ -358,7 +386,7 @@ module ldm_hit_order
   assign drop_miss = found && !found_hit;
   assign move_load = found && found_hit && dsp_free && ord_free && |lane_free;
   assign retire = step_end || drop_miss || move_load;
-  assign restart = asked_q[3] == head_q && !retire;
+  assign restart = asked_q[3] == head_q && again_q[3] && !retire;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -3,7 +3,7 @@ module ldm_lane
   import ldm_pkg::*;
 #(
   parameter int LANE = 0,
-  parameter int QDEPTH = 4
+  parameter int QDEPTH = LANE_QUEUE
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -66,17 +66,14 @@ module ldm_lane
   localparam int HB_W = 12;
 
   // Margin of the hold in beats: the newest beat the lane counts was issued four cycles before
-  // the hold register is loaded, four more can be issued before the ingress stops, and the hold
-  // sources are one cycle old.
-  localparam int HOLD_MARGIN = 7;
+  // the hold register is loaded, four more can be issued before the ingress stops, and the
+  // waiting and offered samples reach the distance two cycles late.
+  localparam int HOLD_MARGIN = 8;
   localparam int HOLD_LIMIT = 512 - HOLD_MARGIN;
 
-  // Local copies of the configuration. It changes only while every lane is idle, so two
-  // cycles of delay are harmless. The first register takes the long wire from the ingress,
-  // the second feeds the lane's logic.
-  logic [33:0]      cfg_base_q;
-  logic [POS_W-1:0] cfg_len_q;
-  logic [7:0]       cfg_min_q;
+  // Local copies of the configuration. It changes only while every lane is idle, so the
+  // cycle of delay is harmless. The registers take the long wire from the ingress, and the
+  // fetch keeps its own copies of the base beside the read port.
   logic [33:0]      line_base;
   logic [POS_W-1:0] ref_len;
   logic [15:0]      last_line;
@@ -84,14 +81,11 @@ module ldm_lane
   logic [7:0]       min_match;
 
   always_ff @(posedge clk) begin
-    cfg_base_q <= cfg_ref_base[39:6];
-    cfg_len_q <= cfg_ref_len;
-    cfg_min_q <= cfg_min_match;
-    line_base <= cfg_base_q;
-    ref_len <= cfg_len_q;
-    last_line <= 16'((cfg_len_q - POS_W'(1)) >> 6);
-    ref_any <= cfg_len_q != '0;
-    min_match <= cfg_min_q;
+    line_base <= cfg_ref_base[39:6];
+    ref_len <= cfg_ref_len;
+    min_match <= cfg_min_match;
+    last_line <= 16'((ref_len - POS_W'(1)) >> 6);
+    ref_any <= ref_len != '0;
   end
 
   // frontier taken from this lane's own sure end
@@ -157,6 +151,16 @@ module ldm_lane
   logic [4*REF_W-1:0] act_ref;
   logic [3:0]         act_mask;
   logic               act_abort;
+  logic               act_inherit;
+  logic               act_wide;
+  logic               act_ride;
+  logic               act_inside;
+  logic [1:0]         ride_from;
+  logic [1:0]         ride_to;
+  logic [POS_W-1:0]   stop_pos;
+  logic               pf_go;
+  logic               pf_cancel;
+  logic               act_ctx;
   logic               scan_done;
   logic [1:0]         scan_kind;
   logic [POS_W-1:0]   scan_start;
@@ -179,7 +183,6 @@ module ldm_lane
     .dsp_ready,
     .dsp_t,
     .dsp_beat0  (offer_beat0),
-    .dsp_window (offer_window),
     .dsp_job,
     .dsp_ref,
     .dsp_mask,
@@ -194,6 +197,15 @@ module ldm_lane
     .act_ref,
     .act_mask,
     .act_abort,
+    .act_inherit,
+    .act_wide,
+    .act_ride,
+    .act_inside,
+    .ride_from,
+    .ride_to,
+    .stop_pos,
+    .pf_go,
+    .pf_cancel,
     .scan_running   (scan_busy),
     .scan_sure,
     .scan_done,
@@ -246,7 +258,13 @@ module ldm_lane
     .last_line,
     .ref_any,
     .start      (act_start),
+    .start_inherit (act_inherit),
+    .start_wide (act_wide),
+    .start_ride (act_ride),
+    .ride_from,
+    .ride_to,
     .finish     (fetch_finish),
+    .act_ctx,
     .cand_live,
     .cand_diff,
     .cand_low,
@@ -254,6 +272,11 @@ module ldm_lane
     .cand_part,
     .front_beat,
     .req_line,
+    .pf_go,
+    .pf_cancel,
+    .pf_t       (act_t),
+    .pf_ref     (act_ref),
+    .pf_mask    (act_mask),
     .slot_valid,
     .slot_err,
     .fill_we,
@@ -294,6 +317,8 @@ module ldm_lane
     .ref_len,
     .min_match,
     .start          (act_start),
+    .start_ride     (act_ride),
+    .start_inside   (act_inside),
     .abort          (act_abort),
     .act_t,
     .act_beat0,
@@ -313,6 +338,7 @@ module ldm_lane
     .cand_diff,
     .cand_low,
     .part_mode,
+    .act_ctx,
     .cand_part,
     .front_beat,
     .req_line,
@@ -330,6 +356,7 @@ module ldm_lane
     .done_ref_start (scan_ref_start),
     .sure_valid     (scan_sure),
     .sure_end,
+    .stop_pos,
     .hold_valid,
     .hold_beat,
     .busy           (scan_busy)
@@ -381,6 +408,8 @@ module ldm_lane
   logic            watch_scan;
   logic            watch_wait;
   logic            watch_offer;
+  logic            offer_seen;
+  logic [HB_W-1:0] offer_beat;
   logic [HB_W-1:0] beat_scan;
   logic [HB_W-1:0] beat_wait;
   logic [HB_W-1:0] beat_offer;
@@ -393,6 +422,7 @@ module ldm_lane
       watch_scan <= 1'b0;
       watch_wait <= 1'b0;
       watch_offer <= 1'b0;
+      offer_seen <= 1'b0;
       far_scan.watch <= 1'b0;
       far_wait.watch <= 1'b0;
       far_offer.watch <= 1'b0;
@@ -400,7 +430,8 @@ module ldm_lane
     end else begin
       watch_scan <= hold_valid;
       watch_wait <= wait_valid;
-      watch_offer <= dsp_valid;
+      offer_seen <= dsp_valid;
+      watch_offer <= offer_seen;
       far_scan <= measure(watch_scan, hist_last_beat, beat_scan);
       far_wait <= measure(watch_wait, hist_last_beat, beat_wait);
       far_offer <= measure(watch_offer, hist_last_beat, beat_offer);
@@ -408,7 +439,8 @@ module ldm_lane
     end
     beat_scan <= hold_beat;
     beat_wait <= wait_window;
-    beat_offer <= offer_window;
+    offer_beat <= offer_window;
+    beat_offer <= offer_beat;
   end
 
   always_ff @(posedge clk) begin

@@ -2,7 +2,7 @@
 module ldm_lane_queue
   import ldm_pkg::*;
 #(
-  parameter int DEPTH = 4,
+  parameter int DEPTH = 12,
   parameter int IDX_W = $clog2(DEPTH),
   parameter int HB_W = 12
 ) (
@@ -14,7 +14,6 @@ module ldm_lane_queue
   output logic                 dsp_ready,
   input  logic [POS_W-1:0]     dsp_t,
   input  logic [HB_W-1:0]      dsp_beat0,
-  input  logic [HB_W-1:0]      dsp_window,
   input  logic [1:0]           dsp_job,
   input  logic [4*REF_W-1:0]   dsp_ref,
   input  logic [3:0]           dsp_mask,
@@ -41,6 +40,17 @@ module ldm_lane_queue
   input  logic [POS_W-1:0]     scan_end,
   input  logic [REF_W-1:0]     scan_ref_start,
 
+  // opening reads of the next waiting sample
+  output logic                 act_inherit,
+  output logic                 act_wide,
+  output logic                 act_ride,
+  output logic                 act_inside,
+  output logic [1:0]           ride_from,
+  output logic [1:0]           ride_to,
+  input  logic [POS_W-1:0]     stop_pos,
+  output logic                 pf_go,
+  output logic                 pf_cancel,
+
   // oldest sample still waiting for work
   output logic                 wait_valid,
   output logic [HB_W-1:0]      wait_window,
@@ -66,16 +76,27 @@ module ldm_lane_queue
   logic               resolved [DEPTH];
   logic [1:0]         kind [DEPTH];
   logic [POS_W-1:0]   t [DEPTH];
-  logic [POS_W-1:0]   pos [DEPTH];
-  logic [HB_W-1:0]    beat0 [DEPTH];
-  logic [HB_W-1:0]    window [DEPTH];
+  logic [HB_W-1:0]    job_beat0 [4];
   logic [1:0]         job [DEPTH];
   logic [4*REF_W-1:0] payload [DEPTH];
   logic [3:0]         mask [DEPTH];
+  logic               rider [DEPTH];
+  logic [3:0]         group [DEPTH];
 
   logic [IDX_W-1:0]   head;
   logic [IDX_W-1:0]   tail;
   logic [IDX_W:0]     count;
+  logic [IDX_W:0]     count_next;
+
+  // step an index around the queue
+  function automatic logic [IDX_W-1:0] step(input logic [IDX_W-1:0] index, input int unsigned distance);
+    logic [IDX_W:0] sum;
+    sum = (IDX_W+1)'(index) + (IDX_W+1)'(distance);
+    if (sum >= (IDX_W+1)'(DEPTH)) begin
+      sum = sum - (IDX_W+1)'(DEPTH);
+    end
+    return sum[IDX_W-1:0];
+  endfunction
 
   logic push;
   logic pop;
@@ -89,32 +110,41 @@ module ldm_lane_queue
   // lane's sure end, because the merger may have raised it from that very sample. Any other
   // frontier lies behind an older sample's certain match, so a long sure sample below it is
   // dropped too and frees the lane.
-  // Each entry's sample position is compared with the frontier as it arrives, in two halves
-  // whose results are registered, so no wide compare lies on the paths from the drop. An entry
-  // written in that cycle is compared in the next.
+  // The frontier is first taken as a window start (frontier - 31) in a register. Each entry's t
+  // is then compared with it in two halves whose results are registered, so no wide compare
+  // lies on the paths from the drop. An entry written in that cycle is compared in the next.
   localparam int HALF = POS_W / 2;
 
-  logic [DEPTH-1:0] near;
-  logic [DEPTH-1:0] high_below;
-  logic [DEPTH-1:0] high_equal;
-  logic [DEPTH-1:0] low_below;
-  logic             behind_own;
-  logic [DEPTH-1:0] drop;
+  logic               edge_valid;
+  logic [POS_W-1:0]   edge_t;
+  logic [1:0]         edge_job;
+  logic               edge_own;
+  logic [DEPTH-1:0]   near;
+  logic [DEPTH-1:0]   high_below;
+  logic [DEPTH-1:0]   high_equal;
+  logic [DEPTH-1:0]   low_below;
+  logic               behind_own;
+  logic [DEPTH-1:0]   drop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      edge_valid <= 1'b0;
       near <= '0;
     end else begin
+      edge_valid <= frontier_valid && frontier >= POS_W'(31);
       for (int e = 0; e < DEPTH; e++) begin
-        near[e] <= frontier_valid && job[e] == frontier_job && !(push && tail == IDX_W'(e));
+        near[e] <= edge_valid && job[e] == edge_job && !(push && tail == IDX_W'(e));
       end
     end
+    edge_t <= frontier - POS_W'(31);
+    edge_job <= frontier_job;
+    edge_own <= frontier_own;
     for (int e = 0; e < DEPTH; e++) begin
-      high_below[e] <= pos[e][POS_W-1:HALF] < frontier[POS_W-1:HALF];
-      high_equal[e] <= pos[e][POS_W-1:HALF] == frontier[POS_W-1:HALF];
-      low_below[e] <= pos[e][HALF-1:0] < frontier[HALF-1:0];
+      high_below[e] <= t[e][POS_W-1:HALF] < edge_t[POS_W-1:HALF];
+      high_equal[e] <= t[e][POS_W-1:HALF] == edge_t[POS_W-1:HALF];
+      low_below[e] <= t[e][HALF-1:0] < edge_t[HALF-1:0];
     end
-    behind_own <= frontier_own;
+    behind_own <= edge_own;
   end
 
   always_comb begin
@@ -142,17 +172,17 @@ module ldm_lane_queue
     svc = head;
     next_found = 1'b0;
     next = head;
-    for (int step = DEPTH - 1; step >= 0; step--) begin
+    for (int distance = DEPTH - 1; distance >= 0; distance--) begin
       logic [IDX_W-1:0] e;
-      e = head + IDX_W'(step);
+      e = step(head, distance);
       if (valid[e] && !resolved[e]) begin
         svc_found = 1'b1;
         svc = e;
       end
     end
-    for (int step = DEPTH - 1; step >= 0; step--) begin
+    for (int distance = DEPTH - 1; distance >= 0; distance--) begin
       logic [IDX_W-1:0] e;
-      e = head + IDX_W'(step);
+      e = step(head, distance);
       if (valid[e] && !resolved[e] && !(act_valid && scan_running && e == act_idx)) begin
         next_found = 1'b1;
         next = e;
@@ -160,8 +190,47 @@ module ldm_lane_queue
     end
   end
 
-  assign wait_valid = next_found;
-  assign wait_window = window[next];
+  // first waiting sample to open: one or two candidates, and not a single candidate on the
+  // offset of the sample pushed before it, which the stream of that offset serves
+  logic             open_found;
+  logic [IDX_W-1:0] open_idx;
+
+  always_comb begin
+    open_found = 1'b0;
+    open_idx = head;
+    for (int distance = DEPTH - 1; distance >= 0; distance--) begin
+      logic [IDX_W-1:0] e;
+      e = step(head, distance);
+      if (valid[e] && !resolved[e] && !(act_valid && e == act_idx) && !rider[e] && narrow(mask[e])) begin
+        open_found = 1'b1;
+        open_idx = e;
+      end
+    end
+  end
+
+  // The waiting sample is registered before its window is formed.
+  logic             wait_found;
+  logic [POS_W-1:0] wait_t;
+  logic [1:0]       wait_job;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_found <= 1'b0;
+    end else begin
+      wait_found <= next_found;
+    end
+    wait_t <= t[next];
+    wait_job <= job[next];
+  end
+
+  assign wait_valid = wait_found;
+  // The backward window of the waiting sample starts in the beat of t - 255, or in the job's
+  // first beat.
+  always_comb begin
+    logic [POS_W-1:0] from;
+    from = wait_t - POS_W'(255);
+    wait_window = job_beat0[wait_job] + ((wait_t[POS_W-1:8] == '0) ? HB_W'(0) : from[4 +: HB_W]);
+  end
 
   // start the oldest sample once the engine is free, or the next one as the engine finishes
   logic svc_start;
@@ -169,29 +238,105 @@ module ldm_lane_queue
   assign svc_start = !act_valid && !scan_running && svc_found && !drop[svc];
   assign chain_start = finish && next_found && !drop[next];
 
+  // The opening goes to the next waiting sample while a sample with one or two candidates
+  // streams, if that sample too has one or two. A sample with three or four candidates takes
+  // the whole line buffer, so nothing is opened beside it or for it.
+  function automatic logic single(input logic [3:0] bits);
+    return bits == 4'b0001 || bits == 4'b0010 || bits == 4'b0100 || bits == 4'b1000;
+  endfunction
+
+  function automatic logic narrow(input logic [3:0] bits);
+    return !(bits[0] && bits[1] && (bits[2] || bits[3])) && !(bits[2] && bits[3] && (bits[0] || bits[1]));
+  endfunction
+
+  logic             pf_valid;
+  logic [IDX_W-1:0] pf_idx;
+  logic             act_narrow;
+  logic             pf_pick;
+  logic             pf_take;
+
+  logic start_narrow;
+
+  // A sample rides on the sample under work when both have a single candidate on one offset
+  // and every sample pushed between them had it too. No earlier sample has work pending then,
+  // since the rider is the next one. When the stream stopped before the rider's t, the rider
+  // compares on from the stop, and otherwise its result follows from the stream's.
+  logic             act_single;
+  logic [1:0]       act_slot;
+  logic             ride;
+
+  function automatic logic [1:0] slot_index(input logic [3:0] bits);
+    return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+  endfunction
+
+  assign ride = chain_start && act_single && rider[next] && group[next] == group[act_idx];
+
+  assign pf_pick = !pf_valid && act_valid && scan_running && act_narrow && open_found && !drop[open_idx]
+                && !finish && !act_abort && !svc_start && !chain_start;
+  assign pf_take = pf_valid && ((svc_start && svc == pf_idx) || (chain_start && next == pf_idx));
+  assign start_narrow = svc_start ? narrow(mask[svc]) : narrow(mask[next]);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       act_valid <= 1'b0;
       act_idx <= '0;
       act_start <= 1'b0;
+      act_inherit <= 1'b0;
+      pf_valid <= 1'b0;
+      pf_go <= 1'b0;
+      pf_cancel <= 1'b0;
     end else begin
       act_start <= svc_start || chain_start;
+      act_inherit <= pf_take;
+      act_wide <= !start_narrow;
+      act_ride <= ride;
+      act_inside <= ride && stop_pos >= t[next];
+      ride_from <= act_slot;
+      ride_to <= slot_index(mask[next]);
+      pf_go <= pf_pick;
+      pf_cancel <= pf_valid && drop[pf_idx];
+      if (pf_pick) begin
+        pf_valid <= 1'b1;
+        pf_idx <= open_idx;
+      end else if (pf_take || ((svc_start || chain_start) && !start_narrow) || drop[pf_idx]) begin
+        pf_valid <= 1'b0;
+      end
       if (svc_start) begin
         act_valid <= 1'b1;
         act_idx <= svc;
+        act_narrow <= narrow(mask[svc]);
+        act_single <= single(mask[svc]);
+        act_slot <= slot_index(mask[svc]);
       end else if (chain_start) begin
         act_idx <= next;
+        act_narrow <= narrow(mask[next]);
+        act_single <= single(mask[next]);
+        act_slot <= slot_index(mask[next]);
       end else if (finish || act_abort) begin
         act_valid <= 1'b0;
       end
     end
   end
 
-  assign act_t = t[act_idx];
-  assign act_beat0 = beat0[act_idx];
-  assign act_job = job[act_idx];
-  assign act_ref = payload[act_idx];
-  assign act_mask = mask[act_idx];
+  // One read select serves the start and the opening, which never fall in one cycle. The
+  // select is a register loaded with the entry that the next cycle reads.
+  logic [IDX_W-1:0] read_idx;
+
+  always_ff @(posedge clk) begin
+    if (svc_start) begin
+      read_idx <= svc;
+    end else if (chain_start) begin
+      read_idx <= next;
+    end else if (pf_pick) begin
+      read_idx <= open_idx;
+    end
+  end
+
+  assign act_t = t[read_idx];
+  assign act_beat0 = job_beat0[job[read_idx]];
+  assign act_job = job[read_idx];
+  assign act_ref = payload[read_idx];
+  assign act_mask = mask[read_idx];
   assign act_is_head = act_valid && act_idx == head;
 
   // entry updates
@@ -219,25 +364,69 @@ module ldm_lane_queue
       end
       if (pop) begin
         valid[head] <= 1'b0;
-        head <= head + IDX_W'(1);
+        head <= step(head, 1);
       end
       if (push) begin
         valid[tail] <= 1'b1;
         resolved[tail] <= 1'b0;
         kind[tail] <= 2'd0;
         t[tail] <= dsp_t;
-        pos[tail] <= dsp_t + POS_W'(31);
-        beat0[tail] <= dsp_beat0;
-        window[tail] <= dsp_window;
         job[tail] <= dsp_job;
         payload[tail] <= dsp_ref;
         mask[tail] <= dsp_mask;
-        tail <= tail + IDX_W'(1);
+        tail <= step(tail, 1);
       end
-      count <= count + (push ? (IDX_W+1)'(1) : '0) - (pop ? (IDX_W+1)'(1) : '0);
-      dsp_ready <= (count + (push ? (IDX_W+1)'(1) : '0) - (pop ? (IDX_W+1)'(1) : '0)) < (IDX_W+1)'(DEPTH);
+      count <= count_next;
+      dsp_ready <= count_next < (IDX_W+1)'(DEPTH);
     end
   end
+
+  // The first beat of a job is the same for all its samples, and a job number is not used
+  // again while the lane holds samples of its earlier job.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      job_beat0[dsp_job] <= dsp_beat0;
+    end
+  end
+
+  // offset of a single candidate, against that of the sample pushed before
+  logic             push_single;
+  logic [REF_W-1:0] push_ref;
+  logic [25:0]      push_offset;
+  logic             last_single;
+  logic [25:0]      last_offset;
+  logic [1:0]       last_job;
+  logic [3:0]       last_group;
+  logic             push_rider;
+
+  assign push_rider = push_single && last_single && push_offset == last_offset && dsp_job == last_job;
+
+  always_comb begin
+    push_single = dsp_mask == 4'b0001 || dsp_mask == 4'b0010 || dsp_mask == 4'b0100 || dsp_mask == 4'b1000;
+    push_ref = '0;
+    for (int k = 0; k < 4; k++) begin
+      push_ref |= {REF_W{dsp_mask[k]}} & dsp_ref[REF_W*k +: REF_W];
+    end
+    push_offset = 26'(push_ref) - 26'(dsp_t);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_single <= 1'b0;
+      last_group <= '0;
+    end else if (push) begin
+      last_single <= push_single;
+      last_group <= push_rider ? last_group : last_group + 4'd1;
+    end
+    if (push) begin
+      last_offset <= push_offset;
+      last_job <= dsp_job;
+      rider[tail] <= push_rider;
+      group[tail] <= push_rider ? last_group : last_group + 4'd1;
+    end
+  end
+
+  assign count_next = count + (push ? (IDX_W+1)'(1) : '0) - (pop ? (IDX_W+1)'(1) : '0);
 
   // result of the oldest entry
   assign res_valid = valid[head] && resolved[head];
