@@ -1430,6 +1430,177 @@ def tag_pressure():
     return case
 
 
+def rider_chain():
+    source = Source(0x1025)
+    base = 0x00_2500_0000
+    reference = source.bytes(16384)
+    origin = 600
+
+    # A 13 KB copy cut by 40 one-byte edits 150 to 450 bytes apart, with one sample every 96 bytes so that every
+    # hit finds the last lane free and stays there. At every edit the stream stops with its read-ahead
+    # outstanding, and the first sample behind the edit rides on it and compares on from the stop.
+    lead = 200
+    length = 13000
+    target = source.bytes(lead) + source.bytes(length) + source.bytes(200)
+    edits = []
+    for index in range(40):
+        edits.append((edits[-1] if edits else lead) + 150 + (97 * index) % 301)
+    force = [p for p in range(lead + 60, lead + length, 96) if not any(edit <= p < edit + 32 for edit in edits)]
+    model.shape_samples(target, 6, force=force, forbid=set(range(31, len(target))) - set(force), rng=source.rng)
+    reference[origin:origin + length] = target[lead:lead + length]
+    place(reference, origin, target, lead, length)
+    for edit in edits:
+        target[edit] ^= 0x5A
+    case = Case('rider_chain', 'A 13 KB copy cut by 40 one-byte edits 150 to 450 bytes apart, riders at each stop',
+                'second review 1', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require(len(job.ldm) >= 35 and len({item.offset for item in job.ldm}) == 1,
+            f'matches {[(item.start, item.length) for item in job.ldm]}')
+    case.params = {'noc_latency': 128}
+    return case
+
+def lane_one_job_ends():
+    source = Source(0x1026)
+    base = 0x00_2600_0000
+    reference = source.bytes(65536)
+    settings = (KIND_CONFIG, config_beat(base, len(reference), 6, 48, False))
+    jobs = []
+    free = 256
+
+    # As in job_end_zeros, but eight short copies with one sample each come first and fill the first lane's
+    # queue while their reads are outstanding, so the copy that runs to the job end goes to the second lane.
+    residues = [0, 1, 0, 2, 0, 3, 0, 4, 0, 5, 0, 6, 0, 7, 0]
+    for index, residue in enumerate(residues):
+        prefix = bytearray(8) if index > 0 and residues[index - 1] == 0 else bytearray()
+        prefix += source.bytes(1100 - len(prefix))
+        tail = source.bytes(400)
+        length = 16 * ((len(prefix) + len(tail)) // 16 + 1) + residue - len(prefix)
+        tail = tail + source.bytes(length - len(tail))
+        target = prefix + tail
+        force = [100 + 120 * k for k in range(8)] + [len(prefix) + 100]
+        model.shape_samples(target, 6, force=force, forbid=set(range(31, len(prefix) + 100)) - set(force),
+                            rng=source.rng)
+        for p in force[:8]:
+            place(reference, free, target, p - 70, 100)
+            free += 120
+        reference[free:free + len(tail)] = target[len(prefix):]
+        if reference[free - 1] == target[len(prefix) - 1]:
+            reference[free - 1] ^= 0x42
+        free += len(tail)
+        reference[free:free + 24] = bytes(24)
+        free += 40
+        jobs.append((target, residue == 0 and index < len(residues) - 1))
+    require(free < len(reference), f'reference full at {free}')
+    packets = [(KIND_CONFIG, config_beat(base, len(reference), 6, 48, True)), (KIND_INSERT, bytes(reference))]
+    for target, settle in jobs:
+        packets.append((KIND_MATCH, bytes(target)))
+        if settle:
+            packets.append(settings)
+    case = Case('lane_one_job_ends', 'Job ends as in job_end_zeros, taken by the second lane behind eight queued copies',
+                '-', packets, [[] for _ in jobs], memory_of((base, reference)))
+    result = run_case(case)
+    for job, (target, _) in zip(result.jobs, jobs):
+        require(len(job.ldm) == 9 and job.ldm[-1].end == len(target), f'job of {len(target)} bytes: {job.ldm}')
+    case.params = {'noc_latency': 200}
+    return case
+
+def crowd_bucket(h, rng):
+    """Draw a 32-byte window sampled at rate 6 into the bank and row of hash h, with another checksum.
+
+    Only the last byte is searched for each drawn prefix, since it adds its gear entry to the prefix's hash.
+    """
+    bank, row, check = model.bucket_fields(h)
+    for attempt in range(100000):
+        window = bytearray(rng.getrandbits(8) for _ in range(model.WINDOW))
+        prefix = sum(model.GEAR[window[model.WINDOW - 1 - k]] << k for k in range(1, model.WINDOW))
+        for byte in range(256):
+            value = (prefix + model.GEAR[byte]) & model.MASK32
+            fields = model.bucket_fields(value)
+            if model.is_sampled(value, 6) and fields[:2] == (bank, row) and fields[2] != check:
+                window[-1] = byte
+                return window
+    raise ValueError('no window found for the bucket')
+
+
+def inside_rider_wins():
+    source = Source(0x1027)
+    base = 0x00_2700_0000
+    reference = source.bytes(16384)
+    settings = (KIND_CONFIG, config_beat(base, len(reference), 6, 48, False))
+    free = 256
+    targets = []
+
+    # Each job holds seven short copies and then A, which fill the first lane's queue while their reads are
+    # outstanding. S and R go to the second lane. A's match ends past S's sample, so S is discarded although its
+    # copy runs on for 200 bytes, and R, which rides on S from inside that copy, wins from A's end. S's window
+    # also lies in A's copy, so three windows of other checksums are inserted into its bucket between the two
+    # copies to leave S with one candidate. The jobs are separated by settings packets so the lanes drain.
+    for index in range(4):
+        target = source.bytes(1700)
+        force = [370 + 120 * k for k in range(7)]
+        a0 = 1160
+        x = a0 + 44
+        samples = {'A': a0 + 70, 'S': x + 32, 'R': x + 45}
+        force += list(samples.values())
+        model.shape_samples(target, 6, force=force, forbid=set(range(31, len(target))) - set(force),
+                            rng=source.rng)
+        for p in force[:7]:
+            place(reference, free, target, p - 70, 100)
+            free += 120
+        place(reference, free, target, a0, x + 37 - a0)
+        free += 120
+        crowd_hash = model.window_hash(target, samples['S'])
+        for k in range(3):
+            reference[free:free + model.WINDOW] = crowd_bucket(crowd_hash, source.rng)
+            free += 64
+        place(reference, free, target, x, 200)
+        free += 260
+        targets.append((target, samples, x))
+
+    packets = [(KIND_CONFIG, config_beat(base, len(reference), 6, 48, True)), (KIND_INSERT, bytes(reference))]
+    for index, (target, _, _) in enumerate(targets):
+        if index > 0:
+            packets.append(settings)
+        packets.append((KIND_MATCH, bytes(target)))
+    case = Case('inside_rider_wins', 'A rider inside a copy whose own sample is discarded, winning from the match before',
+                '-', packets, [[] for _ in targets], memory_of((base, reference)))
+    result = run_case(case)
+    inserted = model.sample_positions(reference, 6)
+    for job, (target, samples, x) in zip(result.jobs, targets):
+        traces = {trace.p: trace for trace in job.samples}
+        crowd_hash = model.window_hash(target, samples['S'])
+        bucket = [h for _, h in inserted if model.bucket_fields(h)[:2] == model.bucket_fields(crowd_hash)[:2]]
+        require(bucket[-4:].count(crowd_hash) == 1 and traces[samples['S']].outcome == 'behind',
+                f'S {traces[samples["S"]]}')
+        require(len(traces[samples['R']].candidates) == 1 and traces[samples['R']].outcome == 'trimmed',
+                f'R {traces[samples["R"]]}')
+        require((x + 37, 163) in [(item.start, item.length) for item in job.ldm], f'matches {job.ldm}')
+    case.params = {'noc_latency': 200}
+    return case
+
+def setup_behind_insert():
+    source = Source(0x1028)
+    base = 0x00_2800_0000
+
+    # An insert job whose last beat holds its only sample, then a settings packet with a clear and a second insert
+    # job, sent back to back, and a match job over both references. With nothing in flight the first insert job
+    # starts 260 cycles after its settings beat. The last beat of the first job is accepted in cycle -1, so its
+    # insert is in its bank request register in cycle 7 and holds the bank in cycles 7 and 8 (read, then write).
+    # R is then 9, and the second insert job starts 260 + R = 269 cycles after its settings beat.
+    first = source.bytes(640)
+    p = len(first) - 5
+    model.shape_samples(first, 6, force=[p], forbid=set(range(31, len(first))) - {p}, rng=source.rng)
+    second = source.bytes(2048)
+    target = source.bytes(100) + first[p - 100:p + 1] + source.bytes(100) + second[600:900] + source.bytes(100)
+    packets = job_packets(base, first, bytes(64), min_match=32)[:2]
+    packets += job_packets(base, second, target, min_match=32)
+    case = Case('setup_behind_insert', 'A settings packet right behind an insert job whose last beat holds its one sample',
+                '-', packets, [[]], memory_of((base, second)))
+    job = run_case(case).jobs[0]
+    require([(item.start, item.length) for item in job.ldm] == [(301, 300)], f'matches {job.ldm}')
+    case.params = {'noc_latency': 128, 'setup_job': [(1, 260), (3, 269)]}
+    return case
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -1466,6 +1637,10 @@ CASES = {
     'prefetch_slverr': prefetch_slverr,
     'record_chain': record_chain,
     'tag_pressure': tag_pressure,
+    'rider_chain': rider_chain,
+    'lane_one_job_ends': lane_one_job_ends,
+    'inside_rider_wins': inside_rider_wins,
+    'setup_behind_insert': setup_behind_insert,
 }
 
 
@@ -1538,8 +1713,11 @@ def case_files(case, seed):
         'pm_alarm': sensor['pm_alarm'],
     })
     case.params = params
-    lines['params.txt'] = ([f'# {GENERATED}'] + [f'{key} {value}' for key, value in params.items()]
-                           + read_ranges(case.result.jobs))
+    listed = {key: value for key, value in params.items() if isinstance(value, list)}
+    lines['params.txt'] = ([f'# {GENERATED}'] + [f'{key} {value}' for key, value in params.items() if key not in listed]
+                           + read_ranges(case.result.jobs)
+                           + [f'{key} {" ".join(str(field) for field in item)}' for key, items in listed.items()
+                              for item in items])
     return {name: ''.join(line + '\n' for line in text) for name, text in lines.items()}
 
 
@@ -1688,6 +1866,8 @@ pm_volt           Expected voltage code with those codes
 pm_alarm          Expected alarm with those codes
 max_read_lines    Most reference lines that the case may read, from the read-ahead rule of the plan
 read_range J L H  Match job J (counted from 0) may read only byte addresses L to H-1
+setup_job J N     Job J (counted from 0 over all jobs) is an insert job whose first data beat is accepted N cycles
+                  after the settings beat right before it, by the setup latency of the interface
 ================  =================================================================================
 
 Figures

@@ -226,6 +226,7 @@ module ldm_tb;
   longint      match_finish [$];
   int          config_matches [$];
   bit          config_clear [$];
+  longint      setup_expected [int];
 
   string  case_name = "";
   int     in_count = 0;
@@ -310,6 +311,7 @@ module ldm_tb;
     match_finish.delete();
     config_matches.delete();
     config_clear.delete();
+    setup_expected.delete();
     case_params.delete();
 
     // read settings and the address range of each match job
@@ -327,6 +329,8 @@ module ldm_tb;
             range_low[job] = low;
             range_high[job] = high;
           end
+        end else if (key == "setup_job") begin
+          if ($sscanf(text, "%s %d %d", key, job, low) == 3) setup_expected[job] = low;
         end else if ($sscanf(text, "%s %s", key, value) == 2) begin
           case_params[key] = value.atoi();
         end
@@ -936,6 +940,11 @@ module ldm_tb;
         $display("case %s: insert job %0d: first data beat %0d cycles after its settings beat, %0d bytes in %0d cycles from that beat, %0.2f bytes per cycle",
                  case_name, job, setup, job_bytes[job], whole, real'(job_bytes[job]) / real'(whole));
         if (setup > setup_cycles) setup_cycles = setup;
+
+        // hold the setup latency to the figure that the case derives from the interface
+        if (setup_expected.exists(job) && setup != setup_expected[job])
+          fail($sformatf("case %s: insert job %0d: first data beat %0d cycles after its settings beat, expected %0d",
+                         case_name, job, setup, setup_expected[job]));
         insert_job_bytes += job_bytes[job];
         insert_job_cycles += whole;
       end
