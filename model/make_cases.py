@@ -1601,6 +1601,50 @@ def setup_behind_insert():
     case.params = {'noc_latency': 128, 'setup_job': [(1, 260), (3, 269)]}
     return case
 
+def tag_pressure_rounds():
+    source = Source(0x1029)
+    base = 0x00_2900_0000
+    reference = source.bytes(32768)
+    wanted = {}
+    copies = []
+    pairs = []
+
+    # Rounds as in tag_pressure, with the pair on bytes 0 and 1 after 22 to 24 misses and a gap of two or three
+    # beats, so that the pair meets fewer than eight free order tags at several points of the hit order's drain.
+    # A round starts while the previous one's lanes still work.
+    beat = 8
+    origin = 256
+    for misses, gap in ((22, 2), (22, 3), (23, 2), (23, 3), (24, 2), (24, 3)):
+        for index in range(11):
+            p = 16 * beat + 5
+            wanted[p] = 21 + index
+            copies.append((p - 31, 40, origin))
+            origin += 120
+            beat += 3
+        for bank in range(2, 2 + misses):
+            wanted[16 * beat + (bank * 7) % 16] = bank
+            beat += 1
+        beat += gap
+        copies.append((16 * beat - 30, 48, origin))
+        pairs.append(16 * beat)
+        origin += 120
+        beat += 70
+    data = steer_samples(source.bytes(16 * beat), wanted, 6, source.rng)
+    for first in pairs:
+        steer_pair(data, first, 6, source.rng)
+    for start, length, r in copies:
+        place(reference, r, data, start, length)
+
+    case = Case('tag_pressure_rounds', 'Six rounds of the pair of tag_pressure on bytes 0 and 1, behind 22 to 24 misses',
+                '-', job_packets(base, reference, data, min_match=32), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    steered = set(wanted) | {p + k for p in pairs for k in (0, 1)}
+    require([p for p, _ in model.sample_positions(data, 6)] == sorted(steered), 'samples not as steered')
+    require([(item.start, item.length) for item in job.ldm] == [(start, length) for start, length, _ in copies],
+            f'matches {job.ldm}')
+    case.params = {'noc_latency': 128}
+    return case
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -1641,6 +1685,7 @@ CASES = {
     'lane_one_job_ends': lane_one_job_ends,
     'inside_rider_wins': inside_rider_wins,
     'setup_behind_insert': setup_behind_insert,
+    'tag_pressure_rounds': tag_pressure_rounds,
 }
 
 
