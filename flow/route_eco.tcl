@@ -43,6 +43,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_margin -setup_margin $eco_setup_margin -verbose
 
+# Mend the slew and load limits that the new buffers can break
+# A weak hold buffer in front of a long wire left two pins at 0.46 ns against the 0.32 ns
+# limit at the slow corner (run w1), and sign-off reads slew on the routed wires.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
 # Legalize the new cells alone
 set changed {}
 set fixed {}
