@@ -693,17 +693,26 @@ sizes are per lane.
        hold the ingress by themselves.
    * - History guard
      - 8 beats (lane), 6 (hit order)
-     - A lane raises ``lane_hold`` when the newest match beat it has counted is 504
-       beats past the oldest beat it still has to read. Its sources are the front
-       of the sample under work, which a rider takes over, the backward window
-       start of its oldest waiting sample, whether that sample is opened or not,
-       and the sample offered to it in the dispatch register. The newest beat is
-       counted four cycles before the hold register loads, four more beats can
-       enter before the ingress stops, and the waiting and offered samples reach
-       the distance two cycles late, so at most 8 more beats enter. The hit order
+     - A lane raises ``lane_hold`` when the newest match beat written to its
+       history is 504 beats past the oldest beat it still has to read. Its sources
+       are the front of the sample under work, which a rider takes over, the
+       backward window start of its oldest waiting sample, whether that sample is
+       opened or not, and the sample offered to it in the dispatch register. A beat
+       issued in cycle k is counted in cycle k + 2, its distance is registered in
+       k + 3, ``lane_hold`` in k + 4 and the ingress hold in k + 5, so 4 more beats
+       can enter after the counted one. Every source is measured in every cycle,
+       and a sample passes from the offer to the waiting entry and on to the work
+       with a cycle in which both measure it, so the distance first reaches the
+       limit at exactly 504 and the newest beat written is at most 508 past the
+       oldest needed one. A limit of 507 is the highest that is safe. The hit order
        raises ``ord_hold`` at 506 for the backward window of the oldest sample not
-       yet taken by a lane, with a margin of 6. So no needed beat is overwritten in
-       the 512-beat history.
+       yet taken by a lane. It counts the next beat to be issued one cycle before
+       its hold register loads, and the ingress hold follows a cycle later, so at
+       most 2 more beats enter and the newest is at most 508 past the window. Both
+       margins therefore keep 3 beats in hand, one for each register that a later
+       change adds between the ingress and the hold. The testbench checks every
+       history read against the newest beat written, and it fails with a lane
+       limit of 508.
 
 At the slowest allowed NoC (1,024 cycles) the history and the lane queues hold the
 ingress, so throughput falls, but the output does not change.

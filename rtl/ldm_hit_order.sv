@@ -73,10 +73,10 @@ module ldm_hit_order
   // every distance compared is well under 2,048 beats.
   localparam int HB_W = 12;
 
-  // The lanes keep the last 512 match beats. The newest beat seen here was issued two cycles
-  // before the hold register loads, and three more can be issued before the ingress stops, so
-  // the hold keeps the lanes' margin of 6 beats. The window it compares with is one cycle older
-  // than the newest beat, which only holds sooner.
+  // The lanes keep the last 512 match beats. The newest beat seen here is the next one to be
+  // issued, and it and two more can be issued before the ingress hold register stops the
+  // next, so a margin of 3 would do and 6 keeps 3 in hand. The window it compares with is one
+  // cycle older than the newest beat, which only holds sooner.
   localparam int HOLD_LIMIT = 512 - 6;
 
   logic [REQUESTS-1:0][REQUESTS-1:0]        place;

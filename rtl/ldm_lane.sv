@@ -65,9 +65,10 @@ module ldm_lane
   // under 2,048 beats.
   localparam int HB_W = 12;
 
-  // Margin of the hold in beats: the newest beat the lane counts was issued four cycles before
-  // the hold register is loaded, four more can be issued before the ingress stops, and the
-  // waiting and offered samples reach the distance two cycles late.
+  // Margin of the hold in beats. The newest beat counted was issued two cycles earlier, and
+  // four more can be issued before the ingress hold register stops the next one, so a margin
+  // of 5 is the least that keeps the oldest needed beat. The other 3 are for registers added
+  // between the ingress and the hold.
   localparam int HOLD_MARGIN = 8;
   localparam int HOLD_LIMIT = 512 - HOLD_MARGIN;
 
@@ -327,6 +328,7 @@ module ldm_lane
     .act_mask,
     .hist_seen,
     .hist_written,
+    .hist_newest    (hist_last_beat),
     .end_valid,
     .end_len,
     .hist_busy,

@@ -25,6 +25,7 @@ module ldm_lane_scan
   // target history
   input  logic                hist_seen,
   input  logic [HB_W-1:0]     hist_written,
+  input  logic [HB_W-1:0]     hist_newest,
   input  logic [3:0]          end_valid,
   input  logic [4*POS_W-1:0]  end_len,
   input  logic [1:0]          hist_busy,
@@ -973,6 +974,25 @@ module ldm_lane_scan
     assign cand_diff[26*k +: 26] = c_diff[k];
     assign cand_low[POS_W*k +: POS_W] = c_low[k];
     assign cand_part[2*k +: 2] = c_part[k];
+  end
+
+  // checks, from the first reset on
+  // The newest beat feeds the check alone. A read is good while no beat 512 or more past it
+  // has been written into its slot.
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !rst) begin
+      assert (!(hist_rd && HB_W'(hist_newest - s_beat0 - HB_W'(q_entry[0].m)) >= HB_W'(512)))
+        else $error("history beat %0d read after beat %0d overwrote it", s_beat0 + HB_W'(q_entry[0].m),
+                    hist_newest);
+    end
   end
 
 endmodule
