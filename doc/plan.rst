@@ -581,7 +581,10 @@ own. Let m be the position where the stream stopped.
   that sample's match.
 
 Only the next waiting sample can ride, so no earlier sample has work pending in the
-lane when a stream goes on past its stop (see *Progress and deadlock*).
+lane when a stream goes on past its stop (see *Progress and deadlock*). The stream's own
+sample ends at the stop with its result, and only then does the rider take over. When
+the sample under work is dropped instead, nothing is handed over, and the next sample
+starts with its own reads.
 
 **Fills and compares.** A fill writes a whole line, so it takes both macros in its
 cycle, and a compare read that falls in that cycle waits one cycle. A streaming
@@ -741,7 +744,9 @@ progress.
   still has to read, so that hold always releases.
 * A stream goes on past its stop only for the next waiting sample of its lane, so no
   earlier sample has work pending there, and the stream's bytes are those the rider
-  would read itself. A stream that ran ahead of older pending work could reach the
+  would read itself. It goes on only after its own sample has finished with a result,
+  and the rider of a dropped sample reads its own lines, so a rider is never left
+  without a stream. A stream that ran ahead of older pending work could reach the
   hold that the older work's backward window sets, while that work waits for the
   stream to end.
 * ``ord_hold`` waits for a lane to take the oldest undispatched sample. Every sample

@@ -435,4 +435,22 @@ module ldm_lane_queue
   assign res_end = payload[head][2*POS_W-1:POS_W];
   assign res_ref_start = payload[head][2*POS_W+REF_W-1:2*POS_W];
 
+  // checks, from the first reset on
+  bit checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !rst) begin
+      assert (!(ride && job[next] != job[act_idx]))
+        else $error("a sample rides on the stream of another job");
+      assert (!(ride && !finish))
+        else $error("a sample rides on a stream whose sample was dropped");
+    end
+  end
+
 endmodule
