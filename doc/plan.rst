@@ -561,7 +561,10 @@ into the other half. When the opened sample starts, it takes the half over with 
 lines and outstanding reads, and the half of the finished sample serves the next
 opening. Samples that start before the opened one use the half of the sample under
 work and leave the opening alone. An opening is cancelled when its sample is dropped,
-and the beats of its outstanding reads are discarded. A sample with three or four
+and the beats of its outstanding reads are discarded. The cancel marks every
+outstanding burst of that half as dropped in the cycle it reaches the fetch, which
+issues no burst in that cycle. A dropped burst neither writes the line buffer nor marks
+a line valid, so a new opening can take the half at once. A sample with three or four
 candidates is never opened, and it cancels any opening when it starts, because it
 takes the whole buffer. An opened sample reaches its first compare a few cycles after
 it starts, instead of one reservation (about 132 cycles) later.
@@ -681,7 +684,10 @@ sizes are per lane.
    * - Lane read bursts
      - 16 outstanding
      - A stream keeps 33 lines, 9 bursts, in flight, and the opening adds up to 6
-       more. With 8, ``four_copies`` fell from 3.0 to 2.4 bytes per cycle.
+       more. With 8, ``four_copies`` fell from 3.0 to 2.4 bytes per cycle. A burst
+       keeps its entry until its last beat returns, also when its sample is
+       dropped, and no burst is issued while all 16 are taken, so the list cannot
+       overflow.
    * - Line buffer
      - 64 lines
      - Two halves of 32, see *Reference reads*. 4 KB in all, which is two

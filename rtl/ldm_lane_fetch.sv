@@ -584,6 +584,8 @@ module ldm_lane_fetch
         else $error("read beat with no burst outstanding");
       assert (!(lr_valid && lr_last != fill_pop))
         else $error("read burst length differs from the request");
+      assert (fifo_count <= (FIFO_W+1)'(NBURST))
+        else $error("outstanding read bursts overflow their list");
     end
   end
 
