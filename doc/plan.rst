@@ -561,7 +561,10 @@ into the other half. When the opened sample starts, it takes the half over with 
 lines and outstanding reads, and the half of the finished sample serves the next
 opening. Samples that start before the opened one use the half of the sample under
 work and leave the opening alone. An opening is cancelled when its sample is dropped,
-and the beats of its outstanding reads are discarded. A sample with three or four
+and the beats of its outstanding reads are discarded. The cancel marks every
+outstanding burst of that half as dropped in the cycle it reaches the fetch, which
+issues no burst in that cycle. A dropped burst neither writes the line buffer nor marks
+a line valid, so a new opening can take the half at once. A sample with three or four
 candidates is never opened, and it cancels any opening when it starts, because it
 takes the whole buffer. An opened sample reaches its first compare a few cycles after
 it starts, instead of one reservation (about 132 cycles) later.
@@ -581,7 +584,10 @@ own. Let m be the position where the stream stopped.
   that sample's match.
 
 Only the next waiting sample can ride, so no earlier sample has work pending in the
-lane when a stream goes on past its stop (see *Progress and deadlock*).
+lane when a stream goes on past its stop (see *Progress and deadlock*). The stream's own
+sample ends at the stop with its result, and only then does the rider take over. When
+the sample under work is dropped instead, nothing is handed over, and the next sample
+starts with its own reads.
 
 **Fills and compares.** A fill writes a whole line, so it takes both macros in its
 cycle, and a compare read that falls in that cycle waits one cycle. A streaming
@@ -678,7 +684,10 @@ sizes are per lane.
    * - Lane read bursts
      - 16 outstanding
      - A stream keeps 33 lines, 9 bursts, in flight, and the opening adds up to 6
-       more. With 8, ``four_copies`` fell from 3.0 to 2.4 bytes per cycle.
+       more. With 8, ``four_copies`` fell from 3.0 to 2.4 bytes per cycle. A burst
+       keeps its entry until its last beat returns, also when its sample is
+       dropped, and no burst is issued while all 16 are taken, so the list cannot
+       overflow.
    * - Line buffer
      - 64 lines
      - Two halves of 32, see *Reference reads*. 4 KB in all, which is two
@@ -693,17 +702,26 @@ sizes are per lane.
        hold the ingress by themselves.
    * - History guard
      - 8 beats (lane), 6 (hit order)
-     - A lane raises ``lane_hold`` when the newest match beat it has counted is 504
-       beats past the oldest beat it still has to read. Its sources are the front
-       of the sample under work, which a rider takes over, the backward window
-       start of its oldest waiting sample, whether that sample is opened or not,
-       and the sample offered to it in the dispatch register. The newest beat is
-       counted four cycles before the hold register loads, four more beats can
-       enter before the ingress stops, and the waiting and offered samples reach
-       the distance two cycles late, so at most 8 more beats enter. The hit order
+     - A lane raises ``lane_hold`` when the newest match beat written to its
+       history is 504 beats past the oldest beat it still has to read. Its sources
+       are the front of the sample under work, which a rider takes over, the
+       backward window start of its oldest waiting sample, whether that sample is
+       opened or not, and the sample offered to it in the dispatch register. A beat
+       issued in cycle k is counted in cycle k + 2, its distance is registered in
+       k + 3, ``lane_hold`` in k + 4 and the ingress hold in k + 5, so 4 more beats
+       can enter after the counted one. Every source is measured in every cycle,
+       and a sample passes from the offer to the waiting entry and on to the work
+       with a cycle in which both measure it, so the distance first reaches the
+       limit at exactly 504 and the newest beat written is at most 508 past the
+       oldest needed one. A limit of 507 is the highest that is safe. The hit order
        raises ``ord_hold`` at 506 for the backward window of the oldest sample not
-       yet taken by a lane, with a margin of 6. So no needed beat is overwritten in
-       the 512-beat history.
+       yet taken by a lane. It counts the next beat to be issued one cycle before
+       its hold register loads, and the ingress hold follows a cycle later, so at
+       most 2 more beats enter and the newest is at most 508 past the window. Both
+       margins therefore keep 3 beats in hand, one for each register that a later
+       change adds between the ingress and the hold. The testbench checks every
+       history read against the newest beat written, and it fails with a lane
+       limit of 508.
 
 At the slowest allowed NoC (1,024 cycles) the history and the lane queues hold the
 ingress, so throughput falls, but the output does not change.
@@ -732,7 +750,9 @@ progress.
   still has to read, so that hold always releases.
 * A stream goes on past its stop only for the next waiting sample of its lane, so no
   earlier sample has work pending there, and the stream's bytes are those the rider
-  would read itself. A stream that ran ahead of older pending work could reach the
+  would read itself. It goes on only after its own sample has finished with a result,
+  and the rider of a dropped sample reads its own lines, so a rider is never left
+  without a stream. A stream that ran ahead of older pending work could reach the
   hold that the older work's backward window sets, while that work waits for the
   stream to end.
 * ``ord_hold`` waits for a lane to take the oldest undispatched sample. Every sample
