@@ -99,10 +99,8 @@ module ldm_sampler
   // Beat storage
   // A beat with samples, or one that starts or ends a job, is written once into a ring of
   // eight beats and stays there until it is finished. The pick reads the current beat's banks
-  // and flags from registers of their own, loaded when the beat becomes current, and the
-  // request fields from the ring. Only those registers wait on the pick's result, and the pick
-  // never waits on hsh_*. The ranks are counted again from a copy of the current beat's flags,
-  // which is cheaper than storing them with every beat.
+  // and flags from one of two registers of their own, and the request fields from the ring.
+  // The pick never waits on hsh_*.
   beat_t [RING-1:0]               ring;
   logic  [RING-1:0][AFTER_W-1:0]  after;
   logic  [RING_W-1:0]             write_ptr;
@@ -112,18 +110,15 @@ module ldm_sampler
   logic  [RING_W:0]               fill;
   logic  [BYTES-1:0][7:0]         stored_row;
   logic  [BYTES-1:0][CHECK_W-1:0] stored_check;
-  logic  [BYTES-1:0][3:0]         stored_rank;
-  logic  [BYTES-1:0]              current_sample;
+  logic  [BYTES-1:0][3:0]         pending_rank;
 
   logic  [BYTES-1:0][4:0]         current_bank;
   logic                           current_insert;
   logic                           current_first;
   logic                           current_last;
   logic  [4:0]                    current_count;
-  logic  [4:0]                    current_tags;
   logic                           current_valid;
   logic  [15:0]                   current_pending;
-  logic  [TAG_W-1:0]              current_tag;
 
   always_comb begin
     for (int j = 0; j < BYTES; j++) begin
@@ -131,7 +126,7 @@ module ldm_sampler
       stored_check[j] = ring[read_ptr].key[j][CHECK_W-1:0];
     end
   end
-  assign stored_rank = ranks_of(current_sample);
+  assign pending_rank = ranks_of(current_pending);
   assign read_next = read_ptr == RING_W'(RING - 1) ? '0 : read_ptr + 1'b1;
   assign newest = write_ptr == '0 ? RING_W'(RING - 1) : write_ptr - 1'b1;
 
@@ -294,20 +289,77 @@ module ldm_sampler
 
   // Load the next beat
   // The beat after the current one is the next in the ring, or the one arriving on hsh_* when
-  // the ring holds no other. A beat's first order tag follows the current beat's lookups and
-  // job end.
-  beat_t            next_beat;
-  logic             next_valid;
-  logic             advance;
-  logic [TAG_W-1:0] next_beat_tag;
-
-  logic [4:0] next_count;
+  // the ring holds no other.
+  beat_t next_beat;
+  logic  next_valid;
+  logic  advance;
 
   assign advance = !current_valid || complete;
   assign next_valid = (current_valid && fill > (RING_W + 1)'(1)) || store;
   assign next_beat = current_valid && fill > (RING_W + 1)'(1) ? ring[read_next] : incoming;
-  assign next_beat_tag = current_valid ? current_tag + TAG_W'(current_tags) : next_tag;
-  assign next_count = $countones(next_beat.sample);
+
+  // Hold the current and the next beat's banks and flags in two registers
+  // A register loaded when its beat becomes current would take its enable from the pick's
+  // result, and synthesis gates such a group near the clock root, where the enable is due a
+  // tree latency early. The register that is not current therefore takes the next beat as soon
+  // as it is known, by an enable from registers and the ring count, and becoming current only
+  // flips held_current.
+  typedef struct packed {
+    logic                  insert;
+    logic                  first;
+    logic                  last;
+    logic [4:0]            count;
+    logic [BYTES-1:0][4:0] bank;
+  } held_t;
+
+  // The select is kept in four equal copies, one for each group of four banks, so that it
+  // reaches the 89 multiplexers without a buffer tree in front of the pick.
+  localparam int SELECTS = 4;
+
+  held_t [1:0]         held;
+  logic [SELECTS-1:0]  held_current;
+  logic                held_ready;
+  logic [1:0]          held_load;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++)
+      held_load[h] = held_current[0] != 1'(h) && !held_ready && next_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (held_load[h]) begin
+        held[h].insert <= next_beat.insert;
+        held[h].first <= next_beat.first;
+        held[h].last <= next_beat.last;
+        held[h].count <= next_beat.count;
+        for (int j = 0; j < BYTES; j++)
+          held[h].bank[j] <= next_beat.key[j][15:11];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_current <= '0;
+      held_ready <= 1'b0;
+    end
+    else begin
+      for (int c = 0; c < SELECTS; c++)
+        held_current[c] <= held_current[c] ^ (advance && next_valid);
+      held_ready <= !advance && (held_ready || next_valid);
+    end
+  end
+
+  assign current_insert = held[held_current[0]].insert;
+  assign current_first = held[held_current[0]].first;
+  assign current_last = held[held_current[0]].last;
+  assign current_count = held[held_current[0]].count;
+
+  always_comb begin
+    for (int j = 0; j < BYTES; j++)
+      current_bank[j] = held[held_current[j / 4]].bank[j];
+  end
 
   // The free place at write_ptr takes every arriving beat, so the wide write enable does not
   // wait on the decision to keep it.
@@ -327,19 +379,12 @@ module ldm_sampler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int j = 0; j < BYTES; j++)
-        current_bank[j] <= next_beat.key[j][15:11];
-      current_insert <= next_beat.insert;
-      current_first <= next_beat.first;
-      current_last <= next_beat.last;
-      current_count <= next_beat.count;
-      current_sample <= next_beat.sample;
-      current_tags <= next_beat.insert ? 5'd0 : next_count + 5'(next_beat.last);
-      current_tag <= next_beat_tag;
-    end
-  end
+  // Form both ring counts ahead, so the pick's result only selects
+  logic [RING_W:0] fill_kept;
+  logic [RING_W:0] fill_less;
+
+  assign fill_kept = fill + (RING_W + 1)'(store);
+  assign fill_less = fill_kept - 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -361,7 +406,7 @@ module ldm_sampler
         write_ptr <= write_ptr == RING_W'(RING - 1) ? '0 : write_ptr + 1'b1;
       if (complete)
         read_ptr <= read_next;
-      fill <= fill + (RING_W + 1)'(store) - (RING_W + 1)'(complete);
+      fill <= complete ? fill_less : fill_kept;
     end
   end
 
@@ -379,6 +424,19 @@ module ldm_sampler
   assign current_block = current_first ? '0 : block_next;
   assign passed = BLOCK_W'(1) + BLOCK_W'(after[read_ptr]) + BLOCK_W'(attach_current);
 
+  // Count on every cycle, by zero when nothing passes
+  // Both counts load in every cycle and the pick's result only selects between sums formed
+  // beforehand. An enable would put the pick in front of a clock gate near the root.
+  logic [BLOCK_W-1:0] block_done;
+  logic [BLOCK_W-1:0] block_skip;
+  logic [BEAT_W-1:0]  beat_done;
+  logic [BEAT_W-1:0]  beat_skip;
+
+  assign block_done = current_block + passed;
+  assign block_skip = block_next + BLOCK_W'(direct);
+  assign beat_done = beat_next + (current_insert ? '0 : BEAT_W'(passed));
+  assign beat_skip = beat_next + BEAT_W'(direct && hsh_kind == 2'd2);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       block_next <= '0;
@@ -387,18 +445,12 @@ module ldm_sampler
       open_match <= 1'b0;
     end
     else begin
-      if (complete) begin
-        block_next <= current_block + passed;
-        if (!current_insert)
-          beat_next <= beat_next + BEAT_W'(passed);
+      block_next <= complete ? block_done : block_skip;
+      beat_next <= complete ? beat_done : beat_skip;
+      if (complete)
         open_match <= !current_insert && !current_last;
-      end
-      else if (direct) begin
-        block_next <= block_next + 1'b1;
-        if (hsh_kind == 2'd2)
-          beat_next <= beat_next + 1'b1;
+      else if (direct)
         open_match <= hsh_kind == 2'd2;
-      end
       if (end_fire)
         job <= job + 1'b1;
     end
@@ -406,7 +458,10 @@ module ldm_sampler
 
   // Register the requests
   // Slot k takes position k when it is pending, else position k + 8. The window start is
-  // t = p - 31 with p = 16 * block + j, and the tag is the beat's first tag plus the rank.
+  // t = p - 31 with p = 16 * block + j. A beat issues its samples in position order, so the
+  // samples issued before are exactly those below the first pending one, and their tags were
+  // all presented by the cycle after. The next free tag plus the rank among the pending samples
+  // is therefore the lookup's tag. An insert takes no tag, so its field is not read.
   logic [BLOCK_W-1:0]       block_less_one;
   logic [BLOCK_W-1:0]       block_less_two;
   logic [REQUESTS-1:0]      slot_issue;
@@ -452,7 +507,7 @@ module ldm_sampler
         req_pos[POS_W*k+:POS_W] <= {block_less_one, 4'd0};
       else
         req_pos[POS_W*k+:POS_W] <= {block_less_two, 4'(j + 1)};
-      req_tag[TAG_W*k+:TAG_W] <= current_tag + TAG_W'(stored_rank[j]);
+      req_tag[TAG_W*k+:TAG_W] <= next_tag + TAG_W'(pending_rank[j]);
     end
     request_insert <= current_insert;
     request_beat <= beat_next;
