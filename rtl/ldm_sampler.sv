@@ -221,6 +221,9 @@ module ldm_sampler
   logic [BANKS-1:0]      used;
   logic [BANKS-1:0]      used_q;
   logic [BANKS-1:0][1:0] credit_q;
+  logic [BANKS-1:0][1:0] credit_next;
+  logic [BANKS-1:0]      room_free_q;
+  logic [BANKS-1:0]      room_taken_q;
 
   always_comb begin
     used = '0;
@@ -230,17 +233,31 @@ module ldm_sampler
     end
   end
 
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++)
+      credit_next[bank] = credit_q[bank] + 2'(freed_q[bank]) - 2'(used_q[bank]);
+  end
+
+  // Decide each bank's room a cycle ahead
+  // The room with and without a request to the bank on req_* follows from the credits and
+  // the requests of the cycle before alone, so both are registered and the pick only selects
+  // one by its compare with req_*.
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_q <= {BANKS{2'(DEPTH)}};
       freed_q <= '0;
       used_q <= '0;
+      room_free_q <= '1;
+      room_taken_q <= '1;
     end
     else begin
-      for (int bank = 0; bank < BANKS; bank++)
-        credit_q[bank] <= credit_q[bank] + 2'(freed_q[bank]) - 2'(used_q[bank]);
+      credit_q <= credit_next;
       freed_q <= tbl_room;
       used_q <= used;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        room_free_q[bank] <= credit_next[bank] == 2'd2 || (credit_next[bank] == 2'd1 && !used[bank]);
+        room_taken_q[bank] <= credit_next[bank] == 2'd2 && !used[bank];
+      end
     end
   end
 
@@ -258,8 +275,7 @@ module ldm_sampler
       requested = 1'b0;
       for (int k = 0; k < REQUESTS; k++)
         requested = requested || (req_valid[k] && issued_bank[k] == bank);
-      room[j] = credit_q[bank] == 2'd2 ? !(used_q[bank] && requested)
-                                        : credit_q[bank] == 2'd1 && !used_q[bank] && !requested;
+      room[j] = requested ? room_taken_q[bank] : room_free_q[bank];
     end
   end
 
