@@ -765,7 +765,7 @@ Changes after the freeze:
   empty, the property behind the idle test in *Jobs and settings*, which a review case
   had questioned. It is a simulation check of the same form as the bank's queue
   assertion, and synthesis was not run again for it.
-- 01ced6c, sampler beat registers. A trial layout after the ingress revision missed setup
+- 01ced6c and 1537d1c, sampler beat registers. A trial layout after the ingress revision missed setup
   by 19.1 ps at the slow corner into the enable of the clock gates that synthesis had
   inferred for the sampler's current-beat register. The gates sit near the clock root, so
   the pick's result was due a tree latency and the gate's setup early. The current beat's
@@ -773,9 +773,10 @@ Changes after the freeze:
   beat by an enable from registers and the ring count, and a beat becomes current by a
   select flip. A lookup's tag is the next free tag plus its rank among the pending
   samples, and the ring count and the block and match-beat counts load in every cycle.
-  Flow control, the bench figures and the lookup latency are unchanged. The netlist has
-  113,018 cells, and the routed layout of it meets setup at the slow corner with 1.6 ps
-  to spare, with the worst sampler path at +21.3 ps.
+  Each bank's room, with and without a request to it in the current cycle, is registered
+  a cycle ahead. Flow control, the bench figures and the lookup latency are unchanged.
+  The netlist has 113,121 cells, and the routed layout of it meets setup at the slow
+  corner with 3.6 ps to spare, with the worst sampler path at +22.3 ps.
 
 
 Floorplan
