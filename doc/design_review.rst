@@ -230,3 +230,148 @@ them in the same form.
        the newest match beat.
      - An overwrite would change the output, which every bench run checks
        against the model, but no directed case is known to reach the hold.
+
+Review of the lane and ingress revision
+---------------------------------------
+
+The revision after the first full pass (read-ahead in the lanes, deeper queues, ride-along on
+one offset, the overlapped table clear and held settings) was reviewed twice against the
+requirements and the revised plan: once as an outline (R1 to R5), and once as the plan was
+first written, before its RTL (F1 to F10). Rows whose fault cannot occur in the lane as built
+say why, and name the assertion that would catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four reference copies at 128-cycle reads with two candidates a lane. A stream
+       holds its lines about 132 cycles (33 lines at 16 bytes per cycle), so two
+       streams need 66 of a lane's 64 lines.
+     - Serious
+     - A sample with one or two candidates takes half the line buffer, and the next
+       sample's opening lines are read into the other half. Candidates are not spread
+       over the lanes, and the compare takes one candidate a cycle, so four
+       candidates in one lane compare at about 4 bytes per cycle. Open, and listed.
+     - Case ``four_copies`` (3.67 bytes per cycle in its match job) and
+       ``split_candidates``.
+   * - R2
+     - A stream running on past a mismatch for a later sample while an earlier
+       sample's backward window is pending in the lane reaches the ingress hold that
+       the earlier window set, and the block stops.
+     - Serious
+     - A rider takes over the lines of the sample before it in its own lane only once
+       that sample has its result at the stream's stop, and compares on from there
+       itself. No stream runs ahead of older pending work.
+     - Case ``ride_along_pending`` at NoC latency 128 and 1,024, and the lane's
+       assertion that no sample rides on a stream whose sample was dropped.
+   * - R3
+     - The 256-cycle clear falls inside the insert job's measured window, so the
+       insert rate cannot reach 16 bytes per cycle.
+     - Serious
+     - The clear starts once the previous job's last table access has passed, and
+       ``in_tready`` stays low from the config beat until the table is ready. The
+       setup latency is stated on its own.
+     - Workload figures: insert 16.000 bytes per cycle, ``job_setup_cycles`` 260,
+       ``insert_job_bytes_per_cycle`` 13.684; case ``config_behind_match``.
+   * - R4
+     - A config right behind a busy match job would apply its settings to that job's
+       tail.
+     - Moderate
+     - ``rate_log`` is written once the table is idle, and the lane settings once
+       earlier match jobs have sent their last sequence. A match job's first beat
+       waits in the port register until then.
+     - Cases ``config_behind_match`` (NoC latency 600) and ``config_midstream``,
+       checked against the model.
+   * - R5
+     - The first pass has 111,791 cells, near what one sign-off run fits, and deeper
+       queues add registers.
+     - Serious
+     - Registers that served no function were removed (the lane's second copy of the
+       settings and duplicate beat fields, the hash's unused top byte, the sampler's
+       sample copies). The revised netlist is still above the budget of about
+       115,000 cells, because every lane queue entry costs about 540 cells with the
+       register names kept. Open, and listed.
+     - Synthesis cell count in the run records, and the whole sign-off run
+       completing on the build machine.
+   * - F1
+     - A line fill writes both line-buffer macros, so a streaming compare loses a
+       cycle for each fill and runs near 12.8 bytes per cycle.
+     - Serious
+     - Not fixed. Lines alternating between the macros with a word buffer for fills
+       would remove it, at about 1,000 cells a lane. It is one of the causes of the
+       listed match rate.
+     - Measured on the workload: 416 of 1,529 compare reads in lane 0 and 180 of
+       483 in lane 1 were delayed a cycle by a fill.
+   * - F2
+     - Back-to-back match jobs on one offset: a job-2 sample would ride a job-1
+       stream, and job 1's frontier would drop job-2 samples.
+     - Serious
+     - Cannot occur as built. A sample rides only when its job matches that of the
+       sample before it, and a lane drops a sample only for a frontier of that
+       sample's own job.
+     - Lane assertion that no sample rides on a stream of another job; case
+       ``crowded_job_ends``, which fails when the job compare is removed from the
+       drop.
+   * - F3
+     - The history guard lets the newest beat reach 512 beats past the oldest needed
+       one, which overwrites it.
+     - Serious
+     - Cannot occur as built. The lane counts a beat 2 cycles after issue and the
+       ingress stops 3 cycles after the hold, so at most 4 more beats enter, and the
+       newest beat stays within 508 of the oldest needed one. Both thresholds keep
+       3 beats to spare.
+     - Lane assertion that no history read finds its slot overwritten. No bench
+       case reaches the hit order's ``ord_hold`` limit, which is a listed weakness.
+   * - F4
+     - A rider on a stream whose sample is dropped holds neither an opening nor a
+       stream, and waits for ever.
+     - Serious
+     - Cannot occur as built. A stream never runs past its stop while its own sample
+       is undecided, and a rider of a dropped sample starts with its own reads.
+     - Lane assertion that no sample rides on a stream whose sample was dropped; the
+       bench's progress watchdog.
+   * - F5
+     - The idle test before the table part could miss a lookup on its way to a bank.
+     - Moderate
+     - Cannot occur as built: the table's idle flag also falls for requests presented
+       in the last three cycles, and the sampler's flag stays low until the last tag
+       is retired. The plan now tabulates each flag's delay.
+     - Bank assertion that a clear starts with no request queued, arriving or in
+       progress and no held result.
+   * - F6
+     - A sample with two candidates streams both in one lane.
+     - Moderate
+     - Not fixed. The workload has no cycle with two live candidates in a lane.
+     - Case ``four_copies`` (both lanes busy with two or more candidates in over 95%
+       of their busy cycles).
+   * - F7
+     - No cell count for the revision.
+     - Moderate
+     - Counted after synthesis, see R5.
+     - Run records.
+   * - F8
+     - A dropped opening's bursts still outstanding when its lines are reused.
+     - Minor
+     - Cannot occur as built. A burst keeps its place among the lane's 16 until its
+       last beat returns, nothing issues while they are all taken, and a dropped
+       burst writes no line.
+     - Lane assertion on the outstanding-burst list.
+   * - F9
+     - ``seq_tvalid`` and ``m_axi_arvalid`` fall in reset without a handshake.
+     - Minor
+     - The interface requires the entropy coder's input and the NoC port to be reset
+       with the block.
+     - The interface document, section *Reset and initialization*.
+   * - F10
+     - The lookup-latency text disagreed with the pipeline table, and no input data
+       gives a beat with 16 sampled positions.
+     - Minor
+     - The text and table were corrected from the RTL. The lookup bench forces the
+       sample flags of its worst beat at the hash output.
+     - Lookup-latency unit bench (11 cycles).
