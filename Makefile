@@ -46,7 +46,7 @@ signoff-early: place
 # Whole sign-off of the routed design, then the project's own checks and the hand-off views
 SIGNOFF_JOBS ?= 12
 signoff-run: final
-	signoff run signoff/ldm.toml -j $(SIGNOFF_JOBS) --out build/signoff
+	signoff run signoff/ldm.toml -j $(SIGNOFF_JOBS) --record --out build/signoff
 
 signoff: final
 	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test xcheck handoff
