@@ -2,6 +2,7 @@
 """Pin order of the block's edges"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -126,10 +127,29 @@ def edge_of(box, die):
     return found[0] if len(found) == 1 else None
 
 
+# One file a neighbour: name, shared edge, who sits there, port prefixes, abutting or not
+NEIGHBOURS = (
+    ("south_sw", "south", "the abutting match engine (short-window records)", ("sw_",), True),
+    ("east_seq", "east", "the abutting entropy coder (sequences)", ("seq_",), True),
+    ("west", "west", "the DMA engine (ingress), with the clock and reset", ("in_", "clk", "rst_n"), False),
+    ("north", "north", "the NoC port (AXI4 read master) across a channel", ("m_axi_",), False),
+    ("south_pm", "south", "the far power manager (sensor codes and the forwarded sensor clock)", ("pm_",), False),
+    ("south_scan", "south", "the test access (scan chains and test pins)", ("scan_", "test_mode"), False),
+)
+
+
+def neighbour_of(name):
+    for neighbour in NEIGHBOURS:
+        if any(name == prefix or name.startswith(prefix) for prefix in neighbour[3]):
+            return neighbour
+    return None
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the order of the signal ports along each edge of a DEF's die.")
+    parser = argparse.ArgumentParser(description="Write the order of the signal ports along the die's edges, one file a neighbour.")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the block")
-    parser.add_argument("--out", required=True, help="pin-order file to write")
+    parser.add_argument("--out-dir", required=True, help="folder for the pin-order files")
+    parser.add_argument("--prefix", default="ldm_top_pins", help="start of each file's name")
     args = parser.parse_args()
 
     print(f"pin_order: reading {args.def_file}")
@@ -138,34 +158,46 @@ def main():
     signals = [pin for pin in pins if pin["use"] not in ("POWER", "GROUND")]
     print(f"pin_order: {len(pins)} ports, {len(signals)} of them signals")
 
-    # Sort each signal port onto its edge
-    rows = {edge: [] for edge in EDGES}
+    # Sort each signal port onto its neighbour's file
+    scale = 1.0 / units
+    rows = {neighbour[0]: [] for neighbour in NEIGHBOURS}
     for pin in signals:
+        neighbour = neighbour_of(pin["name"])
+        if neighbour is None:
+            sys.exit(f"pin_order: port {pin['name']} belongs to no neighbour")
         boxes = pin_boxes(pin)
         edges = {edge_of(box, die) for _, box in boxes}
-        if len(edges) != 1 or None in edges:
-            sys.exit(f"pin_order: port {pin['name']} does not sit on exactly one edge of the die")
-        edge = edges.pop()
+        if len(boxes) != 1 or edges != {neighbour[1]}:
+            sys.exit(f"pin_order: port {pin['name']} is not one shape on the {neighbour[1]} edge")
         layer, box = boxes[0]
-        along = (box[1] + box[3]) / 2 if edge in ("west", "east") else (box[0] + box[2]) / 2
-        width = box[3] - box[1] if edge in ("west", "east") else box[2] - box[0]
-        rows[edge].append((along, pin["name"], pin["direction"], layer, width, box))
+        left, bottom, right, top = ((value - origin) * scale for value, origin in zip(box, die[:2] * 2))
+        if neighbour[1] in ("west", "east"):
+            offset, width = (bottom + top) / 2, top - bottom
+            depth = right - left
+        else:
+            offset, width = (left + right) / 2, right - left
+            depth = top - bottom
+        rows[neighbour[0]].append((offset, pin["name"], pin["direction"], layer, width, depth))
 
-    # Write the edges in order
-    scale = 1.0 / units
-    with open(args.out, "w") as out:
-        out.write("# ldm_top pin order\n")
-        out.write(f"# Die {(die[2] - die[0]) * scale:.3f} x {(die[3] - die[1]) * scale:.3f} um, "
-                  "positions in um from its south-west corner.\n")
-        out.write("# West and east ports are listed from south to north, south and north ports from west to east.\n")
-        out.write("# The position is the center of the pin along its edge, the width its extent along the edge.\n")
-        out.write("# edge order port direction layer position width x1 y1 x2 y2\n")
-        for edge in EDGES:
-            for order, (along, name, direction, layer, width, box) in enumerate(sorted(rows[edge])):
-                corners = " ".join(f"{value * scale:.3f}" for value in box)
-                out.write(f"{edge} {order} {name} {direction} {layer} {along * scale:.3f} {width * scale:.3f} {corners}\n")
-    counts = ", ".join(f"{edge} {len(rows[edge])}" for edge in EDGES)
-    print(f"pin_order: wrote {args.out} ({counts})")
+    # Write one file a neighbour, in order along the shared edge
+    die_width = (die[2] - die[0]) * scale
+    die_height = (die[3] - die[1]) * scale
+    for name, edge, who, _, abutting in NEIGHBOURS:
+        path = os.path.join(args.out_dir, f"{args.prefix}_{name}.txt")
+        along = "from its south end, south to north" if edge in ("west", "east") else "from its west end, west to east"
+        length = die_height if edge in ("west", "east") else die_width
+        with open(path, "w") as out:
+            out.write(f"# ldm_top pins on the {edge} edge, facing {who}\n")
+            out.write(f"# Die {die_width:.3f} x {die_height:.3f} um. The {edge} edge is {length:.3f} um long.\n")
+            out.write(f"# Offsets are pin centres along the edge in um, {along}.\n")
+            out.write("# Width is the pin's extent along the edge and depth its extent into the block, in um.\n")
+            out.write("# Direction is the block's own.\n")
+            if abutting:
+                out.write("# The neighbour abuts this edge, so its pin at the same offset has the opposite direction.\n")
+            out.write("# order port direction layer offset width depth\n")
+            for order, (offset, port, direction, layer, width, depth) in enumerate(sorted(rows[name])):
+                out.write(f"{order} {port} {direction} {layer} {offset:.3f} {width:.3f} {depth:.3f}\n")
+        print(f"pin_order: wrote {path} ({len(rows[name])} pins on the {edge} edge)")
 
 
 if __name__ == "__main__":
