@@ -2,23 +2,54 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RESULTS ?= $(LAYOUT_RESULTS)
+HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_TOOL ?= /usr/local/bin/laypnr
 HANDOFF_THREADS ?= 1
 HANDOFF_SCRIPT = flow/views.tcl
 HANDOFF_SDC = flow/ldm_views.sdc
 HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
 HANDOFF_SENSOR = $(wildcard views/pvt_sensor*)
+
+# Platform names of each corner: the flow's library list, the sensor view and the sign-off corner
+handoff_libs_slow = WC
+handoff_libs_typical = TC
+handoff_libs_fast = BC
+handoff_sensor_slow = ss
+handoff_sensor_typical = tt
+handoff_sensor_fast = ff
+handoff_kit_slow = SS
+handoff_kit_typical = TT
+handoff_kit_fast = FF
+
+# A variable of the flow's platform settings, read from OpenROAD-flow-scripts in a recipe
+handoff_platform = $$($(LAYOUT_MAKE) print-$(1) | sed -n 's/^$(1): //p')
+
+# Libraries of one corner: cells, SRAM macros (typical only) and the sensor
+handoff_liberty = $(call handoff_platform,$(handoff_libs_$(1))_NLDM_LIB_FILES) \
+	$(call handoff_platform,PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+	$(call handoff_platform,PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+	views/pvt_sensor_$(handoff_sensor_$(1)).lib
+
+# Sign-off output of this layout, taken only where it is newer than the routed DEF
+handoff_signed = $(shell test -f $(1) -a $(1) -nt $(HANDOFF_RESULTS)/6_final.def && echo $(1))
+HANDOFF_NETLIST_SOURCE := $(or $(call handoff_signed,$(HANDOFF_SIGNOFF)/layout/final.v),$(HANDOFF_RESULTS)/6_final.v)
+handoff_spef_source = $(or $(call handoff_signed,$(HANDOFF_SIGNOFF)/parasitics/$(handoff_kit_$(1)).spef),$(HANDOFF_RESULTS)/6_final.spef)
+HANDOFF_EFFECTIVE_SOURCES := $(foreach file,$(wildcard $(HANDOFF_SIGNOFF)/timing/*/*/effective.sdc),$(call handoff_signed,$(file)))
 
 HANDOFF_GDS = $(HANDOFF_DIR)/ldm_top.gds
 HANDOFF_LEF = $(HANDOFF_DIR)/ldm_top.lef
 HANDOFF_LIBERTY = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ldm_top_%.lib)
-HANDOFF_NETLIST = $(HANDOFF_DIR)/ldm_top.v $(HANDOFF_DIR)/ldm_top.spef $(HANDOFF_DIR)/ldm_top.sdc
+HANDOFF_SPEF = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/ldm_top_%.spef)
+HANDOFF_MODE_SDC = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/ldm_top_%.sdc)
+handoff_resolved = $(HANDOFF_DIR)/ldm_top_$(subst /,_,$(patsubst %/effective.sdc,%,$(1:$(HANDOFF_SIGNOFF)/timing/%=%)))_resolved.sdc
+HANDOFF_EFFECTIVE = $(foreach file,$(HANDOFF_EFFECTIVE_SOURCES),$(call handoff_resolved,$(file)))
+HANDOFF_NETLIST = $(HANDOFF_DIR)/ldm_top.v $(HANDOFF_SPEF) $(HANDOFF_MODE_SDC) $(HANDOFF_EFFECTIVE)
 HANDOFF_SENSOR_VIEWS = $(HANDOFF_SENSOR:views/%=$(HANDOFF_DIR)/%)
-HANDOFF_PINS = $(HANDOFF_DIR)/ldm_top_pins.txt
-
-# A variable of the flow's platform settings, read from OpenROAD-flow-scripts in a recipe
-handoff_platform = $$($(LAYOUT_MAKE) print-$(1) | sed -n 's/^$(1): //p')
+HANDOFF_PIN_FILES = south_sw east_seq west north south_pm south_scan
+HANDOFF_PINS = $(HANDOFF_PIN_FILES:%=$(HANDOFF_DIR)/ldm_top_pins_%.txt)
+HANDOFF_SOURCES = $(HANDOFF_DIR)/sources.txt
 
 # Inputs of the routed design
 # The flow builds them (make final); a missing one stops here rather than starting the flow.
@@ -26,15 +57,39 @@ $(HANDOFF_RESULTS)/6_final.%:
 	@echo "handoff: $@ is missing, so the routed design is not there (make final builds it)"
 	@exit 1
 
-# Layout and the flow's own results, copied
+# Layout as sign-off checked it
 $(HANDOFF_GDS): $(HANDOFF_RESULTS)/6_final.gds
-$(HANDOFF_DIR)/ldm_top.v: $(HANDOFF_RESULTS)/6_final.v
-$(HANDOFF_DIR)/ldm_top.spef: $(HANDOFF_RESULTS)/6_final.spef
-$(HANDOFF_DIR)/ldm_top.sdc: $(HANDOFF_RESULTS)/6_final.sdc
-$(HANDOFF_GDS) $(HANDOFF_NETLIST):
 	@mkdir -p $(@D)
 	cp $< $@
 	@echo "handoff: wrote $@"
+
+# Netlist and parasitics of each corner, from the sign-off run of this layout where there is one
+$(HANDOFF_DIR)/ldm_top.v: $(HANDOFF_NETLIST_SOURCE)
+	@mkdir -p $(@D)
+	cp $< $@
+	@echo "handoff: wrote $@ from $<"
+
+define handoff_spef_rule
+$(HANDOFF_DIR)/ldm_top_$(1).spef: $(call handoff_spef_source,$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	@echo "handoff: wrote $$@ from $$<"
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,$(corner))))
+
+# Constraints of each mode as sign-off reads them, and as one of its runs resolved them
+$(HANDOFF_DIR)/ldm_top_%.sdc: flow/ldm_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+	@echo "handoff: wrote $@ from $<"
+
+define handoff_effective_rule
+$(2): $(1)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	@echo "handoff: wrote $$@ from $$<"
+endef
+$(foreach file,$(HANDOFF_EFFECTIVE_SOURCES),$(eval $(call handoff_effective_rule,$(file),$(call handoff_resolved,$(file)))))
 
 # Sensor views as the block was built with them
 $(HANDOFF_DIR)/pvt_sensor%: views/pvt_sensor%
@@ -54,27 +109,37 @@ $(HANDOFF_LEF): $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_SCRIPT)
 # With several corners loaded in one session, the fast model would take the slow corner's
 # clock-to-output and hide hold misses at the top. The SRAM macros have typical views only.
 define handoff_corner
-$(HANDOFF_DIR)/ldm_top_$(1).lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.spef \
-  $(HANDOFF_SCRIPT) $(HANDOFF_SDC) flow/ldm_func.sdc views/pvt_sensor_$(3).lib
+$(HANDOFF_DIR)/ldm_top_$(1).lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_DIR)/ldm_top_$(1).spef \
+  $(HANDOFF_SCRIPT) $(HANDOFF_SDC) flow/ldm_func.sdc views/pvt_sensor_$(handoff_sensor_$(1)).lib
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	ROUTED_ODB=$$(abspath $$<) ROUTED_SPEF=$$(abspath $(HANDOFF_RESULTS)/6_final.spef) \
+	ROUTED_ODB=$$(abspath $$<) ROUTED_SPEF=$$(abspath $(HANDOFF_DIR)/ldm_top_$(1).spef) \
 	  VIEWS_SDC=$(HANDOFF_SDC) VIEW_CORNER=$(1) TIMING_MODEL=$$(abspath $$@) \
-	  LIB_FILES="$$(call handoff_platform,$(2)_NLDM_LIB_FILES) \
-	    $$(call handoff_platform,PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
-	    $$(call handoff_platform,PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-	    views/pvt_sensor_$(3).lib" \
+	  LIB_FILES="$$(call handoff_liberty,$(1))" \
 	  $(HANDOFF_TOOL) -exit -no_init -threads $(HANDOFF_THREADS) $(HANDOFF_SCRIPT) > $(HANDOFF_LOGS)/$(1).log 2>&1 \
 	  || { rm -f $$@; tail -n 20 $(HANDOFF_LOGS)/$(1).log; echo "handoff: the $(1) timing model failed, see $(HANDOFF_LOGS)/$(1).log"; exit 1; }
 	@grep -h '^views:\|^worst slack' $(HANDOFF_LOGS)/$(1).log
 endef
-$(eval $(call handoff_corner,slow,WC,ss))
-$(eval $(call handoff_corner,typical,TC,tt))
-$(eval $(call handoff_corner,fast,BC,ff))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
-# Pin order along each edge for the neighbours
-$(HANDOFF_PINS): $(HANDOFF_RESULTS)/6_final.def scripts/pin_order.py
-	@mkdir -p $(@D)
-	python3 scripts/pin_order.py --def $< --out $@
+# Pin order along each edge, one file a neighbour
+$(HANDOFF_PINS) &: $(HANDOFF_RESULTS)/6_final.def scripts/pin_order.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/pin_order.py --def $< --out-dir $(HANDOFF_DIR) --prefix ldm_top_pins
+
+# Where each view came from
+$(HANDOFF_SOURCES): $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_SENSOR_VIEWS) $(HANDOFF_PINS)
+	@{ echo "# ldm_top hand-off, written by make handoff on $$(date -u +%Y-%m-%dT%H:%MZ) at commit $$(git rev-parse --short HEAD)"; \
+	  echo "layout $(abspath $(HANDOFF_RESULTS))"; \
+	  echo "gds $(abspath $(HANDOFF_RESULTS)/6_final.gds)"; \
+	  echo "lef $(abspath $(HANDOFF_RESULTS)/6_final.odb), abstract by $(HANDOFF_TOOL)"; \
+	  echo "netlist $(abspath $(HANDOFF_NETLIST_SOURCE))"; \
+	  $(foreach corner,$(HANDOFF_CORNERS),echo "spef $(corner) $(abspath $(call handoff_spef_source,$(corner)))";) \
+	  $(foreach corner,$(HANDOFF_CORNERS),echo "liberty $(corner) from $(abspath $(HANDOFF_RESULTS)/6_final.odb) and spef $(corner), constraints $(HANDOFF_SDC)";) \
+	  $(foreach mode,$(HANDOFF_MODES),echo "sdc $(mode) flow/ldm_$(mode).sdc";) \
+	  $(foreach file,$(HANDOFF_EFFECTIVE_SOURCES),echo "sdc as resolved $(abspath $(file))";) \
+	  echo "pins $(abspath $(HANDOFF_RESULTS)/6_final.def)"; \
+	} > $@
+	@cat $@
 
 # Targets of each view and of the whole hand-off
 handoff-gds: $(HANDOFF_GDS)
@@ -83,9 +148,13 @@ handoff-liberty: $(HANDOFF_LIBERTY)
 handoff-netlist: $(HANDOFF_NETLIST)
 handoff-sensor: $(HANDOFF_SENSOR_VIEWS)
 handoff-pins: $(HANDOFF_PINS)
+handoff-views: $(HANDOFF_SOURCES)
 
-handoff: handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-sensor handoff-pins
+# The views' own checks, with the rules in tests/handoff
+include tests/handoff/checks.mk
+
+handoff: handoff-views handoff-check
 	@echo "handoff: views of the routed design in $(HANDOFF_RESULTS)"
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_SENSOR_VIEWS) $(HANDOFF_PINS))
 
-.PHONY: handoff handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-sensor handoff-pins
+.PHONY: handoff handoff-views handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-sensor handoff-pins
