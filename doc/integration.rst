@@ -2,136 +2,468 @@
 Buchu-LDM integration notes
 =============================
 
-``ldm_top`` is one hardened block of the compression pipe, placed between the DMA
-engine (west), the NoC port (north), the entropy coder (east), and the short-window
-matcher and the power manager (south). It is signed off flat in ASAP7 at 1.35 GHz and
-holds the analog team's ``pvt_sensor`` macro. These notes give what you need to place
-it in the chip. The port behavior is specified in the block interface document, and
-the floorplan, clocking and power grid are derived in the architecture plan.
+``ldm_top`` is one hardened block of the compression pipe. It sits between the DMA
+engine (west), the NoC port (north, across a channel), the entropy coder (east,
+abutting), the short-window matcher (south, abutting at the east end) and the far power
+manager (south). It is implemented flat in ASAP7 at 1.35 GHz and holds the analog team's
+``pvt_sensor`` macro. These notes give what you need to place, power, time and test it in
+the chip. The port behavior is specified in the block interface document, and the
+floorplan, clocking and power grid are derived in the architecture plan.
+
+The block is not signed off. Its whole sign-off run ends OPEN on the throughput goals
+and on the forwarded sensor clock's period row, as the README states.
+
+Figures from the layout carry their source in the tables below. *f6* marks the whole
+sign-off run f6. *24d7b58* marks a figure that the hand-off checks read from the routed
+layout built at commit 24d7b58, whose design and flow inputs are those of run f6. Both
+are refreshed from the final run before release.
 
 
 Hand-off views
 --------------
 
-The layout flow writes its results to ``build/flow/results/asap7/ldm/base/``.
+``make handoff`` gathers the views of one routed layout in ``build/handoff`` and checks
+them. ``HANDOFF_RESULTS`` names the layout's results folder and ``HANDOFF_SIGNOFF`` the
+output folder of the whole sign-off run of that layout. The file ``sources.txt`` in the
+hand-off folder records where each view came from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 20 30 50
 
    * - View
      - File
-     - Produced by
+     - Source
    * - GDS
-     - ``6_final.gds``
-     - ``make final``
-   * - Netlist
-     - ``6_final.v``, with scan chains and clock tree
-     - ``make final``
-   * - Parasitics
-     - ``6_final.spef``
-     - ``make final``
-   * - Constraints
-     - ``flow/ldm_func.sdc`` (functional), ``flow/ldm_shift.sdc`` (scan shift)
-     - In the repository
+     - ``ldm_top.gds``
+     - The routed layout's ``6_final.gds``, the file that the sign-off configuration
+       names and that sign-off checked. It holds the standard cells with their filler
+       cells. The SRAM macros and the sensor are empty cells, because the kit has no
+       layout for the SRAMs and the sensor's layout is the analog team's. The layout
+       has no metal density fill.
    * - LEF abstract
      - ``ldm_top.lef``
-     - A make target for the views, not yet in the Makefile
+     - Written from the routed database (see *Outline, pins and layers*).
    * - Liberty, one per corner
-     - ``ldm_top_slow.lib`` (SS, 0.63 V, 100 C), ``ldm_top_fast.lib`` (FF)
-     - The same target, from the final database and an SDC without the driving
-       cells of the slow library
+     - ``ldm_top_slow.lib`` (SS, 0.63 V, 100 C), ``ldm_top_typical.lib`` (TT,
+       0.70 V, 25 C), ``ldm_top_fast.lib`` (FF, 0.77 V, 0 C)
+     - Written from the routed database and the corner's parasitics, each in a
+       session of its own, from the functional constraints without their driving
+       cells (see *Using the timing models*).
+   * - Netlist
+     - ``ldm_top.v``
+     - The sign-off run's final netlist, or the layout's ``6_final.v`` where there is
+       no sign-off run of this layout. Both hold the scan chains and the clock tree.
+   * - Parasitics, one per corner
+     - ``ldm_top_slow.spef``, ``ldm_top_typical.spef``, ``ldm_top_fast.spef``
+     - The sign-off run's extraction for SS, TT and FF, or the layout's
+       ``6_final.spef`` for every corner where there is no sign-off run of this
+       layout. The kit has one set of extraction rules, so the three files hold the
+       same parasitics.
+   * - Constraints, one per mode
+     - ``ldm_top_func.sdc``, ``ldm_top_shift.sdc``
+     - The constraints that sign-off reads. They source the sign-off command's SDC
+       helper, which counts the port budgets from the mean clock arrival at the
+       registers, so you read them where that helper is installed.
+   * - Resolved constraints
+     - ``ldm_top_MODE_CORNER_resolved.sdc``
+     - The same constraints as the sign-off run resolved them at each mode and corner,
+       with the reference register of every port budget named. Present only with a
+       sign-off run of this layout.
+   * - Sensor views
+     - ``pvt_sensor.lef``, ``pvt_sensor_ss.lib``, ``pvt_sensor_tt.lib``,
+       ``pvt_sensor_ff.lib``, ``pvt_sensor.v``, ``pvt_sensor_env.sv``
+     - The views that the block was built and signed off with (see *Sensor macro*).
    * - Pin order
-     - One file for each neighbor
-     - The same target, from the placed pins
-   * - Scan chains
-     - ``scan_chains.txt``, the flops of every chain in shift order
-     - ``make place``
+     - ``ldm_top_pins_*.txt``
+     - One file a neighbour, from the routed layout's pins.
 
-Until the views target exists, only the first four rows can be delivered. The SRAM
-views of the kit are typical only, so every figure that rests on them is an estimate.
+The hand-off checks run with the views. The LEF check compares the abstract with the
+routed layout. The Liberty check times each corner's model on a wrapper of one instance
+and compares every port with the block's own flat timing at that corner (see *Using the
+timing models*). ``make handoff-selftest`` shows both checks failing on a bad copy, an
+abstract with an M8 obstruction and a slow model with one arc 30 ps optimistic.
 
 
-Clocks at the boundary
-----------------------
+Outline, pins and layers
+------------------------
+
+The die is 434.430 x 289.710 um and the core 421.470 x 281.070 um, with its origin at
+(6.48, 4.32) um. The outline was fixed at RTL freeze. The block routes its signals and
+supplies on M1 to M7 and leaves M8 and M9 to you. The abstract obstructs M1 to M7 over
+the whole die and nothing above, so you route over the block on M8 and M9 only and reach
+its signal pins at the edges.
+
+Every signal pin is 0.024 um wide along its edge and 0.240 um deep. Positions are pin
+centres in um from the die's south-west corner, along the edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 76
+   :widths: 12 28 8 8 28 16
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Span along the edge
+     - Pitch
+   * - West
+     - ``in_``, with ``clk`` and ``rst_n`` in the middle
+     - M4
+     - 151
+     - 101.676 to 188.076
+     - 0.576
+   * - North
+     - ``m_axi_``, in six groups over the lane channels
+     - M5
+     - 580
+     - 66.156 to 379.164
+     - 0.240
+   * - East
+     - ``seq_``
+     - M4
+     - 131
+     - 107.436 to 182.316
+     - 0.576
+   * - South, east end
+     - ``sw_``
+     - M5
+     - 67
+     - 415.116 to 427.788
+     - 0.192
+   * - South, centre
+     - ``pm_``
+     - M5
+     - 27
+     - 224.700 to 237.180
+     - 0.480
+   * - South, west end
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - M5
+     - 34
+     - 18.780 to 34.620
+     - 0.480
+
+The six north groups start at 66.156, 110.988, 172.092, 250.188, 295.020 and
+356.124 um, each over one channel of a lane slice, so that the 512-bit read data drops
+straight into the lane band.
+
+The pin-order files list each pin's order, name, direction, layer, offset along the edge,
+width and depth, in the order along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Neighbour
+   * - ``ldm_top_pins_south_sw.txt``
+     - The abutting match engine. Its pin of opposite direction must sit at the same
+       offset, west to east.
+   * - ``ldm_top_pins_east_seq.txt``
+     - The abutting entropy coder. Its pin of opposite direction must sit at the same
+       offset, south to north.
+   * - ``ldm_top_pins_west.txt``
+     - The DMA engine, with ``clk`` and ``rst_n``.
+   * - ``ldm_top_pins_north.txt``
+     - The NoC port across the channel.
+   * - ``ldm_top_pins_south_pm.txt``
+     - The far power manager.
+   * - ``ldm_top_pins_south_scan.txt``
+     - The test access.
+
+
+Power
+-----
+
+The supply pins are the block's M7 straps. They run north to south over the whole core
+(4.311 to 285.399 um), 0.544 um wide, in VDD and VSS pairs 0.096 um apart, at a pitch of
+10.8 um for each net. The 39 VDD straps are centred at x = 9.12 + 10.8 k um and the 39 VSS
+straps at x = 8.48 + 10.8 k um, for k = 0 to 38.
+
+You must supply the block with horizontal M8 straps that cross its M7 straps at a pitch of
+43.2 um or finer for each net, because the block's drop was measured with its feed only at
+those crossings. The measured run placed the VDD straps at y = 15.12 + 43.2 k um (k = 0
+to 6) and the VSS straps at y = 36.72 + 43.2 k um (k = 0 to 5), which lands them on every
+M7 strap of their net at 273 VDD and 234 VSS points. You can move the rows as long as
+the pitch holds. The block places no demand on M9 beyond feeding your M8 straps. Your
+M8, M9 and bump drop adds to the block's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 20 22 14
+
+   * - Static IR drop, feed at the M8 landing points
+     - Block's own
+     - Left to the top
+     - Source
+   * - Worst rail, limit 3% of the supply
+     - 1.32% (9.25 mV)
+     - 1.68%
+     - f6
+   * - Sensor pins, limit 2% of the supply
+     - 0.91% (VDD 6.36 mV, VSS 6.05 mV)
+     - 1.09%
+     - f6
+
+The IR analysis takes 1.1 mW for each ``fakeram_256x128`` (36 of them), 0.7 mW for each
+``fakeram7_64x256`` (4) and 0.4 mW for the sensor, with the standard cells at the
+workload's activity. Sign-off's power figure for the whole block is 243.8 mW (f6).
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
 
    * - Clock
      - Port
      - Definition
    * - ``clk``
      - in
-     - 740.7 ps in functional mode, 10 ns in scan shift. Driven by a
-       ``BUFx4_ASAP7_75t_R``.
+     - 740.7 ps in functional mode, 10 ns in scan shift.
+   * - ``clk_sns``
+     - none
+     - Generated inside the block on the sensor divider's clock gate, with edges 1, 2
+       and 33 of ``clk``. It is high for half a ``clk`` cycle once every 16 cycles
+       (11.852 ns). It clocks the sensor controller and the sensor.
    * - ``pm_clk``
      - out
-     - Generated clock on the port, divide by 1 from the block's sensor clock
-       ``clk_sns``. ``clk_sns`` is itself generated from ``clk`` with edges 1, 2
-       and 33, so ``pm_clk`` is high for half a ``clk`` cycle once every 16 cycles.
-       In scan shift the sensor clock gate is open and ``pm_clk`` follows ``clk``.
+     - ``clk_sns`` forwarded, a generated clock on the port that divides ``clk_sns``
+       by 1. In scan shift the sensor clock gate is open and ``pm_clk`` follows
+       ``clk``.
 
-``pm_clk`` stops low while the block is in reset, and its rising edges are never
-closer than 16 ``clk`` cycles. You should time the power manager's capture of the
-``pm_`` outputs against ``pm_clk``, not ``clk``. There is no other clock and no
-asynchronous crossing at the boundary except ``rst_n``.
+There is no other clock and no asynchronous crossing at the boundary except ``rst_n``.
+``pm_clk`` stops low while the block is in reset, and two rising edges of ``pm_clk`` are
+never closer than 16 ``clk`` cycles.
+
+The clock tree puts the block's registers well after its ``clk`` pin, so you must
+balance your tree to the insertion delay below, which the timing models carry as their
+clock tree paths. The figures are at a 0 ps slew on ``clk`` and without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - From the ``clk`` pin (24d7b58)
+     - Slow
+     - Typical
+     - Fast
+   * - Earliest register clock
+     - 435 ps
+     - 314 ps
+     - 242 ps
+   * - Latest register clock
+     - 586 ps
+     - 412 ps
+     - 313 ps
+   * - Smallest period of the model
+     - 725.6 ps
+     - 556.1 ps
+     - 490.7 ps
+
+You must time the power manager's capture of ``pm_temp``, ``pm_volt``, ``pm_alarm`` and
+``pm_valid`` against ``pm_clk``, not ``clk``. Every ``pm_`` output comes from a register
+on ``clk_sns`` and changes only after a rising edge of ``pm_clk``. At the block's pins,
+with 4 fF on each output and the 5% derates, the data changes in the window below after
+the ``pm_clk`` rising edge that launched it. The window runs from the earliest data
+change minus the latest ``pm_clk`` edge to the latest data change minus the earliest
+``pm_clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - At the block's pins (24d7b58)
+     - Slow
+     - Typical
+     - Fast
+   * - ``pm_clk`` rising edge after ``clk``
+     - 471 to 543 ps
+     - 336 to 387 ps
+     - 259 to 297 ps
+   * - ``pm_`` data after ``clk``
+     - 579 to 717 ps
+     - 410 to 496 ps
+     - 313 to 372 ps
+   * - ``pm_`` data after ``pm_clk``
+     - 36 to 247 ps
+     - 23 to 160 ps
+     - 16 to 113 ps
+
+The data therefore holds for at least 16 ps after ``pm_clk`` at the block's pins and
+settles more than 11 ns before the next ``pm_clk`` edge. Route ``pm_clk`` with the
+``pm_`` data to the power manager, so that both see the same wire delay and the output
+budget of 400 ps against ``pm_clk`` holds at its pins.
+
+
+Using the timing models
+-----------------------
+
+Each model has one cell, ``ldm_top``, with every signal pin of the LEF and ``VDD`` and
+``VSS``. Inputs have setup and hold arcs to the rising edge of ``clk``, outputs have
+clock-to-output arcs from it, and ``pm_clk`` has a combinational arc from ``clk``. The
+``pm_`` outputs are related to ``clk`` in the model, and the division by 16 lives only in
+the constraints. Define ``pm_clk`` at the top as the block's constraints do, as a
+generated clock on the instance's ``pm_clk`` pin with edges 1, 2 and 33 of ``clk``, and
+time the power manager against it as above.
+
+The models were written from the functional constraints without their
+``set_driving_cell`` lines, because the writer counts the driving cell of the clock port
+into every arc and that made hold look better at the top than flat. Each corner was
+written in a session of its own, since a session with several corners loaded gives the
+fast model the slow clock-to-output times.
+
+The setup and hold arcs already contain the block's 5% on-chip-variation derates, and the
+clock-to-output arcs do not. Apply your usual 5% early and late derates to cell and net
+delays, the block's instance included, and do not derate its timing checks. The Liberty
+check times the models exactly this way, with the block's 4 fF loads, a 0 ps input slew
+and no clock uncertainty.
+
+The models keep no path exception that ends at a port or bounds a delay. The block's constraints cut setup
+to ``scan_out`` in functional mode, so the models show clock-to-output arcs on
+``scan_out`` that you do not need to meet in that mode. ``rst_n`` has a plain setup arc
+into the reset synchronizer in the models, and you should keep it asynchronous at the top
+as the block does, with a bound of one ``clk`` period and no hold check.
+
+The tables give the worst figure of each interface at the block's pins, against the
+``clk`` edge at its ``clk`` pin, from the block's own flat timing. A setup figure of
+-167 ps means that data may arrive up to 167 ps after the next ``clk`` edge at the pin. A
+hold figure of 408 ps means that data must not change until 408 ps after the ``clk`` edge
+at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Interface (24d7b58)
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast
+     - Output, slow latest
+     - Output, fast earliest
+   * - ``in_``
+     - -167 ps
+     - 408 ps
+     - 228 ps
+     - 766 ps
+     - 364 ps
+   * - ``m_axi_``
+     - -220 ps
+     - 393 ps
+     - 226 ps
+     - 766 ps
+     - 325 ps
+   * - ``seq_``
+     - -93 ps
+     - 363 ps
+     - 214 ps
+     - 783 ps
+     - 325 ps
+   * - ``sw_``
+     - -87 ps
+     - 391 ps
+     - 231 ps
+     - 780 ps
+     - 357 ps
+   * - ``scan_in``, ``scan_out``
+     - no check
+     - 413 ps
+     - 223 ps
+     - 1,092 ps
+     - 332 ps
+
+The Liberty check compares every port and edge of each model with the block's own timing
+at the same corner (the routed netlist, that corner's parasitics, the same constraints,
+flat, in OpenSTA). A model figure may be at most 2 ps optimistic (a shorter setup or hold
+time, a later earliest or an earlier latest output), a quarter of the 8 ps hold
+uncertainty, and at most 10 ps pessimistic, which still catches a view of the wrong
+corner. A port that has a figure on one side only, or on neither side without a reason
+in the sign-off configuration, fails the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Model minus block, worst (24d7b58)
+     - Setup
+     - Hold
+     - Output, latest
+     - Output, earliest
+   * - Slow
+     - +6.15 ps
+     - +7.70 ps
+     - +1.18 ps
+     - -0.53 ps
+   * - Typical
+     - +4.50 ps
+     - +5.07 ps
+     - +0.87 ps
+     - -0.38 ps
+   * - Fast
+     - +3.64 ps
+     - +3.71 ps
+     - +0.77 ps
+     - -0.30 ps
+
+Every worst difference is pessimistic, and the largest optimistic error of any figure is
+0.31 ps. The largest differences are the hold and setup times of the ready and valid
+inputs (``seq_tready``, ``in_tvalid``, ``sw_tvalid``). 911 ports are compared at each
+corner. The other 78 have no timing on either side: the constant outputs and unread
+inputs that the sign-off configuration lists, and ``scan_en`` and ``test_mode``, which
+are held by case analysis.
 
 
 Port budgets
 ------------
 
-Each budget is the external delay at the port, measured from the mean clock arrival
-at the block's registers. Every minimum delay is 0 ps. Every input is driven by a
-``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
+Each budget is the external delay at the port in functional mode, counted from the mean
+clock arrival at the block's registers. Every minimum delay is 0 ps. Every input is
+driven by a ``BUFx2_ASAP7_75t_R`` (``clk`` by a ``BUFx4_ASAP7_75t_R``) and every output
+drives 4 fF. The block meets every budget at every corner in sign-off (setup +1.9 ps at
+the slow corner, hold +13.7 ps at the fast corner, f6).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 10 28 28
+   :widths: 14 26 30 30
 
-   * - Edge
+   * - Interface
      - Ports
-     - Pins
-     - Input delay
-     - Output delay
+     - Inputs
+     - Outputs
    * - West
-     - ``in_``, ``clk``, ``rst_n``
-     - 151
+     - ``in_``
      - 330 ps
      - 330 ps (``in_tready``)
    * - North
      - ``m_axi_``
-     - 580
      - 400 ps
      - 400 ps
    * - East
      - ``seq_``
-     - 131
      - 260 ps (``seq_tready``)
      - 260 ps
    * - South, east end
      - ``sw_``
-     - 67
      - 260 ps
      - 260 ps (``sw_tready``)
-   * - South, center
+   * - South, centre
      - ``pm_``
-     - 27
-     -
+     - none
      - 400 ps against ``pm_clk``
    * - South, west end
      - ``scan_``, ``test_mode``
-     - 34
      - 3 ns in scan shift
      - 3 ns in scan shift
 
-``rst_n`` has no budget. It is bounded to one ``clk`` period into the reset
-synchronizer and is not checked for hold.
+``rst_n`` has no budget. It is bounded to one ``clk`` period into the reset synchronizer
+and is not checked for hold. In scan shift every data port has the 3 ns tester budget.
 
 
-Requirements on the neighbors
------------------------------
+Requirements on the neighbours
+------------------------------
 
 The block relies on these rules, and it can stop for good if one of them is broken.
 
@@ -143,54 +475,135 @@ The block relies on these rules, and it can stop for good if one of them is brok
   order, and it must send a job's records without waiting for ``in_tready`` or for any
   ``seq_`` output, because the block waits for the current job's records before it
   passes later matches. It must be reset together with the block.
-* The entropy coder must raise ``seq_tready`` in time. While it is low the block
-  fills its queues and then lowers ``in_tready``.
+* The entropy coder must raise ``seq_tready`` in time. While it is low the block fills
+  its queues and then lowers ``in_tready``.
 
 
 Reset and initialization
 ------------------------
 
 ``rst_n`` is asserted asynchronously and released inside the block through a two-flop
-synchronizer.
+synchronizer and a registered distribution of three stages. It must stay low for at least
+16 ``clk`` cycles with ``clk`` running, which gives every register at least 8 clock edges
+in reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - Item
      - Value
    * - Minimum ``rst_n`` low time, with ``clk`` running
      - 16 ``clk`` cycles
-   * - Ports closed after ``rst_n`` falls
+   * - ``in_tready``, ``sw_tready``, ``m_axi_rready``, ``seq_tvalid`` and
+       ``m_axi_arvalid`` low after ``rst_n`` falls
      - within 8 ``clk`` cycles
+   * - Bucket table clear after ``rst_n`` rises
+     - 256 ``clk`` cycles
+   * - Read-beat discard window after ``rst_n`` rises, with ``m_axi_rready`` high
+     - 1,024 ``clk`` cycles
    * - ``in_tready`` and ``sw_tready`` high after ``rst_n`` rises
-     - about 1,030 ``clk`` cycles (table clear and read-beat discard window)
+     - about 1,030 ``clk`` cycles, when both the clear and the window have ended
    * - ``pm_valid`` and ``pm_alarm`` cleared after ``rst_n`` rises
      - within 24 ``clk`` cycles
-   * - ``pm_valid`` high after ``rst_n`` rises
-     - within 1,024 ``clk`` cycles
+   * - Sensor controller held in reset after the internal reset ends
+     - 6 rising edges of ``clk_sns``
 
-Every read beat that arrives in the first 1,024 cycles after reset is discarded, so
-reads issued before a reset must return within that window.
+Every read beat that arrives in the discard window is accepted and dropped, so reads
+issued before a reset must return within it. This is the same 1,024-cycle bound that the
+NoC must meet in normal operation. A beat offered in the first cycle that ``in_tready`` is
+high is accepted and starts a job. A transfer that completes in the first 8 cycles after
+``rst_n`` falls is lost with the reset.
 
 
-Power
------
+Scan
+----
 
-The supply pins are the block's M7 straps, VDD and VSS alternating, 0.544 um wide at a
-pitch of 10.8 um for each net, running north to south over the whole core. M8 and M9
-are yours. Your M8 straps must cross the M7 straps at a pitch of 43.2 um or finer for
-each net, because the block's share of the 3% static drop limit was derived with
-feeds at that pitch (architecture plan, section *Power grid and IR drop*). For IR
-analysis the macros draw 1.1 mW per ``fakeram_256x128`` (36 of them), 0.7 mW per
-``fakeram7_64x256`` (4) and 0.4 mW for the sensor at full rate.
+The block has full scan in 16 chains of balanced length, stitched by location, with
+``scan_in`` and ``scan_out`` at the west end of the south edge. A chain finishes one unit
+clock before it moves to the next, and a lockup latch sits wherever it passes from one
+unit clock to another. The two flops of the reset synchronizer join no chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains (24d7b58)
+     - Value
+     - Note
+   * - Flops on each chain
+     - 1,644 or 1,645
+     - 26,310 in all
+   * - Lockup latches
+     - 49 in all
+     - 1 to 5 on each chain
+   * - Shift clock
+     - 100 MHz
+     - 10 ns period
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clock
+   * - Functional
+     - 0
+     - 0
+     - ``clk`` at 1.35 GHz
+   * - Scan shift
+     - 1
+     - 1
+     - ``clk`` at 100 MHz. Every clock gate is open, the inferred ones and the sensor
+       clock gate included, and the 16 chains shift from ``scan_in`` to ``scan_out``.
+
+``scan_out`` is tied to 0 in the RTL. In the layout it carries the last flop of each chain
+in every mode, so it toggles in functional mode too. Only the functional and shift modes
+are constrained.
 
 
 Sensor macro
 ------------
 
-``pvt_sensor`` is placed inside the block, at the center of the bucket table. You
-receive its views from the block's repository.
+``pvt_sensor`` is an 18 x 24 um black box inside the block. Its signal and supply pins are
+on M4 at its west edge, and its LEF obstructs M1 to M3 over its whole area, so no routing
+below M4 crosses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - Item
+     - Value
+     - Source
+   * - Placement
+     - Origin (221.94, 84.24) um, orientation R0, centre (230.94, 96.24) um
+     - 24d7b58
+   * - Distance to the bucket table's centre (230.958, 96.000) um, limit 25 um
+     - 0.24 um
+     - 24d7b58
+   * - Placement halo, free of cells
+     - 4 um on every side
+     - 24d7b58
+   * - Clock-tree keep-out
+     - 10 um ring around the macro, a hard placement blockage
+     - 24d7b58
+   * - Supply
+     - ``VDD`` and ``VSS`` on M4, tied to the M5 straps above, 0.4 mW
+     - Plan
+   * - IR drop at its pins, limit 2% of the supply
+     - 0.91% (VDD 6.36 mV, VSS 6.05 mV)
+     - f6
+   * - Interface timing against its views (setup 120 ps and hold 40 ps at its ``clk``,
+       outputs 150 to 450 ps after it)
+     - Every check met. Worst setup slack 11,142 ps (slow), worst hold slack 106.4 ps
+       (slow) and 26.1 ps (fast)
+     - 24d7b58
+
+You receive its views with the block. The GDS holds the sensor as an empty cell, and you
+must merge the analog team's layout of ``pvt_sensor`` at the chip level.
 
 .. list-table::
    :header-rows: 1
@@ -198,50 +611,46 @@ receive its views from the block's repository.
 
    * - View
      - Content
-   * - ``views/pvt_sensor.lef``
-     - 18 x 24 um, signal and supply pins on M4 at the west edge, M1 to M3
-       obstructed over the whole area
-   * - ``views/pvt_sensor_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - Setup 120 ps and hold 40 ps at ``clk`` for ``start`` and ``mode``. ``code``
-       and ``done`` 150 ps (fast) to 450 ps (slow) after ``clk``. 0.4 mW.
-   * - ``views/pvt_sensor.v``, ``views/pvt_sensor_env.sv``
+   * - ``pvt_sensor.lef``
+     - 18 x 24 um, signal and supply pins on M4 at the west edge, M1 to M3 obstructed
+       over the whole area
+   * - ``pvt_sensor_ss.lib``, ``pvt_sensor_tt.lib``, ``pvt_sensor_ff.lib``
+     - Setup 120 ps and hold 40 ps at ``clk`` for ``start`` and ``mode``, ``code`` and
+       ``done`` 150 ps (fast) to 450 ps (slow) after ``clk``, 0.4 mW
+   * - ``pvt_sensor.v``, ``pvt_sensor_env.sv``
      - Behavioral model for simulation, with settable codes
 
-The block's GDS holds the sensor as a black box. The analog team's layout of the
-cell ``pvt_sensor`` must be merged in at the chip level.
 
-
-Scan
-----
-
-The block has full scan in 16 chains of balanced length, stitched by location, with
-lockup latches where a chain passes from one unit clock to another.
+What the block does not check
+-----------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 10 62
+   :widths: 36 64
 
-   * - Port
-     - Dir
-     - Width
-     - Use
-   * - ``scan_in``
-     - in
-     - 16
-     - Chain inputs
-   * - ``scan_out``
-     - out
-     - 16
-     - Chain outputs
-   * - ``scan_en``
-     - in
-     - 1
-     - Shift enable
-   * - ``test_mode``
-     - in
-     - 1
-     - Opens every clock gate, inferred ones and the sensor clock gate included
-
-Hold ``scan_en`` and ``test_mode`` low in functional mode and both high in scan shift
-at 100 MHz. Only shift is constrained in this block. The two flops of the reset
-synchronizer are not on a chain.
+   * - Item
+     - Reason
+   * - The SRAM and sensor layouts in the GDS
+     - The kit has no SRAM layout and the sensor's layout is the analog team's. Both
+       are empty cells, so LVS and DRC inside them fall to the chip.
+   * - Metal density
+     - The layout flow inserts filler cells but no metal fill.
+   * - DRC over the whole die
+     - The sign-off DRC runs the kit's deck on a sample of 256 of the die's 1,276
+       windows.
+   * - Timing in scan capture
+     - Only the functional and shift modes are constrained.
+   * - The NoC's 1,024-cycle answer bound and the neighbours' rules
+     - They are requirements on the neighbours, and the block has no means to see a
+       late beat or a missing record packet.
+   * - ``rst_n`` as a synchronous input
+     - It is asynchronous at the pin and only bounded to one ``clk`` period into the
+       synchronizer.
+   * - SRAM timing at other corners
+     - The kit gives the SRAMs a typical view only, so every corner times them with
+       that view and a 10% derate, and figures that rest on them are estimates.
+   * - The drop of the top's M8, M9 and bumps
+     - The block's IR run is fed at the M8 landing points, so it covers the block's
+       own grid only.
+   * - Antennas
+     - The kit has no antenna rules.
