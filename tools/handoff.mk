@@ -49,6 +49,7 @@ HANDOFF_NETLIST = $(HANDOFF_DIR)/ldm_top.v $(HANDOFF_SPEF) $(HANDOFF_MODE_SDC) $
 HANDOFF_SENSOR_VIEWS = $(HANDOFF_SENSOR:views/%=$(HANDOFF_DIR)/%)
 HANDOFF_PIN_FILES = south_sw east_seq west north south_pm south_scan
 HANDOFF_PINS = $(HANDOFF_PIN_FILES:%=$(HANDOFF_DIR)/ldm_top_pins_%.txt)
+HANDOFF_CHAINS = $(HANDOFF_DIR)/ldm_top_scan_chains.txt
 HANDOFF_SOURCES = $(HANDOFF_DIR)/sources.txt
 
 # Inputs of the routed design
@@ -91,6 +92,12 @@ $(2): $(1)
 endef
 $(foreach file,$(HANDOFF_EFFECTIVE_SOURCES),$(eval $(call handoff_effective_rule,$(file),$(call handoff_resolved,$(file)))))
 
+# Scan chains in shift order, as the layout stitched them
+$(HANDOFF_CHAINS): $(HANDOFF_RESULTS)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+	@echo "handoff: wrote $@"
+
 # Sensor views as the block was built with them
 $(HANDOFF_DIR)/pvt_sensor%: views/pvt_sensor%
 	@mkdir -p $(@D)
@@ -127,7 +134,8 @@ $(HANDOFF_PINS) &: $(HANDOFF_RESULTS)/6_final.def scripts/pin_order.py
 	python3 scripts/pin_order.py --def $< --out-dir $(HANDOFF_DIR) --prefix ldm_top_pins
 
 # Where each view came from
-$(HANDOFF_SOURCES): $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_SENSOR_VIEWS) $(HANDOFF_PINS)
+$(HANDOFF_SOURCES): $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_SENSOR_VIEWS) $(HANDOFF_PINS) \
+  $(HANDOFF_CHAINS)
 	@{ echo "# ldm_top hand-off, written by make handoff on $$(date -u +%Y-%m-%dT%H:%MZ) at commit $$(git rev-parse --short HEAD)"; \
 	  echo "layout $(abspath $(HANDOFF_RESULTS))"; \
 	  echo "gds $(abspath $(HANDOFF_RESULTS)/6_final.gds)"; \
@@ -138,6 +146,7 @@ $(HANDOFF_SOURCES): $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_N
 	  $(foreach mode,$(HANDOFF_MODES),echo "sdc $(mode) flow/ldm_$(mode).sdc";) \
 	  $(foreach file,$(HANDOFF_EFFECTIVE_SOURCES),echo "sdc as resolved $(abspath $(file))";) \
 	  echo "pins $(abspath $(HANDOFF_RESULTS)/6_final.def)"; \
+	  echo "scan chains $(abspath $(HANDOFF_RESULTS)/scan_chains.txt)"; \
 	} > $@
 	@cat $@
 
@@ -148,6 +157,7 @@ handoff-liberty: $(HANDOFF_LIBERTY)
 handoff-netlist: $(HANDOFF_NETLIST)
 handoff-sensor: $(HANDOFF_SENSOR_VIEWS)
 handoff-pins: $(HANDOFF_PINS)
+handoff-chains: $(HANDOFF_CHAINS)
 handoff-views: $(HANDOFF_SOURCES)
 
 # The views' own checks, with the rules in tests/handoff
@@ -155,6 +165,8 @@ include tests/handoff/checks.mk
 
 handoff: handoff-views handoff-check
 	@echo "handoff: views of the routed design in $(HANDOFF_RESULTS)"
-	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_SENSOR_VIEWS) $(HANDOFF_PINS))
+	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_NETLIST) $(HANDOFF_SENSOR_VIEWS) \
+	  $(HANDOFF_PINS) $(HANDOFF_CHAINS))
 
-.PHONY: handoff handoff-views handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-sensor handoff-pins
+.PHONY: handoff handoff-views handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-sensor handoff-pins \
+	handoff-chains
