@@ -10,13 +10,13 @@ manager (south). It is implemented flat in ASAP7 at 1.35 GHz and holds the analo
 the chip. The port behavior is specified in the block interface document, and the
 floorplan, clocking and power grid are derived in the architecture plan.
 
-The block is not signed off. Its whole sign-off run ends OPEN on the throughput goals
-and on the forwarded sensor clock's period row, as the README states.
+The block is not signed off. Its whole sign-off run ends OPEN, with the throughput goals
+and the forwarded sensor clock's period row open.
 
 Figures from the layout carry their source in the tables below. *f6* marks the whole
 sign-off run f6. *24d7b58* marks a figure that the hand-off checks read from the routed
 layout built at commit 24d7b58, whose design and flow inputs are those of run f6. Both
-are refreshed from the final run before release.
+will be replaced by the figures of the final run.
 
 
 Hand-off views
@@ -77,6 +77,10 @@ hand-off folder records where each view came from.
    * - Pin order
      - ``ldm_top_pins_*.txt``
      - One file a neighbour, from the routed layout's pins.
+   * - Scan chains
+     - ``ldm_top_scan_chains.txt``
+     - Every flop and lockup latch of each chain in shift order, as the layout
+       stitched them.
 
 The hand-off checks run with the views. The LEF check compares the abstract with the
 routed layout. The Liberty check times each corner's model on a wrapper of one instance
@@ -322,9 +326,9 @@ delays, the block's instance included, and do not derate its timing checks. The 
 check times the models exactly this way, with the block's 4 fF loads, a 0 ps input slew
 and no clock uncertainty.
 
-The models keep no path exception that ends at a port or bounds a delay. The block's constraints cut setup
-to ``scan_out`` in functional mode, so the models show clock-to-output arcs on
-``scan_out`` that you do not need to meet in that mode. ``rst_n`` has a plain setup arc
+The models keep no path exception that ends at a port or bounds a delay. The block's
+constraints cut setup to ``scan_out`` in functional mode, so the models show
+clock-to-output arcs on ``scan_out`` that you do not need to meet in that mode. ``rst_n`` has a plain setup arc
 into the reset synchronizer in the models, and you should keep it asynchronous at the top
 as the block does, with a bound of one ``clk`` period and no hold check.
 
@@ -409,7 +413,7 @@ in the sign-off configuration, fails the check.
      - -0.30 ps
 
 Every worst difference is pessimistic, and the largest optimistic error of any figure is
-0.31 ps. The largest differences are the hold and setup times of the ready and valid
+0.37 ps (the hold time of ``scan_in[15]`` at the slow corner). The largest differences are the hold and setup times of the ready and valid
 inputs (``seq_tready``, ``in_tvalid``, ``sw_tvalid``). 911 ports are compared at each
 corner. The other 78 have no timing on either side: the constant outputs and unread
 inputs that the sign-off configuration lists, and ``scan_en`` and ``test_mode``, which
