@@ -16,6 +16,28 @@ if {$side eq "block"} {
   # The constraints are read while the clocks are still ideal, so every port budget counts
   # from the clock port, as the model's arcs do, and not from the registers' mean arrival.
   read_spef $::env(PORT_SPEF)
+
+  # Stop where a connected driver has no parasitics
+  # The full adders' unused carry outputs drive nets without loads and have none, which is right.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set unannotated 0
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ([$pin net] ne "NULL"
+        && [llength [get_pins -quiet -of_objects [$pin net]]] + [llength [get_ports -quiet -of_objects [$pin net]]] > 1)} {
+      incr unannotated
+    }
+  }
+  if {![regexp {Found 0 partially unannotated} $annotation]} {
+    incr unannotated
+  }
+  puts "port_timing: $unannotated connected drivers without parasitics"
+  if {$unannotated} {
+    error "the parasitics miss $unannotated connected drivers"
+  }
+
   read_sdc $::env(PORT_SDC)
   set_propagated_clock [all_clocks]
   set period [get_property [get_clocks clk] period]
