@@ -63,8 +63,8 @@ hand-off folder records where each view came from.
    * - Constraints, one per mode
      - ``ldm_top_func.sdc``, ``ldm_top_shift.sdc``
      - The constraints that sign-off reads. They source the sign-off command's SDC
-       helper, which counts the port budgets from the mean clock arrival at the
-       registers, so you read them where that helper is installed.
+       procedures, which count the port budgets from the mean clock arrival at the
+       registers, so you read them where the sign-off command is installed.
    * - Resolved constraints
      - ``ldm_top_MODE_CORNER_resolved.sdc``
      - The same constraints as the sign-off run resolved them at each mode and corner,
@@ -96,7 +96,8 @@ The die is 434.430 x 289.710 um and the core 421.470 x 281.070 um, with its orig
 (6.48, 4.32) um. The outline was fixed at RTL freeze. The block routes its signals and
 supplies on M1 to M7 and leaves M8 and M9 to you. The abstract obstructs M1 to M7 over
 the whole die and nothing above, so you route over the block on M8 and M9 only and reach
-its signal pins at the edges.
+its signal pins at the edges. It also covers the threshold-voltage implant layers, which
+carry no wires.
 
 Every signal pin is 0.024 um wide along its edge and 0.240 um deep. Positions are pin
 centres in um from the die's south-west corner, along the edge.
