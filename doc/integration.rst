@@ -38,9 +38,10 @@ hand-off folder records where each view came from.
      - ``ldm_top.gds``
      - The routed layout's ``6_final.gds``, the file that the sign-off configuration
        names and that sign-off checked. It holds the standard cells with their filler
-       cells. The SRAM macros and the sensor are empty cells, because the kit has no
-       layout for the SRAMs and the sensor's layout is the analog team's. The layout
-       has no metal density fill.
+       and decap cells. The 40 SRAM macros and the sensor are empty cells, placed
+       and named as in the layout, because the kit has no layout for the SRAMs and
+       the sensor's layout is the analog team's. The layout has no metal density
+       fill.
    * - LEF abstract
      - ``ldm_top.lef``
      - Written from the routed database (see *Outline, pins and layers*).
@@ -639,7 +640,7 @@ What the block does not check
      - The kit has no SRAM layout and the sensor's layout is the analog team's. Both
        are empty cells, so LVS and DRC inside them fall to the chip.
    * - Metal density
-     - The layout flow inserts filler cells but no metal fill.
+     - The layout flow inserts filler and decap cells but no metal fill.
    * - DRC over the whole die
      - The sign-off DRC runs the kit's deck on a sample of 256 of the die's 1,276
        windows.
