@@ -101,10 +101,13 @@ def run_sta(environment, log):
 def read_figures(path):
     period = None
     rows = {}
+    unannotated = []
     with open(path) as handle:
         for line in handle:
             if line.startswith("# period"):
                 period = float(line.split()[2])
+            if line.startswith("# unannotated "):
+                unannotated.append(line[len("# unannotated "):].strip())
             if line.startswith("#") or not line.strip():
                 continue
             words = line.split("\t")
@@ -113,7 +116,7 @@ def read_figures(path):
             rows[words[0]] = (words[1], [None if word.strip() == "none" else float(word) for word in words[2:]])
     if period is None or not rows:
         raise CheckError(f"{path} has no period or no port")
-    return period, rows
+    return period, rows, unannotated
 
 
 def untimed_reasons(config):
@@ -137,14 +140,21 @@ def listed(port, reasons):
 
 
 def compare(block_path, model_path, config, corner):
-    block_period, block = read_figures(block_path)
-    model_period, model = read_figures(model_path)
+    block_period, block, unannotated = read_figures(block_path)
+    model_period, model, _ = read_figures(model_path)
     reasons = untimed_reasons(config)
     failures = []
     worst = {figure: (0.0, "") for figure in FIGURES}
     optimistic = {figure: (0.0, "") for figure in FIGURES}
     untimed = []
     compared = 0
+
+    # Accept a net without parasitics only on a port that reaches nothing
+    for name in unannotated:
+        if listed(name, reasons) and name in block and all(value is None for value in block[name][1]):
+            print(f"check_liberty: note, {name} has no parasitics and reaches no check ({listed(name, reasons)})")
+        else:
+            failures.append(f"{name}: a connected driver without parasitics in the block's SPEF")
 
     if abs(block_period - model_period) > 1e-6:
         failures.append(f"the wrapper was timed at {model_period} ps and the block at {block_period} ps")
@@ -265,7 +275,7 @@ def main():
         # Time the model on its wrapper
         if not os.path.exists(block_figures):
             raise CheckError(f"{block_figures} is missing: time the block first")
-        period, _ = read_figures(block_figures)
+        period, _, _ = read_figures(block_figures)
         values = sdc_values(args.functional_sdc)
         name = os.path.splitext(os.path.basename(args.model))[0]
         wrapper = os.path.join(args.work, f"{name}_wrapper.v")

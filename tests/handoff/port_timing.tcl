@@ -17,26 +17,25 @@ if {$side eq "block"} {
   # from the clock port, as the model's arcs do, and not from the registers' mean arrival.
   read_spef $::env(PORT_SPEF)
 
-  # Stop where a connected driver has no parasitics
+  # List every connected driver without parasitics, for the comparison to judge
   # The full adders' unused carry outputs drive nets without loads and have none, which is right.
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  set unannotated 0
+  set unannotated {}
   foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || ([$pin net] ne "NULL"
-        && [llength [get_pins -quiet -of_objects [$pin net]]] + [llength [get_ports -quiet -of_objects [$pin net]]] > 1)} {
-      incr unannotated
+    set net [expr {$pin eq "" ? [get_nets -quiet $name] : [$pin net]}]
+    if {$net eq ""} {
+      lappend unannotated $name
+    } elseif {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      lappend unannotated $name
     }
   }
   if {![regexp {Found 0 partially unannotated} $annotation]} {
-    incr unannotated
+    lappend unannotated "(partly annotated nets)"
   }
-  puts "port_timing: $unannotated connected drivers without parasitics"
-  if {$unannotated} {
-    error "the parasitics miss $unannotated connected drivers"
-  }
+  puts "port_timing: [llength $unannotated] connected drivers without parasitics"
 
   read_sdc $::env(PORT_SDC)
   set_propagated_clock [all_clocks]
@@ -95,6 +94,11 @@ proc output_arrival {vertex edge side} {
 # Write one row a port
 set out [open $::env(PORT_FIGURES) w]
 puts $out "# period $period"
+if {$side eq "block"} {
+  foreach name $unannotated {
+    puts $out "# unannotated $name"
+  }
+}
 puts $out "# port direction setup_rise setup_fall hold_rise hold_fall rise_max rise_min fall_max fall_min"
 set count 0
 foreach port [lsort -dictionary [lmap object [get_ports *] { get_full_name $object }]] {
