@@ -16,9 +16,11 @@ PORT_TIMING = os.path.join(HERE, "port_timing.tcl")
 # latest one) can hide a miss at the top, so it may use at most a quarter of the 8 ps hold
 # uncertainty that the constraints keep. A pessimistic figure costs the top only margin, so
 # its bound only has to catch a broken arc or a view of the wrong corner, whose clock-to-output
-# times lie at least 75 ps from those of the neighbouring corner.
+# times lie at least 75 ps from those of the neighbouring corner. It leaves room for the
+# model's timer, which reads some AND-OR gates' early delays up to 16 ps shorter than OpenSTA
+# does (33.8 against 49.0 ps on an AO32x1 ahead of the merger's record queue).
 OPTIMISTIC_PS = 2.0
-PESSIMISTIC_PS = 10.0
+PESSIMISTIC_PS = 25.0
 
 COLUMNS = ("setup_rise", "setup_fall", "hold_rise", "hold_fall", "rise_max", "rise_min", "fall_max", "fall_min")
 # Sign that turns a difference of model minus block into its optimism
