@@ -13,11 +13,12 @@ floorplan, clocking and power grid are derived in the architecture plan.
 The block is not signed off. Its match throughput stays below the goal of 16 bytes per
 cycle, and that goal stands open in sign-off.
 
-Figures from the layout carry their source in the tables below. *fb23835* marks a figure
+Figures from the layout carry their source in the tables below. *a0443ca* marks a figure
 that the hand-off checks read from the routed layout built from the design of commit
-fb23835, with the layout flow's own parasitics. *f6* marks the whole sign-off run f6 of
-the layout before it, where no run of this layout has the figure yet. Both will be
-replaced by the figures of the final run.
+a0443ca, with the layout flow's own parasitics. *fb23835* marks a figure of the whole
+sign-off run of the layout before it, built from the design of commit fb23835, where no
+sign-off run of the current layout exists yet. Both will be replaced by the figures of the
+final run.
 
 
 Hand-off views
@@ -205,17 +206,18 @@ M8, M9 and bump drop adds to the block's own.
      - Left to the top
      - Source
    * - Worst rail, limit 3% of the supply
-     - 1.32% (9.25 mV)
+     - 1.32% (9.21 mV)
      - 1.68%
-     - f6
+     - fb23835
    * - Sensor pins, limit 2% of the supply
-     - 0.91% (VDD 6.36 mV, VSS 6.05 mV)
+     - 0.91% (VDD 6.35 mV, VSS 6.07 mV)
      - 1.09%
-     - f6
+     - fb23835
 
 The IR analysis takes 1.1 mW for each ``fakeram_256x128`` (36 of them), 0.7 mW for each
 ``fakeram7_64x256`` (4) and 0.4 mW for the sensor, with the standard cells at the
-workload's activity. Sign-off's power figure for the whole block is 243.8 mW (f6).
+workload's activity, and the percentages are of the 0.7 V supply of that analysis.
+Sign-off's power figure for the whole block is 244.2 mW (fb23835).
 
 
 Clocks
@@ -254,26 +256,22 @@ clock tree paths. The figures are at a 0 ps slew on ``clk`` and without derates.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - From the ``clk`` pin (fb23835)
+   * - From the ``clk`` pin (a0443ca)
      - Slow
      - Typical
      - Fast
    * - Earliest register clock
-     - 447 ps
-     - 323 ps
-     - 248 ps
+     - 322 ps
+     - 247 ps
+     - 205 ps
    * - Latest register clock
-     - 584 ps
-     - 422 ps
-     - 332 ps
+     - 436 ps
+     - 338 ps
+     - 283 ps
    * - Smallest period of the model
-     - 759.8 ps
-     - 559.1 ps
-     - 488.7 ps
-
-At the slow corner the smallest period of this layout's model lies 19.1 ps above the
-740.7 ps clock, because a register-to-register path inside the block misses setup by that
-much with the layout flow's parasitics. The whole sign-off run of the layout judges it.
+     - 726.0 ps
+     - 585.1 ps
+     - 507.9 ps
 
 You must time the power manager's capture of ``pm_temp``, ``pm_volt``, ``pm_alarm`` and
 ``pm_valid`` against ``pm_clk``, not ``clk``. Every ``pm_`` output comes from a register
@@ -287,24 +285,24 @@ change minus the latest ``pm_clk`` edge to the latest data change minus the earl
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - At the block's pins (fb23835)
+   * - At the block's pins (a0443ca)
      - Slow
      - Typical
      - Fast
    * - ``pm_clk`` rising edge after ``clk``
-     - 476 to 553 ps
-     - 340 to 393 ps
-     - 262 to 303 ps
+     - 357 to 411 ps
+     - 273 to 314 ps
+     - 228 to 261 ps
    * - ``pm_`` data after ``clk``
-     - 589 to 721 ps
-     - 415 to 501 ps
-     - 315 to 376 ps
+     - 463 to 577 ps
+     - 347 to 419 ps
+     - 281 to 331 ps
    * - ``pm_`` data after ``pm_clk``
-     - 35 to 245 ps
-     - 21 to 160 ps
-     - 12 to 114 ps
+     - 52 to 221 ps
+     - 33 to 145 ps
+     - 21 to 104 ps
 
-The data therefore holds for at least 12 ps after ``pm_clk`` at the block's pins and
+The data therefore holds for at least 21 ps after ``pm_clk`` at the block's pins and
 settles more than 11 ns before the next ``pm_clk`` edge. Route ``pm_clk`` with the
 ``pm_`` data to the power manager, so that both see the same wire delay and the output
 budget of 400 ps against ``pm_clk`` holds at its pins.
@@ -341,50 +339,50 @@ as the block does, with a bound of one ``clk`` period and no hold check.
 
 The tables give the worst figure of each interface at the block's pins, against the
 ``clk`` edge at its ``clk`` pin, from the block's own flat timing. A setup figure of
--158 ps means that data may arrive up to 158 ps after the next ``clk`` edge at the pin. A
-hold figure of 402 ps means that data must not change until 402 ps after the ``clk`` edge
-at the pin.
+-21 ps means that data may arrive up to 21 ps after the next ``clk`` edge at the pin, and
+one of 34 ps that it must arrive 34 ps before that edge. A hold figure of 293 ps means
+that data must not change until 293 ps after the ``clk`` edge at the pin.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Interface (fb23835)
+   * - Interface (a0443ca)
      - Setup, slow
      - Hold, slow
      - Hold, fast
      - Output, slow latest
      - Output, fast earliest
    * - ``in_``
-     - -158 ps
-     - 402 ps
-     - 220 ps
-     - 780 ps
-     - 361 ps
+     - -21 ps
+     - 293 ps
+     - 195 ps
+     - 636 ps
+     - 307 ps
    * - ``m_axi_``
-     - -210 ps
-     - 404 ps
-     - 228 ps
-     - 756 ps
-     - 320 ps
+     - -91 ps
+     - 284 ps
+     - 191 ps
+     - 590 ps
+     - 273 ps
    * - ``seq_``
-     - -115 ps
-     - 373 ps
-     - 216 ps
-     - 762 ps
-     - 323 ps
+     - 26 ps
+     - 203 ps
+     - 166 ps
+     - 619 ps
+     - 287 ps
    * - ``sw_``
-     - -88 ps
-     - 405 ps
-     - 239 ps
-     - 732 ps
-     - 341 ps
+     - 34 ps
+     - 221 ps
+     - 172 ps
+     - 609 ps
+     - 304 ps
    * - ``scan_in``, ``scan_out``
      - no check
-     - 425 ps
-     - 226 ps
-     - 1,169 ps
-     - 350 ps
+     - 257 ps
+     - 188 ps
+     - 1,013 ps
+     - 287 ps
 
 The Liberty check compares every port and edge of each model with the block's own timing
 at the same corner (the routed netlist, that corner's parasitics, the same constraints,
@@ -398,35 +396,37 @@ in the sign-off configuration, fails the check.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Model minus block, worst (fb23835)
+   * - Model minus block, worst (a0443ca)
      - Setup
      - Hold
      - Output, latest
      - Output, earliest
    * - Slow
-     - +11.74 ps
-     - +15.77 ps
-     - +1.21 ps
-     - -0.75 ps
+     - +0.88 ps
+     - +12.96 ps
+     - +1.25 ps
+     - -0.67 ps
    * - Typical
-     - +8.00 ps
-     - +10.96 ps
-     - +0.81 ps
-     - -0.43 ps
+     - +0.41 ps
+     - +8.97 ps
+     - +0.90 ps
+     - -0.46 ps
    * - Fast
-     - +6.07 ps
-     - +8.38 ps
-     - +0.68 ps
-     - -0.30 ps
+     - +0.28 ps
+     - +4.45 ps
+     - +0.88 ps
+     - -0.32 ps
 
 Every worst difference is pessimistic, and the largest optimistic error of any figure is
-0.46 ps (the hold time of ``scan_in[13]`` at the slow corner). The largest differences are
-the hold and setup times of the ``sw_`` inputs. Their paths pass an AND-OR gate ahead of
-the merger's record queue, whose early delay the model's timer reads shorter than OpenSTA
-does (33.8 against 49.0 ps on the slowest of them), so the model asks you for up to 16 ps
-more hold than the block needs. 911 ports are compared at each corner. The other 78 have
-no timing on either side: the constant outputs and unread inputs that the sign-off
-configuration lists, and ``scan_en`` and ``test_mode``, which are held by case analysis.
+0.23 ps (the hold time of ``scan_in[15]`` at the slow corner). The largest differences are
+the hold times of input ports (``seq_tready`` on this layout), where the model asks you for
+up to 13 ps more hold than the block needs. On the layout of fb23835 the same kind of
+difference was traced to an AND-OR gate whose early delay the model's timer reads shorter
+than OpenSTA does (33.8 against 49.0 ps on an AO32x1 ahead of the merger's record queue).
+
+911 ports are compared at each corner. The other 78 have no timing on either side: the
+constant outputs and unread inputs that the sign-off configuration lists, and ``scan_en``
+and ``test_mode``, which are held by case analysis.
 
 
 Port budgets
@@ -435,8 +435,9 @@ Port budgets
 Each budget is the external delay at the port in functional mode, counted from the mean
 clock arrival at the block's registers. Every minimum delay is 0 ps. Every input is
 driven by a ``BUFx2_ASAP7_75t_R`` (``clk`` by a ``BUFx4_ASAP7_75t_R``) and every output
-drives 4 fF. The block meets every budget at every corner in sign-off (setup +1.9 ps at
-the slow corner, hold +13.7 ps at the fast corner, f6).
+drives 4 fF. Sign-off checks every budget at every corner. Its last whole run, of the
+layout of fb23835, missed setup by 19.2 ps at the slow corner on a path from the sampler
+into a clock-gate enable inside the block, and met hold by 14.2 ps at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -544,15 +545,15 @@ unit clock to another. The two flops of the reset synchronizer join no chain.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Chains (fb23835)
+   * - Chains (a0443ca)
      - Value
      - Note
    * - Flops on each chain
-     - 1,675 or 1,676
-     - 26,805 in all
+     - 1,842
+     - 29,472 in all
    * - Lockup latches
-     - 43 in all
-     - 1 to 5 on each chain
+     - 49 in all
+     - 1 to 6 on each chain
    * - Shift clock
      - 100 MHz
      - 10 ns period
@@ -596,27 +597,27 @@ below M4 crosses it.
      - Source
    * - Placement
      - Origin (221.94, 84.24) um, orientation R0, centre (230.94, 96.24) um
-     - fb23835
+     - a0443ca
    * - Distance to the bucket table's centre (230.958, 96.000) um, limit 25 um
      - 0.24 um
-     - fb23835
+     - a0443ca
    * - Placement halo, free of cells
      - 4 um on every side
-     - fb23835
+     - a0443ca
    * - Clock-tree keep-out
      - 10 um ring around the macro, a hard placement blockage
-     - fb23835
+     - a0443ca
    * - Supply
      - ``VDD`` and ``VSS`` on M4, tied to the M5 straps above, 0.4 mW
      - Plan
    * - IR drop at its pins, limit 2% of the supply
-     - 0.91% (VDD 6.36 mV, VSS 6.05 mV)
-     - f6
+     - 0.91% (VDD 6.35 mV, VSS 6.07 mV)
+     - fb23835
    * - Interface timing against its views (setup 120 ps and hold 40 ps at its ``clk``,
        outputs 150 to 450 ps after it)
-     - Every check met. Worst setup slack 11,136 ps (slow), worst hold slack 96.3 ps
-       (slow) and 22.2 ps (fast)
-     - fb23835
+     - Every check met. Worst setup slack 11,207 ps (slow), worst hold slack 112.1 ps
+       (slow) and 29.8 ps (fast)
+     - a0443ca
 
 You receive its views with the block. The GDS holds the sensor as an empty cell, and you
 must merge the analog team's layout of ``pvt_sensor`` at the chip level.
