@@ -14,10 +14,11 @@ The block is not signed off. Its match throughput stays below the goal of 16 byt
 cycle, and that goal stands open in sign-off.
 
 Figures from the layout carry their source in the tables below. *a0443ca* marks a figure
-that the hand-off checks read from the routed layout built from the design of commit
-a0443ca, with the layout flow's own parasitics. *fb23835* marks a figure of the whole
+read from the routed layout built from the design of commit a0443ca, with the parasitics
+that sign-off extracted from it in a slack run (the sensor's interface timing with the
+layout flow's own). *fb23835* marks a figure of the whole
 sign-off run of the layout before it, built from the design of commit fb23835, where no
-sign-off run of the current layout exists yet. Both will be replaced by the figures of the
+whole run of the current layout exists yet. Both will be replaced by the figures of the
 final run.
 
 
@@ -261,17 +262,17 @@ clock tree paths. The figures are at a 0 ps slew on ``clk`` and without derates.
      - Typical
      - Fast
    * - Earliest register clock
-     - 322 ps
-     - 247 ps
-     - 205 ps
+     - 326 ps
+     - 250 ps
+     - 208 ps
    * - Latest register clock
-     - 436 ps
-     - 338 ps
-     - 283 ps
+     - 444 ps
+     - 345 ps
+     - 291 ps
    * - Smallest period of the model
-     - 726.0 ps
-     - 585.1 ps
-     - 507.9 ps
+     - 719.9 ps
+     - 565.3 ps
+     - 492.6 ps
 
 You must time the power manager's capture of ``pm_temp``, ``pm_volt``, ``pm_alarm`` and
 ``pm_valid`` against ``pm_clk``, not ``clk``. Every ``pm_`` output comes from a register
@@ -290,19 +291,19 @@ change minus the latest ``pm_clk`` edge to the latest data change minus the earl
      - Typical
      - Fast
    * - ``pm_clk`` rising edge after ``clk``
-     - 357 to 411 ps
-     - 273 to 314 ps
-     - 228 to 261 ps
+     - 362 to 418 ps
+     - 279 to 321 ps
+     - 234 to 267 ps
    * - ``pm_`` data after ``clk``
-     - 463 to 577 ps
-     - 347 to 419 ps
-     - 281 to 331 ps
+     - 468 to 583 ps
+     - 352 to 425 ps
+     - 286 to 338 ps
    * - ``pm_`` data after ``pm_clk``
-     - 52 to 221 ps
-     - 33 to 145 ps
-     - 21 to 104 ps
+     - 50 to 220 ps
+     - 31 to 145 ps
+     - 19 to 104 ps
 
-The data therefore holds for at least 21 ps after ``pm_clk`` at the block's pins and
+The data therefore holds for at least 19 ps after ``pm_clk`` at the block's pins and
 settles more than 11 ns before the next ``pm_clk`` edge. Route ``pm_clk`` with the
 ``pm_`` data to the power manager, so that both see the same wire delay and the output
 budget of 400 ps against ``pm_clk`` holds at its pins.
@@ -339,9 +340,9 @@ as the block does, with a bound of one ``clk`` period and no hold check.
 
 The tables give the worst figure of each interface at the block's pins, against the
 ``clk`` edge at its ``clk`` pin, from the block's own flat timing. A setup figure of
--21 ps means that data may arrive up to 21 ps after the next ``clk`` edge at the pin, and
-one of 34 ps that it must arrive 34 ps before that edge. A hold figure of 293 ps means
-that data must not change until 293 ps after the ``clk`` edge at the pin.
+-30 ps means that data may arrive up to 30 ps after the next ``clk`` edge at the pin, and
+one of 26 ps that it must arrive 26 ps before that edge. A hold figure of 292 ps means
+that data must not change until 292 ps after the ``clk`` edge at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -354,35 +355,35 @@ that data must not change until 293 ps after the ``clk`` edge at the pin.
      - Output, slow latest
      - Output, fast earliest
    * - ``in_``
-     - -21 ps
-     - 293 ps
+     - -30 ps
+     - 292 ps
      - 195 ps
-     - 636 ps
-     - 307 ps
+     - 641 ps
+     - 312 ps
    * - ``m_axi_``
-     - -91 ps
-     - 284 ps
-     - 191 ps
+     - -95 ps
+     - 280 ps
+     - 189 ps
      - 590 ps
-     - 273 ps
+     - 276 ps
    * - ``seq_``
-     - 26 ps
-     - 203 ps
-     - 166 ps
-     - 619 ps
-     - 287 ps
+     - 19 ps
+     - 211 ps
+     - 173 ps
+     - 624 ps
+     - 293 ps
    * - ``sw_``
-     - 34 ps
-     - 221 ps
-     - 172 ps
-     - 609 ps
-     - 304 ps
+     - 26 ps
+     - 230 ps
+     - 180 ps
+     - 616 ps
+     - 310 ps
    * - ``scan_in``, ``scan_out``
      - no check
-     - 257 ps
-     - 188 ps
-     - 1,013 ps
-     - 287 ps
+     - 259 ps
+     - 191 ps
+     - 999 ps
+     - 291 ps
 
 The Liberty check compares every port and edge of each model with the block's own timing
 at the same corner (the routed netlist, that corner's parasitics, the same constraints,
@@ -402,23 +403,23 @@ in the sign-off configuration, fails the check.
      - Output, latest
      - Output, earliest
    * - Slow
-     - +0.88 ps
-     - +12.96 ps
-     - +1.25 ps
-     - -0.67 ps
+     - +0.53 ps
+     - +13.07 ps
+     - +1.62 ps
+     - -0.59 ps
    * - Typical
-     - +0.41 ps
-     - +8.97 ps
-     - +0.90 ps
-     - -0.46 ps
+     - +0.40 ps
+     - +8.99 ps
+     - +0.73 ps
+     - -0.35 ps
    * - Fast
-     - +0.28 ps
-     - +4.45 ps
-     - +0.88 ps
-     - -0.32 ps
+     - +0.27 ps
+     - +4.31 ps
+     - +0.77 ps
+     - -0.35 ps
 
 Every worst difference is pessimistic, and the largest optimistic error of any figure is
-0.23 ps (the hold time of ``scan_in[15]`` at the slow corner). The largest differences are
+0.24 ps (the hold time of ``scan_in[5]`` at the slow corner). The largest differences are
 the hold times of input ports (``seq_tready`` on this layout), where the model asks you for
 up to 13 ps more hold than the block needs. On the layout of fb23835 the same kind of
 difference was traced to an AND-OR gate whose early delay the model's timer reads shorter
@@ -435,9 +436,9 @@ Port budgets
 Each budget is the external delay at the port in functional mode, counted from the mean
 clock arrival at the block's registers. Every minimum delay is 0 ps. Every input is
 driven by a ``BUFx2_ASAP7_75t_R`` (``clk`` by a ``BUFx4_ASAP7_75t_R``) and every output
-drives 4 fF. Sign-off checks every budget at every corner. Its last whole run, of the
-layout of fb23835, missed setup by 19.2 ps at the slow corner on a path from the sampler
-into a clock-gate enable inside the block, and met hold by 14.2 ps at the fast corner.
+drives 4 fF. Sign-off checks every budget at every corner. Its slack run of the layout of
+a0443ca meets setup by 11.1 ps at the slow corner in functional mode and hold by 14.9 ps
+at the fast corner in both modes.
 
 .. list-table::
    :header-rows: 1
