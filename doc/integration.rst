@@ -334,9 +334,10 @@ and no clock uncertainty.
 
 The models keep no path exception that ends at a port or bounds a delay. The block's
 constraints cut setup to ``scan_out`` in functional mode, so the models show
-clock-to-output arcs on ``scan_out`` that you do not need to meet in that mode. ``rst_n`` has a plain setup arc
-into the reset synchronizer in the models, and you should keep it asynchronous at the top
-as the block does, with a bound of one ``clk`` period and no hold check.
+clock-to-output arcs on ``scan_out`` that you do not need to meet in that mode. ``rst_n``
+has a plain setup arc into the reset synchronizer in the models, and you should keep it
+asynchronous at the top as the block does, with a bound of one ``clk`` period and no hold
+check.
 
 The tables give the worst figure of each interface at the block's pins, against the
 ``clk`` edge at its ``clk`` pin, from the block's own flat timing. A setup figure of
@@ -390,8 +391,8 @@ at the same corner (the routed netlist, that corner's parasitics, the same const
 flat, in OpenSTA). A model figure may be at most 2 ps optimistic (a shorter setup or hold
 time, a later earliest or an earlier latest output), a quarter of the 8 ps hold
 uncertainty, and at most 25 ps pessimistic, which still catches a view of the wrong
-corner (75 ps or more away). A port that has a figure on one side only, or on neither side without a reason
-in the sign-off configuration, fails the check.
+corner (75 ps or more away). A port that has a figure on one side only, or on neither
+side without a reason in the sign-off configuration, fails the check.
 
 .. list-table::
    :header-rows: 1
