@@ -56,6 +56,10 @@ $(eval $(call layout_stamp,cts,$(LAYOUT_STAMPS)/place.sha,$(CTS_FILES),2,$(CTS_R
 $(eval $(call layout_stamp,route,$(LAYOUT_STAMPS)/cts.sha,$(ROUTE_FILES),3,$(ROUTE_RESULTS)))
 $(eval $(call layout_stamp,final,$(LAYOUT_STAMPS)/route.sha,$(FINAL_FILES),4,$(FINAL_RESULTS)))
 
+# The floorplan starts from the synthesized netlist, which synthesis makes first when it is
+# missing or its inputs changed, so that make signoff builds from a clean checkout
+$(LAYOUT_STAMPS)/floorplan.sha: $(LAYOUT_NETLIST)
+
 # Netlist and constraints as the flow's synthesis results
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_STAMPS)/floorplan.sha
 	cp $(LAYOUT_NETLIST) $@
