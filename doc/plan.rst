@@ -888,6 +888,11 @@ Changes after the freeze:
   of the read pointer, and the byte count is taken from the held keep. Flow control, the
   bench figures and the lookup latency are unchanged. The netlist has 111,791 cells and
   26,312 registers, and the outline stays as above.
+- 8ff71ed, read-data port registers. The record of run f6 listed the read unit's edge
+  registers, which decoded ``m_axi_rvalid``, ``m_axi_rready`` and ``m_axi_rid`` through two
+  gates, against the port-register rule, with 1.9 ps of setup margin at the slow corner on
+  ``m_axi_rid[0]``. Every ``m_axi_r*`` input that the design reads now loads a register
+  straight from its pin, and the lane is decoded after it. No latency changed.
 - e67a0f4, baadd79, df40877 and 821bc99, ingress revision. The goals report gave 13.57
   bytes per cycle for insert jobs, because the clear lay inside the insert job's window
   (design review, second round, R3 and R4) and 8 more cycles were lost in the sampler on
@@ -913,6 +918,20 @@ Changes after the freeze:
   a cycle ahead. Flow control, the bench figures and the lookup latency are unchanged.
   The netlist has 113,121 cells, and the routed layout of it meets setup at the slow
   corner with 3.6 ps to spare, with the worst sampler path at +22.3 ps.
+- c72978d to 05d766b and e1251d7, lane revision. The goals report gave 7.72 bytes per cycle
+  for match jobs, and the second review's cases gave 3.76 (edits_1024) and 2.21
+  (four_copies). A lane now reads the opening lines of its next waiting sample into the half
+  of the line buffer that a sample with one or two candidates leaves free, keeps eight
+  compact samples in its queue, and lets a single candidate on the offset of the sample
+  before it in the lane ride on that sample's stream. The merger's order FIFO has 20
+  entries, and the hit order prefers the lane of the last dispatch. Registers that served
+  no function (the lane's second copy of the settings, duplicate beat fields) were removed.
+  The workload's match job runs at 10.8 bytes per cycle, edits_1024 at 5.71 and four_copies
+  at 3.67, so the goal is still missed (see *Reference reads*). The netlist has 127,093
+  cells, above the revision's budget of about 115,000.
+- 61a2886, f72e7bd and e448c6a, lane assertions. The review of the revised plan questioned
+  the history guard, riders across jobs and dropped streams, and the outstanding-burst list.
+  None of the cases occurs as built, and each lane now asserts the property in simulation.
 
 
 Floorplan
