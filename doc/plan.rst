@@ -1234,6 +1234,11 @@ are recorded in the run records (trial synthesis).
      - 111,383
      - 26,289
      - missed by 3 ps
+   * - Lane and ingress revision (after the freeze)
+     - 2
+     - 127,093
+     - 29,125
+     - met
 
 At four lanes the block is far above both the plan and the roughly 110,000 cells that one
 sign-off run fits on the build machine, so ``LANES`` is 2. The bucket table went from
@@ -1250,4 +1255,7 @@ is fixed at RTL freeze.
 At two lanes the bench workload, with the NoC answering after 128 cycles, gives 13.6 bytes
 per cycle for insert jobs and 7.7 for match jobs, against the target of 16 (bench figures
 at RTL freeze). The match rate is set by the number of reads that each lane keeps in flight
-for its sample under work (see *Reference reads*). Both figures are open items.
+for its sample under work (see *Reference reads*). After the lane and ingress revision the
+insert rate is 16.000 and the match rate 10.8, which is still an open item, and the netlist
+is above the revision's budget of about 115,000 cells, mostly in the eight-entry lane queues
+(about 540 cells an entry with the register names kept).
