@@ -1237,7 +1237,7 @@ are recorded in the run records (trial synthesis).
    * - Lane and ingress revision (after the freeze)
      - 2
      - 127,093
-     - 29,125
+     - 29,474
      - met
 
 At four lanes the block is far above both the plan and the roughly 110,000 cells that one
