@@ -77,6 +77,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_end.tcl
 # Hold is repaired once more on the extracted routed wires, and the changed nets routed again.
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_eco.tcl
+# Setup keeps 15 ps there because sign-off counts the port budgets from a mean clock arrival
+# that came out 9 ps later than the flow's at the slow corner, and a hold repair that kept
+# setup only above zero left 83 input-port endpoints 8.4 ps short at sign-off (run f5).
+export ECO_SETUP_MARGIN = 15
+# Hold keeps 10 ps. Before this repair sign-off read hold 6.8 ps short at input ports (run
+# f5), and after it the flow's worst hold came within 0.5 ps of sign-off's (run w1).
+export ECO_HOLD_MARGIN = 10
+# Slew and load keep 10% after the hold buffers: a weak hold buffer in front of a long wire
+# left two pins at 0.46 ns against the 0.32 ns limit in sign-off run w1.
+export ECO_SLEW_MARGIN = 10
 
 # Finishing
 # Neither the SRAM views nor the sensor have a layout, only their LEF abstracts.

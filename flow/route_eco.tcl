@@ -6,14 +6,11 @@
 # each with a margin, places the new buffers between cells that stay where they are, and
 # routes again only the nets whose pins changed. Its result is saved as the routed database
 # of the flow.
-#
-# Setup keeps a margin of its own because sign-off counts the port budgets from a mean clock
-# arrival that came out 9 ps later than this session's at the slow corner, and the hold
-# repair alone, which kept setup above zero here, left 83 input-port endpoints 8.4 ps short
-# at sign-off (run f5).
+# The margins are set in the layout settings, with their reasons.
 
-set eco_margin 10
-set eco_setup_margin 15
+set eco_margin $::env(ECO_HOLD_MARGIN)
+set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+set eco_slew_margin $::env(ECO_SLEW_MARGIN)
 set eco_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 set block [ord::get_db_block]
 
@@ -44,9 +41,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_margin -setup_margin $eco_setup_margin -verbose
 
 # Mend the slew and load limits that the new buffers can break
-# A weak hold buffer in front of a long wire left two pins at 0.46 ns against the 0.32 ns
-# limit at the slow corner (run w1), and sign-off reads slew on the routed wires.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
 
 # Legalize the new cells alone
 set changed {}
