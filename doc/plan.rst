@@ -561,7 +561,10 @@ into the other half. When the opened sample starts, it takes the half over with 
 lines and outstanding reads, and the half of the finished sample serves the next
 opening. Samples that start before the opened one use the half of the sample under
 work and leave the opening alone. An opening is cancelled when its sample is dropped,
-and the beats of its outstanding reads are discarded. A sample with three or four
+and the beats of its outstanding reads are discarded. The cancel marks every
+outstanding burst of that half as dropped in the cycle it reaches the fetch, which
+issues no burst in that cycle. A dropped burst neither writes the line buffer nor marks
+a line valid, so a new opening can take the half at once. A sample with three or four
 candidates is never opened, and it cancels any opening when it starts, because it
 takes the whole buffer. An opened sample reaches its first compare a few cycles after
 it starts, instead of one reservation (about 132 cycles) later.
@@ -581,7 +584,10 @@ own. Let m be the position where the stream stopped.
   that sample's match.
 
 Only the next waiting sample can ride, so no earlier sample has work pending in the
-lane when a stream goes on past its stop (see *Progress and deadlock*).
+lane when a stream goes on past its stop (see *Progress and deadlock*). The stream's own
+sample ends at the stop with its result, and only then does the rider take over. When
+the sample under work is dropped instead, nothing is handed over, and the next sample
+starts with its own reads.
 
 **Fills and compares.** A fill writes a whole line, so it takes both macros in its
 cycle, and a compare read that falls in that cycle waits one cycle. A streaming
@@ -678,7 +684,10 @@ sizes are per lane.
    * - Lane read bursts
      - 16 outstanding
      - A stream keeps 33 lines, 9 bursts, in flight, and the opening adds up to 6
-       more. With 8, ``four_copies`` fell from 3.0 to 2.4 bytes per cycle.
+       more. With 8, ``four_copies`` fell from 3.0 to 2.4 bytes per cycle. A burst
+       keeps its entry until its last beat returns, also when its sample is
+       dropped, and no burst is issued while all 16 are taken, so the list cannot
+       overflow.
    * - Line buffer
      - 64 lines
      - Two halves of 32, see *Reference reads*. 4 KB in all, which is two
@@ -693,17 +702,26 @@ sizes are per lane.
        hold the ingress by themselves.
    * - History guard
      - 8 beats (lane), 6 (hit order)
-     - A lane raises ``lane_hold`` when the newest match beat it has counted is 504
-       beats past the oldest beat it still has to read. Its sources are the front
-       of the sample under work, which a rider takes over, the backward window
-       start of its oldest waiting sample, whether that sample is opened or not,
-       and the sample offered to it in the dispatch register. The newest beat is
-       counted four cycles before the hold register loads, four more beats can
-       enter before the ingress stops, and the waiting and offered samples reach
-       the distance two cycles late, so at most 8 more beats enter. The hit order
+     - A lane raises ``lane_hold`` when the newest match beat written to its
+       history is 504 beats past the oldest beat it still has to read. Its sources
+       are the front of the sample under work, which a rider takes over, the
+       backward window start of its oldest waiting sample, whether that sample is
+       opened or not, and the sample offered to it in the dispatch register. A beat
+       issued in cycle k is counted in cycle k + 2, its distance is registered in
+       k + 3, ``lane_hold`` in k + 4 and the ingress hold in k + 5, so 4 more beats
+       can enter after the counted one. Every source is measured in every cycle,
+       and a sample passes from the offer to the waiting entry and on to the work
+       with a cycle in which both measure it, so the distance first reaches the
+       limit at exactly 504 and the newest beat written is at most 508 past the
+       oldest needed one. A limit of 507 is the highest that is safe. The hit order
        raises ``ord_hold`` at 506 for the backward window of the oldest sample not
-       yet taken by a lane, with a margin of 6. So no needed beat is overwritten in
-       the 512-beat history.
+       yet taken by a lane. It counts the next beat to be issued one cycle before
+       its hold register loads, and the ingress hold follows a cycle later, so at
+       most 2 more beats enter and the newest is at most 508 past the window. Both
+       margins therefore keep 3 beats in hand, one for each register that a later
+       change adds between the ingress and the hold. The testbench checks every
+       history read against the newest beat written, and it fails with a lane
+       limit of 508.
 
 At the slowest allowed NoC (1,024 cycles) the history and the lane queues hold the
 ingress, so throughput falls, but the output does not change.
@@ -732,7 +750,9 @@ progress.
   still has to read, so that hold always releases.
 * A stream goes on past its stop only for the next waiting sample of its lane, so no
   earlier sample has work pending there, and the stream's bytes are those the rider
-  would read itself. A stream that ran ahead of older pending work could reach the
+  would read itself. It goes on only after its own sample has finished with a result,
+  and the rider of a dropped sample reads its own lines, so a rider is never left
+  without a stream. A stream that ran ahead of older pending work could reach the
   hold that the older work's backward window sets, while that work waits for the
   stream to end.
 * ``ord_hold`` waits for a lane to take the oldest undispatched sample. Every sample
@@ -868,6 +888,11 @@ Changes after the freeze:
   of the read pointer, and the byte count is taken from the held keep. Flow control, the
   bench figures and the lookup latency are unchanged. The netlist has 111,791 cells and
   26,312 registers, and the outline stays as above.
+- 8ff71ed, read-data port registers. The record of run f6 listed the read unit's edge
+  registers, which decoded ``m_axi_rvalid``, ``m_axi_rready`` and ``m_axi_rid`` through two
+  gates, against the port-register rule, with 1.9 ps of setup margin at the slow corner on
+  ``m_axi_rid[0]``. Every ``m_axi_r*`` input that the design reads now loads a register
+  straight from its pin, and the lane is decoded after it. No latency changed.
 - e67a0f4, baadd79, df40877 and 821bc99, ingress revision. The goals report gave 13.57
   bytes per cycle for insert jobs, because the clear lay inside the insert job's window
   (design review, second round, R3 and R4) and 8 more cycles were lost in the sampler on
@@ -881,6 +906,32 @@ Changes after the freeze:
   empty, the property behind the idle test in *Jobs and settings*, which a review case
   had questioned. It is a simulation check of the same form as the bank's queue
   assertion, and synthesis was not run again for it.
+- 01ced6c and 1537d1c, sampler beat registers. A trial layout after the ingress revision missed setup
+  by 19.1 ps at the slow corner into the enable of the clock gates that synthesis had
+  inferred for the sampler's current-beat register. The gates sit near the clock root, so
+  the pick's result was due a tree latency and the gate's setup early. The current beat's
+  banks and flags now sit in two registers. The one that is not current loads the next
+  beat by an enable from registers and the ring count, and a beat becomes current by a
+  select flip. A lookup's tag is the next free tag plus its rank among the pending
+  samples, and the ring count and the block and match-beat counts load in every cycle.
+  Each bank's room, with and without a request to it in the current cycle, is registered
+  a cycle ahead. Flow control, the bench figures and the lookup latency are unchanged.
+  The netlist has 113,121 cells, and the routed layout of it meets setup at the slow
+  corner with 3.6 ps to spare, with the worst sampler path at +22.3 ps.
+- c72978d to 05d766b and e1251d7, lane revision. The goals report gave 7.72 bytes per cycle
+  for match jobs, and the second review's cases gave 3.76 (edits_1024) and 2.21
+  (four_copies). A lane now reads the opening lines of its next waiting sample into the half
+  of the line buffer that a sample with one or two candidates leaves free, keeps eight
+  compact samples in its queue, and lets a single candidate on the offset of the sample
+  before it in the lane ride on that sample's stream. The merger's order FIFO has 20
+  entries, and the hit order prefers the lane of the last dispatch. Registers that served
+  no function (the lane's second copy of the settings, duplicate beat fields) were removed.
+  The workload's match job runs at 10.8 bytes per cycle, edits_1024 at 5.71 and four_copies
+  at 3.67, so the goal is still missed (see *Reference reads*). The netlist has 127,093
+  cells, above the revision's budget of about 115,000.
+- 61a2886, f72e7bd and e448c6a, lane assertions. The review of the revised plan questioned
+  the history guard, riders across jobs and dropped streams, and the outstanding-burst list.
+  None of the cases occurs as built, and each lane now asserts the property in simulation.
 
 
 Floorplan
@@ -1183,6 +1234,11 @@ are recorded in the run records (trial synthesis).
      - 111,383
      - 26,289
      - missed by 3 ps
+   * - Lane and ingress revision (after the freeze)
+     - 2
+     - 127,093
+     - 29,474
+     - met
 
 At four lanes the block is far above both the plan and the roughly 110,000 cells that one
 sign-off run fits on the build machine, so ``LANES`` is 2. The bucket table went from
@@ -1199,4 +1255,7 @@ is fixed at RTL freeze.
 At two lanes the bench workload, with the NoC answering after 128 cycles, gives 13.6 bytes
 per cycle for insert jobs and 7.7 for match jobs, against the target of 16 (bench figures
 at RTL freeze). The match rate is set by the number of reads that each lane keeps in flight
-for its sample under work (see *Reference reads*). Both figures are open items.
+for its sample under work (see *Reference reads*). After the lane and ingress revision the
+insert rate is 16.000 and the match rate 10.8, which is still an open item, and the netlist
+is above the revision's budget of about 115,000 cells, mostly in the eight-entry lane queues
+(about 540 cells an entry with the register names kept).
