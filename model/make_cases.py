@@ -1645,6 +1645,28 @@ def tag_pressure_rounds():
     case.params = {'noc_latency': 128}
     return case
 
+def lane_job_boundary():
+    source = Source(0x2002)
+    base = 0x00_2200_0000
+    reference = source.bytes(16384)
+    first = source.bytes(4096)
+    second = source.bytes(6000)
+
+    # one offset (6,100) across two match jobs: a sample of job 2 must neither ride the stream of job 1's
+    # last sample nor be dropped by job 1's frontier
+    model.shape_samples(first, 6, force=[3931], forbid=range(3932, 4096), rng=source.rng, lo=3800)
+    model.shape_samples(second, 6, force=[231], forbid=range(31, 231), rng=source.rng, lo=0)
+    place(reference, 9700, first, 3600, 496)
+    place(reference, 6100, second, 0, 1500)
+    packets = [(KIND_CONFIG, config_beat(base, len(reference), 6, 64, True)), (KIND_INSERT, bytes(reference)),
+               (KIND_MATCH, bytes(first)), (KIND_MATCH, bytes(second))]
+    case = Case('lane_job_boundary', 'Two match jobs back to back, one offset across the boundary', 'revision F2',
+                packets, [[], []], memory_of((base, reference)))
+    result = run_case(case)
+    require(len(result.jobs[0].ldm) >= 1 and len(result.jobs[1].ldm) >= 1, 'a match in each job')
+    case.params = {'noc_latency': 128}
+    return case
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -1686,6 +1708,7 @@ CASES = {
     'inside_rider_wins': inside_rider_wins,
     'setup_behind_insert': setup_behind_insert,
     'tag_pressure_rounds': tag_pressure_rounds,
+    'lane_job_boundary': lane_job_boundary,
 }
 
 
