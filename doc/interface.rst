@@ -329,11 +329,12 @@ are not yet written.
      - 7 cycles
    * - Behind a busy job, ``clear`` set
      - 260 + R cycles, where R is the first cycle, counted from the config beat,
-       from which no bank holds a request or a result of the previous job, if that
-       is later than cycle 0. It is 277 cycles behind a match job whose last beat,
-       accepted in the cycle before the config beat, has one lookup and a lane
-       takes its hit at once. Every lookup still ahead of that one adds at least a
-       cycle.
+       from which the hash, the sampler and the banks hold nothing of the previous
+       job. Measured: 263 cycles behind an insert job whose last beat has no
+       sample, 269 behind one whose last beat holds its one sample (case
+       ``setup_behind_insert``), and 278 behind a match job whose last beat,
+       accepted in the cycle before the config beat, has one lookup that a lane
+       takes at once. Every lookup still ahead of that one adds at least a cycle.
 
 The latencies hold with ``in_tvalid`` high from the cycle ``in_tready`` rises.
 

@@ -452,13 +452,15 @@ accepted. With nothing in flight, as in the workload, it is 260 cycles:
 
 Without ``clear`` the port opens in cycle 7, two cycles after the table part is
 written. Behind a busy job the table part waits for the previous job's last table
-access. If R is the first cycle from which no bank holds a request or a result of the
-previous job, the ingress sees the banks idle from cycle R + 4, and the table part is
+access. If R is the first cycle from which the hash, the sampler and the banks hold
+nothing of the previous job, the ingress sees them idle from cycle R + 4, and the table part is
 written in cycle R + 5 or in cycle 5, whichever is later, so the setup latency is
 260 + max(0, R). Behind a match job whose hits the lanes take at once, the last lookup
 of its last beat (accepted in cycle -1) has its result in the bank in cycle 9. The hit
-order retires it in cycle 12, and the taken tag passes four registers to the bank,
-which lets the lookup go in cycle 16. R is then 17 and the setup latency 277 cycles. R
+order retires it in cycle 13, and the taken tag passes four registers to the bank,
+which lets the lookup go in cycle 17. R is then 18 and the setup latency 278 cycles, as
+measured. Behind an insert job the last beat still passes the hash and the sampler, so
+the latency is 263 cycles where that beat has no sample and 269 where it holds one. R
 is at least a cycle later for every tag still ahead of it in the hit order. Where the
 lanes are full, a hit waits in its bank until a lane has room, and R grows by that
 wait. A match job that follows the config also waits in the port register for the lane part, which
