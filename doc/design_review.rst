@@ -315,7 +315,8 @@ say why, and name the assertion that would catch it.
      - Cannot occur as built. A sample rides only when its job matches that of the
        sample before it, and a lane drops a sample only for a frontier of that
        sample's own job.
-     - Lane assertion that no sample rides on a stream of another job; case
+     - Case ``lane_job_boundary`` (two match jobs back to back on one offset); lane
+       assertion that no sample rides on a stream of another job; case
        ``crowded_job_ends``, which fails when the job compare is removed from the
        drop.
    * - F3
