@@ -23,12 +23,22 @@ f3     79e4763  final         -7.3      -0.009     -5.4      0         0    not 
 f4     76af327  final         see rec.  see rec.   see rec.  0         0    79,513        r05_signoff
 f5     dadd1ce  final         -8.4      -0.237     +13.9     0         0    79,397        r06_port_registers
 f6     1a8aac1  final         +1.9      0          +13.7     0         0    79,397        r06_port_registers
+b1     24d7b58  final         +13.7     0          not read  not read  0    not read      r07_revision
+t1     fc953b8  final         -19.1     -0.112     not read  not read  0    not read      r07_revision
+w1     f442251  final         -19.2     -1.67      +14.2     not read  0    79,076        r07_revision
+t2     f442251  final         -19.1     -0.112     +14.7     0         0    not read      r07_revision
+t3     c76a6d4  final         +3.7      0          not read  0         0    not read      r07_revision
+c1     a0443ca  final         +11.1     0          +14.9     0         0    not read      r07_revision
+f7     75cf28c  final         +11.1     0          +14.9     0         0    81,056        r07_revision
 =====  =======  ============  ========  =========  ========  ========  ===  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
 Placement figures from p4 on are taken after the placement repair. Final figures of f1, f2,
-f5 and f6 are the sign-off command's (slow corner for setup, worst corner for hold), and those of
-f3 the flow's own final report; overflow is that of global route. "n/a" marks a figure that the stage does not produce, and "not read" one that it
-produces but that was not read. Placement overflow comes from a global route of the placed
-design before the clock tree. The layout picture in doc/layout.png is of run f6. runs/signoff.csv holds the figures
-of the whole sign-off run of f6 and is written by the sign-off command's ``--record``.
+f5, f6, w1 and f7 are those of a whole sign-off run, and c1's of a sign-off run of the slack
+and electrical checks (slow corner for setup, worst corner for hold); those of f3, b1, t1,
+t2 and t3 are the flow's own final report. Overflow is that of global route. "n/a" marks a
+figure that the stage does not produce, and "not read" one that it produces but that was not
+read. Placement overflow comes from a global route of the placed design before the clock
+tree. Runs b1 to f7 ran on a new build machine. The layout picture in doc/layout.png is of
+run f7, and runs/signoff.csv holds the figures of the whole sign-off run of f7, written by
+the sign-off command's ``--record``.
