@@ -13,13 +13,14 @@ floorplan, clocking and power grid are derived in the architecture plan.
 The block is not signed off. Its match throughput stays below the goal of 16 bytes per
 cycle, and that goal stands open in sign-off.
 
-Figures from the layout carry their source in the tables below. *a0443ca* marks a figure
-read from the routed layout built from the design of commit a0443ca, with the parasitics
-that sign-off extracted from it in a slack run (the sensor's interface timing with the
-layout flow's own). *fb23835* marks a figure of the whole
-sign-off run of the layout before it, built from the design of commit fb23835, where no
-whole run of the current layout exists yet. Both will be replaced by the figures of the
-final run.
+The figures from the layout are those of the release run f7, a whole sign-off run of the
+layout built from the design of commit 75cf28c, with the project's own checks of that run.
+*f7* marks them in the tables below. The hand-off views and checks of run f7 and its
+floorplan check had not finished when these notes were written, so some figures have no
+value from run f7 yet. These are the clock insertion delays, the ``pm_`` window, the
+interface figures, the comparison of the timing models with the block, the sensor's
+distance to the bucket table and its timing at the fast corner. They still show the
+figures of the routed layout of commit a0443ca and are marked *a0443ca*.
 
 
 Hand-off views
@@ -207,18 +208,18 @@ M8, M9 and bump drop adds to the block's own.
      - Left to the top
      - Source
    * - Worst rail, limit 3% of the supply
-     - 1.32% (9.21 mV)
-     - 1.68%
-     - fb23835
+     - 1.40% (VSS, 9.83 mV)
+     - 1.60%
+     - f7
    * - Sensor pins, limit 2% of the supply
-     - 0.91% (VDD 6.35 mV, VSS 6.07 mV)
-     - 1.09%
-     - fb23835
+     - 0.92% (VDD 6.44 mV, VSS 6.09 mV)
+     - 1.08%
+     - f7
 
 The IR analysis takes 1.1 mW for each ``fakeram_256x128`` (36 of them), 0.7 mW for each
 ``fakeram7_64x256`` (4) and 0.4 mW for the sensor, with the standard cells at the
 workload's activity, and the percentages are of the 0.7 V supply of that analysis.
-Sign-off's power figure for the whole block is 244.2 mW (fb23835).
+Sign-off's power figure for the whole block is 247.1 mW (f7).
 
 
 Clocks
@@ -437,9 +438,9 @@ Port budgets
 Each budget is the external delay at the port in functional mode, counted from the mean
 clock arrival at the block's registers. Every minimum delay is 0 ps. Every input is
 driven by a ``BUFx2_ASAP7_75t_R`` (``clk`` by a ``BUFx4_ASAP7_75t_R``) and every output
-drives 4 fF. Sign-off checks every budget at every corner. Its slack run of the layout of
-a0443ca meets setup by 11.1 ps at the slow corner in functional mode and hold by 14.9 ps
-at the fast corner in both modes.
+drives 4 fF. Sign-off checks every budget at every corner. In run f7 it meets setup by
+11.1 ps at the slow corner in functional mode and hold by 14.9 ps at the fast corner in
+both modes.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +548,7 @@ unit clock to another. The two flops of the reset synchronizer join no chain.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Chains (a0443ca)
+   * - Chains (f7)
      - Value
      - Note
    * - Flops on each chain
@@ -599,27 +600,29 @@ below M4 crosses it.
      - Source
    * - Placement
      - Origin (221.94, 84.24) um, orientation R0, centre (230.94, 96.24) um
-     - a0443ca
+     - f7
    * - Distance to the bucket table's centre (230.958, 96.000) um, limit 25 um
-     - 0.24 um
+     - 0.24 um on the layout of commit a0443ca. Run f7 has no floorplan check result
+       yet, although the sensor sits at the same origin.
      - a0443ca
    * - Placement halo, free of cells
      - 4 um on every side
-     - a0443ca
+     - f7
    * - Clock-tree keep-out
      - 10 um ring around the macro, a hard placement blockage
-     - a0443ca
+     - f7
    * - Supply
      - ``VDD`` and ``VSS`` on M4, tied to the M5 straps above, 0.4 mW
      - Plan
    * - IR drop at its pins, limit 2% of the supply
-     - 0.91% (VDD 6.35 mV, VSS 6.07 mV)
-     - fb23835
+     - 0.92% (VDD 6.44 mV, VSS 6.09 mV)
+     - f7
    * - Interface timing against its views (setup 120 ps and hold 40 ps at its ``clk``,
        outputs 150 to 450 ps after it)
-     - Every check met. Worst setup slack 11,207 ps (slow), worst hold slack 112.1 ps
-       (slow) and 29.8 ps (fast)
-     - a0443ca
+     - Every check met at the slow corner, with a worst setup slack of 11,207 ps and a
+       worst hold slack of 112.1 ps (f7). Run f7 gives no fast-corner figure yet. On the
+       layout of commit a0443ca the worst hold slack at the fast corner was 29.8 ps.
+     - f7, a0443ca
 
 You receive its views with the block. The GDS holds the sensor as an empty cell, and you
 must merge the analog team's layout of ``pvt_sensor`` at the chip level.
