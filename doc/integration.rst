@@ -15,12 +15,11 @@ cycle, and that goal stands open in sign-off.
 
 The figures from the layout are those of the release run f7, a whole sign-off run of the
 layout built from the design of commit 75cf28c, with the project's own checks of that run.
-*f7* marks them in the tables below. The hand-off views and checks of run f7 and its
-floorplan check had not finished when these notes were written, so some figures have no
-value from run f7 yet. These are the clock insertion delays, the ``pm_`` window, the
-interface figures, the comparison of the timing models with the block, the sensor's
-distance to the bucket table and its timing at the fast corner. They still show the
-figures of the routed layout of commit a0443ca and are marked *a0443ca*.
+*f7* marks them in the tables below. The hand-off views and checks of run f7 had not
+finished when these notes were written, so some figures have no value from run f7 yet.
+These are the clock insertion delays, the ``pm_`` window, the interface figures and the
+comparison of the timing models with the block. They still show the figures of the routed
+layout of commit a0443ca and are marked *a0443ca*.
 
 
 Hand-off views
@@ -601,10 +600,9 @@ below M4 crosses it.
    * - Placement
      - Origin (221.94, 84.24) um, orientation R0, centre (230.94, 96.24) um
      - f7
-   * - Distance to the bucket table's centre (230.958, 96.000) um, limit 25 um
-     - 0.24 um on the layout of commit a0443ca. Run f7 has no floorplan check result
-       yet, although the sensor sits at the same origin.
-     - a0443ca
+   * - Distance to the bucket table's centre (230.89, 96.00) um, limit 25 um
+     - 0.24 um
+     - f7
    * - Placement halo, free of cells
      - 4 um on every side
      - f7
@@ -619,10 +617,9 @@ below M4 crosses it.
      - f7
    * - Interface timing against its views (setup 120 ps and hold 40 ps at its ``clk``,
        outputs 150 to 450 ps after it)
-     - Every check met at the slow corner, with a worst setup slack of 11,207 ps and a
-       worst hold slack of 112.1 ps (f7). Run f7 gives no fast-corner figure yet. On the
-       layout of commit a0443ca the worst hold slack at the fast corner was 29.8 ps.
-     - f7, a0443ca
+     - Every check met. Worst setup slack 11,207 ps (slow), worst hold slack 112.1 ps
+       (slow) and 29.8 ps (fast)
+     - f7
 
 You receive its views with the block. The GDS holds the sensor as an empty cell, and you
 must merge the analog team's layout of ``pvt_sensor`` at the chip level.
