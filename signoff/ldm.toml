@@ -2,6 +2,11 @@
 include = "signoff/ldm.limits.toml"
 design = "design.json"
 
+# The layout has about 165,000 cells, twice the size of the 80,000-cell block that the
+# command's time-outs suit. The constraint audit took 74 minutes on one build machine and
+# did not finish within its 60-minute time-out on another, so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/synth/ldm_top.v"
 def = "build/flow/results/asap7/ldm/base/6_final.def"
