@@ -5,32 +5,33 @@ Each run that decided something has a record beside this table. Figures are the 
 reports: synthesis runs give the synthesis estimate, layout runs the placed or routed timing
 at the slow corner with 5% derates and 22 ps of setup uncertainty.
 
-=====  =======  ============  ========  =========  ========  ========  ===  ============  ===================
-Run    Commit   Stage         WNS (ps)  TNS (ns)   Hold      Overflow  DRC  Area (um2)    Record
-=====  =======  ============  ========  =========  ========  ========  ===  ============  ===================
-s1     f8fcbac  synthesis     -983      n/a        n/a       n/a       n/a  93,586        r01_trial_synthesis
-s2     9c72311  synthesis     -162      n/a        n/a       n/a       n/a  88,989        r01_trial_synthesis
-s3     85287ee  synthesis     -135      n/a        n/a       n/a       n/a  73,340        r01_trial_synthesis
-s4     492ffdd  synthesis     +1        n/a        n/a       n/a       n/a  71,920        r01_trial_synthesis
-p1     58d63f8  placement     -483      -107.2     not read  1,713     n/a  73,939        r02_first_placement
-p2     e2d6c5f  placement     -336      -32.5      not read  896       n/a  74,154        r02_first_placement
-p3     19b7768  placement     -207      -29.5      not read  860       n/a  74,153        r02_first_placement
-s5     3e71547  synthesis     -3        n/a        n/a       n/a       n/a  72,525        r03_timing_closure
-p4     0161aeb  placement     -1.8      -0.003     not read  n/a       n/a  not read      r03_timing_closure
-f1     f2cc5d9  final         +5.4      0          +3.7      2         0    75,709        r04_first_route
-f2     0161aeb  final         -7.6      -0.010     -20.4     11        0    79,048        r04_first_route
-f3     79e4763  final         -7.3      -0.009     -5.4      0         0    not read      r04_first_route
-f4     76af327  final         see rec.  see rec.   see rec.  0         0    79,513        r05_signoff
-f5     dadd1ce  final         -8.4      -0.237     +13.9     0         0    79,397        r06_port_registers
-f6     1a8aac1  final         +1.9      0          +13.7     0         0    79,397        r06_port_registers
-b1     24d7b58  final         +13.7     0          not read  not read  0    not read      r07_revision
-t1     fc953b8  final         -19.1     -0.112     not read  not read  0    not read      r07_revision
-w1     f442251  final         -19.2     -1.67      +14.2     not read  0    79,076        r07_revision
-t2     f442251  final         -19.1     -0.112     +14.7     0         0    not read      r07_revision
-t3     c76a6d4  final         +3.7      0          not read  0         0    not read      r07_revision
-c1     a0443ca  final         +11.1     0          +14.9     0         0    not read      r07_revision
-f7     75cf28c  final         +11.1     0          +14.9     0         0    81,056        r07_revision
-=====  =======  ============  ========  =========  ========  ========  ===  ============  ===================
+=====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
+Run    Commit   Stage         WNS (ps)  TNS (ns)   Hold      Overflow  DRC       Area (um2)    Record
+=====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
+s1     f8fcbac  synthesis     -983      n/a        n/a       n/a       n/a       93,586        r01_trial_synthesis
+s2     9c72311  synthesis     -162      n/a        n/a       n/a       n/a       88,989        r01_trial_synthesis
+s3     85287ee  synthesis     -135      n/a        n/a       n/a       n/a       73,340        r01_trial_synthesis
+s4     492ffdd  synthesis     +1        n/a        n/a       n/a       n/a       71,920        r01_trial_synthesis
+p1     58d63f8  placement     -483      -107.2     not read  1,713     n/a       73,939        r02_first_placement
+p2     e2d6c5f  placement     -336      -32.5      not read  896       n/a       74,154        r02_first_placement
+p3     19b7768  placement     -207      -29.5      not read  860       n/a       74,153        r02_first_placement
+s5     3e71547  synthesis     -3        n/a        n/a       n/a       n/a       72,525        r03_timing_closure
+p4     0161aeb  placement     -1.8      -0.003     not read  n/a       n/a       not read      r03_timing_closure
+f1     f2cc5d9  final         +5.4      0          +3.7      2         0         75,709        r04_first_route
+f2     0161aeb  final         -7.6      -0.010     -20.4     11        0         79,048        r04_first_route
+f3     79e4763  final         -7.3      -0.009     -5.4      0         0         not read      r04_first_route
+f4     76af327  final         see rec.  see rec.   see rec.  0         0         79,513        r05_signoff
+f5     dadd1ce  final         -8.4      -0.237     +13.9     0         0         79,397        r06_port_registers
+f6     1a8aac1  final         +1.9      0          +13.7     0         0         79,397        r06_port_registers
+b1     24d7b58  final         +13.7     0          not read  not read  0         not read      r07_revision
+t1     fc953b8  final         -19.1     -0.112     not read  not read  0         not read      r07_revision
+w1     f442251  final         -19.2     -1.67      +14.2     not read  0         79,076        r07_revision
+t2     f442251  final         -19.1     -0.112     +14.7     0         0         not read      r07_revision
+t3     c76a6d4  final         +3.7      0          not read  0         0         not read      r07_revision
+c1     a0443ca  final         +11.1     0          +14.9     0         0         not read      r07_revision
+f7     75cf28c  final         +11.1     0          +14.9     0         0         81,056        r07_revision
+x1     17eb3ee  final         see rec.  see rec.   see rec.  see rec.  see rec.  see rec.      r08_release_1_1
+=====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
 Placement figures from p4 on are taken after the placement repair. Final figures of f1, f2,
@@ -39,6 +40,6 @@ and electrical checks (slow corner for setup, worst corner for hold); those of f
 t2 and t3 are the flow's own final report. Overflow is that of global route. "n/a" marks a
 figure that the stage does not produce, and "not read" one that it produces but that was not
 read. Placement overflow comes from a global route of the placed design before the clock
-tree. Runs b1 to f7 ran on a new build machine. The layout picture in doc/layout.png is of
+tree. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. The layout picture in doc/layout.png is of
 run f7, and runs/signoff.csv holds the figures of the whole sign-off run of f7, written by
 the sign-off command's ``--record``.
