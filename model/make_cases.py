@@ -1667,6 +1667,34 @@ def lane_job_boundary():
     case.params = {'noc_latency': 128}
     return case
 
+def ord_hold_limit():
+    source = Source(0x102B)
+    base = 0x00_2B00_0000
+    reference = source.bytes(8192)
+    forced = []
+
+    # 33 copies of 80 bytes, 120 bytes apart with one sample each, then 9,000 bytes without a sample. The testbench
+    # holds seq_tready low in runs of up to 1,000 cycles, so the merger stops after about ten matches and both lane
+    # queues fill with finished results behind it. The last samples wait in the order tags while no lane has work
+    # left, and the ingress runs on until the oldest one's backward window is 506 beats behind and ord_hold stops
+    # it. The seed is set here rather than by the case's place in the list, since the stall pattern decides how long
+    # the hold lasts.
+    target = source.bytes(300)
+    train = copy_train(source, target, reference, [80] * 33, (40,), 40, 256, 120, forced)
+    target += source.bytes(9000)
+    model.shape_samples(target, 6, force=forced, forbid=set(range(31, len(target))) - set(forced), rng=source.rng)
+    for start, length, r in train:
+        place(reference, r, target, start, length)
+
+    case = Case('ord_hold_limit', 'Output stalls keep 33 copies in the lanes and tags until the hit order holds the ingress',
+                '-', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require([p for p, _ in model.sample_positions(target, 6)] == forced, 'samples not as forced')
+    require([(item.start, item.length) for item in job.ldm] == [(start, length) for start, length, _ in train],
+            f'matches {job.ldm}')
+    case.params = {'noc_latency': 128, 'seq_stall': 40, 'seq_stall_len': 1000, 'seed': 42}
+    return case
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -1709,6 +1737,7 @@ CASES = {
     'setup_behind_insert': setup_behind_insert,
     'tag_pressure_rounds': tag_pressure_rounds,
     'lane_job_boundary': lane_job_boundary,
+    'ord_hold_limit': ord_hold_limit,
 }
 
 
