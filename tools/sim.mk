@@ -121,3 +121,41 @@ power-sim: $(SCAN_CELLS)
 	done
 
 .PHONY: power-sim
+
+# History guard probe: the bench with tests/ordhold/ldm_ordhold_probe.sv bound into ldm_top. Every run
+# of design.json that holds ord_hold_limit must reach the hit order's hold. The self-test runs must
+# not: that case with seq_tready never held low, and reset_prefetch (a long copy streaming while
+# short copies queue) at NoC latency 1,024. A run is its plusargs joined by @.
+ORDHOLD_OUT ?= build/ordhold
+ORDHOLD_PROBE := tests/ordhold/ldm_ordhold_probe.sv
+ORDHOLD_REACH := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", "@") for run in \
+	json.load(open("design.json"))["bench"]["plusargs"] if "ord_hold_limit" in run))')
+ORDHOLD_MISS := +test=cases@+cases=ord_hold_limit@+seq_stall=0 +test=cases@+cases=reset_prefetch@+noc_latency=1024
+
+ordhold-build:
+	@$(MAKE) --no-print-directory bench-build BENCH_OUT=$(ORDHOLD_OUT) BENCH_FILES="$(BENCH_FILES) $(ORDHOLD_PROBE)"
+
+# Run each listed run with the probe and judge it by the verdict that the probe prints last
+ordhold_runs = passed=0; failed=0; index=0; \
+	test -n "$(strip $(1))" || { echo "FAIL  no run to probe"; exit 1; }; \
+	for run in $(1); do \
+	  index=$$((index + 1)); log=$(ORDHOLD_OUT)/logs/$(3)_$$index.log; \
+	  set -- $$(echo $$run | tr @ ' '); \
+	  echo "probe run: $$*, log in $$log"; \
+	  $(ORDHOLD_OUT)/obj/bench "$$@" +period_ns=$(POWER_PERIOD) > $$log 2>&1; status=$$?; \
+	  grep -E "^(ordhold:|BENCH)" $$log; \
+	  if test $$status -eq 0 && grep -qx "BENCH PASS" $$log && grep -q "^ORDHOLD $(2)" $$log; then \
+	    passed=$$((passed + 1)); echo "PASS  $$(grep "^ORDHOLD" $$log)"; \
+	  else failed=$$((failed + 1)); echo "FAIL  $$(grep "^ORDHOLD" $$log || echo "no verdict from the probe")"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ordhold-probe: ordhold-build
+	@mkdir -p $(ORDHOLD_OUT)/logs
+	@$(call ordhold_runs,$(ORDHOLD_REACH),REACHED,reach)
+
+ordhold-probe-selftest: ordhold-build
+	@mkdir -p $(ORDHOLD_OUT)/logs
+	@$(call ordhold_runs,$(ORDHOLD_MISS),NOT REACHED,miss)
+
+.PHONY: ordhold-build ordhold-probe ordhold-probe-selftest
