@@ -52,7 +52,7 @@ signoff: final
 	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test xcheck handoff
 
 # Everything that CI runs, with a count at the end
-CI_CHECKS = model-test cases-check lookup-test xcheck signoff-function synth place layout-check signoff-early \
+CI_CHECKS = model-test cases-check lookup-test xcheck ordhold-probe signoff-function synth place layout-check signoff-early \
 	final eqcheck-final eqcheck-final-mutants scan-sim slvt-check sensor-timing floorplan-check
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
