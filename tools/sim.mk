@@ -45,6 +45,33 @@ bench: $(BENCH_OUT)/obj/bench
 	@python3 tests/bench/run_bench.py $(BENCH_OUT)/obj/bench --logs $(BENCH_OUT)/logs --timeout $(BENCH_TIMEOUT) \
 	  --run "$(RUN)" --extra "$(BENCH_ARGS)"
 
+# Lost-rate accounting of the match jobs: the bench with the accounting probes bound in
+ACCOUNT_OUT ?= build/account
+ACCOUNT_REPORT ?= $(ACCOUNT_OUT)/account.md
+ACCOUNT_FILES := tests/accounting/ldm_account.sv tests/accounting/ldm_account_bind.sv
+
+$(ACCOUNT_OUT)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(BENCH_SOURCES) $(ACCOUNT_FILES) design.json; echo "verilator $(VERILATOR_FLAGS)"; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(ACCOUNT_OUT)/obj/account: $(ACCOUNT_OUT)/inputs.sha
+	@echo "building the accounting bench in $(ACCOUNT_OUT)/obj"
+	@rm -rf $(ACCOUNT_OUT)/obj
+	@verilator $(VERILATOR_FLAGS) --Mdir $(ACCOUNT_OUT)/obj -o account $(BENCH_SOURCES) $(ACCOUNT_FILES) \
+	  > $(ACCOUNT_OUT)/build.log 2>&1 \
+	  || { grep -m 20 "%Error" $(ACCOUNT_OUT)/build.log; echo "accounting build failed, see $(ACCOUNT_OUT)/build.log"; exit 1; }
+
+account: $(ACCOUNT_OUT)/obj/account
+	@python3 tests/accounting/run_account.py $< --logs $(ACCOUNT_OUT)/logs --report $(ACCOUNT_REPORT)
+
+# Hide the lane queue from the claims and see the run stop on unclaimed held cycles
+account-selftest: $(ACCOUNT_OUT)/obj/account
+	@python3 tests/accounting/run_account.py $< --logs $(ACCOUNT_OUT)/selftest --blind lane_queue
+
+.PHONY: account account-selftest
+
 # Four-state reset check from an all-unknown start
 XCHECK_OUT ?= build/xcheck
 XCHECK_RTL ?= $(BENCH_RTL)
