@@ -716,43 +716,65 @@ sizes are per lane.
      - 32 entries
      - One per tag. A result waits in its bank, and the entry holds what the hit
        order needs to retire it in order.
-   * - Lane sample queue
-     - 8 samples
+   * - Lag window
+     - 177 cycles
      - A hit is held from its dispatch until the frontier passes it or the merger
-       takes its result. The lag to design for runs from a sample's last byte at
-       the port to its sure end at the merger, for a sample that starts on an idle
-       lane: 11 cycles of lookup, 2 of dispatch, 132 of reservation, 5 of compare
-       pipeline, 17 beats of backward window, 6 beats forward to
-       ``p + min_match`` and 4 cycles back to the lanes' drop, 177 cycles, or
-       about 200 with ``min_match`` 255. At 0.25 samples per cycle 50 samples
-       arrive in that time, and inside a long match that backlog stays as long as
-       the match streams. The 32 tags, the dispatch register and 2 x 8 lane places
-       hold 49. Twelve places per lane gained 0.8 bytes per cycle on the workload
-       and cost about 5,500 cells after synthesis.
+       takes its result. The lag runs from a sample's last byte at the port to its
+       sure end at the merger, for a sample that starts on an idle lane: 11 cycles
+       of lookup, 2 of dispatch, 132 of reservation, 5 of compare pipeline, 17
+       beats of backward window, 6 beats forward to ``p + min_match`` and 4 cycles
+       back to the lanes' drop. That is 177 cycles at ``min_match`` 64 and 189 at
+       255, in which 44 to 48 samples arrive at 1/64. A stream at 16 bytes per cycle
+       keeps its lag, so inside a long match that backlog stays as long as the
+       match streams, and nearly all of it is riders of one run in one lane.
+   * - Rider list
+     - 48 per lane
+     - The lag window's samples at ``min_match`` 255, since a run keeps its lane.
+       An entry is the distance of the rider's t from the t before it (10 bits,
+       1 to 1,023). At 1/64 a gap of more than 1,023 bytes inside a run comes once
+       in about 9 million samples, and such a sample is simply a full sample.
+   * - Lane sample queue
+     - 4 full samples
+     - The sample under work, the opened sample and two more new offsets or split
+       samples. The workload has at most three new offsets in any 200 cycles, and
+       the lane choice spreads them over both lanes. A full sample that finds no room
+       waits in the dispatch register, which costs rate and never the output.
    * - Lane queue entry
-     - 123 bits
-     - t (24), job (2), four reference positions (84), candidate mask (4), state
-       (valid, resolved, result kind, 4) and the rider flag with its run number
-       (5).
-       The beats of t and of its backward window are formed from t and the job's
-       first beat, which the lane keeps once per job, and the result (start, end,
-       reference start) overwrites the positions in place.
+     - 109 bits
+     - t (24), job (2), state (valid, resolved, result kind, 4), live mask (2), the
+       run's rider count (6) and a 71-bit payload. The payload holds the one or two
+       reference positions of the lane's candidates and their slots (46 bits), and
+       the result (start, end, reference start and winning slot) overwrites them in
+       place. The beats of t and of its backward window are formed from t and the
+       job's first beat, which the lane keeps once per job.
+   * - Mismatch queue
+     - 2 per lane
+     - Position (24) and an end flag. Riders resolve one per cycle, so the stream
+       waits only when two reports are newer than the rider at the head.
+   * - Read-word queue
+     - 3 words per lane
+     - A 4-line burst and the macro's read cycle, see *Reference reads*. Each of the
+       lane's two compare paths keeps a 128-bit register with the upper half of the
+       last word it used.
    * - Opening
      - One sample
      - The half of the line buffer that the sample under work leaves free holds
-       one opened sample, see *Reference reads*.
+       one opened sample, whose read-ahead grows to the whole half.
    * - Merger order FIFO
-     - 20 entries
-     - One entry per sample taken by a lane and not yet decided, 2 x 8, and one
-       for the dispatch register, plus the arrival register and the 2 cycles of
-       grant delay. Entries behind a kept sample leave at one per cycle.
+     - 22 entries
+     - One entry per full sample and one per group of riders that follow each other
+       in sample order in one lane. A group ends where a sample goes to the other
+       lane, so there are at most as many groups as full samples plus one per lane:
+       2 x 4 + 2 x 4 + 2, and 2 for the dispatch and arrival registers and 2 for the
+       cycles of grant delay. An entry has the end flag (1), job (2), lane (1),
+       split flag (1), p of its first sample (24) and the group's rider count (6),
+       35 bits. A rider's own position comes with its lane result.
    * - Lane read bursts
-     - 16 outstanding
-     - A stream keeps 33 lines, 9 bursts, in flight, and the opening adds up to 6
-       more. With 8, ``four_copies`` fell from 3.0 to 2.4 bytes per cycle. A burst
-       keeps its entry until its last beat returns, also when its sample is
-       dropped, and no burst is issued while all 16 are taken, so the list cannot
-       overflow.
+     - 17 outstanding
+     - A stream keeps 33 lines, 9 bursts, in flight, and the opening up to 8 more.
+       Two candidates in the whole buffer keep up to 17 as well. A burst keeps its
+       entry until its last beat returns, also when its sample is dropped, and no
+       burst is issued while all 17 are taken, so the list cannot overflow.
    * - Line buffer
      - 64 lines
      - Two halves of 32, see *Reference reads*. 4 KB in all, which is two
@@ -769,8 +791,8 @@ sizes are per lane.
      - 8 beats (lane), 6 (hit order)
      - A lane raises ``lane_hold`` when the newest match beat written to its
        history is 504 beats past the oldest beat it still has to read. Its sources
-       are the front of the sample under work, which a rider takes over, the
-       backward window start of its oldest waiting sample, whether that sample is
+       are the front of the sample under work, whose reports also resolve its
+       riders, so that riders need no history of their own, the backward window start of its oldest waiting sample, whether that sample is
        opened or not, and the sample offered to it in the dispatch register. A beat
        issued in cycle k is counted in cycle k + 2, its distance is registered in
        k + 3, ``lane_hold`` in k + 4 and the ingress hold in k + 5, so 4 more beats
