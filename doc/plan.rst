@@ -814,6 +814,135 @@ At the slowest allowed NoC (1,024 cycles) the history and the lane queues hold t
 ingress, so throughput falls, but the output does not change.
 
 
+Lane changes in release 1.1
+---------------------------
+
+Release 1.0 matches at 10.785 bytes per cycle on the workload, 5.71 on ``edits_1024``
+and 3.67 on ``four_copies``, against 16. Its lane is the one described above with
+these differences, which this release removes:
+
+* A compare beat reads its one or two 32-byte words straight from the macros. A fill
+  takes both macros, so a stream compares 4 beats in 5 cycles, 12.8 bytes per cycle,
+  and its lag grows by a fifth of every long match.
+* Every sample takes a full queue place of 123 bits, riders included, in an 8-place
+  queue. A rider takes over a stream only when it is the next sample and the stream's
+  own sample has finished at its stop.
+* An opening reads 24 lines per candidate and grows no further until its sample starts.
+* The hit order offers a sample to the lane of the last dispatch, or else to the lowest
+  lane with room, so one lane can take every new offset.
+* All candidates of a sample go to one lane, which compares them one a cycle, so four
+  candidates compare at 4 bytes per cycle.
+
+**Build order.** The changes are built one at a time, the one with the largest measured
+share of the lost rate first. The share is the match job's cycles with the ingress held,
+by cause, from an RTL simulation of the workload, and it is recorded in the run records
+before and after each change. Until that table exists the order below follows release
+1.0's evidence. The full-rate stream comes first, because a stream at 12.8 bytes per
+cycle adds about 270 cycles of lag over the workload's 17,000-byte match, which no
+number of places can hold, and because 416 of 1,529 compare reads in lane 0 waited for
+a fill. Riders come next, since inside a long match nearly every sample is one.
+
+**Cost.** Each item is costed before its RTL from release 1.0's cost of about 4.4
+cells per stored bit (127,052 cells after synthesis), and logic without storage from
+the size of a like unit. Negative figures are what pays for the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 14 14 22
+
+   * - Order
+     - Item (both lanes)
+     - Stored bits
+     - Cells
+     - Total after the step
+   * - 1
+     - Full-rate stream: read-word queue of 3 words and a 128-bit register per lane,
+       burst spacing counter
+     - +1,798
+     - +7,911
+     - 134,963
+   * - 2
+     - Lane queue from 8 entries of 123 bits to 4 of 109
+     - -1,096
+     - -4,822
+     -
+   * - 2
+     - Rider list, 48 entries of 10 bits per lane
+     - +960
+     - +4,224
+     -
+   * - 2
+     - Mismatch queue, 2 entries of 25 bits per lane
+     - +100
+     - +440
+     -
+   * - 2
+     - Merger order FIFO from 20 entries of 28 bits to 22 of 35, and a rider's
+       position in the merger's result register of each lane
+     - +258
+     - +1,135
+     - 135,940
+   * - 3
+     - Pending counts to the hit order, opening read-ahead that grows to the half,
+       a 17th burst entry per lane
+     - +44
+     - +300
+     - 136,240
+   * - 4
+     - Second 128-bit register, aligner and compare per lane (the last two about
+       1,500 cells each), the merger's hold of a split sample's first result and its
+       winner compare
+     - +329
+     - +4,648
+     -
+   * - 4
+     - Candidate state from four to two per lane (the compare's 142 bits per candidate,
+       and the fetch's read state and opening registers, about 250 bits per lane)
+     - -1,068
+     - -4,699
+     - 136,189
+
+The estimate is 136,189 cells, about 6,200 above the budget of about 130,000. Full
+queue places turned into rider entries pay for the riders, and the move to two
+candidates per lane pays for the split, but nothing yet pays for the full-rate stream.
+The rest must come from registers that serve no function in the lane, which has about
+13,400 cells against its estimate of 7,000, or from a smaller rider list (32 entries
+per lane save 1,408 cells, and the lag window at ``min_match`` 255 then spills into
+the tags). The synthesized count is compared with this table at each step.
+
+**Expected rates.** At 128-cycle reads, with all four changes built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Case
+     - Match rate
+     - What still limits it
+   * - ``workload``
+     - 15.5 to 16
+     - A stream in a 32-slot ring runs at 15.5 to 16 bytes per cycle, so over the
+       17,000-byte match the lag grows by up to 34 cycles, 8 samples, which the
+       rider list and the tags absorb. The eight new offsets are opened before
+       they start. The sampler's own waits on repeated windows remain.
+   * - ``edits_1024``
+     - about 16
+     - One run of 265 riders on one offset and one stream through all 16 edits. The
+       lag stays at that of the first sample (177 cycles, 44 samples), inside the
+       rider list. Above 132-cycle reads the ring sets the rate, about 2,048 / L.
+   * - ``four_copies``
+     - about 9.5
+     - Bound 15.5 from the lines. Each of its 4 matches starts one read latency
+       (about 150 cycles) after the one before it ends, because two candidates take
+       the whole buffer and nothing is opened beside them. The pair compares at 12.8
+       bytes per cycle with a 3-word queue, and a sample with four candidates takes
+       a full place in both lanes, so the ingress runs at most about 37 samples
+       (2,400 bytes) ahead of the frontier.
+
+These are derived figures, not measurements. The run records give the measured ones
+after each step.
+
+
 Progress and deadlock
 ---------------------
 
