@@ -1381,6 +1381,15 @@ Targets and measurement
    * - 16 bytes per cycle for insert and match at 1/64 sampling
      - The testbench's sustained workload, which prints the figures
        ``insert_bytes_per_cycle`` and ``match_bytes_per_cycle``
+   * - Match rate of 16 bytes per cycle on ``edits_1024``, and 15.5, the
+       line-buffer bound of *Reference reads*, on ``four_copies``
+     - The testbench's figure for each case's match job, with reads answered after
+       128 cycles
+   * - Lost rate by cause
+     - Lost-cycle accounting of the workload's match job in an RTL simulation: the
+       cycles with the ingress held, by cause (history guard, lane queue, rider
+       list, tags, order, sampler), in the run records before and after each lane
+       change
    * - SLVT at most 25% of cells
      - Own script on the final netlist
    * - Idle standard-cell power at most 15% of full load
@@ -1475,3 +1484,9 @@ for its sample under work (see *Reference reads*). After the lane and ingress re
 insert rate is 16.000 and the match rate 10.8, which is still an open item, and the netlist
 is above the revision's budget of about 115,000 cells, mostly in the eight-entry lane queues
 (about 540 cells an entry with the register names kept).
+
+Release 1.0 has 127,052 cells after synthesis in its release run. Release 1.1 keeps the
+count within about 130,000, so that one sign-off run still completes on the build machine.
+Its 540 cells for a 123-bit queue entry give the cost of about 4.4 cells per stored bit from
+which every item of the release is costed before its RTL, in *Lane changes in release 1.1*.
+The synthesized count of each step is added to the table above.
