@@ -376,3 +376,104 @@ say why, and name the assertion that would catch it.
      - The text and table were corrected from the RTL. The lookup bench forces the
        sample flags of its worst beat at the hash output.
      - Lookup-latency unit bench (11 cycles).
+
+Review of release 1.1
+---------------------
+
+Release 1.1 bounds the samples that the block stores and raises the lane's match rate.
+Its plan was reviewed against the budgets, the limits and the mode changes before any
+RTL, with the requirements, the whole plan and the block's specification in hand.
+
+The release plan
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``min_match`` 64, target equal to the reference but single-byte edits at 1,000
+       and 1,300, and single-candidate samples on offset 0 at window starts 900,
+       1,100, 1,150 and 1,400. The function rules accept [645, 1,000) and
+       [1,001, 1,300), discard the third and accept [1,301, ...). A run that keeps
+       only its first and newest window starts has neither the second start nor the
+       first mismatch, so it loses the 299-byte match. Each member still needs its
+       own decision in the merger.
+     - Serious
+     - Every rider keeps its own window start in the lane's rider list, as a 10-bit
+       distance from the start before it. The stream reports every position where it
+       fails on its offset, and each rider is resolved from the reports on either side
+       of it. The rider list (48), the lane queue (4), the merger order FIFO (22) and
+       the tags (32) are sized together from the lag window of 177 to 189 cycles.
+     - Cases ``ride_along_edits``, ``rider_chain`` and ``edits_1024`` against the
+       model. A case with riders on both sides of several mismatches inside one lag
+       window is still to be written.
+   * - T2
+     - A stream at 16 bytes per cycle keeps about 33 lines in flight. A catch-up
+       compare at 32 bytes per cycle needs 66, more than a lane's 64, and the lines
+       that land after a hold were issued at the old rate, so it gains nothing for a
+       read latency.
+     - Serious
+     - No catch-up path. Lost frontier cycles must be prevented, and the lane changes
+       are ordered by the measured share of each cause of lost rate.
+     - The architecture plan, section *Reference reads*. The lost-cycle accounting
+       of the workload in the run records.
+   * - T3
+     - A lane has 8 word accesses in 4 cycles and a 16-byte stream uses 4. An opening
+       of 24 lines on consecutive addresses returns on consecutive cycles while the
+       other lane is quiet, 48 word writes, and a read-word queue of one burst leaves
+       the stream stalled for about 20 cycles of each opening.
+     - Serious
+     - ``m_axi_rready`` stays high, and a lane paces its fills at read issue. While a
+       sample is under work, any two of the lane's bursts are issued at least 6 cycles
+       apart, so every 4-cycle fill is followed by 2 free cycles. The read-word queue
+       holds 3 words, the 5 beats of one burst and the macro's read cycle.
+     - The access budget in the architecture plan, section *Reference reads*. A case with an opening issued while a stream
+       runs and the other lane idles is still to be written. The lane asserts that no
+       compare beat waits while the word it needs is in the queue.
+   * - T4
+     - 127,052 cells leave 2,948 under the budget of about 130,000. At release 1.0's
+       4.4 cells per stored bit, the stream's registers alone take more than that.
+     - Serious
+     - No catch-up path. Every item is costed from the cost per stored bit before its
+       RTL, and the architecture plan names what pays for it: full queue places turned into rider
+       entries, and candidate state for two candidates per lane instead of four. The
+       estimate is 136,189 cells, about 6,200 over the budget. Open.
+     - Synthesized count of each step in the run records, against the cost table of
+       the architecture plan, section *Lane changes in release 1.1*.
+   * - T5
+     - The free half of the line buffer held about 5 backward and 26 forward lines,
+       104 cycles of stream, while the reads issued at the sample's start return
+       about 132 cycles later, a stall of 28 cycles for each opened sample. The lane of
+       the last dispatch also took every new offset while the other lane idled.
+     - Moderate
+     - An opened sample's read-ahead goes on growing until it fills the half (31 or 32
+       lines, 124 to 128 cycles of compare). A full sample goes to the lane with fewer
+       pending samples.
+     - Case ``opening_slots``, and the workload's lost-cycle accounting.
+   * - T6
+     - Four copies split two per lane. A compare that takes one candidate a cycle
+       moves each lane one beat every 2 cycles, half of the line buffer's bound.
+     - Moderate
+     - A lane compares its two candidates in one cycle against one target read. The
+       bound is 15.5 bytes per cycle from the lines. With the shared 3-word queue the
+       pair compares at 12.8, so the case stays below its bound.
+     - Cases ``four_copies`` against the bound and ``split_candidates``.
+   * - T7
+     - With a sample's candidates split over both lanes the sample takes a place in
+       each, and a fixed spacing between kept hits that fits 8 places per lane needs
+       about 54 bytes between hits. That drops nearly half of the ordinary hits at
+       ``rate_log`` 6.
+     - Moderate
+     - Kept hits are counted over a sliding window of positions. A hit is kept only
+       while fewer than K hits were kept in the job's previous W positions, with W from
+       the sure-end window and K from the places per lane. No ordinary data reaches K.
+     - New cases with densely sampled data in reference and target (a run of the
+       bytes 00 07 hex, and of "bh" with two spaces) at ``rate_log`` 6 and
+       ``min_match`` 255, at NoC latency 128 and 1,024. The workload's output is
+       unchanged by the rule.
