@@ -453,8 +453,8 @@ The release plan
        the last dispatch also took every new offset while the other lane idled.
      - Moderate
      - An opened sample's read-ahead goes on growing until it fills the half (31 or 32
-       lines, 124 to 128 cycles of compare). A full sample goes to the lane with fewer
-       pending samples.
+       lines, 124 to 128 cycles of compare), so it waits at most about 8 cycles for
+       its first new line. A full sample goes to the lane with fewer pending samples.
      - Case ``opening_slots``, and the workload's lost-cycle accounting.
    * - T6
      - Four copies split two per lane. A compare that takes one candidate a cycle

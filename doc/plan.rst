@@ -587,12 +587,12 @@ opening's, are issued at least 6 cycles apart. Every 4-cycle fill is then follow
 free cycles, in which the queue reads the 3 words that the 6 beats of the period use, so
 it is full again when the next burst lands. The stream takes one burst in 16 cycles, so
 openings get up to 1.7 bursts in 16 cycles, about 0.4 lines per cycle of the 0.5 that
-the budget leaves. An opening that is
-not paced (up to 24 lines on consecutive cycles while the other lane is quiet) would
-take 48 word accesses and stall the stream for about 20 cycles. The read port or the
-NoC can still bring two bursts of a lane closer together than they were issued. The
-compare then waits for a word, and those cycles are counted as fill waits. The lane
-asserts that no compare beat waits while the word it needs is in the queue.
+the budget leaves. An opening that is not paced (up to 24 lines on consecutive cycles
+while the other lane is quiet) would take 48 word accesses and stall the stream for
+about 20 cycles. The read port or the NoC can still bring two bursts of a lane closer
+together than they were issued. The compare then waits for a word, and those cycles are
+counted as fill waits. The lane asserts that no compare beat waits while the word it
+needs is in the queue.
 
 **Openings.** While a sample with one candidate streams, the lane opens the first
 waiting full sample (see *Ride-along*) that has one candidate. It reads that
@@ -600,8 +600,10 @@ sample's backward window and forward lines into the free half, paced as above, a
 the read-ahead goes on growing, by one line for each line that lands, until it fills
 the half. When the opened sample starts, it takes over the half with its lines and
 outstanding reads, and the half of the finished sample serves the next opening. Its
-31 or 32 landed lines cover 124 to 128 cycles of compare, about the 132 cycles that
-its first new reads take, so it starts without running dry. Samples that start
+31 or 32 landed lines cover 124 to 128 cycles of compare, and the first reads that it
+issues as those lines leave for the queue land about 132 cycles after its start. It
+therefore waits at most about 8 cycles once, where a read-ahead of 24 lines waited 28.
+Samples that start
 before the opened one use the half of the sample under work and leave the opening
 alone. An opening is cancelled when its sample is dropped, and the beats of its
 outstanding reads are discarded. The cancel marks every outstanding burst of that half
@@ -625,9 +627,10 @@ it:
 * its backward part is ``b = min(255, t - m1 - 1, t, r)``, since every byte between m1
   and t matched on the offset.
 
-The stream's own backward compare reports the mismatch that ends its backward part, so
-m1 exists for every rider, because a rider's t lies after the full sample's t. A rider
-whose t lies below the frontier is dropped. Riders are resolved one per cycle in order,
+The stream's own backward compare reports the failure that ends its backward part.
+Where no report lies below a rider's t, the stream's backward part reached 255 bytes
+before a smaller t, so b is ``min(255, t, r)``. A rider whose position lies below the
+frontier is dropped. Riders are resolved one per cycle in order,
 and each rider's result goes to the merger with its own position, exactly as the
 function rules give it. The stream goes on past a report while the next sample in
 the lane is one of its riders. It ends at a report when no rider of its run waits, or
@@ -638,11 +641,12 @@ becomes the head of a new run and reads its own lines.
 **Lane choice.** A rider goes to the lane of its run. A full sample goes to the lane
 with fewer pending samples (full samples and riders not yet resolved), and to the lane
 of the last dispatch on a tie. Each lane gives the hit order its count through a
-register. A sample is never offered to a lane without room.
+register. A sample is never offered to a lane without room, and a sample split over
+both lanes (below) leaves the dispatch register once both lanes have taken it.
 
-**Candidates over both lanes.** A sample with three or four candidates is split: its
-two lowest slots go to the lane with fewer pending samples and the rest to the other
-lane. It takes a full entry in both lanes and one merger order entry. The merger takes
+**Candidates over both lanes.** A sample with three or four candidates is split: the
+candidates of its two lowest live slots go to the lane with fewer pending samples and
+the rest to the other lane. It takes a full entry in both lanes and one merger order entry. The merger takes
 one result from each lane for it and keeps the winner by the function rules (largest
 ``t + f``, then largest b, then lowest slot), so each result carries its slot. A lane
 compares its two candidates in one cycle against one target read, with an aligner,
