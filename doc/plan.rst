@@ -42,13 +42,13 @@ leave and return on the north edge.
    lowest lane with room, so that runs on one offset stay in one lane. It also holds
    the ingress while the oldest sample not yet taken by a lane is about to lose its
    backward window from the lanes' target history (``ord_hold``).
-6. A lane queues up to 8 samples and works on one of them at a time, in order. While
-   it works on one, it reads ahead the opening lines of a later sample into the half
-   of its line buffer that the sample under work leaves free. A sample with a single
-   candidate on the offset of the sample before it reads nothing and rides on that
-   sample's stream. Every candidate is extended backward and forward against the
-   lane's target history, and the lane reports the sample's winner, or that it had
-   none.
+6. A lane queues up to 4 full samples and works on one of them at a time, in order.
+   While it works on one, it reads ahead the opening lines of a later sample into the
+   half of its line buffer that the sample under work leaves free. A sample with a
+   single candidate on the offset of the sample before it reads nothing. It is kept in
+   the lane's rider list and resolved from the failures that the stream of its offset
+   reports. Every candidate is extended backward and forward against the lane's target
+   history, and the lane reports the sample's winner, or that it had none.
 7. The merger decides the samples in order, merges the accepted matches with the
    short-window records and sends one sequence per beat. It also sends the lanes a
    frontier, and a lane drops any of its samples whose position lies before it. When
@@ -188,8 +188,9 @@ Units
      - 12,000
    * - Match lane (x2)
      - ``ldm_lane``
-     - Eight-entry sample queue, opening reads, line fetch, line buffer, target
-       history, backward and forward extension with ride-along, sure end, lane hold
+     - Sample queue and rider list, opening reads, line fetch, line buffer, read-word
+       queue, target history, backward and forward extension of up to two candidates
+       a cycle, ride-along, sure end, lane hold
      - 2 x 13,500
    * - Read master
      - ``ldm_axi_read``
