@@ -624,8 +624,8 @@ or an error line) into a 2-entry mismatch queue. The rider at the head of the li
 is resolved from the last report m1 below its t and the first report m2 at or after
 it:
 
-* its forward part ends at m2, so ``f = m2 - t``;
-* its backward part is ``b = min(255, t - m1 - 1, t, r)``, since every byte between m1
+* Its forward part ends at m2, so ``f = m2 - t``.
+* Its backward part is ``b = min(255, t - m1 - 1, t, r)``, since every byte between m1
   and t matched on the offset.
 
 The stream's own backward compare reports the failure that ends its backward part.
@@ -655,8 +655,8 @@ a compare and a 128-bit register of the previous word for each, and one shared
 read-word queue. Both candidates stream in the whole buffer, so the bound of one lane,
 and of the case ``four_copies``, is set by the lines:
 
-* lines: 32 slots per candidate give 32 x 64 / 132 = 15.5 bytes per cycle;
-* accesses: at 15.5 bytes per cycle the two candidates take 2 x 1.94 word reads and
+* Lines. 32 slots per candidate give 32 x 64 / 132 = 15.5 bytes per cycle.
+* Accesses. At 15.5 bytes per cycle the two candidates take 2 x 1.94 word reads and
   2 x 1.94 word writes in 4 cycles, 7.75 of 8, so nothing is left for an opening.
 
 The shared queue of 3 words covers only half of a burst for two candidates, so the pair
@@ -673,11 +673,11 @@ cycle is recovered only over a literal gap, so the lane must not lose it.
 
 **Limits.** With these rules a lane loses rate where:
 
-* a burst lands closer than its issue spacing and the compare waits for a word;
-* a stream's ring of 32 slots holds it below 16 bytes per cycle, by up to 0.5;
-* a new offset starts without an opening, which costs one read latency (a sample with
-  two candidates, or a full sample that arrives while the opening is taken);
-* two candidates in a lane compare at 12.8 bytes per cycle.
+* A burst lands closer than its issue spacing, and the compare waits for a word.
+* A stream's ring of 32 slots holds it up to 0.5 bytes per cycle below 16.
+* A new offset starts without an opening and waits one read latency. That is a sample
+  with two candidates, or a full sample that arrives while the opening is taken.
+* Two candidates in a lane compare at 12.8 bytes per cycle.
 
 
 Queue and buffer sizes
@@ -769,9 +769,9 @@ sizes are per lane.
      - 22 entries
      - One entry per full sample and one per group of riders that follow each other
        in sample order in one lane. A group ends where a sample goes to the other
-       lane, so there are at most as many groups as full samples plus one per lane:
-       2 x 4 + 2 x 4 + 2, and 2 for the dispatch and arrival registers and 2 for the
-       cycles of grant delay. An entry has the end flag (1), job (2), lane (1),
+       lane, so there are at most as many groups as full samples plus one per lane.
+       That gives 8 full samples and 10 groups, and 4 more for the dispatch and
+       arrival registers and the 2 cycles of grant delay. An entry has the end flag (1), job (2), lane (1),
        split flag (1), p of its first sample (24) and the group's rider count (6),
        35 bits. A rider's own position comes with its lane result.
    * - Lane read bursts
@@ -828,7 +828,7 @@ these differences, which this release removes:
 
 * A compare beat reads its one or two 32-byte words straight from the macros. A fill
   takes both macros, so a stream compares 4 beats in 5 cycles, 12.8 bytes per cycle,
-  and its lag grows by a fifth of every long match.
+  and its lag grows through every long match.
 * Every sample takes a full queue place of 123 bits, riders included, in an 8-place
   queue. A rider takes over a stream only when it is the next sample and the stream's
   own sample has finished at its stop.
