@@ -911,7 +911,7 @@ The estimate is 136,189 cells, about 6,200 above the budget of about 130,000. Fu
 queue places turned into rider entries pay for the riders, and the move to two
 candidates per lane pays for the split, but nothing yet pays for the full-rate stream.
 The rest must come from registers that serve no function in the lane, which has about
-13,400 cells against its estimate of 7,000, or from a smaller rider list (32 entries
+13,400 cells, nearly twice the first plan's 7,000, or from a smaller rider list (32 entries
 per lane save 1,408 cells, and the lag window at ``min_match`` 255 then spills into
 the tags). The synthesized count is compared with this table at each step.
 
