@@ -408,7 +408,7 @@ The release plan
      - Every rider keeps its own window start in the lane's rider list, as a 10-bit
        distance from the start before it. The stream reports every position where it
        fails on its offset, and each rider is resolved from the reports on either side
-       of it. The rider list (48), the lane queue (4), the merger order FIFO (22) and
+       of it. The rider list (48), the lane queue (8), the merger order FIFO (22) and
        the tags (32) are sized together from the lag window of 177 to 189 cycles.
      - Cases ``ride_along_edits``, ``rider_chain`` and ``edits_1024`` against the
        model. A case with riders on both sides of several mismatches inside one lag
@@ -441,9 +441,10 @@ The release plan
        4.4 cells per stored bit, the stream's registers alone take more than that.
      - Serious
      - No catch-up path. Every item is costed from the cost per stored bit before its
-       RTL, and the architecture plan names what pays for it: full queue places turned into rider
-       entries, and candidate state for two candidates per lane instead of four. The
-       estimate is 136,189 cells, about 6,200 over the budget. Open.
+       RTL, and the architecture plan names what pays for it. Candidate state for two
+       candidates per lane instead of four pays for the split. Full queue places cannot
+       be turned into rider entries, because the kept-hit rule needs 8 in each lane.
+       The estimate is 140,025 cells, about 10,000 over the budget. Open.
      - Synthesized count of each step in the run records, against the cost table of
        the architecture plan, section *Lane changes in release 1.1*.
    * - T5

@@ -42,7 +42,7 @@ leave and return on the north edge.
    lowest lane with room, so that runs on one offset stay in one lane. It also holds
    the ingress while the oldest sample not yet taken by a lane is about to lose its
    backward window from the lanes' target history (``ord_hold``).
-6. A lane queues up to 4 full samples and works on one of them at a time, in order.
+6. A lane queues up to 8 full samples and works on one of them at a time, in order.
    While it works on one, it reads ahead the opening lines of a later sample into the
    half of its line buffer that the sample under work leaves free. A sample with a
    single candidate on the offset of the sample before it reads nothing. It is kept in
@@ -739,19 +739,21 @@ sizes are per lane.
        1 to 1,023). At 1/64 a gap of more than 1,023 bytes inside a run comes once
        in about 9 million samples, and such a sample is simply a full sample.
    * - Lane sample queue
-     - 4 full samples
-     - The sample under work, the opened sample and two more new offsets or split
-       samples. The workload has at most three new offsets in any 200 cycles, and
-       the lane choice spreads them over both lanes. A full sample that finds no room
-       waits in the dispatch register, which costs rate and never the output.
+     - 8 full samples
+     - The kept-hit rule of *Function rules* lets at most 8 kept hits into the window
+       that the oldest sample needs for its sure end, and any of them can be a full
+       sample split over both lanes, so each lane must hold 8. Rate alone would need
+       fewer: the workload has at most three new offsets in any 200 cycles.
    * - Lane queue entry
      - 109 bits
      - t (24), job (2), state (valid, resolved, result kind, 4), live mask (2), the
        run's rider count (6) and a 71-bit payload. The payload holds the one or two
        reference positions of the lane's candidates and their slots (46 bits), and
        the result (start, end, reference start and winning slot) overwrites them in
-       place. The beats of t and of its backward window are formed from t and the
-       job's first beat, which the lane keeps once per job.
+       place. Until samples are split over both lanes, the payload holds four
+       positions and the entry has 124 bits. The beats of t and of its backward
+       window are formed from t and the job's first beat, which the lane keeps once
+       per job.
    * - Mismatch queue
      - 2 per lane
      - Position (24) and an end flag. Riders resolve one per cycle, so the stream
@@ -769,9 +771,11 @@ sizes are per lane.
      - 22 entries
      - One entry per full sample and one per group of riders that follow each other
        in sample order in one lane. A group ends where a sample goes to the other
-       lane, so there are at most as many groups as full samples plus one per lane.
-       That gives 8 full samples and 10 groups, and 4 more for the dispatch and
-       arrival registers and the 2 cycles of grant delay. An entry has the end flag (1), job (2), lane (1),
+       lane. Progress needs an entry for each of the at most 8 kept hits in the
+       oldest sample's window, and 4 for the dispatch and arrival registers and the
+       2 cycles of grant delay. Beyond those 12, the entries serve rate. Ordinary data
+       holds a few full samples and groups in the lag window, and a full FIFO only
+       makes the hit order wait for a grant. An entry has the end flag (1), job (2), lane (1),
        split flag (1), p of its first sample (24) and the group's rider count (6),
        35 bits. A rider's own position comes with its lane result.
    * - Lane read bursts
@@ -840,12 +844,40 @@ these differences, which this release removes:
 
 **Build order.** The changes are built one at a time, the one with the largest measured
 share of the lost rate first. The share is the match job's cycles with the ingress held,
-by cause, from an RTL simulation of the workload, and it is recorded in the run records
-before and after each change. Until that table exists the order below follows release
-1.0's evidence. The full-rate stream comes first, because a stream at 12.8 bytes per
-cycle adds about 270 cycles of lag over the workload's 17,000-byte match, which no
-number of places can hold, and because 416 of 1,529 compare reads in lane 0 waited for
-a fill. Riders come next, since inside a long match nearly every sample is one.
+by cause, from an RTL simulation, and it is recorded in the run records before and after
+each change. On release 1.0 at 128-cycle reads nearly the whole loss is the lane queue:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - Match job
+     - Lost
+     - Lane queue
+     - History guard
+     - Lane cycles behind it
+   * - ``workload``
+     - 5.22
+     - 5.01
+     - 0.19
+     - Lane 1 waits 1,734 cycles for first lines, lane 0 439 for fills
+   * - ``edits_1024``
+     - 10.29
+     - 10.17
+     - 0
+     - 1,552 and 1,525 cycles waiting for first lines
+   * - ``four_copies``
+     - 12.33
+     - 12.27
+     - 0
+     - Two or more live candidates in 2,209 and 2,044 cycles
+
+Losses are in bytes per cycle. The hit order's oldest hit finds no lane place, because
+the riders of a long match fill lane 0's 8 places and the rest go to lane 1, where each
+one waits a read latency for its own lines. Compact riders therefore come first, then
+the full-rate stream, whose 12.8 bytes per cycle add about 270 cycles of lag over the
+workload's 17,000-byte match, then openings and the lane choice, and last the split
+candidates.
 
 **Cost.** Each item is costed before its RTL from release 1.0's cost of about 4.4
 cells per stored bit (127,052 cells after synthesis), and logic without storage from
@@ -861,38 +893,39 @@ the size of a like unit. Negative figures are what pays for the release.
      - Cells
      - Total after the step
    * - 1
-     - Full-rate stream: read-word queue of 3 words and a 128-bit register per lane,
-       burst spacing counter
-     - +1,798
-     - +7,911
-     - 134,963
-   * - 2
-     - Lane queue from 8 entries of 123 bits to 4 of 109
-     - -1,096
-     - -4,822
-     -
-   * - 2
      - Rider list, 48 entries of 10 bits per lane
      - +960
      - +4,224
      -
-   * - 2
+   * - 1
      - Mismatch queue, 2 entries of 25 bits per lane
      - +100
      - +440
      -
-   * - 2
+   * - 1
+     - Lane queue entry from 123 to 124 bits (a rider count in place of the rider flag
+       and run number), 8 per lane
+     - +16
+     - +70
+     -
+   * - 1
      - Merger order FIFO from 20 entries of 28 bits to 22 of 35, and a rider's
        position in the merger's result register of each lane
      - +258
      - +1,135
-     - 135,940
+     - 132,921
+   * - 2
+     - Full-rate stream: read-word queue of 3 words and a 128-bit register per lane,
+       burst spacing counter
+     - +1,798
+     - +7,911
+     - 140,832
    * - 3
      - Pending counts to the hit order, opening read-ahead that grows to the half,
        a 17th burst entry per lane
      - +44
      - +300
-     - 136,240
+     - 141,132
    * - 4
      - Second 128-bit register, aligner and compare per lane (the last two about
        1,500 cells each), the merger's hold of a split sample's first result and its
@@ -905,15 +938,28 @@ the size of a like unit. Negative figures are what pays for the release.
        and the fetch's read state and opening registers, about 250 bits per lane)
      - -1,068
      - -4,699
-     - 136,189
+     -
+   * - 4
+     - Lane queue entry from 124 to 109 bits (two positions instead of four)
+     - -240
+     - -1,056
+     - 140,025
 
-The estimate is 136,189 cells, about 6,200 above the budget of about 130,000. Full
-queue places turned into rider entries pay for the riders, and the move to two
-candidates per lane pays for the split, but nothing yet pays for the full-rate stream.
-The rest must come from registers that serve no function in the lane, which has about
-13,400 cells, nearly twice the first plan's 7,000, or from a smaller rider list (32 entries
-per lane save 1,408 cells, and the lag window at ``min_match`` 255 then spills into
-the tags). The synthesized count is compared with this table at each step.
+The estimate is 140,025 cells, about 10,000 above the budget of about 130,000. The
+plan was to pay for the riders by turning full queue places into rider entries, but the
+kept-hit rule needs 8 full places in each lane, so that saving is not available. The
+move to two candidates per lane pays for the split. The remainder must come from the
+following:
+
+* Registers that serve no function in the lane, which has about 13,400 cells, nearly
+  twice the first plan's 7,000.
+* One rider list of 48 entries shared by both lanes in sample order, instead of one
+  per lane, since the lag window holds 48 samples for both lanes together. It saves
+  about 1,900 cells.
+* A read-word queue of 2 words, with a wait of one cycle in some bursts. It saves
+  2,253 cells.
+
+The synthesized count is compared with this table at each step.
 
 **Expected rates.** At 128-cycle reads, with all four changes built:
 
@@ -936,13 +982,13 @@ the tags). The synthesized count is compared with this table at each step.
        lag stays at that of the first sample (177 cycles, 44 samples), inside the
        rider list. Above 132-cycle reads the ring sets the rate, about 2,048 / L.
    * - ``four_copies``
-     - about 9.5
+     - about 10
      - Bound 15.5 from the lines. Each of its 4 matches starts one read latency
        (about 150 cycles) after the one before it ends, because two candidates take
        the whole buffer and nothing is opened beside them. The pair compares at 12.8
        bytes per cycle with a 3-word queue, and a sample with four candidates takes
-       a full place in both lanes, so the ingress runs at most about 37 samples
-       (2,400 bytes) ahead of the frontier.
+       a full place in both lanes, so the ingress runs at most about 41 samples
+       (2,600 bytes) ahead of the frontier.
 
 These are derived figures, not measurements. The run records give the measured ones
 after each step.
