@@ -16,6 +16,7 @@ module ldm_bucket_table
   input  logic [7:0][TAG_W-1:0]         req_tag,
   input  logic [7:0][1:0]               req_job,
   output logic [BANKS-1:0]              tbl_room,
+  input  logic [7:0]                    cfg_min_match,
 
   // job ends and scan progress
   input  logic                          smp_end_valid,
@@ -373,6 +374,7 @@ module ldm_bucket_table
     .req_beat        (req_beat),
     .req_tag         (req_tag),
     .req_job         (req_job),
+    .cfg_min_match   (cfg_min_match),
     .smp_end_valid   (smp_end_valid),
     .smp_end_tag     (smp_end_tag),
     .smp_end_len     (smp_end_len),

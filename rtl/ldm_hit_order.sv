@@ -14,6 +14,7 @@ module ldm_hit_order
   input  logic [7:0][BEAT_W-1:0]                  req_beat,
   input  logic [7:0][TAG_W-1:0]                   req_tag,
   input  logic [7:0][1:0]                         req_job,
+  input  logic [7:0]                              cfg_min_match,
 
   // job ends and scan progress
   input  logic                                    smp_end_valid,
@@ -121,6 +122,13 @@ module ldm_hit_order
   logic [SLOTS-1:0]                         answer_mask_q;
   logic [SLOTS-1:0][REF_W-1:0]              answer_ref_q;
   logic [LANES-1:0]                         lane_free;
+
+  logic [7:0]                               min_match_q;
+  logic [KEPT_HITS-1:0]                     kept_valid_q;
+  logic [KEPT_HITS-2:0][POS_W-1:0]          kept_t_q;
+  logic [POS_W:0]                           kept_limit_q;
+  logic                                     keep_q;
+  logic                                     keep_known_q;
 
   logic [LANES-1:0]                         lane_pick;
   logic [1:0]                               lane_index;
@@ -375,16 +383,55 @@ module ldm_hit_order
     answer_ref_q <= refs;
   end
 
+  // limit the kept hits of a window
+  // The oldest of the job's last KEPT_HITS kept hits is held as the first window start that no
+  // longer counts it, so that its sum is formed from registers and only one compare reads the
+  // head. min_match does not change while a match job is in flight.
+  always_ff @(posedge clk) begin
+    min_match_q <= cfg_min_match;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept_valid_q <= '0;
+    end else if (step_end) begin
+      kept_valid_q <= '0;
+    end else if (move_load) begin
+      kept_valid_q <= {kept_valid_q[KEPT_HITS-2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move_load) begin
+      kept_t_q <= {kept_t_q[KEPT_HITS-3:0], head_t};
+      kept_limit_q <= (POS_W+1)'(kept_t_q[KEPT_HITS-2]) + (POS_W+1)'(min_match_q);
+    end
+  end
+
+  // decide one cycle ahead of the retire
+  // The compare is registered, so it holds for the head only when the head and the list did not
+  // change in the cycle before. A hit therefore waits one cycle at a new head, which the second
+  // answer for its tag covers. A miss does not wait.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      keep_known_q <= 1'b0;
+    end else begin
+      keep_known_q <= head_busy && !retire;
+    end
+    keep_q <= !kept_valid_q[KEPT_HITS-1] || (POS_W+1)'(head_t) >= kept_limit_q;
+  end
+
   // step through the entries in tag order
-  // A job end needs no bank and retires at once.
+  // A job end needs no bank and retires at once. A hit beyond the window's limit retires as
+  // a miss.
   assign answer = asked_q[3] == head_q && head_busy && !head_end;
   assign found = answer && answer_own_q;
   assign found_hit = answer_hit_q;
   assign dsp_free = !(|dsp_valid_q) || |(dsp_valid_q & dsp_ready);
   assign ord_free = !ord_valid_q || ord_ready;
   assign step_end = head_busy && head_end && ord_free;
-  assign drop_miss = found && !found_hit;
-  assign move_load = found && found_hit && dsp_free && ord_free && |lane_free;
+  assign drop_miss = found && (!found_hit || (keep_known_q && !keep_q));
+  assign move_load = found && found_hit && keep_known_q && keep_q && dsp_free && ord_free && |lane_free;
   assign retire = step_end || drop_miss || move_load;
   assign restart = asked_q[3] == head_q && again_q[3] && !retire;
 

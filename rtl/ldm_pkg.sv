@@ -8,6 +8,9 @@ package ldm_pkg;
   localparam int SLOTS = 4;
   localparam int LANE_QUEUE = 8;
 
+  // kept hits of a match job in any min_match consecutive positions
+  localparam int KEPT_HITS = 8;
+
   // field widths
   localparam int POS_W = 24;
   localparam int REF_W = 21;

@@ -316,6 +316,7 @@ module ldm_top
     .req_tag,
     .req_job,
     .tbl_room,
+    .cfg_min_match,
     .smp_end_valid,
     .smp_end_tag,
     .smp_end_len,
