@@ -202,6 +202,7 @@ module lookup_tb;
     .req_tag          (req_tag),
     .req_job          (req_job),
     .tbl_room         (tbl_room),
+    .cfg_min_match    (cfg_min_match),
     .smp_end_valid    (smp_end_valid),
     .smp_end_tag      (smp_end_tag),
     .smp_end_len      (smp_end_len),
@@ -347,6 +348,10 @@ module lookup_tb;
   end
 
   // Check the candidates handed to the lanes
+  // The 16 hits lie within one kept-hit window (min_match is at least 32), so only the first
+  // KEPT_HITS of them (window starts 1 to KEPT_HITS) are kept and the others retire as misses.
+  localparam int KEPT = (SAMPLES < KEPT_HITS) ? SAMPLES : KEPT_HITS;
+
   int dispatched = 0;
   int wrong = 0;
 
@@ -358,6 +363,10 @@ module lookup_tb;
       if (!dsp_mask[0] || int'(dsp_ref[0]) != t) begin
         wrong++;
         $display("lookup: sample t=%0d got slot 0 ref %0d, mask %b", t, dsp_ref[0], dsp_mask);
+      end
+      if (t < 1 || t > KEPT) begin
+        wrong++;
+        $display("lookup: sample t=%0d dispatched beyond the first %0d kept hits", t, KEPT);
       end
     end
   end
@@ -403,10 +412,9 @@ module lookup_tb;
       if (!hit[s])
         failures++;
     end
-    if (dispatched != SAMPLES || wrong != 0 || misplaced != 0) begin
-      $display("lookup: %0d candidates dispatched, %0d wrong", dispatched, wrong);
+    $display("lookup: %0d candidates dispatched of %0d kept hits, %0d wrong", dispatched, KEPT, wrong);
+    if (dispatched != KEPT || wrong != 0 || misplaced != 0)
       failures++;
-    end
     $display("lookup: worst latency %0d cycles, limit %0d", worst, LIMIT);
     if (worst > LIMIT)
       failures++;
