@@ -620,4 +620,37 @@ module ldm_hit_order
   assign idle = !head_busy && !take_q && !(|dsp_valid_q) && !ord_valid_q
               && !source_load_q && !guard_valid_q && !hold_q;
 
+  // check that the kept hits of a window fit the places of one lane
+  // The lane pick can send every kept hit of a window to one lane. A window with more of them
+  // than a lane has places can leave a kept hit without a place, and the misses behind it with
+  // their tags, while the oldest sample still waits for bytes that the held ingress would bring.
+  // The check keeps its own list of kept window starts, independent of KEPT_HITS, and runs in
+  // simulation only. The flag arms it at the first edge in reset.
+  bit                               checking;
+  logic [LANE_QUEUE-1:0]            check_valid_q;
+  logic [LANE_QUEUE-1:0][POS_W-1:0] check_t_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || step_end) begin
+      check_valid_q <= '0;
+    end else if (move_load) begin
+      check_valid_q <= {check_valid_q[LANE_QUEUE-2:0], 1'b1};
+      check_t_q <= {check_t_q[LANE_QUEUE-2:0], head_t};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !rst && move_load && check_valid_q[LANE_QUEUE-1]) begin
+      assert (int'(head_t) - int'(check_t_q[LANE_QUEUE-1]) >= int'(cfg_min_match))
+        else $error("kept hit t=%0d of job %0d makes %0d kept hits within %0d positions, more than the %0d places of a lane",
+                    head_t, head_job, LANE_QUEUE + 1, cfg_min_match, LANE_QUEUE);
+    end
+  end
+
 endmodule
