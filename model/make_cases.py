@@ -1695,6 +1695,104 @@ def ord_hold_limit():
     case.params = {'noc_latency': 128, 'seq_stall': 40, 'seq_stall_len': 1000, 'seed': 42}
     return case
 
+
+# Periodic runs that sample densely at rate_log 6: 00 07 at every second position, "bh" and two spaces at every
+# fourth. Every window of a run is the same, so all of a run's samples share one bucket, whose four slots hold the
+# last four windows of the reference's run.
+PAIRS = bytes([0x00, 0x07])
+QUADS = b'bh  '
+DENSE_NAMES = {PAIRS: '00 07', QUADS: '"bh  "'}
+DENSE_RUN_START = 1536
+
+
+def dense_reference(source, pattern, run_bytes):
+    reference = source.bytes(4096)
+    run = pattern * (run_bytes // len(pattern))
+    reference[DENSE_RUN_START:DENSE_RUN_START + len(run)] = run
+    return reference, run
+
+
+def require_period(data, start, length, step):
+    inside = [p for p, _ in model.sample_positions(data, 6) if start + model.WINDOW - 1 <= p < start + length]
+    require(inside and inside[0] < start + model.WINDOW - 1 + step
+            and inside == list(range(inside[0], start + length, step)),
+            f'run at {start} not sampled at every position {step} apart: {inside[:8]}')
+    return inside
+
+
+def dense_run(name, seed, base, pattern, run_bytes, min_match):
+    source = Source(seed)
+    reference, run = dense_reference(source, pattern, run_bytes)
+
+    # the run alone is shared, between bytes that match nothing
+    target = source.bytes(600) + run + source.bytes(600)
+    step = len(pattern)
+    shows = (f'{run_bytes}-byte run of {DENSE_NAMES[pattern]} in reference and target, a sample every {step} bytes, '
+             f'min_match {min_match}')
+    case = Case(name, shows, 'release 1.1 D1', job_packets(base, reference, target, min_match=min_match), [[]],
+                memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require_period(reference, DENSE_RUN_START, len(run), step)
+    inside = require_period(target, 600, len(run), step)
+    require(all(len(trace.candidates) == model.SLOTS for trace in job.samples if trace.p in inside
+                and trace.outcome != 'behind'), 'run samples without four candidates')
+    require(job.ldm and job.ldm[0].start == 600, f'matches {job.ldm}')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def dense_copy(name, seed, base, pattern):
+    source = Source(seed)
+    reference, run = dense_reference(source, pattern, 384)
+
+    # The target copies 400 bytes before the run, the run and 400 bytes after it. Its one sample before the run sits
+    # on the last byte before it, so its candidate matches for the whole copy but has a sure end only 255 bytes on,
+    # while every hit of the run in between needs a place.
+    lead = 300
+    copy_start = DENSE_RUN_START - 400
+    target = source.bytes(lead) + reference[copy_start:DENSE_RUN_START + len(run) + 400] + source.bytes(300)
+    first = lead + 400 - 1
+    model.shape_samples(target, 6, force=[first], forbid=range(lead, first), rng=source.rng, lo=lead)
+    reference[copy_start:DENSE_RUN_START] = target[lead:lead + 400]
+    step = len(pattern)
+    shows = f'A copy holding a 384-byte run of {DENSE_NAMES[pattern]}, its one sample before the run sure 255 bytes on'
+    case = Case(name, shows, 'release 1.1 D1', job_packets(base, reference, target, min_match=255), [[]],
+                memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require_period(target, lead + 400, len(run), step)
+    opening = next(trace for trace in job.samples if trace.p == first)
+    require(len(opening.candidates) == 1 and opening.candidates[0][3] > 255 + model.WINDOW, f'sample {opening}')
+    require([(item.start, item.end) for item in job.ldm] == [(first - (model.WINDOW - 1) - model.MAX_BACKWARD,
+                                                                len(target) - 300)],
+            f'matches {job.ldm}')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def dense_pairs_255():
+    return dense_run('dense_pairs_255', 0x102C, 0x00_2C00_0000, PAIRS, 384, 255)
+
+
+def dense_pairs_32():
+    return dense_run('dense_pairs_32', 0x102D, 0x00_2D00_0000, PAIRS, 192, 32)
+
+
+def dense_quads_255():
+    return dense_run('dense_quads_255', 0x102E, 0x00_2E00_0000, QUADS, 384, 255)
+
+
+def dense_quads_32():
+    return dense_run('dense_quads_32', 0x102F, 0x00_2F00_0000, QUADS, 192, 32)
+
+
+def dense_pairs_copy():
+    return dense_copy('dense_pairs_copy', 0x1030, 0x00_3000_0000, PAIRS)
+
+
+def dense_quads_copy():
+    return dense_copy('dense_quads_copy', 0x1031, 0x00_3100_0000, QUADS)
+
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -1738,6 +1836,12 @@ CASES = {
     'tag_pressure_rounds': tag_pressure_rounds,
     'lane_job_boundary': lane_job_boundary,
     'ord_hold_limit': ord_hold_limit,
+    'dense_pairs_255': dense_pairs_255,
+    'dense_pairs_32': dense_pairs_32,
+    'dense_quads_255': dense_quads_255,
+    'dense_quads_32': dense_quads_32,
+    'dense_pairs_copy': dense_pairs_copy,
+    'dense_quads_copy': dense_quads_copy,
 }
 
 
@@ -1932,8 +2036,9 @@ the testbench reads. Every data word is one hexadecimal number, so byte k of a b
 is answered with SLVERR. ``params.txt`` holds one ``key value`` pair per line in decimal, and a line that begins
 with ``#`` is a comment. Every case begins with a settings packet that clears the bucket table and keeps to its
 own memory region, so several cases can run back to back in one simulation. The finding column gives the number
-of the finding in the design review of the plan, the case of its second review, or the finding (R1 to R5) of the
-review of the lane and ingress revision that the case covers.
+of the finding in the design review of the plan, the case of its second review, the finding (R1 to R5) of the
+review of the lane and ingress revision, or the fault of release 1.0 found for release 1.1 (D1) that the case
+covers.
 
 '''
 
