@@ -34,6 +34,7 @@ RATE_LOG_MAX = 8
 MIN_MATCH_MIN = 32
 RATE_LOG_RESET = 6
 MIN_MATCH_RESET = 64
+KEPT_HITS = 8
 
 # packet kinds on in_tuser
 KIND_CONFIG = 0
@@ -94,6 +95,10 @@ def sample_positions(data, rate_log, last=None):
                 break
             samples.append((p, h))
     return samples
+
+
+def kept_window(min_match):
+    return min_match
 
 
 def bucket_fields(h):
@@ -271,6 +276,8 @@ class Item:
 @dataclass
 class SampleTrace:
     p: int
+    hit: bool = False
+    kept: bool = False
     candidates: list = field(default_factory=list)
     winner: tuple = None
     outcome: str = ''
@@ -412,19 +419,31 @@ class Model:
         if config.ref_len:
             self.read_ranges.add((config.ref_base, config.ref_base + LINE_BYTES * line_count(config.ref_len)))
 
-        # extend every candidate of every sample not behind the last accepted end
+        # extend every candidate of every kept hit not behind the last accepted end
         traces = []
         accepted = []
         last_end = 0
+        kept = []
+        window = kept_window(config.min_match)
         for p, h in sample_positions(data, config.rate_log):
             trace = SampleTrace(p)
             traces.append(trace)
+            found = self.table.lookup(h)
+
+            # keep a hit only while fewer than KEPT_HITS were kept in the window before it, else take it as a miss
+            trace.hit = bool(found)
+            trace.kept = trace.hit and (len(kept) < KEPT_HITS or kept[0] <= p - window)
+            if trace.kept:
+                kept = (kept + [p])[-KEPT_HITS:]
             if p < last_end:
                 trace.outcome = 'behind'
                 continue
+            if trace.hit and not trace.kept:
+                trace.outcome = 'dropped'
+                continue
             t = p - (WINDOW - 1)
             best = None
-            for slot, r in self.table.lookup(h):
+            for slot, r in found:
                 f = reference.forward(data, t, r)
                 b = reference.backward(data, t, r)
                 trace.candidates.append((slot, r, b, f))
@@ -791,6 +810,32 @@ def test_last_insert_position():
            [(0, tail_len, tail_len, 1), (0, 0, 0, 0)], 'match ending at the reference end')
 
 
+def test_kept_hit_window():
+    # A run of 00 07 is a hit at every second position. With min_match 64 the window is 64 positions, so eight
+    # hits are kept at the start of every 64, also those behind an accepted match, and two misses just before the
+    # run do not count. A second match job at min_match 65 starts its count afresh and keeps its blocks 65 apart,
+    # which moves each block to the next hit.
+    rng = random.Random(18)
+    pairs = bytes([0x00, 0x07]) * 128
+    reference = random_bytes(rng, 300) + pairs + random_bytes(rng, 300)
+    target = shape_samples(random_bytes(rng, 200) + pairs + random_bytes(rng, 100), 6, force=[180, 190],
+                           forbid=set(range(31, 200)) - {180, 190}, rng=rng)
+    memory = memory_with(0, reference)
+    packets = [(KIND_CONFIG, config_beat(0, len(reference), 6, 64, clear=True)), (KIND_INSERT, bytes(reference)),
+               (KIND_MATCH, bytes(target)), (KIND_CONFIG, config_beat(0, len(reference), 6, 65)),
+               (KIND_MATCH, bytes(target))]
+    result = run(packets, [[], []], memory)
+    for job, starts in zip(result.jobs, ((231, 295, 359, 423), (231, 297, 363, 429))):
+        expect([trace.p for trace in job.samples if trace.hit], list(range(231, 456, 2)), 'hits of the run')
+        wanted = [start + 2 * k for start in starts for k in range(8) if start + 2 * k < 456]
+        kept = [trace.p for trace in job.samples if trace.kept]
+        expect(kept, wanted, f'kept hits at min_match {job.config.min_match}')
+        dropped = [trace for trace in job.samples if trace.hit and not trace.kept]
+        expect({trace.outcome for trace in dropped} <= {'dropped', 'behind'}, True, 'outcome of dropped hits')
+        expect(any(trace.candidates for trace in dropped), False, 'candidates of dropped hits')
+        expect({trace.outcome for trace in job.samples if trace.p in (180, 190)}, {'none'}, 'misses before the run')
+
+
 SELF_TESTS = [
     ('package constants', test_package_constants),
     ('gear values', test_gear_values),
@@ -810,6 +855,7 @@ SELF_TESTS = [
     ('records pass through', test_records_pass_through),
     ('reserved kind dropped', test_reserved_kind_dropped),
     ('last insert position of a 2 MB reference', test_last_insert_position),
+    ('kept-hit window', test_kept_hit_window),
 ]
 
 

@@ -1720,6 +1720,13 @@ def require_period(data, start, length, step):
     return inside
 
 
+def require_kept_window(job, window, dropped):
+    kept = [trace.p for trace in job.samples if trace.kept]
+    most = max(sum(1 for q in kept if p - window < q <= p) for p in kept)
+    require(most == model.KEPT_HITS, f'{most} kept hits in {window} positions')
+    require(any(trace.hit and not trace.kept for trace in job.samples) == dropped, 'dropped hits')
+
+
 def dense_run(name, seed, base, pattern, run_bytes, min_match):
     source = Source(seed)
     reference, run = dense_reference(source, pattern, run_bytes)
@@ -1734,9 +1741,11 @@ def dense_run(name, seed, base, pattern, run_bytes, min_match):
     job = run_case(case).jobs[0]
     require_period(reference, DENSE_RUN_START, len(run), step)
     inside = require_period(target, 600, len(run), step)
+    require(all(trace.hit for trace in job.samples if trace.p in inside), 'run samples that miss')
     require(all(len(trace.candidates) == model.SLOTS for trace in job.samples if trace.p in inside
-                and trace.outcome != 'behind'), 'run samples without four candidates')
-    require(job.ldm and job.ldm[0].start == 600, f'matches {job.ldm}')
+                and trace.kept and trace.outcome != 'behind'), 'run samples without four candidates')
+    require_kept_window(job, min_match, dropped=min_match > 8 * step)
+    require(job.ldm and 600 <= job.ldm[0].start < 600 + step, f'matches {job.ldm}')
     case.params = {'noc_latency': 128}
     return case
 
@@ -1760,6 +1769,7 @@ def dense_copy(name, seed, base, pattern):
                 memory_of((base, reference)))
     job = run_case(case).jobs[0]
     require_period(target, lead + 400, len(run), step)
+    require_kept_window(job, 255, dropped=True)
     opening = next(trace for trace in job.samples if trace.p == first)
     require(len(opening.candidates) == 1 and opening.candidates[0][3] > 255 + model.WINDOW, f'sample {opening}')
     require([(item.start, item.end) for item in job.ldm] == [(first - (model.WINDOW - 1) - model.MAX_BACKWARD,
