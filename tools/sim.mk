@@ -149,14 +149,15 @@ power-sim: $(SCAN_CELLS)
 
 .PHONY: power-sim
 
-# History guard probe: the bench with tests/ordhold/ldm_ordhold_probe.sv bound into ldm_top. Every run
-# of design.json that holds ord_hold_limit must reach the hit order's hold. The self-test runs must
+# History guard probe: the bench with tests/ordhold/ldm_ordhold_probe.sv bound into ldm_top. The case
+# ord_hold_limit, run alone with the settings of every run of design.json that holds it, must reach the
+# hit order's hold. The self-test runs must
 # not: that case with seq_tready never held low, and reset_prefetch (a long copy streaming while
 # short copies queue) at NoC latency 1,024. A run is its plusargs joined by @.
 ORDHOLD_OUT ?= build/ordhold
 ORDHOLD_PROBE := tests/ordhold/ldm_ordhold_probe.sv
-ORDHOLD_REACH := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", "@") for run in \
-	json.load(open("design.json"))["bench"]["plusargs"] if "ord_hold_limit" in run))')
+ORDHOLD_REACH := $(shell python3 -c 'import json, re; print(" ".join(re.sub(r"\+cases=\S+", "+cases=ord_hold_limit", \
+	run).replace(" ", "@") for run in json.load(open("design.json"))["bench"]["plusargs"] if "ord_hold_limit" in run))')
 ORDHOLD_MISS := +test=cases@+cases=ord_hold_limit@+seq_stall=0 +test=cases@+cases=reset_prefetch@+noc_latency=1024
 
 ordhold-build:
