@@ -377,6 +377,17 @@ literals (``job_len`` minus the end of the last match), ``match_length`` 0,
 Every long-distance match is at least ``min_match`` bytes long. Config, insert and
 reserved jobs send nothing.
 
+In a match job the block uses at most 8 lookup hits in any ``min_match`` consecutive
+positions. A sampled position whose lookup finds a candidate is used only while fewer
+than 8 such positions were used in the ``min_match`` positions before it, and is
+otherwise treated as if it had found none (architecture plan, *Function rules*, kept
+hits). The count starts again with every match job. Data that repeats a short pattern,
+such as a fill pattern, padding or wide-character text, can be sampled at every second
+or fourth position. Its long-distance matches then come from the used positions only,
+so they can differ from those that every hit would give, but such data never stops the
+block. On other data the limit is rarely reached, with the
+chances given in the architecture plan, section *Progress and deadlock*.
+
 
 Short-window records
 --------------------

@@ -36,8 +36,9 @@ leave and return on the north edge.
    four checksums beside the macro. An insert writes the shifted bucket back. A
    lookup's result, hit or miss, stays in its bank until the hit order retires the
    lookup's tag, and the bank serves nothing else meanwhile.
-5. The hit order steps through the tags in sample order. It drops a miss, and it
-   moves a hit from its bank's macro output into the dispatch register, which it
+5. The hit order steps through the tags in sample order. It drops a miss and every
+   hit that the kept-hit rule does not keep (see *Function rules*), and it
+   moves a kept hit from its bank's macro output into the dispatch register, which it
    offers to the lane of the last dispatch if that lane has room, or else to the
    lowest lane with room, so that runs on one offset stay in one lane. It also holds
    the ingress while the oldest sample not yet taken by a lane is about to lose its
@@ -99,6 +100,16 @@ slot 3.
 
 **Lookup.** The candidates are the slots that are not empty and whose check equals
 the sample's check.
+
+**Kept hits.** In a match job, a sample whose lookup finds at least one candidate is a
+hit. A hit at position p is kept when fewer than 8 hits of the same job were kept at
+positions q with ``p - min_match < q < p``, so any ``min_match`` consecutive positions
+of a job hold at most 8 kept hits. A hit that is not kept is treated exactly as a
+miss. It has no candidates, takes no part in LDM selection and is never dispatched.
+The count starts afresh with every match job. A kept hit counts from its lookup on,
+also when the frontier drops it later or LDM selection discards it, so the rule
+depends on the lookups alone. Insert jobs are not affected. The bound and its reasons
+are given in *Progress and deadlock*.
 
 **Extension.** For a candidate with reference position ``r`` (the slot's pos) and the
 sample's window start ``t``, T is the job's target and R the reference. A reference
@@ -299,8 +310,9 @@ therefore builds the beat at the hash output. It sends an insert job and then a 
 job of the same 48 bytes, and in both it replaces the hashes and sample flags of the
 third beat as it leaves the hash, with all 16 positions sampled in 16 different banks.
 It checks that every lookup of the match beat is a hit whose result is held in its bank
-within 11 cycles of the beat's acceptance at the port, and that every candidate reaches
-the dispatch. The hash has no data-dependent timing, so the beat keeps the latency of a
+within 11 cycles of the beat's acceptance at the port, that the first 8 hits reach the
+dispatch, and that the other 8, which the kept-hit rule does not keep, are retired as
+misses. The hash has no data-dependent timing, so the beat keeps the latency of a
 real one.
 
 **Requests and bank room.** Each bank has its own request register with the
@@ -744,6 +756,11 @@ sizes are per lane.
        that the oldest sample needs for its sure end, and any of them can be a full
        sample split over both lanes, so each lane must hold 8. Rate alone would need
        fewer: the workload has at most three new offsets in any 200 cycles.
+   * - Kept-hit list
+     - 8 positions
+     - The positions of the last 8 kept hits of the current match job, in the hit
+       order. A hit is kept when fewer than 8 are listed or the oldest lies
+       ``min_match`` or more positions before it.
    * - Lane queue entry
      - 109 bits
      - t (24), job (2), state (valid, resolved, result kind, 4), live mask (2), the
@@ -1031,16 +1048,94 @@ progress.
   and throw no work at them. That frees the order path, the tags and the sampler
   queue, and the ingress moves again.
 
-The limit is the window before a sure end is known. The oldest sample needs target
-bytes up to ``p + min_match``, and every sample looked up between p and that point,
-hit or miss, plus the pipeline lag of 11 cycles (176 bytes), must fit between the
-ingress and the lanes. That space is 32 tags, the dispatch register, 8 samples in
-each of the two lanes, and 12 beats (192 bytes) in the sampler and the hash. At
-``min_match`` 255 the window is 431 bytes, so about 49 samples within the remaining
-239 bytes, one every 5 positions or about 13 times the densest sampling rate, would
-hold the ingress while the oldest sample still waits for bytes behind the hold, and
-the block would stop. Ordinary data stays far below that density, but data built to
-sample densely can reach it. This is a listed weakness of the design.
+The limit is the window before a sure end is known. The oldest undecided sample can
+need every target byte up to ``p + min_match - 1`` before it has one. That byte's beat
+only has to be issued, because the lane histories are written as a beat is issued. To
+issue it the sampler needs room, so every earlier beat must issue its lookups, their
+tags must retire, and a hit retires only into a lane place. The beats in the hash and
+the sampler are the last ones before that byte, so every hit that must find a place
+lies in the ``min_match`` positions from p on, and the pipeline lag lies inside that
+window rather than after it. Misses need no place and retire in their turn, unless a
+hit ahead of them waits for one.
+
+Without a bound on those hits, periodic data exceeds the places. All windows of a run
+of a short pattern are equal, so all of its samples look up one bucket, whose four
+slots hold the last windows of the same run in the reference. A run of 00 07 (hex) is
+sampled at every second position at ``rate_log`` 6 and 7, and a run of "bh" and two
+spaces at every fourth at ``rate_log`` 6 to 8. When the reference and the target share
+such a run, every one of those samples is a hit with four candidates. If the oldest
+sample then waits for its sure end, the run's hits fill both lane queues, the next hit
+waits in the dispatch register, the lookups behind it hold the tags and the bank
+queue, the sampler fills and the ingress stops about 150 to 170 bytes after the first
+hit of the run. At ``min_match`` 255 that is short of the byte the oldest sample waits
+for, and the block stops (design review, fault D1).
+
+The kept-hit rule of *Function rules* bounds the hits of the window. Its window is
+``min_match`` positions, as derived above. Its limit of 8 is the full places of one
+lane. Each lane holds 8 full samples, the sample under work included, and a rider
+takes an entry of its lane's rider list instead. In release 1.0 the hit order offers a
+hit to any lane with room and no offer pending, preferring the lane of the last
+dispatch, so the two lanes hold 16 hits. A sample whose candidates are split over both
+lanes takes a full place in each, so the limit that holds whether or not candidates
+are split is one lane's 8. Every hit of a periodic run has four candidates, so release
+1.1 splits it. The dispatch register is not counted, because a hit that waits there
+holds the hit order. With at most 8 kept hits in the window, every kept hit of the
+oldest sample's window has a place, the hit order never waits for a lane ahead of that
+sample's bytes, and every miss and every hit that is not kept retires without a place.
+Dense data then slows the ingress to the sampler's own rate (a run in one bank gets
+two lookups in 15 cycles, so a beat of 00 07 takes about 60 cycles) but cannot stop it
+before the oldest sample has its bytes, and once that sample is sure the merger
+retires every sample behind its sure end as above. A kept hit with four candidates
+still costs its lane a read latency, so at the slowest NoC a long shared run can leave
+the ports idle for more than 8,192 cycles (design review, fault D2). The argument uses
+neither the sampling rate nor the value of ``min_match``, so the bound holds for every
+setting, ``rate_log`` 6 to 8 and ``min_match`` 32 to 255, with the window following
+``min_match``.
+
+A window of ``min_match`` plus the 176 bytes of pipeline lag (431 positions at 255) is
+not needed, and with 8 kept hits it drops 14% of the hits of a copied 1 MB reference
+at ``rate_log`` 6 in the reference model. A fixed spacing between kept hits was
+rejected, because on that copy at ``rate_log`` 6 a spacing of 32 positions (255 / 8)
+drops 31% of the hits and one of 54 positions (431 / 8) drops 44%.
+
+On ordinary data the rule drops little. Where every sample is a hit, as in a target
+that copies the reference, and samples fall independently at one position in 64, 128
+or 256, a hit is dropped when at least 8 others fall in the ``min_match - 1``
+positions before it. The binomial chance of that is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``min_match``
+     - ``rate_log`` 6
+     - ``rate_log`` 7
+     - ``rate_log`` 8
+   * - 32
+     - 2.0e-8
+     - 9.3e-11
+     - 4.0e-13
+   * - 64
+     - 6.4e-6
+     - 3.7e-8
+     - 1.7e-10
+   * - 128
+     - 9.2e-4
+     - 8.2e-6
+     - 4.8e-8
+   * - 255
+     - 4.8e-2
+     - 9.8e-4
+     - 8.9e-6
+
+A dropped hit changes the output only where it would have started a match, since
+inside an accepted match it is discarded anyway. The reference model drops fewer than
+the binomial figure. Over a 1 MB reference copied whole it drops none of 15,789 hits
+at ``rate_log`` 6 and ``min_match`` 64, 11 at 128 and 371 (2.3%) at 255, and with one
+byte changed in every 1,024 bytes no sequence differs from the output without the rule
+at any ``rate_log`` from 6 to 8 with ``min_match`` 64, 128 or 255. The workload
+(``min_match`` 64) keeps all of its 374 hits, and no case of release 1.0 changes its
+output. Only the dense cases ``dense_pairs_255`` and ``dense_quads_255`` do.
 
 Progress also relies on the neighbors. ``seq_tready`` must rise in time, and the
 short-window matcher must send each match job's record packet without waiting for the
