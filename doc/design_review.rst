@@ -472,9 +472,58 @@ The release plan
        ``rate_log`` 6.
      - Moderate
      - Kept hits are counted over a sliding window of positions. A hit is kept only
-       while fewer than K hits were kept in the job's previous W positions, with W from
-       the sure-end window and K from the places per lane. No ordinary data reaches K.
-     - New cases with densely sampled data in reference and target (a run of the
-       bytes 00 07 hex, and of "bh" with two spaces) at ``rate_log`` 6 and
-       ``min_match`` 255, at NoC latency 128 and 1,024. The workload's output is
-       unchanged by the rule.
+       while fewer than 8 hits were kept in the job's previous ``min_match``
+       positions, 8 being the full places of one lane (fault D1 below). The plan
+       gives the chance that ordinary data reaches the limit for every setting.
+     - The dense cases of faults D1 and D2 at NoC latency 128 and 1,024. The
+       workload's output is unchanged by the rule.
+
+Faults of release 1.0 found for release 1.1
+-------------------------------------------
+
+The plan of release 1.0 listed densely sampled data as a weakness. Cases written by the
+reference model show that periodic data, which a storage controller meets in fill
+patterns, padding and wide-character text, stops the block. The rows below give the
+failing cases as they ran on the release 1.0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Reference and target share a 384-byte run of 00 07 (hex), sampled at every
+       second position at ``rate_log`` 6, or of "bh" and two spaces, sampled at
+       every fourth. Every sample of the run is a hit with four candidates in one
+       bank. The target copies the reference from 400 bytes before the run, and its
+       one sample before the run matches the whole copy but has its sure end only
+       255 bytes on (``min_match`` 255). The run's hits fill both lane queues, the
+       lookups behind the dispatch register hold the tags, and the ingress stops at
+       about target byte 900 with no read outstanding. No beat moved for 55,296
+       cycles at NoC latency 128 with the watchdog widened.
+     - Serious
+     - A match job keeps a lookup hit only while fewer than 8 hits were kept in the
+       ``min_match`` positions before it, and takes it as a miss otherwise (function
+       rule). Every kept hit of the oldest sample's window then has a place in one
+       lane, so no miss waits behind a hit without one. The workload and every
+       release 1.0 case keep their output.
+     - Cases ``dense_pairs_copy`` and ``dense_quads_copy`` at NoC latency 128 and
+       1,024, the run-only cases below, all checked against the model, and the
+       model's self-test of the kept-hit window.
+   * - D2
+     - The same runs shared without the copy, at ``min_match`` 255 and 32. They do
+       not stop, since each sample ends within 38 bytes, but every sample costs a read
+       latency in a lane, so the match job runs at 0.01 to 0.44 bytes per cycle, and
+       at NoC latency 1,024 no beat moves for more than the bench's 8,192 cycles.
+     - Moderate
+     - Not fixed. The kept-hit rule leaves 16 kept hits in a 384-byte run at
+       ``min_match`` 255, each with four candidates at a new offset and a read
+       latency of its own, so at 1,024 the ports can still stay idle for more than
+       8,192 cycles. Dense data lies outside the throughput target, which is set at
+       one sample in 64.
+     - Cases ``dense_pairs_255``, ``dense_quads_255``, ``dense_pairs_32`` and
+       ``dense_quads_32`` at NoC latency 128 and 1,024.

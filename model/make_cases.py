@@ -1731,12 +1731,12 @@ def dense_run(name, seed, base, pattern, run_bytes, min_match):
     source = Source(seed)
     reference, run = dense_reference(source, pattern, run_bytes)
 
-    # the run alone is shared, between bytes that match nothing
+    # share the run alone, between bytes that match nothing
     target = source.bytes(600) + run + source.bytes(600)
     step = len(pattern)
     shows = (f'{run_bytes}-byte run of {DENSE_NAMES[pattern]} in reference and target, a sample every {step} bytes, '
              f'min_match {min_match}')
-    case = Case(name, shows, 'release 1.1 D1', job_packets(base, reference, target, min_match=min_match), [[]],
+    case = Case(name, shows, 'release 1.1 D2', job_packets(base, reference, target, min_match=min_match), [[]],
                 memory_of((base, reference)))
     job = run_case(case).jobs[0]
     require_period(reference, DENSE_RUN_START, len(run), step)
@@ -2047,8 +2047,8 @@ is answered with SLVERR. ``params.txt`` holds one ``key value`` pair per line in
 with ``#`` is a comment. Every case begins with a settings packet that clears the bucket table and keeps to its
 own memory region, so several cases can run back to back in one simulation. The finding column gives the number
 of the finding in the design review of the plan, the case of its second review, the finding (R1 to R5) of the
-review of the lane and ingress revision, or the fault of release 1.0 found for release 1.1 (D1) that the case
-covers.
+review of the lane and ingress revision, or the fault of release 1.0 found for release 1.1 (D1, D2) that the
+case covers.
 
 '''
 
