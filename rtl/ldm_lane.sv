@@ -264,6 +264,8 @@ module ldm_lane
     .start_ride (act_ride),
     .ride_from,
     .ride_to,
+    .start_job  (act_job),
+    .job_begin  (ing_valid && ing_first),
     .finish     (fetch_finish),
     .act_ctx,
     .cand_live,

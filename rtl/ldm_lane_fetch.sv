@@ -16,6 +16,8 @@ module ldm_lane_fetch
   input  logic               start_ride,
   input  logic [1:0]         ride_from,
   input  logic [1:0]         ride_to,
+  input  logic [1:0]         start_job,
+  input  logic               job_begin,
   input  logic               finish,
   output logic               act_ctx,
   input  logic [3:0]         cand_live,
@@ -105,20 +107,66 @@ module ldm_lane_fetch
 
   logic ride_on;
 
+  logic wide_start;
+  logic keep;
+
   assign take_over = start && start_inherit;
   assign ride_on = start && start_ride;
-  assign fresh_all = start && !start_inherit && !start_ride && start_wide;
+  assign wide_start = start && !start_inherit && !start_ride && start_wide;
+  assign fresh_all = wide_start && !keep;
   assign fresh_half = start && !start_inherit && !start_ride && !start_wide;
 
+  // lines held from the last sample with three or four candidates
+  // A sample with the same candidates, job and backward reach as that sample reads the same
+  // lines from the same first line, so it keeps the buffer, the bursts in flight and the
+  // candidate state instead of reading them again. Densely sampled runs give long chains of
+  // such samples, and each fresh start would cost a read round trip.
+  logic               held_valid;
+  logic [4*REF_W-1:0] held_ref;
+  logic [3:0]         held_mask;
+  logic [1:0]         held_job;
+  logic [7:0]         held_near;
+  logic [7:0]         wrapped;
+  logic               twin;
+  logic               act_twin;
+  logic [7:0]         start_near;
+
+  // The queue shows the starting sample on the pf_ ports in a start cycle.
+  always_comb begin
+    start_near = (pf_t[POS_W-1:8] == '0) ? pf_t[7:0] : 8'd255;
+    twin = held_valid && pf_ref == held_ref && pf_mask == held_mask && start_job == held_job
+        && start_near == held_near;
+    keep = twin && (wrapped & (act_ctx ? 8'hF0 : 8'h0F)) == '0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst || take_over || fresh_all || pf_cancel) begin
+    if (rst || job_begin || (start && !wide_start)) begin
+      held_valid <= 1'b0;
+    end else if (wide_start) begin
+      held_valid <= 1'b1;
+    end
+    if (wide_start) begin
+      held_ref <= pf_ref;
+      held_mask <= pf_mask;
+      held_job <= start_job;
+      held_near <= start_near;
+    end
+    if (rst) begin
+      act_twin <= 1'b0;
+    end else if (start) begin
+      act_twin <= wide_start && twin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || take_over || wide_start || pf_cancel) begin
       pf_take <= 1'b0;
       pf_load <= 1'b0;
     end else begin
       pf_take <= pf_go;
       pf_load <= pf_take;
     end
-    if (rst || take_over || fresh_all || pf_cancel) begin
+    if (rst || take_over || wide_start || pf_cancel) begin
       pf_valid <= 1'b0;
     end else if (pf_load) begin
       pf_valid <= 1'b1;
@@ -261,6 +309,7 @@ module ldm_lane_fetch
   logic [2:0]  reach_group;
   logic [16:0] reach_last;
   logic [17:0] reach_ring;
+  logic [17:0] reach_room;
   logic [17:0] reach_grow;
   logic [5:0]  reach_low;
 
@@ -279,7 +328,15 @@ module ldm_lane_fetch
     reach_line <= look_line;
     reach_group <= 3'd4 - 3'(2'(line_base[1:0] + look_line[1:0]));
     reach_last <= 17'(last_line) - 17'(look_line);
-    reach_ring <= 18'(look_front) + 18'(part_lines) - 18'(look_line);
+    // Hold a twin's ring at its first line, so that the next twin finds every line from the
+    // first one on. The compare can want up to three lines past its front, so the ring is let
+    // go four lines before its end, or the stream would wait on a line never read.
+    if (act_twin && look_k[2] == act_ctx && 17'(look_front) + 17'd4 < 17'(look_first) + 17'(part_lines)) begin
+      reach_ring <= 18'(look_first) + 18'(part_lines) - 18'(look_line);
+    end else begin
+      reach_ring <= 18'(look_front) + 18'(part_lines) - 18'(look_line);
+    end
+    reach_room <= 18'(look_first) + 18'(part_lines) - 18'(look_line);
     if (look_grown) begin
       reach_grow <= 18'(part_lines);
     end else begin
@@ -325,6 +382,7 @@ module ldm_lane_fetch
   logic [15:0] prop_line;
   logic [2:0]  prop_count;
   logic        prop_fresh;
+  logic        prop_wrap;
   logic [8:0]  prop_far_low;
   logic [8:0]  prop_far_middle;
   logic [8:0]  prop_far_middle_next;
@@ -370,6 +428,7 @@ module ldm_lane_fetch
       prop_far_middle_next <= far_middle_next;
       prop_slot <= slot;
       prop_lines <= 4'((5'b1 << count) - 5'd1) << slot[1:0];
+      prop_wrap <= reach_room[17] || reach_room < 18'(count);
     end
   end
 
@@ -407,7 +466,7 @@ module ldm_lane_fetch
     clear_entry = '0;
     if (fresh_all) begin
       clear_entry = '1;
-    end else if (start) begin
+    end else if (start && !keep) begin
       clear_entry = act_ctx ? 8'hF0 : 8'h0F;
     end else if (pf_go || pf_cancel) begin
       clear_entry = pf_ctx ? 8'hF0 : 8'h0F;
@@ -428,10 +487,12 @@ module ldm_lane_fetch
       begun <= '0;
       booked <= '0;
       grown <= '0;
+      wrapped <= '0;
     end else begin
       for (int e = 0; e < 8; e++) begin
         if (ride_on && 3'(e) == ride_target) begin
           grown[e] <= 1'b1;
+          wrapped[e] <= wrapped[ride_source];
           begun[e] <= begun[ride_source];
           next_line[e] <= next_line[ride_source];
           booked[e] <= begun[ride_source];
@@ -440,6 +501,7 @@ module ldm_lane_fetch
           begun[e] <= 1'b0;
           booked[e] <= 1'b0;
           grown[e] <= 1'b0;
+          wrapped[e] <= 1'b0;
         end else if (kill) begin
           booked[e] <= begun[e];
           booked_line[e] <= next_line[e];
@@ -447,6 +509,7 @@ module ldm_lane_fetch
           if (issue && prop_k == 3'(e)) begin
             begun[e] <= 1'b1;
             next_line[e] <= prop_next;
+            wrapped[e] <= wrapped[e] || prop_wrap;
           end
           if (prop_fresh && prop_k == 3'(e)) begin
             booked[e] <= 1'b1;
@@ -508,7 +571,7 @@ module ldm_lane_fetch
       clear_mask = 64'(prop_lines) << {prop_slot[5:2], 2'd0};
     end
     half_clear = '0;
-    if (start && !ride_on) begin
+    if (start && !ride_on && !keep) begin
       half_clear = act_ctx ? 64'hFFFFFFFF_00000000 : 64'h00000000_FFFFFFFF;
     end else if (pf_go || pf_cancel) begin
       half_clear = pf_ctx ? 64'hFFFFFFFF_00000000 : 64'h00000000_FFFFFFFF;
@@ -532,9 +595,10 @@ module ldm_lane_fetch
     end else begin
       // A finish or a start drops the bursts of the context that the sample under work
       // leaves, a start over the whole buffer drops every burst, and a new or cancelled
-      // opening drops its context's.
+      // opening drops its context's. Held lines keep their bursts past the finish, and the
+      // next start drops them unless it keeps the lines.
       for (int b = 0; b < NBURST; b++) begin
-        if (((finish || start) && !ride_on && burst_ctx[b] == act_ctx) || fresh_all
+        if ((((finish && !held_valid) || (start && !keep)) && !ride_on && burst_ctx[b] == act_ctx) || fresh_all
             || ((pf_go || pf_cancel) && burst_ctx[b] == pf_ctx)) begin
           burst_drop[b] <= 1'b1;
         end
