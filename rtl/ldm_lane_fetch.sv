@@ -72,12 +72,14 @@ module ldm_lane_fetch
   logic [15:0] booked_line [8];
   logic [7:0]  booked;
   logic [7:0]  grown;
+  logic        decide;
 
   // The requested lines are registered, which keeps the context select off the scan's checks.
-  // A cycle-old value only understates what was requested, and a start clears it.
+  // A cycle-old value only understates what was requested, and a start clears it, as does
+  // the cycle after a start whose lines are being decided.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (rst || start) begin
+      if (rst || start || decide) begin
         req_line[16*k +: 16] <= 16'd0;
       end else begin
         req_line[16*k +: 16] <= begun[{act_ctx, 2'(k)}] ? next_line[{act_ctx, 2'(k)}] : 16'd0;
@@ -113,7 +115,6 @@ module ldm_lane_fetch
   assign take_over = start && start_inherit;
   assign ride_on = start && start_ride;
   assign wide_start = start && !start_inherit && !start_ride && start_wide;
-  assign fresh_all = wide_start && !keep;
   assign fresh_half = start && !start_inherit && !start_ride && !start_wide;
 
   // lines held from the last sample with three or four candidates
@@ -121,6 +122,9 @@ module ldm_lane_fetch
   // lines from the same first line, so it keeps the buffer, the bursts in flight and the
   // candidate state instead of reading them again. Densely sampled runs give long chains of
   // such samples, and each fresh start would cost a read round trip.
+  // The comparison is registered, and the buffer is cleared or kept in the cycle after the
+  // start, because the candidates arrive through the queue's read select late in the start
+  // cycle.
   logic               held_valid;
   logic [4*REF_W-1:0] held_ref;
   logic [3:0]         held_mask;
@@ -136,8 +140,10 @@ module ldm_lane_fetch
     start_near = (pf_t[POS_W-1:8] == '0) ? pf_t[7:0] : 8'd255;
     twin = held_valid && pf_ref == held_ref && pf_mask == held_mask && start_job == held_job
         && start_near == held_near;
-    keep = twin && (wrapped & (act_ctx ? 8'hF0 : 8'h0F)) == '0;
   end
+
+  assign keep = decide && act_twin && (wrapped & (act_ctx ? 8'hF0 : 8'h0F)) == '0;
+  assign fresh_all = decide && !keep;
 
   always_ff @(posedge clk) begin
     if (rst || job_begin || (start && !wide_start)) begin
@@ -153,8 +159,12 @@ module ldm_lane_fetch
     end
     if (rst) begin
       act_twin <= 1'b0;
-    end else if (start) begin
-      act_twin <= wide_start && twin;
+      decide <= 1'b0;
+    end else begin
+      decide <= wide_start;
+      if (start) begin
+        act_twin <= wide_start && twin;
+      end
     end
   end
 
@@ -466,7 +476,7 @@ module ldm_lane_fetch
     clear_entry = '0;
     if (fresh_all) begin
       clear_entry = '1;
-    end else if (start && !keep) begin
+    end else if (start && !wide_start) begin
       clear_entry = act_ctx ? 8'hF0 : 8'h0F;
     end else if (pf_go || pf_cancel) begin
       clear_entry = pf_ctx ? 8'hF0 : 8'h0F;
@@ -571,7 +581,7 @@ module ldm_lane_fetch
       clear_mask = 64'(prop_lines) << {prop_slot[5:2], 2'd0};
     end
     half_clear = '0;
-    if (start && !ride_on && !keep) begin
+    if (start && !ride_on && !wide_start) begin
       half_clear = act_ctx ? 64'hFFFFFFFF_00000000 : 64'h00000000_FFFFFFFF;
     end else if (pf_go || pf_cancel) begin
       half_clear = pf_ctx ? 64'hFFFFFFFF_00000000 : 64'h00000000_FFFFFFFF;
@@ -598,7 +608,7 @@ module ldm_lane_fetch
       // opening drops its context's. Held lines keep their bursts past the finish, and the
       // next start drops them unless it keeps the lines.
       for (int b = 0; b < NBURST; b++) begin
-        if ((((finish && !held_valid) || (start && !keep)) && !ride_on && burst_ctx[b] == act_ctx) || fresh_all
+        if ((((finish && !held_valid) || (start && !wide_start)) && !ride_on && burst_ctx[b] == act_ctx) || fresh_all
             || ((pf_go || pf_cancel) && burst_ctx[b] == pf_ctx)) begin
           burst_drop[b] <= 1'b1;
         end
