@@ -228,8 +228,10 @@ them in the same form.
      - The hit order holds the ingress (``ord_hold``) while the backward window
        of the oldest sample not yet taken by a lane lies 506 or more beats behind
        the newest match beat.
-     - An overwrite would change the output, which every bench run checks
-       against the model, but no directed case is known to reach the hold.
+     - Case ``ord_hold_limit`` (added in release 1.1): under long ``seq_tready``
+       stalls the merger and both lanes fill with finished results, and the oldest
+       sample left in the tags holds the ingress through ``ord_hold`` at 506 beats.
+       A probe of the simulator run requires the hold to be reached at its limit.
 
 Review of the lane and ingress revision
 ---------------------------------------
@@ -327,8 +329,9 @@ say why, and name the assertion that would catch it.
        ingress stops 3 cycles after the hold, so at most 4 more beats enter, and the
        newest beat stays within 508 of the oldest needed one. Both thresholds keep
        3 beats to spare.
-     - Lane assertion that no history read finds its slot overwritten. No bench
-       case reaches the hit order's ``ord_hold`` limit, which is a listed weakness.
+     - Lane assertion that no history read finds its slot overwritten. Case
+       ``ord_hold_limit`` reaches the hit order's ``ord_hold`` limit, and with that
+       hold switched off it fails on a history overwrite.
    * - F4
      - A rider on a stream whose sample is dropped holds neither an opening nor a
        stream, and waits for ever.
@@ -478,6 +481,110 @@ The release plan
      - The dense cases of faults D1 and D2 at NoC latency 128 and 1,024. The
        workload's output is unchanged by the rule.
 
+The release plan, reviewed afresh
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revised plan was then reviewed afresh, against the requirements alone, for faults
+against the budgets, the limits and the mode changes (V1 to V10). Release 1.1 builds the
+kept-hit rule and the held lines of dense runs, and keeps release 1.0's lane otherwise
+(see the architecture plan, section *Lane changes in release 1.1*). Rows about parts that
+were tried and not kept say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The lane queue and order sizes rested on a kept-hit rule that the function
+       rules did not yet state. Strings built with the gear table sample 205 of 256
+       positions at ``rate_log`` 6. A reference holding such a string twice and a
+       target equal to it fill the places about 61 bytes past the oldest sample,
+       and the ingress stops short of its ``p + min_match``.
+     - Serious
+     - The kept-hit rule is a function rule (fault D1). Its bound does not use the
+       sampling rate, so it holds for any density.
+     - The dense cases of faults D1 and D2 at NoC latency 128 and 1,024, the model's
+       self-test of the window, and the hit order's assertion that no ``min_match``
+       positions hold more kept hits than a lane's places.
+   * - V2
+     - A sample classed as a rider after its run's stream has ended has no stream to
+       resolve it (DMA gaps let the stream catch up with the ingress).
+     - Serious
+     - Not built in this form. The compact rider list was tried and not kept. In the
+       lane as built a rider is a waiting sample with a full place, and it takes over
+       the stream only when it is the next waiting sample as the stream stops;
+       otherwise it reads its own lines.
+     - Cases ``ride_along_edits``, ``ride_along_pending``, ``rider_chain`` and
+       ``edits_1024`` against the model, and the lane's hand-over assertions.
+   * - V3
+     - The cost table of the full plan reaches about 143,000 cells against about
+       130,000, and step 4 counts one aligner and compare pair where each lane needs
+       one.
+     - Serious
+     - The release keeps only what fits. The rider list, the full-rate stream and
+       the split were each built, measured and not kept (architecture plan, section
+       *Lane changes in release 1.1*). The release has 127,654 cells.
+     - Synthesized count in the run record against the budget.
+   * - V4
+     - A lane result can arrive for a sample that the merger already retired below
+       the frontier, and pair with the lane's next entry.
+     - Moderate
+     - Cannot occur as built. A lane returns one result for every sample it took, a
+       dropped one included, and the merger discards one result of a lane for every
+       sample of that lane that it retired without its result.
+     - The merger's assertion on its discard counts, and cases
+       ``crowded_job_ends`` and ``lane_queue_depth`` against the model.
+   * - V5
+     - Back-to-back match jobs: the second job's samples at low positions lie below
+       the first job's sure end.
+     - Moderate
+     - Cannot occur as built. The frontier carries its job, and a lane compares a
+       sample with it only within that job.
+     - Cases ``lane_job_boundary``, ``lane_one_job_ends`` and ``config_midstream``.
+   * - V6
+     - A stream that ends at a mismatch leaves about 9 bursts in flight, which hold
+       burst entries that the next opening needs.
+     - Moderate
+     - As built, a finished sample's bursts are marked dropped and write nothing,
+       but keep their entries until their beats return, so the next opening can
+       wait. This costs rate only and is listed among the limits of the match rate.
+     - The lost-rate accounting (cold-start cycles) in the run record.
+   * - V7
+     - A rider behind a sample with two candidates in its lane, or behind a split
+       sample, has no defined stream.
+     - Moderate
+     - Cannot occur as built. A stream goes on past its stop only for a sample with
+       a single candidate, and samples are not split in this release.
+     - Cases ``split_candidates`` and ``four_copies`` against the model.
+   * - V8
+     - A rider promoted after its stream was dropped extends backward outside the
+       history guard at NoC latency 1,024.
+     - Moderate
+     - Cannot occur as built. A rider waits with a full place, and the backward
+       window start of the lane's oldest waiting sample is a source of the history
+       guard.
+     - The testbench's check of every history read against the newest beat written,
+       at NoC latency 1,024 (run 12).
+   * - V9
+     - A rider list of 48 sized to the mean lag overflows in about 42% of windows.
+     - Minor
+     - Not built. The trial list of 32 was sized by measurement, and spilled riders
+       cost a cold start each.
+     - The lost-rate accounting in the run record.
+   * - V10
+     - The reset text forbids the read port the discards it needs, and a window
+       counted from the release might close before a late beat.
+     - Minor
+     - Cannot occur as built. ``m_axi_rready`` is low in reset and high from the
+       first cycle after it, and no read is issued in reset, so the 1,024-cycle
+       window from the release covers every read issued before it.
+     - Cases ``reset_midtraffic`` and ``reset_prefetch``.
+
 Faults of release 1.0 found for release 1.1
 -------------------------------------------
 
@@ -520,10 +627,11 @@ failing cases as they ran on the release 1.0 RTL.
        latency in a lane, so the match job runs at 0.01 to 0.44 bytes per cycle, and
        at NoC latency 1,024 no beat moves for more than the bench's 8,192 cycles.
      - Moderate
-     - Not fixed. The kept-hit rule leaves 16 kept hits in a 384-byte run at
-       ``min_match`` 255, each with four candidates at a new offset and a read
-       latency of its own, so at 1,024 the ports can still stay idle for more than
-       8,192 cycles. Dense data lies outside the throughput target, which is set at
-       one sample in 64.
+     - A sample with three or four candidates keeps the lines, bursts and candidate
+       state of the sample before it in its lane when both have the same candidates,
+       job and backward reach, and holds its ring at its first line until its compare
+       nears the ring's end. A dense run then costs one read round trip, not one a
+       sample. At NoC latency 1,024 the three cases that failed finish in 8,130,
+       6,906 and 6,844 cycles, with at most 3,334 cycles without a beat.
      - Cases ``dense_pairs_255``, ``dense_quads_255``, ``dense_pairs_32`` and
        ``dense_quads_32`` at NoC latency 128 and 1,024.
