@@ -1010,6 +1010,70 @@ The synthesized count is compared with this table at each step.
 These are derived figures, not measurements. The run records give the measured ones
 after each step.
 
+**What release 1.1 builds.** Each lane change was built on its own and measured with the
+bench at 128-cycle reads and with the lost-rate accounting. None brought the workload
+near 16, and together they would pass the cell budget, so the release keeps release
+1.0's lane and adds only the kept-hit rule and the held lines of dense runs (see
+*Progress and deadlock*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 11 11 11 26
+
+   * - Trial
+     - ``workload``
+     - ``edits_1024``
+     - ``four_copies``
+     - Cells
+     - Outcome
+   * - Release 1.0
+     - 10.785
+     - 5.71
+     - 3.67
+     - 127,093
+     -
+   * - Lane choice by pending samples (step 3)
+     - 10.739
+     - 5.78
+     - 3.58
+     - 127,756
+     - Not kept. It helps short copies at distinct offsets (``opening_slots`` 6.33
+       to 8.87) but lowers the workload.
+   * - Full-rate stream, 4-word read queue (step 2)
+     - 11.237
+     - 5.71
+     - 3.67
+     - 132,426
+     - Not kept. Fill waits fall from 439 to 148 cycles, but the lane queue still
+       fills, for 5,333 cells.
+   * - Compact riders, list of 32 and order FIFO of 52, on the lane choice (step 1)
+     - 11.011
+     - 7.167
+     - 3.663
+     - 135,470
+     - Not kept. The lane-queue loss falls from 5.18 to 2.99 on the workload, but
+       the history guard then holds (1.45) and on ``edits_1024`` the order FIFO
+       (6.82).
+   * - Split candidates, on the lane choice (step 4)
+     - 10.739
+     - not read
+     - 3.99
+     - 129,101
+     - Not kept. A dense run's split samples lose the held lines, and three dense
+       cases again exceed the testbench's progress limit at NoC latency 1,024.
+   * - Release 1.1 (kept-hit rule, held lines)
+     - 10.785
+     - 5.73
+     - 3.67
+     - 127,654
+     -
+
+Cells are those of the synthesis report. The measurements confirm that the match rate
+is set by the lag that a stream takes on at its cold start, about a read latency or 33
+samples, which release 1.0's full places cannot hold. A rider list moves the loss to
+the history guard and the order FIFO unless the stream also runs at full rate, and all
+four steps together were estimated at about 140,000 cells.
+
 
 Progress and deadlock
 ---------------------
