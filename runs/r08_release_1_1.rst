@@ -21,3 +21,110 @@ verdict of a clean run depended on the speed of the build machine. The layout ha
 165,000 cells, twice the size that the command's time-outs suit, and signoff/ldm.toml now
 sets ``patience = 3``, which triples every time-out of the command (d3c67cf). The audit
 then has 180 minutes where it needed 74 here.
+
+Dense data stops the block
+--------------------------
+
+Release 1.0's plan listed densely sampled data as a weakness. Six cases written by the
+model (run list entries 8 at NoC latency 128 and 12 at 1,024) put a short repeated
+pattern into both reference and target at ``rate_log`` 6: a run of 00 07 (hex), sampled
+at every second position, and a run of "bh" and two spaces, sampled at every fourth. Every
+sample of such a run looks up one bucket, which holds the reference run's last four
+windows, so every sample is a hit with four candidates in one bank. On the release 1.0
+RTL (the locked testbench, one case at a time):
+
+====================  ==========  ==========================================================
+Case                  min_match   Release 1.0 at NoC latency 128 / 1,024
+====================  ==========  ==========================================================
+dense_pairs_255       255         pass / watchdog, no progress for 8,192 cycles
+dense_pairs_32        32          pass / watchdog
+dense_quads_255       255         pass / watchdog
+dense_quads_32        32          pass / watchdog
+dense_pairs_copy      255         watchdog / watchdog (a stop)
+dense_quads_copy      255         watchdog / watchdog (a stop)
+====================  ==========  ==========================================================
+
+In the two copy cases the target copies the reference from 400 bytes before the run, and
+its one sample before the run matches the whole copy but has its sure end only 255 bytes
+on. The run's hits fill both lane queues, the lookups behind the dispatch register hold
+the tags, and the ingress stops at beat 314 (316 for the quads) with no read outstanding::
+
+  BENCH FAIL cycle 6987: watchdog: case dense_pairs_copy made no progress for 4608 cycles:
+  314 of 369 ingress beats, 1 of 1 records, 0 of 2 sequences, 316 reads, 0 read beats outstanding
+
+With the watchdog widened in a scratch copy of the testbench (outside the repository) no
+beat moved for 55,296 cycles at 128 and 413,696 at 1,024, so this is a stop. The four
+run-only cases do not stop: each sample there ends after 32 to 38 bytes, but each costs
+its lane a read round trip, and at 1,024 no beat moves for longer than the testbench
+allows. They finished in 22,135 to 41,284 cycles with the watchdog widened. A sweep of
+the distance D between the long sample and the first dense hit stopped for D up to 70 and
+completed from 110 on, so the stop needs the dense hits inside ``[p, p + min_match)``.
+
+The fix is a function rule (plan, *Function rules* and *Progress and deadlock*): a match
+job keeps a lookup hit only while fewer than 8 hits were kept in its previous
+``min_match`` positions, and takes it as a miss otherwise. Eight is the full places of one
+lane, and the window is ``min_match`` because the hash and sampler lag lies inside it.
+The model and the hit order apply it, and the hit order asserts that no ``min_match``
+positions hold more kept hits than a lane's places (seen to fail with the limit at 9).
+It drops no hit of the workload (0 of 374) and changes no release 1.0 case's output.
+``crowded_job_ends`` drops 38 of 223 hits, all inside an accepted match. Only
+``dense_pairs_255`` and ``dense_quads_255`` change their expected output (the match
+(600, 256) becomes (601, 293) and (602, 302)). On a 1 MB copy in the model the rule
+drops 0 hits at ``min_match`` 64, 11 at 128 and 371 (2.3%) at 255, and with an edit every
+1,024 bytes no sequence differs at any setting.
+
+The rule removed the stop, but three run-only cases still exceeded the watchdog at 1,024
+(8,192 cycles without a beat). Every sample of a dense run read the same lines again, and
+12 unused one-line reads of each sample held the burst list for a round trip, so each
+sample cost about two round trips. A sample with three or four candidates now keeps the
+lines, bursts and candidate state of the sample before it in its lane when both have the
+same candidates, job and backward reach (7c42af5, 425e16f):
+
+====================  ===============================  ==============  ===========
+Case at 1,024         Before (watchdog widened)        Release 1.1     Reads
+====================  ===============================  ==============  ===========
+dense_pairs_255       22,063 cycles                    8,130 (pass)    522 to 104
+dense_quads_255       19,750                           6,906 (pass)    515 to 104
+dense_quads_32        41,212                           6,844 (pass)    1,170 to 104
+====================  ===============================  ==============  ===========
+
+The longest wait without a beat is now 3,334 cycles. Every case of the run list passes
+at both latencies on the release RTL.
+
+Lost match rate
+---------------
+
+The lost-rate accounting (``make account``, tests/accounting) counts the match job's
+cycles with the ingress held, by cause, from a simulation of the RTL with the accounting
+bound in. On release 1.0 at NoC latency 128, in bytes per cycle:
+
+================  ======  ==========  =============  =====  ========
+Match job         Rate    Lane queue  History guard  Order  Sampler
+================  ======  ==========  =============  =====  ========
+workload          10.785  5.013       0.185          0      0.017
+edits_1024        5.715   10.174      0              0.106  0.006
+four_copies       3.667   12.268      0              0      0.063
+================  ======  ==========  =============  =====  ========
+
+Tags and the rider list lost nothing (the rider list does not exist in release 1.0). The
+hit order's oldest hit finds no lane place: the riders of a long match fill lane 0's 8
+places, and lane 1 spends 1,734 of its 3,140 running cycles waiting for a sample's first
+lines. Each lane change of the plan was then built on its own and measured (trial
+builds, not kept in the repository):
+
+=============================================  ========  ==========  ===========  =======
+Trial                                          workload  edits_1024  four_copies  Cells
+=============================================  ========  ==========  ===========  =======
+Lane choice by pending samples                 10.739    5.78        3.58         127,756
+Full-rate stream, 4-word read queue            11.237    5.71        3.67         132,426
+Compact riders (32) on the lane choice         11.011    7.167       3.663        135,470
+Split candidates on the lane choice            10.739    not read    3.99         129,101
+=============================================  ========  ==========  ===========  =======
+
+The full-rate stream cut lane 0's fill waits from 439 to 148 cycles but left the lane
+queue full. The rider list cut the workload's lane-queue loss from 5.18 to 2.99, and the
+loss moved to the history guard (1.45) and, on ``edits_1024``, to the order FIFO (6.82).
+The split made the dense runs' samples lose their held lines, and three dense cases
+again failed the watchdog at 1,024. Together the four were estimated at about 140,000
+cells. None is in the release, whose figures are those of release 1.0 but for
+``edits_1024`` (5.73): the three match goals stay open in signoff/pending.
