@@ -31,11 +31,13 @@ t3     c76a6d4  final         +3.7      0          not read  0         0        
 c1     a0443ca  final         +11.1     0          +14.9     0         0         not read      r07_revision
 f7     75cf28c  final         +11.1     0          +14.9     0         0         81,056        r07_revision
 x1     17eb3ee  final         see rec.  see rec.   see rec.  see rec.  see rec.  see rec.      r08_release_1_1
+c2     3747154  final         +19.5     0          +3.4      not read  not read  not read      r08_release_1_1
+c3     bdebe17  final         +19.5     0          +3.4      not read  not read  not read      r08_release_1_1
 =====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
 Placement figures from p4 on are taken after the placement repair. Final figures of f1, f2,
-f5, f6, w1 and f7 are those of a whole sign-off run, and c1's of a sign-off run of the slack
+f5, f6, w1 and f7 are those of a whole sign-off run, and c1's, c2's and c3's of a sign-off run of the slack
 and electrical checks (slow corner for setup, worst corner for hold); those of f3, b1, t1,
 t2 and t3 are the flow's own final report. Overflow is that of global route. "n/a" marks a
 figure that the stage does not produce, and "not read" one that it produces but that was not

@@ -128,3 +128,45 @@ The split made the dense runs' samples lose their held lines, and three dense ca
 again failed the watchdog at 1,024. Together the four were estimated at about 140,000
 cells. None is in the release, whose figures are those of release 1.0 but for
 ``edits_1024`` (5.73): the three match goals stay open in signoff/pending.
+
+The release RTL's accounting (``make account`` at 3747154) is release 1.0's on the
+workload (1,238 held cycles, 5.013 bytes per cycle to the lane queue) and on
+``four_copies``, and 1,837 held cycles on ``edits_1024`` (10.189 to the lane queue).
+
+Layout
+------
+
+The release RTL has 127,654 cells after synthesis (127,093 in release 1.0): 457 for the
+kept-hit rule in the hit order and 104 for the held lines in the lane fetch. It went
+through the flow with release 1.0's outline, macros and their placement, on 8 cores for
+the layout. The flow's final report read setup +11.8 ps at the slow corner and no
+violation. A sign-off run of the slack and electrical checks of that layout (run c2,
+3747154) passed setup (+19.5 ps) and hold (+3.4 ps) in both modes at every corner, and
+failed electrical on one pin::
+
+  fail slew/func/SS: 1 pins over; worst rebuffer21797/Y 0.3222 ns (at most 0.32)
+
+``rebuffer21797`` is an ``HB1xp67`` buffer that the routed-design repair had placed for
+hold. That repair mends slew and load after its hold repair, but it sees the nets that it
+routes again only as global-route estimates, and this one came out longer. The repair
+now mends slew and load a second time on the extracted wires of the nets it routed
+again, and moves only what that changes (bdebe17). In the next layout that round found
+one slew violation, resized one cell and routed two nets again. The same two checks then
+passed (run c3, bdebe17)::
+
+  PASS  slack        42 of 42 items passed, 749 s
+  figures: period_ns=0.7407 setup_slack_ns=0.019526 hold_slack_ns=0.003357
+
+The worst setup paths of the units named in release 1.0's weaknesses were read on that
+layout at the slow corner with the sign-off run's extracted wires:
+
+=============================================  =========  ================================
+Endpoints                                      Slack      Worst endpoint
+=============================================  =========  ================================
+Sampler (u_sampler)                            +19.5 ps   ``current_pending[2]``
+Gear hash (u_hash), prefix sums                +30.1 ps   ``prefix_sum_3[509]``
+Hit order (u_table.u_order), kept-hit rule     +40.6 ps   ``keep_q``
+=============================================  =========  ================================
+
+The sampler's path is the design's worst. Its margin and the hash's still depend on
+placement, as in release 1.0 (+22 ps and +14 to +24 ps there).
