@@ -88,8 +88,8 @@ dense_quads_255       19,750                           6,906 (pass)    515 to 10
 dense_quads_32        41,212                           6,844 (pass)    1,170 to 104
 ====================  ===============================  ==============  ===========
 
-The longest wait without a beat is now 3,334 cycles. Every case of the run list passes
-at both latencies on the release RTL.
+The longest wait without a beat is now 3,334 cycles. Every run of the run list passes
+on the release RTL.
 
 Lost match rate
 ---------------
