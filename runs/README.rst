@@ -33,15 +33,16 @@ f7     75cf28c  final         +11.1     0          +14.9     0         0        
 x1     17eb3ee  final         see rec.  see rec.   see rec.  see rec.  see rec.  see rec.      r08_release_1_1
 c2     3747154  final         +19.5     0          +3.4      not read  not read  not read      r08_release_1_1
 c3     bdebe17  final         +19.5     0          +3.4      not read  not read  not read      r08_release_1_1
+f8     bdebe17  final         +19.5     0          +3.4      0         0         81,656        r08_release_1_1
 =====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
 Placement figures from p4 on are taken after the placement repair. Final figures of f1, f2,
-f5, f6, w1 and f7 are those of a whole sign-off run, and c1's, c2's and c3's of a sign-off run of the slack
+f5, f6, w1, f7 and f8 are those of a whole sign-off run, and c1's, c2's and c3's of a sign-off run of the slack
 and electrical checks (slow corner for setup, worst corner for hold); those of f3, b1, t1,
 t2 and t3 are the flow's own final report. Overflow is that of global route. "n/a" marks a
 figure that the stage does not produce, and "not read" one that it produces but that was not
 read. Placement overflow comes from a global route of the placed design before the clock
 tree. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. The layout picture in doc/layout.png is of
-run f7, and runs/signoff.csv holds the figures of the whole sign-off run of f7, written by
+run f8, and runs/signoff.csv holds the figures of the whole sign-off run of f8, written by
 the sign-off command's ``--record``.

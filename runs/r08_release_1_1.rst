@@ -170,3 +170,62 @@ Hit order (u_table.u_order), kept-hit rule     +40.6 ps   ``keep_q``
 
 The sampler's path is the design's worst. Its margin and the hash's still depend on
 placement, as in release 1.0 (+22 ps and +14 to +24 ps there).
+
+Release run f8
+--------------
+
+Release 1.1 is bdebe17. ``make signoff SIGNOFF_JOBS=10 NUM_CORES=8`` ran once in a clean
+checkout of it beside the locked limits on this build machine, from 18:27 to 20:28 UTC
+(120 minutes). It synthesized the RTL (127,613 cells in the sign-off count), built the
+layout to a merged GDS, ran the whole sign-off command and then the project's own checks
+and ``make handoff``. The layout has the same slack figures as run c3, so the flow
+repeats at a fixed thread count. From the sign-off report::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  bench        15 of 15 items passed, 65 s
+  PASS  slack        42 of 42 items passed, 980 s
+  PASS  equiv        6 of 6 items passed, 1118 s
+  PASS  ir           2 of 2 items passed, 1487 s
+  OPEN  mutants      1 of 2 items passed, 1600 s
+  PASS  drc          3 of 3 items passed, 2117 s
+  PASS  sdc          20 of 20 items passed, 4425 s
+  OPEN  goals        2 of 3 items passed, 0 s
+  SIGNOFF OPEN ldm (not signed off): 26 passed; open: mutants, goals; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record
+
+The constraint audit took 4,425 seconds, inside its time-out of three times the
+command's own. Setup is met by 19.5 ps at the slow corner (the sampler) and hold by
+3.4 ps at the fast corner, against 14.9 ps in release 1.0. IR drop is 1.35% on the worst
+rail, DRC finds nothing in its 256 windows, router violations are 0, and coverage is
+99.6% of lines and 99.4% of branches. The mutant draw is release 1.0's, with the same
+five survivors, and survivor 20's set-aside proof again stopped at its 65-second CPU
+limit. runs/signoff.csv is this run's ``--record``.
+
+The project's own checks all passed::
+
+  PASS  SLVT share: 13.03% of 171542 cells, limit 25%
+  PASS  idle power: 4.562 mW idle against 68.116 mW at full load, 6.70%, limit 15%
+  PASS  VDD at the sensor: 6.41 mV (0.92% of 0.7 V), limit 2.0%
+  sensor_timing: worst hold slack 39.8 ps at the fast corner
+  lookup: worst latency 11 cycles, limit 11
+  PASS  slow timing model against the block: 0 figures outside the tolerance
+
+The scan shift test passed on all 16 chains, the floorplan check 12 of 12 and the
+four-state reset check. doc/layout.png is this run's picture. A CI trial of ``.ci/run``
+with an empty HOME in a clean clone of 9111583 (the release with the run record added)
+passed 17 of 17 in 23 minutes.
+
+Not checked, and weaknesses
+---------------------------
+
+- The three match goals are open (10.785, 5.73 and 3.67 bytes per cycle) after the four
+  lane trials above. The mutant score is open at 25 of 30, one of the five survivors by a
+  proof that the sign-off command stopped at its fixed limit.
+- At NoC latency 1,024 case ``read_ahead``, which the run list takes at 128, fails the
+  testbench's progress limit. Its long match is found after the target's last beat and
+  streams for about 8,200 cycles with no port moving. It matches the model in 11,826
+  cycles with the limit widened.
+- Hold at the fast corner keeps 3.4 ps, and the sampler's setup margin of 19.5 ps is the
+  design's worst; both depend on placement.
+- The trial branches of the lane changes are not kept in the repository, so their
+  figures here can be repeated only by building those changes again.

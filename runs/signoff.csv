@@ -11,16 +11,16 @@ ldm,bench_seq_beats_per_cycle,0.989
 ldm,bench_seq_peak_beats_per_cycle,1
 ldm,bench_workload_end_ns,4956.18
 ldm,bench_workload_start_ns,1004.43
-ldm,cell_area_um2,23838.7
+ldm,cell_area_um2,24437.8
 ldm,core_area_um2,118463
 ldm,die_area_um2,125859
 ldm,excepted_endpoints,40
 ldm,exceptions,10
-ldm,hold_slack_ns,0.014939
+ldm,hold_slack_ns,0.003357
 ldm,max_delays_ns,3.7407
 ldm,period_ns,0.7407
-ldm,power_mw,247.129
-ldm,setup_slack_ns,0.011139
-ldm,synth_cells,127052
-ldm,timed_endpoints,132466
-ldm,wire_length_um,1.86313e+06
+ldm,power_mw,246.878
+ldm,setup_slack_ns,0.019526
+ldm,synth_cells,127613
+ldm,timed_endpoints,134386
+ldm,wire_length_um,1.89015e+06
