@@ -413,6 +413,8 @@ The release plan
        fails on its offset, and each rider is resolved from the reports on either side
        of it. The rider list (48), the lane queue (8), the merger order FIFO (22) and
        the tags (32) are sized together from the lag window of 177 to 189 cycles.
+       Built as a trial with a list of 32 and not kept (the release keeps full places
+       for riders, as release 1.0 does).
      - Cases ``ride_along_edits``, ``rider_chain`` and ``edits_1024`` against the
        model. A case with riders on both sides of several mismatches inside one lag
        window is still to be written.
@@ -436,6 +438,8 @@ The release plan
        sample is under work, any two of the lane's bursts are issued at least 6 cycles
        apart, so every 4-cycle fill is followed by 2 free cycles. The read-word queue
        holds 3 words, the 5 beats of one burst and the macro's read cycle.
+       The read-word queue was built as a trial without the pacing, which lowered the
+       rate, and not kept.
      - The access budget in the architecture plan, section *Reference reads*. A case with an opening issued while a stream
        runs and the other lane idles is still to be written. The lane asserts that no
        compare beat waits while the word it needs is in the queue.
@@ -447,7 +451,8 @@ The release plan
        RTL, and the architecture plan names what pays for it. Candidate state for two
        candidates per lane instead of four pays for the split. Full queue places cannot
        be turned into rider entries, because the kept-hit rule needs 8 in each lane.
-       The estimate is 140,025 cells, about 10,000 over the budget. Open.
+       The estimate is 140,025 cells, about 10,000 over the budget. The release keeps
+       only the kept-hit rule and the held lines of dense runs, 127,613 cells.
      - Synthesized count of each step in the run records, against the cost table of
        the architecture plan, section *Lane changes in release 1.1*.
    * - T5
@@ -459,6 +464,8 @@ The release plan
      - An opened sample's read-ahead goes on growing until it fills the half (31 or 32
        lines, 124 to 128 cycles of compare), so it waits at most about 8 cycles for
        its first new line. A full sample goes to the lane with fewer pending samples.
+       The lane choice was built as a trial and not kept, since it lowered the
+       workload's rate; the growing read-ahead lowered it too.
      - Case ``opening_slots``, and the workload's lost-cycle accounting.
    * - T6
      - Four copies split two per lane. A compare that takes one candidate a cycle
@@ -467,6 +474,8 @@ The release plan
      - A lane compares its two candidates in one cycle against one target read. The
        bound is 15.5 bytes per cycle from the lines. With the shared 3-word queue the
        pair compares at 12.8, so the case stays below its bound.
+       The split was built as a trial (3.99 bytes per cycle on ``four_copies``) and not
+       kept, and the compare of two candidates in one cycle was not built.
      - Cases ``four_copies`` against the bound and ``split_candidates``.
    * - T7
      - With a sample's candidates split over both lanes the sample takes a place in
