@@ -43,13 +43,13 @@ leave and return on the north edge.
    lowest lane with room, so that runs on one offset stay in one lane. It also holds
    the ingress while the oldest sample not yet taken by a lane is about to lose its
    backward window from the lanes' target history (``ord_hold``).
-6. A lane queues up to 8 full samples and works on one of them at a time, in order.
-   While it works on one, it reads ahead the opening lines of a later sample into the
-   half of its line buffer that the sample under work leaves free. A sample with a
-   single candidate on the offset of the sample before it reads nothing. It is kept in
-   the lane's rider list and resolved from the failures that the stream of its offset
-   reports. Every candidate is extended backward and forward against the lane's target
-   history, and the lane reports the sample's winner, or that it had none.
+6. A lane queues up to 8 samples and works on one of them at a time, in order. While
+   it works on one, it reads ahead the opening lines of a later sample into the half
+   of its line buffer that the sample under work leaves free. A sample with a single
+   candidate on the offset of the sample before it reads nothing and rides on that
+   sample's stream. Every candidate is extended backward and forward against the
+   lane's target history, and the lane reports the sample's winner, or that it had
+   none.
 7. The merger decides the samples in order, merges the accepted matches with the
    short-window records and sends one sequence per beat. It also sends the lanes a
    frontier, and a lane drops any of its samples whose position lies before it. When
@@ -199,9 +199,8 @@ Units
      - 12,000
    * - Match lane (x2)
      - ``ldm_lane``
-     - Sample queue and rider list, opening reads, line fetch, line buffer, read-word
-       queue, target history, backward and forward extension of up to two candidates
-       a cycle, ride-along, sure end, lane hold
+     - Eight-entry sample queue, opening reads, line fetch, line buffer, target
+       history, backward and forward extension with ride-along, sure end, lane hold
      - 2 x 13,500
    * - Read master
      - ``ldm_axi_read``
@@ -532,164 +531,107 @@ A candidate at reference position r first needs the lines from ``r - 255`` for t
 backward part, then lines forward as the comparison reaches them. Reads are
 64-byte-aligned INCR bursts of up to four lines that never cross a 256-byte boundary
 or the reference's ends. A lane issues a read only when its line buffer has room for
-the whole burst, so ``m_axi_rready`` is held high and a fill never waits. The read port
-carries at most one line per cycle for both lanes.
+the whole burst, so ``m_axi_rready`` is held high. The read port carries at most one
+line per cycle.
 
-**Line buffer.** Each lane has 64 line slots in its two ``fakeram7_64x256`` macros, the
-low 32 bytes of a line in one macro and the high 32 bytes in the other, at the same
-address. A fill writes a whole line, so it takes both macros in its cycle. The buffer
-is split into two halves of 32 slots. A sample with one candidate in the lane streams
-in one half, and the other half serves the opening of the next sample. A sample with
-two candidates in the lane takes the whole buffer, candidate k in half k.
+**Reservation.** A line is reserved from its read's issue until its last compare. At
+the workload's 128-cycle latency, with 2 cycles from the fetch to the port and 2 from
+the port to the line's valid flag, that is about 132 cycles. A candidate that streams
+at 16 bytes per cycle consumes a line every 4 cycles, so it needs 132 / 4 = 33 lines
+reserved at any time. Everything that the line buffer allows below follows from that
+figure.
 
-**Compare reads.** The compare takes one 16-byte target beat per cycle from the
-history and aligns 16 reference bytes to it for each candidate. Each 32-byte word of
-a line is read once, from its macro into the read-word queue, which holds 3 words. A
-candidate's beat is formed from the word at the queue head and the upper 16 bytes of
-the word before it, which the candidate keeps in a 128-bit register. A stream at 16
-bytes per cycle therefore reads one word every 2 cycles, from the two macros in turn.
-The compare waits only when the queue lacks the word that its beat needs.
-
-**Reservation.** A slot is reserved from its read's issue until the last word of its
-line has entered the read-word queue. At the workload's 128-cycle latency a line is
-valid 132 cycles after its issue (2 cycles from the fetch to the port, 2 from the port
-to the valid flag). The queue runs up to 6 beats ahead of the compare, so a candidate
-that streams at 16 bytes per cycle needs 31 to 33 slots. A ring of 32 slots therefore
-limits a stream to 32 x 64 / (132 - a) bytes per cycle, where a (0 to 6 cycles) is how
-far the queue runs ahead. That is 15.5 to 16 bytes per cycle at 128-cycle reads, and
-about 2,048 / L bytes per cycle for a latency of L cycles above that.
-
-**Access budget.** A lane has 8 word accesses in every 4 cycles, one per macro and
-cycle. With one candidate streaming at 16 bytes per cycle they are shared as follows:
+**Line buffer.** Each lane has 64 line slots in its two ``fakeram7_64x256`` macros,
+the low 32 bytes of a line in one macro and the high 32 bytes in the other. A sample
+with one or two candidates takes one half of the slots, and a sample with three or
+four takes all 64.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 30 20 50
 
-   * - Use in 4 cycles
-     - Low macro
-     - High macro
-     - Lines
-   * - Compare reads of the stream (64 bytes, 2 words)
-     - 1
-     - 1
-     -
-   * - Fill of the stream (one line every 4 cycles)
-     - 1
-     - 1
-     - 1
-   * - Opening fills, what is left
-     - 2
-     - 2
-     - 2
-   * - Total
-     - 4
-     - 4
-     - 3
+   * - Candidates of the sample under work
+     - Ring per candidate
+     - Rate that the ring allows
+   * - One
+     - 32 lines
+     - 32 x 64 / 132 = 15.5 bytes per cycle
+   * - Two
+     - 16 lines
+     - 16 x 64 / 132 = 7.8 bytes per cycle each
+   * - Three or four
+     - 16 lines
+     - 7.8 bytes per cycle each
 
-A burst arrives at up to one line per cycle, so a 4-line burst takes both macros for 4
-cycles. A macro read returns its word in the next cycle, so the stream must compare 5
-beats from its queue, the 4 of the burst and the first after it, and those can need 3
-new words. That sizes the queue at 3 words for one burst. After the burst the queue
-refills at up to 2 words per cycle, one from each macro, while the compare uses one
-word every 2 cycles.
+A line's slot is its line number modulo the ring, inside the candidate's part of the
+buffer. A candidate reads ahead by 24 lines at first, which covers the backward window
+and most short matches in one NoC round trip, and its read-ahead grows by one line for
+every line it consumes, up to its ring.
 
-**Pacing.** Because ``m_axi_rready`` stays high, a lane paces its fills where it issues
-its reads. While a sample is under work, any two bursts of the lane, its stream's or an
-opening's, are issued at least 6 cycles apart. Every 4-cycle fill is then followed by 2
-free cycles, in which the queue reads the 3 words that the 6 beats of the period use, so
-it is full again when the next burst lands. The stream takes one burst in 16 cycles, so
-openings get up to 1.7 bursts in 16 cycles, about 0.4 lines per cycle of the 0.5 that
-the budget leaves. An opening that is not paced (up to 24 lines on consecutive cycles
-while the other lane is quiet) would take 48 word accesses and stall the stream for
-about 20 cycles. The read port or the NoC can still bring two bursts of a lane closer
-together than they were issued. The compare then waits for a word, and those cycles are
-counted as fill waits. The lane asserts that no compare beat waits while the word it
-needs is in the queue.
+**Opening reads.** While a sample with one or two candidates is under work, the lane
+opens the first waiting sample that has one or two candidates and is not a rider (see
+below). It reads that sample's first read-ahead, 24 lines per candidate or its ring,
+into the other half. When the opened sample starts, it takes the half over with its
+lines and outstanding reads, and the half of the finished sample serves the next
+opening. Samples that start before the opened one use the half of the sample under
+work and leave the opening alone. An opening is cancelled when its sample is dropped,
+and the beats of its outstanding reads are discarded. The cancel marks every
+outstanding burst of that half as dropped in the cycle it reaches the fetch, which
+issues no burst in that cycle. A dropped burst neither writes the line buffer nor marks
+a line valid, so a new opening can take the half at once. A sample with three or four
+candidates is never opened, and it cancels any opening when it starts, because it
+takes the whole buffer. An opened sample reaches its first compare a few cycles after
+it starts, instead of one reservation (about 132 cycles) later.
 
-**Openings.** While a sample with one candidate streams, the lane opens the first
-waiting full sample (see *Ride-along*) that has one candidate. It reads that
-sample's backward window and forward lines into the free half, paced as above, and
-the read-ahead goes on growing, by one line for each line that lands, until it fills
-the half. When the opened sample starts, it takes over the half with its lines and
-outstanding reads, and the half of the finished sample serves the next opening. Its
-31 or 32 landed lines cover 124 to 128 cycles of compare, and the first reads that it
-issues as those lines leave for the queue land about 132 cycles after its start. It
-therefore waits at most about 8 cycles once, where a read-ahead of 24 lines waited 28.
-Samples that start
-before the opened one use the half of the sample under work and leave the opening
-alone. An opening is cancelled when its sample is dropped, and the beats of its
-outstanding reads are discarded. The cancel marks every outstanding burst of that half
-as dropped in the cycle it reaches the fetch, which issues no burst in that cycle. A
-dropped burst neither writes the line buffer nor marks a line valid, so a new opening
-can take the half at once. A sample with two candidates in the lane is never opened,
-and it cancels any opening when it starts, because it takes the whole buffer.
+**Ride-along.** A sample with a single candidate whose offset ``r - t`` and job equal
+those of the sample pushed into the lane before it is a rider, so an unbroken run of
+riders shares the offset of its first sample. When the sample under work has a single
+candidate and finishes, and the next waiting sample is a rider of its run, the rider
+takes over the stream's lines, read-ahead and outstanding reads instead of reading its
+own. Let m be the position where the stream stopped.
 
-**Ride-along.** A sample is a rider when it has a single candidate in the lane, its
-offset ``r - t`` and its job equal those of the sample pushed into the lane before
-it, and its t lies 1 to 1,023 bytes after that sample's t. Every other sample is a
-full sample. A rider takes no queue entry. It is written into the lane's rider list
-as the distance of its t from the t before it, and the full sample at the head of its
-run counts its riders. The stream of the run's full sample compares along the offset
-and reports every position m where it fails (a mismatch, the job end, the reference end
-or an error line) into a 2-entry mismatch queue. The rider at the head of the list
-is resolved from the last report m1 below its t and the first report m2 at or after
-it:
+* If ``m < t``, the rider's backward window starts at ``m + 1``, because byte m fails
+  for its offset too, and it compares on from there.
+* If ``m >= t``, the rider needs no compare. Its forward part ends at m, and its
+  backward part is ``min(255, t - (t_s - b_s))``, where ``t_s`` and ``b_s`` are the t
+  and backward part of the stream's sample, since every byte in between lies inside
+  that sample's match.
 
-* Its forward part ends at m2, so ``f = m2 - t``.
-* Its backward part is ``b = min(255, t - m1 - 1, t, r)``, since every byte between m1
-  and t matched on the offset.
+Only the next waiting sample can ride, so no earlier sample has work pending in the
+lane when a stream goes on past its stop (see *Progress and deadlock*). The stream's own
+sample ends at the stop with its result, and only then does the rider take over. When
+the sample under work is dropped instead, nothing is handed over, and the next sample
+starts with its own reads.
 
-The stream's own backward compare reports the failure that ends its backward part.
-Where no report lies below a rider's t, the stream's backward part reached 255 bytes
-before a smaller t, so b is ``min(255, t, r)``. A rider whose position lies below the
-frontier is dropped. Riders are resolved one per cycle in order,
-and each rider's result goes to the merger with its own position, exactly as the
-function rules give it. The stream goes on past a report while the next sample in
-the lane is one of its riders. It ends at a report when no rider of its run waits, or
-when the next sample is a full sample, so no earlier sample has work pending in the lane
-while a stream runs on (see *Progress and deadlock*). A rider of a dropped stream
-becomes the head of a new run and reads its own lines.
+**Fills and compares.** A fill writes a whole line, so it takes both macros in its
+cycle, and a compare read that falls in that cycle waits one cycle. A streaming
+candidate needs one fill every 4 beats, so between fills it compares at most 4 beats
+in 5 cycles, 12.8 bytes per cycle, and its lag behind the ingress grows while it
+streams.
 
-**Lane choice.** A rider goes to the lane of its run. A full sample goes to the lane
-with fewer pending samples (full samples and riders not yet resolved), and to the lane
-of the last dispatch on a tie. Each lane gives the hit order its count through a
-register. A sample is never offered to a lane without room, and a sample split over
-both lanes (below) leaves the dispatch register once both lanes have taken it.
+**Several candidates.** The compare engine takes the candidates of one target beat in
+turn, one per cycle, so a lane with k live candidates advances one beat every k
+cycles. While the four candidates of a sample run, the lane compares at 4 bytes per
+cycle, and that bounds the bench case ``four_copies`` for as long as its copies
+agree.
 
-**Candidates over both lanes.** A sample with three or four candidates is split: the
-candidates of its two lowest live slots go to the lane with fewer pending samples and
-the rest to the other lane. It takes a full entry in both lanes and one merger order entry. The merger takes
-one result from each lane for it and keeps the winner by the function rules (largest
-``t + f``, then largest b, then lowest slot), so each result carries its slot. A lane
-compares its two candidates in one cycle against one target read, with an aligner,
-a compare and a 128-bit register of the previous word for each, and one shared
-read-word queue. Both candidates stream in the whole buffer, so the bound of one lane,
-and of the case ``four_copies``, is set by the lines:
+**Held lines.** Every sample of a densely sampled run looks up one bucket, so it has the
+same three or four candidates as the sample before it. Such a sample keeps the lines,
+the bursts in flight and the candidate state of the previous sample in its lane when
+both have the same candidates, job and backward reach (``min(t, 255)``), and no
+candidate has read past its first line plus 16. It holds its ring at that line until its
+compare is within 4 lines of the ring's end, so the next such sample finds every line
+from the first one on. The comparison with the held candidates is registered, and the
+lines are kept or cleared in the cycle after the start. The held tag is cleared at each
+job's first beat and when a sample with one or two candidates starts.
 
-* Lines. 32 slots per candidate give 32 x 64 / 132 = 15.5 bytes per cycle.
-* Accesses. At 15.5 bytes per cycle the two candidates take 2 x 1.94 word reads and
-  2 x 1.94 word writes in 4 cycles, 7.75 of 8, so nothing is left for an opening.
-
-The shared queue of 3 words covers only half of a burst for two candidates, so the pair
-waits about 2 cycles in every burst. One burst comes every 8 beats, so the pair compares
-8 beats in about 10 cycles, 12.8 bytes per cycle. A queue of 6 words would reach the
-line bound, at about 3,400 cells more per lane, and is not built in this release.
-
-**No catch-up path.** A stream cannot compare faster than 16 bytes per cycle to make
-up lag. A 32-byte compare would need 66 lines in flight at 128-cycle reads, more than
-the lane's 64, and all 8 accesses of every 4 cycles. The history gives 16 bytes per
-cycle while the ingress writes it, and lines that land after a hold were issued at the
-old rate, so the stream could not go faster for a read latency anyway. A lost frontier
-cycle is recovered only over a literal gap, so the lane must not lose it.
-
-**Limits.** With these rules a lane loses rate where:
-
-* A burst lands closer than its issue spacing, and the compare waits for a word.
-* A stream's ring of 32 slots holds it up to 0.5 bytes per cycle below 16.
-* A new offset starts without an opening and waits one read latency. That is a sample
-  with two candidates, or a full sample that arrives while the opening is taken.
-* Two candidates in a lane compare at 12.8 bytes per cycle.
+**Limits.** With these rules the lanes lose rate in three places: the fills that
+stall a stream (up to a fifth of its cycles), the read latency of every sample that
+was neither opened nor a rider, and samples with several candidates. Splitting the
+candidates of a sample over both lanes would double the last rate. Lines alternating
+between the macros, with each 32-byte word read once into a register, would leave a
+stream's compares and fills in different macros except on a stated pattern. A rider
+in the other lane than its stream still reads its own lines.
 
 
 Queue and buffer sizes
@@ -733,74 +675,49 @@ sizes are per lane.
      - 32 entries
      - One per tag. A result waits in its bank, and the entry holds what the hit
        order needs to retire it in order.
-   * - Lag window
-     - 177 cycles
-     - A hit is held from its dispatch until the frontier passes it or the merger
-       takes its result. The lag runs from a sample's last byte at the port to its
-       sure end at the merger, for a sample that starts on an idle lane: 11 cycles
-       of lookup, 2 of dispatch, 132 of reservation, 5 of compare pipeline, 17
-       beats of backward window, 6 beats forward to ``p + min_match`` and 4 cycles
-       back to the lanes' drop. That is 177 cycles at ``min_match`` 64 and 189 at
-       255, in which 44 to 48 samples arrive at 1/64. A stream at 16 bytes per cycle
-       keeps its lag, so inside a long match that backlog stays as long as the
-       match streams, and nearly all of it is riders of one run in one lane.
-   * - Rider list
-     - 48 per lane
-     - The lag window's samples at ``min_match`` 255, since a run keeps its lane.
-       An entry is the distance of the rider's t from the t before it (10 bits,
-       1 to 1,023). At 1/64 a gap of more than 1,023 bytes inside a run comes once
-       in about 9 million samples, and such a sample is simply a full sample.
    * - Lane sample queue
-     - 8 full samples
-     - The kept-hit rule of *Function rules* lets at most 8 kept hits into the window
-       that the oldest sample needs for its sure end, and any of them can be a full
-       sample split over both lanes, so each lane must hold 8. Rate alone would need
-       fewer: the workload has at most three new offsets in any 200 cycles.
+     - 8 samples
+     - A hit is held from its dispatch until the frontier passes it or the merger
+       takes its result. The lag to design for runs from a sample's last byte at
+       the port to its sure end at the merger, for a sample that starts on an idle
+       lane: 11 cycles of lookup, 2 of dispatch, 132 of reservation, 5 of compare
+       pipeline, 17 beats of backward window, 6 beats forward to
+       ``p + min_match`` and 4 cycles back to the lanes' drop, 177 cycles, or
+       about 200 with ``min_match`` 255. At 0.25 samples per cycle 50 samples
+       arrive in that time, and inside a long match that backlog stays as long as
+       the match streams. The 32 tags, the dispatch register and 2 x 8 lane places
+       hold 49. Twelve places per lane gained 0.8 bytes per cycle on the workload
+       and cost about 5,500 cells after synthesis.
    * - Kept-hit list
      - 8 positions
      - The positions of the last 8 kept hits of the current match job, in the hit
        order. A hit is kept when fewer than 8 are listed or the oldest lies
-       ``min_match`` or more positions before it.
+       ``min_match`` or more positions before it. Eight is the places of one lane
+       (see *Progress and deadlock*).
    * - Lane queue entry
-     - 109 bits
-     - t (24), job (2), state (valid, resolved, result kind, 4), live mask (2), the
-       run's rider count (6) and a 71-bit payload. The payload holds the one or two
-       reference positions of the lane's candidates and their slots (46 bits), and
-       the result (start, end, reference start and winning slot) overwrites them in
-       place. Until samples are split over both lanes, the payload holds four
-       positions and the entry has 124 bits. The beats of t and of its backward
-       window are formed from t and the job's first beat, which the lane keeps once
-       per job.
-   * - Mismatch queue
-     - 2 per lane
-     - Position (24) and an end flag. Riders resolve one per cycle, so the stream
-       waits only when two reports are newer than the rider at the head.
-   * - Read-word queue
-     - 3 words per lane
-     - A 4-line burst and the macro's read cycle, see *Reference reads*. Each of the
-       lane's two compare paths keeps a 128-bit register with the upper half of the
-       last word it used.
+     - 123 bits
+     - t (24), job (2), four reference positions (84), candidate mask (4), state
+       (valid, resolved, result kind, 4) and the rider flag with its run number
+       (5).
+       The beats of t and of its backward window are formed from t and the job's
+       first beat, which the lane keeps once per job, and the result (start, end,
+       reference start) overwrites the positions in place.
    * - Opening
      - One sample
      - The half of the line buffer that the sample under work leaves free holds
-       one opened sample, whose read-ahead grows to the whole half.
+       one opened sample, see *Reference reads*.
    * - Merger order FIFO
-     - 22 entries
-     - One entry per full sample and one per group of riders that follow each other
-       in sample order in one lane. A group ends where a sample goes to the other
-       lane. Progress needs an entry for each of the at most 8 kept hits in the
-       oldest sample's window, and 4 for the dispatch and arrival registers and the
-       2 cycles of grant delay. Beyond those 12, the entries serve rate. Ordinary data
-       holds a few full samples and groups in the lag window, and a full FIFO only
-       makes the hit order wait for a grant. An entry has the end flag (1), job (2), lane (1),
-       split flag (1), p of its first sample (24) and the group's rider count (6),
-       35 bits. A rider's own position comes with its lane result.
+     - 20 entries
+     - One entry per sample taken by a lane and not yet decided, 2 x 8, and one
+       for the dispatch register, plus the arrival register and the 2 cycles of
+       grant delay. Entries behind a kept sample leave at one per cycle.
    * - Lane read bursts
-     - 17 outstanding
-     - A stream keeps 33 lines, 9 bursts, in flight, and the opening up to 8 more.
-       Two candidates in the whole buffer keep up to 17 as well. A burst keeps its
-       entry until its last beat returns, also when its sample is dropped, and no
-       burst is issued while all 17 are taken, so the list cannot overflow.
+     - 16 outstanding
+     - A stream keeps 33 lines, 9 bursts, in flight, and the opening adds up to 6
+       more. With 8, ``four_copies`` fell from 3.0 to 2.4 bytes per cycle. A burst
+       keeps its entry until its last beat returns, also when its sample is
+       dropped, and no burst is issued while all 16 are taken, so the list cannot
+       overflow.
    * - Line buffer
      - 64 lines
      - Two halves of 32, see *Reference reads*. 4 KB in all, which is two
@@ -817,8 +734,8 @@ sizes are per lane.
      - 8 beats (lane), 6 (hit order)
      - A lane raises ``lane_hold`` when the newest match beat written to its
        history is 504 beats past the oldest beat it still has to read. Its sources
-       are the front of the sample under work, whose reports also resolve its
-       riders, so that riders need no history of their own, the backward window start of its oldest waiting sample, whether that sample is
+       are the front of the sample under work, which a rider takes over, the
+       backward window start of its oldest waiting sample, whether that sample is
        opened or not, and the sample offered to it in the dispatch register. A beat
        issued in cycle k is counted in cycle k + 2, its distance is registered in
        k + 3, ``lane_hold`` in k + 4 and the ingress hold in k + 5, so 4 more beats
@@ -844,8 +761,8 @@ Lane changes in release 1.1
 ---------------------------
 
 Release 1.0 matches at 10.785 bytes per cycle on the workload, 5.71 on ``edits_1024``
-and 3.67 on ``four_copies``, against 16. Its lane is the one described above with
-these differences, which this release removes:
+and 3.67 on ``four_copies``, against 16. Its lane is the one described above, and the
+plan for this release was to remove these limits of it:
 
 * A compare beat reads its one or two 32-byte words straight from the macros. A fill
   takes both macros, so a stream compares 4 beats in 5 cycles, 12.8 bytes per cycle,
@@ -1136,22 +1053,22 @@ for, and the block stops (design review, fault D1).
 
 The kept-hit rule of *Function rules* bounds the hits of the window. Its window is
 ``min_match`` positions, as derived above. Its limit of 8 is the full places of one
-lane. Each lane holds 8 full samples, the sample under work included, and a rider
-takes an entry of its lane's rider list instead. In release 1.0 the hit order offers a
+lane. Each lane holds 8 samples, the sample under work included. The hit order offers a
 hit to any lane with room and no offer pending, preferring the lane of the last
 dispatch, so the two lanes hold 16 hits. A sample whose candidates are split over both
 lanes takes a full place in each, so the limit that holds whether or not candidates
-are split is one lane's 8. Every hit of a periodic run has four candidates, so release
-1.1 splits it. The dispatch register is not counted, because a hit that waits there
+are split is one lane's 8, which leaves room for splitting the four candidates of a
+periodic run's hits later. The dispatch register is not counted, because a hit that waits there
 holds the hit order. With at most 8 kept hits in the window, every kept hit of the
 oldest sample's window has a place, the hit order never waits for a lane ahead of that
 sample's bytes, and every miss and every hit that is not kept retires without a place.
 Dense data then slows the ingress to the sampler's own rate (a run in one bank gets
 two lookups in 15 cycles, so a beat of 00 07 takes about 60 cycles) but cannot stop it
 before the oldest sample has its bytes, and once that sample is sure the merger
-retires every sample behind its sure end as above. A kept hit with four candidates
-still costs its lane a read latency, so at the slowest NoC a long shared run can leave
-the ports idle for more than 8,192 cycles (design review, fault D2). The argument uses
+retires every sample behind its sure end as above. A kept hit with three or four
+candidates keeps the lines, bursts and candidate state of the sample before it in its
+lane when both have the same candidates, job and backward reach, so a shared run costs
+one read round trip rather than one a sample (design review, fault D2). The argument uses
 neither the sampling rate nor the value of ``min_match``, so the bound holds for every
 setting, ``rate_log`` 6 to 8 and ``min_match`` 32 to 255, with the window following
 ``min_match``.
