@@ -426,7 +426,7 @@ The release plan
      - Serious
      - No catch-up path. Lost frontier cycles must be prevented, and the lane changes
        are ordered by the measured share of each cause of lost rate.
-     - The architecture plan, section *Reference reads*. The lost-cycle accounting
+     - The architecture plan, section *Lane changes in release 1.1*. The lost-cycle accounting
        of the workload in the run records.
    * - T3
      - A lane has 8 word accesses in 4 cycles and a 16-byte stream uses 4. An opening
@@ -440,7 +440,7 @@ The release plan
        holds 3 words, the 5 beats of one burst and the macro's read cycle.
        The read-word queue was built as a trial without the pacing, which lowered the
        rate, and not kept.
-     - The access budget in the architecture plan, section *Reference reads*. A case with an opening issued while a stream
+     - The access budget in the architecture plan, section *Lane changes in release 1.1*. A case with an opening issued while a stream
        runs and the other lane idles is still to be written. The lane asserts that no
        compare beat waits while the word it needs is in the queue.
    * - T4

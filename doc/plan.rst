@@ -776,6 +776,173 @@ plan for this release was to remove these limits of it:
 * All candidates of a sample go to one lane, which compares them one a cycle, so four
   candidates compare at 4 bytes per cycle.
 
+**The planned lane.** The reference reads of the lane that this plan builds are given
+below as they were specified before the trials. Release 1.1 does not build them
+(see *What release 1.1 builds*), and the lane as built is the one of *Reference reads*.
+
+A candidate at reference position r first needs the lines from ``r - 255`` for the
+backward part, then lines forward as the comparison reaches them. Reads are
+64-byte-aligned INCR bursts of up to four lines that never cross a 256-byte boundary
+or the reference's ends. A lane issues a read only when its line buffer has room for
+the whole burst, so ``m_axi_rready`` is held high and a fill never waits. The read port
+carries at most one line per cycle for both lanes.
+
+**Line buffer.** Each lane has 64 line slots in its two ``fakeram7_64x256`` macros, the
+low 32 bytes of a line in one macro and the high 32 bytes in the other, at the same
+address. A fill writes a whole line, so it takes both macros in its cycle. The buffer
+is split into two halves of 32 slots. A sample with one candidate in the lane streams
+in one half, and the other half serves the opening of the next sample. A sample with
+two candidates in the lane takes the whole buffer, candidate k in half k.
+
+**Compare reads.** The compare takes one 16-byte target beat per cycle from the
+history and aligns 16 reference bytes to it for each candidate. Each 32-byte word of
+a line is read once, from its macro into the read-word queue, which holds 3 words. A
+candidate's beat is formed from the word at the queue head and the upper 16 bytes of
+the word before it, which the candidate keeps in a 128-bit register. A stream at 16
+bytes per cycle therefore reads one word every 2 cycles, from the two macros in turn.
+The compare waits only when the queue lacks the word that its beat needs.
+
+**Reservation.** A slot is reserved from its read's issue until the last word of its
+line has entered the read-word queue. At the workload's 128-cycle latency a line is
+valid 132 cycles after its issue (2 cycles from the fetch to the port, 2 from the port
+to the valid flag). The queue runs up to 6 beats ahead of the compare, so a candidate
+that streams at 16 bytes per cycle needs 31 to 33 slots. A ring of 32 slots therefore
+limits a stream to 32 x 64 / (132 - a) bytes per cycle, where a (0 to 6 cycles) is how
+far the queue runs ahead. That is 15.5 to 16 bytes per cycle at 128-cycle reads, and
+about 2,048 / L bytes per cycle for a latency of L cycles above that.
+
+**Access budget.** A lane has 8 word accesses in every 4 cycles, one per macro and
+cycle. With one candidate streaming at 16 bytes per cycle they are shared as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Use in 4 cycles
+     - Low macro
+     - High macro
+     - Lines
+   * - Compare reads of the stream (64 bytes, 2 words)
+     - 1
+     - 1
+     -
+   * - Fill of the stream (one line every 4 cycles)
+     - 1
+     - 1
+     - 1
+   * - Opening fills, what is left
+     - 2
+     - 2
+     - 2
+   * - Total
+     - 4
+     - 4
+     - 3
+
+A burst arrives at up to one line per cycle, so a 4-line burst takes both macros for 4
+cycles. A macro read returns its word in the next cycle, so the stream must compare 5
+beats from its queue, the 4 of the burst and the first after it, and those can need 3
+new words. That sizes the queue at 3 words for one burst. After the burst the queue
+refills at up to 2 words per cycle, one from each macro, while the compare uses one
+word every 2 cycles.
+
+**Pacing.** Because ``m_axi_rready`` stays high, a lane paces its fills where it issues
+its reads. While a sample is under work, any two bursts of the lane, its stream's or an
+opening's, are issued at least 6 cycles apart. Every 4-cycle fill is then followed by 2
+free cycles, in which the queue reads the 3 words that the 6 beats of the period use, so
+it is full again when the next burst lands. The stream takes one burst in 16 cycles, so
+openings get up to 1.7 bursts in 16 cycles, about 0.4 lines per cycle of the 0.5 that
+the budget leaves. An opening that is not paced (up to 24 lines on consecutive cycles
+while the other lane is quiet) would take 48 word accesses and stall the stream for
+about 20 cycles. The read port or the NoC can still bring two bursts of a lane closer
+together than they were issued. The compare then waits for a word, and those cycles are
+counted as fill waits. The lane asserts that no compare beat waits while the word it
+needs is in the queue.
+
+**Openings.** While a sample with one candidate streams, the lane opens the first
+waiting full sample (see *Ride-along*) that has one candidate. It reads that
+sample's backward window and forward lines into the free half, paced as above, and
+the read-ahead goes on growing, by one line for each line that lands, until it fills
+the half. When the opened sample starts, it takes over the half with its lines and
+outstanding reads, and the half of the finished sample serves the next opening. Its
+31 or 32 landed lines cover 124 to 128 cycles of compare, and the first reads that it
+issues as those lines leave for the queue land about 132 cycles after its start. It
+therefore waits at most about 8 cycles once, where a read-ahead of 24 lines waited 28.
+Samples that start
+before the opened one use the half of the sample under work and leave the opening
+alone. An opening is cancelled when its sample is dropped, and the beats of its
+outstanding reads are discarded. The cancel marks every outstanding burst of that half
+as dropped in the cycle it reaches the fetch, which issues no burst in that cycle. A
+dropped burst neither writes the line buffer nor marks a line valid, so a new opening
+can take the half at once. A sample with two candidates in the lane is never opened,
+and it cancels any opening when it starts, because it takes the whole buffer.
+
+**Ride-along.** A sample is a rider when it has a single candidate in the lane, its
+offset ``r - t`` and its job equal those of the sample pushed into the lane before
+it, and its t lies 1 to 1,023 bytes after that sample's t. Every other sample is a
+full sample. A rider takes no queue entry. It is written into the lane's rider list
+as the distance of its t from the t before it, and the full sample at the head of its
+run counts its riders. The stream of the run's full sample compares along the offset
+and reports every position m where it fails (a mismatch, the job end, the reference end
+or an error line) into a 2-entry mismatch queue. The rider at the head of the list
+is resolved from the last report m1 below its t and the first report m2 at or after
+it:
+
+* Its forward part ends at m2, so ``f = m2 - t``.
+* Its backward part is ``b = min(255, t - m1 - 1, t, r)``, since every byte between m1
+  and t matched on the offset.
+
+The stream's own backward compare reports the failure that ends its backward part.
+Where no report lies below a rider's t, the stream's backward part reached 255 bytes
+before a smaller t, so b is ``min(255, t, r)``. A rider whose position lies below the
+frontier is dropped. Riders are resolved one per cycle in order,
+and each rider's result goes to the merger with its own position, exactly as the
+function rules give it. The stream goes on past a report while the next sample in
+the lane is one of its riders. It ends at a report when no rider of its run waits, or
+when the next sample is a full sample, so no earlier sample has work pending in the lane
+while a stream runs on (see *Progress and deadlock*). A rider of a dropped stream
+becomes the head of a new run and reads its own lines.
+
+**Lane choice.** A rider goes to the lane of its run. A full sample goes to the lane
+with fewer pending samples (full samples and riders not yet resolved), and to the lane
+of the last dispatch on a tie. Each lane gives the hit order its count through a
+register. A sample is never offered to a lane without room, and a sample split over
+both lanes (below) leaves the dispatch register once both lanes have taken it.
+
+**Candidates over both lanes.** A sample with three or four candidates is split: the
+candidates of its two lowest live slots go to the lane with fewer pending samples and
+the rest to the other lane. It takes a full entry in both lanes and one merger order entry. The merger takes
+one result from each lane for it and keeps the winner by the function rules (largest
+``t + f``, then largest b, then lowest slot), so each result carries its slot. A lane
+compares its two candidates in one cycle against one target read, with an aligner,
+a compare and a 128-bit register of the previous word for each, and one shared
+read-word queue. Both candidates stream in the whole buffer, so the bound of one lane,
+and of the case ``four_copies``, is set by the lines:
+
+* Lines. 32 slots per candidate give 32 x 64 / 132 = 15.5 bytes per cycle.
+* Accesses. At 15.5 bytes per cycle the two candidates take 2 x 1.94 word reads and
+  2 x 1.94 word writes in 4 cycles, 7.75 of 8, so nothing is left for an opening.
+
+The shared queue of 3 words covers only half of a burst for two candidates, so the pair
+waits about 2 cycles in every burst. One burst comes every 8 beats, so the pair compares
+8 beats in about 10 cycles, 12.8 bytes per cycle. A queue of 6 words would reach the
+line bound, at about 3,400 cells more per lane, and is not built in this release.
+
+**No catch-up path.** A stream cannot compare faster than 16 bytes per cycle to make
+up lag. A 32-byte compare would need 66 lines in flight at 128-cycle reads, more than
+the lane's 64, and all 8 accesses of every 4 cycles. The history gives 16 bytes per
+cycle while the ingress writes it, and lines that land after a hold were issued at the
+old rate, so the stream could not go faster for a read latency anyway. A lost frontier
+cycle is recovered only over a literal gap, so the lane must not lose it.
+
+**Limits.** With these rules a lane loses rate where:
+
+* A burst lands closer than its issue spacing, and the compare waits for a word.
+* A stream's ring of 32 slots holds it up to 0.5 bytes per cycle below 16.
+* A new offset starts without an opening and waits one read latency. That is a sample
+  with two candidates, or a full sample that arrives while the opening is taken.
+* Two candidates in a lane compare at 12.8 bytes per cycle.
+
 **Build order.** The changes are built one at a time, the one with the largest measured
 share of the lost rate first. The share is the match job's cycles with the ingress held,
 by cause, from an RTL simulation, and it is recorded in the run records before and after
