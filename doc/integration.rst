@@ -10,16 +10,23 @@ manager (south). It is implemented flat in ASAP7 at 1.35 GHz and holds the analo
 the chip. The port behavior is specified in the block interface document, and the
 floorplan, clocking and power grid are derived in the architecture plan.
 
-The block is not signed off. Its match throughput stays below the goal of 16 bytes per
-cycle, and that goal stands open in sign-off.
+These notes describe release 1.1 of the block, commit bdebe17. Nothing at its ports has
+changed since release 1.0. A match job now keeps at most 8 lookup hits in any
+``min_match`` consecutive positions (block interface document, section *Sequences*), so
+densely sampled data such as a fill pattern, padding or wide-character text no longer
+stops the block.
 
-The figures from the layout are those of the release run f7, a whole sign-off run of the
-layout built from the design of commit 75cf28c, with the project's own checks of that run.
-*f7* marks them in the tables below. The hand-off views and checks of run f7 had not
-finished when these notes were written, so some figures have no value from run f7 yet.
-These are the clock insertion delays, the ``pm_`` window, the interface figures and the
-comparison of the timing models with the block. They still show the figures of the routed
-layout of commit a0443ca and are marked *a0443ca*.
+The block is not signed off. Its match throughput of 10.8 bytes per cycle on the workload
+stays below the goal of 16, and the sign-off command's mutant score of 83.3% (25 of 30
+mutants caught) stays below its limit of 85%. Both stand open in sign-off.
+
+The figures from the layout are those of the release run f8, in which ``make signoff`` was
+run once from a clean checkout of commit bdebe17. It built the layout and ran the whole
+sign-off command, the project's own checks and the hand-off views with their checks. *f8*
+marks these figures in the tables below, and the outline, pin and strap figures, which the
+floorplan fixes, were read from the same layout. Only the gate delays behind the timing
+models' hold pessimism were not measured again, so they keep their source, the layout of
+commit fb23835.
 
 
 Hand-off views
@@ -207,18 +214,18 @@ M8, M9 and bump drop adds to the block's own.
      - Left to the top
      - Source
    * - Worst rail, limit 3% of the supply
-     - 1.40% (VSS, 9.83 mV)
-     - 1.60%
-     - f7
+     - 1.35% (VSS, 9.44 mV)
+     - 1.65%
+     - f8
    * - Sensor pins, limit 2% of the supply
-     - 0.92% (VDD 6.44 mV, VSS 6.09 mV)
+     - 0.92% (VDD 6.41 mV, VSS 6.06 mV)
      - 1.08%
-     - f7
+     - f8
 
 The IR analysis takes 1.1 mW for each ``fakeram_256x128`` (36 of them), 0.7 mW for each
 ``fakeram7_64x256`` (4) and 0.4 mW for the sensor, with the standard cells at the
 workload's activity, and the percentages are of the 0.7 V supply of that analysis.
-Sign-off's power figure for the whole block is 247.1 mW (f7).
+Sign-off's power figure for the whole block is 246.9 mW (f8).
 
 
 Clocks
@@ -257,22 +264,22 @@ clock tree paths. The figures are at a 0 ps slew on ``clk`` and without derates.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - From the ``clk`` pin (a0443ca)
+   * - From the ``clk`` pin (f8)
      - Slow
      - Typical
      - Fast
    * - Earliest register clock
-     - 326 ps
-     - 250 ps
-     - 208 ps
+     - 452 ps
+     - 329 ps
+     - 256 ps
    * - Latest register clock
-     - 444 ps
-     - 345 ps
-     - 291 ps
+     - 623 ps
+     - 455 ps
+     - 361 ps
    * - Smallest period of the model
-     - 719.9 ps
-     - 565.3 ps
-     - 492.6 ps
+     - 721.7 ps
+     - 560.8 ps
+     - 490.3 ps
 
 You must time the power manager's capture of ``pm_temp``, ``pm_volt``, ``pm_alarm`` and
 ``pm_valid`` against ``pm_clk``, not ``clk``. Every ``pm_`` output comes from a register
@@ -286,24 +293,24 @@ change minus the latest ``pm_clk`` edge to the latest data change minus the earl
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - At the block's pins (a0443ca)
+   * - At the block's pins (f8)
      - Slow
      - Typical
      - Fast
    * - ``pm_clk`` rising edge after ``clk``
-     - 362 to 418 ps
-     - 279 to 321 ps
-     - 234 to 267 ps
+     - 499 to 583 ps
+     - 356 to 417 ps
+     - 275 to 322 ps
    * - ``pm_`` data after ``clk``
-     - 468 to 583 ps
-     - 352 to 425 ps
-     - 286 to 338 ps
+     - 610 to 771 ps
+     - 432 to 534 ps
+     - 329 to 401 ps
    * - ``pm_`` data after ``pm_clk``
-     - 50 to 220 ps
-     - 31 to 145 ps
-     - 19 to 104 ps
+     - 27 to 272 ps
+     - 15 to 178 ps
+     - 7 to 126 ps
 
-The data therefore holds for at least 19 ps after ``pm_clk`` at the block's pins and
+The data therefore holds for at least 7 ps after ``pm_clk`` at the block's pins and
 settles more than 11 ns before the next ``pm_clk`` edge. Route ``pm_clk`` with the
 ``pm_`` data to the power manager, so that both see the same wire delay and the output
 budget of 400 ps against ``pm_clk`` holds at its pins.
@@ -341,50 +348,50 @@ check.
 
 The tables give the worst figure of each interface at the block's pins, against the
 ``clk`` edge at its ``clk`` pin, from the block's own flat timing. A setup figure of
--30 ps means that data may arrive up to 30 ps after the next ``clk`` edge at the pin, and
-one of 26 ps that it must arrive 26 ps before that edge. A hold figure of 292 ps means
-that data must not change until 292 ps after the ``clk`` edge at the pin.
+-138 ps means that data may arrive up to 138 ps after the next ``clk`` edge at the pin,
+and a positive one that it must arrive that long before the edge. A hold figure of 418 ps
+means that data must not change until 418 ps after the ``clk`` edge at the pin.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Interface (a0443ca)
+   * - Interface (f8)
      - Setup, slow
      - Hold, slow
      - Hold, fast
      - Output, slow latest
      - Output, fast earliest
    * - ``in_``
-     - -30 ps
-     - 292 ps
-     - 195 ps
-     - 641 ps
-     - 312 ps
+     - -194 ps
+     - 418 ps
+     - 246 ps
+     - 792 ps
+     - 364 ps
    * - ``m_axi_``
-     - -95 ps
-     - 280 ps
-     - 189 ps
-     - 590 ps
-     - 276 ps
+     - -264 ps
+     - 426 ps
+     - 259 ps
+     - 800 ps
+     - 344 ps
    * - ``seq_``
-     - 19 ps
-     - 211 ps
-     - 173 ps
-     - 624 ps
-     - 293 ps
+     - -146 ps
+     - 397 ps
+     - 233 ps
+     - 852 ps
+     - 352 ps
    * - ``sw_``
-     - 26 ps
-     - 230 ps
-     - 180 ps
-     - 616 ps
-     - 310 ps
+     - -138 ps
+     - 412 ps
+     - 252 ps
+     - 766 ps
+     - 360 ps
    * - ``scan_in``, ``scan_out``
      - no check
-     - 259 ps
-     - 191 ps
-     - 999 ps
-     - 291 ps
+     - 394 ps
+     - 250 ps
+     - 1,148 ps
+     - 368 ps
 
 The Liberty check compares every port and edge of each model with the block's own timing
 at the same corner (the routed netlist, that corner's parasitics, the same constraints,
@@ -398,33 +405,35 @@ side without a reason in the sign-off configuration, fails the check.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Model minus block, worst (a0443ca)
+   * - Model minus block, worst (f8)
      - Setup
      - Hold
      - Output, latest
      - Output, earliest
    * - Slow
-     - +0.53 ps
-     - +13.07 ps
-     - +1.62 ps
-     - -0.59 ps
+     - +1.05 ps
+     - +8.63 ps
+     - +1.25 ps
+     - -0.65 ps
    * - Typical
-     - +0.40 ps
-     - +8.99 ps
-     - +0.73 ps
-     - -0.35 ps
+     - +0.68 ps
+     - +3.16 ps
+     - +0.82 ps
+     - -0.34 ps
    * - Fast
-     - +0.27 ps
-     - +4.31 ps
-     - +0.77 ps
-     - -0.35 ps
+     - +0.50 ps
+     - +3.76 ps
+     - +0.68 ps
+     - +0.30 ps
 
-Every worst difference is pessimistic, and the largest optimistic error of any figure is
-0.24 ps (the hold time of ``scan_in[5]`` at the slow corner). The largest differences are
-the hold times of input ports (``seq_tready`` on this layout), where the model asks you for
-up to 13 ps more hold than the block needs. On the layout of fb23835 the same kind of
-difference was traced to an AND-OR gate whose early delay the model's timer reads shorter
-than OpenSTA does (33.8 against 49.0 ps on an AO32x1 ahead of the merger's record queue).
+Every worst difference is pessimistic except the earliest output at the fast corner, where
+the model puts ``scan_out[13]`` 0.30 ps later than the block. The largest optimistic error
+of any figure is 0.31 ps (the earliest output of ``scan_out[13]`` at the slow corner). The
+largest differences are the hold times of input ports (``seq_tready`` on this layout),
+where the model asks you for up to 9 ps more hold than the block needs. On the layout of
+fb23835 the same kind of difference was traced to an AND-OR gate whose early delay the
+model's timer reads shorter than OpenSTA does (33.8 against 49.0 ps on an AO32x1 ahead of
+the merger's record queue).
 
 911 ports are compared at each corner. The other 78 have no timing on either side: the
 constant outputs and unread inputs that the sign-off configuration lists, and ``scan_en``
@@ -437,9 +446,9 @@ Port budgets
 Each budget is the external delay at the port in functional mode, counted from the mean
 clock arrival at the block's registers. Every minimum delay is 0 ps. Every input is
 driven by a ``BUFx2_ASAP7_75t_R`` (``clk`` by a ``BUFx4_ASAP7_75t_R``) and every output
-drives 4 fF. Sign-off checks every budget at every corner. In run f7 it meets setup by
-11.1 ps at the slow corner in functional mode and hold by 14.9 ps at the fast corner in
-both modes.
+drives 4 fF. Sign-off checks every budget at every corner. In run f8 it meets setup by
+19.5 ps at the slow corner in functional mode, and hold at the fast corner by 3.4 ps in
+functional mode and by 4.2 ps in scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -547,15 +556,15 @@ unit clock to another. The two flops of the reset synchronizer join no chain.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Chains (f7)
+   * - Chains (f8)
      - Value
      - Note
    * - Flops on each chain
-     - 1,842
-     - 29,472 in all
+     - 1,871 to 1,872
+     - 29,939 in all
    * - Lockup latches
      - 49 in all
-     - 1 to 6 on each chain
+     - 1 to 5 on each chain
    * - Shift clock
      - 100 MHz
      - 10 ns period
@@ -599,27 +608,27 @@ below M4 crosses it.
      - Source
    * - Placement
      - Origin (221.94, 84.24) um, orientation R0, centre (230.94, 96.24) um
-     - f7
+     - f8
    * - Distance to the bucket table's centre (230.89, 96.00) um, limit 25 um
      - 0.24 um
-     - f7
+     - f8
    * - Placement halo, free of cells
      - 4 um on every side
-     - f7
+     - f8
    * - Clock-tree keep-out
      - 10 um ring around the macro, a hard placement blockage
-     - f7
+     - f8
    * - Supply
      - ``VDD`` and ``VSS`` on M4, tied to the M5 straps above, 0.4 mW
      - Plan
    * - IR drop at its pins, limit 2% of the supply
-     - 0.92% (VDD 6.44 mV, VSS 6.09 mV)
-     - f7
+     - 0.92% (VDD 6.41 mV, VSS 6.06 mV)
+     - f8
    * - Interface timing against its views (setup 120 ps and hold 40 ps at its ``clk``,
        outputs 150 to 450 ps after it)
-     - Every check met. Worst setup slack 11,207 ps (slow), worst hold slack 112.1 ps
-       (slow) and 29.8 ps (fast)
-     - f7
+     - Every check met. Worst setup slack 11,143 ps (slow), worst hold slack 129.5 ps
+       (slow) and 39.8 ps (fast)
+     - f8
 
 You receive its views with the block. The GDS holds the sensor as an empty cell, and you
 must merge the analog team's layout of ``pvt_sensor`` at the chip level.
