@@ -229,3 +229,10 @@ Not checked, and weaknesses
   design's worst; both depend on placement.
 - The trial branches of the lane changes are not kept in the repository, so their
   figures here can be repeated only by building those changes again.
+- The clock arrives 518 ps after ``clk`` at the slow corner in run f8, against 374 ps in
+  run f7 (sign-off's clock arrival figure). Setup, hold and the port budgets, which follow
+  the tree, pass, and the integration notes give the new insertion delays. The cause of
+  the longer tree was not looked into.
+- The session that writes the slow corner's timing model reports -1.1 ps of setup under
+  the views' own constraints (flow/ldm_views.sdc, without driving cells). Sign-off's
+  +19.5 ps is under the functional constraints. The Liberty check of each corner passes.
