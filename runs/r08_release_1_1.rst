@@ -213,7 +213,8 @@ The project's own checks all passed::
 The scan shift test passed on all 16 chains, the floorplan check 12 of 12 and the
 four-state reset check. doc/layout.png is this run's picture. A CI trial of ``.ci/run``
 with an empty HOME in a clean clone of 9111583 (the release with the run record added)
-passed 17 of 17 in 23 minutes.
+passed 17 of 17 in 23 minutes, and again at bfeb9c5 (the documents renewed), in 23
+minutes.
 
 Not checked, and weaknesses
 ---------------------------
