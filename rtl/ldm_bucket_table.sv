@@ -39,11 +39,14 @@ module ldm_bucket_table
   // dispatch to the lanes
   output logic [LANES-1:0]              dsp_valid,
   input  logic [LANES-1:0]              dsp_ready,
+  input  logic [LANES-1:0]              dsp_room,
+  input  logic [LANES-1:0][$clog2(LANE_QUEUE):0] dsp_pending,
   output logic [POS_W-1:0]              dsp_t,
   output logic [BEAT_W-1:0]             dsp_beat,
   output logic [1:0]                    dsp_job,
   output logic [SLOTS-1:0][REF_W-1:0]   dsp_ref,
   output logic [SLOTS-1:0]              dsp_mask,
+  output logic [LANES-1:0]              dsp_compact,
 
   // order to the merger
   output logic                          ord_valid,
@@ -391,6 +394,9 @@ module ldm_bucket_table
     .group_ref       (group_ref_q),
     .dsp_valid       (dsp_valid),
     .dsp_ready       (dsp_ready),
+    .dsp_room        (dsp_room),
+    .dsp_compact     (dsp_compact),
+    .dsp_pending     (dsp_pending),
     .dsp_t           (dsp_t),
     .dsp_beat        (dsp_beat),
     .dsp_job         (dsp_job),

@@ -37,11 +37,14 @@ module ldm_hit_order
   // dispatch to the lanes
   output logic [LANES-1:0]                        dsp_valid,
   input  logic [LANES-1:0]                        dsp_ready,
+  input  logic [LANES-1:0]                        dsp_room,
+  input  logic [LANES-1:0][$clog2(LANE_QUEUE):0]  dsp_pending,
   output logic [POS_W-1:0]                        dsp_t,
   output logic [BEAT_W-1:0]                       dsp_beat,
   output logic [1:0]                              dsp_job,
   output logic [SLOTS-1:0][REF_W-1:0]             dsp_ref,
   output logic [SLOTS-1:0]                        dsp_mask,
+  output logic [LANES-1:0]                        dsp_compact,
 
   // order to the merger
   output logic                                    ord_valid,
@@ -297,36 +300,144 @@ module ldm_hit_order
   assign head_next = job_next_q[head_job];
   assign head_len = job_len_q[head_job];
 
-  // The lane of the last dispatch is preferred, so that a run of samples on one offset
-  // stays in one lane and rides on one stream.
-  logic [LANE_W-1:0] last_lane;
+  // A single-candidate sample on the offset and job of the last sample a lane took follows
+  // it there, as a rider of that lane's stream. Every other sample starts a new offset and
+  // goes to the lane with fewer samples pending. Only the low 12 bits of the offsets are
+  // compared, to keep the subtract short. The lane judges riders on the whole offset, so a
+  // sample 4,096 bytes off the run only fetches its own lines in the run's lane.
+  localparam int PEND_W = $clog2(LANE_QUEUE) + 1;
+  localparam int RUN_W = 12;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      last_lane <= '0;
-    end else if (move_load) begin
-      last_lane <= LANE_W'(lane_index);
+  logic [LANE_W-1:0]            last_lane;
+  logic [LANES-1:0]             run_single_q;
+  logic [LANES-1:0][RUN_W-1:0]  run_offset_q;
+  logic [LANES-1:0][1:0]        run_job_q;
+  logic [LANES-1:0][PEND_W-1:0] pending_q;
+  logic [1:0][LANES-1:0]        sent_q;
+  logic [LANES-1:0][PEND_W:0]   load;
+  logic                         head_single;
+  logic [RUN_W-1:0]             head_offset;
+  logic                         dsp_single_q;
+  logic [RUN_W-1:0]             dsp_offset_q;
+  logic [LANES-1:0]             lane_run;
+  logic [25:0]                  head_whole;
+  logic [25:0]                  dsp_whole_q;
+  logic [LANES-1:0][25:0]       run_whole_q;
+  logic [LANES-1:0][POS_W-1:0]  run_t_q;
+  logic [LANES-1:0]             lane_compact;
+  logic [LANES-1:0]             dsp_compact_q;
+
+  // offset of the head's single candidate
+  always_comb begin
+    logic [REF_W-1:0] ref_one;
+    ref_one = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      ref_one |= {REF_W{answer_mask_q[slot]}} & answer_ref_q[slot];
+    end
+    head_single = answer_mask_q == 4'b0001 || answer_mask_q == 4'b0010
+               || answer_mask_q == 4'b0100 || answer_mask_q == 4'b1000;
+    head_offset = ref_one[RUN_W-1:0] - head_t[RUN_W-1:0];
+    head_whole = 26'(ref_one) - 26'(head_t);
+  end
+
+  // A sample that the lane can keep in its rider list has the whole offset and the job of the
+  // last sample the lane took, and lies less than 1,024 bytes after it. The test is registered
+  // with the dispatch, so the lane's room decision starts from a register.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_compact[lane] = head_single && run_single_q[lane] && run_whole_q[lane] == head_whole
+                        && run_job_q[lane] == head_job && head_t - run_t_q[lane] < POS_W'(1024);
     end
   end
 
-  // pick the lane of the last dispatch if it is ready, else the lowest ready lane
+  // note the run of each lane as it takes a sample
+  // A lane taking a sample is not free in that cycle, so the run it shows for the next pick
+  // is never stale.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_lane <= '0;
+      run_single_q <= '0;
+    end else begin
+      if (move_load) begin
+        last_lane <= LANE_W'(lane_index);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (dsp_valid_q[lane] && dsp_ready[lane]) begin
+          run_single_q[lane] <= dsp_single_q;
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (dsp_valid_q[lane] && dsp_ready[lane]) begin
+        run_offset_q[lane] <= dsp_offset_q;
+        run_whole_q[lane] <= dsp_whole_q;
+        run_t_q[lane] <= dsp_t_q;
+        run_job_q[lane] <= dsp_job_q;
+      end
+    end
+  end
+
+  // count each lane's pending samples
+  // The lane's count shows a sample three cycles after the lane takes it, so the samples
+  // sent meanwhile are added here.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q <= '0;
+      sent_q <= '0;
+    end else begin
+      pending_q <= dsp_pending;
+      sent_q <= {sent_q[0], dsp_valid_q & dsp_ready};
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      load[lane] = (PEND_W+1)'(pending_q[lane]) + (PEND_W+1)'(dsp_valid_q[lane])
+                 + (PEND_W+1)'(sent_q[0][lane]) + (PEND_W+1)'(sent_q[1][lane]);
+      lane_run[lane] = head_single && run_single_q[lane] && run_offset_q[lane] == head_offset
+                    && run_job_q[lane] == head_job;
+    end
+  end
+
+  // pick the lane of the sample's run if it is ready, else the ready lane with the fewest
+  // samples pending, the lane of the last dispatch on a tie
   // A lane taking the dispatch register in this cycle still shows its old ready, so it is
   // skipped. Offering it the next sample could leave that sample waiting on a full lane
   // whose oldest sample waits for the ingress.
+  // A lane with riders waiting takes a new offset only into its one parked place, where it
+  // waits for the riders and holds back the run's later riders, so a lane with room for a
+  // full sample is preferred.
+  logic [LANES-1:0] lane_roomy;
+
   assign lane_free = dsp_ready & ~dsp_valid_q;
+  assign lane_roomy = lane_free & dsp_room;
 
   always_comb begin
+    logic             found_lane;
+    logic             found_roomy;
+    logic [PEND_W:0]  least;
+    found_lane = 1'b0;
+    found_roomy = 1'b0;
+    least = '0;
     lane_pick = '0;
     lane_index = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_free[lane]) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_free[lane] && (!found_lane || (lane_roomy[lane] && !found_roomy)
+                              || (lane_roomy[lane] == found_roomy
+                                  && (load[lane] < least
+                                      || (load[lane] == least && LANE_W'(lane) == last_lane))))) begin
+        found_lane = 1'b1;
+        found_roomy = lane_roomy[lane];
+        least = load[lane];
         lane_pick = LANES'(1) << lane;
         lane_index = 2'(lane);
       end
     end
-    if (lane_free[last_lane]) begin
-      lane_pick = LANES'(1) << last_lane;
-      lane_index = 2'(last_lane);
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_free[lane] && lane_run[lane]) begin
+        lane_pick = LANES'(1) << lane;
+        lane_index = 2'(lane);
+      end
     end
   end
 
@@ -474,6 +585,10 @@ module ldm_hit_order
       dsp_job_q <= head_job;
       dsp_ref_q <= answer_ref_q;
       dsp_mask_q <= answer_mask_q;
+      dsp_single_q <= head_single;
+      dsp_offset_q <= head_offset;
+      dsp_whole_q <= head_whole;
+      dsp_compact_q <= lane_compact;
     end
   end
 
@@ -602,6 +717,7 @@ module ldm_hit_order
   assign dsp_job = dsp_job_q;
   assign dsp_ref = dsp_ref_q;
   assign dsp_mask = dsp_mask_q;
+  assign dsp_compact = dsp_compact_q;
 
   assign ord_valid = ord_valid_q;
   assign ord_end = ord_end_q;

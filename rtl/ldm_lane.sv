@@ -23,11 +23,14 @@ module ldm_lane
 
   input  logic                dsp_valid,
   output logic                dsp_ready,
+  output logic                dsp_room,
+  output logic [$clog2(QDEPTH):0] dsp_pending,
   input  logic [POS_W-1:0]    dsp_t,
   input  logic [BEAT_W-1:0]   dsp_beat,
   input  logic [1:0]          dsp_job,
   input  logic [4*REF_W-1:0]  dsp_ref,
   input  logic [3:0]          dsp_mask,
+  input  logic                dsp_compact,
 
   input  logic                frontier_valid,
   input  logic [POS_W-1:0]    frontier,
@@ -176,17 +179,20 @@ module ldm_lane
 
   ldm_lane_queue #(
     .DEPTH(QDEPTH),
+    .RIDERS(LANE_RIDERS),
     .HB_W(HB_W)
   ) u_queue (
     .clk,
     .rst,
     .dsp_valid,
     .dsp_ready,
+    .dsp_room,
     .dsp_t,
     .dsp_beat0  (offer_beat0),
     .dsp_job,
     .dsp_ref,
     .dsp_mask,
+    .dsp_compact,
     .frontier_valid,
     .frontier,
     .frontier_job,
@@ -223,6 +229,7 @@ module ldm_lane
     .res_start,
     .res_end,
     .res_ref_start,
+    .pending        (dsp_pending),
     .queue_empty
   );
 

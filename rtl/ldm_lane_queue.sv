@@ -4,6 +4,7 @@ module ldm_lane_queue
 #(
   parameter int DEPTH = 12,
   parameter int IDX_W = $clog2(DEPTH),
+  parameter int RIDERS = 48,
   parameter int HB_W = 12
 ) (
   input  logic                 clk,
@@ -12,11 +13,13 @@ module ldm_lane_queue
   // dispatch
   input  logic                 dsp_valid,
   output logic                 dsp_ready,
+  output logic                 dsp_room,
   input  logic [POS_W-1:0]     dsp_t,
   input  logic [HB_W-1:0]      dsp_beat0,
   input  logic [1:0]           dsp_job,
   input  logic [4*REF_W-1:0]   dsp_ref,
   input  logic [3:0]           dsp_mask,
+  input  logic                 dsp_compact,
 
   // frontier from the merger: drop samples of that job with p < frontier
   input  logic                 frontier_valid,
@@ -64,8 +67,13 @@ module ldm_lane_queue
   output logic [POS_W-1:0]     res_end,
   output logic [REF_W-1:0]     res_ref_start,
 
+  output logic [IDX_W:0]       pending,
   output logic                 queue_empty
 );
+
+  localparam int RIDER_W = $clog2(RIDERS);
+  localparam int DIST_W = 10;
+  localparam int TRAIL_W = $clog2(LANE_TRAIL + 1);
 
   // sample under work
   logic             act_valid;
@@ -82,6 +90,7 @@ module ldm_lane_queue
   logic [3:0]         mask [DEPTH];
   logic               rider [DEPTH];
   logic [3:0]         group [DEPTH];
+  logic [TRAIL_W-1:0] trail [DEPTH];
 
   logic [IDX_W-1:0]   head;
   logic [IDX_W-1:0]   tail;
@@ -100,10 +109,12 @@ module ldm_lane_queue
 
   logic push;
   logic pop;
+  logic pop_last;
+  logic q_push;
 
   assign push = dsp_valid && dsp_ready;
   assign pop = res_valid && res_ready;
-  assign queue_empty = count == '0;
+  assign pop_last = pop && trail[head] == '0;
 
   // drop by frontier
   // The sample under work is kept while it reports a sure end and the frontier comes from this
@@ -133,7 +144,7 @@ module ldm_lane_queue
     end else begin
       edge_valid <= frontier_valid && frontier >= POS_W'(31);
       for (int e = 0; e < DEPTH; e++) begin
-        near[e] <= edge_valid && job[e] == edge_job && !(push && tail == IDX_W'(e));
+        near[e] <= edge_valid && job[e] == edge_job && !(q_push && tail == IDX_W'(e));
       end
     end
     edge_t <= frontier - POS_W'(31);
@@ -208,7 +219,11 @@ module ldm_lane_queue
     end
   end
 
-  // The waiting sample is registered before its window is formed.
+  // The waiting sample is registered before its window is formed. Held riders and the held
+  // sample come after every queue entry, so they are watched only when the queue has none. A
+  // held sample below the frontier reads nothing and is not watched while it cannot move, since
+  // a full trail or a full queue can keep it there. One that moves is still watched in that
+  // cycle, so that the sample behind it is covered without a gap.
   logic             wait_found;
   logic [POS_W-1:0] wait_t;
   logic [1:0]       wait_job;
@@ -217,10 +232,18 @@ module ldm_lane_queue
     if (rst) begin
       wait_found <= 1'b0;
     end else begin
-      wait_found <= next_found;
+      wait_found <= next_found || (list_any && !lead_stuck) || (!list_any && park_valid && !park_stuck);
     end
-    wait_t <= t[next];
-    wait_job <= job[next];
+    if (next_found) begin
+      wait_t <= t[next];
+      wait_job <= job[next];
+    end else if (list_any) begin
+      wait_t <= lead_t;
+      wait_job <= lead_job;
+    end else begin
+      wait_t <= park_t;
+      wait_job <= park_job;
+    end
   end
 
   assign wait_valid = wait_found;
@@ -339,6 +362,200 @@ module ldm_lane_queue
   assign act_mask = mask[read_idx];
   assign act_is_head = act_valid && act_idx == head;
 
+  // offset of a single candidate, against that of the sample taken before
+  logic             push_single;
+  logic [REF_W-1:0] push_ref;
+  logic [25:0]      push_offset;
+  logic [POS_W-1:0] push_gap;
+  logic             last_single;
+  logic [25:0]      last_offset;
+  logic [POS_W-1:0] last_t;
+  logic [1:0]       last_job;
+  logic [3:0]       last_group;
+  logic             push_rider;
+  logic             push_compact;
+
+  assign push_rider = push_single && last_single && push_offset == last_offset && dsp_job == last_job;
+  assign push_compact = dsp_compact;
+
+  always_comb begin
+    push_single = single(dsp_mask);
+    push_ref = '0;
+    for (int k = 0; k < 4; k++) begin
+      push_ref |= {REF_W{dsp_mask[k]}} & dsp_ref[REF_W*k +: REF_W];
+    end
+    push_offset = 26'(push_ref) - 26'(dsp_t);
+    push_gap = dsp_t - last_t;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_single <= 1'b0;
+    end else if (push) begin
+      last_single <= push_single;
+    end
+    if (push) begin
+      last_offset <= push_offset;
+      last_t <= dsp_t;
+      last_job <= dsp_job;
+    end
+  end
+
+  // rider list
+  // A rider that arrives behind waiting riders, or at a full queue, keeps only its distance
+  // from the sample taken before it and its slot. Its position and reference position follow
+  // from those of its predecessor, since both lie on one offset. The head's are kept whole in
+  // registers.
+  logic [DIST_W-1:0]  list_dist [RIDERS];
+  logic [1:0]         list_slot [RIDERS];
+  logic [RIDER_W-1:0] list_head;
+  logic [RIDER_W-1:0] list_tail;
+  logic [RIDER_W:0]   list_count;
+  logic               list_any;
+  logic [POS_W-1:0]   lead_t;
+  logic [REF_W-1:0]   lead_ref;
+  logic [1:0]         lead_slot;
+  logic [1:0]         lead_job;
+  logic [3:0]         lead_mask;
+  logic               lead_below;
+
+  function automatic logic [RIDER_W-1:0] list_step(input logic [RIDER_W-1:0] index);
+    return (index == RIDER_W'(RIDERS - 1)) ? '0 : index + RIDER_W'(1);
+  endfunction
+
+  assign list_any = list_count != '0;
+  assign lead_mask = 4'b0001 << lead_slot;
+  assign lead_below = edge_valid && lead_job == edge_job && lead_t < edge_t;
+
+  // sample held back from the queue
+  // A full sample that finds riders waiting, or a full queue, waits here. The lane takes no
+  // other sample while it waits, so the hit order sees the lane as full.
+  logic               park_valid;
+  logic [POS_W-1:0]   park_t;
+  logic [1:0]         park_job;
+  logic [4*REF_W-1:0] park_ref;
+  logic [3:0]         park_mask;
+  logic               park_rider;
+  logic               park_below;
+
+  assign park_below = edge_valid && park_job == edge_job && park_t < edge_t;
+
+  logic lead_stuck;
+  logic park_stuck;
+
+  // route the offered sample, and move the oldest held one into the queue
+  logic             to_queue;
+  logic             to_list;
+  logic             to_park;
+  logic [IDX_W-1:0] last_idx;
+  logic [IDX_W-1:0] before_idx;
+  logic             retract;
+  logic             fold;
+  logic             promote;
+  logic             park_move;
+  logic             park_next;
+
+  assign last_idx = step(tail, DEPTH - 1);
+  assign before_idx = step(tail, DEPTH - 2);
+
+  // A dropped entry at the queue's tail is taken back into the trail of the entry before it,
+  // so that riders dropped after they entered the queue leave their places too.
+  always_comb begin
+    logic [TRAIL_W:0] joined;
+    joined = (TRAIL_W+1)'(trail[before_idx]) + (TRAIL_W+1)'(trail[last_idx]) + (TRAIL_W+1)'(1);
+    retract = count >= (IDX_W+1)'(2) && resolved[last_idx] && kind[last_idx] == 2'd2
+           && !(act_valid && act_idx == last_idx) && !(pop && head == before_idx)
+           && joined <= (TRAIL_W+1)'(LANE_TRAIL);
+  end
+
+  assign to_queue = push && !retract && !list_any && !park_valid && count < (IDX_W+1)'(DEPTH);
+  assign to_list = push && !to_queue && push_compact && list_count < (RIDER_W+1)'(RIDERS);
+  assign to_park = push && !to_queue && !to_list;
+
+  // A waiting rider below the frontier is dropped at the list head and counted in the trail of
+  // the queue's last entry, which returns one dropped result for it after its own.
+  assign fold = list_any && !retract && lead_below && count != '0 && !(pop && head == last_idx)
+             && trail[last_idx] != '1;
+  assign promote = list_any && !retract && !fold && count < (IDX_W+1)'(DEPTH);
+  assign park_move = park_valid && !retract && !list_any && count < (IDX_W+1)'(DEPTH);
+  assign park_next = to_park || (park_valid && !park_move);
+  assign q_push = to_queue || promote || park_move;
+  assign lead_stuck = lead_below && !fold && !promote;
+  assign park_stuck = park_below && !park_move;
+
+  logic [POS_W-1:0]   q_t;
+  logic [1:0]         q_job;
+  logic [4*REF_W-1:0] q_ref;
+  logic [3:0]         q_mask;
+  logic               q_rider;
+
+  always_comb begin
+    if (promote) begin
+      q_t = lead_t;
+      q_job = lead_job;
+      q_ref = {4{lead_ref}};
+      q_mask = lead_mask;
+      q_rider = 1'b1;
+    end else if (park_move) begin
+      q_t = park_t;
+      q_job = park_job;
+      q_ref = park_ref;
+      q_mask = park_mask;
+      q_rider = park_rider;
+    end else begin
+      q_t = dsp_t;
+      q_job = dsp_job;
+      q_ref = dsp_ref;
+      q_mask = dsp_mask;
+      q_rider = push_rider;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_head <= '0;
+      list_tail <= '0;
+      list_count <= '0;
+      park_valid <= 1'b0;
+    end else begin
+      if (fold || promote) begin
+        list_head <= list_step(list_head);
+      end
+      if (to_list) begin
+        list_tail <= list_step(list_tail);
+      end
+      list_count <= list_count + (RIDER_W+1)'(to_list) - (RIDER_W+1)'(fold || promote);
+      park_valid <= park_next;
+    end
+    if (to_list) begin
+      list_dist[list_tail] <= push_gap[DIST_W-1:0];
+      list_slot[list_tail] <= slot_index(dsp_mask);
+    end
+    if (to_park) begin
+      park_t <= dsp_t;
+      park_job <= dsp_job;
+      park_ref <= dsp_ref;
+      park_mask <= dsp_mask;
+      park_rider <= push_rider;
+    end
+  end
+
+  // step the list head, or load a rider that enters an empty list
+  always_ff @(posedge clk) begin
+    logic [RIDER_W-1:0] second;
+    second = list_step(list_head);
+    if ((fold || promote) && list_count > (RIDER_W+1)'(1)) begin
+      lead_t <= lead_t + POS_W'(list_dist[second]);
+      lead_ref <= lead_ref + REF_W'(list_dist[second]);
+      lead_slot <= list_slot[second];
+    end else if (to_list && (!list_any || fold || promote)) begin
+      lead_t <= dsp_t;
+      lead_ref <= push_ref;
+      lead_slot <= slot_index(dsp_mask);
+      lead_job <= dsp_job;
+    end
+  end
+
   // entry updates
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -350,6 +567,7 @@ module ldm_lane_queue
       tail <= '0;
       count <= '0;
       dsp_ready <= 1'b0;
+      dsp_room <= 1'b0;
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
         if (drop[e]) begin
@@ -362,22 +580,45 @@ module ldm_lane_queue
         kind[act_idx] <= scan_kind;
         payload[act_idx] <= 84'({scan_ref_start, scan_end, scan_start});
       end
-      if (pop) begin
+      if (pop_last) begin
         valid[head] <= 1'b0;
         head <= step(head, 1);
+      end else if (pop) begin
+        kind[head] <= 2'd2;
       end
-      if (push) begin
+      if (retract) begin
+        valid[last_idx] <= 1'b0;
+        tail <= last_idx;
+      end
+      if (q_push) begin
         valid[tail] <= 1'b1;
         resolved[tail] <= 1'b0;
         kind[tail] <= 2'd0;
-        t[tail] <= dsp_t;
-        job[tail] <= dsp_job;
-        payload[tail] <= dsp_ref;
-        mask[tail] <= dsp_mask;
+        t[tail] <= q_t;
+        job[tail] <= q_job;
+        payload[tail] <= q_ref;
+        mask[tail] <= q_mask;
         tail <= step(tail, 1);
       end
       count <= count_next;
-      dsp_ready <= count_next < (IDX_W+1)'(DEPTH);
+      dsp_ready <= !park_next;
+      dsp_room <= !park_next && list_count + (RIDER_W+1)'(to_list) == (RIDER_W+1)'(fold || promote)
+               && count_next < (IDX_W+1)'(DEPTH);
+    end
+  end
+
+  // trail of dropped riders behind each entry
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (q_push && tail == IDX_W'(e)) begin
+        trail[e] <= '0;
+      end else if (retract && before_idx == IDX_W'(e)) begin
+        trail[e] <= trail[e] + trail[last_idx] + TRAIL_W'(1);
+      end else if (fold && last_idx == IDX_W'(e)) begin
+        trail[e] <= trail[e] + TRAIL_W'(1);
+      end else if (pop && !pop_last && head == IDX_W'(e)) begin
+        trail[e] <= trail[e] - TRAIL_W'(1);
+      end
     end
   end
 
@@ -389,44 +630,36 @@ module ldm_lane_queue
     end
   end
 
-  // offset of a single candidate, against that of the sample pushed before
-  logic             push_single;
-  logic [REF_W-1:0] push_ref;
-  logic [25:0]      push_offset;
-  logic             last_single;
-  logic [25:0]      last_offset;
-  logic [1:0]       last_job;
-  logic [3:0]       last_group;
-  logic             push_rider;
-
-  assign push_rider = push_single && last_single && push_offset == last_offset && dsp_job == last_job;
-
-  always_comb begin
-    push_single = dsp_mask == 4'b0001 || dsp_mask == 4'b0010 || dsp_mask == 4'b0100 || dsp_mask == 4'b1000;
-    push_ref = '0;
-    for (int k = 0; k < 4; k++) begin
-      push_ref |= {REF_W{dsp_mask[k]}} & dsp_ref[REF_W*k +: REF_W];
-    end
-    push_offset = 26'(push_ref) - 26'(dsp_t);
-  end
-
+  // number the runs of riders in the queue
   always_ff @(posedge clk) begin
     if (rst) begin
-      last_single <= 1'b0;
       last_group <= '0;
-    end else if (push) begin
-      last_single <= push_single;
-      last_group <= push_rider ? last_group : last_group + 4'd1;
+    end else if (q_push) begin
+      last_group <= q_rider ? last_group : last_group + 4'd1;
     end
-    if (push) begin
-      last_offset <= push_offset;
-      last_job <= dsp_job;
-      rider[tail] <= push_rider;
-      group[tail] <= push_rider ? last_group : last_group + 4'd1;
+    if (q_push) begin
+      rider[tail] <= q_rider;
+      group[tail] <= q_rider ? last_group : last_group + 4'd1;
     end
   end
 
-  assign count_next = count + (push ? (IDX_W+1)'(1) : '0) - (pop ? (IDX_W+1)'(1) : '0);
+  assign count_next = count + (q_push ? (IDX_W+1)'(1) : '0) - (pop_last ? (IDX_W+1)'(1) : '0)
+                    - (retract ? (IDX_W+1)'(1) : '0);
+  assign queue_empty = count == '0 && !list_any && !park_valid;
+
+  // count samples still to be worked for the dispatch, held riders included
+  always_ff @(posedge clk) begin
+    logic [RIDER_W+1:0] open;
+    open = (RIDER_W+2)'(list_count) + (RIDER_W+2)'(park_valid);
+    for (int e = 0; e < DEPTH; e++) begin
+      open += (RIDER_W+2)'(valid[e] && !resolved[e]);
+    end
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      pending <= (open > (RIDER_W+2)'((1 << (IDX_W+1)) - 1)) ? '1 : (IDX_W+1)'(open);
+    end
+  end
 
   // result of the oldest entry
   assign res_valid = valid[head] && resolved[head];
@@ -446,6 +679,8 @@ module ldm_lane_queue
 
   always_ff @(posedge clk) begin
     if (checking && !rst) begin
+      assert (!(push && dsp_compact != (push_rider && push_gap < POS_W'(1 << DIST_W))))
+        else $error("the dispatch and the lane disagree on a rider for the list");
       assert (!(ride && job[next] != job[act_idx]))
         else $error("a sample rides on the stream of another job");
       assert (!(ride && !finish))

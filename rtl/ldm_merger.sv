@@ -55,8 +55,8 @@ module ldm_merger
   localparam int RESULT_W = 2 + POS_W + POS_W + REF_W;
   localparam int MATCH_W = 1 + POS_W + POS_W + OFF_W;
   localparam int RECORD_W = 65;
-  localparam int SKIP_W = $clog2(LANE_QUEUE + 1) + 1;
-  localparam int ORDER_DEPTH = LANES * LANE_QUEUE + 4;
+  localparam int SKIP_W = $clog2(LANE_QUEUE * (LANE_TRAIL + 1) + LANE_RIDERS + 2) + 1;
+  localparam int ORDER_DEPTH = LANES * LANE_QUEUE + 4 + LANE_RIDERS;
   localparam int ORDER_COUNT_W = $clog2(ORDER_DEPTH + 3);
   localparam logic [1:0] KIND_MATCH = 2'd1;
 

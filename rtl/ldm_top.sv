@@ -128,11 +128,14 @@ module ldm_top
   // table to lanes
   logic [LANES-1:0]             dsp_valid;
   logic [LANES-1:0]             dsp_ready;
+  logic [LANES-1:0]             dsp_room;
+  logic [LANES-1:0][$clog2(LANE_QUEUE):0] dsp_pending;
   logic [POS_W-1:0]             dsp_t;
   logic [BEAT_W-1:0]            dsp_beat;
   logic [1:0]                   dsp_job;
   logic [SLOTS-1:0][REF_W-1:0]  dsp_ref;
   logic [SLOTS-1:0]             dsp_mask;
+  logic [LANES-1:0]             dsp_compact;
 
   // table to merger
   logic               ord_valid;
@@ -329,11 +332,14 @@ module ldm_top
     .table_clear_busy,
     .dsp_valid,
     .dsp_ready,
+    .dsp_room,
+    .dsp_pending,
     .dsp_t,
     .dsp_beat,
     .dsp_job,
     .dsp_ref,
     .dsp_mask,
+    .dsp_compact,
     .ord_valid,
     .ord_ready,
     .ord_end,
@@ -367,11 +373,14 @@ module ldm_top
       .ing_beat,
       .dsp_valid(dsp_valid[k]),
       .dsp_ready(dsp_ready[k]),
+      .dsp_room(dsp_room[k]),
+      .dsp_pending(dsp_pending[k]),
       .dsp_t,
       .dsp_beat,
       .dsp_job,
       .dsp_ref,
       .dsp_mask,
+      .dsp_compact(dsp_compact[k]),
       .frontier_valid,
       .frontier,
       .frontier_job,
