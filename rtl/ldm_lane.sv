@@ -247,6 +247,7 @@ module ldm_lane
   logic [5:0]         fill_slot;
   logic               fetch_busy;
   logic               fetch_finish;
+  logic               fill_soon;
 
   // The fetch learns of a finished or dropped sample one cycle late, because the drop compares
   // the frontier with every queue entry. A burst issued in that cycle is dropped on arrival
@@ -295,28 +296,22 @@ module ldm_lane
     .lar_ready,
     .lar_addr,
     .lar_len,
+    .lr_next,
     .lr_valid,
     .lr_last,
     .lr_err,
+    .working    (scan_busy),
+    .fill_soon,
     .busy       (fetch_busy)
   );
 
   // extension engine
-  logic         lb_write;
   logic [1:0]   lb_req;
   logic [1:0]   lb_rd;
   logic [5:0]   lb_addr [2];
   logic [255:0] lb_data [2];
   logic         hold_valid;
   logic [HB_W-1:0]   hold_beat;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lb_write <= 1'b0;
-    end else begin
-      lb_write <= lr_next;
-    end
-  end
 
   ldm_lane_scan #(
     .HB_W(HB_W)
@@ -355,7 +350,7 @@ module ldm_lane
     .req_line,
     .slot_valid,
     .slot_err,
-    .lb_write,
+    .fill_soon,
     .lb_req,
     .lb_rd,
     .lb_addr,
@@ -475,7 +470,7 @@ module ldm_lane
 
   always_ff @(posedge clk) begin
     if (checking && !rst) begin
-      assert (!(lr_valid && !lb_write))
+      assert (!(fill_we && !fill_soon))
         else $error("lane %0d: line write without notice", LANE);
       assert (!(fill_we && lb_rd != '0))
         else $error("lane %0d: line read collides with a write", LANE);

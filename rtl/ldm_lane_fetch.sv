@@ -46,10 +46,13 @@ module ldm_lane_fetch
   input  logic               lar_ready,
   output logic [ADDR_W-1:0]  lar_addr,
   output logic [1:0]         lar_len,
+  input  logic               lr_next,
   input  logic               lr_valid,
   input  logic               lr_last,
   input  logic               lr_err,
 
+  input  logic               working,
+  output logic               fill_soon,
   output logic               busy
 );
 
@@ -464,7 +467,26 @@ module ldm_lane_fetch
   logic [ADDR_W-1:0] skid_addr;
   logic [1:0]        skid_len;
 
-  assign issue = prop_valid && prop_live && !fifo_full && !skid_valid && !kill;
+  // pace the opening bursts
+  // While a sample is under work, an opening burst waits two cycles per line of the burst
+  // before it, so that its fills leave the stream cycles in which to read its words. The read
+  // data is never held back, so the pace is kept where the reads are issued.
+  logic [3:0] pace;
+  logic       opening;
+
+  assign opening = prop_k[2] != act_ctx;
+  assign issue = prop_valid && prop_live && !fifo_full && !skid_valid && !kill
+              && !(working && opening && pace != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pace <= '0;
+    end else if (issue) begin
+      pace <= 4'({prop_count, 1'b0} - 4'd1);
+    end else if (pace != '0) begin
+      pace <= pace - 4'd1;
+    end
+  end
 
   // Candidate state. A proposal that a kill discards was booked but never issued, so every
   // kill winds the booking back to the issued lines. A start clears the context that the
@@ -594,6 +616,20 @@ module ldm_lane_fetch
   assign fill_slot = burst_slot[fifo_head] + 6'(fill_beat);
   assign fill_we = lr_valid && !burst_drop[fifo_head];
   assign fill_pop = lr_valid && fill_beat == burst_last[fifo_head];
+
+  // fill in the next cycle, from the read notice and the burst its beat belongs to
+  // A burst dropped in this cycle still counts, which only holds a read back for a cycle.
+  logic [FIFO_W-1:0] next_head;
+
+  assign next_head = fill_pop ? fifo_head + FIFO_W'(1) : fifo_head;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_soon <= 1'b0;
+    end else begin
+      fill_soon <= lr_next && !burst_drop[next_head];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

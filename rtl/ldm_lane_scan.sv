@@ -45,7 +45,7 @@ module ldm_lane_scan
   input  logic [4*16-1:0]     req_line,
   input  logic [63:0]         slot_valid,
   input  logic [63:0]         slot_err,
-  input  logic                lb_write,
+  input  logic                fill_soon,
   output logic [1:0]          lb_req,
   output logic [1:0]          lb_rd,
   output logic [5:0]          lb_addr [2],
@@ -469,40 +469,57 @@ module ldm_lane_scan
     i1_hi = beyond ? 5'd0 : (job_hi < i1_ref_hi) ? job_hi : i1_ref_hi;
   end
 
-  // read requests, two entries
-  // A request waits at the head while its line buffer or history macro is being written. The
-  // issue only looks at the registered count, so the stall never reaches it in the same cycle.
+  // step queue
+  // A step enters with the line-buffer words that it needs and that the step before it did not
+  // already read. The reader fetches them into the word queue in cycles without a fill, ahead
+  // of the compare, so that a burst of fills does not stop a stream. The issue only looks at
+  // the registered count, so the stall never reaches it in the same cycle.
+  localparam int STEPS = 4;
+  localparam int BANK = 2;
+  localparam int STEP_W = $clog2(STEPS);
+  localparam int BANK_W = $clog2(BANK);
+
   typedef struct packed {
     logic [19:0] m;
     logic [1:0]  k;
     logic [4:0]  off;
-    logic        odd;
     logic [4:0]  split;
     logic        setb;
     logic [4:0]  low;
     logic [4:0]  hi;
     logic [1:0]  err;
-    logic [1:0]  lb_rd;
-    logic [5:0]  lb_addr0;
-    logic [5:0]  lb_addr1;
+    logic        odd;
+    logic [1:0]  want;
+    logic        reuse;
+    logic [5:0]  addr0;
+    logic [5:0]  addr1;
     logic        hist_rd;
     logic [8:0]  hist_beat;
   } request_t;
 
-  request_t   q_entry [2];
+  request_t   q_entry [STEPS];
+  logic       q_fetched [STEPS];
+  logic [BANK_W:0] q_pos [STEPS][2];
   request_t   q_new;
-  logic [1:0] q_count;
+  logic [STEP_W-1:0] q_head;
+  logic [STEP_W-1:0] q_tail;
+  logic [STEP_W-1:0] q_read;
+  logic [STEP_W:0]   q_count;
+  logic [STEP_W:0]   q_unread;
   logic       q_stall;
+  logic       word_missing;
   logic       q_go;
+  request_t   q_first;
 
-  assign q_stall = (q_entry[0].lb_rd != '0 && lb_write)
-                || (q_entry[0].hist_rd && hist_busy[q_entry[0].hist_beat[0]]);
+  assign q_first = q_entry[q_head];
+  assign q_stall = !q_fetched[q_head] || (q_first.hist_rd && hist_busy[q_first.hist_beat[0]]);
   assign q_go = q_count != '0 && !q_stall;
+  assign word_missing = q_count != '0 && !q_fetched[q_head];
 
   assign i1_drop = i1_valid && i1_dead;
   assign i1_go = i1_valid && running && !finishing && !i1_dead
               && (!i1_need[0] || i1_avail[0]) && (!i1_need[1] || i1_avail[1])
-              && (!i1_hist || i1_written) && q_count != 2'd2;
+              && (!i1_hist || i1_written) && q_count != (STEP_W+1)'(STEPS);
   assign tgt_rd = i1_go && i1_hist;
 
   always_ff @(posedge clk) begin
@@ -514,59 +531,143 @@ module ldm_lane_scan
     end
   end
 
-  // Block j0 lives in the macro of its parity and block j0+1 in the other one.
+  // Name each word by its macro and slot. Block j0 lives in the macro of its parity and block
+  // j0+1 in the other one. A step whose j0 is the last word named before it reads only j0+1.
+  logic [6:0] last_word;
+  logic       last_known;
+  logic [6:0] word0;
+  logic [6:0] word1;
+  logic       reuse;
+
+  always_comb begin
+    word0 = {i1_odd, i1_slot[0]};
+    word1 = {!i1_odd, i1_slot[1]};
+    reuse = last_known && i1_need[0] && last_word == word0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      last_known <= 1'b0;
+    end else if (i1_go && i1_need != '0) begin
+      last_known <= 1'b1;
+      last_word <= i1_need[1] ? word1 : word0;
+    end
+  end
+
   always_comb begin
     q_new.m = i1_m;
     q_new.k = i1_k;
     q_new.off = i1_off;
-    q_new.odd = i1_odd;
     q_new.split = i1_split;
     q_new.setb = i1_setb;
     q_new.low = i1_low;
     q_new.hi = i1_hi;
     q_new.err = {slot_err[i1_slot[1]], slot_err[i1_slot[0]]};
-    q_new.lb_rd[0] = i1_odd ? i1_need[1] : i1_need[0];
-    q_new.lb_rd[1] = i1_odd ? i1_need[0] : i1_need[1];
-    q_new.lb_addr0 = i1_odd ? i1_slot[1] : i1_slot[0];
-    q_new.lb_addr1 = i1_odd ? i1_slot[0] : i1_slot[1];
+    q_new.odd = i1_odd;
+    q_new.want = {i1_need[1], i1_need[0] && !reuse};
+    q_new.reuse = reuse;
+    q_new.addr0 = i1_slot[0];
+    q_new.addr1 = i1_slot[1];
     q_new.hist_rd = i1_hist;
     q_new.hist_beat = i1_beat[8:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || kill) begin
-      q_count <= '0;
-    end else begin
-      q_count <= q_count + (i1_go ? 2'd1 : 2'd0) - (q_go ? 2'd1 : 2'd0);
-    end
-    if (i1_go && (q_count == 2'd0 || (q_count == 2'd1 && q_go))) begin
-      q_entry[0] <= q_new;
-    end else if (q_go) begin
-      q_entry[0] <= q_entry[1];
-    end
-    if (i1_go && q_count == 2'd1 && !q_go) begin
-      q_entry[1] <= q_new;
+  // word queue, one bank per macro: the words of the step in the read stage and those read
+  // ahead. A word stays in the bank of its macro, so a bank loads from one macro alone.
+  logic [255:0]    w_data [2][BANK];
+  logic [BANK_W:0] w_fill [2];
+  logic [BANK_W:0] w_keep [2];
+  logic [BANK_W:0] w_used [2];
+  logic [1:0]      w_want;
+  logic [1:0]      w_load;
+  logic [BANK_W-1:0] w_slot [2];
+  request_t        q_next;
+  logic            fetch;
+
+  // A word is kept from the oldest step not yet issued on, because a step issued in this cycle
+  // reads its words in the next one and a fetch writes the cycle after that. Before the oldest
+  // step is fetched, the last word of each bank is kept for it to reuse.
+  assign q_next = q_entry[q_read];
+  assign w_want[0] = q_next.odd ? q_next.want[1] : q_next.want[0];
+  assign w_want[1] = q_next.odd ? q_next.want[0] : q_next.want[1];
+
+  always_comb begin
+    fetch = q_unread != '0 && (q_next.want == '0 || !fill_soon);
+    for (int h = 0; h < 2; h++) begin
+      w_keep[h] = (q_count != '0 && q_fetched[q_head]) ? q_pos[q_head][h] : w_fill[h] - (BANK_W+1)'(1);
+      w_used[h] = w_fill[h] - w_keep[h];
+      if (w_want[h] && w_used[h] == (BANK_W+1)'(BANK)) begin
+        fetch = 1'b0;
+      end
     end
   end
 
-  // The macros take the head's requests before the stall is known, which keeps the stall's
-  // sources off their enables. A write takes its macro first, and a read made while the head
-  // stalls is not used.
-  assign hist_req = q_count != '0 && q_entry[0].hist_rd;
-  assign lb_req[0] = q_count != '0 && q_entry[0].lb_rd[0];
-  assign lb_req[1] = q_count != '0 && q_entry[0].lb_rd[1];
-  assign hist_rd = q_go && q_entry[0].hist_rd;
-  assign hist_beat = q_entry[0].hist_beat;
-  assign lb_rd[0] = q_go && q_entry[0].lb_rd[0];
-  assign lb_rd[1] = q_go && q_entry[0].lb_rd[1];
-  assign lb_addr[0] = q_entry[0].lb_addr0;
-  assign lb_addr[1] = q_entry[0].lb_addr1;
+  always_ff @(posedge clk) begin
+    if (rst || kill) begin
+      q_head <= '0;
+      q_tail <= '0;
+      q_read <= '0;
+      q_count <= '0;
+      q_unread <= '0;
+      w_fill[0] <= '0;
+      w_fill[1] <= '0;
+      w_load <= '0;
+      for (int e = 0; e < STEPS; e++) begin
+        q_fetched[e] <= 1'b0;
+      end
+    end else begin
+      q_count <= q_count + (STEP_W+1)'(i1_go) - (STEP_W+1)'(q_go);
+      q_unread <= q_unread + (STEP_W+1)'(i1_go) - (STEP_W+1)'(fetch);
+      if (i1_go) begin
+        q_tail <= q_tail + STEP_W'(1);
+        q_fetched[q_tail] <= 1'b0;
+      end
+      if (fetch) begin
+        q_read <= q_read + STEP_W'(1);
+        q_fetched[q_read] <= 1'b1;
+        for (int h = 0; h < 2; h++) begin
+          w_fill[h] <= w_fill[h] + (BANK_W+1)'(w_want[h]);
+        end
+      end
+      if (q_go) begin
+        q_head <= q_head + STEP_W'(1);
+      end
+      w_load <= fetch ? w_want : 2'b00;
+    end
+    if (i1_go) begin
+      q_entry[q_tail] <= q_new;
+    end
+
+    // A reused word is the last one written to the bank of j0.
+    if (fetch) begin
+      for (int h = 0; h < 2; h++) begin
+        q_pos[q_read][h] <= w_fill[h] - (BANK_W+1)'(q_next.reuse && h == int'(q_next.odd));
+        w_slot[h] <= w_fill[h][BANK_W-1:0];
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (w_load[h]) begin
+        w_data[h][w_slot[h]] <= lb_data[h];
+      end
+    end
+  end
+
+  // The macros are read only in cycles without a fill, so a read never waits at a macro.
+  assign lb_req[0] = fetch && w_want[0];
+  assign lb_req[1] = fetch && w_want[1];
+  assign lb_rd = lb_req;
+  assign lb_addr[0] = q_next.odd ? q_next.addr1 : q_next.addr0;
+  assign lb_addr[1] = q_next.odd ? q_next.addr0 : q_next.addr1;
+  assign hist_req = q_count != '0 && q_first.hist_rd;
+  assign hist_rd = q_go && q_first.hist_rd;
+  assign hist_beat = q_first.hist_beat;
 
   // read stage: align 16 reference bytes to the target beat
   logic        r_valid;
   logic [1:0]  r_k;
   logic [4:0]  r_off;
   logic        r_odd;
+  logic [BANK_W-1:0] r_slot [2];
   logic [4:0]  r_split;
   logic        r_setb;
   logic [4:0]  r_low;
@@ -580,14 +681,16 @@ module ldm_lane_scan
     end else begin
       r_valid <= q_go;
     end
-    r_k <= q_entry[0].k;
-    r_off <= q_entry[0].off;
-    r_odd <= q_entry[0].odd;
-    r_split <= q_entry[0].split;
-    r_setb <= q_entry[0].setb;
-    r_low <= q_entry[0].low;
-    r_hi <= q_entry[0].hi;
-    r_err <= q_entry[0].err;
+    r_k <= q_first.k;
+    r_off <= q_first.off;
+    r_odd <= q_first.odd;
+    r_slot[0] <= q_pos[q_head][0][BANK_W-1:0];
+    r_slot[1] <= q_pos[q_head][1][BANK_W-1:0];
+    r_split <= q_first.split;
+    r_setb <= q_first.setb;
+    r_low <= q_first.low;
+    r_hi <= q_first.hi;
+    r_err <= q_first.err;
     r_load <= hist_rd;
   end
 
@@ -600,7 +703,8 @@ module ldm_lane_scan
   logic [127:0] aligned;
 
   always_comb begin
-    window = r_odd ? {lb_data[0][119:0], lb_data[1]} : {lb_data[1][119:0], lb_data[0]};
+    window = r_odd ? {w_data[0][r_slot[0]][119:0], w_data[1][r_slot[1]]}
+                   : {w_data[1][r_slot[1]][119:0], w_data[0][r_slot[0]]};
     shift16 = r_off[4] ? window[128 +: 248] : window[0 +: 248];
     shift8 = r_off[3] ? shift16[64 +: 184] : shift16[0 +: 184];
     shift4 = r_off[2] ? shift8[32 +: 152] : shift8[0 +: 152];
@@ -958,7 +1062,7 @@ module ldm_lane_scan
     if (running && !primed) begin
       front_beat <= first_m;
     end else begin
-      front_beat <= (q_count != '0) ? q_entry[0].m : i1_valid ? i1_m : s_m;
+      front_beat <= (q_count != '0) ? q_first.m : i1_valid ? i1_m : s_m;
     end
   end
 
@@ -989,10 +1093,15 @@ module ldm_lane_scan
 
   always_ff @(posedge clk) begin
     if (checking && !rst) begin
-      assert (!(hist_rd && HB_W'(hist_newest - s_beat0 - HB_W'(q_entry[0].m)) >= HB_W'(512)))
-        else $error("history beat %0d read after beat %0d overwrote it", s_beat0 + HB_W'(q_entry[0].m),
+      assert (!(hist_rd && HB_W'(hist_newest - s_beat0 - HB_W'(q_first.m)) >= HB_W'(512)))
+        else $error("history beat %0d read after beat %0d overwrote it", s_beat0 + HB_W'(q_first.m),
                     hist_newest);
+      assert (!(q_count != '0 && q_fetched[q_head] && !q_go && fill_soon
+                && !(q_first.hist_rd && hist_busy[q_first.hist_beat[0]])))
+        else $error("a compare step waits for a fill with its words in the read-word queue");
     end
   end
+
+
 
 endmodule

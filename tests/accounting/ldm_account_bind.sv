@@ -67,8 +67,8 @@ bind ldm_tb ldm_account #(
 
   // lane compare reads and what they wait for
   .lane_compare        ({dut.g_lane[1].u_lane.u_scan.q_go, dut.g_lane[0].u_lane.u_scan.q_go}),
-  .lane_line_read      ({|dut.g_lane[1].u_lane.lb_req, |dut.g_lane[0].u_lane.lb_req}),
-  .lane_fill           ({dut.g_lane[1].u_lane.lb_write, dut.g_lane[0].u_lane.lb_write}),
+  .lane_line_read      ({dut.g_lane[1].u_lane.u_scan.word_missing, dut.g_lane[0].u_lane.u_scan.word_missing}),
+  .lane_fill           ({dut.g_lane[1].u_lane.fill_we, dut.g_lane[0].u_lane.fill_we}),
   .lane_history_read   ({dut.g_lane[1].u_lane.hist_req, dut.g_lane[0].u_lane.hist_req}),
   .lane_history_busy   ({dut.g_lane[1].u_lane.hist_busy[dut.g_lane[1].u_lane.hist_beat[0]],
                          dut.g_lane[0].u_lane.hist_busy[dut.g_lane[0].u_lane.hist_beat[0]]}),
