@@ -350,7 +350,7 @@ module ldm_lane_fetch
       reach_ring <= 18'(look_front) + 18'(part_lines) - 18'(look_line);
     end
     reach_room <= 18'(look_first) + 18'(part_lines) - 18'(look_line);
-    if (look_grown) begin
+    if (look_grown || look_k[2] != act_ctx) begin
       reach_grow <= 18'(part_lines);
     end else begin
       reach_grow <= 18'(17'(look_front) + 17'(look_front) - 17'(look_first) + 17'(look_extra))

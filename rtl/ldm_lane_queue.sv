@@ -294,9 +294,31 @@ module ldm_lane_queue
 
   assign ride = chain_start && act_single && rider[next] && group[next] == group[act_idx];
 
-  assign pf_pick = !pf_valid && act_valid && scan_running && act_narrow && open_found && !drop[open_idx]
+  // sample held back from the queue
+  // A full sample that finds riders waiting, or a full queue, waits here. The lane takes no
+  // other sample while it waits, so the hit order sees the lane as full.
+  logic               park_valid;
+  logic [POS_W-1:0]   park_t;
+  logic [1:0]         park_job;
+  logic [4*REF_W-1:0] park_ref;
+  logic [3:0]         park_mask;
+  logic               park_rider;
+  logic               park_below;
+
+  assign park_below = edge_valid && park_job == edge_job && park_t < edge_t;
+
+  logic             park_move;
+
+  // The sample held back from the queue is opened too when no queue entry can be, since it is
+  // the next new offset behind the riders. It keeps the opening when it moves into the queue.
+  logic open_park;
+  logic pf_parked;
+
+  assign open_park = !open_found && park_valid && !park_rider && narrow(park_mask) && !park_below;
+  assign pf_pick = !pf_valid && act_valid && scan_running && act_narrow
+                && ((open_found && !drop[open_idx]) || open_park)
                 && !finish && !act_abort && !svc_start && !chain_start;
-  assign pf_take = pf_valid && ((svc_start && svc == pf_idx) || (chain_start && next == pf_idx));
+  assign pf_take = pf_valid && !pf_parked && ((svc_start && svc == pf_idx) || (chain_start && next == pf_idx));
   assign start_narrow = svc_start ? narrow(mask[svc]) : narrow(mask[next]);
 
   always_ff @(posedge clk) begin
@@ -306,6 +328,7 @@ module ldm_lane_queue
       act_start <= 1'b0;
       act_inherit <= 1'b0;
       pf_valid <= 1'b0;
+      pf_parked <= 1'b0;
       pf_go <= 1'b0;
       pf_cancel <= 1'b0;
     end else begin
@@ -317,12 +340,16 @@ module ldm_lane_queue
       ride_from <= act_slot;
       ride_to <= slot_index(mask[next]);
       pf_go <= pf_pick;
-      pf_cancel <= pf_valid && drop[pf_idx];
+      pf_cancel <= pf_valid && !pf_parked && drop[pf_idx];
       if (pf_pick) begin
         pf_valid <= 1'b1;
+        pf_parked <= open_park;
         pf_idx <= open_idx;
-      end else if (pf_take || ((svc_start || chain_start) && !start_narrow) || drop[pf_idx]) begin
+      end else if (pf_take || ((svc_start || chain_start) && !start_narrow) || (!pf_parked && drop[pf_idx])) begin
         pf_valid <= 1'b0;
+      end else if (pf_parked && park_move) begin
+        pf_parked <= 1'b0;
+        pf_idx <= tail;
       end
       if (svc_start) begin
         act_valid <= 1'b1;
@@ -344,6 +371,7 @@ module ldm_lane_queue
   // One read select serves the start and the opening, which never fall in one cycle. The
   // select is a register loaded with the entry that the next cycle reads.
   logic [IDX_W-1:0] read_idx;
+  logic             read_park;
 
   always_ff @(posedge clk) begin
     if (svc_start) begin
@@ -353,13 +381,18 @@ module ldm_lane_queue
     end else if (pf_pick) begin
       read_idx <= open_idx;
     end
+    if (svc_start || chain_start) begin
+      read_park <= 1'b0;
+    end else if (pf_pick) begin
+      read_park <= open_park;
+    end
   end
 
-  assign act_t = t[read_idx];
-  assign act_beat0 = job_beat0[job[read_idx]];
-  assign act_job = job[read_idx];
-  assign act_ref = payload[read_idx];
-  assign act_mask = mask[read_idx];
+  assign act_t = read_park ? park_t : t[read_idx];
+  assign act_beat0 = job_beat0[act_job];
+  assign act_job = read_park ? park_job : job[read_idx];
+  assign act_ref = read_park ? park_ref : payload[read_idx];
+  assign act_mask = read_park ? park_mask : mask[read_idx];
   assign act_is_head = act_valid && act_idx == head;
 
   // offset of a single candidate, against that of the sample taken before
@@ -427,19 +460,6 @@ module ldm_lane_queue
   assign lead_mask = 4'b0001 << lead_slot;
   assign lead_below = edge_valid && lead_job == edge_job && lead_t < edge_t;
 
-  // sample held back from the queue
-  // A full sample that finds riders waiting, or a full queue, waits here. The lane takes no
-  // other sample while it waits, so the hit order sees the lane as full.
-  logic               park_valid;
-  logic [POS_W-1:0]   park_t;
-  logic [1:0]         park_job;
-  logic [4*REF_W-1:0] park_ref;
-  logic [3:0]         park_mask;
-  logic               park_rider;
-  logic               park_below;
-
-  assign park_below = edge_valid && park_job == edge_job && park_t < edge_t;
-
   logic lead_stuck;
   logic park_stuck;
 
@@ -452,7 +472,6 @@ module ldm_lane_queue
   logic             retract;
   logic             fold;
   logic             promote;
-  logic             park_move;
   logic             park_next;
 
   assign last_idx = step(tail, DEPTH - 1);

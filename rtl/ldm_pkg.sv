@@ -7,7 +7,7 @@ package ldm_pkg;
   localparam int ROWS = 256;
   localparam int SLOTS = 4;
   localparam int LANE_QUEUE = 8;
-  localparam int LANE_RIDERS = 32;
+  localparam int LANE_RIDERS = 48;
   localparam int LANE_TRAIL = 255;
 
   // kept hits of a match job in any min_match consecutive positions
