@@ -9,6 +9,15 @@ import sys
 
 UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_CEILING = 0.67
+ASPECT = 1.5
+CORE_GRID = 2.16
+
+# The outline is derived from the netlist of the RTL freeze (3e71547, 111,383 cells), and
+# these are its cell and macro areas, measured by netlist_area on its synthesis.
+FREEZE_CELL_AREA = 16211.1
+FREEZE_MACRO_AREA = 57217.7
+
 SENSOR_DISTANCE = 25.0
 SENSOR_HALO = 4.0
 CLOCK_KEEPOUT = 10.0
@@ -318,17 +327,56 @@ def netlist_area(path, macros):
     return cells, blocks
 
 
-def check_utilization(results, args, settings, macros, core):
+def derive_outline(cell_area, macro_area):
+    """Core and die of the 3:2 outline at the starting utilization, in um."""
+    area = (cell_area + macro_area) / UTILIZATION
+    height = math.sqrt(area / ASPECT)
+    width = round(ASPECT * height / SITE[0]) * SITE[0]
+    height = round(height / SITE[1]) * SITE[1]
+
+    # Margins of three and two grid steps keep the core origin on the grid where rows and
+    # M4 tracks meet, and keep the die at 3:2.
+    margin_x = 3 * CORE_GRID
+    margin_y = 2 * CORE_GRID
+    core = (margin_x, margin_y, margin_x + width, margin_y + height)
+    die = (0.0, 0.0, width + 2 * margin_x, height + 2 * margin_y)
+    return tuple(round(v, 3) for v in core), tuple(round(v, 3) for v in die)
+
+
+def box_text(box):
+    return " ".join(f"{v:g}" for v in box)
+
+
+def check_derivation(results, settings):
+    core, die = derive_outline(FREEZE_CELL_AREA, FREEZE_MACRO_AREA)
+    wanted_core = [float(v) for v in settings.get("CORE_AREA", "").split()]
+    wanted_die = [float(v) for v in settings.get("DIE_AREA", "").split()]
+    ok = len(wanted_core) == 4 and len(wanted_die) == 4 and \
+        all(abs(a - b) < 0.001 for a, b in zip(wanted_core + wanted_die, core + die))
+    results.report("outline derivation", ok,
+                   f"settings give core {box_text(wanted_core)} and die {box_text(wanted_die)}, the frozen netlist "
+                   f"({FREEZE_CELL_AREA:.0f} um2 cells + {FREEZE_MACRO_AREA:.0f} um2 macros) at {UTILIZATION:.0%} "
+                   f"and 3:2 gives core {box_text(core)} and die {box_text(die)}")
+
+
+def check_utilization(results, args, macros, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    share = (FREEZE_CELL_AREA + FREEZE_MACRO_AREA) / core_area
+    ok = abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE
+    results.report("starting utilization", ok,
+                   f"{share:.1%} of the core by the frozen netlist ({FREEZE_CELL_AREA:.0f} um2 cells + "
+                   f"{FREEZE_MACRO_AREA:.0f} um2 macros over {core_area:.0f} um2), "
+                   f"target {UTILIZATION:.0%} +- {UTILIZATION_TOLERANCE:.0%}")
+
     if not args.netlist or not os.path.exists(args.netlist):
-        results.report("utilization", False, f"no synthesized netlist at {args.netlist}")
+        results.report("netlist utilization", False, f"no synthesized netlist at {args.netlist}")
         return
     cells, blocks = netlist_area(args.netlist, macros)
     share = (cells + blocks) / core_area
-    ok = abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE
-    results.report("utilization", ok,
-                   f"{share:.1%} at the floorplan ({cells:.0f} um2 cells + {blocks:.0f} um2 macros over "
-                   f"{core_area:.0f} um2), target {UTILIZATION:.0%} +- {UTILIZATION_TOLERANCE:.0%}")
+    results.report("netlist utilization", share <= UTILIZATION_CEILING,
+                   f"{share:.1%} of the fixed core by the synthesized netlist ({cells:.0f} um2 cells + "
+                   f"{blocks:.0f} um2 macros over {core_area:.0f} um2), ceiling {UTILIZATION_CEILING:.0%} "
+                   f"({UTILIZATION_CEILING * core_area:.0f} um2)")
 
 
 def report_density(design, macros, core):
@@ -651,16 +699,54 @@ def write_broken(source, target):
     return 0 if turned and moved and added else 1
 
 
+def write_grown(source, target, macros, settings):
+    """Copy a netlist with unconnected buffers added until it fills one point more than the ceiling."""
+    core = [float(v) for v in settings.get("CORE_AREA", "").split()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells, blocks = netlist_area(source, macros)
+    buffer = "BUFx2_ASAP7_75t_R"
+    width, height = macros[buffer]["size"]
+    missing = (UTILIZATION_CEILING + 0.01) * core_area - cells - blocks
+    count = max(1, math.ceil(missing / (width * height)))
+
+    # Add the buffers in the first module, which is the top
+    added = False
+    with open(source) as handle, open(target, "w") as out:
+        for line in handle:
+            if not added and line.strip() == "endmodule":
+                for index in range(count):
+                    out.write(f"  {buffer} selftest_buffer_{index} ();\n")
+                added = True
+            out.write(line)
+    print(f"check_floorplan: wrote {target} with {count} buffers ({count * width * height:.0f} um2) added")
+    return 0 if added else 1
+
+
+def write_moved(source, target, netlist, macros):
+    """Copy the flow settings with the outline derived from the current netlist instead of the frozen one."""
+    cells, blocks = netlist_area(netlist, macros)
+    core, die = derive_outline(cells, blocks)
+    text = open(source).read()
+    text, core_count = re.subn(r"(?m)^(export CORE_AREA = ).*$", lambda m: m.group(1) + box_text(core), text)
+    text, die_count = re.subn(r"(?m)^(export DIE_AREA = ).*$", lambda m: m.group(1) + box_text(die), text)
+    open(target, "w").write(text)
+    print(f"check_floorplan: wrote {target} with core {box_text(core)} and die {box_text(die)}, "
+          f"derived from {cells:.0f} um2 cells + {blocks:.0f} um2 macros")
+    return 0 if core_count == 1 and die_count == 1 else 1
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
+    parser.add_argument("--def", dest="def_path", help="placed or routed DEF")
     parser.add_argument("--config", default=os.path.join(root, "flow", "config.mk"), help="flow settings")
-    parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--netlist", help="synthesized netlist, for its utilization of the core")
     parser.add_argument("--chains", help="chain list that the stitching step wrote")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files")
     parser.add_argument("--break", dest="broken", help="write a copy of the layout that must fail here, and stop")
+    parser.add_argument("--grow", dest="grown", help="write a copy of the netlist above the ceiling, and stop")
+    parser.add_argument("--move", dest="moved", help="write a copy of the settings with another outline, and stop")
     args = parser.parse_args()
     if args.broken:
         return write_broken(args.def_path, args.broken)
@@ -672,6 +758,12 @@ def main():
     print(f"check_floorplan: reading {len(lefs)} LEF files")
     macros = read_lef(lefs)
     settings = read_config(args.config)
+    if args.grown:
+        return write_grown(args.netlist, args.grown, macros, settings)
+    if args.moved:
+        return write_moved(args.config, args.moved, args.netlist, macros)
+    if not args.def_path:
+        parser.error("--def is needed for the check")
     print(f"check_floorplan: reading {args.def_path}")
     design = read_def(args.def_path, macros)
     placed = [c for c in design["components"].values()
@@ -685,7 +777,8 @@ def main():
     if core is None:
         print(f"{results.passed} passed, {results.failed + 1} failed")
         return 1
-    check_utilization(results, args, settings, macros, core)
+    check_derivation(results, settings)
+    check_utilization(results, args, macros, core)
     if stage != "floorplan":
         report_density(design, macros, core)
     check_macros(results, design, macros, core)

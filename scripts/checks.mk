@@ -89,12 +89,32 @@ floorplan-check:
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(FLOORPLAN_CHECK_ARGS)
 
 # Turn one bank to R180 and move the sensor away from the table in a copy of the layout
-floorplan-check-selftest:
+floorplan-check-selftest: floorplan-ceiling-selftest floorplan-outline-selftest
 	@mkdir -p $(CHECK_OUT)/selftest
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --break $(CHECK_OUT)/selftest/broken.def
 	@if python3 scripts/check_floorplan.py --def $(CHECK_OUT)/selftest/broken.def $(FLOORPLAN_CHECK_ARGS); then \
 	  echo "FAIL  floorplan self-test: the broken layout passed"; exit 1; \
 	else echo "PASS  floorplan self-test: the broken layout fails"; fi
+
+# Grow a copy of the netlist one point past the ceiling and see its utilization fail
+floorplan-ceiling-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --grow $(CHECK_OUT)/selftest/grown.v
+	@python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(FLOORPLAN_CHECK_ARGS) \
+	  --netlist $(CHECK_OUT)/selftest/grown.v > $(CHECK_OUT)/selftest/grown.log || true
+	@if grep -E "^FAIL  netlist utilization" $(CHECK_OUT)/selftest/grown.log; then \
+	  echo "PASS  floorplan ceiling self-test: a netlist above the ceiling fails"; \
+	else echo "FAIL  floorplan ceiling self-test: a netlist above the ceiling passed"; exit 1; fi
+
+# Derive a copy of the outline from the current netlist instead of the frozen one and see it fail
+floorplan-outline-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CHECK_ARGS) --move $(CHECK_OUT)/selftest/moved.mk
+	@python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(FLOORPLAN_CHECK_ARGS) \
+	  --config $(CHECK_OUT)/selftest/moved.mk > $(CHECK_OUT)/selftest/moved.log || true
+	@if grep -E "^FAIL  outline derivation" $(CHECK_OUT)/selftest/moved.log; then \
+	  echo "PASS  floorplan outline self-test: an outline off the derivation fails"; \
+	else echo "FAIL  floorplan outline self-test: an outline off the derivation passed"; exit 1; fi
 
 # Every check in turn, with a count at the end
 LAYOUT_CHECKS = scan-sim slvt-check power-check sensor-ir sensor-timing floorplan-check
@@ -102,4 +122,5 @@ layout-checks:
 	scripts/run_checks.sh $(LAYOUT_CHECKS)
 
 .PHONY: slvt-check slvt-check-selftest power-check power-check-selftest sensor-ir sensor-ir-sources \
-	sensor-ir-selftest sensor-timing sensor-timing-selftest floorplan-check floorplan-check-selftest layout-checks
+	sensor-ir-selftest sensor-timing sensor-timing-selftest floorplan-check floorplan-check-selftest \
+	floorplan-ceiling-selftest floorplan-outline-selftest layout-checks
