@@ -1459,6 +1459,15 @@ The core origin sits on the 2.16 um grid where rows and M4 tracks meet, inside a
 that is also 3:2. With the frozen netlist the core is 421.47 x 281.07 um. The exact
 outline is derived in the layout settings and is fixed at RTL freeze.
 
+**Utilization.** The 62% is the starting utilization from which the outline was derived
+at RTL freeze. The cell area there is the LEF area of the synthesized cells of the
+frozen netlist before the scan swap, 16,211 um2 at 3e71547. The current netlist's
+utilization of the fixed 118,463 um2 core is a separate figure, and its ceiling for the
+release is 67% (79,370 um2 of cells and macros). Global routing must end without
+overflow. The floorplan check holds the frozen netlist to 62% within 2 points, the die
+and core of the layout settings to the derivation above, and the current synthesized
+netlist to the ceiling.
+
 **Regions.** The bucket table spans the south of the core between the west and east
 strips, as two rows of 16 banks with the row channel between them. The lane band
 lies along the north edge above the table, with its macros flush with that edge, and
