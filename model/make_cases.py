@@ -1803,6 +1803,222 @@ def dense_quads_copy():
     return dense_copy('dense_quads_copy', 0x1031, 0x00_3100_0000, QUADS)
 
 
+def riders_mismatches():
+    source = Source(0x1032)
+    base = 0x00_3200_0000
+    lead = 640
+
+    # The target equals the reference from byte 640 on, but for one-byte edits a few samples apart, so that every
+    # lag window holds riders on both sides of several mismatches. With edits at 1,000 and 1,300 and windows at
+    # 900, 1,100, 1,150 and 1,400, the second match is found only from the second rider's own start and the first
+    # mismatch, and the third rider is discarded.
+    gaps = [160, 50, 180, 1, 199, 150, 260, 70, 330, 90, 140, 210, 64, 230, 110, 400, 160, 100, 2, 190]
+    edits = [1000, 1300]
+    for gap in gaps:
+        edits.append(edits[-1] + gap)
+    length = edits[-1] + 300
+    target = source.bytes(length)
+    starts = [900, 1100, 1150, 1400]
+
+    # Other windows start right after an edit (no backward part), inside a segment shorter than min_match, and
+    # every 45 to 75 bytes in the longer segments, each clear of the next edit.
+    for low, high in zip(edits[1:], edits[2:] + [length]):
+        t = low + 1 if len(starts) % 3 == 0 else low + 5 + len(starts) % 23
+        while t + model.WINDOW <= high:
+            if t > 1400:
+                starts.append(t)
+            t += 45 + (13 * len(starts)) % 31
+    force = [t + model.WINDOW - 1 for t in starts]
+    for edit in edits:
+        target[edit] ^= 0x5A
+    model.shape_samples(target, 6, force=force, forbid=set(range(model.WINDOW - 1, length)) - set(force),
+                        rng=source.rng)
+    reference = bytearray(target)
+    for edit in edits:
+        reference[edit] ^= 0x5A
+    reference[:lead] = source.bytes(lead)
+    if reference[lead - 1] == target[lead - 1]:
+        reference[lead - 1] ^= 0xA5
+
+    case = Case('riders_mismatches', 'Riders of one offset on both sides of 22 edits 1 to 400 bytes apart inside one '
+                'lag window', 'release 1.1 T1', job_packets(base, reference, target), [[]],
+                memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    traces = {trace.p: trace for trace in job.samples}
+    require(sorted(traces) == force, 'samples other than the forced ones')
+    require(all(len(trace.candidates) == 1 for trace in job.samples if trace.outcome != 'behind'),
+            'samples without a single candidate')
+    found = [(item.start, item.end) for item in job.ldm]
+    require(found[:3] == [(645, 1000), (1001, 1300), (1301, edits[2])], f'first matches {found[:3]}')
+    require(traces[1181].outcome == 'behind', f'sample 1181 {traces[1181]}')
+    require(len({item.offset for item in job.ldm}) == 1 and len(job.ldm) >= 18, f'matches {found}')
+    require(any(trace.outcome == 'none' for trace in job.samples), 'no sample short of min_match')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def opening_while_stream():
+    source = Source(0x1033)
+    base = 0x00_3300_0000
+    reference = source.bytes(16384)
+    target = bytearray()
+    pieces = []
+    force = []
+    inside = []
+
+    # Each group is a long copy that streams in one lane, with the window of one sample part-way through it also
+    # copied to another offset and the copy's own entry for it pushed out of its bucket, so that sample opens a
+    # second offset while the stream runs. Short copies at new offsets follow the long one while its stream is
+    # still a read latency behind. The first long copy has a sample every 64 bytes, the second only its first.
+    origin = 600
+    crowd = 6000
+    other = 9000
+    for copy_length, spacing, part_way, block in ((2000, 64, 900, 150), (1400, None, 600, 120)):
+        target += source.bytes(200)
+        start = len(target)
+        target += source.bytes(copy_length)
+        pieces.append((start, copy_length, origin))
+        opening = start + part_way + 40
+        if spacing:
+            force += [p for p in range(start + 41, start + copy_length, spacing)
+                      if not start + part_way - 8 <= p < start + part_way + block + model.WINDOW]
+        else:
+            force.append(start + 41)
+        force.append(opening)
+        inside.append((opening, start + part_way, block, other, crowd))
+        pieces.append((start + part_way, block, other))
+        for length in (100, 120):
+            target += source.bytes(12)
+            pieces.append((len(target), length, other + 400))
+            force.append(len(target) + 35)
+            target += source.bytes(length)
+            other += 400
+        origin += copy_length + 400
+        crowd += 400
+        other += 800
+    target += source.bytes(200)
+    model.shape_samples(target, 6, force=force, forbid=set(range(model.WINDOW - 1, len(target))) - set(force),
+                        rng=source.rng)
+    for start, length, r in pieces:
+        place(reference, r, target, start, length)
+
+    # push the long copy's own entry out with three windows of other checksums, inserted before the second copy
+    for opening, _, _, _, crowd_at in inside:
+        crowd_hash = model.window_hash(target, opening)
+        for k in range(3):
+            reference[crowd_at + 64 * k:crowd_at + 64 * k + model.WINDOW] = crowd_bucket(crowd_hash, source.rng)
+
+    case = Case('opening_while_stream', 'Samples at new offsets part-way through and just after two long copies while '
+                'they stream', 'release 1.1 T3, 1.2 U4', job_packets(base, reference, target, min_match=48),
+                [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    traces = {trace.p: trace for trace in job.samples}
+    require(sorted(traces) == sorted(force), 'samples other than the forced ones')
+    table = model.BucketTable()
+    for p, h in model.sample_positions(reference, 6):
+        table.insert(h, p - (model.WINDOW - 1))
+    for opening, part_start, _, r, _ in inside:
+        found = table.lookup(model.window_hash(target, opening))
+        require([position for _, position in found] == [r + opening - (model.WINDOW - 1) - part_start],
+                f'opening sample {opening}: {found}')
+    hits = [trace for trace in job.samples if trace.hit]
+    require(len(hits) == len(force), 'samples that miss')
+    found = [(item.start, item.length) for item in job.ldm]
+    require(found == [(start, length) for start, length, r in pieces if (start, length, r) not in
+                      {(part_start, block, r) for _, part_start, block, r, _ in inside}], f'matches {found}')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def riders_fill_list():
+    source = Source(0x1034)
+    base = 0x00_3400_0000
+    reference = source.bytes(8192)
+    lead = 200
+    length = 3000
+
+    # one offset sampled every 16 bytes for 3,000 bytes, so the riders behind one full sample outrun the rider list
+    # while the order FIFO holds a handful of entries; two edits make the stream report mismatches on the way
+    target = source.bytes(lead) + source.bytes(length) + source.bytes(200)
+    edits = [lead + 1400, lead + 2300]
+    force = [p for p in range(lead + 41, lead + length, 16) if not any(edit <= p < edit + model.WINDOW for edit in edits)]
+    model.shape_samples(target, 6, force=force, forbid=set(range(model.WINDOW - 1, len(target))) - set(force),
+                        rng=source.rng)
+    place(reference, 1000, target, lead, length)
+    for edit in edits:
+        reference[1000 + edit - lead] ^= 0x5A
+    case = Case('riders_fill_list', 'A 3,000-byte copy sampled every 16 bytes, its riders outrunning the rider list', 'release 1.2 U2', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require(len(job.samples) == len(force) and all(trace.kept for trace in job.samples), 'samples not all kept')
+    require([(item.start, item.end) for item in job.ldm] == [(lead, edits[0]), (edits[0] + 1, edits[1]),
+                                                             (edits[1] + 1, lead + length)], f'matches {job.ldm}')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def order_fills_first():
+    source = Source(0x1035)
+    base = 0x00_3500_0000
+    reference = source.bytes(16384)
+    forced = []
+
+    # 64 copies of 40 to 55 bytes at distinct offsets with one sample each, so full samples fill the lanes and the
+    # order FIFO. Every eighth copy is 120 bytes with a second sample, the only riders.
+    target = source.bytes(200)
+    lengths = [120 if index % 8 == 7 else 40 + (7 * index) % 16 for index in range(64)]
+    train = copy_train(source, target, reference, lengths, (0, 3, 8, 1, 5), 33, 1000, 220, forced)
+    forced += [start + 90 for start, length, _ in train if length == 120]
+    target += source.bytes(200)
+    model.shape_samples(target, 6, force=forced, forbid=set(range(model.WINDOW - 1, len(target))) - set(forced),
+                        rng=source.rng)
+    for start, length, r in train:
+        place(reference, r, target, start, length)
+    case = Case('order_fills_first', '64 short copies at distinct offsets, one sample each and 8 riders, filling the order FIFO',
+                'release 1.2 U2', job_packets(base, reference, target, min_match=32), [[]],
+                memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require(all(trace.kept and len(trace.candidates) == 1 for trace in job.samples if trace.outcome != 'behind'),
+            f'samples {outcomes(job)}')
+    require([(item.start, item.length) for item in job.ldm] == [(start, length) for start, length, _ in train],
+            f'matches {job.ldm}')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def stream_alignments():
+    source = Source(0x1036)
+    base = 0x00_3600_0000
+    reference = source.bytes(16384)
+    target = bytearray()
+    pieces = []
+    force = []
+
+    # 32 copies on beat edges whose reference starts take every residue modulo 32, so the stream's first 32-byte
+    # word and its offset from the target beats take every byte alignment
+    for k in range(32):
+        target += source.bytes(8 + 8 * (k % 3))
+        target += source.bytes(-len(target) % 32)
+        start = len(target)
+        length = 96 + 8 * (k % 4)
+        target += source.bytes(length)
+        pieces.append((start, length, 512 + 256 * k + k))
+        force.append(start + 40)
+    target += source.bytes(200)
+    model.shape_samples(target, 6, force=force, forbid=set(range(model.WINDOW - 1, len(target))) - set(force),
+                        rng=source.rng)
+    for start, length, r in pieces:
+        place(reference, r, target, start, length)
+    case = Case('stream_alignments', '32 copies whose reference starts and offsets take every residue modulo 32', 'release 1.2 U4',
+                job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require(sorted({r % 32 for _, _, r in pieces}) == list(range(32))
+            and sorted({(start - r) % 32 for start, _, r in pieces}) == list(range(32)), 'alignments')
+    require([(item.start, item.length) for item in job.ldm] == [(start, length) for start, length, _ in pieces],
+            f'matches {job.ldm}')
+    case.params = {'noc_latency': 128}
+    return case
+
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -1852,6 +2068,11 @@ CASES = {
     'dense_quads_32': dense_quads_32,
     'dense_pairs_copy': dense_pairs_copy,
     'dense_quads_copy': dense_quads_copy,
+    'riders_mismatches': riders_mismatches,
+    'opening_while_stream': opening_while_stream,
+    'riders_fill_list': riders_fill_list,
+    'order_fills_first': order_fills_first,
+    'stream_alignments': stream_alignments,
 }
 
 
@@ -2047,8 +2268,8 @@ is answered with SLVERR. ``params.txt`` holds one ``key value`` pair per line in
 with ``#`` is a comment. Every case begins with a settings packet that clears the bucket table and keeps to its
 own memory region, so several cases can run back to back in one simulation. The finding column gives the number
 of the finding in the design review of the plan, the case of its second review, the finding (R1 to R5) of the
-review of the lane and ingress revision, or the fault of release 1.0 found for release 1.1 (D1, D2) that the
-case covers.
+review of the lane and ingress revision, the fault of release 1.0 found for release 1.1 (D1, D2), or the finding
+of the review of a release plan (T1 to T7 for release 1.1, U1 to U4 for release 1.2) that the case covers.
 
 '''
 
