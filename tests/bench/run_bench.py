@@ -69,7 +69,8 @@ def main():
     for number, plusargs in chosen:
         name = run_name(plusargs)
         command = [args.binary] + plusargs.split() + args.extra.split() + [f"+period_ns={period}"]
-        log = logs / f"{number:02d}.{name}.log"
+        # Keep the file name inside the file system's 255-byte limit
+        log = logs / f"{number:02d}.{name[:160]}.log"
         print(f"run {number} of {len(runs)}: {' '.join(command[1:])}", flush=True)
         start = time.monotonic()
         try:
