@@ -38,23 +38,29 @@ leave and return on the north edge.
    lookup's tag, and the bank serves nothing else meanwhile.
 5. The hit order steps through the tags in sample order. It drops a miss and every
    hit that the kept-hit rule does not keep (see *Function rules*), and it
-   moves a kept hit from its bank's macro output into the dispatch register, which it
-   offers to the lane of the last dispatch if that lane has room, or else to the
-   lowest lane with room, so that runs on one offset stay in one lane. It also holds
-   the ingress while the oldest sample not yet taken by a lane is about to lose its
-   backward window from the lanes' target history (``ord_hold``).
-6. A lane queues up to 8 samples and works on one of them at a time, in order. While
-   it works on one, it reads ahead the opening lines of a later sample into the half
-   of its line buffer that the sample under work leaves free. A sample with a single
-   candidate on the offset of the sample before it reads nothing and rides on that
-   sample's stream. Every candidate is extended backward and forward against the
-   lane's target history, and the lane reports the sample's winner, or that it had
-   none.
-7. The merger decides the samples in order, merges the accepted matches with the
-   short-window records and sends one sequence per beat. It also sends the lanes a
-   frontier, and a lane drops any of its samples whose position lies before it. When
-   the oldest sample has a sure end, the merger keeps that sample in a register of
-   its own and retires the samples behind it whose positions lie below its sure end.
+   moves a kept hit from its bank's macro output into the dispatch register. A hit
+   with one candidate on the offset and job of the sample before it in a lane is a
+   rider. It goes to that lane and is written into the rider list, which both lanes
+   share in sample order. Every other hit is a full sample and goes to the lane with
+   fewer pending samples, with an entry in the merger's order FIFO that counts the
+   riders behind it. The hit order also holds the ingress while the oldest sample not
+   yet taken by a lane is about to lose its backward window from the lanes' target
+   history (``ord_hold``).
+6. A lane queues up to 8 full samples and works on one of them at a time, in order.
+   The sample under work streams its reference lines at 16 bytes per cycle in 37 of
+   the lane's 64 line slots, and the lane opens the next waiting full sample in the
+   other 27, so that the sample finds its lines when it starts. The stream reports
+   every position where it fails on its offset, and each rider of its run is
+   resolved from those reports without reads of its own. Every candidate is extended
+   backward and forward against the lane's target history, and the lane reports each
+   sample's winner, or that it had none, in its own order.
+7. The merger decides the samples in order. It takes a full sample's result from its
+   lane and then the results of the riders counted in its order entry, in the order
+   of the rider list. It merges the accepted matches with the short-window records and
+   sends one sequence per beat. It also sends the lanes a frontier, and a lane drops
+   any of its samples and riders whose position lies before it. When the oldest sample
+   has a sure end, the merger keeps that sample in a register of its own and retires
+   the samples behind it whose positions lie below its sure end.
 
 
 Function rules
@@ -195,22 +201,24 @@ Units
    * - Bucket table
      - ``ldm_bucket_table``
      - Request crossbar, 32 two-entry bank queues, insert read-modify-write, clear,
-       checksum compare beside each bank, hit order with dispatch and ``ord_hold``
-     - 12,000
+       checksum compare beside each bank, hit order with lane choice, the shared
+       rider list, dispatch and ``ord_hold``
+     - 14,300
    * - Match lane (x2)
      - ``ldm_lane``
-     - Eight-entry sample queue, opening reads, line fetch, line buffer, target
-       history, backward and forward extension with ride-along, sure end, lane hold
-     - 2 x 13,500
+     - Eight-entry queue of full samples, opening reads, line fetch with paced bursts,
+       line buffer, read-word queue, target history, backward and forward extension,
+       mismatch reports and rider resolution, sure end, lane hold
+     - 2 x 17,800
    * - Read master
      - ``ldm_axi_read``
      - AXI4 read address arbitration, read data routing by ID, discard window
      - 2,500
    * - Merger
      - ``ldm_merger``
-     - Order FIFO, kept sure sample, LDM selection, merge with records, sequence
-       formation, frontier
-     - 5,000
+     - Order FIFO with rider counts, kept sure sample, LDM selection, merge with
+       records, sequence formation, frontier
+     - 6,000
    * - Sensor controller
      - ``ldm_sensor_ctrl``
      - Conversion sequencing on ``clk_sns``, code capture, alarm
@@ -221,8 +229,9 @@ Units
        sensor reset
      - 500
 
-The estimates add up to about 105,500 cells at four lanes and 78,500 at two, before
-scan. The synthesized counts are given in *Size and trial synthesis*. SRAMs, clock
+The estimates add up to about 90,400 cells at two lanes before scan, against 78,500 in
+the first plan. The lane, table and merger figures include the storage that release 1.2
+adds, costed in *Size and trial synthesis*, where the synthesized counts are given. SRAMs, clock
 gates and synchronizers are instantiated only through the wrappers
 ``ldm_sram_256x128``, ``ldm_sram_64x256``, ``ldm_clock_gate`` and ``ldm_sync``.
 
@@ -531,285 +540,83 @@ A candidate at reference position r first needs the lines from ``r - 255`` for t
 backward part, then lines forward as the comparison reaches them. Reads are
 64-byte-aligned INCR bursts of up to four lines that never cross a 256-byte boundary
 or the reference's ends. A lane issues a read only when its line buffer has room for
-the whole burst, so ``m_axi_rready`` is held high. The read port carries at most one
-line per cycle.
-
-**Reservation.** A line is reserved from its read's issue until its last compare. At
-the workload's 128-cycle latency, with 2 cycles from the fetch to the port and 2 from
-the port to the line's valid flag, that is about 132 cycles. A candidate that streams
-at 16 bytes per cycle consumes a line every 4 cycles, so it needs 132 / 4 = 33 lines
-reserved at any time. Everything that the line buffer allows below follows from that
-figure.
-
-**Line buffer.** Each lane has 64 line slots in its two ``fakeram7_64x256`` macros,
-the low 32 bytes of a line in one macro and the high 32 bytes in the other. A sample
-with one or two candidates takes one half of the slots, and a sample with three or
-four takes all 64.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Candidates of the sample under work
-     - Ring per candidate
-     - Rate that the ring allows
-   * - One
-     - 32 lines
-     - 32 x 64 / 132 = 15.5 bytes per cycle
-   * - Two
-     - 16 lines
-     - 16 x 64 / 132 = 7.8 bytes per cycle each
-   * - Three or four
-     - 16 lines
-     - 7.8 bytes per cycle each
-
-A line's slot is its line number modulo the ring, inside the candidate's part of the
-buffer. A candidate reads ahead by 24 lines at first, which covers the backward window
-and most short matches in one NoC round trip, and its read-ahead grows by one line for
-every line it consumes, up to its ring.
-
-**Opening reads.** While a sample with one or two candidates is under work, the lane
-opens the first waiting sample that has one or two candidates and is not a rider (see
-below). It reads that sample's first read-ahead, 24 lines per candidate or its ring,
-into the other half. When the opened sample starts, it takes the half over with its
-lines and outstanding reads, and the half of the finished sample serves the next
-opening. Samples that start before the opened one use the half of the sample under
-work and leave the opening alone. An opening is cancelled when its sample is dropped,
-and the beats of its outstanding reads are discarded. The cancel marks every
-outstanding burst of that half as dropped in the cycle it reaches the fetch, which
-issues no burst in that cycle. A dropped burst neither writes the line buffer nor marks
-a line valid, so a new opening can take the half at once. A sample with three or four
-candidates is never opened, and it cancels any opening when it starts, because it
-takes the whole buffer. An opened sample reaches its first compare a few cycles after
-it starts, instead of one reservation (about 132 cycles) later.
-
-**Ride-along.** A sample with a single candidate whose offset ``r - t`` and job equal
-those of the sample pushed into the lane before it is a rider, so an unbroken run of
-riders shares the offset of its first sample. When the sample under work has a single
-candidate and finishes, and the next waiting sample is a rider of its run, the rider
-takes over the stream's lines, read-ahead and outstanding reads instead of reading its
-own. Let m be the position where the stream stopped.
-
-* If ``m < t``, the rider's backward window starts at ``m + 1``, because byte m fails
-  for its offset too, and it compares on from there.
-* If ``m >= t``, the rider needs no compare. Its forward part ends at m, and its
-  backward part is ``min(255, t - (t_s - b_s))``, where ``t_s`` and ``b_s`` are the t
-  and backward part of the stream's sample, since every byte in between lies inside
-  that sample's match.
-
-Only the next waiting sample can ride, so no earlier sample has work pending in the
-lane when a stream goes on past its stop (see *Progress and deadlock*). The stream's own
-sample ends at the stop with its result, and only then does the rider take over. When
-the sample under work is dropped instead, nothing is handed over, and the next sample
-starts with its own reads.
-
-**Fills and compares.** A fill writes a whole line, so it takes both macros in its
-cycle, and a compare read that falls in that cycle waits one cycle. A streaming
-candidate needs one fill every 4 beats, so between fills it compares at most 4 beats
-in 5 cycles, 12.8 bytes per cycle, and its lag behind the ingress grows while it
-streams.
-
-**Several candidates.** The compare engine takes the candidates of one target beat in
-turn, one per cycle, so a lane with k live candidates advances one beat every k
-cycles. While the four candidates of a sample run, the lane compares at 4 bytes per
-cycle, and that bounds the bench case ``four_copies`` for as long as its copies
-agree.
-
-**Held lines.** Every sample of a densely sampled run looks up one bucket, so it has the
-same three or four candidates as the sample before it. Such a sample keeps the lines,
-the bursts in flight and the candidate state of the previous sample in its lane when
-both have the same candidates, job and backward reach (``min(t, 255)``), and no
-candidate has read past its first line plus 16. It holds its ring at that line until its
-compare is within 4 lines of the ring's end, so the next such sample finds every line
-from the first one on. The comparison with the held candidates is registered, and the
-lines are kept or cleared in the cycle after the start. The held tag is cleared at each
-job's first beat and when a sample with one or two candidates starts.
-
-**Limits.** With these rules the lanes lose rate in three places: the fills that
-stall a stream (up to a fifth of its cycles), the read latency of every sample that
-was neither opened nor a rider, and samples with several candidates. Splitting the
-candidates of a sample over both lanes would double the last rate. Lines alternating
-between the macros, with each 32-byte word read once into a register, would leave a
-stream's compares and fills in different macros except on a stated pattern. A rider
-in the other lane than its stream still reads its own lines.
-
-
-Queue and buffer sizes
-----------------------
-
-The sizes follow from the throughput target of 16 bytes per cycle at one sample per
-64 positions, which is 0.25 samples per cycle, and from the 128-cycle read latency of
-the sustained workload. In one read latency 128 x 0.25 = 32 samples arrive. The lane
-sizes are per lane.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 64
-
-   * - Item
-     - Size
-     - Derivation
-   * - Sampler requests
-     - 8 per cycle
-     - Latency limit, see *Pipeline*.
-   * - Sampler beat ring
-     - 8 beats with samples
-     - The ingress reads ``smp_room`` in the cycle it issues a beat, so the room
-       is high only while the stored beats, the 3 beats in the first hash stages,
-       the beat at the hash output if it is stored and the one being issued fit in
-       8 places. That leaves 3 or 4 places for the beat under work and the beats
-       waiting behind it, enough for the workload's longest bank wait of 10 cycles.
-       Beats without samples take no place.
-   * - Bank queue
-     - 2 per bank
-     - A request takes two cycles in its bank, and the room signal is granted one
-       cycle ahead, counting the request presented in that cycle. Two entries keep
-       a bank under a run of requests busy. An insert's entry returns to the
-       sampler 7 cycles after its request, so a bank takes 2 inserts in 7 cycles.
-       The average load is 0.25 / 32 requests per cycle, under 1% of a bank.
-   * - Lookup tags
-     - 32
-     - 8 requests per cycle times the 4 cycles from request register to result
-       (cycles 7 to 10), so a dense burst never waits for a tag.
-   * - Hit reorder
-     - 32 entries
-     - One per tag. A result waits in its bank, and the entry holds what the hit
-       order needs to retire it in order.
-   * - Lane sample queue
-     - 8 samples
-     - A hit is held from its dispatch until the frontier passes it or the merger
-       takes its result. The lag to design for runs from a sample's last byte at
-       the port to its sure end at the merger, for a sample that starts on an idle
-       lane: 11 cycles of lookup, 2 of dispatch, 132 of reservation, 5 of compare
-       pipeline, 17 beats of backward window, 6 beats forward to
-       ``p + min_match`` and 4 cycles back to the lanes' drop, 177 cycles, or
-       about 200 with ``min_match`` 255. At 0.25 samples per cycle 50 samples
-       arrive in that time, and inside a long match that backlog stays as long as
-       the match streams. The 32 tags, the dispatch register and 2 x 8 lane places
-       hold 49. Twelve places per lane gained 0.8 bytes per cycle on the workload
-       and cost about 5,500 cells after synthesis.
-   * - Kept-hit list
-     - 8 positions
-     - The positions of the last 8 kept hits of the current match job, in the hit
-       order. A hit is kept when fewer than 8 are listed or the oldest lies
-       ``min_match`` or more positions before it. Eight is the places of one lane
-       (see *Progress and deadlock*).
-   * - Lane queue entry
-     - 123 bits
-     - t (24), job (2), four reference positions (84), candidate mask (4), state
-       (valid, resolved, result kind, 4) and the rider flag with its run number
-       (5).
-       The beats of t and of its backward window are formed from t and the job's
-       first beat, which the lane keeps once per job, and the result (start, end,
-       reference start) overwrites the positions in place.
-   * - Opening
-     - One sample
-     - The half of the line buffer that the sample under work leaves free holds
-       one opened sample, see *Reference reads*.
-   * - Merger order FIFO
-     - 20 entries
-     - One entry per sample taken by a lane and not yet decided, 2 x 8, and one
-       for the dispatch register, plus the arrival register and the 2 cycles of
-       grant delay. Entries behind a kept sample leave at one per cycle.
-   * - Lane read bursts
-     - 16 outstanding
-     - A stream keeps 33 lines, 9 bursts, in flight, and the opening adds up to 6
-       more. With 8, ``four_copies`` fell from 3.0 to 2.4 bytes per cycle. A burst
-       keeps its entry until its last beat returns, also when its sample is
-       dropped, and no burst is issued while all 16 are taken, so the list cannot
-       overflow.
-   * - Line buffer
-     - 64 lines
-     - Two halves of 32, see *Reference reads*. 4 KB in all, which is two
-       64 x 256 macros.
-   * - Target history
-     - 8 KB (512 beats)
-     - A sample's compare reaches the history about 72 cycles plus the read
-       latency after its last byte entered (the lag above without the read), and
-       its backward window reaches 286 bytes before p. At 128-cycle reads a lane
-       needs 200 x 16 + 286 = about 3.5 KB behind the ingress. 8 KB is 512 beats,
-       and (8,192 - 286) / 16 - 72 = 422, so reads of up to about 420 cycles never
-       hold the ingress by themselves.
-   * - History guard
-     - 8 beats (lane), 6 (hit order)
-     - A lane raises ``lane_hold`` when the newest match beat written to its
-       history is 504 beats past the oldest beat it still has to read. Its sources
-       are the front of the sample under work, which a rider takes over, the
-       backward window start of its oldest waiting sample, whether that sample is
-       opened or not, and the sample offered to it in the dispatch register. A beat
-       issued in cycle k is counted in cycle k + 2, its distance is registered in
-       k + 3, ``lane_hold`` in k + 4 and the ingress hold in k + 5, so 4 more beats
-       can enter after the counted one. Every source is measured in every cycle,
-       and a sample passes from the offer to the waiting entry and on to the work
-       with a cycle in which both measure it, so the distance first reaches the
-       limit at exactly 504 and the newest beat written is at most 508 past the
-       oldest needed one. A limit of 507 is the highest that is safe. The hit order
-       raises ``ord_hold`` at 506 for the backward window of the oldest sample not
-       yet taken by a lane. It counts the next beat to be issued one cycle before
-       its hold register loads, and the ingress hold follows a cycle later, so at
-       most 2 more beats enter and the newest is at most 508 past the window. Both
-       margins therefore keep 3 beats in hand, one for each register that a later
-       change adds between the ingress and the hold. The testbench checks every
-       history read against the newest beat written, and it fails with a lane
-       limit of 508.
-
-At the slowest allowed NoC (1,024 cycles) the history and the lane queues hold the
-ingress, so throughput falls, but the output does not change.
-
-
-Lane changes in release 1.1
----------------------------
-
-Release 1.0 matches at 10.785 bytes per cycle on the workload, 5.71 on ``edits_1024``
-and 3.67 on ``four_copies``, against 16. Its lane is the one described above, and the
-plan for this release was to remove these limits of it:
-
-* A compare beat reads its one or two 32-byte words straight from the macros. A fill
-  takes both macros, so a stream compares 4 beats in 5 cycles, 12.8 bytes per cycle,
-  and its lag grows through every long match.
-* Every sample takes a full queue place of 123 bits, riders included, in an 8-place
-  queue. A rider takes over a stream only when it is the next sample and the stream's
-  own sample has finished at its stop.
-* An opening reads 24 lines per candidate and grows no further until its sample starts.
-* The hit order offers a sample to the lane of the last dispatch, or else to the lowest
-  lane with room, so one lane can take every new offset.
-* All candidates of a sample go to one lane, which compares them one a cycle, so four
-  candidates compare at 4 bytes per cycle.
-
-**The planned lane.** The reference reads of the lane that this plan builds are given
-below as they were specified before the trials. Release 1.1 does not build them
-(see *What release 1.1 builds*), and the lane as built is the one of *Reference reads*.
-
-A candidate at reference position r first needs the lines from ``r - 255`` for the
-backward part, then lines forward as the comparison reaches them. Reads are
-64-byte-aligned INCR bursts of up to four lines that never cross a 256-byte boundary
-or the reference's ends. A lane issues a read only when its line buffer has room for
 the whole burst, so ``m_axi_rready`` is held high and a fill never waits. The read port
 carries at most one line per cycle for both lanes.
 
 **Line buffer.** Each lane has 64 line slots in its two ``fakeram7_64x256`` macros, the
 low 32 bytes of a line in one macro and the high 32 bytes in the other, at the same
-address. A fill writes a whole line, so it takes both macros in its cycle. The buffer
-is split into two halves of 32 slots. A sample with one candidate in the lane streams
-in one half, and the other half serves the opening of the next sample. A sample with
-two candidates in the lane takes the whole buffer, candidate k in half k.
+address. A fill writes a whole line, so it takes both macros in its cycle. The slots are
+shared out by how long a line holds its slot, not in fixed halves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Sample under work
+     - Slots
+     - Use
+   * - One candidate, stream
+     - 37
+     - The stream, in the stream region (slots 0 to 36)
+   * - One candidate, opening
+     - 27
+     - The opening of the next waiting full sample, in the opening region
+       (slots 37 to 63)
+   * - Two candidates
+     - 32 each
+     - The whole buffer, candidate k in slots 32k to 32k + 31, no opening
+   * - Three or four candidates
+     - 16 each
+     - The whole buffer, candidate k in slots 16k to 16k + 15, no opening
+
+Each region is a ring. A stream's lines take the stream region's slots in line order,
+and an opening's lines take the opening region's. An opened sample keeps the lines that
+it has in the opening region when it starts, and its later lines take the stream
+region's slots in ring order as the finished stream's lines leave them. In this way its
+slots move from one region to the other as it consumes its opened lines, and it never
+holds more than 37. The slots that it frees in the opening region serve the next
+opening. A sample with two or more candidates cancels any opening when it starts,
+because it takes the whole buffer, and it is never opened itself.
+
+**Reservation.** A line holds its slot from its read's issue until its last word has
+entered the read-word queue (below). At a NoC latency of L cycles that is L + 5 cycles:
+2 from the fetch to the port, 2 from the port to the line's valid flag and 1 for the
+macro read, 133 cycles on the workload. A stream at 16 bytes per cycle uses a line every
+4 cycles, so 133 / 4 = 33.25 lines are in flight. A burst is issued only when all four of
+its lines have a slot, so the first line of every burst waits for three more slots to
+free. The stream therefore needs 33.25 + 3 = 36.25 slots, or 37. With N slots a stream
+runs at ``64 (N - 3) / (L + 5)`` bytes per cycle, at most 16:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Slots of the stream
+     - L = 128
+     - L = 600
+     - L = 1,024
+   * - 32 (a fixed half)
+     - 13.9
+     - 3.1
+     - 1.8
+   * - 37
+     - 16.0
+     - 3.6
+     - 2.1
+
+37 slots hold 16 bytes per cycle up to L = 131. The opening takes the other 27.
 
 **Compare reads.** The compare takes one 16-byte target beat per cycle from the
-history and aligns 16 reference bytes to it for each candidate. Each 32-byte word of
-a line is read once, from its macro into the read-word queue, which holds 3 words. A
-candidate's beat is formed from the word at the queue head and the upper 16 bytes of
-the word before it, which the candidate keeps in a 128-bit register. A stream at 16
-bytes per cycle therefore reads one word every 2 cycles, from the two macros in turn.
-The compare waits only when the queue lacks the word that its beat needs.
-
-**Reservation.** A slot is reserved from its read's issue until the last word of its
-line has entered the read-word queue. At the workload's 128-cycle latency a line is
-valid 132 cycles after its issue (2 cycles from the fetch to the port, 2 from the port
-to the valid flag). The queue runs up to 6 beats ahead of the compare, so a candidate
-that streams at 16 bytes per cycle needs 31 to 33 slots. A ring of 32 slots therefore
-limits a stream to 32 x 64 / (132 - a) bytes per cycle, where a (0 to 6 cycles) is how
-far the queue runs ahead. That is 15.5 to 16 bytes per cycle at 128-cycle reads, and
-about 2,048 / L bytes per cycle for a latency of L cycles above that.
+history and aligns 16 reference bytes to it. Each 32-byte word of a line is read once,
+from its macro into the lane's read-word queue of 3 words. A beat is formed from the
+word at the queue head, which is the word that holds the beat's last reference byte,
+and the upper 16 bytes of the word before it, which the lane keeps in a 128-bit
+register. A word leaves the queue after the last beat that needs it, and its upper half
+then loads the register. Every word serves two beats, so a stream at 16 bytes per cycle
+reads one word every 2 cycles, from the two macros in turn. The queue reads the next
+words whenever their line is valid, their macro is not being filled and the queue will
+have room in the next cycle, counting the word that leaves in this one. A macro read
+gives its word in the next cycle, and up to two words (one per macro) enter in a cycle.
 
 **Access budget.** A lane has 8 word accesses in every 4 cycles, one per macro and
 cycle. With one candidate streaming at 16 bytes per cycle they are shared as follows:
@@ -839,230 +646,149 @@ cycle. With one candidate streaming at 16 bytes per cycle they are shared as fol
      - 4
      - 3
 
-A burst arrives at up to one line per cycle, so a 4-line burst takes both macros for 4
-cycles. A macro read returns its word in the next cycle, so the stream must compare 5
-beats from its queue, the 4 of the burst and the first after it, and those can need 3
-new words. That sizes the queue at 3 words for one burst. After the burst the queue
-refills at up to 2 words per cycle, one from each macro, while the compare uses one
-word every 2 cycles.
+A burst lands at up to one line per cycle and takes both macros for 4 cycles. The first
+read after it gives its word a cycle later, so the stream compares 5 beats from the
+words that the queue holds when the burst lands, and 5 beats need 3 words at every byte
+alignment of the stream. The alignment (a, 0 to 31) is that of the stream's first
+reference byte in its 32-byte word. It decides only how the first word is used and
+which beats straddle two words. The waits below are per burst, from a cycle model of
+the queue over all 32 alignments, both macros for the first word and every landing
+cycle of the burst:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - a
+     - First word
+     - Beats across two words
+     - Words read in 4 cycles (low, high)
+     - Wait, 2-word queue
+     - Wait, 3-word queue
+   * - 0
+     - Head of the first 2 beats
+     - None
+     - 1, 1
+     - 2
+     - 0
+   * - 1 to 15
+     - Head of the first beat
+     - Every second
+     - 1, 1
+     - 2
+     - 0
+   * - 16
+     - Head of the first beat
+     - None
+     - 1, 1
+     - 2
+     - 0
+   * - 17 to 31
+     - Register only. The first beat needs two words, one from each macro.
+     - Every second
+     - 1, 1
+     - 2
+     - 0
+
+A 2-word queue waits 1 cycle where the burst lands on the first beat of a word and 2
+where it lands on the second, and the first wait moves the stream to the second case.
+It runs at 14.0 bytes per cycle with the stream's own bursts alone and at 10.8 with the
+openings' bursts at their paced maximum. The read-word queue therefore has 3 words
+(design review, fourth round, U4). After a burst it refills at up to 2 words per cycle
+while the compare uses one every 2 cycles.
 
 **Pacing.** Because ``m_axi_rready`` stays high, a lane paces its fills where it issues
 its reads. While a sample is under work, any two bursts of the lane, its stream's or an
 opening's, are issued at least 6 cycles apart. Every 4-cycle fill is then followed by 2
 free cycles, in which the queue reads the 3 words that the 6 beats of the period use, so
-it is full again when the next burst lands. The stream takes one burst in 16 cycles, so
-openings get up to 1.7 bursts in 16 cycles, about 0.4 lines per cycle of the 0.5 that
-the budget leaves. An opening that is not paced (up to 24 lines on consecutive cycles
-while the other lane is quiet) would take 48 word accesses and stall the stream for
-about 20 cycles. The read port or the NoC can still bring two bursts of a lane closer
-together than they were issued. The compare then waits for a word, and those cycles are
-counted as fill waits. The lane asserts that no compare beat waits while the word it
-needs is in the queue.
+it is full again when the next burst lands. The same model gives no wait at any
+alignment with bursts 6 cycles apart, and 1 cycle per burst at 5 cycles apart with a
+queue of 3 or 4 words, so the spacing and not the queue depth sets the limit. The stream
+takes one burst in 16 cycles, so the openings get up to 1.7 bursts in 16 cycles, about
+0.4 lines per cycle of the 0.5 that the budget leaves. The read port or the NoC can
+still bring two bursts of a lane closer together than they were issued. The compare then
+waits for a word, and those cycles are counted as fill waits. The lane asserts that no
+compare beat waits while the word it needs is in the queue.
 
 **Openings.** While a sample with one candidate streams, the lane opens the first
-waiting full sample (see *Ride-along*) that has one candidate. It reads that
-sample's backward window and forward lines into the free half, paced as above, and
-the read-ahead goes on growing, by one line for each line that lands, until it fills
-the half. When the opened sample starts, it takes over the half with its lines and
-outstanding reads, and the half of the finished sample serves the next opening. Its
-31 or 32 landed lines cover 124 to 128 cycles of compare, and the first reads that it
-issues as those lines leave for the queue land about 132 cycles after its start. It
-therefore waits at most about 8 cycles once, where a read-ahead of 24 lines waited 28.
-Samples that start
-before the opened one use the half of the sample under work and leave the opening
-alone. An opening is cancelled when its sample is dropped, and the beats of its
-outstanding reads are discarded. The cancel marks every outstanding burst of that half
-as dropped in the cycle it reaches the fetch, which issues no burst in that cycle. A
-dropped burst neither writes the line buffer nor marks a line valid, so a new opening
-can take the half at once. A sample with two candidates in the lane is never opened,
-and it cancels any opening when it starts, because it takes the whole buffer.
+waiting full sample that has one candidate. It reads that sample's backward window and
+first forward lines into the opening region, paced as above, and the read-ahead goes on
+growing, by one line for each line that lands, until the sample holds all 27 slots of
+the region. When the opened sample starts, it takes over its lines and outstanding
+reads and becomes the stream. Its 27 lines last 27 x 4 = 108 cycles of compare, and the
+reads that it issues at its start land 133 cycles later, so it waits about 25 cycles
+once, for each new offset that starts from an opening. A sample that starts before the
+opened one streams in the stream region and leaves the opening alone. An opening is
+cancelled when its sample is dropped, and the beats of its outstanding reads are
+discarded. The cancel marks every outstanding burst of the opening as dropped in the
+cycle it reaches the fetch, which issues no burst in that cycle. A dropped burst
+neither writes the line buffer nor marks a line valid, and its slots are free once its
+beats have returned.
 
-**Ride-along.** A sample is a rider when it has a single candidate in the lane, its
-offset ``r - t`` and its job equal those of the sample pushed into the lane before
-it, and its t lies 1 to 1,023 bytes after that sample's t. Every other sample is a
-full sample. A rider takes no queue entry. It is written into the lane's rider list
-as the distance of its t from the t before it, and the full sample at the head of its
-run counts its riders. The stream of the run's full sample compares along the offset
-and reports every position m where it fails (a mismatch, the job end, the reference end
-or an error line) into a 2-entry mismatch queue. The rider at the head of the list
-is resolved from the last report m1 below its t and the first report m2 at or after
-it:
+**Riders.** A sample is a rider when it has a single candidate, its offset ``r - t``
+and its job equal those of the sample pushed into the same lane before it, and its t
+lies 1 to 1,023 bytes after that sample's t. Every other sample is a full sample. A
+rider takes neither a lane queue place nor a merger order entry. The hit order writes it
+into the rider list as its lane and the distance of its t from that of the sample before
+it in the lane, and adds one to the rider count of the newest order entry. The list has
+48 entries and is in sample order for both lanes, and it is written in the same cycle as
+the lane queue would have been, so a lane sees its riders and its full samples in
+sample order.
+
+The stream of the run's first sample compares along the offset and reports every
+position m where it fails (a mismatch, the job end, the reference end or an error line)
+into the lane's mismatch queue of 2 entries. Its own backward compare reports the
+failure that ends its backward part. The lane's oldest unresolved rider is resolved
+from the last report m1 below its t and the first report m2 at or after it:
 
 * Its forward part ends at m2, so ``f = m2 - t``.
 * Its backward part is ``b = min(255, t - m1 - 1, t, r)``, since every byte between m1
-  and t matched on the offset.
+  and t matched on the offset. Where no report lies below t, the stream's backward part
+  reached 255 bytes before a smaller t, so b is ``min(255, t, r)``.
 
-The stream's own backward compare reports the failure that ends its backward part.
-Where no report lies below a rider's t, the stream's backward part reached 255 bytes
-before a smaller t, so b is ``min(255, t, r)``. A rider whose position lies below the
-frontier is dropped. Riders are resolved one per cycle in order,
-and each rider's result goes to the merger with its own position, exactly as the
-function rules give it. The stream goes on past a report while the next sample in
-the lane is one of its riders. It ends at a report when no rider of its run waits, or
-when the next sample is a full sample, so no earlier sample has work pending in the lane
-while a stream runs on (see *Progress and deadlock*). A rider of a dropped stream
-becomes the head of a new run and reads its own lines.
+Riders are resolved one per cycle in order, and each rider's result goes to the merger
+with its own t, exactly as the function rules give it. A rider whose position lies below
+the frontier is dropped and returns a dropped result. The stream goes on past a report
+while its run can still gain riders. It ends when every rider of its run is resolved and
+the next sample pushed into its lane is a full sample, at the job end, or at a report
+that finds the mismatch queue full while no rider of its run waits. A rider whose
+stream has ended or was dropped starts a stream of its own on the run's offset when its
+turn comes, as the sample under work, and the riders after it ride on that stream. No
+earlier sample then has work pending in the lane (see *Progress and deadlock*).
 
-**Lane choice.** A rider goes to the lane of its run. A full sample goes to the lane
-with fewer pending samples (full samples and riders not yet resolved), and to the lane
-of the last dispatch on a tie. Each lane gives the hit order its count through a
-register. A sample is never offered to a lane without room, and a sample split over
-both lanes (below) leaves the dispatch register once both lanes have taken it.
+**Lane choice.** A rider goes to the lane of its run. A full sample goes to the lane with
+fewer pending samples (full samples and riders not yet resolved), and to the lane of the
+last dispatch on a tie. Each lane gives the hit order its count through a register. A
+sample is never offered to a lane without room, and a rider waits in the dispatch
+register while the rider list is full.
 
-**Candidates over both lanes.** A sample with three or four candidates is split: the
-candidates of its two lowest live slots go to the lane with fewer pending samples and
-the rest to the other lane. It takes a full entry in both lanes and one merger order entry. The merger takes
-one result from each lane for it and keeps the winner by the function rules (largest
-``t + f``, then largest b, then lowest slot), so each result carries its slot. A lane
-compares its two candidates in one cycle against one target read, with an aligner,
-a compare and a 128-bit register of the previous word for each, and one shared
-read-word queue. Both candidates stream in the whole buffer, so the bound of one lane,
-and of the case ``four_copies``, is set by the lines:
+**Several candidates.** All candidates of a sample go to one lane. The compare engine
+takes the candidates of one target beat in turn, one per cycle, so a lane with k live
+candidates advances one beat every k cycles. While the four candidates of a sample run,
+the lane compares at 4 bytes per cycle, and that bounds the bench case ``four_copies``
+for as long as its copies agree. Splitting the candidates over both lanes, with two
+compared in one cycle, is described in *The release 1.2 lane*.
 
-* Lines. 32 slots per candidate give 32 x 64 / 132 = 15.5 bytes per cycle.
-* Accesses. At 15.5 bytes per cycle the two candidates take 2 x 1.94 word reads and
-  2 x 1.94 word writes in 4 cycles, 7.75 of 8, so nothing is left for an opening.
-
-The shared queue of 3 words covers only half of a burst for two candidates, so the pair
-waits about 2 cycles in every burst. One burst comes every 8 beats, so the pair compares
-8 beats in about 10 cycles, 12.8 bytes per cycle. A queue of 6 words would reach the
-line bound, at about 3,400 cells more per lane, and is not built in this release.
+**Held lines.** Every sample of a densely sampled run looks up one bucket, so it has the
+same three or four candidates as the sample before it. Such a sample keeps the lines,
+the bursts in flight and the candidate state of the previous sample in its lane when
+both have the same candidates, job and backward reach (``min(t, 255)``), and no
+candidate has read past its first line plus 16. It holds its ring at that line until its
+compare is within 4 lines of the ring's end, so the next such sample finds every line
+from the first one on. The comparison with the held candidates is registered, and the
+lines are kept or cleared in the cycle after the start. The held tag is cleared at each
+job's first beat and when a sample with one or two candidates starts.
 
 **No catch-up path.** A stream cannot compare faster than 16 bytes per cycle to make
 up lag. A 32-byte compare would need 66 lines in flight at 128-cycle reads, more than
 the lane's 64, and all 8 accesses of every 4 cycles. The history gives 16 bytes per
 cycle while the ingress writes it, and lines that land after a hold were issued at the
 old rate, so the stream could not go faster for a read latency anyway. A lost frontier
-cycle is recovered only over a literal gap, so the lane must not lose it.
+cycle is recovered only over a literal gap longer than the lag, so the lane must not
+lose it.
 
-**Limits.** With these rules a lane loses rate where:
-
-* A burst lands closer than its issue spacing, and the compare waits for a word.
-* A stream's ring of 32 slots holds it up to 0.5 bytes per cycle below 16.
-* A new offset starts without an opening and waits one read latency. That is a sample
-  with two candidates, or a full sample that arrives while the opening is taken.
-* Two candidates in a lane compare at 12.8 bytes per cycle.
-
-**Build order.** The changes are built one at a time, the one with the largest measured
-share of the lost rate first. The share is the match job's cycles with the ingress held,
-by cause, from an RTL simulation, and it is recorded in the run records before and after
-each change. On release 1.0 at 128-cycle reads nearly the whole loss is the lane queue:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 16 16 16 30
-
-   * - Match job
-     - Lost
-     - Lane queue
-     - History guard
-     - Lane cycles behind it
-   * - ``workload``
-     - 5.22
-     - 5.01
-     - 0.19
-     - Lane 1 waits 1,734 cycles for first lines, lane 0 439 for fills
-   * - ``edits_1024``
-     - 10.29
-     - 10.17
-     - 0
-     - 1,552 and 1,525 cycles waiting for first lines
-   * - ``four_copies``
-     - 12.33
-     - 12.27
-     - 0
-     - Two or more live candidates in 2,209 and 2,044 cycles
-
-Losses are in bytes per cycle. The hit order's oldest hit finds no lane place, because
-the riders of a long match fill lane 0's 8 places and the rest go to lane 1, where each
-one waits a read latency for its own lines. Compact riders therefore come first, then
-the full-rate stream, whose 12.8 bytes per cycle add about 270 cycles of lag over the
-workload's 17,000-byte match, then openings and the lane choice, and last the split
-candidates.
-
-**Cost.** Each item is costed before its RTL from release 1.0's cost of about 4.4
-cells per stored bit (127,052 cells after synthesis), and logic without storage from
-the size of a like unit. Negative figures are what pays for the release.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 44 14 14 22
-
-   * - Order
-     - Item (both lanes)
-     - Stored bits
-     - Cells
-     - Total after the step
-   * - 1
-     - Rider list, 48 entries of 10 bits per lane
-     - +960
-     - +4,224
-     -
-   * - 1
-     - Mismatch queue, 2 entries of 25 bits per lane
-     - +100
-     - +440
-     -
-   * - 1
-     - Lane queue entry from 123 to 124 bits (a rider count in place of the rider flag
-       and run number), 8 per lane
-     - +16
-     - +70
-     -
-   * - 1
-     - Merger order FIFO from 20 entries of 28 bits to 22 of 35, and a rider's
-       position in the merger's result register of each lane
-     - +258
-     - +1,135
-     - 132,921
-   * - 2
-     - Full-rate stream: read-word queue of 3 words and a 128-bit register per lane,
-       burst spacing counter
-     - +1,798
-     - +7,911
-     - 140,832
-   * - 3
-     - Pending counts to the hit order, opening read-ahead that grows to the half,
-       a 17th burst entry per lane
-     - +44
-     - +300
-     - 141,132
-   * - 4
-     - Second 128-bit register, aligner and compare per lane (the last two about
-       1,500 cells each), the merger's hold of a split sample's first result and its
-       winner compare
-     - +329
-     - +4,648
-     -
-   * - 4
-     - Candidate state from four to two per lane (the compare's 142 bits per candidate,
-       and the fetch's read state and opening registers, about 250 bits per lane)
-     - -1,068
-     - -4,699
-     -
-   * - 4
-     - Lane queue entry from 124 to 109 bits (two positions instead of four)
-     - -240
-     - -1,056
-     - 140,025
-
-The estimate is 140,025 cells, about 10,000 above the budget of about 130,000. The
-plan was to pay for the riders by turning full queue places into rider entries, but the
-kept-hit rule needs 8 full places in each lane, so that saving is not available. The
-move to two candidates per lane pays for the split. The remainder must come from the
-following:
-
-* Registers that serve no function in the lane, which has about 13,400 cells, nearly
-  twice the first plan's 7,000.
-* One rider list of 48 entries shared by both lanes in sample order, instead of one
-  per lane, since the lag window holds 48 samples for both lanes together. It saves
-  about 1,900 cells.
-* A read-word queue of 2 words, with a wait of one cycle in some bursts. It saves
-  2,253 cells.
-
-The synthesized count is compared with this table at each step.
-
-**Expected rates.** At 128-cycle reads, with all four changes built:
+**Expected rates.** At 128-cycle reads the lane gives the following match rates. They are
+derived, not measured, and the run records give the measured ones after each step.
 
 .. list-table::
    :header-rows: 1
@@ -1072,33 +798,217 @@ The synthesized count is compared with this table at each step.
      - Match rate
      - What still limits it
    * - ``workload``
-     - 15.5 to 16
-     - A stream in a 32-slot ring runs at 15.5 to 16 bytes per cycle, so over the
-       17,000-byte match the lag grows by up to 34 cycles, 8 samples, which the
-       rider list and the tags absorb. The eight new offsets are opened before
-       they start. The sampler's own waits on repeated windows remain.
+     - 15.9 to 16
+     - Each of the eight copies starts about 177 cycles (44 samples) behind the
+       ingress in an idle lane, or about 25 cycles more from an opening, and a
+       stream in 37 slots then holds that lag. The three copies that follow each
+       other without literals (500, 300 and 192 bytes) put up to about 240 cycles,
+       60 samples, into the lag window against the 74 places of *Queue and buffer
+       sizes*. The sampler's own waits on repeated windows remain (0.017 bytes per
+       cycle in release 1.1).
    * - ``edits_1024``
-     - about 16
-     - One run of 265 riders on one offset and one stream through all 16 edits. The
-       lag stays at that of the first sample (177 cycles, 44 samples), inside the
-       rider list. Above 132-cycle reads the ring sets the rate, about 2,048 / L.
+     - 16
+     - One run of 265 riders on one offset, and one stream through all 16 edits. The
+       lag stays at that of the first sample, 177 cycles or 44 samples, inside the
+       rider list. A window that holds more than 74 samples (a chance of 1.6e-5 per
+       window) holds the ingress. Above 131-cycle reads the 37 slots set the rate,
+       ``2,176 / (L + 5)`` bytes per cycle.
    * - ``four_copies``
-     - about 10
-     - Bound 15.5 from the lines. Each of its 4 matches starts one read latency
-       (about 150 cycles) after the one before it ends, because two candidates take
-       the whole buffer and nothing is opened beside them. The pair compares at 12.8
-       bytes per cycle with a 3-word queue, and a sample with four candidates takes
-       a full place in both lanes, so the ingress runs at most about 41 samples
-       (2,600 bytes) ahead of the frontier.
+     - about 3.7
+     - Four candidates compare one a cycle in one lane, 4 bytes per cycle while the
+       copies agree, and each of the four matches starts one read latency after the
+       one before it ends, because a sample with several candidates is never
+       opened. With the split of *The release 1.2 lane* the bound is 13.9 from the
+       lines, and 12.8 with the shared 3-word queue.
 
-These are derived figures, not measurements. The run records give the measured ones
-after each step.
 
-**What release 1.1 builds.** Each lane change was built on its own and measured with the
-bench at 128-cycle reads and with the lost-rate accounting. None brought the workload
-near 16, and together they would pass the cell budget, so the release keeps release
-1.0's lane and adds only the kept-hit rule and the held lines of dense runs (see
-*Progress and deadlock*).
+Queue and buffer sizes
+----------------------
+
+The sizes follow from the throughput target of 16 bytes per cycle at one sample per
+64 positions, which is 0.25 samples per cycle, and from the 128-cycle read latency of
+the sustained workload. In one read latency 128 x 0.25 = 32 samples arrive.
+
+**Lag window.** A sample is held from its lookup until the frontier passes it or the
+merger takes its result. For a sample that starts a stream on an idle lane, the time
+from its last byte at the port to its sure end at the merger is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - ``min_match`` 64
+     - ``min_match`` 255
+   * - Lookup and dispatch
+     - 13
+     - 13
+   * - Reservation, from read issue to the word in the read-word queue
+     - 133
+     - 133
+   * - Compare pipeline
+     - 4
+     - 4
+   * - Backward window (17 beats)
+     - 17
+     - 17
+   * - Forward to ``p + min_match`` (95 or 286 bytes)
+     - 6
+     - 18
+   * - Frontier back to the lanes' drop
+     - 4
+     - 4
+   * - Lag in cycles
+     - 177
+     - 189
+   * - Samples in the lag at 0.25 per cycle
+     - 44.3
+     - 47.3
+
+A stream at 16 bytes per cycle keeps that lag for as long as it streams, so every
+sample that arrives within it must have a place. The lane sizes below are per lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Item
+     - Size
+     - Derivation
+   * - Sampler requests
+     - 8 per cycle
+     - Latency limit, see *Pipeline*.
+   * - Sampler beat ring
+     - 8 beats with samples
+     - The ingress reads ``smp_room`` in the cycle it issues a beat, so the room
+       is high only while the stored beats, the 3 beats in the first hash stages,
+       the beat at the hash output if it is stored and the one being issued fit in
+       8 places. That leaves 3 or 4 places for the beat under work and the beats
+       waiting behind it, enough for the workload's longest bank wait of 10 cycles.
+       Beats without samples take no place.
+   * - Bank queue
+     - 2 per bank
+     - A request takes two cycles in its bank, and the room signal is granted one
+       cycle ahead, counting the request presented in that cycle. Two entries keep
+       a bank under a run of requests busy. An insert's entry returns to the
+       sampler 7 cycles after its request, so a bank takes 2 inserts in 7 cycles.
+       The average load is 0.25 / 32 requests per cycle, under 1% of a bank.
+   * - Lookup tags
+     - 32
+     - 8 requests per cycle times the 4 cycles from request register to result
+       (cycles 7 to 10), so a dense burst never waits for a tag. The sampler keeps
+       8 free for that, so 24 lookups can wait for a place.
+   * - Hit reorder
+     - 32 entries
+     - One per tag. A result waits in its bank, and the entry holds what the hit
+       order needs to retire it in order.
+   * - Rider list
+     - 48 riders, both lanes
+     - The lag window at ``min_match`` 255 holds 47.3 samples, and inside a copy
+       nearly all are riders. With the stream's sample, the dispatch register and
+       the 24 waiting lookups a run can hold 74 samples, about 296 cycles of lag.
+       The list alone overflows in 43% of 189-cycle windows, into the waiting
+       lookups at no cost, and more than 74 samples fall in such a window with a
+       chance of 1.2e-4. One list in sample order serves both lanes, because the
+       lag window holds 48 samples for both together.
+   * - Rider entry
+     - 11 bits
+     - The lane (1) and the distance of t from the t of the sample before it in
+       the lane (10, 1 to 1,023), with a valid bit beside it.
+   * - Mismatch queue
+     - 2 reports of 25 bits
+     - The report below a rider's t and the one at or after it.
+   * - Lane sample queue
+     - 8 full samples
+     - A full sample is held from its dispatch until the frontier passes it or the
+       merger takes its result. The kept-hit rule allows 8 kept hits in any
+       ``min_match`` positions and needs each lane to hold them all (see
+       *Progress and deadlock*), so a lane keeps 8 full places.
+   * - Lane queue entry
+     - 124 bits
+     - t (24), job (2), four reference positions (84), candidate mask (4), state
+       (valid, resolved, result kind, 4) and the count of riders behind it in the
+       lane (6, 0 to 48). The beats of t and of its backward window are formed
+       from t and the job's first beat, which the lane keeps once per job, and the
+       result (start, end, reference start) overwrites the positions in place.
+   * - Kept-hit list
+     - 8 positions
+     - The positions of the last 8 kept hits of the current match job, in the hit
+       order. A hit is kept when fewer than 8 are listed or the oldest lies
+       ``min_match`` or more positions before it. Eight is the places of one lane
+       (see *Progress and deadlock*).
+   * - Merger order FIFO
+     - 22 entries of 34 bits
+     - One entry per full sample taken by a lane and not yet decided, 2 x 8, one
+       for the dispatch register, the arrival register and the 2 cycles of grant
+       delay, and 2 for job ends. An entry is the job end flag (1), job (2), lane
+       (1), t or job length (24) and the count of riders behind it in sample order
+       before the next entry (6). The count of the newest entry grows while riders
+       are written, and it is final once the next entry is written. An entry for
+       each rider would need about 68 entries at the lag of ``edits_1024``
+       (design review, fourth round, U2).
+   * - Line slots
+     - 37 stream, 27 opening
+     - See *Reference reads*. Two candidates take 32 each and three or four take
+       16 each.
+   * - Read-word queue
+     - 3 words of 32 bytes
+     - The 5 beats that a stream compares while a burst lands, see *Reference
+       reads*.
+   * - Lane read bursts
+     - 17 outstanding
+     - A stream keeps 33 lines, 9 bursts, in flight, the opening up to 27 lines in
+       7, and one more for the short burst at a window start. A burst keeps its
+       entry until its last beat returns, also when its sample is dropped, and no
+       burst is issued while all 17 are taken, so the list cannot overflow.
+   * - Line buffer
+     - 64 lines
+     - 37 + 27 slots. 4 KB in all, which is two 64 x 256 macros.
+   * - Target history
+     - 8 KB (512 beats)
+     - A sample's compare reaches the history about 61 cycles plus the read
+       latency after its last byte entered (the lag above at ``min_match`` 255
+       without the read), and its backward window reaches 286 bytes before p. At
+       128-cycle reads a lane needs 189 x 16 + 286 = about 3.3 KB behind the
+       ingress. 8 KB is 512 beats, and (8,192 - 286) / 16 - 61 = 433, so reads of
+       up to about 430 cycles never hold the ingress by themselves.
+   * - History guard
+     - 8 beats (lane), 6 (hit order)
+     - A lane raises ``lane_hold`` when the newest match beat written to its
+       history is 504 beats past the oldest beat it still has to read. Its sources
+       are the front of the sample under work, which a rider's stream carries on,
+       the backward window start of its oldest waiting full sample, whether that
+       sample is opened or not, the backward window start of its oldest unresolved
+       rider, and the sample offered to it in the dispatch register. A beat
+       issued in cycle k is counted in cycle k + 2, its distance is registered in
+       k + 3, ``lane_hold`` in k + 4 and the ingress hold in k + 5, so 4 more beats
+       can enter after the counted one. Every source is measured in every cycle,
+       and a sample passes from the offer to the waiting entry and on to the work
+       with a cycle in which both measure it, so the distance first reaches the
+       limit at exactly 504 and the newest beat written is at most 508 past the
+       oldest needed one. A limit of 507 is the highest that is safe. The hit order
+       raises ``ord_hold`` at 506 for the backward window of the oldest sample not
+       yet taken by a lane. It counts the next beat to be issued one cycle before
+       its hold register loads, and the ingress hold follows a cycle later, so at
+       most 2 more beats enter and the newest is at most 508 past the window. Both
+       margins therefore keep 3 beats in hand, one for each register that a later
+       change adds between the ingress and the hold. The testbench checks every
+       history read against the newest beat written, and it fails with a lane
+       limit of 508.
+
+At the slowest allowed NoC (1,024 cycles) the history, the line slots and the places
+hold the ingress, so throughput falls, but the output does not change.
+
+
+The release 1.2 lane
+--------------------
+
+Release 1.0's lane matches at 10.785 bytes per cycle on the workload, 5.71 on
+``edits_1024`` and 3.67 on ``four_copies``, against 16. Its samples all took full
+queue places, its stream compared 4 beats in 5 cycles because a fill took both macros,
+its openings stopped at 24 lines per candidate, and one lane could take every new offset.
+Release 1.1 built each planned change on its own and measured it with the bench at
+128-cycle reads and with the lost-rate accounting. It kept none of them:
 
 .. list-table::
    :header-rows: 1
@@ -1116,35 +1026,33 @@ near 16, and together they would pass the cell budget, so the release keeps rele
      - 3.67
      - 127,093
      -
-   * - Lane choice by pending samples (step 3)
+   * - Lane choice by pending samples
      - 10.739
      - 5.78
      - 3.58
      - 127,756
-     - Not kept. It helps short copies at distinct offsets (``opening_slots`` 6.33
-       to 8.87) but lowers the workload.
-   * - Full-rate stream, 4-word read queue (step 2)
+     - Helps short copies at distinct offsets (``opening_slots`` 6.33 to 8.87) but
+       lowers the workload.
+   * - Full-rate stream, 4-word read queue
      - 11.237
      - 5.71
      - 3.67
      - 132,426
-     - Not kept. Fill waits fall from 439 to 148 cycles, but the lane queue still
-       fills, for 5,333 cells.
-   * - Compact riders, list of 32 and order FIFO of 52, on the lane choice (step 1)
+     - Fill waits fall from 439 to 148 cycles, but the lane queue still fills.
+   * - Compact riders, list of 32 and order FIFO of 52, on the lane choice
      - 11.011
      - 7.167
      - 3.663
      - 135,470
-     - Not kept. The lane-queue loss falls from 5.18 to 2.99 on the workload, but
-       the history guard then holds (1.45) and on ``edits_1024`` the order FIFO
-       (6.82).
-   * - Split candidates, on the lane choice (step 4)
+     - The lane-queue loss falls from 5.18 to 2.99 on the workload, but the history
+       guard then holds (1.45) and on ``edits_1024`` the order FIFO (6.82).
+   * - Split candidates, on the lane choice
      - 10.739
      - not read
      - 3.99
      - 129,101
-     - Not kept. A dense run's split samples lose the held lines, and three dense
-       cases again exceed the testbench's progress limit at NoC latency 1,024.
+     - A dense run's split samples lose the held lines, and three dense cases
+       exceed the testbench's progress limit at NoC latency 1,024.
    * - Release 1.1 (kept-hit rule, held lines)
      - 10.785
      - 5.73
@@ -1152,11 +1060,47 @@ near 16, and together they would pass the cell budget, so the release keeps rele
      - 127,654
      -
 
-Cells are those of the synthesis report. The measurements confirm that the match rate
-is set by the lag that a stream takes on at its cold start, about a read latency or 33
-samples, which release 1.0's full places cannot hold. A rider list moves the loss to
-the history guard and the order FIFO unless the stream also runs at full rate, and all
-four steps together were estimated at about 140,000 cells.
+Rates are in bytes per cycle, and cells are those of the synthesis report. On release
+1.0 nearly the whole loss was the lane queue (5.01 of 5.22 lost bytes per cycle on the
+workload, 10.17 of 10.29 on ``edits_1024`` and 12.27 of 12.33 on ``four_copies``). The
+trials show why no change reaches 16 alone. A stream starts about one read latency, some
+33 samples, behind the ingress and never recovers it, because a lost frontier cycle is
+only made up over a literal gap. Riders without a full-rate stream move the loss to the
+history guard, since a stream at 12.8 bytes per cycle falls about 270 cycles further
+behind over the workload's 17,000-byte copy. A full-rate stream without riders leaves
+the lane queue full. Only the changes together hold the lag, so release 1.2 builds them
+in one lane, as described in *Reference reads* and *Queue and buffer sizes*.
+
+They are built in this order, and each step is measured with the bench and the
+lost-rate accounting before the next:
+
+1. Compact riders with their own window starts, every mismatch on the stream's offset
+   reported, one rider list for both lanes and rider counts in the merger's order
+   entries (design review, third round, T1, and fourth round, U2).
+2. The full-rate stream, with each word read once into the 3-word read-word queue and
+   the fills paced at read issue (T3, U4), and the line slots shared out as 37 and 27
+   (U1).
+3. Openings whose read-ahead keeps growing, and new offsets to the lane with fewer
+   pending samples (T5).
+
+A step that lowers the workload on its own is judged together with the steps after it,
+since the trials above predict that. The kept-hit rule keeps its 8 full places per
+lane, and the held lines of dense runs stay (fault D2), so the dense cases must still
+pass at NoC latency 128 and 1,024 at every step. The release keeps the build with the
+highest workload match rate whose layout closes and whose whole sign-off run completes,
+and a rise short of 16 is kept when it costs no other target.
+
+**Candidates over both lanes.** A fourth step comes only after steps 1 to 3 are kept.
+The candidates of a sample with three or four live slots are split, the two lowest to
+the lane with fewer pending samples and the rest to the other. The sample takes a full
+place in both lanes and one order entry, and the merger keeps the winner of the two
+results by the function rules, so each result carries its slot. A lane then compares
+its two candidates in one cycle against one target read, with an aligner, a compare and
+a 128-bit register for each and one shared read-word queue. Each candidate has 32 slots,
+so the lines bound a lane, and ``four_copies``, at ``64 x 29 / 133`` = 13.9 bytes per
+cycle, and the shared 3-word queue, which covers half a burst for two candidates, at
+12.8. The split must keep the held lines for a split sample, which its trial lost. Until
+it is built ``four_copies`` stays a listed miss at its measured figure.
 
 
 Progress and deadlock
@@ -1168,10 +1112,11 @@ progress.
 * Requests leave the sampler in sample order and every bank serves its queue in
   sample order, so the oldest sample is never behind a later one in a bank.
 * Results are retired by tag and dispatched in sample order, and each lane serves
-  its queue in order. The oldest undecided sample is therefore at the head of its
-  lane. It never waits for an opening, because a sample that starts before the
-  opened one uses the half of the sample under work, and a sample with three or four
-  candidates cancels the opening.
+  its full samples and riders in order. The oldest undecided sample is therefore at
+  the head of its lane, or it is the oldest unresolved rider of the lane's stream. It
+  never waits for an opening, because a sample that starts before the opened one
+  streams in the stream region, and a sample with two or more candidates cancels the
+  opening.
 * The hit order offers a sample only to a lane that has room and no offer pending.
   A sample offered to a lane as it takes another could wait on that lane once it is
   full, while the lane's oldest sample waits for target bytes that the ingress can
@@ -1180,10 +1125,13 @@ progress.
 * The bytes of its backward window and of its running forward comparison are behind
   the ingress. A lane holds the ingress only for the oldest target byte that it
   still has to read, so that hold always releases.
-* A stream goes on past its stop only for the next waiting sample of its lane, so no
-  earlier sample has work pending there, and the stream's bytes are those the rider
-  would read itself. It goes on only after its own sample has finished with a result,
-  and the rider of a dropped sample reads its own lines, so a rider is never left
+* A stream goes on past a report only for the riders of its run. They are older than
+  every full sample behind them in the lane, so no earlier sample has work pending
+  there, and the stream's bytes are those the riders would read themselves. To
+  resolve its oldest rider or give it a sure end, the stream needs at most the bytes
+  up to that rider's ``p + min_match``, which lie behind any hold that a later
+  sample's backward window sets. A rider whose stream has ended or was dropped starts
+  a stream of its own when it is the lane's oldest work, so a rider is never left
   without a stream. A stream that ran ahead of older pending work could reach the
   hold that the older work's backward window sets, while that work waits for the
   stream to end.
@@ -1220,12 +1168,12 @@ for, and the block stops (design review, fault D1).
 
 The kept-hit rule of *Function rules* bounds the hits of the window. Its window is
 ``min_match`` positions, as derived above. Its limit of 8 is the full places of one
-lane. Each lane holds 8 samples, the sample under work included. The hit order offers a
-hit to any lane with room and no offer pending, preferring the lane of the last
-dispatch, so the two lanes hold 16 hits. A sample whose candidates are split over both
-lanes takes a full place in each, so the limit that holds whether or not candidates
-are split is one lane's 8, which leaves room for splitting the four candidates of a
-periodic run's hits later. The dispatch register is not counted, because a hit that waits there
+lane. Each lane holds 8 full samples, the sample under work included, and the rider
+list holds 48 riders. The hit order offers a full sample to a lane with room and no
+offer pending, so the two lanes hold 16 full samples. A sample whose candidates are
+split over both lanes takes a full place in each, so the limit that holds whether or
+not candidates are split is one lane's 8, which leaves room for splitting the four
+candidates of a periodic run's hits later. The dispatch register is not counted, because a hit that waits there
 holds the hit order. With at most 8 kept hits in the window, every kept hit of the
 oldest sample's window has a place, the hit order never waits for a lane ahead of that
 sample's bytes, and every miss and every hit that is not kept retires without a place.
@@ -1684,8 +1632,9 @@ Targets and measurement
    * - 16 bytes per cycle for insert and match at 1/64 sampling
      - The testbench's sustained workload, which prints the figures
        ``insert_bytes_per_cycle`` and ``match_bytes_per_cycle``
-   * - Match rate of 16 bytes per cycle on ``edits_1024``, and 15.5, the
-       line-buffer bound of *Reference reads*, on ``four_copies``
+   * - Match rate of 16 bytes per cycle on ``edits_1024``, and on ``four_copies``
+       its line-buffer bound of 13.9 with the candidates split over both lanes
+       (*The release 1.2 lane*)
      - The testbench's figure for each case's match job, with reads answered after
        128 cycles
    * - Lost rate by cause
@@ -1788,8 +1737,82 @@ insert rate is 16.000 and the match rate 10.8, which is still an open item, and 
 is above the revision's budget of about 115,000 cells, mostly in the eight-entry lane queues
 (about 540 cells an entry with the register names kept).
 
-Release 1.0 has 127,052 cells after synthesis in its release run. Release 1.1 keeps the
-count within about 130,000, so that one sign-off run still completes on the build machine.
-Its 540 cells for a 123-bit queue entry give the cost of about 4.4 cells per stored bit from
-which every item of the release is costed before its RTL, in *Lane changes in release 1.1*.
-The synthesized count of each step is added to the table above.
+Release 1.0 has 127,052 cells after synthesis in its release run, and release 1.1 has
+127,654 in the synthesis report and 127,613 in the sign-off count. Its 540 cells for a
+123-bit queue entry give the cost of about 4.4 cells per stored bit from which every item
+of release 1.2 is costed before its RTL. The synthesized count of each step is added to
+the table above.
+
+**Release 1.2 budget.** Release 1.2 stays at about 145,000 cells in the sign-off count,
+inside the specification's ceiling of 160,000. Release 1.1's sign-off run of 127,613
+cells completed in 120 minutes on the build machine, and its slowest check, the
+constraint audit, took 4,425 seconds of its 10,800. The release run records its own time.
+The costed additions, from 127,613 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 14 12 18
+
+   * - Step
+     - Item (both lanes)
+     - Stored bits
+     - Cells
+     - Total after the step
+   * - 1
+     - Rider list, 48 entries of 11 bits for both lanes
+     - +528
+     - +2,323
+     -
+   * - 1
+     - Mismatch queue, 2 reports of 25 bits per lane
+     - +100
+     - +440
+     -
+   * - 1
+     - Lane queue entry from 123 to 124 bits (a rider count in place of the rider flag
+       and run number), 8 per lane
+     - +16
+     - +70
+     -
+   * - 1
+     - Merger order FIFO from 20 entries of 28 bits to 22 of 34, with a 6-bit rider
+       count in each (about 580 cells)
+     - +188
+     - +827
+     -
+   * - 1
+     - A rider's t in the merger's result register of each lane
+     - +48
+     - +211
+     - 131,484
+   * - 2
+     - Read-word queue of 3 words and a 128-bit register per lane, burst spacing
+       counter
+     - +1,798
+     - +7,911
+     - 139,395
+   * - 3
+     - Pending counts to the hit order, the opening's growing read-ahead and region
+       rings, a 17th burst entry per lane
+     - +44
+     - +300
+     - 139,695
+
+That leaves about 5,300 cells for the logic that the cost per stored bit does not cover
+(the word aligner and compare, the rider list's search by lane, the lane choice). The
+area is recovered first, in the storage that exists, and each item is measured by unit
+synthesis before the new storage is added:
+
+* The data fields of queue entries and lists are written by a clock-gated group per
+  entry and hold no reset. Only the valid and control bits are reset, and the four-state
+  check covers the control outputs. That removes the reset gate of every data bit and
+  the hold multiplexer where synthesis still builds one.
+* One rider list in sample order serves both lanes, instead of one of 48 per lane, which
+  saves about 1,900 cells against the first costing.
+* Registers that serve no function in the lane (copies, and fields that a later stage can
+  recompute from a narrower value) are removed. The lane has about 13,400 cells against
+  the first plan's 7,000.
+
+The read-word queue stays at three words and is not counted among the savings, because
+two words stall the stream at every alignment when a burst lands (design review, fourth
+round, U4).
