@@ -426,8 +426,8 @@ The release plan
      - Serious
      - No catch-up path. Lost frontier cycles must be prevented, and the lane changes
        are ordered by the measured share of each cause of lost rate.
-     - The architecture plan, section *Lane changes in release 1.1*. The lost-cycle accounting
-       of the workload in the run records.
+     - The architecture plan, section *Reference reads*. The lost-cycle accounting of the
+       workload in the run records.
    * - T3
      - A lane has 8 word accesses in 4 cycles and a 16-byte stream uses 4. An opening
        of 24 lines on consecutive addresses returns on consecutive cycles while the
@@ -440,8 +440,9 @@ The release plan
        holds 3 words, the 5 beats of one burst and the macro's read cycle.
        The read-word queue was built as a trial without the pacing, which lowered the
        rate, and not kept.
-     - The access budget in the architecture plan, section *Lane changes in release 1.1*. A case with an opening issued while a stream
-       runs and the other lane idles is still to be written. The lane asserts that no
+     - The access budget in the architecture plan, section *Reference reads*. A case
+       with an opening issued while a stream runs and the other lane idles is still to
+       be written. The lane asserts that no
        compare beat waits while the word it needs is in the queue.
    * - T4
      - 127,052 cells leave 2,948 under the budget of about 130,000. At release 1.0's
@@ -454,7 +455,7 @@ The release plan
        The estimate is 140,025 cells, about 10,000 over the budget. The release keeps
        only the kept-hit rule and the held lines of dense runs, 127,613 cells.
      - Synthesized count of each step in the run records, against the cost table of
-       the architecture plan, section *Lane changes in release 1.1*.
+       the architecture plan, section *Size and trial synthesis*.
    * - T5
      - The free half of the line buffer held about 5 backward and 26 forward lines,
        104 cycles of stream, while the reads issued at the sample's start return
@@ -496,7 +497,7 @@ The release plan, reviewed afresh
 The revised plan was then reviewed afresh, against the requirements alone, for faults
 against the budgets, the limits and the mode changes (V1 to V10). Release 1.1 builds the
 kept-hit rule and the held lines of dense runs, and keeps release 1.0's lane otherwise
-(see the architecture plan, section *Lane changes in release 1.1*). Rows about parts that
+(see the architecture plan, section *The release 1.2 lane*). Rows about parts that
 were tried and not kept say so.
 
 .. list-table::
@@ -537,7 +538,7 @@ were tried and not kept say so.
      - Serious
      - The release keeps only what fits. The rider list, the full-rate stream and
        the split were each built, measured and not kept (architecture plan, section
-       *Lane changes in release 1.1*). The release has 127,654 cells.
+       *The release 1.2 lane*). The release has 127,654 cells.
      - Synthesized count in the run record against the budget.
    * - V4
      - A lane result can arrive for a sample that the merger already retired below
@@ -644,3 +645,77 @@ failing cases as they ran on the release 1.0 RTL.
        6,906 and 6,844 cycles, with at most 3,334 cycles without a beat.
      - Cases ``dense_pairs_255``, ``dense_quads_255``, ``dense_pairs_32`` and
        ``dense_quads_32`` at NoC latency 128 and 1,024.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 builds the lane changes of release 1.1 together: compact riders (T1), the
+full-rate stream (T3) and growing openings with the lane choice (T5). Its plan was
+reviewed against the budgets before any RTL, with the requirements, the whole plan, the
+block's specification and release 1.1's run record in hand. The figures in the rows are
+derived in the architecture plan, and the cases and runs that cover them run on the
+release 1.2 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - ``edits_1024`` at 128-cycle reads, one run of 265 riders on one offset. A line
+       holds its slot from its read's issue until its word enters the read-word queue,
+       at least 133 cycles, and a 4-line burst is issued only when all four lines have
+       a slot, so a stream at 16 bytes per cycle needs 33 + 4 = 37 slots. In a fixed
+       half of 32 it settles near 13.9 bytes per cycle, the lag grows by about 150
+       cycles (38 samples) over the case to about 82 samples, and the places that can
+       hold a run (rider list 48, the stream's sample, the dispatch register, 24
+       waiting lookups) run out.
+     - Serious
+     - The line slots are shared out by reservation time, 37 to the stream and 27 to
+       the opening, and an opened sample moves into the stream's slots as it starts.
+       The opening's shortfall, about 25 cycles for each new offset that starts from
+       an opening, is carried into the expected rates.
+     - The derivation in the architecture plan, section *Reference reads*. Cases
+       ``edits_1024`` and ``workload`` against 16 bytes per cycle at NoC latency 128,
+       and the lost-rate accounting by cause in the run record.
+   * - U2
+     - ``edits_1024`` at 128-cycle reads. The trial's order FIFO of 52 entries (16 full
+       places, 32 riders and 4) still lost 6.82 bytes per cycle, and the costing kept
+       22 entries. A lag of 50 to 53 samples needs about 68 entries, some 7,100 cells
+       more at 4.4 cells per stored bit, with nothing named to pay for them.
+     - Serious
+     - Riders hold no order entry of their own. Each full sample's order entry carries
+       a 6-bit count of the riders behind it (about 580 cells for 22 entries), and the
+       merger takes the riders' results in the order of the rider list, which is in
+       sample order.
+     - Case ``edits_1024`` against the model with the order FIFO's fill reported. A
+       case whose riders fill the rider list while the order FIFO has room is still to
+       be written.
+   * - U3
+     - The floorplan check holds the current synthesized netlist to 62% of the core
+       within 2 points, a ceiling of 75,816 um2 of 118,463. About 135,000 cells reach
+       it and 145,000 read about 65%, so every landing of the release would fail CI.
+     - Serious
+     - The 62% is the starting utilization from which the outline was derived at RTL
+       freeze. The check holds the freeze netlist's area to it and the outline to that
+       derivation, and it holds the current netlist to the release's ceiling of about
+       67% of the fixed core as a separate figure.
+     - The floorplan check, seen to fail once on a netlist above the ceiling and once
+       on an outline that differs from the derivation.
+   * - U4
+     - A stream at byte alignment 8 with a 4-line burst landing in cycles 0 to 3. A
+       read-word queue of 2 words holds too few for the 5 beats that the stream
+       compares before its next word arrives, and the beat that needs the third word
+       waits 2 cycles. The plan's cycle model of the queue gives the same wait at
+       every alignment, and 14.0 bytes per cycle with the stream's own bursts or 10.8
+       with the openings' bursts at their paced maximum.
+     - Minor
+     - The read-word queue stays at 3 words and is not counted among the savings. With
+       bursts at least 6 cycles apart no beat waits at any alignment.
+     - The access budget per four cycles at every byte alignment in the architecture
+       plan, section *Reference reads*, and the lane's assertion that no compare beat
+       waits while the word it needs is in the queue.
