@@ -416,8 +416,8 @@ The release plan
        Built as a trial with a list of 32 and not kept (the release keeps full places
        for riders, as release 1.0 does).
      - Cases ``ride_along_edits``, ``rider_chain`` and ``edits_1024`` against the
-       model. A case with riders on both sides of several mismatches inside one lag
-       window is still to be written.
+       model, and case ``riders_mismatches`` (riders on both sides of 22 edits inside
+       one lag window).
    * - T2
      - A stream at 16 bytes per cycle keeps about 33 lines in flight. A catch-up
        compare at 32 bytes per cycle needs 66, more than a lane's 64, and the lines
@@ -440,9 +440,8 @@ The release plan
        holds 3 words, the 5 beats of one burst and the macro's read cycle.
        The read-word queue was built as a trial without the pacing, which lowered the
        rate, and not kept.
-     - The access budget in the architecture plan, section *Reference reads*. A case
-       with an opening issued while a stream runs and the other lane idles is still to
-       be written. The lane asserts that no
+     - The access budget in the architecture plan, section *Reference reads*, and case
+       ``opening_while_stream`` (new offsets part-way through two streaming copies). The lane asserts that no
        compare beat waits while the word it needs is in the queue.
    * - T4
      - 127,052 cells leave 2,948 under the budget of about 130,000. At release 1.0's
@@ -692,9 +691,9 @@ release 1.2 RTL.
        a 6-bit count of the riders behind it (about 580 cells for 22 entries), and the
        merger takes the riders' results in the order of the rider list, which is in
        sample order.
-     - Case ``edits_1024`` against the model with the order FIFO's fill reported. A
-       case whose riders fill the rider list while the order FIFO has room is still to
-       be written.
+     - Case ``edits_1024`` against the model with the order FIFO's fill reported, case
+       ``riders_fill_list`` (riders outrunning the rider list while the order FIFO has
+       room) and case ``order_fills_first`` (the order FIFO filled with few riders).
    * - U3
      - The floorplan check holds the current synthesized netlist to 62% of the core
        within 2 points, a ceiling of 75,816 um2 of 118,463. About 135,000 cells reach
@@ -717,5 +716,6 @@ release 1.2 RTL.
      - The read-word queue stays at 3 words and is not counted among the savings. With
        bursts at least 6 cycles apart no beat waits at any alignment.
      - The access budget per four cycles at every byte alignment in the architecture
-       plan, section *Reference reads*, and the lane's assertion that no compare beat
-       waits while the word it needs is in the queue.
+       plan, section *Reference reads*, case ``stream_alignments`` (copies at every
+       residue modulo 32), and the lane's assertion that no compare beat waits while
+       the word it needs is in the queue.
