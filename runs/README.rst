@@ -34,13 +34,17 @@ x1     17eb3ee  final         see rec.  see rec.   see rec.  see rec.  see rec. 
 c2     3747154  final         +19.5     0          +3.4      not read  not read  not read      r08_release_1_1
 c3     bdebe17  final         +19.5     0          +3.4      not read  not read  not read      r08_release_1_1
 f8     bdebe17  final         +19.5     0          +3.4      0         0         81,656        r08_release_1_1
+k1     75cf28c  clock tree    -74.7     -6.12      +1.7      n/a       n/a       not read      r09_clock_tree
+k2     ea42c86  clock tree    +2.1      0          +4.3      n/a       n/a       not read      r09_clock_tree
+k3     4c0343a  clock tree    +7.2      0          +20.0     n/a       n/a       not read      r09_clock_tree
 =====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
 Placement figures from p4 on are taken after the placement repair. Final figures of f1, f2,
 f5, f6, w1, f7 and f8 are those of a whole sign-off run, and c1's, c2's and c3's of a sign-off run of the slack
 and electrical checks (slow corner for setup, worst corner for hold); those of f3, b1, t1,
-t2 and t3 are the flow's own final report. Overflow is that of global route. "n/a" marks a
+t2 and t3 are the flow's own final report, and those of k1 to k3 the flow's own after the
+repair that follows the clock tree. Overflow is that of global route. "n/a" marks a
 figure that the stage does not produce, and "not read" one that it produces but that was not
 read. Placement overflow comes from a global route of the placed design before the clock
 tree. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. The layout picture in doc/layout.png is of
