@@ -259,7 +259,11 @@ module ldm_lane_queue
   logic svc_start;
   logic chain_start;
   assign svc_start = !act_valid && !scan_running && svc_found && !drop[svc];
-  assign chain_start = finish && next_found && !drop[next];
+  // A rider inside the stream's match compares nothing, so when it is dropped at its start the
+  // stream is handed on to the next rider as if it had finished, and the run keeps its lines.
+  logic act_quiet;
+
+  assign chain_start = (finish || (act_abort && act_quiet)) && next_found && !drop[next];
 
   // The opening goes to the next waiting sample while a sample with one or two candidates
   // streams, if that sample too has one or two. A sample with three or four candidates takes
@@ -325,6 +329,7 @@ module ldm_lane_queue
     if (rst) begin
       act_valid <= 1'b0;
       act_idx <= '0;
+      act_quiet <= 1'b0;
       act_start <= 1'b0;
       act_inherit <= 1'b0;
       pf_valid <= 1'b0;
@@ -337,6 +342,11 @@ module ldm_lane_queue
       act_wide <= !start_narrow;
       act_ride <= ride;
       act_inside <= ride && stop_pos >= t[next];
+      if (svc_start) begin
+        act_quiet <= 1'b0;
+      end else if (chain_start) begin
+        act_quiet <= ride && stop_pos >= t[next];
+      end
       ride_from <= act_slot;
       ride_to <= slot_index(mask[next]);
       pf_go <= pf_pick;
@@ -702,8 +712,8 @@ module ldm_lane_queue
         else $error("the dispatch and the lane disagree on a rider for the list");
       assert (!(ride && job[next] != job[act_idx]))
         else $error("a sample rides on the stream of another job");
-      assert (!(ride && !finish))
-        else $error("a sample rides on a stream whose sample was dropped");
+      assert (!(ride && !finish && !act_quiet))
+        else $error("a sample rides on a stream whose sample was dropped after it compared");
     end
   end
 

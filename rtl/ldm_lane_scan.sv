@@ -894,28 +894,37 @@ module ldm_lane_scan
   logic             inside_go;
   logic [1:0]       inside_k;
   logic [POS_W-1:0] inside_fwd;
+  logic [POS_W-1:0] inside_gap;
   logic [7:0]       inside_back;
+  logic [7:0]       inside_reach;
+
+  // take the distances from the starting sample itself, so that an inside sample is done
+  // two cycles after its start and a run of them passes at one per three cycles
+  always_comb begin
+    logic [POS_W:0] reach;
+    reach = (POS_W+1)'(inside_gap) + (POS_W+1)'(prev_back);
+    inside_reach = (reach > (POS_W+1)'(255)) ? 8'd255 : reach[7:0];
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       s_inside <= start_inside;
-    end
-    if (rst || kill) begin
-      inside_go <= 1'b0;
-    end else begin
-      inside_go <= running && !primed && s_inside;
-    end
-    if (running && !primed) begin
-      logic [POS_W:0] reach;
-      reach = (POS_W+1)'(s_t - prev_t) + (POS_W+1)'(prev_back);
-      inside_fwd <= stop_pos - s_t;
-      inside_back <= (reach > (POS_W+1)'(255)) ? 8'd255 : reach[7:0];
+      inside_gap <= act_t - prev_t;
+      inside_fwd <= stop_pos - act_t;
       inside_k <= '0;
       for (int k = 3; k >= 0; k--) begin
-        if (c_valid[k]) begin
+        if (act_mask[k]) begin
           inside_k <= 2'(k);
         end
       end
+    end
+    if (rst || abort) begin
+      inside_go <= 1'b0;
+    end else begin
+      inside_go <= start && start_inside;
+    end
+    if (inside_go) begin
+      inside_back <= inside_reach;
     end
     if (finishing) begin
       prev_t <= s_t;
@@ -959,7 +968,7 @@ module ldm_lane_scan
   end
 
   logic inside_match;
-  assign inside_match = inside_fwd[POS_W-1:8] != '0 || 9'(inside_fwd[7:0]) + 9'(inside_back) >= 9'(min_match);
+  assign inside_match = inside_fwd[POS_W-1:8] != '0 || 9'(inside_fwd[7:0]) + 9'(inside_reach) >= 9'(min_match);
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -967,11 +976,11 @@ module ldm_lane_scan
     end else if (inside_go) begin
       best_valid <= inside_match;
       best_fwd <= inside_fwd;
-      best_back <= inside_back;
+      best_back <= inside_reach;
       best_k <= inside_k;
-      best_start <= s_t - POS_W'(inside_back);
+      best_start <= s_t - POS_W'(inside_reach);
       best_end <= s_t + inside_fwd;
-      best_ref <= c_ref[inside_k] - REF_W'(inside_back);
+      best_ref <= c_ref[inside_k] - REF_W'(inside_reach);
     end else if (w_valid && qualifies && better) begin
       best_valid <= 1'b1;
       best_fwd <= w_fwd;
@@ -1016,7 +1025,7 @@ module ldm_lane_scan
       primed <= 1'b1;
       bounded <= primed;
       settled <= bounded;
-      finishing <= (settled || (primed && s_inside)) && all_done;
+      finishing <= (settled || inside_go) && all_done;
     end
   end
 
