@@ -710,6 +710,12 @@ module ldm_lane_queue
     if (checking && !rst) begin
       assert (!(push && dsp_compact != (push_rider && push_gap < POS_W'(1 << DIST_W))))
         else $error("the dispatch and the lane disagree on a rider for the list");
+      assert (!(to_list && list_count >= (RIDER_W+1)'(RIDERS)))
+        else $error("a rider enters a full rider list");
+      assert (list_count <= (RIDER_W+1)'(RIDERS))
+        else $error("the rider list holds more riders than its entries");
+      assert (!(to_list && (dsp_job != last_job || dsp_t <= last_t)))
+        else $error("a rider enters the rider list out of sample order");
       assert (!(ride && job[next] != job[act_idx]))
         else $error("a sample rides on the stream of another job");
       assert (!(ride && !finish && !act_quiet))
