@@ -44,6 +44,7 @@ module ldm_account #(
   input  logic                      order_hit,
   input  logic                      order_dispatch_free,
   input  logic [LANES-1:0]          order_lane_free,
+  input  logic [LANES-1:0]          lane_rider_hold,
   input  logic                      order_free,
   input  logic                      order_valid,
   input  logic                      order_fifo_room,
@@ -95,17 +96,19 @@ module ldm_account #(
   localparam int GUARD_ORDER = SOURCES * LANES;
   localparam int QUEUE_HEAD = GUARD_ORDER + 1;
   localparam int QUEUE_DRAIN = GUARD_ORDER + 2;
-  localparam int FULL_HEAD = GUARD_ORDER + 3;
-  localparam int FULL_DRAIN = GUARD_ORDER + 4;
-  localparam int GRANT_HEAD = GUARD_ORDER + 5;
-  localparam int GRANT_DRAIN = GUARD_ORDER + 6;
-  localparam int TAG_LATENCY = GUARD_ORDER + 7;
-  localparam int BANK_CREDITS = GUARD_ORDER + 8;
-  localparam int BEAT_PICK = GUARD_ORDER + 9;
-  localparam int BEAT_BACKLOG = GUARD_ORDER + 10;
-  localparam int JOB_WAIT = GUARD_ORDER + 11;
-  localparam int NO_CAUSE = GUARD_ORDER + 12;
-  localparam int LEAVES = GUARD_ORDER + 13;
+  localparam int RIDER_HEAD = GUARD_ORDER + 3;
+  localparam int RIDER_DRAIN = GUARD_ORDER + 4;
+  localparam int FULL_HEAD = GUARD_ORDER + 5;
+  localparam int FULL_DRAIN = GUARD_ORDER + 6;
+  localparam int GRANT_HEAD = GUARD_ORDER + 7;
+  localparam int GRANT_DRAIN = GUARD_ORDER + 8;
+  localparam int TAG_LATENCY = GUARD_ORDER + 9;
+  localparam int BANK_CREDITS = GUARD_ORDER + 10;
+  localparam int BEAT_PICK = GUARD_ORDER + 11;
+  localparam int BEAT_BACKLOG = GUARD_ORDER + 12;
+  localparam int JOB_WAIT = GUARD_ORDER + 13;
+  localparam int NO_CAUSE = GUARD_ORDER + 14;
+  localparam int LEAVES = GUARD_ORDER + 15;
   localparam int NONE = -1;
 
   // Hit-order blocks
@@ -113,6 +116,7 @@ module ldm_account #(
   localparam int BLOCK_LANES = 1;
   localparam int BLOCK_FULL = 2;
   localparam int BLOCK_GRANT = 3;
+  localparam int BLOCK_RIDERS = 4;
 
   // Unclaimed held cycles shown per window
   localparam int SHOWN = 5;
@@ -120,6 +124,7 @@ module ldm_account #(
   function automatic int cause_of(input int leaf);
     if (leaf <= GUARD_ORDER) return GUARD;
     if (leaf == QUEUE_HEAD || leaf == QUEUE_DRAIN) return LANE_QUEUE;
+    if (leaf == RIDER_HEAD || leaf == RIDER_DRAIN) return RIDER;
     if (leaf >= FULL_HEAD && leaf <= GRANT_DRAIN) return ORDER;
     if (leaf == TAG_LATENCY) return TAGS;
     if (leaf >= BANK_CREDITS && leaf <= BEAT_BACKLOG) return SAMPLER;
@@ -161,6 +166,8 @@ module ldm_account #(
       GUARD_ORDER: return "hit order, window of the oldest undispatched sample";
       QUEUE_HEAD: return "hit order head waits for a lane place";
       QUEUE_DRAIN: return "tags drain after a wait for a lane place";
+      RIDER_HEAD: return "hit order head waits for a lane held behind its riders";
+      RIDER_DRAIN: return "tags drain after a wait for a lane held behind its riders";
       FULL_HEAD: return "hit order head waits for the full order FIFO";
       FULL_DRAIN: return "tags drain after a full order FIFO";
       GRANT_HEAD: return "hit order head waits for an order grant";
@@ -276,6 +283,7 @@ module ldm_account #(
   function automatic int through_order(input bit tags);
     case (order_block)
       BLOCK_LANES: return head_block != BLOCK_NONE ? QUEUE_HEAD : QUEUE_DRAIN;
+      BLOCK_RIDERS: return head_block != BLOCK_NONE ? RIDER_HEAD : RIDER_DRAIN;
       BLOCK_FULL: return head_block != BLOCK_NONE ? FULL_HEAD : FULL_DRAIN;
       BLOCK_GRANT: return head_block != BLOCK_NONE ? GRANT_HEAD : GRANT_DRAIN;
       default: return tags ? TAG_LATENCY : BANK_CREDITS;
@@ -354,10 +362,7 @@ module ldm_account #(
              job, cycles, beats, bytes, real'(bytes) / real'(cycles), held, idle);
     $display("account: %s %s %s %s", left("cause", 16), right("cycles", 8), right("share", 9), right("bytes/cycle", 12));
     for (int cause = 0; cause < CAUSES; cause++) begin
-      if (cause == RIDER)
-        $display("account: %s %s %s %s", left(cause_name(cause), 16), number(0, 8), right("n/a", 9), right("n/a", 12));
-      else
-        $display("account: %s %s %s %s", left(cause_name(cause), 16), number(by_cause[cause], 8),
+      $display("account: %s %s %s %s", left(cause_name(cause), 16), number(by_cause[cause], 8),
                  percent(by_cause[cause], cycles), lost(by_cause[cause], cycles));
     end
     $display("account: %s %s %s %s", left("all held", 16), number(claimed, 8), percent(claimed, cycles), lost(claimed, cycles));
@@ -415,7 +420,7 @@ module ldm_account #(
     if (order_busy && order_end && !order_free) begin
       blocked_now = fifo_full ? BLOCK_FULL : BLOCK_GRANT;
     end else if (order_found && order_hit && !(order_dispatch_free && order_free && |order_lane_free)) begin
-      if (!order_dispatch_free || !(|order_lane_free)) blocked_now = BLOCK_LANES;
+      if (!order_dispatch_free || !(|order_lane_free)) blocked_now = (|lane_rider_hold) ? BLOCK_RIDERS : BLOCK_LANES;
       else blocked_now = fifo_full ? BLOCK_FULL : BLOCK_GRANT;
     end
     if (blocked_now != BLOCK_NONE) begin

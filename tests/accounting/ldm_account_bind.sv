@@ -46,6 +46,8 @@ bind ldm_tb ldm_account #(
   .order_hit           (dut.u_table.u_order.found_hit),
   .order_dispatch_free (dut.u_table.u_order.dsp_free),
   .order_lane_free     (dut.u_table.u_order.lane_free),
+  .lane_rider_hold     ({dut.g_lane[1].u_lane.u_queue.park_valid && dut.g_lane[1].u_lane.u_queue.list_any,
+                         dut.g_lane[0].u_lane.u_queue.park_valid && dut.g_lane[0].u_lane.u_queue.list_any}),
   .order_free          (dut.u_table.u_order.ord_free),
   .order_valid         (dut.u_table.u_order.ord_valid_q),
   .order_fifo_room     (dut.u_merger.order_claimed < dut.u_merger.ORDER_COUNT_W'(dut.u_merger.ORDER_DEPTH)),
