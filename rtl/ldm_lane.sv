@@ -164,6 +164,7 @@ module ldm_lane
   logic [POS_W-1:0]   stop_pos;
   logic               pf_go;
   logic               pf_cancel;
+  logic               stream_kept;
   logic               act_ctx;
   logic               scan_done;
   logic [1:0]         scan_kind;
@@ -213,6 +214,7 @@ module ldm_lane
     .stop_pos,
     .pf_go,
     .pf_cancel,
+    .stream_kept,
     .scan_running   (scan_busy),
     .scan_sure,
     .scan_done,
@@ -256,7 +258,7 @@ module ldm_lane
     if (rst) begin
       fetch_finish <= 1'b0;
     end else begin
-      fetch_finish <= scan_done || act_abort;
+      fetch_finish <= (scan_done || act_abort) && !stream_kept;
     end
   end
 

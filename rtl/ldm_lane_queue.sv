@@ -53,6 +53,7 @@ module ldm_lane_queue
   input  logic [POS_W-1:0]     stop_pos,
   output logic                 pf_go,
   output logic                 pf_cancel,
+  output logic                 stream_kept,
 
   // oldest sample still waiting for work
   output logic                 wait_valid,
@@ -296,7 +297,40 @@ module ldm_lane_queue
     return bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
   endfunction
 
-  assign ride = chain_start && act_single && rider[next] && group[next] == group[act_idx];
+  // pause a stream whose next rider is not in the queue yet
+  // When the stream's sample ends and its run is still the lane's newest one, the next rider
+  // may wait in the rider list behind resolved entries. The stream then keeps its lines and
+  // bursts, and that rider rides on it when it starts from the queue, instead of reading its
+  // lines again a whole read latency later.
+  logic             paused;
+  logic [3:0]       pause_group;
+  logic [1:0]       pause_job;
+  logic             pause_now;
+  logic             svc_ride;
+  logic [IDX_W-1:0] ride_pick;
+  logic [3:0]       last_group;
+
+  assign pause_now = (finish || (act_abort && act_quiet)) && !chain_start && act_single
+                  && group[act_idx] == last_group;
+  assign svc_ride = svc_start && paused && rider[svc] && group[svc] == pause_group && job[svc] == pause_job;
+  assign ride_pick = svc_start ? svc : next;
+  assign stream_kept = pause_now;
+
+  assign ride = (chain_start && act_single && rider[next] && group[next] == group[act_idx]) || svc_ride;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      paused <= 1'b0;
+    end else if (svc_start || chain_start) begin
+      paused <= 1'b0;
+    end else if (pause_now) begin
+      paused <= 1'b1;
+    end
+    if (pause_now) begin
+      pause_group <= group[act_idx];
+      pause_job <= job[act_idx];
+    end
+  end
 
   // sample held back from the queue
   // A full sample that finds riders waiting, or a full queue, waits here. The lane takes no
@@ -341,14 +375,12 @@ module ldm_lane_queue
       act_inherit <= pf_take;
       act_wide <= !start_narrow;
       act_ride <= ride;
-      act_inside <= ride && stop_pos >= t[next];
-      if (svc_start) begin
-        act_quiet <= 1'b0;
-      end else if (chain_start) begin
-        act_quiet <= ride && stop_pos >= t[next];
+      act_inside <= ride && stop_pos >= t[ride_pick];
+      if (svc_start || chain_start) begin
+        act_quiet <= ride && stop_pos >= t[ride_pick];
       end
       ride_from <= act_slot;
-      ride_to <= slot_index(mask[next]);
+      ride_to <= slot_index(mask[ride_pick]);
       pf_go <= pf_pick;
       pf_cancel <= pf_valid && !pf_parked && drop[pf_idx];
       if (pf_pick) begin
@@ -414,7 +446,6 @@ module ldm_lane_queue
   logic [25:0]      last_offset;
   logic [POS_W-1:0] last_t;
   logic [1:0]       last_job;
-  logic [3:0]       last_group;
   logic             push_rider;
   logic             push_compact;
 
@@ -716,9 +747,9 @@ module ldm_lane_queue
         else $error("the rider list holds more riders than its entries");
       assert (!(to_list && (dsp_job != last_job || dsp_t <= last_t)))
         else $error("a rider enters the rider list out of sample order");
-      assert (!(ride && job[next] != job[act_idx]))
+      assert (!(ride && job[ride_pick] != (svc_start ? pause_job : job[act_idx])))
         else $error("a sample rides on the stream of another job");
-      assert (!(ride && !finish && !act_quiet))
+      assert (!(ride && chain_start && !finish && !act_quiet))
         else $error("a sample rides on a stream whose sample was dropped after it compared");
     end
   end
