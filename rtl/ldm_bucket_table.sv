@@ -46,7 +46,6 @@ module ldm_bucket_table
   output logic [1:0]                    dsp_job,
   output logic [SLOTS-1:0][REF_W-1:0]   dsp_ref,
   output logic [SLOTS-1:0]              dsp_mask,
-  output logic [LANES-1:0]              dsp_compact,
 
   // order to the merger
   output logic                          ord_valid,
@@ -395,7 +394,6 @@ module ldm_bucket_table
     .dsp_valid       (dsp_valid),
     .dsp_ready       (dsp_ready),
     .dsp_room        (dsp_room),
-    .dsp_compact     (dsp_compact),
     .dsp_pending     (dsp_pending),
     .dsp_t           (dsp_t),
     .dsp_beat        (dsp_beat),

@@ -44,7 +44,6 @@ module ldm_hit_order
   output logic [1:0]                              dsp_job,
   output logic [SLOTS-1:0][REF_W-1:0]             dsp_ref,
   output logic [SLOTS-1:0]                        dsp_mask,
-  output logic [LANES-1:0]                        dsp_compact,
 
   // order to the merger
   output logic                                    ord_valid,
@@ -320,12 +319,6 @@ module ldm_hit_order
   logic                         dsp_single_q;
   logic [RUN_W-1:0]             dsp_offset_q;
   logic [LANES-1:0]             lane_run;
-  logic [25:0]                  head_whole;
-  logic [25:0]                  dsp_whole_q;
-  logic [LANES-1:0][25:0]       run_whole_q;
-  logic [LANES-1:0][POS_W-1:0]  run_t_q;
-  logic [LANES-1:0]             lane_compact;
-  logic [LANES-1:0]             dsp_compact_q;
 
   // offset of the head's single candidate
   always_comb begin
@@ -337,18 +330,8 @@ module ldm_hit_order
     head_single = answer_mask_q == 4'b0001 || answer_mask_q == 4'b0010
                || answer_mask_q == 4'b0100 || answer_mask_q == 4'b1000;
     head_offset = ref_one[RUN_W-1:0] - head_t[RUN_W-1:0];
-    head_whole = 26'(ref_one) - 26'(head_t);
   end
 
-  // A sample that the lane can keep in its rider list has the whole offset and the job of the
-  // last sample the lane took, and lies less than 1,024 bytes after it. The test is registered
-  // with the dispatch, so the lane's room decision starts from a register.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_compact[lane] = head_single && run_single_q[lane] && run_whole_q[lane] == head_whole
-                        && run_job_q[lane] == head_job && head_t - run_t_q[lane] < POS_W'(1024);
-    end
-  end
 
   // note the run of each lane as it takes a sample
   // A lane taking a sample is not free in that cycle, so the run it shows for the next pick
@@ -370,8 +353,6 @@ module ldm_hit_order
     for (int lane = 0; lane < LANES; lane++) begin
       if (dsp_valid_q[lane] && dsp_ready[lane]) begin
         run_offset_q[lane] <= dsp_offset_q;
-        run_whole_q[lane] <= dsp_whole_q;
-        run_t_q[lane] <= dsp_t_q;
         run_job_q[lane] <= dsp_job_q;
       end
     end
@@ -587,8 +568,6 @@ module ldm_hit_order
       dsp_mask_q <= answer_mask_q;
       dsp_single_q <= head_single;
       dsp_offset_q <= head_offset;
-      dsp_whole_q <= head_whole;
-      dsp_compact_q <= lane_compact;
     end
   end
 
@@ -717,7 +696,6 @@ module ldm_hit_order
   assign dsp_job = dsp_job_q;
   assign dsp_ref = dsp_ref_q;
   assign dsp_mask = dsp_mask_q;
-  assign dsp_compact = dsp_compact_q;
 
   assign ord_valid = ord_valid_q;
   assign ord_end = ord_end_q;

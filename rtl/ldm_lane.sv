@@ -30,7 +30,6 @@ module ldm_lane
   input  logic [1:0]          dsp_job,
   input  logic [4*REF_W-1:0]  dsp_ref,
   input  logic [3:0]          dsp_mask,
-  input  logic                dsp_compact,
 
   input  logic                frontier_valid,
   input  logic [POS_W-1:0]    frontier,
@@ -193,7 +192,6 @@ module ldm_lane
     .dsp_job,
     .dsp_ref,
     .dsp_mask,
-    .dsp_compact,
     .frontier_valid,
     .frontier,
     .frontier_job,

@@ -19,7 +19,6 @@ module ldm_lane_queue
   input  logic [1:0]           dsp_job,
   input  logic [4*REF_W-1:0]   dsp_ref,
   input  logic [3:0]           dsp_mask,
-  input  logic                 dsp_compact,
 
   // frontier from the merger: drop samples of that job with p < frontier
   input  logic                 frontier_valid,
@@ -316,6 +315,21 @@ module ldm_lane_queue
   assign ride_pick = svc_start ? svc : next;
   assign stream_kept = pause_now;
 
+  // Each entry's t is compared with the stream's stop in a register, so that a start only
+  // selects the result. The stop is written two cycles before a finish can use it, and an
+  // entry is compared as it is written.
+  logic [DEPTH-1:0] within_stop;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (q_push && tail == IDX_W'(e)) begin
+        within_stop[e] <= q_t <= stop_pos;
+      end else begin
+        within_stop[e] <= t[e] <= stop_pos;
+      end
+    end
+  end
+
   assign ride = (chain_start && act_single && rider[next] && group[next] == group[act_idx]) || svc_ride;
 
   always_ff @(posedge clk) begin
@@ -341,6 +355,8 @@ module ldm_lane_queue
   logic [4*REF_W-1:0] park_ref;
   logic [3:0]         park_mask;
   logic               park_rider;
+  logic               park_compact;
+  logic [DIST_W-1:0]  park_gap;
   logic               park_below;
 
   assign park_below = edge_valid && park_job == edge_job && park_t < edge_t;
@@ -375,9 +391,9 @@ module ldm_lane_queue
       act_inherit <= pf_take;
       act_wide <= !start_narrow;
       act_ride <= ride;
-      act_inside <= ride && stop_pos >= t[ride_pick];
+      act_inside <= ride && within_stop[ride_pick];
       if (svc_start || chain_start) begin
-        act_quiet <= ride && stop_pos >= t[ride_pick];
+        act_quiet <= ride && within_stop[ride_pick];
       end
       ride_from <= act_slot;
       ride_to <= slot_index(mask[ride_pick]);
@@ -450,7 +466,7 @@ module ldm_lane_queue
   logic             push_compact;
 
   assign push_rider = push_single && last_single && push_offset == last_offset && dsp_job == last_job;
-  assign push_compact = dsp_compact;
+  assign push_compact = push_rider && push_gap < POS_W'(1 << DIST_W);
 
   always_comb begin
     push_single = single(dsp_mask);
@@ -499,7 +515,23 @@ module ldm_lane_queue
 
   assign list_any = list_count != '0;
   assign lead_mask = 4'b0001 << lead_slot;
-  assign lead_below = edge_valid && lead_job == edge_job && lead_t < edge_t;
+  // The lead's compare with the frontier is registered, so it describes the lead of the cycle
+  // before. A lead that changed in that cycle is not dropped until its own compare is in; an
+  // unchanged one stays below, because the frontier of its job only rises.
+  logic lead_below_q;
+  logic lead_moved;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lead_below_q <= 1'b0;
+      lead_moved <= 1'b0;
+    end else begin
+      lead_below_q <= edge_valid && lead_job == edge_job && lead_t < edge_t;
+      lead_moved <= fold || promote || to_list;
+    end
+  end
+
+  assign lead_below = lead_below_q && !lead_moved;
 
   logic lead_stuck;
   logic park_stuck;
@@ -529,8 +561,9 @@ module ldm_lane_queue
   end
 
   assign to_queue = push && !retract && !list_any && !park_valid && count < (IDX_W+1)'(DEPTH);
-  assign to_list = push && !to_queue && push_compact && list_count < (RIDER_W+1)'(RIDERS);
-  assign to_park = push && !to_queue && !to_list;
+  // A rider that finds the queue taken waits a cycle in the held place and moves into the
+  // rider list from there, so that its offset test ends in a register.
+  assign to_park = push && !to_queue;
 
   // A waiting rider below the frontier is dropped at the list head and counted in the trail of
   // the queue's last entry, which returns one dropped result for it after its own.
@@ -538,7 +571,8 @@ module ldm_lane_queue
              && trail[last_idx] != '1;
   assign promote = list_any && !retract && !fold && count < (IDX_W+1)'(DEPTH);
   assign park_move = park_valid && !retract && !list_any && count < (IDX_W+1)'(DEPTH);
-  assign park_next = to_park || (park_valid && !park_move);
+  assign to_list = park_valid && park_compact && !park_move && list_count < (RIDER_W+1)'(RIDERS);
+  assign park_next = to_park || (park_valid && !park_move && !to_list);
   assign q_push = to_queue || promote || park_move;
   assign lead_stuck = lead_below && !fold && !promote;
   assign park_stuck = park_below && !park_move;
@@ -588,8 +622,8 @@ module ldm_lane_queue
       park_valid <= park_next;
     end
     if (to_list) begin
-      list_dist[list_tail] <= push_gap[DIST_W-1:0];
-      list_slot[list_tail] <= slot_index(dsp_mask);
+      list_dist[list_tail] <= park_gap;
+      list_slot[list_tail] <= slot_index(park_mask);
     end
     if (to_park) begin
       park_t <= dsp_t;
@@ -597,10 +631,21 @@ module ldm_lane_queue
       park_ref <= dsp_ref;
       park_mask <= dsp_mask;
       park_rider <= push_rider;
+      park_compact <= push_compact;
+      park_gap <= push_gap[DIST_W-1:0];
     end
   end
 
   // step the list head, or load a rider that enters an empty list
+  logic [REF_W-1:0] park_one;
+
+  always_comb begin
+    park_one = '0;
+    for (int k = 0; k < 4; k++) begin
+      park_one |= {REF_W{park_mask[k]}} & park_ref[REF_W*k +: REF_W];
+    end
+  end
+
   always_ff @(posedge clk) begin
     logic [RIDER_W-1:0] second;
     second = list_step(list_head);
@@ -609,10 +654,10 @@ module ldm_lane_queue
       lead_ref <= lead_ref + REF_W'(list_dist[second]);
       lead_slot <= list_slot[second];
     end else if (to_list && (!list_any || fold || promote)) begin
-      lead_t <= dsp_t;
-      lead_ref <= push_ref;
-      lead_slot <= slot_index(dsp_mask);
-      lead_job <= dsp_job;
+      lead_t <= park_t;
+      lead_ref <= park_one;
+      lead_slot <= slot_index(park_mask);
+      lead_job <= park_job;
     end
   end
 
@@ -661,7 +706,8 @@ module ldm_lane_queue
         tail <= step(tail, 1);
       end
       count <= count_next;
-      dsp_ready <= !park_next;
+      dsp_ready <= !park_next
+                || (to_park && push_compact && list_count + (RIDER_W+1)'(to_list) < (RIDER_W+1)'(RIDERS));
       dsp_room <= !park_next && list_count + (RIDER_W+1)'(to_list) == (RIDER_W+1)'(fold || promote)
                && count_next < (IDX_W+1)'(DEPTH);
     end
@@ -739,13 +785,15 @@ module ldm_lane_queue
 
   always_ff @(posedge clk) begin
     if (checking && !rst) begin
-      assert (!(push && dsp_compact != (push_rider && push_gap < POS_W'(1 << DIST_W))))
-        else $error("the dispatch and the lane disagree on a rider for the list");
+      assert (!(ride && within_stop[ride_pick] != (stop_pos >= t[ride_pick])))
+        else $error("a rider starts with a stale test against the stream's stop");
+      assert (!(to_park && park_valid && !park_move && !to_list))
+        else $error("a sample is taken into the held place while it is still taken");
       assert (!(to_list && list_count >= (RIDER_W+1)'(RIDERS)))
         else $error("a rider enters a full rider list");
       assert (list_count <= (RIDER_W+1)'(RIDERS))
         else $error("the rider list holds more riders than its entries");
-      assert (!(to_list && (dsp_job != last_job || dsp_t <= last_t)))
+      assert (!(push && push_compact && (dsp_job != last_job || dsp_t <= last_t)))
         else $error("a rider enters the rider list out of sample order");
       assert (!(ride && job[ride_pick] != (svc_start ? pause_job : job[act_idx])))
         else $error("a sample rides on the stream of another job");

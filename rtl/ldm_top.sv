@@ -135,7 +135,6 @@ module ldm_top
   logic [1:0]                   dsp_job;
   logic [SLOTS-1:0][REF_W-1:0]  dsp_ref;
   logic [SLOTS-1:0]             dsp_mask;
-  logic [LANES-1:0]             dsp_compact;
 
   // table to merger
   logic               ord_valid;
@@ -339,7 +338,6 @@ module ldm_top
     .dsp_job,
     .dsp_ref,
     .dsp_mask,
-    .dsp_compact,
     .ord_valid,
     .ord_ready,
     .ord_end,
@@ -380,7 +378,6 @@ module ldm_top
       .dsp_job,
       .dsp_ref,
       .dsp_mask,
-      .dsp_compact(dsp_compact[k]),
       .frontier_valid,
       .frontier,
       .frontier_job,

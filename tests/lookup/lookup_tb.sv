@@ -224,7 +224,6 @@ module lookup_tb;
     .dsp_job          (dsp_job),
     .dsp_ref          (dsp_ref),
     .dsp_mask         (dsp_mask),
-    .dsp_compact      (),
     .ord_valid        (ord_valid),
     .ord_ready        (1'b1),
     .ord_end          (ord_end),
