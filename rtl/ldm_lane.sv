@@ -43,8 +43,10 @@ module ldm_lane
   output logic [POS_W-1:0]    res_start,
   output logic [POS_W-1:0]    res_end,
   output logic [REF_W-1:0]    res_ref_start,
+  output logic [POS_W-1:0]    res_t,
   output logic                sure_valid,
   output logic [POS_W-1:0]    sure_end,
+  output logic [POS_W-1:0]    sure_t,
 
   output logic                lane_hold,
 
@@ -229,6 +231,7 @@ module ldm_lane
     .res_start,
     .res_end,
     .res_ref_start,
+    .res_t,
     .pending        (dsp_pending),
     .queue_empty
   );
@@ -362,6 +365,7 @@ module ldm_lane
     .done_ref_start (scan_ref_start),
     .sure_valid     (scan_sure),
     .sure_end,
+    .sure_t,
     .stop_pos,
     .hold_valid,
     .hold_beat,

@@ -66,6 +66,7 @@ module ldm_lane_queue
   output logic [POS_W-1:0]     res_start,
   output logic [POS_W-1:0]     res_end,
   output logic [REF_W-1:0]     res_ref_start,
+  output logic [POS_W-1:0]     res_t,
 
   output logic [IDX_W:0]       pending,
   output logic                 queue_empty
@@ -773,6 +774,7 @@ module ldm_lane_queue
   assign res_start = payload[head][POS_W-1:0];
   assign res_end = payload[head][2*POS_W-1:POS_W];
   assign res_ref_start = payload[head][2*POS_W+REF_W-1:2*POS_W];
+  assign res_t = t[head];
 
   // checks, from the first reset on
   bit checking;

@@ -59,6 +59,7 @@ module ldm_lane_scan
   output logic [REF_W-1:0]    done_ref_start,
   output logic                sure_valid,
   output logic [POS_W-1:0]    sure_end,
+  output logic [POS_W-1:0]    sure_t,
   output logic [POS_W-1:0]    stop_pos,
   output logic                hold_valid,
   output logic [HB_W-1:0]     hold_beat,
@@ -1031,6 +1032,7 @@ module ldm_lane_scan
 
   assign done = finishing;
   assign done_kind = best_valid ? 2'd1 : 2'd0;
+  assign sure_t = s_t;
   assign done_start = best_start;
   assign done_end = best_end;
   assign done_ref_start = best_ref;

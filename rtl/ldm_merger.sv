@@ -27,6 +27,8 @@ module ldm_merger
   input  logic [LANES*REF_W-1:0] res_ref_start,
   input  logic [LANES-1:0]       sure_valid,
   input  logic [LANES*POS_W-1:0] sure_end,
+  input  logic [LANES*POS_W-1:0] sure_t,
+  input  logic [LANES*POS_W-1:0] res_t,
 
   output logic                   frontier_valid,
   output logic [POS_W-1:0]       frontier,
@@ -51,12 +53,12 @@ module ldm_merger
 
   localparam int OFF_W = POS_W + 1;
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
-  localparam int ORDER_W = 1 + 2 + LANE_W + POS_W;
+  localparam int ORDER_W = 1 + 2 + LANE_W + ORDER_RUN_W + POS_W + POS_W;
   localparam int RESULT_W = 2 + POS_W + POS_W + REF_W;
   localparam int MATCH_W = 1 + POS_W + POS_W + OFF_W;
   localparam int RECORD_W = 65;
   localparam int SKIP_W = $clog2(LANE_QUEUE * (LANE_TRAIL + 1) + LANE_RIDERS + 2) + 1;
-  localparam int ORDER_DEPTH = LANES * LANE_QUEUE + 4 + LANE_RIDERS;
+  localparam int ORDER_DEPTH = LANES * LANE_QUEUE + 4;
   localparam int ORDER_COUNT_W = $clog2(ORDER_DEPTH + 3);
   localparam logic [1:0] KIND_MATCH = 2'd1;
 
@@ -118,13 +120,17 @@ module ldm_merger
   logic [1:0]         order_head_job;
   logic [LANE_W-1:0]  head_lane;
   logic [POS_W-1:0]   order_head_value;
+  logic [ORDER_RUN_W-1:0] order_head_count;
+  logic [POS_W-1:0]   order_head_last;
   logic               fetch;
 
-  assign order_in = {ord_end, ord_job, ord_lane[LANE_W-1:0], ord_end ? ord_len : ord_t};
+  assign order_in = {ord_end, ord_job, ord_lane[LANE_W-1:0], ORDER_RUN_W'(0), ord_t, ord_end ? ord_len : ord_t};
 
   // Register arriving entries before the FIFO
   // ord_ready is granted for one more entry than the FIFO could take if every granted cycle
   // brought one, so the far ord_valid only reaches the arrival register and the grant.
+  // The arrival register holds its entry while the FIFO has others, and an arriving entry
+  // of the same lane and job is counted into it, so a run of riders takes one entry.
   logic               order_ready_q;
   logic               order_transfer;
   logic               arrive_valid;
@@ -132,6 +138,15 @@ module ldm_merger
   logic               arrive_ready;
   logic [ORDER_COUNT_W-1:0] order_count;
   logic [ORDER_COUNT_W-1:0] order_claimed;
+  logic               arrive_join;
+  logic               arrive_push;
+  logic [ORDER_RUN_W:0] joined_count;
+
+  assign joined_count = (ORDER_RUN_W+1)'(arrive_data[2*POS_W +: ORDER_RUN_W]) + (ORDER_RUN_W+1)'(1);
+  assign arrive_join = order_transfer & arrive_valid & ~arrive_data[ORDER_W-1] & ~ord_end
+                     & arrive_data[2*POS_W+ORDER_RUN_W +: LANE_W] == ord_lane[LANE_W-1:0]
+                     & arrive_data[ORDER_W-2 -: 2] == ord_job & ~joined_count[ORDER_RUN_W];
+  assign arrive_push = arrive_valid & (order_transfer ? ~arrive_join : ~order_valid);
 
   assign order_transfer = ord_valid & order_ready_q;
   assign order_claimed = order_count + ORDER_COUNT_W'(arrive_valid) + ORDER_COUNT_W'(order_ready_q)
@@ -144,13 +159,16 @@ module ldm_merger
       order_count <= '0;
     end else begin
       order_ready_q <= ord_valid & (order_claimed < ORDER_COUNT_W'(ORDER_DEPTH));
-      arrive_valid <= order_transfer;
-      order_count <= order_count + ORDER_COUNT_W'(arrive_valid) - ORDER_COUNT_W'(fetch);
+      arrive_valid <= (arrive_valid & ~arrive_push) | order_transfer;
+      order_count <= order_count + ORDER_COUNT_W'(arrive_push) - ORDER_COUNT_W'(fetch);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (order_transfer) begin
+    if (arrive_join) begin
+      arrive_data[2*POS_W +: ORDER_RUN_W] <= joined_count[ORDER_RUN_W-1:0];
+      arrive_data[POS_W +: POS_W] <= ord_t;
+    end else if (order_transfer) begin
       arrive_data <= order_in;
     end
   end
@@ -163,7 +181,7 @@ module ldm_merger
   ) u_order_fifo (
     .clk,
     .rst(reset),
-    .in_valid(arrive_valid),
+    .in_valid(arrive_push),
     .in_ready(arrive_ready),
     .in_data(arrive_data),
     .in_enable(1'b1),
@@ -172,30 +190,32 @@ module ldm_merger
     .out_data(order_out)
   );
 
-  assign {order_head_end, order_head_job, head_lane, order_head_value} = order_out;
+  assign {order_head_end, order_head_job, head_lane, order_head_count, order_head_last, order_head_value} = order_out;
 
   // Buffer one result per lane
   logic [LANES-1:0]    result_valid;
   logic [LANES-1:0]    result_pop;
   logic [RESULT_W-1:0] result_out [LANES];
+  logic [POS_W-1:0]    result_t [LANES];
 
   for (genvar k = 0; k < LANES; k++) begin : g_result
     ldm_merge_fifo #(
-      .WIDTH(RESULT_W),
+      .WIDTH(POS_W + RESULT_W),
       .DEPTH(1)
     ) u_result_fifo (
       .clk,
       .rst(reset),
       .in_valid(res_valid[k]),
       .in_ready(res_ready[k]),
-      .in_data({res_kind[2*k +: 2],
+      .in_data({res_t[POS_W*k +: POS_W],
+                res_kind[2*k +: 2],
                 res_start[POS_W*k +: POS_W],
                 res_end[POS_W*k +: POS_W],
                 res_ref_start[REF_W*k +: REF_W]}),
       .in_enable(res_valid[k]),
       .out_valid(result_valid[k]),
       .out_ready(result_pop[k]),
-      .out_data(result_out[k])
+      .out_data({result_t[k], result_out[k]})
     );
   end
 
@@ -240,6 +260,7 @@ module ldm_merger
   // Register the lanes' sure ends
   logic [LANES-1:0] sure_valid_q;
   logic [POS_W-1:0] sure_end_q [LANES];
+  logic [POS_W-1:0] sure_t_q [LANES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -249,6 +270,7 @@ module ldm_merger
     end
     for (int k = 0; k < LANES; k++) begin
       sure_end_q[k] <= sure_end[POS_W*k +: POS_W];
+      sure_t_q[k] <= sure_t[POS_W*k +: POS_W];
     end
   end
 
@@ -285,27 +307,58 @@ module ldm_merger
   logic               fetch_kept;
   logic               capture;
   logic               retire_behind;
+  logic [ORDER_RUN_W:0] head_left;
   logic               dec_valid;
   logic               dec_free;
   logic               fresh;
   logic [POS_W-1:0]   last_end_window;
+
+  // samples counted behind the head entry's first
+  // An order entry stands for its first sample and the count of samples of the same lane
+  // dispatched right after it. Their positions come with their results, or with the lane's
+  // sure end while one of them is under work there, so such a sample is taken only once its
+  // result or its sure end is in. The entry leaves the FIFO with its last sample.
+  logic [ORDER_RUN_W-1:0] head_taken;
+  logic                   head_member;
+  logic                   head_last;
+  logic [POS_W-1:0]       head_t;
+  logic [POS_W-1:0]       capture_t;
+  logic                   retire_member;
+  logic                   take;
+
+  assign head_member = head_taken != '0;
+  assign head_last = head_taken == order_head_count;
+  assign head_t = head_member ? result_t[head_lane] : order_head_value;
+  assign capture_t = head_member ? sure_t_q[head_lane] : order_head_value;
 
   assign head_sample = order_valid & ~order_head_end;
   assign kept_ready = kept_valid & result_live[kept_lane];
   assign head_ready = ~kept_valid & order_valid & (order_head_end | result_live[head_lane]);
   assign capture = ~kept_valid & head_sample & ~dec_valid & ~result_valid[head_lane]
                  & skip_zero[head_lane] & sure_valid_q[head_lane]
-                 & (fresh | at_least({1'b0, order_head_value}, {1'b0, last_end_window}));
-  assign retire_behind = kept_valid & ~kept_ready & head_sample & (order_head_value < kept_window);
+                 & (fresh | at_least({1'b0, capture_t}, {1'b0, last_end_window}));
+  assign retire_behind = kept_valid & ~kept_ready & head_sample & (order_head_last < kept_window);
+  assign head_left = (ORDER_RUN_W+1)'(order_head_count) + (ORDER_RUN_W+1)'(1) - (ORDER_RUN_W+1)'(head_taken);
+  assign retire_member = kept_valid & ~kept_ready & head_sample & head_member & ~retire_behind & (head_lane != kept_lane)
+                       & result_live[head_lane] & (result_t[head_lane] < kept_window);
 
   assign fetch_head = head_ready & dec_free;
   assign fetch_kept = kept_ready & dec_free;
-  assign fetch = fetch_head | capture | retire_behind;
+  assign take = fetch_head | capture | retire_behind | retire_member;
+  assign fetch = take & (order_head_end | head_last | retire_behind);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_taken <= '0;
+    end else if (take) begin
+      head_taken <= (order_head_end | head_last | retire_behind) ? '0 : head_taken + ORDER_RUN_W'(1);
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       result_pop[k] = skip_pop[k]
-                    | (fetch_head & ~order_head_end & (head_lane == LANE_W'(k)))
+                    | ((fetch_head & ~order_head_end | retire_member) & (head_lane == LANE_W'(k)))
                     | (fetch_kept & (kept_lane == LANE_W'(k)));
     end
   end
@@ -324,7 +377,7 @@ module ldm_merger
   always_ff @(posedge clk) begin
     if (capture) begin
       kept_lane <= head_lane;
-      kept_t <= order_head_value;
+      kept_t <= capture_t;
       kept_end <= sure_end_q[head_lane];
       kept_window <= sure_end_q[head_lane] - POS_W'(WINDOW);
     end else if (kept_valid & sure_valid_q[kept_lane] & ~result_valid[kept_lane]) begin
@@ -336,10 +389,12 @@ module ldm_merger
   // Count discards per lane. Those on the kept sample's own lane come after
   // its result, so they wait in behind_count until it is fetched.
   logic [LANES-1:0] skip_add;
+  logic [SKIP_W-1:0] skip_amount [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       skip_add[k] = retire_behind & (head_lane == LANE_W'(k)) & (kept_lane != LANE_W'(k));
+      skip_amount[k] = skip_add[k] ? SKIP_W'(head_left) : '0;
     end
   end
 
@@ -353,13 +408,13 @@ module ldm_merger
       if (fetch_kept) begin
         behind_count <= '0;
       end else if (retire_behind & (head_lane == kept_lane)) begin
-        behind_count <= behind_count + 1'b1;
+        behind_count <= behind_count + SKIP_W'(head_left);
       end
       for (int k = 0; k < LANES; k++) begin
         if (fetch_kept & (kept_lane == LANE_W'(k))) begin
           skip_count[k] <= behind_count;
         end else begin
-          skip_count[k] <= skip_count[k] - SKIP_W'(skip_pop[k]) + SKIP_W'(skip_add[k]);
+          skip_count[k] <= skip_count[k] - SKIP_W'(skip_pop[k]) + skip_amount[k];
         end
       end
     end
@@ -421,7 +476,7 @@ module ldm_merger
       dec_base <= result_base[kept_lane];
     end else if (fetch_head) begin
       dec_end <= order_head_end;
-      dec_t <= order_head_value;
+      dec_t <= head_t;
       {dec_kind, dec_start, dec_stop} <= result_out[head_lane][RESULT_W-1:REF_W];
       dec_window <= result_window[head_lane];
       dec_mm <= result_mm[head_lane];
@@ -481,7 +536,7 @@ module ldm_merger
 
   always_comb begin
     t_candidate[0] = kept_t;
-    t_candidate[1] = order_head_value;
+    t_candidate[1] = head_t;
     t_candidate[2] = dec_t;
     for (int c = 0; c < 3; c++) begin
       position_kept[c] = at_least({1'b0, t_candidate[c]}, {1'b0, last_end_window});
@@ -946,9 +1001,41 @@ module ldm_merger
     end
   end
 
+  // Count the samples that the order entries stand for and those taken, with the count at
+  // each job end, for the check that every counted sample is taken
+  logic [31:0] samples_ordered;
+  logic [31:0] samples_taken;
+  logic [31:0] job_samples [4];
+  logic [1:0]  marks_written;
+  logic [1:0]  marks_read;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      samples_ordered <= '0;
+      samples_taken <= '0;
+      marks_written <= '0;
+      marks_read <= '0;
+    end else begin
+      if (arrive_push & arrive_data[ORDER_W-1]) begin
+        job_samples[marks_written] <= samples_ordered;
+        marks_written <= marks_written + 2'd1;
+      end else if (arrive_push) begin
+        samples_ordered <= samples_ordered + 32'(arrive_data[2*POS_W +: ORDER_RUN_W]) + 32'd1;
+      end
+      if (retire_behind) begin
+        samples_taken <= samples_taken + 32'(head_left);
+      end else if (take & ~order_head_end) begin
+        samples_taken <= samples_taken + 32'd1;
+      end
+      if (fetch & order_head_end) begin
+        marks_read <= marks_read + 2'd1;
+      end
+    end
+  end
+
   // Check the input protocols
   always_ff @(posedge clk) begin
-    if (~reset & arrive_valid) begin
+    if (~reset & arrive_push) begin
       assert (arrive_ready)
         else $error("order entry arrives at a full FIFO");
     end
@@ -961,13 +1048,22 @@ module ldm_merger
         else $error("order entry of job %0d out of sequence", order_head_job);
     end
     if (~reset & fetch_kept) begin
+      assert (result_t[kept_lane] == kept_t)
+        else $error("kept sample at t %0d takes the result of t %0d", kept_t, result_t[kept_lane]);
+    end
+    if (~reset & fetch & order_head_end) begin
+      assert (samples_taken == job_samples[marks_read])
+        else $error("job end after %0d samples taken of %0d in the order entries", samples_taken,
+                    job_samples[marks_read]);
+    end
+    if (~reset & fetch_kept) begin
       assert ((result_out[kept_lane][RESULT_W-1 -: 2] == KIND_MATCH)
               & (result_out[kept_lane][REF_W +: POS_W] >= kept_end))
         else $error("sure sample at t %0d not matched to its sure end %0d", kept_t, kept_end);
     end
     for (int k = 0; k < LANES; k++) begin
       if (~reset & retire_behind & (head_lane == LANE_W'(k))) begin
-        assert (((kept_lane == LANE_W'(k)) ? behind_count : skip_count[k]) != '1)
+        assert (32'((kept_lane == LANE_W'(k)) ? behind_count : skip_count[k]) + 32'(head_left) < (32'd1 << SKIP_W))
           else $error("discard count of lane %0d overflows", k);
       end
     end

@@ -10,6 +10,9 @@ package ldm_pkg;
   localparam int LANE_RIDERS = 48;
   localparam int LANE_TRAIL = 255;
 
+  // samples counted behind the first of one merger order entry
+  localparam int ORDER_RUN_W = 6;
+
   // kept hits of a match job in any min_match consecutive positions
   localparam int KEPT_HITS = 8;
 

@@ -157,6 +157,8 @@ module ldm_top
   logic [LANES*REF_W-1:0]   res_ref_start;
   logic [LANES-1:0]         sure_valid;
   logic [LANES*POS_W-1:0]   sure_end;
+  logic [LANES*POS_W-1:0]   sure_t;
+  logic [LANES*POS_W-1:0]   res_t;
   logic                     frontier_valid;
   logic [POS_W-1:0]         frontier;
   logic [1:0]               frontier_job;
@@ -391,6 +393,8 @@ module ldm_top
       .res_ref_start(res_ref_start[REF_W*k +: REF_W]),
       .sure_valid(sure_valid[k]),
       .sure_end(sure_end[POS_W*k +: POS_W]),
+      .sure_t(sure_t[POS_W*k +: POS_W]),
+      .res_t(res_t[POS_W*k +: POS_W]),
       .lane_hold(lane_hold[k]),
       .lar_valid(lar_valid[k]),
       .lar_ready(lar_ready[k]),
@@ -458,6 +462,8 @@ module ldm_top
     .res_ref_start,
     .sure_valid,
     .sure_end,
+    .sure_t,
+    .res_t,
     .frontier_valid,
     .frontier,
     .frontier_job,
