@@ -155,6 +155,9 @@ module ldm_lane
   logic [1:0]         act_job;
   logic [4*REF_W-1:0] act_ref;
   logic [3:0]         act_mask;
+  logic [POS_W-1:0]   open_t;
+  logic [4*REF_W-1:0] open_ref;
+  logic [3:0]         open_mask;
   logic               act_abort;
   logic               act_inherit;
   logic               act_wide;
@@ -204,6 +207,9 @@ module ldm_lane
     .act_job,
     .act_ref,
     .act_mask,
+    .open_t,
+    .open_ref,
+    .open_mask,
     .act_abort,
     .act_inherit,
     .act_wide,
@@ -288,9 +294,9 @@ module ldm_lane
     .req_line,
     .pf_go,
     .pf_cancel,
-    .pf_t       (act_t),
-    .pf_ref     (act_ref),
-    .pf_mask    (act_mask),
+    .pf_t       (open_t),
+    .pf_ref     (open_ref),
+    .pf_mask    (open_mask),
     .slot_valid,
     .slot_err,
     .fill_we,

@@ -33,6 +33,9 @@ module ldm_lane_queue
   output logic [1:0]           act_job,
   output logic [4*REF_W-1:0]   act_ref,
   output logic [3:0]           act_mask,
+  output logic [POS_W-1:0]     open_t,
+  output logic [4*REF_W-1:0]   open_ref,
+  output logic [3:0]           open_mask,
   output logic                 act_abort,
   input  logic                 scan_running,
   input  logic                 scan_sure,
@@ -321,10 +324,20 @@ module ldm_lane_queue
   // entry is compared as it is written.
   logic [DEPTH-1:0] within_stop;
 
+  logic lead_within;
+  logic park_within;
+  logic offer_within;
+
+  always_comb begin
+    lead_within = lead_t <= stop_pos;
+    park_within = park_t <= stop_pos;
+    offer_within = dsp_t <= stop_pos;
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (q_push && tail == IDX_W'(e)) begin
-        within_stop[e] <= q_t <= stop_pos;
+        within_stop[e] <= promote ? lead_within : park_move ? park_within : offer_within;
       end else begin
         within_stop[e] <= t[e] <= stop_pos;
       end
@@ -447,11 +460,17 @@ module ldm_lane_queue
     end
   end
 
-  assign act_t = read_park ? park_t : t[read_idx];
+  assign act_t = t[read_idx];
   assign act_beat0 = job_beat0[act_job];
-  assign act_job = read_park ? park_job : job[read_idx];
-  assign act_ref = read_park ? park_ref : payload[read_idx];
-  assign act_mask = read_park ? park_mask : mask[read_idx];
+  assign act_job = job[read_idx];
+  assign act_ref = payload[read_idx];
+  assign act_mask = mask[read_idx];
+
+  // The opening reads the held sample through its own select, which keeps it off the
+  // engine's start.
+  assign open_t = read_park ? park_t : act_t;
+  assign open_ref = read_park ? park_ref : act_ref;
+  assign open_mask = read_park ? park_mask : act_mask;
   assign act_is_head = act_valid && act_idx == head;
 
   // offset of a single candidate, against that of the sample taken before
