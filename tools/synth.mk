@@ -21,3 +21,6 @@ synth: $(SYNTH_OUT)/ldm_top.v
 
 .PHONY: synth FORCE
 FORCE:
+
+# Unit synthesis rules
+include tools/unit.mk
