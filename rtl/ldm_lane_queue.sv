@@ -354,13 +354,10 @@ module ldm_lane_queue
       for (int e = 0; e < DEPTH; e++) begin
         if (drop[e]) begin
           resolved[e] <= 1'b1;
-          kind[e] <= 2'd2;
         end
       end
       if (finish) begin
         resolved[act_idx] <= 1'b1;
-        kind[act_idx] <= scan_kind;
-        payload[act_idx] <= 84'({scan_ref_start, scan_end, scan_start});
       end
       if (pop) begin
         valid[head] <= 1'b0;
@@ -369,11 +366,6 @@ module ldm_lane_queue
       if (push) begin
         valid[tail] <= 1'b1;
         resolved[tail] <= 1'b0;
-        kind[tail] <= 2'd0;
-        t[tail] <= dsp_t;
-        job[tail] <= dsp_job;
-        payload[tail] <= dsp_ref;
-        mask[tail] <= dsp_mask;
         tail <= step(tail, 1);
       end
       count <= count_next;
@@ -410,19 +402,49 @@ module ldm_lane_queue
     push_offset = 26'(push_ref) - 26'(dsp_t);
   end
 
+  logic [3:0]       push_group;
+
+  assign push_group = push_rider ? last_group : last_group + 4'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_single <= 1'b0;
       last_group <= '0;
     end else if (push) begin
       last_single <= push_single;
-      last_group <= push_rider ? last_group : last_group + 4'd1;
+      last_group <= push_group;
     end
     if (push) begin
       last_offset <= push_offset;
       last_job <= dsp_job;
-      rider[tail] <= push_rider;
-      group[tail] <= push_rider ? last_group : last_group + 4'd1;
+    end
+  end
+
+  // write entry data, without reset
+  // The valid and resolved bits keep an unwritten entry out of use, so its data needs no reset.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      logic write_sample;
+      logic write_result;
+      write_sample = push && tail == IDX_W'(e);
+      write_result = finish && act_idx == IDX_W'(e);
+      if (write_sample) begin
+        t[e] <= dsp_t;
+        job[e] <= dsp_job;
+        mask[e] <= dsp_mask;
+        rider[e] <= push_rider;
+        group[e] <= push_group;
+      end
+      if (write_sample || write_result) begin
+        payload[e] <= write_sample ? dsp_ref : 84'({scan_ref_start, scan_end, scan_start});
+      end
+      if (write_sample) begin
+        kind[e] <= 2'd0;
+      end else if (write_result) begin
+        kind[e] <= scan_kind;
+      end else if (drop[e]) begin
+        kind[e] <= 2'd2;
+      end
     end
   end
 
