@@ -92,7 +92,7 @@ module ldm_lane_fetch
   logic        pf_valid;
   logic        pf_take;
   logic        pf_load;
-  logic [POS_W-1:0]   pf_t_q;
+  logic [7:0]         pf_near_q;
   logic [4*REF_W-1:0] pf_ref_q;
   logic [3:0]         pf_mask_q;
   logic [3:0]  pf_live;
@@ -182,20 +182,18 @@ module ldm_lane_fetch
       pf_valid <= 1'b1;
     end
     if (pf_go) begin
-      pf_t_q <= pf_t;
+      pf_near_q <= start_near;
       pf_ref_q <= pf_ref;
       pf_mask_q <= pf_mask;
     end
     if (pf_take) begin
-      logic [7:0] near;
       logic [1:0] earlier;
-      near = (pf_t_q[POS_W-1:8] == '0) ? pf_t_q[7:0] : 8'd255;
       earlier = '0;
       for (int k = 0; k < 4; k++) begin
         logic [REF_W-1:0] r;
         logic [7:0]       back;
         r = pf_ref_q[REF_W*k +: REF_W];
-        back = (r[REF_W-1:8] != '0 || r[7:0] >= near) ? near : r[7:0];
+        back = (r[REF_W-1:8] != '0 || r[7:0] >= pf_near_q) ? pf_near_q : r[7:0];
         pf_first[k] <= 16'((r - REF_W'(back)) >> 6);
         pf_part[k] <= earlier;
         earlier = earlier + 2'(pf_mask_q[k]);
@@ -504,9 +502,7 @@ module ldm_lane_fetch
           grown[e] <= 1'b1;
           wrapped[e] <= wrapped[ride_source];
           begun[e] <= begun[ride_source];
-          next_line[e] <= next_line[ride_source];
           booked[e] <= begun[ride_source];
-          booked_line[e] <= next_line[ride_source];
         end else if (clear_entry[e]) begin
           begun[e] <= 1'b0;
           booked[e] <= 1'b0;
@@ -514,18 +510,36 @@ module ldm_lane_fetch
           wrapped[e] <= 1'b0;
         end else if (kill) begin
           booked[e] <= begun[e];
-          booked_line[e] <= next_line[e];
         end else begin
           if (issue && prop_k == 3'(e)) begin
             begun[e] <= 1'b1;
-            next_line[e] <= prop_next;
             wrapped[e] <= wrapped[e] || prop_wrap;
           end
           if (prop_fresh && prop_k == 3'(e)) begin
             booked[e] <= 1'b1;
-            booked_line[e] <= prop_next;
           end
         end
+      end
+    end
+  end
+
+  // write the line numbers without reset, each under one enable
+  // A line number is read only while its begun or booked flag is set.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 8; e++) begin
+      logic take_ride;
+      logic take_kill;
+      logic take_issue;
+      logic take_fresh;
+      take_ride = ride_on && 3'(e) == ride_target;
+      take_kill = !take_ride && !clear_entry[e] && kill;
+      take_issue = !take_ride && !clear_entry[e] && !kill && issue && prop_k == 3'(e);
+      take_fresh = !take_ride && !clear_entry[e] && !kill && prop_fresh && prop_k == 3'(e);
+      if (take_ride || take_issue) begin
+        next_line[e] <= take_ride ? next_line[ride_source] : prop_next;
+      end
+      if (take_ride || take_kill || take_fresh) begin
+        booked_line[e] <= take_ride ? next_line[ride_source] : take_kill ? next_line[e] : prop_next;
       end
     end
   end
