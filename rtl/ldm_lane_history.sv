@@ -84,8 +84,8 @@ module ldm_lane_history
 
   // Every beat takes its macro the cycle after it arrives. The written beat is announced one
   // cycle after the write, so that a reader sees a job's end no later than its last beat.
+  // The beat being written is the last beat taken, one cycle old.
   logic            written_valid;
-  logic [HB_W-1:0] written_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -96,10 +96,9 @@ module ldm_lane_history
       written_valid <= in_valid;
       if (written_valid) begin
         seen <= 1'b1;
-        written_beat <= written_next;
+        written_beat <= last_beat;
       end
     end
-    written_next <= in_beat;
   end
 
   assign bank_busy[0] = in_valid && !in_beat[0];
