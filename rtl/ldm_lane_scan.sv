@@ -364,7 +364,6 @@ module ldm_lane_scan
   logic [2:0]  g_view;
   logic [3:0]  g_end_off;
   logic [5:0]  wait_halves;
-  logic [3:0]  wait_end_off;
   logic        seen_late;
   logic [HB_W-1:0] written_late;
   logic [1:0]  g_req [4];
@@ -414,11 +413,11 @@ module ldm_lane_scan
   end
 
   always_ff @(posedge clk) begin
+    i1_end_off <= g_end_off;
     if (take && emit) begin
       i1_req <= g_req[emit_k];
       i1_avail <= g_avail[emit_k];
       i1_view <= g_view;
-      i1_end_off <= g_end_off;
       i1_reuse <= tgt_rd ? i1_m == s_m : tgt_ok && tgt_m == s_m;
       i1_dead <= 1'b0;
     end else begin
@@ -427,7 +426,6 @@ module ldm_lane_scan
         i1_avail[b] <= i1_req[b] && slot_valid[i1_slot[b]];
       end
       i1_view <= join_halves(wait_halves);
-      i1_end_off <= wait_end_off;
       i1_dead <= c_done[i1_k];
     end
   end
@@ -440,7 +438,6 @@ module ldm_lane_scan
     end else begin
       wait_halves <= job_halves(s_end_known, s_end_beat, s_end_off, i1_m);
     end
-    wait_end_off <= s_end_off;
     if (rst) begin
       seen_late <= 1'b0;
     end else begin
