@@ -303,9 +303,10 @@ module ldm_lane_scan
   logic [19:0]      ride_beat;
   logic             s_ride;
 
+  assign ride_beat = ride_low[POS_W-1:4];
+
   always_ff @(posedge clk) begin
     ride_low <= stop_pos + POS_W'(1);
-    ride_beat <= 20'((stop_pos + POS_W'(1)) >> 4);
     if (start) begin
       s_ride <= start_ride;
     end
