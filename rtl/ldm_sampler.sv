@@ -494,6 +494,9 @@ module ldm_sampler
   logic              request_insert;
   logic [BEAT_W-1:0] request_beat;
   logic [1:0]        request_job;
+  logic [BLOCK_W-1:0] request_block;
+  logic [BLOCK_W-1:0] request_last_block;
+  logic [3:0]        request_offset [REQUESTS];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -519,15 +522,22 @@ module ldm_sampler
       req_bank[5*k+:5] <= current_bank[j];
       req_row[8*k+:8] <= stored_row[j];
       req_check[CHECK_W*k+:CHECK_W] <= stored_check[j];
-      if (j == BYTES - 1)
-        req_pos[POS_W*k+:POS_W] <= {block_less_one, 4'd0};
-      else
-        req_pos[POS_W*k+:POS_W] <= {block_less_two, 4'(j + 1)};
+      request_offset[k] <= (j == BYTES - 1) ? 4'd0 : 4'(j + 1);
       req_tag[TAG_W*k+:TAG_W] <= next_tag + TAG_W'(pending_rank[j]);
     end
+    request_block <= block_less_two;
+    request_last_block <= current_pending[REQUESTS-1] ? block_less_two : block_less_one;
     request_insert <= current_insert;
     request_beat <= beat_next;
     request_job <= job;
+  end
+
+  // Share the block of every slot's position
+  // Only the last slot can carry position 15, which lies in the block before the others.
+  always_comb begin
+    for (int k = 0; k < REQUESTS; k++) begin
+      req_pos[POS_W*k+:POS_W] = {(k == REQUESTS - 1) ? request_last_block : request_block, request_offset[k]};
+    end
   end
 
   // Every slot of a cycle belongs to one beat and shares these fields.
