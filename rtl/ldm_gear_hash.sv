@@ -86,10 +86,17 @@ module ldm_gear_hash
   info_t                info_2;
   word_t [BYTES-1:0]    gear_d;
   word_t [BYTES-1:0]    gear_2;
+  logic [BYTES-1:0][29:0] gear_bits_2;
 
   always_comb begin
     for (int j = 0; j < BYTES; j++)
       gear_d[j] = GEAR[ing_data[8*j+:8]];
+  end
+
+  // Every table entry has bit 30 clear and bit 0 set, so only the other 30 bits are registered.
+  always_comb begin
+    for (int j = 0; j < BYTES; j++)
+      gear_2[j] = {gear_bits_2[j][29], 1'b0, gear_bits_2[j][28:0], 1'b1};
   end
 
   always_ff @(posedge clk) begin
@@ -102,7 +109,8 @@ module ldm_gear_hash
   always_ff @(posedge clk) begin
     info_2 <= '{kind: ing_kind, first: ing_first, last: ing_last, pos: ing_pos,
                 count: ing_count, beat: ing_beat};
-    gear_2 <= gear_d;
+    for (int j = 0; j < BYTES; j++)
+      gear_bits_2[j] <= {gear_d[j][31], gear_d[j][29:1]};
   end
 
   // Find the positions that may be sampled
