@@ -34,6 +34,8 @@ x1     17eb3ee  final         see rec.  see rec.   see rec.  see rec.  see rec. 
 c2     3747154  final         +19.5     0          +3.4      not read  not read  not read      r08_release_1_1
 c3     bdebe17  final         +19.5     0          +3.4      not read  not read  not read      r08_release_1_1
 f8     bdebe17  final         +19.5     0          +3.4      0         0         81,656        r08_release_1_1
+s6     ea42c86  synthesis     -36       n/a        n/a       n/a       n/a       74,953        r09_release_1_2
+s7     3958320  synthesis     -2        n/a        n/a       n/a       n/a       74,588        r09_release_1_2
 =====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
