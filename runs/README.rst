@@ -37,6 +37,7 @@ f8     bdebe17  final         +19.5     0          +3.4      0         0        
 k1     75cf28c  clock tree    -74.7     -6.12      +1.7      n/a       n/a       not read      r09_clock_tree
 k2     ea42c86  clock tree    +2.1      0          +4.3      n/a       n/a       not read      r09_clock_tree
 k3     4c0343a  clock tree    +7.2      0          +20.0     n/a       n/a       not read      r09_clock_tree
+k4     aa6e8ba  final         +20.6     0          +17.4     not read  not read  not read      r09_clock_tree
 s6     ea42c86  synthesis     -36       n/a        n/a       n/a       n/a       74,953        r09_release_1_2
 s7     3958320  synthesis     -2        n/a        n/a       n/a       n/a       74,588        r09_release_1_2
 =====  =======  ============  ========  =========  ========  ========  ========  ============  ===================

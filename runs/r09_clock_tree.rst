@@ -115,12 +115,33 @@ against the unit gates' enables, which start from ungated registers, fell from 4
    -28.48 CRPR                                       -15.38 CRPR
    450.17 setup skew                                 327.46 setup skew
 
+Routed
+~~~~~~
+
+Run k4 took the release 1.1 RTL with the area recovery and the buffer list (f974334's
+parent aa6e8ba) through routing to GDS on 8 cores (217 s for the layout stages). The
+flow's final report read setup +14.7 ps at the slow corner. A sign-off run of the slack
+and electrical checks on that layout passed both (42 and 13 items)::
+
+  figures: period_ns=0.7407 setup_slack_ns=0.020593 hold_slack_ns=0.017357
+
+==========================  ==================  ==================
+Sign-off, both modes        f8 (bdebe17)        k4 (aa6e8ba)
+==========================  ==================  ==================
+Setup, slow corner          +19.5 ps            +20.6 ps
+Hold, worst corner          +3.4 ps             +17.4 ps
+Electrical                  pass                pass
+==========================  ==================  ==================
+
+Hold keeps 14 ps more, because the shorter tree narrows the window between the early and
+late clock arrivals that the 5% derates open on every path.
+
 Not checked
 ~~~~~~~~~~~
 
-- No run went past the clock tree stage, so neither the sign-off clock arrival nor the
-  routed slack of the fix is measured. The integration notes and the timing models still
-  give run f8's insertion delays.
+- The sign-off clock arrival figure of k4 was not read (the slack and electrical checks
+  do not give it). The integration notes and the timing models still give run f8's
+  insertion delays.
 - The SLVT share, idle power and leakage were not measured again. The tree adds about
   1,280 SLVT and 1,520 LVT cells, which would bring f8's SLVT share of 13.03% to about
   13.7% (an estimate).
