@@ -2,8 +2,10 @@
 # Lookup latency bench
 set -uo pipefail
 
+bench=${1:-lookup}
+top=${bench//-/_}_tb
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/lookup
+out=$root/build/$bench
 mkdir -p "$out"
 
 sources=(
@@ -17,20 +19,31 @@ sources=(
   rtl/ldm_hit_order.sv
   rtl/ldm_bucket_table.sv
   views/fakeram_256x128.v
-  tests/lookup/lookup_tb.sv
+  tests/lookup/$top.sv
 )
 
-echo "lookup: building in $out"
 cd "$root"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-     --top-module lookup_tb --Mdir "$out/obj" -o lookup_tb "${sources[@]}" > "$out/build.log" 2>&1; then
+
+# Write the bench's cases from the model where it has them
+cases=tests/lookup/${top%_tb}_cases.py
+if [ -f "$cases" ]; then
+  echo "$bench: writing cases from the model"
+  if ! python3 "$cases" "$out/cases.svh"; then
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+fi
+
+echo "$bench: building in $out"
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I"$out" \
+     --top-module "$top" --Mdir "$out/obj" -o "$top" "${sources[@]}" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "0 passed, 1 failed"
   exit 1
 fi
 
-echo "lookup: running"
-"$out/obj/lookup_tb" | tee "$out/run.log"
+echo "$bench: running"
+"$out/obj/$top" | tee "$out/run.log"
 if grep -q '^LOOKUP PASS' "$out/run.log"; then
   echo "1 passed, 0 failed"
 else
