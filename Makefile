@@ -35,6 +35,10 @@ cases-check:
 lookup-test:
 	bash tests/lookup/run.sh
 
+# Measure the lookup latency of back-to-back beats that each need two sampler cycles
+lookup-back-to-back:
+	bash tests/lookup/run.sh lookup-back-to-back
+
 # Run the sign-off command on sources only
 signoff-function:
 	signoff run signoff/ldm.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-function
@@ -49,12 +53,12 @@ signoff-run: final
 	signoff run signoff/ldm.toml -j $(SIGNOFF_JOBS) --record --out build/signoff
 
 signoff: final
-	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test xcheck handoff
+	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test lookup-back-to-back xcheck handoff
 
 # Everything that CI runs, with a count at the end
-CI_CHECKS = model-test cases-check lookup-test xcheck ordhold-probe signoff-function synth place layout-check signoff-early \
+CI_CHECKS = model-test cases-check lookup-test lookup-back-to-back xcheck ordhold-probe signoff-function synth place layout-check signoff-early \
 	final eqcheck-final eqcheck-final-mutants scan-sim slvt-check sensor-timing floorplan-check
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 
-.PHONY: help model-test cases cases-check lookup-test signoff-function signoff-early signoff-run signoff ci
+.PHONY: help model-test cases cases-check lookup-test lookup-back-to-back signoff-function signoff-early signoff-run signoff ci
