@@ -1601,6 +1601,28 @@ def setup_behind_insert():
     case.params = {'noc_latency': 128, 'setup_job': [(1, 260), (3, 269)]}
     return case
 
+def setup_behind_insert_end():
+    source = Source(0x1031)
+    base = 0x00_3100_0000
+
+    # As setup_behind_insert, but the first insert job's last beat holds no sample and only ends the job. The
+    # beat passes the port register in cycle 0 and the hash in cycles 1 to 4, and the sampler stores it because it
+    # ends the job, so it is the current beat in cycle 5 and its job end is on smp_end_ in cycle 6. R is then 7,
+    # and the second insert job starts 260 + R = 267 cycles after its settings beat.
+    first = source.bytes(640)
+    p = len(first) - 40
+    model.shape_samples(first, 6, force=[p], forbid=set(range(31, len(first))) - {p}, rng=source.rng)
+    second = source.bytes(2048)
+    target = source.bytes(100) + first[p - 100:p + 1] + source.bytes(100) + second[600:900] + source.bytes(100)
+    packets = job_packets(base, first, bytes(64), min_match=32)[:2]
+    packets += job_packets(base, second, target, min_match=32)
+    case = Case('setup_behind_insert_end', 'A settings packet right behind an insert job whose last beat has no sample',
+                'release 1.2 W9', packets, [[]], memory_of((base, second)))
+    job = run_case(case).jobs[0]
+    require([(item.start, item.length) for item in job.ldm] == [(301, 300)], f'matches {job.ldm}')
+    case.params = {'noc_latency': 128, 'setup_job': [(1, 260), (3, 267)]}
+    return case
+
 def tag_pressure_rounds():
     source = Source(0x1029)
     base = 0x00_2900_0000
@@ -2073,6 +2095,7 @@ CASES = {
     'riders_fill_list': riders_fill_list,
     'order_fills_first': order_fills_first,
     'stream_alignments': stream_alignments,
+    'setup_behind_insert_end': setup_behind_insert_end,
 }
 
 
@@ -2269,7 +2292,7 @@ with ``#`` is a comment. Every case begins with a settings packet that clears th
 own memory region, so several cases can run back to back in one simulation. The finding column gives the number
 of the finding in the design review of the plan, the case of its second review, the finding (R1 to R5) of the
 review of the lane and ingress revision, the fault of release 1.0 found for release 1.1 (D1, D2), or the finding
-of the review of a release plan (T1 to T7 for release 1.1, U1 to U4 for release 1.2) that the case covers.
+of the review of a release plan (T1 to T7 for release 1.1, U1 to U4 and W1 to W10 for release 1.2) that the case covers.
 
 '''
 
