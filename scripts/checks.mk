@@ -38,9 +38,11 @@ power-check-selftest:
 	else echo "PASS  idle power self-test: the workload taken as idle fails"; fi
 
 # Static IR drop at the sensor's supply pins, from the sign-off command's voltage files
+# The limit is the block's 1% share of the 2% at the sensor pins, since the top's drop adds to it.
 IR_CONFIG ?= signoff/ldm.toml
 IR_OUT ?= $(CHECK_OUT)/so-ir
-IR_CHECK_ARGS = --def $(CHECK_DEF) --config $(IR_CONFIG)
+SENSOR_IR_SHARE ?= 1.0
+IR_CHECK_ARGS = --def $(CHECK_DEF) --config $(IR_CONFIG) --limit $(SENSOR_IR_SHARE)
 
 # The run's own verdict covers the whole grid, so its exit is not used here.
 sensor-ir:
