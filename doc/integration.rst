@@ -222,6 +222,13 @@ M8, M9 and bump drop adds to the block's own.
      - 1.08%
      - f8
 
+The 2% at the sensor pins is shared out between the block and the top like the rail
+limit. The block's share is 1% of the supply, and the block's own sensor check holds the
+sign-off run's voltages at the sensor pins to it. Your drop at the M8 feed points above the
+sensor, from your M8, M9 and bumps, must stay within the other 1%, or within the 1.08%
+that the measured block leaves. Without that share the sensor can see more than 2%
+while the block's own check passes.
+
 The IR analysis takes 1.1 mW for each ``fakeram_256x128`` (36 of them), 0.7 mW for each
 ``fakeram7_64x256`` (4) and 0.4 mW for the sensor, with the standard cells at the
 workload's activity, and the percentages are of the 0.7 V supply of that analysis.

@@ -330,9 +330,9 @@ are not yet written.
    * - Behind a busy job, ``clear`` set
      - 260 + R cycles, where R is the first cycle, counted from the config beat,
        from which the hash, the sampler and the banks hold nothing of the previous
-       job. Measured: 263 cycles behind an insert job whose last beat has no
-       sample, 269 behind one whose last beat holds its one sample (case
-       ``setup_behind_insert``), and 278 behind a match job whose last beat,
+       job. Measured: 267 cycles behind an insert job whose last beat has no
+       sample (case ``setup_behind_insert_end``), 269 behind one whose last beat
+       holds its one sample (case ``setup_behind_insert``), and 278 behind a match job whose last beat,
        accepted in the cycle before the config beat, has one lookup that a lane
        takes at once. Every lookup still ahead of that one adds at least a cycle.
 
@@ -477,8 +477,9 @@ the one-cycle ``done`` pulse and captures the code.
      - ``clk_sns`` forwarded. High for half a ``clk`` cycle once every 16 cycles.
 
 Every ``pm_`` output except ``pm_clk`` comes from a register on ``clk_sns``, so it
-changes only after a rising edge of ``pm_clk``. Two rising edges of ``pm_clk`` are
-never closer than 16 ``clk`` cycles, in reset or out of it.
+changes only after a rising edge of ``pm_clk``. In functional mode two rising edges of
+``pm_clk`` are never closer than 16 ``clk`` cycles, in reset or out of it. In scan shift
+the sensor clock gate is open and ``pm_clk`` follows ``clk``.
 
 
 Where requests meet
@@ -641,7 +642,9 @@ is accepted and starts a job. The configuration holds its values after reset (se
 A reset in mid-traffic abandons every job in flight. No further sequence is sent
 for them, and the first beat accepted after the reset starts a new job at position
 0. The next ``sw_`` packet accepted belongs to the first match job after the reset,
-so the neighbor matcher must be reset with the block. Reads issued before the reset
+so the neighbor matcher must be reset with the block. The block does not drop the rest
+of a packet that was partly received when the reset came, and would take it as the
+start of the next packet. Reads issued before the reset
 must return within the discard window, where they are dropped.
 
 The sensor divider starts after ``rst_n`` rises, and the sensor controller stays in

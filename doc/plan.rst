@@ -57,10 +57,11 @@ leave and return on the north edge.
 7. The merger decides the samples in order. It takes a full sample's result from its
    lane and then the results of the riders counted in its order entry, in the order
    of the rider list. It merges the accepted matches with the short-window records and
-   sends one sequence per beat. It also sends the lanes a frontier, and a lane drops
-   any of its samples and riders whose position lies before it. When the oldest sample
-   has a sure end, the merger keeps that sample in a register of its own and retires
-   the samples behind it whose positions lie below its sure end.
+   sends one sequence per beat. It also sends the lanes a frontier, which is a job and a
+   position in that job. A lane drops any of its samples and riders of that job whose
+   position lies before the frontier, and never a sample of a later job. When the oldest
+   sample has a sure end, the merger keeps that sample in a register of its own and
+   retires the samples of the same job behind it whose positions lie below its sure end.
 
 
 Function rules
@@ -165,12 +166,17 @@ end. If the oldest undecided sample of a job has a sure end and ``p >= last_end`
 will be accepted with ``last_end`` at or after its sure end, since ``s' <= p``, and
 every later sample of the job with a position below the sure end will be discarded.
 The merger's frontier is that sure end while it keeps such a sample, and ``last_end``
-otherwise. A sample with ``p < last_end`` never sets the frontier, because it is
-discarded and its candidates do not count. A lane drops every sample below the
-frontier and fetches nothing more for it, except the kept sample under work in its
-own lane, and the merger retires the dropped samples without waiting for their lane
-results. Every dropped sample would have been discarded, and the rule does not
-depend on read latency, so the output does not change.
+otherwise, and it is sent with the job of the oldest undecided sample
+(``frontier_job``). Positions restart at 0 in every job, and the lanes and the merger
+can hold samples of up to four match jobs, so a bare position would drop the early
+samples of the next job. A sample with ``p < last_end`` never sets the frontier,
+because it is discarded and its candidates do not count. A lane drops every sample of
+the frontier's job below the frontier and fetches nothing more for it, except the kept
+sample under work in its own lane. The merger retires the dropped samples without
+waiting for their lane results, and it stops at the job end entry of its order FIFO,
+so a sample of a later job is never retired by an earlier job's sure end. Every
+dropped sample would have been discarded, and the rule does not depend on read
+latency, so the output does not change.
 
 
 Units
@@ -183,55 +189,57 @@ Units
    * - Unit
      - Module
      - Function
-     - Cells (estimate)
+     - Cells
    * - Ingress
      - ``ldm_ingress``
      - Two-beat port register, job kinds, config registers, positions, clear and
        settings sequencing, ingress hold, at most four match jobs in flight
-     - 3,000
+     - 1,536
    * - Gear hash
      - ``ldm_gear_hash``
      - 16 gear-table lookups per beat, shifted prefix sums, state loop, sample flags
-     - 24,000
+     - 23,236
    * - Sampler
      - ``ldm_sampler``
      - Eight-place beat ring for beats with samples, bucket index and checksum,
        order tags, up to eight requests per cycle, job ends and scan progress
-     - 4,000
+     - 12,061
    * - Bucket table
      - ``ldm_bucket_table``
      - Request crossbar, 32 two-entry bank queues, insert read-modify-write, clear,
        checksum compare beside each bank, hit order with lane choice, the shared
        rider list, dispatch and ``ord_hold``
-     - 14,300
+     - 33,561
    * - Match lane (x2)
      - ``ldm_lane``
      - Eight-entry queue of full samples, opening reads, line fetch with paced bursts,
        line buffer, read-word queue, target history, backward and forward extension,
        mismatch reports and rider resolution, sure end, lane hold
-     - 2 x 17,800
+     - 2 x 21,727
    * - Read master
      - ``ldm_axi_read``
      - AXI4 read address arbitration, read data routing by ID, discard window
-     - 2,500
+     - 2,534
    * - Merger
      - ``ldm_merger``
      - Order FIFO with rider counts, kept sure sample, LDM selection, merge with
        records, sequence formation, frontier
-     - 6,000
+     - 7,284
    * - Sensor controller
      - ``ldm_sensor_ctrl``
      - Conversion sequencing on ``clk_sns``, code capture, alarm
-     - 500
+     - 99
    * - Clocks and resets
      - ``ldm_clock_reset``
      - Reset synchronizer and distribution, unit clock gates, sensor clock divider,
        sensor reset
-     - 500
+     - 72
 
-The estimates add up to about 90,400 cells at two lanes before scan, against 78,500 in
-the first plan. The lane, table and merger figures include the storage that release 1.2
-adds, costed in *Size and trial synthesis*, where the synthesized counts are given. SRAMs, clock
+The cells are those of unit synthesis of release 1.1 after its area recovery (3958320),
+each unit synthesized as top. They add up to 123,837 cells at two lanes before scan,
+against 125,110 for the whole netlist, because the flat synthesis optimizes across unit
+borders, and against 78,500 in the first plan. The table's figure includes the hit
+order. The storage that release 1.2 adds is costed in *Size and trial synthesis*. SRAMs, clock
 gates and synchronizers are instantiated only through the wrappers
 ``ldm_sram_256x128``, ``ldm_sram_64x256``, ``ldm_clock_gate`` and ``ldm_sync``.
 
@@ -241,7 +249,9 @@ Pipeline
 
 The path from a sampled position's last byte at the port to its checksum result takes
 10 cycles for the first eight requests of a beat and 11 for the next eight, against the
-limit of 11. Each row below names the register that holds the beat, or its first
+limit of 11, when the sampler is free as the beat arrives. Behind a beat that needs two
+sampler cycles it takes 12 cycles, which misses the limit (see *Eight requests per
+cycle*). Each row below names the register that holds the beat, or its first
 requests, in that cycle.
 
 .. list-table::
@@ -310,6 +320,23 @@ request registers in cycle ``6 + ceil(16/k)``, and its checksum result is held i
 bank three cycles later, in cycle ``9 + ceil(16/k)``. Eight per cycle gives 11, the
 limit, and four per cycle would give 13. Sixteen would give 10 but doubles the request
 crossbar, which is already the table's largest logic.
+
+That bound holds only for a beat that finds the sampler free. The sampler takes its
+beats in order, and a beat needs two sampler cycles when positions j and j + 8 are both
+sampled (they share request slot j) or when it has more than 8 samples, in distinct and
+idle banks in both cases. The next beat is accepted one cycle later but starts one
+sampler cycle late, so its second-cycle requests hold their results 12 cycles after its
+acceptance, and every further such beat adds a cycle. The lookup testbench's
+back-to-back case (``make lookup-back-to-back``) feeds two such 64-byte jobs, whose
+positions and banks the reference model's gear hash gives, and measures 12 cycles at
+ce4c5cc. It is a listed miss. Picking any 8 of the 16 positions would fix the j and
+j + 8 pairs only, because data also gives beats with 9 and 10 samples in distinct banks.
+The fix is a sampler that issues all 16 requests of a beat in one cycle. It needs 8 more
+request registers of about 35 bits (about 1,200 cells at 4.4 cells per stored bit), each
+bank's select widened from 8 to 16 inputs over its 29 request bits (about 7,400 two-input
+selects), and the pick, the tag ranks and the credits for 16 slots, about 9,000 cells or
+1,300 um2 at the frozen netlist's average cell. That is more than the release's area
+headroom (see *Release 1.2 budget*), so it is not built in this release.
 
 No input data makes that beat. While a hash is below 2^26, the next one is at least
 twice it plus the smallest gear entry (0x7D1A6B), and 15 x 0x7D1A6B is above 2^26, so
@@ -480,8 +507,13 @@ written in cycle R + 5 or in cycle 5, whichever is later, so the setup latency i
 of its last beat (accepted in cycle -1) has its result in the bank in cycle 9. The hit
 order retires it in cycle 13, and the taken tag passes four registers to the bank,
 which lets the lookup go in cycle 17. R is then 18 and the setup latency 278 cycles, as
-measured. Behind an insert job the last beat still passes the hash and the sampler, so
-the latency is 263 cycles where that beat has no sample and 269 where it holds one. R
+measured. Behind an insert job the last beat still passes the hash and the sampler. Where
+that beat has no sample it is in the port register in cycle 0 and in the hash stages in
+cycles 1 to 4, and the sampler stores it because it ends the job, so it is the current
+beat in cycle 5 and its job end is on ``smp_end_`` in cycle 6. R is then 7 and the
+latency 267 cycles (case ``setup_behind_insert_end``). Where the beat holds one sample,
+its insert holds the bank in cycles 7 and 8, R is 9 and the latency 269 cycles (case
+``setup_behind_insert``). R
 is at least a cycle later for every tag still ahead of it in the hit order. Where the
 lanes are full, a hit waits in its bank until a lane has room, and R grows by that
 wait. A match job that follows the config also waits in the port register for the lane part, which
@@ -703,9 +735,20 @@ opening's, are issued at least 6 cycles apart. Every 4-cycle fill is then follow
 free cycles, in which the queue reads the 3 words that the 6 beats of the period use, so
 it is full again when the next burst lands. The same model gives no wait at any
 alignment with bursts 6 cycles apart, and 1 cycle per burst at 5 cycles apart with a
-queue of 3 or 4 words, so the spacing and not the queue depth sets the limit. The stream
-takes one burst in 16 cycles, so the openings get up to 1.7 bursts in 16 cycles, about
-0.4 lines per cycle of the 0.5 that the budget leaves. The read port or the NoC can
+queue of 3 or 4 words, so the spacing and not the queue depth sets the limit.
+
+The stream's bursts come first. At 128-cycle reads its 37 slots leave it 3 cycles of
+slack per burst (37 x 4 = 148 cycles against 12 + 133), and it issues a burst every 16
+cycles. An opening burst is therefore issued only when the stream's next burst cannot
+become ready within 6 cycles, that is in cycles 6 to 10 after a stream burst, and the
+openings get one burst in 16 cycles, 0.25 lines per cycle. An opening that took any free
+issue cycle could put two bursts in front of the stream's next one and delay it by up to
+5 cycles, 2 to 3 stall cycles per opening. At 0.25 lines per cycle an opening fills its
+27 slots in about 108 cycles. The lost-cycle accounting counts the compare's waits for a
+fill that the pacing caused apart from those that the NoC caused. The lane RTL of
+release 1.2 written so far holds only the opening bursts to the spacing, by 2 cycles per
+line of the burst before them, and takes the stream's and the opening's bursts in turn,
+so it must still gain this priority. The read port or the NoC can
 still bring two bursts of a lane closer together than they were issued. The compare then
 waits for a word, and those cycles are counted as fill waits. The lane asserts that no
 compare beat waits while the word it needs is in the queue.
@@ -730,7 +773,8 @@ and its job equal those of the sample pushed into the same lane before it, and i
 lies 1 to 1,023 bytes after that sample's t. Every other sample is a full sample. A
 rider takes neither a lane queue place nor a merger order entry. The hit order writes it
 into the rider list as its lane and the distance of its t from that of the sample before
-it in the lane, and adds one to the rider count of the newest order entry. The list has
+it in the lane, and adds one to the rider count of the newest order entry (see *Queue and
+buffer sizes* for the count's rule). The list has
 48 entries and is in sample order for both lanes, and it is written in the same cycle as
 the lane queue would have been, so a lane sees its riders and its full samples in
 sample order.
@@ -818,8 +862,9 @@ derived, not measured, and the run records give the measured ones after each ste
      - Four candidates compare one a cycle in one lane, 4 bytes per cycle while the
        copies agree, and each of the four matches starts one read latency after the
        one before it ends, because a sample with several candidates is never
-       opened. With the split of *The release 1.2 lane* the bound is 13.9 from the
-       lines, and 12.8 with the shared 3-word queue.
+       opened. This is the target of the release. The split of *The release 1.2
+       lane* would raise the bound to 12.8 while the copies agree, less the same
+       restarts, and it is not built in this release.
 
 
 Queue and buffer sizes
@@ -927,8 +972,8 @@ sample that arrives within it must have a place. The lane sizes below are per la
    * - Lane queue entry
      - 124 bits
      - t (24), job (2), four reference positions (84), candidate mask (4), state
-       (valid, resolved, result kind, 4) and the count of riders behind it in the
-       lane (6, 0 to 48). The beats of t and of its backward window are formed
+       (valid, resolved, result kind, 4) and the count of the lane's riders behind it
+       that are written and not yet resolved (6, 0 to 48). The beats of t and of its backward window are formed
        from t and the job's first beat, which the lane keeps once per job, and the
        result (start, end, reference start) overwrites the positions in place.
    * - Kept-hit list
@@ -942,11 +987,9 @@ sample that arrives within it must have a place. The lane sizes below are per la
      - One entry per full sample taken by a lane and not yet decided, 2 x 8, one
        for the dispatch register, the arrival register and the 2 cycles of grant
        delay, and 2 for job ends. An entry is the job end flag (1), job (2), lane
-       (1), t or job length (24) and the count of riders behind it in sample order
-       before the next entry (6). The count of the newest entry grows while riders
-       are written, and it is final once the next entry is written. An entry for
-       each rider would need about 68 entries at the lag of ``edits_1024``
-       (design review, fourth round, U2).
+       (1), t or job length (24) and its rider count (6). An entry for each rider
+       would need about 68 entries at the lag of ``edits_1024`` (design review,
+       fourth round, U2).
    * - Line slots
      - 37 stream, 27 opening
      - See *Reference reads*. Two candidates take 32 each and three or four take
@@ -995,6 +1038,19 @@ sample that arrives within it must have a place. The lane sizes below are per la
        change adds between the ingress and the hold. The testbench checks every
        history read against the newest beat written, and it fails with a lane
        limit of 508.
+
+**Rider counts.** An order entry's rider count is the number of riders written into the
+rider list behind it and not yet taken by the merger. It is not a running total. The hit
+order adds one when it writes a rider behind the newest entry, and the merger subtracts
+one when it takes that rider's result from the rider list. Both can happen in one cycle,
+and the count then keeps its value. The count stays with its entry when the merger moves
+the entry into its kept register, and the hit order's increment follows the entry there.
+The merger leaves an entry only when its count is zero and a later entry (a full sample
+or a job end) has been written, so a rider written after the count first reaches zero
+still finds its entry. Every counted rider holds a rider list entry, so the count never
+passes 48 and 6 bits hold it, also over the 265 riders of ``edits_1024``, and the merger
+asserts that range in simulation. The count in a lane queue entry follows the same rule,
+with the hit order adding and the lane's rider resolution subtracting.
 
 At the slowest allowed NoC (1,024 cycles) the history, the line slots and the places
 hold the ingress, so throughput falls, but the output does not change.
@@ -1097,10 +1153,23 @@ place in both lanes and one order entry, and the merger keeps the winner of the 
 results by the function rules, so each result carries its slot. A lane then compares
 its two candidates in one cycle against one target read, with an aligner, a compare and
 a 128-bit register for each and one shared read-word queue. Each candidate has 32 slots,
-so the lines bound a lane, and ``four_copies``, at ``64 x 29 / 133`` = 13.9 bytes per
-cycle, and the shared 3-word queue, which covers half a burst for two candidates, at
-12.8. The split must keep the held lines for a split sample, which its trial lost. Until
-it is built ``four_copies`` stays a listed miss at its measured figure.
+so the lines alone would allow ``64 x 29 / 133`` = 13.9 bytes per cycle. The shared
+3-word queue sets the lower bound. In 16 cycles the lane takes 2 bursts and 16 word
+reads, so each macro is busy in every cycle, and while a burst lands the two compares
+use about 5 words against the 3 queued, about 2 stall cycles per burst. That gives
+``16 x 16 / 20`` = 12.8 bytes per cycle while the copies agree, and ``four_copies`` runs
+lower, because each of its four matches still starts one read latency after the one
+before it ends. A queue of 5 words would cover a landing burst for two candidates.
+
+The step is not built in this release, and the target for ``four_copies`` is the bound
+of the lane as built, about 3.7 bytes per cycle (see *Expected rates*). The step would
+cost about 1,350 cells for the split and the merger's choice (the release 1.1 trial,
+129,101 against 127,756 cells), about 1,130 cells for a second 128-bit register in each
+lane, and a second aligner and compare in each lane, not yet costed, with a full place in
+both lanes for every split sample. It must also keep the held lines for a split sample,
+which its trial lost. It is costed against the area ceiling of *Release 1.2 budget*
+before it is built, together with the sampler's 16 requests (*Pipeline*), since both
+cannot fit the headroom.
 
 
 Progress and deadlock
@@ -1294,12 +1363,32 @@ running at the reset (up to 4 edges) ends while the controller is still in reset
 ``start`` stays low. After the release the table is cleared in 256 cycles (as after a
 config beat with ``clear``, see *Jobs and settings*), and for
 1,024 cycles every read beat is discarded, because reads issued before the reset can
-still return. No port accepts a transfer until both are done.
+still return. Each port behaves as follows in and after the reset:
+
+* ``m_axi_rready`` is low while the logic is in reset. It is high from the first cycle
+  after the distributed reset falls, and every beat accepted in the 1,024 cycles after
+  that is discarded. A read issued before the reset therefore never reaches a line slot,
+  because the NoC must answer it within 1,024 cycles.
+* ``m_axi_arvalid`` falls in reset without a handshake, since the address register has a
+  synchronous reset. The NoC port must therefore be reset together with the block, an
+  integration requirement.
+* ``in_tready`` and ``sw_tready`` stay low from the reset until the clear and the discard
+  window are done. The block does not drop the rest of a ``sw_`` packet that was partly
+  received at the reset, so the short-window matcher must be reset together with the
+  block, and its first packet after the reset belongs to the first match job.
+* ``seq_tvalid`` falls in reset without a handshake, so the entropy coder's input is
+  reset with the block.
+
+The interface document gives the same rules with their cycle counts. The bench cases
+``reset_midtraffic`` and ``reset_prefetch`` reset the block with reads outstanding at a
+NoC latency of 1,000 cycles and then run whole jobs whose first read follows the window.
 
 **Modes.** The modes are ``func`` and ``shift`` (scan shift at 100 MHz, with
 ``scan_en`` and ``test_mode`` high). In shift mode every clock gate is open, the
 inferred gates and the sensor gate included, so the sensor controller shifts on
-``clk``.
+``clk`` and ``pm_clk`` follows ``clk``. The shift constraints therefore define ``pm_clk``
+as ``clk`` divided by 1 and no divided sensor clock, because the edges 1, 2 and 33 hold
+in functional mode only.
 
 
 Scan
@@ -1323,7 +1412,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 3e71547, the last commit that changes rtl/. Its netlist has
-111,383 cells and 26,289 registers, and its cells take 16,211 um2 after the scan swap.
+111,383 cells and 26,289 registers, and the synthesized cells take 16,211 um2 before
+the scan swap.
 The outline was derived again from that area by the rule under *Floorplan*, and measured
 at that commit it is:
 
@@ -1596,9 +1686,13 @@ drops ``i r L^2 / 8`` at its middle. With the layer resistances of the kit:
 
 The block's share is kept under 1% of 0.63 V because the top's own drop adds to it
 within the 3% limit. M7 takes most of it, and 43.2 um is the largest multiple of the
-M7 pitch that stays within that share. The sensor lies in the table field, where the
-density is about half that of the west strip, so the drop at its pins is about 3 mV
-against the 2% limit (12.6 mV). These figures rest on the macros' abstract power pins
+M7 pitch that stays within that share. The limit of 2% at the sensor pins is shared in
+the same way. The block's share is 1% of the supply at the sensor pins, and the top's
+drop at the M8 feed points above the sensor must stay within the other 1%, an
+integration requirement. The sensor lies in the table field, where the density is about
+half that of the west strip, so the estimate at its pins is about 3 mV, and the block's
+own check measured 0.92% in release 1.1 (run f8). The project's sensor check holds the
+sign-off run's voltages at the sensor pins to the block's 1%. These figures rest on the macros' abstract power pins
 and on an estimated cell power. The sign-off IR run replaces them. It is fed only at the
 points where the top's M8 straps would cross the M7 straps, 43.2 um apart on each rail
 (266 points on VDD and 228 on VSS, listed in the sign-off configuration and written by
@@ -1633,8 +1727,8 @@ Targets and measurement
      - The testbench's sustained workload, which prints the figures
        ``insert_bytes_per_cycle`` and ``match_bytes_per_cycle``
    * - Match rate of 16 bytes per cycle on ``edits_1024``, and on ``four_copies``
-       its line-buffer bound of 13.9 with the candidates split over both lanes
-       (*The release 1.2 lane*)
+       the bound of the lane as built, about 3.7 (*Reference reads*, expected
+       rates)
      - The testbench's figure for each case's match job, with reads answered after
        128 cycles
    * - Lost rate by cause
@@ -1650,11 +1744,16 @@ Targets and measurement
      - The sign-off run, and own script on its voltage file for the sensor pins
    * - Lookup latency at most 11 cycles
      - Unit testbench of the hash, sampler and table path, with a beat of 16
-       samples in 16 banks built at the hash output
+       samples in 16 banks built at the hash output (``make lookup-test``), and
+       back-to-back beats that each need two sampler cycles
+       (``make lookup-back-to-back``, a listed miss at 12)
    * - Hash state loop of one cycle
      - Timing report of the state register
-   * - No two rising edges of ``pm_clk`` closer than 16 ``clk`` cycles
-     - Testbench assertion in every run, reset runs included
+   * - No two rising edges of ``pm_clk`` closer than 16 ``clk`` cycles, in
+       functional mode (``test_mode`` low)
+     - Testbench assertion in every run of the top-level testbench, which holds
+       ``test_mode`` low, reset runs included. The scan shift simulation does not
+       make it, since ``pm_clk`` follows ``clk`` in shift mode.
    * - Sensor placement and keep-outs, pin sides, orientation, chains, layers,
        utilization
      - Own floorplan script in CI
@@ -1743,8 +1842,17 @@ Release 1.0 has 127,052 cells after synthesis in its release run, and release 1.
 of release 1.2 is costed before its RTL. The synthesized count of each step is added to
 the table above.
 
-**Release 1.2 budget.** Release 1.2 stays at about 145,000 cells in the sign-off count,
-inside the specification's ceiling of 160,000. Release 1.1's sign-off run of 127,613
+**Release 1.2 budget.** The budget is an area, because the outline is fixed. The
+utilization ceiling of *Floorplan* allows 67% of the 118,463 um2 core, 79,370 um2, for
+cells and macros. The macros and the sensor take 57,218 um2, which leaves 22,152 um2 for
+the cells of the synthesized netlist before the scan swap, as the floorplan check measures
+it on each step's netlist. At the frozen netlist's average cell (16,211 um2 for 111,383
+cells, 0.1455 um2) that is about 152,000 cells. Release 1.2 plans about 145,000 cells in
+the sign-off count, about 21,100 um2 or 66.1% of the core, which leaves about 1,050 um2
+(some 7,000 average cells). Most of the added storage is flops, which are larger than
+the average cell (1,798 of the 2,722 new stored bits are in step 2), so the true headroom
+is smaller, and each step's netlist is held to the area and not to a cell count.
+Release 1.1's sign-off run of 127,613
 cells completed in 120 minutes on the build machine, and its slowest check, the
 constraint audit, took 4,425 seconds of its 10,800. The release run records its own time.
 The costed additions, from 127,613 cells:
