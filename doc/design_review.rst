@@ -719,3 +719,133 @@ release 1.2 RTL.
        plan, section *Reference reads*, case ``stream_alignments`` (copies at every
        residue modulo 32), and the lane's assertion that no compare beat waits while
        the word it needs is in the queue.
+
+Review of the release 1.2 specification
+----------------------------------------
+
+The revised plan of release 1.2 was reviewed again with only the requirements and the
+plan in hand. Each finding was checked against the RTL before its fix. W2, W7 and W10
+are gaps of the plan's text, since the RTL already behaves as the fix asks, and W9 was
+a wrong figure. W3, W4, W5, W6 and W8 are fixed in the plan, and W3 and W8 state rules
+that the release 1.2 lane RTL must still keep. W1 is shown by a new test and stays open
+as a listed miss, because its fix does not fit the release's area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - ``rate_log`` 6, a 64-byte job whose beats 2 and 3 each have positions j and
+       j + 8 sampled (35 and 43, 51 and 59) in four idle banks. Beat 3 is accepted a
+       cycle after beat 2 but starts a sampler cycle late, and position 59 holds its
+       result 12 cycles after its beat's acceptance. Beats with 9 and 10 samples in
+       distinct banks give the same.
+     - Serious
+     - Open. The plan states the miss and its fix, a sampler that issues all 16
+       requests of a beat in one cycle, costed at about 9,000 cells (1,300 um2),
+       more than the release's headroom, so it is not built in this release.
+     - ``make lookup-back-to-back`` (both jobs, positions and banks from the
+       reference model), 12 cycles at ce4c5cc, listed in signoff/pending and run
+       in CI.
+   * - W2
+     - Match job A of 4,096 bytes followed by job B without a config beat. A's
+       frontier of about 4,000 would drop B's samples from position 31 on if the
+       frontier were a bare position.
+     - Moderate
+     - Plan text only. The merger already sends ``frontier_job`` with the frontier,
+       a lane drops only samples of that job, and the merger's retirement behind
+       a kept sample stops at the job end entry. The plan now defines the frontier
+       as a job and a position.
+     - Cases ``lane_job_boundary`` (B's early sample on the offset of A's last
+       one, below A's frontier) and ``crowded_job_ends``.
+   * - W3
+     - ``edits_1024``, one run of 265 riders behind one full sample. A 6-bit count
+       read as a running total wraps to 9, and the rider list and the order FIFO
+       then disagree.
+     - Moderate
+     - Fixed in the plan. A rider count is the riders written and not yet taken,
+       at most 48. The hit order adds and the merger subtracts, both in one cycle
+       if need be, the count moves with its entry into the kept register, and an
+       entry is left only at zero with a later entry written. The lane RTL written
+       so far gives every rider its own order entry (68) instead, so the count is
+       not built yet.
+     - Open until the count is built. Then ``edits_1024`` with the merger's range
+       assertion.
+   * - W4
+     - ``four_copies`` with the candidates split two per lane. Each macro is busy in
+       every cycle, the shared 3-word queue stalls about 2 cycles per burst, so the
+       bound is 12.8 and not the target's 13.9, and the split was not costed.
+     - Moderate
+     - Fixed in the plan. The target is the bound of the lane as built, about 3.7,
+       the split's bound of 12.8 is derived, and its cost (about 1,350 cells for the
+       split, 1,130 for the second register, the aligner and compare not yet
+       costed) is set against the area ceiling. The split is not built in this
+       release.
+     - Case ``four_copies``, still listed at 3.67 in signoff/pending.
+   * - W5
+     - 160,000 cells at the frozen netlist's average cell of 0.1455 um2 take about
+       23,290 um2, which with the macros is 68.0% of the fixed core, over the 67%
+       ceiling. The freeze section called 16,211 um2 the area after the scan swap.
+     - Moderate
+     - Fixed in the plan. The budget is 22,152 um2 of synthesized cells before the
+       scan swap (about 152,000 average cells), and 145,000 cells leave about
+       1,050 um2. The 160,000 figure is gone, the freeze wording says before the
+       swap, and the units table gives release 1.1's unit synthesis counts.
+     - The floorplan check's netlist utilization on each step's synthesized
+       netlist.
+   * - W6
+     - The top uses its 2% share at the feed points above the sensor, and the
+       sensor pins see 12.6 + 3 mV, 2.5% of the supply, while a check against
+       12.6 mV passes.
+     - Moderate
+     - Fixed in the plan and the integration notes. The block's share at the
+       sensor pins is 1% (0.92% measured in release 1.1), and the top's drop at the
+       feed points above the sensor must stay within the other 1%. The sensor check
+       now holds the block to 1%.
+     - ``make sensor-ir``, not yet run at the new limit.
+   * - W7
+     - A reset with a lane's burst outstanding. Read literally, ``m_axi_rready``
+       stays low through the discard window and the stale beats land in the first
+       new burst. The plan gave no rule for a withdrawn ``m_axi_arvalid`` or a
+       partly received ``sw_`` packet.
+     - Moderate
+     - Plan text only. The RTL holds ``m_axi_rready`` low in reset and high from the
+       first cycle after it, and discards every beat of the 1,024-cycle window. The
+       plan now states each port's behaviour, with the NoC port and the short-window
+       matcher reset together with the block.
+     - Cases ``reset_midtraffic`` and ``reset_prefetch`` (reads outstanding at the
+       reset at NoC latency 1,000, then whole jobs).
+   * - W8
+     - NoC latency 128. The stream's 37 slots leave it 3 cycles of slack per burst,
+       and two opening bursts issued 6 and 12 cycles after a stream burst push the
+       next one 2 to 5 cycles late.
+     - Minor
+     - Fixed in the plan. An opening burst is issued only when the stream's next
+       burst cannot be ready within 6 cycles, the openings get one burst in 16
+       cycles, and the accounting counts pacing waits apart from NoC waits. The
+       lane RTL written so far paces only the opening bursts and takes both in
+       turn, so it must still gain this priority.
+     - Cases ``opening_while_stream`` and ``workload`` with the lost-cycle
+       accounting, once the priority is built.
+   * - W9
+     - A config beat right behind an insert job whose last beat has no sample. The
+       plan gave 263 cycles, but the sampler stores the beat because it ends the
+       job, so R is 7 and not 3.
+     - Minor
+     - The plan and the interface document give 267 cycles, derived from the idle
+       flags and measured.
+     - Case ``setup_behind_insert_end`` (267 cycles, checked by the testbench).
+   * - W10
+     - In scan shift every clock gate is open and ``pm_clk`` follows ``clk``, so a
+       16-cycle spacing assertion would fail in the scan shift simulation.
+     - Minor
+     - Plan text only. The assertion is in the top-level testbench, which holds
+       ``test_mode`` low, and the scan shift bench has none. The plan now limits the
+       rule to functional mode, and the shift constraints already define ``pm_clk``
+       as ``clk`` divided by 1.
+     - The top-level testbench in every run.
