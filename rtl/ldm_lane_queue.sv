@@ -697,19 +697,14 @@ module ldm_lane_queue
       for (int e = 0; e < DEPTH; e++) begin
         if (drop[e]) begin
           resolved[e] <= 1'b1;
-          kind[e] <= 2'd2;
         end
       end
       if (finish) begin
         resolved[act_idx] <= 1'b1;
-        kind[act_idx] <= scan_kind;
-        payload[act_idx] <= 84'({scan_ref_start, scan_end, scan_start});
       end
       if (pop_last) begin
         valid[head] <= 1'b0;
         head <= step(head, 1);
-      end else if (pop) begin
-        kind[head] <= 2'd2;
       end
       if (retract) begin
         valid[last_idx] <= 1'b0;
@@ -718,11 +713,6 @@ module ldm_lane_queue
       if (q_push) begin
         valid[tail] <= 1'b1;
         resolved[tail] <= 1'b0;
-        kind[tail] <= 2'd0;
-        t[tail] <= q_t;
-        job[tail] <= q_job;
-        payload[tail] <= q_ref;
-        mask[tail] <= q_mask;
         tail <= step(tail, 1);
       end
       count <= count_next;
@@ -757,15 +747,45 @@ module ldm_lane_queue
   end
 
   // number the runs of riders in the queue
+  logic [3:0] q_group;
+
+  assign q_group = q_rider ? last_group : last_group + 4'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_group <= '0;
     end else if (q_push) begin
-      last_group <= q_rider ? last_group : last_group + 4'd1;
+      last_group <= q_group;
     end
-    if (q_push) begin
-      rider[tail] <= q_rider;
-      group[tail] <= q_rider ? last_group : last_group + 4'd1;
+  end
+
+  // write entry data, without reset
+  // The valid and resolved bits keep an unwritten entry out of use, so its data needs no reset.
+  // An entry whose own result has left returns the results of the riders dropped behind it,
+  // so its kind turns to dropped.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      logic write_sample;
+      logic write_result;
+      write_sample = q_push && tail == IDX_W'(e);
+      write_result = finish && act_idx == IDX_W'(e);
+      if (write_sample) begin
+        t[e] <= q_t;
+        job[e] <= q_job;
+        mask[e] <= q_mask;
+        rider[e] <= q_rider;
+        group[e] <= q_group;
+      end
+      if (write_sample || write_result) begin
+        payload[e] <= write_sample ? q_ref : 84'({scan_ref_start, scan_end, scan_start});
+      end
+      if (write_sample) begin
+        kind[e] <= 2'd0;
+      end else if (write_result) begin
+        kind[e] <= scan_kind;
+      end else if (drop[e] || (pop && !pop_last && head == IDX_W'(e))) begin
+        kind[e] <= 2'd2;
+      end
     end
   end
 
