@@ -121,6 +121,7 @@ module ldm_lane_scan
   logic [8:0]        c_run [4];
   logic [7:0]        c_back [4];
   logic [POS_W-1:0]  c_fwd [4];
+  logic [POS_W-1:0]  c_front [4];
 
   logic kill;
   assign kill = start || abort || finishing;
@@ -802,6 +803,7 @@ module ldm_lane_scan
   // update stage: backward run ending at t-1, forward run from t
   logic [8:0]       run_next;
   logic [POS_W-1:0] fwd_next;
+  logic [POS_W-1:0] front_next;
   logic             stop_next;
 
   always_comb begin
@@ -811,6 +813,7 @@ module ldm_lane_scan
       run_next = 9'(u_split) - 9'(u_top_bad) - 9'd1;
     end
     fwd_next = c_fwd[u_k] + POS_W'(u_first_bad - u_split);
+    front_next = c_front[u_k] + POS_W'(u_first_bad - u_split);
     stop_next = u_split < 5'd16 && u_first_bad != 5'd16;
   end
 
@@ -836,6 +839,7 @@ module ldm_lane_scan
         c_run[k] <= '0;
         c_back[k] <= '0;
         c_fwd[k] <= '0;
+        c_front[k] <= act_t;
       end
       s_t <= act_t;
       s_near <= (act_t[23:8] == '0) ? act_t[7:0] : 8'd255;
@@ -868,6 +872,7 @@ module ldm_lane_scan
       end
       if (u_split != 5'd16) begin
         c_fwd[u_k] <= fwd_next;
+        c_front[u_k] <= front_next;
         if (stop_next) begin
           c_done[u_k] <= 1'b1;
         end
@@ -880,7 +885,7 @@ module ldm_lane_scan
     if (rst) begin
       stop_pos <= '0;
     end else if (update && stop_next) begin
-      stop_pos <= s_t + fwd_next;
+      stop_pos <= front_next;
     end
   end
 
