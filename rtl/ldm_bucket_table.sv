@@ -39,6 +39,8 @@ module ldm_bucket_table
   // dispatch to the lanes
   output logic [LANES-1:0]              dsp_valid,
   input  logic [LANES-1:0]              dsp_ready,
+  input  logic [LANES-1:0]              dsp_room,
+  input  logic [LANES-1:0][$clog2(LANE_QUEUE):0] dsp_pending,
   output logic [POS_W-1:0]              dsp_t,
   output logic [BEAT_W-1:0]             dsp_beat,
   output logic [1:0]                    dsp_job,
@@ -391,6 +393,8 @@ module ldm_bucket_table
     .group_ref       (group_ref_q),
     .dsp_valid       (dsp_valid),
     .dsp_ready       (dsp_ready),
+    .dsp_room        (dsp_room),
+    .dsp_pending     (dsp_pending),
     .dsp_t           (dsp_t),
     .dsp_beat        (dsp_beat),
     .dsp_job         (dsp_job),

@@ -23,6 +23,8 @@ module ldm_lane
 
   input  logic                dsp_valid,
   output logic                dsp_ready,
+  output logic                dsp_room,
+  output logic [$clog2(QDEPTH):0] dsp_pending,
   input  logic [POS_W-1:0]    dsp_t,
   input  logic [BEAT_W-1:0]   dsp_beat,
   input  logic [1:0]          dsp_job,
@@ -41,8 +43,10 @@ module ldm_lane
   output logic [POS_W-1:0]    res_start,
   output logic [POS_W-1:0]    res_end,
   output logic [REF_W-1:0]    res_ref_start,
+  output logic [POS_W-1:0]    res_t,
   output logic                sure_valid,
   output logic [POS_W-1:0]    sure_end,
+  output logic [POS_W-1:0]    sure_t,
 
   output logic                lane_hold,
 
@@ -151,6 +155,9 @@ module ldm_lane
   logic [1:0]         act_job;
   logic [4*REF_W-1:0] act_ref;
   logic [3:0]         act_mask;
+  logic [POS_W-1:0]   open_t;
+  logic [4*REF_W-1:0] open_ref;
+  logic [3:0]         open_mask;
   logic               act_abort;
   logic               act_inherit;
   logic               act_wide;
@@ -161,6 +168,7 @@ module ldm_lane
   logic [POS_W-1:0]   stop_pos;
   logic               pf_go;
   logic               pf_cancel;
+  logic               stream_kept;
   logic               act_ctx;
   logic               scan_done;
   logic [1:0]         scan_kind;
@@ -176,12 +184,14 @@ module ldm_lane
 
   ldm_lane_queue #(
     .DEPTH(QDEPTH),
+    .RIDERS(LANE_RIDERS),
     .HB_W(HB_W)
   ) u_queue (
     .clk,
     .rst,
     .dsp_valid,
     .dsp_ready,
+    .dsp_room,
     .dsp_t,
     .dsp_beat0  (offer_beat0),
     .dsp_job,
@@ -197,6 +207,9 @@ module ldm_lane
     .act_job,
     .act_ref,
     .act_mask,
+    .open_t,
+    .open_ref,
+    .open_mask,
     .act_abort,
     .act_inherit,
     .act_wide,
@@ -207,6 +220,7 @@ module ldm_lane
     .stop_pos,
     .pf_go,
     .pf_cancel,
+    .stream_kept,
     .scan_running   (scan_busy),
     .scan_sure,
     .scan_done,
@@ -223,6 +237,8 @@ module ldm_lane
     .res_start,
     .res_end,
     .res_ref_start,
+    .res_t,
+    .pending        (dsp_pending),
     .queue_empty
   );
 
@@ -240,6 +256,7 @@ module ldm_lane
   logic [5:0]         fill_slot;
   logic               fetch_busy;
   logic               fetch_finish;
+  logic               fill_soon;
 
   // The fetch learns of a finished or dropped sample one cycle late, because the drop compares
   // the frontier with every queue entry. A burst issued in that cycle is dropped on arrival
@@ -248,7 +265,7 @@ module ldm_lane
     if (rst) begin
       fetch_finish <= 1'b0;
     end else begin
-      fetch_finish <= scan_done || act_abort;
+      fetch_finish <= (scan_done || act_abort) && !stream_kept;
     end
   end
 
@@ -277,9 +294,9 @@ module ldm_lane
     .req_line,
     .pf_go,
     .pf_cancel,
-    .pf_t       (act_t),
-    .pf_ref     (act_ref),
-    .pf_mask    (act_mask),
+    .pf_t       (open_t),
+    .pf_ref     (open_ref),
+    .pf_mask    (open_mask),
     .slot_valid,
     .slot_err,
     .fill_we,
@@ -288,28 +305,22 @@ module ldm_lane
     .lar_ready,
     .lar_addr,
     .lar_len,
+    .lr_next,
     .lr_valid,
     .lr_last,
     .lr_err,
+    .working    (scan_busy),
+    .fill_soon,
     .busy       (fetch_busy)
   );
 
   // extension engine
-  logic         lb_write;
   logic [1:0]   lb_req;
   logic [1:0]   lb_rd;
   logic [5:0]   lb_addr [2];
   logic [255:0] lb_data [2];
   logic         hold_valid;
   logic [HB_W-1:0]   hold_beat;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lb_write <= 1'b0;
-    end else begin
-      lb_write <= lr_next;
-    end
-  end
 
   ldm_lane_scan #(
     .HB_W(HB_W)
@@ -348,7 +359,7 @@ module ldm_lane
     .req_line,
     .slot_valid,
     .slot_err,
-    .lb_write,
+    .fill_soon,
     .lb_req,
     .lb_rd,
     .lb_addr,
@@ -360,6 +371,7 @@ module ldm_lane
     .done_ref_start (scan_ref_start),
     .sure_valid     (scan_sure),
     .sure_end,
+    .sure_t,
     .stop_pos,
     .hold_valid,
     .hold_beat,
@@ -468,7 +480,7 @@ module ldm_lane
 
   always_ff @(posedge clk) begin
     if (checking && !rst) begin
-      assert (!(lr_valid && !lb_write))
+      assert (!(fill_we && !fill_soon))
         else $error("lane %0d: line write without notice", LANE);
       assert (!(fill_we && lb_rd != '0))
         else $error("lane %0d: line read collides with a write", LANE);

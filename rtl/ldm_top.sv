@@ -128,6 +128,8 @@ module ldm_top
   // table to lanes
   logic [LANES-1:0]             dsp_valid;
   logic [LANES-1:0]             dsp_ready;
+  logic [LANES-1:0]             dsp_room;
+  logic [LANES-1:0][$clog2(LANE_QUEUE):0] dsp_pending;
   logic [POS_W-1:0]             dsp_t;
   logic [BEAT_W-1:0]            dsp_beat;
   logic [1:0]                   dsp_job;
@@ -155,6 +157,8 @@ module ldm_top
   logic [LANES*REF_W-1:0]   res_ref_start;
   logic [LANES-1:0]         sure_valid;
   logic [LANES*POS_W-1:0]   sure_end;
+  logic [LANES*POS_W-1:0]   sure_t;
+  logic [LANES*POS_W-1:0]   res_t;
   logic                     frontier_valid;
   logic [POS_W-1:0]         frontier;
   logic [1:0]               frontier_job;
@@ -329,6 +333,8 @@ module ldm_top
     .table_clear_busy,
     .dsp_valid,
     .dsp_ready,
+    .dsp_room,
+    .dsp_pending,
     .dsp_t,
     .dsp_beat,
     .dsp_job,
@@ -367,6 +373,8 @@ module ldm_top
       .ing_beat,
       .dsp_valid(dsp_valid[k]),
       .dsp_ready(dsp_ready[k]),
+      .dsp_room(dsp_room[k]),
+      .dsp_pending(dsp_pending[k]),
       .dsp_t,
       .dsp_beat,
       .dsp_job,
@@ -385,6 +393,8 @@ module ldm_top
       .res_ref_start(res_ref_start[REF_W*k +: REF_W]),
       .sure_valid(sure_valid[k]),
       .sure_end(sure_end[POS_W*k +: POS_W]),
+      .sure_t(sure_t[POS_W*k +: POS_W]),
+      .res_t(res_t[POS_W*k +: POS_W]),
       .lane_hold(lane_hold[k]),
       .lar_valid(lar_valid[k]),
       .lar_ready(lar_ready[k]),
@@ -452,6 +462,8 @@ module ldm_top
     .res_ref_start,
     .sure_valid,
     .sure_end,
+    .sure_t,
+    .res_t,
     .frontier_valid,
     .frontier,
     .frontier_job,

@@ -46,6 +46,8 @@ bind ldm_tb ldm_account #(
   .order_hit           (dut.u_table.u_order.found_hit),
   .order_dispatch_free (dut.u_table.u_order.dsp_free),
   .order_lane_free     (dut.u_table.u_order.lane_free),
+  .lane_rider_hold     ({dut.g_lane[1].u_lane.u_queue.park_valid && dut.g_lane[1].u_lane.u_queue.list_any,
+                         dut.g_lane[0].u_lane.u_queue.park_valid && dut.g_lane[0].u_lane.u_queue.list_any}),
   .order_free          (dut.u_table.u_order.ord_free),
   .order_valid         (dut.u_table.u_order.ord_valid_q),
   .order_fifo_room     (dut.u_merger.order_claimed < dut.u_merger.ORDER_COUNT_W'(dut.u_merger.ORDER_DEPTH)),
@@ -67,8 +69,8 @@ bind ldm_tb ldm_account #(
 
   // lane compare reads and what they wait for
   .lane_compare        ({dut.g_lane[1].u_lane.u_scan.q_go, dut.g_lane[0].u_lane.u_scan.q_go}),
-  .lane_line_read      ({|dut.g_lane[1].u_lane.lb_req, |dut.g_lane[0].u_lane.lb_req}),
-  .lane_fill           ({dut.g_lane[1].u_lane.lb_write, dut.g_lane[0].u_lane.lb_write}),
+  .lane_line_read      ({dut.g_lane[1].u_lane.u_scan.word_missing, dut.g_lane[0].u_lane.u_scan.word_missing}),
+  .lane_fill           ({dut.g_lane[1].u_lane.fill_we, dut.g_lane[0].u_lane.fill_we}),
   .lane_history_read   ({dut.g_lane[1].u_lane.hist_req, dut.g_lane[0].u_lane.hist_req}),
   .lane_history_busy   ({dut.g_lane[1].u_lane.hist_busy[dut.g_lane[1].u_lane.hist_beat[0]],
                          dut.g_lane[0].u_lane.hist_busy[dut.g_lane[0].u_lane.hist_beat[0]]}),

@@ -217,6 +217,8 @@ module lookup_tb;
     .table_clear_busy (table_clear_busy),
     .dsp_valid        (dsp_valid),
     .dsp_ready        ('1),
+    .dsp_room         ('1),
+    .dsp_pending      ('0),
     .dsp_t            (dsp_t),
     .dsp_beat         (dsp_beat),
     .dsp_job          (dsp_job),
