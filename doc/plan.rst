@@ -39,29 +39,29 @@ leave and return on the north edge.
 5. The hit order steps through the tags in sample order. It drops a miss and every
    hit that the kept-hit rule does not keep (see *Function rules*), and it
    moves a kept hit from its bank's macro output into the dispatch register. A hit
-   with one candidate on the offset and job of the sample before it in a lane is a
-   rider. It goes to that lane and is written into the rider list, which both lanes
-   share in sample order. Every other hit is a full sample and goes to the lane with
-   fewer pending samples, with an entry in the merger's order FIFO that counts the
-   riders behind it. The hit order also holds the ingress while the oldest sample not
-   yet taken by a lane is about to lose its backward window from the lanes' target
-   history (``ord_hold``).
-6. A lane queues up to 8 full samples and works on one of them at a time, in order.
-   The sample under work streams its reference lines at 16 bytes per cycle in 37 of
-   the lane's 64 line slots, and the lane opens the next waiting full sample in the
-   other 27, so that the sample finds its lines when it starts. The stream reports
-   every position where it fails on its offset, and each rider of its run is
-   resolved from those reports without reads of its own. Every candidate is extended
-   backward and forward against the lane's target history, and the lane reports each
-   sample's winner, or that it had none, in its own order.
-7. The merger decides the samples in order. It takes a full sample's result from its
-   lane and then the results of the riders counted in its order entry, in the order
-   of the rider list. It merges the accepted matches with the short-window records and
-   sends one sequence per beat. It also sends the lanes a frontier, which is a job and a
-   position in that job. A lane drops any of its samples and riders of that job whose
-   position lies before the frontier, and never a sample of a later job. When the oldest
-   sample has a sure end, the merger keeps that sample in a register of its own and
-   retires the samples of the same job behind it whose positions lie below its sure end.
+   with one candidate on the offset and job of the sample that a lane took last goes
+   to that lane while the lane is free. Every other hit goes to a free lane, one with
+   room in its queue first and then the one with fewer pending samples. Every
+   dispatched sample also sends an entry to the merger's order FIFO. The hit order
+   holds the ingress while the oldest sample not yet taken by a lane is about to lose
+   its backward window from the lanes' target history (``ord_hold``).
+6. A lane queues up to 8 samples, keeps up to 48 riders in a rider list of its own and
+   works on one queued sample at a time, in order. The sample under work streams its
+   reference lines in one half of the lane's 64 line slots, and the lane opens the
+   next waiting sample in the other half, so that the sample finds its lines when it
+   starts. A rider (a single candidate on the offset of the sample before it) rides
+   on the stream of that sample and needs no reads of its own. Every candidate is
+   extended backward and forward against the lane's target history, and the lane
+   reports each sample's winner, or that it had none, in its own order.
+7. The merger decides the samples in order. An entry of its order FIFO stands for one
+   sample and the count of the samples of the same lane and job that followed it, and
+   the merger takes their results from that lane in order. It merges the accepted
+   matches with the short-window records and sends one sequence per beat. It also
+   sends the lanes a frontier, which is a job and a position in that job. A lane drops
+   any of its samples and riders of that job whose position lies before the frontier,
+   and never a sample of a later job. When the oldest sample has a sure end, the merger
+   keeps that sample in a register of its own and retires the samples of the same job
+   behind it whose positions lie below its sure end.
 
 
 Function rules
@@ -207,14 +207,15 @@ Units
    * - Bucket table
      - ``ldm_bucket_table``
      - Request crossbar, 32 two-entry bank queues, insert read-modify-write, clear,
-       checksum compare beside each bank, hit order with lane choice, the shared
-       rider list, dispatch and ``ord_hold``
+       checksum compare beside each bank, hit order with lane choice, dispatch and
+       ``ord_hold``
      - 33,561
    * - Match lane (x2)
      - ``ldm_lane``
-     - Eight-entry queue of full samples, opening reads, line fetch with paced bursts,
-       line buffer, read-word queue, target history, backward and forward extension,
-       mismatch reports and rider resolution, sure end, lane hold
+     - Eight-entry sample queue, held place and rider list of 48, opening reads, line
+       fetch with paced opening bursts, line buffer, step and word queues, target
+       history, backward and forward extension, rides on the stream, sure end, lane
+       hold
      - 2 x 21,727
    * - Read master
      - ``ldm_axi_read``
@@ -222,8 +223,8 @@ Units
      - 2,534
    * - Merger
      - ``ldm_merger``
-     - Order FIFO with rider counts, kept sure sample, LDM selection, merge with
-       records, sequence formation, frontier
+     - Order FIFO whose entries count the following samples of their lane, kept sure
+       sample, LDM selection, merge with records, sequence formation, frontier
      - 7,284
    * - Sensor controller
      - ``ldm_sensor_ctrl``
@@ -239,8 +240,9 @@ The cells are those of unit synthesis of release 1.1 after its area recovery (39
 each unit synthesized as top. They add up to 123,837 cells at two lanes before scan,
 against 125,110 for the whole netlist, because the flat synthesis optimizes across unit
 borders, and against 78,500 in the first plan. The table's figure includes the hit
-order. The storage that release 1.2 adds is costed in *Size and trial synthesis*. SRAMs, clock
-gates and synchronizers are instantiated only through the wrappers
+order. The units were not synthesized one by one for release 1.2, whose whole netlist has
+143,154 cells at fc3ee54 (see *Size and trial synthesis*). SRAMs, clock gates and
+synchronizers are instantiated only through the wrappers
 ``ldm_sram_256x128``, ``ldm_sram_64x256``, ``ldm_clock_gate`` and ``ldm_sync``.
 
 
@@ -577,8 +579,8 @@ carries at most one line per cycle for both lanes.
 
 **Line buffer.** Each lane has 64 line slots in its two ``fakeram7_64x256`` macros, the
 low 32 bytes of a line in one macro and the high 32 bytes in the other, at the same
-address. A fill writes a whole line, so it takes both macros in its cycle. The slots are
-shared out by how long a line holds its slot, not in fixed halves:
+address. A fill writes a whole line, so it takes both macros in its cycle. The slots form
+two halves of 32, and a lane's context bit names the half of the sample under work:
 
 .. list-table::
    :header-rows: 1
@@ -587,37 +589,39 @@ shared out by how long a line holds its slot, not in fixed halves:
    * - Sample under work
      - Slots
      - Use
-   * - One candidate, stream
-     - 37
-     - The stream, in the stream region (slots 0 to 36)
-   * - One candidate, opening
-     - 27
-     - The opening of the next waiting full sample, in the opening region
-       (slots 37 to 63)
+   * - One candidate
+     - 32
+     - The stream, in the half of the lane's context
    * - Two candidates
-     - 32 each
-     - The whole buffer, candidate k in slots 32k to 32k + 31, no opening
+     - 16 each
+     - Both candidates in the half of the lane's context
+   * - One or two candidates, opening
+     - 32
+     - The opening of the next waiting sample with one or two candidates, in the
+       other half (16 slots per candidate for two)
    * - Three or four candidates
      - 16 each
-     - The whole buffer, candidate k in slots 16k to 16k + 15, no opening
+     - The whole buffer, the k-th live candidate in slots 16k to 16k + 15, no
+       opening
 
-Each region is a ring. A stream's lines take the stream region's slots in line order,
-and an opening's lines take the opening region's. An opened sample keeps the lines that
-it has in the opening region when it starts, and its later lines take the stream
-region's slots in ring order as the finished stream's lines leave them. In this way its
-slots move from one region to the other as it consumes its opened lines, and it never
-holds more than 37. The slots that it frees in the opening region serve the next
-opening. A sample with two or more candidates cancels any opening when it starts,
-because it takes the whole buffer, and it is never opened itself.
+Each candidate's slots are a ring in line order. When an opened sample starts, it takes
+over the other half with its lines and outstanding reads, the context bit flips, and the
+half that the finished stream leaves serves the next opening. A sample with three or four
+candidates drops any opening when it starts, because it takes the whole buffer, and it is
+never opened itself.
 
-**Reservation.** A line holds its slot from its read's issue until its last word has
-entered the read-word queue (below). At a NoC latency of L cycles that is L + 5 cycles:
-2 from the fetch to the port, 2 from the port to the line's valid flag and 1 for the
-macro read, 133 cycles on the workload. A stream at 16 bytes per cycle uses a line every
-4 cycles, so 133 / 4 = 33.25 lines are in flight. A burst is issued only when all four of
-its lines have a slot, so the first line of every burst waits for three more slots to
-free. The stream therefore needs 33.25 + 3 = 36.25 slots, or 37. With N slots a stream
-runs at ``64 (N - 3) / (L + 5)`` bytes per cycle, at most 16:
+The plan shared the slots out by reservation time instead, 37 to the stream and 27 to
+the opening (design review, fourth round, U1). That split is not built in this release,
+and the halves are those of release 1.1. A trial that gave the stream a ring of all 64
+slots and opened nothing reached 10.675 bytes per cycle on the workload.
+
+**Reservation.** A line holds its slot from its read's issue until the compare's front
+has passed it. At a NoC latency of L cycles that is about L + 5 cycles: 2 from the fetch
+to the port, 2 from the port to the line's valid flag and 1 for the macro read, 133
+cycles on the workload. A stream at 16 bytes per cycle uses a line every 4 cycles, so
+133 / 4 = 33.25 lines are in flight. Where a burst is issued only when all four of its
+lines have a slot, the first line of every burst waits for three more slots to free, and
+a stream with N slots runs at ``64 (N - 3) / (L + 5)`` bytes per cycle, at most 16:
 
 .. list-table::
    :header-rows: 1
@@ -627,28 +631,39 @@ runs at ``64 (N - 3) / (L + 5)`` bytes per cycle, at most 16:
      - L = 128
      - L = 600
      - L = 1,024
-   * - 32 (a fixed half)
+   * - 32 (a half, as built)
      - 13.9
      - 3.1
      - 1.8
-   * - 37
+   * - 37 (the planned split)
      - 16.0
      - 3.6
      - 2.1
 
-37 slots hold 16 bytes per cycle up to L = 131. The opening takes the other 27.
+37 slots would hold 16 bytes per cycle up to L = 131. As built, a burst is cut short at
+the end of the ring's free slots instead of waiting for all four, and it also ends at a
+256-byte boundary. The fetch serves its 8 candidate places (4 in each half) in turn, one
+per cycle, so a candidate can issue one burst in 8 cycles. A stream in 32 slots therefore
+runs between the 13.9 of whole bursts and ``64 x 32 / 133`` = 15.4 bytes per cycle at
+128-cycle reads, less the wait for its turn. That rate was not measured on its own. It
+is the main limit of the lane as built (see *Expected rates*).
 
 **Compare reads.** The compare takes one 16-byte target beat per cycle from the
-history and aligns 16 reference bytes to it. Each 32-byte word of a line is read once,
-from its macro into the lane's read-word queue of 3 words. A beat is formed from the
-word at the queue head, which is the word that holds the beat's last reference byte,
-and the upper 16 bytes of the word before it, which the lane keeps in a 128-bit
-register. A word leaves the queue after the last beat that needs it, and its upper half
-then loads the register. Every word serves two beats, so a stream at 16 bytes per cycle
-reads one word every 2 cycles, from the two macros in turn. The queue reads the next
-words whenever their line is valid, their macro is not being filled and the queue will
-have room in the next cycle, counting the word that leaves in this one. A macro read
-gives its word in the next cycle, and up to two words (one per macro) enter in a cycle.
+history and aligns 16 reference bytes to it. A compare step (one candidate and one
+target beat) enters a step queue of 4 steps with the line-buffer words that it needs
+and that the step before it has not already named. Each 32-byte word of a line is read
+once, into a word queue that holds 2 words for each macro, 4 in all. A beat is aligned
+from the two words that hold its bytes, one from each macro. The reader takes the next
+step's words only in a cycle whose next cycle has no fill, so a compare read never meets
+a fill at a macro. A macro read gives its word in the next cycle, and up to two words
+(one per macro) enter in a cycle. A step issues to the compare once its words are in the
+word queue and its history macro is not being written. Every word serves two beats, so a
+stream at 16 bytes per cycle reads one word every 2 cycles, from the two macros in turn.
+
+The plan had a 3-word queue and kept the upper half of the older word of a straddling
+beat in a 128-bit register. The queue as built keeps that older word whole and 3 words
+besides, because any 4 consecutive words lie 2 in each macro. A queue of 1 word per
+macro was built first and deadlocked the bench.
 
 **Access budget.** A lane has 8 word accesses in every 4 cycles, one per macro and
 cycle. With one candidate streaming at 16 bytes per cycle they are shared as follows:
@@ -684,8 +699,8 @@ words that the queue holds when the burst lands, and 5 beats need 3 words at eve
 alignment of the stream. The alignment (a, 0 to 31) is that of the stream's first
 reference byte in its 32-byte word. It decides only how the first word is used and
 which beats straddle two words. The waits below are per burst, from a cycle model of
-the queue over all 32 alignments, both macros for the first word and every landing
-cycle of the burst:
+the planned queue (a head word and the 128-bit register) over all 32 alignments, both
+macros for the first word and every landing cycle of the burst:
 
 .. list-table::
    :header-rows: 1
@@ -725,86 +740,131 @@ cycle of the burst:
 A 2-word queue waits 1 cycle where the burst lands on the first beat of a word and 2
 where it lands on the second, and the first wait moves the stream to the second case.
 It runs at 14.0 bytes per cycle with the stream's own bursts alone and at 10.8 with the
-openings' bursts at their paced maximum. The read-word queue therefore has 3 words
-(design review, fourth round, U4). After a burst it refills at up to 2 words per cycle
-while the compare uses one every 2 cycles.
+openings' bursts at their paced maximum. The planned queue therefore had 3 words
+(design review, fourth round, U4), and the 4 words as built hold as much. After a burst
+the queue refills at up to 2 words per cycle while the compare uses one every 2 cycles.
 
 **Pacing.** Because ``m_axi_rready`` stays high, a lane paces its fills where it issues
-its reads. While a sample is under work, any two bursts of the lane, its stream's or an
-opening's, are issued at least 6 cycles apart. Every 4-cycle fill is then followed by 2
-free cycles, in which the queue reads the 3 words that the 6 beats of the period use, so
-it is full again when the next burst lands. The same model gives no wait at any
-alignment with bursts 6 cycles apart, and 1 cycle per burst at 5 cycles apart with a
-queue of 3 or 4 words, so the spacing and not the queue depth sets the limit.
+its reads. While a sample is under work, an opening burst is issued no sooner than 2
+cycles per line of the burst issued before it, the stream's or an opening's, so a
+4-line fill is followed by 4 cycles without an opening fill. The stream's bursts are not
+paced and take no priority over the openings. Both wait only for their turn at the fetch
+and for free slots.
 
-The stream's bursts come first. At 128-cycle reads its 37 slots leave it 3 cycles of
-slack per burst (37 x 4 = 148 cycles against 12 + 133), and it issues a burst every 16
-cycles. An opening burst is therefore issued only when the stream's next burst cannot
-become ready within 6 cycles, that is in cycles 6 to 10 after a stream burst, and the
-openings get one burst in 16 cycles, 0.25 lines per cycle. An opening that took any free
-issue cycle could put two bursts in front of the stream's next one and delay it by up to
-5 cycles, 2 to 3 stall cycles per opening. At 0.25 lines per cycle an opening fills its
-27 slots in about 108 cycles. The lost-cycle accounting counts the compare's waits for a
-fill that the pacing caused apart from those that the NoC caused. The lane RTL of
-release 1.2 written so far holds only the opening bursts to the spacing, by 2 cycles per
-line of the burst before them, and takes the stream's and the opening's bursts in turn,
-so it must still gain this priority. The read port or the NoC can
-still bring two bursts of a lane closer together than they were issued. The compare then
-waits for a word, and those cycles are counted as fill waits. The lane asserts that no
-compare beat waits while the word it needs is in the queue.
+The plan spaced every burst of the lane at least 6 cycles apart and issued an opening
+burst only where the stream's next one could not be ready within 6 cycles (design
+review, fourth round, W8). Pacing every burst was built and made the compare's waits
+longer, so only the opening bursts are paced, and the stream's priority is not built.
+The read port or the NoC can also bring two bursts closer together than they were
+issued.
 
-**Openings.** While a sample with one candidate streams, the lane opens the first
-waiting full sample that has one candidate. It reads that sample's backward window and
-first forward lines into the opening region, paced as above, and the read-ahead goes on
-growing, by one line for each line that lands, until the sample holds all 27 slots of
-the region. When the opened sample starts, it takes over its lines and outstanding
-reads and becomes the stream. Its 27 lines last 27 x 4 = 108 cycles of compare, and the
-reads that it issues at its start land 133 cycles later, so it waits about 25 cycles
-once, for each new offset that starts from an opening. A sample that starts before the
-opened one streams in the stream region and leaves the opening alone. An opening is
-cancelled when its sample is dropped, and the beats of its outstanding reads are
-discarded. The cancel marks every outstanding burst of the opening as dropped in the
-cycle it reaches the fetch, which issues no burst in that cycle. A dropped burst
+The lane asserts in simulation that a compare step whose words are already in the word
+queue never waits for a fill. That holds by construction, because the compare reads
+only the word queue and only the reads into the queue give way to a fill. The plan's
+stronger rule, that no compare waits for a fill while the stream's next word has landed
+in the line buffer, does not hold as built. Checked in simulation, the compare waits up
+to 7 cycles on the workload and more than 31 on ``finding1_long_match``, so that
+assertion is not in the RTL. The lost-rate accounting counts these waits in its lane
+table (fill, history, cold and dry cycles of each lane).
+
+**Openings.** While a sample with one or two candidates streams, the lane opens the
+first waiting queue entry that has one or two candidates and is not a rider. When no
+queue entry qualifies, it opens the sample in the held place (see *Riders*), which is
+the next new offset behind the riders and keeps its opening when it moves into the
+queue. An opening reads the sample's backward window and forward lines into the other
+half, up to all 32 of its slots (16 per candidate for two) from the first burst on, with
+its bursts paced as above. When the opened sample starts, it takes over the half with
+its lines and outstanding reads and becomes the stream. Its 32 lines last 128 cycles of
+compare, against about 133 cycles for the reads that it issues at its start. A sample
+that starts before the opened one streams in its own half and leaves the opening alone.
+
+A stream that starts without an opening reads ahead 24 lines at first, enough for the
+backward window and most short matches, and its read-ahead grows by one line for each
+line that it consumes, up to its 32 slots. A rider takes over a stream whose read-ahead
+has already grown.
+
+An opening is cancelled when its sample is dropped, and the beats of its outstanding
+reads are discarded. The cancel marks every outstanding burst of the opening as dropped
+in the cycle it reaches the fetch, which issues no burst in that cycle. A dropped burst
 neither writes the line buffer nor marks a line valid, and its slots are free once its
 beats have returned.
 
-**Riders.** A sample is a rider when it has a single candidate, its offset ``r - t``
-and its job equal those of the sample pushed into the same lane before it, and its t
-lies 1 to 1,023 bytes after that sample's t. Every other sample is a full sample. A
-rider takes neither a lane queue place nor a merger order entry. The hit order writes it
-into the rider list as its lane and the distance of its t from that of the sample before
-it in the lane, and adds one to the rider count of the newest order entry (see *Queue and
-buffer sizes* for the count's rule). The list has
-48 entries and is in sample order for both lanes, and it is written in the same cycle as
-the lane queue would have been, so a lane sees its riders and its full samples in
-sample order.
+**Riders.** A sample is a rider of its lane when it has a single candidate and its
+offset ``r - t`` and its job equal those of the sample that the lane took before it. A
+run is the sample that starts an offset and the riders that follow it in the lane. Each
+lane places its samples in three ways:
 
-The stream of the run's first sample compares along the offset and reports every
-position m where it fails (a mismatch, the job end, the reference end or an error line)
-into the lane's mismatch queue of 2 entries. Its own backward compare reports the
-failure that ends its backward part. The lane's oldest unresolved rider is resolved
-from the last report m1 below its t and the first report m2 at or after it:
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
 
-* Its forward part ends at m2, so ``f = m2 - t``.
-* Its backward part is ``b = min(255, t - m1 - 1, t, r)``, since every byte between m1
-  and t matched on the offset. Where no report lies below t, the stream's backward part
-  reached 255 bytes before a smaller t, so b is ``min(255, t, r)``.
+   * - Place
+     - Size
+     - Use
+   * - Sample queue
+     - 8 entries
+     - Every sample that the lane works on, in order, riders included. A sample goes
+       straight in when the queue has a free place and no rider or held sample waits.
+   * - Held place
+     - 1 sample
+     - Every other sample waits here for a cycle first, so that its rider test ends in
+       a register. A full sample, or a rider more than 1,023 bytes after the sample
+       before it, stays until the rider list is empty and the queue has a free place.
+       The lane takes no other sample meanwhile, so the hit order sees it as full.
+   * - Rider list
+     - 48 riders
+     - A rider within 1,023 bytes of the sample before it moves on from the held
+       place and keeps only that distance (10 bits) and its slot (2 bits). The lead
+       rider's t and reference position are kept whole, and each next one follows by
+       adding its distance. Riders leave the list head for the queue in order as
+       places free.
 
-Riders are resolved one per cycle in order, and each rider's result goes to the merger
-with its own t, exactly as the function rules give it. A rider whose position lies below
-the frontier is dropped and returns a dropped result. The stream goes on past a report
-while its run can still gain riders. It ends when every rider of its run is resolved and
-the next sample pushed into its lane is a full sample, at the job end, or at a report
-that finds the mismatch queue full while no rider of its run waits. A rider whose
-stream has ended or was dropped starts a stream of its own on the run's offset when its
-turn comes, as the sample under work, and the riders after it ride on that stream. No
-earlier sample then has work pending in the lane (see *Progress and deadlock*).
+A run's riders ride on its stream one after another. When the sample under work ends
+and the next queue entry is a rider of its run, that rider starts at once and takes
+over the stream's candidate, lines and bursts. The stream's stop is the position where
+its last candidate failed on the offset, taken from registers:
 
-**Lane choice.** A rider goes to the lane of its run. A full sample goes to the lane with
-fewer pending samples (full samples and riders not yet resolved), and to the lane of the
-last dispatch on a tie. Each lane gives the hit order its count through a register. A
-sample is never offered to a lane without room, and a rider waits in the dispatch
-register while the rider list is full.
+* A rider whose t lies at or before the stop compares nothing. Its forward part is
+  ``f = stop - t``, and its backward part is ``b = min(255, t - t0 + b0)``, where t0 and
+  b0 are the window start and backward part of the sample before it, since every byte
+  from ``t0 - b0`` to the stop matched on the offset. It is done two cycles after its
+  start, and a run of such riders passes at one every three cycles.
+* A rider whose t lies past the stop compares from the byte after the stop, which also
+  bounds its backward part, and the stream goes on from there on the lines already read.
+
+A rider that is dropped by the frontier as it starts inside the stream's match hands
+the stream on to the next rider as a finished one does. When the sample under work ends
+with no rider of its run ready in the queue, and its run is still the newest in the
+queue, the stream pauses, since the run's next rider may still wait in the held place or
+the rider list. The stream keeps its lines and its bursts, and that rider rides on it
+when it starts from the queue, instead of reading its lines a whole read latency later. A rider whose stream has ended otherwise starts a stream of its
+own on the run's offset. No earlier sample has work pending in the lane then (see
+*Progress and deadlock*).
+
+A rider at the list head that lies below the frontier is dropped there and counted in
+the trail of the queue's newest entry, which returns one dropped result for it after its
+own. A dropped entry at the queue's tail is taken back into the trail of the entry before
+it in the same way. A trail counts up to 255 riders, and each rider gets its own result,
+exactly as the function rules give it.
+
+The plan had one rider list of 48 in sample order for both lanes, with each rider
+resolved from a queue of the stream's mismatch reports. As built, each lane has its own
+list of 48, and a rider is resolved by riding on the stream. Rider lists of 64 were also
+tried and raised ``edits_1024`` to 15.02 bytes per cycle but lowered the workload to
+11.83, so the lists stay at 48.
+
+**Lane choice.** The hit order sends a single-candidate sample on the offset and job of
+the sample that a lane took last to that lane, while the lane is free. It compares the
+low 12 bits of the offsets to keep the subtract short, and the lane judges riders on the
+whole offset, so a sample 4,096 bytes off the run reads its own lines there. Every other
+sample, and a rider whose lane cannot take a sample in that cycle, goes to a free lane,
+where it is a full sample: first one with room (no rider and no held sample waiting, and a
+free queue place), then the one with fewer pending samples, and the lane of the last
+dispatch on a tie. A lane's pending samples are its unresolved queue entries, its
+riders and its held sample, counted up to 15. Each lane gives the hit order its count
+through a register, and the hit order adds the samples that the count does not show yet.
+Preferring the lane of the last dispatch for a run was tried and gave 14.16 on
+``edits_1024`` but 13.05 on the workload, so it is not kept.
 
 **Several candidates.** All candidates of a sample go to one lane. The compare engine
 takes the candidates of one target beat in turn, one per cycle, so a lane with k live
@@ -831,40 +891,56 @@ old rate, so the stream could not go faster for a read latency anyway. A lost fr
 cycle is recovered only over a literal gap longer than the lag, so the lane must not
 lose it.
 
-**Expected rates.** At 128-cycle reads the lane gives the following match rates. They are
-derived, not measured, and the run records give the measured ones after each step.
+**Expected rates.** The plan derived the rates of the planned lane at 128-cycle reads.
+The lane as built was measured with the bench and the lost-rate accounting at commit
+fc3ee54, where a cause's loss is 16 bytes per cycle times its share of the match job's
+cycles with the ingress held:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 68
+   :widths: 16 12 12 60
 
    * - Case
-     - Match rate
-     - What still limits it
+     - Derived
+     - Measured
+     - What limits the lane as built
    * - ``workload``
      - 15.9 to 16
-     - Each of the eight copies starts about 177 cycles (44 samples) behind the
-       ingress in an idle lane, or about 25 cycles more from an opening, and a
-       stream in 37 slots then holds that lag. The three copies that follow each
-       other without literals (500, 300 and 192 bytes) put up to about 240 cycles,
-       60 samples, into the lag window against the 74 places of *Queue and buffer
-       sizes*. The sampler's own waits on repeated windows remain (0.017 bytes per
-       cycle in release 1.1).
+     - 13.491
+     - Rider list 1.95, lane queue 0.34 and sampler 0.22 bytes per cycle lost. In
+       the long copy the stream runs below 16 bytes per cycle. It waits for lines
+       in its 32 slots, for fills and on the history macro, so the lag grows until
+       the rider list fills and the next new offset is held back behind the riders.
    * - ``edits_1024``
      - 16
-     - One run of 265 riders on one offset, and one stream through all 16 edits. The
-       lag stays at that of the first sample, 177 cycles or 44 samples, inside the
-       rider list. A window that holds more than 74 samples (a chance of 1.6e-5 per
-       window) holds the ingress. Above 131-cycle reads the 37 slots set the rate,
-       ``2,176 / (L + 5)`` bytes per cycle.
+     - 12.52
+     - Rider list 3.22 and sampler 0.24 bytes per cycle lost. The run of 265 riders
+       rides on one stream, which runs below 16 bytes per cycle for the same reasons.
    * - ``four_copies``
      - about 3.7
-     - Four candidates compare one a cycle in one lane, 4 bytes per cycle while the
-       copies agree, and each of the four matches starts one read latency after the
-       one before it ends, because a sample with several candidates is never
-       opened. This is the target of the release. The split of *The release 1.2
-       lane* would raise the bound to 12.8 while the copies agree, less the same
-       restarts, and it is not built in this release.
+     - 3.65
+     - Lane queue 12.24 bytes per cycle lost. Four candidates compare one a cycle in
+       one lane, 4 bytes per cycle while the copies agree, and each of the four
+       matches starts one read latency after the one before it ends, because a
+       sample with several candidates is never opened. The split of *The release 1.2
+       lane* would raise the bound to 12.8 while the copies agree, and it is not
+       built in this release.
+   * - Insert, ``workload``
+     - 16
+     - 16.000
+     - Nothing. The sampler, its tags and the bank queues never hold the insert job.
+
+The derived figures assume the planned lane. Each of the workload's eight copies starts
+about 177 cycles (44 samples) behind the ingress in an idle lane, or about 25 cycles
+more from an opening, and a stream in 37 slots holds that lag. The three copies that
+follow each other without literals (500, 300 and 192 bytes) put up to about 240 cycles,
+60 samples, into the lag window against the 74 places of *Queue and buffer sizes*. In
+``edits_1024`` one stream runs through all 16 edits and the lag stays at that of the
+first sample, inside the rider list. A window that holds more than 74 samples (a chance
+of 1.6e-5 per window) holds the ingress. Above 131-cycle reads the 37 slots would set the
+rate, ``2,176 / (L + 5)`` bytes per cycle. As built, the stream has 32 slots and no
+priority at the fetch, so it does not hold the lag, and the shortfall shows as the rider
+list's cause.
 
 
 Queue and buffer sizes
@@ -888,7 +964,7 @@ from its last byte at the port to its sure end at the merger is:
    * - Lookup and dispatch
      - 13
      - 13
-   * - Reservation, from read issue to the word in the read-word queue
+   * - Reservation, from read issue to the compare front passing the line
      - 133
      - 133
    * - Compare pipeline
@@ -948,34 +1024,38 @@ sample that arrives within it must have a place. The lane sizes below are per la
      - One per tag. A result waits in its bank, and the entry holds what the hit
        order needs to retire it in order.
    * - Rider list
-     - 48 riders, both lanes
+     - 48 riders per lane
      - The lag window at ``min_match`` 255 holds 47.3 samples, and inside a copy
-       nearly all are riders. With the stream's sample, the dispatch register and
-       the 24 waiting lookups a run can hold 74 samples, about 296 cycles of lag.
-       The list alone overflows in 43% of 189-cycle windows, into the waiting
-       lookups at no cost, and more than 74 samples fall in such a window with a
-       chance of 1.2e-4. One list in sample order serves both lanes, because the
-       lag window holds 48 samples for both together.
+       nearly all are riders of one lane. With the held place, the queue, the
+       dispatch register and the 24 waiting lookups a run can hold about 82
+       samples. The plan had one list of 48 in sample order for both lanes, and each
+       lane has its own as built. Lists of 64 were tried and lowered the workload
+       (see *Riders*).
    * - Rider entry
-     - 11 bits
-     - The lane (1) and the distance of t from the t of the sample before it in
-       the lane (10, 1 to 1,023), with a valid bit beside it.
-   * - Mismatch queue
-     - 2 reports of 25 bits
-     - The report below a rider's t and the one at or after it.
+     - 12 bits
+     - The distance of t from the t of the sample before it in the lane (10, 1 to
+       1,023) and the slot of the candidate (2). The lead rider's t, reference
+       position and job are kept whole in registers.
+   * - Held place
+     - 1 sample per lane
+     - A sample waits here a cycle before the rider list, and a full sample waits
+       here behind the lane's riders (see *Riders*).
    * - Lane sample queue
-     - 8 full samples
-     - A full sample is held from its dispatch until the frontier passes it or the
+     - 8 samples
+     - A sample is held from its dispatch until the frontier passes it or the
        merger takes its result. The kept-hit rule allows 8 kept hits in any
        ``min_match`` positions and needs each lane to hold them all (see
-       *Progress and deadlock*), so a lane keeps 8 full places.
+       *Progress and deadlock*), so a lane keeps 8 places. Riders take queue places
+       as they leave the rider list, so that each gets its own result.
    * - Lane queue entry
-     - 124 bits
-     - t (24), job (2), four reference positions (84), candidate mask (4), state
-       (valid, resolved, result kind, 4) and the count of the lane's riders behind it
-       that are written and not yet resolved (6, 0 to 48). The beats of t and of its backward window are formed
-       from t and the job's first beat, which the lane keeps once per job, and the
-       result (start, end, reference start) overwrites the positions in place.
+     - 131 bits
+     - t (24), job (2), four reference positions (84), candidate mask (4), rider
+       flag (1), run number (4), trail of dropped riders behind it (8, up to 255)
+       and state (valid, resolved, result kind, 4). The beats of t and of its
+       backward window are formed from t and the job's first beat, which the lane
+       keeps once per job, and the result (start, end, reference start) overwrites
+       the positions in place. The plan's 124 bits held a rider count instead of the
+       run number and the trail.
    * - Kept-hit list
      - 8 positions
      - The positions of the last 8 kept hits of the current match job, in the hit
@@ -983,30 +1063,36 @@ sample that arrives within it must have a place. The lane sizes below are per la
        ``min_match`` or more positions before it. Eight is the places of one lane
        (see *Progress and deadlock*).
    * - Merger order FIFO
-     - 22 entries of 34 bits
-     - One entry per full sample taken by a lane and not yet decided, 2 x 8, one
-       for the dispatch register, the arrival register and the 2 cycles of grant
-       delay, and 2 for job ends. An entry is the job end flag (1), job (2), lane
-       (1), t or job length (24) and its rider count (6). An entry for each rider
-       would need about 68 entries at the lag of ``edits_1024`` (design review,
-       fourth round, U2).
+     - 20 entries of 58 bits
+     - One entry per run of samples of one lane taken and not yet decided, 2 x 8,
+       and 4 for the arrival register, the grant delay and job ends. An entry is the
+       job end flag (1), job (2), lane (1), the count of the samples that follow
+       its first (6, up to 63), the t of its last sample (24) and the t of its first
+       sample or the job length (24). The planned 22 entries of 34 bits carried a
+       count of riders alone (design review, fourth round, U2).
    * - Line slots
-     - 37 stream, 27 opening
-     - See *Reference reads*. Two candidates take 32 each and three or four take
-       16 each.
-   * - Read-word queue
-     - 3 words of 32 bytes
-     - The 5 beats that a stream compares while a burst lands, see *Reference
-       reads*.
+     - 32 and 32
+     - See *Reference reads*. One half for the sample under work and one for the
+       opening. Two candidates take 16 each in a half, and three or four take 16
+       each over the whole buffer.
+   * - Step queue
+     - 4 steps
+     - The compare steps whose words are being read into the word queue or wait
+       there, ahead of the compare.
+   * - Word queue
+     - 2 words of 32 bytes per macro
+     - The older word of a straddling beat and the 3 words of the 5 beats that a
+       stream compares while a burst lands, see *Reference reads*.
    * - Lane read bursts
-     - 17 outstanding
-     - A stream keeps 33 lines, 9 bursts, in flight, the opening up to 27 lines in
-       7, and one more for the short burst at a window start. A burst keeps its
-       entry until its last beat returns, also when its sample is dropped, and no
-       burst is issued while all 17 are taken, so the list cannot overflow.
+     - 16 outstanding
+     - A stream keeps its 32 slots in flight in 8 bursts of 4 lines and an opening
+       its 32 in 8 more. A burst keeps its entry until its last beat returns, also
+       when its sample is dropped, and no burst is issued while all 16 are taken,
+       so the list cannot overflow. Shorter bursts at a ring's end or a window
+       start leave fewer lines in flight while the list is full.
    * - Line buffer
      - 64 lines
-     - 37 + 27 slots. 4 KB in all, which is two 64 x 256 macros.
+     - Two halves of 32 slots. 4 KB in all, which is two 64 x 256 macros.
    * - Target history
      - 8 KB (512 beats)
      - A sample's compare reaches the history about 61 cycles plus the read
@@ -1020,9 +1106,10 @@ sample that arrives within it must have a place. The lane sizes below are per la
      - A lane raises ``lane_hold`` when the newest match beat written to its
        history is 504 beats past the oldest beat it still has to read. Its sources
        are the front of the sample under work, which a rider's stream carries on,
-       the backward window start of its oldest waiting full sample, whether that
-       sample is opened or not, the backward window start of its oldest unresolved
-       rider, and the sample offered to it in the dispatch register. A beat
+       the backward window start of its oldest waiting sample (the oldest queue
+       entry not under work, else the lead rider of the list, else the held
+       sample), whether that sample is opened or not, and the sample offered to it
+       in the dispatch register. A beat
        issued in cycle k is counted in cycle k + 2, its distance is registered in
        k + 3, ``lane_hold`` in k + 4 and the ingress hold in k + 5, so 4 more beats
        can enter after the counted one. Every source is measured in every cycle,
@@ -1039,18 +1126,24 @@ sample that arrives within it must have a place. The lane sizes below are per la
        history read against the newest beat written, and it fails with a lane
        limit of 508.
 
-**Rider counts.** An order entry's rider count is the number of riders written into the
-rider list behind it and not yet taken by the merger. It is not a running total. The hit
-order adds one when it writes a rider behind the newest entry, and the merger subtracts
-one when it takes that rider's result from the rider list. Both can happen in one cycle,
-and the count then keeps its value. The count stays with its entry when the merger moves
-the entry into its kept register, and the hit order's increment follows the entry there.
-The merger leaves an entry only when its count is zero and a later entry (a full sample
-or a job end) has been written, so a rider written after the count first reaches zero
-still finds its entry. Every counted rider holds a rider list entry, so the count never
-passes 48 and 6 bits hold it, also over the 265 riders of ``edits_1024``, and the merger
-asserts that range in simulation. The count in a lane queue entry follows the same rule,
-with the hit order adding and the lane's rider resolution subtracting.
+**Order entry counts.** The hit order sends an order entry for every sample that it
+dispatches. The merger's arrival register holds an entry while the order FIFO has others
+ahead of it, and an arriving entry of the same lane and job, where neither is a job end,
+is counted into the held one instead of taking a place. The count (6 bits) holds the
+samples that follow the entry's first, riders or not, up to 63, and the entry keeps the
+t of its last sample. The merger takes the first sample's position from the entry. It
+takes the position of each counted sample from that sample's result in the lane, or from
+the lane's sure end while the sample is under work there, so it takes such a sample only
+once its result or its sure end is in. The entry leaves the FIFO with its last sample,
+and a kept sure sample retires a whole entry at once when the entry's last t lies below
+its sure end. The merger asserts in simulation that each job end comes after exactly the
+samples that its order entries counted, and that a kept sample takes its own result.
+
+The plan had each full sample's entry carry the count of riders written behind it, with
+the riders' results taken from a shared rider list (design review, fourth round, U2). An
+entry for every sample took 68 entries at the lag of ``edits_1024``. Counting in the
+arrival register took the FIFO from 68 to 20 entries, and the workload rose from 13.438
+to 13.491 bytes per cycle and ``edits_1024`` from 12.32 to 12.52.
 
 At the slowest allowed NoC (1,024 cycles) the history, the line slots and the places
 hold the ingress, so throughput falls, but the output does not change.
@@ -1127,24 +1220,83 @@ behind over the workload's 17,000-byte copy. A full-rate stream without riders l
 the lane queue full. Only the changes together hold the lag, so release 1.2 builds them
 in one lane, as described in *Reference reads* and *Queue and buffer sizes*.
 
-They are built in this order, and each step is measured with the bench and the
-lost-rate accounting before the next:
+They were planned in this order, each step measured with the bench and the lost-rate
+accounting before the next:
 
 1. Compact riders with their own window starts, every mismatch on the stream's offset
    reported, one rider list for both lanes and rider counts in the merger's order
    entries (design review, third round, T1, and fourth round, U2).
-2. The full-rate stream, with each word read once into the 3-word read-word queue and
+2. The full-rate stream, with each word read once into a 3-word read-word queue and
    the fills paced at read issue (T3, U4), and the line slots shared out as 37 and 27
    (U1).
 3. Openings whose read-ahead keeps growing, and new offsets to the lane with fewer
    pending samples (T5).
 
-A step that lowers the workload on its own is judged together with the steps after it,
-since the trials above predict that. The kept-hit rule keeps its 8 full places per
-lane, and the held lines of dense runs stay (fault D2), so the dense cases must still
-pass at NoC latency 128 and 1,024 at every step. The release keeps the build with the
-highest workload match rate whose layout closes and whose whole sign-off run completes,
-and a rise short of 16 is kept when it costs no other target.
+The kept-hit rule keeps its 8 places per lane, and the held lines of dense runs stay
+(fault D2), so the dense cases pass at NoC latency 128 and 1,024 at every step. The
+release keeps the build with the highest workload match rate whose layout closes and
+whose whole sign-off run completes, and a rise short of 16 is kept when it costs no
+other target.
+
+**As built.** The three steps were built in one lane, from 10.785 to 13.491 bytes per
+cycle on the workload and from 5.73 to 12.52 on ``edits_1024`` at fc3ee54, with 143,154
+cells after synthesis. Each commit's figures are in the run record of release 1.2,
+section *Lane built whole*. The lane differs from the plan as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 26 34
+
+   * - Item
+     - Planned
+     - Built
+     - Reason and cost
+   * - Rider list
+     - One of 48 in sample order for both lanes
+     - One of 48 per lane, behind a held place
+     - 1,152 stored bits against 528. Lists of 64 raised ``edits_1024`` to 15.02
+       but lowered the workload to 11.83.
+   * - Rider results
+     - The stream reports every mismatch into a queue of 2, and each rider is
+       resolved from the reports
+     - Riders move into the sample queue and ride on the stream one after another,
+       from its stop
+     - No mismatch queue. Each rider still gets its own result.
+   * - Order entries
+     - 22, each with the count of the riders behind a full sample
+     - 20, each counting the following samples of its lane in the merger's arrival
+       register
+     - The FIFO went from 68 entries to 20, and the workload from 13.438 to 13.491.
+   * - Line slots
+     - 37 to the stream and 27 to the opening (U1)
+     - Two halves of 32
+     - Not built. A stream in 32 slots runs below 16 bytes per cycle, which shows
+       as the rider list's loss (1.95 on the workload, 3.22 on ``edits_1024``).
+   * - Word queue
+     - 3 words and a 128-bit register (U4)
+     - 2 words per macro, 4 in all, and a step queue of 4
+     - A queue of 1 word per macro deadlocked the bench.
+   * - Pacing
+     - Every burst at least 6 cycles apart, the stream's first (W8)
+     - Opening bursts only, 2 cycles per line of the burst before
+     - Pacing every burst made the compare's waits longer. The stream's priority is
+       not built.
+   * - Paused stream
+     - Not planned
+     - A stream whose run may still gain riders keeps its lines and bursts
+     - The workload rose from 12.190 to 12.905 and ``edits_1024`` from 7.88 to
+       12.33.
+   * - Hand-over
+     - Not planned
+     - A rider dropped as it starts inside the stream's match hands the stream on
+     - With inside riders done in 2 cycles, the workload rose from 11.686 to 12.190
+       and ``edits_1024`` from 7.25 to 7.88.
+   * - Held place first
+     - Not planned
+     - A sample that cannot enter the queue waits a cycle in the held place, where
+       the lane tests it for the rider list
+     - The rider test ends in a register. With the stop compares registered, the
+       workload rose from 12.905 to 13.438.
 
 **Candidates over both lanes.** A fourth step comes only after steps 1 to 3 are kept.
 The candidates of a sample with three or four live slots are split, the two lowest to
@@ -1154,7 +1306,7 @@ results by the function rules, so each result carries its slot. A lane then comp
 its two candidates in one cycle against one target read, with an aligner, a compare and
 a 128-bit register for each and one shared read-word queue. Each candidate has 32 slots,
 so the lines alone would allow ``64 x 29 / 133`` = 13.9 bytes per cycle. The shared
-3-word queue sets the lower bound. In 16 cycles the lane takes 2 bursts and 16 word
+3-word queue of the plan sets the lower bound. In 16 cycles the lane takes 2 bursts and 16 word
 reads, so each macro is busy in every cycle, and while a burst lands the two compares
 use about 5 words against the 3 queued, about 2 stall cycles per burst. That gives
 ``16 x 16 / 20`` = 12.8 bytes per cycle while the copies agree, and ``four_copies`` runs
@@ -1180,12 +1332,13 @@ progress.
 
 * Requests leave the sampler in sample order and every bank serves its queue in
   sample order, so the oldest sample is never behind a later one in a bank.
-* Results are retired by tag and dispatched in sample order, and each lane serves
-  its full samples and riders in order. The oldest undecided sample is therefore at
-  the head of its lane, or it is the oldest unresolved rider of the lane's stream. It
-  never waits for an opening, because a sample that starts before the opened one
-  streams in the stream region, and a sample with two or more candidates cancels the
-  opening.
+* Results are retired by tag and dispatched in sample order, and each lane moves its
+  samples through the held place, the rider list and the queue in order. The oldest
+  undecided sample is therefore the oldest unresolved entry of its lane's queue, or
+  the lead rider, or the held sample, and everything ahead of it in the lane is
+  resolved. It never waits for an opening, because a sample that starts before the
+  opened one streams in its own half, and a sample with three or four candidates
+  drops the opening.
 * The hit order offers a sample only to a lane that has room and no offer pending.
   A sample offered to a lane as it takes another could wait on that lane once it is
   full, while the lane's oldest sample waits for target bytes that the ingress can
@@ -1194,16 +1347,14 @@ progress.
 * The bytes of its backward window and of its running forward comparison are behind
   the ingress. A lane holds the ingress only for the oldest target byte that it
   still has to read, so that hold always releases.
-* A stream goes on past a report only for the riders of its run. They are older than
-  every full sample behind them in the lane, so no earlier sample has work pending
-  there, and the stream's bytes are those the riders would read themselves. To
-  resolve its oldest rider or give it a sure end, the stream needs at most the bytes
-  up to that rider's ``p + min_match``, which lie behind any hold that a later
-  sample's backward window sets. A rider whose stream has ended or was dropped starts
-  a stream of its own when it is the lane's oldest work, so a rider is never left
-  without a stream. A stream that ran ahead of older pending work could reach the
-  hold that the older work's backward window sets, while that work waits for the
-  stream to end.
+* A stream goes on only for the riders of its run, which start from the queue one
+  after another as the lane's oldest work, so no earlier sample has work pending in
+  the lane, and the stream's bytes are those the riders would read themselves. A
+  paused stream reads nothing more until its next rider starts, and a rider whose
+  stream has ended or was dropped starts a stream of its own when it is the lane's
+  oldest work, so a rider is never left without a stream. A stream that ran ahead of
+  older pending work could reach the hold that the older work's backward window sets,
+  while that work waits for the stream to end.
 * ``ord_hold`` waits for a lane to take the oldest undispatched sample. Every sample
   ahead of it in the lanes is older, so each of them either needs only bytes already
   issued or lies below the frontier of a kept sample and is dropped, and a lane
@@ -1237,9 +1388,9 @@ for, and the block stops (design review, fault D1).
 
 The kept-hit rule of *Function rules* bounds the hits of the window. Its window is
 ``min_match`` positions, as derived above. Its limit of 8 is the full places of one
-lane. Each lane holds 8 full samples, the sample under work included, and the rider
-list holds 48 riders. The hit order offers a full sample to a lane with room and no
-offer pending, so the two lanes hold 16 full samples. A sample whose candidates are
+lane. Each lane holds 8 samples in its queue, the sample under work included, one in
+its held place and 48 riders in its list. The hit order offers a sample to a lane with
+room and no offer pending, so the two lane queues hold 16 samples. A sample whose candidates are
 split over both lanes takes a full place in each, so the limit that holds whether or
 not candidates are split is one lane's 8, which leaves room for splitting the four
 candidates of a periodic run's hits later. The dispatch register is not counted, because a hit that waits there
@@ -1480,6 +1631,13 @@ Changes after the freeze:
 - 61a2886, f72e7bd and e448c6a, lane assertions. The review of the revised plan questioned
   the history guard, riders across jobs and dropped streams, and the outstanding-burst list.
   None of the cases occurs as built, and each lane now asserts the property in simulation.
+- 31009a4 to fc3ee54, the release 1.2 lane built whole. The goals report gave 10.785
+  bytes per cycle on the workload and 5.73 on ``edits_1024``. The lane now keeps riders in
+  a list of its own, streams with a word queue, opens the next new offset behind its
+  riders and pauses a stream whose run may still gain riders, and the merger counts the
+  following samples of a lane into one order entry (see *The release 1.2 lane*). The
+  workload runs at 13.491 bytes per cycle and ``edits_1024`` at 12.52, so the goal is
+  still missed. The netlist has 143,154 cells.
 
 
 Floorplan
@@ -1815,6 +1973,16 @@ are recorded in the run records (trial synthesis).
      - 127,093
      - 29,474
      - met
+   * - Release 1.1 after its area recovery (3958320)
+     - 2
+     - 125,110
+     - 29,685
+     - missed by 2 ps
+   * - Release 1.2 lane built whole (fc3ee54)
+     - 2
+     - 143,154
+     - not read
+     - missed by 10 ps
 
 At four lanes the block is far above both the plan and the roughly 110,000 cells that one
 sign-off run fits on the build machine, so ``LANES`` is 2. The bucket table went from
@@ -1915,12 +2083,19 @@ synthesis before the new storage is added:
   entry and hold no reset. Only the valid and control bits are reset, and the four-state
   check covers the control outputs. That removes the reset gate of every data bit and
   the hold multiplexer where synthesis still builds one.
-* One rider list in sample order serves both lanes, instead of one of 48 per lane, which
-  saves about 1,900 cells against the first costing.
+* One rider list in sample order was to serve both lanes, instead of one of 48 per lane,
+  saving about 1,900 cells against the first costing. It was not built, and each lane
+  has its own list.
 * Registers that serve no function in the lane (copies, and fields that a later stage can
   recompute from a narrower value) are removed. The lane has about 13,400 cells against
   the first plan's 7,000.
 
-The read-word queue stays at three words and is not counted among the savings, because
-two words stall the stream at every alignment when a burst lands (design review, fourth
-round, U4).
+The read-word queue was to stay at three words and not be counted among the savings,
+because two words stall the stream at every alignment when a burst lands (design review,
+fourth round, U4). As built it has 2 words per macro.
+
+The lane built whole has 143,154 cells after synthesis at fc3ee54, against the plan's
+145,000, and the clock estimate misses by 10 ps. The estimate moves by about 30 ps
+between syntheses with no change to the RTL on the named path. The netlist's area and
+its utilization of the core were not read for this release, and no layout of it is
+recorded.
