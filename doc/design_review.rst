@@ -413,11 +413,14 @@ The release plan
        fails on its offset, and each rider is resolved from the reports on either side
        of it. The rider list (48), the lane queue (8), the merger order FIFO (22) and
        the tags (32) are sized together from the lag window of 177 to 189 cycles.
-       Built as a trial with a list of 32 and not kept (the release keeps full places
-       for riders, as release 1.0 does).
+       Built as a trial with a list of 32 and not kept in release 1.1. Release 1.2
+       builds a rider list of 48 in each lane. A rider keeps its own window start as
+       a 10-bit distance, moves into the lane queue in its turn and rides on the
+       stream from the stream's stop, so it gets its own result without a queue of
+       mismatch reports.
      - Cases ``ride_along_edits``, ``rider_chain`` and ``edits_1024`` against the
        model, and case ``riders_mismatches`` (riders on both sides of 22 edits inside
-       one lag window).
+       one lag window), at NoC latency 128 and 1,024.
    * - T2
      - A stream at 16 bytes per cycle keeps about 33 lines in flight. A catch-up
        compare at 32 bytes per cycle needs 66, more than a lane's 64, and the lines
@@ -439,10 +442,15 @@ The release plan
        apart, so every 4-cycle fill is followed by 2 free cycles. The read-word queue
        holds 3 words, the 5 beats of one burst and the macro's read cycle.
        The read-word queue was built as a trial without the pacing, which lowered the
-       rate, and not kept.
+       rate, and not kept in release 1.1. Release 1.2 builds a word queue of 2 words
+       per macro, read only in cycles without a fill, and paces only the opening
+       bursts, at 2 cycles per line of the burst before, because pacing every burst
+       made the compare's waits longer.
      - The access budget in the architecture plan, section *Reference reads*, and case
-       ``opening_while_stream`` (new offsets part-way through two streaming copies). The lane asserts that no
-       compare beat waits while the word it needs is in the queue.
+       ``opening_while_stream`` (new offsets part-way through two streaming copies).
+       The lane asserts that a compare step whose words are in the word queue never
+       waits for a fill. The rule that no compare waits while the stream's next word
+       has landed does not hold as built (see U4).
    * - T4
      - 127,052 cells leave 2,948 under the budget of about 130,000. At release 1.0's
        4.4 cells per stored bit, the stream's registers alone take more than that.
@@ -464,9 +472,13 @@ The release plan
      - An opened sample's read-ahead goes on growing until it fills the half (31 or 32
        lines, 124 to 128 cycles of compare), so it waits at most about 8 cycles for
        its first new line. A full sample goes to the lane with fewer pending samples.
-       The lane choice was built as a trial and not kept, since it lowered the
-       workload's rate; the growing read-ahead lowered it too.
-     - Case ``opening_slots``, and the workload's lost-cycle accounting.
+       Both were built as trials and not kept in release 1.1, since each lowered the
+       workload's rate alone. Release 1.2 builds both with the riders: an opening
+       reads ahead over its whole half from its first burst, the sample held back
+       behind a lane's riders can be opened, and a new offset goes to a free lane with
+       room first and then to the one with fewer pending samples.
+     - Cases ``opening_slots`` and ``opening_while_stream``, and the workload's
+       lost-rate accounting (13.491 bytes per cycle at fc3ee54).
    * - T6
      - Four copies split two per lane. A compare that takes one candidate a cycle
        moves each lane one beat every 2 cycles, half of the line buffer's bound.
@@ -674,26 +686,31 @@ release 1.2 RTL.
        hold a run (rider list 48, the stream's sample, the dispatch register, 24
        waiting lookups) run out.
      - Serious
-     - The line slots are shared out by reservation time, 37 to the stream and 27 to
-       the opening, and an opened sample moves into the stream's slots as it starts.
-       The opening's shortfall, about 25 cycles for each new offset that starts from
-       an opening, is carried into the expected rates.
+     - Planned: the line slots shared out by reservation time, 37 to the stream and
+       27 to the opening. Not built in release 1.2, which keeps two halves of 32. A
+       stream in 32 slots runs below 16 bytes per cycle, its lag grows until the
+       rider list fills, and that shows as the rider list's loss.
      - The derivation in the architecture plan, section *Reference reads*. Cases
-       ``edits_1024`` and ``workload`` against 16 bytes per cycle at NoC latency 128,
-       and the lost-rate accounting by cause in the run record.
+       ``edits_1024`` (12.52) and ``workload`` (13.491) at NoC latency 128 at
+       fc3ee54, and the lost-rate accounting by cause (rider list 3.22 and 1.95
+       bytes per cycle) in the run record.
    * - U2
      - ``edits_1024`` at 128-cycle reads. The trial's order FIFO of 52 entries (16 full
        places, 32 riders and 4) still lost 6.82 bytes per cycle, and the costing kept
        22 entries. A lag of 50 to 53 samples needs about 68 entries, some 7,100 cells
        more at 4.4 cells per stored bit, with nothing named to pay for them.
      - Serious
-     - Riders hold no order entry of their own. Each full sample's order entry carries
-       a 6-bit count of the riders behind it (about 580 cells for 22 entries), and the
-       merger takes the riders' results in the order of the rider list, which is in
-       sample order.
-     - Case ``edits_1024`` against the model with the order FIFO's fill reported, case
-       ``riders_fill_list`` (riders outrunning the rider list while the order FIFO has
-       room) and case ``order_fills_first`` (the order FIFO filled with few riders).
+     - Planned: each full sample's order entry carries a 6-bit count of the riders
+       behind it. Built in release 1.2 as a count of the following samples of one
+       lane and job, riders or not, made in the merger's arrival register, with the
+       merger taking those samples' positions from their lane results. The order FIFO
+       went from 68 entries to 20, and the order cause loses nothing on the
+       workload and ``edits_1024``.
+     - Case ``edits_1024`` against the model, case ``riders_fill_list`` (riders
+       outrunning the rider list while the order FIFO has room) and case
+       ``order_fills_first`` (the order FIFO filled with few riders). The merger
+       asserts that each job end comes after exactly the samples its order entries
+       counted.
    * - U3
      - The floorplan check holds the current synthesized netlist to 62% of the core
        within 2 points, a ceiling of 75,816 um2 of 118,463. About 135,000 cells reach
@@ -704,7 +721,8 @@ release 1.2 RTL.
        derivation, and it holds the current netlist to the release's ceiling of about
        67% of the fixed core as a separate figure.
      - The floorplan check, seen to fail once on a netlist above the ceiling and once
-       on an outline that differs from the derivation.
+       on an outline that differs from the derivation. The area of the release 1.2
+       netlist (143,154 cells at fc3ee54) was not read against the ceiling.
    * - U4
      - A stream at byte alignment 8 with a 4-line burst landing in cycles 0 to 3. A
        read-word queue of 2 words holds too few for the 5 beats that the stream
@@ -713,12 +731,17 @@ release 1.2 RTL.
        every alignment, and 14.0 bytes per cycle with the stream's own bursts or 10.8
        with the openings' bursts at their paced maximum.
      - Minor
-     - The read-word queue stays at 3 words and is not counted among the savings. With
-       bursts at least 6 cycles apart no beat waits at any alignment.
+     - Planned: a 3-word queue and every burst at least 6 cycles apart. Built in
+       release 1.2 as a word queue of 4 words, 2 per macro, because a queue of 1 word
+       per macro deadlocked the bench, with only the opening bursts paced. The rule
+       that no compare waits for a fill while the stream's next word is valid fails
+       in this form, with waits of up to 7 cycles on the workload and more than 31 on
+       ``finding1_long_match``. Only the weaker form is asserted: a step whose words
+       are already in the word queue never waits for a fill.
      - The access budget per four cycles at every byte alignment in the architecture
-       plan, section *Reference reads*, case ``stream_alignments`` (copies at every
-       residue modulo 32), and the lane's assertion that no compare beat waits while
-       the word it needs is in the queue.
+       plan, section *Reference reads*, cases ``stream_alignments`` (copies at every
+       residue modulo 32) and ``opening_while_stream``, and the lane's assertion of
+       the weaker form.
 
 Review of the release 1.2 specification
 ----------------------------------------
@@ -726,8 +749,8 @@ Review of the release 1.2 specification
 The revised plan of release 1.2 was reviewed again with only the requirements and the
 plan in hand. Each finding was checked against the RTL before its fix. W2, W7 and W10
 are gaps of the plan's text, since the RTL already behaves as the fix asks, and W9 was
-a wrong figure. W3, W4, W5, W6 and W8 are fixed in the plan, and W3 and W8 state rules
-that the release 1.2 lane RTL must still keep. W1 is shown by a new test and stays open
+a wrong figure. W3, W4, W5, W6 and W8 are fixed in the plan. The release 1.2 lane keeps
+W3's rule in another form and does not build W8's. W1 is shown by a new test and stays open
 as a listed miss, because its fix does not fit the release's area.
 
 .. list-table::
@@ -771,11 +794,13 @@ as a listed miss, because its fix does not fit the release's area.
      - Fixed in the plan. A rider count is the riders written and not yet taken,
        at most 48. The hit order adds and the merger subtracts, both in one cycle
        if need be, the count moves with its entry into the kept register, and an
-       entry is left only at zero with a later entry written. The lane RTL written
-       so far gives every rider its own order entry (68) instead, so the count is
-       not built yet.
-     - Open until the count is built. Then ``edits_1024`` with the merger's range
-       assertion.
+       entry is left only at zero with a later entry written. Not built in this
+       form. An order entry counts the following samples of its lane, up to 63 in 6
+       bits, a further sample starts a new entry, and the count only rises while the
+       entry waits in the arrival register, so it never wraps.
+     - Cases ``edits_1024``, ``riders_fill_list`` and ``order_fills_first`` against
+       the model, with the merger's assertion that each job end comes after exactly
+       the samples its order entries counted.
    * - W4
      - ``four_copies`` with the candidates split two per lane. Each macro is busy in
        every cycle, the shared 3-word queue stalls about 2 cycles per burst, so the
@@ -827,11 +852,13 @@ as a listed miss, because its fix does not fit the release's area.
      - Minor
      - Fixed in the plan. An opening burst is issued only when the stream's next
        burst cannot be ready within 6 cycles, the openings get one burst in 16
-       cycles, and the accounting counts pacing waits apart from NoC waits. The
-       lane RTL written so far paces only the opening bursts and takes both in
-       turn, so it must still gain this priority.
-     - Cases ``opening_while_stream`` and ``workload`` with the lost-cycle
-       accounting, once the priority is built.
+       cycles, and the accounting counts pacing waits apart from NoC waits. Not
+       built. The release 1.2 lane paces only the opening bursts, at 2 cycles per
+       line of the burst before, and takes the stream's and the openings' bursts in
+       turn, because pacing every burst made the compare's waits longer.
+     - Open. Cases ``opening_while_stream`` and ``workload`` with the lost-rate
+       accounting, whose lane table counts the fill waits of each lane without
+       telling pacing from NoC waits.
    * - W9
      - A config beat right behind an insert job whose last beat has no sample. The
        plan gave 263 cycles, but the sampler stores the beat because it ends the
