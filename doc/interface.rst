@@ -520,17 +520,26 @@ outputs do not depend on the order.
    * - Opening reads of a waiting sample and the reads of the sample under work in
        one lane
      - Order free. The opening only uses the half of the line buffer that the
-       sample under work leaves free.
+       sample under work leaves free, and a sample with three or four candidates
+       drops the opening when it starts. An opened sample takes over its half with
+       its lines and outstanding reads when it starts.
    * - Two candidates of one sample
      - The winner rule decides (furthest forward end, then longest backward part,
        then lowest slot).
    * - A waiting single candidate and the stream of the same offset at the
        stream's stop
-     - The stream goes on for the candidate when its sample is the next waiting one
-       in the stream's lane. Otherwise the stream ends and the candidate reads its
-       own lines. The candidate's extension is the same either way.
+     - The candidate rides on the stream when it is a rider of the stream's run in
+       that lane, whether it is the next queue entry or still waits in the held
+       place or the rider list, since the stream then pauses with its lines until
+       the rider starts. A rider at or before the stop compares nothing, and one past
+       it compares on from the byte after the stop. Otherwise the stream ends and the
+       candidate reads its own lines. The candidate's extension is the same either
+       way.
    * - A line fill and a compare read in one lane's line buffer
-     - The fill is written first and the compare waits one cycle.
+     - The fill is written first. The word queue reads the macros only in a cycle
+       whose next cycle has no fill, and the compare takes its words from the word
+       queue, so a compare whose words are already queued never waits for a fill.
+       A compare whose words are not yet queued waits until they are.
    * - An opened sample dropped while its reads are outstanding
      - The opening is cancelled at once. The beats of those reads are accepted and
        discarded.
