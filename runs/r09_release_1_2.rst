@@ -126,3 +126,242 @@ Not done
   the table's per-pair and per-group copies of the look and take tags and the clear row
   (about 500 bits), the fetch's copy of the line beside the read port, and the merger's
   copy of each result end. Each copy places a register near its loads.
+
+Lane built whole
+----------------
+
+The lane changes of the plan (compact riders, the full-rate stream and growing openings
+with the lane choice) were built together in one lane, starting from main at 3bd34c6, and
+merged at 67beb42. Every RTL commit was checked with ``make bench`` (all 12 run-list
+entries passed), ``make account``, ``make synth``, ``make lookup-test`` (11 cycles) and
+``make xcheck``. Rates are those of the match job in bytes per cycle at NoC latency 128,
+and the clock estimate is the synthesis estimate of the layout with its latest path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 33 9 9 9 9 22
+
+   * - Commit
+     - Change
+     - workload
+     - edits_1024
+     - four_copies
+     - Cells
+     - Clock estimate
+   * - 31009a4
+     - Rider list of 32 per lane, lane choice by pending samples
+     - 11.011
+     - 7.17
+     - 3.66
+     - 137,552
+     - missed by 66 ps, sampler (RTL unchanged)
+   * - a44421c
+     - Word queue of 2 words per macro, step queue of 4, opening bursts paced at issue
+     - 11.337
+     - 7.15
+     - 3.64
+     - 144,530
+     - missed by 2 ps, ``seq_tvalid`` output
+   * - 8dd1724
+     - Held sample opened, openings read ahead over their whole half, 48 riders per lane
+     - 11.686
+     - 7.25
+     - 3.64
+     - 145,614
+     - missed by 90 ps, sampler
+   * - d454b03
+     - Merge of main (new bench cases)
+     - 11.686
+     - 7.25
+     - 3.64
+     - not read
+     - not read
+   * - 2d8ba82
+     - A dropped inside rider hands the stream on, inside riders done in 2 cycles
+     - 12.190
+     - 7.88
+     - 3.64
+     - 146,926
+     - missed by 51 ps, scan (RTL unchanged)
+   * - 25d2497
+     - Rider list assertions (full, overflow, sample order)
+     - 12.190
+     - 7.88
+     - 3.64
+     - not read
+     - not read
+   * - d8cd604
+     - Accounting cause "rider list"
+     - 12.190
+     - 7.88
+     - 3.64
+     - not read
+     - not read
+   * - 10d0342
+     - A paused stream keeps its lines and bursts for its next rider
+     - 12.905
+     - 12.33
+     - 3.64
+     - 146,633
+     - missed by 110 ps, hit order rider test
+   * - 676ade4
+     - Rider test in the lane behind the held place, frontier and stop compares registered
+     - 13.438
+     - 12.32
+     - 3.64
+     - 146,703
+     - missed by 67 ps, ingress to hash (RTL unchanged)
+   * - 48d10b9
+     - Order entries count the following samples of their lane, order FIFO from 68 to 20 entries
+     - 13.491
+     - 12.52
+     - 3.65
+     - 144,578
+     - missed by 68 ps, merger sequence former (RTL unchanged)
+   * - 26b186c
+     - Opening read off the engine's start, stop compare from registers
+     - 13.491
+     - 12.52
+     - 3.65
+     - 144,727
+     - missed by 65 ps, lane queue wait
+   * - 9f111e7
+     - Merge of main's area recovery
+     - 13.491
+     - 12.52
+     - 3.65
+     - 142,039
+     - missed by 72 ps, scan stop position
+   * - fc3ee54
+     - Stop position from one short add
+     - 13.491
+     - 12.52
+     - 3.65
+     - 143,154
+     - missed by 10 ps, lane rider test into the held place
+
+Main before the lane had 10.785, 5.73 and 3.67 bytes per cycle and 125,110 cells. The
+estimate moves by about 30 ps between syntheses even where the RTL on the named path is
+unchanged, so the figures show no trend, and no layout of these netlists is recorded.
+The insert job stays at 16.000 bytes per cycle throughout.
+
+Lost rate
+~~~~~~~~~
+
+The accounting claims every held cycle in every run. From d8cd604 on, the cycles in which
+a lane holds a full sample back behind its waiting riders, which used to count to the
+lane queue, count to the rider list. Bytes per cycle lost:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Commit
+     - workload
+     - edits_1024
+   * - 31009a4
+     - lane queue 2.99, history guard 1.45, sampler 0.33, order 0.23
+     - order 6.82, lane queue 1.91
+   * - a44421c
+     - lane queue 2.78, history guard 1.39, sampler 0.35, order 0.16
+     - order 7.00, lane queue 1.76
+   * - 8dd1724
+     - lane queue 3.22, history guard 0.66, sampler 0.35, order 0.08
+     - order 7.73, lane queue 0.86
+   * - 2d8ba82
+     - lane queue 3.36, sampler 0.37, order 0.08
+     - order 7.37, lane queue 0.58
+   * - 10d0342
+     - rider list 2.62, sampler 0.39, order 0.09
+     - order 2.89, rider list 0.60, sampler 0.18
+   * - 676ade4
+     - rider list 1.65, lane queue 0.39, order 0.27, sampler 0.25
+     - order 2.49, rider list 0.97
+   * - 48d10b9 to fc3ee54
+     - rider list 1.95, lane queue 0.34, sampler 0.22
+     - rider list 3.22, sampler 0.24
+
+``four_copies`` loses 12.24 bytes per cycle to the lane queue throughout, because its
+four candidates compare one a cycle in one lane.
+
+The accounting was run again on main at 9e14a22, which differs from fc3ee54 only by
+leftovers of the merge removed from rtl/, with ``make account BENCH_JOBS=2``. It gives the
+same rates and causes, and it also shows 0.024 bytes per cycle of history guard on
+``edits_1024`` and 0.104 of sampler on ``four_copies``. Lines from its report:
+
+::
+
+  match job 0: 3036 cycles from its first beat to its last, 2560 beats accepted (40960 bytes, 13.491 bytes per cycle), 476 held, 0 without a beat offered
+  rider list            369    12.15%        1.945
+  detail hit order head waits for a lane held behind its riders      248     8.17%
+  lanes lane   running  compares      fill   history      cold       dry caught-up     live2   started    opened    riders
+  lanes 0         2057      1246        67       112       387       174         0         0        25         3         6
+  lanes 1         2269       732       109        56       953       145         0         0        86         7        32
+
+What is left is the stream itself running below 16 bytes per cycle. In the workload's
+long match it waits for lines that have not landed (the dry column), for fills and for
+the history macro, so its lag grows until the rider list fills and the lane holds the
+next new offset back behind the riders. The stream has 32 slots of the line buffer, not
+the 37 that the plan derives for 16 bytes per cycle at 128-cycle reads.
+
+Assertions
+~~~~~~~~~~
+
+* The plan's rule that no compare waits for a fill while the stream's next word has
+  landed in the line buffer fails in simulation, with waits of up to 7 cycles on the
+  workload and more than 31 on ``finding1_long_match``. The lane asserts the weaker
+  form, that a step whose words are already in the word queue never waits for a fill.
+* Each lane asserts that a rider never enters a full rider list, that the list never
+  holds more riders than its entries, and that riders enter it in sample order within
+  one job.
+* The merger asserts that each job end comes after exactly the samples that its order
+  entries counted, and that a kept sample takes its own result.
+* Synthesis warns of an index past entry 47 of the 48-entry rider list. Simulation
+  never reaches it, and the warning stays.
+
+Trials not kept
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 12 40
+
+   * - Trial
+     - workload
+     - edits_1024
+     - Outcome
+   * - Rider lists of 64
+     - 11.83
+     - 15.02
+     - The workload falls, so the lists stay at 48
+   * - The lane of the last dispatch preferred for a run
+     - 13.05
+     - 14.16
+     - The workload falls
+   * - A stream ring of all 64 slots, no openings
+     - 10.675
+     - not read
+     - The workload falls
+   * - Word queue of 1 word per macro
+     - none
+     - none
+     - The bench deadlocked
+   * - Every burst paced, the stream's and the openings'
+     - not read
+     - not read
+     - The compare's waits grew longer
+
+Not built
+~~~~~~~~~
+
+* The goals are still missed: the workload runs at 13.491 bytes per cycle and
+  ``edits_1024`` at 12.52, against 16.
+* The split of the line buffer by reservation time, 37 slots to the stream and 27 to
+  the opening, is not built. The halves stay at 32.
+* The stream's bursts have no priority over the openings' at the fetch, and only the
+  opening bursts are paced.
+* One rider list for both lanes and the queue of mismatch reports are not built.
+* Candidates split over both lanes (step 4) are not built, so ``four_copies`` stays at
+  3.65.
+* The area of the netlist, its utilization of the core and its layout were not read or
+  run for this release's lane.
