@@ -40,6 +40,16 @@ k3     4c0343a  clock tree    +7.2      0          +20.0     n/a       n/a      
 k4     aa6e8ba  final         +20.6     0          +17.4     not read  not read  not read      r09_clock_tree
 s6     ea42c86  synthesis     -36       n/a        n/a       n/a       n/a       74,953        r09_release_1_2
 s7     3958320  synthesis     -2        n/a        n/a       n/a       n/a       74,588        r09_release_1_2
+s8     31009a4  synthesis     -66       n/a        n/a       n/a       n/a       not read      r09_release_1_2
+s9     a44421c  synthesis     -2        n/a        n/a       n/a       n/a       not read      r09_release_1_2
+s10    8dd1724  synthesis     -90       n/a        n/a       n/a       n/a       not read      r09_release_1_2
+s11    2d8ba82  synthesis     -51       n/a        n/a       n/a       n/a       not read      r09_release_1_2
+s12    10d0342  synthesis     -110      n/a        n/a       n/a       n/a       not read      r09_release_1_2
+s13    676ade4  synthesis     -67       n/a        n/a       n/a       n/a       not read      r09_release_1_2
+s14    48d10b9  synthesis     -68       n/a        n/a       n/a       n/a       not read      r09_release_1_2
+s15    26b186c  synthesis     -65       n/a        n/a       n/a       n/a       not read      r09_release_1_2
+s16    9f111e7  synthesis     -72       n/a        n/a       n/a       n/a       not read      r09_release_1_2
+s17    fc3ee54  synthesis     -10       n/a        n/a       n/a       n/a       not read      r09_release_1_2
 =====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
