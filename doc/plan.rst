@@ -764,8 +764,10 @@ only the word queue and only the reads into the queue give way to a fill. The pl
 stronger rule, that no compare waits for a fill while the stream's next word has landed
 in the line buffer, does not hold as built. Checked in simulation, the compare waits up
 to 7 cycles on the workload and more than 31 on ``finding1_long_match``, so that
-assertion is not in the RTL. The lost-rate accounting counts these waits in its lane
-table (fill, history, cold and dry cycles of each lane).
+assertion is not in the RTL. The lane table of the lost-rate accounting counts, for each
+lane, the cycles in which a step waits for its lines (cold before the sample's first
+compare, dry after it), those with a fill and a line read together, and those with a
+history read on a macro being written.
 
 **Openings.** While a sample with one or two candidates streams, the lane opens the
 first waiting queue entry that has one or two candidates and is not a rider. When no
@@ -776,7 +778,8 @@ half, up to all 32 of its slots (16 per candidate for two) from the first burst 
 its bursts paced as above. When the opened sample starts, it takes over the half with
 its lines and outstanding reads and becomes the stream. Its 32 lines last 128 cycles of
 compare, against about 133 cycles for the reads that it issues at its start. A sample
-that starts before the opened one streams in its own half and leaves the opening alone.
+that starts before the opened one streams in the stream's half and leaves the opening
+alone.
 
 A stream that starts without an opening reads ahead 24 lines at first, enough for the
 backward window and most short matches, and its read-ahead grows by one line for each
@@ -1337,7 +1340,7 @@ progress.
   undecided sample is therefore the oldest unresolved entry of its lane's queue, or
   the lead rider, or the held sample, and everything ahead of it in the lane is
   resolved. It never waits for an opening, because a sample that starts before the
-  opened one streams in its own half, and a sample with three or four candidates
+  opened one streams in the stream's half, and a sample with three or four candidates
   drops the opening.
 * The hit order offers a sample only to a lane that has room and no offer pending.
   A sample offered to a lane as it takes another could wait on that lane once it is
