@@ -365,3 +365,38 @@ Not built
   3.65.
 * The area of the netlist, its utilization of the core and its layout were not read or
   run for this release's lane.
+
+Layout
+------
+
+The layouts below keep release 1.1's outline, macros and their placement, and build the
+clock tree from the named buffer list (runs/r09_clock_tree.rst).
+
+The first placement of the lane (p5, 26b186c, 8 cores) ended the placement repair at
+-182.5 ps with 23.4 ns of negative slack. Its worst endpoints were the hit order's
+dispatch into the lane queue (``u_table.u_order.dsp_t_q`` to
+``g_lane[0].u_lane.u_queue.dsp_ready``), the scan's compare counters (``u_scan.c_low``,
+73 of the 400 worst endpoints) and first mismatch (``u_scan.first_m``), and the queue's lead
+rider (``u_queue.lead_ref``, ``lead_t``). The gear hash and sampler endpoints among them
+had met in release 1.1 and moved only because the placement changed. Main without the lane
+(3bd34c6) also ended its placement repair at -86.6 ps, and both layouts then met after the
+clock tree and the routed repairs, so the placement figure alone did not decide.
+
+Run c4 took main with the area recovery and release 1.1's lane (3bd34c6) to GDS on 8
+cores, and run c5 the lane built whole (fc3ee54) on 6 cores. Both passed sign-off's slack
+and electrical checks:
+
+=====================  ==================  ==================
+Sign-off, both modes   c4 (3bd34c6)        c5 (fc3ee54)
+=====================  ==================  ==================
+Cells after synthesis  125,110             143,154
+Placement repair end   -86.6 ps            -167.8 ps
+Flow's final setup     +15.0 ps            +14.9 ps
+Setup, slow corner     +7.2 ps             +18.8 ps
+Hold, worst corner     +14.4 ps            +16.0 ps
+Electrical             pass                pass
+=====================  ==================  ==================
+
+Synthesis gives the same netlist at 6 and at 8 threads (the same file hash), and the
+layout repeats at a fixed core count, so the release is built with ``NUM_CORES=6``, the
+count at which c5 closed.
