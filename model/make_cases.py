@@ -1961,6 +1961,8 @@ def riders_fill_list():
 
     # one offset sampled every 16 bytes for 3,000 bytes, so the riders behind one full sample outrun the rider list
     # while the order FIFO holds a handful of entries; two edits make the stream report mismatches on the way
+    # Riders inside a match read no line of their own, so the limit fails a lane whose stream drops its lines while
+    # the next rider still waits in the list.
     target = source.bytes(lead) + source.bytes(length) + source.bytes(200)
     edits = [lead + 1400, lead + 2300]
     force = [p for p in range(lead + 41, lead + length, 16) if not any(edit <= p < edit + model.WINDOW for edit in edits)]
@@ -1969,12 +1971,12 @@ def riders_fill_list():
     place(reference, 1000, target, lead, length)
     for edit in edits:
         reference[1000 + edit - lead] ^= 0x5A
-    case = Case('riders_fill_list', 'A 3,000-byte copy sampled every 16 bytes, its riders outrunning the rider list', 'release 1.2 U2', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    case = Case('riders_fill_list', 'A 3,000-byte copy sampled every 16 bytes, riders outrunning the list, read-ahead held', 'release 1.2 U2', job_packets(base, reference, target), [[]], memory_of((base, reference)))
     job = run_case(case).jobs[0]
     require(len(job.samples) == len(force) and all(trace.kept for trace in job.samples), 'samples not all kept')
     require([(item.start, item.end) for item in job.ldm] == [(lead, edits[0]), (edits[0] + 1, edits[1]),
                                                              (edits[1] + 1, lead + length)], f'matches {job.ldm}')
-    case.params = {'noc_latency': 128}
+    case.params = {'noc_latency': 128, 'max_read_lines': read_limit(job, len(reference))}
     return case
 
 
