@@ -5,22 +5,22 @@ ldm,bench_insert_bytes_per_cycle,16
 ldm,bench_insert_job_bytes_per_cycle,13.684
 ldm,bench_job_seq_beats_per_cycle,0.968
 ldm,bench_job_setup_cycles,260
-ldm,bench_match_bytes_per_cycle,10.785
-ldm,bench_read_lines_per_cycle,0.296
+ldm,bench_match_bytes_per_cycle,13.491
+ldm,bench_read_lines_per_cycle,0.292
 ldm,bench_seq_beats_per_cycle,0.989
 ldm,bench_seq_peak_beats_per_cycle,1
-ldm,bench_workload_end_ns,4956.18
+ldm,bench_workload_end_ns,4391.54
 ldm,bench_workload_start_ns,1004.43
-ldm,cell_area_um2,24437.8
+ldm,cell_area_um2,27525.2
 ldm,core_area_um2,118463
 ldm,die_area_um2,125859
 ldm,excepted_endpoints,40
 ldm,exceptions,10
-ldm,hold_slack_ns,0.003357
+ldm,hold_slack_ns,0.015998
 ldm,max_delays_ns,3.7407
 ldm,period_ns,0.7407
-ldm,power_mw,246.878
-ldm,setup_slack_ns,0.019526
-ldm,synth_cells,127613
-ldm,timed_endpoints,134386
-ldm,wire_length_um,1.89015e+06
+ldm,power_mw,253.309
+ldm,setup_slack_ns,0.018818
+ldm,synth_cells,143113
+ldm,timed_endpoints,154924
+ldm,wire_length_um,1.95034e+06
