@@ -10,23 +10,30 @@ manager (south). It is implemented flat in ASAP7 at 1.35 GHz and holds the analo
 the chip. The port behavior is specified in the block interface document, and the
 floorplan, clocking and power grid are derived in the architecture plan.
 
-These notes describe release 1.1 of the block, commit bdebe17. Nothing at its ports has
-changed since release 1.0. A match job now keeps at most 8 lookup hits in any
-``min_match`` consecutive positions (block interface document, section *Sequences*), so
-densely sampled data such as a fill pattern, padding or wide-character text no longer
-stops the block.
+These notes describe release 1.2 of the block, commit a351c51. Its ports and function
+rules are those of release 1.1, including the limit of 8 kept lookup hits in any
+``min_match`` consecutive positions (block interface document, section *Sequences*). The
+release builds the match lanes whole to the lane plan, with compact riders, a full-rate
+stream, growing openings and the choice of lane by pending samples.
 
-The block is not signed off. Its match throughput of 10.8 bytes per cycle on the workload
-stays below the goal of 16, and the sign-off command's mutant score of 83.3% (25 of 30
-mutants caught) stays below its limit of 85%. Both stand open in sign-off.
+The block is not signed off. The match throughput stays below its goals, at 13.491 bytes
+per cycle on the workload and 12.52 on ``edits_1024`` against 16, and at 3.65 on
+``four_copies`` against the bound of about 3.7 that the architecture plan derives for the
+lane as built. The sign-off command's mutant score of 83.3% (25 of 30 mutants caught)
+stays below its limit of 85%. Both stand open in sign-off. The lookup latency is a listed
+miss as well. When back-to-back beats each need two sampler cycles, the later beat's
+second-cycle lookups hold their results 12 cycles after it is accepted, against the limit
+of 11 (architecture plan, section *Pipeline*).
 
-The figures from the layout are those of the release run f8, in which ``make signoff`` was
-run once from a clean checkout of commit bdebe17. It built the layout and ran the whole
-sign-off command, the project's own checks and the hand-off views with their checks. *f8*
-marks these figures in the tables below, and the outline, pin and strap figures, which the
-floorplan fixes, were read from the same layout. Only the gate delays behind the timing
-models' hold pessimism were not measured again, so they keep their source, the layout of
-commit fb23835.
+The figures from the layout are those of the release run f9, in which ``make signoff`` was
+run once from a clean checkout of commit a351c51. It built the layout and ran the whole
+sign-off command, the project's own checks and the hand-off views with their checks. The
+hand-off step failed at the slow corner's Liberty check (see *Using the timing models*),
+so the typical and fast corners' Liberty checks and the hand-off self-tests were then run
+by hand in the same build. *f9* marks these figures in the tables below, and the outline,
+pin and strap figures, which the floorplan fixes, were read from the same layout and are
+unchanged. Only the gate delays behind the timing models' hold pessimism were not measured
+again, so they keep their source, the layout of commit fb23835.
 
 
 Hand-off views
@@ -214,25 +221,25 @@ M8, M9 and bump drop adds to the block's own.
      - Left to the top
      - Source
    * - Worst rail, limit 3% of the supply
-     - 1.35% (VSS, 9.44 mV)
-     - 1.65%
-     - f8
-   * - Sensor pins, limit 2% of the supply
-     - 0.92% (VDD 6.41 mV, VSS 6.06 mV)
-     - 1.08%
-     - f8
+     - 1.32% (VSS, 9.24 mV)
+     - 1.68%
+     - f9
+   * - Sensor pins, block's share 1% of the supply (limit 2% with the top)
+     - 0.91% (VDD 6.39 mV, VSS 6.05 mV)
+     - 1.09%
+     - f9
 
 The 2% at the sensor pins is shared out between the block and the top like the rail
 limit. The block's share is 1% of the supply, and the block's own sensor check holds the
 sign-off run's voltages at the sensor pins to it. Your drop at the M8 feed points above the
-sensor, from your M8, M9 and bumps, must stay within the other 1%, or within the 1.08%
+sensor, from your M8, M9 and bumps, must stay within the other 1%, or within the 1.09%
 that the measured block leaves. Without that share the sensor can see more than 2%
 while the block's own check passes.
 
 The IR analysis takes 1.1 mW for each ``fakeram_256x128`` (36 of them), 0.7 mW for each
 ``fakeram7_64x256`` (4) and 0.4 mW for the sensor, with the standard cells at the
 workload's activity, and the percentages are of the 0.7 V supply of that analysis.
-Sign-off's power figure for the whole block is 246.9 mW (f8).
+Sign-off's power figure for the whole block is 253.3 mW (f9).
 
 
 Clocks
@@ -271,22 +278,22 @@ clock tree paths. The figures are at a 0 ps slew on ``clk`` and without derates.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - From the ``clk`` pin (f8)
+   * - From the ``clk`` pin (f9)
      - Slow
      - Typical
      - Fast
    * - Earliest register clock
-     - 452 ps
-     - 329 ps
-     - 256 ps
+     - 332 ps
+     - 255 ps
+     - 212 ps
    * - Latest register clock
-     - 623 ps
-     - 455 ps
-     - 361 ps
+     - 466 ps
+     - 358 ps
+     - 304 ps
    * - Smallest period of the model
-     - 721.7 ps
-     - 560.8 ps
-     - 490.3 ps
+     - 722.1 ps
+     - 553.2 ps
+     - 463.7 ps
 
 You must time the power manager's capture of ``pm_temp``, ``pm_volt``, ``pm_alarm`` and
 ``pm_valid`` against ``pm_clk``, not ``clk``. Every ``pm_`` output comes from a register
@@ -300,24 +307,24 @@ change minus the latest ``pm_clk`` edge to the latest data change minus the earl
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - At the block's pins (f8)
+   * - At the block's pins (f9)
      - Slow
      - Typical
      - Fast
    * - ``pm_clk`` rising edge after ``clk``
-     - 499 to 583 ps
-     - 356 to 417 ps
-     - 275 to 322 ps
+     - 362 to 420 ps
+     - 271 to 312 ps
+     - 220 to 252 ps
    * - ``pm_`` data after ``clk``
-     - 610 to 771 ps
-     - 432 to 534 ps
-     - 329 to 401 ps
+     - 459 to 592 ps
+     - 337 to 420 ps
+     - 268 to 325 ps
    * - ``pm_`` data after ``pm_clk``
-     - 27 to 272 ps
-     - 15 to 178 ps
-     - 7 to 126 ps
+     - 39 to 229 ps
+     - 25 to 149 ps
+     - 16 to 105 ps
 
-The data therefore holds for at least 7 ps after ``pm_clk`` at the block's pins and
+The data therefore holds for at least 16 ps after ``pm_clk`` at the block's pins and
 settles more than 11 ns before the next ``pm_clk`` edge. Route ``pm_clk`` with the
 ``pm_`` data to the power manager, so that both see the same wire delay and the output
 budget of 400 ps against ``pm_clk`` holds at its pins.
@@ -355,50 +362,50 @@ check.
 
 The tables give the worst figure of each interface at the block's pins, against the
 ``clk`` edge at its ``clk`` pin, from the block's own flat timing. A setup figure of
--138 ps means that data may arrive up to 138 ps after the next ``clk`` edge at the pin,
-and a positive one that it must arrive that long before the edge. A hold figure of 418 ps
-means that data must not change until 418 ps after the ``clk`` edge at the pin.
+-99 ps means that data may arrive up to 99 ps after the next ``clk`` edge at the pin,
+and a positive one that it must arrive that long before the edge. A hold figure of 296 ps
+means that data must not change until 296 ps after the ``clk`` edge at the pin.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Interface (f8)
+   * - Interface (f9)
      - Setup, slow
      - Hold, slow
      - Hold, fast
      - Output, slow latest
      - Output, fast earliest
    * - ``in_``
-     - -194 ps
-     - 418 ps
-     - 246 ps
-     - 792 ps
-     - 364 ps
+     - -30 ps
+     - 296 ps
+     - 198 ps
+     - 636 ps
+     - 321 ps
    * - ``m_axi_``
-     - -264 ps
-     - 426 ps
-     - 259 ps
-     - 800 ps
-     - 344 ps
+     - -99 ps
+     - 283 ps
+     - 193 ps
+     - 618 ps
+     - 286 ps
    * - ``seq_``
-     - -146 ps
-     - 397 ps
-     - 233 ps
-     - 852 ps
-     - 352 ps
+     - 26 ps
+     - 220 ps
+     - 168 ps
+     - 677 ps
+     - 307 ps
    * - ``sw_``
-     - -138 ps
-     - 412 ps
-     - 252 ps
-     - 766 ps
-     - 360 ps
+     - 29 ps
+     - 218 ps
+     - 181 ps
+     - 632 ps
+     - 314 ps
    * - ``scan_in``, ``scan_out``
      - no check
-     - 394 ps
-     - 250 ps
-     - 1,148 ps
-     - 368 ps
+     - 274 ps
+     - 199 ps
+     - 950 ps
+     - 313 ps
 
 The Liberty check compares every port and edge of each model with the block's own timing
 at the same corner (the routed netlist, that corner's parasitics, the same constraints,
@@ -412,32 +419,41 @@ side without a reason in the sign-off configuration, fails the check.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Model minus block, worst (f8)
+   * - Model minus block, worst (f9)
      - Setup
      - Hold
      - Output, latest
      - Output, earliest
    * - Slow
-     - +1.05 ps
-     - +8.63 ps
-     - +1.25 ps
-     - -0.65 ps
+     - -10.48 ps
+     - +15.97 ps
+     - +1.57 ps
+     - -0.55 ps
    * - Typical
-     - +0.68 ps
-     - +3.16 ps
-     - +0.82 ps
-     - -0.34 ps
+     - -6.74 ps
+     - +11.24 ps
+     - +0.81 ps
+     - -0.37 ps
    * - Fast
-     - +0.50 ps
-     - +3.76 ps
-     - +0.68 ps
-     - +0.30 ps
+     - -5.13 ps
+     - +7.97 ps
+     - +0.77 ps
+     - -0.30 ps
 
-Every worst difference is pessimistic except the earliest output at the fast corner, where
-the model puts ``scan_out[13]`` 0.30 ps later than the block. The largest optimistic error
-of any figure is 0.31 ps (the earliest output of ``scan_out[13]`` at the slow corner). The
-largest differences are the hold times of input ports (``seq_tready`` on this layout),
-where the model asks you for up to 9 ps more hold than the block needs. On the layout of
+The models of f9 fail the check at every corner on one arc, the setup of a falling
+``in_tvalid``. The model asks for less setup there than the block needs, by 10.48 ps at
+the slow corner (-42.41 ps in the model against -31.93 ps in the block), 6.74 ps at the
+typical corner and 5.13 ps at the fast corner, well beyond the 2 ps tolerance. Until the
+model is corrected, you must add 11 ps to the setup requirement of ``in_tvalid`` at every
+corner. The slow corner's failure stopped ``make handoff``, so the typical and fast
+checks and the self-tests were run by hand in the same build.
+
+Every other compared figure is within the tolerance, and the LEF check and both
+self-tests pass. Apart from the failing arc, the largest optimistic error of any figure is
+1.55 ps (the rising setup of ``in_tvalid`` at the fast corner), and the other worst
+figures in the table are all pessimistic. The largest differences are the hold times of
+input ports (``sw_tdata[61]`` on this layout), where the model asks you for up to 16 ps
+more hold than the block needs. On the layout of
 fb23835 the same kind of difference was traced to an AND-OR gate whose early delay the
 model's timer reads shorter than OpenSTA does (33.8 against 49.0 ps on an AO32x1 ahead of
 the merger's record queue).
@@ -453,9 +469,9 @@ Port budgets
 Each budget is the external delay at the port in functional mode, counted from the mean
 clock arrival at the block's registers. Every minimum delay is 0 ps. Every input is
 driven by a ``BUFx2_ASAP7_75t_R`` (``clk`` by a ``BUFx4_ASAP7_75t_R``) and every output
-drives 4 fF. Sign-off checks every budget at every corner. In run f8 it meets setup by
-19.5 ps at the slow corner in functional mode, and hold at the fast corner by 3.4 ps in
-functional mode and by 4.2 ps in scan shift.
+drives 4 fF. Sign-off checks every budget at every corner. In run f9 it meets setup by
+18.8 ps at the slow corner in functional mode, and hold at the fast corner by 16.0 ps in
+functional mode and in scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -563,15 +579,15 @@ unit clock to another. The two flops of the reset synchronizer join no chain.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Chains (f8)
+   * - Chains (f9)
      - Value
      - Note
    * - Flops on each chain
-     - 1,871 to 1,872
-     - 29,939 in all
+     - 2,184 to 2,185
+     - 34,946 in all
    * - Lockup latches
      - 49 in all
-     - 1 to 5 on each chain
+     - 1 to 6 on each chain
    * - Shift clock
      - 100 MHz
      - 10 ns period
@@ -615,27 +631,27 @@ below M4 crosses it.
      - Source
    * - Placement
      - Origin (221.94, 84.24) um, orientation R0, centre (230.94, 96.24) um
-     - f8
+     - f9
    * - Distance to the bucket table's centre (230.89, 96.00) um, limit 25 um
      - 0.24 um
-     - f8
+     - f9
    * - Placement halo, free of cells
      - 4 um on every side
-     - f8
+     - f9
    * - Clock-tree keep-out
      - 10 um ring around the macro, a hard placement blockage
-     - f8
+     - f9
    * - Supply
      - ``VDD`` and ``VSS`` on M4, tied to the M5 straps above, 0.4 mW
      - Plan
-   * - IR drop at its pins, limit 2% of the supply
-     - 0.92% (VDD 6.41 mV, VSS 6.06 mV)
-     - f8
+   * - IR drop at its pins, block's share 1% of the supply (limit 2% with the top)
+     - 0.91% (VDD 6.39 mV, VSS 6.05 mV)
+     - f9
    * - Interface timing against its views (setup 120 ps and hold 40 ps at its ``clk``,
        outputs 150 to 450 ps after it)
-     - Every check met. Worst setup slack 11,143 ps (slow), worst hold slack 129.5 ps
-       (slow) and 39.8 ps (fast)
-     - f8
+     - Every check met. Worst setup slack 11,124 ps (slow), worst hold slack 120.8 ps
+       (slow) and 33.2 ps (fast)
+     - f9
 
 You receive its views with the block. The GDS holds the sensor as an empty cell, and you
 must merge the analog team's layout of ``pvt_sensor`` at the chip level.
