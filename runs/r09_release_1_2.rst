@@ -400,3 +400,69 @@ Electrical             pass                pass
 Synthesis gives the same netlist at 6 and at 8 threads (the same file hash), and the
 layout repeats at a fixed core count, so the release is built with ``NUM_CORES=6``, the
 count at which c5 closed.
+
+Release run f9
+--------------
+
+Release 1.2 is a351c51. ``make signoff SIGNOFF_JOBS=10 NUM_CORES=6`` ran once in a clean
+checkout of it beside the locked limits, in 1 h 58 min (``/usr/bin/time``). The layout came
+out identical to c5's (the same final DEF hash), and the flow's final report read setup
++14.9 ps. The sign-off command took 4,379 s, most of it in the constraint audit (4,325 s),
+and ended::
+
+  SIGNOFF OPEN ldm (not signed off): 26 passed; open: mutants, goals; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record
+
+========================================  ======================  ======================
+Figure                                    f8 (release 1.1)        f9 (release 1.2)
+========================================  ======================  ======================
+Match, workload (bytes per cycle)         10.785                  13.491
+Cells in sign-off's count                 127,613                 142,550
+Cell area (um2)                           24,437.8                27,525.2
+Setup, slow corner, func                  +19.5 ps                +18.8 ps
+Hold, fast corner                         +3.4 ps                 +16.0 ps
+Mean clock arrival at port registers, SS  518 ps                  373 ps
+Clock slew, worst                         33.3 ps                 26.5 ps
+IR drop, worst rail                       1.35%                   1.32% (VSS)
+Power, workload at TT                     246.9 mW                253.3 mW
+Coverage, lines and branches              99.6%, 99.4%            99.6%, 99.5%
+Mutants, all and control                  25 of 30, 20 of 20      25 of 30, 18 of 20
+========================================  ======================  ======================
+
+Global routing ended with no overflow (its final congestion report shows 0 on every layer;
+the tightest gcell area lies at (289.6, 281.6) um by the north edge). The worst setup
+margins at the slow corner by unit, read from the sign-off command's endpoint slacks
+(timing/func/SS/sta.tsv):
+
+==================================================  ==========
+Endpoints                                           Setup
+==================================================  ==========
+Table bank macro address (``g_bank[27]``)           +18.8 ps
+Lane fetch read-ahead ring (``reach_ring``)         +19.1 ps
+AXI read data port registers (``edge_data``)        +19.1 ps
+Hit order dispatch and lane choice (``u_order``)    +21.0 ps
+Gear hash state (``hash_4``)                        +21.6 ps
+Lane queue and rider list (``u_queue``)             +22.1 ps
+Word compare of the stream (``u_scan.c_low``)       +23.6 ps
+Sampler (``u_sampler.job``)                         +25.4 ps
+==================================================  ==========
+
+The project's own steps after the sign-off command: scan shift 16 of 16 chains, SLVT
+11.64%, idle power 5.85%, IR at the sensor pins 0.91% against the block's 1% share, sensor
+timing (worst hold slack 33.2 ps at the fast corner), floorplan (netlist 66.1% of the fixed
+core, ceiling 67%) and the one-beat lookup latency (11) passed, and the four-state reset
+check passed. The back-to-back lookup bench failed as listed (12 cycles). ``make handoff``
+failed at the slow corner's Liberty check::
+
+  FAIL  in_tvalid: setup_fall -42.41 ps in the model, -31.93 ps in the block (-10.48 ps, optimistic)
+
+The typical and fast checks and the self-tests were then run by hand in the same build:
+the same arc is 6.74 and 5.13 ps optimistic there, every other arc is within tolerance,
+and the LEF check and the self-tests pass. The block's worst path on that edge runs from
+``in_tvalid`` into ``u_ingress.held[1]`` (arrival 281 ps). Why the model writer's figure
+differs on that one path was not found; the item is listed in signoff/pending and the
+integration notes give the margin. The run ended with 9 steps passed and 1 failed.
+
+Not checked: ``read_ahead`` at NoC latency 1,024 still fails the testbench's progress
+limit (run by hand on the release RTL, not in the run list); the mutant case that catches
+control survivor 96 came after the release commit, so f9's control figure is 18 of 20.
