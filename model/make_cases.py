@@ -2043,6 +2043,110 @@ def stream_alignments():
     return case
 
 
+class EarlyBucketTable(model.BucketTable):
+    """Bucket table whose lookup of each hash in early reads the bucket of the paired hash, with its own checksum."""
+
+    def __init__(self, early):
+        self.early = early
+        super().__init__()
+
+    def lookup(self, h):
+        if h in self.early:
+            h = (self.early[h] & ~((1 << model.CHECK_BITS) - 1)) | (h & ((1 << model.CHECK_BITS) - 1))
+        return super().lookup(h)
+
+
+def run_with_table(case, table):
+    block = model.Model(case.memory, case.errors)
+    block.table = table
+    records = iter(case.sw)
+    for kind, data in case.packets:
+        block.packet(kind, data, next(records) if kind == KIND_MATCH else None)
+    return block.beats
+
+
+def bank24_hit_then_miss():
+    source = Source(0x1037)
+    base = 0x00_3700_0000
+    reference = source.bytes(8192)
+    bank = 24
+    pairs = []
+    copies = []
+    wanted = {}
+
+    # Sample A of each pair hits a 44-byte copy that ends 4 bytes after A's window, and sample B in the same bank
+    # 36 to 50 bytes later, on another row, misses. B reaches the bank queue while A's hit is held there, so the
+    # bank reads B's row in the cycle after its last read of A's row. A's byte in the beat and B's distance change
+    # from pair to pair.
+    beat = 4
+    for k in range(8):
+        first = 16 * beat + (5 * k + 3) % 16
+        second = first + 36 + 2 * k
+        pairs.append((first, second))
+        wanted[first] = bank
+        wanted[second] = bank
+        copies.append((first - 39, 44, 600 + 900 * k))
+        beat += 24
+    target = steer_samples(source.bytes(16 * beat), wanted, 6, source.rng)
+    for start, length, r in copies:
+        place(reference, r, target, start, length)
+
+    case = Case('bank24_hit_then_miss', 'Hits in bank 24, each followed by a miss on another row of the bank read next',
+                'release 1.3 X4', job_packets(base, reference, target, min_match=32), [[]],
+                memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    hashes = dict(model.sample_positions(target, 6))
+    require(sorted(hashes) == sorted(wanted), 'samples not as steered')
+    for first, second in pairs:
+        a_bank, a_row, _ = model.bucket_fields(hashes[first])
+        b_bank, b_row, _ = model.bucket_fields(hashes[second])
+        require(a_bank == bank and b_bank == bank and a_row != b_row, f'pair {first}, {second} in one row')
+    traces = {trace.p: trace for trace in job.samples}
+    require(all(traces[first].hit and not traces[second].hit for first, second in pairs), 'hits and misses')
+    require([(item.start, item.length) for item in job.ldm] == [(start, length) for start, length, _ in copies],
+            f'matches {job.ldm}')
+
+    # read each A with its B's bucket, as a read of bank 24 a cycle early would, and see every copy lost
+    early = EarlyBucketTable({hashes[first]: hashes[second] for first, second in pairs})
+    beats = run_with_table(case, early)
+    require(beats != case.result.beats and len(beats) == 1, f'early reads give {len(beats)} sequences')
+    case.params = {'noc_latency': 64}
+    return case
+
+
+def record_behind_job_end():
+    source = Source(0x1038)
+    base = 0x00_3800_0000
+    reference = source.bytes(8192)
+
+    # Three match jobs. The first has one copy and no record. The second and third start with a copy from byte 0,
+    # found by one sample at byte 40, and their first record starts at byte 1 or 2, where it waits in the record
+    # FIFO while the job before is ended. The record is longer than the copy in the second job and shorter in the
+    # third, and no other byte of these jobs is sampled.
+    lead = source.bytes(1024)
+    model.shape_samples(lead, 6, force=[340], forbid=set(range(31, len(lead))) - {340}, rng=source.rng)
+    place(reference, 700, lead, 300, 200)
+    jobs = [lead]
+    for r, length in ((2000, 80), (4000, 200)):
+        target = source.bytes(2048)
+        model.shape_samples(target, 6, force=[40], forbid=set(range(31, len(target))) - {40}, rng=source.rng)
+        place(reference, r, target, 0, length)
+        jobs.append(target)
+    records = [[], [(1, 120, 900)], [(2, 50, 700)]]
+
+    packets = [(KIND_CONFIG, config_beat(base, len(reference), 6, 64, True)), (KIND_INSERT, bytes(reference))]
+    packets += [(KIND_MATCH, bytes(target)) for target in jobs]
+    case = Case('record_behind_job_end', 'A record at byte 1 or 2 waiting behind a job end, then a copy from byte 0',
+                'release 1.3 X5', packets, records, memory_of((base, reference)))
+    result = run_case(case)
+    wanted = [[(300, 200, 'ldm')], [(1, 120, 'record')], [(0, 200, 'ldm')]]
+    require([emitted_kinds(job) for job in result.jobs] == wanted, f'emitted {[emitted_kinds(job) for job in result.jobs]}')
+    require([[(item.start, item.length) for item in job.ldm] for job in result.jobs] == [[(300, 200)], [(0, 80)], [(0, 200)]],
+            'matches')
+    case.params = {'noc_latency': 64}
+    return case
+
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -2098,6 +2202,8 @@ CASES = {
     'order_fills_first': order_fills_first,
     'stream_alignments': stream_alignments,
     'setup_behind_insert_end': setup_behind_insert_end,
+    'bank24_hit_then_miss': bank24_hit_then_miss,
+    'record_behind_job_end': record_behind_job_end,
 }
 
 
@@ -2294,7 +2400,8 @@ with ``#`` is a comment. Every case begins with a settings packet that clears th
 own memory region, so several cases can run back to back in one simulation. The finding column gives the number
 of the finding in the design review of the plan, the case of its second review, the finding (R1 to R5) of the
 review of the lane and ingress revision, the fault of release 1.0 found for release 1.1 (D1, D2), or the finding
-of the review of a release plan (T1 to T7 for release 1.1, U1 to U4 and W1 to W10 for release 1.2) that the case covers.
+of the review of a release plan (T1 to T7 for release 1.1, U1 to U4 and W1 to W10 for release 1.2, X1 to X6
+for release 1.3) that the case covers.
 
 '''
 
