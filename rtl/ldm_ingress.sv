@@ -97,9 +97,18 @@ module ldm_ingress
 
   assign arriving = '{data: in_tdata, keep: in_tkeep, last: in_tlast, user: in_tuser};
   assign accept = in_tvalid && in_tready;
-  assign held_next = held + 2'(accept) - 2'(take);
   assign full_next = (held == 2'd2 || (held == 2'd1 && accept)) && !take;
   assign head_valid = held != '0;
+
+  // Step the slot count by table
+  // The timing model writer drops a full adder's carry-to-sum arc, and an adder here put one on
+  // in_tvalid's worst path, so the count of at most two slots is written without arithmetic.
+  always_comb
+    case ({accept, take})
+      2'b10: held_next = held[0] ? 2'd2 : 2'd1;
+      2'b01: held_next = held[1] ? 2'd1 : 2'd0;
+      default: held_next = held;
+    endcase
 
   always_comb begin
     head = read_slot[16] ? slot[1] : slot[0];
