@@ -170,3 +170,19 @@ handoff: handoff-views handoff-check
 
 .PHONY: handoff handoff-views handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-sensor handoff-pins \
 	handoff-chains
+
+# Full-adder case of the timing model writer, against the case's flat timing
+# The writer drops the carry-to-sum arc of a full adder, so this target fails while it does.
+WRITER_CASE = build/writer_case
+WRITER_CASE_KIT = $(call handoff_platform,PLATFORM_DIR)/lib/NLDM
+
+handoff-writer-case:
+	@mkdir -p $(WRITER_CASE)
+	CASE_DIR=tests/handoff/writer_case CASE_FLAT=$(WRITER_CASE)/flat.tsv CASE_MODEL=$(WRITER_CASE)/adder.lib \
+	  CASE_LIBERTY="$(WRITER_CASE_KIT)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	  $(WRITER_CASE_KIT)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(WRITER_CASE_KIT)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+	  $(HANDOFF_TOOL) -exit -no_init -threads 1 tests/handoff/writer_case/adder.tcl > $(WRITER_CASE)/case.log 2>&1 \
+	  || { tail -n 20 $(WRITER_CASE)/case.log; echo "handoff: the writer case stopped, see $(WRITER_CASE)/case.log"; exit 1; }
+	python3 tests/handoff/writer_case/compare.py --flat $(WRITER_CASE)/flat.tsv --model $(WRITER_CASE)/adder.lib
+
+.PHONY: handoff-writer-case
