@@ -1500,6 +1500,82 @@ a load enable, behind the unit gates or on the root. It ties their test enable l
 so the layout flow connects the test enable of every inferred gate to ``test_mode``
 in the scan swap step. Otherwise scan shift could not clock the flops behind them.
 
+**Gate closing.** In functional mode (``test_mode`` low) the test enable of every clock
+gate is low, so a unit clock runs only while its enable is high. Each unit gate stops its
+clock within a fixed number of cycles of the idle event at the ports. Idle starts in the
+first cycle in which all of the following hold, and the count restarts when ``rst_n``
+falls:
+
+* ``in_tready`` is high and ``in_tvalid`` is low.
+* ``sw_tvalid`` is low, and every record packet taken on ``sw_`` belongs to a match job
+  that has sent its last sequence.
+* No ``seq_`` beat is pending (``seq_tvalid`` high and ``seq_tready`` low), and every
+  match job taken on ``in_`` has sent its last sequence, the beat with ``seq_tlast``.
+* No read is outstanding. Reads are counted from the address handshake on ``m_axi_ar``
+  to the beat with ``m_axi_rlast``, so a cycle with an address handshake or with the last
+  beat of a burst is not idle.
+
+The job count is part of the event because the ports alone would show idle too early.
+With ``seq_tready`` high no beat waits at ``seq_``, yet the merger still sends a job's last
+sequences after its last record is taken. In the workload that is 5 cycles, and counted
+from there the gates would stop 9 cycles after the event instead of 4. The clear after the
+reset and after a clearing configuration beat is not idle, since ``in_tready`` is low
+through it.
+
+The bound is the most ``clk`` edges from the edge that starts the idle event's cycle to
+the gate's last rising edge. A gate that passes an edge later than that has failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 20 16
+
+   * - Gate
+     - Instance
+     - Enable register
+     - Most cycles
+   * - Hash and sampler
+     - ``u_clock_reset.u_gate_hash.u_icg``
+     - ``enable_hash``
+     - 4
+   * - Bucket table
+     - ``u_clock_reset.u_gate_table.u_icg``
+     - ``enable_table``
+     - 4
+   * - Lane 0
+     - ``u_clock_reset.g_lane[0].u_gate.u_icg``
+     - ``enable_lane[0]``
+     - 4
+   * - Lane 1
+     - ``u_clock_reset.g_lane[1].u_gate.u_icg``
+     - ``enable_lane[1]``
+     - 4
+   * - Merger
+     - ``u_clock_reset.u_gate_merge.u_icg``
+     - ``enable_merge``
+     - 4
+
+Each bound is the depth of the activity pipeline behind the gate's enable. Take the last
+sequence of a match job handed over in cycle t, so that the idle event can start in cycle
+t + 1. The merger registers the handshake as the job's end in cycle t + 1, and the ingress
+registers it again in cycle t + 2 and retires the job from its count, so
+``ingress_active`` falls in cycle t + 3. ``ldm_clock_reset`` keeps it one cycle more in
+``active_before``, and every unit enable is registered from that, so the enables are low
+from cycle t + 5. The gate's latch takes the enable while ``clk`` is low and holds cycle
+t + 4's through the next rising edge, so the last gated edge starts cycle t + 5, which is
+4 edges after the idle event. The merger's own activity flag has fallen by cycle t + 3,
+so its enable follows ``active_before`` as well. After the reset's initialization the idle
+event is the first cycle with ``in_tready`` high, and every gate stops 1 cycle later,
+because ``ingress_active`` fell a cycle before ``in_tready`` rose.
+
+Some work is not seen at the ports, and a gate stays open behind idle ports until that
+work has ended. This is an insert job's last samples in the hash, the sampler and the
+table, the lane settings of a configuration packet, which are applied once the lanes are
+idle, and the results of samples that the merger retired without them. A lane still hands
+those results over after the job's last sequence, one every 2 cycles, and the merger drops
+them (54 results in 102 cycles at the end of the bench case ``clear_table``). The bounds
+are checked over the bench's idle case and the workload, whose idle events follow the
+reset and a match job that leaves no such results.
+
 **Reset.** ``rst_n`` is asynchronous at the pin. It passes the two-flop synchronizer
 and a registered distribution of 3 stages, and every register then has a synchronous
 reset, because no ASAP7 scan flop has an asynchronous one. Since the distributed
@@ -1910,6 +1986,11 @@ Targets and measurement
        (``make lookup-back-to-back``, a listed miss at 12)
    * - Hash state loop of one cycle
      - Timing report of the state register
+   * - Unit clock gates stop within their bounds of the idle event, and no test enable
+       is high in functional mode (*Clocks, resets and modes*)
+     - Own check, a monitor bound into the testbench beside the design, on the RTL and
+       the synthesized and routed netlists, over the idle case and the workload
+       (``make clock-gate-check``)
    * - No two rising edges of ``pm_clk`` closer than 16 ``clk`` cycles, in
        functional mode (``test_mode`` low)
      - Testbench assertion in every run of the top-level testbench, which holds
