@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/synth.mk
 -include tools/flow.mk
 -include tools/sim.mk
+-include tools/clock_gates.mk
 -include tools/eqcheck.mk
 -include scripts/checks.mk
 -include tools/handoff.mk
@@ -53,11 +54,11 @@ signoff-run: final
 	signoff run signoff/ldm.toml -j $(SIGNOFF_JOBS) --record --out build/signoff
 
 signoff: final
-	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test lookup-back-to-back xcheck handoff
+	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test lookup-back-to-back xcheck clock-gate-check handoff
 
 # Everything that CI runs, with a count at the end
 CI_CHECKS = model-test cases-check lookup-test lookup-back-to-back xcheck ordhold-probe signoff-function synth place layout-check signoff-early \
-	final eqcheck-final eqcheck-final-mutants scan-sim slvt-check sensor-timing floorplan-check
+	final eqcheck-final eqcheck-final-mutants scan-sim clock-gate-check slvt-check sensor-timing floorplan-check
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 
