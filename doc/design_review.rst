@@ -876,3 +876,142 @@ as a listed miss, because its fix does not fit the release's area.
        rule to functional mode, and the shift constraints already define ``pm_clk``
        as ``clk`` divided by 1.
      - The top-level testbench in every run.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 changes no function. It mends the hand-off timing model that the Liberty
+check of release 1.2 found optimistic, checks the unit clock gates that the specification
+now bounds, and tries a bench case on every mutant survivor. The release plan was reviewed
+with the requirements, the whole plan and the clock gating, ingress, merger and testbench
+sources in hand, which gave X1 to X6. Rows H1, H2 and S4 to S94 are the faults of release
+1.2 that the release answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Release 1.2's slow timing model gives ``in_tvalid`` a falling setup of -42.41 ps,
+       and the block's flat timing -31.93 ps (10.48 ps optimistic, 6.74 typical, 5.13
+       fast, against 2 ps). The flat path runs through the slot count's full adder,
+       from carry-in to the carry output and through the cell's carry-to-sum arc to the
+       sum. The model writer leaves that arc out, and takes the next path, which ends at
+       ``write_first`` (-42.64 ps flat).
+     - Serious
+     - The slot count steps by table, so no full adder is left on the port's paths.
+       The writer's fault is shown on a one-adder case (``make handoff-writer-case``,
+       33 to 36 ps optimistic on each falling setup) and listed as a weakness.
+     - The Liberty check at every corner on the release layout, and every bench case.
+   * - H2
+     - Nothing checked that a unit clock gate closes. A gate held open by its test pin
+       or by a stuck idle flag spends the idle power that the requirements budget, and
+       survivors 20 and 4 are such faults.
+     - Serious
+     - The specification bounds each unit gate's closing from an idle event at the
+       ports (*Clocks, resets and modes*, gate closing), and the project's clock gate
+       check holds the RTL and both netlists to it.
+     - ``make clock-gate-check`` in CI and in ``make signoff``, and its self-test,
+       which fails on survivors 20 and 4 and on every bound one cycle short.
+   * - S4
+     - Survivor 4, ``ord_valid_q`` stuck at 1 in the hit order's idle flag. It only
+       keeps the table's clock open, which no port shows.
+     - Minor
+     - None in the design. The row keeps its 'tool:' reason, and the clock gate check
+       stands in.
+     - The clock gate check's self-test on an RTL copy (all five gates fail).
+   * - S6
+     - Survivor 6, the merger's lower bound of 2 instead of 0 for the cycle after a job
+       end. A record at byte 1 or 2 can pass a match from byte 0 or 1, which is at
+       least ``min_match`` long and overlaps it, and the merger keeps the longer of the
+       two, the record on a tie, in either order.
+     - Minor
+     - None. The row keeps the case tried and the reason from the RTL.
+     - Case ``record_behind_job_end``, which reaches the mutant's window in two jobs
+       (record longer, match longer) and passes on it.
+   * - S15
+     - Survivor 15, bank 24's macro clock inverted. Every register that takes the
+       bank's read data takes it after a read of the same row as the read before, and
+       nothing takes the data of the one read that follows a read of another row.
+     - Minor
+     - None. The row keeps the case tried and the reason from the RTL.
+     - Case ``bank24_hit_then_miss``, eight pairs of lookups on bank 24 in consecutive
+       cycles, which passes on the mutant.
+   * - S20
+     - Survivor 20, the test enable of lane 1's gate stuck at 1. The command's
+       set-aside proof of this kind ends undecided under its fixed CPU limit.
+     - Minor
+     - None in the design. The row keeps its 'tool:' reason, and the clock gate check
+       stands in.
+     - The clock gate check's self-test on an RTL copy and on both netlists (lane 1
+       fails alone).
+   * - S27
+     - Survivor 27, a lane's start search through invalid entries after reset.
+     - Minor
+     - None. The row keeps the reason of X3.
+     - The row in signoff/pending.
+   * - S94
+     - Control survivor 94, a sample into the lane queue always through the held
+       place. It moves timing only.
+     - Minor
+     - None. The row keeps its timing-only reason.
+     - The row in signoff/pending.
+   * - X1
+     - A clock gate check inside the bench would reach into the design, and the bench's
+       twelve runs are used. Lane 1's gate has a hierarchical name in the RTL and a flat
+       escaped one in the netlists, where the inferred gates and the sensor gate are the
+       same cell, and a gated clock sampled at the falling edge is always low.
+     - Serious
+     - The check is one of the project's own scripts, bound beside the bench as the
+       lost-rate accounting is. It finds the gates by a query on each view, fails
+       unless it finds exactly the five unit gates and the sensor gate, judges the unit
+       gates only, and counts rising edges of each gated clock.
+     - The clock gate check and its self-test.
+   * - X2
+     - An idle run has no job after reset, yet every gate runs through the table clear
+       (about 1,030 cycles with ``in_tready`` low), and a clearing configuration beat
+       does the same for about 260 cycles. Idle ports also show up to 5 cycles before a
+       match job's last sequence leaves, while the merger still sends it.
+     - Serious
+     - Idle starts at an event at the ports, with ``in_tready`` high, no beat offered,
+       no read outstanding, and every match job's last sequence sent, and the count
+       restarts when ``rst_n`` falls. Each bound counts from that event (4 cycles for
+       every unit gate).
+     - The clock gate check on the idle case and the workload, which reach every bound
+       exactly, and the self-test with bounds one cycle short.
+   * - X3
+     - Survivor 27's planned case cannot fail. The stale entries resolve by cycle 648
+       without a read, ``in_tready`` cannot rise before the 1,024-cycle window ends,
+       and the bench already offers the first beat in the first cycle after every reset.
+     - Serious
+     - No case is spent on it. The row keeps this reason.
+     - The row in signoff/pending.
+   * - X4
+     - Two reads of bank 24 in a row do not show survivor 15 by themselves. An insert
+       never reads a bank in two consecutive cycles, and two samples of one copy find
+       the same candidate.
+     - Serious
+     - A match job built in the model with the mutant's effect applied, in which sample
+       A hits a copy that ends before sample B's window and sample B misses.
+     - Case ``bank24_hit_then_miss``. It does not catch survivor 15 (row S15).
+   * - X5
+     - The planned case for survivor 6 misses the mutant's one-cycle window, since
+       positions restart at each job.
+     - Serious
+     - Match job n's end is taken while job n + 1's first record waits in the record
+       FIFO, with no match queued, and then a match from byte 0 overlaps that record.
+     - Case ``record_behind_job_end``. It does not catch survivor 6 (row S6).
+   * - X6
+     - ``in_tvalid`` also reaches ``write_slot``, ``write_first``, ``closed`` and
+       ``in_tready``, so mending ``held`` alone may move the worst input path, and the
+       beat after a configuration beat must still be refused in the same cycle.
+     - Minor
+     - Every endpoint of the port was compared in the flat timing before and after the
+       change, the refusal path is unchanged, and the mutant draw in the ingress was
+       read again.
+     - The Liberty check at every corner, and the configuration cases.
