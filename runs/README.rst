@@ -55,16 +55,18 @@ c4     3bd34c6  final         +7.2      0          +14.4     not read  not read 
 p6     fc3ee54  placement     -167.8    -28.56     not read  not read  n/a       not read      r09_release_1_2
 c5     fc3ee54  final         +18.8     0          +16.0     not read  not read  not read      r09_release_1_2
 f9     a351c51  final         +18.8     0          +16.0     0         0         84,743        r09_release_1_2
+s18    754ff97  synthesis     -76       n/a        n/a       n/a       n/a       77,338        r10_release_1_3
+c6     21327cc  final         +14.4     0          +14.3     18        0         not read      r10_release_1_3
 =====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
 Placement figures from p4 on are taken after the placement repair. Final figures of f1, f2,
-f5, f6, w1, f7, f8 and f9 are those of a whole sign-off run, and c1's to c5's and k4's of a sign-off run of the slack
+f5, f6, w1, f7, f8 and f9 are those of a whole sign-off run, and c1's to c6's and k4's of a sign-off run of the slack
 and electrical checks (slow corner for setup, worst corner for hold); those of f3, b1, t1,
 t2 and t3 are the flow's own final report, and those of k1 to k3 the flow's own after the
 repair that follows the clock tree. Overflow is that of global route. "n/a" marks a
 figure that the stage does not produce, and "not read" one that it produces but that was not
 read. Placement overflow comes from a global route of the placed design before the clock
-tree. Layouts k1 to k4, p5 and c4 ran on 8 cores, p6, c5 and f9 on 6. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. The layout picture in doc/layout.png is of
+tree. Layouts k1 to k4, p5 and c4 ran on 8 cores, p6, c5, f9 and c6 on 6. The overflow of c6 counts tracks over the global router's adjusted capacity, on edges that still had free tracks. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. The layout picture in doc/layout.png is of
 run f9, and runs/signoff.csv holds the figures of the whole sign-off run of f9, written by
 the sign-off command's ``--record``.
