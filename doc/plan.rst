@@ -1717,6 +1717,12 @@ Changes after the freeze:
   following samples of a lane into one order entry (see *The release 1.2 lane*). The
   workload runs at 13.491 bytes per cycle and ``edits_1024`` at 12.52, so the goal is
   still missed. The netlist has 143,154 cells.
+- 754ff97, release 1.3. The hand-off Liberty check found the timing models optimistic on
+  ``in_tvalid``'s falling setup, whose worst path ran through the ingress's slot count, an
+  adder whose carry-to-sum arc the model writer leaves out. The count of at most two held
+  slots now steps by table, with no arithmetic on the port's paths. Function, flow control
+  and every bench figure are unchanged. The netlist has 141,687 cells, since the mapper
+  takes other choices across the netlist once its input changes.
 
 
 Floorplan
@@ -2067,6 +2073,11 @@ are recorded in the run records (trial synthesis).
      - 143,154
      - not read
      - missed by 10 ps
+   * - Release 1.3 slot count by table (754ff97)
+     - 2
+     - 141,687
+     - 34,948
+     - missed by 76 ps
 
 At four lanes the block is far above both the plan and the roughly 110,000 cells that one
 sign-off run fits on the build machine, so ``LANES`` is 2. The bucket table went from
