@@ -57,6 +57,8 @@ c5     fc3ee54  final         +18.8     0          +16.0     not read  not read 
 f9     a351c51  final         +18.8     0          +16.0     0         0         84,743        r09_release_1_2
 s18    754ff97  synthesis     -76       n/a        n/a       n/a       n/a       77,338        r10_release_1_3
 c6     21327cc  final         +14.4     0          +14.3     18        0         not read      r10_release_1_3
+x2     bee9f2d  final         see rec.  see rec.   see rec.  not read  not read  not read      r10_release_1_3
+f10    0779560  final         +14.4     0          +14.3     18        0         84,488        r10_release_1_3
 =====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
@@ -67,6 +69,6 @@ t2 and t3 are the flow's own final report, and those of k1 to k3 the flow's own 
 repair that follows the clock tree. Overflow is that of global route. "n/a" marks a
 figure that the stage does not produce, and "not read" one that it produces but that was not
 read. Placement overflow comes from a global route of the placed design before the clock
-tree. Layouts k1 to k4, p5 and c4 ran on 8 cores, p6, c5, f9 and c6 on 6. The overflow of c6 counts tracks over the global router's adjusted capacity, on edges that still had free tracks. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. The layout picture in doc/layout.png is of
-run f9, and runs/signoff.csv holds the figures of the whole sign-off run of f9, written by
-the sign-off command's ``--record``.
+tree. Layouts k1 to k4, p5 and c4 ran on 8 cores, p6, c5, f9, c6 and f10 on 6. The overflow of c6 and f10 counts tracks over the global router's adjusted capacity, on edges that still had free tracks. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. Run x2 stopped when the build machine's disk filled. The layout picture in doc/layout.png is of
+run f10 (drawn from the layout of c6, whose DEF is identical), and runs/signoff.csv holds
+the figures of the whole sign-off run of f10, written by the sign-off command's ``--record``.

@@ -194,3 +194,74 @@ about 10 s. Both cases were seen to fail with a wrong expected output, and both 
 their mutant: the mutant check at f055a7d (547 s) and at 21327cc (513 s) both ended at
 25 of 30 and 19 of 20 in control, with survivors 4, 6, 15, 20, 27 and 94. The reasons
 from the RTL stand in signoff/pending's mutant row and the design review (S6, S15).
+
+Release run f10
+---------------
+
+A first release run (x2) from a clean checkout of bee9f2d was stopped 20 minutes in:
+the build machine's disk filled while its sign-off run and a CI trial ran, and the
+gate-level simulation, activity and mutant checks of that sign-off run failed on "No
+space left on device". Old build folders were removed, and the release was run again
+from a clean checkout of 0779560, which differs from bee9f2d only in documents and in the
+clock gate check's README.
+
+``make signoff SIGNOFF_JOBS=10 NUM_CORES=6`` (run f10) took 142 minutes, of which the
+sign-off command took 92 (its constraint audit ran beside a CI trial for the first half
+hour). The layout's DEF is byte for byte that of c6. The sign-off verdict:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 2213 s
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_match_bytes_per_cycle: 13.491 (at least 16)
+   SIGNOFF OPEN ldm (not signed off): 26 passed; open: mutants, goals; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
+
+The project's own steps:
+
+.. code-block:: text
+
+   === scan-sim: PASS in 7 s
+   === slvt-check: PASS in 1 s          SLVT share: 11.79% of 188141 cells, limit 25%
+   === power-check: PASS in 709 s       idle power: 4.499 mW idle against 76.906 mW, 5.85%
+   === sensor-ir: PASS in 1018 s        VDD at the sensor: 6.52 mV (0.93% of 0.7 V), limit 1.0%
+   === sensor-timing: PASS in 310 s     worst hold slack 31.9 ps at the fast corner
+   === floorplan-check: PASS in 25 s    netlist utilization: 66.0% of the fixed core
+   === lookup-test: PASS in 14 s
+   === lookup-back-to-back: FAIL, listed in signoff/pending in 15 s
+   === xcheck: PASS in 1 s
+   === clock-gate-check: PASS in 75 s
+   === handoff: PASS in 506 s
+   listed misses: lookup-back-to-back
+   11 passed, 0 failed
+
+Against release 1.2:
+
+========================================  ======================  ======================
+Figure                                    f9 (a351c51)            f10 (0779560)
+========================================  ======================  ======================
+Setup, slow corner, func                  +18.8 ps                +14.4 ps
+Hold, fast corner, func                   +16.0 ps                +14.3 ps
+Mean clock arrival at port registers, SS  373 ps                  390 ps
+Port-register skew, SS                    15.8 ps                 16.6 ps
+Clock slew                                26.5 ps                 29.9 ps
+Cells, sign-off's count                   142,550                 141,646
+Cell area                                 27,525.2 um2            27,270.4 um2
+Placed cells                              191,421                 188,141
+Power, workload                           253.3 mW                253.0 mW
+IR drop, worst rail                       1.32%                   1.33%
+Coverage, lines and branches              99.6%, 99.5%            99.6%, 99.5%
+Mutants, all and control                  25 of 30, 18 of 20      25 of 30, 19 of 20
+Liberty check, most optimistic            10.48 ps (fails)        0.28 ps
+Bench figures                             13.491, 16.000, 260     13.491, 16.000, 260
+========================================  ======================  ======================
+
+The repair margins of release 1.2 (setup 15 ps, hold 10 ps, slew 10%) were kept, and
+both modes close at every corner on sign-off's extraction. The clock tree reaches the
+registers about 17 ps later than in f9 and its slew grew by 3.4 ps, within the limits
+(60 ps of slew, 37 ps of port-register skew). Control survivor 96 of f9 is caught since
+case ``riders_fill_list`` gained its read-ahead limit after release 1.2.
+
+What was not run or not met: the mutant score (25 of 30) and the match goal stay open,
+the back-to-back lookup latency (12 against 11) and the history guard probe stay listed,
+and the sign-off DRC ran on its 256 sampled windows, not the whole die.
