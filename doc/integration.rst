@@ -10,30 +10,33 @@ manager (south). It is implemented flat in ASAP7 at 1.35 GHz and holds the analo
 the chip. The port behavior is specified in the block interface document, and the
 floorplan, clocking and power grid are derived in the architecture plan.
 
-These notes describe release 1.2 of the block, commit a351c51. Its ports and function
-rules are those of release 1.1, including the limit of 8 kept lookup hits in any
-``min_match`` consecutive positions (block interface document, section *Sequences*). The
-release builds the match lanes whole to the lane plan, with compact riders, a full-rate
-stream, growing openings and the choice of lane by pending samples.
+These notes describe release 1.3 of the block, commit 0779560. Its ports, function rules
+and bench figures are those of release 1.2, including the limit of 8 kept lookup hits in
+any ``min_match`` consecutive positions (block interface document, section *Sequences*).
+The release corrects the hand-off timing models. The ingress now steps its slot count by
+a table, so no full adder sits on the paths of ``in_tvalid``, and the models pass the
+Liberty check at every corner. The 11 ps that release 1.2 asked you to add to the setup
+of ``in_tvalid`` is no longer needed. The release also bounds how soon each unit clock
+gate closes once the ports fall idle (see *Power*).
 
 The block is not signed off. The match throughput stays below its goals, at 13.491 bytes
 per cycle on the workload and 12.52 on ``edits_1024`` against 16, and at 3.65 on
 ``four_copies`` against the bound of about 3.7 that the architecture plan derives for the
 lane as built. The sign-off command's mutant score of 83.3% (25 of 30 mutants caught)
-stays below its limit of 85%. Both stand open in sign-off. The lookup latency is a listed
-miss as well. When back-to-back beats each need two sampler cycles, the later beat's
-second-cycle lookups hold their results 12 cycles after it is accepted, against the limit
-of 11 (architecture plan, section *Pipeline*).
+stays below its limit of 85%. Bench cases were added for two of the five surviving
+mutants, and neither catches its mutant. Both misses stand open in sign-off. The lookup
+latency is a listed miss as well. When back-to-back beats each need two sampler cycles,
+the later beat's second-cycle lookups hold their results 12 cycles after it is accepted,
+against the limit of 11 (architecture plan, section *Pipeline*).
 
-The figures from the layout are those of the release run f9, in which ``make signoff`` was
-run once from a clean checkout of commit a351c51. It built the layout and ran the whole
-sign-off command, the project's own checks and the hand-off views with their checks. The
-hand-off step failed at the slow corner's Liberty check (see *Using the timing models*),
-so the typical and fast corners' Liberty checks and the hand-off self-tests were then run
-by hand in the same build. *f9* marks these figures in the tables below, and the outline,
-pin and strap figures, which the floorplan fixes, were read from the same layout and are
-unchanged. Only the gate delays behind the timing models' hold pessimism were not measured
-again, so they keep their source, the layout of commit fb23835.
+The figures from the layout are those of the release run f10, in which ``make signoff``
+was run once from a clean checkout of commit 0779560. It rebuilt the layout, since the
+ingress change altered the synthesized netlist (141,687 cells), and ran the whole
+sign-off command, the project's own checks and the hand-off views with their checks.
+*f10* marks these figures in the tables below, and the outline, pin and strap figures,
+which the floorplan fixes, were read from the same layout and are unchanged. Only the gate
+delays behind the timing models' hold pessimism were not measured again, so they keep
+their source, the layout of commit fb23835.
 
 
 Hand-off views
@@ -221,25 +224,40 @@ M8, M9 and bump drop adds to the block's own.
      - Left to the top
      - Source
    * - Worst rail, limit 3% of the supply
-     - 1.32% (VSS, 9.24 mV)
-     - 1.68%
-     - f9
+     - 1.33% (VSS, 9.32 mV)
+     - 1.67%
+     - f10
    * - Sensor pins, block's share 1% of the supply (limit 2% with the top)
-     - 0.91% (VDD 6.39 mV, VSS 6.05 mV)
-     - 1.09%
-     - f9
+     - 0.93% (VDD 6.52 mV, VSS 6.10 mV)
+     - 1.07%
+     - f10
 
 The 2% at the sensor pins is shared out between the block and the top like the rail
 limit. The block's share is 1% of the supply, and the block's own sensor check holds the
 sign-off run's voltages at the sensor pins to it. Your drop at the M8 feed points above the
-sensor, from your M8, M9 and bumps, must stay within the other 1%, or within the 1.09%
+sensor, from your M8, M9 and bumps, must stay within the other 1%, or within the 1.07%
 that the measured block leaves. Without that share the sensor can see more than 2%
 while the block's own check passes.
 
 The IR analysis takes 1.1 mW for each ``fakeram_256x128`` (36 of them), 0.7 mW for each
 ``fakeram7_64x256`` (4) and 0.4 mW for the sensor, with the standard cells at the
 workload's activity, and the percentages are of the 0.7 V supply of that analysis.
-Sign-off's power figure for the whole block is 253.3 mW (f9).
+Sign-off's power figure for the whole block is 253.0 mW (f10).
+
+The block's idle power rests on its five unit clock gates (hash and sampler, bucket table,
+each lane and the merger). The port registers, the configuration, the read master, the
+sensor divider and the sensor controller stay clocked, so ``pm_clk`` keeps running. With
+``test_mode`` low, each unit gate stops its clock at most 4 ``clk`` cycles after the ports
+fall idle, which is the first cycle in which ``in_tready`` is high, ``in_tvalid`` and
+``sw_tvalid`` are low, no ``seq_`` beat waits for ``seq_tready``, every match job taken
+has sent its last sequence and no read is outstanding on ``m_axi_``. The block therefore
+reaches its idle power only while you keep its ports in that state. After an insert job or
+a configuration packet the gates can stay open a little longer, until internal work that
+the ports do not show has ended. The architecture plan, section *Clocks, resets and
+modes*, defines the idle event and derives the bounds, and the project's clock gate check
+holds the RTL and both netlists to them. In run f10 that check passed, and the idle
+standard-cell power was 5.85% (4.499 of 76.906 mW) of the full-load figure, against the
+limit of 15%.
 
 
 Clocks
@@ -278,22 +296,22 @@ clock tree paths. The figures are at a 0 ps slew on ``clk`` and without derates.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - From the ``clk`` pin (f9)
+   * - From the ``clk`` pin (f10)
      - Slow
      - Typical
      - Fast
    * - Earliest register clock
-     - 332 ps
-     - 255 ps
-     - 212 ps
+     - 345 ps
+     - 264 ps
+     - 220 ps
    * - Latest register clock
-     - 466 ps
-     - 358 ps
-     - 304 ps
+     - 480 ps
+     - 374 ps
+     - 314 ps
    * - Smallest period of the model
-     - 722.1 ps
-     - 553.2 ps
-     - 463.7 ps
+     - 720.8 ps
+     - 528.6 ps
+     - 457.3 ps
 
 You must time the power manager's capture of ``pm_temp``, ``pm_volt``, ``pm_alarm`` and
 ``pm_valid`` against ``pm_clk``, not ``clk``. Every ``pm_`` output comes from a register
@@ -307,24 +325,24 @@ change minus the latest ``pm_clk`` edge to the latest data change minus the earl
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - At the block's pins (f9)
+   * - At the block's pins (f10)
      - Slow
      - Typical
      - Fast
    * - ``pm_clk`` rising edge after ``clk``
-     - 362 to 420 ps
-     - 271 to 312 ps
-     - 220 to 252 ps
+     - 379 to 438 ps
+     - 289 to 332 ps
+     - 239 to 273 ps
    * - ``pm_`` data after ``clk``
-     - 459 to 592 ps
-     - 337 to 420 ps
-     - 268 to 325 ps
+     - 467 to 612 ps
+     - 350 to 442 ps
+     - 284 to 349 ps
    * - ``pm_`` data after ``pm_clk``
-     - 39 to 229 ps
-     - 25 to 149 ps
-     - 16 to 105 ps
+     - 30 to 234 ps
+     - 18 to 153 ps
+     - 10 to 110 ps
 
-The data therefore holds for at least 16 ps after ``pm_clk`` at the block's pins and
+The data therefore holds for at least 10 ps after ``pm_clk`` at the block's pins and
 settles more than 11 ns before the next ``pm_clk`` edge. Route ``pm_clk`` with the
 ``pm_`` data to the power manager, so that both see the same wire delay and the output
 budget of 400 ps against ``pm_clk`` holds at its pins.
@@ -362,50 +380,50 @@ check.
 
 The tables give the worst figure of each interface at the block's pins, against the
 ``clk`` edge at its ``clk`` pin, from the block's own flat timing. A setup figure of
--99 ps means that data may arrive up to 99 ps after the next ``clk`` edge at the pin,
-and a positive one that it must arrive that long before the edge. A hold figure of 296 ps
-means that data must not change until 296 ps after the ``clk`` edge at the pin.
+-115 ps means that data may arrive up to 115 ps after the next ``clk`` edge at the pin,
+and a positive one that it must arrive that long before the edge. A hold figure of 290 ps
+means that data must not change until 290 ps after the ``clk`` edge at the pin.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Interface (f9)
+   * - Interface (f10)
      - Setup, slow
      - Hold, slow
      - Hold, fast
      - Output, slow latest
      - Output, fast earliest
    * - ``in_``
-     - -30 ps
-     - 296 ps
-     - 198 ps
-     - 636 ps
-     - 321 ps
+     - -51 ps
+     - 290 ps
+     - 204 ps
+     - 656 ps
+     - 328 ps
    * - ``m_axi_``
-     - -99 ps
-     - 283 ps
-     - 193 ps
-     - 618 ps
-     - 286 ps
+     - -115 ps
+     - 280 ps
+     - 200 ps
+     - 625 ps
+     - 296 ps
    * - ``seq_``
-     - 26 ps
-     - 220 ps
-     - 168 ps
-     - 677 ps
-     - 307 ps
+     - 22 ps
+     - 237 ps
+     - 169 ps
+     - 673 ps
+     - 304 ps
    * - ``sw_``
-     - 29 ps
-     - 218 ps
-     - 181 ps
-     - 632 ps
-     - 314 ps
+     - 14 ps
+     - 232 ps
+     - 170 ps
+     - 576 ps
+     - 294 ps
    * - ``scan_in``, ``scan_out``
      - no check
-     - 274 ps
+     - 272 ps
      - 199 ps
-     - 950 ps
-     - 313 ps
+     - 1,156 ps
+     - 319 ps
 
 The Liberty check compares every port and edge of each model with the block's own timing
 at the same corner (the routed netlist, that corner's parasitics, the same constraints,
@@ -419,44 +437,43 @@ side without a reason in the sign-off configuration, fails the check.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Model minus block, worst (f9)
+   * - Model minus block, worst (f10)
      - Setup
      - Hold
      - Output, latest
      - Output, earliest
    * - Slow
-     - -10.48 ps
-     - +15.97 ps
-     - +1.57 ps
-     - -0.55 ps
+     - +0.39 ps
+     - +9.83 ps
+     - +1.20 ps
+     - -0.61 ps
    * - Typical
-     - -6.74 ps
-     - +11.24 ps
-     - +0.81 ps
+     - +0.99 ps
+     - +6.32 ps
+     - +1.05 ps
      - -0.37 ps
    * - Fast
-     - -5.13 ps
-     - +7.97 ps
-     - +0.77 ps
-     - -0.30 ps
+     - +0.28 ps
+     - +4.80 ps
+     - +0.67 ps
+     - -0.31 ps
 
-The models of f9 fail the check at every corner on one arc, the setup of a falling
-``in_tvalid``. The model asks for less setup there than the block needs, by 10.48 ps at
-the slow corner (-42.41 ps in the model against -31.93 ps in the block), 6.74 ps at the
-typical corner and 5.13 ps at the fast corner, well beyond the 2 ps tolerance. Until the
-model is corrected, you must add 11 ps to the setup requirement of ``in_tvalid`` at every
-corner. The slow corner's failure stopped ``make handoff``, so the typical and fast
-checks and the self-tests were run by hand in the same build.
+The models of f10 pass the check at every corner, and every worst figure in the table is
+pessimistic. The largest optimistic error of any compared figure is 0.24 ps at the slow
+corner (the hold time of ``scan_in[13]``), 0.28 ps at the typical corner (the earliest
+output of ``scan_out[14]``) and 0.18 ps at the fast corner (the earliest output of
+``scan_out[11]``). The largest differences are the hold times of input ports
+(``in_tvalid`` on this layout), where the model asks you for up to 10 ps more hold than
+the block needs. On the layout of fb23835 the same kind of difference was traced to an
+AND-OR gate whose early delay the model's timer reads shorter than OpenSTA does (33.8
+against 49.0 ps on an AO32x1 ahead of the merger's record queue).
 
-Every other compared figure is within the tolerance, and the LEF check and both
-self-tests pass. Apart from the failing arc, the largest optimistic error of any figure is
-1.55 ps (the rising setup of ``in_tvalid`` at the fast corner), and the other worst
-figures in the table are all pessimistic. The largest differences are the hold times of
-input ports (``sw_tdata[61]`` on this layout), where the model asks you for up to 16 ps
-more hold than the block needs. On the layout of
-fb23835 the same kind of difference was traced to an AND-OR gate whose early delay the
-model's timer reads shorter than OpenSTA does (33.8 against 49.0 ps on an AO32x1 ahead of
-the merger's record queue).
+The model writer leaves out the arc from a full adder's carry output to its sum output,
+and a port whose worst path took that arc would get too optimistic a figure in the model.
+Because the check compares every port and edge, it would catch such a port. The LEF check
+passes as well. The release run does not run the self-tests of the two checks, so
+``make handoff-selftest`` was run afterwards on the views of f10, and both checks fail on
+their bad copies.
 
 911 ports are compared at each corner. The other 78 have no timing on either side: the
 constant outputs and unread inputs that the sign-off configuration lists, and ``scan_en``
@@ -469,8 +486,8 @@ Port budgets
 Each budget is the external delay at the port in functional mode, counted from the mean
 clock arrival at the block's registers. Every minimum delay is 0 ps. Every input is
 driven by a ``BUFx2_ASAP7_75t_R`` (``clk`` by a ``BUFx4_ASAP7_75t_R``) and every output
-drives 4 fF. Sign-off checks every budget at every corner. In run f9 it meets setup by
-18.8 ps at the slow corner in functional mode, and hold at the fast corner by 16.0 ps in
+drives 4 fF. Sign-off checks every budget at every corner. In run f10 it meets setup by
+14.4 ps at the slow corner in functional mode, and hold at the fast corner by 14.3 ps in
 functional mode and in scan shift.
 
 .. list-table::
@@ -579,15 +596,15 @@ unit clock to another. The two flops of the reset synchronizer join no chain.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Chains (f9)
+   * - Chains (f10)
      - Value
      - Note
    * - Flops on each chain
      - 2,184 to 2,185
      - 34,946 in all
    * - Lockup latches
-     - 49 in all
-     - 1 to 6 on each chain
+     - 47 in all
+     - 1 to 5 on each chain
    * - Shift clock
      - 100 MHz
      - 10 ns period
@@ -631,27 +648,27 @@ below M4 crosses it.
      - Source
    * - Placement
      - Origin (221.94, 84.24) um, orientation R0, centre (230.94, 96.24) um
-     - f9
+     - f10
    * - Distance to the bucket table's centre (230.89, 96.00) um, limit 25 um
      - 0.24 um
-     - f9
+     - f10
    * - Placement halo, free of cells
      - 4 um on every side
-     - f9
+     - f10
    * - Clock-tree keep-out
      - 10 um ring around the macro, a hard placement blockage
-     - f9
+     - f10
    * - Supply
      - ``VDD`` and ``VSS`` on M4, tied to the M5 straps above, 0.4 mW
      - Plan
    * - IR drop at its pins, block's share 1% of the supply (limit 2% with the top)
-     - 0.91% (VDD 6.39 mV, VSS 6.05 mV)
-     - f9
+     - 0.93% (VDD 6.52 mV, VSS 6.10 mV)
+     - f10
    * - Interface timing against its views (setup 120 ps and hold 40 ps at its ``clk``,
        outputs 150 to 450 ps after it)
-     - Every check met. Worst setup slack 11,124 ps (slow), worst hold slack 120.8 ps
-       (slow) and 33.2 ps (fast)
-     - f9
+     - Every check met. Worst setup slack 11,128 ps (slow), worst hold slack 118.1 ps
+       (slow) and 31.9 ps (fast)
+     - f10
 
 You receive its views with the block. The GDS holds the sensor as an empty cell, and you
 must merge the analog team's layout of ``pvt_sensor`` at the chip level.
