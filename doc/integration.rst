@@ -252,8 +252,9 @@ fall idle, which is the first cycle in which ``in_tready`` is high, ``in_tvalid`
 ``sw_tvalid`` are low, no ``seq_`` beat waits for ``seq_tready``, every match job taken
 has sent its last sequence and no read is outstanding on ``m_axi_``. The block therefore
 reaches its idle power only while you keep its ports in that state. After an insert job or
-a configuration packet the gates can stay open a little longer, until internal work that
-the ports do not show has ended. The architecture plan, section *Clocks, resets and
+a configuration packet, and while a lane still hands over results that the merger has
+already retired, the gates stay open until that internal work has ended, which the ports
+do not show (up to 102 cycles after a match job in the bench's cases). The architecture plan, section *Clocks, resets and
 modes*, defines the idle event and derives the bounds, and the project's clock gate check
 holds the RTL and both netlists to them. In run f10 that check passed, and the idle
 standard-cell power was 5.85% (4.499 of 76.906 mW) of the full-load figure, against the
