@@ -771,7 +771,8 @@ as a listed miss, because its fix does not fit the release's area.
      - Serious
      - Open. The plan states the miss and its fix, a sampler that issues all 16
        requests of a beat in one cycle, costed at about 9,000 cells (1,300 um2),
-       more than the release's headroom, so it is not built in this release.
+       more than the release's headroom, so it is not built in this release. Release
+       1.4 builds that sampler and closes the row (row L1).
      - ``make lookup-back-to-back`` (both jobs, positions and banks from the
        reference model), 12 cycles at ce4c5cc, listed in signoff/pending and run
        in CI.
@@ -1015,3 +1016,86 @@ sources in hand, which gave X1 to X6. Rows H1, H2 and S4 to S94 are the faults o
        change, the refusal path is unchanged, and the mutant draw in the ingress was
        read again.
      - The Liberty check at every corner, and the configuration cases.
+
+Review of release 1.4
+---------------------
+
+Release 1.4 closes the back-to-back lookup latency miss that releases 1.2 and 1.3
+listed. The sampler issues every request of a stored beat in one cycle, the tags are
+sized from the bank queue entries, and the specification states once which lookups the
+limit of 11 cycles covers. The sampler plan was reviewed against the requirements and
+the specification as built, which gave five findings, Y1 to Y5. Row L1 is the miss that
+the release answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Back-to-back beats that each need two sampler cycles, because positions j
+       and j + 8 share a request slot or a beat has more than 8 samples in distinct
+       idle banks. The later beat's second-cycle lookups hold their results 12
+       cycles after its acceptance, against 11 (row W1).
+     - Serious
+     - The sampler has one request register per beat position and a 16-input
+       select in front of each bank's request register, so such a beat issues in
+       one cycle.
+     - ``make lookup-back-to-back``, 10 cycles in both jobs.
+   * - Y1
+     - A match job on a repeated 16-byte pattern with position j sampled sends
+       every beat's sample to one bank. Beat 3 has a credit but waits while the
+       bank holds beat 2's result, and it holds its own result 19 cycles after
+       acceptance. A rule of "same bank within one beat, or no credit" counts it,
+       and about 7% of lookups on random data at 1/64 are such.
+     - Serious
+     - A bank conflict is a request that finds its bank not idle (a request
+       queued, a read under way or a result held). Every lookup bench takes this
+       one rule from its model of the bank state.
+     - ``make lookup-random``, and its self-test, which excludes a conflicted
+       lookup and counts a clean one.
+   * - Y2
+     - Lookups queued behind an excluded conflict were still counted. Beat A waits
+       up to 10 cycles for a bank credit, and beat B, accepted a cycle later with
+       one sample in an idle bank, waits in the in-order sampler and holds its
+       result near cycle 20.
+     - Serious
+     - The specification excludes exactly the lookups whose issue waits behind an
+       excluded one, in their own beat or in an earlier beat still in the sampler.
+       No register stage was added on the request bus.
+     - ``make lookup-random``, which reports the cause of each exclusion.
+   * - Y3
+     - The tags were derived from a wrong retire rate and case. The hit order
+       retires one lookup every two cycles, and thirteen consecutive match beats of
+       two samples each in 26 distinct banks issue about 24 tags while about 3
+       retire. With 32 tags and a reserve for a 10-sample beat, beat 13's second
+       lookup takes 12 cycles with no conflict.
+     - Moderate
+     - 64 tags sized from the bank queue entries, with the reason from the RTL that
+       a lookup never waits for a tag. Job ends take no tag, and the reserve of 8
+       free tags is gone.
+     - Case ``thirteen_beats`` in ``make lookup-back-to-back``, and
+       ``make lookup-random``.
+   * - Y4
+     - The cost left out the hit order's write side, which placed each lookup by
+       ``tag[2:0]``. With 16 lookups in a cycle, tags t and t + 8 share a place.
+     - Moderate
+     - The write side has 16 places by ``tag[3:0]``. The fields that a beat's
+       requests share cross once, so the hit order's request bus does not double.
+       Unit synthesis gives the hit order 1,630 more cells and 336.5 um2 more.
+     - The lookup benches with 16-sample beats (``make lookup-test``). The
+       congestion map and global-route overflow of the release 1.4 layout run,
+       not yet read.
+   * - Y5
+     - The planned new case passes on release 1.3. A single-cycle beat directly
+       behind a two-cycle beat issues at 11 there, and the miss needs two
+       two-cycle beats in a row, which the back-to-back case builds.
+     - Moderate
+     - The back-to-back case is the failing case. Case ``behind_three`` puts a
+       sampled beat behind three two-cycle beats, and the random run reports the
+       cause of every failing lookup and must fail on the release 1.3 sampler.
+     - ``make lookup-back-to-back`` and ``make lookup-random-selftest``.
