@@ -5,22 +5,23 @@ module ldm_bucket_table
   input  logic                          clk,
   input  logic                          rst,
 
-  // requests from the sampler
-  input  logic [7:0]                    req_valid,
-  input  logic [7:0]                    req_insert,
-  input  logic [7:0][4:0]               req_bank,
-  input  logic [7:0][7:0]               req_row,
-  input  logic [7:0][CHECK_W-1:0]       req_check,
-  input  logic [7:0][POS_W-1:0]         req_pos,
-  input  logic [7:0][BEAT_W-1:0]        req_beat,
-  input  logic [7:0][TAG_W-1:0]         req_tag,
-  input  logic [7:0][1:0]               req_job,
+  // requests from the sampler, one per beat position
+  input  logic [REQUESTS-1:0]               req_valid,
+  input  logic                              req_insert,
+  input  logic [REQUESTS-1:0][4:0]          req_bank,
+  input  logic [REQUESTS-1:0][7:0]          req_row,
+  input  logic [REQUESTS-1:0][CHECK_W-1:0]  req_check,
+  input  logic [REQUESTS-1:0][TAG_W-1:0]    req_tag,
+  input  logic [BLOCK_W-1:0]                req_block,
+  input  logic [BLOCK_W-1:0]                req_last_block,
+  input  logic [BEAT_W-1:0]                 req_beat,
+  input  logic [1:0]                        req_job,
   output logic [BANKS-1:0]              tbl_room,
   input  logic [7:0]                    cfg_min_match,
 
   // job ends and scan progress
   input  logic                          smp_end_valid,
-  input  logic [TAG_W-1:0]              smp_end_tag,
+  input  logic [TAG_W:0]                smp_end_tag,
   input  logic [POS_W-1:0]              smp_end_len,
   input  logic [1:0]                    smp_end_job,
   input  logic                          smp_scan_valid,
@@ -63,7 +64,6 @@ module ldm_bucket_table
   output logic                          tbl_idle
 );
 
-  localparam int REQUESTS = 8;
   localparam int GROUPS = 4;
   localparam int GROUP_BANKS = BANKS / GROUPS;
   localparam int PAIRS = BANKS / 2;
@@ -71,11 +71,11 @@ module ldm_bucket_table
   localparam int SLOT_W = CHECK_W + REF_W;
   localparam int CLEAR_LEAD = 8;
 
-  logic [REQUESTS-1:0][REF_W-1:0]       request_data;
-
   logic [BANKS-1:0][REQUESTS-1:0]       bank_select;
   logic [BANKS-1:0][7:0]                select_row;
   logic [BANKS-1:0][CHECK_W-1:0]        select_check;
+  logic [BANKS-1:0][TAG_W-1:0]          select_tag;
+  logic [BANKS-1:0][3:0]                select_offset;
   logic [BANKS-1:0][REF_W-1:0]          select_data;
   logic [BANKS-1:0]                     in_valid;
   logic [BANKS-1:0]                     in_insert;
@@ -132,16 +132,6 @@ module ldm_bucket_table
   logic                                 quiet_banks_q;
   logic                                 idle_q;
 
-  // carry the position of an insert, or the tag of a lookup
-  always_comb begin
-    for (int slot = 0; slot < REQUESTS; slot++) begin
-      request_data[slot] = req_pos[slot][REF_W-1:0];
-      if (!req_insert[slot]) begin
-        request_data[slot][TAG_W-1:0] = req_tag[slot];
-      end
-    end
-  end
-
   // route each request to its bank
   // The sampler presents at most one request per bank in a cycle. The wires from the sampler
   // cross the table and end in a register per bank, so each bank's copy can be placed on the
@@ -153,11 +143,25 @@ module ldm_bucket_table
       end
       select_row[bank] = '0;
       select_check[bank] = '0;
-      select_data[bank] = '0;
+      select_tag[bank] = '0;
+      select_offset[bank] = '0;
       for (int slot = 0; slot < REQUESTS; slot++) begin
         select_row[bank] |= {8{bank_select[bank][slot]}} & req_row[slot];
         select_check[bank] |= {CHECK_W{bank_select[bank][slot]}} & req_check[slot];
-        select_data[bank] |= {REF_W{bank_select[bank][slot]}} & request_data[slot];
+        select_tag[bank] |= {TAG_W{bank_select[bank][slot]}} & req_tag[slot];
+        select_offset[bank] |= {4{bank_select[bank][slot]}} & 4'(slot + 1);
+      end
+    end
+  end
+
+  // carry the position of an insert, or the tag of a lookup
+  // Position 15's window start lies in the block after the others, at offset 0. A lookup's
+  // upper data bits are never read.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      select_data[bank] = REF_W'({bank_select[bank][REQUESTS-1] ? req_last_block : req_block, select_offset[bank]});
+      if (!req_insert) begin
+        select_data[bank][TAG_W-1:0] = select_tag[bank];
       end
     end
   end
@@ -175,7 +179,7 @@ module ldm_bucket_table
   // The data registers load in every cycle, so no clock-gate enable waits on the decode.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      in_insert[bank] <= |(bank_select[bank] & req_insert);
+      in_insert[bank] <= req_insert && |bank_select[bank];
       in_row[bank] <= select_row[bank];
       in_check[bank] <= select_check[bank];
       in_data[bank] <= select_data[bank];
@@ -372,9 +376,10 @@ module ldm_bucket_table
     .rst             (rst),
     .req_valid       (req_valid),
     .req_insert      (req_insert),
-    .req_pos         (req_pos),
-    .req_beat        (req_beat),
     .req_tag         (req_tag),
+    .req_block       (req_block),
+    .req_last_block  (req_last_block),
+    .req_beat        (req_beat),
     .req_job         (req_job),
     .cfg_min_match   (cfg_min_match),
     .smp_end_valid   (smp_end_valid),

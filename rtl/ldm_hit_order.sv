@@ -7,18 +7,19 @@ module ldm_hit_order
   input  logic                                    clk,
   input  logic                                    rst,
 
-  // lookups as the sampler issues them
-  input  logic [7:0]                              req_valid,
-  input  logic [7:0]                              req_insert,
-  input  logic [7:0][POS_W-1:0]                   req_pos,
-  input  logic [7:0][BEAT_W-1:0]                  req_beat,
-  input  logic [7:0][TAG_W-1:0]                   req_tag,
-  input  logic [7:0][1:0]                         req_job,
+  // lookups as the sampler issues them, one per beat position
+  input  logic [REQUESTS-1:0]                     req_valid,
+  input  logic                                    req_insert,
+  input  logic [REQUESTS-1:0][TAG_W-1:0]          req_tag,
+  input  logic [BLOCK_W-1:0]                      req_block,
+  input  logic [BLOCK_W-1:0]                      req_last_block,
+  input  logic [BEAT_W-1:0]                       req_beat,
+  input  logic [1:0]                              req_job,
   input  logic [7:0]                              cfg_min_match,
 
   // job ends and scan progress
   input  logic                                    smp_end_valid,
-  input  logic [TAG_W-1:0]                        smp_end_tag,
+  input  logic [TAG_W:0]                          smp_end_tag,
   input  logic [POS_W-1:0]                        smp_end_len,
   input  logic [1:0]                              smp_end_job,
   input  logic                                    smp_scan_valid,
@@ -65,7 +66,6 @@ module ldm_hit_order
   output logic                                    idle
 );
 
-  localparam int REQUESTS = 8;
   localparam int LANE_W = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int PLACE_W = $clog2(REQUESTS);
   localparam int ENTRIES = 1 << TAG_W;
@@ -85,25 +85,25 @@ module ldm_hit_order
   logic [REQUESTS-1:0][REQUESTS-1:0]        place;
   logic [REQUESTS-1:0]                      place_valid;
   logic [REQUESTS-1:0][TAG_W-PLACE_W-1:0]   place_high;
+  logic [REQUESTS-1:0][3:0]                 place_offset;
+  logic [REQUESTS-1:0]                      place_last;
   logic [REQUESTS-1:0][POS_W-1:0]           place_pos;
-  logic [REQUESTS-1:0][1:0]                 place_job;
 
   logic                                     first_valid;
-  logic [POS_W-1:0]                         first_pos;
   logic [HB_W-1:0]                          first_beat;
   logic [1:0]                               first_job;
   logic [JOBS-1:0][HB_W-1:0]                job_next_q;
   logic [JOBS-1:0][POS_W-1:0]               job_len_q;
 
   logic [ENTRIES-1:0]                       lookup_write;
-  logic [ENTRIES-1:0]                       end_write;
   logic [ENTRIES-1:0]                       entry_busy_q;
-  logic [ENTRIES-1:0]                       entry_end_q;
   logic [ENTRIES-1:0][POS_W-1:0]            entry_t_q;
   logic [ENTRIES-1:0][1:0]                  entry_job_q;
 
   logic [TAG_W-1:0]                         head_q;
+  logic                                     head_round_q;
   logic [ENTRIES-1:0]                       head_onehot_q;
+  logic                                     head_lookup;
   logic                                     head_busy;
   logic                                     head_end;
   logic [POS_W-1:0]                         head_t;
@@ -187,11 +187,12 @@ module ldm_hit_order
   logic                                     hold_q;
 
   // place each lookup by the low bits of its tag
-  // Lookups of one cycle carry consecutive tags, so no two share a place.
+  // Lookups of one cycle carry consecutive tags, at most 16, so no two share a place. A place
+  // keeps the slot's window start, whose low bits follow from the slot.
   always_comb begin
     for (int index = 0; index < REQUESTS; index++) begin
       for (int slot = 0; slot < REQUESTS; slot++) begin
-        place[index][slot] = req_valid[slot] && !req_insert[slot]
+        place[index][slot] = req_valid[slot] && !req_insert
                           && req_tag[slot][PLACE_W-1:0] == PLACE_W'(index);
       end
     end
@@ -201,13 +202,13 @@ module ldm_hit_order
     for (int index = 0; index < REQUESTS; index++) begin
       place_valid[index] = |place[index];
       place_high[index] = '0;
-      place_pos[index] = '0;
-      place_job[index] = '0;
+      place_offset[index] = '0;
       for (int slot = 0; slot < REQUESTS; slot++) begin
         place_high[index] |= {(TAG_W-PLACE_W){place[index][slot]}} & req_tag[slot][TAG_W-1:PLACE_W];
-        place_pos[index] |= {POS_W{place[index][slot]}} & req_pos[slot];
-        place_job[index] |= {2{place[index][slot]}} & req_job[slot];
+        place_offset[index] |= {4{place[index][slot]}} & 4'(slot + 1);
       end
+      place_last[index] = place[index][REQUESTS-1];
+      place_pos[index] = {place_last[index] ? req_last_block : req_block, place_offset[index]};
     end
   end
 
@@ -215,26 +216,16 @@ module ldm_hit_order
   // The requests of a cycle all come from one beat of one job, so any lookup among them gives
   // the beat of job position 0. A job number is not reused while entries of its earlier job
   // remain. The beat is kept plus one, the beat that holds p = 31 - 16, so that the beat of a
-  // sample's p is job_next_q + t[15:4] + (t[3:0] != 0) with a single adder.
-  always_comb begin
-    first_valid = 1'b0;
-    first_pos = '0;
-    first_beat = '0;
-    first_job = '0;
-    for (int slot = REQUESTS - 1; slot >= 0; slot--) begin
-      if (req_valid[slot] && !req_insert[slot]) begin
-        first_valid = 1'b1;
-        first_pos = req_pos[slot];
-        first_beat = req_beat[slot][HB_W-1:0];
-        first_job = req_job[slot];
-      end
-    end
-  end
+  // sample's p is job_next_q + t[15:4] + (t[3:0] != 0) with a single adder. Every position of
+  // the beat gives the same value, req_beat - req_block - 1.
+  assign first_valid = |req_valid && !req_insert;
+  assign first_beat = req_beat[HB_W-1:0];
+  assign first_job = req_job;
 
   always_ff @(posedge clk) begin
     for (int job = 0; job < JOBS; job++) begin
       if (first_valid && first_job == 2'(job)) begin
-        job_next_q[job] <= first_beat - first_pos[4 +: HB_W] - HB_W'(first_pos[3:0] != 4'd0);
+        job_next_q[job] <= first_beat - req_block[HB_W-1:0] - HB_W'(1);
       end
       if (smp_end_valid && smp_end_job == 2'(job)) begin
         job_len_q[job] <= smp_end_len;
@@ -247,7 +238,6 @@ module ldm_hit_order
     for (int entry = 0; entry < ENTRIES; entry++) begin
       lookup_write[entry] = place_valid[entry % REQUESTS]
                          && place_high[entry % REQUESTS] == (TAG_W-PLACE_W)'(entry / REQUESTS);
-      end_write[entry] = smp_end_valid && smp_end_tag == TAG_W'(entry);
     end
   end
 
@@ -255,13 +245,11 @@ module ldm_hit_order
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_busy_q <= '0;
-      entry_end_q <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (lookup_write[entry] || end_write[entry]) begin
+        if (lookup_write[entry]) begin
           entry_busy_q[entry] <= 1'b1;
-          entry_end_q[entry] <= !lookup_write[entry];
-        end else if (retire && head_onehot_q[entry]) begin
+        end else if (head_lookup && head_onehot_q[entry]) begin
           entry_busy_q[entry] <= 1'b0;
         end
       end
@@ -272,28 +260,75 @@ module ldm_hit_order
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (lookup_write[entry]) begin
         entry_t_q[entry] <= place_pos[entry % REQUESTS];
-      end
-      if (lookup_write[entry]) begin
-        entry_job_q[entry] <= place_job[entry % REQUESTS];
-      end else if (end_write[entry]) begin
-        entry_job_q[entry] <= smp_end_job;
+        entry_job_q[entry] <= req_job;
       end
     end
   end
 
-  // read the oldest entry
-  // The head is also kept one-hot, which keeps the step loop to a single AND-OR level.
-  always_comb begin
-    head_busy = 1'b0;
-    head_end = 1'b0;
-    head_t = '0;
-    head_job = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      head_busy |= head_onehot_q[entry] && entry_busy_q[entry];
-      head_end |= head_onehot_q[entry] && entry_end_q[entry];
-      head_t |= {POS_W{head_onehot_q[entry]}} & entry_t_q[entry];
-      head_job |= {2{head_onehot_q[entry]}} & entry_job_q[entry];
+  // keep the job ends in order
+  // A job end takes no tag. It waits in a queue of its own with the tag count after the job's
+  // last lookup, one bit wider than a tag, and steps when the head reaches that count. The
+  // ingress keeps at most four match jobs in flight, and each has one end.
+  localparam int ENDS = JOBS;
+  localparam int END_W = $clog2(ENDS);
+
+  logic [ENDS-1:0]              end_valid_q;
+  logic [ENDS-1:0][TAG_W:0]     end_tag_q;
+  logic [ENDS-1:0][1:0]         end_job_q;
+  logic [END_W-1:0]             end_write_q;
+  logic [END_W-1:0]             end_read_q;
+  logic                         end_here;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_valid_q <= '0;
+      end_write_q <= '0;
+      end_read_q <= '0;
+    end else begin
+      for (int place_index = 0; place_index < ENDS; place_index++) begin
+        if (smp_end_valid && end_write_q == END_W'(place_index)) begin
+          end_valid_q[place_index] <= 1'b1;
+        end else if (step_end && end_read_q == END_W'(place_index)) begin
+          end_valid_q[place_index] <= 1'b0;
+        end
+      end
+      if (smp_end_valid) begin
+        end_write_q <= end_write_q + 1'b1;
+      end
+      if (step_end) begin
+        end_read_q <= end_read_q + 1'b1;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int place_index = 0; place_index < ENDS; place_index++) begin
+      if (smp_end_valid && end_write_q == END_W'(place_index)) begin
+        end_tag_q[place_index] <= smp_end_tag;
+        end_job_q[place_index] <= smp_end_job;
+      end
+    end
+  end
+
+  assign end_here = end_valid_q[end_read_q] && end_tag_q[end_read_q] == {head_round_q, head_q};
+
+  // read the oldest entry
+  // The head is also kept one-hot, which keeps the step loop to a single AND-OR level. A job
+  // end due at the head goes before the lookup with the same tag, which belongs to a later job.
+  always_comb begin
+    logic       lookup_busy;
+    logic [1:0] lookup_job;
+    lookup_busy = 1'b0;
+    lookup_job = '0;
+    head_t = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      lookup_busy |= head_onehot_q[entry] && entry_busy_q[entry];
+      head_t |= {POS_W{head_onehot_q[entry]}} & entry_t_q[entry];
+      lookup_job |= {2{head_onehot_q[entry]}} & entry_job_q[entry];
+    end
+    head_busy = lookup_busy || end_here;
+    head_end = end_here;
+    head_job = end_here ? end_job_q[end_read_q] : lookup_job;
   end
 
   assign head_next = job_next_q[head_job];
@@ -527,19 +562,23 @@ module ldm_hit_order
   assign retire = step_end || drop_miss || move_load;
   assign restart = asked_q[3] == head_q && again_q[3] && !retire;
 
+  // A job end retires without a tag, so only a lookup moves the head.
+  assign head_lookup = drop_miss || move_load;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
+      head_round_q <= 1'b0;
       head_onehot_q <= ENTRIES'(1);
       take_q <= 1'b0;
       release_q <= 1'b0;
     end else begin
-      if (retire) begin
-        head_q <= head_q + TAG_W'(1);
+      if (head_lookup) begin
+        {head_round_q, head_q} <= {head_round_q, head_q} + (TAG_W + 1)'(1);
         head_onehot_q <= {head_onehot_q[ENTRIES-2:0], head_onehot_q[ENTRIES-1]};
       end
-      take_q <= drop_miss || move_load;
-      release_q <= retire;
+      take_q <= head_lookup;
+      release_q <= head_lookup;
     end
     take_tag_q <= head_q;
   end
@@ -711,7 +750,7 @@ module ldm_hit_order
 
   assign ord_hold = hold_q;
 
-  assign idle = !head_busy && !take_q && !(|dsp_valid_q) && !ord_valid_q
+  assign idle = !head_busy && end_valid_q == '0 && !take_q && !(|dsp_valid_q) && !ord_valid_q
               && !source_load_q && !guard_valid_q && !hold_q;
 
   // check that the kept hits of a window fit the places of one lane

@@ -10,6 +10,9 @@ package ldm_pkg;
   localparam int LANE_RIDERS = 48;
   localparam int LANE_TRAIL = 255;
 
+  // sampler requests, one per beat position
+  localparam int REQUESTS = 16;
+
   // samples counted behind the first of one merger order entry
   localparam int ORDER_RUN_W = 6;
 
@@ -20,7 +23,8 @@ package ldm_pkg;
   localparam int POS_W = 24;
   localparam int REF_W = 21;
   localparam int CHECK_W = 11;
-  localparam int TAG_W = 5;
+  localparam int TAG_W = 6;
+  localparam int BLOCK_W = POS_W - 4;
   localparam int BEAT_W = 20;
   localparam int ADDR_W = 40;
 

@@ -18,21 +18,22 @@ module ldm_sampler
   input  logic [BEAT_W-1:0]        hsh_beat,
   output logic                     smp_room,
 
-  // bucket requests
-  output logic [7:0]               req_valid,
-  output logic [7:0]               req_insert,
-  output logic [8*5-1:0]           req_bank,
-  output logic [8*8-1:0]           req_row,
-  output logic [8*CHECK_W-1:0]     req_check,
-  output logic [8*POS_W-1:0]       req_pos,
-  output logic [8*BEAT_W-1:0]      req_beat,
-  output logic [8*TAG_W-1:0]       req_tag,
-  output logic [8*2-1:0]           req_job,
-  input  logic [BANKS-1:0]         tbl_room,
+  // bucket requests, one per beat position
+  output logic [REQUESTS-1:0]           req_valid,
+  output logic                          req_insert,
+  output logic [REQUESTS*5-1:0]         req_bank,
+  output logic [REQUESTS*8-1:0]         req_row,
+  output logic [REQUESTS*CHECK_W-1:0]   req_check,
+  output logic [REQUESTS*TAG_W-1:0]     req_tag,
+  output logic [BLOCK_W-1:0]            req_block,
+  output logic [BLOCK_W-1:0]            req_last_block,
+  output logic [BEAT_W-1:0]             req_beat,
+  output logic [1:0]                    req_job,
+  input  logic [BANKS-1:0]              tbl_room,
 
   // job ends, tags and progress
   output logic                     smp_end_valid,
-  output logic [TAG_W-1:0]         smp_end_tag,
+  output logic [TAG_W:0]           smp_end_tag,
   output logic [POS_W-1:0]         smp_end_len,
   output logic [1:0]               smp_end_job,
   input  logic                     ord_release,
@@ -44,12 +45,10 @@ module ldm_sampler
 );
 
   localparam int BYTES = 16;
-  localparam int REQUESTS = 8;
   localparam int RING = 8;
   localparam int RING_W = $clog2(RING);
   localparam int TAGS = 1 << TAG_W;
   localparam int HASH_STAGES = 4;
-  localparam int BLOCK_W = POS_W - 4;
   localparam int DEPTH = 2;
   localparam int AFTER_W = 4;
 
@@ -169,35 +168,24 @@ module ldm_sampler
 
   assign smp_room = 4'(fill) + 4'(in_flight_count) < 4'(RING);
 
-  // Count free order tags
-  // Tags on req_* and smp_end_* in this cycle are not yet in outstanding. The limits are
-  // compared for every possible count of presented tags, and the count only selects among
-  // them, so the compare is off the path from req_valid.
+  // Number the lookups
+  // A lookup holds a queue entry of its bank from its issue until its result is taken, and
+  // the hit order frees its tag before the bank returns that entry, so the tags out never
+  // exceed the 64 queue entries and a lookup never waits for a tag. Job ends take no tag. The
+  // count keeps one bit above the tag, which the hit order needs to place a job end. Tags on
+  // req_* in this cycle are not yet in outstanding.
   logic [TAG_W:0]              outstanding;
-  logic [3:0]                  presented;
-  logic [REQUESTS+1:0]         full_for;
-  logic [REQUESTS+1:0]         one_for;
-  logic                        tags_full;
-  logic                        tags_one;
-  logic [TAG_W-1:0]            cursor;
-  logic [TAG_W-1:0]            next_tag;
+  logic [4:0]                  presented;
+  logic [TAG_W:0]              cursor;
+  logic [TAG_W:0]              next_tag;
 
   always_comb begin
-    presented = 4'(smp_end_valid);
+    presented = '0;
     for (int k = 0; k < REQUESTS; k++)
-      presented = presented + 4'(req_valid[k] && !req_insert[k]);
+      presented = presented + 5'(req_valid[k] && !req_insert);
   end
 
-  always_comb begin
-    for (int count = 0; count < REQUESTS + 2; count++) begin
-      full_for[count] = outstanding + (TAG_W + 1)'(count) <= (TAG_W + 1)'(TAGS - REQUESTS);
-      one_for[count] = outstanding + (TAG_W + 1)'(count) < (TAG_W + 1)'(TAGS);
-    end
-  end
-
-  assign tags_full = full_for[presented];
-  assign tags_one = one_for[presented];
-  assign next_tag = cursor + TAG_W'(presented);
+  assign next_tag = cursor + (TAG_W + 1)'(presented);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -262,45 +250,38 @@ module ldm_sampler
   end
 
   // Pick from the current beat
-  logic [15:0] issue;
-  logic [15:0] remaining;
-  logic        all_issued;
-  logic [15:0] room;
+  logic [15:0]      issue;
+  logic [15:0]      remaining;
+  logic             all_issued;
+  logic [15:0]      room;
+  logic [BANKS-1:0] room_now;
 
   always_comb begin
-    for (int j = 0; j < BYTES; j++) begin
-      logic [4:0] bank;
-      logic       requested;
-      bank = current_bank[j];
-      requested = 1'b0;
-      for (int k = 0; k < REQUESTS; k++)
-        requested = requested || (req_valid[k] && issued_bank[k] == bank);
-      room[j] = requested ? room_taken_q[bank] : room_free_q[bank];
-    end
+    for (int bank = 0; bank < BANKS; bank++)
+      room_now[bank] = used[bank] ? room_taken_q[bank] : room_free_q[bank];
+    for (int j = 0; j < BYTES; j++)
+      room[j] = room_now[current_bank[j]];
   end
 
   ldm_sample_pick u_pick (
     .bank       (current_bank),
     .pending    (current_pending),
-    .insert     (current_insert),
     .room       (room),
-    .tags_full  (tags_full),
-    .tags_one   (tags_one),
     .issue      (issue),
     .remaining  (remaining),
     .all_issued (all_issued)
   );
 
   // Finish the current beat
-  // A match job's last beat ends with the job-end entry, which takes the tag after the job's
-  // last lookup. It goes in a cycle of its own once no sample of the beat is pending, so its
-  // tag is simply the next one. An empty beat register has no pending samples, so it issues
-  // nothing.
+  // A match job's last beat ends with the job-end entry, which carries the tag count after the
+  // job's last lookup. It goes in a cycle of its own once no sample of the beat is pending, so
+  // every lookup of the job is counted in next_tag. An empty beat register has no pending
+  // samples, so it issues nothing.
   logic complete;
   logic end_fire;
 
   assign complete = current_valid && all_issued
-                    && (current_insert || !current_last || (current_pending == '0 && tags_one));
+                    && (current_insert || !current_last || current_pending == '0);
   assign end_fire = complete && !current_insert && current_last;
 
   // Load the next beat
@@ -473,36 +454,17 @@ module ldm_sampler
   end
 
   // Register the requests
-  // Slot k takes position k when it is pending, else position k + 8. The window start is
-  // t = p - 31 with p = 16 * block + j. A beat issues its samples in position order, so the
-  // samples issued before are exactly those below the first pending one, and their tags were
-  // all presented by the cycle after. The next free tag plus the rank among the pending samples
-  // is therefore the lookup's tag. An insert takes no tag, so its field is not read.
-  logic [BLOCK_W-1:0]       block_less_one;
-  logic [BLOCK_W-1:0]       block_less_two;
-  logic [REQUESTS-1:0]      slot_issue;
-
-  assign block_less_one = current_block - BLOCK_W'(1);
-  assign block_less_two = current_block - BLOCK_W'(2);
-
-  always_comb begin
-    for (int k = 0; k < REQUESTS; k++) begin
-      slot_issue[k] = issue[k] || issue[k+REQUESTS];
-    end
-  end
-
-  logic              request_insert;
-  logic [BEAT_W-1:0] request_beat;
-  logic [1:0]        request_job;
-  logic [BLOCK_W-1:0] request_block;
-  logic [BLOCK_W-1:0] request_last_block;
-  logic [3:0]        request_offset [REQUESTS];
-
+  // Request k carries position k. The window start is t = p - 31 with p = 16 * block + k, so
+  // it lies in block - 2 at offset k + 1, and in block - 1 at offset 0 for position 15. A beat
+  // issues its samples in position order, so the samples issued before are exactly those
+  // below the first pending one, and their tags were all presented by the cycle after. The
+  // next free tag plus the rank among the pending samples is therefore the lookup's tag. An
+  // insert takes no tag, so its field is not read.
   always_ff @(posedge clk) begin
     if (rst)
       req_valid <= '0;
     else
-      req_valid <= slot_issue;
+      req_valid <= issue;
   end
 
   // Keep the issued banks for the credit count apart from req_bank
@@ -510,43 +472,23 @@ module ldm_sampler
   // request, so it is not merged with req_bank, and it stays beside the pick.
   always_ff @(posedge clk) begin
     for (int k = 0; k < REQUESTS; k++) begin
-      if (slot_issue[k])
-        issued_bank[k] <= current_pending[k] ? current_bank[k] : current_bank[k+REQUESTS];
+      if (issue[k])
+        issued_bank[k] <= current_bank[k];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < REQUESTS; k++) begin
-      int j;
-      j = current_pending[k] ? k : k + REQUESTS;
-      req_bank[5*k+:5] <= current_bank[j];
-      req_row[8*k+:8] <= stored_row[j];
-      req_check[CHECK_W*k+:CHECK_W] <= stored_check[j];
-      request_offset[k] <= (j == BYTES - 1) ? 4'd0 : 4'(j + 1);
-      req_tag[TAG_W*k+:TAG_W] <= next_tag + TAG_W'(pending_rank[j]);
+      req_bank[5*k+:5] <= current_bank[k];
+      req_row[8*k+:8] <= stored_row[k];
+      req_check[CHECK_W*k+:CHECK_W] <= stored_check[k];
+      req_tag[TAG_W*k+:TAG_W] <= next_tag[TAG_W-1:0] + TAG_W'(pending_rank[k]);
     end
-    request_block <= block_less_two;
-    request_last_block <= current_pending[REQUESTS-1] ? block_less_two : block_less_one;
-    request_insert <= current_insert;
-    request_beat <= beat_next;
-    request_job <= job;
-  end
-
-  // Share the block of every slot's position
-  // Only the last slot can carry position 15, which lies in the block before the others.
-  always_comb begin
-    for (int k = 0; k < REQUESTS; k++) begin
-      req_pos[POS_W*k+:POS_W] = {(k == REQUESTS - 1) ? request_last_block : request_block, request_offset[k]};
-    end
-  end
-
-  // Every slot of a cycle belongs to one beat and shares these fields.
-  always_comb begin
-    for (int k = 0; k < REQUESTS; k++) begin
-      req_insert[k] = request_insert;
-      req_beat[BEAT_W*k+:BEAT_W] = request_beat;
-      req_job[2*k+:2] = request_job;
-    end
+    req_block <= current_block - BLOCK_W'(2);
+    req_last_block <= current_block - BLOCK_W'(1);
+    req_insert <= current_insert;
+    req_beat <= beat_next;
+    req_job <= job;
   end
 
   // Register the job end
@@ -607,7 +549,7 @@ module ldm_sampler
     end
   end
 
-  // The ingress must never overrun the ring, and at most 32 tags are outstanding
+  // The ingress must never overrun the ring, and the queue entries bound the tags out
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(store && !complete && fill == (RING_W + 1)'(RING)))

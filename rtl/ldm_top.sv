@@ -106,18 +106,19 @@ module ldm_top
   logic [BEAT_W-1:0]  hsh_beat;
 
   // sampler to table
-  logic [7:0]               req_valid;
-  logic [7:0]               req_insert;
-  logic [7:0][4:0]          req_bank;
-  logic [7:0][7:0]          req_row;
-  logic [7:0][CHECK_W-1:0]  req_check;
-  logic [7:0][POS_W-1:0]    req_pos;
-  logic [7:0][BEAT_W-1:0]   req_beat;
-  logic [7:0][TAG_W-1:0]    req_tag;
-  logic [7:0][1:0]          req_job;
+  logic [REQUESTS-1:0]              req_valid;
+  logic                             req_insert;
+  logic [REQUESTS-1:0][4:0]         req_bank;
+  logic [REQUESTS-1:0][7:0]         req_row;
+  logic [REQUESTS-1:0][CHECK_W-1:0] req_check;
+  logic [REQUESTS-1:0][TAG_W-1:0]   req_tag;
+  logic [BLOCK_W-1:0]               req_block;
+  logic [BLOCK_W-1:0]               req_last_block;
+  logic [BEAT_W-1:0]                req_beat;
+  logic [1:0]                       req_job;
   logic [BANKS-1:0]         tbl_room;
   logic                     smp_end_valid;
-  logic [TAG_W-1:0]         smp_end_tag;
+  logic [TAG_W:0]           smp_end_tag;
   logic [POS_W-1:0]         smp_end_len;
   logic [1:0]               smp_end_job;
   logic                     smp_scan_valid;
@@ -289,9 +290,10 @@ module ldm_top
     .req_bank,
     .req_row,
     .req_check,
-    .req_pos,
-    .req_beat,
     .req_tag,
+    .req_block,
+    .req_last_block,
+    .req_beat,
     .req_job,
     .tbl_room,
     .smp_end_valid,
@@ -315,9 +317,10 @@ module ldm_top
     .req_bank,
     .req_row,
     .req_check,
-    .req_pos,
-    .req_beat,
     .req_tag,
+    .req_block,
+    .req_last_block,
+    .req_beat,
     .req_job,
     .tbl_room,
     .cfg_min_match,
