@@ -110,6 +110,7 @@ module ldm_sampler
   logic  [BYTES-1:0][7:0]         stored_row;
   logic  [BYTES-1:0][CHECK_W-1:0] stored_check;
   logic  [BYTES-1:0][3:0]         pending_rank;
+  logic  [4:0]                    pending_count;
 
   logic  [BYTES-1:0][4:0]         current_bank;
   logic                           current_insert;
@@ -126,6 +127,7 @@ module ldm_sampler
     end
   end
   assign pending_rank = ranks_of(current_pending);
+  assign pending_count = 5'(pending_rank[BYTES-1]) + 5'(current_pending[BYTES-1]);
   assign read_next = read_ptr == RING_W'(RING - 1) ? '0 : read_ptr + 1'b1;
   assign newest = write_ptr == '0 ? RING_W'(RING - 1) : write_ptr - 1'b1;
 
@@ -274,14 +276,13 @@ module ldm_sampler
 
   // Finish the current beat
   // A match job's last beat ends with the job-end entry, which carries the tag count after the
-  // job's last lookup. It goes in a cycle of its own once no sample of the beat is pending, so
-  // every lookup of the job is counted in next_tag. An empty beat register has no pending
-  // samples, so it issues nothing.
+  // job's last lookup. It goes with the beat's last requests, so a job end costs no sampler
+  // cycle and short jobs in a row do not slip. An empty beat register has no pending samples,
+  // so it issues nothing.
   logic complete;
   logic end_fire;
 
-  assign complete = current_valid && all_issued
-                    && (current_insert || !current_last || current_pending == '0);
+  assign complete = current_valid && all_issued;
   assign end_fire = complete && !current_insert && current_last;
 
   // Load the next beat
@@ -492,6 +493,7 @@ module ldm_sampler
   end
 
   // Register the job end
+  // Its tag count includes the lookups that leave with it.
   always_ff @(posedge clk) begin
     if (rst)
       smp_end_valid <= 1'b0;
@@ -500,7 +502,7 @@ module ldm_sampler
   end
 
   always_ff @(posedge clk) begin
-    smp_end_tag <= next_tag;
+    smp_end_tag <= next_tag + (TAG_W + 1)'(pending_count);
     smp_end_len <= {current_block, 4'd0} + POS_W'(current_count);
     smp_end_job <= job;
   end
