@@ -204,24 +204,15 @@ module ldm_sampler
   // Each request takes one of its bank's two queue entries, and the bank returns the entry on
   // tbl_room when it lets the request go. The returns are registered on arrival and counted a
   // cycle later. The credits leave out the requests of the last two cycles: those of the cycle
-  // before are decoded into used_q, and those on req_* now are compared by each sample with its
-  // own bank, so the room of a sample comes from flops beside the pick.
+  // before are in used_q, and those on req_* now in used, which is registered by bank beside the
+  // pick, so the room of a sample is a select among flops.
   logic [BANKS-1:0]      freed_q;
-  logic [REQUESTS-1:0][4:0] issued_bank;
   logic [BANKS-1:0]      used;
   logic [BANKS-1:0]      used_q;
   logic [BANKS-1:0][1:0] credit_q;
   logic [BANKS-1:0][1:0] credit_next;
   logic [BANKS-1:0]      room_free_q;
   logic [BANKS-1:0]      room_taken_q;
-
-  always_comb begin
-    used = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int k = 0; k < REQUESTS; k++)
-        used[bank] = used[bank] || (req_valid[k] && issued_bank[k] == 5'(bank));
-    end
-  end
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++)
@@ -468,13 +459,27 @@ module ldm_sampler
       req_valid <= issue;
   end
 
-  // Keep the issued banks for the credit count apart from req_bank
-  // req_bank fans out to every bank's select across the table. This copy loads only with a
-  // request, so it is not merged with req_bank, and it stays beside the pick.
+  // Note the banks of the requests by bank
+  // The banks of the current beat are decoded from the held registers ahead of the pick, so
+  // only the issue flags gate the decode.
+  logic [BYTES-1:0][BANKS-1:0] bank_hot;
+
+  always_comb begin
+    for (int j = 0; j < BYTES; j++)
+      bank_hot[j] = BANKS'(1) << current_bank[j];
+  end
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < REQUESTS; k++) begin
-      if (issue[k])
-        issued_bank[k] <= current_bank[k];
+    if (rst)
+      used <= '0;
+    else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        logic taken;
+        taken = 1'b0;
+        for (int j = 0; j < BYTES; j++)
+          taken = taken || (issue[j] && bank_hot[j][bank]);
+        used[bank] <= taken;
+      end
     end
   end
 
