@@ -12,9 +12,9 @@ import ldm_model as model
 RATE_LOG = 6
 WINDOW = 32
 
-# Two 64-byte jobs whose beats 2 and 3 each need two sampler cycles. In the first, slots j and
-# j + 8 of both beats are sampled (positions 35 and 43, then 51 and 59) in four different
-# banks. In the second, beat 2 has 9 samples and beat 3 has 10.
+# Two 64-byte jobs whose beats 2 and 3 each needed two cycles in the sampler of eight request
+# slots. In the first, slots j and j + 8 of both beats are sampled (positions 35 and 43, then
+# 51 and 59) in four different banks. In the second, beat 2 has 9 samples and beat 3 has 10.
 JOBS = {
     'shared_slots': '16627d5ba66b1059dcfc5f053b3e9e4b79278440b0b91e346963ae30df3e61d5'
                     '32bc4f06a15f3b52648c5beec138a73d2e9565ee36d93b80718fcb362f49edec',
@@ -28,26 +28,28 @@ def main():
     parser.add_argument('out', type=Path)
     args = parser.parse_args()
 
-    lines = [f'localparam int JOBS = {len(JOBS)};', 'localparam int JOB_BYTES = 64;']
-    data = []
+    data = [bytes.fromhex(text) for text in JOBS.values()]
+    longest = max(len(job) for job in data)
+    lines = [f'localparam int JOBS = {len(JOBS)};', f'localparam int JOB_BYTES = {longest};']
     samples = []
-    for index, (name, text) in enumerate(JOBS.items()):
-        job = bytes.fromhex(text)
+    for index, (name, job) in enumerate(zip(JOBS, data)):
         found = model.sample_positions(job, RATE_LOG)
-        print(f'{name}: {len(found)} samples at rate_log {RATE_LOG}')
+        banks = {model.bucket_fields(h)[0] for _, h in found}
+        print(f'{name}: {len(job)} bytes, {len(found)} samples in {len(banks)} banks at rate_log {RATE_LOG}')
         for p, h in found:
             bank, _, _ = model.bucket_fields(h)
             print(f'  position {p} beat {p // 16} slot {p % 16} bank {bank}')
             samples.append((index, p - WINDOW + 1, bank))
-        data.append(job)
 
     # Write the bytes and the expected lookups as SystemVerilog constants
     lines.append('localparam logic [7:0] JOB_DATA [JOBS][JOB_BYTES] = \'{')
     rows = []
     for job in data:
-        rows.append('  \'{' + ', '.join(f"8'h{b:02x}" for b in job) + '}')
+        padded = job + bytes(longest - len(job))
+        rows.append('  \'{' + ', '.join(f"8'h{b:02x}" for b in padded) + '}')
     lines.append(',\n'.join(rows))
     lines.append('};')
+    lines.append('localparam int JOB_LENGTH [JOBS] = \'{' + ', '.join(str(len(job)) for job in data) + '};')
     lines.append(f'localparam int EXPECTED = {len(samples)};')
     for field, column in (('EXPECTED_JOB', 0), ('EXPECTED_T', 1), ('EXPECTED_BANK', 2)):
         values = ', '.join(str(sample[column]) for sample in samples)

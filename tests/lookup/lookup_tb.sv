@@ -21,225 +21,83 @@ module lookup_tb;
   logic [15:0]          in_tkeep = '0;
   logic                 in_tlast = 1'b0;
   logic [1:0]           in_tuser = '0;
-
-  // Unit connections
-  logic                 ing_valid;
-  logic [127:0]         ing_data;
-  logic [4:0]           ing_count;
-  logic [1:0]           ing_kind;
-  logic                 ing_first;
-  logic                 ing_last;
-  logic [POS_W-1:0]     ing_pos;
-  logic [BEAT_W-1:0]    ing_beat;
-  logic [ADDR_W-1:0]    cfg_ref_base;
-  logic [POS_W-1:0]     cfg_ref_len;
-  logic [3:0]           cfg_rate_log;
-  logic [7:0]           cfg_min_match;
-  logic                 smp_room;
-  logic                 table_clear;
-  logic                 table_clear_busy;
-  logic                 mrg_job_done;
-  logic                 hsh_idle;
-  logic                 smp_idle;
-  logic                 tbl_idle;
-  logic                 ingress_active;
-  logic                 ing_idle;
   logic                 ing_init_done;
 
-  logic                 hsh_valid;
-  logic [16*32-1:0]     hsh_hash;
-  logic [15:0]          hsh_sample;
-  logic [1:0]           hsh_kind;
-  logic                 hsh_first;
-  logic                 hsh_last;
-  logic [POS_W-1:0]     hsh_pos;
-  logic [4:0]           hsh_count;
-  logic [BEAT_W-1:0]    hsh_beat;
-
-  logic [7:0]           req_valid;
-  logic [7:0]           req_insert;
-  logic [8*5-1:0]       req_bank;
-  logic [8*8-1:0]       req_row;
-  logic [8*CHECK_W-1:0] req_check;
-  logic [8*POS_W-1:0]   req_pos;
-  logic [8*BEAT_W-1:0]  req_beat;
-  logic [8*TAG_W-1:0]   req_tag;
-  logic [8*2-1:0]       req_job;
-  logic [BANKS-1:0]     tbl_room;
-  logic                 smp_end_valid;
-  logic [TAG_W-1:0]     smp_end_tag;
-  logic [POS_W-1:0]     smp_end_len;
-  logic [1:0]           smp_end_job;
-  logic                 ord_release;
-  logic                 ord_hold;
-  logic                 smp_scan_valid;
-  logic [POS_W-1:0]     smp_scan_pos;
-  logic [1:0]           smp_scan_job;
-
+  // Path and monitor connections
+  logic [16*32-1:0]             constructed_hash;
+  logic [15:0]                  mon_valid;
+  logic [15:0]                  mon_insert;
+  logic [15:0][4:0]             mon_bank;
+  logic [15:0][POS_W-1:0]       mon_t;
+  logic [15:0][7:0]             mon_tag;
+  logic                         mon_end;
+  logic [BANKS-1:0]             bank_result;
+  logic [BANKS-1:0]             bank_hit;
+  logic [BANKS-1:0][7:0]        bank_tag;
+  logic [BANKS-1:0]             bank_take;
+  logic [BANKS-1:0]             bank_write;
   logic [LANES-1:0]             dsp_valid;
   logic [POS_W-1:0]             dsp_t;
-  logic [BEAT_W-1:0]            dsp_beat;
-  logic [1:0]                   dsp_job;
   logic [SLOTS-1:0][REF_W-1:0]  dsp_ref;
   logic [SLOTS-1:0]             dsp_mask;
-  logic                         ord_valid;
-  logic                         ord_end;
-  logic [1:0]                   ord_lane;
-  logic [POS_W-1:0]             ord_len;
-  logic [POS_W-1:0]             ord_t;
-  logic [1:0]                   ord_job;
-  logic                         ord_bound_valid;
-  logic [POS_W-1:0]             ord_bound;
-  logic [1:0]                   ord_bound_job;
 
-  ldm_ingress u_ingress (
-    .clk              (clk),
-    .rst              (rst),
-    .in_tvalid        (in_tvalid),
-    .in_tready        (in_tready),
-    .in_tdata         (in_tdata),
-    .in_tkeep         (in_tkeep),
-    .in_tlast         (in_tlast),
-    .in_tuser         (in_tuser),
-    .ing_valid        (ing_valid),
-    .ing_data         (ing_data),
-    .ing_count        (ing_count),
-    .ing_kind         (ing_kind),
-    .ing_first        (ing_first),
-    .ing_last         (ing_last),
-    .ing_pos          (ing_pos),
-    .ing_beat         (ing_beat),
-    .cfg_ref_base     (cfg_ref_base),
-    .cfg_ref_len      (cfg_ref_len),
-    .cfg_rate_log     (cfg_rate_log),
-    .cfg_min_match    (cfg_min_match),
-    .smp_room         (smp_room),
-    .lane_hold        ({LANES{ord_hold}}),
-    .table_clear      (table_clear),
-    .table_clear_busy (table_clear_busy),
-    .axi_init_done    (1'b1),
-    .mrg_job_done     (mrg_job_done),
-    .hsh_idle         (hsh_idle),
-    .smp_idle         (smp_idle),
-    .tbl_idle         (tbl_idle),
-    .lane_idle        ('1),
-    .axi_idle         (1'b1),
-    .mrg_idle         (1'b1),
-    .ingress_active   (ingress_active),
-    .ing_idle         (ing_idle),
-    .ing_init_done    (ing_init_done)
-  );
-
-  ldm_gear_hash u_hash (
-    .clk          (clk),
-    .rst          (rst),
-    .ing_valid    (ing_valid),
-    .ing_data     (ing_data),
-    .ing_count    (ing_count),
-    .ing_kind     (ing_kind),
-    .ing_first    (ing_first),
-    .ing_last     (ing_last),
-    .ing_pos      (ing_pos),
-    .ing_beat     (ing_beat),
-    .cfg_rate_log (cfg_rate_log),
-    .hsh_valid    (hsh_valid),
-    .hsh_hash     (hsh_hash),
-    .hsh_sample   (hsh_sample),
-    .hsh_kind     (hsh_kind),
-    .hsh_first    (hsh_first),
-    .hsh_last     (hsh_last),
-    .hsh_pos      (hsh_pos),
-    .hsh_count    (hsh_count),
-    .hsh_beat     (hsh_beat),
-    .hsh_idle     (hsh_idle)
-  );
-
-  ldm_sampler u_sampler (
+  // Construct the measured beat at the hash output
+  // No data samples more than three neighbouring positions: every gear entry has bit 30 clear
+  // and is at least 2^22, so a sampled hash leaves the sampled range within three bytes. The
+  // path therefore takes the flags and hashes of each job's third beat (position 32) from
+  // constructed_hash as it leaves the hash, with all 16 positions sampled in 16 different
+  // banks. The hash has no data-dependent timing, so the latency is that of a real beat.
+  lookup_path #(
+    .CONSTRUCT_POS (32)
+  ) u_path (
     .clk            (clk),
     .rst            (rst),
-    .ing_valid      (ing_valid),
-    .hsh_valid      (hsh_valid),
-    .hsh_hash       (sampler_hash),
-    .hsh_sample     (sampler_sample),
-    .hsh_kind       (hsh_kind),
-    .hsh_first      (hsh_first),
-    .hsh_last       (hsh_last),
-    .hsh_pos        (hsh_pos),
-    .hsh_count      (hsh_count),
-    .hsh_beat       (hsh_beat),
-    .smp_room       (smp_room),
-    .req_valid      (req_valid),
-    .req_insert     (req_insert),
-    .req_bank       (req_bank),
-    .req_row        (req_row),
-    .req_check      (req_check),
-    .req_pos        (req_pos),
-    .req_beat       (req_beat),
-    .req_tag        (req_tag),
-    .req_job        (req_job),
-    .tbl_room       (tbl_room),
-    .smp_end_valid  (smp_end_valid),
-    .smp_end_tag    (smp_end_tag),
-    .smp_end_len    (smp_end_len),
-    .smp_end_job    (smp_end_job),
-    .ord_release    (ord_release),
-    .smp_scan_valid (smp_scan_valid),
-    .smp_scan_pos   (smp_scan_pos),
-    .smp_scan_job   (smp_scan_job),
-    .smp_idle       (smp_idle)
+    .in_tvalid      (in_tvalid),
+    .in_tready      (in_tready),
+    .in_tdata       (in_tdata),
+    .in_tkeep       (in_tkeep),
+    .in_tlast       (in_tlast),
+    .in_tuser       (in_tuser),
+    .ing_init_done  (ing_init_done),
+    .construct_hash (constructed_hash),
+    .mon_valid      (mon_valid),
+    .mon_insert     (mon_insert),
+    .mon_bank       (mon_bank),
+    .mon_t          (mon_t),
+    .mon_tag        (mon_tag),
+    .mon_end        (mon_end),
+    .bank_result    (bank_result),
+    .bank_hit       (bank_hit),
+    .bank_tag       (bank_tag),
+    .bank_take      (bank_take),
+    .bank_write     (bank_write),
+    .dsp_valid      (dsp_valid),
+    .dsp_t          (dsp_t),
+    .dsp_ref        (dsp_ref),
+    .dsp_mask       (dsp_mask)
   );
 
-  ldm_bucket_table u_table (
-    .clk              (clk),
-    .rst              (rst),
-    .req_valid        (req_valid),
-    .req_insert       (req_insert),
-    .req_bank         (req_bank),
-    .req_row          (req_row),
-    .req_check        (req_check),
-    .req_pos          (req_pos),
-    .req_beat         (req_beat),
-    .req_tag          (req_tag),
-    .req_job          (req_job),
-    .tbl_room         (tbl_room),
-    .cfg_min_match    (cfg_min_match),
-    .smp_end_valid    (smp_end_valid),
-    .smp_end_tag      (smp_end_tag),
-    .smp_end_len      (smp_end_len),
-    .smp_end_job      (smp_end_job),
-    .smp_scan_valid   (smp_scan_valid),
-    .smp_scan_pos     (smp_scan_pos),
-    .smp_scan_job     (smp_scan_job),
-    .ord_release      (ord_release),
-    .ing_beat         (ing_beat),
-    .ord_hold         (ord_hold),
-    .table_clear      (table_clear),
-    .table_clear_busy (table_clear_busy),
-    .dsp_valid        (dsp_valid),
-    .dsp_ready        ('1),
-    .dsp_room         ('1),
-    .dsp_pending      ('0),
-    .dsp_t            (dsp_t),
-    .dsp_beat         (dsp_beat),
-    .dsp_job          (dsp_job),
-    .dsp_ref          (dsp_ref),
-    .dsp_mask         (dsp_mask),
-    .ord_valid        (ord_valid),
-    .ord_ready        (1'b1),
-    .ord_end          (ord_end),
-    .ord_lane         (ord_lane),
-    .ord_len          (ord_len),
-    .ord_t            (ord_t),
-    .ord_job          (ord_job),
-    .ord_bound_valid  (ord_bound_valid),
-    .ord_bound        (ord_bound),
-    .ord_bound_job    (ord_bound_job),
-    .tbl_idle         (tbl_idle)
+  lookup_monitor #(
+    .LIMIT (LIMIT)
+  ) u_monitor (
+    .clk         (clk),
+    .rst         (rst),
+    .in_tvalid   (in_tvalid),
+    .in_tready   (in_tready),
+    .in_tlast    (in_tlast),
+    .in_tuser    (in_tuser),
+    .mon_valid   (mon_valid),
+    .mon_insert  (mon_insert),
+    .mon_bank    (mon_bank),
+    .mon_t       (mon_t),
+    .mon_tag     (mon_tag),
+    .mon_end     (mon_end),
+    .bank_result (bank_result),
+    .bank_hit    (bank_hit),
+    .bank_tag    (bank_tag),
+    .bank_take   (bank_take),
+    .bank_write  (bank_write)
   );
-
-  // Retire a match job when its end entry leaves the order queue
-  always @(posedge clk)
-    mrg_job_done <= ord_valid && ord_end;
 
   // Build the job bytes
   // Any data would do for the first two beats, but position 31 must not be sampled, so that
@@ -262,17 +120,7 @@ module lookup_tb;
     $display("lookup: job bytes chosen after %0d tries", tries);
   endtask
 
-  // Construct the measured beat at the hash output
-  // No data samples more than three neighbouring positions: every gear entry has bit 30 clear
-  // and is at least 2^22, so a sampled hash leaves the sampled range within three bytes. The
-  // bench therefore sets the flags and hashes of each job's third beat as it leaves the hash,
-  // with all 16 positions sampled in 16 different banks. The hash has no data-dependent
-  // timing, so the latency is that of a real beat.
-  logic [16*32-1:0] constructed_hash;
-  logic             construct;
-  logic [16*32-1:0] sampler_hash;
-  logic [15:0]      sampler_sample;
-  int               sample_bank [SAMPLES];
+  int sample_bank [SAMPLES];
 
   task automatic build_beat();
     bit [BANKS-1:0] used;
@@ -288,13 +136,7 @@ module lookup_tb;
     end
   endtask
 
-  assign construct = hsh_valid && hsh_pos == POS_W'(32);
-  assign sampler_hash = construct ? constructed_hash : hsh_hash;
-  assign sampler_sample = construct ? '1 : hsh_sample;
-
   // Send one packet of the 48 job bytes
-  int accept_cycle = -1;
-
   task automatic send_job(logic [1:0] kind, bit measure);
     @(negedge clk);
     for (int beat = 0; beat < 3; beat++) begin
@@ -306,47 +148,17 @@ module lookup_tb;
         in_tdata[8*k+:8] = job_bytes[16*beat+k];
       while (!in_tready)
         @(negedge clk);
-      if (measure && beat == 2) begin
-        accept_cycle = cycle;
+      if (measure && beat == 2)
         $display("lookup: cycle %0d last beat accepted at the port", cycle);
-      end
       @(negedge clk);
     end
     in_tvalid = 1'b0;
   endtask
 
-  // Watch every bank's checksum result
-  // The lookups of the measured beat are the first since reset, so they carry tags 0 to 15.
-  int result_cycle [SAMPLES];
-  bit hit [SAMPLES];
-  int misplaced = 0;
-
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_watch
-    always @(posedge clk) begin
-      if (!rst && u_table.g_bank[bank].u_bank.res_valid) begin
-        int tag;
-        tag = int'(u_table.g_bank[bank].u_bank.res_tag);
-        if (tag < SAMPLES && result_cycle[tag] < 0) begin
-          result_cycle[tag] = cycle;
-          hit[tag] = u_table.g_bank[bank].u_bank.res_hit;
-          if (sample_bank[tag] != bank) begin
-            misplaced++;
-            $display("lookup: tag %0d answered by bank %0d, expected bank %0d", tag, bank,
-                     sample_bank[tag]);
-          end
-        end
-      end
-    end
-  end
-
-  // Report the measured beat on its way
+  // Report the measured beat's requests on their way
   always @(negedge clk) begin
-    if (!rst && ing_valid && ing_kind == 2'd2 && ing_pos == POS_W'(32))
-      $display("lookup: cycle %0d beat issued by the ingress", cycle);
-    if (!rst && construct && hsh_kind == 2'd2)
-      $display("lookup: cycle %0d beat leaves the hash", cycle);
-    if (!rst && |req_valid && !req_insert[0])
-      $display("lookup: cycle %0d %0d requests presented", cycle, $countones(req_valid));
+    if (!rst && mon_valid != '0 && !mon_insert[0])
+      $display("lookup: cycle %0d %0d requests presented", cycle, $countones(mon_valid));
   end
 
   // Check the candidates handed to the lanes
@@ -376,9 +188,8 @@ module lookup_tb;
   initial begin
     int worst;
     int failures;
+    string log_path;
 
-    for (int s = 0; s < SAMPLES; s++)
-      result_cycle[s] = -1;
     build_job();
     build_beat();
 
@@ -397,28 +208,26 @@ module lookup_tb;
     send_job(2'd2, 1'b1);
     repeat (60) @(posedge clk);
 
-    failures = 0;
-    worst = 0;
-    for (int s = 0; s < SAMPLES; s++) begin
-      int latency;
-      if (result_cycle[s] < 0) begin
-        $display("lookup: sample %0d (bank %0d) has no result", s, sample_bank[s]);
+    // Every lookup of the measured beat must hit in its own bank and count
+    if (!$value$plusargs("lookup_log=%s", log_path))
+      log_path = "";
+    u_monitor.report(1'b1, log_path, failures, worst);
+    if (u_monitor.count() != SAMPLES) begin
+      $display("lookup: %0d lookups, expected %0d", u_monitor.count(), SAMPLES);
+      failures++;
+    end
+    for (int index = 0; index < u_monitor.count() && index < SAMPLES; index++) begin
+      int t;
+      t = u_monitor.field(index, "t");
+      if (t != index + 1 || u_monitor.field(index, "bank") != sample_bank[index]
+          || !u_monitor.field(index, "hit") || u_monitor.field(index, "cause") != 0) begin
+        $display("lookup: lookup %0d (window start %0d) is not a counted hit in bank %0d", index, t,
+                 sample_bank[index]);
         failures++;
-        continue;
       end
-      latency = result_cycle[s] - accept_cycle;
-      if (latency > worst)
-        worst = latency;
-      $display("lookup: sample %2d position %0d bank %2d result after %0d cycles%s", s, 32 + s,
-               sample_bank[s], latency, hit[s] ? ", hit" : ", miss");
-      if (!hit[s])
-        failures++;
     end
     $display("lookup: %0d candidates dispatched of %0d kept hits, %0d wrong", dispatched, KEPT, wrong);
-    if (dispatched != KEPT || wrong != 0 || misplaced != 0)
-      failures++;
-    $display("lookup: worst latency %0d cycles, limit %0d", worst, LIMIT);
-    if (worst > LIMIT)
+    if (dispatched != KEPT || wrong != 0)
       failures++;
     if (failures == 0)
       $display("LOOKUP PASS");

@@ -3,26 +3,36 @@
 set -uo pipefail
 
 bench=${1:-lookup}
+shift $(( $# > 0 ? 1 : 0 ))
 top=${bench//-/_}_tb
 root=$(cd "$(dirname "$0")/../.." && pwd)
+
+plusargs=("$@")
+
 out=$root/build/$bench
+run_log=$out/run.log
 mkdir -p "$out"
 
+cd "$root"
+
+rtl=rtl
+path=tests/lookup/lookup_path.sv
+
 sources=(
-  rtl/ldm_pkg.sv
+  "$rtl/ldm_pkg.sv"
   rtl/ldm_ingress.sv
   rtl/ldm_gear_hash.sv
-  rtl/ldm_sample_pick.sv
-  rtl/ldm_sampler.sv
+  "$rtl/ldm_sample_pick.sv"
+  "$rtl/ldm_sampler.sv"
   rtl/ldm_sram_256x128.sv
-  rtl/ldm_bank.sv
-  rtl/ldm_hit_order.sv
-  rtl/ldm_bucket_table.sv
+  "$rtl/ldm_bank.sv"
+  "$rtl/ldm_hit_order.sv"
+  "$rtl/ldm_bucket_table.sv"
   views/fakeram_256x128.v
-  tests/lookup/$top.sv
+  "$path"
+  tests/lookup/lookup_monitor.sv
+  "tests/lookup/$top.sv"
 )
-
-cd "$root"
 
 # Write the bench's cases from the model where it has them
 cases=tests/lookup/${top%_tb}_cases.py
@@ -34,17 +44,26 @@ if [ -f "$cases" ]; then
   fi
 fi
 
-echo "$bench: building in $out"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I"$out" \
-     --top-module "$top" --Mdir "$out/obj" -o "$top" "${sources[@]}" > "$out/build.log" 2>&1; then
-  tail -20 "$out/build.log"
-  echo "0 passed, 1 failed"
-  exit 1
+# Build again only when a source or the command changes
+command=(verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I"$out"
+         --top-module "$top" --Mdir "$out/obj" -o "$top" "${sources[@]}")
+stamp=$( { sha256sum "${sources[@]}" "$out/cases.svh" 2>/dev/null; echo "${command[*]}"; } | sha256sum)
+if [ -x "$out/obj/$top" ] && [ "$stamp" = "$(cat "$out/build.stamp" 2>/dev/null)" ]; then
+  echo "$bench: build in $out is up to date"
+else
+  echo "$bench: building in $out"
+  rm -f "$out/build.stamp"
+  if ! "${command[@]}" > "$out/build.log" 2>&1; then
+    grep -m 20 '%Error' "$out/build.log"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  echo "$stamp" > "$out/build.stamp"
 fi
 
 echo "$bench: running"
-"$out/obj/$top" | tee "$out/run.log"
-if grep -q '^LOOKUP PASS' "$out/run.log"; then
+"$out/obj/$top" "${plusargs[@]}" | tee "$run_log"
+if grep -q '^LOOKUP PASS' "$run_log"; then
   echo "1 passed, 0 failed"
 else
   echo "0 passed, 1 failed"
