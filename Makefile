@@ -40,6 +40,10 @@ lookup-test:
 lookup-back-to-back:
 	bash tests/lookup/run.sh lookup-back-to-back
 
+# Measure every lookup's latency over a long random run at rate_log 6
+lookup-random:
+	bash tests/lookup/run.sh lookup-random
+
 # Run the sign-off command on sources only
 signoff-function:
 	signoff run signoff/ldm.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-function
@@ -62,4 +66,4 @@ CI_CHECKS = model-test cases-check lookup-test lookup-back-to-back xcheck ordhol
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 
-.PHONY: help model-test cases cases-check lookup-test lookup-back-to-back signoff-function signoff-early signoff-run signoff ci
+.PHONY: help model-test cases cases-check lookup-test lookup-back-to-back lookup-random signoff-function signoff-early signoff-run signoff ci

@@ -7,7 +7,16 @@ shift $(( $# > 0 ? 1 : 0 ))
 top=${bench//-/_}_tb
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
-plusargs=("$@")
+# Options: a data set of the random bench, and plusargs
+data_set=random
+plusargs=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --set) data_set=$2; shift ;;
+    *) plusargs+=("$1") ;;
+  esac
+  shift
+done
 
 out=$root/build/$bench
 run_log=$out/run.log
@@ -42,6 +51,17 @@ if [ -f "$cases" ]; then
     echo "0 passed, 1 failed"
     exit 1
   fi
+fi
+
+# Write the random bench's data from the model
+if [ "$bench" = lookup-random ]; then
+  echo "$bench: writing the $data_set data from the model"
+  if ! python3 tests/lookup/lookup_random_data.py --set "$data_set" "$out/$data_set"; then
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  plusargs+=("+data=$out/$data_set" "+lookup_log=$out/$data_set/lookups.log")
+  run_log=$out/$data_set/run.log
 fi
 
 # Build again only when a source or the command changes
