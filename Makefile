@@ -44,6 +44,10 @@ lookup-back-to-back:
 lookup-random:
 	bash tests/lookup/run.sh lookup-random
 
+# See the random run exclude a conflicted lookup, count a clean one and fail on the release 1.3 sampler
+lookup-random-selftest:
+	python3 tests/lookup/lookup_random_selftest.py
+
 # Run the sign-off command on sources only
 signoff-function:
 	signoff run signoff/ldm.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff-function
@@ -66,4 +70,4 @@ CI_CHECKS = model-test cases-check lookup-test lookup-back-to-back xcheck ordhol
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 
-.PHONY: help model-test cases cases-check lookup-test lookup-back-to-back lookup-random signoff-function signoff-early signoff-run signoff ci
+.PHONY: help model-test cases cases-check lookup-test lookup-back-to-back lookup-random lookup-random-selftest signoff-function signoff-early signoff-run signoff ci

@@ -7,11 +7,13 @@ shift $(( $# > 0 ? 1 : 0 ))
 top=${bench//-/_}_tb
 root=$(cd "$(dirname "$0")/../.." && pwd)
 
-# Options: a data set of the random bench, and plusargs
+# Options: the release 1.3 sampler copy, a data set of the random bench, and plusargs
+release=current
 data_set=random
 plusargs=()
 while [ $# -gt 0 ]; do
   case $1 in
+    --release-1.3) release=1.3 ;;
     --set) data_set=$2; shift ;;
     *) plusargs+=("$1") ;;
   esac
@@ -19,13 +21,29 @@ while [ $# -gt 0 ]; do
 done
 
 out=$root/build/$bench
+[ "$release" = 1.3 ] && out=$out-release-1.3
 run_log=$out/run.log
 mkdir -p "$out"
 
 cd "$root"
 
-rtl=rtl
-path=tests/lookup/lookup_path.sv
+# Take the sampler, table and package of release 1.3 from its commit into the build folder
+if [ "$release" = 1.3 ]; then
+  mkdir -p "$out/rtl"
+  for file in ldm_pkg.sv ldm_sampler.sv ldm_sample_pick.sv ldm_bucket_table.sv ldm_hit_order.sv ldm_bank.sv; do
+    if ! git show "0779560:rtl/$file" > "$out/rtl/$file"; then
+      echo "$bench: cannot read rtl/$file of release 1.3"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+  done
+  rtl=$out/rtl
+  path=tests/lookup/lookup_path_release13.sv
+  echo "$bench: release 1.3 sampler, table and package in $rtl"
+else
+  rtl=rtl
+  path=tests/lookup/lookup_path.sv
+fi
 
 sources=(
   "$rtl/ldm_pkg.sv"
