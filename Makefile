@@ -62,10 +62,10 @@ signoff-run: final
 	signoff run signoff/ldm.toml -j $(SIGNOFF_JOBS) --record --out build/signoff
 
 signoff: final
-	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test lookup-back-to-back xcheck clock-gate-check handoff
+	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test lookup-back-to-back lookup-random xcheck clock-gate-check handoff
 
 # Everything that CI runs, with a count at the end
-CI_CHECKS = model-test cases-check lookup-test lookup-back-to-back xcheck ordhold-probe signoff-function synth place layout-check signoff-early \
+CI_CHECKS = model-test cases-check lookup-test lookup-back-to-back lookup-random xcheck ordhold-probe signoff-function synth place layout-check signoff-early \
 	final eqcheck-final eqcheck-final-mutants scan-sim clock-gate-check slvt-check sensor-timing floorplan-check
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
