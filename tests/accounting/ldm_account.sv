@@ -31,10 +31,8 @@ module ldm_account #(
   input  logic [15:0]               smp_pending,
   input  logic [15:0]               smp_bank_room,
   input  logic [15:0]               smp_block,
-  input  logic                      smp_tags_full,
-  input  logic                      smp_tags_one,
-  input  logic [5:0]                smp_outstanding,
-  input  logic [3:0]                smp_presented,
+  input  logic [6:0]                smp_outstanding,
+  input  logic [4:0]                smp_presented,
   input  logic                      smp_release,
 
   // hit order and merger order FIFO
@@ -84,12 +82,11 @@ module ldm_account #(
   localparam int GUARD = 0;
   localparam int LANE_QUEUE = 1;
   localparam int RIDER = 2;
-  localparam int TAGS = 3;
-  localparam int ORDER = 4;
-  localparam int SAMPLER = 5;
-  localparam int JOB_START = 6;
-  localparam int UNCLAIMED = 7;
-  localparam int CAUSES = 8;
+  localparam int ORDER = 3;
+  localparam int SAMPLER = 4;
+  localparam int JOB_START = 5;
+  localparam int UNCLAIMED = 6;
+  localparam int CAUSES = 7;
 
   // Leaves, each under one cause, the lane guard sources first
   localparam int SOURCES = 3;
@@ -102,13 +99,12 @@ module ldm_account #(
   localparam int FULL_DRAIN = GUARD_ORDER + 6;
   localparam int GRANT_HEAD = GUARD_ORDER + 7;
   localparam int GRANT_DRAIN = GUARD_ORDER + 8;
-  localparam int TAG_LATENCY = GUARD_ORDER + 9;
-  localparam int BANK_CREDITS = GUARD_ORDER + 10;
-  localparam int BEAT_PICK = GUARD_ORDER + 11;
-  localparam int BEAT_BACKLOG = GUARD_ORDER + 12;
-  localparam int JOB_WAIT = GUARD_ORDER + 13;
-  localparam int NO_CAUSE = GUARD_ORDER + 14;
-  localparam int LEAVES = GUARD_ORDER + 15;
+  localparam int BANK_CREDITS = GUARD_ORDER + 9;
+  localparam int BEAT_PICK = GUARD_ORDER + 10;
+  localparam int BEAT_BACKLOG = GUARD_ORDER + 11;
+  localparam int JOB_WAIT = GUARD_ORDER + 12;
+  localparam int NO_CAUSE = GUARD_ORDER + 13;
+  localparam int LEAVES = GUARD_ORDER + 14;
   localparam int NONE = -1;
 
   // Hit-order blocks
@@ -126,7 +122,6 @@ module ldm_account #(
     if (leaf == QUEUE_HEAD || leaf == QUEUE_DRAIN) return LANE_QUEUE;
     if (leaf == RIDER_HEAD || leaf == RIDER_DRAIN) return RIDER;
     if (leaf >= FULL_HEAD && leaf <= GRANT_DRAIN) return ORDER;
-    if (leaf == TAG_LATENCY) return TAGS;
     if (leaf >= BANK_CREDITS && leaf <= BEAT_BACKLOG) return SAMPLER;
     if (leaf == JOB_WAIT) return JOB_START;
     return UNCLAIMED;
@@ -137,7 +132,6 @@ module ldm_account #(
       GUARD: return "history guard";
       LANE_QUEUE: return "lane queue";
       RIDER: return "rider list";
-      TAGS: return "tags";
       ORDER: return "order";
       SAMPLER: return "sampler";
       JOB_START: return "job start";
@@ -150,7 +144,6 @@ module ldm_account #(
       GUARD: return "guard";
       LANE_QUEUE: return "lane_queue";
       RIDER: return "rider";
-      TAGS: return "tags";
       ORDER: return "order";
       SAMPLER: return "sampler";
       JOB_START: return "job_start";
@@ -172,7 +165,6 @@ module ldm_account #(
       FULL_DRAIN: return "tags drain after a full order FIFO";
       GRANT_HEAD: return "hit order head waits for an order grant";
       GRANT_DRAIN: return "tags drain after an order grant";
-      TAG_LATENCY: return "tags waiting for bank answers";
       BANK_CREDITS: return "bank queue credits";
       BEAT_PICK: return "beat pick (bank conflicts, slot pairs, job end)";
       BEAT_BACKLOG: return "beat ring backlog with no stall seen";
@@ -279,14 +271,14 @@ module ldm_account #(
     foreach (lane_count[lane, item]) lane_count[lane][item] = 0;
   endtask
 
-  // Resolve a hit-order block to the leaf of a tag or bank wait
-  function automatic int through_order(input bit tags);
+  // Resolve a hit-order block to the leaf of a bank credit wait
+  function automatic int through_order();
     case (order_block)
       BLOCK_LANES: return head_block != BLOCK_NONE ? QUEUE_HEAD : QUEUE_DRAIN;
       BLOCK_RIDERS: return head_block != BLOCK_NONE ? RIDER_HEAD : RIDER_DRAIN;
       BLOCK_FULL: return head_block != BLOCK_NONE ? FULL_HEAD : FULL_DRAIN;
       BLOCK_GRANT: return head_block != BLOCK_NONE ? GRANT_HEAD : GRANT_DRAIN;
-      default: return tags ? TAG_LATENCY : BANK_CREDITS;
+      default: return BANK_CREDITS;
     endcase
   endfunction
 
@@ -438,12 +430,8 @@ module ldm_account #(
     if (stalled) begin
       int blocked;
       blocked = first_blocked();
-      if (!smp_insert && !smp_tags_full
-          && ((smp_pending != '0 && !(smp_tags_one && $countones(smp_pending) <= 1))
-              || (smp_last && smp_pending == '0 && !smp_tags_one)))
-        stall_leaf = through_order(1'b1);
-      else if (blocked != NONE && !smp_bank_room[blocked])
-        stall_leaf = through_order(1'b0);
+      if (blocked != NONE && !smp_bank_room[blocked])
+        stall_leaf = through_order();
       else
         stall_leaf = BEAT_PICK;
     end else if (head_room) begin

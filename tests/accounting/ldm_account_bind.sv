@@ -33,8 +33,6 @@ bind ldm_tb ldm_account #(
   .smp_pending         (dut.u_sampler.current_pending),
   .smp_bank_room       (dut.u_sampler.room),
   .smp_block           (dut.u_sampler.u_pick.block),
-  .smp_tags_full       (dut.u_sampler.tags_full),
-  .smp_tags_one        (dut.u_sampler.tags_one),
   .smp_outstanding     (dut.u_sampler.outstanding),
   .smp_presented       (dut.u_sampler.presented),
   .smp_release         (dut.u_sampler.ord_release),

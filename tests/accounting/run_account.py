@@ -14,8 +14,7 @@ RUNS = [
     ("four_copies", "+test=cases +cases=four_copies"),
 ]
 
-CAUSE_ROWS = ["history guard", "lane queue", "rider list", "tags", "order", "sampler", "job start", "unclaimed",
-              "all held"]
+CAUSE_ROWS = ["history guard", "lane queue", "rider list", "order", "sampler", "job start", "unclaimed", "all held"]
 
 
 def parse(text):
