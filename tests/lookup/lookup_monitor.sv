@@ -3,7 +3,8 @@ module lookup_monitor
   import ldm_pkg::*;
 #(
   parameter int LIMIT = 11,
-  parameter int ARRIVAL = 6
+  parameter int ARRIVAL = 6,
+  parameter int PASS_ON = 1
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -13,6 +14,11 @@ module lookup_monitor
   input  logic                   in_tready,
   input  logic                   in_tlast,
   input  logic [1:0]             in_tuser,
+
+  // beats leaving the ingress
+  input  logic                   ing_valid,
+  input  logic [1:0]             ing_kind,
+  input  logic                   ing_last,
 
   // requests
   input  logic [15:0]            mon_valid,
@@ -42,7 +48,8 @@ module lookup_monitor
   localparam int SAME_JOB = 5;
   localparam int BEHIND_OWN = 6;
   localparam int BEHIND_EARLIER = 7;
-  localparam int CAUSES = 8;
+  localparam int HELD_AT_INGRESS = 8;
+  localparam int CAUSES = 9;
 
   function automatic string cause_name(input int cause);
     case (cause)
@@ -53,6 +60,7 @@ module lookup_monitor
       SAME_BEAT: return "same_beat_bank";
       SAME_JOB: return "same_job_bank";
       BEHIND_OWN: return "behind_excluded_in_beat";
+      HELD_AT_INGRESS: return "held_at_ingress";
       default: return "behind_excluded_earlier_beat";
     endcase
   endfunction
@@ -64,6 +72,7 @@ module lookup_monitor
     int    bank;
     int    tag;
     int    accept;
+    int    passed;
     int    arrival;
     int    presented;
     int    result;
@@ -84,10 +93,13 @@ module lookup_monitor
   Visit   waiting [BANKS][$];
   Visit   visits [BANKS][$];
   int     accept [longint];
+  int     passed [longint];
 
   int     cycle = 0;
   int     match_job = 0;
   int     match_beat = 0;
+  int     pass_job = 0;
+  int     pass_beat = 0;
   int     lookup_job = 0;
   int     inserts = 0;
   int     errors = 0;
@@ -155,7 +167,11 @@ module lookup_monitor
     busy = busy_visit(item.bank, item.arrival, -1);
     item.cause = COUNTED;
     item.detail = "";
-    if (busy >= 0) begin
+    if (item.passed > item.accept + PASS_ON) begin
+      item.cause = HELD_AT_INGRESS;
+      item.detail = $sformatf("passed to the hash %0d cycles after acceptance", item.passed - item.accept);
+    end
+    else if (busy >= 0) begin
       Visit visit;
       visit = visits[item.bank][busy];
       if (visit.insert) begin
@@ -205,6 +221,16 @@ module lookup_monitor
         if (in_tlast) begin
           match_job++;
           match_beat = 0;
+        end
+      end
+
+      // note when each match beat leaves the ingress
+      if (ing_valid && ing_kind == 2'd2) begin
+        passed[beat_key(pass_job, pass_beat)] = cycle;
+        pass_beat++;
+        if (ing_last) begin
+          pass_job++;
+          pass_beat = 0;
         end
       end
 
@@ -294,6 +320,7 @@ module lookup_monitor
               error($sformatf("%s was never accepted at the port", describe(item)));
             end
             item.arrival = item.accept + ARRIVAL;
+            item.passed = passed.exists(key) ? passed[key] : item.accept + PASS_ON;
             judge(item);
             visit.lookup = lookups.size();
             lookups.push_back(item);
