@@ -1025,7 +1025,7 @@ listed. The sampler issues every request of a stored beat in one cycle, the tags
 sized from the bank queue entries, and the specification states once which lookups the
 limit of 11 cycles covers. The sampler plan was reviewed against the requirements and
 the specification as built, which gave five findings, Y1 to Y5. Row L1 is the miss that
-the release answers.
+the release answers, and rows P1 and P2 were found by a probe and by the random run.
 
 .. list-table::
    :header-rows: 1
@@ -1079,7 +1079,8 @@ the release answers.
        a lookup never waits for a tag. Job ends take no tag, and the reserve of 8
        free tags is gone.
      - Case ``thirteen_beats`` in ``make lookup-back-to-back``, and
-       ``make lookup-random``.
+       ``make lookup-random``. On the release 1.3 sampler, with the lanes always
+       ready, the case measured 10, so it does not show the reserve's slip.
    * - Y4
      - The cost left out the hit order's write side, which placed each lookup by
        ``tag[2:0]``. With 16 lookups in a cycle, tags t and t + 8 share a place.
@@ -1097,5 +1098,28 @@ the release answers.
      - Moderate
      - The back-to-back case is the failing case. Case ``behind_three`` puts a
        sampled beat behind three two-cycle beats, and the random run reports the
-       cause of every failing lookup and must fail on the release 1.3 sampler.
-     - ``make lookup-back-to-back`` and ``make lookup-random-selftest``.
+       cause of every failing lookup and fails on the release 1.3 sampler.
+     - ``make lookup-back-to-back`` and ``make lookup-random-selftest``. On the
+       release 1.3 sampler ``shared_slots`` measures 12 and ``behind_three`` 13,
+       and the random run names 197 counted lookups over 11 cycles.
+   * - P1
+     - Found by a probe of the new sampler. A match job's end took a sampler cycle
+       of its own after the last beat's lookups, so back-to-back 32-byte match
+       jobs, each sampled once in a bank of its own, held their results 11, 11, 12
+       and 13 cycles after acceptance.
+     - Serious
+     - The job end leaves with the last requests of its beat, its tag count raised
+       by the lookups issued with it.
+     - The probe's jobs give 11, 10, 10 and 10. ``make lookup-random``, whose
+       jobs follow one another.
+   * - P2
+     - Found by the random run. A beat that the ingress keeps in its port register
+       after accepting it, because the sampler is full behind excluded lookups,
+       four match jobs are in flight, or a lane or the history guard holds the
+       port, enters the hash late, and one lookup counted at 11.
+     - Moderate
+     - The specification excludes such a beat's lookups (rule 3 of *What the limit
+       covers*), since the limit is that of the lookup path and the port's flow
+       control lies outside it. The requirements name only bank conflicts, so the
+       rule is an interpretation and is listed.
+     - ``make lookup-random``, which counts 53 such lookups in 20,849.

@@ -372,38 +372,42 @@ k = 15.
 A stored beat needs more than one sampler cycle only when one of its samples is blocked,
 either by an earlier pending sample of the beat in the same bank or because its bank has
 no free queue entry. The pick then issues, in position order, the pending samples ahead
-of the first blocked one. A match job's last beat also takes one more cycle for the job
-end, which is issued in a cycle of its own after the beat's last lookup and carries the
-tag count after that lookup. A beat behind one such two-cycle beat starts a cycle late
-and holds its results at 11. The spare cycle could hold a register stage on the request
-bus if placed timing needed one, but a beat behind a two-cycle beat would then land at
-12, so none was added.
+of the first blocked one. Such a beat holds an excluded lookup, and a beat behind it waits
+behind that lookup (see the rules below). The spare cycle could hold a register stage on
+the request bus if placed timing needed one, but a beat behind a two-cycle beat would then
+land at 12, so none was added.
 
 **What the limit covers.** The limit of 11 cycles applies to every lookup except those
-excluded by the two rules below. A lookup arrives in the cycle in which its beat would
+excluded by the rules below. A lookup arrives in the cycle in which its beat would
 reach the pick if nothing delayed it (cycle 6).
 
 1. A bank conflict is a request that finds its bank not idle when it arrives, because
    a request to it is queued or on its way, a read is under way, or it holds a result
    that the hit order has not taken. A bank that holds an earlier lookup of the same
    job stays in conflict until that result is taken, since the bank issues nothing
-   while it holds a result. A later sample of a beat in the same bank as an earlier
-   one is a conflict.
+   while it holds a result, and so does an earlier lookup of the same job to that bank
+   that is still in the sampler. A later sample of a beat in the same bank as an
+   earlier one is a conflict.
 2. A lookup whose issue waits behind an excluded one, in its own beat or in an
-   earlier beat still in the sampler, is excluded as well. No other lookup is
-   excluded.
+   earlier beat still in the sampler, is excluded as well. It waits behind one of its
+   own beat only when that one was held in the pick, that is presented later than the
+   cycle after the beat's arrival. An excluded sample whose bank has a free queue
+   entry goes at once, and the samples behind it go with it.
+3. The limit is that of the lookup path. A beat that the ingress keeps in its port
+   register after accepting it (the sampler has no room, four match jobs are in
+   flight, or a lane or the history guard holds the port) enters the hash late, and
+   its lookups are excluded. The sampler's room falls only while its beats wait
+   behind excluded lookups, since a beat whose samples find idle banks takes one
+   sampler cycle.
 
-Every lookup bench computes both rules from a model of the bank state, in which a bank
-is busy from the cycle a request to it is on the request registers until its result is
-taken or its insert is written, and it reports the cause of each exclusion.
+No other lookup is excluded. Every lookup bench computes these rules from a model of the
+bank state, in which a bank is busy from the cycle a request to it is on the request
+registers until its result is taken or its insert is written, and from the cycles in
+which each beat is accepted and leaves the ingress. It reports the cause of each
+exclusion.
 
-Two cases miss the limit without an excluded lookup, and no bench case covers them. A
-beat behind two job ends, with only stored beats between them, starts two cycles late.
-Back-to-back match jobs of 32 bytes, each with position 31 sampled in a bank of its own,
-slip a cycle per job, so the third job's lookup holds its result at 12 and the fourth at
-13. Behind four match jobs in flight, the next job's first beats are accepted into the
-port register and wait there until a job retires, and that wait counts in their latency.
-The same holds for a beat that waits in the port register under a lane or order hold.
+A match job's end leaves the sampler with the last requests of its beat, carrying the
+tag count after them, so it takes no sampler cycle and short jobs in a row do not slip.
 
 **Requests and bank room.** Each bank has its own request register with a 16-input
 select in front of it, so the wire from the sampler across the field ends
@@ -421,8 +425,7 @@ beats per stored beat, and is stored itself when that count is full. Every other
 takes one of the ring's 8 places and at least one sampler cycle. The beat at the hash
 output is already known when the ingress asks, so it counts against the room only when
 it is stored. A stored beat takes more cycles when two of its samples fall in one bank
-or when a sample's bank has both queue entries in use, and a match job's last beat takes
-one more for its job end. An insert keeps its entry for 7 cycles from its request to the
+or when a sample's bank has both queue entries in use. An insert keeps its entry for 7 cycles from its request to the
 returned credit. A lookup keeps it until the hit order has retired its tag and the
 credit has come back, at least 15 cycles. A lookup never waits for a tag (see *Queue and
 buffer sizes*).
@@ -431,8 +434,7 @@ The 3 beats in the first hash stages and the one being issued leave 4 places for
 beats, or 3 when the beat at the hash output is stored as well. The ingress is therefore
 held only when three or four beats with samples arrive while the current one waits. At
 1/64 sampling a beat carries a sample with probability 1 - (63/64)^16, about 22%, and a
-beat needs an extra cycle only for two samples in one bank, a full bank queue or a job
-end. Data with repeats is harder, because a 32-byte window that repeats a few beats
+beat needs an extra cycle only for two samples in one bank or a full bank queue. Data with repeats is harder, because a 32-byte window that repeats a few beats
 later hashes to the same bucket, and a third lookup to one bank within 15 cycles waits
 for a credit. The workload's match job has waits of up to 10 cycles of that kind, which
 the 8 places absorb. The sampler, its tags and the bank queues must therefore never hold
