@@ -36,7 +36,7 @@ cases-check:
 lookup-test:
 	bash tests/lookup/run.sh
 
-# Measure the lookup latency of back-to-back beats that each need two sampler cycles
+# Measure the lookup latency of back-to-back beats that took two sampler cycles in release 1.3
 lookup-back-to-back:
 	bash tests/lookup/run.sh lookup-back-to-back
 
