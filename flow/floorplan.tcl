@@ -106,6 +106,21 @@ if {$::fp(lane_gap) < $::fp(lane_gap_min)} {
   error "floorplan: only $::fp(lane_gap) um between the table and the history macros"
 }
 
+# Mirror the odd lanes
+# A mirrored slice keeps one macro gap at its east end, where the next slice starts flush.
+proc lane_mirrored {lane} {
+  return [expr {$lane % 2 == 1}]
+}
+
+# Find the west edge of an object placed at an offset in an unmirrored slice
+proc lane_x {lane offset width} {
+  set slice_x [expr {$::fp(table_x) + $lane * $::fp(slice_w)}]
+  if {[lane_mirrored $lane]} {
+    return [expr {$slice_x + $::fp(slice_w) - $::fp(macro_gap) - $offset - $width}]
+  }
+  return [expr {$slice_x + $offset}]
+}
+
 # Sensor at the table's centre, with its keep-outs
 set ::fp(sensor_x) [expr {$::fp(core_x0) + round(($::fp(table_cx) - $::fp(sensor_w) / 2.0 - $::fp(core_x0)) / $::fp(site)) * $::fp(site)}]
 set ::fp(sensor_y) [expr {$::fp(core_y0) + round(($::fp(table_cy) - $::fp(sensor_h) / 2.0 - $::fp(core_y0)) / $::fp(macro_grid_y)) * $::fp(macro_grid_y)}]

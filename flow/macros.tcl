@@ -58,18 +58,30 @@ foreach index [lsort -integer [dict keys $banks]] {
 }
 
 # Lane slices, lane 0 in the west: history pair, then line-buffer pair, each facing its channel
+# Odd lanes are mirrored, so that two lanes meet with their line-buffer pairs side by side.
+# With lane 1 unmirrored, its history macro stood full height against lane 0's line buffer,
+# and the read data and lane wires between the two lanes found M2 and M4 only in the 4.3 um
+# die margin and the lane gap, where global routing overflowed. The line buffers are half as
+# tall, so the rows under them now form a 37 um passage between the lanes.
 foreach lane [lsort -integer [dict keys $history]] {
-  set slice_x [expr {$::fp(table_x) + $lane * $::fp(slice_w)}]
   set pair [lsort -command by_name [dict get $history $lane]]
   set buffers [lsort -command by_name [dict get $line $lane]]
   if {[llength $pair] != 2 || [llength $buffers] != 2} {
     error "macros: lane $lane has [llength $pair] history and [llength $buffers] line-buffer macros"
   }
-  place_at [lindex $pair 0] $slice_x $::fp(history_y) MY
-  place_at [lindex $pair 1] [expr {$slice_x + $::fp(bank_w) + $::fp(lane_channel)}] $::fp(history_y) R0
-  set buffer_x [expr {$slice_x + 2 * ($::fp(bank_w) + $::fp(lane_channel))}]
-  place_at [lindex $buffers 0] $buffer_x $::fp(line_y) MY
-  place_at [lindex $buffers 1] [expr {$buffer_x + $::fp(line_w) + $::fp(lane_channel)}] $::fp(line_y) R0
+  set buffer_offset [expr {2 * ($::fp(bank_w) + $::fp(lane_channel))}]
+  set slots [list \
+    [list [lindex $pair 0] 0 $::fp(bank_w) $::fp(history_y) MY] \
+    [list [lindex $pair 1] [expr {$::fp(bank_w) + $::fp(lane_channel)}] $::fp(bank_w) $::fp(history_y) R0] \
+    [list [lindex $buffers 0] $buffer_offset $::fp(line_w) $::fp(line_y) MY] \
+    [list [lindex $buffers 1] [expr {$buffer_offset + $::fp(line_w) + $::fp(lane_channel)}] $::fp(line_w) $::fp(line_y) R0]]
+  foreach slot $slots {
+    lassign $slot inst offset width y orient
+    if {[lane_mirrored $lane]} {
+      set orient [expr {$orient eq "MY" ? "R0" : "MY"}]
+    }
+    place_at $inst [lane_x $lane $offset $width] $y $orient
+  }
 }
 
 # Sensor in the centre channel

@@ -67,13 +67,13 @@ incr placed [place_edge $west west [expr {$::fp(die_h) / 2.0}] 0.576]
 set axi [ports m_axi_*]
 set channels {}
 for {set lane 0} {$lane < $::fp(lanes)} {incr lane} {
-  set slice_x [expr {$::fp(table_x) + $lane * $::fp(slice_w)}]
-  foreach x0 [list [expr {$slice_x + $::fp(bank_w)}] \
-                   [expr {$slice_x + 2 * $::fp(bank_w) + $::fp(lane_channel)}] \
-                   [expr {$slice_x + 2 * ($::fp(bank_w) + $::fp(lane_channel)) + $::fp(line_w)}]] {
-    lappend channels [expr {$x0 + $::fp(lane_channel) / 2.0}]
+  foreach offset [list $::fp(bank_w) \
+                       [expr {2 * $::fp(bank_w) + $::fp(lane_channel)}] \
+                       [expr {2 * ($::fp(bank_w) + $::fp(lane_channel)) + $::fp(line_w)}]] {
+    lappend channels [expr {[lane_x $lane $offset $::fp(lane_channel)] + $::fp(lane_channel) / 2.0}]
   }
 }
+set channels [lsort -real $channels]
 set first 0
 set index 0
 foreach centre $channels {
