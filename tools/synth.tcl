@@ -40,7 +40,7 @@ read_sdc -read_dir /opt/signoff flow/ldm_func.sdc
 # The inferred gates tie SE low; the layout flow joins SE to test_mode so that scan shift clocks every flop.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt

@@ -51,7 +51,7 @@ if {$unit eq "ldm_top"} {
 
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
-synthesize
+synthesize -effort high
 report_results
 report_cell_usage > $out_dir/cell_usage.txt
 write_register_record $out_dir/registers.txt
