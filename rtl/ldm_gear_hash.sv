@@ -31,11 +31,12 @@ module ldm_gear_hash
 
   typedef logic [31:0] word_t;
 
+  // Beats start on a 16-byte boundary of the job, so the low 4 bits of pos are not carried.
   typedef struct packed {
     logic [1:0]        kind;
     logic              first;
     logic              last;
-    logic [POS_W-1:0]  pos;
+    logic [POS_W-1:4]  pos;
     logic [4:0]        count;
     logic [BEAT_W-1:0] beat;
   } info_t;
@@ -107,7 +108,7 @@ module ldm_gear_hash
   end
 
   always_ff @(posedge clk) begin
-    info_2 <= '{kind: ing_kind, first: ing_first, last: ing_last, pos: ing_pos,
+    info_2 <= '{kind: ing_kind, first: ing_first, last: ing_last, pos: ing_pos[POS_W-1:4],
                 count: ing_count, beat: ing_beat};
     for (int j = 0; j < BYTES; j++)
       gear_bits_2[j] <= {gear_d[j][31], gear_d[j][29:1]};
@@ -155,12 +156,19 @@ module ldm_gear_hash
 
   // Stage 3: shifted prefix sums in carry-save form
   // sum(j) = sum over m <= j of gear(m) << (j - m)
+  // Positions 0 and 1 have one and two terms, so they keep the gear words of bytes 0 and 1
+  // instead of a sum and carry. From position 2 on, bit 0 of the sum is always set and the
+  // two low bits of the carry are always clear, so those bits are not registered.
   logic               valid_3;
   info_t              info_3;
-  word_t [BYTES-1:0]  prefix_sum_3;
-  word_t [BYTES-1:0]  prefix_carry_3;
+  logic [29:0]        gear_bits_3 [2];
+  logic [BYTES-1:2][31:1] prefix_sum_3;
+  logic [BYTES-1:2][31:2] prefix_carry_3;
   word_t [BYTES-1:0]  prefix_sum_d;
   word_t [BYTES-1:0]  prefix_carry_d;
+  word_t [1:0]        gear_3;
+  word_t [BYTES-1:0]  sum_3;
+  word_t [BYTES-1:0]  carry_3;
 
   always_comb begin
     for (int j = 0; j < BYTES; j++) begin
@@ -186,8 +194,26 @@ module ldm_gear_hash
 
   always_ff @(posedge clk) begin
     info_3 <= info_2;
-    prefix_sum_3 <= prefix_sum_d;
-    prefix_carry_3 <= prefix_carry_d;
+    gear_bits_3[0] <= gear_bits_2[0];
+    gear_bits_3[1] <= gear_bits_2[1];
+    for (int j = 2; j < BYTES; j++) begin
+      prefix_sum_3[j] <= prefix_sum_d[j][31:1];
+      prefix_carry_3[j] <= prefix_carry_d[j][31:2];
+    end
+  end
+
+  // Rebuild the sums and carries with their constant bits
+  always_comb begin
+    for (int b = 0; b < 2; b++)
+      gear_3[b] = {gear_bits_3[b][29], 1'b0, gear_bits_3[b][28:0], 1'b1};
+    sum_3[0] = gear_3[0];
+    carry_3[0] = '0;
+    sum_3[1] = gear_3[0] << 1;
+    carry_3[1] = gear_3[1];
+    for (int j = 2; j < BYTES; j++) begin
+      sum_3[j] = {prefix_sum_3[j], 1'b1};
+      carry_3[j] = {prefix_carry_3[j], 2'b00};
+    end
   end
 
   // Stage 4: position hashes and the state loop
@@ -195,7 +221,7 @@ module ldm_gear_hash
   logic               valid_4;
   info_t              info_4;
   word_t [BYTES-1:0]  hash_d;
-  word_t [BYTES-1:0]  hash_4;
+  logic [BYTES-1:0][31:1] hash_4;
   word_t              state;
 
   always_comb begin
@@ -204,9 +230,8 @@ module ldm_gear_hash
       word_t partial;
       word_t carry;
       shifted = state << (j + 1);
-      partial = shifted ^ prefix_sum_3[j] ^ prefix_carry_3[j];
-      carry = ((shifted & prefix_sum_3[j]) | (shifted & prefix_carry_3[j])
-               | (prefix_sum_3[j] & prefix_carry_3[j])) << 1;
+      partial = shifted ^ sum_3[j] ^ carry_3[j];
+      carry = ((shifted & sum_3[j]) | (shifted & carry_3[j]) | (sum_3[j] & carry_3[j])) << 1;
       hash_d[j] = partial + carry;
     end
   end
@@ -229,7 +254,8 @@ module ldm_gear_hash
 
   always_ff @(posedge clk) begin
     info_4 <= info_3;
-    hash_4 <= hash_d;
+    for (int j = 0; j < BYTES; j++)
+      hash_4[j] <= hash_d[j][31:1];
   end
 
   // Stage 5: sample flags
@@ -248,33 +274,34 @@ module ldm_gear_hash
   end
 
   // Only the bucket index and the checksum leave the hash. The top byte has served the
-  // sample flags, so hsh_hash[32*j+31:32*j+24] stays zero.
-  logic [BYTES-1:0][23:0] key_5;
+  // sample flags, so hsh_hash[32*j+31:32*j+24] stays zero. Bit 0 of every position hash is
+  // bit 0 of its gear entry, which is always set, so it is not registered either.
+  logic [BYTES-1:0][23:1] key_5;
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < BYTES; j++)
-      key_5[j] <= hash_4[j][23:0];
+      key_5[j] <= hash_4[j][23:1];
     hsh_sample <= sample_d;
     hsh_kind <= info_4.kind;
     hsh_first <= info_4.first;
     hsh_last <= info_4.last;
-    hsh_pos <= info_4.pos;
+    hsh_pos <= {info_4.pos, 4'd0};
     hsh_count <= info_4.count;
     hsh_beat <= info_4.beat;
   end
 
   always_comb begin
     for (int j = 0; j < BYTES; j++)
-      hsh_hash[32*j+:32] = {8'd0, key_5[j]};
+      hsh_hash[32*j+:32] = {8'd0, key_5[j], 1'b1};
   end
 
   assign hsh_idle = !(valid_2 || valid_3 || valid_4 || hsh_valid);
 
   // Beats start on a 16-byte boundary of the job
   always_ff @(posedge clk) begin
-    if (!rst && valid_4)
-      assert (info_4.pos[3:0] == 4'd0)
-      else $error("beat position %0d is not a multiple of 16", info_4.pos);
+    if (!rst && ing_valid)
+      assert (ing_pos[3:0] == 4'd0)
+      else $error("beat position %0d is not a multiple of 16", ing_pos);
   end
 
 endmodule
