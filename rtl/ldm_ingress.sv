@@ -409,9 +409,12 @@ module ldm_ingress
   // Apply a config packet
   // Values out of range are clamped; the low six bits of the base are ignored. The rate is
   // written with the table settings, the other values with the lane settings.
+  // Only the base's line and the bits that a clamped length can use are stored.
+  localparam int REF_LEN_W = $clog2(MAX_REF_LEN) + 1;
+
   typedef struct packed {
-    logic [ADDR_W-1:0] ref_base;
-    logic [POS_W-1:0]  ref_len;
+    logic [ADDR_W-1:6] ref_base;
+    logic [REF_LEN_W-1:0] ref_len;
     logic [3:0]        rate_log;
     logic [7:0]        min_match;
   } config_t;
@@ -435,11 +438,11 @@ module ldm_ingress
           config_value.rate_log <= beat_rate_log;
       end
       if (apply_lane) begin
-        config_value.ref_base <= {beat_base_line, 6'd0};
+        config_value.ref_base <= beat_base_line;
         if (beat_ref_len > POS_W'(MAX_REF_LEN))
-          config_value.ref_len <= POS_W'(MAX_REF_LEN);
+          config_value.ref_len <= REF_LEN_W'(MAX_REF_LEN);
         else
-          config_value.ref_len <= beat_ref_len;
+          config_value.ref_len <= REF_LEN_W'(beat_ref_len);
         if (beat_min_match < 8'd32)
           config_value.min_match <= 8'd32;
         else
@@ -460,8 +463,8 @@ module ldm_ingress
       config_stage[s] <= config_stage[s-1];
   end
 
-  assign cfg_ref_base = config_stage[CONFIG_STAGES-1].ref_base;
-  assign cfg_ref_len = config_stage[CONFIG_STAGES-1].ref_len;
+  assign cfg_ref_base = {config_stage[CONFIG_STAGES-1].ref_base, 6'd0};
+  assign cfg_ref_len = POS_W'(config_stage[CONFIG_STAGES-1].ref_len);
   assign cfg_rate_log = config_stage[CONFIG_STAGES-1].rate_log;
   assign cfg_min_match = config_stage[CONFIG_STAGES-1].min_match;
 

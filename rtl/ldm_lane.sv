@@ -79,15 +79,21 @@ module ldm_lane
   // Local copies of the configuration. It changes only while every lane is idle, so the
   // cycle of delay is harmless. The registers take the long wire from the ingress, and the
   // fetch keeps its own copies of the base beside the read port.
+  // A clamped reference length fits in REF_LEN_W bits, so only those are registered.
+  localparam int REF_LEN_W = $clog2(MAX_REF_LEN) + 1;
+
   logic [33:0]      line_base;
+  logic [REF_LEN_W-1:0] ref_len_short;
   logic [POS_W-1:0] ref_len;
   logic [15:0]      last_line;
   logic             ref_any;
   logic [7:0]       min_match;
 
+  assign ref_len = POS_W'(ref_len_short);
+
   always_ff @(posedge clk) begin
     line_base <= cfg_ref_base[39:6];
-    ref_len <= cfg_ref_len;
+    ref_len_short <= cfg_ref_len[REF_LEN_W-1:0];
     min_match <= cfg_min_match;
     last_line <= 16'((ref_len - POS_W'(1)) >> 6);
     ref_any <= ref_len != '0;

@@ -222,11 +222,17 @@ module ldm_merger
   // Copy the configuration
   // The values are stable while a job runs, and every clock edge loads them again, so a
   // copy taken after the merger wakes is current before its first decision.
+  // A clamped reference length fits in REF_LEN_W bits, so only those are registered.
+  localparam int REF_LEN_W = $clog2(MAX_REF_LEN) + 1;
+
+  logic [REF_LEN_W-1:0] ref_len_short;
   logic [POS_W-1:0] ref_len_q;
   logic [7:0]       min_match_q;
 
+  assign ref_len_q = POS_W'(ref_len_short);
+
   always_ff @(posedge clk) begin
-    ref_len_q <= cfg_ref_len;
+    ref_len_short <= cfg_ref_len[REF_LEN_W-1:0];
     min_match_q <= cfg_min_match;
   end
 
