@@ -314,7 +314,7 @@ def netlist_area(path, macros):
     """Cell and macro area of a structural Verilog netlist."""
     cells = 0.0
     blocks = 0.0
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(")
     with open(path) as netlist:
         for line in netlist:
             match = pattern.match(line)
