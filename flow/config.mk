@@ -55,6 +55,10 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+# Cells swell in crowded bins until the routing estimate reaches this share of the capacity.
+# At the default of 1.0 the mouths of the west pair channels ended global route a few tracks
+# over the reserve once the sixteen request buses were in.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 # Setup is repaired once more after detailed placement, so the clock tree starts from a
 # placement that meets the period with ideal clocks.

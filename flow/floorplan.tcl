@@ -60,12 +60,13 @@ if {$::fp(lanes) < 2 || $::fp(lanes) > 4} {
 set ::fp(pair_channel) 8.64
 # Centre channel: the sensor (18 um), its 4 um halo on both sides and the 2 um macro row halos.
 set ::fp(center_channel) 30.24
-# Row channel, between the bank rows, holds the request registers. The eight request buses
-# (8 x 80 wires) run along it on M2 and M4, and above the banks on M6. It takes half the
-# height that the bank rows and the lane band leave, and the gap under the history pairs
-# the other half.
+# Row channel, between the bank rows, holds the bank request registers. The sixteen request
+# buses (559 wires) run along it on M2 and M4, and above the banks on M6. At half the height
+# that the bank rows and the lane band leave, its west end overflowed on M2 and M4 at global
+# route, so it takes 70% and the gap under the history pairs the rest, which leaves that gap
+# just above its minimum now that the lanes' line buffers meet at the band's centre.
 set ::fp(row_channel_min) 10.8
-set ::fp(row_channel_share) 0.5
+set ::fp(row_channel_share) 0.7
 set ::fp(lane_gap_min) 6.48
 # East strip: the merger (1,360 registers, about 800 um2) at under 30% of 12.96 x 275 um,
 # with the seq_ pins on its edge and the 67 sw_ pins at its south end.

@@ -112,3 +112,62 @@ set foot_y1 [expr {$::fp(core_y0) + 21.6}]
 odb::dbBlockage_create $block [expr {round($foot_x0 * $dbu)}] [expr {round($::fp(core_y0) * $dbu)}] \
   [expr {round($foot_x1 * $dbu)}] [expr {round($foot_y1 * $dbu)}]
 puts "macros: centre channel kept free from y $::fp(core_y0) to $foot_y1"
+
+# Keep each bank's request register beside its pair channel
+# Each bank register selects one of the 16 request buses, so its inputs outnumber its
+# outputs ten to one and placement draws it west towards the sampler, 124 um from its bank on
+# average (35 um with 8 buses). The wires from register to bank then cross the table twice
+# and crowd the row channel's west end. A region per pair column holds the registers of its
+# four banks in the row channel at the mouth of their pair channel.
+set request_widths {row 8 check 11 data 21 valid 1 insert 1}
+set column_regions [dict create]
+set request_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_table\.in_(row|check|data|valid|insert)\\?\[(\d+)\\?\]} [$inst getName] -> field bit]} {
+    continue
+  }
+  set bank [expr {$bit / [dict get $request_widths $field]}]
+  set column [expr {$bank % 16}]
+  set pair_column [expr {$column / 2}]
+  if {![dict exists $column_regions $pair_column]} {
+    set half [expr {$column / 8}]
+    set pair [expr {($column % 8) / 2}]
+    set mouth_x [expr {$::fp(table_x) + $half * ($::fp(half_w) + $::fp(center_channel)) + $pair * $::fp(pair_w) + $::fp(bank_w) + $::fp(pair_channel) / 2.0}]
+    set region [odb::dbRegion_create $block "bank_requests_$pair_column"]
+    odb::dbBox_create $region \
+      [expr {round(($mouth_x - 16.0) * $dbu)}] [expr {round(($::fp(south_y) + $::fp(bank_h)) * $dbu)}] \
+      [expr {round(($mouth_x + 16.0) * $dbu)}] [expr {round($::fp(north_y) * $dbu)}]
+    dict set column_regions $pair_column $region
+  }
+  [dict get $column_regions $pair_column] addInst $inst
+  incr request_count
+}
+if {$request_count != 32 * 42} {
+  error "macros: found $request_count bank request register bits, expected [expr {32 * 42}]"
+}
+puts "macros: $request_count bank request register bits held in [dict size $column_regions] regions"
+
+# Keep the sampler's pick loop together
+# The pick reads the current beat, the bank credits and the banks in use, and its result
+# loads them again in the same cycle. Spread along the 281 um of the west strip, that loop
+# spent 200 ps in wire buffers. Its registers (not the beat ring, the request registers or
+# the outputs to the table) are held in a 50 um stretch of the strip beside the row channel,
+# where the request buses leave.
+set pick_y0 [expr {$::fp(south_y) + $::fp(bank_h) - 20.0}]
+set pick_y1 [expr {$pick_y0 + 50.0}]
+set pick_region [odb::dbRegion_create $block "sampler_pick"]
+odb::dbBox_create $pick_region [expr {round($::fp(core_x0) * $dbu)}] [expr {round($pick_y0 * $dbu)}] \
+  [expr {round(($::fp(table_x) - 2.0) * $dbu)}] [expr {round($pick_y1 * $dbu)}]
+set pick_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match "u_sampler.*" $name] && [[$inst getMaster] isSequential]
+      && ![regexp {^u_sampler\.(ring|req_|smp_)} $name]} {
+    $pick_region addInst $inst
+    incr pick_count
+  }
+}
+if {$pick_count < 400} {
+  error "macros: found only $pick_count registers of the sampler's pick loop"
+}
+puts "macros: $pick_count registers of the sampler's pick loop held from y [format %.3f $pick_y0] to [format %.3f $pick_y1]"
