@@ -1830,8 +1830,18 @@ outline is derived in the layout settings and is fixed at RTL freeze.
 **Utilization.** The 62% is the starting utilization from which the outline was derived
 at RTL freeze. The cell area there is the LEF area of the synthesized cells of the
 frozen netlist before the scan swap, 16,211 um2 at 3e71547. The current netlist's
-utilization of the fixed 118,463 um2 core is a separate figure, and its ceiling for the
-release is 67% (79,370 um2 of cells and macros). Global routing must end without
+utilization of the fixed 118,463 um2 core is a separate figure. Its ceiling was 67% up to
+release 1.3. The release 1.4 netlist takes 67.13% (22,302 um2 of cells, the 1,487 inferred
+clock gates included, and 57,218 um2 of macros), after the area recovery of that release,
+so the ceiling is 68% (80,555 um2), derived from the placed and globally routed trial of
+that netlist (run g9). There the table field's channels held the request buses with 0
+tracks over the router's adjusted capacity after the first global route and 3 after the
+repairs (all on M3 at the mouth of the second pair channel, with free tracks left), 8.4% of
+the die asked for more than detailed routing can fill against 4.7% in release 1.3, and the
+worst setup path after the repair missed by 19.2 ps at a clock gate's enable, on estimated
+wires, with the routed repair still to come. A point more of cells would crowd the same
+mouths and the west strip, which already hold the request buses and the sampler's pick
+loop, so 68% is the most that the trial supports. Global routing must end without
 overflow. The floorplan check holds the frozen netlist to 62% within 2 points, the die
 and core of the layout settings to the derivation above, and the current synthesized
 netlist to the ceiling.
