@@ -7,7 +7,8 @@ import shutil
 import sys
 from pathlib import Path
 
-# Survivors of the sign-off mutant run, each as one textual change that must match exactly once
+# Survivors of the sign-off mutant run, each as one textual change that must match exactly once.
+# Survivor 7 of the release 1.4 draw is the one numbered 4 in release 1.3's.
 RTL_MUTANTS = {
     "survivor20": {
         "note": "test enable of lane 1's gate stuck at 1",
@@ -16,7 +17,7 @@ RTL_MUTANTS = {
                    r"\.test_enable\s*\()test_mode(\))",
         "replace": r"\g<1>lane == 1 ? 1'b1 : test_mode\g<2>",
     },
-    "survivor4": {
+    "survivor7": {
         "note": "ord_valid_q stuck at 1 in the hit order's idle flag",
         "edit_file": "rtl/ldm_hit_order.sv",
         "pattern": r"(assign idle = [^;]*?)!ord_valid_q",
