@@ -57,13 +57,13 @@ clock-gate-check: $(SCAN_CELLS)
 	if test $$status -eq 0; then echo "PASS  clock gate check on the RTL and both netlists"; \
 	else echo "FAIL  clock gate check"; fi; exit $$status
 
-# Survivors 20 and 4 in copies of the RTL, survivor 20 in copies of both netlists, and every
+# Survivors 20 and 7 in copies of the RTL, survivor 20 in copies of both netlists, and every
 # bound one cycle short in the workload of each view, which reaches every bound
 GATES_MUTANTS := $(GATES_OUT)/mutants
 
 clock-gate-check-selftest: $(SCAN_CELLS)
 	@status=0; \
-	for mutant in survivor20:lane1 survivor4:$(GATES_UNITS); do \
+	for mutant in survivor20:lane1 survivor7:$(GATES_UNITS); do \
 	  name=$${mutant%%:*}; units=$${mutant#*:}; \
 	  $(GATES_MUTATE) $$name --out $(GATES_MUTANTS)/$$name $(BENCH_RTL) || { status=1; continue; }; \
 	  ( $(call gates_rtl_bench,rtl-$$name,$(addprefix $(GATES_MUTANTS)/$$name/,$(BENCH_RTL))) ) || { status=1; continue; }; \
