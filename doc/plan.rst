@@ -1808,8 +1808,12 @@ Changes after the freeze:
   ends wait in a queue of their own. Both lookup cases measure 10 cycles, and every
   bench figure of the testbench is unchanged. The netlist goes from 141,687 to 149,031
   cells and from 77,337.7 to 78,406.7 um2 with the macros, and the synthesis estimate
-  from -76 ps to -50 ps. Placed timing and the congestion of the wider request bus are
-  still to be read.
+  from -76 ps to -50 ps (49131fc). Job ends now leave with the last requests of their
+  beat (148e9d9), and the banks in use are registered by bank for the pick (18e35fe).
+- The release 1.4 area recovery, after the sampler: synthesis at high effort, 142
+  constant or duplicate registers of the gear hash and 30 constant configuration bits
+  dropped (bf1f08d, 5c7bf6b, ef7a841). The netlist has 148,865 cells and 78,337.1 um2
+  with the macros, 67.13% of the fixed core counted with its inferred clock gates.
 
 
 Floorplan
@@ -1849,8 +1853,9 @@ netlist to the ceiling.
 **Regions.** The bucket table spans the south of the core between the west and east
 strips, as two rows of 16 banks with the row channel between them. The lane band
 lies along the north edge above the table, with its macros flush with that edge, and
-the lane gap separates it from the table. The row channel takes half the height that
-the three macro rows leave, and the lane gap the other half.
+the lane gap separates it from the table. The row channel takes 70% of the height that
+the three macro rows leave (21.84 um), and the lane gap the rest (6.72 um). At half each,
+the sixteen request buses overflowed the row channel's west end at global route.
 
 .. list-table::
    :header-rows: 1
@@ -1869,14 +1874,16 @@ the three macro rows leave, and the lane gap the other half.
        pairs.
    * - Row channel
      - at least 10.8 high
-     - Request registers and their buses, bank logic that spills from the pair
+     - The bank request registers, each pair column's in a region at the mouth of its
+       pair channel, the request buses, and bank logic that spills from the pair
        channels.
    * - East strip
      - 12.96 wide
      - Merger and ``seq_`` pins, with the ``sw_`` pins at its south end.
    * - Lane band
      - table width, 84 high
-     - Two lane slices of half the table width, lane 0 in the west.
+     - Two lane slices of half the table width, lane 0 in the west, lane 1 mirrored
+       so that both lanes' line-buffer pairs stand side by side at the band's centre.
    * - Lane gap
      - at least 6.48 high
      - Hit dispatch, the history write stream and the lanes' logic that spills
@@ -1886,9 +1893,25 @@ The table width is 16 banks of 16.74 um (16.72 rounded up to whole sites), 8 pai
 channels of 8.64 um and the 30.24 um center channel, 367.2 um in all. A lane slice
 holds its history pair and its line-buffer pair. Each pair faces a channel of its own,
 a third channel between the pairs holds the lane logic, and the three channels share
-what the four macros leave of the slice equally. Every figure that depends on the core
-size (the strip widths, the row channel, the lane gap and the lane channels) is
-derived in the layout settings.
+what the four macros leave of the slice equally. Lane 1's slice is mirrored, so that no
+84 um history macro stands against lane 0's line buffers. Such a wall between the two
+lanes' channels carried about 1,350 wires, most of them the 512-bit read data, over M6
+alone and left release 1.3's global route 18 tracks over the router's reserve at the
+north edge. The rows under the two shorter line-buffer pairs now form a 37 um passage
+between the lanes. Every figure that depends on the core size (the strip widths, the row
+channel, the lane gap and the lane channels) is derived in the layout settings.
+
+**Placement regions.** Each bank's request register selects one of the 16 request buses,
+so its inputs outnumber its outputs ten to one, and placement drew it towards the
+sampler, 124 um from its bank on average against 35 um with 8 buses. A region for each
+of the 8 pair columns holds the request registers of its four banks in the row channel,
+32 um wide at the mouth of its pair channel (16.6 um from the bank on average). The
+sampler's pick loop (its registers other than the beat ring, the request registers and
+its outputs to the table) is held in a 50 um stretch of the west strip beside the row
+channel, where it had spent about 200 ps in wire buffers when spread along the strip.
+Placement swells cells in crowded bins until the routing estimate falls to 80% of the
+capacity, which took the west pair channels' mouths from 24 tracks over the router's
+reserve to none after the first global route (runs g6 and g9).
 
 **Channel widths.** Every macro has its signal pins on M4 along one side, about 266 for
 a ``fakeram_256x128``, and blocks M1 to M4 over its area. In a pair channel the pins of
@@ -2182,11 +2205,16 @@ are recorded in the run records (trial synthesis).
      - 141,687
      - 34,948
      - missed by 76 ps
-   * - Release 1.4 sampler of 16 requests
+   * - Release 1.4 sampler of 16 requests (49131fc)
      - 2
      - 149,031
-     - not read
+     - 36,169
      - missed by 50 ps
+   * - Release 1.4 after its area recovery (ef7a841)
+     - 2
+     - 148,865
+     - 35,967
+     - missed by 38 ps
 
 At four lanes the block is far above both the plan and the roughly 110,000 cells that one
 sign-off run fits on the build machine, so ``LANES`` is 2. The bucket table went from
