@@ -988,24 +988,20 @@ def ride_along_edits():
     return case
 
 
-def ride_along_pending():
-    source = Source(0x101B)
-    base = 0x00_1B00_0000
-    reference = source.bytes(16384)
+def resumed_copies(source, reference, groups, origin, block_origin):
+    """Append one copy per group that a block from elsewhere interrupts, and place the pieces in the reference.
+
+    Each group is (first, block, second, copies). The copy runs first bytes at one offset, the next block bytes
+    come from elsewhere in the reference and are placed there copies times, and the copy then goes on at its offset
+    for second bytes. S1 opens the copy, S2 sits in the block with its backward window reaching into the copy, and S3 waits
+    on the copy's offset just after the block. Returns the target and the (mismatch, block) of each group.
+    """
     target = bytearray()
     pieces = []
     force = []
     forbid = set()
     plans = []
-
-    # Each group is a copy at one offset that stops at an inserted block from elsewhere in the reference and then
-    # goes on at the same offset. S1 opens the copy, S2 sits in the block with its backward window reaching into
-    # the copy, and S3 waits on the copy's offset just after the block. In the second group the block is held
-    # twice.
-    origin = 256
-    block_origin = 12000
-    for first, block, second, copies in ((600, 150, 500, 1), (1500, 90, 400, 2), (300, 200, 800, 1),
-                                          (2500, 120, 300, 1)):
+    for first, block, second, copies in groups:
         target += source.bytes(200)
         start = len(target)
         mismatch = start + first
@@ -1023,10 +1019,10 @@ def ride_along_pending():
     model.shape_samples(target, 6, force=force, forbid=forbid, rng=source.rng)
     for start, length, r in pieces:
         place(reference, r, target, start, length)
+    return target, plans
 
-    case = Case('ride_along_pending', 'A copy stopped by a block from elsewhere whose sample is pending, then resumed',
-                'revision R2', job_packets(base, reference, target), [[]], memory_of((base, reference)))
-    job = run_case(case).jobs[0]
+
+def require_resumed(job, plans):
     found = [(item.start, item.end, item.offset) for item in job.ldm]
     for mismatch, block in plans:
         before = [item for item in found if item[1] == mismatch]
@@ -1034,6 +1030,19 @@ def ride_along_pending():
         after = [item for item in found if item[0] == mismatch + block]
         require(before and inside and after and before[0][2] == after[0][2] != inside[0][2],
                 f'group at {mismatch}: {found}')
+
+
+def ride_along_pending():
+    source = Source(0x101B)
+    base = 0x00_1B00_0000
+    reference = source.bytes(16384)
+
+    # In the second group the block is held twice.
+    groups = ((600, 150, 500, 1), (1500, 90, 400, 2), (300, 200, 800, 1), (2500, 120, 300, 1))
+    target, plans = resumed_copies(source, reference, groups, 256, 12000)
+    case = Case('ride_along_pending', 'A copy stopped by a block from elsewhere whose sample is pending, then resumed',
+                'revision R2', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    require_resumed(run_case(case).jobs[0], plans)
     case.params = {'noc_latency': 128}
     return case
 
@@ -2147,6 +2156,29 @@ def record_behind_job_end():
     return case
 
 
+def resumed_rounds():
+    source = Source(0x1039)
+    base = 0x00_3900_0000
+    reference = source.bytes(262144)
+
+    # Sixty-four groups as in ride_along_pending, with copies of 1,500 to 3,000 bytes. The copy's riders sit in one
+    # lane and are dropped behind the other lane's stream, so their results return one by one after the head's own,
+    # and the block's sample often finishes in that lane meanwhile. With the varied lengths and reads answered after
+    # 32 cycles, this happens in lane 1 in each of the eight places of its queue.
+    groups = []
+    for k in range(64):
+        groups.append((source.rng.randrange(1500, 3000), source.rng.randrange(90, 200),
+                       source.rng.randrange(300, 600), 1 + (k % 3 == 1)))
+    blocks = 256 + sum(first + block + second + 300 for first, block, second, _ in groups)
+    require(blocks + 400 * sum(copies for *_, copies in groups) <= len(reference), 'reference too short')
+    target, plans = resumed_copies(source, reference, groups, 256, blocks)
+    case = Case('resumed_rounds', 'Copies stopped by a block and resumed, the block finishing while dropped riders return',
+                '-', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    require_resumed(run_case(case).jobs[0], plans)
+    case.params = {'noc_latency': 32}
+    return case
+
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -2204,6 +2236,7 @@ CASES = {
     'setup_behind_insert_end': setup_behind_insert_end,
     'bank24_hit_then_miss': bank24_hit_then_miss,
     'record_behind_job_end': record_behind_job_end,
+    'resumed_rounds': resumed_rounds,
 }
 
 
