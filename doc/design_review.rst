@@ -1025,7 +1025,8 @@ listed. The sampler issues every request of a stored beat in one cycle, the tags
 sized from the bank queue entries, and the specification states once which lookups the
 limit of 11 cycles covers. The sampler plan was reviewed against the requirements and
 the specification as built, which gave five findings, Y1 to Y5. Row L1 is the miss that
-the release answers, and rows P1 and P2 were found by a probe and by the random run.
+the release answers, and rows P1 to P3 were found by a probe, by the random run and while building a
+mutant's case.
 
 .. list-table::
    :header-rows: 1
@@ -1089,8 +1090,9 @@ the release answers, and rows P1 and P2 were found by a probe and by the random 
        requests share cross once, so the hit order's request bus does not double.
        Unit synthesis gives the hit order 1,630 more cells and 336.5 um2 more.
      - The lookup benches with 16-sample beats (``make lookup-test``). The
-       congestion map and global-route overflow of the release 1.4 layout run,
-       not yet read.
+       congestion map and global-route overflow of the placed trials g1 to g10
+       (runs table), which moved the bank request registers, the sampler's pick
+       loop and the row channel, and of the release run f11.
    * - Y5
      - The planned new case passes on release 1.3. A single-cycle beat directly
        behind a two-cycle beat issues at 11 there, and the miss needs two
@@ -1123,3 +1125,15 @@ the release answers, and rows P1 and P2 were found by a probe and by the random 
        control lies outside it. The requirements name only bank conflicts, so the
        rule is an interpretation and is listed.
      - ``make lookup-random``, which counts 53 such lookups in 20,849.
+   * - P3
+     - Found while building the case for control survivor 109. Case
+       ``resumed_rounds`` (64 copies, each broken by a block from elsewhere and
+       resumed at its offset) passes at NoC latency 32, but at 128 one resumed
+       copy's rider returns no match (sequence 74 gives literals for a 519-byte
+       match), and at 1,024 the case stops for 8,192 cycles at 17,484 of 28,495
+       beats. Release 1.3's RTL fails both in the same places.
+     - Moderate
+     - None in this release. The rider after a stream that stopped at the block
+       should compare on from the stop. The hang has not been traced to the
+       design or to the testbench's NoC model.
+     - Listed. The case runs at latency 32 in run 10.
