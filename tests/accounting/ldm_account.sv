@@ -166,7 +166,7 @@ module ldm_account #(
       GRANT_HEAD: return "hit order head waits for an order grant";
       GRANT_DRAIN: return "tags drain after an order grant";
       BANK_CREDITS: return "bank queue credits";
-      BEAT_PICK: return "beat pick (bank conflicts, slot pairs, job end)";
+      BEAT_PICK: return "beat pick (two samples of a beat in one bank)";
       BEAT_BACKLOG: return "beat ring backlog with no stall seen";
       JOB_WAIT: return "head waits for the job start";
       default: return "no cause";
