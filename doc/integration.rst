@@ -10,33 +10,29 @@ manager (south). It is implemented flat in ASAP7 at 1.35 GHz and holds the analo
 the chip. The port behavior is specified in the block interface document, and the
 floorplan, clocking and power grid are derived in the architecture plan.
 
-These notes describe release 1.3 of the block, commit 0779560. Its ports, function rules
-and bench figures are those of release 1.2, including the limit of 8 kept lookup hits in
-any ``min_match`` consecutive positions (block interface document, section *Sequences*).
-The release corrects the hand-off timing models. The ingress now steps its slot count by
-a table, so no full adder sits on the paths of ``in_tvalid``, and the models pass the
-Liberty check at every corner. The 11 ps that release 1.2 asked you to add to the setup
-of ``in_tvalid`` is no longer needed. The release also bounds how soon each unit clock
-gate closes once the ports fall idle (see *Power*).
+These notes describe release 1.4 of the block, commit ec57a4b. Its ports, function rules
+and bench figures are those of releases 1.2 and 1.3, including the limit of 8 kept lookup
+hits in any ``min_match`` consecutive positions (block interface document, section
+*Sequences*). The release closes the lookup latency target: the sampler issues every
+request of a beat in one cycle when its samples find idle banks, so every lookup that the
+architecture plan counts holds its result 10 cycles after its beat's acceptance, against
+the limit of 11 (plan, section *Pipeline*, what the limit covers). Nothing changes at the
+ports but the position of the last three north pin groups (see *Outline, pins and
+layers*).
 
 The block is not signed off. The match throughput stays below its goals, at 13.491 bytes
 per cycle on the workload and 12.52 on ``edits_1024`` against 16, and at 3.65 on
 ``four_copies`` against the bound of about 3.7 that the architecture plan derives for the
 lane as built. The sign-off command's mutant score of 83.3% (25 of 30 mutants caught)
-stays below its limit of 85%. Bench cases were added for two of the five surviving
-mutants, and neither catches its mutant. Both misses stand open in sign-off. The lookup
-latency is a listed miss as well. When back-to-back beats each need two sampler cycles,
-the later beat's second-cycle lookups hold their results 12 cycles after it is accepted,
-against the limit of 11 (architecture plan, section *Pipeline*).
+stays below its limit of 85%. Both misses stand open in sign-off.
 
-The figures from the layout are those of the release run f10, in which ``make signoff``
-was run once from a clean checkout of commit 0779560. It rebuilt the layout, since the
-ingress change altered the synthesized netlist (141,687 cells), and ran the whole
-sign-off command, the project's own checks and the hand-off views with their checks.
-*f10* marks these figures in the tables below, and the outline, pin and strap figures,
-which the floorplan fixes, were read from the same layout and are unchanged. Only the gate
-delays behind the timing models' hold pessimism were not measured again, so they keep
-their source, the layout of commit fb23835.
+The figures from the layout are those of the release run f11, in which ``make signoff``
+was run once from a clean checkout of commit ec57a4b. It rebuilt the layout, since the
+sampler changed the synthesized netlist (148,865 cells), and ran the whole sign-off
+command, the project's own checks and the hand-off views with their checks. *f11* marks
+these figures in the tables below, and the outline and strap figures, which the floorplan
+fixes, are unchanged. Only the gate delays behind the timing models' hold pessimism were
+not measured again, so they keep their source, the layout of commit fb23835.
 
 
 Hand-off views
@@ -143,7 +139,7 @@ centres in um from the die's south-west corner, along the edge.
      - ``m_axi_``, in six groups over the lane channels
      - M5
      - 580
-     - 66.156 to 379.164
+     - 66.156 to 395.676
      - 0.240
    * - East
      - ``seq_``
@@ -170,9 +166,11 @@ centres in um from the die's south-west corner, along the edge.
      - 18.780 to 34.620
      - 0.480
 
-The six north groups start at 66.156, 110.988, 172.092, 250.188, 295.020 and
-356.124 um, each over one channel of a lane slice, so that the 512-bit read data drops
-straight into the lane band.
+The six north groups start at 66.156, 110.988, 172.092, 266.700, 328.044 and
+372.636 um, each over one channel of a lane slice, so that the 512-bit read data drops
+straight into the lane band. Lane 1's slice is mirrored in release 1.4, so the last three
+groups moved east against release 1.3 (250.188, 295.020 and 356.124 um), and the north
+pin-order file changed with them.
 
 The pin-order files list each pin's order, name, direction, layer, offset along the edge,
 width and depth, in the order along the edge.
@@ -224,25 +222,25 @@ M8, M9 and bump drop adds to the block's own.
      - Left to the top
      - Source
    * - Worst rail, limit 3% of the supply
-     - 1.33% (VSS, 9.32 mV)
-     - 1.67%
-     - f10
+     - 1.56% (VSS, 10.89 mV)
+     - 1.44%
+     - f11
    * - Sensor pins, block's share 1% of the supply (limit 2% with the top)
-     - 0.93% (VDD 6.52 mV, VSS 6.10 mV)
-     - 1.07%
-     - f10
+     - 0.98% (VDD 6.67 mV, VSS 6.86 mV)
+     - 1.02%
+     - f11
 
 The 2% at the sensor pins is shared out between the block and the top like the rail
 limit. The block's share is 1% of the supply, and the block's own sensor check holds the
 sign-off run's voltages at the sensor pins to it. Your drop at the M8 feed points above the
-sensor, from your M8, M9 and bumps, must stay within the other 1%, or within the 1.07%
+sensor, from your M8, M9 and bumps, must stay within the other 1%, or within the 1.02%
 that the measured block leaves. Without that share the sensor can see more than 2%
 while the block's own check passes.
 
 The IR analysis takes 1.1 mW for each ``fakeram_256x128`` (36 of them), 0.7 mW for each
 ``fakeram7_64x256`` (4) and 0.4 mW for the sensor, with the standard cells at the
 workload's activity, and the percentages are of the 0.7 V supply of that analysis.
-Sign-off's power figure for the whole block is 253.0 mW (f10).
+Sign-off's power figure for the whole block is 256.3 mW (f11).
 
 The block's idle power rests on its five unit clock gates (hash and sampler, bucket table,
 each lane and the merger). The port registers, the configuration, the read master, the
@@ -256,8 +254,8 @@ a configuration packet, and while a lane still hands over results that the merge
 already retired, the gates stay open until that internal work has ended, which the ports
 do not show (up to 102 cycles after a match job in the bench's cases). The architecture plan, section *Clocks, resets and
 modes*, defines the idle event and derives the bounds, and the project's clock gate check
-holds the RTL and both netlists to them. In run f10 that check passed, and the idle
-standard-cell power was 5.85% (4.499 of 76.906 mW) of the full-load figure, against the
+holds the RTL and both netlists to them. In run f11 that check passed, and the idle
+standard-cell power was 5.58% (4.524 of 81.080 mW) of the full-load figure, against the
 limit of 15%.
 
 
@@ -297,22 +295,22 @@ clock tree paths. The figures are at a 0 ps slew on ``clk`` and without derates.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - From the ``clk`` pin (f10)
+   * - From the ``clk`` pin (f11)
      - Slow
      - Typical
      - Fast
    * - Earliest register clock
-     - 345 ps
-     - 264 ps
-     - 220 ps
+     - 367 ps
+     - 284 ps
+     - 234 ps
    * - Latest register clock
-     - 480 ps
-     - 374 ps
-     - 314 ps
+     - 473 ps
+     - 357 ps
+     - 297 ps
    * - Smallest period of the model
-     - 720.8 ps
-     - 528.6 ps
-     - 457.3 ps
+     - 735.6 ps
+     - 567.8 ps
+     - 507.5 ps
 
 You must time the power manager's capture of ``pm_temp``, ``pm_volt``, ``pm_alarm`` and
 ``pm_valid`` against ``pm_clk``, not ``clk``. Every ``pm_`` output comes from a register
@@ -326,24 +324,24 @@ change minus the latest ``pm_clk`` edge to the latest data change minus the earl
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - At the block's pins (f10)
+   * - At the block's pins (f11)
      - Slow
      - Typical
      - Fast
    * - ``pm_clk`` rising edge after ``clk``
-     - 379 to 438 ps
-     - 289 to 332 ps
-     - 239 to 273 ps
+     - 408 to 468 ps
+     - 310 to 355 ps
+     - 256 to 291 ps
    * - ``pm_`` data after ``clk``
-     - 467 to 612 ps
-     - 350 to 442 ps
-     - 284 to 349 ps
+     - 499 to 653 ps
+     - 374 to 471 ps
+     - 302 to 370 ps
    * - ``pm_`` data after ``pm_clk``
-     - 30 to 234 ps
-     - 18 to 153 ps
-     - 10 to 110 ps
+     - 31 to 246 ps
+     - 19 to 161 ps
+     - 11 to 114 ps
 
-The data therefore holds for at least 10 ps after ``pm_clk`` at the block's pins and
+The data therefore holds for at least 11 ps after ``pm_clk`` at the block's pins and
 settles more than 11 ns before the next ``pm_clk`` edge. Route ``pm_clk`` with the
 ``pm_`` data to the power manager, so that both see the same wire delay and the output
 budget of 400 ps against ``pm_clk`` holds at its pins.
@@ -389,42 +387,42 @@ means that data must not change until 290 ps after the ``clk`` edge at the pin.
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Interface (f10)
+   * - Interface (f11)
      - Setup, slow
      - Hold, slow
      - Hold, fast
      - Output, slow latest
      - Output, fast earliest
    * - ``in_``
-     - -51 ps
-     - 290 ps
-     - 204 ps
-     - 656 ps
-     - 328 ps
+     - -86 ps
+     - 364 ps
+     - 226 ps
+     - 631 ps
+     - 317 ps
    * - ``m_axi_``
-     - -115 ps
-     - 280 ps
-     - 200 ps
-     - 625 ps
-     - 296 ps
+     - -138 ps
+     - 322 ps
+     - 222 ps
+     - 690 ps
+     - 309 ps
    * - ``seq_``
-     - 22 ps
-     - 237 ps
-     - 169 ps
-     - 673 ps
-     - 304 ps
+     - -19 ps
+     - 283 ps
+     - 199 ps
+     - 680 ps
+     - 315 ps
    * - ``sw_``
-     - 14 ps
-     - 232 ps
-     - 170 ps
-     - 576 ps
-     - 294 ps
+     - -19 ps
+     - 315 ps
+     - 222 ps
+     - 672 ps
+     - 338 ps
    * - ``scan_in``, ``scan_out``
      - no check
-     - 272 ps
-     - 199 ps
-     - 1,156 ps
-     - 319 ps
+     - 356 ps
+     - 218 ps
+     - 1,190 ps
+     - 361 ps
 
 The Liberty check compares every port and edge of each model with the block's own timing
 at the same corner (the routed netlist, that corner's parasitics, the same constraints,
@@ -438,34 +436,34 @@ side without a reason in the sign-off configuration, fails the check.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Model minus block, worst (f10)
+   * - Model minus block, worst (f11)
      - Setup
      - Hold
      - Output, latest
      - Output, earliest
    * - Slow
-     - +0.39 ps
-     - +9.83 ps
-     - +1.20 ps
-     - -0.61 ps
+     - +2.97 ps
+     - +11.03 ps
+     - +1.36 ps
+     - -0.51 ps
    * - Typical
-     - +0.99 ps
-     - +6.32 ps
-     - +1.05 ps
-     - -0.37 ps
+     - +2.29 ps
+     - +7.08 ps
+     - +1.26 ps
+     - -0.46 ps
    * - Fast
-     - +0.28 ps
-     - +4.80 ps
-     - +0.67 ps
-     - -0.31 ps
+     - +2.88 ps
+     - +5.08 ps
+     - +0.83 ps
+     - -0.34 ps
 
-The models of f10 pass the check at every corner, and every worst figure in the table is
-pessimistic. The largest optimistic error of any compared figure is 0.24 ps at the slow
-corner (the hold time of ``scan_in[13]``), 0.28 ps at the typical corner (the earliest
-output of ``scan_out[14]``) and 0.18 ps at the fast corner (the earliest output of
-``scan_out[11]``). The largest differences are the hold times of input ports
-(``in_tvalid`` on this layout), where the model asks you for up to 10 ps more hold than
-the block needs. On the layout of fb23835 the same kind of difference was traced to an
+The models of f11 pass the check at every corner, and every worst figure in the table is
+pessimistic. The largest optimistic error of any compared figure is 0.39 ps at the slow
+corner (the setup time of ``m_axi_rdata[429]`` and the hold time of ``scan_in[15]``), 0.21
+ps at the typical corner (the earliest output of ``scan_out[10]``) and 0.13 ps at the fast
+corner (the hold time of ``m_axi_rdata[429]``). The largest differences are the hold times
+of input ports (``sw_tvalid`` on this layout), where the model asks you for up to 11 ps
+more hold than the block needs. On the layout of fb23835 the same kind of difference was traced to an
 AND-OR gate whose early delay the model's timer reads shorter than OpenSTA does (33.8
 against 49.0 ps on an AO32x1 ahead of the merger's record queue).
 
@@ -473,7 +471,7 @@ The model writer leaves out the arc from a full adder's carry output to its sum 
 and a port whose worst path took that arc would get too optimistic a figure in the model.
 Because the check compares every port and edge, it would catch such a port. The LEF check
 passes as well. The release run does not run the self-tests of the two checks, so
-``make handoff-selftest`` was run afterwards on the views of f10, and both checks fail on
+``make handoff-selftest`` was run afterwards on the views of f11, and both checks fail on
 their bad copies.
 
 911 ports are compared at each corner. The other 78 have no timing on either side: the
@@ -487,8 +485,8 @@ Port budgets
 Each budget is the external delay at the port in functional mode, counted from the mean
 clock arrival at the block's registers. Every minimum delay is 0 ps. Every input is
 driven by a ``BUFx2_ASAP7_75t_R`` (``clk`` by a ``BUFx4_ASAP7_75t_R``) and every output
-drives 4 fF. Sign-off checks every budget at every corner. In run f10 it meets setup by
-14.4 ps at the slow corner in functional mode, and hold at the fast corner by 14.3 ps in
+drives 4 fF. Sign-off checks every budget at every corner. In run f11 it meets setup by
+6.9 ps at the slow corner in functional mode, and hold at the fast corner by 13.5 ps in
 functional mode and in scan shift.
 
 .. list-table::
@@ -597,15 +595,15 @@ unit clock to another. The two flops of the reset synchronizer join no chain.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Chains (f10)
+   * - Chains (f11)
      - Value
      - Note
    * - Flops on each chain
-     - 2,184 to 2,185
-     - 34,946 in all
+     - 2,247 to 2,248
+     - 35,965 in all
    * - Lockup latches
-     - 47 in all
-     - 1 to 5 on each chain
+     - 48 in all
+     - 1 to 4 on each chain
    * - Shift clock
      - 100 MHz
      - 10 ns period
@@ -648,28 +646,28 @@ below M4 crosses it.
      - Value
      - Source
    * - Placement
-     - Origin (221.94, 84.24) um, orientation R0, centre (230.94, 96.24) um
-     - f10
-   * - Distance to the bucket table's centre (230.89, 96.00) um, limit 25 um
-     - 0.24 um
-     - f10
+     - Origin (221.94, 86.40) um, orientation R0, centre (230.94, 98.40) um
+     - f11
+   * - Distance to the bucket table's centre (230.89, 99.24) um, limit 25 um
+     - 0.84 um
+     - f11
    * - Placement halo, free of cells
      - 4 um on every side
-     - f10
+     - f11
    * - Clock-tree keep-out
      - 10 um ring around the macro, a hard placement blockage
-     - f10
+     - f11
    * - Supply
      - ``VDD`` and ``VSS`` on M4, tied to the M5 straps above, 0.4 mW
      - Plan
    * - IR drop at its pins, block's share 1% of the supply (limit 2% with the top)
-     - 0.93% (VDD 6.52 mV, VSS 6.10 mV)
-     - f10
+     - 0.98% (VDD 6.67 mV, VSS 6.86 mV)
+     - f11
    * - Interface timing against its views (setup 120 ps and hold 40 ps at its ``clk``,
        outputs 150 to 450 ps after it)
-     - Every check met. Worst setup slack 11,128 ps (slow), worst hold slack 118.1 ps
-       (slow) and 31.9 ps (fast)
-     - f10
+     - Every check met. Worst setup slack 11,176 ps (slow), worst hold slack 103.3 ps
+       (slow) and 22.3 ps (fast)
+     - f11
 
 You receive its views with the block. The GDS holds the sensor as an empty cell, and you
 must merge the analog team's layout of ``pvt_sensor`` at the chip level.

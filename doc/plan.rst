@@ -2114,9 +2114,10 @@ Targets and measurement
        cycles in release 1.3, and the cases ``behind_three`` and
        ``thirteen_beats``) and ``make lookup-random`` (a long run on random data at
        ``rate_log`` 6 that reports every lookup's latency, excludes lookups by the
-       two rules with the cause of each, and fails on any counted lookup above 11).
+       three rules with the cause of each, and fails on any counted lookup above 11).
        The self-test ``make lookup-random-selftest`` shows the rules excluding a
-       conflicted lookup and counting a clean one.
+       conflicted lookup and counting a clean one, and the run failing on release
+       1.3's sampler.
    * - Hash state loop of one cycle
      - Timing report of the state register
    * - Unit clock gates stop within their bounds of the idle event, and no test enable

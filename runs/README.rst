@@ -59,6 +59,26 @@ s18    754ff97  synthesis     -76       n/a        n/a       n/a       n/a      
 c6     21327cc  final         +14.4     0          +14.3     18        0         not read      r10_release_1_3
 x2     bee9f2d  final         see rec.  see rec.   see rec.  not read  not read  not read      r10_release_1_3
 f10    0779560  final         +14.4     0          +14.3     18        0         84,488        r10_release_1_3
+s19    49131fc  synthesis     -50       n/a        n/a       n/a       n/a       78,407        r11_release_1_4
+g1     49131fc  global route  +8.9      0          not read  55        n/a       not read      r11_release_1_4
+g2     148e9d9  placement     -208.1    -39.69     not read  not read  n/a       not read      r11_release_1_4
+s20    18e35fe  synthesis     -31       n/a        n/a       n/a       n/a       78,371        r11_release_1_4
+g3     18e35fe  global route  see rec.  see rec.   not read  9,040     n/a       not read      r11_release_1_4
+g4     18e35fe  global route  -81.5     -12.95     not read  50        n/a       not read      r11_release_1_4
+g5     18e35fe  global route  -118.0    -33.65     not read  162       n/a       not read      r11_release_1_4
+g6     18e35fe  global route  -4.2      -0.004     not read  24        n/a       not read      r11_release_1_4
+g6b    18e35fe  global route  +2.1      0          not read  22        n/a       not read      r11_release_1_4
+g7     18e35fe  global route  -3.6      -0.004     not read  71        n/a       not read      r11_release_1_4
+g7b    18e35fe  global route  not read  not read   not read  563       n/a       not read      r11_release_1_4
+g7c    18e35fe  global route  +2.1      0          not read  22        n/a       not read      r11_release_1_4
+g8     18e35fe  global route  -5.8      -0.019     not read  17        n/a       not read      r11_release_1_4
+g8b    18e35fe  global route  -47.9     -8.57      not read  8         n/a       not read      r11_release_1_4
+s21    9b3e774  synthesis     -38       n/a        n/a       n/a       n/a       78,337        r11_release_1_4
+g9     9b3e774  global route  -19.2     -0.249     not read  3         n/a       not read      r11_release_1_4
+g9b    9b3e774  global route  -54.2     -31.60     not read  6         n/a       not read      r11_release_1_4
+g10    9b3e774  global route  -4.2      -0.004     not read  23        n/a       not read      r11_release_1_4
+c7     5616fae  final         +6.9      0          +13.5     3         0         not read      r11_release_1_4
+f11    ec57a4b  final         +6.9      0          +13.5     3         0         86,444        r11_release_1_4
 =====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
@@ -69,6 +89,6 @@ t2 and t3 are the flow's own final report, and those of k1 to k3 the flow's own 
 repair that follows the clock tree. Overflow is that of global route. "n/a" marks a
 figure that the stage does not produce, and "not read" one that it produces but that was not
 read. Placement overflow comes from a global route of the placed design before the clock
-tree. Layouts k1 to k4, p5 and c4 ran on 8 cores, p6, c5, f9, c6 and f10 on 6. The overflow of c6 and f10 counts tracks over the global router's adjusted capacity, on edges that still had free tracks. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. Run x2 stopped when the build machine's disk filled. The layout picture in doc/layout.png is of
-run f10 (drawn from the layout of c6, whose DEF is identical), and runs/signoff.csv holds
-the figures of the whole sign-off run of f10, written by the sign-off command's ``--record``.
+tree. Layouts k1 to k4, p5 and c4 ran on 8 cores, p6, c5, f9, c6, f10, g1 to g10, c7 and f11 on 6. The overflow of c6, f10, g1 to g10, c7 and f11 counts tracks over the global router's adjusted capacity, at the end of the stage, on edges that still had free tracks. Runs g1 to g10 ran the flow to the end of global routing with the settings that runs/r11_release_1_4.rst gives on top of the named commit, and their setup figure is the worst slack after the global-route repair on estimated wires; c7's figures are the sign-off command's timing of the functional mode alone, stopped before the shift mode. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. Run x2 stopped when the build machine's disk filled. The layout picture in doc/layout.png is of
+run f11, and runs/signoff.csv holds the figures of the whole sign-off run of f11, written by the
+sign-off command's ``--record``.
