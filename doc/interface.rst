@@ -259,12 +259,19 @@ reset belongs to the n-th match job. Insert and config jobs take none. A lookup 
 every insert of every earlier job, so a match job can follow an insert job back to
 back.
 
+A match job is in flight from the handshake of its first beat on ``in_`` to the
+handshake of its last sequence, the beat with ``seq_tlast``, and it has sent its last
+sequence at that handshake. A match job that must wait before it starts holds its first
+beat in the port register. The register has room for two beats, so it also takes the
+next beat, and ``in_tready`` then stays low until the first beat starts.
+
 
 Configuration
 -------------
 
-Only the first beat of a config packet is read. Bits outside the fields below are
-reserved and ignored.
+Only the first beat of a config packet is read, and it must keep bytes 0 to 10
+(``in_tkeep[10:0]`` all ones), since those bytes are read whatever ``in_tkeep`` says.
+Bits outside the fields below are reserved and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +288,7 @@ reserved and ignored.
    * - [63:40]
      - ``ref_len``
      - Reference length in bytes, 0 to 2,097,152. Larger values are taken as
-       2,097,152.
+       2,097,152. ``ref_base + ref_len`` must not exceed 2^40.
      - 0
    * - [67:64]
      - ``rate_log``
@@ -330,11 +337,15 @@ are not yet written.
    * - Behind a busy job, ``clear`` set
      - 260 + R cycles, where R is the first cycle, counted from the config beat,
        from which the hash, the sampler and the banks hold nothing of the previous
-       job. Measured: 267 cycles behind an insert job whose last beat has no
-       sample (case ``setup_behind_insert_end``), 269 behind one whose last beat
-       holds its one sample (case ``setup_behind_insert``), and 278 behind a match job whose last beat,
-       accepted in the cycle before the config beat, has one lookup that a lane
-       takes at once. Every lookup still ahead of that one adds at least a cycle.
+       job. Behind an insert job whose last beat is accepted in the cycle before
+       the config beat, R follows the job's last insert. The latency is then 269
+       cycles when the last beat holds the job's last sample (case
+       ``setup_behind_insert``), a cycle less for each beat that the last sample
+       lies earlier (267 in case ``setup_behind_insert_end``), and never less than
+       263, the figure for a job without a sample. Behind a match job whose last
+       beat, accepted in the cycle before the config beat, has one lookup that a
+       lane takes at once, it is 277 to 281 cycles. Every lookup still ahead of
+       that one adds at least a cycle.
 
 The latencies hold with ``in_tvalid`` high from the cycle ``in_tready`` rises.
 
@@ -442,7 +453,13 @@ read is one INCR burst of 1 to 4 lines that follows these rules:
 
 The NoC can return bursts of different IDs in any order and can interleave their
 beats. Bursts of one ID must return in issue order, as AXI requires. The NoC must
-return every beat of a read within 1,024 cycles of its address handshake.
+return every beat of a read at most 1,024 cycles after its address handshake, so a
+beat exactly 1,024 cycles after it is in time.
+
+A lane can still issue reads for the dropped samples of a match job after the job has
+sent its last sequence, also after a later config beat has been accepted. Such a read
+stays inside that job's reference, and it is issued at most 930 cycles after the last
+sequence.
 
 Each beat is one line and has its own response. A beat with SLVERR or DECERR makes
 its line an error line. The bytes of an error line never match, so an extension in
@@ -475,6 +492,10 @@ the one-cycle ``done`` pulse and captures the code.
      - Rises after the first complete round and stays high until the next reset.
    * - ``pm_clk``
      - ``clk_sns`` forwarded. High for half a ``clk`` cycle once every 16 cycles.
+
+With the sensor model's conversion of 4 ``clk_sns`` cycles, ``pm_temp`` is first
+updated at the 12th rising edge of ``pm_clk`` after ``rst_n`` rises, and ``pm_volt``
+and ``pm_valid`` at the 18th.
 
 Every ``pm_`` output except ``pm_clk`` comes from a register on ``clk_sns``, so it
 changes only after a rising edge of ``pm_clk``. In functional mode two rising edges of
@@ -643,10 +664,12 @@ After ``rst_n`` rises, two operations run together:
      - 1,024 cycles
      - ``m_axi_rready`` is high and every read beat is discarded.
 
-``in_tready`` and ``sw_tready`` stay low until both have ended, about 1,030 cycles
-after ``rst_n`` rises. A beat offered in the first cycle that ``in_tready`` is high
-is accepted and starts a job. The configuration holds its values after reset (see *Configuration*), and
-``seq_tvalid`` and ``m_axi_arvalid`` stay low until a match job gives them work.
+``m_axi_rready`` rises 6 cycles after ``rst_n`` rises. ``in_tready`` stays low until
+both operations have ended and rises 1,031 cycles after ``rst_n`` rises, and
+``sw_tready`` rises no earlier. A beat offered in the first cycle that ``in_tready`` is
+high is accepted and starts a job. Every reset sets the configuration to the values in
+the column *Value after reset* of the *Configuration* table, and ``seq_tvalid`` and
+``m_axi_arvalid`` stay low until a match job gives them work.
 
 A reset in mid-traffic abandons every job in flight. No further sequence is sent
 for them, and the first beat accepted after the reset starts a new job at position
@@ -663,7 +686,11 @@ edges to finish, so its ``done`` pulse arrives while the controller is still in 
 and is ignored. The first ``clk_sns`` edge resets the ``pm_`` registers, so
 ``pm_valid`` and ``pm_alarm`` are 0 within 24 ``clk`` cycles after ``rst_n`` rises.
 Until that edge the ``pm_`` outputs hold their values from before the reset, which
-are unknown after power-up. ``pm_valid`` rises after the first round of codes.
+are unknown after power-up. The power manager captures on that same ``pm_clk`` edge, so
+its first capture after a reset takes those old values, and ``pm_valid`` and
+``pm_alarm`` can both read 1 before any conversion. The power manager must therefore
+discard its first capture after every reset. ``pm_valid`` rises after the first round
+of codes.
 
 
 Modes

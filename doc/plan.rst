@@ -559,24 +559,23 @@ accepted. With nothing in flight, as in the workload, it is 260 cycles:
 Without ``clear`` the port opens in cycle 7, two cycles after the table part is
 written. Behind a busy job the table part waits for the previous job's last table
 access. If R is the first cycle from which the hash, the sampler and the banks hold
-nothing of the previous job, the ingress sees them idle from cycle R + 4, and the table part is
-written in cycle R + 5 or in cycle 5, whichever is later, so the setup latency is
-260 + max(0, R). Behind a match job whose hits the lanes take at once, the last lookup
-of its last beat (accepted in cycle -1) has its result in the bank in cycle 9. The hit
-order retires it in cycle 13, and the taken tag passes four registers to the bank,
-which lets the lookup go in cycle 17. R is then 18 and the setup latency 278 cycles, as
-measured. Behind an insert job the last beat still passes the hash and the sampler. Where
-that beat has no sample it is in the port register in cycle 0 and in the hash stages in
-cycles 1 to 4, and the sampler stores it because it ends the job, so it is the current
-beat in cycle 5 and its job end is on ``smp_end_`` in cycle 6. R is then 7 and the
-latency 267 cycles (case ``setup_behind_insert_end``). Where the beat holds one sample,
-its insert holds the bank in cycles 7 and 8, R is 9 and the latency 269 cycles (case
-``setup_behind_insert``). R
-is at least a cycle later for every tag still ahead of it in the hit order. Where the
-lanes are full, a hit waits in its bank until a lane has room, and R grows by that
-wait. A match job that follows the config also waits in the port register for the lane part, which
-takes 5 cycles after the previous match job has sent its last sequence and the lanes,
-the read master and the merger are idle, and 2 cycles more to reach the lanes.
+nothing of the previous job, the ingress sees them idle from cycle R + 4, and the table
+part is written in cycle R + 5 or in cycle 5, whichever is later, so the setup latency
+is 260 + max(0, R). Behind a match job whose hits the lanes take at once, the last
+lookup of its last beat (accepted in cycle -1) has its result in the bank in cycle 9.
+The hit order retires it in cycle 13, and the taken tag passes four registers to the
+bank, which lets the lookup go in cycle 17. R is then 18, and other places of the
+lookup in the beat give R from 17 to 21. R is at least a cycle later for every tag
+still ahead of it in the hit order. Where the lanes are full, a hit waits in its bank
+until a lane has room, and R grows by that wait. Behind an insert job R follows the
+job's last insert, because the sampler puts no job end on ``smp_end_`` for an insert
+job. An insert in the last beat holds its bank in cycles 7 and 8, so R is 9, and R is a
+cycle smaller for each beat that the last insert lies earlier, down to 3, which is also
+R for a job without a sample. The block interface document, section *Configuration*,
+gives the resulting latencies. A match job that follows the config also waits in the
+port register for the lane part, which takes 5 cycles after the previous match job has
+sent its last sequence and the lanes, the read master and the merger are idle, and 2
+cycles more to reach the lanes.
 
 The clear and the setup latency are not part of a job's rate. A rate of 16 bytes per
 cycle is one beat accepted in every cycle from the job's first data beat to its
