@@ -529,12 +529,11 @@ and is not checked for hold. In scan shift every data port has the 3 ns tester b
 Requirements on the neighbours
 ------------------------------
 
-The block relies on these rules, and it can stop for good if one of them is broken.
+The block relies on these rules. It can stop for good if one of the first four is
+broken, and the power manager reads false codes if the last is.
 
-* The NoC must return every beat of a read within 1,024 ``clk`` cycles of its address
-  handshake. It may answer bursts of different IDs in any order and interleave their
-  beats, but the beats of one ID must return in issue order. ``m_axi_rready`` is high
-  whenever the block is out of reset.
+* The NoC must answer every read within the 1,024-cycle bound and in the order that the
+  block interface document sets in section *Reference reads*.
 * The short-window matcher must send exactly one record packet per match job, in job
   order, and it must send a job's records without waiting for ``in_tready`` or for any
   ``seq_`` output, because the block waits for the current job's records before it
@@ -544,6 +543,9 @@ The block relies on these rules, and it can stop for good if one of them is brok
 * The entropy coder's input and the NoC port must be reset together with the block, as
   AXI requires of the two ends of a channel, because ``seq_tvalid`` and ``m_axi_arvalid``
   can fall in reset without a handshake.
+* The power manager must discard its first capture of the ``pm_`` outputs after every
+  reset, as the block interface document explains in section *Reset and
+  initialization*.
 
 
 Reset and initialization
@@ -569,8 +571,6 @@ in reset.
      - 256 ``clk`` cycles
    * - Read-beat discard window after ``rst_n`` rises, with ``m_axi_rready`` high
      - 1,024 ``clk`` cycles
-   * - ``in_tready`` and ``sw_tready`` high after ``rst_n`` rises
-     - about 1,030 ``clk`` cycles, when both the clear and the window have ended
    * - ``pm_valid`` and ``pm_alarm`` cleared after ``rst_n`` rises
      - within 24 ``clk`` cycles
    * - Sensor controller held in reset after the internal reset ends
@@ -578,9 +578,11 @@ in reset.
 
 Every read beat that arrives in the discard window is accepted and dropped, so reads
 issued before a reset must return within it. This is the same 1,024-cycle bound that the
-NoC must meet in normal operation. A beat offered in the first cycle that ``in_tready`` is
-high is accepted and starts a job. A transfer that completes in the first 8 cycles after
-``rst_n`` falls is lost with the reset.
+NoC must meet in normal operation. ``in_tready`` and ``sw_tready`` rise once both the
+clear and the window have ended (block interface document, section *Reset and
+initialization*). A beat offered in the first cycle that ``in_tready`` is high is accepted
+and starts a job. A transfer that completes in the first 8 cycles after ``rst_n`` falls is
+lost with the reset.
 
 
 Scan
