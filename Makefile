@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/synth.mk
 -include tools/flow.mk
 -include tools/sim.mk
+-include tools/unit_benches.mk
 -include tools/clock_gates.mk
 -include tools/eqcheck.mk
 -include scripts/checks.mk
@@ -62,10 +63,10 @@ signoff-run: final
 	signoff run signoff/ldm.toml -j $(SIGNOFF_JOBS) --record --out build/signoff
 
 signoff: final
-	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test lookup-back-to-back lookup-random xcheck clock-gate-check handoff
+	scripts/run_checks.sh signoff-run $(LAYOUT_CHECKS) lookup-test lookup-back-to-back lookup-random xcheck unit-lane-scan unit-axi-read clock-gate-check handoff
 
 # Everything that CI runs, with a count at the end
-CI_CHECKS = model-test cases-check lookup-test lookup-back-to-back lookup-random xcheck ordhold-probe signoff-function synth place layout-check signoff-early \
+CI_CHECKS = model-test cases-check lookup-test lookup-back-to-back lookup-random xcheck unit-lane-scan unit-axi-read ordhold-probe signoff-function synth place layout-check signoff-early \
 	final eqcheck-final eqcheck-final-mutants scan-sim clock-gate-check slvt-check sensor-timing floorplan-check
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
