@@ -2179,6 +2179,162 @@ def resumed_rounds():
     return case
 
 
+def held_opening_moved():
+    source = Source(0x1086)
+    base = 0x00_3A00_0000
+    reference = source.bytes(32768)
+
+    # Ten copies back to back and nothing else. The full sample of one copy waits in the held place while the lane
+    # streams another copy's run with riders queued, and is opened in the cycle in which it moves into the queue.
+    # Few reference seeds give that arrangement at NoC latency 64, so the seed is one picked for it.
+    pieces = ((26319, 224), (16700, 269), (31493, 101), (1834, 77), (1876, 264), (4252, 262), (14126, 259),
+              (26209, 116), (16784, 171), (182, 250))
+    target = bytearray()
+    for r, length in pieces:
+        target += reference[r:r + length]
+    case = Case('held_opening_moved', 'Ten short copies back to back, a held sample opened as it moves into the queue',
+                '-', job_packets(base, reference, target, min_match=32), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require(len(target) == 1993 and (job.ldm[-1].start, job.ldm[-1].length, job.ldm[-1].offset) == (1743, 250, 34329),
+            f'last match {job.ldm[-1:]}')
+    case.params = {'noc_latency': 64}
+    return case
+
+
+def held_opening_stop():
+    source = Source(0x1049)
+    base = 0x00_3B00_0000
+    reference = source.bytes(32768)
+
+    # Fifty copies of 40 to 300 bytes from anywhere in the reference, back to back, with the settings of
+    # held_opening_moved. The seed is one with which the lane stops when the held sample's opening is lost.
+    target = bytearray()
+    for _ in range(50):
+        length = source.rng.randrange(40, 301)
+        r = source.rng.randrange(0, len(reference) - length)
+        target += reference[r:r + length]
+    case = Case('held_opening_stop', 'Fifty short copies back to back, a held sample opened as it moves into the queue',
+                '-', job_packets(base, reference, target, min_match=32), [[]], memory_of((base, reference)))
+    run_case(case)
+    case.params = {'noc_latency': 64}
+    return case
+
+
+def rider_job_reuse():
+    source = Source(0x103B)
+    base = 0x00_3C00_0000
+    reference = source.bytes(20000)
+
+    # Eight rounds of four match jobs. The first job of a round ends in a long copy from reference position 9,000,
+    # so every such job has the same two-bit job number and copies on one offset. The three short jobs after it copy
+    # from 9,000 + x on other offsets.
+    packets = [(KIND_CONFIG, config_beat(base, len(reference), 6, 32, True)), (KIND_INSERT, bytes(reference))]
+    long_jobs = []
+    for _ in range(8):
+        length = source.rng.randrange(2000, 8001)
+        long_jobs.append(length)
+        packets.append((KIND_MATCH, bytes(source.bytes(100) + reference[9000:9000 + length])))
+        for _ in range(3):
+            x = source.rng.randrange(2000)
+            packets.append((KIND_MATCH, bytes(reference[9000 + x:9000 + x + source.rng.randrange(64, 201)])))
+    case = Case('rider_job_reuse', 'Long copies on one offset in every fourth match job, short copies between them',
+                '-', packets, [[] for _ in range(32)], memory_of((base, reference)))
+    result = run_case(case)
+    for index, length in enumerate(long_jobs):
+        found = [(item.start, item.length, item.offset) for item in result.jobs[4 * index].ldm]
+        require(found[-1:] == [(100, length, 11100)], f'long job {4 * index}: {found}')
+    case.params = {'noc_latency': 64}
+    return case
+
+
+def rider_list_job_reuse():
+    source = Source(0x1043)
+    base = 0x00_3D00_0000
+    reference = source.bytes(16384)
+
+    # Match jobs of 1 to 64 bytes, each a copy around one of three sampled reference windows at one of a few
+    # alignments, so that jobs four apart often share a sample's offset and position.
+    # The seed is one with which a lane takes such a pair with no sample of the jobs between.
+    windows = [p - 31 for p, _ in model.sample_positions(reference, 6)][10:13]
+    packets = [(KIND_CONFIG, config_beat(base, len(reference), 6, 32, True)), (KIND_INSERT, bytes(reference))]
+    for _ in range(160):
+        length = source.rng.randrange(1, 65)
+        r = source.rng.choice(windows)
+        lead = source.rng.choice((0, 8, 16, 24, 32))
+        lead = min(lead, max(0, length - 32))
+        packets.append((KIND_MATCH, bytes(reference[r - lead:r - lead + length])))
+    case = Case('rider_list_job_reuse', 'Short match jobs on a few offsets, a sample four jobs on at an earlier position',
+                '-', packets, [[] for _ in range(160)], memory_of((base, reference)))
+    run_case(case)
+    case.params = {'noc_latency': 64}
+    return case
+
+
+def trail_other_job():
+    source = Source(0x103E)
+    base = 0x00_3E00_0000
+    reference = source.bytes(16000)
+
+    # Eight match jobs back to back, each with three copies and a record in the gap before the last copy. Riders
+    # of one job are dropped while the lane still holds the previous job's last entry.
+    # About three seeds in four give that order, and the seed is one of them.
+    packets = [(KIND_CONFIG, config_beat(base, len(reference), 6, 64, True)), (KIND_INSERT, bytes(reference))]
+    records = []
+    for _ in range(8):
+        target = source.bytes(50)
+        for length, gap in ((1500, 200), (3000, 300), (5000, 100)):
+            r = source.rng.randrange(0, len(reference) - length)
+            target += reference[r:r + length] + source.bytes(gap)
+        record_length = source.rng.randrange(1, 41)
+        record_start = 4750 + source.rng.randrange(1, 300 - record_length)
+        records.append([(record_start, record_length, 77)])
+        packets.append((KIND_MATCH, bytes(target)))
+    case = Case('trail_other_job', 'Eight jobs of three copies with a record between, dropped riders at job ends', '-',
+                packets, records, memory_of((base, reference)))
+    result = run_case(case)
+    for job, job_records in zip(result.jobs, records):
+        require(any(not item.ldm for item in job.emitted), f'record {job_records} not sent')
+    case.params = {'noc_latency': 64}
+    return case
+
+
+def ride_bursts_in_flight():
+    source = Source(0x103E)
+    base = 0x00_3F00_0000
+    reference = source.bytes(262144)
+
+    # The first half of the reference with one byte in every 1,024 changed, reads answered after 128 cycles
+    target = bytearray(reference[:131072])
+    for position in range(953, len(target), 1024):
+        target[position] ^= 0x5A
+    case = Case('ride_bursts_in_flight', 'A 128 KB copy with an edit every 1,024 bytes, riders taking over streams',
+                '-', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require(len(job.ldm) >= 120, f'{len(job.ldm)} matches')
+    case.params = {'noc_latency': 128}
+    return case
+
+
+def ride_error_lines():
+    source = Source(0x103F)
+    base = 0x00_4000_0000
+    reference = source.bytes(262144)
+
+    # The first half of the reference unchanged, with error lines 8 to 16 lines apart breaking its stream
+    target = bytearray(reference[:131072])
+    errors = []
+    line = source.rng.randrange(8, 17)
+    while line < 2048:
+        errors.append(base + 64 * line)
+        line += source.rng.randrange(8, 17)
+    case = Case('ride_error_lines', 'A 128 KB copy broken by error lines 8 to 16 lines apart, riders taking over streams',
+                '-', job_packets(base, reference, target), [[]], memory_of((base, reference)), errors)
+    job = run_case(case).jobs[0]
+    require(len(job.ldm) >= 100, f'{len(job.ldm)} matches')
+    case.params = {'noc_latency': 128}
+    return case
+
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -2237,6 +2393,13 @@ CASES = {
     'bank24_hit_then_miss': bank24_hit_then_miss,
     'record_behind_job_end': record_behind_job_end,
     'resumed_rounds': resumed_rounds,
+    'held_opening_moved': held_opening_moved,
+    'held_opening_stop': held_opening_stop,
+    'rider_job_reuse': rider_job_reuse,
+    'rider_list_job_reuse': rider_list_job_reuse,
+    'trail_other_job': trail_other_job,
+    'ride_bursts_in_flight': ride_bursts_in_flight,
+    'ride_error_lines': ride_error_lines,
 }
 
 
