@@ -402,6 +402,10 @@ module ldm_lane_fetch
   logic [2:0]  count;
   logic        want;
   logic        fifo_full;
+  logic        prop_wait;
+  logic [63:0] slot_inflight;
+  logic        prop_wide;
+  logic        wide_booked;
 
   always_comb begin
     count = reach_group;
@@ -430,7 +434,12 @@ module ldm_lane_fetch
     end
     if (!prop_valid) begin
       logic [5:0] slot;
+      logic [3:0] lines;
       slot = slot_of(reach_mode, reach_k[2], reach_part, reach_low);
+      lines = 4'((5'b1 << count) - 5'd1) << slot[1:0];
+      // hold the burst while an earlier one has still to fill its slots
+      prop_wait <= (slot_inflight[{slot[5:2], 2'd0} +: 4] & lines) != '0;
+      prop_wide <= reach_mode == 2'd2;
       prop_k <= reach_k;
       prop_line <= reach_line;
       prop_count <= count;
@@ -438,8 +447,10 @@ module ldm_lane_fetch
       prop_far_middle <= far_middle;
       prop_far_middle_next <= far_middle_next;
       prop_slot <= slot;
-      prop_lines <= 4'((5'b1 << count) - 5'd1) << slot[1:0];
+      prop_lines <= lines;
       prop_wrap <= reach_room[17] || reach_room < 18'(count);
+    end else begin
+      prop_wait <= (slot_inflight[{prop_slot[5:2], 2'd0} +: 4] & prop_lines) != '0;
     end
   end
 
@@ -473,7 +484,7 @@ module ldm_lane_fetch
   logic       opening;
 
   assign opening = prop_k[2] != act_ctx;
-  assign issue = prop_valid && prop_live && !fifo_full && !skid_valid && !kill
+  assign issue = prop_valid && !prop_wait && prop_live && !fifo_full && !skid_valid && !kill
               && !(working && opening && pace != '0);
 
   always_ff @(posedge clk) begin
@@ -631,6 +642,30 @@ module ldm_lane_fetch
   assign fill_we = lr_valid && !burst_drop[fifo_head];
   assign fill_pop = lr_valid && fill_beat == burst_last[fifo_head];
 
+  // bursts dropped by context
+  logic drop_act;
+  logic drop_open;
+
+  assign drop_act = ((finish && !held_valid) || (start && !wide_start)) && !ride_on;
+  assign drop_open = pf_go || pf_cancel;
+
+  // free the halves whose bursts were dropped
+  // The bursts of a sample with three or four candidates lie in both halves under one context,
+  // and no opening runs beside them, so their drop frees both halves. The halves are freed a
+  // cycle late to keep the start off the flags. No burst is proposed that soon after a drop.
+  logic drop_low;
+  logic drop_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_low <= 1'b0;
+      drop_high <= 1'b0;
+    end else begin
+      drop_low <= fresh_all || (act_ctx ? drop_open : drop_act) || (drop_act && wide_booked);
+      drop_high <= fresh_all || (act_ctx ? drop_act : drop_open) || (drop_act && wide_booked);
+    end
+  end
+
   // fill in the next cycle, from the read notice and the burst its beat belongs to
   // A burst dropped in this cycle still counts, which only holds a read back for a cycle.
   logic [FIFO_W-1:0] next_head;
@@ -652,14 +687,15 @@ module ldm_lane_fetch
       fifo_count <= '0;
       fill_beat <= '0;
       slot_valid <= '0;
+      slot_inflight <= '0;
+      wide_booked <= 1'b0;
     end else begin
       // A finish or a start drops the bursts of the context that the sample under work
       // leaves, a start over the whole buffer drops every burst, and a new or cancelled
       // opening drops its context's. Held lines keep their bursts past the finish, and the
       // next start drops them unless it keeps the lines.
       for (int b = 0; b < NBURST; b++) begin
-        if ((((finish && !held_valid) || (start && !wide_start)) && !ride_on && burst_ctx[b] == act_ctx) || fresh_all
-            || ((pf_go || pf_cancel) && burst_ctx[b] == pf_ctx)) begin
+        if ((drop_act && burst_ctx[b] == act_ctx) || (drop_open && burst_ctx[b] == pf_ctx) || fresh_all) begin
           burst_drop[b] <= 1'b1;
         end
       end
@@ -682,6 +718,16 @@ module ldm_lane_fetch
         slot_valid <= '0;
       end else begin
         slot_valid <= (slot_valid & ~clear_mask & ~half_clear) | fill_mask;
+      end
+
+      // Mark each slot that a burst has still to fill. A slot takes a new burst only once that
+      // fill has landed or its burst is dropped, because a late beat of the older line would
+      // set the valid flag that the new burst cleared.
+      slot_inflight <= (slot_inflight & ~fill_mask & ~{{32{drop_high}}, {32{drop_low}}}) | clear_mask;
+      if (drop_act || fresh_all) begin
+        wide_booked <= 1'b0;
+      end else if (issue && prop_wide) begin
+        wide_booked <= 1'b1;
       end
     end
     if (fill_we) begin
@@ -710,6 +756,10 @@ module ldm_lane_fetch
         else $error("read burst length differs from the request");
       assert (fifo_count <= (FIFO_W+1)'(NBURST))
         else $error("outstanding read bursts overflow their list");
+      assert (!(issue && (clear_mask & slot_inflight) != '0))
+        else $error("read burst booked into a slot that an earlier burst has still to fill");
+      assert (!(fill_we && !slot_inflight[fill_slot]))
+        else $error("line fill into a slot with no burst booked");
     end
   end
 
