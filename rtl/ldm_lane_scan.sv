@@ -149,7 +149,14 @@ module ldm_lane_scan
     if (load_bounds) begin
       for (int k = 0; k < 4; k++) begin
         n_low[k] <= window_bound(c_low[k][23:4], c_low[k][3:0], later_m);
-        n_ref_hi[k] <= c_end[k][25] ? 5'd0 : window_bound(c_end[k][23:4], c_end[k][3:0], later_m);
+        // A reference end at 2^24 or above lies past every beat of a job.
+        if (c_end[k][25]) begin
+          n_ref_hi[k] <= 5'd0;
+        end else if (c_end[k][24]) begin
+          n_ref_hi[k] <= 5'd16;
+        end else begin
+          n_ref_hi[k] <= window_bound(c_end[k][23:4], c_end[k][3:0], later_m);
+        end
       end
       if (later_m < s_t[23:4]) begin
         n_split <= 5'd16;
