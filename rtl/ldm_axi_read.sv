@@ -163,8 +163,35 @@ module ldm_axi_read
     end
   end
 
-  // lines outstanding per lane, counted from the grant
-  // The sums are formed ahead of grant and keep, which then only select one.
+  // read addresses at the edge
+  // The handshake is registered like the read beats and counted a cycle later. A beat of the
+  // lane's ID that arrives before its address is taken then finds no line outstanding and is
+  // discarded, and a beat in the cycle after the handshake is judged once the count is made.
+  logic              ar_seen;
+  logic              ar_ready_seen;
+  logic [LANE_W-1:0] ar_lane_seen;
+  logic [1:0]        ar_len_seen;
+  logic [NLANES-1:0] ar_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_seen <= 1'b0;
+    end else begin
+      ar_seen <= m_axi_arvalid;
+    end
+    ar_ready_seen <= m_axi_arready;
+    ar_lane_seen <= out_req[REQ_W-1 -: LANE_W];
+    ar_len_seen <= out_req[35:34];
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < NLANES; lane++) begin
+      ar_lane[lane] = ar_seen && ar_ready_seen && ar_lane_seen == LANE_W'(lane);
+    end
+  end
+
+  // lines outstanding per lane, counted from the address handshake
+  // The sums are formed ahead of the handshake and keep, which then only select one.
   logic [7:0]        outstanding [NLANES];
   logic [7:0]        added [NLANES];
   logic [7:0]        added_less [NLANES];
@@ -173,8 +200,8 @@ module ldm_axi_read
   always_comb begin
     for (int lane = 0; lane < NLANES; lane++) begin
       keep[lane] = edge_lane[lane] && axi_init_done && outstanding[lane] != '0;
-      added[lane] = outstanding[lane] + 8'(lar_len[2*lane +: 2]) + 8'd1;
-      added_less[lane] = outstanding[lane] + 8'(lar_len[2*lane +: 2]);
+      added[lane] = outstanding[lane] + 8'(ar_len_seen) + 8'd1;
+      added_less[lane] = outstanding[lane] + 8'(ar_len_seen);
     end
   end
 
@@ -187,7 +214,7 @@ module ldm_axi_read
       end
     end else begin
       for (int lane = 0; lane < NLANES; lane++) begin
-        if (grant[lane])
+        if (ar_lane[lane])
           outstanding[lane] <= keep[lane] ? added_less[lane] : added[lane];
         else if (keep[lane])
           outstanding[lane] <= outstanding[lane] - 8'd1;
@@ -221,7 +248,7 @@ module ldm_axi_read
     if (rst) begin
       axi_idle <= 1'b0;
     end else begin
-      axi_idle <= !owed && !m_axi_arvalid && !skid_valid && !(|lar_valid) && !edge_taken && !(|lr_valid);
+      axi_idle <= !owed && !ar_seen && !m_axi_arvalid && !skid_valid && !(|lar_valid) && !edge_taken && !(|lr_valid);
     end
   end
 
@@ -229,7 +256,7 @@ module ldm_axi_read
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int lane = 0; lane < NLANES; lane++) begin
-        assert (!(grant[lane] && outstanding[lane] > 8'd252))
+        assert (!(ar_lane[lane] && outstanding[lane] > 8'd252))
           else $error("lane %0d has too many lines outstanding", lane);
       end
     end
