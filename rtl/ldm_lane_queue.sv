@@ -379,10 +379,13 @@ module ldm_lane_queue
 
   // The sample held back from the queue is opened too when no queue entry can be, since it is
   // the next new offset behind the riders. It keeps the opening when it moves into the queue.
+  // It is opened only while waiting riders or a full queue keep it there, so that it never
+  // moves into the queue in the cycle in which it is opened.
   logic open_park;
   logic pf_parked;
 
-  assign open_park = !open_found && park_valid && !park_rider && narrow(park_mask) && !park_below;
+  assign open_park = !open_found && park_valid && !park_rider && narrow(park_mask) && !park_below
+                  && (list_any || count == (IDX_W+1)'(DEPTH));
   assign pf_pick = !pf_valid && act_valid && scan_running && act_narrow
                 && ((open_found && !drop[open_idx]) || open_park)
                 && !finish && !act_abort && !svc_start && !chain_start;
