@@ -345,7 +345,6 @@ module ldm_hit_order
   logic [LANE_W-1:0]            last_lane;
   logic [LANES-1:0]             run_single_q;
   logic [LANES-1:0][RUN_W-1:0]  run_offset_q;
-  logic [LANES-1:0][1:0]        run_job_q;
   logic [LANES-1:0][PEND_W-1:0] pending_q;
   logic [1:0][LANES-1:0]        sent_q;
   logic [LANES-1:0][PEND_W:0]   load;
@@ -371,6 +370,9 @@ module ldm_hit_order
   // note the run of each lane as it takes a sample
   // A lane taking a sample is not free in that cycle, so the run it shows for the next pick
   // is never stale.
+  // Every run ends as its job's end steps, and so does the run of a sample that still waits in
+  // the dispatch register then. A run therefore always belongs to the job at the head, and a
+  // later job with the same number cannot follow it.
   always_ff @(posedge clk) begin
     if (rst) begin
       last_lane <= '0;
@@ -380,7 +382,9 @@ module ldm_hit_order
         last_lane <= LANE_W'(lane_index);
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (dsp_valid_q[lane] && dsp_ready[lane]) begin
+        if (step_end) begin
+          run_single_q[lane] <= 1'b0;
+        end else if (dsp_valid_q[lane] && dsp_ready[lane]) begin
           run_single_q[lane] <= dsp_single_q;
         end
       end
@@ -388,8 +392,12 @@ module ldm_hit_order
     for (int lane = 0; lane < LANES; lane++) begin
       if (dsp_valid_q[lane] && dsp_ready[lane]) begin
         run_offset_q[lane] <= dsp_offset_q;
-        run_job_q[lane] <= dsp_job_q;
       end
+    end
+    if (move_load) begin
+      dsp_single_q <= head_single;
+    end else if (step_end) begin
+      dsp_single_q <= 1'b0;
     end
   end
 
@@ -410,8 +418,7 @@ module ldm_hit_order
     for (int lane = 0; lane < LANES; lane++) begin
       load[lane] = (PEND_W+1)'(pending_q[lane]) + (PEND_W+1)'(dsp_valid_q[lane])
                  + (PEND_W+1)'(sent_q[0][lane]) + (PEND_W+1)'(sent_q[1][lane]);
-      lane_run[lane] = head_single && run_single_q[lane] && run_offset_q[lane] == head_offset
-                    && run_job_q[lane] == head_job;
+      lane_run[lane] = head_single && run_single_q[lane] && run_offset_q[lane] == head_offset;
     end
   end
 
@@ -605,7 +612,6 @@ module ldm_hit_order
       dsp_job_q <= head_job;
       dsp_ref_q <= answer_ref_q;
       dsp_mask_q <= answer_mask_q;
-      dsp_single_q <= head_single;
       dsp_offset_q <= head_offset;
     end
   end

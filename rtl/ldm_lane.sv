@@ -114,6 +114,8 @@ module ldm_lane
   logic [HB_W-1:0]   hist_last_beat;
   logic [3:0]        end_valid;
   logic [4*POS_W-1:0] end_len;
+  logic              hist_begin;
+  logic [1:0]        hist_begin_job;
   logic              hist_pending;
 
   ldm_lane_history #(
@@ -138,6 +140,8 @@ module ldm_lane
     .last_beat (hist_last_beat),
     .end_valid,
     .end_len,
+    .begin_valid (hist_begin),
+    .begin_job (hist_begin_job),
     .busy      (hist_pending)
   );
 
@@ -207,6 +211,8 @@ module ldm_lane
     .frontier,
     .frontier_job,
     .frontier_own   (front_own),
+    .begin_valid    (hist_begin),
+    .begin_job      (hist_begin_job),
     .act_start,
     .act_t,
     .act_beat0,

@@ -31,6 +31,10 @@ module ldm_lane_history
   output logic [3:0]        end_valid,
   output logic [4*POS_W-1:0] end_len,
 
+  // first beat of a match job, with the job's number
+  output logic              begin_valid,
+  output logic [1:0]        begin_job,
+
   output logic              busy
 );
 
@@ -81,6 +85,9 @@ module ldm_lane_history
       end
     end
   end
+
+  assign begin_valid = in_valid && in_first;
+  assign begin_job = job;
 
   // Every beat takes its macro the cycle after it arrives. The written beat is announced one
   // cycle after the write, so that a reader sees a job's end no later than its last beat.

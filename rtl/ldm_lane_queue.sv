@@ -26,6 +26,10 @@ module ldm_lane_queue
   input  logic [1:0]           frontier_job,
   input  logic                 frontier_own,
 
+  // first beat of a match job at the history, with the job's number
+  input  logic                 begin_valid,
+  input  logic [1:0]           begin_job,
+
   // sample under work
   output logic                 act_start,
   output logic [POS_W-1:0]     act_t,
@@ -349,7 +353,7 @@ module ldm_lane_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       paused <= 1'b0;
-    end else if (svc_start || chain_start) begin
+    end else if (svc_start || chain_start || (begin_valid && begin_job == pause_job)) begin
       paused <= 1'b0;
     end else if (pause_now) begin
       paused <= 1'b1;
@@ -501,11 +505,17 @@ module ldm_lane_queue
     push_gap = dsp_t - last_t;
   end
 
+  // forget the sample taken before once its job number begins a new job
+  // The ingress lets a job number begin again only after its earlier job has left the
+  // merger, so that job's last sample and its paused stream are done with. A later job with
+  // the same number would otherwise ride on them.
   always_ff @(posedge clk) begin
     if (rst) begin
       last_single <= 1'b0;
     end else if (push) begin
       last_single <= push_single;
+    end else if (begin_valid && begin_job == last_job) begin
+      last_single <= 1'b0;
     end
     if (push) begin
       last_offset <= push_offset;
