@@ -584,13 +584,14 @@ module ldm_lane_queue
   assign before_idx = step(tail, DEPTH - 2);
 
   // A dropped entry at the queue's tail is taken back into the trail of the entry before it,
-  // so that riders dropped after they entered the queue leave their places too.
+  // so that riders dropped after they entered the queue leave their places too. A trail
+  // returns results of its own entry's job only.
   always_comb begin
     logic [TRAIL_W:0] joined;
     joined = (TRAIL_W+1)'(trail[before_idx]) + (TRAIL_W+1)'(trail[last_idx]) + (TRAIL_W+1)'(1);
     retract = count >= (IDX_W+1)'(2) && resolved[last_idx] && kind[last_idx] == 2'd2
            && !(act_valid && act_idx == last_idx) && !(pop && head == before_idx)
-           && joined <= (TRAIL_W+1)'(LANE_TRAIL);
+           && job[last_idx] == job[before_idx] && joined <= (TRAIL_W+1)'(LANE_TRAIL);
   end
 
   assign to_queue = push && !retract && !list_any && !park_valid && count < (IDX_W+1)'(DEPTH);
@@ -599,9 +600,10 @@ module ldm_lane_queue
   assign to_park = push && !to_queue;
 
   // A waiting rider below the frontier is dropped at the list head and counted in the trail of
-  // the queue's last entry, which returns one dropped result for it after its own.
+  // the queue's last entry, which returns one dropped result for it after its own. When that
+  // entry is of an earlier job, the rider moves into the queue instead and is dropped there.
   assign fold = list_any && !retract && lead_below && count != '0 && !(pop && head == last_idx)
-             && trail[last_idx] != '1;
+             && job[last_idx] == lead_job && trail[last_idx] != '1;
   assign promote = list_any && !retract && !fold && count < (IDX_W+1)'(DEPTH);
   assign park_move = park_valid && !retract && !list_any && count < (IDX_W+1)'(DEPTH);
   assign to_list = park_valid && park_compact && !park_move && list_count < (RIDER_W+1)'(RIDERS);
