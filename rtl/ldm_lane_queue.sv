@@ -26,6 +26,10 @@ module ldm_lane_queue
   input  logic [1:0]           frontier_job,
   input  logic                 frontier_own,
 
+  // first beat of a match job at the history, with the job's number
+  input  logic                 begin_valid,
+  input  logic [1:0]           begin_job,
+
   // sample under work
   output logic                 act_start,
   output logic [POS_W-1:0]     act_t,
@@ -349,7 +353,7 @@ module ldm_lane_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       paused <= 1'b0;
-    end else if (svc_start || chain_start) begin
+    end else if (svc_start || chain_start || (begin_valid && begin_job == pause_job)) begin
       paused <= 1'b0;
     end else if (pause_now) begin
       paused <= 1'b1;
@@ -379,10 +383,13 @@ module ldm_lane_queue
 
   // The sample held back from the queue is opened too when no queue entry can be, since it is
   // the next new offset behind the riders. It keeps the opening when it moves into the queue.
+  // It is opened only while waiting riders or a full queue keep it there, so that it never
+  // moves into the queue in the cycle in which it is opened.
   logic open_park;
   logic pf_parked;
 
-  assign open_park = !open_found && park_valid && !park_rider && narrow(park_mask) && !park_below;
+  assign open_park = !open_found && park_valid && !park_rider && narrow(park_mask) && !park_below
+                  && (list_any || count == (IDX_W+1)'(DEPTH));
   assign pf_pick = !pf_valid && act_valid && scan_running && act_narrow
                 && ((open_found && !drop[open_idx]) || open_park)
                 && !finish && !act_abort && !svc_start && !chain_start;
@@ -498,11 +505,17 @@ module ldm_lane_queue
     push_gap = dsp_t - last_t;
   end
 
+  // forget the sample taken before once its job number begins a new job
+  // The ingress lets a job number begin again only after its earlier job has left the
+  // merger, so that job's last sample and its paused stream are done with. A later job with
+  // the same number would otherwise ride on them.
   always_ff @(posedge clk) begin
     if (rst) begin
       last_single <= 1'b0;
     end else if (push) begin
       last_single <= push_single;
+    end else if (begin_valid && begin_job == last_job) begin
+      last_single <= 1'b0;
     end
     if (push) begin
       last_offset <= push_offset;
@@ -571,13 +584,14 @@ module ldm_lane_queue
   assign before_idx = step(tail, DEPTH - 2);
 
   // A dropped entry at the queue's tail is taken back into the trail of the entry before it,
-  // so that riders dropped after they entered the queue leave their places too.
+  // so that riders dropped after they entered the queue leave their places too. A trail
+  // returns results of its own entry's job only.
   always_comb begin
     logic [TRAIL_W:0] joined;
     joined = (TRAIL_W+1)'(trail[before_idx]) + (TRAIL_W+1)'(trail[last_idx]) + (TRAIL_W+1)'(1);
     retract = count >= (IDX_W+1)'(2) && resolved[last_idx] && kind[last_idx] == 2'd2
            && !(act_valid && act_idx == last_idx) && !(pop && head == before_idx)
-           && joined <= (TRAIL_W+1)'(LANE_TRAIL);
+           && job[last_idx] == job[before_idx] && joined <= (TRAIL_W+1)'(LANE_TRAIL);
   end
 
   assign to_queue = push && !retract && !list_any && !park_valid && count < (IDX_W+1)'(DEPTH);
@@ -586,9 +600,10 @@ module ldm_lane_queue
   assign to_park = push && !to_queue;
 
   // A waiting rider below the frontier is dropped at the list head and counted in the trail of
-  // the queue's last entry, which returns one dropped result for it after its own.
+  // the queue's last entry, which returns one dropped result for it after its own. When that
+  // entry is of an earlier job, the rider moves into the queue instead and is dropped there.
   assign fold = list_any && !retract && lead_below && count != '0 && !(pop && head == last_idx)
-             && trail[last_idx] != '1;
+             && job[last_idx] == lead_job && trail[last_idx] != '1;
   assign promote = list_any && !retract && !fold && count < (IDX_W+1)'(DEPTH);
   assign park_move = park_valid && !retract && !list_any && count < (IDX_W+1)'(DEPTH);
   assign to_list = park_valid && park_compact && !park_move && list_count < (RIDER_W+1)'(RIDERS);
