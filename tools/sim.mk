@@ -149,6 +149,21 @@ power-sim: $(SCAN_CELLS)
 
 .PHONY: power-sim
 
+# Case resumed_rounds at NoC latencies 128 and 1,024, which the run list's 40-second budget leaves out
+SLOW_NOC_LATENCIES ?= 128 1024
+resumed-slow-noc: $(BENCH_OUT)/obj/bench
+	@mkdir -p $(BENCH_OUT)/logs
+	@passed=0; failed=0; for latency in $(SLOW_NOC_LATENCIES); do \
+	  log=$(BENCH_OUT)/logs/resumed_rounds_noc$$latency.log; \
+	  $(BENCH_OUT)/obj/bench +test=cases +cases=resumed_rounds +noc_latency=$$latency +period_ns=$(POWER_PERIOD) \
+	    > $$log 2>&1; status=$$?; \
+	  if test $$status -eq 0 && grep -qx "BENCH PASS" $$log; then \
+	    passed=$$((passed + 1)); echo "PASS  resumed_rounds at NoC latency $$latency"; \
+	  else failed=$$((failed + 1)); echo "FAIL  resumed_rounds at NoC latency $$latency: $$(grep -m 1 "BENCH FAIL" $$log || tail -1 $$log)"; fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: resumed-slow-noc
+
 # History guard probe: the bench with tests/ordhold/ldm_ordhold_probe.sv bound into ldm_top. The case
 # ord_hold_limit, run alone with the settings of every run of design.json that holds it, must reach the
 # hit order's hold. The self-test runs must
