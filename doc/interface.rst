@@ -464,7 +464,8 @@ issues it while it still holds one of that job's dropped samples.
 Each beat is one line and has its own response. A beat with SLVERR or DECERR makes
 its line an error line. The bytes of an error line never match, so an extension in
 either direction stops at it. The other lines of the burst are used as usual. No
-port reports the error. A beat whose ID has no read outstanding is accepted and
+port reports the error. A read is outstanding from the cycle after its address
+handshake to its last beat, and a beat whose ID has no read outstanding is accepted and
 discarded.
 
 
