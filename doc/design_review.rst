@@ -1133,7 +1133,88 @@ mutant's case.
        match), and at 1,024 the case stops for 8,192 cycles at 17,484 of 28,495
        beats. Release 1.3's RTL fails both in the same places.
      - Moderate
-     - None in this release. The rider after a stream that stopped at the block
-       should compare on from the stop. The hang has not been traced to the
-       design or to the testbench's NoC model.
-     - Listed. The case runs at latency 32 in run 10.
+     - Release 1.5, row Q1.
+     - Case ``resumed_rounds`` at latency 32 in run 10, and ``make
+       resumed-slow-noc`` at 128 and 1,024.
+
+Faults of release 1.4 mended in release 1.5
+-------------------------------------------
+
+Release 1.5 mends six ways in which release 1.4 broke the sequence stream's rule that
+read latency, the NoC's order, backpressure and the choice of lane never change it and
+that every wait ends. Each was found on legal input and traced to its cause in the RTL.
+Each row's case fails on release 1.4 and passes on release 1.5. Row P3 of release 1.4
+is the fault of row Q1: case ``resumed_rounds`` passes at NoC latencies 128 and 1,024
+with the mend of Q1 alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A lane streams one offset while its waiting queue entries are riders, so the
+       opening goes to the held sample. In the cycle in which it is opened, that
+       sample moves into the queue. The opening stays marked as the held place's, and
+       the next full sample through the held place starts on the other offset's
+       lines: a lost match (ten copies back to back, the last 250-byte match sent as
+       literals), late or short matches, or a stop for good.
+     - Serious
+     - The held sample is opened only while waiting riders or a full queue keep it
+       in the held place, so it never moves into the queue in the cycle of its
+       opening; a later move re-points the opening to its queue entry.
+     - Cases ``held_opening_moved`` and ``held_opening_stop``, and ``make
+       resumed-slow-noc``.
+   * - Q2
+     - Jobs four apart share a 2-bit job number. A sample of job J + 4 on the offset
+       of job J's last run was taken as a rider of that run and rode on job J's
+       paused stream (a match from position -93 past the job's end, the merger's
+       order assertion), and the hit order chose a lane by job J's run.
+     - Serious
+     - The lane history reports each match job's first beat and number; the lane
+       queue then forgets the last sample and the paused stream of that number, and
+       the hit order ends every lane's run at each job end. Every other compare of
+       a 2-bit job number in the lanes, the hit order and the merger was read and
+       holds only state of live jobs.
+     - Cases ``rider_job_reuse`` and ``rider_list_job_reuse``.
+   * - Q3
+     - Dropped samples were folded into, or retracted into, the trail of the queue's
+       last entry when that entry belonged to an earlier job. The merger's record
+       bound then followed the earlier job's window start and passed a record before
+       an earlier, longer match, which replaced it: the record was lost.
+     - Serious
+     - A fold or a retraction needs the entry's job to equal the dropped sample's.
+       Otherwise the rider moves into the queue and is dropped there.
+     - Case ``trail_other_job``.
+   * - Q4
+     - A rider that takes over a stream with bursts in flight books its lines into
+       ring slots that the stream's late bursts still fill. The late fill marks the
+       slot valid again and the compare reads the older line's bytes: no match or a
+       short one (an edit every 1,024 bytes at NoC latency 128, and a stream broken
+       by error lines).
+     - Serious
+     - Each slot has a flag for a burst still due to fill it, set at the burst's
+       issue and cleared by its fill or a cycle after its drop. A burst is issued
+       only into slots without the flag. Two assertions hold it.
+     - Cases ``ride_bursts_in_flight`` and ``ride_error_lines``.
+   * - Q5
+     - In a match job longer than 2^24 - ``ref_len`` bytes, the reference end counted
+       in target positions passed 2^24 and wrapped below the beat, so no reference
+       byte was usable: every such copy was lost.
+     - Serious
+     - A reference end at or above 2^24 is taken as past every beat of the job.
+     - ``make unit-lane-scan``, at window starts near 2^23 and 2^24 and a copy to
+       the job's last byte.
+   * - Q6
+     - A lane's outstanding lines were counted from the read's grant inside the
+       block, before the address handshake, so a stray beat with that ID in between
+       was taken as the read's first line.
+     - Minor
+     - The count starts in the cycle after the address handshake, from the port's
+       own registers, so a beat in or before the handshake cycle is discarded.
+     - ``make unit-axi-read``, with stray beats of both IDs at the grant, between
+       grant and handshake and in the handshake cycle.
