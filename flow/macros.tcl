@@ -151,10 +151,12 @@ puts "macros: $request_count bank request register bits held in [dict size $colu
 # The pick reads the current beat, the bank credits and the banks in use, and its result
 # loads them again in the same cycle. Spread along the 281 um of the west strip, that loop
 # spent 200 ps in wire buffers. Its registers (not the beat ring, the request registers or
-# the outputs to the table) are held in a 50 um stretch of the strip beside the row channel,
-# where the request buses leave.
-set pick_y0 [expr {$::fp(south_y) + $::fp(bank_h) - 20.0}]
-set pick_y1 [expr {$pick_y0 + 50.0}]
+# the outputs to the table) are held in a 50 um stretch of the strip that ends at the row
+# channel's top, where the request buses leave. The region stays below the north bank row,
+# since beside bank 0 the strip carries all north-south wiring of the west and the
+# registers that the loop draws to the region's top edge crowded it there.
+set pick_y0 [expr {$::fp(north_y) - 50.0}]
+set pick_y1 $::fp(north_y)
 set pick_region [odb::dbRegion_create $block "sampler_pick"]
 odb::dbBox_create $pick_region [expr {round($::fp(core_x0) * $dbu)}] [expr {round($pick_y0 * $dbu)}] \
   [expr {round(($::fp(table_x) - 2.0) * $dbu)}] [expr {round($pick_y1 * $dbu)}]
