@@ -4,7 +4,8 @@ LAYOUT_WORK ?= build/flow
 LAYOUT_CONFIG ?= flow/config.mk
 LAYOUT_NETLIST ?= build/synth/ldm_top.v
 LAYOUT_SDC ?= flow/ldm_func.sdc
-LAYOUT_CORES ?= $(or $(NUM_CORES),4)
+# The layout repeats only at a fixed thread count, so the default is the count at which it closed.
+LAYOUT_CORES ?= $(or $(NUM_CORES),6)
 LAYOUT_SCRIPTS = $(dir $(LAYOUT_CONFIG))
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/ldm/base
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/ldm/base
