@@ -56,6 +56,35 @@ signoff-function:
 signoff-early: place
 	signoff run signoff/ldm.toml --early $(LAYOUT_RESULTS)/3_place.odb.def --out build/signoff-early
 
+# Routed timing in every mode and corner, and the supply connections, by the sign-off command
+# A partial run exits 0, so its report must show each of these checks passed or open.
+ROUTED_CHECKS = corners,parasitics,slack,grid
+ROUTED_JOBS ?= $(or $(NUM_CORES),6)
+ROUTED_OUT = build/signoff-routed
+signoff-routed: final
+	status=0; signoff run signoff/ldm.toml --only $(ROUTED_CHECKS) -j $(ROUTED_JOBS) --out $(ROUTED_OUT) || status=$$?; \
+	python3 scripts/signoff_verdict.py $(ROUTED_OUT)/report.json $(ROUTED_CHECKS) && exit $$status
+
+# Mark slack failed, drop grid and make slack not applicable in copies of the report, and see
+# the verdict fail on each and on a missing report
+ROUTED_SELFTEST = build/checks/selftest/routed
+routed_copy = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); checks = report["checks"]; $(2); \
+	json.dump(report, open(sys.argv[2], "w"))' $(ROUTED_OUT)/report.json $(ROUTED_SELFTEST)/$(1).json
+routed_selftest = if python3 scripts/signoff_verdict.py $(ROUTED_SELFTEST)/$(1).json $(ROUTED_CHECKS) > $(ROUTED_SELFTEST)/$(1).out; then \
+	  cat $(ROUTED_SELFTEST)/$(1).out; echo "FAIL  sign-off verdict self-test: $(2) passed"; status=1; \
+	else grep "^FAIL" $(ROUTED_SELFTEST)/$(1).out; echo "PASS  sign-off verdict self-test: $(2) fails"; fi
+signoff-routed-selftest:
+	@rm -rf $(ROUTED_SELFTEST) && mkdir -p $(ROUTED_SELFTEST)
+	$(call routed_copy,slack_failed,checks["slack"]["status"] = "fail")
+	$(call routed_copy,grid_missing,del checks["grid"])
+	$(call routed_copy,slack_not_applicable,checks["slack"]["status"] = "n/a")
+	@status=0; \
+	$(call routed_selftest,slack_failed,a report with slack failed); \
+	$(call routed_selftest,grid_missing,a report without grid); \
+	$(call routed_selftest,slack_not_applicable,a report with slack not applicable); \
+	$(call routed_selftest,missing,a missing report); \
+	exit $$status
+
 # Whole sign-off of the routed design, then the project's own checks and the hand-off views
 SIGNOFF_JOBS ?= 12
 signoff-run: final
@@ -66,8 +95,9 @@ signoff: final
 
 # Everything that CI runs, with a count at the end
 CI_CHECKS = model-test cases-check lookup-test lookup-back-to-back lookup-random xcheck ordhold-probe signoff-function synth place layout-check signoff-early \
-	final eqcheck-final eqcheck-final-mutants scan-sim clock-gate-check slvt-check sensor-timing floorplan-check
+	final route-drc-check route-drc-check-selftest signoff-routed signoff-routed-selftest \
+	eqcheck-final eqcheck-final-mutants scan-sim clock-gate-check slvt-check sensor-timing floorplan-check
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
 
-.PHONY: help model-test cases cases-check lookup-test lookup-back-to-back lookup-random lookup-random-selftest signoff-function signoff-early signoff-run signoff ci
+.PHONY: help model-test cases cases-check lookup-test lookup-back-to-back lookup-random lookup-random-selftest signoff-function signoff-early signoff-routed signoff-routed-selftest signoff-run signoff ci

@@ -118,11 +118,47 @@ floorplan-outline-selftest:
 	  echo "PASS  floorplan outline self-test: an outline off the derivation fails"; \
 	else echo "FAIL  floorplan outline self-test: an outline off the derivation passed"; exit 1; fi
 
+# Router violations after the final detailed route and after the ECO reroute
+ROUTE_LOG ?= $(LAYOUT_LOGS)/5_2_route.log
+ROUTE_DRC_REPORT ?= $(LAYOUT_WORK)/reports/asap7/ldm/base/5_route_drc.rpt
+
+route-drc-check:
+	python3 scripts/check_route_drc.py --log $(ROUTE_LOG) --report $(ROUTE_DRC_REPORT)
+
+# Run the violation check on a broken copy and require it to fail with the given line
+ROUTE_SELFTEST = $(CHECK_OUT)/selftest/route
+route_drc_selftest = python3 scripts/check_route_drc.py --log $(2) --report $(3) > $(ROUTE_SELFTEST)/$(1).out 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "$(4)" $(ROUTE_SELFTEST)/$(1).out; then \
+	  echo "PASS  router violation self-test: $(5) fails"; \
+	else cat $(ROUTE_SELFTEST)/$(1).out; echo "FAIL  router violation self-test: $(5) passed"; status=1; fi
+
+# Add a violation to a copy of the report, end the final route and the last reroute on one in
+# copies of the log, cut both short and leave the report out, and see the check fail each time
+route-drc-check-selftest:
+	@rm -rf $(ROUTE_SELFTEST) && mkdir -p $(ROUTE_SELFTEST)
+	cp $(ROUTE_DRC_REPORT) $(ROUTE_SELFTEST)/added.rpt
+	printf 'violation type: Short\n\tsrcs: net:net1 net:net2\n\tbbox = (10.0000, 20.0000) - (10.0500, 20.0320) on Layer M3\n' \
+	  >> $(ROUTE_SELFTEST)/added.rpt
+	awk 'NR == FNR { if (/Complete detail routing/) done = 1; else if (!done && /Number of violations = /) last = FNR; next } \
+	  FNR == last { sub(/= 0\./, "= 1.") } { print }' $(ROUTE_LOG) $(ROUTE_LOG) > $(ROUTE_SELFTEST)/route_one.log
+	tac $(ROUTE_LOG) | sed '0,/Number of violations = 0\./s//Number of violations = 1./' | tac > $(ROUTE_SELFTEST)/eco_one.log
+	printf 'violation type: Short\n\tsrcs: net:net1 net:net2\n\tbbox = (10.0000, 20.0000) -' > $(ROUTE_SELFTEST)/cut.rpt
+	awk '/Complete detail routing/ { last = NR } { lines[NR] = $$0 } END { for (n = 1; n < last; n++) print lines[n] }' \
+	  $(ROUTE_LOG) > $(ROUTE_SELFTEST)/cut.log
+	@status=0; \
+	$(call route_drc_selftest,added,$(ROUTE_LOG),$(ROUTE_SELFTEST)/added.rpt,^FAIL  router violations in the report: 1$$,a report with one violation added); \
+	$(call route_drc_selftest,route_one,$(ROUTE_SELFTEST)/route_one.log,$(ROUTE_DRC_REPORT),^FAIL  router violations after the final detailed route: 1$$,a log whose final route ends on one violation); \
+	$(call route_drc_selftest,eco_one,$(ROUTE_SELFTEST)/eco_one.log,$(ROUTE_DRC_REPORT),^FAIL  router violations after the ECO reroute,a log whose last reroute ends on one violation); \
+	$(call route_drc_selftest,cut_report,$(ROUTE_LOG),$(ROUTE_SELFTEST)/cut.rpt,^FAIL  router violations: line 3: cannot read,a report cut short); \
+	$(call route_drc_selftest,cut_log,$(ROUTE_SELFTEST)/cut.log,$(ROUTE_DRC_REPORT),did not complete,a log cut short in the last reroute); \
+	$(call route_drc_selftest,missing,$(ROUTE_LOG),$(ROUTE_SELFTEST)/missing.rpt,No such file,a missing report); \
+	exit $$status
+
 # Every check in turn, with a count at the end
-LAYOUT_CHECKS = scan-sim slvt-check power-check sensor-ir sensor-timing floorplan-check
+LAYOUT_CHECKS = route-drc-check scan-sim slvt-check power-check sensor-ir sensor-timing floorplan-check
 layout-checks:
 	scripts/run_checks.sh $(LAYOUT_CHECKS)
 
 .PHONY: slvt-check slvt-check-selftest power-check power-check-selftest sensor-ir sensor-ir-sources \
 	sensor-ir-selftest sensor-timing sensor-timing-selftest floorplan-check floorplan-check-selftest \
-	floorplan-ceiling-selftest floorplan-outline-selftest layout-checks
+	floorplan-ceiling-selftest floorplan-outline-selftest route-drc-check route-drc-check-selftest layout-checks
