@@ -79,16 +79,18 @@ g9b    9b3e774  global route  -54.2     -31.60     not read  6         n/a      
 g10    9b3e774  global route  -4.2      -0.004     not read  23        n/a       not read      r11_release_1_4
 c7     5616fae  final         +6.9      0          +13.5     3         0         not read      r11_release_1_4
 f11    ec57a4b  final         +6.9      0          +13.5     3         0         86,444        r11_release_1_4
+c8     4e166d1  final         +6.9      0          +13.5     not read  0         not read      r12_ci_routed_checks
 =====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
 Placement figures from p4 on are taken after the placement repair. Final figures of f1, f2,
 f5, f6, w1, f7, f8 and f9 are those of a whole sign-off run, and c1's to c6's and k4's of a sign-off run of the slack
-and electrical checks (slow corner for setup, worst corner for hold); those of f3, b1, t1,
+and electrical checks (slow corner for setup, worst corner for hold), and c8's of one of the
+corners, parasitics, slack and grid checks; those of f3, b1, t1,
 t2 and t3 are the flow's own final report, and those of k1 to k3 the flow's own after the
 repair that follows the clock tree. Overflow is that of global route. "n/a" marks a
 figure that the stage does not produce, and "not read" one that it produces but that was not
 read. Placement overflow comes from a global route of the placed design before the clock
-tree. Layouts k1 to k4, p5 and c4 ran on 8 cores, p6, c5, f9, c6, f10, g1 to g10, c7 and f11 on 6. The overflow of c6, f10, g1 to g10, c7 and f11 counts tracks over the global router's adjusted capacity, at the end of the stage, on edges that still had free tracks. Runs g1 to g10 ran the flow to the end of global routing with the settings that runs/r11_release_1_4.rst gives on top of the named commit, and their setup figure is the worst slack after the global-route repair on estimated wires; c7's figures are the sign-off command's timing of the functional mode alone, stopped before the shift mode. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. Run x2 stopped when the build machine's disk filled. The layout picture in doc/layout.png is of
+tree. Layouts k1 to k4, p5 and c4 ran on 8 cores, p6, c5, f9, c6, f10, g1 to g10, c7, f11 and c8 on 6. The overflow of c6, f10, g1 to g10, c7 and f11 counts tracks over the global router's adjusted capacity, at the end of the stage, on edges that still had free tracks. Runs g1 to g10 ran the flow to the end of global routing with the settings that runs/r11_release_1_4.rst gives on top of the named commit, and their setup figure is the worst slack after the global-route repair on estimated wires; c7's figures are the sign-off command's timing of the functional mode alone, stopped before the shift mode. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. Run x2 stopped when the build machine's disk filled. The layout picture in doc/layout.png is of
 run f11, and runs/signoff.csv holds the figures of the whole sign-off run of f11, written by the
 sign-off command's ``--record``.
