@@ -1906,8 +1906,10 @@ sampler, 124 um from its bank on average against 35 um with 8 buses. A region fo
 of the 8 pair columns holds the request registers of its four banks in the row channel,
 32 um wide at the mouth of its pair channel (16.6 um from the bank on average). The
 sampler's pick loop (its registers other than the beat ring, the request registers and
-its outputs to the table) is held in a 50 um stretch of the west strip beside the row
-channel, where it had spent about 200 ps in wire buffers when spread along the strip.
+its outputs to the table) is held in a 50 um stretch of the west strip that ends at the
+row channel's top, where it had spent about 200 ps in wire buffers when spread along the
+strip. The stretch stays below the north bank row, because beside bank 0 the strip
+carries all north-south wiring of the west (run h4).
 Placement swells cells in crowded bins until the routing estimate falls to 80% of the
 capacity, which took the west pair channels' mouths from 24 tracks over the router's
 reserve to none after the first global route (runs g6 and g9).
