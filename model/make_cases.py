@@ -2335,6 +2335,32 @@ def ride_error_lines():
     return case
 
 
+def first_rider_lane():
+    source = Source(0x1041)
+    base = 0x00_4100_0000
+    reference = source.bytes(8192)
+    lead = 200
+    length = 2500
+
+    # One copy sampled in every beat, so that its first rider reaches the hit order in the cycle after the full
+    # sample. That rider must go to the lane of the full sample and ride on its stream. A lane that is still busy
+    # with the full sample in that cycle sends the rider to the other lane, which streams the copy a second time
+    # and reads more lines than the read-ahead rule allows.
+    target = source.bytes(lead) + source.bytes(length) + source.bytes(200)
+    force = list(range(lead + 41, lead + length, 16))
+    model.shape_samples(target, 6, force=force, forbid=set(range(model.WINDOW - 1, len(target))) - set(force),
+                        rng=source.rng)
+    place(reference, 1000, target, lead, length)
+    case = Case('first_rider_lane', 'A 2,500-byte copy sampled in every beat, its first rider right behind the full '
+                'sample', '-', job_packets(base, reference, target), [[]], memory_of((base, reference)))
+    job = run_case(case).jobs[0]
+    require(len(job.samples) == len(force) and [trace.outcome for trace in job.samples[:2]] == ['accepted', 'behind'],
+            f'samples {outcomes(job)[:3]}')
+    require([(item.start, item.end) for item in job.ldm] == [(lead, lead + length)], f'matches {job.ldm}')
+    case.params = {'noc_latency': 128, 'max_read_lines': read_limit(job, len(reference))}
+    return case
+
+
 CASES = {
     'workload': workload,
     'idle': idle,
@@ -2400,6 +2426,7 @@ CASES = {
     'trail_other_job': trail_other_job,
     'ride_bursts_in_flight': ride_bursts_in_flight,
     'ride_error_lines': ride_error_lines,
+    'first_rider_lane': first_rider_lane,
 }
 
 
