@@ -57,7 +57,7 @@
       "+test=dense +cases=dense_records",
       "+test=stalls +cases=errors,records_ties,config_midstream",
       "+test=cases +cases=finding1_long_match,bucket_slots,short_of_min_match,record_chain,tag_pressure,tag_pressure_rounds,riders_mismatches,opening_while_stream,riders_fill_list,stream_alignments,held_opening_moved,ride_bursts_in_flight",
-      "+test=cases +cases=finding2_two_offsets,finding4_below_base,finding4_base_256,copy_ends,lane_job_boundary,dense_pairs_255,dense_pairs_32,dense_quads_255,dense_quads_32,dense_pairs_copy,dense_quads_copy,bank24_hit_then_miss,record_behind_job_end,rider_job_reuse,rider_list_job_reuse",
+      "+test=cases +cases=finding2_two_offsets,finding4_below_base,finding4_base_256,copy_ends,lane_job_boundary,dense_pairs_255,dense_pairs_32,dense_quads_255,dense_quads_32,dense_pairs_copy,dense_quads_copy,bank24_hit_then_miss,record_behind_job_end,rider_job_reuse,rider_list_job_reuse,first_rider_lane",
       "+test=cases +cases=finding5_trim,finding12_last_byte,offset_prefix,clear_table,crowded_job_ends,job_end_zeros,bank_pressure,config_behind_match,prefetch_slverr,lane_one_job_ends,setup_behind_insert,setup_behind_insert_end,trail_other_job,ride_error_lines",
       "+test=cases +cases=four_copies,edits_1024,read_ahead,ride_along_edits,ride_along_pending,split_candidates,opening_slots,lane_queue_depth,rider_chain,inside_rider_wins,ord_hold_limit,order_fills_first,resumed_rounds,held_opening_stop",
       "+test=cases +cases=workload +noc_latency=600",
