@@ -17,24 +17,27 @@ class ParseError(Exception):
 
 
 def route_counts(path):
-    """Final violation count of every detailed route in a stage log, in order."""
+    """Final violation count of every detailed route in a stage log, in order.
+
+    A route ends at its completion line, and its last count before that line is its final
+    one. A reroute of no nets prints its count and completion without a start line.
+    """
     counts = []
-    running = False
+    open_route = False
     last = None
     for number, line in enumerate(open(path, errors="replace"), 1):
         if START.search(line):
-            running = True
+            open_route = True
         elif match := COUNT.search(line):
-            if not running:
-                raise ParseError(f"line {number}: a violation count outside a detailed route")
+            open_route = True
             last = int(match.group(1))
         elif COMPLETE.search(line):
             if last is None:
                 raise ParseError(f"line {number}: a detailed route ended without a violation count")
             counts.append(last)
-            running = False
+            open_route = False
             last = None
-    if running:
+    if open_route:
         raise ParseError("the last detailed route did not complete")
     return counts
 
