@@ -102,7 +102,9 @@ h4     y 60.2 to 110.2                             21               10          
 Setup is the worst slack in ps at the slow corner, after the global-route repair on
 estimated wires and in the flow's final report. h3 and h4 routed with 0 router violations,
 hold +16.6 and +11.0 ps in the flow's report. h4 keeps the region's 50 um and is committed
-(c3fd962); its remaining 10 tracks lie apart, none on the region's edge. A 30 um region
+(c3fd962). Of its 10 remaining tracks, one is on the region's top edge (x 38.8 um), four
+at the mouth of the first pair channel (x 63 to 68 um, y 109.4 um) and five inside it (y
+137 to 140 um), each one track over on M3 or M5. A 30 um region
 (h2) crowded the loop and missed. Each run used 6 threads on the netlist of s22.
 
 Mutants
@@ -121,6 +123,6 @@ lane 0.
 Variants of that case found single copies reading more lines than the case generator's
 read-ahead budget (a 4,000-byte copy at latency 128 read 124 lines against 120, a
 3,000-byte copy at latency 160 146 against 119, six 600-byte copies 333 to 373 against 313
-to 356): riders that go to the other lane stream again, and the budget counts no lines for
-samples inside an earlier match. Whether the RTL or the budget's derivation is wrong was
-not traced.
+to 356). Riders that went to the other lane streamed the copy again there, and the budget
+counts no lines for samples inside an earlier match. Whether the RTL or the budget's
+derivation is wrong was not traced.
