@@ -458,8 +458,9 @@ beat exactly 1,024 cycles after it is in time.
 
 A lane can still issue reads for the dropped samples of a match job after the job has
 sent its last sequence, also after a later config beat has been accepted. Such a read
-stays inside that job's reference. No bound is given on how late it comes: a lane
-issues it while it still holds one of that job's dropped samples.
+stays inside that job's reference. A lane asks for it only while it still holds one of
+that job's dropped samples, and its address handshake waits for ``m_axi_arready``, so no
+bound in cycles is given.
 
 Each beat is one line and has its own response. A beat with SLVERR or DECERR makes
 its line an error line. The bytes of an error line never match, so an extension in
