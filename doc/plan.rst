@@ -849,7 +849,9 @@ beats have returned.
 
 **Riders.** A sample is a rider of its lane when it has a single candidate and its
 offset ``r - t`` and its job equal those of the sample that the lane took before it. A
-run is the sample that starts an offset and the riders that follow it in the lane. Each
+run is the sample that starts an offset and the riders that follow it in the lane. Job
+numbers have 2 bits, so the lane forgets its last sample and its paused stream when the
+first beat of a match job with the same number reaches its history. Each
 lane places its samples in three ways:
 
 .. list-table::
@@ -911,8 +913,9 @@ list of 48, and a rider is resolved by riding on the stream. Rider lists of 64 w
 tried and raised ``edits_1024`` to 15.02 bytes per cycle but lowered the workload to
 11.83, so the lists stay at 48.
 
-**Lane choice.** The hit order sends a single-candidate sample on the offset and job of
-the sample that a lane took last to that lane, while the lane is free. It compares the
+**Lane choice.** The hit order sends a single-candidate sample on the offset of the
+sample that a lane took last, in the same job, to that lane, while the lane is free. Every
+run ends at a job end, so the hit order compares no job number. It compares the
 low 12 bits of the offsets to keep the subtract short, and the lane judges riders on the
 whole offset, so a sample 4,096 bytes off the run reads its own lines there. Every other
 sample, and a rider whose lane cannot take a sample in that cycle, goes to a free lane,
