@@ -671,7 +671,9 @@ and the halves are those of release 1.1. A trial that gave the stream a ring of 
 slots and opened nothing reached 10.675 bytes per cycle on the workload.
 
 **Reservation.** A line holds its slot from its read's issue until the compare's front
-has passed it. At a NoC latency of L cycles that is about L + 5 cycles: 2 from the fetch
+has passed it. A slot also keeps a flag from a burst's issue until that burst has filled
+it, or a cycle after the burst is dropped, and no burst is issued into a flagged slot, so
+a late fill never marks a slot that a rider's newer line has booked. At a NoC latency of L cycles that is about L + 5 cycles: 2 from the fetch
 to the port, 2 from the port to the line's valid flag and 1 for the macro read, 133
 cycles on the workload. A stream at 16 bytes per cycle uses a line every 4 cycles, so
 133 / 4 = 33.25 lines are in flight. Where a burst is issued only when all four of its
@@ -844,8 +846,8 @@ has already grown.
 An opening is cancelled when its sample is dropped, and the beats of its outstanding
 reads are discarded. The cancel marks every outstanding burst of the opening as dropped
 in the cycle it reaches the fetch, which issues no burst in that cycle. A dropped burst
-neither writes the line buffer nor marks a line valid, and its slots are free once its
-beats have returned.
+neither writes the line buffer nor marks a line valid, and its slots are free a cycle
+after the drop.
 
 **Riders.** A sample is a rider of its lane when it has a single candidate and its
 offset ``r - t`` and its job equal those of the sample that the lane took before it. A
