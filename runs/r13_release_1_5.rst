@@ -126,3 +126,74 @@ read-ahead budget (a 4,000-byte copy at latency 128 read 124 lines against 120, 
 to 356). Riders that went to the other lane streamed the copy again there, and the budget
 counts no lines for samples inside an earlier match. Whether the RTL or the budget's
 derivation is wrong was not traced.
+
+Release run f12
+---------------
+
+``make signoff SIGNOFF_JOBS=10 NUM_CORES=6`` ran once in a clean clone of 71f579d beside the
+locked limits, from 01:39. It synthesized the netlist of s22 again (the same cell count),
+and its layout is h4's (the flow's final report +12.7 ps, 10 tracks, 0 router
+violations). The flow took 12 minutes and the sign-off command 196, most of it in the
+constraint audit and the routing check, with CI trials and the mutant check of
+first_rider_lane sharing the machine.
+
+::
+
+    SIGNOFF FAIL ldm (not signed off): 25 passed; failed: electrical; open: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    electrical, port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+    OPEN  goals        2 of 3 items passed
+            fail bench_match_bytes_per_cycle: 13.491 (at least 16)
+    PASS  routing      6 of 6 items passed, 11647 s
+    figures: setup_slack_ns=0.01469 hold_slack_ns=0.012387 ir_drop_pct=1.526 power_mw=256.67
+
+``rst_n`` drives the SETN pins of the reset synchronizer's two flops directly, from the
+floorplan on: the port buffering at global placement inserted 735 input buffers, none on
+``rst_n``, and no repair buffered its short net. Release 1.4's layout passed the item; why
+it had a buffer there was not traced. The item stands in signoff/pending; the mend (an
+explicit input buffer on ``rst_n`` in the layout scripts, then a new layout and sign-off
+run) is not in this release. CI does not run the electrical check.
+
+The routing check split the west strip's two checking strips into finer grids before it
+passed them (the router's checker found 90 and 21 markers on the first grid).
+
+====================================  ==================  ==================
+Figure                                f11 (release 1.4)   f12 (release 1.5)
+====================================  ==================  ==================
+Cells after synthesis                 148,865             144,424
+Cell area after routing (um2)         29,226.2            28,968.5
+Setup, slow corner, func              +6.9 ps             +14.7 ps
+Hold, fast corner                     +13.5 ps            +12.4 ps
+Mean clock arrival, port registers    412 ps              401 ps
+Port-register skew, func, slow        21.6 ps             31.9 ps
+Clock slew, typical                   33.8 ps             32.7 ps
+Global route over the reserve         3                   10
+Router violations                     0                   0
+Wire length                           2,519,700 um        2,487,709 um
+Static IR, worst rail                 1.56%               1.53%
+Power, whole block                    256.3 mW            256.7 mW
+SLVT share                            17.56%              17.20%
+Coverage, lines and branches          99.6%, 99.5%        99.5%, 99.4%
+Mutants caught, control               25 of 30, 20 of 20  25 of 30, 19 of 20
+====================================  ==================  ==================
+
+The project's own steps ran after the sign-off command and were stopped by the end of the
+working session: scan shift (16 chains) and SLVT (17.20%) passed, and the router
+violation check failed on the routing log, whose second ECO reroute had no nets and
+printed its count without a start line. eed6ec9 reads such a reroute; on f12's log it
+gives 0 violations after the route and both reroutes. The other own steps did not run in
+f12.
+
+CI trial c9
+-----------
+
+``.ci/run`` with an empty HOME in a clean clone of 5dc499b (the release RTL and layout
+settings, the case first_rider_lane and the mended router violation check) ran from 03:29
+for 5,302 s beside f12 and ended ``26 passed, 0 failed`` with one listed miss (the history
+guard probe). Its layout equals f12's (the same database hash at every stage from the
+clock tree on), and on it ``signoff-routed`` read setup +14.7 ps and hold +12.4 ps, the
+grid 7 of 7, in 1,854 s. Its other steps on that layout: routed netlist equal to the RTL,
+scan shift 16 of 16, clock gates within their bounds on the RTL and both netlists, SLVT
+17.20%, sensor timing (worst hold 21.8 ps at the fast corner), floorplan 14 of 14 (the
+netlist at 66.9% of the core against 68%), the lookup benches (10 cycles), the unit benches
+and ``resumed-slow-noc``. A first trial (c9 was its second) stopped in the router
+violation check on the reroute log above and was ended.

@@ -11,16 +11,16 @@ ldm,bench_seq_beats_per_cycle,0.989
 ldm,bench_seq_peak_beats_per_cycle,1
 ldm,bench_workload_end_ns,4391.54
 ldm,bench_workload_start_ns,1004.43
-ldm,cell_area_um2,29226.2
+ldm,cell_area_um2,28968.5
 ldm,core_area_um2,118463
 ldm,die_area_um2,125859
 ldm,excepted_endpoints,40
 ldm,exceptions,10
-ldm,hold_slack_ns,0.013547
+ldm,hold_slack_ns,0.012387
 ldm,max_delays_ns,3.7407
 ldm,period_ns,0.7407
-ldm,power_mw,256.26
-ldm,setup_slack_ns,0.006908
-ldm,synth_cells,148824
-ldm,timed_endpoints,159086
-ldm,wire_length_um,2.5197e+06
+ldm,power_mw,256.671
+ldm,setup_slack_ns,0.01469
+ldm,synth_cells,144383
+ldm,timed_endpoints,159670
+ldm,wire_length_um,2.48771e+06
