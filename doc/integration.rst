@@ -10,6 +10,13 @@ manager (south). It is implemented flat in ASAP7 at 1.35 GHz and holds the analo
 the chip. The port behavior is specified in the block interface document, and the
 floorplan, clocking and power grid are derived in the architecture plan.
 
+Release 1.5, commit 71f579d, mends faults inside the lanes and the read master (design
+review, rows Q1 to Q6) and changes no port, pin or rule at the ports beyond what the block
+interface document now states. Its layout was built again (run f12): setup +14.7 ps and
+hold +12.4 ps at sign-off, and the ``rst_n`` port has no input buffer there, which the
+sign-off command's electrical check fails (README, *Open items*). The hand-off views were
+not made for release 1.5, so every layout figure and view below is still release 1.4's.
+
 These notes describe release 1.4 of the block, commit ec57a4b. Its ports, function rules
 and bench figures are those of releases 1.2 and 1.3, including the limit of 8 kept lookup
 hits in any ``min_match`` consecutive positions (block interface document, section
