@@ -196,4 +196,5 @@ scan shift 16 of 16, clock gates within their bounds on the RTL and both netlist
 17.20%, sensor timing (worst hold 21.8 ps at the fast corner), floorplan 14 of 14 (the
 netlist at 66.9% of the core against 68%), the lookup benches (10 cycles), the unit benches
 and ``resumed-slow-noc``. A first trial (c9 was its second) stopped in the router
-violation check on the reroute log above and was ended.
+violation check on the reroute log above and was ended. After c9, ``make power-check`` on
+c9's layout gave idle standard-cell power 5.57% (4.553 of 81.713 mW) against 15%.
