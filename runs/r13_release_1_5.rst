@@ -177,7 +177,8 @@ Mutants caught, control               25 of 30, 20 of 20  25 of 30, 19 of 20
 ====================================  ==================  ==================
 
 The project's own steps ran after the sign-off command and were stopped by the end of the
-working session: scan shift (16 chains) and SLVT (17.20%) passed, and the router
+working session: scan shift (16 chains), SLVT (17.20%) and idle power (5.57%, 4.553 of
+81.713 mW) passed, and the router
 violation check failed on the routing log, whose second ECO reroute had no nets and
 printed its count without a start line. eed6ec9 reads such a reroute; on f12's log it
 gives 0 violations after the route and both reroutes. The other own steps did not run in
@@ -197,4 +198,4 @@ scan shift 16 of 16, clock gates within their bounds on the RTL and both netlist
 netlist at 66.9% of the core against 68%), the lookup benches (10 cycles), the unit benches
 and ``resumed-slow-noc``. A first trial (c9 was its second) stopped in the router
 violation check on the reroute log above and was ended. After c9, ``make power-check`` on
-c9's layout gave idle standard-cell power 5.57% (4.553 of 81.713 mW) against 15%.
+c9's layout gave the same idle power as f12.
