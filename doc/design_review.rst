@@ -748,8 +748,8 @@ Review of the release 1.2 specification
 
 The revised plan of release 1.2 was reviewed again with only the requirements and the
 plan in hand. Each finding was checked against the RTL before its fix. W2, W7 and W10
-are gaps of the plan's text, since the RTL already behaves as the fix asks, and W9 was
-a wrong figure. W3, W4, W5, W6 and W8 are fixed in the plan. The release 1.2 lane keeps
+are gaps of the plan's text, since the RTL already behaves as the fix asks, and W9 needs
+no fix. W3, W4, W5, W6 and W8 are fixed in the plan. The release 1.2 lane keeps
 W3's rule in another form and does not build W8's. W1 is shown by a new test and stays open
 as a listed miss, because its fix does not fit the release's area.
 
@@ -861,12 +861,11 @@ as a listed miss, because its fix does not fit the release's area.
        accounting, whose lane table counts the fill waits of each lane without
        telling pacing from NoC waits.
    * - W9
-     - A config beat right behind an insert job whose last beat has no sample. The
-       plan gave 263 cycles, but the sampler stores the beat because it ends the
-       job, so R is 7 and not 3.
+     - A config beat right behind an insert job whose last beat has no sample.
      - Minor
-     - The plan and the interface document give 267 cycles, derived from the idle
-       flags and measured.
+     - None needed. R follows the job's last insert: 263 cycles without a sample,
+       267 with the last sample two beats before the last beat (architecture plan,
+       section *Jobs and settings*).
      - Case ``setup_behind_insert_end`` (267 cycles, checked by the testbench).
    * - W10
      - In scan shift every clock gate is open and ``pm_clk`` follows ``clk``, so a

@@ -1614,10 +1614,9 @@ def setup_behind_insert_end():
     source = Source(0x1031)
     base = 0x00_3100_0000
 
-    # As setup_behind_insert, but the first insert job's last beat holds no sample and only ends the job. The
-    # beat passes the port register in cycle 0 and the hash in cycles 1 to 4, and the sampler stores it because it
-    # ends the job, so it is the current beat in cycle 5 and its job end is on smp_end_ in cycle 6. R is then 7,
-    # and the second insert job starts 260 + R = 267 cycles after its settings beat.
+    # As setup_behind_insert, but the first insert job's last sample lies two beats before its last beat, which
+    # holds no sample. R is 7 by that insert, and the second insert job starts 260 + R = 267 cycles after its
+    # settings beat.
     first = source.bytes(640)
     p = len(first) - 40
     model.shape_samples(first, 6, force=[p], forbid=set(range(31, len(first))) - {p}, rng=source.rng)
