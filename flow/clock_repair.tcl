@@ -89,6 +89,8 @@ report_tns -digits 1
 
 # Repair setup and hold against the built tree
 repair_timing_helper
+source $::env(DESIGN_DIR)/port_buffers.tcl
+buffer_open_ports clock
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -93,6 +93,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_margin -setup_margin $eco_setup_margin -verbose
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
+source $::env(DESIGN_DIR)/port_buffers.tcl
+buffer_open_ports route
 eco_place_and_route $block $masters
 eco_extract $eco_spef
 
