@@ -25,7 +25,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Inputs of each stage beside its part of the layout settings
 FLOORPLAN_FILES = $(LAYOUT_NETLIST) $(LAYOUT_SDC) views/pvt_sensor.lef $(wildcard views/pvt_sensor_*.lib) \
 	$(addprefix $(LAYOUT_SCRIPTS),floorplan.tcl pins.tcl macros.tcl tapcell.tcl clock_gates.tcl pdn.tcl scan_swap.tcl)
-PLACE_FILES = $(addprefix $(LAYOUT_SCRIPTS),scan_stitch.tcl place_repair.tcl)
+PLACE_FILES = $(addprefix $(LAYOUT_SCRIPTS),scan_stitch.tcl place_repair.tcl port_buffers.tcl)
 CTS_FILES = $(addprefix $(LAYOUT_SCRIPTS),clock_tree.tcl clock_repair.tcl)
 ROUTE_FILES = $(addprefix $(LAYOUT_SCRIPTS),global_route.tcl global_route_end.tcl route_eco.tcl)
 FINAL_FILES =
