@@ -87,18 +87,23 @@ h3     b575af9  final         +7.8      0          +16.6     13        0        
 h4     c3fd962  final         +12.7     0          +11.0     10        0         not read      r13_release_1_5
 f12    71f579d  final         +14.7     0          +12.4     10        0         86,186        r13_release_1_5
 c9     5dc499b  final         +14.7     0          +12.4     10        0         not read      r13_release_1_5
+h5     489454b  final         +13.4     0          +7.2      11        0         not read      r14_release_1_6
+x3     489454b  final         not read  not read   not read  11        0         not read      r14_release_1_6
+f13    66aa2e8  final         +13.4     0          +7.2      11        0         86,263        r14_release_1_6
+c10    66aa2e8  final         +13.4     0          +7.2      11        0         not read      r14_release_1_6
 =====  =======  ============  ========  =========  ========  ========  ========  ============  ===================
 
 Synthesis areas count cells and macros together, and so do placement and final areas.
 Placement figures from p4 on are taken after the placement repair. Final figures of f1, f2,
 f5, f6, w1, f7, f8 and f9 are those of a whole sign-off run, and c1's to c6's and k4's of a sign-off run of the slack
-and electrical checks (slow corner for setup, worst corner for hold), and c8's and c9's of one of the
-corners, parasitics, slack and grid checks; those of f3, b1, t1,
+and electrical checks (slow corner for setup, worst corner for hold), c8's, c9's and c10's of one of the
+corners, parasitics, slack and grid checks, and h5's of one of the corners, parasitics, slack and
+electrical checks; those of f3, b1, t1,
 t2, t3, h1, h3 and h4 are the flow's own final report (h2's the worst slack after the
 global-route repair), and those of k1 to k3 the flow's own after the
 repair that follows the clock tree. Overflow is that of global route. "n/a" marks a
 figure that the stage does not produce, and "not read" one that it produces but that was not
 read. Placement overflow comes from a global route of the placed design before the clock
-tree. Layouts k1 to k4, p5 and c4 ran on 8 cores, p6, c5, f9, c6, f10, g1 to g10, c7, f11, c8, h1 to h4, f12 and c9 on 6. The overflow of c6, f10, g1 to g10, c7, f11 and h1 to c9 counts tracks over the global router's adjusted capacity, at the end of the stage, on edges that still had free tracks. Runs g1 to g10 ran the flow to the end of global routing with the settings that runs/r11_release_1_4.rst gives on top of the named commit, and their setup figure is the worst slack after the global-route repair on estimated wires; c7's figures are the sign-off command's timing of the functional mode alone, stopped before the shift mode. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. Run x2 stopped when the build machine's disk filled. The layout picture in doc/layout.png is of
-run f12, and runs/signoff.csv holds the figures of the whole sign-off run of f12, written by the
+tree. Layouts k1 to k4, p5 and c4 ran on 8 cores, p6, c5, f9, c6, f10, g1 to g10, c7, f11, c8, h1 to h4, f12, c9, h5, x3, f13 and c10 on 6. The overflow of c6, f10, g1 to g10, c7, f11 and h1 to c10 counts tracks over the global router's adjusted capacity, at the end of the stage, on edges that still had free tracks. Runs g1 to g10 ran the flow to the end of global routing with the settings that runs/r11_release_1_4.rst gives on top of the named commit, and their setup figure is the worst slack after the global-route repair on estimated wires; c7's figures are the sign-off command's timing of the functional mode alone, stopped before the shift mode. Runs b1 to f7 ran on a new build machine, and x1 on another build machine, where it failed. Run x2 stopped when the build machine's disk filled, and x3 was stopped early in its sign-off command. The layout picture in doc/layout.png is of
+run f13, and runs/signoff.csv holds the figures of the whole sign-off run of f13, written by the
 sign-off command's ``--record``.
