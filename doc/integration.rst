@@ -10,22 +10,15 @@ manager (south). It is implemented flat in ASAP7 at 1.35 GHz and holds the analo
 the chip. The port behavior is specified in the block interface document, and the
 floorplan, clocking and power grid are derived in the architecture plan.
 
-Release 1.5, commit 71f579d, mends faults inside the lanes and the read master (design
-review, rows Q1 to Q6) and changes no port, pin or rule at the ports beyond what the block
-interface document now states. Its layout was built again (run f12): setup +14.7 ps and
-hold +12.4 ps at sign-off, and the ``rst_n`` port has no input buffer there, which the
-sign-off command's electrical check fails (README, *Open items*). The hand-off views were
-not made for release 1.5, so every layout figure and view below is still release 1.4's.
-
-These notes describe release 1.4 of the block, commit ec57a4b. Its ports, function rules
-and bench figures are those of releases 1.2 and 1.3, including the limit of 8 kept lookup
-hits in any ``min_match`` consecutive positions (block interface document, section
-*Sequences*). The release closes the lookup latency target: the sampler issues every
-request of a beat in one cycle when its samples find idle banks, so every lookup that the
-architecture plan counts holds its result 10 cycles after its beat's acceptance, against
-the limit of 11 (plan, section *Pipeline*, what the limit covers). Nothing changes at the
-ports but the position of the last three north pin groups (see *Outline, pins and
-layers*).
+These notes describe release 1.6 of the block, commit 66aa2e8. Its RTL is release 1.5's,
+which mends faults inside the lanes and the read master (design review, rows Q1 to Q6)
+and changes no port, pin or rule at the ports beyond what the block interface document
+states. Its ports, function rules and bench figures are otherwise those of releases 1.2 to
+1.4, including the limit of 8 kept lookup hits in any ``min_match`` consecutive positions
+(block interface document, section *Sequences*) and the lookup latency of 10 cycles
+against the limit of 11 (architecture plan, section *Pipeline*). Every input port but
+``clk`` enters the block through a buffer or an inverter, and every output port that is
+not a constant leaves it through one.
 
 The block is not signed off. The match throughput stays below its goals, at 13.491 bytes
 per cycle on the workload and 12.52 on ``edits_1024`` against 16, and at 3.65 on
@@ -33,13 +26,13 @@ per cycle on the workload and 12.52 on ``edits_1024`` against 16, and at 3.65 on
 lane as built. The sign-off command's mutant score of 83.3% (25 of 30 mutants caught)
 stays below its limit of 85%. Both misses stand open in sign-off.
 
-The figures from the layout are those of the release run f11, in which ``make signoff``
-was run once from a clean checkout of commit ec57a4b. It rebuilt the layout, since the
-sampler changed the synthesized netlist (148,865 cells), and ran the whole sign-off
-command, the project's own checks and the hand-off views with their checks. *f11* marks
-these figures in the tables below, and the outline and strap figures, which the floorplan
-fixes, are unchanged. Only the gate delays behind the timing models' hold pessimism were
-not measured again, so they keep their source, the layout of commit fb23835.
+The figures from the layout are those of the release run f13, in which ``make signoff``
+was run once from a clean checkout of commit 66aa2e8. It rebuilt the layout and ran the
+whole sign-off command, the project's own checks and the hand-off views with their
+checks. *f13* marks these figures in the tables below, and the outline and strap figures,
+which the floorplan fixes, are unchanged. Only the gate delays behind the timing models'
+hold pessimism were not measured again, so they keep their source, the layout of commit
+fb23835.
 
 
 Hand-off views
@@ -229,13 +222,13 @@ M8, M9 and bump drop adds to the block's own.
      - Left to the top
      - Source
    * - Worst rail, limit 3% of the supply
-     - 1.56% (VSS, 10.89 mV)
-     - 1.44%
-     - f11
+     - 1.54% (VSS, 10.79 mV)
+     - 1.46%
+     - f13
    * - Sensor pins, block's share 1% of the supply (limit 2% with the top)
-     - 0.98% (VDD 6.67 mV, VSS 6.86 mV)
+     - 0.98% (VDD 6.60 mV, VSS 6.83 mV)
      - 1.02%
-     - f11
+     - f13
 
 The 2% at the sensor pins is shared out between the block and the top like the rail
 limit. The block's share is 1% of the supply, and the block's own sensor check holds the
@@ -247,7 +240,7 @@ while the block's own check passes.
 The IR analysis takes 1.1 mW for each ``fakeram_256x128`` (36 of them), 0.7 mW for each
 ``fakeram7_64x256`` (4) and 0.4 mW for the sensor, with the standard cells at the
 workload's activity, and the percentages are of the 0.7 V supply of that analysis.
-Sign-off's power figure for the whole block is 256.3 mW (f11).
+Sign-off's power figure for the whole block is 256.7 mW (f13).
 
 The block's idle power rests on its five unit clock gates (hash and sampler, bucket table,
 each lane and the merger). The port registers, the configuration, the read master, the
@@ -261,8 +254,8 @@ a configuration packet, and while a lane still hands over results that the merge
 already retired, the gates stay open until that internal work has ended, which the ports
 do not show (up to 102 cycles after a match job in the bench's cases). The architecture plan, section *Clocks, resets and
 modes*, defines the idle event and derives the bounds, and the project's clock gate check
-holds the RTL and both netlists to them. In run f11 that check passed, and the idle
-standard-cell power was 5.58% (4.524 of 81.080 mW) of the full-load figure, against the
+holds the RTL and both netlists to them. In run f13 that check passed, and the idle
+standard-cell power was 5.60% (4.582 of 81.757 mW) of the full-load figure, against the
 limit of 15%.
 
 
@@ -302,22 +295,22 @@ clock tree paths. The figures are at a 0 ps slew on ``clk`` and without derates.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - From the ``clk`` pin (f11)
+   * - From the ``clk`` pin (f13)
      - Slow
      - Typical
      - Fast
    * - Earliest register clock
-     - 367 ps
-     - 284 ps
-     - 234 ps
+     - 349 ps
+     - 266 ps
+     - 220 ps
    * - Latest register clock
-     - 473 ps
-     - 357 ps
-     - 297 ps
+     - 465 ps
+     - 352 ps
+     - 291 ps
    * - Smallest period of the model
-     - 735.6 ps
-     - 567.8 ps
-     - 507.5 ps
+     - 720.4 ps
+     - 541.0 ps
+     - 463.3 ps
 
 You must time the power manager's capture of ``pm_temp``, ``pm_volt``, ``pm_alarm`` and
 ``pm_valid`` against ``pm_clk``, not ``clk``. Every ``pm_`` output comes from a register
@@ -331,24 +324,24 @@ change minus the latest ``pm_clk`` edge to the latest data change minus the earl
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - At the block's pins (f11)
+   * - At the block's pins (f13)
      - Slow
      - Typical
      - Fast
    * - ``pm_clk`` rising edge after ``clk``
-     - 408 to 468 ps
-     - 310 to 355 ps
-     - 256 to 291 ps
+     - 404 to 470 ps
+     - 306 to 353 ps
+     - 251 to 288 ps
    * - ``pm_`` data after ``clk``
-     - 499 to 653 ps
-     - 374 to 471 ps
-     - 302 to 370 ps
+     - 513 to 651 ps
+     - 379 to 467 ps
+     - 303 to 365 ps
    * - ``pm_`` data after ``pm_clk``
-     - 31 to 246 ps
-     - 19 to 161 ps
-     - 11 to 114 ps
+     - 43 to 247 ps
+     - 26 to 161 ps
+     - 15 to 114 ps
 
-The data therefore holds for at least 11 ps after ``pm_clk`` at the block's pins and
+The data therefore holds for at least 15 ps after ``pm_clk`` at the block's pins and
 settles more than 11 ns before the next ``pm_clk`` edge. Route ``pm_clk`` with the
 ``pm_`` data to the power manager, so that both see the same wire delay and the output
 budget of 400 ps against ``pm_clk`` holds at its pins.
@@ -394,42 +387,42 @@ means that data must not change until 290 ps after the ``clk`` edge at the pin.
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
-   * - Interface (f11)
+   * - Interface (f13)
      - Setup, slow
      - Hold, slow
      - Hold, fast
      - Output, slow latest
      - Output, fast earliest
    * - ``in_``
-     - -86 ps
-     - 364 ps
-     - 226 ps
-     - 631 ps
-     - 317 ps
+     - -77 ps
+     - 345 ps
+     - 218 ps
+     - 634 ps
+     - 333 ps
    * - ``m_axi_``
-     - -138 ps
-     - 322 ps
-     - 222 ps
-     - 690 ps
-     - 309 ps
+     - -127 ps
+     - 303 ps
+     - 209 ps
+     - 605 ps
+     - 301 ps
    * - ``seq_``
-     - -19 ps
-     - 283 ps
-     - 199 ps
-     - 680 ps
-     - 315 ps
+     - -36 ps
+     - 290 ps
+     - 197 ps
+     - 638 ps
+     - 295 ps
    * - ``sw_``
-     - -19 ps
-     - 315 ps
-     - 222 ps
-     - 672 ps
-     - 338 ps
+     - 9 ps
+     - 339 ps
+     - 215 ps
+     - 600 ps
+     - 297 ps
    * - ``scan_in``, ``scan_out``
      - no check
-     - 356 ps
-     - 218 ps
-     - 1,190 ps
-     - 361 ps
+     - 272 ps
+     - 199 ps
+     - 1,280 ps
+     - 320 ps
 
 The Liberty check compares every port and edge of each model with the block's own timing
 at the same corner (the routed netlist, that corner's parasitics, the same constraints,
@@ -443,42 +436,42 @@ side without a reason in the sign-off configuration, fails the check.
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Model minus block, worst (f11)
+   * - Model minus block, worst (f13)
      - Setup
      - Hold
      - Output, latest
      - Output, earliest
    * - Slow
-     - +2.97 ps
-     - +11.03 ps
-     - +1.36 ps
-     - -0.51 ps
+     - +12.81 ps
+     - +12.89 ps
+     - +1.19 ps
+     - -0.56 ps
    * - Typical
-     - +2.29 ps
-     - +7.08 ps
-     - +1.26 ps
-     - -0.46 ps
+     - +9.52 ps
+     - +5.92 ps
+     - +1.09 ps
+     - -0.36 ps
    * - Fast
-     - +2.88 ps
-     - +5.08 ps
-     - +0.83 ps
-     - -0.34 ps
+     - +7.77 ps
+     - +2.57 ps
+     - +0.91 ps
+     - -0.32 ps
 
-The models of f11 pass the check at every corner, and every worst figure in the table is
-pessimistic. The largest optimistic error of any compared figure is 0.39 ps at the slow
-corner (the setup time of ``m_axi_rdata[429]`` and the hold time of ``scan_in[15]``), 0.21
-ps at the typical corner (the earliest output of ``scan_out[10]``) and 0.13 ps at the fast
-corner (the hold time of ``m_axi_rdata[429]``). The largest differences are the hold times
-of input ports (``sw_tvalid`` on this layout), where the model asks you for up to 11 ps
-more hold than the block needs. On the layout of fb23835 the same kind of difference was traced to an
-AND-OR gate whose early delay the model's timer reads shorter than OpenSTA does (33.8
-against 49.0 ps on an AO32x1 ahead of the merger's record queue).
+The models of f13 pass the check at every corner, and every worst figure in the table is
+pessimistic. The largest optimistic error of any compared figure is 0.32 ps at the slow
+corner (the hold time of ``scan_in[15]``), 0.20 ps at the typical corner (the hold time of
+``scan_in[9]``) and 0.16 ps at the fast corner (the hold time of ``scan_in[15]``). The
+largest differences are the setup time of ``sw_tdata[24]`` and the hold time of
+``seq_tready``, where the model asks you for up to 13 ps more than the block needs. On
+the layout of fb23835 such a hold difference was traced to an AND-OR gate whose early
+delay the model's timer reads shorter than OpenSTA does (33.8 against 49.0 ps on an AO32x1
+ahead of the merger's record queue). The setup difference was not traced.
 
 The model writer leaves out the arc from a full adder's carry output to its sum output,
 and a port whose worst path took that arc would get too optimistic a figure in the model.
 Because the check compares every port and edge, it would catch such a port. The LEF check
 passes as well. The release run does not run the self-tests of the two checks, so
-``make handoff-selftest`` was run afterwards on the views of f11, and both checks fail on
+``make handoff-selftest`` was run afterwards on the views of f13, and both checks fail on
 their bad copies.
 
 911 ports are compared at each corner. The other 78 have no timing on either side: the
@@ -492,9 +485,10 @@ Port budgets
 Each budget is the external delay at the port in functional mode, counted from the mean
 clock arrival at the block's registers. Every minimum delay is 0 ps. Every input is
 driven by a ``BUFx2_ASAP7_75t_R`` (``clk`` by a ``BUFx4_ASAP7_75t_R``) and every output
-drives 4 fF. Sign-off checks every budget at every corner. In run f11 it meets setup by
-6.9 ps at the slow corner in functional mode, and hold at the fast corner by 13.5 ps in
-functional mode and in scan shift.
+drives 4 fF. Sign-off checks every budget at every corner. In run f13 the worst setup
+slack is 13.4 ps at the slow corner in functional mode, on the budget of ``m_axi_rdata``
+into the read master, and the worst hold slack 7.2 ps at the fast corner in both modes,
+inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -604,15 +598,15 @@ unit clock to another. The two flops of the reset synchronizer join no chain.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Chains (f11)
+   * - Chains (f13)
      - Value
      - Note
    * - Flops on each chain
-     - 2,247 to 2,248
-     - 35,965 in all
+     - 2,257
+     - 36,112 in all
    * - Lockup latches
-     - 48 in all
-     - 1 to 4 on each chain
+     - 46 in all
+     - 1 to 5 on each chain
    * - Shift clock
      - 100 MHz
      - 10 ns period
@@ -656,27 +650,27 @@ below M4 crosses it.
      - Source
    * - Placement
      - Origin (221.94, 86.40) um, orientation R0, centre (230.94, 98.40) um
-     - f11
+     - f13
    * - Distance to the bucket table's centre (230.89, 99.24) um, limit 25 um
      - 0.84 um
-     - f11
+     - f13
    * - Placement halo, free of cells
      - 4 um on every side
-     - f11
+     - f13
    * - Clock-tree keep-out
      - 10 um ring around the macro, a hard placement blockage
-     - f11
+     - f13
    * - Supply
      - ``VDD`` and ``VSS`` on M4, tied to the M5 straps above, 0.4 mW
      - Plan
    * - IR drop at its pins, block's share 1% of the supply (limit 2% with the top)
-     - 0.98% (VDD 6.67 mV, VSS 6.86 mV)
-     - f11
+     - 0.98% (VDD 6.60 mV, VSS 6.83 mV)
+     - f13
    * - Interface timing against its views (setup 120 ps and hold 40 ps at its ``clk``,
        outputs 150 to 450 ps after it)
-     - Every check met. Worst setup slack 11,176 ps (slow), worst hold slack 103.3 ps
-       (slow) and 22.3 ps (fast)
-     - f11
+     - Every check met. Worst setup slack 11,155 ps (slow), worst hold slack 87.2 ps
+       (slow) and 23.6 ps (fast)
+     - f13
 
 You receive its views with the block. The GDS holds the sensor as an empty cell, and you
 must merge the analog team's layout of ``pvt_sensor`` at the chip level.
